@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in it,
+working concrete cases through it. Each row below is a fault that was shown with
+a failing case, the fix that the plan took, and the test or run that now covers
+it. Where the covering test is not yet written or not yet passing, the row says
+so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - The IFFT gave ``y[n]`` and ``y[n+32]`` together, so time-ordered pairs
+       from single-port discard memories needed two reads a cycle, and the
+       error FFT could start only after ``e[62]``; the last tap landed at 268
+       cycles.
+     - high
+     - The IFFT takes the forward FFT's bit-reversed pairs; the slicer takes
+       ``y[16+i]`` beside ``y[32+i]``; each discard memory has one write slot
+       and one read slot; ``q[32+n]`` goes to the error FFT directly and only
+       ``q[16..31]`` waits in the error memory. Last tap at 252.
+     - Access assertions in every single-port wrapper, on the workload run;
+       the bench's ``loop_cycles`` figure.
+   * - DR-02
+     - A settings packet drained the pipeline for about 7 slots, so at 98.4%
+       load the input fell behind for hundreds of slots.
+     - medium
+     - The mask and phase page have shadow copies that swap when the packet's
+       slot reaches the per-bin stage; the step code travels with each block.
+       Only a taps packet drains.
+     - Bench run ``packets``: step-code change and page swap mid-stream at
+       98.4% load, every block checked with per-slot settings.
+   * - DR-03
+     - The spacing between a tap write and the per-bin read of that tap was 2
+       to 9 cycles and moved with unit latencies, so D could change from 6 to
+       5.
+     - medium
+     - D = 6; the write follows the per-bin read of the same bin by exactly 168
+       cycles; the error block's alignment delay holds it.
+     - Tap-wrapper assertion on read and write of one word in a cycle; bench
+       run ``tapstep``.
+   * - DR-04
+     - 32 output words alone throttle admission to about 5 blocks in 6 slots
+       unless the receiver grants enough credits; the grant was not stated.
+     - low
+     - The interface states the smallest pool and longest return for full
+       rate: 16 credits and 30 fec cycles (plan, section Credit pool).
+     - Bench runs ``workload`` (16 credits, 30 cycles) and ``credits`` (2
+       credits lose nothing).
+   * - DR-05
+     - A reset of one domain reached the other only through a synchronized
+       status bit, so beats were accepted during reset and stale pointers could
+       admit a garbage block.
+     - high
+     - Each FIFO has one reset, the AND of both domains' resets, asserted
+       asynchronously on both sides; ``in_ready``, ``out_valid`` and
+       ``out_link_up`` fall at once.
+     - Bench run ``resets`` with a monitor on every transfer during reset;
+       bounded proof of the FIFO pair with free synchronizer delays.
+   * - DR-06
+     - Status beats were not counted in output room; with credits withheld,
+       three status packets after five blocks overran the FIFO.
+     - high
+     - Status messages have a fixed length of two beats, reserved at admission
+       like a block's six.
+     - Bench run ``credits``: credits withheld, 5 blocks then 3 packets, all in
+       order with the FIFO-error flag clear.
+   * - DR-07
+     - An fec reset alone zeroed the engine's credits while the receiver kept
+       its own count, so the output hung for good.
+     - high
+     - New output ``out_link_up``; the receiver grants its whole pool after
+       each rise, and credits are ignored while it is low.
+     - Bench run ``linkup``: fec reset while idle, then 10 blocks through a
+       receiver that returns credits only for beats it took.
+   * - DR-08
+     - Room added the FIFO's free words and the unused credits, two buses
+       synchronized apart, so room could read one too high.
+     - medium
+     - Only the monotonic credit total crosses; room is 32 plus credits minus
+       beats reserved.
+     - Bounded proof of the admission counters and output FIFO with 2- and
+       3-cycle synchronizers: no write meets a full FIFO.
+   * - DR-09
+     - ASAP7's scan flops have no reset pin and its asynchronously cleared flop
+       has no scan twin.
+     - medium
+     - Most logic resets synchronously; only the FIFO group named in the plan
+       uses DFFASRHQNx1, outside the chains, listed with the reason.
+     - Equivalence after the scan swap; bench run ``resets``; the floorplan and
+       scan check lists the excluded flops.
+   * - DR-10
+     - core_clk insertion with a root mux, a 190 um trunk, 12,000 flops and
+       clock gates came to 400 to 450 ps against 350 ps.
+     - high
+     - Insertion budget by part (plan, section Clock tree budget); LVT clock
+       cells; one clock gate in the datapath.
+     - The project's skew and insertion script at SS on the built tree (not
+       yet run: the tree is built in the next stage).
+   * - DR-11
+     - One macro column stacked to 205 um in a 97 um outline, or a row put two
+       128x64 pin edges face to face.
+     - medium
+     - Two macro columns, MY west and R0 east, pin edges facing a logic strip;
+       room for hold buffers at each pin edge.
+     - The floorplan script and the CI floorplan check (orientation, pin-edge
+       direction); global route of the first placement.
+   * - DR-12
+     - The IR check fed every M7 strap, which hid the drop of a regfile at the
+       stock M5 pitch.
+     - medium
+     - Sources at the parent's M8 crossings (20 um pitch); M5 at about 2 um over
+       every macro.
+     - ``signoff run --only ir`` on the first routed grid (not yet run).
+   * - DR-13
+     - The outline was sized from pre-scan cells, so placement would start near
+       60%.
+     - low
+     - Starting utilization counts the scan-swapped netlist.
+     - The CI floorplan check reads utilization from the placed database.
+   * - DR-14
+     - ``set_max_delay 0.5`` with ``-ignore_clock_latency`` bounds each bit from
+       its own launch clock, so 560 ps of bit-to-bit skew passes.
+     - low
+     - Pointer and credit buses take 0.3 ns, launch flops and synchronizers
+       placed together; the skew script adds clock arrivals.
+     - The project's Gray-bus skew script at SS and FF on the routed database
+       (not yet run).

@@ -1,0 +1,343 @@
+Colymbus-FDE engine plan
+========================
+
+The engine equalizes one stream of overlap-save blocks for a direct-detection
+single-sideband receiver. A block holds 64 complex samples at two samples per
+symbol, and its first 16 samples repeat the end of the previous block of the
+lane. The engine transforms the block, removes chromatic dispersion with a
+programmed quadratic-phase all-pass, applies one adaptive complex tap per bin,
+transforms back, discards the 16 wrapped samples and slices the remaining 48
+into 24 PAM4 symbols with soft values. The slicer error is zero-padded to a
+full block, transformed, and updates the taps by block LMS.
+
+This document is the specification of the engine's datapath, timing, memories,
+clocks, floorplan and power grid. The ports, packets and resets are specified
+in the Colymbus-FDE engine interface. The executable reference is
+``model/fde_model.py``.
+
+Rates and size
+--------------
+
+=====================================  ==========================================
+Quantity                               Value
+=====================================  ==========================================
+lane sample rate                       53.125 GS/s (26.5625 GBd, 2 samples/symbol)
+engines per lane                       36
+new samples per engine                 1.4757 GS/s
+engine capacity, N = 64                2(N-16)/N = 1.5 samples/cycle, 1.5 GS/s
+load                                   98.4%, one empty slot in about 61
+slot                                   N/2 = 32 core cycles, 2 samples per cycle
+input unit                             16 beats of 4 samples on fe_clk
+output per block                       24 symbols, 6 beats of 4 symbols on fec_clk
+=====================================  ==========================================
+
+The FFT size N is the sizing parameter, 32 to 128. We build N = 64, the planned
+size. The first synthesis count and the choice made from it are recorded under
+Size below.
+
+Arithmetic
+----------
+
+All values are two's complement integers. Two helpers are used throughout:
+
+* ``rnd(v, s)`` is ``floor((v + 2^(s-1)) / 2^s)`` for ``s >= 1``, that is,
+  round half up.
+* ``satW(v)`` clamps ``v`` to ``[-2^(W-1), 2^(W-1)-1]``.
+
+Complex values are pairs (re, im), and ``cm(a, b)`` is the exact product
+``(a.re b.re - a.im b.im, a.re b.im + a.im b.re)``. ``rnd`` and ``sat`` act on
+each part. ``r5(m)`` is the 5-bit bit reversal of ``m`` and ``r6(i)`` the 6-bit
+bit reversal of ``i``.
+
+Twiddles
+~~~~~~~~
+
+``tw(e)`` for ``e = 0..31`` is ``(floor(cos(2 pi e/64) 16384 + 0.5),
+floor(-sin(2 pi e/64) 16384 + 0.5))``, 16-bit signed with 14 fractional bits.
+``twc(e)`` is its conjugate, used by the IFFT.
+
+Forward transform F
+~~~~~~~~~~~~~~~~~~~
+
+F serves the input (forward FFT) and the error path (error FFT). Its input is
+``x[n]``, ``n = 0..63``, with 10-bit parts. It is a radix-2
+decimation-in-frequency transform in six stages on an array ``v`` that starts
+as ``x``. In stage ``s`` (1 to 6) the span is ``L = 64 / 2^s``; for every group
+base ``g`` (a multiple of ``2L``) and ``j = 0..L-1``, with ``a = v[g+j]``,
+``b = v[g+j+L]`` and ``e = j 2^(s-1)``:
+
+* stages 1 to 5: ``v[g+j] = sat16(a + b)`` and
+  ``v[g+j+L] = sat16(rnd(cm(a - b, tw(e)), 14))``, where ``a - b`` is exact;
+* stage 6: ``v[g+j] = sat16(rnd(a + b, 1))`` and
+  ``v[g+j+1] = sat16(rnd(a - b, 1))``.
+
+The result is ``X[k] = v[r6(k)]``, 16-bit parts, equal to half the DFT of
+``x`` within rounding.
+
+Per-bin stage
+~~~~~~~~~~~~~
+
+For each bin ``k``, with the active phase entry ``P[k]`` (14-bit parts, 12
+fractional bits), the mask bit ``M[k]`` and the tap ``W[k]`` (23-bit parts, 20
+fractional bits):
+
+* ``U[k] = sat16(rnd(cm(X[k], P[k]), 12))`` if ``M[k]`` is 1, else 0;
+* ``Z[k] = sat16(rnd(cm(U[k], floor(W[k] / 2^7)), 13))``.
+
+``U[k]`` is kept in the spectra memory for the tap update.
+
+Inverse transform G
+~~~~~~~~~~~~~~~~~~~
+
+G is a radix-2 decimation-in-time transform on an array ``v`` that starts as
+``v[i] = Z[r6(i)]``. In stage ``s`` (1 to 6) the span is ``L = 2^(s-1)``; for
+every group base ``g`` (a multiple of ``2L``) and ``j = 0..L-1``, with
+``a = v[g+j]``, ``b = v[g+j+L]``, ``e = j 32 / L`` and
+``p = rnd(cm(b, twc(e)), 14)`` (exact):
+
+* stages 1 to 4: ``v[g+j] = sat16(rnd(a + p, 1))`` and
+  ``v[g+j+L] = sat16(rnd(a - p, 1))``;
+* stages 5 and 6: ``v[g+j] = sat16(a + p)`` and ``v[g+j+L] = sat16(a - p)``.
+
+The time samples are ``y[n] = sat14(v[n])``, 14-bit parts. A clip in this last
+step sets the saturation flag. With unit phase and taps, ``y`` is twice the
+input within rounding.
+
+Decision and error
+~~~~~~~~~~~~~~~~~~
+
+Samples ``y[16..63]`` are kept. Symbol ``i`` (0 to 23) is taken at
+``n = 16 + 2i`` from the real part ``r = y[n].re``:
+
+* decision ``d`` is 0 for ``r < -512``, 1 for ``-512 <= r < 0``, 2 for
+  ``0 <= r < 512`` and 3 for ``r >= 512``;
+* level ``l = 512 d - 768``, one of -768, -256, 256 and 768;
+* error ``err = (r - l, y[n].im)``;
+* soft value ``sat6(rnd(r - l, 3))``;
+* symbol byte ``{d[1:0], soft[5:0]}``.
+
+The error block ``q[n]`` for the error FFT is ``(sat10(err.re), sat10(err.im))``
+at ``n = 16 + 2i`` and 0 at every other ``n`` (the 16 discarded samples and the
+samples between symbols). The error spectrum is ``E = F(q)``.
+
+Tap update
+~~~~~~~~~~
+
+For a block admitted with step code ``c`` from 1 to 15, for each bin ``k``:
+
+* ``Q = cm(conj(U[k]), E[k])``, exact;
+* ``W[k] = sat23(W[k] - rnd(Q, 31 - c))``, where ``W[k]`` on the right is the
+  tap as it stands when the update reads it. A clip sets the saturation flag.
+
+A block with step code 0 leaves the taps unchanged. The update of the block in
+slot ``s`` is used by the per-bin stage of every block in slot ``s + 6`` and
+later (D = 6).
+
+Pipeline
+--------
+
+The core runs in slots of 32 cycles. A free-running slot counter starts after
+the core reset, and each slot holds one admitted unit or a bubble. Times below
+are core cycles from the start ``S`` of the block's slot, which is the cycle of
+its first read from the input buffer. Every transform is a radix-2 multi-path
+delay commutator with two paths at one pair per cycle: the forward transforms
+take pairs ``(x[n], x[n+32])`` in natural ``n`` and give ``(X[r5(m)],
+X[r5(m)+32])`` in cycle ``m``; the inverse takes that order and gives
+``(y[n], y[n+32])`` in natural ``n``.
+
+===============================================  ======  =====================
+Step                                             Cycles  First data at S +
+===============================================  ======  =====================
+input buffer read, pair ordering                 4       4 (forward FFT in)
+forward FFT: 31 of commutator delay, 18 stages   49      53 (R, tap read)
+per-bin: tap and phase read, phase, mask, tap    8       61 (IFFT in)
+IFFT, same structure                             49      110
+discard memories, both paths lined up            32      142 (slicer in)
+decision and error                               4       146
+alignment of the error block                     18      164 (error FFT in)
+error FFT                                        49      213 (update reads)
+read U and W, multiply, subtract, first write    8       221 (R + 168)
+last bin written                                 +31     252
+===============================================  ======  =====================
+
+The per-bin stage reads the tap of the bin in cycle ``m`` at ``R + m`` with
+R = 53, and the update writes it at ``R + 168 + m``. The read by the block in
+slot ``s + 5`` falls at ``R + 160 + m``, 8 cycles before the write, and the
+read by slot ``s + 6`` at ``R + 192 + m``, 24 cycles after it, so D is exactly
+6 and a read and a write never meet on one address. The update's read of a tap
+(``R + 160 + m``) falls 24 cycles after the write by the block one slot
+earlier, so consecutive updates chain. The loop from the first read to the
+last tap written is 252 cycles, against the bound of 257.
+
+The alignment step places ``q[32..63]`` in an 18-cycle register delay and reads
+``q[16..31]`` from the error memory 18 cycles later than in the plan's first
+outline, so that the update lands at exactly R + 168 without a delay line on
+the 64-bit error spectrum.
+
+The transform budget is 49 cycles: 31 cycles of commutator delay and 18
+register stages. Stages 5 and 6 of the forward transform and stages 1 and 2 of
+the inverse have only trivial twiddles; their spare registers go to the
+multiplier stages, which need three each at 1 GHz.
+
+Unit boundaries
+~~~~~~~~~~~~~~~
+
+========================  ===================================================
+Unit                      Function
+========================  ===================================================
+fde_inbuf                 fe-side capture and framing, input FIFO over the two
+                          input regfiles, core-side admission and read sequence,
+                          pair ordering into the forward FFT
+fde_cfg                   slot counter and slot tokens, packet decode,
+                          configuration registers (mask, step code, phase page),
+                          default writes after the core reset, status flags and
+                          counts, loop latency measurement, error-path clock
+                          enable
+fde_fft                   forward transform F (input and error paths)
+fde_bin                   per-bin stage, phase table and tap copy A reads,
+                          spectra writes
+fde_ifft                  inverse transform G, 14-bit output saturation
+fde_discard               discard memories: drop ``y[0..15]`` and line up
+                          ``y[16+i]`` beside ``y[32+i]``
+fde_slicer                decisions, soft values, errors, output beat order
+fde_errbuf                error block alignment and error memories
+fde_lms                   tap update, tap copy B read, writes to both copies
+fde_outbuf                output FIFO over the output regfile, room and credit
+                          accounting, link state, fec-side output
+fde_datapath              the core datapath from the forward FFT to the update
+fde_engine                the top: clocks, resets, units
+========================  ===================================================
+
+Slot tokens
+~~~~~~~~~~~
+
+``fde_cfg`` keeps a token for each of the last 9 slots, indexed by age (0 for
+the current slot). A unit at offset ``T`` from its slot start reads the token of
+age ``T / 32`` (integer division) in the cycle where the slot counter equals
+``T mod 32``. The token holds: valid block, valid packet, packet type, step code,
+slot number modulo 16, cancelled, and output enabled. ``cancelled`` and
+``output enabled`` can change after admission (a flush of either FIFO), so units
+that act late read them at their own time.
+
+Memories
+--------
+
+=================  ===================  =====  ============================================
+Memory             Macro                Count  Organization
+=================  ===================  =====  ============================================
+input buffer       fakeregfile_64x64    2      address = 16 x unit + beat; macro 0 holds
+                                               samples 0 and 1 and the unit kind, macro 1
+                                               samples 2 and 3; write fe_clk, read core_clk
+phase table        fakeram7_64x28       2      one per half (bins 0..31, 32..63); address
+                                               = 32 x page + (k mod 32)
+taps               fakeregfile_32x46    4      one per half and copy; address k mod 32;
+                                               copy A read by the per-bin stage, copy B by
+                                               the update, both written together
+spectra            fakeram7_128x64      4      one bin a word, ``U`` in bits [31:0];
+                                               two per half, banked by the parity of the
+                                               slot, 8 blocks of 32 bins each
+discard            fakeram7_64x28       4      two per path, alternate slots, one write
+                                               slot and one read slot each; only kept
+                                               samples are written
+error blocks       fakeram7_64x28       2      ``q[16..31]`` of a block, alternate slots
+output buffer      fakeregfile_32x46    1      one beat a word: data, sob and status flags;
+                                               write core_clk, read fec_clk
+=================  ===================  =====  ============================================
+
+Write masks of the regfiles are tied to all ones. Each macro has a behavioural
+model written from its LEF pins (``rtl/mem/``), in which a read in the cycle of
+a write to the same address returns the old word. The single-port wrappers
+assert one access per cycle, and the tap wrappers assert that a read and a
+write never address one word in the same cycle. The Liberty views are typical
+only, so they take the 10% derate, and their inputs need 50 ps of hold.
+
+Clocks, resets and crossings
+----------------------------
+
+``core_clk`` clocks the datapath and the core side of both FIFOs, ``fe_clk``
+the input capture and the write port of the input regfiles, and ``fec_clk`` the
+output side and the read port of the output regfile. The three are asynchronous
+to each other. A clock mux at the root of each tree selects ``scan_clk`` when
+``test_mode`` is 1, so in shift one clock drives all three trees.
+
+Crossings are Gray pointers (input write and read pointers in units, output
+write and read pointers in beats, and the credit total) and single-bit events
+(framing errors), each through a two-flop synchronizer. The FIFO words cross
+inside the regfiles. Every crossing is bounded by ``set_max_delay
+-ignore_clock_latency`` of 0.3 ns with ``set_false_path -hold``. The limit is
+0.5 ns, but two trees' spread added to 0.5 ns would exceed the 500 ps
+bit-to-bit skew, so the launch flops and synchronizers of each bus are placed
+together and bounded at 0.3 ns.
+
+Each FIFO has one reset, the AND of the raw resets of its two domains, brought
+into each side by a reset synchronizer with asynchronous assertion. The FIFO
+pointers, their synchronizers, the admission and read sequence of the input
+FIFO, the room and credit counts, ``in_ready``, ``out_valid`` and
+``out_link_up`` are cleared asynchronously by it. Running logic in the same
+domain reads these flops only through that group, so no logic outside reset
+acts on pointers that clear at different instants. These flops use
+DFFASRHQNx1, which has no scan twin, and stay out of the scan chains with the
+reset synchronizers. All other logic resets synchronously from its domain's
+synchronized reset.
+
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+Each functional tree is held to 80 ps of skew and 350 ps of insertion at SS.
+
+=================  ========  ========  =========
+Part               core_clk  fe_clk    fec_clk
+=================  ========  ========  =========
+root mux           60        60        60
+trunk              90        30        110
+buffer levels      150       100       120
+leaf               50        40        40
+total              350       230       330
+=================  ========  ========  =========
+
+Flops and clock buffers are LVT. The only clock gate in the datapath stops the
+error path (error memory control, error FFT and update) while no block in flight
+adapts; it opens when a block with a nonzero step code is admitted and closes
+after the last such block has written its taps.
+
+Test
+----
+
+Scan has 16 chains over every flop except the reset synchronizers and the
+asynchronously cleared FIFO flops. Flops are swapped to SDFH after the floorplan
+and stitched by location after the first global placement, chains balanced to
+within 5%. A chain that moves from one clock tree to another gets a lockup latch
+(DLLx1) at the hop. ``scan_out`` is ANDed with ``test_mode``.
+
+Floorplan and power
+-------------------
+
+The outline is a 2:1 rectangle, wider than tall, with the input on the west edge
+and the output on the east edge; the north and south edges abut other engines
+and carry no signal pins. Starting utilization is 56% of the core, counting the
+scan-swapped cells and the macros. The forward path runs west to east along the
+north half and the error path returns along the south half. Every macro has its
+signal pins on one vertical edge (M4), so only R0 and MY are used, and the
+logic that uses a macro sits beside that edge. The tap, spectra and phase macros
+stand in two columns on either side of a north-south logic strip that holds the
+per-bin stage (north) and the update (south), the west column in MY and the
+east column in R0. Macros sit flush with a core edge or at least 14 um from it,
+with 2 um halos, and channels between macros carry soft blockages.
+
+The grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps that are the
+block's supply pins. Over each macro the M5 straps are at about 2 um pitch.
+Signals route on M2 to M7. The static drop is held to 2% per rail with 1.5 mW
+added for each single-port macro and 2.5 mW for each two-clock macro, fed at the
+crossings of the parent's M8 straps (20 um pitch) with the block's M7 straps.
+
+Credit pool
+-----------
+
+A block admitted at S writes its beats between S + 150 and S + 181. Each beat
+reaches the fec side within 3 fec cycles (4.5 ns), its credit returns at most
+30 fec cycles (45.2 ns) later and is counted in the core within about 4 cycles,
+so a beat's reservation lasts at most about 235 cycles. At one block per slot,
+when a block asks for room the six blocks before it (192 cycles) still hold all
+their 36 beats and the seventh up to 3 more. Admission needs 39 + 6 beats within
+32 + P, so P must be at least 13. We state 16, which leaves 3 beats for the
+output's own write-to-read delay.
