@@ -144,7 +144,7 @@ Word     Bits       Content
                     included
 0        [15:0]     loop latency of the last block that adapted, in core
                     cycles; 0 before the first
-1        [31:0]     slot count since the core reset, modulo 2^32
+1        [31:0]     slot number of the packet's own slot, modulo 2^32
 =======  =========  ======================================================
 
 The flags are sticky. The message of a packet whose slot starts at core cycle
@@ -222,7 +222,9 @@ core_rst_n     Drops every admitted unit, flushes both FIFOs, clears the flags,
                code to 0, the mask to all bins and the active phase page to
                page 0. After release the engine writes the default taps
                (1 + 0j), both phase pages (1 + 0j), and admits no unit until
-               that is done (at most 80 core cycles).
+               that is done. The slot counter starts at slot 0 in the first
+               cycle after the release, and the first unit can be admitted in
+               slot 3.
 fe_rst_n       Flushes the input FIFO, the unit being received included. A unit
                being read by the core when the FIFO is flushed is cancelled: it
                returns no symbols or status, updates no taps and changes no

@@ -126,10 +126,13 @@ Tap update
 For a block admitted with step code ``c`` from 1 to 15, for each bin ``k``:
 
 * ``Q = cm(conj(U[k]), E[k])``, exact;
-* ``W[k] = sat23(W[k] - rnd(Q, 31 - c))``, where ``W[k]`` on the right is the
+* ``W[k] = sat23(W[k] - rnd(Q, 20 - c))``, where ``W[k]`` on the right is the
   tap as it stands when the update reads it. A clip sets the saturation flag.
 
-A block with step code 0 leaves the taps unchanged. The update of the block in
+The shift of ``20 - c`` (19 down to 5) sets the loop gain per block. For a
+bin of a PAM4 block near full scale (``|U|`` about 2^10) the gain is about
+``0.75 2^-(20-c)``, so code 15 converges in about 40 blocks and code 1 is
+10^4 times slower. A block with step code 0 leaves the taps unchanged. The update of the block in
 slot ``s`` is used by the per-bin stage of every block in slot ``s + 6`` and
 later (D = 6).
 
