@@ -80,19 +80,27 @@ Configuration packets
 A packet is a unit with ``in_pkt`` high on its first beat. Beat 0 carries the
 header in ``in_data[79:56]``. Bits not named below are ignored.
 
-==========  ==========  ==========================================================
-Type        Header      Payload
-==========  ==========  ==========================================================
-1 settings  [79:76]=1,  beat 1 ``in_data[63:0]``: mask, bit ``k`` high passes
-            [75:72]     bin ``k``. Header [75:72]: step code, 0 stops adaptation
-            step code
-2 phase     [79:76]=2,  beat ``b``: ``in_data[27:0]`` is the entry of bin
-            [75] half,  ``32h+2b``, ``in_data[55:28]`` the entry of bin
-            [74] commit ``32h+2b+1``, where ``h`` is the half
-3 taps      [79:76]=3,  beat ``b``: ``in_data[45:0]`` is the tap of bin ``16q+b``,
-            [75:74] q   where ``q`` is the quarter
-4 status    [79:76]=4   none
-==========  ==========  ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Type
+     - Header fields
+     - Payload
+   * - 1 settings
+     - [79:76] = 1, [75:72] step code
+     - beat 1 ``in_data[63:0]`` is the mask, bit ``k`` high passes bin ``k``;
+       step code 0 stops adaptation
+   * - 2 phase
+     - [79:76] = 2, [75] half ``h``, [74] commit
+     - beat ``b``: ``in_data[27:0]`` is the entry of bin ``32h+2b`` and
+       ``in_data[55:28]`` the entry of bin ``32h+2b+1``
+   * - 3 taps
+     - [79:76] = 3, [75:74] quarter ``q``
+     - beat ``b``: ``in_data[45:0]`` is the tap of bin ``16q+b``
+   * - 4 status
+     - [79:76] = 4
+     - none
 
 A phase entry holds the real part in bits [13:0] and the imaginary part in bits
 [27:14], each signed with 12 fractional bits (1.0 is 4096). A tap holds the real
@@ -222,13 +230,16 @@ core_rst_n     Drops every admitted unit, flushes both FIFOs, clears the flags,
                code to 0, the mask to all bins and the active phase page to
                page 0. After release the engine writes the default taps
                (1 + 0j), both phase pages (1 + 0j), and admits no unit until
-               that is done. The slot counter starts at slot 0 in the first
-               cycle after the release, and the first unit can be admitted in
-               slot 3.
+               that is done (128 cycles). The slot counter starts at slot 0 in
+               the first cycle after the release, and the first unit can be
+               admitted in slot 4.
 fe_rst_n       Flushes the input FIFO, the unit being received included. A unit
                being read by the core when the FIFO is flushed is cancelled: it
                returns no symbols or status, updates no taps and changes no
-               setting. Taps, phase, mask, step code and flags are kept.
+               setting, except that a cancelled phase packet may leave part of
+               its shadow half written (the active page is never touched, so
+               a table is loaded again after an input reset). Taps, phase,
+               mask, step code and flags are kept.
 fec_rst_n      Flushes the output FIFO and the credit count. Every unit admitted
                before the flush writes no output. Taps, phase, mask, step code
                and flags are kept.

@@ -1,0 +1,123 @@
+#!/usr/bin/env bash
+# Builds and runs the control unit testbenches, their mutation runs and the RTL read check.
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${CTL_BUILD_DIR:-${TMPDIR:-/tmp}/fde-ctl}
+seeds=${CTL_SEEDS:-5}
+mkdir -p "$build"
+
+rtl=$root/rtl
+tests=$root/tests
+passed=0
+failed=0
+
+pass() { passed=$((passed + 1)); echo "PASS $1"; }
+miss() { failed=$((failed + 1)); echo "FAIL $1"; }
+
+# FILE LISTS
+inbuf_files=(
+  "$rtl/fde_pkg.sv" "$rtl/sync_cell.sv" "$rtl/reset_sync.sv"
+  "$rtl/mem/fakeregfile_64x64.sv" "$rtl/sram_rf64x64.sv" "$rtl/fde_inbuf.sv"
+  "$tests/ctl/inbuf_tb.sv"
+)
+outbuf_files=(
+  "$rtl/sync_cell.sv" "$rtl/reset_sync.sv"
+  "$rtl/mem/fakeregfile_32x46.sv" "$rtl/sram_rf32x46.sv" "$rtl/fde_outbuf.sv"
+  "$tests/ctl/outbuf_tb.sv"
+)
+smoke_files=(
+  "$rtl/fde_pkg.sv" "$tests/models/asap7_cells.sv"
+  "$rtl/clock_mux.sv" "$rtl/clock_gate.sv" "$rtl/sync_cell.sv" "$rtl/reset_sync.sv"
+  "$rtl/mem/fakeregfile_64x64.sv" "$rtl/sram_rf64x64.sv"
+  "$rtl/mem/fakeregfile_32x46.sv" "$rtl/sram_rf32x46.sv"
+  "$tests/ctl/datapath_standin.sv"
+  "$rtl/fde_inbuf.sv" "$rtl/fde_cfg.sv" "$rtl/fde_outbuf.sv" "$rtl/fde_engine.sv"
+  "$tests/ctl/engine_smoke_tb.sv"
+)
+
+# BUILD
+build_bench() {
+  local top=$1
+  shift
+  if verilator --binary --timing -j 4 --timescale 1ps/10fs -Wno-fatal -Wno-lint -Wno-style \
+      --Mdir "$build/$top" --top-module "$top" -o sim "$@" > "$build/$top.build.log" 2>&1; then
+    pass "build $top"
+  else
+    miss "build $top (see $build/$top.build.log)"
+  fi
+}
+
+# A run passes only on the closing line "1 passed, 0 failed" and exit code 0.
+run_bench() {
+  local top=$1
+  local label=$2
+  shift 2
+  local log=$build/$top.$label.log
+  if [ ! -x "$build/$top/sim" ]; then
+    miss "$top $label: no simulator"
+    return
+  fi
+  "$build/$top/sim" "$@" > "$log" 2>&1
+  local code=$?
+  if [ $code -eq 0 ] && grep -q "^1 passed, 0 failed" "$log"; then
+    pass "$top $label"
+  else
+    miss "$top $label (see $log)"
+  fi
+}
+
+# A mutation run must end in a failure reported by the bench itself.
+run_mutation() {
+  local top=$1
+  local label=$2
+  shift 2
+  local log=$build/$top.mutate.$label.log
+  if [ ! -x "$build/$top/sim" ]; then
+    miss "$top mutation $label: no simulator"
+    return
+  fi
+  "$build/$top/sim" "$@" > "$log" 2>&1
+  if grep -q "ERROR:" "$log" && grep -q "^0 passed, 1 failed" "$log"; then
+    pass "$top mutation $label caught"
+  else
+    miss "$top mutation $label not caught (see $log)"
+  fi
+}
+
+build_bench inbuf_tb "${inbuf_files[@]}"
+build_bench outbuf_tb "${outbuf_files[@]}"
+build_bench engine_smoke_tb "${smoke_files[@]}"
+
+# SEEDS
+for seed in $(seq 1 "$seeds"); do
+  run_bench inbuf_tb "seed$seed" "+verilator+seed+$seed"
+  run_bench outbuf_tb "seed$seed" "+verilator+seed+$seed"
+  run_bench engine_smoke_tb "seed$seed" "+verilator+seed+$seed"
+done
+
+# MUTATIONS
+for m in pair phase order ready async full framing reset_transfer; do
+  run_mutation inbuf_tb "$m" +verilator+seed+1 "+mutate=$m"
+done
+for m in order credit full link reset_present; do
+  run_mutation outbuf_tb "$m" +verilator+seed+1 "+mutate=$m"
+done
+for m in mask status taps gate release cancel; do
+  run_mutation engine_smoke_tb "$m" +verilator+seed+1 "+mutate=$m"
+done
+run_mutation engine_smoke_tb upd_ofs +verilator+seed+1 +upd_ofs=250
+
+# RTL READ
+if (cd "$build" && TMPDIR=/tmp yosys -q -l "$build/yosys.log" -p "read_slang $rtl/fde_pkg.sv \
+    $tests/ctl/yosys_stubs.sv $rtl/clock_mux.sv $rtl/clock_gate.sv $rtl/sync_cell.sv \
+    $rtl/reset_sync.sv $rtl/mem/fakeregfile_64x64.sv $rtl/sram_rf64x64.sv $rtl/fde_inbuf.sv \
+    $rtl/fde_cfg.sv $rtl/fde_outbuf.sv $rtl/fde_engine.sv --top fde_engine; \
+    hierarchy -check -top fde_engine; proc; stat" > /dev/null 2>&1); then
+  pass "yosys read of the control RTL"
+else
+  miss "yosys read of the control RTL (see $build/yosys.log)"
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
