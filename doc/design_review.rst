@@ -133,3 +133,69 @@ so.
        placed together; the skew script adds clock arrivals.
      - The project's Gray-bus skew script at SS and FF on the routed database
        (not yet run).
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found six more cases.
+All six held for the plan as it then stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - With the FIFO pointers cleared asynchronously, a core edge between the
+       clear of the read pointer and of the synchronized write pointer sees a
+       whole unit that does not exist, and admits it.
+     - high
+     - The core-side pointers, the admission request and the read sequence are
+       cleared by the same asynchronous group, and a unit admitted in that race
+       is cancelled. The ports keep their asynchronous fall (DR-05), since no
+       port may accept a transfer while the logic behind it is in reset; the
+       neighbour then loses a beat of a unit that the reset discards anyway.
+     - Bench run ``resets``; bounded proof of the input FIFO with free
+       synchronizer delays. Metastability of the race is argued, not proven.
+   * - SR-2
+     - 8 credits with a 30-cycle return allow at most 6 blocks in 7 slots.
+     - medium
+     - The interface states 16 credits for a 30-cycle return, from the whole
+       time between reservation and counted credit (plan, section Credit pool).
+     - Bench run ``workload`` at exactly 16 credits and 30 cycles.
+   * - SR-3
+     - The error-path clock gate, opened by the step-size token at the update,
+       stopped the error FFT of the blocks in front of it.
+     - medium
+     - The step code travels with every block; the gate opens when a block with
+       a nonzero code is admitted and closes after its last tap write. Slot
+       control stays outside the gate.
+     - Bench runs ``packets`` and ``workload``; datapath unit bench with the
+       gate stopped and restarted.
+   * - SR-4
+     - A credit for an old beat, arriving just after ``out_link_up`` rose, was
+       counted on top of the new pool.
+     - medium
+     - ``out_link_up`` stays low for 64 fec cycles after the output reset, and
+       the receiver returns no credit while it is low.
+     - Bench run ``linkup``; output unit bench (link-up after at least 64
+       edges).
+   * - SR-5
+     - An fe reset in the middle of a block's read let the block continue with
+       beats of another unit and update the taps from them.
+     - high
+     - The unit being read when the input FIFO is flushed is cancelled: no
+       symbols, no status, no tap update, no setting changed.
+     - Bench run ``resets``; control smoke bench (cancel disabled is caught).
+   * - SR-6
+     - A 64-bin phase page does not fit one 16-beat packet, and every packet
+       swapped the pages, so a whole new table was never active.
+     - medium
+     - A phase packet writes one half (32 bins) of the shadow page; only a
+       packet with the commit bit swaps the pages.
+     - Bench run ``packets``; golden case (two phase packets, the second with
+       commit).

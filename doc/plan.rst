@@ -172,6 +172,13 @@ read by slot ``s + 6`` at ``R + 192 + m``, 24 cycles after it, so D is exactly
 earlier, so consecutive updates chain. The loop from the first read to the
 last tap written is 252 cycles, against the bound of 257.
 
+The U writes (``S + 58 + m``) and the update's U reads (``S + 213 + m``) are
+155 cycles apart, an odd number, so banking the spectra by the parity of ``m``
+keeps a write and a read out of one macro in every cycle; banking by slot
+parity does not, since block ``s + 4`` writes its last bins while block ``s``
+reads its first. The update reads tap copy B at ``S + 217 + m``, 28 cycles after
+the previous block's write of that bin.
+
 The alignment step places ``q[32..63]`` in an 18-cycle register delay and reads
 ``q[16..31]`` from the error memory 18 cycles later than in the plan's first
 outline, so that the update lands at exactly R + 168 without a delay line on
@@ -238,7 +245,8 @@ taps               fakeregfile_32x46    4      one per half and copy; address k 
                                                the update, both written together
 spectra            fakeram7_128x64      4      one bin a word, ``U`` in bits [31:0];
                                                two per half, banked by the parity of the
-                                               slot, 8 blocks of 32 bins each
+                                               pair index ``m``; address = 16 x (slot mod
+                                               8) + m / 2, 8 blocks of 32 bins
 discard            fakeram7_64x28       4      two per path, alternate slots, one write
                                                slot and one read slot each; only kept
                                                samples are written

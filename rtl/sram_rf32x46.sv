@@ -1,0 +1,33 @@
+// Two-port 32x46 register file, write mask tied to all ones.
+module sram_rf32x46 #(
+  parameter bit SAME_CLOCK = 1'b0   // both ports on one clock: a read may not meet a write to its word
+) (
+  input  logic        wclk,
+  input  logic        we,
+  input  logic [4:0]  waddr,
+  input  logic [45:0] wdata,
+  input  logic        rclk,
+  input  logic        re,
+  input  logic [4:0]  raddr,
+  output logic [45:0] rdata
+);
+
+  fakeregfile_32x46 u_macro (
+    .wclk      (wclk),
+    .wen_in    (we),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  ({46{1'b1}}),
+    .rclk      (rclk),
+    .ren_in    (re),
+    .raddr_in  (raddr),
+    .rdata_out (rdata)
+  );
+
+  // ASSERTIONS
+  if (SAME_CLOCK) begin : g_same_clock
+    a_no_meet: assert property (@(posedge wclk) !(we === 1'b1 && re === 1'b1 && waddr === raddr))
+      else $error("sram_rf32x46: read and write of word %0d at one edge", waddr);
+  end
+
+endmodule

@@ -1,0 +1,37 @@
+// Single-port 64x28 memory with separate read and write requests.
+module sram_sp64x28 (
+  input  logic        clk,
+  input  logic        rst_n,     // qualifies the assertions only
+  input  logic        rd_req,
+  input  logic [5:0]  rd_addr,
+  input  logic        wr_req,
+  input  logic [5:0]  wr_addr,
+  input  logic [27:0] wdata,
+  output logic [27:0] rdata      // word read in the previous cycle, held until the next read
+);
+
+  logic       ce;
+  logic       we;
+  logic [5:0] addr;
+
+  assign ce   = rd_req || wr_req;
+  assign we   = wr_req;
+  assign addr = wr_req ? wr_addr : rd_addr;
+
+  fakeram7_64x28 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+  // ASSERTIONS
+  a_one_access: assert property (@(posedge clk) disable iff (!rst_n) !(rd_req && wr_req))
+    else $error("sram_sp64x28: read and write requested in one cycle");
+
+  a_known: assert property (@(posedge clk) disable iff (!rst_n) (ce === 1'b0 || ce === 1'b1))
+    else $error("sram_sp64x28: unknown chip enable");
+
+endmodule
