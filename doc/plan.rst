@@ -35,6 +35,19 @@ The FFT size N is the sizing parameter, 32 to 128. We build N = 64, the planned
 size. The first synthesis count and the choice made from it are recorded under
 Size below.
 
+Size
+~~~~
+
+The first synthesis of the whole engine at N = 64 (run ``r01-synth``, RTL of
+commit 4ce34b6) gave 81,726 cells, 17,350 of them registers, and 15,091 um2 of
+cells besides the 3,126 um2 of the 19 macros. That is above the 50,000 cells
+of the requirements. We keep N = 64 all the same, because it is the smallest
+size that meets the throughput: N = 32 gives 2(N-16)/N = 1.0 sample a cycle,
+32 new samples per 32 cycles against the required 48, and N = 128 is larger in
+every unit. Nothing was padded or cut to move the count. Most of the registers
+are the commutator delay lines (about 2,000 per transform) and the pipeline
+registers of the complex multipliers at 1 GHz.
+
 Arithmetic
 ----------
 

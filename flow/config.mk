@@ -1,0 +1,70 @@
+# PATHS
+export FDE_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FDE_BUILD ?= $(FDE_ROOT)/build/fde_engine
+export FDE_FLOW = $(FDE_ROOT)/flow
+FDE_MACROS = fakeram7_64x28 fakeram7_128x64 fakeregfile_32x46 fakeregfile_64x64
+
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = fde_engine
+export DESIGN_NICKNAME = fde_engine
+export SYNTH_NETLIST_FILES = $(FDE_BUILD)/synth/fde_engine.v
+export SDC_FILE = $(FDE_ROOT)/constraints/fde_engine.func.sdc
+export FDE_SDC_FUNC = $(FDE_ROOT)/constraints/fde_engine.func.sdc
+export FDE_SDC_SHIFT = $(FDE_ROOT)/constraints/fde_engine.shift.sdc
+export ADDITIONAL_LEFS = $(foreach m,$(FDE_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(FDE_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# LIBRARIES
+# The first flavour gives flops, clock buffers, taps and fill; logic may use all three.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Sequential and clock cells stay LVT, and DFFHQx4 has no scan twin. The platform assigns this
+# variable itself, so the project Makefile passes it on the command line.
+FDE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* \
+  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL \
+  DHL*_ASAP7_75t_R DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_R DLL*_ASAP7_75t_SL \
+  ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
+
+# FLOORPLAN
+-include $(FDE_BUILD)/floorplan/fde_engine.floorplan.mk
+export MACRO_PLACEMENT_TCL = $(FDE_BUILD)/floorplan/fde_engine.floorplan.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_FLOORPLAN_TCL = $(FDE_FLOW)/scan_swap.tcl
+export PDN_TCL = $(FDE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(FDE_FLOW)/pdn_check.tcl
+export FDE_SCAN_CHAINS = 16
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(FDE_BUILD)/floorplan/fde_engine.pins.tcl
+export PLACE_PINS_ARGS = -exclude top:* -exclude bottom:*
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FDE_FLOW)/scan_stitch.tcl
+export PLACE_DENSITY = 0.66
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export SETUP_SLACK_MARGIN = 0
+
+# CLOCK TREE
+# Port budgets follow the tree, so timing repair waits for the hook that reads the constraints again.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FDE_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(FDE_FLOW)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 5
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+export PRE_GLOBAL_ROUTE_TCL = $(FDE_FLOW)/modes.tcl

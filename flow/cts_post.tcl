@@ -1,0 +1,63 @@
+set block [ord::get_db_block]
+
+# MACRO CLOCK PINS
+# Each macro takes the leaf net of its own tree whose driver stands nearest to it.
+proc leaf_nets {root} {
+  set leaves {}
+  set queue [list $root]
+  set seen {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} { lappend queue $out }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      }
+    }
+    if {$registers} { lappend leaves $net }
+  }
+  return $leaves
+}
+
+foreach record $::fde_macro_clocks {
+  lassign $record name pin root_name
+  set inst [$block findInst $name]
+  set root [$block findNet $root_name]
+  set best $root
+  set best_distance inf
+  lassign [$inst getLocation] mx my
+  foreach net [leaf_nets $root] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $mx) + abs($dy - $my)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  [$inst findITerm $pin] connect $best
+}
+puts "cts: [llength $::fde_macro_clocks] macro clock pins back on the register trees"
+
+# CONSTRAINTS
+# Read again, so that port budgets follow the trees.
+set ::clock_tree_built 1
+source $::env(FDE_FLOW)/modes.tcl
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,29 @@
+# GLOBAL CONNECTIONS
+add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
+
+# CORE GRID
+define_pdn_grid -name {core} -voltage_domains {CORE} -pins {M7}
+add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -followpins
+add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -followpins
+add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.3}
+add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
+add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -pitch {5.4} -offset {2.0}
+add_pdn_connect -grid {core} -layers {M1 M2}
+add_pdn_connect -grid {core} -layers {M2 M5}
+add_pdn_connect -grid {core} -layers {M5 M6}
+# V6 cuts at the default pitch stand 34 nm apart where the rule deck wants 45.
+add_pdn_connect -grid {core} -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+# MACRO GRIDS
+# M5 at 1.92 um over every macro gives each rail at least three straps across the 5.9 um supply
+# pins of the smallest regfile. M6 at 2.16 um over the macro carries their current up to M7,
+# where the core pitch alone left the worst drop of the block at a regfile.
+define_pdn_grid -name {macros} -voltage_domains {CORE} -macro -default -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid {macros} -layer {M5} -width {0.12} -pitch {1.92} -offset {0.36}
+add_pdn_stripe -grid {macros} -layer {M6} -width {0.288} -pitch {2.16} -offset {0.5}
+add_pdn_connect -grid {macros} -layers {M4 M5}
+add_pdn_connect -grid {macros} -layers {M5 M6}
+add_pdn_connect -grid {macros} -layers {M6 M7} -cut_pitch {0.08 0.08}
