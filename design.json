@@ -84,7 +84,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=golden +case=golden +seed=2",
+      "+test=golden +case=step +seed=3",
+      "+test=golden +case=flags +seed=4",
+      "+test=packets +seed=5",
+      "+test=tapstep +seed=6",
+      "+test=credits +seed=7",
+      "+test=resets_fe +seed=8",
+      "+test=resets_core +seed=9",
+      "+test=resets_fec +seed=10",
+      "+test=linkup +seed=11",
+      "+test=malformed +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,66 @@
+#!/bin/sh
+# Builds the top-level testbench in Verilator and runs every run of tb/README.rst.
+# FDE_BENCH_BUILD sets the build folder, FDE_DUT_FILES replaces the design sources.
+set -u
+cd "$(dirname "$0")/.." || exit 2
+build=${FDE_BENCH_BUILD:-build/bench}
+mkdir -p "$build" || exit 2
+
+if [ -n "${FDE_DUT_FILES:-}" ]; then
+    dut=$FDE_DUT_FILES
+else
+    dut="rtl/fde_pkg.sv $(ls rtl/*.sv rtl/mem/*.sv | grep -v '^rtl/fde_pkg.sv$' | tr '\n' ' ')"
+    [ -f tests/models/asap7_cells.sv ] && dut="$dut tests/models/asap7_cells.sv"
+fi
+
+echo "building in $build"
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 \
+        --top-module fde_tb -Mdir "$build" -o simv \
+        $dut tb/fde_ref_pkg.sv tb/fde_bench_pkg.sv tb/fde_tb.sv > "$build/build.log" 2>&1; then
+    grep -E '%Error' "$build/build.log" | head -20
+    echo "BUILD FAIL"
+    exit 1
+fi
+
+runs="workload:+test=workload +seed=1
+golden:+test=golden +case=golden +seed=2
+golden_step:+test=golden +case=step +seed=3
+golden_flags:+test=golden +case=flags +seed=4
+packets:+test=packets +seed=5
+tapstep:+test=tapstep +seed=6
+credits:+test=credits +seed=7
+resets_fe:+test=resets_fe +seed=8
+resets_core:+test=resets_core +seed=9
+resets_fec:+test=resets_fec +seed=10
+linkup:+test=linkup +seed=11
+malformed:+test=malformed +seed=12"
+
+echo "$runs" | while IFS=: read -r name args; do
+    log="$build/$name.log"
+    start=$(date +%s.%N)
+    # shellcheck disable=SC2086
+    timeout 300 "$build/simv" $args +period_ns=1.0 > "$log" 2>&1
+    rc=$?
+    secs=$(echo "$(date +%s.%N) - $start" | bc)
+    # Verilator appends its own report lines, which start with "- "
+    last=$(grep -v '^- ' "$log" | tail -n 1)
+    if [ $rc -eq 0 ] && [ "$last" = "BENCH PASS" ] && \
+       ! grep -qE 'BENCH FAIL|%Error|Assertion failed|ERROR' "$log"; then
+        verdict=PASS
+    else
+        verdict=FAIL
+    fi
+    grep '^FIGURE' "$log"
+    printf '%-13s %s  %6.2f s  rc %s\n' "$name" "$verdict" "$secs" "$rc"
+    [ $verdict = FAIL ] && grep -m 5 'ERROR' "$log" | cut -c1-160
+    [ $verdict = PASS ] || echo fail >> "$build/failed.$$"
+done
+
+if [ -f "$build/failed.$$" ]; then
+    failed=$(wc -l < "$build/failed.$$")
+    rm -f "$build/failed.$$"
+    echo "$failed run(s) failed"
+    exit 1
+fi
+echo "all runs passed"
+exit 0
