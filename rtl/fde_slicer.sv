@@ -118,12 +118,23 @@ module fde_slicer
   assign block = (slot_cycle >= 5'(PHASE)) ? tok[AGE] : tok[AGE+1];
   assign i     = pos_b_q;
 
+  // Constant slices, since one synthesis reader lost the indexed part-select on the array.
   always_ff @(posedge clk) begin
     if (!i[0] && !i[4]) begin
-      acc_q[0][8*i[2:1] +: 8] <= byte_q[0];
+      case (i[2:1])
+        2'd0: acc_q[0][7:0] <= byte_q[0];
+        2'd1: acc_q[0][15:8] <= byte_q[0];
+        2'd2: acc_q[0][23:16] <= byte_q[0];
+        default: acc_q[0][31:24] <= byte_q[0];
+      endcase
     end
     if (!i[0]) begin
-      acc_q[1][8*i[2:1] +: 8] <= byte_q[1];
+      case (i[2:1])
+        2'd0: acc_q[1][7:0] <= byte_q[1];
+        2'd1: acc_q[1][15:8] <= byte_q[1];
+        2'd2: acc_q[1][23:16] <= byte_q[1];
+        default: acc_q[1][31:24] <= byte_q[1];
+      endcase
     end
     if (i == 5'd7) begin
       hold2_q <= acc_q[1];
