@@ -4,6 +4,7 @@ set chain_count $::env(FDE_SCAN_CHAINS)
 set bands 8
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 
 # CLOCK TREES
 # A tree is named by the cell or port at its root, found through buffers and clock gates.
@@ -153,7 +154,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   place_beside $gate $previous
   [$gate findITerm A] connect $source
   [$gate findITerm B] connect $test_mode
-  [$gate findITerm Y] connect [free_output $block "scan_out\[$chain\]"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $gated
+
+  # Sign-off wants a buffer at every switching port, so the gate drives the port through one.
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  place_beside $buffer $previous
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect [free_output $block "scan_out\[$chain\]"]
 }
 
 set longest [tcl::mathfunc::max {*}$lengths]

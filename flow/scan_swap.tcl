@@ -52,3 +52,21 @@ foreach entry $flops {
   incr swapped
 }
 puts "scan swap: $swapped flops swapped to their scan twins"
+
+# CLOCK PORT BUFFERS
+# Sign-off wants a buffer at every switching port; the clock ports otherwise meet the root muxes.
+set clock_buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+foreach port {core_clk fe_clk fec_clk scan_clk} {
+  set outside [[$block findBTerm $port] getNet]
+  set inside [odb::dbNet_create $block "${port}_buffered"]
+  $inside setSigType CLOCK
+  set loads [$outside getITerms]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inside
+  }
+  set buffer [odb::dbInst_create $block $clock_buffer_master "${port}_port_buffer"]
+  [$buffer findITerm A] connect $outside
+  [$buffer findITerm Y] connect $inside
+}
+puts "port buffers: clock inputs buffered"

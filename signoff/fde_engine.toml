@@ -1,4 +1,4 @@
-include = "signoff/fde_engine.limits.toml"
+include = ["signoff/fde_engine.limits.toml", "signoff/fde_engine.sources.toml"]
 design = "design.json"
 
 [files]
@@ -38,3 +38,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1) where a scan chain passes from one clock tree to another"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_inbuf.write_gray", "u_inbuf.read_gray", "u_outbuf.write_gray", "u_outbuf.read_gray", "u_outbuf.credit_gray", "u_inbuf.error_toggle"]
+reason = "FIFO pointers and the credit total cross in Gray code, one bit changing per step; a framing error crosses as a toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fe_rst_n", "fec_rst_n"]
+modes = ["func"]
+reason = "each raw reset enters only reset synchronizers: asynchronous assertion, synchronous release"

@@ -1,0 +1,65 @@
+Integration notes
+=================
+
+The engine is one flat hard block, ``fde_engine``, placed 36 times per lane.
+These notes give what the lane's integration needs beyond the interface
+specification.
+
+Outline and pins
+----------------
+
+================  ===========================================================
+Item              Value
+================  ===========================================================
+die               251.64 x 125.82 um (2:1); core 243.0 x 121.5 um, inset
+                  4.32 um east and west and 2.16 um north and south
+west edge         clocks, resets, ``test_mode``, scan ports and the input
+                  port (``in_*``)
+east edge         the output port (``out_*``)
+north and south   no signal pins; the engines abut, and the supply straps run
+                  across
+routing           signals on M2 to M7; the parent routes above M7
+================  ===========================================================
+
+Power
+-----
+
+The block's supply pins are its M7 straps, VDD and VSS each at a 5.4 um pitch.
+The parent joins them from M8 straps that run east to west at a 20 um pitch per
+net (VDD at 10 um above the lower die edge and every 20 um, VSS at 20 um and
+every 20 um). The block's IR drop is signed off with sources at exactly those
+crossings (``signoff/fde_engine.sources.toml``, written by
+``scripts/power_sources.py`` from the routed layout). With another M8 pitch the
+drop changes and must be analysed again. The drops of the block and the parent
+add, so the parent's own budget is what remains of 2% after the block's figure
+in the README.
+
+Clocks and resets
+-----------------
+
+Each functional clock enters through a port buffer and a clock mux that selects
+``scan_clk`` while ``test_mode`` is 1. The insertion delays measured on the
+routed block are in the README's targets table; the parent's clock tree should
+balance the engines' clock ports against each other, since nothing inside the
+engine is timed against another engine.
+
+The three resets are asynchronous and may be asserted and released in any order.
+Their minimum lengths are given in the interface specification (section Resets).
+``test_mode`` is static and must be 0 in function.
+
+Credit link
+-----------
+
+The receiver on the output side must grant at least 16 credits after each rise
+of ``out_link_up`` and return each credit within 30 ``fec_clk`` cycles of taking
+the beat for the engine to keep full rate, and must return every credit within
+64 cycles for the link-up rule to hold (interface, sections Output port and Full
+rate).
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/fde_engine/views``: the GDS,
+the LEF abstract, Liberty timing views for the slow, typical and fast corners
+(each written in a session with that corner alone, from constraints without
+driving cells), the netlist, SPEF and the SDC of the functional and shift modes.
