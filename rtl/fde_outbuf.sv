@@ -151,6 +151,8 @@ module fde_outbuf (
       out_link_up  <= 1'b0;
       read_tag     <= 1'b0;
       out_valid    <= 1'b0;
+      out_sob      <= 1'b0;
+      out_status   <= 1'b0;
     end else begin
       credit_in   <= out_credit & out_link_up;
       credit_gray <= to_gray_credit(credit_total);
@@ -168,14 +170,16 @@ module fde_outbuf (
         link_count <= link_count + 7'd1;
         out_link_up <= link_count == 7'd63;
       end
+      if (read_tag) begin
+        out_status <= read_data[33];
+        out_sob    <= read_data[32];
+      end
     end
   end
 
   always_ff @(posedge fec_clk) begin
     if (read_tag) begin
-      out_status <= read_data[33];
-      out_sob    <= read_data[32];
-      out_data   <= read_data[31:0];
+      out_data <= read_data[31:0];
     end
   end
 
