@@ -116,9 +116,12 @@ so.
      - The IR check fed every M7 strap, which hid the drop of a regfile at the
        stock M5 pitch.
      - medium
-     - Sources at the parent's M8 crossings (20 um pitch); M5 at about 2 um over
-       every macro.
-     - ``signoff run --only ir`` on the first routed grid (not yet run).
+     - Sources at the parent's M8 crossings; M5 at about 2 um over every
+       macro. The first routed grid read 6.2% with a 20 um parent pitch, so the
+       parent pitch became 10 um and M5 was halved (plan, section Floorplan
+       and power).
+     - ``signoff run`` check ir on the routed layout (runs r05-signoff and
+       r07-signoff).
    * - DR-13
      - The outline was sized from pre-scan cells, so placement would start near
        60%.

@@ -25,9 +25,9 @@ Power
 -----
 
 The block's supply pins are its M7 straps, VDD and VSS each at a 5.4 um pitch.
-The parent joins them from M8 straps that run east to west at a 20 um pitch per
-net (VDD at 10 um above the lower die edge and every 20 um, VSS at 20 um and
-every 20 um). The block's IR drop is signed off with sources at exactly those
+The parent joins them from M8 straps that run east to west at a 10 um pitch per
+net (VDD at 2.5 um above the lower die edge and every 10 um, VSS at 7.5 um and
+every 10 um). The block's IR drop is signed off with sources at exactly those
 crossings (``signoff/fde_engine.sources.toml``, written by
 ``scripts/power_sources.py`` from the routed layout). With another M8 pitch the
 drop changes and must be analysed again. The drops of the block and the parent

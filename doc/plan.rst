@@ -319,7 +319,10 @@ leaf               50        40        40
 total              350       230       330
 =================  ========  ========  =========
 
-Flops and clock buffers are LVT. The only clock gate in the datapath stops the
+Flops are LVT and the clock buffers SLVT. With LVT buffers the core tree reached
+395.6 ps at its latest sink at SS (own checks of run r05-signoff's layout),
+and the few hundred clock buffers cost little of the 28% SLVT budget. The only
+clock gate in the datapath stops the
 error path (error memory control, error FFT and update) while no block in flight
 adapts; it opens when a block with a nonzero step code is admitted and closes
 after the last such block has written its taps.
@@ -348,11 +351,20 @@ per-bin stage (north) and the update (south), the west column in MY and the
 east column in R0. Macros sit flush with a core edge or at least 14 um from it,
 with 2 um halos, and channels between macros carry soft blockages.
 
-The grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps that are the
-block's supply pins. Over each macro the M5 straps are at about 2 um pitch.
-Signals route on M2 to M7. The static drop is held to 2% per rail with 1.5 mW
-added for each single-port macro and 2.5 mW for each two-clock macro, fed at the
-crossings of the parent's M8 straps (20 um pitch) with the block's M7 straps.
+The grid uses M1 and M2 rails, M5 straps at 2.7 um, M6 straps at 5.4 um and
+M7 straps at 5.4 um that are the block's supply pins. Over each macro the M5
+straps are at 0.96 um and M6 at 2.16 um. Signals route on M2 to M7. The static
+drop is held to 2% per rail with 1.5 mW added for each single-port macro and
+2.5 mW for each two-clock macro, fed at the crossings of the parent's M8 straps
+with the block's M7 straps.
+
+The parent's M8 pitch is 10 um per net (VDD at 2.5 um above the block's lower
+edge and every 10 um, VSS 5 um from it), not the 20 um first planned. The block
+draws about 180 mW in 0.032 mm2, and a regfile next to the north or south edge
+sits up to 20 um along an M7 strap from a 20 um-pitch feed: run r05-signoff read
+6.2% on VSS at the update's tap regfile. A trial of the same layout fed every
+2 um still read 1.3%, which is the drop below M7, so both the feed pitch and the
+M5 pitch were halved.
 
 Credit pool
 -----------

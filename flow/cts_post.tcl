@@ -28,26 +28,43 @@ proc leaf_nets {root} {
   return $leaves
 }
 
+# A macro's clock pins load a leaf far more than a flop does, so each macro gets a buffer of its own
+# beside its pins, fed from the nearest leaf: the flops on that leaf keep their clock slew.
+set macro_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set macro_buffers {}
 foreach record $::fde_macro_clocks {
   lassign $record name pin root_name
   set inst [$block findInst $name]
-  set root [$block findNet $root_name]
-  set best $root
-  set best_distance inf
-  lassign [$inst getLocation] mx my
-  foreach net [leaf_nets $root] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [[$driver getInst] getLocation] dx dy
-    set distance [expr {abs($dx - $mx) + abs($dy - $my)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+  set key "$name $root_name"
+  if {![dict exists $macro_buffers $key]} {
+    set root [$block findNet $root_name]
+    set best $root
+    set best_distance inf
+    lassign [$inst getLocation] mx my
+    foreach net [leaf_nets $root] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [[$driver getInst] getLocation] dx dy
+      set distance [expr {abs($dx - $mx) + abs($dy - $my)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
     }
+    set index [dict size $macro_buffers]
+    set buffer [odb::dbInst_create $block $macro_buffer_master "macro_clock_buffer_$index"]
+    set clock [odb::dbNet_create $block "macro_clock_$index"]
+    $clock setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $clock
+    set box [[$inst findITerm $pin] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    dict set macro_buffers $key $clock
   }
-  [$inst findITerm $pin] connect $best
+  [$inst findITerm $pin] connect [dict get $macro_buffers $key]
 }
-puts "cts: [llength $::fde_macro_clocks] macro clock pins back on the register trees"
+puts "cts: [llength $::fde_macro_clocks] macro clock pins back on the register trees through [dict size $macro_buffers] buffers"
 
 # CONSTRAINTS
 # Read again, so that port budgets follow the trees.

@@ -8,7 +8,8 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 define_pdn_grid -name {core} -voltage_domains {CORE} -pins {M7}
 add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -followpins
 add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -followpins
-add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.3}
+# M5 at 2.7 um keeps the rail current's run on the thin M1 and M2 rails short.
+add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.7} -offset {0.3}
 add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
 add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -pitch {5.4} -offset {2.0}
 add_pdn_connect -grid {core} -layers {M1 M2}
@@ -18,11 +19,11 @@ add_pdn_connect -grid {core} -layers {M5 M6}
 add_pdn_connect -grid {core} -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # MACRO GRIDS
-# M5 at 1.92 um over every macro gives each rail at least three straps across the 5.9 um supply
+# M5 at 0.96 um over every macro gives each rail at least six straps across the 5.9 um supply
 # pins of the smallest regfile. M6 at 2.16 um over the macro carries their current up to M7,
 # where the core pitch alone left the worst drop of the block at a regfile.
 define_pdn_grid -name {macros} -voltage_domains {CORE} -macro -default -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid {macros} -layer {M5} -width {0.12} -pitch {1.92} -offset {0.36}
+add_pdn_stripe -grid {macros} -layer {M5} -width {0.12} -pitch {0.96} -offset {0.36}
 add_pdn_stripe -grid {macros} -layer {M6} -width {0.288} -pitch {2.16} -offset {0.5}
 add_pdn_connect -grid {macros} -layers {M4 M5}
 add_pdn_connect -grid {macros} -layers {M5 M6}

@@ -55,7 +55,7 @@ puts "scan swap: $swapped flops swapped to their scan twins"
 
 # CLOCK PORT BUFFERS
 # Sign-off wants a buffer at every switching port; the clock ports otherwise meet the root muxes.
-set clock_buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set clock_buffer_master [$db findMaster BUFx4_ASAP7_75t_SL]
 foreach port {core_clk fe_clk fec_clk scan_clk} {
   set outside [[$block findBTerm $port] getNet]
   set inside [odb::dbNet_create $block "${port}_buffered"]
