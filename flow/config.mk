@@ -46,6 +46,7 @@ export FDE_SCAN_CHAINS = 16
 export PRE_IO_PLACEMENT_TCL = $(FDE_BUILD)/floorplan/fde_engine.pins.tcl
 export PLACE_PINS_ARGS = -exclude top:* -exclude bottom:*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FDE_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FDE_FLOW)/place_post.tcl
 export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -51,11 +51,21 @@ foreach record $::fde_macro_clocks {
         set best_distance $distance
       }
     }
+    # The macro buffer stands in for a leaf buffer, so it takes the net that feeds the nearest
+    # leaf's driver: the macro pins then arrive with the registers, not a buffer after them.
+    set feed $best
+    set driver [$best getFirstOutput]
+    if {$driver ne "NULL"} {
+      set input [[$driver getInst] findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set feed [$input getNet]
+      }
+    }
     set index [dict size $macro_buffers]
     set buffer [odb::dbInst_create $block $macro_buffer_master "macro_clock_buffer_$index"]
     set clock [odb::dbNet_create $block "macro_clock_$index"]
     $clock setSigType CLOCK
-    [$buffer findITerm A] connect $best
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $clock
     set box [[$inst findITerm $pin] getBBox]
     $buffer setLocation [$box xMin] [$box yMin]

@@ -162,6 +162,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   place_beside $buffer $previous
   [$buffer findITerm A] connect $gated
   [$buffer findITerm Y] connect [free_output $block "scan_out\[$chain\]"]
+  $buffer setDoNotTouch 1
 }
 
 set longest [tcl::mathfunc::max {*}$lengths]

@@ -68,5 +68,8 @@ foreach port {core_clk fe_clk fec_clk scan_clk} {
   set buffer [odb::dbInst_create $block $clock_buffer_master "${port}_port_buffer"]
   [$buffer findITerm A] connect $outside
   [$buffer findITerm Y] connect $inside
+
+  # Timing-driven placement removes every buffer first; this one is held until placement is done.
+  $buffer setDoNotTouch 1
 }
 puts "port buffers: clock inputs buffered"
