@@ -22,7 +22,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FDE
   'DONT_USE_CELLS=$$(FDE_DONT_USE)' $(FLOW_TOOL_ARGS)
 WRITE_DEF = FDE_ODB=$(1) FDE_DEF=$(2) $(PNR_CMD) flow/write_def.tcl
 
-.PHONY: all synth floorplan place cts route final gds views signoff early check-floorplan ci-flow ci versions FORCE
+.PHONY: all synth floorplan place cts route final gds views signoff early check-floorplan ci-flow ci formal versions FORCE \
+  equiv-synth equiv-place equiv-final ci-signoff
 all: place
 
 # INPUT DIGESTS
@@ -66,7 +67,7 @@ $(B)/floorplan/fde_engine.odb: $(B)/floorplan/inputs.sha
 # Global placement, scan stitching, timing repair and legal placement; the report times the
 # placed design at the slow corner and estimates congestion from global routes.
 PLACE_FILES = $(B)/floorplan/fde_engine.odb $(B)/floorplan/fde_engine.pins.tcl $(CONFIG) \
-  flow/scan_stitch.tcl flow/report_place.tcl
+  flow/scan_stitch.tcl flow/place_post.tcl flow/report_place.tcl
 $(eval $(call digest,place,$(PLACE_FILES),,$(B)/floorplan/fde_engine.odb))
 place: $(B)/place/fde_engine.def
 $(B)/place/fde_engine.def: $(B)/place/inputs.sha
@@ -136,9 +137,16 @@ $(B)/views/done: $(B)/views/inputs.sha
 	touch $@
 
 # SIGN-OFF
-signoff:
+# The whole sign-off: every stage to GDS and the views, the sign-off command, the project's own
+# checks and the equivalence of the routed netlist. The feed points are written from the routed
+# layout and must equal the committed ones.
+signoff: $(B)/final/fde_engine.gds $(B)/views/done
 	test -f signoff/fde_engine.toml || { echo "signoff/fde_engine.toml is missing"; exit 1; }
+	$(PYTHON) scripts/power_sources.py --def $(B)/final/fde_engine.def --out $(B)/sources.toml
+	cmp $(B)/sources.toml signoff/fde_engine.sources.toml
 	signoff run signoff/fde_engine.toml
+	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory equiv-final
 
 early: $(B)/place/fde_engine.def
 	test -f signoff/fde_engine.toml || { echo "signoff/fde_engine.toml is missing"; exit 1; }
@@ -154,8 +162,105 @@ ci-flow: check-floorplan
 	  --config $(CONFIG) --floorplan $(B)/floorplan/fde_engine.floorplan.mk
 	if [ -f signoff/fde_engine.toml ]; then $(MAKE) early; else echo "early sign-off not run: signoff/fde_engine.toml is missing"; fi
 
-# The layout's part of continuous integration; the other suites join this target.
-ci: ci-flow
+# EQUIVALENCE
+# The RTL is proved equal to the netlist of synthesis once for each netlist, and each netlist of
+# the layout equal to that of synthesis. The placed netlist is the last one of continuous
+# integration, the routed one the delivery.
+EQUIV_DIR = $(B)/equiv
+EQUIV_REF = $(EQUIV_DIR)/reference/fde_engine.v
+EQUIV_TOOLS = tools/equiv.mk tools/equiv_prepare.py
+$(EQUIV_REF): $(B)/synth/fde_engine.v $(EQUIV_TOOLS)
+	mkdir -p $(@D)
+	$(EQUIV_REF_CMD) -o $@ --findings $(@D)/findings.txt $(RTL) > $(@D)/reference.log 2>&1 \
+	  || { tail -20 $(@D)/reference.log; exit 1; }
+
+equiv-synth: $(EQUIV_DIR)/synth.passed
+$(EQUIV_DIR)/synth.passed: $(EQUIV_REF) $(B)/synth/fde_engine.v $(EQUIV_TOOLS)
+	rm -f $@
+	$(call EQUIV_CHECK,$(EQUIV_DIR)/synth,$(call EQUIV_FROM_RTL,$(EQUIV_REF),$(B)/synth/stages),$(B)/synth/fde_engine.v)
+	touch $@
+
+equiv-place: $(B)/place/fde_engine.def $(EQUIV_DIR)/synth.passed
+	EQUIV_ODB=$(B)/place/fde_engine.odb EQUIV_NETLIST=$(EQUIV_DIR)/fde_engine.place.v \
+	  $(EQUIV_NETLIST_CMD) > $(EQUIV_DIR)/place_netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/place_netlist.log; exit 1; }
+	$(call EQUIV_CHECK,$(EQUIV_DIR)/place,$(call EQUIV_FROM_NETLIST,$(B)/synth/fde_engine.v),$(EQUIV_DIR)/fde_engine.place.v)
+
+equiv-final: $(B)/final/fde_engine.odb $(EQUIV_DIR)/synth.passed
+	$(call EQUIV_CHECK,$(EQUIV_DIR)/final,$(call EQUIV_FROM_NETLIST,$(B)/synth/fde_engine.v),$(B)/final/fde_engine.v)
+
+# CONTINUOUS INTEGRATION
+# The suites run in order and the first failure ends the run. Each result and time is added to
+# results.txt, which the summary counts.
+CI_DIR = $(BUILD)/ci
+CI_SIGNOFF = signoff run signoff/fde_engine.toml --only lock,design,bench,mutants -j $(NUM_CORES) \
+  --out $(BUILD)/signoff/ci
+CI_SUMMARY = echo "$$(grep -c '^PASS' $(CI_DIR)/results.txt) passed, $$(grep -c '^FAIL' $(CI_DIR)/results.txt) failed"
+
+# $(1) suite, $(2) command
+define ci_suite
+	@echo "CI $(1): $(2)"; start=$$(date +%s); \
+	if $(2); then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$verdict $(1) $$(( $$(date +%s) - start )) s" | tee -a $(CI_DIR)/results.txt; \
+	[ $$verdict = PASS ] || { $(CI_SUMMARY); exit 1; }
+endef
+
+# The partial sign-off passes on exit code 0, the verdict SIGNOFF PARTIAL and no line that
+# starts with FAIL.
+ci-signoff:
+	mkdir -p $(CI_DIR)
+	$(CI_SIGNOFF) > $(CI_DIR)/signoff.log 2>&1; code=$$?; cat $(CI_DIR)/signoff.log; \
+	  [ $$code -eq 0 ] && tail -n 1 $(CI_DIR)/signoff.log | grep -q '^SIGNOFF PARTIAL ' \
+	  && ! grep -q '^FAIL' $(CI_DIR)/signoff.log
+
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && : > $(CI_DIR)/results.txt
+	$(call ci_suite,model,$(PYTHON) -m pytest -q model)
+	$(call ci_suite,unit,$(MAKE) -C tests/unit all negative WORK=$(BUILD)/unit)
+	$(call ci_suite,control,CTL_BUILD_DIR=$(BUILD)/ctl bash tests/ctl/run.sh)
+	$(call ci_suite,signoff,$(MAKE) --no-print-directory ci-signoff)
+	$(call ci_suite,flow,$(MAKE) --no-print-directory ci-flow)
+	$(call ci_suite,equivalence,$(MAKE) --no-print-directory equiv-place)
+	@$(CI_SUMMARY)
+
+# FORMAL
+# The FIFO proofs take about 13 minutes and four of them end undecided (tests/formal/README.rst),
+# so they run outside continuous integration and stand as a listed miss.
+formal:
+	FORMAL_BUILD_DIR=$(BUILD)/formal FORMAL_JOBS=$(NUM_CORES) bash tests/formal/run.sh
+
+# OWN CHECKS
+# Targets that sign-off does not measure, on the routed results: clock trees and crossing buses
+# (SS, TT, FF), hold at TT in both modes, cell shares, starting utilization, the scan shift and
+# unknowns after reset. Three timing sessions run beside the other checks, one thread each.
+OWN_BUILD ?= $(B)/own
+OWN_SPEF ?= $(ORFS_RESULTS)/6_final.spef
+OWN_NETLIST ?= $(B)/final/fde_engine.v
+OWN_CELLS_ARGS ?=
+OWN_TIMING = OWN_DEF=$(B)/final/fde_engine.def OWN_SPEF=$(OWN_SPEF) openroad -no_init -exit -threads 1 scripts/own_timing.tcl
+OWN_SDC = $(FDE_ROOT)/constraints/fde_engine.$(1).sdc
+OWN_RUN = { $(2) > $(OWN_BUILD)/$(1).log 2>&1; echo $$? > $(OWN_BUILD)/$(1).rc; }
+
+.PHONY: own-checks
+own-checks:
+	@mkdir -p $(OWN_BUILD) && rm -f $(OWN_BUILD)/*.rc
+	@for corner in ss tt ff; do \
+	  $(call OWN_RUN,timing_$${corner}_func,OWN_CORNER=$$corner OWN_MODE=func OWN_SDC=$(call OWN_SDC,func) $(OWN_TIMING)) & \
+	done; \
+	$(call OWN_RUN,cells,$(PYTHON) scripts/own_cells.py --final-def $(B)/final/fde_engine.def \
+	  --floorplan-def $(B)/floorplan/fde_engine.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --repair-logs $(wildcard $(B)/orfs/logs/asap7/fde_engine/base/*.log) $(OWN_CELLS_ARGS)); \
+	$(call OWN_RUN,scan,SIM_CMD='$(SIM_CMD) --threads 1' tests/scan/run.sh $(OWN_NETLIST) $(OWN_BUILD)/scan); \
+	$(call OWN_RUN,xprop_rtl,SIM_CMD='$(SIM_CMD) --threads 1' tests/xprop/run.sh rtl $(OWN_BUILD)/xprop_rtl); \
+	$(call OWN_RUN,xprop_netlist,SIM_CMD='$(SIM_CMD) --threads 1' tests/xprop/run.sh $(OWN_NETLIST) $(OWN_BUILD)/xprop_netlist); \
+	$(call OWN_RUN,timing_tt_shift,OWN_CORNER=tt OWN_MODE=shift OWN_SDC=$(call OWN_SDC,shift) $(OWN_TIMING)); \
+	wait
+	@failed=0; \
+	for check in timing_ss_func timing_tt_func timing_ff_func timing_tt_shift cells scan xprop_rtl xprop_netlist; do \
+	  grep -h -E '^(FIGURE|MISS) ' $(OWN_BUILD)/$$check.log; \
+	  rc=$$(cat $(OWN_BUILD)/$$check.rc 2>/dev/null || echo missing); \
+	  if [ "$$rc" = 0 ]; then echo "PASS $$check"; else echo "FAIL $$check (exit $$rc, $(OWN_BUILD)/$$check.log)"; failed=1; fi; \
+	done; \
+	exit $$failed
 
 versions:
 	@$(TOOL_VERSIONS)

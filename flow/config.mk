@@ -61,7 +61,9 @@ export CTS_CLUSTER_DIAMETER = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FDE_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(FDE_FLOW)/cts_post.tcl
-export HOLD_SLACK_MARGIN = 5
+# Sign-off read one macro input 6 ps worse in hold than the flow did with a 5 ps margin (run
+# r09-signoff), so the margin is 12 ps.
+export HOLD_SLACK_MARGIN = 12
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
