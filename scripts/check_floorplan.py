@@ -208,8 +208,8 @@ def trace_chains(design, masters):
                     queue.append(drivers.get((inst, "Y")))
         return None, 0
 
-    def ends_at(net, port):
-        """Whether the net reaches the AND gate that drives the port, through buffers and inverters."""
+    def through_buffers(net):
+        """The net and every net that it drives through buffers and inverters."""
         queue = [net]
         visited = set()
         while queue:
@@ -219,10 +219,17 @@ def trace_chains(design, masters):
             visited.add(current)
             for inst, pin in loads.get(current, []):
                 master = design["components"][inst]["master"]
-                if master.startswith("AND") and drivers.get((inst, "Y")) == port_nets.get(port):
-                    return True
                 if pin == "A" and re.match(r"^(BUF|HB|INV)", master):
                     queue.append(drivers.get((inst, "Y")))
+        return visited
+
+    def ends_at(net, port):
+        """Whether the net reaches the AND gate that drives the port, through buffers on both sides."""
+        for current in through_buffers(net):
+            for inst, pin in loads.get(current, []):
+                master = design["components"][inst]["master"]
+                if master.startswith("AND") and port_nets.get(port) in through_buffers(drivers.get((inst, "Y"))):
+                    return True
         return False
 
     lengths = []
