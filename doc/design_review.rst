@@ -102,8 +102,9 @@ so.
      - high
      - Insertion budget by part (plan, section Clock tree budget); LVT clock
        cells; one clock gate in the datapath.
-     - The project's skew and insertion script at SS on the built tree (not
-       yet run: the tree is built in the next stage).
+     - The project's skew and insertion script at SS, TT and FF on the routed
+       layout: the registers meet (332.7 ps, 15.0 ps at SS), the macro clock
+       pins do not (385.7 ps, 205.3 ps), a listed miss (run r11-signoff).
    * - DR-11
      - One macro column stacked to 205 um in a 97 um outline, or a row put two
        128x64 pin edges face to face.
@@ -134,8 +135,8 @@ so.
      - low
      - Pointer and credit buses take 0.3 ns, launch flops and synchronizers
        placed together; the skew script adds clock arrivals.
-     - The project's Gray-bus skew script at SS and FF on the routed database
-       (not yet run).
+     - The project's Gray-bus skew script at SS and FF on the routed database:
+       123.9 ps at most (run r11-signoff).
 
 Second review
 -------------

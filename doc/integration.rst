@@ -11,7 +11,7 @@ Outline and pins
 ================  ===========================================================
 Item              Value
 ================  ===========================================================
-die               251.64 x 125.82 um (2:1); core 243.0 x 121.5 um, inset
+die               251.10 x 125.55 um; core 242.46 x 121.23 um (2:1), inset
                   4.32 um east and west and 2.16 um north and south
 west edge         clocks, resets, ``test_mode``, scan ports and the input
                   port (``in_*``)

@@ -48,6 +48,14 @@ every unit. Nothing was padded or cut to move the count. Most of the registers
 are the commutator delay lines (about 2,000 per transform) and the pipeline
 registers of the complex multipliers at 1 GHz.
 
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit cbb462c; later changes need a reason from a report,
+a review or a failing test. The outline is fixed from the scan-swapped
+synthesized area of that RTL at 56%: core 242.46 x 121.23 um (2:1), die
+251.10 x 125.55 um, 31,526 um2 (run r10-route).
+
 Arithmetic
 ----------
 

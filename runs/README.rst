@@ -1,0 +1,111 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off on the engine. WNS is the
+worst setup slack at SS (core_clk unless noted), hold the worst hold slack over
+SS, TT and FF, overflow the global-route overflow left, DRC the detailed
+router's and the sign-off's violations, area the standard-cell area. Records of
+the runs that decided something are in the ``.rst`` files beside this one.
+``signoff.csv`` holds the figures that the sign-off's record check compares
+against, written by ``signoff run --record``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 22 8 10 10 8 12
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01-synth
+     - synthesis
+     - -126 (estimate)
+     - --
+     - --
+     - --
+     - --
+     - 11,965
+   * - r02-synth
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 11,862
+   * - r03-place
+     - placement
+     - +0.3; fe +228.7; fec +329.6
+     - 0
+     - +29.4 (SS, before repair)
+     - 1 track
+     - --
+     - 13,640
+   * - r04-route
+     - GDS
+     - +1.8 (flow's own extraction)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 14,686
+   * - r05-signoff
+     - sign-off of r04
+     - +5.8
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 14,686
+   * - r06-route
+     - GDS
+     - +13.2 (sign-off r07)
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0
+     - 14,343
+   * - r07-signoff
+     - sign-off of r06
+     - +13.2
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0
+     - 14,343
+   * - r08-route
+     - GDS
+     - see r09
+     - 0
+     - see r09
+     - 0
+     - 0
+     - --
+   * - r09-signoff
+     - sign-off of r08, stopped after slack
+     - >= 0
+     - 0
+     - -1.25 (FF, one macro input)
+     - 0
+     - 0
+     - --
+   * - r10-route
+     - GDS
+     - +8.4 (sign-off r11)
+     - 0
+     - +1.2 (FF)
+     - 0
+     - 0
+     - 14,774
+   * - r11-signoff
+     - sign-off of r10: SIGNOFF PASS
+     - +8.4
+     - 0
+     - +1.2 (FF)
+     - 0
+     - 0
+     - 14,774
