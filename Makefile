@@ -192,7 +192,7 @@ equiv-final: $(B)/final/fde_engine.odb $(EQUIV_DIR)/synth.passed
 # The suites run in order and the first failure ends the run. Each result and time is added to
 # results.txt, which the summary counts.
 CI_DIR = $(BUILD)/ci
-CI_SIGNOFF = signoff run signoff/fde_engine.toml --only lock,design,bench,mutants -j $(NUM_CORES) \
+CI_SIGNOFF = signoff run signoff/fde_engine.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
   --out $(BUILD)/signoff/ci
 CI_SUMMARY = echo "$$(grep -c '^PASS' $(CI_DIR)/results.txt) passed, $$(grep -c '^FAIL' $(CI_DIR)/results.txt) failed"
 

@@ -74,7 +74,7 @@ result; only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, unit benches, the top-level bench, mutants, the flow through global placement with the floorplan check and the early sign-off, and equivalence of the placed netlist with the RTL |
+| `make ci` | the test command: model tests, unit benches, the top-level bench, coverage, mutants, the flow through global placement with the floorplan check and the early sign-off, and equivalence of the placed netlist with the RTL |
 | `make place` | synthesis, floorplan, scan swap, global placement and scan stitching |
 | `make final`, `make gds` | clock trees, routing, finishing and the merged GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode |
