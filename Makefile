@@ -262,6 +262,36 @@ own-checks:
 	done; \
 	exit $$failed
 
+# PICTURES
+# Standard cells by unit and the core_clk tree, from the routed DEF. RUN names the run in the
+# titles.
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+PICTURE_DIR = $(B)/pictures
+.PHONY: pictures unit-cells
+pictures: $(PICTURE_DIR)/units.png
+$(PICTURE_DIR)/units.png: $(B)/final/fde_engine.def scripts/pictures.py scripts/unit_map.py
+	mkdir -p $(@D)
+	$(PICTURE_PYTHON) scripts/pictures.py --def $< --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --units $@ --clock $(@D)/clock_tree.png $(if $(RUN),--run $(RUN))
+
+# UNIT SIZES
+# Cells and registers of each unit: the netlist of synthesis in the build folder split by
+# name and connectivity, and each unit of $(RTL) synthesized alone with the same settings.
+SIZE_UNITS = fde_inbuf fde_cfg fde_fft fde_bin fde_ifft fde_discard fde_slicer fde_errbuf fde_lms fde_outbuf
+SIZE_DIR = $(B)/units
+unit-cells:
+	mkdir -p $(SIZE_DIR)
+	$(PYTHON) scripts/unit_map.py --netlist $(B)/synth/fde_engine.v > $(SIZE_DIR)/netlist.txt
+	: > $(SIZE_DIR)/alone.txt
+	for unit in $(SIZE_UNITS); do \
+	  mkdir -p $(SIZE_DIR)/$$unit; \
+	  SYNTH_TOP=$$unit SYNTH_RTL='$(abspath $(RTL))' SYNTH_SDC=$(FDE_ROOT)/constraints/fde_unit.sdc \
+	    SYNTH_OUT=$(SIZE_DIR)/$$unit SYNTH_MACROS='$(SYNTH_MACROS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	    $(SYNTH_CMD) > $(SIZE_DIR)/$$unit/synth.log 2>&1 || { tail -20 $(SIZE_DIR)/$$unit/synth.log; exit 1; }; \
+	  grep -E '$(SYNTH_SUMMARY)' $(SIZE_DIR)/$$unit/synth.log | sed "s/^/$$unit: /" >> $(SIZE_DIR)/alone.txt; \
+	done
+	cat $(SIZE_DIR)/netlist.txt $(SIZE_DIR)/alone.txt
+
 versions:
 	@$(TOOL_VERSIONS)
 

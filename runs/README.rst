@@ -109,3 +109,26 @@ against, written by ``signoff run --record``.
      - 0
      - 0
      - 14,774
+
+Pictures
+--------
+
+``units.png`` and ``clock_tree.png`` are generated files. ``make pictures RUN=r10-route``
+draws them (``scripts/pictures.py``) from the routed DEF of run r10-route, and they are copied
+here from ``build/fde_engine/pictures``. ``layout.png`` (run r10-route, the routing alone) is
+made by ``scripts/picture.tcl``.
+
+``units.png`` shows the standard cells coloured by unit, with the routing hidden and the
+macros outlined and named by role (taps A are read by the per-bin stage, taps B by the update).
+Registers and macros keep their hierarchical names, so their unit is exact. The gates of the
+flat netlist have no such names, and each takes the unit that most of its neighbours have, a
+neighbour being a cell on a shared net of at most 64 pins, spreading outward from the
+registers and macros. Clock and scan pins cast no vote. The unit colours are therefore an
+estimate at the edges between units. Clock tree cells and the repair buffers of the layout
+(hold, rebuffer, port and slew buffers) have colours of their own. The counts in the legend
+are cells of the routed layout, without fill, tap and decap cells.
+
+``clock_tree.png`` shows the routed wires of every core_clk net from the port through the
+port buffer, the clock mux and the tree buffers to the register pins, coloured by level. The
+buffers are squares coloured as the nets they drive, the 23 macro clock pins on core_clk are
+red diamonds, and the clock gate of the error path is the white square.
