@@ -54,10 +54,8 @@ export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
 
 # CLOCK TREE
-# Port budgets follow the tree, so timing repair waits for the hook that reads the constraints again.
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
-export CTS_CLUSTER_SIZE = 24
-export CTS_CLUSTER_DIAMETER = 40
+# The tree builder's settings are its flags in the tools' make include. Port budgets follow the
+# tree, so timing repair waits for the hook that reads the constraints again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FDE_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(FDE_FLOW)/cts_post.tcl

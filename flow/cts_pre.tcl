@@ -8,17 +8,33 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built 0
 source $::env(FDE_FLOW)/modes.tcl
 
-# MACRO CLOCK PINS
-# The tree builder would put the macros on a tree of their own, clocked well ahead of the flops
-# that read them. Their clock pins are taken off here and hung on the register trees after.
-set ::fde_macro_clocks {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach pin {clk wclk rclk} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    lappend ::fde_macro_clocks [list [$inst getName] $pin [[$iterm getNet] getName]]
-    $iterm disconnect
+# CLOCK ROOTS
+# Each functional clock enters through its port buffer and root mux, which stand beside the port
+# so that the tree's trunk starts at the edge. The macro clock pins stay on the nets of the
+# trees, and the builder balances them with the registers.
+set block [ord::get_db_block]
+foreach port {core_clk fe_clk fec_clk} {
+  set bterm [$block findBTerm $port]
+  set buffer [$block findInst "${port}_port_buffer"]
+  if {$bterm eq "NULL" || $buffer eq "NULL"} {
+    error "clock root of $port not found"
+  }
+  set muxes {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $muxes [$iterm getInst]] < 0} {
+      lappend muxes [$iterm getInst]
+    }
+  }
+  if {[llength $muxes] != 1} {
+    error "$port: the port buffer drives [llength $muxes] cells, not the root mux alone"
+  }
+  set box [$bterm getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [$box xMax]
+  foreach inst [list $buffer [lindex $muxes 0]] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
   }
 }
-puts "cts: [llength $::fde_macro_clocks] macro clock pins held off the tree builder"
+detailed_placement

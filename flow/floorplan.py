@@ -13,6 +13,10 @@ EDGE_MIN = 14.0  # a macro is flush with a core edge or at least this far from i
 STACK_GAP = 2 * HALO  # halos touch between stacked macros
 MARGIN_Y = 2.16
 MARGIN_X = 2 * MARGIN_Y  # keeps the core 2:1 like the die
+PIN_LAYER = "M4"
+PIN_PITCH = 0.096  # two M4 tracks
+PIN_GROUP_GAP = 0.96  # twenty M4 tracks
+CORE_ROWS = 449  # outline of RTL freeze: core 242.46 x 121.23 um
 
 # Scan twins of the functional flops; the asynchronously cleared DFFASRHQNx1 has none.
 SCAN_TWIN = {
@@ -116,6 +120,27 @@ def read_netlist(path):
 
 
 
+def read_ports(path):
+    """Names of the top module's ports, one for each bit."""
+    text = Path(path).read_text()
+    top = text[:text.index("endmodule")]
+    ports = []
+    for direction, msb, lsb, name in re.findall(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+);", top, re.M):
+        if msb:
+            ports += [f"{name}[{bit}]" for bit in range(min(int(msb), int(lsb)), max(int(msb), int(lsb)) + 1)]
+        else:
+            ports.append(name)
+    if not ports:
+        fail(f"no ports found in {path}")
+    return ports
+
+
+def bits(ports, bus):
+    """Bits of one bus in ascending order."""
+    found = [p for p in ports if p.startswith(bus + "[")]
+    return sorted(found, key=lambda p: int(p[len(bus) + 1:-1]))
+
+
 def edge_gap(rect, side, rects, core):
     """Free distance from one side of rect (0 west, 1 east, 2 south, 3 north) to the core edge."""
     x0, y0, x1, y1 = rect
@@ -146,7 +171,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write the floorplan of fde_engine from the netlist and the LEF views.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
-    parser.add_argument("--utilization", type=float, default=0.56)
+    parser.add_argument("--utilization", type=float, default=0.56, help="starting utilization target")
     parser.add_argument("--strip", type=float, default=0.2, help="share of the core width for the logic strip")
     parser.add_argument("--tcl", required=True, help="floorplan script to write")
     parser.add_argument("--pins", required=True, help="pin constraints to write")
@@ -159,8 +184,8 @@ def main():
     counts, names = read_netlist(args.netlist)
 
     # AREA
-    # The outline is 2:1 and sized so that the cells, counted after the scan swap, and the macros
-    # fill the core to the target (Colymbus-FDE engine plan, section Floorplan and power).
+    # The outline is the fixed one of RTL freeze. Starting utilization counts the cells after the
+    # scan swap and the macros against it.
     cell_area = 0.0
     swap_area = 0.0
     macro_area = 0.0
@@ -178,9 +203,7 @@ def main():
         if base in SCAN_TWIN:
             twin = masters[f"{SCAN_TWIN[base]}_ASAP7_75t_{flavour}"]["size"]
             swap_area += count * (twin[0] * twin[1] - width * height)
-    core_area = (cell_area + swap_area + macro_area) / args.utilization
-    rows = round(math.sqrt(core_area / 2) / ROW)
-    core_h = round(rows * ROW, 4)
+    core_h = round(CORE_ROWS * ROW, 4)
     core_w = round(2 * core_h, 4)
     die_w = round(core_w + 2 * MARGIN_X, 4)
     die_h = round(core_h + 2 * MARGIN_Y, 4)
@@ -339,12 +362,33 @@ def main():
         )
     Path(args.tcl).write_text("\n".join(tcl) + "\n")
 
-    west = ["in_*", "core_clk", "fe_clk", "fec_clk", "scan_clk", "core_rst_n", "fe_rst_n", "fec_rst_n",
-            "test_mode", "scan_en", "scan_in*", "scan_out*"]
-    east = ["out_*"]
-    pins = [f"# Written by flow/floorplan.py; do not edit.", ""]
-    pins.append(f"set_io_pin_constraint -pin_names [get_ports {{{' '.join(west)}}}] -region left:{west_open[0]:.2f}-{west_open[1]:.2f}")
-    pins.append(f"set_io_pin_constraint -pin_names [get_ports {{{' '.join(east)}}}] -region right:{east_open[0]:.2f}-{east_open[1]:.2f}")
+    # Pins are placed one by one, north to south, from the data flow. The clock roots come first,
+    # nearest the height of the core's centre where each trunk starts, then the input port with
+    # its clock, the output clock and the scan ports. The output port leaves the east edge below
+    # the output regfile, whose read side drives it.
+    ports = read_ports(args.netlist)
+    west = ["core_clk", "test_mode", "scan_clk", "core_rst_n", None,
+            "fe_clk", "fe_rst_n", "in_valid", "in_ready", "in_sob", "in_pkt", *bits(ports, "in_data"), None,
+            "fec_clk", "fec_rst_n", None,
+            "scan_en", *[name for chain in range(len(bits(ports, "scan_in")))
+                         for name in (f"scan_in[{chain}]", f"scan_out[{chain}]")]]
+    east = ["out_valid", "out_sob", "out_status", *bits(ports, "out_data"), "out_credit", "out_link_up"]
+    pins = ["# Written by flow/floorplan.py; do not edit.", ""]
+    for names, x, span in ((west, 0.0, west_open), (east, die_w, east_open)):
+        y = snap(span[1], PIN_GRID)
+        for name in names:
+            if name is None:
+                y -= PIN_GROUP_GAP
+                continue
+            if name not in ports:
+                fail(f"pin {name} is not a port of the netlist")
+            if y < span[0]:
+                fail(f"the pins do not fit on the edge below {span[1]:.2f} um")
+            pins.append(f"place_pin -pin_name {{{name}}} -layer {PIN_LAYER} -location {{{x:.3f} {y:.3f}}} -force_to_die_boundary")
+            ports.remove(name)
+            y = round(y - PIN_PITCH, 4)
+    if ports:
+        fail(f"ports without a place: {sorted(ports)}")
     Path(args.pins).write_text("\n".join(pins) + "\n")
 
     mk = [
@@ -355,7 +399,9 @@ def main():
         f"export FDE_STRIP = {strip_x0:.3f} {strip_x1:.3f}",
     ]
     Path(args.mk).write_text("\n".join(mk) + "\n")
+    utilization = (cell_area + swap_area + macro_area) / (core_w * core_h)
     print(f"floorplan: die {die_w:.3f} x {die_h:.3f} um, core {core_w:.3f} x {core_h:.3f} um, "
+          f"starting utilization {100 * utilization:.2f}% (target {100 * args.utilization:.0f}%), "
           f"cells {cell_area:.0f} + scan {swap_area:.0f} + macros {macro_area:.0f} um2, "
           f"{len(spots)} macros, {len(blockages)} channel blockages")
 

@@ -83,7 +83,8 @@ set sinks [expr {$mode eq "func" ? [all_registers -clock_pins] : {}}]
 foreach macro $macros {
   foreach inst [get_cells -quiet -hierarchical -filter "ref_name==$macro"] {
     foreach pin [get_pins -quiet -of_objects $inst -filter "direction==input"] {
-      if {[get_property $pin is_register_clock]} {
+      # A write clock launches nothing, so only the Liberty clock attribute marks it.
+      if {[get_property [get_lib_pins $macro/[get_property $pin lib_pin_name]] is_clock]} {
         lappend sinks $pin
       }
     }
@@ -91,6 +92,7 @@ foreach macro $macros {
 }
 foreach clock {core_clk fe_clk fec_clk} {
   set arrivals($clock) {}
+  set arrival_pins($clock) {}
   set register_arrivals($clock) {}
 }
 set seen {}
@@ -101,9 +103,13 @@ foreach pin $sinks {
   foreach clock [get_property $pin clocks] {
     set name [get_name $clock]
     if {[info exists arrivals($name)]} {
-      lappend arrivals($name) [get_property $pin arrival_max_rise]
+      set arrival [get_property $pin arrival_max_rise]
+      lappend arrivals($name) $arrival
+      lappend arrival_pins($name) [list $arrival $pin]
       if {[lsearch -exact $macros $master] < 0} {
-        lappend register_arrivals($name) [lindex $arrivals($name) end]
+        lappend register_arrivals($name) $arrival
+      } elseif {$mode eq "func"} {
+        puts [format "macro clock pin %-64s %s %7.2f ps" [get_full_name $pin] $name $arrival]
       }
     }
   }
@@ -119,6 +125,19 @@ foreach clock [expr {$mode eq "func" ? {core_clk fe_clk fec_clk} : {}}] {
   figure clock_sinks_${clock} [llength $values]
   judge clock_skew_${clock}_${corner}_ps [expr {$latest - $earliest}] $skew_limit max
   judge clock_insertion_${clock}_${corner}_ps $latest $insertion_limit max
+  # The late clock paths of the latest and the earliest sink, stage by stage, as the launch of
+  # a path from the sink. A write clock launches nothing, so its path shows as a capture.
+  set ordered [lsort -real -index 0 $arrival_pins($clock)]
+  foreach {label entry} [list latest [lindex $ordered end] earliest [lindex $ordered 0]] {
+    set pin [lindex $entry 1]
+    puts "$clock $label sink [get_full_name $pin] at [format %.2f [lindex $entry 0]] ps"
+    if {[llength [find_timing_paths -from $pin -path_delay max]]} {
+      report_checks -from $pin -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1
+    } else {
+      set inputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==input"]
+      report_checks -to $inputs -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1
+    }
+  }
   set values $register_arrivals($clock)
   figure clock_skew_${clock}_registers_${corner}_ps [format %.2f [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
   figure clock_insertion_${clock}_registers_${corner}_ps [format %.2f [tcl::mathfunc::max {*}$values]]

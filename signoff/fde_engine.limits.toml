@@ -79,3 +79,8 @@ min = 48
 [[goal]]
 figure = "bench_loop_cycles"
 max = 257
+
+[[goal]]
+figure = "die_area_um2"
+min = 31525
+max = 31526
