@@ -98,9 +98,29 @@ if {[llength $lockups]} {
 }
 
 # RESETS
-# The raw resets are asynchronous to every clock. They reach only the reset synchronizers,
-# which assert at once and release on their own clock, so the path is bounded like a crossing.
+# The raw resets are asynchronous to every clock. They reach only the clears of the reset
+# synchronizers and the first stage of the synchronizer that brings each port reset into the core
+# half of its FIFO, so the path is bounded like a crossing.
 set reset_ports [get_ports {core_rst_n fe_rst_n fec_rst_n}]
-set reset_sync [crossing_cells {u_*_reset.reset_stage*}]
+set reset_sync [crossing_cells {
+  u_core_reset.reset_stage*
+  u_in_core_reset.sync_stage*
+  u_in_fe_reset.sync_stage*
+  u_out_core_reset.sync_stage*
+  u_out_fec_reset.sync_stage*
+}]
 set_max_delay 300 -ignore_clock_latency -from $reset_ports -to $reset_sync
 set_false_path -hold -from $reset_ports -to $reset_sync
+# The reset of each FIFO's core half enters the synchronizer of its port half, a one-bit
+# crossing to fe_clk or fec_clk. Each synchronized reset then clears its own half on its own
+# clock, and that recovery and removal are timed.
+set reset_launch [crossing_cells {
+  u_in_core_reset.sync_stage2*
+  u_out_core_reset.sync_stage2*
+}]
+set reset_capture [crossing_cells {
+  u_in_fe_reset.sync_stage1*
+  u_out_fec_reset.sync_stage1*
+}]
+set_max_delay 300 -ignore_clock_latency -from $reset_launch -to $reset_capture
+set_false_path -hold -from $reset_launch -to $reset_capture

@@ -37,7 +37,8 @@ set_output_delay {*}$tester -min 0 [all_outputs]
 
 # RESETS
 # The raw resets stay asynchronous in shift, where the tester holds them. They reach only the
-# reset synchronizers, which assert at once and release on scan_clk.
+# reset synchronizers, which assert at once and release on scan_clk. The FIFO halves' own
+# synchronizers all run on scan_clk here, so the reset that passes between them is timed.
 proc reset_cells {patterns} {
   set cells {}
   foreach pattern $patterns {
@@ -50,6 +51,12 @@ proc reset_cells {patterns} {
   return $cells
 }
 set reset_ports [get_ports {core_rst_n fe_rst_n fec_rst_n}]
-set reset_sync [reset_cells {u_*_reset.reset_stage*}]
+set reset_sync [reset_cells {
+  u_core_reset.reset_stage*
+  u_in_core_reset.sync_stage*
+  u_in_fe_reset.sync_stage*
+  u_out_core_reset.sync_stage*
+  u_out_fec_reset.sync_stage*
+}]
 set_max_delay 300 -ignore_clock_latency -from $reset_ports -to $reset_sync
 set_false_path -hold -from $reset_ports -to $reset_sync

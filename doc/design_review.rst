@@ -61,7 +61,7 @@ so.
      - high
      - Each FIFO has one reset, the AND of both domains' resets, asserted
        asynchronously on both sides; ``in_ready``, ``out_valid`` and
-       ``out_link_up`` fall at once.
+       ``out_link_up`` fall at once. Replaced by the per-half resets of SR-7.
      - Bench run ``resets`` with a monitor on every transfer during reset;
        bounded proof of the FIFO pair with free synchronizer delays.
    * - DR-06
@@ -142,7 +142,8 @@ Second review
 -------------
 
 A second reading of the plan against the requirements found six more cases.
-All six held for the plan as it then stood.
+All six held for the plan as it then stood. SR-7 was found later in the reset
+scheme that SR-1 left in place.
 
 .. list-table::
    :header-rows: 1
@@ -165,6 +166,7 @@ All six held for the plan as it then stood.
        neighbour then loses a beat of a unit that the reset discards anyway.
      - Bench run ``resets``; bounded proof of the input FIFO with free
        synchronizer delays. Metastability of the race is argued, not proven.
+       Superseded by SR-7, which removes the race.
    * - SR-2
      - 8 credits with a 30-cycle return allow at most 6 blocks in 7 slots.
      - medium
@@ -203,3 +205,26 @@ All six held for the plan as it then stood.
        packet with the commit bit swaps the pages.
      - Bench run ``packets``; golden case (two phase packets, the second with
        commit).
+   * - SR-7
+     - The FIFO resets were the AND of two raw resets (``fe_rst_n & core_rst_n``,
+       ``fec_rst_n & core_rst_n``), asserted asynchronously into flops whose
+       own clock kept running, and ``core_rst_n`` cleared ``in_ready``,
+       ``out_valid`` and ``out_link_up`` at any point of the ``fe_clk`` or
+       ``fec_clk`` cycle, into neighbours that were running. Its metastability
+       was argued, not shown.
+     - high
+     - Each FIFO half clears at once only on its own domain's reset and takes
+       the other domain's through a two-flop synchronizer on its own clock;
+       the port half samples the core half's reset, so it starts last. The port
+       outputs change only on their own clock except on their own reset. The
+       configuration unit sees a core half's flush in the cycle it clears the
+       read sequence and cancels a block up to S + 34 and a packet up to two
+       cycles after its last read. Minimum lengths are three edges of each
+       clock that a reset crosses into (interface, section Resets).
+     - Bench runs ``resets_fe``, ``resets_core`` and ``resets_fec``: each reset
+       alone and all three together at their minimum lengths, the assertion
+       swept over the slot, over an ``fe_clk`` beat and over the ``fec_clk``
+       cycles of an output block, port monitors for a change away from the
+       port's own clock edge; the random-start reset run ``random_start``. The
+       one-cycle lead of a cleared pointer over the flush is argued from equal
+       synchronizer depths; the simulations have no metastability.

@@ -171,7 +171,8 @@ block, symbol ``j`` of the beat in ``out_data[8j+7:8j]``. The first beat has
 ``out_sob`` high and ``out_status`` low. Symbol ``i`` (0 to 23) of a block is
 taken at time sample ``16+2i``. A symbol byte holds the decision in bits [7:6]
 (0 for the lowest level to 3 for the highest) and the soft value in bits [5:0]
-(signed), as defined in the plan.
+(signed), as defined in the plan. ``out_sob`` and ``out_status`` are low
+while ``out_link_up`` is low.
 
 The engine presents a beat (``out_valid`` high for one cycle) only when it
 holds a credit. Credits are counted from ``out_credit``: each cycle in which it
@@ -218,51 +219,99 @@ message; it is at most 257 core cycles.
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously inside the
-engine. The two FIFOs each have one reset, the AND of the resets of the two
-domains that they join.
+Each reset is active low and asynchronous to every clock. Each FIFO has one
+half in each of the two domains that it joins: the input FIFO an fe half
+(capture, framing, ``in_ready``) and a core half (admission and reads), the
+output FIFO a core half (writes, room) and an fec half (reads, credits,
+``out_valid``, ``out_link_up``). A half is cleared at once by the reset of its
+own domain. The reset of the other domain reaches it only through a two-flop
+synchronizer on its own clock, so it then flushes on one of its own clock
+edges. The core half samples the port reset, and the port half samples the
+core half's reset, so the port half always leaves reset after the core half.
+The rest of the core resets synchronously from ``core_rst_n``, which is
+asserted at once and released after two ``core_clk`` edges.
 
 =============  ====================================================================
-Reset          What it does
+Reset          What it does alone
 =============  ====================================================================
 core_rst_n     Drops every admitted unit, flushes both FIFOs, clears the flags,
                the packet and slot counts and the loop latency, sets the step
                code to 0, the mask to all bins and the active phase page to
-               page 0. After release the engine writes the default taps
-               (1 + 0j), both phase pages (1 + 0j), and admits no unit until
-               that is done (128 cycles). The slot counter starts at slot 0 in
-               the first cycle after the release, and the first unit can be
-               admitted in slot 4.
-fe_rst_n       Flushes the input FIFO, the unit being received included. A unit
-               being read by the core when the FIFO is flushed is cancelled: it
-               returns no symbols or status, updates no taps and changes no
-               setting, except that a cancelled phase packet may leave part of
-               its shadow half written (the active page is never touched, so
-               a table is loaded again after an input reset). Taps, phase,
-               mask, step code and flags are kept.
-fec_rst_n      Flushes the output FIFO and the credit count. Every unit admitted
-               before the flush writes no output. Taps, phase, mask, step code
-               and flags are kept.
+               page 0. The core halves of both FIFOs clear at once, the fe half
+               on the second or third ``fe_clk`` edge after ``core_rst_n`` falls
+               and the fec half on the second or third ``fec_clk`` edge. After
+               release the engine writes the default taps (1 + 0j), both phase
+               pages (1 + 0j), and admits no unit until that is done (128
+               cycles). The slot counter starts at slot 0 in the first cycle
+               after the release, and the first unit can be admitted in slot 4.
+fe_rst_n       Flushes the input FIFO: the fe half at once, the unit being
+               received included, and the core half on the second or third
+               ``core_clk`` edge after ``fe_rst_n`` falls. A unit being read by
+               the core when the core half flushes is cancelled: it returns no
+               symbols or status, updates no taps and changes no setting,
+               except that a cancelled phase packet may leave part of its
+               shadow half written (the active page is never touched, so a
+               table is loaded again after an input reset). Taps, phase, mask,
+               step code and flags are kept.
+fec_rst_n      Flushes the output FIFO and the credit count: the fec half at
+               once and the core half on the second or third ``core_clk`` edge
+               after ``fec_rst_n`` falls. Every unit admitted before the core
+               half flushes writes no output. Taps, phase, mask, step code and
+               flags are kept.
 =============  ====================================================================
 
-``in_ready`` is low while ``fe_rst_n`` or ``core_rst_n`` is low: it falls
-without waiting for a clock edge. ``out_valid`` and ``out_link_up`` are low while
-``fec_rst_n`` or ``core_rst_n`` is low, in the same way. No port accepts or
-presents a transfer while the logic behind it is in reset.
+The port outputs change only after a rising edge of their own clock, except
+where their own domain's reset clears them:
 
-Minimum lengths, in rising edges of each clock while the reset is low:
+=============  ====================================  ====================================
+Reset          ``in_ready``                          ``out_valid``, ``out_link_up``
+=============  ====================================  ====================================
+fe_rst_n       low at once, without a clock edge     unchanged
+fec_rst_n      unchanged                             low at once, without a clock edge
+core_rst_n     low from the second or third          low from the second or third
+               ``fe_clk`` edge after it falls        ``fec_clk`` edge after it falls
+=============  ====================================  ====================================
+
+Both stay low while the half behind them is in reset. After the last of the
+resets rises, the core half of a FIFO leaves reset on the second or third
+``core_clk`` edge and the port half two or three edges of its own clock after
+that. ``in_ready`` can then rise, and ``out_link_up`` rises 64 ``fec_clk``
+cycles after the fec half leaves reset.
+
+While ``core_rst_n`` takes hold, the ports can still move data on up to three
+edges of their clock:
+
+* Beats that the input port takes between the fall of ``core_rst_n`` and the
+  fall of ``in_ready`` are dropped, with every other unit accepted before the
+  reset.
+* Up to three beats of units admitted before the reset can be presented between
+  the fall of ``core_rst_n`` and the fall of ``out_valid``, each against a credit
+  that the receiver granted. Such a unit can be cut short when ``out_link_up``
+  falls, and the receiver drops a partial unit with its credit state.
+
+A framing error seen less than three ``core_clk`` cycles before ``fe_rst_n``
+falls may not set the FIFO-error flag. Credits returned while ``out_link_up`` is
+low are ignored, as under Output port.
+
+Each reset must stay low across at least three rising edges of every clock that
+brings it into a FIFO half through a synchronizer. The first edge can find the
+synchronizer metastable, the second captures the reset and the third passes it
+out, so the far half has flushed before the reset rises and before either half
+starts again. A domain's own reset clears its half at once and needs no edge of
+its own clock.
 
 =============  ==========  ==========  ==========
 Reset          core_clk    fe_clk      fec_clk
 =============  ==========  ==========  ==========
-core_rst_n     16          16          16
-fe_rst_n       16          16          --
-fec_rst_n      16          --          16
+core_rst_n     3           3           3
+fe_rst_n       3           --          --
+fec_rst_n      3           --          --
 =============  ==========  ==========  ==========
 
-The first transfer after a reset may come in the first cycle in which
-``in_ready`` is high again, and the first credit in the first cycle in which
-``out_link_up`` is high.
+The resets may fall and rise in any order and overlap in any way, provided each
+meets its own minimum length. The first transfer after a reset may come in the
+first cycle in which ``in_ready`` is high again, and the first credit in the
+first cycle in which ``out_link_up`` is high.
 
 Where requests meet
 -------------------
@@ -284,4 +333,8 @@ Input FIFO full                   ``in_ready`` stays low until a unit is freed.
 Input FIFO empty                  The slot is a bubble.
 Output FIFO full                  Cannot happen: room is reserved at admission.
 Credits against out_link_up       Credits are ignored while out_link_up is low.
+Port reset against a unit being   The unit is cancelled when the core half flushes
+read                              while one of its reads can still be cleared.
+Core reset against a beat at the  The beat is dropped with its unit, even when it is
+input port                        taken before ``in_ready`` falls.
 ================================  ==================================================

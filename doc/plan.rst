@@ -48,13 +48,79 @@ every unit. Nothing was padded or cut to move the count. Most of the registers
 are the commutator delay lines (about 2,000 per transform) and the pipeline
 registers of the complex multipliers at 1 GHz.
 
+The netlist of synthesis of run r10 (commit 137c403) has 80,155 cells, 17,500
+of them registers, and the table below splits it by unit. Cells include the
+macros. ``make unit-cells`` gives every figure of the table.
+
+Registers and macros keep their hierarchical names, so they are counted exactly.
+The gates of the flat netlist have no such names, so each gate is counted in the
+unit that most of its neighbours belong to, a neighbour being a cell on a shared
+net of at most 64 pins. The assignment spreads outward from the registers and
+macros, and clock and scan pins take no part in it. The gate counts are
+therefore an estimate. Of the 62,631 gates it places, 56,237 are within two nets
+of a register or macro. The clock muxes and an inverter of ``test_mode`` are
+reached by none and count as top level. With a limit of 8 or 256 pins instead
+of 64, the transforms and the per-bin stage move by 0.1% or less, the other
+units by up to 4% and the top level by two cells.
+
+As a check, each unit was also synthesized alone from the RTL of the same
+commit, with the same settings and a clock on each of its clock ports (column
+Alone, cells and registers). Nothing is then optimized across the unit's ports.
+The engine row of that column is the sum of the units.
+
+===========================  ======  =========  =====  ===============
+Unit                         Cells   Registers  Share  Alone
+===========================  ======  =========  =====  ===============
+input buffer (fde_inbuf)      1,763        499   2.2%   1,686 / 506
+configuration (fde_cfg)       3,447      1,279   4.3%   4,344 / 1,334
+forward FFT (fde_fft)        17,358      3,948  21.7%  17,606 / 4,046
+per-bin stage (fde_bin)      11,562      1,565  14.4%  11,573 / 1,565
+IFFT (fde_ifft)              18,342      4,012  22.9%  18,112 / 4,061
+discard (fde_discard)           296         69   0.4%     231 / 69
+slicer (fde_slicer)             700        295   0.9%     889 / 296
+error buffer (fde_errbuf)       844        383   1.1%     822 / 384
+error FFT (fde_fft)          17,441      3,948  21.8%  17,606 / 4,046
+tap update (fde_lms)          7,876      1,332   9.8%   7,597 / 1,330
+output buffer (fde_outbuf)      493        156   0.6%     494 / 156
+top level                        33         14   0.0%  not run
+engine                       80,155     17,500   100%  80,960 / 17,793
+===========================  ======  =========  =====  ===============
+
+The three transforms hold two thirds of the cells, and the five units with
+complex multipliers nine tenths.
+
+* Each transform has 1,984 registers in its commutator delay lines (two lines
+  of 32 bits for each of the delays 16, 8, 4, 2 and 1) and four butterfly stages with
+  a complex multiplier (stages 1 to 4 of F, 3 to 6 of G). A multiplier forms
+  eight partial products and adds them in two register stages, and the stage
+  around it adds the rounding, saturation and twiddle table. Most of the gates
+  of a transform are in these four stages.
+* The per-bin stage has four complex multipliers, the phase and the tap product
+  for each half (932 registers), and the 192-register tap alignment.
+* The tap update has two conjugate multipliers, the shift by ``20 - c`` and the
+  23-bit saturating subtraction for each half.
+* The configuration unit holds the 736-register buffer of 16 taps from a tap
+  packet, the slot
+  tokens (125) and the mask with its shadow (128). Synthesized alone it keeps
+  55 more token registers, which the engine drops because no unit reads them,
+  and has 900 more cells.
+* The error buffer is mostly the 18-cycle delay of ``q[32..63]`` (360
+  registers). The input and output buffers and the discard unit are pointers,
+  synchronizers and short pipelines beside their macros, and the slicer is a
+  short pipeline of decisions and errors.
+
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL is frozen at commit cbb462c; later changes need a reason from a report,
-a review or a failing test. The outline is fixed from the scan-swapped
-synthesized area of that RTL at 56%: core 242.46 x 121.23 um (2:1), die
-251.10 x 125.55 um, 31,526 um2 (run r10-route).
+a review or a failing test. The outline was derived once, from the scan-swapped
+synthesized area of that RTL at 56%: the cells, their scan twins and the macros
+take 16,483 um2, and 449 rows of 0.27 um give the 2:1 core of 242.46 x 121.23 um
+that this area fills to 56.1% (run r10-route). The die adds 4.32 um at the west and east edges
+and 2.16 um at the north and south edges, 251.10 x 125.55 um or 31,526 um2.
+These figures are fixed. The floorplan script takes them as given and reports
+the starting utilization of each netlist against them, which the floorplan
+check holds within 2 points of 56%.
 
 Arithmetic
 ----------
@@ -301,31 +367,55 @@ inside the regfiles. Every crossing is bounded by ``set_max_delay
 bit-to-bit skew, so the launch flops and synchronizers of each bus are placed
 together and bounded at 0.3 ns.
 
-Each FIFO has one reset, the AND of the raw resets of its two domains, brought
-into each side by a reset synchronizer with asynchronous assertion. The FIFO
+Each FIFO half has its own reset synchronizer, two flops on the half's clock
+that the raw reset of its domain clears at once. The core half's synchronizer
+samples the port reset (``fe_rst_n`` or ``fec_rst_n``) and the port half's
+samples the core half's synchronized reset. A half therefore clears at once on
+its own domain's reset, flushes on one of its own clock edges when the other
+domain resets, and the port half starts only after the core half. The FIFO
 pointers, their synchronizers, the admission and read sequence of the input
 FIFO, the room and credit counts, ``in_ready``, ``out_valid`` and
-``out_link_up`` are cleared asynchronously by it. Running logic in the same
-domain reads these flops only through that group, so no logic outside reset
-acts on pointers that clear at different instants. These flops use
-DFFASRHQNx1, which has no scan twin, and stay out of the scan chains with the
-reset synchronizers. All other logic resets synchronously from its domain's
+``out_link_up`` are cleared asynchronously by their half's synchronized reset,
+whose recovery and removal are timed on that clock. When one half clears, its
+Gray pointer jumps to zero. The other half sees the jump through a synchronizer
+as deep as the one that brings it the flush, so at most one cycle ahead of the
+flush, and the flush clears whatever that cycle started: admission needs a
+peek of two cycles first, a presented beat a read cycle, and room a register. The configuration unit sees each core half's reset
+in the cycle it clears the read sequence. These flops use DFFASRHQNx1, which
+has no scan twin, and stay out of the scan chains with the reset
+synchronizers. All other logic resets synchronously from its domain's
 synchronized reset.
 
 Clock tree budget
 ~~~~~~~~~~~~~~~~~
 
-Each functional tree is held to 80 ps of skew and 350 ps of insertion at SS.
+Each functional tree is held to 80 ps of skew and 350 ps of insertion at SS,
+counted over every register, latch and macro clock pin, write clocks included.
+Each clock enters through a port buffer and its root mux beside the port, and
+the tree builder drives one trunk from a buffer beside the mux to the centre of
+the clock's sinks, where the branches start. The trunk nets have double width
+and spacing. The macro clock pins are sinks of the builder like the registers.
+A macro pin loads its leaf with 25 fF, as much as fifty flops, so the builder
+gives most macros a leaf buffer of their own. The budget below, in ps of late
+arrival at SS, holds every stage of the latest sink of each tree. The measured
+column is the routed layout of run r17-route (own checks, ``timing_ss_func``).
 
-=================  ========  ========  =========
-Part               core_clk  fe_clk    fec_clk
-=================  ========  ========  =========
-root mux           60        60        60
-trunk              90        30        110
-buffer levels      150       100       120
-leaf               50        40        40
-total              350       230       330
-=================  ========  ========  =========
+===========================  =============  ============  ============
+Stage                        core_clk       fe_clk        fec_clk
+===========================  =============  ============  ============
+port and port buffer         30 (26.9)      30 (27.0)     30 (26.8)
+root mux                     40 (32.8)      50 (47.4)     40 (36.7)
+trunk to the first branch    80 (69.7)      40 (37.0)     60 (50.8)
+branch levels                150 (134.8)    40 (28.4)     80 (66.6)
+leaf                         50 (46.8)      40 (27.1)     40 (39.5)
+total                        350 (311.0)    200 (166.9)   250 (249.2)
+===========================  =============  ============  ============
+
+On core_clk the latest sink sits behind the clock gate of the error path, whose
+gate (32.7 ps) takes the place of a branch level. The earliest core_clk sink is
+a macro clock pin at 275.8 ps, so the skew over every sink is 35.2 ps, of which
+the registers alone span 17.3 ps. Routing added about 21 ps of skew to the
+builder's own estimate, which the builder's bound of 50 ps allows for.
 
 Flops are LVT and the clock buffers SLVT. With LVT buffers the core tree reached
 395.6 ps at its latest sink at SS (own checks of run r05-signoff's layout),

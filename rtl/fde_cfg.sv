@@ -18,8 +18,8 @@ module fde_cfg
   input  logic                room_packet,
   output logic [2:0]          reserve,
   output logic [4:0]          release_beats,
-  input  logic                in_flush,      // input FIFO in reset, synchronized to clk
-  input  logic                out_flush,     // output FIFO in reset, synchronized to clk
+  input  logic                in_flush,      // core half of the input FIFO in reset
+  input  logic                out_flush,     // core half of the output FIFO in reset
 
   // PACKET BEATS
   input  logic                pkt0_valid,
@@ -61,13 +61,13 @@ module fde_cfg
   localparam logic [27:0] PHASE_ONE = 28'd4096;
   localparam logic [45:0] TAP_ONE   = 46'd1048576;
 
-  // A flush is seen two or three cycles after it reaches the read sequence, so a unit counts
-  // as being read until three cycles after its last read. Settings take effect only after that.
-  localparam int SEEN_DELAY   = 3;
-  localparam int LAST_BLOCK   = 31;
-  localparam int LAST_TAPS    = 15;
-  localparam int LAST_PHASE   = 79;
-  localparam int LAST_OTHER   = 0;
+  // A flush is seen here in the cycle where it clears the read sequence. A unit is cancelled
+  // while the flush can still clear one of its reads or a word on its way out: the last pair of
+  // a block is loaded at S+34, and a packet beat is taken two cycles after its read.
+  localparam int LAST_BLOCK   = 34;
+  localparam int LAST_TAPS    = 17;
+  localparam int LAST_PHASE   = 81;
+  localparam int LAST_OTHER   = 2;
 
   function automatic logic adapting(input tok_t token);
     return token.blk & (token.step != 4'd0) & ~token.cancel;
@@ -177,7 +177,7 @@ module fde_cfg
         last_read = LAST_OTHER;
       end
       if (in_flush_rise && (tok[age].blk || tok[age].pkt) && !tok[age].cancel
-          && offset <= last_read + SEEN_DELAY) begin
+          && offset <= last_read) begin
         tok_now[age].cancel = 1'b1;
         if (tok[age].out_en) begin
           release_sum = release_sum + (tok[age].blk ? 5'd6 : 5'd2);

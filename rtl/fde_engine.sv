@@ -66,18 +66,15 @@ module fde_engine
   );
 
   // RESETS
+  // Each FIFO half clears at once on the reset of its own domain and takes the other domain's
+  // reset through a two-flop synchronizer on its own clock, so it flushes on its own edge. The
+  // port halves take the core half's reset rather than the raw core reset, so they leave reset
+  // only after the core half runs.
   logic core_reset_n;
-  logic in_fifo_fe_reset_n;
   logic in_fifo_core_reset_n;
+  logic in_fifo_fe_reset_n;
   logic out_fifo_core_reset_n;
   logic out_fifo_fec_reset_n;
-  logic in_fifo_raw_n;
-  logic out_fifo_raw_n;
-  logic in_fifo_running;
-  logic out_fifo_running;
-
-  assign in_fifo_raw_n  = fe_rst_n & core_rst_n;
-  assign out_fifo_raw_n = fec_rst_n & core_rst_n;
 
   reset_sync u_core_reset (
     .clk       (core_tree),
@@ -85,37 +82,32 @@ module fde_engine
     .rst_out_n (core_reset_n)
   );
 
-  reset_sync u_in_fifo_fe_reset (
-    .clk       (fe_tree),
-    .rst_in_n  (in_fifo_raw_n),
-    .rst_out_n (in_fifo_fe_reset_n)
-  );
-
-  reset_sync u_in_fifo_core_reset (
-    .clk       (core_tree),
-    .rst_in_n  (in_fifo_raw_n),
-    .rst_out_n (in_fifo_core_reset_n)
-  );
-
-  reset_sync u_out_fifo_core_reset (
-    .clk       (core_tree),
-    .rst_in_n  (out_fifo_raw_n),
-    .rst_out_n (out_fifo_core_reset_n)
-  );
-
-  reset_sync u_out_fifo_fec_reset (
-    .clk       (fec_tree),
-    .rst_in_n  (out_fifo_raw_n),
-    .rst_out_n (out_fifo_fec_reset_n)
-  );
-
-  // The configuration unit sees each FIFO reset as a clean level on the core clock. These
-  // flops have no clear, because their inputs are held low for the whole of any reset.
-  sync_cell #(.WIDTH(2)) u_fifo_reset_sync (
+  sync_cell #(.WIDTH(1)) u_in_core_reset (
     .clk   (core_tree),
-    .rst_n (1'b1),
-    .d     ({in_fifo_core_reset_n, out_fifo_core_reset_n}),
-    .q     ({in_fifo_running, out_fifo_running})
+    .rst_n (core_rst_n),
+    .d     (fe_rst_n),
+    .q     (in_fifo_core_reset_n)
+  );
+
+  sync_cell #(.WIDTH(1)) u_in_fe_reset (
+    .clk   (fe_tree),
+    .rst_n (fe_rst_n),
+    .d     (in_fifo_core_reset_n),
+    .q     (in_fifo_fe_reset_n)
+  );
+
+  sync_cell #(.WIDTH(1)) u_out_core_reset (
+    .clk   (core_tree),
+    .rst_n (core_rst_n),
+    .d     (fec_rst_n),
+    .q     (out_fifo_core_reset_n)
+  );
+
+  sync_cell #(.WIDTH(1)) u_out_fec_reset (
+    .clk   (fec_tree),
+    .rst_n (fec_rst_n),
+    .d     (out_fifo_core_reset_n),
+    .q     (out_fifo_fec_reset_n)
   );
 
   // UNITS
@@ -201,8 +193,8 @@ module fde_engine
     .room_packet   (room_packet),
     .reserve       (reserve),
     .release_beats (release_beats),
-    .in_flush      (~in_fifo_running),
-    .out_flush     (~out_fifo_running),
+    .in_flush      (~in_fifo_core_reset_n),
+    .out_flush     (~out_fifo_core_reset_n),
     .pkt0_valid    (pkt0_valid),
     .pkt0_beat     (pkt0_beat),
     .pkt0_data     (pkt0_data),

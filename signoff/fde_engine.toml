@@ -51,7 +51,11 @@ from = ["u_inbuf.write_gray", "u_inbuf.read_gray", "u_outbuf.write_gray", "u_out
 reason = "FIFO pointers and the credit total cross in Gray code, one bit changing per step; a framing error crosses as a toggle"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_in_core_reset.sync_stage2", "u_out_core_reset.sync_stage2"]
+reason = "the reset of each FIFO's core half reaches its port half only through a two-flop synchronizer on fe_clk or fec_clk (u_in_fe_reset, u_out_fec_reset)"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fe_rst_n", "fec_rst_n"]
-modes = ["func"]
-reason = "each raw reset enters only reset synchronizers: asynchronous assertion, synchronous release"
+reason = "each raw reset enters only reset synchronizers: it clears its own domain's synchronizers at once (u_core_reset, u_in_core_reset, u_out_core_reset, u_in_fe_reset, u_out_fec_reset) and reaches the other FIFO half only at the first stage of u_in_core_reset or u_out_core_reset, which assert and release on core_clk; in shift every synchronizer runs on scan_clk and the tester holds the resets"

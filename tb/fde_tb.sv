@@ -138,7 +138,6 @@ module fde_tb;
   int epoch_now;
   real epoch_assert[$];
   real epoch_release[$];
-  real t_fe_side_rst, t_fec_side_rst;
   localparam real NEVER = 1.0e15;
 
   task automatic pulse_reset(bit c, bit f, bit o, real extra = 0.0);
@@ -211,39 +210,187 @@ module fde_tb;
     epoch_release[epoch_now] = $realtime;
   endtask
 
+  // minimum length: low across three edges of core_clk, and of fe_clk and fec_clk for core_rst_n,
+  // released a little after the last edge that it needs
+  localparam int MIN_EDGES = 3;
+
+  function automatic bit min_met(bit c, longint c0, longint f0, longint o0);
+    if (core_edges - c0 < MIN_EDGES) return 0;
+    if (c && (fe_edges - f0 < MIN_EDGES || fec_edges - o0 < MIN_EDGES)) return 0;
+    return 1;
+  endfunction
+
+  task automatic pulse_min(bit c, bit f, bit o);
+    rst_rec_t r;
+    int idx;
+    longint c0 = core_edges, f0 = fe_edges, o0 = fec_edges;
+    r.t_assert = $realtime;
+    r.t_release = NEVER;
+    r.c = c;
+    r.f = f;
+    r.o = o;
+    idx = rst_log.size();
+    rst_log.push_back(r);
+    if (c) begin
+      epoch_now++;
+      epoch_assert.push_back($realtime);
+      epoch_release.push_back(NEVER);
+      core_rst_n = 0;
+    end
+    if (f) fe_rst_n = 0;
+    if (o) fec_rst_n = 0;
+    while (!min_met(c, c0, f0, o0))
+      @(posedge core_clk or posedge fe_clk or posedge fec_clk);
+    #(ureal(0.02, 0.2));
+    if (c) core_rst_n = 1;
+    if (f) fe_rst_n = 1;
+    if (o) fec_rst_n = 1;
+    rst_log[idx].t_release = $realtime;
+    if (c) epoch_release[epoch_now] = $realtime;
+  endtask
+
+  // all three at their minimum lengths from nearly one instant, each released when it has its edges
+  task automatic pulse_all_min();
+    rst_rec_t r;
+    int idx;
+    longint c0, f0, o0;
+    r.t_assert = $realtime;
+    r.t_release = NEVER;
+    r.c = 1;
+    r.f = 1;
+    r.o = 1;
+    idx = rst_log.size();
+    rst_log.push_back(r);
+    epoch_now++;
+    epoch_assert.push_back($realtime);
+    epoch_release.push_back(NEVER);
+    // the three fall in a random order within 2 ns
+    for (int i = 0, first = urange(0, 2); i < 3; i++) begin
+      if (i > 0) #(ureal(0.0, 1.0));
+      case ((first + i) % 3)
+        0: begin
+          core_rst_n = 0;
+          epoch_assert[epoch_now] = $realtime;
+        end
+        1: fe_rst_n = 0;
+        default: fec_rst_n = 0;
+      endcase
+    end
+    c0 = core_edges;
+    f0 = fe_edges;
+    o0 = fec_edges;
+    while (!(core_rst_n && fe_rst_n && fec_rst_n)) begin
+      @(posedge core_clk or posedge fe_clk or posedge fec_clk);
+      #(ureal(0.02, 0.2));
+      if (!core_rst_n && min_met(1, c0, f0, o0)) core_rst_n = 1;
+      if (!fe_rst_n && core_edges - c0 >= MIN_EDGES && urange(0, 1)) fe_rst_n = 1;
+      if (!fec_rst_n && core_edges - c0 >= MIN_EDGES && urange(0, 1)) fec_rst_n = 1;
+    end
+    rst_log[idx].t_release = $realtime;
+    epoch_release[epoch_now] = $realtime;
+  endtask
+
   // RESET MONITORS
 
-  always @(negedge fe_rst_n or negedge core_rst_n) begin
-    t_fe_side_rst = $realtime;
+  // A port closes at once on its own domain's reset, and by the third edge of its clock after
+  // core_rst_n falls. It opens no sooner than two core_clk edges and then two edges of its own
+  // clock after the last reset rises, and out_link_up then waits 64 fec_clk cycles.
+  bit in_shut = 1, out_shut = 1;
+  int fe_core_edges, fec_core_edges;
+  int fec_open_edges;
+  real t_fe_edge = -1.0, t_fec_edge = -1.0, t_core_edge = -1.0;
+
+  always @(posedge core_clk) t_core_edge = $realtime;
+  real t_fe_rst_fall = -1.0, t_fec_rst_fall = -1.0;
+
+  always @(negedge fe_rst_n) begin
+    t_fe_rst_fall = $realtime;
+    in_shut = 1;
     #0.5;
-    if (in_ready === 1'b1 && (!fe_rst_n || !core_rst_n))
-      fail("DR-05 in_ready still high 0.5 ns after fe_rst_n or core_rst_n fell");
+    if (in_ready === 1'b1 && !fe_rst_n) fail("in_ready still high 0.5 ns after fe_rst_n fell");
   end
 
-  always @(negedge fec_rst_n or negedge core_rst_n) begin
-    t_fec_side_rst = $realtime;
+  always @(negedge fec_rst_n) begin
+    t_fec_rst_fall = $realtime;
+    out_shut = 1;
     #0.5;
-    if ((out_valid === 1'b1 || out_link_up === 1'b1) && (!fec_rst_n || !core_rst_n))
-      fail("DR-05 out_valid or out_link_up still high 0.5 ns after fec_rst_n or core_rst_n fell");
+    if ((out_valid === 1'b1 || out_link_up === 1'b1) && !fec_rst_n)
+      fail("out_valid or out_link_up still high 0.5 ns after fec_rst_n fell");
   end
 
+  // a random start state holds until the first edge of each clock, which applies the held resets
   always @(posedge fe_clk) begin
-    if ((!fe_rst_n || !core_rst_n) && in_ready === 1'b1 && $realtime - t_fe_side_rst > 0.5)
-      fail("DR-05 in_ready high while fe_rst_n or core_rst_n is low");
+    if (t_fe_edge >= 0.0 && in_shut && in_ready === 1'b1) fail("in_ready high while the input FIFO is in reset");
+    t_fe_edge = $realtime;
+    if (!core_rst_n) begin
+      fe_core_edges++;
+      if (fe_core_edges >= 3) in_shut = 1;
+    end else begin
+      fe_core_edges = 0;
+    end
     if (clocks_on && core_rst_n && fe_rst_n && in_ready !== 1'b0 && in_ready !== 1'b1)
       fail("in_ready is unknown out of reset");
   end
 
   always @(posedge fec_clk) begin
-    if ((!fec_rst_n || !core_rst_n) && $realtime - t_fec_side_rst > 0.5 &&
-        (out_valid === 1'b1 || out_link_up === 1'b1))
-      fail("DR-05 out_valid or out_link_up high while fec_rst_n or core_rst_n is low");
+    if (t_fec_edge >= 0.0 && out_shut && (out_valid === 1'b1 || out_link_up === 1'b1))
+      fail("out_valid or out_link_up high while the output FIFO is in reset");
+    if (t_fec_edge >= 0.0 && out_link_up !== 1'b1 && (out_sob !== 1'b0 || out_status !== 1'b0))
+      fail("out_sob or out_status not low while out_link_up is low");
+    t_fec_edge = $realtime;
+    if (!out_shut && fec_open_edges < 65 && out_link_up === 1'b1)
+      fail($sformatf("out_link_up high %0d fec_clk edges after the output left reset", fec_open_edges));
+    fec_open_edges++;
+    if (!core_rst_n) begin
+      fec_core_edges++;
+      if (fec_core_edges >= 3) out_shut = 1;
+    end else begin
+      fec_core_edges = 0;
+    end
     if (clocks_on && core_rst_n && fec_rst_n &&
         ((out_valid !== 1'b0 && out_valid !== 1'b1) || (out_link_up !== 1'b0 && out_link_up !== 1'b1)))
       fail("out_valid or out_link_up is unknown out of reset");
     if (out_valid === 1'b1 && ($isunknown(out_data) || $isunknown(out_sob) || $isunknown(out_status)))
       fail("unknown bits on an output beat");
   end
+
+  initial begin : in_reopen
+    forever begin
+      wait (in_shut && fe_rst_n && core_rst_n);
+      // a release on a core_clk edge may already be taken at that edge
+      #0.001;
+      if ($realtime - t_core_edge > 0.0015) @(posedge core_clk);
+      @(posedge core_clk);
+      repeat (2) @(posedge fe_clk);
+      #0.1;
+      if (fe_rst_n && core_rst_n && fe_core_edges == 0) in_shut = 0;
+    end
+  end
+
+  initial begin : out_reopen
+    forever begin
+      wait (out_shut && fec_rst_n && core_rst_n);
+      // a release on a core_clk edge may already be taken at that edge
+      #0.001;
+      if ($realtime - t_core_edge > 0.0015) @(posedge core_clk);
+      @(posedge core_clk);
+      repeat (2) @(posedge fec_clk);
+      #0.1;
+      if (fec_rst_n && core_rst_n && fec_core_edges == 0) begin
+        out_shut = 0;
+        fec_open_edges = 1;
+      end
+    end
+  end
+
+  // the port outputs change only on an edge of their own clock, or when their own reset falls
+  always @(in_ready)
+    if (t_fe_edge >= 0.0 && $realtime != t_fe_edge && $realtime != t_fe_rst_fall)
+      fail("in_ready changed away from an fe_clk edge");
+
+  always @(out_valid or out_link_up)
+    if (t_fec_edge >= 0.0 && $realtime != t_fec_edge && $realtime != t_fec_rst_fall)
+      fail("out_valid or out_link_up changed away from an fec_clk edge");
 
   always @(posedge core_clk)
     if (scan_out !== 16'h0000) fail("scan_out is not low while test_mode is 0");
@@ -277,6 +424,7 @@ module fde_tb;
   logic [79:0] rx_data[16];
   real fifo_err_t[$];
   bit first_pending;
+  int n_first_in;           // units whose first beat was taken in the first cycle of in_ready
   int last_xfer_idx = -1;
   int beats_in;
   event xfer_ev;
@@ -303,7 +451,7 @@ module fde_tb;
       u.accepted = 1;
       u.t_first = rx_t_first;
       u.t_last = $realtime;
-      u.epoch = epoch_now;
+      u.epoch = core_rst_n ? epoch_now : epoch_now - 1;
       u.tight = tight;
       stream.push_back(u);
       rx_count = 0;
@@ -332,7 +480,7 @@ module fde_tb;
         rst = !fe_rst_n || !core_rst_n;
         took = 0;
         if (in_valid && in_ready === 1'b1) begin
-          if (rst) fail("DR-05 input transfer while fe_rst_n or core_rst_n is low");
+          if (in_shut) fail("input transfer while the input FIFO is in reset");
           else begin
             take_beat(cur);
             took = 1;
@@ -344,7 +492,10 @@ module fde_tb;
           first_pending = 1;
         end else if (first_pending && in_ready === 1'b1) begin
           first_pending = 0;
-          if (took && cur.sob && units.exists(cur.uid)) units[cur.uid].must_arrive = 1;
+          if (took && cur.sob && units.exists(cur.uid)) begin
+            units[cur.uid].must_arrive = 1;
+            n_first_in++;
+          end
         end
         if (took) ->xfer_ev;
       end
@@ -387,6 +538,7 @@ module fde_tb;
   int eng_credits;
   bit lu_prev;
   bit rise_seen_early;
+  int n_first_credit;       // link rises answered with a credit in their first cycle
   int link_rises;
   longint beats_taken;
   longint block_beats_taken;
@@ -415,8 +567,9 @@ module fde_tb;
         bit sb;
         bit st;
         logic [31:0] d;
-        v = out_valid === 1'b1;
-        lu = out_link_up === 1'b1;
+        // the first edge applies the held resets to a random start state
+        v = out_valid === 1'b1 && fec_cyc > 1;
+        lu = out_link_up === 1'b1 && fec_cyc > 1;
         cr = out_credit;
         sb = out_sob;
         st = out_status;
@@ -480,6 +633,7 @@ module fde_tb;
         if (eager && lu_now && !lu_prev) begin
           rise_seen_early = 1;
           grant_left = withhold ? 0 : pool;
+          if (grant_left > 0) n_first_credit++;
         end
         if (lu_now && (lu_prev || rise_seen_early) && grant_left > 0) begin
           send = 1;
@@ -723,8 +877,15 @@ module fde_tb;
     end
   endtask
 
+  function automatic int output_epoch(real t);
+    int ep = 0;
+    for (int i = 1; i < epoch_assert.size(); i++)
+      if (epoch_assert[i] + 3.0 * fec_period + 0.1 < t) ep = i;
+    return ep;
+  endfunction
+
   task automatic sb_receive(bit is_st, logic [31:0] b[6], real t);
-    int ep = epoch_now;
+    int ep = output_epoch(t);
     forever begin
       unit_c c;
       bit must;
@@ -1043,7 +1204,15 @@ module fde_tb;
     epoch_assert.push_back(0.0);
     epoch_release.push_back(NEVER);
     clocks_on = 1;
-    #(30.0 + ureal(0.0, 5.0));
+    // +start_min=1 holds the resets only for their minimum length, which matters from a random
+    // start state
+    if ($test$plusargs("start_min=1")) begin
+      while (core_edges < MIN_EDGES || fe_edges < MIN_EDGES || fec_edges < MIN_EDGES)
+        @(posedge core_clk or posedge fe_clk or posedge fec_clk);
+      #(ureal(0.02, 0.2));
+    end else begin
+      #(30.0 + ureal(0.0, 5.0));
+    end
     core_rst_n = 1;
     #(ureal(0.0, 2.0)) fe_rst_n = 1;
     #(ureal(0.0, 2.0)) fec_rst_n = 1;
@@ -1583,7 +1752,7 @@ module fde_tb;
   endtask
 
   task automatic test_resets_fe();
-    watchdog_ns = 30000.0;
+    watchdog_ns = 50000.0;
     tight = 1;
     start_run();
     load_config(0);
@@ -1602,12 +1771,33 @@ module fde_tb;
       pulse_reset(0, 1, 0);
       #(300.0);
     end
+
+    // minimum length, swept over the slot from the end of an output block (the read of the
+    // block in the core, 32 cycles), and over the commit of a unit (the write pointer crossing)
+    begin
+      int firsts = n_first_in;
+      for (int j = 0; j < 40; j++) begin
+        @(sob_ev);
+        #(cyc(j) + ureal(0.0, 1.0));
+        pulse_min(0, 1, 0);
+        #(ureal(200.0, 260.0));
+      end
+      for (int j = 0; j < 12; j++) begin
+        wait_input_phase(15);
+        #(0.35 * j + 0.05);
+        pulse_min(0, 1, 0);
+        #(ureal(200.0, 260.0));
+      end
+      note($sformatf("resets_fe: %0d of 52 minimum-length resets had a unit taken in the first cycle of in_ready",
+                     n_first_in - firsts));
+      if (n_first_in - firsts < 26) fail("resets_fe: too few first-cycle transfers after a minimum-length reset");
+    end
     pause_traffic();
     final_checks();
   endtask
 
   task automatic test_resets_core();
-    watchdog_ns = 40000.0;
+    watchdog_ns = 70000.0;
     tight = 1;
     start_run();
     for (int k = 0; k < 22; k++) begin
@@ -1637,12 +1827,51 @@ module fde_tb;
       traffic_on = 1;
       #(400.0);
     end
+
+    // minimum length, swept over an fe_clk cycle with a beat in transfer and over an fec_clk
+    // cycle with a beat presented
+    eager = 1;
+    begin
+      int firsts = n_first_in;
+      int credits0 = n_first_credit;
+      for (int j = 0; j < 24; j++) begin
+        #(ureal(250.0, 300.0));
+        if (j < 12) begin
+          wait_input_phase(urange(0, 15));
+          #(fe_period * j / 12.0);
+        end else begin
+          do @(posedge fec_clk); while (out_valid !== 1'b1);
+          #(fec_period * (j - 12) / 12.0);
+        end
+        pulse_min(1, 0, 0);
+        #(ureal(150.0, 220.0));
+      end
+      // all three at their minimum lengths from an adapting state
+      for (int i = 0; i < 4; i++) begin
+        pause_traffic();
+        load_config(i % 2);
+        traffic_packets = 0;
+        traffic_on = 1;
+        #(ureal(200.0, 500.0));
+        pulse_all_min();
+        #(100.0);
+        traffic_on = 0;
+        wait_done();
+        traffic_packets = 1;
+        traffic_on = 1;
+        #(300.0);
+      end
+      note($sformatf("resets_core: minimum-length resets: %0d units taken and %0d credits returned in the first cycle",
+                     n_first_in - firsts, n_first_credit - credits0));
+      if (n_first_in - firsts < 14) fail("resets_core: too few first-cycle transfers after a minimum-length reset");
+      if (n_first_credit - credits0 < 24) fail("resets_core: a link rise got no credit in its first cycle");
+    end
     pause_traffic();
     final_checks();
   endtask
 
   task automatic test_resets_fec();
-    watchdog_ns = 40000.0;
+    watchdog_ns = 60000.0;
     tight = 1;
     pool = 16;
     eager = 1;
@@ -1668,6 +1897,28 @@ module fde_tb;
       end
       #(ureal(200.0, 260.0));
     end
+    // minimum length, swept over the fec_clk cycles between two output blocks
+    for (int j = 0; j < 24; j++) begin
+      // units taken around the shrunken pool may come out through it, so they are loose too
+      pool = (j % 6 == 2) ? 1 : 16;
+      tight = j % 6 == 0 || j % 6 > 3;
+      inflight = j % 2;
+      @(sob_ev);
+      for (int i = 0; i < j; i++) @(posedge fec_clk);
+      #(fec_period * ureal(0.05, 0.95));
+      pulse_min(0, 0, 1);
+      wait_link();
+      begin
+        longint b0 = beats_taken;
+        real t0 = $realtime;
+        while (beats_taken == b0 && $realtime - t0 < 1500.0) @(posedge fec_clk);
+        if (beats_taken == b0)
+          fail($sformatf("no beat within 1.5 us of out_link_up rising after a minimum-length fec_rst_n (pool %0d)", pool));
+      end
+      #(ureal(150.0, 220.0));
+    end
+    note($sformatf("resets_fec: %0d link rises answered with a credit in their first cycle", n_first_credit));
+    if (n_first_credit < 40) fail("resets_fec: a link rise got no credit in its first cycle");
     tight = 1;
     pool = 16;
     pause_traffic();

@@ -14,7 +14,7 @@ else
 fi
 
 echo "building in $build"
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 \
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j ${FDE_BENCH_JOBS:-3} \
         --top-module fde_tb -Mdir "$build" -o simv \
         $dut tb/fde_ref_pkg.sv tb/fde_bench_pkg.sv tb/fde_tb.sv > "$build/build.log" 2>&1; then
     grep -E '%Error' "$build/build.log" | head -20
@@ -35,25 +35,49 @@ resets_fec:+test=resets_fec +seed=10
 linkup:+test=linkup +seed=11
 malformed:+test=malformed +seed=12"
 
-echo "$runs" | while IFS=: read -r name args; do
-    log="$build/$name.log"
-    start=$(date +%s.%N)
-    # shellcheck disable=SC2086
-    timeout 300 "$build/simv" $args +period_ns=1.0 > "$log" 2>&1
-    rc=$?
-    secs=$(echo "$(date +%s.%N) - $start" | bc)
+# A run passes when its last line is BENCH PASS with exit code 0 and no error line.
+judge() {
+    name=$1
+    log=$2
+    rc=$3
+    secs=$4
     # Verilator appends its own report lines, which start with "- "
     last=$(grep -v '^- ' "$log" | tail -n 1)
-    if [ $rc -eq 0 ] && [ "$last" = "BENCH PASS" ] && \
+    if [ "$rc" -eq 0 ] && [ "$last" = "BENCH PASS" ] && \
        ! grep -qE 'BENCH FAIL|%Error|Assertion failed|ERROR' "$log"; then
         verdict=PASS
     else
         verdict=FAIL
     fi
     grep '^FIGURE' "$log"
-    printf '%-13s %s  %6.2f s  rc %s\n' "$name" "$verdict" "$secs" "$rc"
+    printf '%-14s %s  %6.2f s  rc %s\n' "$name" "$verdict" "$secs" "$rc"
     [ $verdict = FAIL ] && grep -m 5 'ERROR' "$log" | cut -c1-160
     [ $verdict = PASS ] || echo fail >> "$build/failed.$$"
+}
+
+echo "$runs" | while IFS=: read -r name args; do
+    log="$build/$name.log"
+    start=$(date +%s.%N)
+    # shellcheck disable=SC2086
+    timeout 300 "$build/simv" $args +period_ns=1.0 > "$log" 2>&1
+    rc=$?
+    judge "$name" "$log" $rc "$(echo "$(date +%s.%N) - $start" | bc)"
+done
+
+# RANDOM START STATE
+# The reset runs again in the simulator named by tools/tools.mk, with the engine's registers at
+# random values and the first reset only as long as its minimum. FDE_RANDOM_RUNS=0 skips this.
+echo "$dut tb/fde_ref_pkg.sv tb/fde_bench_pkg.sv tb/fde_tb.sv" | tr ' ' '\n' | grep . | \
+    sed "s|^\([^/]\)|$PWD/\1|" > "$build/files.f"
+random_runs="random_start:21:+test=resets_core +seed=21 +start_min=1"
+[ "${FDE_RANDOM_RUNS:-1}" = 0 ] && random_runs=""
+echo "$random_runs" | grep . | while IFS=: read -r name state args; do
+    log="$build/$name.log"
+    start=$(date +%s.%N)
+    timeout 900 make -s --no-print-directory -f tb/bench.mk random-start BENCH_FILES="$build/files.f" \
+        BENCH_SEED="$state" SIM_STATE_SEED="$state" BENCH_ARGS="$args +period_ns=1.0" > "$log" 2>&1
+    rc=$?
+    judge "$name" "$log" $rc "$(echo "$(date +%s.%N) - $start" | bc)"
 done
 
 if [ -f "$build/failed.$$" ]; then
