@@ -51,7 +51,9 @@ export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
-export SETUP_SLACK_MARGIN = 0
+# Sign-off reads one macro data input 4.7 ps worse than the flow at SS, and every other kind of
+# path better (run r12-correlation).
+export SETUP_SLACK_MARGIN = 5
 
 # CLOCK TREE
 # The tree builder's settings are its flags in the tools' make include. Port budgets follow the
@@ -59,9 +61,10 @@ export SETUP_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FDE_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(FDE_FLOW)/cts_post.tcl
-# Sign-off read one macro input 6 ps worse in hold than the flow did with a 5 ps margin (run
-# r09-signoff), so the margin is 12 ps.
-export HOLD_SLACK_MARGIN = 12
+# The flow repairs hold on estimated wires, and 9.9 ps of it were lost to the routed extraction
+# in r10; sign-off then reads macro inputs up to 7.3 ps worse than the flow (run r12-correlation).
+# 18 ps covers both.
+export HOLD_SLACK_MARGIN = 18
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
