@@ -12,6 +12,7 @@ EQUIV_CLOCKS = core_clk fe_clk fec_clk scan_clk
 EQUIV_HOLD = scan_en=0
 EQUIV_SCAN_OUTPUTS = scan_out
 EQUIV_WALL_S = 2400
+EQUIV_THREADS ?= $(NUM_CORES)
 
 # REFERENCE
 EQUIV_REF_CMD = $(GATESYN) ref --top fde_engine $(addprefix --lib ,$(EQUIV_LIBS)) \
@@ -28,7 +29,7 @@ define EQUIV_CHECK
 	$(PYTHON) $(FDE_ROOT)/tools/equiv_prepare.py --folder $(1) --top fde_engine $(2) --netlist $(3) \
 	  $(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS)) $(addprefix --lib ,$(EQUIV_LIBS)) \
 	  $(addprefix --clock ,$(EQUIV_CLOCKS)) $(addprefix --hold ,$(EQUIV_HOLD)) \
-	  --wall $(EQUIV_WALL_S) --threads $(NUM_CORES) > /dev/null
+	  --wall $(EQUIV_WALL_S) --threads $(EQUIV_THREADS) > /dev/null
 	cd $$(realpath $(1)) || exit 1; start=$$(date +%s); \
 	  $(EQUIV_CMD) job.yaml > run.log 2>&1; code=$$?; \
 	  grep -h 'Verdict' run.log | sed 's/.*\] //'; \
