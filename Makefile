@@ -29,11 +29,12 @@ all: place
 # INPUT DIGESTS
 # A stage runs again only when the digest of its inputs changes, not on a new time stamp.
 # $(1) stage, $(2) files, $(3) words, $(4) the stage before; the file is rewritten only on a change.
+# The new digest is written under the process number, because CI runs several makes at once.
 define digest
 $(B)/$(1)/inputs.sha: $(4) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@new=$$@.$$$$$$$$; { sha256sum $(2); echo '$(3)'; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 
 # SYNTHESIS
@@ -119,38 +120,125 @@ $(B)/final/fde_engine.gds: $(B)/gds/inputs.sha
 	$(ORFS) do-gds
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
+# ECO
+# Repair on the routed database of what is left at sign-off's corners (SS, TT, FF) in both modes,
+# to the margins below in ps (run r12-correlation); only the touched nets are routed again. With
+# nothing violated the final layout passes through unchanged. The repaired database is finished
+# and streamed by the stock flow as its variant eco. The layout in eco/ is the one that the views,
+# the sign-off and the own checks read.
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 8
+ECO_DIR = $(B)/eco
+ECO_RESULTS = $(B)/orfs/results/asap7/fde_engine/eco
+ECO_DONT_USE = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(CONFIG) \
+  --eval 'eco-dont-use: ; @echo $$(FDE_DONT_USE)' eco-dont-use FDE_ROOT=$(FDE_ROOT) FDE_BUILD=$(B))
+ECO_FILES = $(B)/final/fde_engine.odb $(B)/final/fde_engine.gds flow/eco.tcl $(ECO_REPAIR_TCL) $(CONFIG) \
+  $(SDC_FUNC) $(SDC_SHIFT)
+.PHONY: eco
+$(eval $(call digest,eco,$(ECO_FILES),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN),$(B)/final/fde_engine.gds))
+eco: $(ECO_DIR)/fde_engine.gds
+$(ECO_DIR)/fde_engine.gds: $(ECO_DIR)/inputs.sha
+	rm -f $@ $(ECO_DIR)/fde_engine.odb $(ECO_DIR)/fde_engine.def $(ECO_DIR)/fde_engine.v $(ECO_DIR)/fde_engine.spef \
+	  $(ECO_DIR)/report.txt
+	mkdir -p $(ECO_RESULTS)
+	FDE_ODB=$(B)/final/fde_engine.odb FDE_ECO_ODB=$(ECO_RESULTS)/5_route.odb FDE_ECO_REPORT=$(ECO_DIR)/report.txt \
+	  FDE_ECO_SPEF=$(ECO_DIR)/extraction.spef FDE_ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) \
+	  FDE_SDC_FUNC=$(FDE_ROOT)/$(SDC_FUNC) FDE_SDC_SHIFT=$(FDE_ROOT)/$(SDC_SHIFT) FDE_DONT_USE='$(ECO_DONT_USE)' \
+	  FDE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) FDE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(PNR_CMD) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	if grep -q '^status pass-through' $(ECO_DIR)/report.txt; then \
+	  for kind in odb def v; do cp $(B)/final/fde_engine.$$kind $(ECO_DIR)/fde_engine.$$kind; done; \
+	  cp $(ORFS_RESULTS)/6_final.spef $(ECO_DIR)/fde_engine.spef; \
+	  cp $(B)/final/fde_engine.gds $(ECO_DIR)/fde_engine.gds.new; \
+	else \
+	  cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
+	  $(ORFS) FLOW_VARIANT=eco do-finish do-gds && \
+	  for kind in odb def v spef; do cp $(ECO_RESULTS)/6_final.$$kind $(ECO_DIR)/fde_engine.$$kind || exit 1; done && \
+	  cp $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/fde_engine.gds.new; \
+	fi
+	FDE_DEF=$(ECO_DIR)/fde_engine.def FDE_PNG=$(ECO_DIR)/fde_engine.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/picture.tcl > $(ECO_DIR)/picture.log 2>&1 || { tail -20 $(ECO_DIR)/picture.log; exit 1; }
+	grep -E '^(status|nets|cells|router DRC)' $(ECO_DIR)/report.txt
+	mv $@.new $@
+
 # VIEWS
 # One session for each corner, from constraints without the slow library's driving cells; the
 # netlist, parasitics and per-mode constraints come from the slow session.
 VIEW_CORNERS = slow typical fast
-$(eval $(call digest,views,$(B)/final/fde_engine.odb $(B)/final/fde_engine.gds $(SDC_FUNC) $(SDC_SHIFT) flow/views.tcl,$(VIEW_CORNERS),$(B)/final/fde_engine.gds))
+$(eval $(call digest,views,$(ECO_DIR)/fde_engine.odb $(ECO_DIR)/fde_engine.gds $(SDC_FUNC) $(SDC_SHIFT) flow/views.tcl,$(VIEW_CORNERS),$(ECO_DIR)/fde_engine.gds))
 views: $(B)/views/done
 $(B)/views/done: $(B)/views/inputs.sha
 	rm -f $@
 	grep -v set_driving_cell $(SDC_FUNC) > $(B)/views/fde_engine.func.sdc
 	grep -v set_driving_cell $(SDC_SHIFT) > $(B)/views/fde_engine.shift.sdc
 	for corner in $(VIEW_CORNERS); do \
-	  FDE_CORNER=$$corner FDE_ODB=$(B)/final/fde_engine.odb FDE_VIEWS=$(B)/views FDE_SDC_DIR=$(B)/views \
+	  FDE_CORNER=$$corner FDE_ODB=$(ECO_DIR)/fde_engine.odb FDE_VIEWS=$(B)/views FDE_SDC_DIR=$(B)/views \
 	    $(PNR_CMD) flow/views.tcl > $(B)/views/$$corner.log 2>&1 || { tail -20 $(B)/views/$$corner.log; exit 1; }; \
 	done
-	cp $(B)/final/fde_engine.gds $(B)/views/fde_engine.gds
+	cp $(ECO_DIR)/fde_engine.gds $(B)/views/fde_engine.gds
 	touch $@
 
-# SIGN-OFF
-# The whole sign-off: every stage to GDS and the views, the sign-off command, the project's own
-# checks and the equivalence of the routed netlist. The feed points are written from the routed
-# layout and must equal the committed ones.
-signoff: $(B)/final/fde_engine.gds $(B)/views/done
-	test -f signoff/fde_engine.toml || { echo "signoff/fde_engine.toml is missing"; exit 1; }
-	$(PYTHON) scripts/power_sources.py --def $(B)/final/fde_engine.def --out $(B)/sources.toml
-	cmp $(B)/sources.toml signoff/fde_engine.sources.toml
-	signoff run signoff/fde_engine.toml
-	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory equiv-final
+# VIEW CHECKS
+# The views as a parent reads them: the LEF abstract against the floorplan's pin sides, each
+# corner's Liberty view timed in a parent against the block's own timing, and the netlist, SPEF
+# and SDC of each mode read together in the timer. They check the views that are there and build
+# none. The self-test damages copies, on which each check must fail.
+VIEW_DIR ?= $(B)/views
+VIEW_WORK ?= $(B)/view-checks
+VIEW_JOBS ?= 2
+STA ?= sta
+VIEW_LEF_CHECK = $(PYTHON) scripts/check_view_lef.py --lef $(VIEW_DIR)/fde_engine.lef \
+  --tech-lef $(LEF_DIR)/asap7_tech_1x_201209.lef --pins $(B)/floorplan/fde_engine.pins.tcl \
+  --netlist $(VIEW_DIR)/fde_engine.v --work $(VIEW_WORK)
+VIEW_LIBERTY_CHECK = $(PYTHON) scripts/check_view_liberty.py --views $(VIEW_DIR) --timer $(STA) \
+  --jobs $(VIEW_JOBS) --work $(VIEW_WORK)/liberty
+VIEW_NAMES_CHECK = $(PYTHON) scripts/check_view_names.py --netlist $(VIEW_DIR)/fde_engine.v --timer $(STA) \
+  --jobs $(VIEW_JOBS)
+VIEW_RESOLVED = --spef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/fde_engine.$(corner).spef) \
+  --sdc $(VIEW_DIR)/fde_engine.func.resolved.sdc $(VIEW_DIR)/fde_engine.shift.resolved.sdc --work $(VIEW_WORK)/names
+VIEW_SOURCES = --spef $(VIEW_DIR)/fde_engine.slow.spef \
+  --sdc $(VIEW_DIR)/fde_engine.func.sdc $(VIEW_DIR)/fde_engine.shift.sdc --work $(VIEW_WORK)/names-sources
 
+.PHONY: check-views check-views-self-test
+check-views:
+	@mkdir -p $(VIEW_WORK); failed=0; \
+	$(VIEW_LEF_CHECK) || failed=1; \
+	$(VIEW_LIBERTY_CHECK) || failed=1; \
+	$(VIEW_NAMES_CHECK) $(VIEW_RESOLVED) || failed=1; \
+	$(VIEW_NAMES_CHECK) $(VIEW_SOURCES) || failed=1; \
+	exit $$failed
+
+check-views-self-test:
+	@mkdir -p $(VIEW_WORK); failed=0; \
+	$(VIEW_LEF_CHECK) --self-test || failed=1; \
+	$(VIEW_LIBERTY_CHECK) --self-test || failed=1; \
+	$(VIEW_NAMES_CHECK) $(VIEW_RESOLVED) --self-test || failed=1; \
+	exit $$failed
+
+# SIGN-OFF
+# The whole sign-off: every stage to GDS, the ECO stage and the views, the sign-off command, which
+# records its figures in runs/signoff.csv, and then the project's own scripts side by side: the
+# own checks, the equivalence of the signed-off netlist, the FIFO proofs and the view checks.
+# The feed points are written from the signed-off layout and must equal the committed ones.
+# Every script runs even where another failed, and the target fails if any did.
+SIGNOFF_CORES ?= 8
+OWN_SCRIPTS = own-checks equiv-final formal check-views
+signoff: $(ECO_DIR)/fde_engine.gds $(B)/views/done
+	test -f signoff/fde_engine.toml || { echo "signoff/fde_engine.toml is missing"; exit 1; }
+	$(PYTHON) scripts/power_sources.py --def $(ECO_DIR)/fde_engine.def --out $(B)/sources.toml
+	cmp $(B)/sources.toml signoff/fde_engine.sources.toml
+	failed=0; \
+	signoff run signoff/fde_engine.toml --record -j $(SIGNOFF_CORES) || failed=1; \
+	$(MAKE) --no-print-directory -k -j $(words $(OWN_SCRIPTS)) $(OWN_SCRIPTS) || failed=1; \
+	echo "make signoff: sign-off command and own scripts $$([ $$failed = 0 ] && echo passed || echo 'did not all pass')"; \
+	exit $$failed
+
+# The early run times each mode at each corner in a session of one thread; six cores run them
+# all at once.
+EARLY_CORES ?= 6
 early: $(B)/place/fde_engine.def
 	test -f signoff/fde_engine.toml || { echo "signoff/fde_engine.toml is missing"; exit 1; }
-	signoff run signoff/fde_engine.toml --early $(B)/place/fde_engine.def
+	signoff run signoff/fde_engine.toml --early $(B)/place/fde_engine.def -j $(EARLY_CORES)
 
 # CHECKS
 check-floorplan: $(B)/place/fde_engine.def
@@ -185,42 +273,88 @@ equiv-place: $(B)/place/fde_engine.def $(EQUIV_DIR)/synth.passed
 	  $(EQUIV_NETLIST_CMD) > $(EQUIV_DIR)/place_netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/place_netlist.log; exit 1; }
 	$(call EQUIV_CHECK,$(EQUIV_DIR)/place,$(call EQUIV_FROM_NETLIST,$(B)/synth/fde_engine.v),$(EQUIV_DIR)/fde_engine.place.v)
 
-equiv-final: $(B)/final/fde_engine.odb $(EQUIV_DIR)/synth.passed
-	$(call EQUIV_CHECK,$(EQUIV_DIR)/final,$(call EQUIV_FROM_NETLIST,$(B)/synth/fde_engine.v),$(B)/final/fde_engine.v)
+equiv-final: $(ECO_DIR)/fde_engine.gds $(EQUIV_DIR)/synth.passed
+	$(call EQUIV_CHECK,$(EQUIV_DIR)/final,$(call EQUIV_FROM_NETLIST,$(B)/synth/fde_engine.v),$(ECO_DIR)/fde_engine.v)
 
 # CONTINUOUS INTEGRATION
-# The suites run in order and the first failure ends the run. Each result and time is added to
-# results.txt, which the summary counts.
+# The suites run side by side, one make job each. Synthesis runs as a suite of its own, since
+# the flow and both equivalence proofs start from its netlist, and the proof of the placed
+# netlist waits for the flow. Each suite writes build/ci/<suite>.log and adds its verdict and
+# time to results.txt. A failed suite prints the end of its log, and the summary names every
+# suite that failed or never ran.
 CI_DIR = $(BUILD)/ci
-CI_SIGNOFF = signoff run signoff/fde_engine.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+CI_SUITES = model unit control signoff synthesis flow equivalence-synth equivalence-place
+CI_CORES ?= $(NUM_CORES)
+CI_SIGNOFF_CORES ?= 6
+CI_SIGNOFF = signoff run signoff/fde_engine.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) \
   --out $(BUILD)/signoff/ci
-CI_SUMMARY = echo "$$(grep -c '^PASS' $(CI_DIR)/results.txt) passed, $$(grep -c '^FAIL' $(CI_DIR)/results.txt) failed"
+CI_LOG_LINES = 60
 
-# $(1) suite, $(2) command
+# $(1) suite, $(2) command. A make inside a suite gets -j1, so that it takes no share of the
+# jobs of the suites.
 define ci_suite
-	@echo "CI $(1): $(2)"; start=$$(date +%s); \
-	if $(2); then verdict=PASS; else verdict=FAIL; fi; \
+	@echo "CI $(1) started: $(2)"; start=$$(date +%s); \
+	if ( $(2) ) > $(CI_DIR)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	if [ $$verdict = FAIL ]; then \
+	  echo "CI $(1) failed; the last $(CI_LOG_LINES) lines of $(CI_DIR)/$(1).log:"; \
+	  tail -n $(CI_LOG_LINES) $(CI_DIR)/$(1).log | sed 's/^/  $(1) | /'; \
+	fi; \
 	echo "$$verdict $(1) $$(( $$(date +%s) - start )) s" | tee -a $(CI_DIR)/results.txt; \
-	[ $$verdict = PASS ] || { $(CI_SUMMARY); exit 1; }
+	[ $$verdict = PASS ]
 endef
 
 # The partial sign-off passes on exit code 0, the verdict SIGNOFF PARTIAL and no line that
 # starts with FAIL.
 ci-signoff:
 	mkdir -p $(CI_DIR)
-	$(CI_SIGNOFF) > $(CI_DIR)/signoff.log 2>&1; code=$$?; cat $(CI_DIR)/signoff.log; \
-	  [ $$code -eq 0 ] && tail -n 1 $(CI_DIR)/signoff.log | grep -q '^SIGNOFF PARTIAL ' \
-	  && ! grep -q '^FAIL' $(CI_DIR)/signoff.log
+	$(CI_SIGNOFF) > $(CI_DIR)/signoff-run.log 2>&1; code=$$?; cat $(CI_DIR)/signoff-run.log; \
+	  [ $$code -eq 0 ] && tail -n 1 $(CI_DIR)/signoff-run.log | grep -q '^SIGNOFF PARTIAL ' \
+	  && ! grep -q '^FAIL' $(CI_DIR)/signoff-run.log
 
+# SUITES
+CI_MAKE = $(MAKE) -j1 --no-print-directory
+.PHONY: $(addprefix ci-suite-,$(CI_SUITES))
+ci-suite-model:
+	$(call ci_suite,model,$(PYTHON) -m pytest -q model)
+ci-suite-unit:
+	$(call ci_suite,unit,$(CI_MAKE) -C tests/unit all negative WORK=$(BUILD)/unit)
+ci-suite-control:
+	$(call ci_suite,control,CTL_BUILD_DIR=$(BUILD)/ctl bash tests/ctl/run.sh)
+ci-suite-signoff:
+	$(call ci_suite,signoff,$(CI_MAKE) ci-signoff)
+ci-suite-synthesis:
+	$(call ci_suite,synthesis,$(CI_MAKE) synth)
+ci-suite-flow: ci-suite-synthesis
+	$(call ci_suite,flow,$(CI_MAKE) ci-flow)
+ci-suite-equivalence-synth: ci-suite-synthesis
+	$(call ci_suite,equivalence-synth,$(CI_MAKE) equiv-synth EQUIV_THREADS=$(CI_EQUIV_THREADS))
+ci-suite-equivalence-place: ci-suite-flow ci-suite-equivalence-synth
+	$(call ci_suite,equivalence-place,$(CI_MAKE) equiv-place EQUIV_THREADS=$(CI_EQUIV_THREADS))
+
+# THREADS
+# The flow keeps NUM_CORES, so that its layout does not hang on the machine, and its early
+# sign-off EARLY_CORES. The mutants of the partial sign-off are the longest suite, so it gets
+# six cores. The proof of the synthesis netlist has taken from about a minute to over 20 minutes
+# as the RTL changed, so it takes the cores left beside the layout and the partial sign-off, but
+# never fewer than NUM_CORES.
+CI_EQUIV_THREADS ?= $(shell n=$$(( $(CI_CORES) - $(NUM_CORES) - $(CI_SIGNOFF_CORES) )); \
+  [ $$n -gt $(NUM_CORES) ] && echo $$n || echo $(NUM_CORES))
+
+# RUN
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && : > $(CI_DIR)/results.txt
-	$(call ci_suite,model,$(PYTHON) -m pytest -q model)
-	$(call ci_suite,unit,$(MAKE) -C tests/unit all negative WORK=$(BUILD)/unit)
-	$(call ci_suite,control,CTL_BUILD_DIR=$(BUILD)/ctl bash tests/ctl/run.sh)
-	$(call ci_suite,signoff,$(MAKE) --no-print-directory ci-signoff)
-	$(call ci_suite,flow,$(MAKE) --no-print-directory ci-flow)
-	$(call ci_suite,equivalence,$(MAKE) --no-print-directory equiv-place)
-	@$(CI_SUMMARY)
+	@echo "CI on $(CI_CORES) cores: flow $(NUM_CORES), early sign-off $(EARLY_CORES), partial sign-off $(CI_SIGNOFF_CORES), equivalence $(CI_EQUIV_THREADS)"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(words $(CI_SUITES)) $(addprefix ci-suite-,$(CI_SUITES)) || true; \
+	failed=; \
+	for suite in $(CI_SUITES); do \
+	  grep -q "^PASS $$suite " $(CI_DIR)/results.txt && continue; \
+	  grep -q "^FAIL $$suite " $(CI_DIR)/results.txt || echo "FAIL $$suite not run" | tee -a $(CI_DIR)/results.txt; \
+	  failed="$$failed $$suite"; \
+	done; \
+	echo "wall $$(( $$(date +%s) - start )) s" >> $(CI_DIR)/results.txt; \
+	echo "$$(grep -c '^PASS' $(CI_DIR)/results.txt) passed, $$(grep -c '^FAIL' $(CI_DIR)/results.txt) failed$${failed:+:$$failed}"; \
+	[ -z "$$failed" ]
 
 # FORMAL
 # The FIFO proofs take about 13 minutes and four of them end undecided (tests/formal/README.rst),
@@ -233,10 +367,10 @@ formal:
 # (SS, TT, FF), hold at TT in both modes, cell shares, starting utilization, the scan shift and
 # unknowns after reset. Three timing sessions run beside the other checks, one thread each.
 OWN_BUILD ?= $(B)/own
-OWN_SPEF ?= $(ORFS_RESULTS)/6_final.spef
-OWN_NETLIST ?= $(B)/final/fde_engine.v
+OWN_SPEF ?= $(ECO_DIR)/fde_engine.spef
+OWN_NETLIST ?= $(ECO_DIR)/fde_engine.v
 OWN_CELLS_ARGS ?=
-OWN_TIMING = OWN_DEF=$(B)/final/fde_engine.def OWN_SPEF=$(OWN_SPEF) openroad -no_init -exit -threads 1 scripts/own_timing.tcl
+OWN_TIMING = OWN_DEF=$(ECO_DIR)/fde_engine.def OWN_SPEF=$(OWN_SPEF) openroad -no_init -exit -threads 1 scripts/own_timing.tcl
 OWN_SDC = $(FDE_ROOT)/constraints/fde_engine.$(1).sdc
 OWN_RUN = { $(2) > $(OWN_BUILD)/$(1).log 2>&1; echo $$? > $(OWN_BUILD)/$(1).rc; }
 
@@ -246,9 +380,10 @@ own-checks:
 	@for corner in ss tt ff; do \
 	  $(call OWN_RUN,timing_$${corner}_func,OWN_CORNER=$$corner OWN_MODE=func OWN_SDC=$(call OWN_SDC,func) $(OWN_TIMING)) & \
 	done; \
-	$(call OWN_RUN,cells,$(PYTHON) scripts/own_cells.py --final-def $(B)/final/fde_engine.def \
+	$(call OWN_RUN,cells,$(PYTHON) scripts/own_cells.py --final-def $(ECO_DIR)/fde_engine.def \
 	  --floorplan-def $(B)/floorplan/fde_engine.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
-	  --repair-logs $(wildcard $(B)/orfs/logs/asap7/fde_engine/base/*.log) $(OWN_CELLS_ARGS)); \
+	  --repair-logs $(wildcard $(B)/orfs/logs/asap7/fde_engine/base/*.log $(B)/orfs/logs/asap7/fde_engine/eco/*.log) \
+	  $(ECO_DIR)/eco.log $(OWN_CELLS_ARGS)); \
 	$(call OWN_RUN,scan,SIM_CMD='$(SIM_CMD) --threads 1' tests/scan/run.sh $(OWN_NETLIST) $(OWN_BUILD)/scan); \
 	$(call OWN_RUN,xprop_rtl,SIM_CMD='$(SIM_CMD) --threads 1' tests/xprop/run.sh rtl $(OWN_BUILD)/xprop_rtl); \
 	$(call OWN_RUN,xprop_netlist,SIM_CMD='$(SIM_CMD) --threads 1' tests/xprop/run.sh $(OWN_NETLIST) $(OWN_BUILD)/xprop_netlist); \
@@ -269,7 +404,7 @@ PICTURE_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 PICTURE_DIR = $(B)/pictures
 .PHONY: pictures unit-cells
 pictures: $(PICTURE_DIR)/units.png
-$(PICTURE_DIR)/units.png: $(B)/final/fde_engine.def scripts/pictures.py scripts/unit_map.py
+$(PICTURE_DIR)/units.png: $(ECO_DIR)/fde_engine.def scripts/pictures.py scripts/unit_map.py
 	mkdir -p $(@D)
 	$(PICTURE_PYTHON) scripts/pictures.py --def $< --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --units $@ --clock $(@D)/clock_tree.png $(if $(RUN),--run $(RUN))

@@ -109,6 +109,22 @@ against, written by ``signoff run --record``.
      - 0
      - 0
      - 14,774
+   * - r12-correlation
+     - flow's timing of r10 against r11
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - r13-eco
+     - ECO of r10, hold to 15 ps, slack and electrical
+     - +8.7
+     - 0
+     - +13.4 (FF)
+     - --
+     - 0 (router's check)
+     - 15,003
 
 Pictures
 --------

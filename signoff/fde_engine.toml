@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/fde_engine/synth/fde_engine.v"
-def = "build/fde_engine/final/fde_engine.def"
-gds = "build/fde_engine/final/fde_engine.gds"
+def = "build/fde_engine/eco/fde_engine.def"
+gds = "build/fde_engine/eco/fde_engine.gds"
 
 # MODES
 [[mode]]
