@@ -43,9 +43,11 @@ set_thread_count $::env(NUM_CORES)
 # DESIGN
 read_rtl -top $top -ignore_assertions {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
-# The stages guide the equivalence checks and leave the netlist as it is.
+# High effort keeps the better of two builds: on the RTL of commit 61df6a5 it gave 1.5% less
+# cell area than medium (run r19-route), which brings starting utilization back under 56.5% of
+# the fixed outline. The stages guide the equivalence checks and leave the netlist as it is.
 file delete -force $::env(SYNTH_OUT)/stages
-synthesize -effort medium -stages $::env(SYNTH_OUT)/stages
+synthesize -effort high -stages $::env(SYNTH_OUT)/stages
 report_results
 report_cell_usage -flat > $::env(SYNTH_OUT)/synth_stat.txt
 report_estimate -path_count 4 > $::env(SYNTH_OUT)/synth_estimate.txt
