@@ -125,6 +125,54 @@ against, written by ``signoff run --record``.
      - --
      - 0 (router's check)
      - 15,003
+   * - r14-ci
+     - CI on a clean clone, suites side by side: 8 passed in 13 min 56 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - r15-views
+     - view checks on r10's views: LEF, Liberty and names fail, self-test passes
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - r16-route
+     - GDS, macro pins as tree sinks (slack, electrical)
+     - +8.1
+     - 0
+     - +7.3 (FF)
+     - 10 tracks (global)
+     - 0 (router)
+     - 14,588
+   * - r17-route
+     - GDS, pins by order, wide trunks (slack, electrical)
+     - +10.0
+     - 0
+     - +3.6 (FF)
+     - 31 tracks (global)
+     - 0 (router)
+     - 14,605
+   * - r18-route
+     - GDS, reset change, shift scenes, margins (slack, electrical, crossings)
+     - +26.6
+     - 0
+     - +8.1 (FF)
+     - 22 tracks (global)
+     - 0 (router)
+     - 14,529
+   * - r19-route
+     - GDS, synthesis at high effort (slack, electrical)
+     - +33.5
+     - 0
+     - +6.7 (FF)
+     - 4 tracks (global)
+     - 0 (router)
+     - 14,355
 
 Pictures
 --------
