@@ -357,8 +357,9 @@ ci:
 	[ -z "$$failed" ]
 
 # FORMAL
-# The FIFO proofs take about 13 minutes and four of them end undecided (tests/formal/README.rst),
-# so they run outside continuous integration and stand as a listed miss.
+# The FIFO proofs, their reach runs and the faults that must fail take about 17 minutes at three
+# jobs. Three proofs still end undecided (tests/formal/README.rst), so the target runs outside
+# continuous integration and stands as a listed miss.
 formal:
 	FORMAL_BUILD_DIR=$(BUILD)/formal FORMAL_JOBS=$(NUM_CORES) bash tests/formal/run.sh
 

@@ -32,34 +32,71 @@ module inbuf_harness (
   endfunction
 
   // RESETS
-  // The FIFO reset is the AND of the two raw resets, synchronized into each side as in the engine.
-`ifdef BAD_RESET_FE_ONLY
-  wire fifo_raw_n = fe_rst_n;
+  // Each half clears at once on the reset of its own domain and takes the other reset through a
+  // synchronizer on its own clock, as in the engine. The fe half follows the core half.
+  wire core_half_n;
+  wire fe_half_n;
+
+  sync_cell u_core_half_reset (
+    .clk   (core_tick),
+    .rst_n (core_rst_n),
+    .d     (fe_rst_n),
+    .q     (core_half_n)
+  );
+
+`ifdef BAD_RESET_ASYNC
+  wire fe_half_clear_n = fe_rst_n & core_rst_n;
 `else
-  wire fifo_raw_n = fe_rst_n & core_rst_n;
+  wire fe_half_clear_n = fe_rst_n;
 `endif
-  wire fifo_fe_n;
-  wire fifo_core_n;
 
-  reset_sync u_fe_reset (
-    .clk       (fe_tick),
-    .rst_in_n  (fifo_raw_n),
-    .rst_out_n (fifo_fe_n)
+  sync_cell u_fe_half_reset (
+    .clk   (fe_tick),
+    .rst_n (fe_half_clear_n),
+    .d     (core_half_n),
+    .q     (fe_half_n)
   );
 
-  reset_sync u_core_reset (
-    .clk       (core_tick),
-    .rst_in_n  (fifo_raw_n),
-    .rst_out_n (fifo_core_n)
-  );
+  // The counts of the harness start again when both halves have been in reset. After fe_rst_n
+  // the core half runs on for two or three cycles with a write pointer copy that drains to zero.
+  wire flushing = !core_half_n && !fe_half_n;
+  reg  fe_started = 1'b0;             // the fe half has run since the flush
+  wire core_alone = core_half_n && !fe_half_n && fe_started;
 
-  wire both_n = fe_rst_n & core_rst_n;
+  always @($global_clock) begin
+    if (flushing) fe_started <= 1'b0;
+    else if (fe_half_n) fe_started <= 1'b1;
+  end
 
   reg first = 1'b1;
   always @($global_clock) first <= 1'b0;
 
+  // Each reset lasts at least three edges of every clock that samples it through a synchronizer,
+  // the minimum of the interface: core_rst_n three core and fe edges, fe_rst_n three core edges.
+  reg [2:0] core_reset_core = 3'd0;   // core and fe edges while core_rst_n is low
+  reg [2:0] core_reset_fe   = 3'd0;
+  reg [2:0] fe_reset_core   = 3'd0;   // core edges while fe_rst_n is low
+  reg       core_rst_last   = 1'b0;
+  reg       fe_rst_last     = 1'b0;
+
+  always @($global_clock) begin
+    core_rst_last <= core_rst_n;
+    fe_rst_last   <= fe_rst_n;
+    if (core_rst_n) begin
+      core_reset_core <= 3'd0;
+      core_reset_fe   <= 3'd0;
+    end else begin
+      if (core_tick && core_reset_core != 3'd3) core_reset_core <= core_reset_core + 3'd1;
+      if (fe_tick && core_reset_fe != 3'd3) core_reset_fe <= core_reset_fe + 3'd1;
+    end
+    if (fe_rst_n) fe_reset_core <= 3'd0;
+    else if (core_tick && fe_reset_core != 3'd3) fe_reset_core <= fe_reset_core + 3'd1;
+  end
+
   always @* begin
     if (first) assume (!fe_rst_n && !core_rst_n);
+    if (!first && core_rst_n && !core_rst_last) assume (core_reset_core == 3'd3 && core_reset_fe == 3'd3);
+    if (!first && fe_rst_n && !fe_rst_last) assume (fe_reset_core == 3'd3);
   end
 
   // SLOT COUNTER
@@ -90,14 +127,14 @@ module inbuf_harness (
 
   fde_inbuf u_inbuf (
     .fe_clk       (fe_tick),
-    .fe_rst_n     (fifo_fe_n),
+    .fe_rst_n     (fe_half_n),
     .in_valid     (in_valid),
     .in_ready     (in_ready),
     .in_sob       (in_sob),
     .in_pkt       (in_pkt),
     .in_data      (in_data),
     .clk          (core_tick),
-    .rst_n        (fifo_core_n),
+    .rst_n        (core_half_n),
     .slot_cycle   (slot_cycle),
     .adm_req      (adm_req),
     .adm_pkt      (adm_pkt),
@@ -160,17 +197,18 @@ module inbuf_harness (
   wire       granted       = core_tick & last_cycle & adm_grant & adm_req;
 
   always @($global_clock) begin
-    if (!fifo_raw_n) begin
+    if (!fe_half_n) begin
       ref_receiving <= 1'b0;
       ref_beat      <= 4'd0;
-      ref_queue     <= 3'd0;
-      write_slot    <= 2'd0;
-      admit_slot    <= 2'd0;
+    end else if (take) begin
+      ref_receiving <= position != 4'd15;
+      ref_beat      <= position + 4'd1;
+    end
+    if (flushing) begin
+      ref_queue  <= 3'd0;
+      write_slot <= 2'd0;
+      admit_slot <= 2'd0;
     end else begin
-      if (take) begin
-        ref_receiving <= position != 4'd15;
-        ref_beat      <= position + 4'd1;
-      end
       if (commit) write_slot <= write_slot + 2'd1;
       if (granted) admit_slot <= admit_slot + 2'd1;
       ref_queue <= ref_queue + {2'd0, commit} - {2'd0, granted};
@@ -204,7 +242,7 @@ module inbuf_harness (
   end
 
   always @($global_clock) begin
-    if (!fifo_raw_n) begin
+    if (flushing) begin
       landing <= 4'd0;
       busy    <= 4'd0;
       reading <= 4'd0;
@@ -264,7 +302,7 @@ module inbuf_harness (
   wire [2:0]  check_kind   = kind_of(chosen_pkt, chosen_header[7:4]);
 
   always @($global_clock) begin
-    if (!fifo_raw_n) begin
+    if (!core_half_n) begin
       pick_state <= PICK_IDLE;
     end else begin
       case (pick_state)
@@ -302,23 +340,21 @@ module inbuf_harness (
     end
   end
 
-`ifdef CHECK_DATA
-  // Every beat but the chosen beat of the picked unit carries zero payload, and only a first
-  // beat carries a header. The FIFO moves payload bits without looking at them, so this loses
-  // no fault that moves, drops or overwrites the chosen beat, and keeps the proof small.
-  wire chosen_take = (pick_start || pick_state == PICK_RECEIVE) && !pick_abort && take
-                   && position == chosen_beat;
+  // Only the words at the kept address of each regfile model are stored, so the chosen beat of
+  // the picked unit must land there. Both addresses are free, so every beat is covered.
+  (* keep *) wire [5:0] probe_kept_address0;
+  (* keep *) wire [5:0] probe_kept_address1;
 
   always @* begin
-    if (take && !chosen_take) assume (in_data[71:0] == 72'd0 && (in_sob || in_data[79:72] == 8'd0));
+    assume (probe_kept_address0 == probe_kept_address1 && probe_kept_address0[3:0] == chosen_beat);
+    if (pick_start) assume (write_slot == probe_kept_address0[5:4]);
   end
-`endif
 
   // CHOSEN UNIT AT THE CORE
   wire        check_active = pick_state == PICK_CHECK;
 
   wire [4:0]  pair        = check_time[4:0] - 5'd4;
-  wire        pair_time   = fifo_raw_n & check_active & (check_kind == KIND_BLOCK)
+  wire        pair_time   = core_half_n & check_active & (check_kind == KIND_BLOCK)
                           & (check_time >= 7'd4) & (check_time <= 7'd35);
   wire        pair_low    = ~chosen_beat[3] & (pair[4:2] == chosen_beat[2:0]);
   wire        pair_high   = chosen_beat[3] & (pair[4:2] == chosen_beat[2:0]);
@@ -336,7 +372,7 @@ module inbuf_harness (
   wire        packet_kind = check_kind == KIND_SETTINGS || check_kind == KIND_TAPS
                          || check_kind == KIND_PHASE;
   wire [6:0]  window_end  = check_kind == KIND_PHASE ? 7'd82 : 7'd34;
-  wire        window      = fifo_raw_n & check_active & packet_kind
+  wire        window      = core_half_n & check_active & packet_kind
                           & (check_kind == KIND_PHASE ? check_time >= 7'd50 : check_time >= 7'd2)
                           & (check_time < window_end);
   wire        beat_read   = check_kind == KIND_TAPS || check_kind == KIND_PHASE
@@ -352,27 +388,39 @@ module inbuf_harness (
     end
   end
 
+  // PORT LEVEL
+  // A flop loads in the step of its edge and shows the new value in the next step.
+  reg ready_last   = 1'b0;
+  reg fe_tick_last = 1'b0;
+  always @($global_clock) begin
+    ready_last   <= in_ready;
+    fe_tick_last <= fe_tick;
+  end
+
   // PROPERTIES
   always @* begin
     if (!first) begin
 `ifdef CHECK_RESET
-      // ready and acceptance in reset
-      a_ready_reset:   assert (both_n || !in_ready);
-      a_accept_reset:  assert (both_n || !(fe_tick && in_valid && in_ready));
-      a_write_reset:   assert (both_n || !(fe_tick && probe_we));
+      // the port closes at once on fe_rst_n and within three fe edges of core_rst_n
+      a_ready_reset:   assert (fe_rst_n || !in_ready);
+      a_ready_core:    assert (core_rst_n || core_reset_fe < 3'd3 || !in_ready);
+      a_write_reset:   assert (fe_half_n || !(fe_tick && probe_we));
+
+      // ready moves only on an fe edge, except when fe_rst_n clears it
+      a_ready_edge:    assert (in_ready == ready_last || fe_tick_last || !fe_rst_n);
 
       // ready holds inside a unit
-      a_ready_unit:    assert (!(fifo_raw_n && ref_receiving) || in_ready);
+      a_ready_unit:    assert (!(fe_half_n && ref_receiving) || in_ready);
 `endif
 `ifdef CHECK_CONTROL
       // visibility: a unit is offered and read only once its 16 beats are written
       a_queue:         assert (ref_queue <= 3'd4);
       a_visible:       assert (!adm_req || ref_queue != 3'd0);
-      a_read0_whole:   assert (!(core_tick && probe_re0) || busy[probe_raddr0[5:4]]);
-      a_read1_whole:   assert (!(core_tick && probe_re1) || busy[probe_raddr1[5:4]]);
+      a_read0_whole:   assert (core_alone || !(core_tick && probe_re0) || busy[probe_raddr0[5:4]]);
+      a_read1_whole:   assert (core_alone || !(core_tick && probe_re1) || busy[probe_raddr1[5:4]]);
 
       // no write into a slot whose unit is still to be read
-      a_no_overwrite:  assert (!(fe_tick && probe_we) || !busy[probe_waddr[5:4]]);
+      a_no_overwrite:  assert (!(core_half_n && fe_tick && probe_we) || !busy[probe_waddr[5:4]]);
 `endif
 `ifdef CHECK_DATA
       // order and contents of the picked unit
@@ -386,10 +434,24 @@ module inbuf_harness (
                                || pkt0_data == chosen_data[39:0]);
       a_packet_high:   assert (!(window && pkt1_valid && pkt1_beat == chosen_beat)
                                || pkt1_data == chosen_data[63:40]);
-      a_packet_read:   assert (!(fifo_raw_n && check_active && packet_kind && beat_read
+      a_packet_read:   assert (!(core_half_n && check_active && packet_kind && beat_read
                                  && check_time == window_end) || (got0 && got1));
 `endif
     end
   end
+
+`ifdef REACH
+  // REACHED STATES
+  // Each run keeps one of these and expects a trace that breaks it.
+  always @* begin
+    r_port_close:    assert (!(!core_rst_n && core_reset_fe == 3'd2 && in_ready));
+    r_block_read:    assert (!(core_half_n && core_tick && probe_re0 && reading[probe_raddr0[5:4]]
+                               && slot_kind[probe_raddr0[5:4]] == KIND_BLOCK));
+    r_second_unit:   assert (!(core_half_n && fe_tick && probe_we && landing == 4'd0 && busy != 4'd0
+                               && write_slot != 2'd0));
+    r_pair_high:     assert (!(pair_time && pair_high));
+    r_packet_beat:   assert (!(window && pkt1_valid && pkt1_beat == chosen_beat));
+  end
+`endif
 
 endmodule

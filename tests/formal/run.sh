@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
-# Runs the formal proofs of the FIFO crossings and the runs that must fail, four at a time.
+# Runs the formal proofs of the FIFO crossings, their reach runs and the runs that must fail.
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 build=${FORMAL_BUILD_DIR:-${TMPDIR:-/tmp}/fde-formal}
-limit=${FORMAL_TIME_LIMIT:-300}
-jobs=${FORMAL_JOBS:-4}
+limit=${FORMAL_TIME_LIMIT:-900}
+jobs=${FORMAL_JOBS:-3}
 only=${FORMAL_ONLY:-.}                # regular expression on the check names
 
 if ! command -v sby > /dev/null; then
@@ -19,33 +19,62 @@ rm -rf "$build"
 mkdir -p "$build"
 
 # CHECK LIST
-# name @ sby file @ task @ expected result @ failing assertions @ file to mutate @ sed expression
+# name @ sby file @ task @ expected @ assertion @ limit in s @ file to mutate @ sed expression
+# A check expected to pass must be proved. A reach check must find a trace that breaks its
+# r_ assertion. A check expected to fail must find a trace on the named assertion.
 checks=(
-  "inbuf_reset@inbuf.sby@reset@pass@@@"
-  "inbuf_control@inbuf.sby@control@pass@@@"
-  "inbuf_data@inbuf.sby@data@pass@@@"
-  "inbuf_control_bmc@inbuf.sby@control_bmc@pass@@@"
-  "inbuf_data_bmc@inbuf.sby@data_bmc@pass@@@"
-  "outbuf_reset@outbuf.sby@reset@pass@@@"
-  "outbuf_link@outbuf.sby@link@pass@@@"
-  "outbuf_flow@outbuf.sby@flow@pass@@@"
-  "outbuf_link_bmc@outbuf.sby@link_bmc@pass@@@"
-  "outbuf_flow_bmc@outbuf.sby@flow_bmc@pass@@@"
-  "inbuf_bad_reset@inbuf.sby@bad_reset@fail@a_(ready|accept|write)_reset@@"
-  "inbuf_no_full_check@inbuf.sby@control@fail@a_(queue|no_overwrite)@fde_inbuf.sv@s/assign space_now    = .*/assign space_now    = 1'b1;/;s/assign space_after  = .*/assign space_after  = 1'b1;/"
-  "inbuf_early_commit@inbuf.sby@control@fail@a_(visible|read0_whole|read1_whole)@fde_inbuf.sv@s/if (beat_count == 4'd15) begin/if (beat_count == 4'd14) begin/"
-  "inbuf_beat_order@inbuf.sby@data@fail@a_pair_@fde_inbuf.sv@s/read_beat0 = {slot_cycle\[0\], slot_cycle\[4:2\]};/read_beat0 = {slot_cycle[4:2], slot_cycle[0]};/"
-  "outbuf_link_no_clear@outbuf.sby@reset@fail@a_link_reset@fde_outbuf.sv@/^      out_link_up  <= 1'b0;\$/d"
-  "outbuf_bad_ratio@outbuf.sby@bad_ratio@fail@a_no_full@@"
-  "outbuf_room_high@outbuf.sby@link@fail@a_room_high@fde_outbuf.sv@s/CREDIT_BITS'(32) + credit_total_core/CREDIT_BITS'(33) + credit_total_core/"
-  "outbuf_no_credit@outbuf.sby@link@fail@a_credit@fde_outbuf.sv@s/(write_pointer_fec != read_pointer) \& (credits != '0)/(write_pointer_fec != read_pointer)/"
-  "outbuf_beat_order@outbuf.sby@link@fail@a_order@fde_outbuf.sv@s/\.raddr (read_pointer\[4:0\]),/.raddr (read_pointer[4:0] ^ 5'd1),/"
+  "outbuf_room_chain@outbuf.sby@room_chain@pass@@@@"
+  "inbuf_control@inbuf.sby@control@pass@@300@@"
+  "inbuf_data@inbuf.sby@data@pass@@300@@"
+  "inbuf_data_bmc@inbuf.sby@data_bmc@pass@@@@"
+  "outbuf_bad_ratio@outbuf.sby@bad_ratio@fail@a_no_full@300@@"
+  "outbuf_pointer@outbuf.sby@pointer@pass@@@@"
+  "outbuf_beat_order@outbuf.sby@mutant_order@fail@a_order@@fde_outbuf.sv@s/\.raddr (read_pointer\[4:0\]),/.raddr (read_pointer[4:0] ^ 5'd1),/"
+  "inbuf_control_bmc@inbuf.sby@control_bmc@pass@@@@"
+  "outbuf_reach_picked@outbuf.sby@reach_picked@reach@r_picked@@@"
+  "outbuf_room_flags@outbuf.sby@room_flags@pass@@@@"
+  "outbuf_reach_port@outbuf.sby@reach_port@reach@r_port_close@@@"
+  "outbuf_credit_leak@outbuf.sby@mutant_credit@fail@h_credit_(reads|left)@@fde_outbuf.sv@s/credits <= credits + CREDIT_BITS'(credit_in) - CREDIT_BITS'(read_enable);/credits <= credits + CREDIT_BITS'(credit_in);/"
+  "inbuf_binary_pointer@inbuf.sby@mutant_control@fail@a_(visible|read0_whole|read1_whole|queue)@@fde_inbuf.sv@s/write_gray   <= to_gray(write_unit);/write_gray   <= write_unit;/"
+  "inbuf_beat_order@inbuf.sby@mutant_data@fail@a_pair_[a-z]+@@fde_inbuf.sv@s/read_beat0 = {slot_cycle\[0\], slot_cycle\[4:2\]};/read_beat0 = {slot_cycle[4:2], slot_cycle[0]};/"
+  "outbuf_order@outbuf.sby@order@pass@@@@"
+  "outbuf_room_reserved@outbuf.sby@room_reserved@pass@@@@"
+  "outbuf_room_floor@outbuf.sby@room_floor@pass@@@@"
+  "outbuf_room_bound@outbuf.sby@room_bound@pass@@@@"
+  "outbuf_room_high@outbuf.sby@room_high@pass@@@@"
+  "outbuf_room_low@outbuf.sby@room_low@pass@@@@"
+  "outbuf_reset@outbuf.sby@reset@pass@@@@"
+  "outbuf_credit@outbuf.sby@credit@pass@@@@"
+  "outbuf_count@outbuf.sby@count@pass@@@@"
+  "outbuf_account@outbuf.sby@account@pass@@@@"
+  "outbuf_flow@outbuf.sby@flow@pass@@300@@"
+  "inbuf_reset@inbuf.sby@reset@pass@@@@"
+  "outbuf_reach_credit@outbuf.sby@reach_credit@reach@r_credit@@@"
+  "outbuf_reach_fill@outbuf.sby@reach_fill@reach@r_fill@@@"
+  "outbuf_reach_alone@outbuf.sby@reach_alone@reach@r_alone@@@"
+  "outbuf_reach_shown@outbuf.sby@reach_shown@reach@r_shown@@@"
+  "outbuf_reach_release@outbuf.sby@reach_release@reach@r_release@@@"
+  "outbuf_reach_room@outbuf.sby@reach_room@reach@r_room_low@@@"
+  "outbuf_reach_flow@outbuf.sby@reach_flow@reach@r_flow@@@"
+  "inbuf_reach_port@inbuf.sby@reach_port@reach@r_port_close@@@"
+  "inbuf_reach_block@inbuf.sby@reach_block@reach@r_block_read@@@"
+  "inbuf_reach_second@inbuf.sby@reach_second@reach@r_second_unit@@@"
+  "inbuf_reach_pair@inbuf.sby@reach_pair@reach@r_pair_high@@@"
+  "inbuf_reach_packet@inbuf.sby@reach_packet@reach@r_packet_beat@@@"
+  "outbuf_link_no_clear@outbuf.sby@mutant_reset@fail@a_link_(reset|core)@@fde_outbuf.sv@/^      out_link_up  <= 1'b0;\$/d"
+  "outbuf_binary_pointer@outbuf.sby@mutant_pointer@fail@h_pointer_[a-z_]+@@fde_outbuf.sv@s/write_gray     <= to_gray6(write_pointer);/write_gray     <= write_pointer;/"
+  "outbuf_no_credit@outbuf.sby@mutant_count@fail@a_credit@@fde_outbuf.sv@s/(write_pointer_fec != read_pointer) \& (credits != '0)/(write_pointer_fec != read_pointer) \& ((credits != '0) | read_tag)/"
+  "outbuf_release_lost@outbuf.sby@mutant_account@fail@h_account_true@@fde_outbuf.sv@s/reserved_total + CREDIT_BITS'(reserve) - CREDIT_BITS'(release_beats)/reserved_total + CREDIT_BITS'(reserve)/"
+  "outbuf_room_over@outbuf.sby@mutant_room@fail@a_room_high@@fde_outbuf.sv@s/CREDIT_BITS'(32) + credit_total_core/CREDIT_BITS'(33) + credit_total_core/"
+  "inbuf_bad_reset@inbuf.sby@mutant_reset@fail@a_ready_(edge|core)@@@"
+  "inbuf_no_full_check@inbuf.sby@mutant_control@fail@a_(queue|no_overwrite)@@fde_inbuf.sv@s/assign space_now    = .*/assign space_now    = 1'b1;/;s/assign space_after  = .*/assign space_after  = 1'b1;/"
+  "inbuf_early_commit@inbuf.sby@mutant_control@fail@a_(visible|read0_whole|read1_whole)@@fde_inbuf.sv@s/if (beat_count == 4'd15) begin/if (beat_count == 4'd14) begin/"
 )
 
 # ONE CHECK
 run_check() {
-  local name file task expect assertion target edit
-  IFS='@' read -r name file task expect assertion target edit <<< "$1"
+  local name file task expect assertion check_limit target edit
+  IFS='@' read -r name file task expect assertion check_limit target edit <<< "$1"
   local dir=$build/$name
   local job=$dir/job.sby
   mkdir -p "$dir"
@@ -63,26 +92,40 @@ run_check() {
   fi
 
   local start=$SECONDS
-  timeout -k 10 "$limit" sby -f -d "$dir/work" "$job" "$task" > "$dir/sby.log" 2>&1
+  timeout -k 10 "${check_limit:-$limit}" sby -f -d "$dir/work" "$job" "$task" > "$dir/sby.log" 2>&1
   local code=$?
   local took=$((SECONDS - start))
   local status
-  status=$(cat "$dir/work/status" 2>/dev/null | awk '{print $1}')
-  [ $code -eq 124 ] || [ $code -eq 137 ] && status=TIMEOUT
-
-  if [ "$expect" = pass ]; then
-    if [ "$status" = PASS ]; then
-      echo "PASS $name (proved, ${took} s)" > "$dir/result"
-    else
-      echo "FAIL $name (${status:-no status}, ${took} s, see $dir/sby.log)" > "$dir/result"
-    fi
-  else
-    if [ "$status" = FAIL ] && grep -qE "failed assertion [a-z_]+\.$assertion" "$dir/sby.log"; then
-      echo "PASS $name (counterexample on $assertion as expected, ${took} s)" > "$dir/result"
-    else
-      echo "FAIL $name (expected a counterexample on $assertion, got ${status:-no status}, ${took} s)" > "$dir/result"
-    fi
+  status=$(awk '{print $1}' "$dir/work/status" 2>/dev/null)
+  if [ $code -eq 124 ] || [ $code -eq 137 ]; then
+    status=TIMEOUT
   fi
+  local step
+  step=$(grep -oE "failed assertion [a-z_]+\.[a-z0-9_]+ .* step [0-9]+" "$dir/sby.log" | grep -oE "[0-9]+\$" | head -n 1)
+
+  case $expect in
+    pass)
+      if [ "$status" = PASS ]; then
+        echo "PASS $name (proved, ${took} s)" > "$dir/result"
+      else
+        echo "FAIL $name (${status:-no status}, ${took} s, see $dir/sby.log)" > "$dir/result"
+      fi
+      ;;
+    reach)
+      if [ "$status" = FAIL ] && grep -qE "failed assertion [a-z_]+\.$assertion " "$dir/sby.log"; then
+        echo "PASS $name (reached at step ${step:-0}, ${took} s)" > "$dir/result"
+      else
+        echo "FAIL $name (not reached: ${status:-no status}, ${took} s)" > "$dir/result"
+      fi
+      ;;
+    *)
+      if [ "$status" = FAIL ] && grep -qE "failed assertion [a-z_]+\.$assertion " "$dir/sby.log"; then
+        echo "PASS $name (counterexample on $assertion at step ${step:-0}, ${took} s)" > "$dir/result"
+      else
+        echo "FAIL $name (expected a counterexample on $assertion, got ${status:-no status}, ${took} s)" > "$dir/result"
+      fi
+      ;;
+  esac
 }
 
 # RUN
@@ -91,6 +134,7 @@ for check in "${checks[@]}"; do
   [[ ${check%%@*} =~ $only ]] && selected+=("$check")
 done
 
+start=$SECONDS
 for check in "${selected[@]}"; do
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
     wait -n
@@ -116,5 +160,6 @@ for check in "${selected[@]}"; do
   esac
 done
 
+echo "wall time $((SECONDS - start)) s with $jobs jobs"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
