@@ -21,6 +21,8 @@ FLOW_TOOL_ARGS = OPENROAD_EXE=$(LAYPNR) \
 PNR_CMD = $(LAYPNR) -exit -no_init -threads $(NUM_CORES)
 # The ECO stage repairs with laypnr's own command for a routed layout.
 ECO_REPAIR_TCL = $(FDE_ROOT)/tools/eco_repair.tcl
+# The views sessions set laypnr's timer to read gates as the sign-off does.
+VIEWS_TIMER_TCL = $(FDE_ROOT)/tools/views_timer.tcl
 
 # SIMULATION AND EQUIVALENCE
 SIM_CMD = $(POPPY) sim
