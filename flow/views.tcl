@@ -5,14 +5,25 @@ set views $::env(FDE_VIEWS)
 set tag [dict get {slow SS typical TT fast FF} $corner]
 
 # LIBRARIES
-# One corner a session, so that the timing model carries this corner's clock-to-output.
-foreach file [lsort [glob $nldm/asap7sc7p5t_*_*VT_${tag}_nldm_2*.lib*]] {
-  read_liberty $file
+# One corner a session, so that the timing model carries this corner's clock-to-output. The files
+# are named one by one: a pattern also takes the later SIMPLE_RVT release at FF, whose delays then
+# replace those of the release that the layout was timed with.
+foreach vt {LVT RVT SLVT} {
+  foreach file [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+                  OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+                  SEQ_${vt}_${tag}_nldm_220123.lib] {
+    read_liberty $nldm/asap7sc7p5t_$file
+  }
 }
 foreach macro {fakeram7_64x28 fakeram7_128x64 fakeregfile_32x46 fakeregfile_64x64} {
   read_liberty $nldm/$macro.lib
 }
 read_db $::env(FDE_ODB)
+
+# TIMER
+# The router's settings that make its timer read the gates as the sign-off's timer does, so that
+# the views agree with the sign-off.
+source $::env(FDE_TIMER_TCL)
 
 # PARASITICS
 source $platform/setRC.tcl
@@ -30,11 +41,80 @@ write_timing_model -library_name fde_engine_$corner $views/fde_engine.$corner.li
 
 # SLOW SESSION ONLY
 if {$corner eq "slow"} {
+  # The router's abstract is closed on M1 to M7 afterwards, outside this session.
   write_abstract_lef $views/fde_engine.lef
-  write_verilog $views/fde_engine.v
+
+  # Fill, decap and tap cells have neither a timing view nor a signal pin, so the netlist leaves
+  # them out like the netlist of the final stage.
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set signals [lsearch -all -exact [lmap term [$master getMTerms] {$term getSigType}] SIGNAL]
+      if {![llength $signals] && [get_lib_cells -quiet */[$master getName]] eq ""} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $views/fde_engine.v
+
+  # Every handed-off SDC is the written one, since the sources call a helper of the sign-off
+  # machine.
   write_sdc -no_timestamp $views/fde_engine.func.resolved.sdc
   read_sdc -mode shift $::env(FDE_SDC_DIR)/fde_engine.shift.sdc
   set_mode shift
   set_propagated_clock [all_clocks]
+
+  # SHIFT: CLOCK GATES
+  # An ICG whose SE is held at 1 passes no rising edge in OpenSTA, which then leaves every
+  # register behind it untimed, although the gate is open. The handed-off shift constraints
+  # therefore hold scan_en at the loads beside the path from the port to each gate's SE, with the
+  # value that the port gives there, so that every other pin keeps the constant of the mode. The
+  # path itself and SE are left free, and the check of SE against the gate's clock is disabled,
+  # because scan_en has no budget in shift.
+  set gates [get_cells -quiet -filter "ref_name=~ICG*" *]
+  set path_pins {}
+  set free_nets {}
+  foreach gate $gates {
+    set pin [get_pins -of_objects $gate -filter "lib_pin_name==SE"]
+    set links {}
+    while 1 {
+      lappend path_pins [get_full_name $pin]
+      set net [get_nets -of_objects $pin]
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {$driver eq ""} break
+      set cell [get_cells -of_objects $driver]
+      set pin [get_pins -of_objects $cell -filter "direction==input"]
+      if {[llength $pin] != 1} {
+        error "SE of [get_full_name $gate] is driven through [get_full_name $cell], not a buffer or inverter"
+      }
+      lappend links [list $net [string match INV* [get_property $cell ref_name]]]
+    }
+    if {[get_full_name $net] ne "scan_en"} {
+      error "SE of [get_full_name $gate] comes from [get_full_name $net], not scan_en"
+    }
+    set value 1
+    dict set free_nets scan_en 1
+    foreach link [lreverse $links] {
+      lassign $link net inverts
+      set value [expr {$inverts ? !$value : $value}]
+      dict set free_nets [get_full_name $net] $value
+    }
+  }
+  if {[llength $gates]} {
+    unset_case_analysis [get_ports scan_en]
+    dict for {name value} $free_nets {
+      foreach load [get_pins -quiet -of_objects [get_nets $name] -filter "direction==input"] {
+        if {[get_full_name $load] ni $path_pins} {
+          set_case_analysis $value $load
+        }
+      }
+    }
+    foreach gate $gates {
+      set_disable_timing -from CLK -to SE $gate
+    }
+  }
   write_sdc -no_timestamp $views/fde_engine.shift.resolved.sdc
+  foreach mode {func shift} {
+    file copy -force $views/fde_engine.$mode.resolved.sdc $views/fde_engine.$mode.sdc
+  }
 }

@@ -174,3 +174,173 @@ The LEF was parsed by our own script and not read into a parent database by the 
 Liberty tables were compared at two slews and one load only. Shift mode has no Liberty view, so
 none was compared. The hold difference of the views was not traced to its cause, and
 ``flow/views.tcl`` was not changed, so no views were made again.
+
+Views of r18-route
+------------------
+
+We made the views again from the routed database of r18-route, once with ``flow/views.tcl`` as
+it stood at commit 22e06fb and once with the fixes below, and read both sets with
+``make check-views`` and ``make check-views-self-test`` (OpenSTA 3.1.0, two sessions at a time).
+The make targets were called with ``BUILD`` set to a copy of the r18 build folder, and the views
+recipe was run by hand with the same environment, so that no earlier stage ran again. Each views
+run took 2.5 minutes on one thread and each check run 13 minutes.
+
+Causes and fixes
+~~~~~~~~~~~~~~~~
+
+- The library pattern of the fast session also took ``asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407``,
+  whose delays then replaced those of the 211120 release. The sessions now name each file, as
+  our own timing checks do, and the fast log no longer warns of a library read twice.
+- The netlist held 99,861 fill, decap and tap instances (194,706 in all). The slow session now
+  leaves out every master without a timing view and without a signal pin, and the netlist holds
+  the 94,845 instances of the final stage's netlist, by the same names.
+- The abstract is written as before and then closed by ``scripts/close_abstract.py``, which
+  replaces the obstructions of M1 to M7 by a cover of the outline with a window of one track
+  pitch around each pin shape. M4 is held by 11 rectangles around the 162 signal pins, M7 by 93
+  around the 90 supply straps, and the other layers by one rectangle each.
+- The plain SDC files are now the written constraints, the same bytes as the ``*.resolved.sdc``
+  files, so neither sources a file of the machine. The copies without ``set_driving_cell`` that
+  the sessions read are written to ``view-sdc`` beside the views.
+- The hold pessimism came from the router's timer, which takes the inputs of a gate that share
+  one net as switching together, where OpenSTA takes them one by one. Two kinds of such gates lie
+  on port paths: the root clock muxes (OA222x2, the clock on B2 and C2) and the AO32x1 gates at
+  ``in_data`` (A2 and A3 on one net). On the hold path of ``in_data[79]`` at SS, the AO32 took
+  29.97 ps in the router against 45.06 ps in OpenSTA, and the root mux 48.92 against 45.69 ps,
+  which made the requirement 18.96 ps larger. A setting of the router, kept with its other hooks
+  in ``tools/``, now has it time such inputs as OpenSTA does before the model is written, and the
+  block's hold slack at ``in_data[79]`` and ``in_valid`` then agreed within 0.05 ps between the
+  two timers.
+- In shift mode, scan_en held the SE of the ICG ``u_err_clock_gate.u_icg`` at 1, which passes
+  no rising edge in OpenSTA. The shift SDC that is handed off now holds scan_en at the loads
+  beside the path from the port to that SE, with the value that the port gives there, and leaves
+  the 8 buffers and inverters of the path and SE itself free. The check of SE against the gate's
+  clock is disabled, since scan_en has no budget in shift. We compared the logic constants of
+  every pin under both files: 20,652 pins are constant under the plain shift constraints and
+  20,635 under the handed-off ones, and the 17 that differ are the pins of those 8 cells and SE.
+  The unconstrained endpoints fell from 11,062 to 3. The sign-off reads the committed shift
+  constraints, which were not changed.
+
+LEF abstract
+~~~~~~~~~~~~
+
+================================  ==========================================  ==============
+Figure                            Before                                      After
+================================  ==========================================  ==============
+signal pins                       162 on M4 (125 west, 37 east)               the same
+supply pins                       VDD and VSS, 45 M7 straps each at 5.40 um   the same
+open area, M1 to M7               13.03, 10.77, 19.19, 25.92, 35.10, 44.35,   0 on each
+                                  54.28 %
+pin shapes under obstructions     M4 0.3266 um2, M7 5936.30 um2               0
+verdict                           FAIL                                        PASS
+================================  ==========================================  ==============
+
+The pin file of r18 places each pin by name (``place_pin``) where that of r10 gave regions of
+patterns, and the check took each name as a pattern, in which ``in_data[0]`` is a character
+class. All 144 bus bits then matched no side of the floorplan. The check now escapes the
+brackets of a placed pin's name, and the figures above are from the corrected check.
+
+Liberty views
+~~~~~~~~~~~~~
+
+Worst difference, views minus block, in ps (121 ports, slews of 0 and 30 ps):
+
+==========================  ====================  ====================  ====================  ====================  ====================  ====================
+Figure                      SS before             SS after              TT before             TT after              FF before             FF after
+==========================  ====================  ====================  ====================  ====================  ====================  ====================
+input setup requirement     +5.82 (in_data[75])   -1.02 (in_data[14])   +2.78 (in_data[75])   -0.89 (in_data[0])    +0.64 (in_data[75])   -0.70 (in_data[20])
+input hold requirement      +19.01 (in_data[79])  +0.23 (in_data[0])    +13.61 (in_data[75])  +0.40 (in_data[13])   +10.71 (in_data[75])  +0.36 (in_data[36])
+clock to output, late       +3.76 (out_data[11])  +0.41 (out_data[11])  +2.88 (out_data[29])  +0.33 (out_data[29])  +2.65 (out_data[18])  +0.46 (out_data[18])
+clock to output, early      -0.18 (out_sob)       +0.57 (out_link_up)   +0.17 (out_data[31])  +0.42 (out_data[26])  -0.15 (out_data[4])   +0.36 (out_data[31])
+insertion, late             +3.20 (fe_clk)        -0.14 (fec_clk)       +2.47 (fec_clk)       +0.04 (fec_clk)       +2.13 (fec_clk)       -0.05 (fe_clk)
+insertion, early            +4.31 (fec_clk)       +4.92 (fec_clk)       +3.41 (fec_clk)       +3.68 (fec_clk)       +2.59 (fec_clk)       +2.88 (fec_clk)
+misses                      10                    4                     10                    4                     10                    4
+==========================  ====================  ====================  ====================  ====================  ====================  ====================
+
+Every figure that is compared now lies within the 6 ps. The four misses left at each corner are
+the ``core_clk`` insertion at both slews, early and late, which the parent's timer does not
+report. The model does carry the ``core_clk`` tree, as ``min_clock_tree_path`` and
+``max_clock_tree_path`` tables on that pin, and the tables agree with the block (slew 0, ps):
+
+======  ======================  =====================
+Corner  Block, without derates  Model tables
+======  ======================  =====================
+SS      265.59 to 292.76        269.03 to 292.57
+TT      205.21 to 225.83        206.82 to 225.76
+FF      172.10 to 189.69        172.51 to 189.68
+======  ======================  =====================
+
+OpenSTA reports a model's internal latency only at a clock pin that launches an output (a
+``rising_edge`` arc), and it lists no other pin of the model among the register clock pins. No
+output of the engine is launched by ``core_clk``, whose only arcs are the checks of
+``core_rst_n``, the pulse width and the period. The views cannot change that without an arc that
+the block does not have, so the miss stands. A tree builder that reads the clock tree tables of a
+macro sees the 293 ps at SS, while a parent that balances by the timer's latency report does not.
+
+The early insertion of ``fec_clk`` reads 4.92 ps later in the views than at the block's earliest
+sink at SS. It was 4.31 ps before the fixes, and its cause was not traced. The two fixes of the
+Liberty views (the fast libraries and the joint inputs) were made together, so their shares at FF
+were not measured apart.
+
+Netlist, SPEF and SDC
+~~~~~~~~~~~~~~~~~~~~~
+
+Each SPEF with each mode's handed-off SDC, before and after (unconstrained endpoints, with the
+misses of the session):
+
+==========  =====  ==================================  ==================================
+SPEF        Mode   Before                              After
+==========  =====  ==================================  ==================================
+slow        func   2, FAIL                             2, FAIL
+typical     func   2, FAIL                             2, FAIL
+fast        func   2, FAIL                             2, FAIL
+slow        shift  11,062, FAIL                        3, FAIL
+typical     shift  11,062, FAIL                        3, FAIL
+fast        shift  11,062, FAIL                        3, FAIL
+==========  =====  ==================================  ==================================
+
+The plain SDC files give the same figures as the resolved ones, being the same files. No
+session has a name warning or a loaded net without parasitics, and the 22 masters without a
+timing view are gone with the fill, decap and tap cells. The two endpoints behind the lockup
+latches in functional mode are counted apart, as for r10.
+
+Two misses remain in both modes, ``u_in_core_reset.sync_stage1$_DFF_PN0_/D`` and
+``u_out_core_reset.sync_stage1$_DFF_PN0_/D``, which r10 did not have. In r18 these
+synchronizers take the raw ``fe_rst_n`` and ``fec_rst_n`` at their data pins, and the
+constraints bound that path only by
+the 300 ps maximum delay from the reset ports, which have no input delay. OpenSTA times the
+bound (238.96 ps of slack at SS) but lists the data pins as unconstrained in ``check_setup``,
+and it does so also with the committed functional constraints as the sign-off reads them, the
+driving cells included. The cause lies in the constraints, not in the views, and nothing was
+changed for it here.
+
+The third miss in shift mode is SE of the clock gate itself, which is left free and has no
+budget. It is listed here rather than given the tester's budget, because the committed shift
+constraints hold it at 1, so that a check of it would be one that the sign-off does not make. With the handed-off shift constraints at FF the worst hold slack
+was 1.24 ps and the worst setup slack 249 ps, with no violation, the registers behind the gate
+now included. These figures were not compared with the sign-off's.
+
+Self-test
+~~~~~~~~~
+
+========================================================  ===========================================
+Damage, on the views after the fixes                      Result
+========================================================  ===========================================
+LEF, ``core_clk`` moved to the north edge                 fails: on the north edge, the plan gives west
+LEF, VDD straps on M6                                     fails: VDD has shapes on M6
+Liberty SS, setup of ``in_data[0]`` raised by 30 ps       fails: 81.93 against 52.61 ps (+29.32)
+Liberty SS, arcs of ``out_data[0]`` removed               fails: no late figure in the parent
+SPEF slow, net ``_000001_`` deleted                       fails: 1 loaded net without parasitics
+SDC func resolved, a delay on the port ``in_spare``       fails: port ``in_spare`` not found
+========================================================  ===========================================
+
+The setup damage was a scale of 1.1, which raised the requirement of ``in_data[0]`` by only
+4.5 ps at SS on r18, within the tolerance, so the self-test failed on that case. The damage is
+now five times the tolerance, 30 ps, whatever the requirement.
+
+Not run
+~~~~~~~
+
+The closed abstract was checked by our own script only and not read into a parent by the router.
+The Liberty tables were compared at two slews and one load, and shift mode has no Liberty view.
+The shift constraints were read by OpenSTA alone, and the sign-off was not run on these views.
+The three SPEF files are still one extraction with model 0.

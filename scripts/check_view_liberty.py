@@ -14,6 +14,9 @@ UNCONSTRAINED = 1e20
 # The model may differ from the block by at most 6 ps in any figure: half of the 12 ps hold margin
 # that the flow repairs to, so that the other half stays for the parent's own wiring at the edge.
 TOLERANCE_PS = 6.0
+# The self-test's damage is a fixed multiple of the tolerance: a scale factor falls within it
+# wherever the requirement is small (in_data[0] needs 53 ps of setup at SS).
+DAMAGE_PS = 5 * TOLERANCE_PS
 KINDS = [
     ("setup", "input setup requirement"),
     ("hold", "input hold requirement"),
@@ -236,7 +239,7 @@ def liberty_groups(text, start):
 
 
 def damage(text, pin, timing_type, action):
-    """The Liberty with the timing groups of one type on one pin scaled by 1.1 or removed."""
+    """The Liberty with the timing groups of one type on one pin raised by DAMAGE_PS or removed."""
     at = text.index(f'pin("{pin}")')
     _, end = liberty_groups(text, at)
     body = text[at:end]
@@ -251,9 +254,9 @@ def damage(text, pin, timing_type, action):
         if f"timing_type : {timing_type};" in group:
             hits += 1
             pieces.append(body[cursor:match.start()])
-            if action == "scale":
+            if action == "raise":
                 pieces.append(re.sub(r"values\((.*?)\);", lambda m: "values(" + re.sub(
-                    r"-?\d+(?:\.\d+)?(?:e[-+]?\d+)?", lambda n: f"{float(n.group(0)) * 1.1:.4f}", m.group(1)) + ");",
+                    r"-?\d+(?:\.\d+)?(?:e[-+]?\d+)?", lambda n: f"{float(n.group(0)) + DAMAGE_PS:.4f}", m.group(1)) + ");",
                     group, flags=re.S))
             cursor = close
     pieces.append(body[cursor:])
@@ -263,7 +266,7 @@ def damage(text, pin, timing_type, action):
 
 
 def self_test(args):
-    """At the slow corner, a view with one input's setup scaled by 1.1 and one with an output's arcs removed must fail there."""
+    """At the slow corner, a view with one input's setup raised by DAMAGE_PS and one with an output's arcs removed must fail there."""
     work = Path(args.work) / "self-test"
     constraints = prepare(args, work)
     corner = "slow"
@@ -273,7 +276,7 @@ def self_test(args):
     data_in = "in_data[0]" if "in_data[0]" in ports else next(p for p in sorted(ports) if p.startswith("in_"))
     data_out = "out_data[0]" if "out_data[0]" in ports else next(p for p in sorted(ports) if p.startswith("out_"))
     cases = [
-        (f"setup of {data_in} scaled by 1.1", damage(text, data_in, "setup_rising", "scale"), data_in, "setup"),
+        (f"setup of {data_in} raised by {DAMAGE_PS:g} ps", damage(text, data_in, "setup_rising", "raise"), data_in, "setup"),
         (f"clock-to-output arcs of {data_out} removed", damage(text, data_out, "rising_edge", "remove"), data_out, "late"),
     ]
     block_log = work / f"block.{corner}.log"
