@@ -166,6 +166,64 @@ def compare(block, model):
     return worst, misses
 
 
+def interpolate(index, values, x):
+    """Linear look-up in a one-dimensional table, held at its ends."""
+    if x <= index[0]:
+        return values[0]
+    for (x0, y0), (x1, y1) in zip(zip(index, values), zip(index[1:], values[1:])):
+        if x <= x1:
+            return y0 + (y1 - y0) * (x - x0) / (x1 - x0)
+    return values[-1]
+
+
+def tree_tables(lib, clock, slew):
+    """Early and late insertion of one clock from the view's clock-tree tables (rising edge).
+
+    A parent's tree builder reads these tables. The open timer reports a model's internal latency
+    only at a clock that launches an output, so a clock that launches none (core_clk) is read
+    here instead."""
+    text = Path(lib).read_text()
+    templates = {}
+    for match in re.finditer(r'lu_table_template\((\w+)\)\s*\{(.*?)\}', text, re.S):
+        index = re.search(r'index_1\("([^"]*)"\)', match.group(2))
+        if index and "input_net_transition" in match.group(2):
+            templates[match.group(1)] = [float(v) for v in index.group(1).split(",")]
+    at = text.find(f'pin("{clock}")')
+    if at < 0:
+        raise ViewError(f"{lib}: no pin {clock}")
+    _, end = liberty_groups(text, at)
+    body = text[at:end]
+    found = {}
+    for match in re.finditer(r"timing\(\) \{", body):
+        _, close = liberty_groups(body, match.start())
+        group = body[match.start():close]
+        kind = re.search(r"timing_type : (\w+);", group)
+        if not kind or kind.group(1) not in ("min_clock_tree_path", "max_clock_tree_path"):
+            continue
+        rise = re.search(r'cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)', group)
+        if not rise or rise.group(1) not in templates:
+            raise ViewError(f"{lib}: {clock} {kind.group(1)} table not parsed")
+        values = [float(v) for v in rise.group(2).split(",")]
+        found[kind.group(1)] = interpolate(templates[rise.group(1)], values, slew)
+    if len(found) != 2:
+        return None
+    return found["min_clock_tree_path"], found["max_clock_tree_path"]
+
+
+def fill_trees(block, model, lib, sources):
+    """Insertion figures that the parent's timer left out, from the view's clock-tree tables."""
+    for slew, table in block.items():
+        for kind, clock in [key for key in table if key[0] == "tree_late"]:
+            parent = model.setdefault(slew, {})
+            if parent.get(("tree_late", clock)) is not None and parent.get(("tree_early", clock)) is not None:
+                continue
+            tree = tree_tables(lib, clock, slew)
+            if tree is None:
+                continue
+            parent[("tree_early", clock)], parent[("tree_late", clock)] = tree
+            sources.add(clock)
+
+
 def prepare(args, work):
     periods, port_clock, parent = read_constraints(Path(args.views) / "fde_engine.func.resolved.sdc")
     work.mkdir(parents=True, exist_ok=True)
@@ -199,9 +257,11 @@ def check(args):
         try:
             block = read_figures(*results[("block", corner)], constraints)
             model = read_figures(*results[("parent", corner)], constraints)
+            from_tables = set()
+            fill_trees(block, model, libs[corner], from_tables)
             worst, misses = compare(block, model)
         except ViewError as error:
-            block, model, worst, misses = {}, {}, {}, [str(error)]
+            block, model, worst, misses, from_tables = {}, {}, {}, [str(error)], set()
         print(f"corner {corner} ({TAGS[corner]})")
         for kind, label in KINDS:
             if kind in worst:
@@ -214,6 +274,8 @@ def check(args):
                 print(f"  insertion {clock} (slew {slew:g}): block {block[slew][('tree_early', clock)]:.2f} to "
                       f"{block[slew][('tree_late', clock)]:.2f} ps, with derates {derated[0]:.2f} to {derated[1]:.2f}, views "
                       + (f"{views[0]:.2f} to {views[1]:.2f}" if None not in views else "none"))
+        for clock in sorted(from_tables):
+            print(f"  insertion {clock}: the timer reports none from the model, so it is read from the view's clock-tree tables")
         for miss in misses[:args.show]:
             print(f"  MISS {miss}")
         if len(misses) > args.show:
@@ -266,7 +328,7 @@ def damage(text, pin, timing_type, action):
 
 
 def self_test(args):
-    """At the slow corner, a view with one input's setup raised by DAMAGE_PS and one with an output's arcs removed must fail there."""
+    """At the slow corner, views with one input's setup or the core clock's tree raised by DAMAGE_PS, or an output's arcs removed, must fail there."""
     work = Path(args.work) / "self-test"
     constraints = prepare(args, work)
     corner = "slow"
@@ -278,6 +340,8 @@ def self_test(args):
     cases = [
         (f"setup of {data_in} raised by {DAMAGE_PS:g} ps", damage(text, data_in, "setup_rising", "raise"), data_in, "setup"),
         (f"clock-to-output arcs of {data_out} removed", damage(text, data_out, "rising_edge", "remove"), data_out, "late"),
+        (f"core_clk clock-tree table raised by {DAMAGE_PS:g} ps", damage(text, "core_clk", "max_clock_tree_path", "raise"),
+         "core_clk", "tree_late"),
     ]
     block_log = work / f"block.{corner}.log"
     code = run_session(args, "block", corner, None, block_log, work)
@@ -288,6 +352,7 @@ def self_test(args):
         path.write_text(bad)
         log = work / f"parent.damaged{number}.log"
         model = read_figures(log, run_session(args, "parent", corner, path, log, work), constraints)
+        fill_trees(block, model, path, set())
         _, misses = compare(block, model)
         hit = [m for m in misses if f" {name} {kind}" in m or f" {name} has no {kind}" in m]
         if hit:
