@@ -361,9 +361,9 @@ ci:
 	[ -z "$$failed" ]
 
 # FORMAL
-# The FIFO proofs, their reach runs and the faults that must fail take about 17 minutes at three
-# jobs. Three proofs still end undecided (tests/formal/README.rst), so the target runs outside
-# continuous integration and stands as a listed miss.
+# The FIFO proofs, their reach runs and the faults that must fail take about 13 minutes at three
+# jobs. One proof still ends undecided and one fault finds no trace (tests/formal/README.rst), so
+# the target runs outside continuous integration and stands as a listed miss.
 formal:
 	FORMAL_BUILD_DIR=$(BUILD)/formal FORMAL_JOBS=$(NUM_CORES) bash tests/formal/run.sh
 

@@ -191,6 +191,8 @@ module inbuf_harness (
   reg  [2:0] ref_queue     = 3'd0;    // units whole and not yet admitted
   reg  [1:0] write_slot    = 2'd0;    // slot of the unit being received
   reg  [1:0] admit_slot    = 2'd0;    // slot of the next unit to admit
+  reg  [2:0] ref_units     = 3'd0;    // units committed since the flush
+  reg  [2:0] ref_admits    = 3'd0;    // units granted since the flush
   wire       take          = transfer & (in_sob | ref_receiving);
   wire [3:0] position      = in_sob ? 4'd0 : ref_beat;
   wire       commit        = take & (position == 4'd15);
@@ -208,9 +210,13 @@ module inbuf_harness (
       ref_queue  <= 3'd0;
       write_slot <= 2'd0;
       admit_slot <= 2'd0;
+      ref_units  <= 3'd0;
+      ref_admits <= 3'd0;
     end else begin
       if (commit) write_slot <= write_slot + 2'd1;
       if (granted) admit_slot <= admit_slot + 2'd1;
+      if (commit) ref_units <= ref_units + 3'd1;
+      if (granted) ref_admits <= ref_admits + 3'd1;
       ref_queue <= ref_queue + {2'd0, commit} - {2'd0, granted};
     end
   end
@@ -372,6 +378,7 @@ module inbuf_harness (
   wire        packet_kind = check_kind == KIND_SETTINGS || check_kind == KIND_TAPS
                          || check_kind == KIND_PHASE;
   wire [6:0]  window_end  = check_kind == KIND_PHASE ? 7'd82 : 7'd34;
+  wire [6:0]  window_start = check_kind == KIND_PHASE ? 7'd50 : 7'd2;
   wire        window      = core_half_n & check_active & packet_kind
                           & (check_kind == KIND_PHASE ? check_time >= 7'd50 : check_time >= 7'd2)
                           & (check_time < window_end);
@@ -440,6 +447,512 @@ module inbuf_harness (
     end
   end
 
+  // INVARIANTS
+  // The control proof by induction states how each half stands in its reset, and each Gray
+  // pointer and every synchronizer stage against its binary pointer. Each group is proved by
+  // its own run with the groups before it taken as proved.
+  (* keep *) wire       probe_core_half1;
+  (* keep *) wire       probe_core_half2;
+  (* keep *) wire       probe_core_half3;
+  (* keep *) wire       probe_core_half_late;
+  (* keep *) wire       probe_fe_half1;
+  (* keep *) wire       probe_fe_half2;
+  (* keep *) wire       probe_fe_half3;
+  (* keep *) wire       probe_fe_half_late;
+  (* keep *) wire [2:0] probe_write_unit;
+  (* keep *) wire [2:0] probe_write_gray;
+  (* keep *) wire [2:0] probe_write_stage1;
+  (* keep *) wire [2:0] probe_write_stage2;
+  (* keep *) wire [2:0] probe_write_stage3;
+  (* keep *) wire       probe_write_late;
+  (* keep *) wire [2:0] probe_read_gray;
+  (* keep *) wire [2:0] probe_read_stage1;
+  (* keep *) wire [2:0] probe_read_stage2;
+  (* keep *) wire [2:0] probe_read_stage3;
+  (* keep *) wire       probe_read_late;
+  (* keep *) wire [2:0] probe_admit_unit;
+  (* keep *) wire [2:0] probe_head_unit;
+  (* keep *) wire       probe_receiving;
+  (* keep *) wire [3:0] probe_unit_done;
+  (* keep *) wire       probe_peeked;
+  (* keep *) wire       probe_peek_pending;
+  (* keep *) wire       probe_current_valid;
+  (* keep *) wire [1:0] probe_current_kind;
+  (* keep *) wire [1:0] probe_current_unit;
+  (* keep *) wire       probe_phase_active;
+  (* keep *) wire [1:0] probe_phase_unit;
+  (* keep *) wire       probe_tag_valid0;
+  (* keep *) wire [1:0] probe_tag_dest0;
+  (* keep *) wire [35:0] probe_first_heads;
+  (* keep *) wire [63:0] probe_kept_word0;
+  (* keep *) wire [63:0] probe_read_data0;
+  (* keep *) wire [63:0] probe_write_data0;
+  (* keep *) wire [3:0]  probe_beat_count;
+  (* keep *) wire [1:0]  probe_phase_age;
+
+  // edges of each half's reset synchronizer since its input went high
+  reg [1:0] core_half_edges = 2'd0;
+  reg [1:0] fe_half_edges   = 2'd0;
+  reg [1:0] core_down_fe    = 2'd3;   // fe edges since the core half entered reset
+  reg       fe_old          = 1'b0;   // the fe half has run beside the core half
+
+  always @($global_clock) begin
+    if (!core_rst_n || !fe_rst_n) core_half_edges <= 2'd0;
+    else if (core_tick && core_half_edges != 2'd3) core_half_edges <= core_half_edges + 2'd1;
+    if (!fe_rst_n || !core_half_n) fe_half_edges <= 2'd0;
+    else if (fe_tick && fe_half_edges != 2'd3) fe_half_edges <= fe_half_edges + 2'd1;
+    if (!fe_rst_n) core_down_fe <= 2'd3;
+    else if (core_half_n) core_down_fe <= 2'd0;
+    else if (fe_tick && core_down_fe != 2'd3) core_down_fe <= core_down_fe + 2'd1;
+    if (!fe_half_n) fe_old <= 1'b0;
+    else if (core_half_n) fe_old <= 1'b1;
+  end
+
+  wire fe_alone = !core_half_n && fe_half_n && fe_old;
+  wire paired   = core_half_n && fe_half_n;
+
+  function [2:0] gray_value(input [2:0] gray);
+    gray_value = {gray[2], gray[2] ^ gray[1], gray[2] ^ gray[1] ^ gray[0]};
+  endfunction
+
+  wire [2:0] write_unit      = probe_write_unit;
+  wire [2:0] head_unit       = probe_head_unit;
+  wire [2:0] write_core      = gray_value(probe_write_late ? probe_write_stage3 : probe_write_stage2);
+  wire [2:0] behind_write_gray = write_unit - gray_value(probe_write_gray);
+  wire [2:0] behind_write1   = write_unit - gray_value(probe_write_stage1);
+  wire [2:0] behind_write2   = write_unit - gray_value(probe_write_stage2);
+  wire [2:0] behind_write3   = write_unit - gray_value(probe_write_stage3);
+  wire [2:0] behind_read_gray = head_unit - gray_value(probe_read_gray);
+  wire [2:0] behind_read1    = head_unit - gray_value(probe_read_stage1);
+  wire [2:0] behind_read2    = head_unit - gray_value(probe_read_stage2);
+  wire [2:0] behind_read3    = head_unit - gray_value(probe_read_stage3);
+  wire [2:0] held            = write_unit - head_unit;
+  wire [2:0] admitted        = probe_admit_unit - head_unit;
+  wire [2:0] seen            = write_core - head_unit;
+  wire [3:0] fe_space        = {1'b0, held} + {1'b0, probe_read_late ? behind_read3 : behind_read2};
+  wire [2:0] held_kept       = ref_units - head_unit;
+  wire [2:0] kept1           = ref_units - gray_value(probe_write_stage1);
+  wire [2:0] kept2           = ref_units - gray_value(probe_write_stage2);
+  wire [2:0] kept3           = ref_units - gray_value(probe_write_stage3);
+
+  // units admitted and not yet through their last read, by their place behind the head
+  wire [1:0] current_place   = probe_current_unit - head_unit[1:0];
+  wire [1:0] phase_place     = probe_phase_unit - head_unit[1:0];
+  wire       current_due     = probe_current_valid
+                               && (probe_current_kind == 2'd0 || (probe_current_kind == 2'd2 && slot_cycle <= 5'd15)
+                                   || slot_cycle == 5'd0);
+  reg        done_admitted;
+
+  always @* begin
+    done_admitted = 1'b1;
+    for (s = 0; s < 4; s = s + 1) begin
+      if (probe_unit_done[s] && {1'b0, s[1:0] - head_unit[1:0]} >= admitted) done_admitted = 1'b0;
+    end
+  end
+
+  always @* begin
+    // reset synchronizers and the halves in reset
+    h_reset_core_half:    assert (core_half_n == (probe_core_half_late ? probe_core_half3 : probe_core_half2));
+    h_reset_fe_half:      assert (fe_half_n == (probe_fe_half_late ? probe_fe_half3 : probe_fe_half2));
+    h_reset_core_release: assert (!(core_rst_n && fe_rst_n)
+                                  || {probe_core_half1, probe_core_half2, probe_core_half3}
+                                     == (core_half_edges == 2'd0 ? 3'b000 : core_half_edges == 2'd1 ? 3'b100
+                                         : core_half_edges == 2'd2 ? 3'b110 : 3'b111));
+    h_reset_fe_release:   assert (!(fe_rst_n && core_half_n)
+                                  || {probe_fe_half1, probe_fe_half2, probe_fe_half3}
+                                     == (fe_half_edges == 2'd0 ? 3'b000 : fe_half_edges == 2'd1 ? 3'b100
+                                         : fe_half_edges == 2'd2 ? 3'b110 : 3'b111));
+    h_reset_core_reach:   assert ((core_rst_n && core_rst_last)
+                                  || ((core_reset_fe < 3'd1 || !probe_fe_half1)
+                                      && (core_reset_fe < 3'd2 || !probe_fe_half2)
+                                      && (core_reset_fe < 3'd3 || !probe_fe_half3)));
+    h_reset_fe_reach:     assert ((fe_rst_n && fe_rst_last)
+                                  || ((fe_reset_core < 3'd1 || !probe_core_half1)
+                                      && (fe_reset_core < 3'd2 || !probe_core_half2)
+                                      && (fe_reset_core < 3'd3 || !probe_core_half3)));
+    h_reset_core_sync:    assert (!core_half_n || (fe_rst_n ? (probe_core_half1 && probe_core_half2)
+                                  : ((fe_reset_core < 3'd1 || !probe_core_half1)
+                                     && (fe_reset_core < 3'd2 || !probe_core_half2)
+                                     && fe_reset_core < 3'd3)));
+    h_reset_core_down:    assert (core_half_n || !fe_rst_n
+                                  || ((core_down_fe < 2'd1 || !probe_fe_half1)
+                                      && (core_down_fe < 2'd2 || !probe_fe_half2)
+                                      && (core_down_fe < 2'd3 || !probe_fe_half3)));
+    h_reset_core_wait:    assert (core_half_n || !core_rst_n || !fe_rst_n || core_down_fe == 2'd3);
+    h_reset_core_length:  assert (core_rst_n || {1'b0, core_down_fe} >= core_reset_fe);
+    h_reset_fe_alone:     assert (!fe_alone || (!core_rst_n && core_reset_fe == {1'b0, core_down_fe}));
+    h_reset_fe_follows:   assert (fe_half_n || !core_half_n || !fe_started || !fe_rst_n);
+    h_reset_counts:       assert ((!core_rst_n || !core_rst_last || (core_reset_core == 3'd0 && core_reset_fe == 3'd0))
+                                  && (!fe_rst_n || !fe_rst_last || fe_reset_core == 3'd0));
+
+    // harness counts
+    h_pointer_counts:      assert (write_slot == ref_units[1:0] && admit_slot == ref_admits[1:0]
+                                   && ref_queue == ref_units - ref_admits
+                                   && (!(fe_half_n || !fe_started) || write_unit == ref_units)
+                                   && (!core_half_n || probe_admit_unit == ref_admits));
+
+    h_pointer_frame:       assert (!fe_half_n || (ref_receiving == probe_receiving
+                                                      && (!ref_receiving || ref_beat == probe_beat_count)));
+
+    // A fe half that leaves reset just as the core half enters it runs for a few edges only.
+    if (!core_half_n && fe_half_n && !fe_old) begin
+      h_pointer_fe_fresh:    assert (write_unit == 3'd0 && ref_units == 3'd0 && ref_admits == 3'd0
+                                     && (!probe_receiving || probe_beat_count <= {2'd0, core_down_fe}));
+    end
+
+    // Gray pointers and synchronizer stages while the halves run together
+    if (paired) begin
+      h_pointer_write_gray:  assert (behind_write_gray <= 3'd1);
+      h_pointer_write_chain: assert (behind_write_gray <= behind_write1 && behind_write1 <= behind_write2
+                                     && behind_write2 <= behind_write3 && behind_write3 <= held);
+      h_pointer_read_gray:   assert (behind_read_gray <= 3'd1);
+      h_pointer_read_chain:  assert (behind_read_gray <= behind_read1 && behind_read1 <= behind_read2
+                                     && behind_read2 <= behind_read3
+                                     && {1'b0, held} + {1'b0, behind_read3} <= 4'd5);
+      h_pointer_held:        assert (fe_space + {3'd0, probe_receiving} <= 4'd4
+                                     && (!in_ready || probe_receiving || fe_space <= 4'd3));
+      h_pointer_order:       assert (admitted <= seen && seen <= held);
+      h_pointer_peek:        assert (!(probe_peeked || probe_peek_pending) || admitted < seen);
+    end
+
+    // The fe half may start a unit on a read copy that drains to zero after core_rst_n, but it
+    // cannot finish it before its own reset.
+    if (fe_alone) begin
+      h_pointer_fe_alone:    assert ({1'b0, ref_queue}
+                                     + {3'd0, probe_receiving && probe_beat_count > {2'd0, core_down_fe}} <= 4'd4);
+    end
+
+    // After fe_rst_n the write copy of the core half drains to zero, one stage per core edge.
+    if (core_alone) begin
+      h_pointer_core_alone:  assert (probe_write_gray == 3'd0 && held_kept <= 3'd4 && admitted <= held_kept
+                                     && (fe_reset_core < 3'd1 ? kept1 <= kept2 : probe_write_stage1 == 3'd0)
+                                     && (fe_reset_core < 3'd2 ? (kept2 <= held_kept && kept2 <= kept3) : probe_write_stage2 == 3'd0)
+                                     && (fe_reset_core < 3'd3 ? kept3 <= held_kept : probe_write_stage3 == 3'd0)
+                                     && (!(fe_reset_core < 3'd2) || (admitted <= seen && seen <= held_kept
+                                         && (!(probe_peeked || probe_peek_pending) || admitted < seen)))
+                                     && (!(probe_peeked || probe_peek_pending) || admitted < held_kept));
+    end
+
+    if (paired || core_alone) begin
+      h_pointer_done:        assert (done_admitted);
+      h_pointer_current:     assert (!current_due || ({1'b0, current_place} < admitted
+                                                          && !probe_unit_done[probe_current_unit]));
+      h_pointer_phase:       assert (!probe_phase_active || ({1'b0, phase_place} < admitted
+                                                              && !probe_unit_done[probe_phase_unit]
+                                                              && !(current_due && probe_current_unit == probe_phase_unit)));
+    end
+    if (core_half_n) begin
+      h_pointer_peek_tag:    assert (probe_peek_pending == (probe_tag_valid0 && probe_tag_dest0 == 2'd3)
+                                     && !(probe_peeked && probe_peek_pending));
+    end
+    if (core_half_n && !fe_half_n && !fe_started) begin
+      h_pointer_fresh:       assert (head_unit == 3'd0 && probe_admit_unit == 3'd0 && probe_read_gray == 3'd0
+                                     && probe_write_stage1 == 3'd0 && probe_write_stage2 == 3'd0
+                                     && probe_write_stage3 == 3'd0 && probe_unit_done == 4'd0
+                                     && !probe_peeked && !probe_peek_pending && !current_due
+                                     && !probe_phase_active);
+    end
+  end
+
+  // SLOTS AGAINST THE READ SEQUENCE
+  // The last write of a unit that lands as the fe half enters reset is lost.
+  reg lost = 1'b0;
+  always @($global_clock) begin
+    if (flushing) lost <= 1'b0;
+    else if (!fe_half_n && landing != 4'd0) lost <= 1'b1;
+  end
+
+  function [2:0] head_kind(input [8:0] head);
+    head_kind = kind_of(head[0], head[8:5]);
+  endfunction
+
+  wire [1:0] write_at  = write_unit[1:0];
+  wire [8:0] read_head = probe_read_data0[48:40];
+  reg        slots_ok;
+  reg        kinds_ok;
+  reg  [1:0] place;
+
+  always @* begin
+    slots_ok = 1'b1;
+    kinds_ok = 1'b1;
+    for (s = 0; s < 4; s = s + 1) begin
+      place = s[1:0] - head_unit[1:0];
+      if ({1'b0, place} >= held_kept) begin
+        if (busy[s] || landing[s] || reading[s]) slots_ok = 1'b0;
+      end else begin
+        if (head_kind(probe_first_heads[9 * s +: 9]) != slot_kind[s]) kinds_ok = 1'b0;
+        if (probe_kept_address0[5:4] == s[1:0] && probe_kept_address0[3:0] == 4'd0
+            && probe_kept_word0[48:40] != probe_first_heads[9 * s +: 9]) kinds_ok = 1'b0;
+        if ({1'b0, place} >= admitted) begin
+          if (!(busy[s] ^ landing[s]) || reading[s] || probe_unit_done[s]) slots_ok = 1'b0;
+        end else begin
+          if (landing[s] || reading[s] != busy[s]) slots_ok = 1'b0;
+          if (reading[s] && !((current_due && probe_current_unit == s[1:0])
+                              || (probe_phase_active && probe_phase_unit == s[1:0]))) slots_ok = 1'b0;
+        end
+      end
+      if (landing[s] && !({1'b0, place} == held_kept - 3'd1
+                          && (core_alone || (behind_write_gray == 3'd1 && probe_we
+                                             && probe_waddr == {s[1:0], 4'd15})))) slots_ok = 1'b0;
+    end
+  end
+
+  always @* begin
+    if (paired || core_alone) begin
+      h_slot_state:   assert (slots_ok);
+      h_slot_kinds:   assert (kinds_ok);
+      h_slot_current: assert (!current_due || (slot_kind[probe_current_unit] == {1'b0, probe_current_kind}
+                              && (probe_current_kind == 2'd3 ? !reading[probe_current_unit]
+                                  : (reading[probe_current_unit] && slot_time[probe_current_unit] == {2'd0, slot_cycle}))));
+      h_slot_phase:   assert (!probe_phase_active || (slot_kind[probe_phase_unit] == KIND_PHASE
+                              && reading[probe_phase_unit] && probe_phase_age <= 2'd2
+                              && (probe_phase_age != 2'd2 || slot_cycle <= 5'd15)
+                              && (probe_phase_age != 2'd0 || phase_age1) && (probe_phase_age != 2'd1 || phase_age2)
+                              && slot_time[probe_phase_unit] == {probe_phase_age, slot_cycle}));
+      h_slot_peek:    assert (!probe_peek_pending || read_head == probe_first_heads[9 * probe_admit_unit[1:0] +: 9]);
+      h_slot_peeked:  assert (!probe_peeked || {adm_header, adm_pkt} == probe_first_heads[9 * probe_admit_unit[1:0] +: 9]);
+    end
+    // A unit that lands as fe_rst_n falls is never seen by the core half.
+    if (core_alone) begin
+      h_slot_landing: assert ((landing == 4'd0 && !lost)
+                              || (admitted + {2'd0, probe_peeked || probe_peek_pending} < held_kept
+                                  && (fe_reset_core >= 3'd1 || kept1 != 3'd0)
+                                  && (fe_reset_core >= 3'd2 || kept2 != 3'd0)
+                                  && (fe_reset_core >= 3'd3 || kept3 != 3'd0)));
+    end
+    if (paired) begin
+      h_slot_lost:    assert (!lost);
+      h_slot_write:   assert ((!probe_receiving || probe_beat_count != 4'd0)
+                              && (!probe_we || (probe_receiving && probe_waddr == {write_at, probe_beat_count - 4'd1})
+                                  || landing[probe_waddr[5:4]]));
+      h_slot_first:   assert (!probe_receiving
+                              || (probe_we && probe_waddr[3:0] == 4'd0
+                                  ? head_kind(probe_write_data0[48:40]) == slot_kind[write_at]
+                                  : (head_kind(probe_first_heads[9 * write_at +: 9]) == slot_kind[write_at]
+                                     && (probe_kept_address0 != {write_at, 4'd0}
+                                         || probe_kept_word0[48:40] == probe_first_heads[9 * write_at +: 9]))));
+    end
+    if (core_half_n && !fe_half_n && !fe_started) begin
+      h_slot_fresh:   assert (ref_queue == 3'd0 && write_slot == 2'd0 && admit_slot == 2'd0 && busy == 4'd0
+                              && landing == 4'd0 && reading == 4'd0 && !lost);
+    end
+  end
+
+  // PICKED UNIT ON ITS WAY
+  (* keep *) wire [63:0] probe_kept_word1;
+  (* keep *) wire [63:0] probe_read_data1;
+  (* keep *) wire        probe_tag_valid1;
+  (* keep *) wire [1:0]  probe_tag_dest1;
+  (* keep *) wire [3:0]  probe_tag_beat0;
+  (* keep *) wire [3:0]  probe_tag_beat1;
+  (* keep *) wire [1:0]  probe_read_dest0;
+  (* keep *) wire [1:0]  probe_read_dest1;
+  (* keep *) wire [39:0] probe_block_low0;
+  (* keep *) wire [39:0] probe_block_high0;
+  (* keep *) wire [39:0] probe_block_low1;
+  (* keep *) wire [39:0] probe_block_high1;
+  (* keep *) wire        probe_pair_valid1;
+  (* keep *) wire        probe_pair_valid2;
+  (* keep *) wire        probe_pair_valid3;
+  (* keep *) wire [4:0]  probe_pair_index1;
+  (* keep *) wire [4:0]  probe_pair_index2;
+  (* keep *) wire [4:0]  probe_pair_index3;
+  (* keep *) wire [63:0] probe_write_data1;
+
+  wire [1:0] picked_slot = probe_kept_address0[5:4];
+  reg  [6:0] read_time0;
+  reg  [6:0] read_time1;
+  reg  [6:0] last_time;
+  wire       reads_on    = check_active && check_kind != KIND_OTHER && check_time <= last_time;
+  wire       word_live   = pick_state == PICK_WAIT || reads_on;
+
+  // Each register of the read path is marked when it holds a word of the picked slot that was
+  // read while that slot still held the picked unit, and its beat number is kept with it.
+  reg        read0_live;
+  reg        read1_live;
+  reg  [3:0] read0_beat;
+  reg  [3:0] read1_beat;
+  reg        low0_live;
+  reg        high0_live;
+  reg        low1_live;
+  reg        high1_live;
+  reg        packet0_live;
+  reg        packet1_live;
+  reg  [3:0] low0_beat;
+  reg  [3:0] high0_beat;
+  reg  [3:0] low1_beat;
+  reg  [3:0] high1_beat;
+
+  always @($global_clock) begin
+    if (core_tick && probe_re0) begin
+      read0_live <= probe_raddr0[5:4] == picked_slot && word_live;
+      read0_beat <= probe_raddr0[3:0];
+    end
+    if (core_tick && probe_re1) begin
+      read1_live <= probe_raddr1[5:4] == picked_slot && word_live;
+      read1_beat <= probe_raddr1[3:0];
+    end
+    if (core_tick && probe_tag_valid0) begin
+      case (probe_tag_dest0)
+        2'd0: begin low0_live <= read0_live; low0_beat <= read0_beat; end
+        2'd1: begin high0_live <= read0_live; high0_beat <= read0_beat; end
+        2'd2: packet0_live <= read0_live;
+        default: ;
+      endcase
+    end
+    if (core_tick && probe_tag_valid1) begin
+      case (probe_tag_dest1)
+        2'd0: begin low1_live <= read1_live; low1_beat <= read1_beat; end
+        2'd1: begin high1_live <= read1_live; high1_beat <= read1_beat; end
+        default: packet1_live <= read1_live;
+      endcase
+    end
+    if (!core_half_n || pick_state == PICK_IDLE) begin
+      read0_live   <= 1'b0;
+      read1_live   <= 1'b0;
+      low0_live    <= 1'b0;
+      high0_live   <= 1'b0;
+      low1_live    <= 1'b0;
+      high1_live   <= 1'b0;
+      packet0_live <= 1'b0;
+      packet1_live <= 1'b0;
+    end
+  end
+
+  // read times of the chosen beat after the grant, per regfile
+
+  always @* begin
+    case (check_kind)
+      KIND_BLOCK: begin
+        read_time0 = {2'd0, chosen_beat[2:0], 1'b0, chosen_beat[3]};
+        read_time1 = {2'd0, chosen_beat[2:0], 1'b1, chosen_beat[3]};
+        last_time  = 7'd31;
+      end
+      KIND_TAPS: begin
+        read_time0 = {3'd0, chosen_beat};
+        read_time1 = {3'd0, chosen_beat};
+        last_time  = 7'd15;
+      end
+      KIND_PHASE: begin
+        read_time0 = 7'd48 + {2'd0, chosen_beat[3:1], 1'b1, chosen_beat[0]};
+        read_time1 = 7'd48 + {2'd0, chosen_beat[3:1], 1'b0, chosen_beat[0]};
+        last_time  = 7'd79;
+      end
+      default: begin
+        read_time0 = 7'd0;
+        read_time1 = 7'd0;
+        last_time  = 7'd0;
+      end
+    endcase
+  end
+
+  wire word_stored = (probe_we && probe_waddr == probe_kept_address0)
+                     ? (probe_write_data0[39:0] == chosen_data[39:0] && probe_write_data1[39:0] == chosen_data[79:40])
+                     : (probe_kept_word0[39:0] == chosen_data[39:0] && probe_kept_word1[39:0] == chosen_data[79:40]);
+  wire head_stored = (probe_we && probe_waddr == {picked_slot, 4'd0})
+                     ? probe_write_data0[48:40] == {chosen_header, chosen_pkt}
+                     : probe_first_heads[9 * picked_slot +: 9] == {chosen_header, chosen_pkt};
+  wire [1:0] block_dest = chosen_beat[3] ? 2'd1 : 2'd0;
+  wire [4:0] cycle_before = slot_cycle - 5'd1;
+
+  always @* begin
+    if (core_half_n) begin
+      // order and place of the picked unit
+      h_pick_receive:  assert (pick_state != PICK_RECEIVE || (pick_ahead == ref_queue && write_slot == picked_slot
+                               && (core_alone || (ref_receiving && (ref_beat <= chosen_beat || word_stored)
+                                                  && head_stored && slot_kind[picked_slot] == check_kind))));
+      h_pick_wait:     assert (pick_state != PICK_WAIT || (pick_ahead < ref_queue
+                               && admit_slot + pick_ahead[1:0] == picked_slot
+                               && (word_stored || (core_alone && (landing[picked_slot] || lost)
+                                                   && pick_ahead == ref_queue - 3'd1))
+                               && head_stored && slot_kind[picked_slot] == check_kind));
+      h_pick_check:    assert (!check_active || (check_time <= 7'd82 && check_time[4:0] == slot_cycle
+                               && (!reads_on || (reading[picked_slot] && slot_time[picked_slot] == check_time
+                                                 && slot_kind[picked_slot] == check_kind && word_stored))));
+
+      // words on the read path
+      h_pick_tags:     assert ((!probe_tag_valid0 || probe_tag_beat0 == read0_beat)
+                               && (!probe_tag_valid1 || probe_tag_beat1 == read1_beat));
+      h_pick_words:    assert ((!(read0_live && read0_beat == chosen_beat) || probe_read_data0[39:0] == chosen_data[39:0])
+                               && (!(read1_live && read1_beat == chosen_beat) || probe_read_data1[39:0] == chosen_data[79:40])
+                               && (!(low0_live && low0_beat == chosen_beat) || probe_block_low0 == chosen_data[39:0])
+                               && (!(high0_live && high0_beat == chosen_beat) || probe_block_high0 == chosen_data[39:0])
+                               && (!(low1_live && low1_beat == chosen_beat) || probe_block_low1 == chosen_data[79:40])
+                               && (!(high1_live && high1_beat == chosen_beat) || probe_block_high1 == chosen_data[79:40])
+                               && (!(packet0_live && pkt0_beat == chosen_beat) || pkt0_data == chosen_data[39:0])
+                               && (!(packet1_live && pkt1_beat == chosen_beat) || pkt1_data == chosen_data[63:40]));
+      h_pick_phase:    assert (!check_active || check_time > 7'd31
+                               || (check_kind == KIND_PHASE ? (probe_phase_active && probe_phase_unit == picked_slot)
+                                   : !(packet_kind && probe_phase_active)));
+      h_pick_fresh:    assert ((!(core_half_n && !fe_half_n && !fe_started) || pick_state == PICK_IDLE)
+                               && (pick_state != PICK_RECEIVE
+                                   || !(read0_live || read1_live || low0_live || high0_live || low1_live
+                                        || high1_live || packet0_live || packet1_live)));
+      h_pick_tag_order: assert ((!(probe_tag_valid0 && !probe_tag_dest0[1])
+                                  || (!cycle_before[1] && probe_tag_dest0[0] == cycle_before[0]
+                                      && read0_beat == {cycle_before[0], cycle_before[4:2]}))
+                                && (!(probe_tag_valid1 && !probe_tag_dest1[1])
+                                    || (cycle_before[1] && probe_tag_dest1[0] == cycle_before[0]
+                                        && read1_beat == {cycle_before[0], cycle_before[4:2]})));
+      h_pick_pairs:    assert ((!probe_pair_valid1 || probe_pair_index1 == slot_cycle - 5'd1)
+                               && (!probe_pair_valid2 || probe_pair_index2 == slot_cycle - 5'd2)
+                               && (!probe_pair_valid3 || probe_pair_index3 == slot_cycle - 5'd3));
+
+      // the block schedule of the picked unit
+      if (check_active && check_kind == KIND_BLOCK && check_time >= 7'd1 && check_time <= 7'd32) begin
+        h_pick_block_tag: assert (cycle_before[1]
+                                  ? (probe_tag_valid1 && probe_tag_dest1 == {1'b0, cycle_before[0]} && read1_live
+                                     && read1_beat == {cycle_before[0], cycle_before[4:2]})
+                                  : (probe_tag_valid0 && probe_tag_dest0 == {1'b0, cycle_before[0]} && read0_live
+                                     && read0_beat == {cycle_before[0], cycle_before[4:2]}));
+      end
+      if (check_active && check_kind == KIND_BLOCK) begin
+        h_pick_block:  assert ((!(check_time >= 7'd1 && check_time <= 7'd32) || probe_pair_valid1)
+                               && (!(check_time >= 7'd2 && check_time <= 7'd33) || probe_pair_valid2)
+                               && (!(check_time >= 7'd3 && check_time <= 7'd34) || probe_pair_valid3)
+                               && (!(check_time >= 7'd4 && check_time <= 7'd35) || fft_in_valid)
+                               && (check_time != read_time0 + 7'd1
+                                   || (probe_tag_valid0 && probe_tag_dest0 == block_dest && read0_live
+                                       && read0_beat == chosen_beat))
+                               && (check_time != read_time1 + 7'd1
+                                   || (probe_tag_valid1 && probe_tag_dest1 == block_dest && read1_live
+                                       && read1_beat == chosen_beat))
+                               && (!(check_time >= read_time0 + 7'd2 && check_time <= read_time0 + 7'd5)
+                                   || (chosen_beat[3] ? (high0_live && high0_beat == chosen_beat)
+                                                      : (low0_live && low0_beat == chosen_beat)))
+                               && (!(check_time >= read_time1 + 7'd2 && check_time <= read_time1 + 7'd5)
+                                   || (chosen_beat[3] ? (high1_live && high1_beat == chosen_beat)
+                                                      : (low1_live && low1_beat == chosen_beat))));
+      end
+
+      // the packet schedule of the picked unit
+      if (check_active && packet_kind) begin
+        h_pick_packet: assert ((!(check_time + 7'd2 >= window_start && check_time + 7'd2 < window_end
+                                  && probe_re0 && probe_read_dest0 == 2'd2)
+                                || (probe_raddr0[5:4] == picked_slot && word_live))
+                               && (!(check_time + 7'd2 >= window_start && check_time + 7'd2 < window_end
+                                     && probe_re1 && probe_read_dest1 == 2'd2)
+                                   || (probe_raddr1[5:4] == picked_slot && word_live))
+                               && (!(check_time + 7'd1 >= window_start && check_time + 7'd1 < window_end
+                                     && probe_tag_valid0 && probe_tag_dest0 == 2'd2) || read0_live)
+                               && (!(check_time + 7'd1 >= window_start && check_time + 7'd1 < window_end
+                                     && probe_tag_valid1 && probe_tag_dest1 == 2'd2) || read1_live)
+                               && (!(window && pkt0_valid) || packet0_live)
+                               && (!(window && pkt1_valid) || packet1_live));
+        if (beat_read) begin
+          h_pick_got:  assert ((check_time != read_time0 + 7'd1
+                                || (probe_tag_valid0 && probe_tag_dest0 == 2'd2 && read0_beat == chosen_beat))
+                               && (check_time != read_time1 + 7'd1
+                                   || (probe_tag_valid1 && probe_tag_dest1 == 2'd2 && read1_beat == chosen_beat))
+                               && (check_time != read_time0 + 7'd2 || (pkt0_valid && pkt0_beat == chosen_beat))
+                               && (check_time != read_time1 + 7'd2 || (pkt1_valid && pkt1_beat == chosen_beat))
+                               && (!(check_time > read_time0 + 7'd2) || got0)
+                               && (!(check_time > read_time1 + 7'd2) || got1));
+        end
+      end
+    end
+  end
+
 `ifdef REACH
   // REACHED STATES
   // Each run keeps one of these and expects a trace that breaks it.
@@ -451,6 +964,8 @@ module inbuf_harness (
                                && write_slot != 2'd0));
     r_pair_high:     assert (!(pair_time && pair_high));
     r_packet_beat:   assert (!(window && pkt1_valid && pkt1_beat == chosen_beat));
+    r_drained:       assert (!(core_alone && fe_reset_core == 3'd2 && probe_admit_unit != 3'd0));
+    r_fe_alone:      assert (!(fe_alone && core_down_fe == 2'd2 && ref_receiving));
   end
 `endif
 

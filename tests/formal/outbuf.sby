@@ -12,6 +12,7 @@ room_reserved prove
 room_high prove
 room_low prove
 order prove
+flow_seen prove
 flow prove
 reach_port reach
 reach_credit reach
@@ -22,6 +23,7 @@ reach_release reach
 reach_room reach
 reach_picked reach
 reach_flow reach
+reach_unseen reach
 mutant_reset mutant
 mutant_credit mutant
 mutant_pointer mutant
@@ -29,6 +31,7 @@ mutant_count mutant
 mutant_account mutant
 mutant_room mutant
 mutant_order mutant
+mutant_flow mutant
 bad_ratio mutant
 
 [options]
@@ -60,6 +63,7 @@ room_reserved: read_verilog -formal -sv -D CHECK_LINK -D ROOM_BEFORE outbuf_harn
 room_high: read_verilog -formal -sv -D CHECK_LINK -D ROOM_BEFORE outbuf_harness.sv
 room_low: read_verilog -formal -sv -D CHECK_LINK -D ROOM_BEFORE outbuf_harness.sv
 order: read_verilog -formal -sv -D CHECK_LINK outbuf_harness.sv
+flow_seen: read_verilog -formal -sv -D SLOT_CORE -D WRITE_RATE -D CLOCK_RATIO -D CHECK_FULL outbuf_harness.sv
 flow: read_verilog -formal -sv -D SLOT_CORE -D WRITE_RATE -D CLOCK_RATIO -D CHECK_FULL outbuf_harness.sv
 reach_port: read_verilog -formal -sv -D STEADY -D REACH outbuf_harness.sv
 reach_credit: read_verilog -formal -sv -D STEADY -D REACH outbuf_harness.sv
@@ -70,6 +74,7 @@ reach_release: read_verilog -formal -sv -D STEADY -D REACH outbuf_harness.sv
 reach_room: read_verilog -formal -sv -D STEADY -D REACH outbuf_harness.sv
 reach_picked: read_verilog -formal -sv -D STEADY -D REACH outbuf_harness.sv
 reach_flow: read_verilog -formal -sv -D SLOT_CORE -D WRITE_RATE -D CLOCK_RATIO -D STEADY -D REACH outbuf_harness.sv
+reach_unseen: read_verilog -formal -sv -D CLOCK_RATIO -D STEADY -D REACH outbuf_harness.sv
 mutant_reset: read_verilog -formal -sv -D CHECK_RESET -D STEADY outbuf_harness.sv
 mutant_credit: read_verilog -formal -sv -D CHECK_LINK -D STEADY outbuf_harness.sv
 mutant_pointer: read_verilog -formal -sv -D CHECK_LINK -D STEADY outbuf_harness.sv
@@ -77,6 +82,7 @@ mutant_count: read_verilog -formal -sv -D CHECK_LINK -D STEADY outbuf_harness.sv
 mutant_account: read_verilog -formal -sv -D CHECK_LINK -D STEADY outbuf_harness.sv
 mutant_room: read_verilog -formal -sv -D CHECK_LINK -D STEADY outbuf_harness.sv
 mutant_order: read_verilog -formal -sv -D CHECK_LINK -D STEADY outbuf_harness.sv
+mutant_flow: read_verilog -formal -sv -D CLOCK_RATIO -D CHECK_FULL -D STEADY outbuf_harness.sv
 bad_ratio: read_verilog -formal -sv -D CHECK_FULL -D STEADY outbuf_harness.sv
 prep -top outbuf_harness
 flatten
@@ -145,7 +151,9 @@ room_high: chformal -remove c:h_pick_* c:a_order c:a_room_low
 room_low: chformal -assert2assume c:h_reset_* c:a_valid_* c:a_link_* c:h_credit_* c:h_pointer_* c:h_count_* c:a_credit c:a_shown_whole c:h_account_* c:h_room_credit_chain c:h_room_bound c:h_room_floor c:h_room_flags c:h_room_reserved c:a_room_high
 room_low: chformal -remove c:h_pick_* c:a_order
 order: chformal -assert2assume c:h_reset_* c:a_valid_* c:a_link_* c:h_credit_* c:h_pointer_* c:h_count_* c:a_credit c:a_shown_whole c:h_account_* c:h_room_* c:a_room_*
-flow: chformal -assert2assume c:h_reset_* c:a_valid_* c:a_link_* c:h_credit_* c:h_pointer_* c:h_count_* c:a_credit c:a_shown_whole c:h_account_* c:h_room_* c:a_room_* c:h_pick_*
+flow_seen: chformal -assert2assume c:h_reset_* c:a_valid_* c:a_link_* c:h_credit_* c:h_pointer_* c:h_count_* c:a_credit c:a_shown_whole c:h_account_* c:h_room_* c:a_room_* c:h_pick_*
+flow_seen: chformal -remove c:a_no_full
+flow: chformal -assert2assume c:h_reset_* c:a_valid_* c:a_link_* c:h_credit_* c:h_pointer_* c:h_count_* c:a_credit c:a_shown_whole c:h_account_* c:h_room_* c:a_room_* c:h_pick_* c:h_flow_* c:a_occupancy
 reach_port: chformal -remove c:h_* c:a_* c:r_* c:r_port_close %d
 reach_credit: chformal -remove c:h_* c:a_* c:r_* c:r_credit %d
 reach_fill: chformal -remove c:h_* c:a_* c:r_* c:r_fill %d
@@ -155,6 +163,7 @@ reach_release: chformal -remove c:h_* c:a_* c:r_* c:r_release %d
 reach_room: chformal -remove c:h_* c:a_* c:r_* c:r_room_low %d
 reach_picked: chformal -remove c:h_* c:a_* c:r_* c:r_picked %d
 reach_flow: chformal -remove c:h_* c:a_* c:r_* c:r_flow %d
+reach_unseen: chformal -remove c:h_* c:a_* c:r_* c:r_unseen %d
 mutant_reset: chformal -remove c:h_* c:a_* %u c:h_reset_* c:a_valid_* %u c:a_link_* %u %d
 mutant_credit: chformal -remove c:h_* c:a_* %u c:h_credit_* %d
 mutant_pointer: chformal -remove c:h_* c:a_* %u c:h_pointer_* %d
@@ -162,6 +171,7 @@ mutant_count: chformal -remove c:h_* c:a_* %u c:a_credit %d
 mutant_account: chformal -remove c:h_* c:a_* %u c:h_account_* %d
 mutant_room: chformal -remove c:h_* c:a_* %u c:h_room_* c:a_room_* %u %d
 mutant_order: chformal -remove c:h_* c:a_* %u c:a_order %d
+mutant_flow: chformal -remove c:h_* c:a_* %u c:h_flow_* %d
 bad_ratio: chformal -remove c:h_* c:a_* %u c:a_no_full %d
 setundef -undriven -anyseq a:anyseq
 setundef -undriven -anyconst a:anyconst

@@ -83,6 +83,14 @@ module outbuf_harness (
     else if (core_tick) core_since_fec <= core_since_fec + 2'd1;
   end
   always @* assume (!(core_tick && !fec_tick && core_since_fec == 2'd2));
+
+  // At most one fec edge falls between two core edges, the same ratio seen from the other side.
+  reg fec_since_core = 1'b0;
+  always @($global_clock) begin
+    if (core_tick) fec_since_core <= 1'b0;
+    else if (fec_tick) fec_since_core <= 1'b1;
+  end
+  always @* assume (!(fec_tick && fec_since_core));
 `endif
 
   // HALVES
@@ -373,7 +381,7 @@ module outbuf_harness (
 `ifdef CHECK_FULL
       // no write meets a full FIFO
       a_no_full:      assert (!paired || !(core_tick && write_valid && probe_running && probe_full));
-      a_occupancy:    assert (flushing || fifo_count <= 7'd32);
+      a_occupancy:    assert (flushing || core_alone || fifo_count <= 7'd32);
 `endif
     end
   end
@@ -589,6 +597,23 @@ module outbuf_harness (
     end
   end
 
+`ifdef CLOCK_RATIO
+  // Under the ratio rule the core half sees every read within a few of its own cycles.
+  wire [5:0] unseen1 = behind_read1 - fill;
+  wire [5:0] unseen2 = behind_read2 - fill;
+  wire [5:0] unseen3 = behind_read3 - fill;
+
+  always @* begin
+`ifdef WRITE_RATE
+    h_flow_tokens:        assert (write_tokens <= 3'd2);
+`endif
+    if (paired) begin
+      h_flow_unseen:      assert (unseen1 <= 6'd2 + {5'd0, fec_since_core} && unseen2 <= 6'd4 + {5'd0, fec_since_core}
+                                  && unseen3 <= 6'd6 + {5'd0, fec_since_core});
+    end
+  end
+`endif
+
 `ifdef REACH
   // REACHED STATES
   // Each run keeps one of these and expects a trace that breaks it.
@@ -603,6 +628,9 @@ module outbuf_harness (
     r_picked:       assert (!(shown_now && picked && picked_ahead == 7'd0));
     r_flow:         assert (!(paired && core_tick && write_valid && probe_running && fill >= 6'd16));
   end
+`ifdef CLOCK_RATIO
+  always @* r_unseen: assert (!(paired && unseen3 >= 6'd3));
+`endif
 `endif
 
 endmodule

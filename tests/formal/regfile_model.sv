@@ -49,6 +49,10 @@ module sram_rf64x64 (
   reg [63:0] kept_word;
   reg [63:0] first_word [0:3];
 
+  // header fields of the kept words, for the invariants of the proofs
+  (* keep *) wire [35:0] first_heads = {first_word[3][48:40], first_word[2][48:40], first_word[1][48:40],
+                             first_word[0][48:40]};
+
   always @(posedge wclk) begin
     if (we && waddr == kept_address) kept_word <= wdata;
     if (we && waddr[3:0] == 4'd0) first_word[waddr[5:4]] <= wdata;

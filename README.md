@@ -80,7 +80,7 @@ result; only its verdict SIGNOFF PASS counts as signed off.
 | `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode |
 | `make eco`, `make closing` | the ECO on the routed database and its GDS (a pass-through where nothing is violated); `closing` runs it only where the sign-off's slack or electrical check fails on the final layout (run r13-eco) |
 | `make signoff` | rebuilds everything and runs the sign-off command and the project's own checks |
-| `make formal` | the FIFO proofs (outside CI, about 17 minutes) |
+| `make formal` | the FIFO proofs (outside CI, about 13 minutes) |
 
 `.ci/run` installs what CI needs and calls `make ci`. `build/` holds every
 result and is never committed. The CI suites run side by side on the cores
