@@ -63,7 +63,8 @@ so.
        asynchronously on both sides; ``in_ready``, ``out_valid`` and
        ``out_link_up`` fall at once. Replaced by the per-half resets of SR-7.
      - Bench run ``resets`` with a monitor on every transfer during reset;
-       bounded proof of the FIFO pair with free synchronizer delays.
+       proofs of both FIFOs with free synchronizer delays and the per-half
+       resets (tests/formal).
    * - DR-06
      - Status beats were not counted in output room; with credits withheld,
        three status packets after five blocks overran the FIFO.
@@ -86,8 +87,10 @@ so.
      - medium
      - Only the monotonic credit total crosses; room is 32 plus credits minus
        beats reserved.
-     - Bounded proof of the admission counters and output FIFO with 2- and
-       3-cycle synchronizers: no write meets a full FIFO.
+     - Proofs of the output FIFO with 2- and 3-cycle synchronizers
+       (tests/formal): room, credits and pointers decide by induction; "no
+       write meets a full FIFO" still fails its induction step and is a listed
+       miss (``formal_fifo_proofs``); bench run ``credits``.
    * - DR-09
      - ASAP7's scan flops have no reset pin and its asynchronously cleared flop
        has no scan twin.
@@ -103,8 +106,11 @@ so.
      - Insertion budget by part (plan, section Clock tree budget); LVT clock
        cells; one clock gate in the datapath.
      - The project's skew and insertion script at SS, TT and FF on the routed
-       layout: the registers meet (332.7 ps, 15.0 ps at SS), the macro clock
-       pins do not (385.7 ps, 205.3 ps), a listed miss (run r11-signoff).
+       layout, over every register, latch and macro clock pin. With the macro
+       pins held off the tree builder they missed (385.7 ps, 205.3 ps at SS,
+       run r11-signoff); as sinks of the builder, with the roots beside the
+       ports and wide trunks, core_clk reads 323.2 ps and 22.3 ps at SS (runs
+       r16-route to r20-signoff).
    * - DR-11
      - One macro column stacked to 205 um in a 97 um outline, or a row put two
        128x64 pin edges face to face.
@@ -164,9 +170,9 @@ scheme that SR-1 left in place.
        is cancelled. The ports keep their asynchronous fall (DR-05), since no
        port may accept a transfer while the logic behind it is in reset; the
        neighbour then loses a beat of a unit that the reset discards anyway.
-     - Bench run ``resets``; bounded proof of the input FIFO with free
-       synchronizer delays. Metastability of the race is argued, not proven.
-       Superseded by SR-7, which removes the race.
+     - Bench run ``resets``; the input FIFO's reset, control and data proofs
+       decide by induction with free synchronizer delays. Superseded by SR-7,
+       which removes the race.
    * - SR-2
      - 8 credits with a 30-cycle return allow at most 6 blocks in 7 slots.
      - medium

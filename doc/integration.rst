@@ -43,6 +43,15 @@ routed block are in the README's targets table; the parent's clock tree should
 balance the engines' clock ports against each other, since nothing inside the
 engine is timed against another engine.
 
+The Liberty views carry the insertion of each tree as clock-tree tables
+(``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pins), which a
+parent's tree builder reads; core_clk launches no output, so an open timer does
+not report its latency from the model, and the tables are the figure to use.
+The tables and the arcs of the views are nominal, while the README's insertion
+figures include the 5% derates of the constraints. The parent must apply the
+same derates to the engine's arcs (``set_timing_derate`` of the handed-off
+SDC), as the view check does (run r15-views).
+
 The three resets are asynchronous and may be asserted and released in any order.
 Their minimum lengths are given in the interface specification (section Resets).
 ``test_mode`` is static and must be 0 in function.

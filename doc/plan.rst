@@ -87,7 +87,10 @@ engine                       80,155     17,500   100%  80,960 / 17,793
 ===========================  ======  =========  =====  ===============
 
 The three transforms hold two thirds of the cells, and the five units with
-complex multipliers nine tenths.
+complex multipliers nine tenths. After the reset change, synthesis runs at high
+effort, which keeps the better of two builds; the netlist of the release run
+r21-signoff has 78,111 cells by the sign-off's count, about 2.5% fewer than the
+table's.
 
 * Each transform has 1,984 registers in its commutator delay lines (two lines
   of 32 bits for each of the delays 16, 8, 4, 2 and 1) and four butterfly stages with

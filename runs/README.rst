@@ -173,14 +173,29 @@ against, written by ``signoff run --record``.
      - 4 tracks (global)
      - 0 (router)
      - 14,355
+   * - r20-signoff
+     - make signoff on a clean clone of 9950b14: SIGNOFF PASS; formal and view checks fail
+     - +33.5
+     - 0
+     - +12.6 (FF)
+     - 4 tracks (global)
+     - 0
+     - 14,461
+   * - r21-signoff
+     - make signoff on a clean clone of c790334 (release run): SIGNOFF PASS; 2 own scripts fail
+     - +33.5
+     - 0
+     - +12.6 (FF)
+     - 4 tracks (global)
+     - 0
+     - 14,461
 
 Pictures
 --------
 
-``units.png`` and ``clock_tree.png`` are generated files. ``make pictures RUN=r10-route``
-draws them (``scripts/pictures.py``) from the routed DEF of run r10-route, and they are copied
-here from ``build/fde_engine/pictures``. ``layout.png`` (run r10-route, the routing alone) is
-made by ``scripts/picture.tcl``.
+``units.png`` and ``clock_tree.png`` are generated files. ``make pictures RUN=r21-signoff``
+draws them (``scripts/pictures.py``) from the signed-off DEF of the release run r21-signoff,
+and they are copied here from ``build/fde_engine/pictures``.
 
 ``units.png`` shows the standard cells coloured by unit, with the routing hidden and the
 macros outlined and named by role (taps A are read by the per-bin stage, taps B by the update).

@@ -8,61 +8,69 @@ PAM4 symbols with soft values per block. It is built in ASAP7 at a 1.0 GHz core
 clock, with an 830 MHz input clock and a 664 MHz output clock, 19 SRAM and
 regfile macros, and scan in 16 chains.
 
-![Routed engine](runs/layout.png)
+![Standard cells by unit](runs/units.png)
 
-The routed engine (run r10-route): 251.1 x 125.55 um, input on the west edge, output on the
-east edge, tap, spectra and phase macros in two columns beside the per-bin and
-update logic.
+The routed engine of the release run (r21-signoff): 251.10 x 125.55 um, input on the
+west edge, output on the east edge, tap, spectra and phase macros in two
+columns beside the per-bin and update logic. The gates are coloured by unit by
+connectivity, an estimate (runs/README.rst); the core_clk tree is drawn in
+[runs/clock_tree.png](runs/clock_tree.png).
 
 ## Status
 
-The engine is **not signed off**. The last whole sign-off (run r11-signoff,
-layout r10-route, commit 137c403) passed every check of the sign-off command
-(SIGNOFF PASS, 28 checks), but the project's own clock-tree check misses on core_clk once the
-macro clock pins are counted, and the FIFO proofs are incomplete. Both stand in
-`signoff/pending` with their figures. Everything else below is met.
+The engine is **not signed off**. The release run r21-signoff, `make signoff` as
+one command on a clean clone of commit c790334 (53 min), gave **SIGNOFF PASS**
+of the sign-off command (27 checks), and the own checks, the equivalence of the
+signed-off netlist, the LEF and the Liberty view checks pass. Two of the
+project's own scripts fail, and stand in `signoff/pending` with their figures:
 
-- Closed: RTL, model and testbench at full size (N = 64), 12 bench runs on the
-  RTL and on both netlists, mutants, coverage (100% of lines, 99.4% of
-  branches), equivalence, crossings, setup and hold in both modes at SS, TT and
-  FF, DRC, LVS, IR drop, port budgets, scan through all 16 chains, and the
-  hand-off views.
-- Open: core_clk insertion and skew with the macro pins (385.7 ps and 205.3 ps
-  at SS against 350 and 80; the registers alone read 332.7 and 15.0 ps); four
-  undecided FIFO proofs; the locked planned size of 100,000 cells, which is not
-  the requirements' 50,000 (the engine has 80,155 cells at the smallest FFT
-  size that meets the throughput).
-- The engine is one flat level, so flat timing across a hierarchy does not
-  arise.
+- `formal_fifo_proofs`: 49 of 51 FIFO checks pass. The output FIFO's proof that
+  no write meets a full FIFO fails its induction step, and one planted fault
+  (`bad_ratio`) finds no trace in 300 s. Three methods have been tried
+  (tests/formal/README.rst).
+- `view_checks`: the views' netlist, SPEF and SDC leave 2 endpoints (3 in
+  shift) unconstrained in the open timer: two reset synchronizer inputs bounded
+  only by a maximum delay from the reset ports, which the sign-off times, and
+  the clock gate's test enable in shift (run r21-signoff).
+
+What changed to get here is in runs/: the macro clock pins became sinks of the
+tree builder (r16-route), the resets of another domain reach a FIFO half only
+through a synchronizer (r18-route), and the ECO stage and the view checks
+joined `make signoff` (r20-signoff, r21-signoff). The engine is one flat level,
+so flat timing across a hierarchy does not arise.
 
 ## Targets
 
-Figures from run r11-signoff (sign-off command) and the own checks of the same
-layout (`make own-checks`), commit 137c403, unless noted.
+Figures from the release run r21-signoff, `make signoff` on a clean clone of
+commit c790334: the sign-off command and the project's own scripts on the
+same layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | throughput | 48 samples per 32 cycles | 48.00 | bench, workload run |
 | tap loop | at most 257 cycles | 252 | bench, status message |
-| setup slack, SS, 5% OCV, both modes | at least 0 | +8.4 ps (func), +169.5 ps (shift) | sign-off, slack |
-| hold slack, SS, TT and FF, both modes | at least 0 | +1.2 ps (FF, both modes) | sign-off, slack |
-| TT hold, func and shift, routed | at least 0 | +20.3 ps, +16.3 ps | own checks |
-| core_clk skew, registers and macros, SS | at most 80 ps | 205.3 ps (registers 15.0) | own checks, **open** |
-| core_clk insertion, SS | at most 350 ps | 385.7 ps (registers 332.7) | own checks, **open** |
-| fe_clk skew and insertion, SS | 80 ps, 350 ps | 2.8 ps, 146.5 ps | own checks |
-| fec_clk skew and insertion, SS | 80 ps, 350 ps | 34.6 ps, 270.7 ps | own checks |
-| Gray and credit bus bit-to-bit skew, SS | at most 500 ps | 123.9 ps worst | own checks |
-| hold-buffer area | under 10% of cell area | 6.69% (12,807 buffers) | own checks |
-| SLVT share | at most 28% of cells | 10.18% | own checks |
-| starting utilization | 56% | 56.19% | own checks, floorplan |
-| outline | 2:1 | core 242.46 x 121.23 um, die 251.10 x 125.55 um | floorplan, r10-route |
-| static IR drop per rail | at most 2% | 1.28% (9.0 mV) | sign-off, ir |
-| clock-pin slew at TT | at most 60 ps | 25.5 ps | sign-off, clocks |
+| setup slack, SS, 5% OCV | at least 0 | +33.5 ps (func), +208.4 ps (shift); recovery +146.6 ps | sign-off, slack |
+| hold slack, SS, TT and FF, both modes | at least 0 | +12.6 ps (FF), +26.9 ps (TT), +43.7 ps (SS) | sign-off, slack |
+| TT hold from the routed database, func and shift | at least 0 | +26.4 ps, +27.9 ps | own checks |
+| core_clk skew / insertion at SS, every sink | 80 ps / 350 ps | 22.3 ps / 323.2 ps | own checks |
+| fe_clk skew / insertion at SS | 80 ps / 350 ps | 8.5 ps / 156.1 ps | own checks |
+| fec_clk skew / insertion at SS | 80 ps / 350 ps | 13.3 ps / 252.3 ps | own checks |
+| Gray and credit bus bit-to-bit skew, SS | at most 500 ps | 126.6 ps worst | own checks |
+| hold-buffer area, routed database | under 10% of cell area | 5.41% (10,494 buffers, 782.9 um2) | own checks |
+| SLVT share | at most 28% of cells | 9.83% | own checks |
+| starting utilization | 56% | 55.67% of the fixed outline | own checks |
+| outline | 2:1, fixed at RTL freeze | core 242.46 x 121.23 um, die 251.10 x 125.55 um (31,526 um2) | sign-off, goals |
+| signals on M1 to M7 | M1 to M7 | M2 to M7 | flow settings, sign-off routing |
+| static IR drop per rail | at most 2% | 1.25% VDD, 1.28% VSS (8.97 mV) | sign-off, ir |
+| clock-pin slew at TT | at most 60 ps | 28.6 ps | sign-off, clocks |
 | DRC, LVS | no violation | 0, 0 | sign-off |
-| cells | about 50,000 | 80,155 at synthesis | synthesis, r10-route |
-| scan | 16 chains within 5% | 16 chains of 1,079 to 1,080 | own checks, scan shift |
-| power at the workload | -- | 179.7 mW (estimate: macros typical only) | sign-off, power |
+| cells | about 50,000 (planned 100,000) | 78,111 at synthesis | sign-off, size |
+| scan | 16 chains | 16 chains of 1,079 to 1,080, all shifted | own checks |
+| mutants, coverage | 85%, 90% | 93.3% caught; 100% lines, 99.4% branches | sign-off |
+| power at the workload | -- | 176.4 mW at TT (estimate: macros typical only) | sign-off, power |
 
+Paths into and out of the macros are estimates, since the macros have a typical
+view only.
 
 ## Building
 
@@ -74,23 +82,24 @@ result; only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, unit benches, the top-level bench, coverage, mutants, the flow through global placement with the floorplan check and the early sign-off, and equivalence of the placed netlist with the RTL |
+| `make ci` | the test command: model tests, unit benches, the top-level bench, coverage, mutants, synthesis, the flow through global placement with the floorplan check and the early sign-off, and equivalence of the synthesized and placed netlists with the RTL |
 | `make place` | synthesis, floorplan, scan swap, global placement and scan stitching |
 | `make final`, `make gds` | clock trees, routing, finishing and the merged GDS |
+| `make eco` | the ECO on the routed database (a pass-through where nothing is under its margins) |
 | `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode |
-| `make eco`, `make closing` | the ECO on the routed database and its GDS (a pass-through where nothing is violated); `closing` runs it only where the sign-off's slack or electrical check fails on the final layout (run r13-eco) |
-| `make signoff` | rebuilds everything and runs the sign-off command and the project's own checks |
-| `make formal` | the FIFO proofs (outside CI, about 13 minutes) |
+| `make signoff` | rebuilds everything, runs the sign-off command with its record, then the own checks, the equivalence of the signed-off netlist, the FIFO proofs and the view checks |
+| `make own-checks`, `make check-views`, `make formal` | the project's own scripts one by one (the FIFO proofs take about 13 minutes, outside CI) |
+| `make pictures` | the pictures of runs/ from the signed-off layout |
 
-`.ci/run` installs what CI needs and calls `make ci`. `build/` holds every
-result and is never committed. The CI suites run side by side on the cores
-that `nproc` gives; `build/ci/results.txt` lists each suite with its verdict
-and time, and `build/ci/<suite>.log` holds its output.
+`.ci/run` installs what CI needs and calls `make ci`, which runs its suites
+side by side on the cores that `nproc` reports (13 min 56 s on a clean clone,
+run r14-ci). `build/` holds every result and is never committed.
 
 ## Documents
 
 - [doc/plan.rst](doc/plan.rst): the specification, with the arithmetic, the
-  slot pipeline and tap loop, memories, clocks, floorplan and power grid.
+  slot pipeline and tap loop, memories, clocks and the tree budget, floorplan
+  and power grid, and the size by unit.
 - [doc/interface.rst](doc/interface.rst): ports, packets, status, credits and
   resets.
 - [doc/design_review.rst](doc/design_review.rst): the faults found in the plan
