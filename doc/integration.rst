@@ -34,6 +34,21 @@ drop changes and must be analysed again. The drops of the block and the parent
 add, so the parent's own budget is what remains of 2% after the block's figure
 in the README.
 
+The figures of the release run r21-signoff give that share:
+
+* The block draws 176 mW at TT in the workload run, macros included, so about
+  0.25 A flows in VDD and out of VSS at 0.70 V.
+* The 10 um M8 pitch crosses the 45 M7 straps of each net at 585 VDD and 540
+  VSS feed points, about 0.43 mA a feed on average on VDD. The largest current in one
+  segment of the block's grid is 4.7 mA, at the strap beside a tap regfile.
+* The block's own drop with ideal feeds is 8.73 mV on VDD (1.25%) and 8.97 mV
+  on VSS (1.28%), at the update's tap regfile near the south edge.
+* Of the 14 mV that 2% allows, the parent's grid may therefore drop about
+  5.0 mV per rail (0.72%) between its bumps and the feed points over the
+  engine, all 36 engines of a lane drawing at once. A coarser M8 pitch lengthens
+  the M7 path to the farthest cell and raises the block's share: at 20 um per
+  net, the first layout read 6.2% (plan, section Floorplan and power).
+
 Clocks and resets
 -----------------
 

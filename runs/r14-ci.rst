@@ -136,3 +136,7 @@ Open
 * The old serial CI was measured on commit 6362015 only, not on today's
   tree, so the before and after figures are of different commits.
 * No run was made on an idle machine.
+
+At commit c3f6c50, on a clean clone with an empty HOME and no other run on the
+machine, ``.ci/run`` passed its 8 suites in 8 min 22 s (results.txt: wall 495 s;
+the partial sign-off, 321 s, and the flow, 401 s, are the longest suites).
