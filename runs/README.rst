@@ -5,7 +5,7 @@ Each row is one run of the flow or of the sign-off on the engine. WNS is the
 worst setup slack at SS (core_clk unless noted), hold the worst hold slack over
 SS, TT and FF, overflow the global-route overflow left, DRC the detailed
 router's and the sign-off's violations, area the standard-cell area. Records of
-the runs that decided something are in the ``.rst`` files beside this one.
+the runs that decided something are in the ``.rst`` files beside this one. Run r19-route is recorded together with r18-route in ``r18-route.rst``.
 ``signoff.csv`` holds the figures that the sign-off's record check compares
 against, written by ``signoff run --record``.
 
