@@ -23,6 +23,9 @@ PNR_CMD = $(LAYPNR) -exit -no_init -threads $(NUM_CORES)
 ECO_REPAIR_TCL = $(FDE_ROOT)/tools/eco_repair.tcl
 # The views sessions set laypnr's timer to read gates as the sign-off does.
 VIEWS_TIMER_TCL = $(FDE_ROOT)/tools/views_timer.tcl
+# The hold repair names each buffer that it inserts holdN and logs the count of every call.
+PNR_HOLD_NAME = hold[0-9]+
+PNR_HOLD_MESSAGE = RSZ-0032\] Inserted ([0-9]+) hold buffers
 
 # SIMULATION AND EQUIVALENCE
 SIM_CMD = $(POPPY) sim
