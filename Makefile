@@ -370,7 +370,8 @@ formal:
 # OWN CHECKS
 # Targets that sign-off does not measure, on the routed results: clock trees and crossing buses
 # (SS, TT, FF), hold at TT in both modes, cell shares, starting utilization, the scan shift and
-# unknowns after reset. Three timing sessions run beside the other checks, one thread each.
+# unknowns after reset. Three timing sessions run beside the other checks, one thread each. The
+# hold report and its self-test follow, once the TT timing is there.
 OWN_BUILD ?= $(B)/own
 OWN_SPEF ?= $(ECO_DIR)/fde_engine.spef
 OWN_NETLIST ?= $(ECO_DIR)/fde_engine.v
@@ -379,6 +380,17 @@ OWN_TIMING = OWN_DEF=$(ECO_DIR)/fde_engine.def OWN_SPEF=$(OWN_SPEF) openroad -no
 OWN_SDC = $(FDE_ROOT)/constraints/fde_engine.$(1).sdc
 OWN_RUN = { $(2) > $(OWN_BUILD)/$(1).log 2>&1; echo $$? > $(OWN_BUILD)/$(1).rc; }
 
+# The hold report reads every stage's layout and the hold repair's log of each stage that
+# repairs, and the TT timing of both modes.
+ORFS_LOGS = $(B)/orfs/logs/asap7/fde_engine/base
+HOLD_REPORT = $(PYTHON) scripts/hold_report.py --lef $(CELL_LEFS) $(MACRO_LEFS) \
+  --hold-name '$(PNR_HOLD_NAME)' --repair-message '$(PNR_HOLD_MESSAGE)' \
+  --stages place=$(B)/place/fde_engine.def cts=$(B)/cts/fde_engine.def route=$(B)/route/fde_engine.def \
+  final=$(B)/final/fde_engine.def eco=$(ECO_DIR)/fde_engine.def \
+  --logs cts=$(ORFS_LOGS)/4_1_cts.log route=$(ORFS_LOGS)/5_1_grt.log eco=$(ECO_DIR)/eco.log \
+  --timing func=$(OWN_BUILD)/timing_tt_func.log shift=$(OWN_BUILD)/timing_tt_shift.log
+OWN_HOLD_ARGS ?=
+
 .PHONY: own-checks
 own-checks:
 	@mkdir -p $(OWN_BUILD) && rm -f $(OWN_BUILD)/*.rc
@@ -386,16 +398,18 @@ own-checks:
 	  $(call OWN_RUN,timing_$${corner}_func,OWN_CORNER=$$corner OWN_MODE=func OWN_SDC=$(call OWN_SDC,func) $(OWN_TIMING)) & \
 	done; \
 	$(call OWN_RUN,cells,$(PYTHON) scripts/own_cells.py --final-def $(ECO_DIR)/fde_engine.def \
-	  --floorplan-def $(B)/floorplan/fde_engine.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
-	  --repair-logs $(wildcard $(B)/orfs/logs/asap7/fde_engine/base/*.log $(B)/orfs/logs/asap7/fde_engine/eco/*.log) \
-	  $(ECO_DIR)/eco.log $(OWN_CELLS_ARGS)); \
+	  --floorplan-def $(B)/floorplan/fde_engine.def --lef $(CELL_LEFS) $(MACRO_LEFS) $(OWN_CELLS_ARGS)); \
 	$(call OWN_RUN,scan,SIM_CMD='$(SIM_CMD) --threads 1' tests/scan/run.sh $(OWN_NETLIST) $(OWN_BUILD)/scan); \
 	$(call OWN_RUN,xprop_rtl,SIM_CMD='$(SIM_CMD) --threads 1' tests/xprop/run.sh rtl $(OWN_BUILD)/xprop_rtl); \
 	$(call OWN_RUN,xprop_netlist,SIM_CMD='$(SIM_CMD) --threads 1' tests/xprop/run.sh $(OWN_NETLIST) $(OWN_BUILD)/xprop_netlist); \
 	$(call OWN_RUN,timing_tt_shift,OWN_CORNER=tt OWN_MODE=shift OWN_SDC=$(call OWN_SDC,shift) $(OWN_TIMING)); \
 	wait
+	@$(call OWN_RUN,hold_report,$(HOLD_REPORT) $(OWN_HOLD_ARGS)) & \
+	$(call OWN_RUN,hold_report_self_test,$(HOLD_REPORT) --self-test); \
+	wait
 	@failed=0; \
-	for check in timing_ss_func timing_tt_func timing_ff_func timing_tt_shift cells scan xprop_rtl xprop_netlist; do \
+	for check in timing_ss_func timing_tt_func timing_ff_func timing_tt_shift cells scan xprop_rtl xprop_netlist \
+	  hold_report hold_report_self_test; do \
 	  grep -h -E '^(FIGURE|MISS) ' $(OWN_BUILD)/$$check.log; \
 	  rc=$$(cat $(OWN_BUILD)/$$check.rc 2>/dev/null || echo missing); \
 	  if [ "$$rc" = 0 ]; then echo "PASS $$check"; else echo "FAIL $$check (exit $$rc, $(OWN_BUILD)/$$check.log)"; failed=1; fi; \

@@ -4,7 +4,6 @@ import re
 import sys
 
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
-HOLD_NAME = re.compile(r"^hold\d+$")
 
 
 def read_lef(paths):
@@ -47,21 +46,11 @@ def area(sizes, master):
     return width * height
 
 
-def logged_hold_buffers(paths):
-    total = 0
-    for path in paths:
-        with open(path) as handle:
-            total += sum(int(n) for n in re.findall(r"RSZ-0032\] Inserted (\d+) hold buffers", handle.read()))
-    return total
-
-
 def main():
-    parser = argparse.ArgumentParser(description="hold-buffer area, SLVT share and starting utilization")
+    parser = argparse.ArgumentParser(description="SLVT share and starting utilization")
     parser.add_argument("--final-def", required=True)
     parser.add_argument("--floorplan-def", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--repair-logs", nargs="*", default=[], help="flow logs whose hold repair counts are compared")
-    parser.add_argument("--hold-limit-pct", type=float, default=10.0)
     parser.add_argument("--slvt-limit-pct", type=float, default=28.0)
     parser.add_argument("--utilization-pct", type=float, default=56.0)
     parser.add_argument("--utilization-tolerance-pct", type=float, default=0.5)
@@ -74,32 +63,14 @@ def main():
     _, components, _ = read_def(args.final_def)
     cells = [(name, master) for name, master in components if master not in blocks and not PHYSICAL.match(master)]
     cell_area = sum(area(sizes, master) for _, master in cells)
-    hold = [(name, master) for name, master in cells if HOLD_NAME.match(name)]
-    hold_area = sum(area(sizes, master) for _, master in hold)
-    odd = sorted({master for _, master in hold if not master.startswith("BUF")})
-    if odd:
-        misses.append(f"hold-repair names on masters other than buffers: {' '.join(odd)}")
-    hold_pct = 100 * hold_area / cell_area
     slvt = sum(1 for _, master in cells if master.endswith("_SL"))
     slvt_pct = 100 * slvt / len(cells)
     print(f"FIGURE standard_cells {len(cells)}")
     print(f"FIGURE standard_cell_area_um2 {cell_area:.2f}")
-    print(f"FIGURE hold_buffers {len(hold)}")
-    print(f"FIGURE hold_buffer_area_um2 {hold_area:.2f}")
-    print(f"FIGURE hold_buffer_area_pct {hold_pct:.2f}")
     print(f"FIGURE slvt_cells {slvt}")
     print(f"FIGURE slvt_cells_pct {slvt_pct:.2f}")
-    if hold_pct >= args.hold_limit_pct:
-        misses.append(f"hold buffers {hold_pct:.2f}% of cell area (limit under {args.hold_limit_pct}%)")
     if slvt_pct > args.slvt_limit_pct:
         misses.append(f"SLVT {slvt_pct:.2f}% of cells (limit {args.slvt_limit_pct}%)")
-
-    # The repair's own log gives how many it inserted; later steps may only remove some.
-    if args.repair_logs:
-        inserted = logged_hold_buffers(args.repair_logs)
-        print(f"FIGURE hold_buffers_logged {inserted}")
-        if len(hold) > inserted or (inserted and not hold):
-            misses.append(f"{len(hold)} hold-repair names against {inserted} hold buffers in the logs")
 
     # STARTING UTILIZATION
     units, components, rows = read_def(args.floorplan_def)

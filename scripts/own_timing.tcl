@@ -213,9 +213,25 @@ if {$mode eq "func" && $corner ne "tt"} {
 }
 
 # HOLD
-# Typical corner only; the shift mode runs in a session of its own.
+# Typical corner only; the shift mode runs in a session of its own. Every endpoint within
+# 10 ps is counted, and the worst ones are listed one path per endpoint.
 if {$corner eq "tt"} {
   judge hold_slack_${mode}_tt_ps [sta::time_sta_ui [sta::worst_slack_cmd min]] $hold_limit min
+  set near_limit 10
+  set near [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint -slack_max $near_limit]
+  set near_endpoints [lsort -unique [lmap path $near {get_full_name [get_property $path endpoint]}]]
+  figure hold_endpoints_within_${near_limit}ps_${mode}_tt [llength $near_endpoints]
+  set worst [lsort -real -index 0 [lmap path [find_timing_paths -path_delay min -group_path_count 10 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack] {
+    list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]] [get_name [get_property $path endpoint_clock]]
+  }]]
+  foreach entry [lrange $worst 0 9] {
+    lassign $entry slack start end clock
+    puts [format "HOLDPATH %s %.2f %s %s %s" $mode $slack $clock $start $end]
+  }
+  report_checks -path_delay min -format full_clock_expanded -fields {fanout cap slew} -digits 1
 }
 
 # VERDICT
