@@ -195,7 +195,7 @@ VIEW_LEF_CHECK = $(PYTHON) scripts/check_view_lef.py --lef $(VIEW_DIR)/fde_engin
   --tech-lef $(LEF_DIR)/asap7_tech_1x_201209.lef --pins $(B)/floorplan/fde_engine.pins.tcl \
   --netlist $(VIEW_DIR)/fde_engine.v --work $(VIEW_WORK)
 VIEW_LIBERTY_CHECK = $(PYTHON) scripts/check_view_liberty.py --views $(VIEW_DIR) --timer $(STA) \
-  --jobs $(VIEW_JOBS) --work $(VIEW_WORK)/liberty
+  --jobs $(VIEW_JOBS) --work $(VIEW_WORK)/liberty --asynchronous core_rst_n fe_rst_n fec_rst_n
 VIEW_NAMES_CHECK = $(PYTHON) scripts/check_view_names.py --netlist $(VIEW_DIR)/fde_engine.v --timer $(STA) \
   --jobs $(VIEW_JOBS)
 VIEW_RESOLVED = --spef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/fde_engine.$(corner).spef) \

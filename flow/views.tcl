@@ -57,6 +57,18 @@ if {$corner eq "slow"} {
   }
   write_verilog -remove_cells $physical $views/fde_engine.v
 
+  # RESET ARRIVALS
+  # The raw resets carry no input delay, so an open timer leaves the 300 ps bound from them to the
+  # first stage of each FIFO's core-half synchronizer untimed, and the stage unconstrained. The
+  # handed-off constraints give each reset port an arrival at the edge of its own clock, to which
+  # the bound applies. The timing model above is written without them.
+  proc reset_arrivals {pairs} {
+    foreach {port clock} $pairs {
+      set_input_delay 0 -clock [get_clocks $clock] [get_ports $port]
+    }
+  }
+  reset_arrivals {core_rst_n core_clk fe_rst_n fe_clk fec_rst_n fec_clk}
+
   # Every handed-off SDC is the written one, since the sources call a helper of the sign-off
   # machine.
   write_sdc -no_timestamp $views/fde_engine.func.resolved.sdc
@@ -69,8 +81,8 @@ if {$corner eq "slow"} {
   # register behind it untimed, although the gate is open. The handed-off shift constraints
   # therefore hold scan_en at the loads beside the path from the port to each gate's SE, with the
   # value that the port gives there, so that every other pin keeps the constant of the mode. The
-  # path itself and SE are left free, and the check of SE against the gate's clock is disabled,
-  # because scan_en has no budget in shift.
+  # path itself and SE are left free, and scan_en gets the tester's budget of the other scan
+  # inputs, so that SE is timed against the gate's clock.
   set gates [get_cells -quiet -filter "ref_name=~ICG*" *]
   set path_pins {}
   set free_nets {}
@@ -109,10 +121,11 @@ if {$corner eq "slow"} {
         }
       }
     }
-    foreach gate $gates {
-      set_disable_timing -from CLK -to SE $gate
-    }
+    set tester [at_mean_arrival scan_clk]
+    set_input_delay {*}$tester -max 2000 [get_ports scan_en]
+    set_input_delay {*}$tester -min 0 [get_ports scan_en]
   }
+  reset_arrivals {core_rst_n scan_clk fe_rst_n scan_clk fec_rst_n scan_clk}
   write_sdc -no_timestamp $views/fde_engine.shift.resolved.sdc
   foreach mode {func shift} {
     file copy -force $views/fde_engine.$mode.resolved.sdc $views/fde_engine.$mode.sdc

@@ -226,6 +226,14 @@ def fill_trees(block, model, lib, sources):
 
 def prepare(args, work):
     periods, port_clock, parent = read_constraints(Path(args.views) / "fde_engine.func.resolved.sdc")
+
+    # The block bounds each asynchronous reset by a maximum delay to its synchronizers, while the
+    # model gives the port recovery arcs, so the two are not compared.
+    missing = sorted(set(args.asynchronous) - set(port_clock))
+    if missing:
+        raise ViewError(f"asynchronous ports without an arrival in the constraints: {' '.join(missing)}")
+    for port in args.asynchronous:
+        del port_clock[port]
     work.mkdir(parents=True, exist_ok=True)
     (work / "ports.txt").write_text("".join(f"{p} {c}\n" for p, c in sorted(port_clock.items())))
     (work / "parent.sdc").write_text("\n".join(parent) + "\n")
@@ -252,7 +260,7 @@ def check(args):
     results = {(side, corner): (log, code) for (side, corner, _, log), code in zip(jobs, codes)}
     failed = 0
     print(f"tolerance {TOLERANCE_PS:g} ps, input slews {' '.join(f'{s:g}' for s in args.slews)} ps, "
-          f"{len(constraints[1])} ports compared")
+          f"{len(constraints[1])} ports compared, not compared: {' '.join(args.asynchronous) or 'none'}")
     for corner in args.corners:
         try:
             block = read_figures(*results[("block", corner)], constraints)
@@ -369,6 +377,7 @@ def main():
     parser.add_argument("--views", required=True, help="folder of the views")
     parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"], choices=list(TAGS))
     parser.add_argument("--slews", nargs="+", type=float, default=[0.0, 30.0], help="input and clock slews, ps")
+    parser.add_argument("--asynchronous", nargs="*", default=[], help="asynchronous reset ports, not compared")
     parser.add_argument("--timer", default="sta")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--work", default=tempfile.mkdtemp())
