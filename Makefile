@@ -200,6 +200,13 @@ VIEW_NAMES_CHECK = $(PYTHON) scripts/check_view_names.py --netlist $(VIEW_DIR)/f
   --jobs $(VIEW_JOBS)
 VIEW_RESOLVED = --spef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/fde_engine.$(corner).spef) \
   --sdc $(VIEW_DIR)/fde_engine.func.resolved.sdc $(VIEW_DIR)/fde_engine.shift.resolved.sdc --work $(VIEW_WORK)/names
+# The pin table of the integration notes is written again from the LEF view and must equal the
+# committed one below its header, which names the run that wrote it.
+VIEW_PIN_TABLE = $(PYTHON) scripts/pin_table.py --lef $(VIEW_DIR)/fde_engine.lef --ports rtl/fde_engine.sv \
+  --top fde_engine --run check-views --out $(VIEW_WORK)/pins.rst && \
+  sed -n '/^The macro is/,$$p' doc/pins.rst > $(VIEW_WORK)/pins.committed && \
+  sed -n '/^The macro is/,$$p' $(VIEW_WORK)/pins.rst > $(VIEW_WORK)/pins.written && \
+  test -s $(VIEW_WORK)/pins.written && diff $(VIEW_WORK)/pins.committed $(VIEW_WORK)/pins.written
 VIEW_SOURCES = --spef $(VIEW_DIR)/fde_engine.slow.spef \
   --sdc $(VIEW_DIR)/fde_engine.func.sdc $(VIEW_DIR)/fde_engine.shift.sdc --work $(VIEW_WORK)/names-sources
 
@@ -210,6 +217,7 @@ check-views:
 	$(VIEW_LIBERTY_CHECK) || failed=1; \
 	$(VIEW_NAMES_CHECK) $(VIEW_RESOLVED) || failed=1; \
 	$(VIEW_NAMES_CHECK) $(VIEW_SOURCES) || failed=1; \
+	{ $(VIEW_PIN_TABLE); } || { echo "pin table: doc/pins.rst differs from the LEF view"; failed=1; }; \
 	exit $$failed
 
 check-views-self-test:

@@ -3,23 +3,80 @@ Integration notes
 
 The engine is one flat hard block, ``fde_engine``, placed 36 times per lane.
 These notes give what the lane's integration needs beyond the interface
-specification.
+specification. Every figure is from the release run r21-signoff, read from its
+views, its routed layout, the sign-off reports and the own checks.
 
-Outline and pins
-----------------
+Outline and abutment
+--------------------
 
-================  ===========================================================
-Item              Value
-================  ===========================================================
-die               251.10 x 125.55 um; core 242.46 x 121.23 um (2:1), inset
-                  4.32 um east and west and 2.16 um north and south
-west edge         clocks, resets, ``test_mode``, scan ports and the input
-                  port (``in_*``)
-east edge         the output port (``out_*``)
-north and south   no signal pins; the engines abut, and the supply straps run
-                  across
-routing           signals on M2 to M7; the parent routes above M7
-================  ===========================================================
+The engines stand in a column and abut on their north and south edges. The
+input port and the test ports leave the west edge and the output port the east
+edge, so the lane's distribution runs beside the column on the west and its
+collection on the east.
+
+===================  ==========================================================
+Item                 Value
+===================  ==========================================================
+die                  251.10 x 125.55 um (31,526 um2), LEF ``SIZE``
+core                 242.46 x 121.23 um from (4.32, 2.16) um, 449 rows of
+                     0.27 um
+east and west        4.32 um between die and core
+north and south      2.16 um between die and core
+cells and macros     inside the core only (routed DEF)
+signal pins          west and east edges, M4 (table below)
+supply pins          M7 straps, north to south (table below)
+obstruction          M1 to M7 over the whole die, open only at the M4 pin
+                     slots (0.132 um deep) and the M7 straps
+routing over block   M8 and M9, beside the parent's M8 supply straps
+===================  ==========================================================
+
+Two engines abut die edge to die edge with no halo, since the margins inside
+each die keep the cells apart. The margins are not empty, though:
+
+* North: nothing of the block lies above about 123.42 um (the ends of the M5
+  straps, with the M7 straps and the top M1/M2 rail ending at 123.399 um), so
+  about 2.1 um below the edge stay free.
+* South: the router took 77 signal nets into the margin on M2 to M7, with wire
+  centrelines down to 0.348 um above the edge (M4 and M5). The M7 straps start
+  at 2.151 um.
+* West and east: the pin wires run out to the die edge on M4, and other signal
+  wires reach into both margins.
+
+Between two engines in the column at least 2.4 um stay free on every layer. A
+block other than an engine that
+abuts the south edge must keep its own shapes clear of wires 0.35 um inside
+that edge. No check has been run on abutted copies of the GDS (only the single
+block is signed off for DRC and LVS), and the sign-off covers the block in R0
+only.
+
+No supply strap crosses the north or south edge. The vertical straps of the
+block stop inside the core: M7 from 2.151 to 123.399 um and the core M5 straps
+from 2.137 to 123.413 um (routed DEF). Both keep the same x in R0 and MX, so
+they line up from one engine to the next without touching, and nothing joins
+them, because every engine is fed from the parent's M8.
+
+==========  =====  ===========  ==========  =============  ===================
+Shapes      Layer  Direction    Width (um)  Pitch per net  First (um)
+==========  =====  ===========  ==========  =============  ===================
+supply pin  M7     north-south  0.544       5.4 um         VSS 6.320, VDD 9.020
+core strap  M5     north-south  0.120       2.7 um         VSS 4.620, VDD 4.812
+core strap  M6     east-west    0.288       5.4 um         --
+rail        M1/M2  east-west    0.018       0.54 um        VSS 2.160, VDD 2.430
+==========  =====  ===========  ==========  =============  ===================
+
+The M5 straps are cut over the macros, where the macro grid takes over, and the
+lowest and highest rails lie at 2.160 um (VSS) and 123.390 um (VDD).
+
+Pins
+----
+
+Every signal pin sits on M4 at the west or east edge, at a pitch of two M4
+tracks (0.096 um), in groups 1.056 um apart. The clock pins come first, nearest
+the height of the core's centre where the trees start. ``scan_in`` and
+``scan_out`` alternate bit by bit, so each of the two buses has a pitch of
+0.192 um. The parent reaches the pins on M4 from outside the die edge.
+
+.. include:: pins.rst
 
 Power
 -----
@@ -47,38 +104,184 @@ The figures of the release run r21-signoff give that share:
   5.0 mV per rail (0.72%) between its bumps and the feed points over the
   engine, all 36 engines of a lane drawing at once. A coarser M8 pitch lengthens
   the M7 path to the farthest cell and raises the block's share: at 20 um per
-  net, the first layout read 6.2% (plan, section Floorplan and power).
+  net, the first layout read 6.2% (Colymbus-FDE engine plan, section Floorplan
+  and power).
 
-Clocks and resets
------------------
+Note that the engine pitch of the column, 125.55 um, is not a multiple of the M8
+pitch. One M8 grid over the whole column therefore meets each engine at another
+offset, shifted by 5.55 um (modulo 10 um) from one engine to the next, and at
+some offsets the feeds change in number. On the second engine of a column that
+starts at the signed-off offsets, VDD is fed at 6.95 um and every 10 um, 12
+feeds a strap instead of 13, and VSS at 1.95 um, below the start of the straps
+at 2.151 um, so that feed is lost. Only the offsets above were analysed, so the
+parent either places its M8 straps again for every engine or has the other
+offsets analysed.
+
+Clocks
+------
 
 Each functional clock enters through a port buffer and a clock mux that selects
-``scan_clk`` while ``test_mode`` is 1. The insertion delays measured on the
-routed block are in the README's targets table; the parent's clock tree should
-balance the engines' clock ports against each other, since nothing inside the
-engine is timed against another engine.
+``scan_clk`` while ``test_mode`` is 1, so in shift ``scan_clk`` drives all three
+trees. The insertion delays of the routed block, in ps:
 
-The Liberty views carry the insertion of each tree as clock-tree tables
-(``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pins), which a
-parent's tree builder reads; core_clk launches no output, so an open timer does
-not report its latency from the model, and the tables are the figure to use.
-The tables and the arcs of the views are nominal, while the README's insertion
-figures include the 5% derates of the constraints. The parent must apply the
-same derates to the engine's arcs (``set_timing_derate`` of the handed-off
-SDC), as the view check does (run r15-views).
+=========  ======  ============  ===========  =============  ==================
+Clock      Corner  Mean at the   Latest sink  Earliest sink  Liberty tree path,
+                   registers                                 min / max
+=========  ======  ============  ===========  =============  ==================
+core_clk   SS      295.3         323.2        300.9          271.9 / 302.5
+core_clk   TT      224.9         244.4        227.3          209.0 / 230.2
+core_clk   FF      186.3         201.2        187.1          174.5 / 190.5
+fe_clk     SS      136.9         156.1        147.6          128.9 / 137.8
+fe_clk     TT      102.9         117.0        110.2          97.7 / 105.1
+fe_clk     FF      84.5          95.6         89.8           80.6 / 87.3
+fec_clk    SS      229.1         252.3        239.1          215.5 / 235.4
+fec_clk    TT      178.5         197.4        183.6          167.2 / 185.8
+fec_clk    FF      150.6         167.2        153.1          140.6 / 158.3
+scan_clk   SS      296.5         --           --             --
+scan_clk   TT      225.4         --           --             --
+scan_clk   FF      186.6         --           --             --
+=========  ======  ============  ===========  =============  ==================
 
-The three resets are asynchronous and may be asserted and released in any order.
-Their minimum lengths are given in the interface specification (section Resets).
-``test_mode`` is static and must be 0 in function.
+* Mean at the registers: the sign-off's ``clock_arrival`` figures, midway
+  between the early and the late arrival (5% derates) and averaged over the
+  clock's registers, macros left out. The functional clocks are from the
+  functional mode and ``scan_clk`` from shift.
+* Latest and earliest sink: the own timing checks (``timing_ss_func``,
+  ``timing_tt_func``, ``timing_ff_func``), late arrival over every register,
+  latch and macro clock pin. The latest fe_clk sink is the write clock of an
+  input regfile, and the registers alone reach 150.1 ps at SS. The own checks
+  measure no tree in shift.
+* Liberty tree path: ``min_clock_tree_path`` and ``max_clock_tree_path`` of
+  the clock pin in ``fde_engine.{slow,typical,fast}.lib``, rising edge, at an
+  input transition of 10 ps (the clock ports see 13.5, 8.9 and 6.5 ps at SS, TT
+  and FF from the driving cell of the constraints). They are nominal, without
+  the derates. The views hold no table for ``scan_clk``.
+
+The engine's port budgets (Colymbus-FDE engine interface, section Ports) count
+from the mean arrival at the registers, not from the edge at the clock pin,
+which is how the constraints and the sign-off time them. The parent's registers
+that drive ``in_valid``, ``in_sob``, ``in_pkt`` and ``in_data`` and take
+``in_ready`` must therefore see their fe_clk edge when the engine's fe_clk pin
+sees it plus the fe_clk mean of the table, and the registers on ``out_*`` and
+``out_credit`` likewise with the fec_clk mean. For the parent's tree builder,
+each engine's fe_clk and fec_clk pin is a sink with that insertion delay at the
+corner that the tree is built at. What the parent misses is skew, and it comes
+out of the parent's own share of the port budget. Inside the engine, the port
+registers stand within 1.2 ps (fe_clk) and 1.0 ps (fec_clk) of the mean at SS,
+and within 19.0 ps of the ``scan_clk`` mean in shift (sign-off, clocks).
+
+Nothing inside one engine is timed against another engine, and no port is
+timed on core_clk. The engines' core_clk pins therefore need no balance against
+each other or against the parent's registers. Their fe_clk and fec_clk pins
+need balance only where one parent register serves several engines, such as a
+distributor that drives the input ports of the lane, and then each engine pin
+counts with the mean above. The 36 engines are the same layout, so equal
+arrival at their pins meets that.
+
+A parent that times the engine from its Liberty views sees the insertion in the
+engine's arcs. The tables and arcs of the views are nominal, while the
+insertion figures of the own checks include the 5% derates of the constraints,
+so the parent must apply the same derates to the engine's arcs
+(``set_timing_derate`` of the handed-off SDC), as the view check does (run
+r15-views). core_clk launches no output, so an open timer does not report its
+latency from the model, and the tables are the figure to use there.
+
+Resets
+------
+
+The three resets are asynchronous, active low, and may fall and rise in any
+order and overlap in any way. Each must stay low across at least three rising
+edges of every clock that brings it into a FIFO half through a synchronizer
+(Colymbus-FDE engine interface, section Resets):
+
+=============  ==========  ==========  ==========
+Reset          core_clk    fe_clk      fec_clk
+=============  ==========  ==========  ==========
+core_rst_n     3           3           3
+fe_rst_n       3           --          --
+fec_rst_n      3           --          --
+=============  ==========  ==========  ==========
+
+The clocks in the table must therefore run while a reset is low. A shorter
+pulse is not allowed, so the parent drives the resets from a register or
+another glitch-free source. In test mode the three trees run on ``scan_clk``,
+and the edges are ``scan_clk`` edges.
+
+Release is synchronous inside the engine, so the parent needs no synchronizer
+of its own. The paths from each reset port to the clears of the reset
+synchronizers and to the first stage of the synchronizer of each FIFO's core
+half are bounded to 300 ps. The handed-off constraints give every
+reset port an input delay of 0 at its own clock (``scan_clk`` in shift), so
+that the parent's timer checks that bound. The core logic resets from ``core_rst_n`` through a synchronizer
+that asserts at once and releases after two core_clk edges. Each FIFO half has
+its own two-flop synchronizer on its own clock, and the port half of each FIFO
+leaves reset two or three edges of its own clock after the core half. After
+that ``in_ready`` can rise, and ``out_link_up`` rises 64 fec_clk cycles after
+the fec half leaves reset. After ``core_rst_n`` the engine admits no unit for
+128 core cycles while it writes the default taps and phase pages. The first
+transfer may come in the first cycle in which ``in_ready`` is high again, and
+the first credit in the first cycle in which ``out_link_up`` is high.
+
+Test mode and scan
+------------------
+
+``test_mode`` is static. It is 0 in function, where the functional clocks drive
+the trees and every ``scan_out`` is held low by an AND with ``test_mode``, and 1
+for scan, where ``scan_clk`` drives all three trees through the root muxes.
+``scan_en`` is 0 in function and 1 in shift. Each is a constant of its mode in
+the constraints, so neither is timed as data, and the switch between shift and
+capture is not timed in any mode. The handed-off shift constraints differ in
+one point: there ``scan_en`` has the tester's budget of the other scan inputs,
+so that its path to the enable of every clock gate is timed against the gate's
+clock, while every other load of ``scan_en`` keeps the constant. Capture (``test_mode`` 1, ``scan_en`` 0) has
+no timing mode of its own in the sign-off. The raw resets are held static by the
+tester in shift.
+
+The shift clock is ``scan_clk`` at 10.0 ns, with 300 ps of setup and 10 ps of
+hold uncertainty. In shift, every input on the tester's side (``scan_in``,
+``in_valid``, ``in_sob``, ``in_pkt``, ``in_data``, ``out_credit``) has an input
+delay of 0 to 2.0 ns, and every output an output delay of 0 to 2.0 ns, against
+the ``scan_clk`` mean of the table above (``constraints/fde_engine.shift.sdc``).
+In shift the sign-off gives +208.4 ps of setup and +146.6 ps of recovery slack
+at SS, both on reset paths, and +12.6 ps of hold at FF.
+
+The 16 chains hold 17,273 scan flops, stitched by location (own checks, scan):
+
+=========  =====  =============  =========
+Chains     Flops  Lockup latch   Polarity
+=========  =====  =============  =========
+0          1,080  1              direct
+1 to 8     1,080  none           direct
+9 to 14    1,079  none           inverting
+15         1,079  1              inverting
+=========  =====  =============  =========
+
+A chain is loaded in 1,080 ``scan_clk`` cycles. An inverting chain shows the
+complement at ``scan_out`` of the bit that ``scan_in`` shifted. The lockup
+latches (DLLx1) stand where chains 0 and 15 pass from one clock tree to
+another, and add no cycle. The simulation of the own checks shifted a pattern
+through all 16 chains of the signed-off netlist. The reset synchronizers and
+the asynchronously cleared FIFO flops are in no chain (Colymbus-FDE engine
+plan, section Test).
 
 Credit link
 -----------
 
-The receiver on the output side must grant at least 16 credits after each rise
-of ``out_link_up`` and return each credit within 30 ``fec_clk`` cycles of taking
-the beat for the engine to keep full rate, and must return every credit within
-64 cycles for the link-up rule to hold (interface, sections Output port and Full
-rate).
+The receiver on the output side takes every beat that the engine presents
+(``out_valid`` high for exactly one cycle), since the engine presents a beat
+only against a credit. Its obligations (Colymbus-FDE engine interface,
+sections Output port, Full rate and Resets):
+
+* After each rise of ``out_link_up`` it grants its pool by returning that many
+  credits, one in each fec_clk cycle in which ``out_credit`` is high.
+* It returns one credit for each beat that it has taken, and every credit
+  within 64 fec_clk cycles, so that a credit in flight when the link falls
+  arrives while ``out_link_up`` is low and is ignored.
+* It returns no credit while ``out_link_up`` is low, and drops its own credit
+  state, with any partial unit, when ``out_link_up`` falls.
+* For the engine to keep full rate, the pool is at least 16 credits and each
+  credit returns within 30 fec_clk cycles of taking its beat. A smaller pool or
+  a slower return lowers the rate and loses no beat.
 
 Views
 -----
@@ -87,3 +290,7 @@ Views
 the LEF abstract, Liberty timing views for the slow, typical and fast corners
 (each written in a session with that corner alone, from constraints without
 driving cells), the netlist, SPEF and the SDC of the functional and shift modes.
+The pin table above is written from the LEF view by ``scripts/pin_table.py``,
+which stops with an error when a port of the RTL top has no pin or no shape in
+the LEF. The view checks (``make check-views``) write the table again from the
+LEF view and fail when it differs from the one above.

@@ -467,6 +467,16 @@ sits up to 20 um along an M7 strap from a 20 um-pitch feed: run r05-signoff read
 2 um still read 1.3%, which is the drop below M7, so both the feed pitch and the
 M5 pitch were halved.
 
+The parent's grid takes what the block leaves of the 2%. The block draws
+176 mW at TT in the workload run, about 0.25 A in each rail at 0.70 V. At 10 um
+per net the M8 straps cross each of the 45 M7 straps of a net 12 or 13 times,
+which gives 585 VDD and 540 VSS feeds and about 0.43 mA a feed. With ideal feeds
+the block drops 1.25% on VDD and 1.28% on VSS (8.97 mV), so the parent may drop
+about 0.72% (5.0 mV per rail) between its bumps and the feeds over an engine,
+with every engine of the lane drawing at once. A coarser M8 pitch raises the
+block's share and lowers the parent's. The figures are those of run
+r21-signoff, and the Integration notes, section Power, give the detail.
+
 Credit pool
 -----------
 
