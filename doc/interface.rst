@@ -41,9 +41,12 @@ out_link_up        out  1      fec_clk     the output is running; credits are co
 
 Every input is sampled on the rising edge of its clock, and every output
 changes only after a rising edge of its clock, except for the reset behaviour
-given under Resets. Input setup is 0.6 ns after the clock edge at the port
-(``in_*`` and ``out_credit``), ``in_ready`` is valid 0.55 ns before the next
-edge, and ``out_*`` outputs are valid 0.68 ns before the next edge.
+given under Resets. The port budgets count from the clock edge as it reaches
+the engine's registers, that is the edge at the clock port plus the mean
+insertion delay (Integration notes, section Clocks). Inputs (``in_*`` and
+``out_credit``) may arrive up to 0.6 ns after that edge, ``in_ready`` is valid
+0.55 ns before the next edge, and ``out_*`` outputs are valid 0.68 ns before
+the next edge.
 
 Input port
 ----------
@@ -110,27 +113,47 @@ bad-packet flag and changes no setting.
 
 Packets are applied in stream order with blocks: every block ahead of a packet
 uses the old settings, and every block after it the new ones. Each packet takes
-one slot. What each type costs in slots, and where it can meet other traffic:
+one slot. Units are admitted in stream order, so a packet that must wait holds
+back every unit behind it, and the slots in between are bubbles. In the table,
+P is the slot of the packet.
 
 =========  =====================================================================
 Type       Behaviour
 =========  =====================================================================
-settings   The mask takes effect for the next block. The step code travels with
-           every later block, which uses it for its own tap update. A second
-           settings packet waits until the mask of the first has taken effect
-           (at most 3 slots).
+settings   The step code is copied into every block admitted after the packet,
+           which uses it for its own tap update. The mask is used by every block
+           after the packet. A second settings packet is admitted in slot P + 2
+           at the earliest.
 phase      Writes the shadow page of one half. With commit set, the shadow page
            becomes active for every later block, and the old active page becomes
            the shadow page. Without commit, the active page is unchanged. A
            complete new table therefore takes two packets, the second with
-           commit. A packet that follows a phase packet waits up to two slots.
-taps       Waits until no earlier block is left in the pipeline, up to and
-           including its tap update (at most 8 slots), then writes 16 taps. The
-           taps are used by every later block.
+           commit. Any packet that follows a phase packet is admitted in slot
+           P + 3 at the earliest. Blocks follow it without a wait.
+taps       Admitted in slot b + 8 at the earliest, where b is the slot of the
+           last block ahead of it, whether that block adapts or not. It then
+           writes 16 taps, which every later block uses.
 status     Returns the status message and then clears the sticky flags.
 =========  =====================================================================
 
 A packet is admitted only when the output has room for its status message.
+
+The engine has no other configuration registers. Its state is set as follows.
+
+==================  ================  ==========================================
+State               After core reset  Changed by
+==================  ================  ==========================================
+step code           0                 settings packet
+mask                all bins pass     settings packet
+active phase page   page 0            phase packet with commit
+phase pages 0, 1    1 + 0j            phase packet, shadow page only
+taps                1 + 0j            taps packet, tap update of every block
+                                      with a nonzero step code
+flags               clear             events, status packet
+packet count        0                 every packet that is not cancelled
+loop latency        0                 every block that adapts
+slot count          0                 every slot
+==================  ================  ==========================================
 
 Status message
 ~~~~~~~~~~~~~~
@@ -155,13 +178,41 @@ Word     Bits       Content
 1        [31:0]     slot number of the packet's own slot, modulo 2^32
 =======  =========  ======================================================
 
-The flags are sticky. The message of a packet whose slot starts at core cycle
-S is written at S + 164 and reports every event before that cycle. Only a
-status packet clears the flags: it clears the events that its message reported
-and keeps those from S + 164 on. The
-saturation flag is set when a time sample saturates at the IFFT output or a tap
-saturates in its update. The FIFO-error flag is set by a framing error. The
-bad-packet flag is set by a packet of an unknown type.
+The flags are sticky. Word 0 of the message of a packet whose slot starts at
+core cycle S is formed in cycle S + 164, and the two words are written to the
+output buffer in cycles S + 165 and S + 166. The message reports every event of
+cycle S + 163 or earlier. Only a status packet clears the flags: it clears the
+events that its message reported and keeps those from S + 164 on, so an event
+in cycle S + 164 is reported by the next message. A status packet whose message
+is dropped by an output reset clears nothing. Each event falls in one core
+cycle, given below from the start S of the slot of its unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Event
+     - Flag
+     - Cycle
+   * - time sample pair n (y[n], y[n+32]) clipped at the IFFT output
+     - saturation
+     - S + 110 + n
+   * - tap of pair m clipped in the update
+     - saturation
+     - S + 221 + m
+   * - packet of an unknown type
+     - bad-packet
+     - S + 8, always in its own message
+   * - framing error
+     - FIFO-error
+     - the cycle that starts at the third or fourth ``core_clk`` edge after the
+       ``fe_clk`` edge that took the beat
+
+Pair ``m`` is the pair of bins ``r5(m)`` and ``r5(m) + 32`` (Colymbus-FDE
+engine plan, section Pipeline). The packet count counts every packet whose slot
+was not cancelled by an input reset, including those whose message an output
+reset dropped. The loop latency comes from the last block whose last tap write
+(S + 252) fell before the message's cycle S + 164.
 
 Output port
 -----------
@@ -175,12 +226,14 @@ taken at time sample ``16+2i``. A symbol byte holds the decision in bits [7:6]
 while ``out_link_up`` is low.
 
 The engine presents a beat (``out_valid`` high for one cycle) only when it
-holds a credit. Credits are counted from ``out_credit``: each cycle in which it
-is high while ``out_link_up`` is high gives one credit. The receiver grants its
-whole pool by returning that many credits after each rise of ``out_link_up``,
-and returns one credit for each beat that it has taken. It returns no credit
-while ``out_link_up`` is low, and drops its own credit state when
-``out_link_up`` falls.
+holds a credit. ``out_credit`` gives one credit at each ``fec_clk`` edge where
+it is high and ``out_link_up`` was already high before that edge. A credit in
+the last cycle before ``out_link_up`` rises is therefore ignored, and one in the
+first cycle with ``out_link_up`` high counts. The receiver grants its whole pool
+by returning that many credits after each rise of ``out_link_up``, and returns
+one credit for each beat that it has taken. It returns no credit while
+``out_link_up`` is low, and drops its own credit state when ``out_link_up``
+falls.
 
 ``out_link_up`` is low while the output logic or the core is in reset, and for
 64 ``fec_clk`` cycles after the output reset ends. A credit that was in flight
@@ -199,11 +252,27 @@ and no beat is lost.
 Flow control inside the engine
 ------------------------------
 
-A unit is admitted at a slot boundary when it is whole in the input buffer and
-the output has room for everything that it will write: 6 beats for a block, 2
-for a packet. Room is 32 plus the credits counted since the link came up, minus
-every beat reserved since then. After admission nothing in the core stalls.
-A slot with no admitted unit is a bubble.
+Units are admitted in stream order, one at a slot boundary. A unit is admitted
+when it is whole in the input buffer, the core has read its first beat, no wait
+under Configuration packets holds it, and the output has room for everything
+that it will write (6 beats for a block, 2 for a packet). The core sees a unit
+whole on the second or third ``core_clk`` edge after the ``fe_clk`` edge that
+follows its 16th beat. Once the unit ahead has been admitted, the core reads the
+first beat in the first cycle from then on in which regfile 0 of the input
+buffer is free (second table under Where requests meet), but no later than
+cycle 29 of a slot. A unit whose first beat is read later waits for the next
+boundary. A slot with no admitted unit is a bubble, and after admission nothing
+in the core stalls.
+
+Room is 32 plus the credits counted since the core half of the output FIFO left
+reset, minus every beat reserved since then and not given back by a cancelled
+unit. The room of a unit is reserved in the first cycle of its slot. While the
+core half is in reset, room is zero and no unit is admitted.
+
+The place of a unit in the input buffer is freed after the core has issued its
+last read, at S + 31 for a block, S + 15 for a taps packet, S + 79 for a phase
+packet and S + 0 for the other packets. Places are freed in stream order, so a
+phase packet also holds the places of the units behind it until S + 79.
 
 Tap loop
 --------
@@ -242,8 +311,8 @@ core_rst_n     Drops every admitted unit, flushes both FIFOs, clears the flags,
                and the fec half on the second or third ``fec_clk`` edge. After
                release the engine writes the default taps (1 + 0j), both phase
                pages (1 + 0j), and admits no unit until that is done (128
-               cycles). The slot counter starts at slot 0 in the first cycle
-               after the release, and the first unit can be admitted in slot 4.
+               cycles). Slot 0 starts one ``core_clk`` cycle after the release,
+               and the first unit can be admitted in slot 4.
 fe_rst_n       Flushes the input FIFO: the fe half at once, the unit being
                received included, and the core half on the second or third
                ``core_clk`` edge after ``fe_rst_n`` falls. A unit being read by
@@ -251,13 +320,17 @@ fe_rst_n       Flushes the input FIFO: the fe half at once, the unit being
                symbols or status, updates no taps and changes no setting,
                except that a cancelled phase packet may leave part of its
                shadow half written (the active page is never touched, so a
-               table is loaded again after an input reset). Taps, phase, mask,
-               step code and flags are kept.
+               table is loaded again after an input reset). A cancelled block
+               still passes through the transforms and can set the saturation
+               flag. Taps, phase, mask, step code and flags are kept.
 fec_rst_n      Flushes the output FIFO and the credit count: the fec half at
                once and the core half on the second or third ``core_clk`` edge
                after ``fec_rst_n`` falls. Every unit admitted before the core
-               half flushes writes no output. Taps, phase, mask, step code and
-               flags are kept.
+               half flushes writes nothing more to the output, but its blocks
+               still update the taps with their step code and can set the
+               saturation flag, and its packets still apply. Units behind them
+               wait in the input FIFO until the core half leaves reset. Taps,
+               phase, mask, step code and flags are kept.
 =============  ====================================================================
 
 The port outputs change only after a rising edge of their own clock, except
@@ -316,25 +389,148 @@ first cycle in which ``out_link_up`` is high.
 Where requests meet
 -------------------
 
-================================  ==================================================
-Case                              Outcome
-================================  ==================================================
-Tap read against tap update       Never in the same cycle on one address; the write
-                                  of a bin falls 8 cycles after the read by the block
-                                  five slots later, and 24 before the read by the
-                                  block six slots later.
-Settings against blocks in        Blocks ahead keep the old mask and step code,
-flight                            blocks after get the new ones.
-Taps packet against pending       The packet waits until every earlier block has
-updates                           written its update.
-Status against symbols            The status message follows the symbols of every
-                                  block ahead of the packet.
-Input FIFO full                   ``in_ready`` stays low until a unit is freed.
-Input FIFO empty                  The slot is a bubble.
-Output FIFO full                  Cannot happen: room is reserved at admission.
-Credits against out_link_up       Credits are ignored while out_link_up is low.
-Port reset against a unit being   The unit is cancelled when the core half flushes
-read                              while one of its reads can still be cleared.
-Core reset against a beat at the  The beat is dropped with its unit, even when it is
-input port                        taken before ``in_ready`` falls.
-================================  ==================================================
+The first table covers what can be seen at the ports. Times are core cycles
+from S, the first cycle of the slot P of the unit named first in the row, so
+slot P + k starts at S + 32k. One unit is admitted per slot, and a slot never
+holds two units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two packets back to back
+     - They take consecutive slots, each with its own message in stream order,
+       except for the waits given under Configuration packets.
+   * - Settings packet against the blocks around it
+     - The step code changes at S + 9 and is copied into each block at its
+       admission, so the first block after the packet adapts with the new code.
+       The mask changes at S + 54. The block of slot P - 1 reads its last mask
+       bit at S + 52 and a block of slot P + 1 its first at S + 85, so the first
+       block after the packet is the first with the new mask.
+   * - Settings packet behind a settings packet
+     - Admitted in slot P + 2 at the earliest. Its mask reaches the holding
+       register at S + 66, after the first mask took effect at S + 54.
+   * - Phase packet against the blocks around it
+     - The packet writes entry e of its half of the shadow page at S + 53 + e,
+       in its own per-bin window, where no block reads the phase table. With
+       commit the active page changes at S + 84. The block of slot P - 1 reads
+       its last entry at S + 52 and a block of slot P + 1 its first at S + 85,
+       so the first block after the packet uses the new page.
+   * - Packet behind a phase packet
+     - Admitted in slot P + 3 at the earliest, because the phase packet reads
+       its beats from the input buffer at S + 48 to S + 79. Blocks read in the
+       cycles that it leaves free and follow without a wait.
+   * - Taps packet behind a block
+     - Admitted in slot b + 8 at the earliest, b the slot of the block. If that
+       block adapts, its last tap write is at S - 4. The packet writes its 16
+       taps at S + 20 to S + 35 and a block of slot P + 1 reads its first tap at
+       S + 85, so every block after the packet uses its taps, and the other 48
+       taps as the updates left them.
+   * - Tap update against a tap read of one bin
+     - The update of the block of slot P writes the tap of pair m at
+       S + 221 + m. The block of slot P + 5 reads it at S + 213 + m, 8 cycles
+       before, and the block of slot P + 6 at S + 245 + m, 24 cycles after. The
+       update of slot P + 1 reads it at S + 249 + m. A read and a write of one
+       tap never fall in one cycle.
+   * - Status message against symbols
+     - The message is written at S + 165 and S + 166. The block of slot P - 1
+       writes its last beat at S + 148 and a block of slot P + 1 its first at
+       S + 188 (block beats at S + 156, 164, 165, 166, 172 and 180 of their own
+       slot), so the message follows the symbols of every block ahead and
+       precedes those of every block after.
+   * - Status packet against a flag event
+     - An event up to cycle S + 163 is in the message and is cleared by a status
+       packet. An event in cycle S + 164 or later is kept and reported by the
+       next message only. A set and a clear in one cycle leave the flag set.
+   * - Unit cut by a framing error
+     - Dropped whole, with no output, no setting and no packet count. The
+       beat with ``in_sob`` high starts the next unit, block or packet, which
+       is received and applied as usual. The FIFO-error flag is set.
+   * - Beats without a unit
+     - Dropped, and the FIFO-error flag is set. The next beat with ``in_sob``
+       high starts a unit.
+   * - Input FIFO full
+     - ``in_ready`` stays low until a place is freed, and never falls inside a
+       unit.
+   * - Input FIFO empty
+     - The slot is a bubble.
+   * - Output FIFO full
+     - Cannot happen, because room is reserved at admission.
+   * - Credits against ``out_link_up``
+     - Ignored while ``out_link_up`` is low, the cycle before it rises included.
+       A credit in the first cycle with ``out_link_up`` high counts.
+   * - Credit against ``fec_rst_n``
+     - The credit count clears at once with ``out_link_up``, so a credit taken
+       at the last edge before ``fec_rst_n`` falls is lost with the rest. The
+       core half flushes on the second or third ``core_clk`` edge and admits
+       nothing until it leaves reset, with room 32.
+   * - Unit against ``fec_rst_n``
+     - A unit admitted before the core half flushes writes nothing more to the
+       output. A unit that is whole in the input FIFO while the core half is in
+       reset waits, and is admitted and comes out once the core half leaves
+       reset.
+   * - ``fe_rst_n`` against a unit being read
+     - Let F be the first cycle in which the core half of the input FIFO is
+       flushed, and S the start of the unit's slot. An admitted unit is
+       cancelled when F is no later than S + 34 for a block, S + 17 for a taps
+       packet, S + 81 for a phase packet and S + 2 for any other packet, and
+       runs to the end otherwise. Units not yet admitted are dropped with the
+       FIFO.
+   * - Core reset against a beat at the input port
+     - The beat is dropped with its unit, even when it is taken before
+       ``in_ready`` falls.
+
+Inside the core, several requests share one memory, port or register. None of
+these is visible at the ports, and each is kept apart by the slot schedule
+below. P is the slot of the unit that uses the resource first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Resource
+     - Use
+   * - input buffer write against read
+     - A unit is visible to the core only after its 16th beat is written, and
+       its place is written again only after it is freed (Flow control inside
+       the engine).
+   * - input buffer read ports
+     - A block reads regfile 0 in cycles 0, 1, 4, 5 and so on of its slot and
+       regfile 1 in the others. The phase packet of slot P reads its beats at
+       S + 48 to S + 79 from the regfile that the blocks of slots P + 1 and
+       P + 2 leave free. The first beat of the next unit is read in a free
+       cycle of regfile 0 no later than slot cycle 29. Where the phase packet
+       and a block read in the same cycles, regfile 0 has no free cycle: with a
+       block in slot P + 1, the unit for slot P + 2 must be seen whole by cycle
+       15 of slot P + 1, and with a block in slot P + 2, the unit for slot
+       P + 3 by cycle 27 of slot P + 2.
+   * - tap memories, write port
+     - Shared by the tap update, the taps packet and the default writes, which
+       never fall in one cycle.
+   * - tap memories, read against write
+     - See the row on tap updates above. The update reads its own copy at
+       S + 217 + m, 28 cycles after the write by the block of slot P - 1.
+   * - phase table (single port)
+     - A block reads at S + 53 + m. A phase packet writes in its own window
+       S + 53 to S + 84, and the default writes end before the first admission.
+   * - spectra (single port)
+     - The block of slot P writes U of pair m at S + 58 + m and its update reads
+       it at S + 213 + m. A write of pair m' and a read of pair m in one cycle
+       have m - m' = 32k - 155, an odd number, so they use different banks
+       (parity of the pair). The block of slot P + 8 reuses the addresses from
+       S + 314.
+   * - discard memories (single port)
+     - The block of slot P writes its bank (slot parity) at S + 110 to S + 141
+       and reads it at S + 142 to S + 173. The block of slot P + 2 writes the
+       bank from S + 174.
+   * - error memories (single port)
+     - The block of slot P writes its bank at S + 146 to S + 160 and reads it at
+       S + 178 to S + 192. The block of slot P + 2 writes the bank from S + 210.
+   * - output buffer write port
+     - Block beats and message words fall in different cycles (row on status
+       message against symbols).
+   * - room count
+     - Reserved at S + 0 of each slot, released when an input reset cancels a
+       unit, cleared by the flush of an output reset.

@@ -67,6 +67,7 @@ package fde_bench_pkg;
     int slot;
     bit adapt;
     bit clip_ifft, clip_tap;
+    logic [31:0] clip_pairs;  // pairs whose taps saturate in the update
     bit diff5, diff7;
     logic [31:0] msg[2];
     real s_lo, s_hi;

@@ -171,9 +171,10 @@ package fde_ref_pkg;
 
     // TAP UPDATE
 
+    // clip has bit m set when a tap of pair m (bins r5(m) and r5(m) + 32) saturates
     static function void update(inout vec_t wr, inout vec_t wi, input result_t r, input int code,
-                          output bit clip);
-      clip = 0;
+                          output logic [31:0] clip);
+      clip = '0;
       for (int k = 0; k < 64; k++) begin
         longint qre = r.ur[k] * r.er[k] + r.ui[k] * r.ei[k];
         longint qim = r.ur[k] * r.ei[k] - r.ui[k] * r.er[k];
@@ -181,7 +182,7 @@ package fde_ref_pkg;
         longint ni = wi[k] - rnd(qim, 20 - code);
         wr[k] = sat(nr, 23);
         wi[k] = sat(ni, 23);
-        if (wr[k] != nr || wi[k] != ni) clip = 1;
+        if (wr[k] != nr || wi[k] != ni) clip[rev(k % 32, 5)] = 1'b1;
       end
     endfunction
 

@@ -500,6 +500,8 @@ module fde_tb;
         if (took) ->xfer_ev;
       end
       #(0.3);
+      if (rx_count > 0 && fe_rst_n && core_rst_n && in_ready !== 1'b1)
+        fail($sformatf("in_ready fell after beat %0d of a unit", rx_count));
       if (!offering) begin
         if (idle_left > 0) idle_left--;
         while (idle_left == 0 && feed.size() > 0 && !feed[0].valid) begin
@@ -532,6 +534,7 @@ module fde_tb;
   bit withhold;
   bit eager;
   bit inflight;
+  bit flood;                // a credit in every cycle while out_link_up is low
   int grant_left;
   longint ret_q[$];
   longint fec_cyc;
@@ -635,7 +638,9 @@ module fde_tb;
           grant_left = withhold ? 0 : pool;
           if (grant_left > 0) n_first_credit++;
         end
-        if (lu_now && (lu_prev || rise_seen_early) && grant_left > 0) begin
+        if (flood && !lu_now) begin
+          send = 1;
+        end else if (lu_now && (lu_prev || rise_seen_early) && grant_left > 0) begin
           send = 1;
           grant_left--;
         end else if (ret_q.size() > 0 && ret_q[0] <= fec_cyc + 1 && (lu_prev || inflight)) begin
@@ -793,11 +798,12 @@ module fde_tb;
     end
     if (adapt) begin
       snap_t n;
-      bit clip;
+      logic [31:0] clip;
       taps_chain(n.wr, n.wi);
       fde_ref::update(n.wr, n.wi, r, cur_step, clip);
       n.slot = s;
-      c.clip_tap = clip;
+      c.clip_tap = |clip;
+      c.clip_pairs = clip;
       pend.push_back(n);
     end
     while (pend.size() >= 2 && pend[1].slot <= s - 6) begin
@@ -1214,12 +1220,64 @@ module fde_tb;
       #(30.0 + ureal(0.0, 5.0));
     end
     core_rst_n = 1;
+    fork
+      begin
+        repeat (3) @(posedge core_clk);
+        slot0_t = $realtime;
+      end
+    join_none
     #(ureal(0.0, 2.0)) fe_rst_n = 1;
     #(ureal(0.0, 2.0)) fec_rst_n = 1;
     epoch_release[0] = $realtime;
     note($sformatf("%s seed %0d: resets released, fe phase %0.3f ns, fec phase %0.3f ns",
                    test_name, seed, fe_phase, fec_phase));
   endtask
+
+  // SLOT GRID
+  // Slot 0 starts one cycle after the core reset's release, at the third core_clk edge after
+  // core_rst_n rises. In simulation no synchronizer goes metastable, so the core sees a unit whole
+  // on the second core_clk edge after the fe_clk edge that follows its last beat, and a port reset
+  // flushes the core half of its FIFO on the second core_clk edge after it falls.
+  real slot0_t;
+
+  // index of the core cycle that starts at the first core_clk edge after t, counted from slot 0
+  function automatic longint cycle_after(real t, output bit close);
+    real x = (t - slot0_t) / core_period;
+    longint j = longint'($floor(x)) + 1;
+    close = (x - $floor(x)) < 0.02 || (x - $floor(x)) > 0.98;
+    return j;
+  endfunction
+
+  // send u into an idle input port so that the core sees it whole in a core cycle j_lo..j_hi
+  task automatic send_timed(unit_c u, longint j_lo, longint j_hi, output longint j);
+    if (epoch_now != 0) fail("bench: the slot grid is known only up to the first core reset");
+    forever begin
+      @(posedge fe_clk);
+      #0.1;
+      if (feed.size() == 0 && !offering && idle_left == 0 && in_ready === 1'b1) begin
+        bit close;
+        j = cycle_after(t_fe_edge + 17.0 * fe_period, close) + 1;
+        if (j > j_hi) begin
+          j_lo += 32;
+          j_hi += 32;
+        end
+        if (!close && j >= j_lo && j <= j_hi) begin
+          send(u);
+          return;
+        end
+      end
+    end
+  endtask
+
+  // the window of cycles lo..hi in the first slot that the input can still reach
+  function automatic longint next_window(int lo, int hi, output longint j_hi);
+    bit close;
+    longint now = cycle_after($realtime + 30.0, close);
+    longint j = (now / 32) * 32 + lo;
+    if (j < now) j += 32;
+    j_hi = j + hi - lo;
+    return j;
+  endfunction
 
   task automatic wait_link();
     while (out_link_up !== 1'b1) @(posedge fec_clk);
@@ -1310,6 +1368,19 @@ module fde_tb;
     n = k;
     if (k < 3) return 0.0;
     return (k * sxy - sx * sy) / (k * sxx - sx * sx);
+  endfunction
+
+  // admission waits, from the slot numbers in word 1 of two messages
+  function automatic void check_gap(unit_c a, unit_c b, int gap, string rule);
+    int got;
+    if (!a.matched || !b.matched) begin
+      fail($sformatf("%s: no message from packet %0d or %0d", rule, a.id, b.id));
+      return;
+    end
+    n_checks++;
+    got = int'(b.msg[1] - a.msg[1]);
+    if (got != gap)
+      fail($sformatf("%s: packet %0d is %0d slots after packet %0d, expected %0d", rule, b.id, got, a.id, gap));
   endfunction
 
   function automatic int stream_index(unit_c u);
@@ -1445,6 +1516,9 @@ module fde_tb;
   // every packet type, step change and page swap at 98.4% load (DR-02), bad types, status words
   task automatic test_packets();
     unit_c seq[$];
+    unit_c settings_a, settings_b, settings_c, settings_d, taps_a, taps_b;
+    unit_c status_a, status_b, status_c, phase_a, phase_b;
+    unit_c status_d, status_e, status_f, bad_a, bad_b;
     real sched[$];
     real t0, spacing;
     int worst_i = -1;
@@ -1484,21 +1558,27 @@ module fde_tb;
       if (seq[i].matched && !seq[i].pkt && seq[i].t_out - sched[i] > cyc(400))
         fail($sformatf("DR-02: block %0d came out %0.1f ns after its schedule", seq[i].id, seq[i].t_out - sched[i]));
 
-    // unpaced part
+    // unpaced part: the input is queued, so every wait shows in the slot numbers of the messages
+    settings_a = stim::mk_settings(11, stim::rmask(3));
+    taps_a = stim::mk_taps(3, 60000);
+    status_a = stim::mk_status();
     send(stim::mk_taps(0, 60000));
-    send(stim::mk_settings(11, stim::rmask(3)));
+    send(settings_a);
     for (int i = 0; i < 3; i++) send(stim::mk_block());
-    send(stim::mk_taps(3, 60000));
-    send(stim::mk_status());
+    send(taps_a);
+    send(status_a);
     send(stim::mk_bad(0));
     for (int i = 0; i < 8; i++) send(stim::mk_block());
     send(stim::mk_bad(7));
     for (int i = 0; i < 8; i++) send(stim::mk_block());
     send(stim::mk_status());
     for (int i = 0; i < 8; i++) send(stim::mk_block());
-    send(stim::mk_status());
-    send(stim::mk_settings(15, stim::rmask(2)));
-    send(stim::mk_settings(9, '1));
+    status_b = stim::mk_status();
+    settings_b = stim::mk_settings(15, stim::rmask(2));
+    settings_c = stim::mk_settings(9, '1);
+    send(status_b);
+    send(settings_b);
+    send(settings_c);
     for (int i = 0; i < 4; i++) send(stim::mk_block());
     send(stim::mk_phase(0, 1, 0.004));
     send(stim::mk_status());
@@ -1507,18 +1587,137 @@ module fde_tb;
     send(stim::mk_taps(2, 30000));
     for (int i = 0; i < 8; i++) send(stim::mk_block());
     send(stim::mk_taps(1, 30000));
-    send(stim::mk_phase(1, 0, 0.001));
-    send(stim::mk_phase(0, 1, 0.001));
+    phase_a = stim::mk_phase(1, 0, 0.001);
+    phase_b = stim::mk_phase(0, 1, 0.001);
+    status_c = stim::mk_status();
+    send(phase_a);
+    send(phase_b);
     for (int i = 0; i < 8; i++) send(stim::mk_block());
-    send(stim::mk_status());
+    send(status_c);
     for (int i = 0; i < 8; i++) send(stim::mk_block());
     send(stim::mk_bad(5));
     send(stim::mk_status());
     for (int i = 0; i < 8; i++) send(stim::mk_block());
     send(stim::mk_status());
+    settings_d = stim::mk_settings(0, '1);
+    taps_b = stim::mk_taps(2, 30000);
+    send(settings_d);
+    send(stim::mk_block());
+    send(taps_b);
     for (int i = 0; i < 4; i++) send(stim::mk_block());
+
+    // bad-packet event at S + 8: after the cut of a message five slots earlier (S + 4), before
+    // that of one four slots earlier (S + 36)
+    status_d = stim::mk_status();
+    bad_a = stim::mk_bad(6);
+    status_e = stim::mk_status();
+    status_f = stim::mk_status();
+    bad_b = stim::mk_bad(12);
+    send(status_d);
+    for (int i = 0; i < 4; i++) send(stim::mk_block());
+    send(bad_a);
+    send(status_e);
+    send(status_f);
+    for (int i = 0; i < 3; i++) send(stim::mk_block());
+    send(bad_b);
+    for (int i = 0; i < 2; i++) send(stim::mk_block());
     wait_done();
+
+    // With a phase packet in slot p and a block in p + 1, regfile 0 is busy from cycle 16 of slot
+    // p + 1, so a block seen whole there goes to p + 3. The status packet after it shows where.
+    for (int late = 0; late < 2; late++) begin
+      unit_c ph = stim::mk_phase(0, 0, 0.002);
+      unit_c late_blk = stim::mk_block();
+      unit_c st = stim::mk_status();
+      longint j, j_lo, j_hi, p;
+      j_lo = next_window(4, 8, j_hi);
+      send_timed(ph, j_lo, j_hi, j);
+      p = j / 32 + 1;
+      send(stim::mk_block());
+      j_lo = 32 * (p + 1) + (late ? 18 : 4);
+      send_timed(late_blk, j_lo, j_lo + 6, j);
+      send(st);
+      wait_unit(st, 3000.0);
+      n_checks++;
+      if (j / 32 != p + 1) fail($sformatf("bench: block %0d was not seen whole in the slot after the phase packet", late_blk.id));
+      if (!ph.matched || ph.msg[1] != p)
+        fail($sformatf("phase packet %0d: expected in slot %0d from its input time", ph.id, p));
+      else if (st.matched && st.msg[1] != p + 3 + late)
+        fail($sformatf("block seen whole in cycle %0d of the slot after a phase packet went to slot p + %0d, expected p + %0d",
+                       j % 32, st.msg[1] - p - 1, 2 + late));
+    end
+
+    // tap-clip event of pair m at S + 221 + m: in no message one slot later (cut S + 196), pairs 0
+    // to 6 in the one two slots later (cut S + 228) and the others in the one after that
+    begin
+      unit_c st0 = stim::mk_status();
+      unit_c clip_blk;
+      unit_c st[3];
+      view_t v;
+      result_t r;
+      logic [31:0] pairs;
+
+      // a small block whose update clips pairs on both sides of pair 6, with these taps
+      for (int k = 0; k < 64; k++) begin
+        v.pr[k] = 4096;
+        v.pi[k] = 0;
+        v.wr[k] = k / 16 == 2 ? 4194303 : 1 << 20;
+        v.wi[k] = 0;
+      end
+      v.mask = '1;
+      for (int tries = 0; tries < 64; tries++) begin
+        vec_t wr = v.wr, wi = v.wi;
+        clip_blk = stim::mk_block(30, 20);
+        fde_ref::run_block(clip_blk.xr, clip_blk.xi, v, r);
+        fde_ref::update(wr, wi, r, 15, pairs);
+        if (!r.clip && pairs[6:0] != 0 && pairs[31:7] != 0) break;
+      end
+      send(stim::mk_phase_const(0, 0, 4096, 0));
+      send(stim::mk_phase_const(1, 1, 4096, 0));
+      for (int q = 0; q < 4; q++) send(stim::mk_taps_const(q, q == 2 ? 4194303 : 1 << 20, 0));
+      send(stim::mk_settings(15, '1));
+      send(st0);
+      send(clip_blk);
+      foreach (st[i]) begin
+        st[i] = stim::mk_status();
+        send(st[i]);
+      end
+      send(stim::mk_settings(0, '1));
+      for (int i = 0; i < 2; i++) send(stim::mk_block());
+      wait_done();
+      check_gap(st0, st[0], 2, "status packet behind a block");
+      check_gap(st[0], st[2], 2, "packets back to back");
+      if (!clip_blk.matched || clip_blk.clip_pairs == 0 || clip_blk.clip_ifft)
+        fail("bench: the block meant to clip taps in the update did not, or clipped at the IFFT");
+      else begin
+        bit want[3];
+        want[0] = 0;
+        want[1] = |clip_blk.clip_pairs[6:0];
+        want[2] = |clip_blk.clip_pairs[31:7];
+        note($sformatf("packets: taps of pairs %b clipped in the update", clip_blk.clip_pairs));
+        foreach (st[i]) begin
+          n_checks++;
+          if (st[i].matched && st[i].msg[0][26] != want[i])
+            fail($sformatf("saturation flag %0d in the message %0d slots after a block whose update clips pairs %b",
+                           st[i].msg[0][26], i + 1, clip_blk.clip_pairs));
+        end
+      end
+    end
     final_checks();
+
+    check_gap(settings_a, taps_a, 11, "taps packet behind an adapting block");
+    check_gap(settings_d, taps_b, 9, "taps packet behind a block with step code 0");
+    check_gap(taps_a, status_a, 1, "packets back to back");
+    check_gap(status_b, settings_b, 1, "packets back to back");
+    check_gap(settings_b, settings_c, 2, "settings packet behind a settings packet");
+    check_gap(phase_a, phase_b, 3, "packet behind a phase packet");
+    check_gap(phase_b, status_c, 9, "blocks behind a phase packet");
+    check_gap(status_d, bad_a, 5, "bad packet five slots after a status packet");
+    check_gap(status_f, bad_b, 4, "bad packet four slots after a status packet");
+    if (status_d.matched && status_d.msg[0][24])
+      fail("bad-packet flag reported by the message of a packet five slots before the bad packet");
+    if (status_f.matched && !status_f.msg[0][24])
+      fail("bad-packet flag missing from the message of a packet four slots before the bad packet");
   endtask
 
   // first block to see an update is exactly slot s+6 (DR-03); taps packet against a pending update
@@ -1549,7 +1748,7 @@ module fde_tb;
 
     // search for a pair where one update visibly changes the symbols
     for (int tries = 0; tries < 64 && !found; tries++) begin
-      bit clip;
+      logic [31:0] clip;
       k0 = urange(1, 31);
       a = stim::mk_tone(k0, ureal(300.0, 500.0), ureal(0.0, 6.28), 60);
       bblk = stim::mk_tone(k0, ureal(150.0, 450.0), ureal(0.0, 6.28), 200);
@@ -1563,7 +1762,7 @@ module fde_tb;
       v0.wr = w1r;
       v0.wi = w1i;
       fde_ref::run_block(bblk.xr, bblk.xi, v0, rb1);
-      if (!same_beats(rb0.beat, rb1.beat) && !clip) found = 1;
+      if (!same_beats(rb0.beat, rb1.beat) && clip == 0) found = 1;
     end
     if (!found) begin
       fail("tapstep: no block pair found whose symbols show one update");
@@ -1793,6 +1992,39 @@ module fde_tb;
       if (n_first_in - firsts < 26) fail("resets_fe: too few first-cycle transfers after a minimum-length reset");
     end
     pause_traffic();
+
+    // cancel boundary: a block is cancelled when the flush starts at S + 34 or earlier, a packet
+    // other than taps or phase at S + 2 or earlier; the unit is seen whole in a chosen cycle, so S
+    // is known. The packets differ in type, so that the scoreboard cannot take one for another.
+    begin
+      int flush_at[9] = '{-2, 33, 34, 35, 36, 1, 2, 3, 8};
+      int seen_lo[9] = '{4, 20, 20, 20, 20, 26, 26, 28, 30};
+      int seen_hi[9] = '{29, 29, 29, 29, 29, 29, 29, 29, 31};
+      int n_cancelled = 0;
+      foreach (flush_at[i]) begin
+        bit is_block = i < 5;
+        unit_c u = is_block ? stim::mk_block() : i < 8 ? stim::mk_bad(i) : stim::mk_status();
+        longint j, j_lo, j_hi, slot;
+        bit must_out;
+        j_lo = next_window(seen_lo[i], seen_hi[i], j_hi);
+        send_timed(u, j_lo, j_hi, j);
+        slot = j / 32 + (j % 32 <= 29 ? 1 : 2);
+        #(slot0_t + cyc(32.0 * slot + flush_at[i] - 1.5) - $realtime);
+        pulse_min(0, 1, 0);
+        #(400.0);
+        must_out = flush_at[i] > (is_block ? 34 : 2);
+        n_cancelled += !u.matched;
+        n_checks++;
+        if (u.matched != must_out)
+          fail($sformatf("%s seen whole in slot cycle %0d, input flush from S + %0d: %s", is_block ? "block" : "packet",
+                         j % 32, flush_at[i], must_out ? "cancelled" : "came out"));
+        else if (!is_block && must_out && u.msg[1] != slot)
+          fail($sformatf("packet seen whole in slot cycle %0d went to slot %0d, expected %0d", j % 32, u.msg[1], slot));
+      end
+      note($sformatf("resets_fe: %0d of 9 units placed against an input flush were cancelled, 5 expected", n_cancelled));
+      for (int i = 0; i < 2; i++) send(stim::mk_block());
+      wait_done();
+    end
     final_checks();
   endtask
 
@@ -1958,6 +2190,73 @@ module fde_tb;
       else note($sformatf("linkup: 60 beats in %0.0f ns after the fec reset", $realtime - t0));
       wait_done();
     end
+
+    // credits returned while out_link_up is low, up to the cycle before it rises, count for nothing
+    withhold = 1;
+    flood = 1;
+    @(posedge fec_clk);
+    #0.3;
+    pulse_reset(0, 0, 1);
+    wait_link();
+    flood = 0;
+    b0 = beats_taken;
+    for (int i = 0; i < 2; i++) send(stim::mk_block());
+    #(1500.0);
+    if (beats_taken != b0)
+      fail($sformatf("%0d beats came out on credits returned while out_link_up was low", beats_taken - b0));
+    withhold = 0;
+    grant_left = pool;
+    wait_done();
+
+    // units that become whole while the output is in reset wait for it and come out; the reset
+    // outlasts the 156 cycles from admission to the first output write
+    begin
+      unit_c held[$];
+      fork
+        pulse_reset(0, 0, 1, 250.0);
+        begin
+          #(1.0);
+          for (int i = 0; i < 2; i++) begin
+            held.push_back(stim::mk_block());
+            send(held[i]);
+          end
+        end
+      join
+      wait_done();
+      foreach (held[i]) begin
+        n_checks++;
+        if (held[i].t_last > rst_log[rst_log.size()-1].t_release)
+          fail($sformatf("linkup: block %0d was not whole before fec_rst_n rose", held[i].id));
+        if (!held[i].matched) fail($sformatf("block %0d sent during an fec reset did not come out", held[i].id));
+      end
+    end
+
+    // a status packet whose message an output reset drops still counts and clears no flag
+    begin
+      unit_c dropped, next;
+      logic [31:0] word;
+      int count0 = pkt_cnt + pkt_unc;
+      send_stray(1);
+      dropped = stim::mk_status();
+      send(dropped);
+      while (!dropped.accepted) @(posedge fe_clk);
+      #(50.0);
+      pulse_reset(0, 0, 1);
+      wait_link();
+      next = stim::mk_status();
+      send(next);
+      wait_done();
+      // the scoreboard may give the one message to either packet
+      word = next.matched ? next.msg[0] : dropped.msg[0];
+      n_checks++;
+      if (dropped.matched + next.matched != 1)
+        fail($sformatf("%0d messages from two status packets around an fec reset, expected 1", dropped.matched + next.matched));
+      else begin
+        if (!word[25]) fail("FIFO-error flag cleared by a status packet whose message was dropped");
+        if (word[23:16] != 8'(count0 + 2))
+          fail($sformatf("packet count %0d after a dropped message, expected %0d", word[23:16], count0 + 2));
+      end
+    end
     final_checks();
   endtask
 
@@ -1981,8 +2280,11 @@ module fde_tb;
     for (int i = 0; i < 6; i++) send(stim::mk_block(), urange(0, 40), 0.0, 6);
     status_wait();
 
-    // in_sob inside a unit
+    // in_sob inside a unit, by a block and by a settings packet that must apply
     send(stim::mk_block(), 0, 0.0, 3, 7);
+    for (int i = 0; i < 3; i++) send(stim::mk_block(), urange(0, 20), 0.0, 3);
+    send(stim::mk_block(), 0, 0.0, 0, 9);
+    send(stim::mk_settings(12, stim::rmask(4)));
     for (int i = 0; i < 3; i++) send(stim::mk_block(), urange(0, 20), 0.0, 3);
     status_wait();
     status_wait();
