@@ -3,7 +3,7 @@ Integration notes
 
 The engine is one flat hard block, ``fde_engine``, placed 36 times per lane.
 These notes give what the lane's integration needs beyond the interface
-specification. Every figure is from the release run r21-signoff, read from its
+specification. Every figure is from the release run r22-release, read from its
 views, its routed layout, the sign-off reports and the own checks.
 
 Outline and abutment
@@ -91,7 +91,7 @@ drop changes and must be analysed again. The drops of the block and the parent
 add, so the parent's own budget is what remains of 2% after the block's figure
 in the README.
 
-The figures of the release run r21-signoff give that share:
+The figures of the release run r22-release give that share:
 
 * The block draws 176 mW at TT in the workload run, macros included, so about
   0.25 A flows in VDD and out of VSS at 0.70 V.

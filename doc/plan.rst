@@ -475,7 +475,7 @@ the block drops 1.25% on VDD and 1.28% on VSS (8.97 mV), so the parent may drop
 about 0.72% (5.0 mV per rail) between its bumps and the feeds over an engine,
 with every engine of the lane drawing at once. A coarser M8 pitch raises the
 block's share and lowers the parent's. The figures are those of run
-r21-signoff, and the Integration notes, section Power, give the detail.
+r22-release, and the Integration notes, section Power, give the detail.
 
 Credit pool
 -----------

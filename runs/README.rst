@@ -182,7 +182,15 @@ against, written by ``signoff run --record``.
      - 0
      - 14,461
    * - r21-signoff
-     - make signoff on a clean clone of c790334 (release run): SIGNOFF PASS; 2 own scripts fail
+     - make signoff on a clean clone of c790334 (earlier release run): SIGNOFF PASS; 2 own scripts fail
+     - +33.5
+     - 0
+     - +12.6 (FF)
+     - 4 tracks (global)
+     - 0
+     - 14,461
+   * - r22-release
+     - make signoff on a clean clone of db0df24 (release 1.0): SIGNOFF PASS; FIFO proofs fail, every other own script passes
      - +33.5
      - 0
      - +12.6 (FF)
@@ -193,8 +201,8 @@ against, written by ``signoff run --record``.
 Pictures
 --------
 
-``units.png`` and ``clock_tree.png`` are generated files. ``make pictures RUN=r21-signoff``
-draws them (``scripts/pictures.py``) from the signed-off DEF of the release run r21-signoff,
+``units.png`` and ``clock_tree.png`` are generated files. ``make pictures RUN=r22-release``
+draws them (``scripts/pictures.py``) from the signed-off DEF of the release run r22-release,
 and they are copied here from ``build/fde_engine/pictures``.
 
 ``units.png`` shows the standard cells coloured by unit, with the routing hidden and the

@@ -10,7 +10,7 @@ regfile macros, and scan in 16 chains.
 
 ![Standard cells by unit](runs/units.png)
 
-The routed engine of the release run (r21-signoff): 251.10 x 125.55 um, input on the
+The routed engine of release 1.0 (run r22-release): 251.10 x 125.55 um, input on the
 west edge, output on the east edge, tap, spectra and phase macros in two
 columns beside the per-bin and update logic. The gates are coloured by unit by
 connectivity, an estimate (runs/README.rst); the core_clk tree is drawn in
@@ -18,32 +18,38 @@ connectivity, an estimate (runs/README.rst); the core_clk tree is drawn in
 
 ## Status
 
-The engine is **not signed off**. The release run r21-signoff, `make signoff` as
-one command on a clean clone of commit c790334 (53 min), gave **SIGNOFF PASS**
-of the sign-off command (27 checks), and the own checks, the equivalence of the
-signed-off netlist, the LEF and the Liberty view checks pass. Two of the
-project's own scripts fail, and stand in `signoff/pending` with their figures:
+Release 1.0 is commit db0df24. Its release run r22-release, `make signoff` as one
+command on a clean clone of that commit (35 min 46 s), gave **SIGNOFF PASS** of the
+sign-off command (27 checks), so the engine is signed off by the sign-off
+command. Every own script of the project passes except one, which stays open in
+`signoff/pending` with its best figure:
 
 - `formal_fifo_proofs`: 49 of 51 FIFO checks pass. The output FIFO's proof that
-  no write meets a full FIFO fails its induction step, and one planted fault
-  (`bad_ratio`) finds no trace in 300 s. Three methods have been tried
-  (tests/formal/README.rst).
-- `view_checks`: the views' netlist, SPEF and SDC leave 2 endpoints (3 in
-  shift) unconstrained in the open timer: two reset synchronizer inputs bounded
-  only by a maximum delay from the reset ports, which the sign-off times, and
-  the clock gate's test enable in shift (run r21-signoff).
+  no write meets a full FIFO fails its induction step on a state with 30 beats in
+  the FIFO and 7 credits at the fec half (closing it needs a rate invariant of
+  writes against credited reads), and the
+  planted fault `bad_ratio` finds no trace in 300 s. Three methods have been
+  tried (Formal proofs of the FIFO crossings, in tests/formal).
 
-What changed to get here is in runs/: the macro clock pins became sinks of the
-tree builder (r16-route), the resets of another domain reach a FIFO half only
-through a synchronizer (r18-route), and the ECO stage and the view checks
-joined `make signoff` (r20-signoff, r21-signoff). The engine is one flat level,
-so flat timing across a hierarchy does not arise.
+Two mutants survive the bench, although the sign-off's mutation check passes at
+93.3%: a stuck step-code bit that matters only for step code 2, which no run
+uses, and an inverted test clock at the fe tree's root mux, since no run uses
+`test_mode`. Better tests for both are open.
+
+The hand-off views pass the project's view checks, and the release notes
+([doc/release_notes.rst](doc/release_notes.rst)) list the views, the figures and
+the known weaknesses. What changed to get here is in runs/: the macro clock
+pins became sinks of the tree builder (r16-route), the resets of another domain
+reach a FIFO half only through a synchronizer (r18-route), the ECO stage and the
+view checks joined `make signoff` (r20-signoff, r21-signoff), and the hold
+report and the reset arrivals of the views came with the release run. The
+engine is one flat level, so flat timing across a hierarchy does not arise.
 
 ## Targets
 
-Figures from the release run r21-signoff, `make signoff` on a clean clone of
-commit c790334: the sign-off command and the project's own scripts on the
-same layout.
+Figures from the release run r22-release, `make signoff` on a clean clone of commit
+db0df24: the sign-off command and the project's own scripts on the same
+layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -51,12 +57,13 @@ same layout.
 | tap loop | at most 257 cycles | 252 | bench, status message |
 | setup slack, SS, 5% OCV | at least 0 | +33.5 ps (func), +208.4 ps (shift); recovery +146.6 ps | sign-off, slack |
 | hold slack, SS, TT and FF, both modes | at least 0 | +12.6 ps (FF), +26.9 ps (TT), +43.7 ps (SS) | sign-off, slack |
-| TT hold from the routed database, func and shift | at least 0 | +26.4 ps, +27.9 ps | own checks |
+| TT hold from the routed database, func / shift | at least 0 | +26.41 ps / +27.90 ps; 0 / 0 endpoints within 10 ps | own checks, hold report |
+| hold-buffer area, routed database | under 10% of standard-cell area | 5.41% (10,494 buffers, 782.86 um2 of 14,460.97 um2) | own checks, hold report |
+| hold buffers added by stage | -- | clock trees 6,921, routing 2,134, ECO 1,439 | own checks, hold report |
 | core_clk skew / insertion at SS, every sink | 80 ps / 350 ps | 22.3 ps / 323.2 ps | own checks |
 | fe_clk skew / insertion at SS | 80 ps / 350 ps | 8.5 ps / 156.1 ps | own checks |
 | fec_clk skew / insertion at SS | 80 ps / 350 ps | 13.3 ps / 252.3 ps | own checks |
 | Gray and credit bus bit-to-bit skew, SS | at most 500 ps | 126.6 ps worst | own checks |
-| hold-buffer area, routed database | under 10% of cell area | 5.41% (10,494 buffers, 782.9 um2) | own checks |
 | SLVT share | at most 28% of cells | 9.83% | own checks |
 | starting utilization | 56% | 55.67% of the fixed outline | own checks |
 | outline | 2:1, fixed at RTL freeze | core 242.46 x 121.23 um, die 251.10 x 125.55 um (31,526 um2) | sign-off, goals |
@@ -66,8 +73,9 @@ same layout.
 | DRC, LVS | no violation | 0, 0 | sign-off |
 | cells | about 50,000 (planned 100,000) | 78,111 at synthesis | sign-off, size |
 | scan | 16 chains | 16 chains of 1,079 to 1,080, all shifted | own checks |
-| mutants, coverage | 85%, 90% | 93.3% caught; 100% lines, 99.4% branches | sign-off |
+| mutants, coverage | 85%, 90% | 93.3% caught (28 of 30, 2 survivors); 100% lines, 99.35% branches | sign-off |
 | power at the workload | -- | 176.4 mW at TT (estimate: macros typical only) | sign-off, power |
+| views | LEF, Liberty, names | all pass; Liberty within 6 ps at SS, TT, FF | view checks |
 
 Paths into and out of the macros are estimates, since the macros have a typical
 view only.
@@ -105,6 +113,8 @@ run r14-ci). `build/` holds every result and is never committed.
 - [doc/design_review.rst](doc/design_review.rst): the faults found in the plan
   and what covers each.
 - [doc/integration.rst](doc/integration.rst): notes for the integration of the
-  engine into the lane.
+  engine into the lane, with the pin table.
+- [doc/release_notes.rst](doc/release_notes.rst): release 1.0, its views,
+  figures, known misses and weaknesses.
 - [runs/](runs/): the table of runs and a record of each run that decided
   something.
