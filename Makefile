@@ -295,7 +295,7 @@ equiv-final: $(ECO_DIR)/fde_engine.gds $(EQUIV_DIR)/synth.passed
 # time to results.txt. A failed suite prints the end of its log, and the summary names every
 # suite that failed or never ran.
 CI_DIR = $(BUILD)/ci
-CI_SUITES = model unit control signoff synthesis flow equivalence-synth equivalence-place
+CI_SUITES = model unit control bench signoff synthesis flow equivalence-synth equivalence-place
 CI_CORES ?= $(NUM_CORES)
 CI_SIGNOFF_CORES ?= 6
 CI_SIGNOFF = signoff run signoff/fde_engine.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) \
@@ -315,6 +315,13 @@ define ci_suite
 	[ $$verdict = PASS ]
 endef
 
+# The whole top-level bench. The sign-off runs at most 12 of its runs (design.json), so the
+# runs beyond those, which catch mutants that the 12 leave alive, run here.
+BENCH_JOBS ?= $(NUM_CORES)
+.PHONY: bench
+bench:
+	FDE_BENCH_BUILD=$(BUILD)/bench FDE_BENCH_JOBS=$(BENCH_JOBS) sh tb/run.sh
+
 # The partial sign-off passes on exit code 0, the verdict SIGNOFF PARTIAL and no line that
 # starts with FAIL.
 ci-signoff:
@@ -332,6 +339,8 @@ ci-suite-unit:
 	$(call ci_suite,unit,$(CI_MAKE) -C tests/unit all negative WORK=$(BUILD)/unit)
 ci-suite-control:
 	$(call ci_suite,control,CTL_BUILD_DIR=$(BUILD)/ctl bash tests/ctl/run.sh)
+ci-suite-bench:
+	$(call ci_suite,bench,$(CI_MAKE) bench)
 ci-suite-signoff:
 	$(call ci_suite,signoff,$(CI_MAKE) ci-signoff)
 ci-suite-synthesis:

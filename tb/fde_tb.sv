@@ -62,6 +62,9 @@ module fde_tb;
     end
   end
 
+  // in test mode every tree runs on scan_clk, so the three bench clocks share its edges
+  always @(core_clk) if (test_mode) scan_clk = core_clk;
+
   always @(posedge core_clk) core_edges++;
   always @(posedge fe_clk) fe_edges++;
   always @(posedge fec_clk) fec_edges++;
@@ -79,10 +82,11 @@ module fde_tb;
   wire  [31:0] out_data;
   logic out_credit = 0;
 
+  // functional clocks stop in test mode
   fde_engine dut (
-    .core_clk   (core_clk),
-    .fe_clk     (fe_clk),
-    .fec_clk    (fec_clk),
+    .core_clk   (core_clk && !test_mode),
+    .fe_clk     (fe_clk && !test_mode),
+    .fec_clk    (fec_clk && !test_mode),
     .scan_clk   (scan_clk),
     .core_rst_n (core_rst_n),
     .fe_rst_n   (fe_rst_n),
@@ -393,7 +397,7 @@ module fde_tb;
       fail("out_valid or out_link_up changed away from an fec_clk edge");
 
   always @(posedge core_clk)
-    if (scan_out !== 16'h0000) fail("scan_out is not low while test_mode is 0");
+    if (!test_mode && scan_out !== 16'h0000) fail("scan_out is not low while test_mode is 0");
 
   // INPUT DRIVER
 
@@ -1207,6 +1211,10 @@ module fde_tb;
     rng_seed(seed);
     fe_phase = ureal(0.0, fe_period);
     fec_phase = ureal(0.0, fec_period);
+    if (test_mode) begin
+      fe_phase = 0.0;
+      fec_phase = 0.0;
+    end
     epoch_assert.push_back(0.0);
     epoch_release.push_back(NEVER);
     clocks_on = 1;
@@ -1218,6 +1226,7 @@ module fde_tb;
       #(ureal(0.02, 0.2));
     end else begin
       #(30.0 + ureal(0.0, 5.0));
+      if (test_mode) repeat (8) @(posedge core_clk);
     end
     core_rst_n = 1;
     fork
@@ -2339,6 +2348,124 @@ module fde_tb;
       fail("malformed: the stimulus did not set every flag where intended");
   endtask
 
+  // six blocks adapt with each small step code, and later probe blocks must show the six updates
+  task automatic test_smallstep();
+    int codes[8] = '{2, 1, 3, 4, 5, 6, 7, 8};
+    unit_c probes[8][$];
+    unit_c last[8];
+    watchdog_ns = 40000.0;
+    tight = 1;
+    start_run();
+
+    foreach (codes[c]) begin
+      view_t v0;
+      result_t ra, rb0, rb1;
+      vec_t w1r, w1i;
+      unit_c tp[4], a, bblk;
+      bit found = 0;
+      int k0;
+
+      for (int q = 0; q < 4; q++) begin
+        tp[q] = stim::mk_taps(q, 200000);
+        for (int b = 0; b < 16; b++) begin
+          v0.wr[16*q+b] = tp[q].tap_re[b];
+          v0.wi[16*q+b] = tp[q].tap_im[b];
+        end
+      end
+      for (int k = 0; k < 64; k++) begin
+        v0.pr[k] = 4096;
+        v0.pi[k] = 0;
+      end
+      v0.mask = '1;
+
+      // search for a pair where six updates visibly change the symbols
+      for (int tries = 0; tries < 512 && !found; tries++) begin
+        logic [31:0] clip, clips;
+        view_t v1 = v0;
+        k0 = urange(1, 31);
+        a = stim::mk_tone(k0, ureal(350.0, 511.0), ureal(0.0, 6.28), 60);
+        bblk = stim::mk_tone(k0, ureal(150.0, 450.0), ureal(0.0, 6.28), 200);
+        fde_ref::run_block(a.xr, a.xi, v0, ra);
+        w1r = v0.wr;
+        w1i = v0.wi;
+        clips = '0;
+        for (int i = 0; i < 6; i++) begin
+          fde_ref::update(w1r, w1i, ra, codes[c], clip);
+          clips |= clip;
+        end
+        fde_ref::run_block(bblk.xr, bblk.xi, v0, rb0);
+        v1.wr = w1r;
+        v1.wi = w1i;
+        fde_ref::run_block(bblk.xr, bblk.xi, v1, rb1);
+        if (!same_beats(rb0.beat, rb1.beat) && clips == 0 && ra.clip == 0 && rb0.clip == 0 && rb1.clip == 0)
+          found = 1;
+      end
+      if (!found) begin
+        fail($sformatf("smallstep: no block pair found whose symbols show six updates with step code %0d", codes[c]));
+        continue;
+      end
+      note($sformatf("smallstep: step code %0d probed on bin %0d", codes[c], k0));
+
+      for (int q = 0; q < 4; q++) send(tp[q]);
+      send(stim::mk_settings(codes[c], '1));
+      for (int i = 0; i < 6; i++) begin
+        unit_c u = stim::copy_block(a);
+        last[c] = u;
+        send(u);
+      end
+      send(stim::mk_settings(0, '1));
+      for (int i = 0; i < 8; i++) begin
+        unit_c u = stim::copy_block(bblk);
+        probes[c].push_back(u);
+        send(u);
+      end
+    end
+    send(stim::mk_status());
+    wait_done();
+    final_checks();
+
+    // the search made the probe symbols differ before and after the six updates
+    foreach (codes[c]) begin
+      unit_c seen = null;
+      if (last[c] == null) continue;
+      if (!last[c].matched) begin
+        fail($sformatf("smallstep: adapting block with step code %0d differs from the model", codes[c]));
+        continue;
+      end
+      foreach (probes[c][i]) begin
+        if (!probes[c][i].matched)
+          fail($sformatf("smallstep: probe block %0d after step code %0d differs from the model", i, codes[c]));
+        else if (seen == null && probes[c][i].slot >= last[c].slot + 6) seen = probes[c][i];
+      end
+      if (seen == null) fail($sformatf("smallstep: no matching probe block saw the updates of step code %0d", codes[c]));
+    end
+  endtask
+
+  // capture in test mode, with scan_clk on all three trees and the functional clocks stopped
+  task automatic test_testmode();
+    localparam real SCAN_PERIOD = 10.0;   // test clock of the interface
+    unit_c st;
+    test_mode = 1;
+    scan_en = 0;
+    core_period = SCAN_PERIOD;
+    fe_period = SCAN_PERIOD;
+    fec_period = SCAN_PERIOD;
+    watchdog_ns = 150000.0;
+    tight = 1;
+    start_run();
+    send(stim::mk_phase(0, 0, 0.0021));
+    send(stim::mk_phase(1, 1, 0.0021));
+    send(stim::mk_settings(13, '1));
+    for (int i = 0; i < 24; i++) send(stim::mk_block());
+    st = stim::mk_status();
+    send(st);
+    for (int i = 0; i < 4; i++) send(stim::mk_block());
+    wait_done(5000.0);
+    final_checks();
+    if (n_blocks_ok != 28) fail($sformatf("testmode: %0d of 28 blocks matched the model", n_blocks_ok));
+    if (!st.matched) fail("testmode: no status message");
+  endtask
+
   // MAIN
 
   initial begin : main
@@ -2356,6 +2483,8 @@ module fde_tb;
       "resets_fec":  test_resets_fec();
       "linkup":      test_linkup();
       "malformed":   test_malformed();
+      "smallstep":   test_smallstep();
+      "testmode":    test_testmode();
       default:       fail($sformatf("unknown test '%s'", test_name));
     endcase
     note($sformatf("%s: %0d units sent, %0d accepted, %0d blocks and %0d messages checked, %0d skipped in reset windows, flags %0d checked %0d open",

@@ -33,7 +33,9 @@ resets_fe:+test=resets_fe +seed=8
 resets_core:+test=resets_core +seed=9
 resets_fec:+test=resets_fec +seed=10
 linkup:+test=linkup +seed=11
-malformed:+test=malformed +seed=12"
+malformed:+test=malformed +seed=12
+smallstep:+test=smallstep +seed=13
+testmode:+test=testmode +seed=14"
 
 # A run passes when its last line is BENCH PASS with exit code 0 and no error line.
 judge() {

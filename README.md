@@ -90,7 +90,7 @@ result; only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, unit benches, the top-level bench, coverage, mutants, synthesis, the flow through global placement with the floorplan check and the early sign-off, and equivalence of the synthesized and placed netlists with the RTL |
+| `make ci` | the test command: model tests, unit benches, the whole top-level bench (`make bench`), the sign-off's bench, coverage, mutants, synthesis, the flow through global placement with the floorplan check and the early sign-off, and equivalence of the synthesized and placed netlists with the RTL |
 | `make place` | synthesis, floorplan, scan swap, global placement and scan stitching |
 | `make final`, `make gds` | clock trees, routing, finishing and the merged GDS |
 | `make eco` | the ECO on the routed database (a pass-through where nothing is under its margins) |
