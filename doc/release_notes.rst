@@ -109,9 +109,11 @@ Weaknesses
 * Capture (``test_mode`` 1, ``scan_en`` 0) has no timing mode, and the views
   hold no clock-tree table for ``scan_clk``.
 * The Liberty check does not compare the reset ports (above).
-* Two mutants survive the bench: a stuck step-code bit that matters only for
-  step code 2, which no run uses, and an inverted test clock at the fe tree's
-  root mux, since no run uses ``test_mode``.
+* Two mutants survive the sign-off's 12 bench runs: a stuck step-code bit that
+  matters only for step code 2, and an inverted test clock at the fe tree's
+  root mux. The bench runs ``smallstep`` and ``testmode``, added after the
+  release, catch both, but the sign-off takes no more than 12 runs, so they run
+  only in ``make bench`` and CI.
 * The cell count, 78,111 at synthesis, is well above the 50,000 of the
   requirements' estimate, at the plan's sizes (Colymbus-FDE engine plan,
   section Rates and size).

@@ -84,6 +84,9 @@ Failed or unchecked
 * Two mutants survive the bench: a stuck step-code bit of the error FFT's
   input token, which matters only for step code 2 (the bench adapts with codes
   9 to 15), and an inverted test clock at the fe tree's root mux (no run uses
-  ``test_mode``). The sign-off check passes at 93.3%, and better tests for
-  both are open.
+  ``test_mode``). The sign-off check passes at 93.3%. The runs ``smallstep``
+  and ``testmode``, added after this run, catch both on changed copies of the
+  RTL. The sign-off's bench takes at most 12 runs, so they are not in its list:
+  with them added in a folder of its own, its design check failed on the run
+  count and its mutation check caught 30 of 30.
 * The sign-off's bench check notes that no run toggles ``scan_clk``.

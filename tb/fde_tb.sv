@@ -1399,6 +1399,13 @@ module fde_tb;
 
   // TESTS
 
+  // phase table and step code of the workload
+  task automatic send_workload_setup();
+    send(stim::mk_phase(0, 0, 0.0021));
+    send(stim::mk_phase(1, 1, 0.0021));
+    send(stim::mk_settings(13, '1));
+  endtask
+
   // blocks back to back with adaptation, the two figures
   task automatic test_workload();
     unit_c first, last, st;
@@ -1408,9 +1415,7 @@ module fde_tb;
     watchdog_ns = 30000.0;
     tight = 1;
     start_run();
-    send(stim::mk_phase(0, 0, 0.0021));
-    send(stim::mk_phase(1, 1, 0.0021));
-    send(stim::mk_settings(13, '1));
+    send_workload_setup();
     for (int i = 0; i < 200; i++) begin
       unit_c u = stim::mk_block();
       if (i == 0) first = u;
@@ -2453,9 +2458,7 @@ module fde_tb;
     watchdog_ns = 150000.0;
     tight = 1;
     start_run();
-    send(stim::mk_phase(0, 0, 0.0021));
-    send(stim::mk_phase(1, 1, 0.0021));
-    send(stim::mk_settings(13, '1));
+    send_workload_setup();
     for (int i = 0; i < 24; i++) send(stim::mk_block());
     st = stim::mk_status();
     send(st);

@@ -31,10 +31,13 @@ command. Every own script of the project passes except one, which stays open in
   planted fault `bad_ratio` finds no trace in 300 s. Three methods have been
   tried (Formal proofs of the FIFO crossings, in tests/formal).
 
-Two mutants survive the bench, although the sign-off's mutation check passes at
-93.3%: a stuck step-code bit that matters only for step code 2, which no run
-uses, and an inverted test clock at the fe tree's root mux, since no run uses
-`test_mode`. Better tests for both are open.
+The sign-off's mutation check of the release run passed at 93.3% with two
+survivors: a stuck step-code bit that matters only for step code 2, and an
+inverted test clock at the fe tree's root mux. After the release, commit
+f37cfa2 added the bench runs `smallstep` and `testmode`, which catch both on
+changed copies of the RTL. The sign-off takes at most 12 bench runs, so they
+run in `make bench` and CI but not in the sign-off's list, and its mutation
+check still reports the two survivors.
 
 The hand-off views pass the project's view checks, and the release notes
 ([doc/release_notes.rst](doc/release_notes.rst)) list the views, the figures and
@@ -100,7 +103,7 @@ result; only its verdict SIGNOFF PASS counts as signed off.
 | `make pictures` | the pictures of runs/ from the signed-off layout |
 
 `.ci/run` installs what CI needs and calls `make ci`, which runs its suites
-side by side on the cores that `nproc` reports (13 min 56 s on a clean clone,
+side by side on the cores that `nproc` reports (5 min 29 s for 9 suites on a clean clone of f37cfa2 with 15 cores; 13 min 56 s on an earlier machine,
 run r14-ci). `build/` holds every result and is never committed.
 
 ## Documents
