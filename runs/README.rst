@@ -197,6 +197,14 @@ against, written by ``signoff run --record``.
      - 4 tracks (global)
      - 0
      - 14,461
+   * - r23-bench
+     - two new bench runs against the sign-off's limit of 12 runs; CI at f37cfa2 and 125c955: 9 of 9 suites
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Pictures
 --------

@@ -37,7 +37,7 @@ inverted test clock at the fe tree's root mux. After the release, commit
 f37cfa2 added the bench runs `smallstep` and `testmode`, which catch both on
 changed copies of the RTL. The sign-off takes at most 12 bench runs, so they
 run in `make bench` and CI but not in the sign-off's list, and its mutation
-check still reports the two survivors.
+check still reports the two survivors (run r23-bench).
 
 The hand-off views pass the project's view checks, and the release notes
 ([doc/release_notes.rst](doc/release_notes.rst)) list the views, the figures and
@@ -103,8 +103,8 @@ result; only its verdict SIGNOFF PASS counts as signed off.
 | `make pictures` | the pictures of runs/ from the signed-off layout |
 
 `.ci/run` installs what CI needs and calls `make ci`, which runs its suites
-side by side on the cores that `nproc` reports (5 min 29 s for 9 suites on a clean clone of f37cfa2 with 15 cores; 13 min 56 s on an earlier machine,
-run r14-ci). `build/` holds every result and is never committed.
+side by side on the cores that `nproc` reports (5 min 29 s for 9 suites on a clean clone of f37cfa2 with 15 cores, run
+r23-bench; 13 min 56 s on an earlier machine, run r14-ci). `build/` holds every result and is never committed.
 
 ## Documents
 
