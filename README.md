@@ -27,8 +27,8 @@ command. Every own script of the project passes except one, which stays open in
 - `formal_fifo_proofs`: 49 of 51 FIFO checks pass. The output FIFO's proof that
   no write meets a full FIFO fails its induction step on a state with 30 beats in
   the FIFO and 7 credits at the fec half (closing it needs a rate invariant of
-  writes against credited reads), and the
-  planted fault `bad_ratio` finds no trace in 300 s. Three methods have been
+  writes against credited reads), and the planted fault `bad_ratio` finds no
+  trace in 300 s. Three methods have been
   tried (Formal proofs of the FIFO crossings, in tests/formal).
 
 The sign-off's mutation check of the release run passed at 93.3% with two
