@@ -6,6 +6,7 @@ HALF = N // 2
 SLOT_CYCLES = N // 2
 DELAY_SLOTS = 6
 
+OFS_BAD_PACKET = 8
 OFS_TAP_READ = 53
 OFS_IFFT_OUT = 110
 OFS_STATUS = 164
@@ -490,7 +491,7 @@ class Engine:
                 taps[16 * quarter + b] = (to_signed(word, 23), to_signed(word >> 23, 23))
             self.taps.append((start + OFS_TAP_READ, slot, taps))
         elif ptype != PKT_STATUS:
-            self.add_event(start, FLAG_BAD)
+            self.add_event(start + OFS_BAD_PACKET, FLAG_BAD)
         return ("message", slot, ptype, self.packets)
 
     def message(self, slot, ptype, count):

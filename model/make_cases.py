@@ -250,7 +250,7 @@ def step():
 
 # FLAGS CASE
 def flags():
-    # A packet right before a clipping block, or up to five slots before a bad packet, would see those events
+    # A packet right before a clipping block, or up to four slots before a bad packet, would see those events
     # through its own message, so only the status packets meant to meet them stand there.
     rng = random.Random(SEED + 1)
     focus = [(rng.randint(-400, 400), rng.randint(-400, 400)) for _ in range(fm.N)]
@@ -259,34 +259,47 @@ def flags():
     table = focus_phase(focus, FOCUS_PAIR, FOCUS_GAIN)
     bad = [fm.packet_header(BAD_TYPE)] + [0] * 15
     units = [("packet", fm.phase_packet(0, 0, table[:32])), ("block", focus), ("block", focus),
-             ("packet", fm.phase_packet(1, 1, table[32:])), ("block", quiet), ("block", focus)]
-    units += [("block", quiet)] * 4
+             ("packet", fm.phase_packet(1, 1, table[32:])), ("block", quiet), ("block", quiet),
+             ("packet", fm.status_packet()), ("block", quiet), ("block", focus), ("block", quiet), ("block", quiet)]
     units += [("packet", bad), ("packet", fm.status_packet()), ("block", focus), ("packet", fm.status_packet()),
               ("block", late), ("packet", fm.status_packet())]
     slots = fm.schedule(units, FIRST_SLOT)
     stray = [(0, 0, 0x123456789)]
     files, engine, out_beats = case_files("flags", slots, extra_beats_ahead=stray, fifo_events=[0])
 
-    clipping = [(t["slot"], t["ifft_clips"]) for t in engine.trace if t["ifft_clips"]]
+    # slot layout, checked
     first = FIRST_SLOT
-    assert clipping == [(first + 5, [FOCUS_PAIR]), (first + 12, [FOCUS_PAIR]), (first + 14, [FOCUS_PAIR + 1])]
+    bad_slot = first + 11
+    early_status = bad_slot - 5
+    assert [s for s, c in enumerate(slots) if c[0] == "packet" and fm.packet_type(c[1]) == BAD_TYPE] == [bad_slot]
+    assert slots[early_status] == ("packet", fm.status_packet())
+    clipping = [(t["slot"], t["ifft_clips"]) for t in engine.trace if t["ifft_clips"]]
+    assert clipping == [(bad_slot - 3, [FOCUS_PAIR]), (bad_slot + 2, [FOCUS_PAIR]), (bad_slot + 4, [FOCUS_PAIR + 1])]
+
+    # flag bits of every message: phase, phase, status, bad, status, status, status
     words = []
     for data, sob, status in out_beats:
         if status and sob:
             w = fm.split_status(data)
             words.append((w["bad"], w[fm.FLAG_SAT], w[fm.FLAG_FIFO], w[fm.FLAG_BAD]))
-    assert words == [(0, 0, 1, 0), (0, 0, 1, 0), (1, 1, 1, 1), (0, 1, 1, 1), (0, 0, 0, 0), (0, 1, 0, 0)], words
+    assert words == [(0, 0, 1, 0), (0, 0, 1, 0), (0, 0, 1, 0), (1, 1, 0, 1), (0, 1, 0, 1), (0, 0, 0, 0),
+                     (0, 1, 0, 0)], words
+
+    cut_before_bad = fm.OFS_STATUS - 5 * fm.SLOT_CYCLES
+    assert cut_before_bad < fm.OFS_BAD_PACKET
     files["flags_info.txt"] += [
         "the input starts with one stray beat (in_sob low, no unit in progress), a framing error that sets the"
         " FIFO-error flag; the model puts the event at cycle 0",
-        f"the phase table focuses the block of slots {first + 5} and {first + 12} on y[{FOCUS_PAIR}], which alone"
-        f" clips; the same block turned by one sample in slot {first + 14} clips y[{FOCUS_PAIR + 1}] alone; the"
-        f" block of slots {first + 1} and {first + 2} runs before the commit and does not clip",
-        f"pair {FOCUS_PAIR} of the block after the status packet of slot {first + 11} clips one cycle before its"
+        f"the status packet of slot {early_status} reports the FIFO-error flag and clears it",
+        f"the phase table focuses the block of slots {bad_slot - 3} and {bad_slot + 2} on y[{FOCUS_PAIR}], which"
+        f" alone clips; the same block turned by one sample in slot {bad_slot + 4} clips y[{FOCUS_PAIR + 1}] alone;"
+        f" the block of slots {first + 1} and {first + 2} runs before the commit and does not clip",
+        f"pair {FOCUS_PAIR} of the block after the status packet of slot {bad_slot + 1} clips one cycle before its"
         f" message (S + 164), so that message reports and clears it; pair {FOCUS_PAIR + 1} of the block after the"
-        f" status packet of slot {first + 13} clips at S + 164 and is reported by the next status packet only",
-        f"packet type {BAD_TYPE} is a bad packet: its own message has bits 27 and 24 set; the model puts its event"
-        " at the start of its slot",
+        f" status packet of slot {bad_slot + 3} clips at S + 164 and is reported by the next status packet only",
+        f"packet type {BAD_TYPE} in slot {bad_slot} is a bad packet: its own message has bits 27 and 24 set; its"
+        f" event falls at S + {fm.OFS_BAD_PACKET} of its slot, after the cut of the status packet of slot"
+        f" {early_status} (S + {cut_before_bad}), whose message has bit 24 clear",
     ]
     return files
 

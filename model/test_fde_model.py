@@ -389,6 +389,19 @@ def test_bad_packet_flag_is_cleared_by_status_only():
     assert [w["type"] for w in words] == [0, 1, 4, 4]
 
 
+def test_bad_packet_event_against_earlier_messages():
+    # The event falls at S + 8. A status message five slots earlier is cut at S + 4 and leaves it to the bad
+    # packet's own message; one four slots earlier is cut at S + 36, reports it and clears it.
+    bad = [fm.packet_header(6)] + [0] * 15
+    for lead, flags in ((5, [0, 1]), (4, [1, 0])):
+        engine = fm.Engine()
+        slots = [("packet", fm.status_packet())] + [("block", [(0, 0)] * fm.N)] * (lead - 1) + [("packet", bad)]
+        words = [fm.split_status(w0) for w0, _ in messages(engine.run(slots))]
+        assert engine.events == [(32 * lead + fm.OFS_BAD_PACKET, fm.FLAG_BAD)]
+        assert [w[fm.FLAG_BAD] for w in words] == flags, lead
+        assert [w["bad"] for w in words] == [0, 1]
+
+
 def test_clip_flag_timing_against_status():
     rng = random.Random(23)
     block = [(rng.randint(-400, 400), rng.randint(-400, 400)) for _ in range(fm.N)]
