@@ -315,8 +315,8 @@ define ci_suite
 	[ $$verdict = PASS ]
 endef
 
-# The whole top-level bench. The sign-off runs at most 12 of its runs (design.json), so the
-# runs beyond those, which catch mutants that the 12 leave alive, run here.
+# The whole top-level bench: the runs listed in design.json, which the sign-off runs as well,
+# and the random-start run, which only this target runs.
 BENCH_JOBS ?= $(NUM_CORES)
 .PHONY: bench
 bench:

@@ -49,7 +49,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -85,9 +85,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=golden +case=golden +seed=2",
-      "+test=golden +case=step +seed=3",
-      "+test=golden +case=flags +seed=4",
+      "+test=golden +case=golden,step,flags +seed=2",
       "+test=packets +seed=5",
       "+test=tapstep +seed=6",
       "+test=credits +seed=7",
@@ -95,7 +93,9 @@
       "+test=resets_core +seed=9",
       "+test=resets_fec +seed=10",
       "+test=linkup +seed=11",
-      "+test=malformed +seed=12"
+      "+test=malformed +seed=12",
+      "+test=smallstep +seed=13",
+      "+test=testmode +seed=14"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1478,24 +1478,20 @@ module fde_tb;
     $fclose(fd);
   endtask
 
-  task automatic test_golden();
-    string name;
+  // push the input of one case and append its expected beats
+  task automatic load_case(string name, output int n_out);
     logic [81:0] inb[$], outb[$];
     unit_c u = null;
     int pos;
-    watchdog_ns = 30000.0;
-    tight = 1;
-    golden_mode = 1;
-    if (!$value$plusargs("case=%s", name)) name = "golden";
     read_hex({"tests/cases/", name, "_in.hex"}, inb);
     read_hex({"tests/cases/", name, "_out.hex"}, outb);
-    foreach (outb[i]) golden_out.push_back(outb[i][33:0]);
-    if (inb.size() == 0 || golden_out.size() == 0) begin
-      fail("golden: empty vector files");
+    n_out = outb.size();
+    if (inb.size() == 0 || outb.size() == 0) begin
+      fail($sformatf("golden %s: empty vector files", name));
       return;
     end
-    note($sformatf("golden %s: %0d input beats, %0d output beats", name, inb.size(), golden_out.size()));
-    start_run();
+    note($sformatf("golden %s: %0d input beats, %0d output beats", name, inb.size(), outb.size()));
+    foreach (outb[i]) golden_out.push_back(outb[i][33:0]);
     foreach (inb[i]) begin
       item_t it;
       if (inb[i][80]) begin
@@ -1521,10 +1517,34 @@ module fde_tb;
       it.not_before = 0.0;
       feed.push_back(it);
     end
-    wait_done();
+  endtask
+
+  // +case takes a comma-separated list. Every case after the first starts from all three resets,
+  // because the model's slot and packet counts start at a core reset.
+  task automatic test_golden();
+    string list, names[$];
+    int start = 0;
+    watchdog_ns = 30000.0;
+    tight = 1;
+    golden_mode = 1;
+    if (!$value$plusargs("case=%s", list)) list = "golden";
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        if (i > start) names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    start_run();
+    foreach (names[n]) begin
+      int n_out;
+      int first = golden_out.size();
+      if (n > 0) pulse_all();
+      load_case(names[n], n_out);
+      wait_done();
+      if (golden_idx != first + n_out)
+        fail($sformatf("golden %s: %0d of %0d output beats arrived", names[n], golden_idx - first, n_out));
+      golden_idx = first + n_out;
+    end
     final_checks();
-    if (golden_idx != golden_out.size())
-      fail($sformatf("golden: %0d of %0d output beats arrived", golden_idx, golden_out.size()));
   endtask
 
   // every packet type, step change and page swap at 98.4% load (DR-02), bad types, status words

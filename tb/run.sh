@@ -6,6 +6,14 @@ cd "$(dirname "$0")/.." || exit 2
 build=${FDE_BENCH_BUILD:-build/bench}
 mkdir -p "$build" || exit 2
 
+# The runs are the bench list of design.json, each named after its test.
+runs=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' |
+    sed -e 's/^\(.*+test=\([^ ]*\).*\)$/\2:\1/;t' -e 's/^/run:/')
+if [ -z "$runs" ]; then
+    echo "no runs read from design.json"
+    exit 2
+fi
+
 if [ -n "${FDE_DUT_FILES:-}" ]; then
     dut=$FDE_DUT_FILES
 else
@@ -21,21 +29,6 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j ${FDE_BENCH_
     echo "BUILD FAIL"
     exit 1
 fi
-
-runs="workload:+test=workload +seed=1
-golden:+test=golden +case=golden +seed=2
-golden_step:+test=golden +case=step +seed=3
-golden_flags:+test=golden +case=flags +seed=4
-packets:+test=packets +seed=5
-tapstep:+test=tapstep +seed=6
-credits:+test=credits +seed=7
-resets_fe:+test=resets_fe +seed=8
-resets_core:+test=resets_core +seed=9
-resets_fec:+test=resets_fec +seed=10
-linkup:+test=linkup +seed=11
-malformed:+test=malformed +seed=12
-smallstep:+test=smallstep +seed=13
-testmode:+test=testmode +seed=14"
 
 # A run passes when its last line is BENCH PASS with exit code 0 and no error line.
 judge() {
