@@ -162,9 +162,10 @@ $(ECO_DIR)/fde_engine.gds: $(ECO_DIR)/inputs.sha
 	mv $@.new $@
 
 # VIEWS
-# One session for each corner, from constraints without the slow library's driving cells; the
-# netlist, abstract and per-mode constraints come from the slow session. The abstract is then
-# closed on M1 to M7 except at the pins.
+# One session for each corner, from constraints without the slow library's driving cells, which
+# writes the corner's SPEF and its timing views of the functional mode and of shift; the netlist,
+# abstract and per-mode constraints come from the slow session. The abstract is then closed on M1
+# to M7 except at the pins.
 VIEW_CORNERS = slow typical fast
 VIEW_SDC_DIR = $(B)/view-sdc
 $(eval $(call digest,views,$(ECO_DIR)/fde_engine.odb $(ECO_DIR)/fde_engine.gds $(SDC_FUNC) $(SDC_SHIFT) flow/views.tcl $(VIEWS_TIMER_TCL) scripts/close_abstract.py,$(VIEW_CORNERS),$(ECO_DIR)/fde_engine.gds))
@@ -184,9 +185,10 @@ $(B)/views/done: $(B)/views/inputs.sha
 
 # VIEW CHECKS
 # The views as a parent reads them: the LEF abstract against the floorplan's pin sides, each
-# corner's Liberty view timed in a parent against the block's own timing, and the netlist, SPEF
-# and SDC of each mode read together in the timer. They check the views that are there and build
-# none. The self-test damages copies, on which each check must fail.
+# corner's Liberty view timed in a parent against the block's own timing, the scan_clk tables of
+# each corner's shift view against the block's insertion in shift, and the netlist, SPEF and SDC
+# of each mode read together in the timer. They check the views that are there and build none.
+# The self-test damages copies, on which each check must fail.
 VIEW_DIR ?= $(B)/views
 VIEW_WORK ?= $(B)/view-checks
 VIEW_JOBS ?= 2

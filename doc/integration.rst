@@ -155,7 +155,7 @@ scan_clk   FF      186.6         --           --             --
   the clock pin in ``fde_engine.{slow,typical,fast}.lib``, rising edge, at an
   input transition of 10 ps (the clock ports see 13.5, 8.9 and 6.5 ps at SS, TT
   and FF from the driving cell of the constraints). They are nominal, without
-  the derates. The views hold no table for ``scan_clk``.
+  the derates. The ``scan_clk`` tables are in the shift views (below).
 
 The engine's port budgets (Colymbus-FDE engine interface, section Ports) count
 from the mean arrival at the registers, not from the edge at the clock pin,
@@ -185,6 +185,57 @@ so the parent must apply the same derates to the engine's arcs
 (``set_timing_derate`` of the handed-off SDC), as the view check does (run
 r15-views). core_clk launches no output, so an open timer does not report its
 latency from the model, and the tables are the figure to use there.
+
+Test clock insertion
+~~~~~~~~~~~~~~~~~~~~
+
+In shift, ``scan_clk`` passes its port buffer and reaches the core_clk root mux
+directly, and the fe_clk and fec_clk root muxes through seven and two buffers
+of its own tree, so the three trees end at similar delays. The lane's
+test-clock tree balances the engines' ``scan_clk`` pins. For that, each corner
+has a shift view, ``fde_engine.{slow,typical,fast}.shift.lib``, written in
+shift from the handed-off shift constraints without the reset arrivals, each
+corner in a session of its own. Its ``scan_clk`` pin carries
+``min_clock_tree_path`` and ``max_clock_tree_path`` over the sinks of all three
+trees. A parent reads the shift views in its shift mode and the functional
+views in function. The figures below are from run r28-views, in ps:
+
+======  ==============  ============  ======  ========  ========
+Corner  Tree            Root mux      Sinks   Earliest  Latest
+======  ==============  ============  ======  ========  ========
+SS      core_clk        ``_096192_``  17,256  271.2     304.8
+SS      fe_clk          ``_096212_``  156     277.4     291.1
+SS      fec_clk         ``_096191_``  103     262.3     286.2
+SS      shift view      --            --      262.9     304.7
+TT      core_clk        ``_096192_``  17,256  206.3     231.6
+TT      fe_clk          ``_096212_``  156     211.6     222.6
+TT      fec_clk         ``_096191_``  103     202.5     223.9
+TT      shift view      --            --      203.0     231.5
+FF      core_clk        ``_096192_``  17,256  170.9     191.5
+FF      fe_clk          ``_096212_``  156     175.3     184.8
+FF      fec_clk         ``_096191_``  103     169.6     189.7
+FF      shift view      --            --      170.0     191.4
+======  ==============  ============  ======  ========  ========
+
+* Tree rows: the block's own timing in shift (views netlist, the corner's SPEF
+  and the handed-off shift constraints, in the open timer), rising edge at an
+  input transition of 10 ps at ``scan_clk``, without the derates. Earliest is
+  the early arrival at the earliest register, latch or macro clock pin behind
+  the mux (of a regfile, the read clock), latest the late arrival at the latest
+  one. The trees hold all 17,515 sinks of ``scan_clk``.
+* Shift view rows: ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
+  ``scan_clk`` pin at the same transition. The view check compares them with
+  the block's earliest and latest sink at 0, 10 and 30 ps and allows 6 ps. The
+  largest difference was +0.7 ps (SS, earliest). The open timer reports the
+  same latency from the shift view as the tables.
+* The macros' write clocks (``wclk``, 5 behind the core_clk mux and 2 behind
+  the fe_clk mux) are register clocks neither to the timer nor to the model,
+  so the tables leave them out. Their latest arrival (300.8 ps at SS, 228.8 ps
+  at TT, 189.4 ps at FF) stays below the view's maximum at each corner.
+
+As for the functional clocks, a parent applies the 5% derates of the handed-off
+shift constraints to the engine's arcs. With them the block's ``scan_clk``
+insertion spans 249.1 to 320.0 ps at SS.
 
 Resets
 ------
@@ -288,8 +339,10 @@ Views
 
 ``make views`` writes the hand-off views into ``build/fde_engine/views``: the GDS,
 the LEF abstract, Liberty timing views for the slow, typical and fast corners
-(each written in a session with that corner alone, from constraints without
-driving cells), the netlist, SPEF and the SDC of the functional and shift modes.
+in function (``fde_engine.CORNER.lib``) and in shift
+(``fde_engine.CORNER.shift.lib``), each corner written in a session with that
+corner alone, from constraints without driving cells, the netlist, SPEF and the
+SDC of the functional and shift modes.
 The pin table above is written from the LEF view by ``scripts/pin_table.py``,
 which stops with an error when a port of the RTL top has no pin or no shape in
 the LEF. The view checks (``make check-views``) write the table again from the

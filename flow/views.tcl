@@ -32,14 +32,25 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/fde_engine.$corner.spef
 read_spef $views/fde_engine.$corner.spef
 
-# TIMING MODEL
+# FUNCTION: TIMING MODEL
 # The constraints here lack the driving cells of the slow library, which a parent supplies.
 set ::clock_tree_built 1
 read_sdc $::env(FDE_SDC_DIR)/fde_engine.func.sdc
 set_propagated_clock [all_clocks]
 write_timing_model -library_name fde_engine_$corner $views/fde_engine.$corner.lib
 
-# SLOW SESSION ONLY
+# RESET ARRIVALS
+# The raw resets carry no input delay, so an open timer leaves the 300 ps bound from them to the
+# first stage of each FIFO's core-half synchronizer untimed, and the stage unconstrained. The
+# handed-off constraints give each reset port an arrival at the edge of its own clock, to which
+# the bound applies. The timing models are written without them.
+proc reset_arrivals {pairs} {
+  foreach {port clock} $pairs {
+    set_input_delay 0 -clock [get_clocks $clock] [get_ports $port]
+  }
+}
+
+# SLOW SESSION: ABSTRACT, NETLIST, FUNCTIONAL CONSTRAINTS
 if {$corner eq "slow"} {
   # The router's abstract is closed on M1 to M7 afterwards, outside this session.
   write_abstract_lef $views/fde_engine.lef
@@ -57,74 +68,75 @@ if {$corner eq "slow"} {
   }
   write_verilog -remove_cells $physical $views/fde_engine.v
 
-  # RESET ARRIVALS
-  # The raw resets carry no input delay, so an open timer leaves the 300 ps bound from them to the
-  # first stage of each FIFO's core-half synchronizer untimed, and the stage unconstrained. The
-  # handed-off constraints give each reset port an arrival at the edge of its own clock, to which
-  # the bound applies. The timing model above is written without them.
-  proc reset_arrivals {pairs} {
-    foreach {port clock} $pairs {
-      set_input_delay 0 -clock [get_clocks $clock] [get_ports $port]
-    }
-  }
-  reset_arrivals {core_rst_n core_clk fe_rst_n fe_clk fec_rst_n fec_clk}
-
   # Every handed-off SDC is the written one, since the sources call a helper of the sign-off
   # machine.
+  reset_arrivals {core_rst_n core_clk fe_rst_n fe_clk fec_rst_n fec_clk}
   write_sdc -no_timestamp $views/fde_engine.func.resolved.sdc
-  read_sdc -mode shift $::env(FDE_SDC_DIR)/fde_engine.shift.sdc
-  set_mode shift
-  set_propagated_clock [all_clocks]
+}
 
-  # SHIFT: CLOCK GATES
-  # An ICG whose SE is held at 1 passes no rising edge in OpenSTA, which then leaves every
-  # register behind it untimed, although the gate is open. The handed-off shift constraints
-  # therefore hold scan_en at the loads beside the path from the port to each gate's SE, with the
-  # value that the port gives there, so that every other pin keeps the constant of the mode. The
-  # path itself and SE are left free, and scan_en gets the tester's budget of the other scan
-  # inputs, so that SE is timed against the gate's clock.
-  set gates [get_cells -quiet -filter "ref_name=~ICG*" *]
-  set path_pins {}
-  set free_nets {}
-  foreach gate $gates {
-    set pin [get_pins -of_objects $gate -filter "lib_pin_name==SE"]
-    set links {}
-    while 1 {
-      lappend path_pins [get_full_name $pin]
-      set net [get_nets -of_objects $pin]
-      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-      if {$driver eq ""} break
-      set cell [get_cells -of_objects $driver]
-      set pin [get_pins -of_objects $cell -filter "direction==input"]
-      if {[llength $pin] != 1} {
-        error "SE of [get_full_name $gate] is driven through [get_full_name $cell], not a buffer or inverter"
+# SHIFT
+# Reading the shift constraints as a mode of their own drops those of the functional mode.
+read_sdc -mode shift $::env(FDE_SDC_DIR)/fde_engine.shift.sdc
+set_mode shift
+set_propagated_clock [all_clocks]
+
+# SHIFT: CLOCK GATES
+# An ICG whose SE is held at 1 passes no rising edge in OpenSTA, which then leaves every
+# register behind it untimed, although the gate is open. The handed-off shift constraints
+# therefore hold scan_en at the loads beside the path from the port to each gate's SE, with the
+# value that the port gives there, so that every other pin keeps the constant of the mode. The
+# path itself and SE are left free, and scan_en gets the tester's budget of the other scan
+# inputs, so that SE is timed against the gate's clock.
+set gates [get_cells -quiet -filter "ref_name=~ICG*" *]
+set path_pins {}
+set free_nets {}
+foreach gate $gates {
+  set pin [get_pins -of_objects $gate -filter "lib_pin_name==SE"]
+  set links {}
+  while 1 {
+    lappend path_pins [get_full_name $pin]
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver eq ""} break
+    set cell [get_cells -of_objects $driver]
+    set pin [get_pins -of_objects $cell -filter "direction==input"]
+    if {[llength $pin] != 1} {
+      error "SE of [get_full_name $gate] is driven through [get_full_name $cell], not a buffer or inverter"
+    }
+    lappend links [list $net [string match INV* [get_property $cell ref_name]]]
+  }
+  if {[get_full_name $net] ne "scan_en"} {
+    error "SE of [get_full_name $gate] comes from [get_full_name $net], not scan_en"
+  }
+  set value 1
+  dict set free_nets scan_en 1
+  foreach link [lreverse $links] {
+    lassign $link net inverts
+    set value [expr {$inverts ? !$value : $value}]
+    dict set free_nets [get_full_name $net] $value
+  }
+}
+if {[llength $gates]} {
+  unset_case_analysis [get_ports scan_en]
+  dict for {name value} $free_nets {
+    foreach load [get_pins -quiet -of_objects [get_nets $name] -filter "direction==input"] {
+      if {[get_full_name $load] ni $path_pins} {
+        set_case_analysis $value $load
       }
-      lappend links [list $net [string match INV* [get_property $cell ref_name]]]
-    }
-    if {[get_full_name $net] ne "scan_en"} {
-      error "SE of [get_full_name $gate] comes from [get_full_name $net], not scan_en"
-    }
-    set value 1
-    dict set free_nets scan_en 1
-    foreach link [lreverse $links] {
-      lassign $link net inverts
-      set value [expr {$inverts ? !$value : $value}]
-      dict set free_nets [get_full_name $net] $value
     }
   }
-  if {[llength $gates]} {
-    unset_case_analysis [get_ports scan_en]
-    dict for {name value} $free_nets {
-      foreach load [get_pins -quiet -of_objects [get_nets $name] -filter "direction==input"] {
-        if {[get_full_name $load] ni $path_pins} {
-          set_case_analysis $value $load
-        }
-      }
-    }
-    set tester [at_mean_arrival scan_clk]
-    set_input_delay {*}$tester -max 2000 [get_ports scan_en]
-    set_input_delay {*}$tester -min 0 [get_ports scan_en]
-  }
+  set tester [at_mean_arrival scan_clk]
+  set_input_delay {*}$tester -max 2000 [get_ports scan_en]
+  set_input_delay {*}$tester -min 0 [get_ports scan_en]
+}
+
+# SHIFT: TIMING MODEL
+# scan_clk reaches all three trees through the root muxes in this mode only, so its clock tree
+# tables come from a model of its own.
+write_timing_model -library_name fde_engine_${corner}_shift $views/fde_engine.$corner.shift.lib
+
+# SLOW SESSION: SHIFT CONSTRAINTS
+if {$corner eq "slow"} {
   reset_arrivals {core_rst_n scan_clk fe_rst_n scan_clk fec_rst_n scan_clk}
   write_sdc -no_timestamp $views/fde_engine.shift.resolved.sdc
   foreach mode {func shift} {

@@ -25,6 +25,113 @@ KINDS = [
     ("tree_late", "clock insertion, late"),
     ("tree_early", "clock insertion, early"),
 ]
+TEST_CLOCK = "scan_clk"
+TABLES = {"tree_early": "min_clock_tree_path", "tree_late": "max_clock_tree_path"}
+# The shift session of the block follows each root mux's tree from its output to the register
+# clock pins through buffers, inverters and the clock gate. The timer counts no macro's write
+# clock (wclk) as a register clock, and neither does the model, so those pins are counted apart.
+# Any other load on a register stops the session, since a clock tree must not have one.
+SHIFT_TREES = r"""
+source $::env(VIEW_SCRIPT)
+
+# SINKS
+set sinks {}
+set sink_cells {}
+foreach pin [all_registers -clock [get_clocks $::env(VIEW_TEST_CLOCK)] -clock_pins] {
+  dict set sinks [get_full_name $pin] 1
+  dict set sink_cells [get_full_name [get_cells -of_objects $pin]] 1
+}
+
+proc loads {pin} {
+  get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"
+}
+
+# TEST CLOCK NETS
+set test_nets {}
+set queue [get_pins -of_objects [get_nets $::env(VIEW_TEST_CLOCK)] -filter "direction==input"]
+while {[llength $queue]} {
+  set queue [lassign $queue pin]
+  set cell [get_cells -of_objects $pin]
+  if {[llength [get_pins -of_objects $cell -filter "direction==input"]] != 1} continue
+  foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+    dict set test_nets [get_full_name [get_nets -of_objects $output]] 1
+    lappend queue {*}[loads $output]
+  }
+}
+
+# ROOT MUXES
+set roots {}
+foreach port $::env(VIEW_TREE_ROOTS) {
+  set net [get_nets $port]
+  while 1 {
+    set cells [lsort -unique [lmap pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      get_full_name [get_cells -of_objects $pin]}]]
+    if {[llength $cells] != 1} {
+      error "$port reaches [llength $cells] cells ahead of its root mux"
+    }
+    set cell [get_cells $cells]
+    set inputs [get_pins -of_objects $cell -filter "direction==input"]
+    if {[llength $inputs] > 1} break
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+  }
+  set selected [lmap pin $inputs {dict exists $test_nets [get_full_name [get_nets -of_objects $pin]]}]
+  if {[lsearch $selected 1] < 0} {
+    error "the root mux [get_full_name $cell] of $port has no input from $::env(VIEW_TEST_CLOCK)"
+  }
+  dict set roots $port $cell
+}
+
+# TREES
+set trees {}
+set others {}
+dict for {port mux} $roots {
+  set found {}
+  set apart {}
+  set seen {}
+  set queue [get_pins -of_objects $mux -filter "direction==output"]
+  while {[llength $queue]} {
+    set queue [lassign $queue pin]
+    foreach load [loads $pin] {
+      set name [get_full_name $load]
+      if {[dict exists $sinks $name]} {
+        lappend found $load
+        continue
+      }
+      set cell [get_cells -of_objects $load]
+      if {[dict exists $sink_cells [get_full_name $cell]]} {
+        set lib_pin [get_lib_pins */[get_property $cell ref_name]/[get_property $load lib_pin_name]]
+        if {![get_property $lib_pin is_clock]} {
+          error "the tree of $port reaches $name, which is no clock pin"
+        }
+        lappend apart $load
+        continue
+      }
+      if {[dict exists $seen [get_full_name $cell]]} continue
+      dict set seen [get_full_name $cell] 1
+      lappend queue {*}[get_pins -of_objects $cell -filter "direction==output"]
+    }
+  }
+  dict set trees $port $found
+  dict set others $port $apart
+}
+
+# FIGURES BY TREE
+foreach slew $::env(VIEW_SLEWS) {
+  set_input_transition $slew [all_inputs]
+  dict for {port found} $trees {
+    set apart [dict get $others $port]
+    set apart_late [expr {[llength $apart] ? [tcl::mathfunc::max {*}[lmap pin $apart {get_property $pin arrival_max_rise}]] : "none"}]
+    if {![llength $found]} {
+      puts "TREE $slew $port [get_full_name [dict get $roots $port]] none none 0 [llength $apart] $apart_late"
+      continue
+    }
+    set late [tcl::mathfunc::max {*}[lmap pin $found {get_property $pin arrival_max_rise}]]
+    set early [tcl::mathfunc::min {*}[lmap pin $found {get_property $pin arrival_min_rise}]]
+    puts "TREE $slew $port [get_full_name [dict get $roots $port]] $early $late [llength $found] [llength $apart] $apart_late"
+  }
+}
+puts "TREES done"
+"""
 
 
 class ViewError(Exception):
@@ -86,23 +193,30 @@ def write_parent(netlist, path):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def run_session(args, side, corner, lib, log, work):
+def run_session(args, side, corner, lib, log, work, mode="func"):
     views = Path(args.views)
-    env = {**os.environ, "VIEW_SIDE": side, "VIEW_TAG": TAGS[corner], "VIEW_PORTS": str(work / "ports.txt"),
-           "VIEW_SLEWS": " ".join(str(s) for s in args.slews)}
+    shift = mode == "shift"
+    env = {**os.environ, "VIEW_SIDE": side, "VIEW_TAG": TAGS[corner],
+           "VIEW_PORTS": str(work / ("shift-ports.txt" if shift else "ports.txt")),
+           "VIEW_SLEWS": " ".join(str(s) for s in (args.shift_slews if shift else args.slews))}
+    script = SCRIPT
     if side == "block":
         env.update(VIEW_NETLIST=str(views / "fde_engine.v"), VIEW_SPEF=str(views / f"fde_engine.{corner}.spef"),
-                   VIEW_SDC=str(views / "fde_engine.func.resolved.sdc"))
+                   VIEW_SDC=str(views / f"fde_engine.{mode}.resolved.sdc"))
+        if shift:
+            script = work / "shift-trees.tcl"
+            env.update(VIEW_SCRIPT=str(SCRIPT), VIEW_TEST_CLOCK=TEST_CLOCK,
+                       VIEW_TREE_ROOTS=(work / "tree-roots.txt").read_text().strip())
     else:
-        env.update(VIEW_NETLIST=str(work / "parent.v"), VIEW_SDC=str(work / "parent.sdc"), VIEW_LIB=str(lib))
+        env.update(VIEW_NETLIST=str(work / "parent.v"), VIEW_SDC=str(work / f"parent.{mode}.sdc"), VIEW_LIB=str(lib))
     with open(log, "w") as out:
-        code = subprocess.run([args.timer, "-no_init", "-exit", str(SCRIPT)], stdout=out, stderr=subprocess.STDOUT,
+        code = subprocess.run([args.timer, "-no_init", "-exit", str(script)], stdout=out, stderr=subprocess.STDOUT,
                               env=env, timeout=3600).returncode
     return code
 
 
-def read_figures(log, code, constraints):
-    """Figures of one session by slew: {slew: {(kind, object): value}}."""
+def read_figures(log, code, constraints, empty=False):
+    """Figures of one session by slew: {slew: {(kind, object): value}}, where empty allows none."""
     text = Path(log).read_text()
     nominal = "\nNOMINAL " in text
     if code != 0 or "STEP done" not in text:
@@ -129,7 +243,7 @@ def read_figures(log, code, constraints):
             prefix = "tree" if label == "NOMINAL" or not nominal else "derated"
             table[(f"{prefix}_early", name)] = float(early)
             table[(f"{prefix}_late", name)] = float(late)
-    if not figures:
+    if not figures and not empty:
         raise ViewError(f"{log}: no figures")
     return figures
 
@@ -176,12 +290,8 @@ def interpolate(index, values, x):
     return values[-1]
 
 
-def tree_tables(lib, clock, slew):
-    """Early and late insertion of one clock from the view's clock-tree tables (rising edge).
-
-    A parent's tree builder reads these tables. The open timer reports a model's internal latency
-    only at a clock that launches an output, so a clock that launches none (core_clk) is read
-    here instead."""
+def clock_tables(lib, clock, slew):
+    """The view's clock-tree tables of one clock pin at one slew, rising edge, by timing type."""
     text = Path(lib).read_text()
     templates = {}
     for match in re.finditer(r'lu_table_template\((\w+)\)\s*\{(.*?)\}', text, re.S):
@@ -205,6 +315,16 @@ def tree_tables(lib, clock, slew):
             raise ViewError(f"{lib}: {clock} {kind.group(1)} table not parsed")
         values = [float(v) for v in rise.group(2).split(",")]
         found[kind.group(1)] = interpolate(templates[rise.group(1)], values, slew)
+    return found
+
+
+def tree_tables(lib, clock, slew):
+    """Early and late insertion of one clock from the view's clock-tree tables.
+
+    A parent's tree builder reads these tables. The open timer reports a model's internal latency
+    only at a clock that launches an output, so a clock that launches none (core_clk) is read
+    here instead."""
+    found = clock_tables(lib, clock, slew)
     if len(found) != 2:
         return None
     return found["min_clock_tree_path"], found["max_clock_tree_path"]
@@ -224,6 +344,83 @@ def fill_trees(block, model, lib, sources):
             sources.add(clock)
 
 
+def shift_parent(sdc):
+    """The shift constraints that a parent takes over: the test clock, loads, port constants, derates."""
+    lines = []
+    for line in Path(sdc).read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "create_clock" or words[0] == "set_load":
+            lines.append(line)
+        elif words[0] == "set_case_analysis" and "[get_ports " in line:
+            lines.append(line)
+        elif words[0] == "set_timing_derate" and "[" not in line:
+            lines.append(line)
+    if not any(re.match(rf"create_clock -name {TEST_CLOCK} ", line) for line in lines):
+        raise ViewError(f"{sdc}: no clock {TEST_CLOCK}")
+    return "\n".join(lines) + "\n"
+
+
+def read_trees(log):
+    """Insertion behind each root mux and the count of all sinks, by slew, from the block's shift session."""
+    text = Path(log).read_text()
+    if "\nTREES done" not in text:
+        tail = [l for l in text.splitlines() if l.startswith(("Error", "Warning"))][-3:]
+        raise ViewError(f"{log}: the trees of {TEST_CLOCK} were not followed {tail}")
+    trees = {}
+    totals = {}
+    for line in text.splitlines():
+        words = line.split()
+        if words[:1] == ["TREE"]:
+            _, slew, root, mux, early, late, count, apart, apart_late = words
+            figures = (None, None) if early == "none" else (float(early), float(late))
+            apart_late = None if apart_late == "none" else float(apart_late)
+            trees.setdefault(float(slew), {})[root] = (mux, *figures, int(count), int(apart), apart_late)
+        elif words[:1] == ["NOMINAL"] and words[2] == TEST_CLOCK:
+            totals[float(words[1])] = int(words[5])
+    return trees, totals
+
+
+def compare_shift(block, trees, totals, timer, lib, roots):
+    """Misses of the view's test-clock tables against the block's insertion in shift."""
+    misses = []
+    for slew in sorted(block):
+        early = block[slew].get(("tree_early", TEST_CLOCK))
+        late = block[slew].get(("tree_late", TEST_CLOCK))
+        if early is None or late is None:
+            misses.append(f"slew {slew:g} ps: the block gave no {TEST_CLOCK} insertion in shift")
+            continue
+        tables = clock_tables(lib, TEST_CLOCK, slew)
+        for kind, value in (("tree_early", early), ("tree_late", late)):
+            view = tables.get(TABLES[kind])
+            if view is None:
+                misses.append(f"slew {slew:g} ps: {TEST_CLOCK} has no {kind} table ({TABLES[kind]}) in the view")
+            elif abs(view - value) > TOLERANCE_PS:
+                misses.append(f"slew {slew:g} ps: {TEST_CLOCK} {kind} {view:.2f} ps in the view's table, "
+                              f"{value:.2f} ps in the block ({view - value:+.2f})")
+            heard = timer.get(slew, {}).get((kind, TEST_CLOCK))
+            if heard is not None and abs(heard - value) > TOLERANCE_PS:
+                misses.append(f"slew {slew:g} ps: {TEST_CLOCK} {kind} {heard:.2f} ps in the parent's timer, "
+                              f"{value:.2f} ps in the block ({heard - value:+.2f})")
+
+        # The trees must hold every sink, so that the earliest and latest of them are those above.
+        found = trees.get(slew, {})
+        empty = [root for root in roots if found.get(root, (None, None))[1] is None]
+        if empty:
+            misses.append(f"slew {slew:g} ps: no {TEST_CLOCK} sink behind the root mux of {' '.join(empty)}")
+            continue
+        count = sum(found[root][3] for root in roots)
+        if count != totals.get(slew):
+            misses.append(f"slew {slew:g} ps: the trees hold {count} of {totals.get(slew)} {TEST_CLOCK} sinks")
+        if abs(min(found[root][1] for root in roots) - early) > 1e-3 or \
+                abs(max(found[root][2] for root in roots) - late) > 1e-3:
+            misses.append(f"slew {slew:g} ps: the trees' earliest and latest sinks differ from those of {TEST_CLOCK}")
+    if not block:
+        misses.append(f"no {TEST_CLOCK} insertion compared")
+    return misses
+
+
 def prepare(args, work):
     periods, port_clock, parent = read_constraints(Path(args.views) / "fde_engine.func.resolved.sdc")
 
@@ -236,40 +433,93 @@ def prepare(args, work):
         del port_clock[port]
     work.mkdir(parents=True, exist_ok=True)
     (work / "ports.txt").write_text("".join(f"{p} {c}\n" for p, c in sorted(port_clock.items())))
-    (work / "parent.sdc").write_text("\n".join(parent) + "\n")
+    (work / "parent.func.sdc").write_text("\n".join(parent) + "\n")
     write_parent(Path(args.views) / "fde_engine.v", work / "parent.v")
+
+    # SHIFT
+    # The trees are named by the functional clock port at their root mux.
+    roots = re.findall(r"^create_clock -name \S+ -period \S+ \[get_ports \{(\S+)\}\]",
+                       (Path(args.views) / "fde_engine.func.resolved.sdc").read_text(), re.M)
+    (work / "tree-roots.txt").write_text(" ".join(roots) + "\n")
+    (work / "shift-trees.tcl").write_text(SHIFT_TREES)
+    (work / "shift-ports.txt").write_text("")
+    (work / "parent.shift.sdc").write_text(shift_parent(Path(args.views) / "fde_engine.shift.resolved.sdc"))
     return periods, port_clock
 
 
-def run(args, work, corners, libs):
-    """Block and parent sessions of each corner, as many at a time as the jobs allow."""
-    jobs = []
-    for corner in corners:
-        jobs.append(("block", corner, None, work / f"block.{corner}.log"))
-        jobs.append(("parent", corner, libs[corner], work / f"parent.{corner}.log"))
+def run(args, work, jobs):
+    """Sessions (side, corner, Liberty, log, mode), as many at a time as the jobs allow."""
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        codes = list(pool.map(lambda job: run_session(args, job[0], job[1], job[2], job[3], work), jobs))
-    return jobs, codes
+        return list(pool.map(lambda job: run_session(args, *job[:4], work, job[4]), jobs))
+
+
+def shift_lib(views, corner):
+    return Path(views) / f"fde_engine.{corner}.shift.lib"
+
+
+def read_shift(results, corner, constraints, lib, roots):
+    """The block's and the view's test-clock insertion at one corner, and the misses."""
+    block = read_figures(*results[("block", corner, "shift")], constraints)
+    trees, totals = read_trees(results[("block", corner, "shift")][0])
+    timer = read_figures(*results[("parent", corner, "shift")], constraints, empty=True)
+    nominal = {slew: {key: value for key, value in table.items() if not key[0].startswith("derated")}
+               for slew, table in block.items()}
+    misses = compare_shift(nominal, trees, totals, timer, lib, roots)
+    return block, trees, timer, misses
+
+
+def print_shift(block, trees, timer, lib):
+    for slew in sorted(block):
+        figures = block[slew]
+        if ("tree_late", TEST_CLOCK) not in figures:
+            continue
+        tables = clock_tables(lib, TEST_CLOCK, slew)
+        view = [tables.get(TABLES[kind]) for kind in ("tree_early", "tree_late")]
+        heard = [timer.get(slew, {}).get((kind, TEST_CLOCK)) for kind in ("tree_early", "tree_late")]
+        print(f"  shift {TEST_CLOCK} (slew {slew:g}): block {figures[('tree_early', TEST_CLOCK)]:.2f} to "
+              f"{figures[('tree_late', TEST_CLOCK)]:.2f} ps, with derates {figures[('derated_early', TEST_CLOCK)]:.2f} to "
+              f"{figures[('derated_late', TEST_CLOCK)]:.2f}, view tables "
+              + " to ".join("none" if v is None else f"{v:.2f}" for v in view) + ", parent's timer "
+              + ("none" if None in heard else f"{heard[0]:.2f} to {heard[1]:.2f}"))
+        for root, (mux, early, late, count, apart, apart_late) in sorted(trees.get(slew, {}).items()):
+            span = "none" if early is None else f"{early:.2f} to {late:.2f} ps"
+            print(f"    tree {root} (root mux {mux}, {count} sinks): {span}"
+                  + (f"; {apart} write clocks apart, latest {apart_late:.2f} ps" if apart else ""))
 
 
 def check(args):
     work = Path(args.work)
     constraints = prepare(args, work)
+    roots = (work / "tree-roots.txt").read_text().split()
     libs = {c: Path(args.views) / f"fde_engine.{c}.lib" for c in args.corners}
-    jobs, codes = run(args, work, args.corners, libs)
-    results = {(side, corner): (log, code) for (side, corner, _, log), code in zip(jobs, codes)}
+    jobs = []
+    for corner in args.corners:
+        jobs.append(("block", corner, None, work / f"block.{corner}.log", "func"))
+        jobs.append(("parent", corner, libs[corner], work / f"parent.{corner}.log", "func"))
+        jobs.append(("block", corner, None, work / f"block.{corner}.shift.log", "shift"))
+        jobs.append(("parent", corner, shift_lib(args.views, corner), work / f"parent.{corner}.shift.log", "shift"))
+    codes = run(args, work, jobs)
+    results = {(side, corner, mode): (log, code) for (side, corner, _, log, mode), code in zip(jobs, codes)}
     failed = 0
     print(f"tolerance {TOLERANCE_PS:g} ps, input slews {' '.join(f'{s:g}' for s in args.slews)} ps, "
-          f"{len(constraints[1])} ports compared, not compared: {' '.join(args.asynchronous) or 'none'}")
+          f"{len(constraints[1])} ports compared, not compared: {' '.join(args.asynchronous) or 'none'}; "
+          f"{TEST_CLOCK} in shift at slews {' '.join(f'{s:g}' for s in args.shift_slews)} ps, "
+          f"trees of {' '.join(roots)}")
     for corner in args.corners:
         try:
-            block = read_figures(*results[("block", corner)], constraints)
-            model = read_figures(*results[("parent", corner)], constraints)
+            block = read_figures(*results[("block", corner, "func")], constraints)
+            model = read_figures(*results[("parent", corner, "func")], constraints)
             from_tables = set()
             fill_trees(block, model, libs[corner], from_tables)
             worst, misses = compare(block, model)
         except ViewError as error:
             block, model, worst, misses, from_tables = {}, {}, {}, [str(error)], set()
+        try:
+            shift = read_shift(results, corner, constraints, shift_lib(args.views, corner), roots)
+            misses += shift[3]
+        except ViewError as error:
+            shift = None
+            misses.append(str(error))
         print(f"corner {corner} ({TAGS[corner]})")
         for kind, label in KINDS:
             if kind in worst:
@@ -284,6 +534,8 @@ def check(args):
                       + (f"{views[0]:.2f} to {views[1]:.2f}" if None not in views else "none"))
         for clock in sorted(from_tables):
             print(f"  insertion {clock}: the timer reports none from the model, so it is read from the view's clock-tree tables")
+        if shift:
+            print_shift(shift[0], shift[1], shift[2], shift_lib(args.views, corner))
         for miss in misses[:args.show]:
             print(f"  MISS {miss}")
         if len(misses) > args.show:
@@ -336,39 +588,66 @@ def damage(text, pin, timing_type, action):
 
 
 def self_test(args):
-    """At the slow corner, views with one input's setup or the core clock's tree raised by DAMAGE_PS, or an output's arcs removed, must fail there."""
+    """At the slow corner, damaged copies of the views must fail there.
+
+    In the functional view, one input's setup or the core clock's tree is raised by DAMAGE_PS or an
+    output's arcs are removed. In the shift view, the test clock's late table is raised by
+    DAMAGE_PS or its early table removed, and the shift view is swapped for the typical corner's
+    shift view or for the functional view, which holds no test-clock table."""
     work = Path(args.work) / "self-test"
     constraints = prepare(args, work)
+    roots = (work / "tree-roots.txt").read_text().split()
     corner = "slow"
     lib = Path(args.views) / f"fde_engine.{corner}.lib"
     text = lib.read_text()
+    shift_text = shift_lib(args.views, corner).read_text()
     ports = constraints[1]
     data_in = "in_data[0]" if "in_data[0]" in ports else next(p for p in sorted(ports) if p.startswith("in_"))
     data_out = "out_data[0]" if "out_data[0]" in ports else next(p for p in sorted(ports) if p.startswith("out_"))
     cases = [
-        (f"setup of {data_in} raised by {DAMAGE_PS:g} ps", damage(text, data_in, "setup_rising", "raise"), data_in, "setup"),
-        (f"clock-to-output arcs of {data_out} removed", damage(text, data_out, "rising_edge", "remove"), data_out, "late"),
-        (f"core_clk clock-tree table raised by {DAMAGE_PS:g} ps", damage(text, "core_clk", "max_clock_tree_path", "raise"),
-         "core_clk", "tree_late"),
+        (f"setup of {data_in} raised by {DAMAGE_PS:g} ps", "func", damage(text, data_in, "setup_rising", "raise"),
+         data_in, "setup"),
+        (f"clock-to-output arcs of {data_out} removed", "func", damage(text, data_out, "rising_edge", "remove"),
+         data_out, "late"),
+        (f"core_clk clock-tree table raised by {DAMAGE_PS:g} ps", "func",
+         damage(text, "core_clk", "max_clock_tree_path", "raise"), "core_clk", "tree_late"),
+        (f"{TEST_CLOCK} late clock-tree table of the shift view raised by {DAMAGE_PS:g} ps", "shift",
+         damage(shift_text, TEST_CLOCK, TABLES["tree_late"], "raise"), TEST_CLOCK, "tree_late"),
+        (f"{TEST_CLOCK} early clock-tree table of the shift view removed", "shift",
+         damage(shift_text, TEST_CLOCK, TABLES["tree_early"], "remove"), TEST_CLOCK, "tree_early"),
+        ("the typical corner's shift view in place of the slow one", "shift",
+         shift_lib(args.views, "typical").read_text(), TEST_CLOCK, "tree_late"),
+        ("the functional view in place of the shift view", "shift", text, TEST_CLOCK, "tree_late"),
     ]
-    block_log = work / f"block.{corner}.log"
-    code = run_session(args, "block", corner, None, block_log, work)
-    block = read_figures(block_log, code, constraints)
-    missed = 0
-    for number, (label, bad, name, kind) in enumerate(cases):
+    sessions = [("block", corner, None, work / f"block.{corner}.log", "func"),
+                ("block", corner, None, work / f"block.{corner}.shift.log", "shift")]
+    codes = run(args, work, sessions)
+    block = read_figures(sessions[0][3], codes[0], constraints)
+    shift_block = read_figures(sessions[1][3], codes[1], constraints)
+    trees, totals = read_trees(sessions[1][3])
+    nominal = {slew: {key: value for key, value in table.items() if not key[0].startswith("derated")}
+               for slew, table in shift_block.items()}
+    damaged = []
+    for number, (label, mode, bad, name, kind) in enumerate(cases):
         path = work / f"damaged{number}.{corner}.lib"
         path.write_text(bad)
-        log = work / f"parent.damaged{number}.log"
-        model = read_figures(log, run_session(args, "parent", corner, path, log, work), constraints)
-        fill_trees(block, model, path, set())
-        _, misses = compare(block, model)
+        damaged.append(("parent", corner, path, work / f"parent.damaged{number}.log", mode))
+    codes = run(args, work, damaged)
+    missed = 0
+    for (label, mode, _, name, kind), (_, _, path, log, _), code in zip(cases, damaged, codes):
+        model = read_figures(log, code, constraints, empty=mode == "shift")
+        if mode == "func":
+            fill_trees(block, model, path, set())
+            _, misses = compare(block, model)
+        else:
+            misses = compare_shift(nominal, trees, totals, model, path, roots)
         hit = [m for m in misses if f" {name} {kind}" in m or f" {name} has no {kind}" in m]
         if hit:
             print(f"self-test: '{label}' fails as it should: {hit[0]}")
         else:
             print(f"self-test: '{label}' was not found")
             missed += 1
-    print(f"{'FAIL' if missed else 'PASS'} Liberty self-test")
+    print(f"{'FAIL' if missed else 'PASS'} Liberty self-test: {len(cases) - missed} of {len(cases)} damaged views fail")
     return 1 if missed else 0
 
 
@@ -377,6 +656,8 @@ def main():
     parser.add_argument("--views", required=True, help="folder of the views")
     parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"], choices=list(TAGS))
     parser.add_argument("--slews", nargs="+", type=float, default=[0.0, 30.0], help="input and clock slews, ps")
+    parser.add_argument("--shift-slews", nargs="+", type=float, default=[0.0, 10.0, 30.0],
+                        help=f"{TEST_CLOCK} slews in shift, ps")
     parser.add_argument("--asynchronous", nargs="*", default=[], help="asynchronous reset ports, not compared")
     parser.add_argument("--timer", default="sta")
     parser.add_argument("--jobs", type=int, default=2)
