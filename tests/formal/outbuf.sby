@@ -13,6 +13,8 @@ room_high prove
 room_low prove
 order prove
 flow_seen prove
+rate prove
+rate_grant prove
 flow prove
 reach_port reach
 reach_credit reach
@@ -24,6 +26,7 @@ reach_room reach
 reach_picked reach
 reach_flow reach
 reach_unseen reach
+reach_held reach
 mutant_reset mutant
 mutant_credit mutant
 mutant_pointer mutant
@@ -32,6 +35,8 @@ mutant_account mutant
 mutant_room mutant
 mutant_order mutant
 mutant_flow mutant
+mutant_rate mutant
+mutant_rate_grant mutant
 bad_ratio mutant
 
 [options]
@@ -64,7 +69,9 @@ room_high: read_verilog -formal -sv -D CHECK_LINK -D ROOM_BEFORE outbuf_harness.
 room_low: read_verilog -formal -sv -D CHECK_LINK -D ROOM_BEFORE outbuf_harness.sv
 order: read_verilog -formal -sv -D CHECK_LINK outbuf_harness.sv
 flow_seen: read_verilog -formal -sv -D SLOT_CORE -D WRITE_RATE -D CLOCK_RATIO -D CHECK_FULL outbuf_harness.sv
-flow: read_verilog -formal -sv -D SLOT_CORE -D WRITE_RATE -D CLOCK_RATIO -D CHECK_FULL outbuf_harness.sv
+rate: read_verilog -formal -sv -D SLOT_CORE -D WRITE_RATE -D CLOCK_RATIO -D FEC_GAP -D CHECK_FULL outbuf_harness.sv
+rate_grant: read_verilog -formal -sv -D SLOT_CORE -D WRITE_RATE -D CLOCK_RATIO -D FEC_GAP -D CHECK_FULL outbuf_harness.sv
+flow: read_verilog -formal -sv -D SLOT_CORE -D WRITE_RATE -D CLOCK_RATIO -D FEC_GAP -D CHECK_FULL outbuf_harness.sv
 reach_port: read_verilog -formal -sv -D STEADY -D REACH outbuf_harness.sv
 reach_credit: read_verilog -formal -sv -D STEADY -D REACH outbuf_harness.sv
 reach_fill: read_verilog -formal -sv -D STEADY -D REACH outbuf_harness.sv
@@ -73,8 +80,9 @@ reach_shown: read_verilog -formal -sv -D STEADY -D REACH outbuf_harness.sv
 reach_release: read_verilog -formal -sv -D STEADY -D REACH outbuf_harness.sv
 reach_room: read_verilog -formal -sv -D STEADY -D REACH outbuf_harness.sv
 reach_picked: read_verilog -formal -sv -D STEADY -D REACH outbuf_harness.sv
-reach_flow: read_verilog -formal -sv -D SLOT_CORE -D WRITE_RATE -D CLOCK_RATIO -D STEADY -D REACH outbuf_harness.sv
+reach_flow: read_verilog -formal -sv -D SLOT_CORE -D WRITE_RATE -D CLOCK_RATIO -D FEC_GAP -D STEADY -D REACH outbuf_harness.sv
 reach_unseen: read_verilog -formal -sv -D CLOCK_RATIO -D STEADY -D REACH outbuf_harness.sv
+reach_held: read_verilog -formal -sv -D SLOT_CORE -D WRITE_RATE -D CLOCK_RATIO -D FEC_GAP -D STEADY -D REACH outbuf_harness.sv
 mutant_reset: read_verilog -formal -sv -D CHECK_RESET -D STEADY outbuf_harness.sv
 mutant_credit: read_verilog -formal -sv -D CHECK_LINK -D STEADY outbuf_harness.sv
 mutant_pointer: read_verilog -formal -sv -D CHECK_LINK -D STEADY outbuf_harness.sv
@@ -83,7 +91,9 @@ mutant_account: read_verilog -formal -sv -D CHECK_LINK -D STEADY outbuf_harness.
 mutant_room: read_verilog -formal -sv -D CHECK_LINK -D STEADY outbuf_harness.sv
 mutant_order: read_verilog -formal -sv -D CHECK_LINK -D STEADY outbuf_harness.sv
 mutant_flow: read_verilog -formal -sv -D CLOCK_RATIO -D CHECK_FULL -D STEADY outbuf_harness.sv
-bad_ratio: read_verilog -formal -sv -D CHECK_FULL -D STEADY outbuf_harness.sv
+mutant_rate: read_verilog -formal -sv -D WRITE_RATE -D CLOCK_RATIO -D FEC_GAP -D STEADY outbuf_harness.sv
+mutant_rate_grant: read_verilog -formal -sv -D WRITE_RATE -D CLOCK_RATIO -D FEC_GAP -D STEADY outbuf_harness.sv
+bad_ratio: read_verilog -formal -sv -D CHECK_FULL -D STEADY -D STEER outbuf_harness.sv
 prep -top outbuf_harness
 flatten
 cd outbuf_harness
@@ -153,7 +163,11 @@ room_low: chformal -remove c:h_pick_* c:a_order
 order: chformal -assert2assume c:h_reset_* c:a_valid_* c:a_link_* c:h_credit_* c:h_pointer_* c:h_count_* c:a_credit c:a_shown_whole c:h_account_* c:h_room_* c:a_room_*
 flow_seen: chformal -assert2assume c:h_reset_* c:a_valid_* c:a_link_* c:h_credit_* c:h_pointer_* c:h_count_* c:a_credit c:a_shown_whole c:h_account_* c:h_room_* c:a_room_* c:h_pick_*
 flow_seen: chformal -remove c:a_no_full
-flow: chformal -assert2assume c:h_reset_* c:a_valid_* c:a_link_* c:h_credit_* c:h_pointer_* c:h_count_* c:a_credit c:a_shown_whole c:h_account_* c:h_room_* c:a_room_* c:h_pick_* c:h_flow_* c:a_occupancy
+rate: chformal -assert2assume c:h_reset_* c:a_valid_* c:a_link_* c:h_credit_* c:h_pointer_* c:h_count_* c:a_credit c:a_shown_whole c:h_account_* c:h_room_* c:a_room_* c:h_pick_* c:h_flow_* c:a_occupancy
+rate: chformal -remove c:a_no_full c:h_rate_flags c:h_rate_grant c:h_rate_order c:h_rate_past
+rate_grant: chformal -assert2assume c:h_reset_* c:a_valid_* c:a_link_* c:h_credit_* c:h_pointer_* c:h_count_* c:a_credit c:a_shown_whole c:h_account_* c:h_room_* c:a_room_* c:h_pick_* c:h_flow_* c:a_occupancy c:h_rate_missed c:h_rate_step c:h_rate_same c:h_rate_moved c:h_rate_down c:h_rate_credit_step c:h_rate_copy c:h_rate_copy_fill c:h_rate_ratio c:h_rate_slot c:h_rate_window c:h_rate_held c:h_rate_keep_gray c:h_rate_keep
+rate_grant: chformal -remove c:a_no_full
+flow: chformal -assert2assume c:h_reset_* c:a_valid_* c:a_link_* c:h_credit_* c:h_pointer_* c:h_count_* c:a_credit c:a_shown_whole c:h_account_* c:h_room_* c:a_room_* c:h_pick_* c:h_flow_* c:a_occupancy c:h_rate_*
 reach_port: chformal -remove c:h_* c:a_* c:r_* c:r_port_close %d
 reach_credit: chformal -remove c:h_* c:a_* c:r_* c:r_credit %d
 reach_fill: chformal -remove c:h_* c:a_* c:r_* c:r_fill %d
@@ -164,6 +178,7 @@ reach_room: chformal -remove c:h_* c:a_* c:r_* c:r_room_low %d
 reach_picked: chformal -remove c:h_* c:a_* c:r_* c:r_picked %d
 reach_flow: chformal -remove c:h_* c:a_* c:r_* c:r_flow %d
 reach_unseen: chformal -remove c:h_* c:a_* c:r_* c:r_unseen %d
+reach_held: chformal -remove c:h_* c:a_* c:r_* c:r_held %d
 mutant_reset: chformal -remove c:h_* c:a_* %u c:h_reset_* c:a_valid_* %u c:a_link_* %u %d
 mutant_credit: chformal -remove c:h_* c:a_* %u c:h_credit_* %d
 mutant_pointer: chformal -remove c:h_* c:a_* %u c:h_pointer_* %d
@@ -172,6 +187,8 @@ mutant_account: chformal -remove c:h_* c:a_* %u c:h_account_* %d
 mutant_room: chformal -remove c:h_* c:a_* %u c:h_room_* c:a_room_* %u %d
 mutant_order: chformal -remove c:h_* c:a_* %u c:a_order %d
 mutant_flow: chformal -remove c:h_* c:a_* %u c:h_flow_* %d
+mutant_rate: chformal -remove c:h_* c:a_* %u c:h_rate_held c:h_rate_keep %u %d
+mutant_rate_grant: chformal -remove c:h_* c:a_* %u c:h_rate_flags c:h_rate_grant c:h_rate_order c:h_rate_past %u %u %u %d
 bad_ratio: chformal -remove c:h_* c:a_* %u c:a_no_full %d
 setundef -undriven -anyseq a:anyseq
 setundef -undriven -anyconst a:anyconst

@@ -91,6 +91,24 @@ module outbuf_harness (
     else if (fec_tick) fec_since_core <= 1'b1;
   end
   always @* assume (!(fec_tick && fec_since_core));
+
+`ifdef FEC_GAP
+  // The fec period is 1.5059 core periods, so one or two core edges fall after a fec edge up to
+  // and including the next one. A core edge in the same step as a fec edge is counted for the gap
+  // that this fec edge closes.
+  reg gap_open = 1'b0;                // a fec edge has been seen
+  always @($global_clock) begin
+    if (fec_tick) gap_open <= 1'b1;
+  end
+  always @* begin
+    if (gap_open) begin
+      assume (!(fec_tick && !core_tick && core_since_fec == 2'd0));
+      assume (!(core_tick && core_since_fec == 2'd2));
+    end
+  end
+
+  wire fec_waiting = core_since_fec == 2'd0;
+`endif
 `endif
 
   // HALVES
@@ -401,6 +419,16 @@ module outbuf_harness (
   end
 `endif
 
+`ifdef STEER
+  // The core asks for a block in every cycle and writes whenever it may, and a reset that has
+  // risen stays high, so the search chooses only the fec edges and the credits.
+  always @* begin
+    assume (grant_try && grant_block && write_try && release_try == 5'd0 && !pick);
+    if (core_rst_last) assume (core_rst_n);
+    if (fec_rst_last) assume (fec_rst_n);
+  end
+`endif
+
   // INVARIANTS
   // These relate every Gray pointer and count to its synchronized copies and to the counts of
   // the harness. They are proved with the properties and let the induction step close.
@@ -612,6 +640,172 @@ module outbuf_harness (
                                   && unseen3 <= 6'd6 + {5'd0, fec_since_core});
     end
   end
+
+`ifdef FEC_GAP
+  // RATE
+  // The fec half reads on every edge at which it holds a credit and sees a beat, and the core
+  // writes at most eight beats in 32 cycles. So a credit that waits past a fec edge means that
+  // the fec half saw no beat, and the FIFO stays nearly empty while credits wait.
+  reg       credit_added = 1'b0;      // the credit count took a credit at the last fec edge
+  reg [5:0] missed1      = 6'd0;      // core edges whose writes each stage may not show yet
+  reg [5:0] missed2      = 6'd0;
+  reg [5:0] missed3      = 6'd0;
+
+  always @($global_clock) begin
+    if (fec_tick) credit_added <= probe_credit_in;
+    if (flushing) begin
+      missed1 <= 6'd0;
+      missed2 <= 6'd0;
+      missed3 <= 6'd0;
+    end else if (fec_tick && fec_half_n) begin
+      missed1 <= 6'd1 + {5'd0, core_tick};
+      missed2 <= (missed1 == 6'd63) ? 6'd63 : missed1 + {5'd0, core_tick};
+      missed3 <= (missed2 == 6'd63) ? 6'd63 : missed2 + {5'd0, core_tick};
+    end else if (core_tick) begin
+      if (missed1 != 6'd63) missed1 <= missed1 + 6'd1;
+      if (missed2 != 6'd63) missed2 <= missed2 + 6'd1;
+      if (missed3 != 6'd63) missed3 <= missed3 + 6'd1;
+    end
+  end
+
+  wire       credit_held = probe_credits > {9'd0, credit_added};
+  wire       refill_gone = {1'b0, refill} < {1'b0, core_since_fec};   // a token came since the fec edge
+  wire [6:0] rate_load   = {1'b0, fill} + {4'd0, write_tokens};
+
+  // credit and read copies
+  wire [9:0] credit_gray_value   = gray10_value(probe_credit_gray);
+  wire [9:0] credit_stage1_value = gray10_value(probe_credit_stage1);
+  wire [9:0] credit_stage2_value = gray10_value(probe_credit_stage2);
+  wire [9:0] credit_stage3_value = gray10_value(probe_credit_stage3);
+  wire [5:0] read_gray_value     = gray6_value(probe_read_gray);
+  wire [5:0] read1_value         = gray6_value(probe_read_stage1);
+  wire [5:0] read2_value         = gray6_value(probe_read_stage2);
+  wire [5:0] read3_value         = gray6_value(probe_read_stage3);
+
+  wire [5:0] ahead_gray = credit_gray_value[5:0] - read_gray_value;
+  wire [5:0] ahead1     = credit_stage1_value[5:0] - read1_value;
+  wire [5:0] ahead2     = credit_stage2_value[5:0] - read2_value;
+  wire [5:0] ahead3     = credit_stage3_value[5:0] - read3_value;
+
+  // Copies taken while the fec half held two or more credits. Such a copy may run far ahead of
+  // the read copy beside it, and the FIFO is then nearly empty.
+  reg many_gray = 1'b0;
+  reg many1     = 1'b0;
+  reg many2     = 1'b0;
+  reg many3     = 1'b0;
+
+  always @($global_clock) begin
+    if (!fec_half_n) many_gray <= 1'b0;
+    else if (fec_tick) many_gray <= probe_credits > 10'd1;
+    if (!core_half_n) begin
+      many1 <= 1'b0;
+      many2 <= 1'b0;
+      many3 <= 1'b0;
+    end else if (core_tick) begin
+      many1 <= many_gray;
+      many2 <= many1;
+      many3 <= many2;
+    end
+  end
+
+  reg credit_moved = 1'b0;            // the credit total copy moved at the last fec edge
+  always @($global_clock) begin
+    if (!fec_half_n) credit_moved <= 1'b0;
+    else if (fec_tick) credit_moved <= credit_total != credit_gray_value;
+  end
+
+  // GRANT TIMING
+  // The room flags are computed from the credit copy of the cycle before, and a grant reads the
+  // flags, so the core writes against a credit copy that is two or more cycles old. The reads
+  // that these credits allowed have reached the read copy by then.
+  reg [9:0] credit_flag  = 10'd0;     // credit copy behind the room flags
+  reg [9:0] credit_grant = 10'd0;     // credit copy behind the last grant
+  reg [9:0] credit_old1  = 10'd0;     // stage 3 copy one and two core edges ago
+  reg [9:0] credit_old2  = 10'd0;
+
+  always @($global_clock) begin
+    if (!core_half_n) begin
+      credit_flag  <= 10'd0;
+      credit_grant <= 10'd0;
+      credit_old1  <= 10'd0;
+      credit_old2  <= 10'd0;
+    end else if (core_tick) begin
+      credit_flag <= credit_core;
+      if (grant) credit_grant <= credit_flag;
+      credit_old1 <= credit_stage3_value;
+      credit_old2 <= credit_old1;
+    end
+  end
+
+  wire [9:0] lag3      = credit_count - credit_stage3_value;
+  wire [9:0] lag_flag  = credit_count - credit_flag;
+  wire [9:0] lag_grant = credit_count - credit_grant;
+  wire [9:0] lag_old1  = credit_count - credit_old1;
+  wire [9:0] lag_old2  = credit_count - credit_old2;
+
+  wire [5:0] past_gray = read_gray_value - credit_stage2_value[5:0];
+  wire [5:0] past1     = read1_value - credit_stage3_value[5:0];
+  wire [5:0] past2     = read2_value - credit_old1[5:0];
+  wire [5:0] past3     = read3_value - credit_old2[5:0];
+
+  always @* begin
+    h_rate_ratio:         assert (core_since_fec != 2'd3 && (gap_open || probe_link_count == 7'd0));
+    h_rate_slot:          assert ((!reserve_due || slot_cycle == 5'd0) && (since_grant != 2'd1 || slot_cycle == 5'd1));
+
+    if (paired) begin
+      // write pointer copies against the core edges since each was taken
+      h_rate_missed:      assert (behind_write1 <= missed1 && behind_write2 <= missed2 && behind_write3 <= missed3);
+
+      // credit and read copies, one step per edge
+      h_rate_down:        assert (out_link_up || (probe_read_stage1 == 6'd0 && probe_read_stage2 == 6'd0
+                                  && probe_read_stage3 == 6'd0 && probe_credit_stage1 == 10'd0
+                                  && probe_credit_stage2 == 10'd0 && probe_credit_stage3 == 10'd0));
+      h_rate_step:        assert (behind_read1 - behind_read_gray <= {5'd0, fec_waiting} && behind_read2 - behind_read1 <= 6'd1
+                                  && behind_read3 - behind_read2 <= 6'd1);
+      h_rate_credit_step: assert (behind_credit1 - behind_credit_gray <= {9'd0, fec_waiting}
+                                  && behind_credit2 - behind_credit1 <= 10'd1 && behind_credit3 - behind_credit2 <= 10'd1);
+      h_rate_same:        assert (core_since_fec != 2'd2 || (probe_credit_stage2 == probe_credit_stage1
+                                                              && probe_read_stage2 == probe_read_stage1));
+      h_rate_moved:       assert (!credit_moved || (behind_credit3 != behind_credit_gray
+                                  && (core_since_fec == 2'd2 || behind_credit2 != behind_credit_gray)
+                                  && (core_since_fec != 2'd0 || behind_credit1 != behind_credit_gray)));
+
+      // credits ahead of the reads in each copy
+      h_rate_copy:        assert ((many_gray || ahead_gray <= 6'd1) && (many1 || ahead1 <= 6'd1)
+                                  && (many2 || ahead2 <= 6'd1) && (many3 || ahead3 <= 6'd1));
+      h_rate_copy_fill:   assert ((!many_gray || credit_held) && (!many1 || rate_load <= 7'd14)
+                                  && (!many2 || rate_load <= 7'd15) && (!many3 || rate_load <= 7'd16));
+
+      // grant timing
+      h_rate_flags:       assert (since_grant != 2'd2 || ((!room_packet || {1'b0, lag_flag} + 11'd2 <= room_true)
+                                                          && (!room_block || {1'b0, lag_flag} + 11'd6 <= room_true)));
+      h_rate_grant:       assert ({1'b0, lag_grant} + {8'd0, reserve_due_size} <= room_true);
+      h_rate_order:       assert (lag3 <= lag_flag && lag_flag <= lag_grant && lag3 <= lag_old1 && lag_old1 <= lag3 + 10'd2
+                                  && lag_old1 <= lag_old2 && lag_old2 <= lag_old1 + 10'd2
+                                  && (since_grant == 2'd0 ? lag_old1 <= lag_grant : lag_old2 <= lag_grant));
+    end
+
+    if (paired && fec_half_n) begin
+      h_rate_window:      assert ((probe_link_count < 7'd1 || missed1 <= 6'd2 + {4'd0, core_since_fec})
+                                  && (probe_link_count < 7'd2 || missed2 <= 6'd5 + {4'd0, core_since_fec})
+                                  && (probe_link_count < 7'd3 || missed3 <= 6'd8 + {4'd0, core_since_fec}));
+    end
+
+    if (paired && out_link_up) begin
+      // writes in the window against waiting credits and the fill
+      h_rate_held:        assert (!credit_held || rate_load <= 7'd12 + {6'd0, refill_gone});
+
+      // with a full FIFO every credit is read at the fec edge after it arrives
+      h_rate_keep:        assert (many_gray || rate_load < 7'd14 + {6'd0, refill_gone}
+                                  || read_pointer == credit_gray_value[5:0]);
+      h_rate_keep_gray:   assert (many_gray || rate_load < 7'd15 + {6'd0, refill_gone} || ahead_gray <= {5'd0, credit_moved});
+      h_rate_past:        assert ((rate_load < 7'd17 || past_gray <= 6'd16 || (core_since_fec == 2'd2 && past_gray == 6'd63))
+                                  && (rate_load < 7'd18 || past1 <= 6'd16)
+                                  && (rate_load < 7'd19 || past2 <= 6'd16)
+                                  && (rate_load < 7'd20 || past3 <= 6'd16));
+    end
+  end
+`endif
 `endif
 
 `ifdef REACH
@@ -630,6 +824,9 @@ module outbuf_harness (
   end
 `ifdef CLOCK_RATIO
   always @* r_unseen: assert (!(paired && unseen3 >= 6'd3));
+`ifdef FEC_GAP
+  always @* r_held: assert (!(paired && out_link_up && credit_held && fill >= 6'd4));
+`endif
 `endif
 `endif
 
