@@ -297,9 +297,10 @@ equiv-final: $(ECO_DIR)/fde_engine.gds $(EQUIV_DIR)/synth.passed
 # time to results.txt. A failed suite prints the end of its log, and the summary names every
 # suite that failed or never ran.
 CI_DIR = $(BUILD)/ci
-CI_SUITES = model unit control bench signoff synthesis flow equivalence-synth equivalence-place
+CI_SUITES = model unit control bench formal signoff synthesis flow equivalence-synth equivalence-place
 CI_CORES ?= $(NUM_CORES)
 CI_SIGNOFF_CORES ?= 6
+CI_FORMAL_JOBS ?= 3
 CI_SIGNOFF = signoff run signoff/fde_engine.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) \
   --out $(BUILD)/signoff/ci
 CI_LOG_LINES = 60
@@ -343,6 +344,8 @@ ci-suite-control:
 	$(call ci_suite,control,CTL_BUILD_DIR=$(BUILD)/ctl bash tests/ctl/run.sh)
 ci-suite-bench:
 	$(call ci_suite,bench,$(CI_MAKE) bench)
+ci-suite-formal:
+	$(call ci_suite,formal,FORMAL_BUILD_DIR=$(BUILD)/formal FORMAL_JOBS=$(CI_FORMAL_JOBS) bash tests/formal/run.sh)
 ci-suite-signoff:
 	$(call ci_suite,signoff,$(CI_MAKE) ci-signoff)
 ci-suite-synthesis:
@@ -380,9 +383,8 @@ ci:
 	[ -z "$$failed" ]
 
 # FORMAL
-# The FIFO proofs, their reach runs and the faults that must fail take about 13 minutes at three
-# jobs. One proof still ends undecided and one fault finds no trace (tests/formal/README.rst), so
-# the target runs outside continuous integration and stands as a listed miss.
+# The FIFO proofs, their reach runs and the faults that must fail take about 10 minutes at three
+# jobs (tests/formal/README.rst).
 formal:
 	FORMAL_BUILD_DIR=$(BUILD)/formal FORMAL_JOBS=$(NUM_CORES) bash tests/formal/run.sh
 
