@@ -467,6 +467,49 @@ unit-cells:
 	done
 	cat $(SIZE_DIR)/netlist.txt $(SIZE_DIR)/alone.txt
 
+# ABUTMENT
+# Three engines stacked as the lane places them (R0, MX, R0, one engine height apart), and the
+# kit's DRC deck run with KLayout on the shapes within 5 um of the two seams. The reference is the
+# same strips with the copies 50 um apart, beyond the reach of every rule, and the stack may show
+# no marker that the reference does not. The self-test moves the middle copy 0.63 um north, which
+# leaves 20 nm between its M5 wire ends and those of the top copy, and must see new markers.
+# The deck was far from done after 41 minutes on one whole engine (run r26-abutment), hence the
+# strips. The three deck runs take one thread each, side by side.
+ABUT_DIR = $(B)/abutment
+ABUT_GDS = $(ECO_DIR)/fde_engine.gds
+ABUT_STRIP = 5
+ABUT_APART = 50
+ABUT_SHIFT = 0 0.63
+ABUT_THREADS ?= 1
+ABUT_JOBS ?= 3
+ABUT = $(PYTHON) scripts/stack_drc.py
+ABUT_STACK = $(ABUT) stack --gds $< --out $@ --strip $(ABUT_STRIP)
+.PHONY: abutment abutment-self-test
+$(ABUT_DIR)/seams.gds: $(ABUT_GDS)
+	mkdir -p $(@D)
+	$(ABUT_STACK)
+$(ABUT_DIR)/apart.gds: $(ABUT_GDS)
+	mkdir -p $(@D)
+	$(ABUT_STACK) --apart $(ABUT_APART)
+$(ABUT_DIR)/moved.gds: $(ABUT_GDS)
+	mkdir -p $(@D)
+	$(ABUT_STACK) --shift $(ABUT_SHIFT)
+$(ABUT_DIR)/%.lyrdb: $(ABUT_DIR)/%.gds
+	$(ABUT) deck --gds $< --report $@ --threads $(ABUT_THREADS)
+
+abutment-self-test:
+	$(MAKE) --no-print-directory -j $(ABUT_JOBS) $(ABUT_DIR)/apart.lyrdb $(ABUT_DIR)/moved.lyrdb
+	$(ABUT) compare --gds $(ABUT_GDS) --reference $(ABUT_DIR)/apart.lyrdb --apart $(ABUT_APART) \
+	  --stack $(ABUT_DIR)/moved.lyrdb --shift $(ABUT_SHIFT) --self-test
+
+abutment:
+	$(MAKE) --no-print-directory -j $(ABUT_JOBS) $(addprefix $(ABUT_DIR)/,seams.lyrdb apart.lyrdb moved.lyrdb)
+	@failed=0; \
+	$(MAKE) --no-print-directory abutment-self-test || failed=1; \
+	$(ABUT) compare --gds $(ABUT_GDS) --reference $(ABUT_DIR)/apart.lyrdb --apart $(ABUT_APART) \
+	  --stack $(ABUT_DIR)/seams.lyrdb || failed=1; \
+	exit $$failed
+
 versions:
 	@$(TOOL_VERSIONS)
 

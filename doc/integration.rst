@@ -33,21 +33,40 @@ routing over block   M8 and M9, beside the parent's M8 supply straps
 Two engines abut die edge to die edge with no halo, since the margins inside
 each die keep the cells apart. The margins are not empty, though:
 
-* North: nothing of the block lies above about 123.42 um (the ends of the M5
+* North: nothing of the block lies above about 123.41 um (the ends of the M5
   straps, with the M7 straps and the top M1/M2 rail ending at 123.399 um), so
   about 2.1 um below the edge stay free.
 * South: the router took 77 signal nets into the margin on M2 to M7, with wire
-  centrelines down to 0.348 um above the edge (M4 and M5). The M7 straps start
-  at 2.151 um.
+  centrelines down to 0.348 um above the edge (M4 and M5) and drawn shapes down
+  to 0.325 um (M5, run r26-abutment). The M7 straps start at 2.151 um.
 * West and east: the pin wires run out to the die edge on M4, and other signal
   wires reach into both margins.
 
-Between two engines in the column at least 2.4 um stay free on every layer. A
-block other than an engine that
-abuts the south edge must keep its own shapes clear of wires 0.35 um inside
-that edge. No check has been run on abutted copies of the GDS (only the single
-block is signed off for DRC and LVS), and the sign-off covers the block in R0
-only.
+The column alternates the engines in R0 and MX, so two engines meet either
+north edge to north edge or south edge to south edge. Between two north edges
+4.27 um stay free on every layer, and between two south edges 0.650 um, which
+the M5 wire ends of both engines set (M4 and V4 0.672 um). A block other than
+an engine that abuts the south edge must keep its own shapes the layer's
+spacing away from the engine's shapes 0.325 um inside that edge. The sign-off
+covers the block in R0 only.
+
+Run r26-abutment checked the abutment with the kit's DRC deck (the flow's
+ASAP7 KLayout deck, on one thread). Three copies of the r22-release GDS were
+stacked as the column places them, R0 from 0 to 125.55 um, MX from 125.55 to
+251.10 um and R0 from 251.10 to 376.65 um. The deck ran on every shape within
+5 um of the two seams, each kept whole, and on the same strips with the copies
+50 um apart, which give the engine's own markers. Both runs reported the same
+24,696 markers in 16 rules, none of them caused by the abutment. The strips
+are used because on the whole engine the deck had run 43 of its 266 outputs
+after 41 minutes. No rule of the deck reaches more than 1 um across a
+seam, except the latch-up rule, which can only lose markers when a
+neighbour's taps come near. ``make abutment`` repeats the check and fails on
+any marker that the copies apart do not show. Its self-test moves the middle
+copy 0.63 um north, so that its M5 wire ends come within 20 nm of those of the
+top copy, and must see new markers. A move of half a placement site leaves the
+nearest shapes of two engines at least 0.515 um apart, out of the reach of
+every rule on the block's layers, and a run with the middle copy moved half a
+site across and half a site up showed no new marker.
 
 No supply strap crosses the north or south edge. The vertical straps of the
 block stop inside the core: M7 from 2.151 to 123.399 um and the core M5 straps
