@@ -126,15 +126,54 @@ The figures of the release run r22-release give that share:
   net, the first layout read 6.2% (Colymbus-FDE engine plan, section Floorplan
   and power).
 
-Note that the engine pitch of the column, 125.55 um, is not a multiple of the M8
-pitch. One M8 grid over the whole column therefore meets each engine at another
-offset, shifted by 5.55 um (modulo 10 um) from one engine to the next, and at
-some offsets the feeds change in number. On the second engine of a column that
-starts at the signed-off offsets, VDD is fed at 6.95 um and every 10 um, 12
-feeds a strap instead of 13, and VSS at 1.95 um, below the start of the straps
-at 2.151 um, so that feed is lost. Only the offsets above were analysed, so the
-parent either places its M8 straps again for every engine or has the other
-offsets analysed.
+Feeds in a column
+~~~~~~~~~~~~~~~~~
+
+Every engine must be fed at the signed-off crossings in its own coordinates,
+whatever its orientation: VDD at 2.5 + 10m um above the block's south die edge
+(m = 0 to 12) and VSS at 7.5 + 10m um (m = 0 to 11). Measured from the placed
+lower edge of the engine in the parent, the feeds lie at:
+
+===========  =========================  =========================
+Orientation  VDD feeds (um)             VSS feeds (um)
+===========  =========================  =========================
+R0           2.5 + 10m, m = 0 to 12     7.5 + 10m, m = 0 to 11
+MX           3.05 + 10m, m = 0 to 12    8.05 + 10m, m = 0 to 11
+===========  =========================  =========================
+
+An engine in MX has its south edge at the top, and a point h above its placed
+lower edge lies at 125.55 - h in the block. Its VDD feeds at 3.05 + 10m are
+therefore at 122.5 - 10m in the block and its VSS feeds at 8.05 + 10m at
+117.5 - 10m, the same sets as in R0. The parent's M8 straps are then not evenly
+spaced across an engine boundary. From the last VDD strap of an engine in R0 to
+the first of the engine in MX above it there are 6.1 um, and from MX to R0
+5.0 um (16.1 and 15.0 um on VSS). The parent may run further M8 straps over an
+engine, provided they have no via to its M7 straps. The share above holds only
+with these feeds, and the parent's own drop must be analysed with the
+arrangement that it chooses.
+
+A uniform 10 um grid over the column is not allowed. The engine pitch of
+125.55 um is not a multiple of 10 um, so such a grid meets each engine at
+another offset. With 36 engines, alternately flipped, the offsets that the
+engines in R0 see leave no gap wider than 1.1 um within the pitch, and neither
+do those of the engines in MX, wherever the grid starts. We ran the sign-off's
+IR check with feeds at VDD offsets of 0 to 9 um in 1 um steps and at 2.15, 3.4,
+7.15 and 8.4 um, VSS always 5 um above VDD (run r27-feeds). An engine in MX sees
+the same kind of grid in its own coordinates at another offset, so the sweep
+covers both orientations.
+
+* The worst offset measured is VDD at 3.4 um. The last VDD feed of each strap
+  is then at 113.4 um, 10 um below the end of the strap, and the sign-off reads
+  2.67% (18.7 mV) on VDD at a discard memory next to the north edge, a fail
+  against the 2% limit.
+* VDD also fails at 2, 2.15, 4 and 5 um (2.08% to 2.46%). VSS passes at every
+  offset measured, at worst 1.86% (13.0 mV) at 7.15 um.
+* Every offset measured other than the signed-off one takes more than the
+  block's share of 1.28% on at least one rail.
+
+VDD fails at 3.4, 4 and 5 um, which span 1.6 um with the same 12 feeds a strap,
+and we take the offsets between them to fail too. Some engine in each
+orientation then lands in that range, whatever the start of a uniform grid.
 
 Clocks
 ------
