@@ -4,7 +4,10 @@ Integration notes
 The engine is one flat hard block, ``fde_engine``, placed 36 times per lane.
 These notes give what the lane's integration needs beyond the interface
 specification. Every figure is from the release run r22-release, read from its
-views, its routed layout, the sign-off reports and the own checks.
+views, its routed layout, the sign-off reports and the own checks, unless a
+section names another run. The release run r29-release of release 1.0.1 built
+the same layout (its DEF is byte for byte that of r22-release) and gave the
+same figures.
 
 Outline and abutment
 --------------------

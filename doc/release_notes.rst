@@ -1,5 +1,92 @@
-Release notes 1.0
-=================
+Release notes
+=============
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 of the Colymbus-FDE engine is commit 201d734, built and checked
+by run r29-release: ``make signoff`` as one command on a fresh clone, build/
+empty, beside the locked copy of the limits. It exited 0 in 36 min 6 s. The
+sign-off command gave SIGNOFF PASS (28 checks, the lock check among them), and
+every own script of the project passed, so the engine is signed off. No row
+stands in ``signoff/pending``.
+
+The layout is that of release 1.0: the signed-off DEF is byte for byte the
+same, and the GDS differs only in its dates.
+
+What changed
+~~~~~~~~~~~~
+
+* FIFO proofs. The output FIFO's proof that no write meets a full FIFO was
+  undecided in release 1.0, because no invariant related the writes of the flow
+  model to the credited reads. A rate group now states that relation and is
+  proved before the flow proof, under a third clock rule that follows from the
+  interface's clock ratio (one or two core edges after each fec edge). The
+  fault ``bad_ratio`` now gives its counterexample in 34 s, and two new faults
+  fail the rate group (Formal proofs of the FIFO crossings, run r24-formal).
+  The proofs joined CI.
+* Bench. The three replays of the model's cases became one run, so that the
+  runs ``smallstep`` and ``testmode`` fit in the sign-off's twelve. The
+  sign-off's mutation check now catches 30 of 30 on its own draw. ``make
+  bench``, CI and the sign-off read the same list. ``scan_clk`` has its period
+  of 10.0 ns in the design description (run r25-bench).
+* Reference model. The model raised the bad-packet event at the start of the
+  packet's slot. It now raises it at S + 8, as the interface and the RTL do, and
+  the flag case has a status packet exactly five slots before a bad packet, so
+  the golden run compares that message bit for bit (run r25-bench).
+* Views. Each corner's session also writes a shift-mode Liberty view
+  (``fde_engine.<corner>.shift.lib``) whose ``scan_clk`` pin carries the
+  insertion of all three trees through their root muxes. The Liberty check
+  compares these tables with the block's own timing in shift (run r28-views).
+* Abutment. ``make abutment`` runs the kit's DRC deck on three engines stacked
+  R0, MX, R0 and finds no marker at the seams that the copies apart do not show
+  (run r26-abutment).
+* M8 feeds. ``make feeds`` runs the sign-off's IR check at each offset of a
+  uniform 10 um M8 grid. Such a grid fails VDD at 2 to 5 um (worst 2.67% at 3.4
+  um), so the integration notes now require every engine to be fed at the
+  signed-off crossings in its own coordinates (run r27-feeds).
+
+Figures
+~~~~~~~
+
+Every figure of release 1.0 below stands unchanged in r29-release, except:
+
+==========================================  ==============================================
+Quantity                                    Measured in r29-release
+==========================================  ==============================================
+``make signoff``                            exit 0, 36 min 6 s
+sign-off                                    SIGNOFF PASS, 28 checks, lock check passed
+mutants                                     30 of 30 (100%), control 20 of 20
+coverage                                    100% lines, 99.68% branches
+FIFO proofs                                 56 of 56
+scan_clk insertion in shift, 10 ps slew     SS 262.9 to 304.7 ps, TT 203.0 to 231.5 ps,
+(view tables)                               FF 170.0 to 191.4 ps
+==========================================  ==============================================
+
+Open and weak
+~~~~~~~~~~~~~
+
+* The flow proof holds only under the third clock rule, which drops the traces
+  in which a fec edge shares a step with a core edge. ``bad_ratio`` finds its
+  trace only with the core's inputs steered, and ``outbuf_room_ahead`` plants
+  the same edit as ``outbuf_room_over`` in another group.
+* The parent must place its M8 straps for every engine as the integration notes
+  state. A uniform 10 um grid breaks the 2% limit, and the parent's own drop
+  with the uneven strap spacing at the engine boundaries is not analysed.
+* The abutment check runs on 5 um strips along the seams, because the deck did
+  not finish on a whole engine. That the strips hold every interaction rests on
+  the reach of the deck's rules (1 um at most, the latch-up rule aside), not on
+  a run. Engines side by side and an R0-only column were not checked.
+* The port arcs of the shift views (scan inputs, ``scan_en``, ``scan_out``) are
+  not compared by any check.
+* When a status packet four slots before a bad packet reports and clears the
+  event, no bench run compares the bad packet's own message.
+* Power and IR rest on typical-only macro views, the ECO stage adds 1,439
+  buffers for two endpoints, capture has no timing mode, and the Liberty check
+  does not compare the reset ports, as in release 1.0.
+
+Release 1.0
+-----------
 
 Release 1.0 of the Colymbus-FDE engine is the routed ASAP7 block of commit
 db0df24, built and checked by run r22-release: ``make signoff`` as one command on a
@@ -8,7 +95,7 @@ project's own scripts every one passed except the FIFO proofs, which stay open
 (below).
 
 Contents
---------
+~~~~~~~~
 
 * RTL of the engine (``rtl/``), with the four macro wrappers for the ASAP7
   fake SRAMs and regfiles, and the reference model (``model/``).
@@ -21,7 +108,7 @@ Contents
   notes with the pin table, the design review and these notes.
 
 Views
------
+~~~~~
 
 ``make views`` builds the hand-off views from the signed-off layout into
 ``build/fde_engine/views``. They are built, never committed.
@@ -58,7 +145,7 @@ Each check has a self-test on damaged views (``make check-views-self-test``),
 and each damage was seen to fail.
 
 Measured figures
-----------------
+~~~~~~~~~~~~~~~~
 
 All figures are from run r22-release. The README's table of targets gives the
 limit of each.
@@ -84,7 +171,7 @@ coverage, mutants                           100% lines, 99.35% branches, 93.3% c
 ==========================================  ==============================================
 
 Known misses
-------------
+~~~~~~~~~~~~
 
 * FIFO proofs, 49 of 51: the output FIFO's proof that no write meets a full
   FIFO under the flow model has an induction step that fails on a state with 30
@@ -93,7 +180,7 @@ Known misses
   stands in ``signoff/pending``.
 
 Weaknesses
-----------
+~~~~~~~~~~
 
 * Power and IR drop are estimates. The macros have a typical view only, and
   their power is the figure that the sign-off set-up states for each macro.

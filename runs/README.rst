@@ -205,6 +205,46 @@ against, written by ``signoff run --record``.
      - --
      - --
      - --
+   * - r24-formal
+     - FIFO proofs with the rate group: 56 of 56 checks, outbuf_flow proved, bad_ratio fails in 34 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - r25-bench
+     - bench folded into 12 runs, model's bad-packet event at S + 8: sign-off bench, coverage and mutants pass, 30 of 30 caught
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - r26-abutment
+     - kit DRC deck on three stacked engines (R0, MX, R0), 5 um strips at the seams: no new marker; self-test fails as it must
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - r27-feeds
+     - sign-off IR check at 14 M8 feed offsets: VDD fails at 2 to 5 um, worst 2.67% at 3.4 um; per-engine feed rule
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - r28-views
+     - shift-mode Liberty views with the scan_clk insertion tables; view checks and self-test pass
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Pictures
 --------

@@ -10,7 +10,7 @@ regfile macros, and scan in 16 chains.
 
 ![Standard cells by unit](runs/units.png)
 
-The routed engine of release 1.0 (run r22-release): 251.10 x 125.55 um, input on the
+The routed engine of release 1.0.1 (run r29-release): 251.10 x 125.55 um, input on the
 west edge, output on the east edge, tap, spectra and phase macros in two
 columns beside the per-bin and update logic. The gates are coloured by unit by
 connectivity, an estimate (runs/README.rst); the core_clk tree is drawn in
@@ -18,40 +18,41 @@ connectivity, an estimate (runs/README.rst); the core_clk tree is drawn in
 
 ## Status
 
-Release 1.0 is commit db0df24. Its release run r22-release, `make signoff` as one
-command on a clean clone of that commit (35 min 46 s), gave **SIGNOFF PASS** of the
-sign-off command (27 checks), so the engine is signed off by the sign-off
-command. Every own script of the project passes except one, which stays open in
-`signoff/pending` with its best figure:
+Release 1.0.1 is commit 201d734. Its release run r29-release, `make signoff` as
+one command on a clean clone of that commit (36 min 6 s, exit code 0), passed
+as a whole: the sign-off command gave **SIGNOFF PASS** (28 checks, the lock
+check among them), and every own script of the project passed. The engine is
+therefore signed off. `signoff/pending` is empty and has been removed.
 
-- `formal_fifo_proofs`: 49 of 51 FIFO checks pass. The output FIFO's proof that
-  no write meets a full FIFO fails its induction step on a state with 30 beats in
-  the FIFO and 7 credits at the fec half (closing it needs a rate invariant of
-  writes against credited reads), and the planted fault `bad_ratio` finds no
-  trace in 300 s. Three methods have been
-  tried (Formal proofs of the FIFO crossings, in tests/formal).
+Since release 1.0 (commit db0df24, run r22-release, which exited 2 on the FIFO
+proofs) the layout is unchanged: the signed-off DEF is byte for byte the same.
+What changed:
 
-The sign-off's mutation check of the release run passed at 93.3% with two
-survivors: a stuck step-code bit that matters only for step code 2, and an
-inverted test clock at the fe tree's root mux. After the release, commit
-f37cfa2 added the bench runs `smallstep` and `testmode`, which catch both on
-changed copies of the RTL. The sign-off takes at most 12 bench runs, so they
-run in `make bench` and CI but not in the sign-off's list, and its mutation
-check still reports the two survivors (run r23-bench).
+- The FIFO proofs pass, 56 of 56. A rate group of invariants closes the output
+  FIFO's flow proof, and the planted fault `bad_ratio` now gives its
+  counterexample in 34 s (run r24-formal). The proofs run in CI.
+- The bench runs in twelve runs, the sign-off's limit, with the runs
+  `smallstep` and `testmode` among them, so the sign-off's mutation check
+  catches 30 of 30 on its own draw. The reference model raises the bad-packet
+  event at S + 8, as the RTL does (run r25-bench).
+- Three engines stacked as the lane places them show no DRC marker at the seams
+  that the engine alone does not show (run r26-abutment, `make abutment`).
+- The sign-off's IR check over one 10 um pitch of the parent's M8 feeds fails
+  VDD at 2 to 5 um (worst 2.67% at 3.4 um), so the integration notes require
+  each engine to be fed at the signed-off crossings in its own coordinates (run
+  r27-feeds, `make feeds`).
+- The views carry the `scan_clk` insertion tables in a shift-mode Liberty view
+  per corner, and the Liberty check compares them (run r28-views).
 
-The hand-off views pass the project's view checks, and the release notes
-([doc/release_notes.rst](doc/release_notes.rst)) list the views, the figures and
-the known weaknesses. What changed to get here is in runs/: the macro clock
-pins became sinks of the tree builder (r16-route), the resets of another domain
-reach a FIFO half only through a synchronizer (r18-route), the ECO stage and the
-view checks joined `make signoff` (r20-signoff, r21-signoff), and the hold
-report and the reset arrivals of the views came with the release run. The
-engine is one flat level, so flat timing across a hierarchy does not arise.
+The release notes ([doc/release_notes.rst](doc/release_notes.rst)) list the
+views, the figures and the known weaknesses. What changed to get here is in
+runs/. The engine is one flat level, so flat timing across a hierarchy does not
+arise.
 
 ## Targets
 
-Figures from the release run r22-release, `make signoff` on a clean clone of commit
-db0df24: the sign-off command and the project's own scripts on the same
+Figures from the release run r29-release, `make signoff` on a clean clone of commit
+201d734: the sign-off command and the project's own scripts on the same
 layout.
 
 | Target | Limit | Measured | Source |
@@ -71,14 +72,15 @@ layout.
 | starting utilization | 56% | 55.67% of the fixed outline | own checks |
 | outline | 2:1, fixed at RTL freeze | core 242.46 x 121.23 um, die 251.10 x 125.55 um (31,526 um2) | sign-off, goals |
 | signals on M1 to M7 | M1 to M7 | M2 to M7 | flow settings, sign-off routing |
-| static IR drop per rail | at most 2% | 1.25% VDD, 1.28% VSS (8.97 mV) | sign-off, ir |
+| static IR drop per rail | at most 2% | 1.25% VDD, 1.28% VSS (8.97 mV) with the feeds of the integration notes; 2.67% VDD at the worst offset of a uniform 10 um M8 grid (r27-feeds) | sign-off, ir |
 | clock-pin slew at TT | at most 60 ps | 28.6 ps | sign-off, clocks |
 | DRC, LVS | no violation | 0, 0 | sign-off |
 | cells | about 50,000 (planned 100,000) | 78,111 at synthesis | sign-off, size |
 | scan | 16 chains | 16 chains of 1,079 to 1,080, all shifted | own checks |
-| mutants, coverage | 85%, 90% | 93.3% caught (28 of 30, 2 survivors); 100% lines, 99.35% branches | sign-off |
+| mutants, coverage | 85%, 90% | 100% caught (30 of 30); 100% lines, 99.68% branches | sign-off |
 | power at the workload | -- | 176.4 mW at TT (estimate: macros typical only) | sign-off, power |
-| views | LEF, Liberty, names | all pass; Liberty within 6 ps at SS, TT, FF | view checks |
+| views | LEF, Liberty, names | all pass; Liberty within 6 ps at SS, TT, FF, scan_clk tables in shift included | view checks |
+| FIFO proofs | every proof decided | 56 of 56 pass | own scripts, formal |
 
 Paths into and out of the macros are estimates, since the macros have a typical
 view only.
@@ -93,18 +95,21 @@ result; only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, unit benches, the whole top-level bench (`make bench`), the sign-off's bench, coverage, mutants, synthesis, the flow through global placement with the floorplan check and the early sign-off, and equivalence of the synthesized and placed netlists with the RTL |
+| `make ci` | the test command: model tests, unit benches, the whole top-level bench (`make bench`), the FIFO proofs, the sign-off's bench, coverage, mutants, synthesis, the flow through global placement with the floorplan check and the early sign-off, and equivalence of the synthesized and placed netlists with the RTL |
 | `make place` | synthesis, floorplan, scan swap, global placement and scan stitching |
 | `make final`, `make gds` | clock trees, routing, finishing and the merged GDS |
 | `make eco` | the ECO on the routed database (a pass-through where nothing is under its margins) |
-| `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode |
+| `make views` | the hand-off views: GDS, LEF, Liberty per corner in function and in shift, netlist, SPEF and the SDC of each mode |
 | `make signoff` | rebuilds everything, runs the sign-off command with its record, then the own checks, the equivalence of the signed-off netlist, the FIFO proofs and the view checks |
-| `make own-checks`, `make check-views`, `make formal` | the project's own scripts one by one (the FIFO proofs take about 13 minutes, outside CI) |
+| `make own-checks`, `make check-views`, `make formal` | the project's own scripts one by one (the FIFO proofs take about 10 minutes) |
+| `make abutment` | the kit's DRC deck on three engines stacked as the lane places them, with its self-test (about 30 minutes) |
+| `make feeds`, `make feeds-worst` | the sign-off's IR check at each offset of a uniform 10 um M8 grid, or at the worst one (about 20 minutes an offset) |
 | `make pictures` | the pictures of runs/ from the signed-off layout |
 
 `.ci/run` installs what CI needs and calls `make ci`, which runs its suites
-side by side on the cores that `nproc` reports (5 min 29 s for 9 suites on a clean clone of f37cfa2 with 15 cores, run
-r23-bench; 13 min 56 s on an earlier machine, run r14-ci). `build/` holds every result and is never committed.
+side by side on the cores that `nproc` reports (9 min 29 s for 10 suites on a
+clean clone of 201d734 with 15 cores and HOME empty, recorded in r29-release;
+13 min 56 s on an earlier machine, run r14-ci). `build/` holds every result and is never committed.
 
 ## Documents
 
@@ -117,7 +122,7 @@ r23-bench; 13 min 56 s on an earlier machine, run r14-ci). `build/` holds every 
   and what covers each.
 - [doc/integration.rst](doc/integration.rst): notes for the integration of the
   engine into the lane, with the pin table.
-- [doc/release_notes.rst](doc/release_notes.rst): release 1.0, its views,
-  figures, known misses and weaknesses.
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.0.1 and 1.0,
+  their views, figures, known misses and weaknesses.
 - [runs/](runs/): the table of runs and a record of each run that decided
   something.
