@@ -249,8 +249,8 @@ against, written by ``signoff run --record``.
 Pictures
 --------
 
-``units.png`` and ``clock_tree.png`` are generated files. ``make pictures RUN=r22-release``
-draws them (``scripts/pictures.py``) from the signed-off DEF of the release run r22-release,
+``units.png`` and ``clock_tree.png`` are generated files. ``make pictures RUN=r29-release``
+draws them (``scripts/pictures.py``) from the signed-off DEF of the release run r29-release,
 and they are copied here from ``build/fde_engine/pictures``.
 
 ``units.png`` shows the standard cells coloured by unit, with the routing hidden and the
