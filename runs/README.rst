@@ -245,6 +245,14 @@ against, written by ``signoff run --record``.
      - --
      - --
      - --
+   * - r29-release
+     - make signoff on a clean clone of 201d734 (release 1.0.1): SIGNOFF PASS, 28 checks; every own script passes, exit 0
+     - +33.5
+     - 0
+     - +12.6 (FF)
+     - 4 tracks (global)
+     - 0
+     - 14,461
 
 Pictures
 --------
