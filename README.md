@@ -44,6 +44,23 @@ What changed:
 - The views carry the `scan_clk` insertion tables in a shift-mode Liberty view
   per corner, and the Liberty check compares them (run r28-views).
 
+Open, with nothing failing (release notes, section Release 1.0.1):
+
+- The flow proof holds under a third clock rule drawn from the interface's
+  clock ratio, and `bad_ratio` finds its trace only with the core's inputs
+  steered (r24-formal).
+- The abutment check covers 5 um strips at the seams, since the kit's deck did
+  not finish on a whole engine; engines side by side were not checked
+  (r26-abutment).
+- The parent's own M8 drop under the per-engine feed rule is not analysed
+  (r27-feeds).
+- No check compares the port arcs of the shift views (r28-views), and no bench
+  run compares a bad packet's message when a status packet four slots earlier
+  clears the event (r25-bench).
+- Power and IR rest on typical-only macro views, the ECO stage adds 1,439
+  buffers for two endpoints, capture has no timing mode, and the Liberty check
+  does not compare the reset ports.
+
 The release notes ([doc/release_notes.rst](doc/release_notes.rst)) list the
 views, the figures and the known weaknesses. What changed to get here is in
 runs/. The engine is one flat level, so flat timing across a hierarchy does not
