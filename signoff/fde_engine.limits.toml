@@ -84,3 +84,11 @@ max = 257
 figure = "die_area_um2"
 min = 31525
 max = 31526
+
+[[goal]]
+figure = "power_mw"
+max = 170
+
+[[goal]]
+figure = "cell_area_um2"
+max = 14000
