@@ -61,10 +61,11 @@ export SETUP_SLACK_MARGIN = 5
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FDE_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(FDE_FLOW)/cts_post.tcl
-# The flow repairs hold on estimated wires, and 9.9 ps of it were lost to the routed extraction
-# in r10; sign-off then reads macro inputs up to 7.3 ps worse than the flow (run r12-correlation).
-# 18 ps covers both.
-export HOLD_SLACK_MARGIN = 18
+# Sign-off reads macro inputs up to 7.3 ps worse than the flow (run r12-correlation), so hold is
+# repaired to 8 ps. The 9.9 ps that the routed extraction took from the estimate in r10 are no
+# longer carried here: the ECO stage repairs the ends left under its margin on the extracted
+# layout. At 18 ps the trees and routing added 9,055 hold buffers, at 8 ps 3,678 (run r31-levers).
+export HOLD_SLACK_MARGIN = 8
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
