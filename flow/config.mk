@@ -24,9 +24,12 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Sequential and clock cells stay LVT, and DFFHQx4 has no scan twin. The platform assigns this
-# variable itself, so the project Makefile passes it on the command line.
-FDE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* \
+# Sequential and clock cells stay LVT, and DFFHQx4 has no scan twin. The platform bars the
+# fractional sizes (*xp*, *x1p*) to ease pin access; the repairs may use them, since the router
+# reached every pin of the hold cells (HB*xp67) and sizes that they chose with 0 violations (run
+# r31-levers). The platform assigns this variable itself, so the project Makefile passes it on
+# the command line.
+FDE_DONT_USE = DFFHQx4_* DFFLQx4_* \
   DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL \
   DHL*_ASAP7_75t_R DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_R DLL*_ASAP7_75t_SL \
   ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
