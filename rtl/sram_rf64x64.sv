@@ -10,13 +10,33 @@ module sram_rf64x64 (
   output logic [63:0] rdata
 );
 
+  logic write_clk;
+  logic read_clk;
+
+  // CLOCK GATES
+  // Each port is clocked only in cycles with an access, since its clock pin draws energy on every
+  // edge whatever the port's enable. The macro holds no scan state, so shift leaves it gated.
+  clock_gate u_write_gate (
+    .clk     (wclk),
+    .enable  (we),
+    .scan_en (1'b0),
+    .gclk    (write_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk     (rclk),
+    .enable  (re),
+    .scan_en (1'b0),
+    .gclk    (read_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .wclk      (wclk),
+    .wclk      (write_clk),
     .wen_in    (we),
     .waddr_in  (waddr),
     .wdata_in  (wdata),
     .wmask_in  ({64{1'b1}}),
-    .rclk      (rclk),
+    .rclk      (read_clk),
     .ren_in    (re),
     .raddr_in  (raddr),
     .rdata_out (rdata)

@@ -12,14 +12,25 @@ module sram_sp64x28 (
 
   logic       ce;
   logic       we;
+  logic       gated_clk;
   logic [5:0] addr;
 
   assign ce   = rd_req || wr_req;
   assign we   = wr_req;
   assign addr = wr_req ? wr_addr : rd_addr;
 
-  fakeram7_64x28 u_macro (
+  // CLOCK GATE
+  // The macro is clocked only in cycles with an access, since its clock pin draws energy on
+  // every edge whatever the chip enable. It holds no scan state, so shift leaves it gated.
+  clock_gate u_clock_gate (
     .clk     (clk),
+    .enable  (ce),
+    .scan_en (1'b0),
+    .gclk    (gated_clk)
+  );
+
+  fakeram7_64x28 u_macro (
+    .clk     (gated_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -17,12 +17,12 @@ miss() { failed=$((failed + 1)); echo "FAIL $1"; }
 
 # FILE LISTS
 inbuf_files=(
-  "$rtl/fde_pkg.sv" "$rtl/sync_cell.sv" "$rtl/reset_sync.sv"
+  "$rtl/fde_pkg.sv" "$tests/models/asap7_cells.sv" "$rtl/clock_gate.sv" "$rtl/sync_cell.sv" "$rtl/reset_sync.sv"
   "$rtl/mem/fakeregfile_64x64.sv" "$rtl/sram_rf64x64.sv" "$rtl/fde_inbuf.sv"
   "$tests/ctl/inbuf_tb.sv"
 )
 outbuf_files=(
-  "$rtl/sync_cell.sv" "$rtl/reset_sync.sv"
+  "$tests/models/asap7_cells.sv" "$rtl/clock_gate.sv" "$rtl/sync_cell.sv" "$rtl/reset_sync.sv"
   "$rtl/mem/fakeregfile_32x46.sv" "$rtl/sram_rf32x46.sv" "$rtl/fde_outbuf.sv"
   "$tests/ctl/outbuf_tb.sv"
 )

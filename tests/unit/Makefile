@@ -13,6 +13,7 @@ DP_RTL   := $(XFORM_COMMON) $(RTL)/fde_dif_stage.sv $(RTL)/fde_dit_stage.sv $(RT
             $(RTL)/fde_ifft.sv $(RTL)/fde_bin.sv $(RTL)/fde_discard.sv $(RTL)/fde_slicer.sv \
             $(RTL)/fde_errbuf.sv $(RTL)/fde_lms.sv $(RTL)/fde_datapath.sv \
             $(RTL)/sram_sp64x28.sv $(RTL)/sram_sp128x64.sv $(RTL)/sram_rf32x46.sv \
+            $(RTL)/clock_gate.sv ../models/asap7_cells.sv \
             $(RTL)/mem/fakeram7_64x28.sv $(RTL)/mem/fakeram7_128x64.sv $(RTL)/mem/fakeregfile_32x46.sv
 
 VFLAGS := --binary --timing --assert -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style
@@ -38,7 +39,8 @@ $(WORK)/bin/ifft/Vifft_tb: $(IFFT_RTL) ifft_tb.sv
 	$(VERILATOR) $(VFLAGS) --top-module ifft_tb -Mdir $(WORK)/bin/ifft $(IFFT_RTL) ifft_tb.sv
 
 # random initial state, so that error-path flops that miss the reset start unknown
-SRAM_RTL := $(RTL)/sram_sp64x28.sv $(RTL)/sram_rf32x46.sv $(RTL)/mem/fakeram7_64x28.sv $(RTL)/mem/fakeregfile_32x46.sv
+SRAM_RTL := $(RTL)/sram_sp64x28.sv $(RTL)/sram_rf32x46.sv $(RTL)/clock_gate.sv ../models/asap7_cells.sv \
+            $(RTL)/mem/fakeram7_64x28.sv $(RTL)/mem/fakeregfile_32x46.sv
 
 $(WORK)/bin/sram/Vsram_assert_tb: $(SRAM_RTL) sram_assert_tb.sv
 	mkdir -p $(@D)
