@@ -475,6 +475,27 @@ own-checks:
 	done; \
 	exit $$failed
 
+# BREAKDOWN
+# Power and standard-cell area of the signed-off layout by class, and the hold buffers by the
+# path that they sit on, from the sign-off's power results of the same build. The classes must
+# add up to the sign-off's power_mw and cell_area_um2. The self-test damages copies of the inputs.
+BREAKDOWN_DIR ?= $(B)/breakdown
+SIGNOFF_DIR ?= $(BUILD)/signoff/fde_engine
+BREAKDOWN = $(PYTHON) scripts/breakdown.py --netlist $(ECO_DIR)/fde_engine.v --lef $(CELL_LEFS) $(MACRO_LEFS) \
+  --hold-name '$(PNR_HOLD_NAME)' \
+  --stages place=$(B)/place/fde_engine.def cts=$(B)/cts/fde_engine.def route=$(B)/route/fde_engine.def \
+  final=$(B)/final/fde_engine.def eco=$(ECO_DIR)/fde_engine.def \
+  --power $(SIGNOFF_DIR)/power/instances.tsv --report $(SIGNOFF_DIR)/report.json \
+  --macro-libs $(sort $(wildcard $(SIGNOFF_DIR)/power/macro*.lib)) --activity $(SIGNOFF_DIR)/activity/activity.tcl \
+  --limits signoff/fde_engine.limits.toml
+.PHONY: breakdown breakdown-self-test
+breakdown:
+	mkdir -p $(BREAKDOWN_DIR)
+	$(BREAKDOWN) --out $(BREAKDOWN_DIR)/report.txt
+
+breakdown-self-test:
+	$(BREAKDOWN) --self-test --work $(BREAKDOWN_DIR)/self-test
+
 # PICTURES
 # Standard cells by unit and the core_clk tree, from the routed DEF. RUN names the run in the
 # titles.

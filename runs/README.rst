@@ -253,6 +253,14 @@ against, written by ``signoff run --record``.
      - 4 tracks (global)
      - 0
      - 14,461
+   * - r30-baseline
+     - power and area of r29-release by class: macro clock pins 67.9 of 176.4 mW, hold buffers on scan hops 671 um2
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 14,461
 
 Pictures
 --------
