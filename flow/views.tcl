@@ -92,6 +92,10 @@ set path_pins {}
 set free_nets {}
 foreach gate $gates {
   set pin [get_pins -of_objects $gate -filter "lib_pin_name==SE"]
+
+  # The macros' gates have SE tied low, so they pass edges on their enable alone.
+  set tie [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {$tie ne "" && [string match TIELO* [get_property [get_cells -of_objects $tie] ref_name]]} continue
   set links {}
   while 1 {
     lappend path_pins [get_full_name $pin]
