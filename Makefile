@@ -81,7 +81,7 @@ $(B)/place/fde_engine.def: $(B)/place/inputs.sha
 	$(call WRITE_DEF,$(B)/place/fde_engine.odb,$@)
 
 # CLOCK TREE
-CTS_FILES = $(B)/place/fde_engine.def $(CONFIG) flow/cts_pre.tcl flow/cts_post.tcl flow/modes.tcl $(SDC_FUNC) $(SDC_SHIFT)
+CTS_FILES = $(B)/place/fde_engine.def $(CONFIG) flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl flow/modes.tcl $(SDC_FUNC) $(SDC_SHIFT)
 $(eval $(call digest,cts,$(CTS_FILES),,$(B)/place/fde_engine.def))
 cts: $(B)/cts/fde_engine.odb
 $(B)/cts/fde_engine.odb: $(B)/cts/inputs.sha

@@ -437,6 +437,15 @@ and stitched by location after the first global placement, chains balanced to
 within 5%. A chain that moves from one clock tree to another gets a lockup latch
 (DLLx1) at the hop. ``scan_out`` is ANDed with ``test_mode``.
 
+Once the clock trees are built, the chains are stitched again in the same tree
+order and with the same lengths. The leaf buffers of each tree follow a
+serpentine by location, and the flops of one leaf follow each other nearest
+first, so consecutive flops share a leaf net except where a chain passes to the
+next leaf. A shift hop then sees no skew beyond its own leaf net, and the hold
+repair pads far fewer of them than in the order by location alone. Hops that
+an LVT flop launches have the least hold slack at FF, and the repair after
+global routing still pads many of them.
+
 Floorplan and power
 -------------------
 

@@ -32,6 +32,11 @@ foreach port {core_clk fe_clk fec_clk} {
   puts "cts: $port trunk from [$mux getName] through [llength $trunk] nets: $trunk"
 }
 
+# SCAN ORDER
+# The chains are stitched again by leaf of the finished trees. This comes before the constraints
+# are read again, so that they find the new lockup latches.
+source $::env(FDE_FLOW)/scan_order.tcl
+
 # CONSTRAINTS
 # Read again, so that port budgets follow the trees.
 set ::clock_tree_built 1
@@ -44,3 +49,12 @@ detailed_placement
 check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min
+
+# PORT BUFFERS
+# The new scan_out port buffers were held through the repair above, as after placement, and
+# later repair may size them like any other cell.
+foreach inst [$block getInsts] {
+  if {[string match "scan_out_buffer_*" [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
