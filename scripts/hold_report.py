@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import shutil
 import subprocess
@@ -72,7 +73,8 @@ def report(args):
              if master not in blocks and not PHYSICAL.match(master)}
     cell_area = sum(area(sizes, master) for master in cells.values())
     hold = {name: master for name, master in cells.items() if hold_name.fullmatch(name)}
-    odd = sorted({master for master in hold.values() if not master.startswith("BUF")})
+    # The repair takes plain buffers or the kit's hold cells (HB*), which are buffers too.
+    odd = sorted({master for master in hold.values() if not master.startswith(("BUF", "HB"))})
     if odd:
         misses.append(f"hold-repair names on cells that are no buffers: {' '.join(odd)}")
     hold_area = sum(area(sizes, master) for master in hold.values())
@@ -109,8 +111,8 @@ def report(args):
 
 # SELF TEST
 # Each damaged copy of the inputs must fail the report for its own reason: a negative TT hold
-# slack, a timing log without its hold figures, a routed layout with three times its hold
-# buffers, and a stage whose repair log has lost its count.
+# slack, a timing log without its hold figures, a routed layout whose hold buffers are copied
+# until they take twice the area limit, and a stage whose repair log has lost its count.
 def self_test(args):
     work = Path(tempfile.mkdtemp(prefix="hold_report_"))
     timings = dict(entry.split("=", 1) for entry in args.timing)
@@ -145,16 +147,29 @@ def self_test(args):
     results.append(run("timing log without hold figures", r"no hold figures of mode shift",
                        timing={**timings, "shift": str(missing)}))
 
-    tripled = work / "tripled.def"
+    tripled = work / "copied.def"
     hold_name = re.compile(args.hold_name)
-    names = set(read_components(final_def))
+    components = read_components(final_def)
+    names = set(components)
+
+    # With k copies of each hold buffer its share is (1 + k) H / (T + k H); k is the least that
+    # reaches twice the limit.
+    sizes, _, blocks = read_lef(args.lef)
+    cells = {name: master for name, master in components.items()
+             if master not in blocks and not PHYSICAL.match(master)}
+    total = sum(area(sizes, master) for master in cells.values())
+    held = sum(area(sizes, master) for name, master in cells.items() if hold_name.fullmatch(name))
+    if held <= 0:
+        sys.exit("self-test: the routed layout has no hold buffers to copy")
+    share = 2 * args.hold_limit_pct / 100
+    per_buffer = max(2, math.ceil((share * total - held) / (held * (1 - share))))
     copies = 0
     with open(final_def) as source, open(tripled, "w") as target:
         for line in source:
             target.write(line)
             match = re.match(r"^(\s*-\s+)(\S+)(\s.*)$", line, re.S)
             if match and hold_name.fullmatch(match.group(2)):
-                for _ in range(2):
+                for _ in range(per_buffer):
                     copies += 1
                     copy = f"{match.group(2)}{90_000_000 + copies}"
                     if copy in names or not hold_name.fullmatch(copy):
@@ -164,7 +179,7 @@ def self_test(args):
     text = tripled.read_text()
     declared = int(re.search(r"^COMPONENTS\s+(\d+)", text, re.M).group(1))
     tripled.write_text(re.sub(r"^COMPONENTS\s+\d+", f"COMPONENTS {declared + copies}", text, count=1, flags=re.M))
-    results.append(run("three times the hold buffers", r"^MISS hold buffers [\d.]+% of standard-cell area",
+    results.append(run(f"hold buffers copied {per_buffer} times", r"^MISS hold buffers [\d.]+% of standard-cell area",
                        stage_defs=stages[:-1] + [(final_stage, str(tripled))]))
 
     first = next(stage for stage, _ in stages if stage in logs)
