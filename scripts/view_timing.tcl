@@ -53,7 +53,14 @@ proc clock_figures {side slew label} {
   foreach clock [all_clocks] {
     set name [get_name $clock]
     if {$side eq "block"} {
-      set sinks [all_registers -clock $clock -clock_pins]
+      # The lockup latches carry shift data alone, and the functional timing model leaves them
+      # out of its clock tree tables (run r31-levers), so the functional clocks leave them out
+      # too. scan_clk keeps them.
+      set sinks {}
+      foreach pin [all_registers -clock $clock -clock_pins] {
+        if {$name ne "scan_clk" && [string match scan_lockup_* [get_name [get_cells -of_objects $pin]]]} continue
+        lappend sinks $pin
+      }
       if {![llength $sinks]} continue
       set late [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin arrival_max_rise}]]
       set early [tcl::mathfunc::min {*}[lmap pin $sinks {get_property $pin arrival_min_rise}]]
