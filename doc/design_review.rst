@@ -234,3 +234,76 @@ scheme that SR-1 left in place.
        port's own clock edge; the random-start reset run ``random_start``. The
        one-cycle lead of a cleared pointer over the flush is argued from equal
        synchronizer depths; the simulations have no metastability.
+
+Third review
+------------
+
+The changes of release 1.1 (the macro clock gates, the hold repair margins and
+the scan order after the trees) were read in the same way, against the
+requirements and the changed plan only. The reading showed six cases. Two were
+faults of the design's text only, since the RTL or the flow already did what the
+fix asks; the others are covered by the checks named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - TR-1
+     - The plan let the error-path clock gate follow its enable alone, which is
+       0 during a core reset, so the error path would never take its
+       synchronous reset, and a tap write request frozen at 1 would rewrite a
+       stale word through the ungated tap port.
+     - high (text only)
+     - The RTL already holds the gate's enable at 1 in reset and until the
+       default taps are written, and ``scan_en`` opens it in shift; the plan
+       now says so.
+     - Bench run ``resets_core`` (the core reset at 22 positions and from an
+       adapting state, with the default taps checked after it); the four-state
+       reset simulation of the RTL and of the routed netlist (own checks).
+   * - TR-2
+     - The plan said that the macros stay gated in shift. With the gates' scan
+       enable tied low, each gate follows the request that the shifted bits
+       give, so the macros are clocked at random in shift.
+     - medium
+     - The text now says so. The macros hold no scan state, so their contents
+       are lost in shift as before; the wrappers' assertions are not in the
+       netlist that the shift simulation runs.
+     - Scan shift simulation through every chain of the routed netlist (own
+       checks); bench run ``testmode`` on the RTL.
+   * - TR-3
+     - The ECO stage pads to 8 ps on its own extraction, and sign-off reads
+       macro inputs up to 7.3 ps worse, which leaves 0.7 ps if the pads' own
+       routing loses more.
+     - medium
+     - Each ECO round routes, extracts again and is taken back if it loses, so
+       the 8 ps hold on the extraction of the routed pads. On variant v6 of run
+       r31-levers the ECO read +8.15 ps at FF and sign-off +6.9 ps at a
+       spectra macro input.
+     - The sign-off's slack check in every release run.
+   * - TR-4
+     - The clock tree figures of the plan came from run r17-route, before the
+       macro clock gates, so the gates' delay at the macro pins was not
+       measured.
+     - medium
+     - The budget table is measured again on the release run with the gates.
+     - Own checks (``timing_ss_func``): skew and insertion over every sink.
+   * - TR-5
+     - The stages of the fec_clk column of the budget table added to 220.4 ps
+       against a total of 249.2 ps.
+     - low
+     - The table is measured again from the stage-by-stage path of the latest
+       sink of the release run.
+     - Own checks (``timing_ss_func``).
+   * - TR-6
+     - The plan did not say whether a clock gate's own clock pin is a sink of
+       the skew limit.
+     - low
+     - A gate's clock pin belongs to the clock path; skew and insertion are
+       counted at the registers and macro pins behind it, in the own checks and
+       in the Liberty view check alike.
+     - Own checks; Liberty view check.

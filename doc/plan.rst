@@ -345,6 +345,16 @@ output buffer      fakeregfile_32x46    1      one beat a word: data, sob and st
                                                write core_clk, read fec_clk
 =================  ===================  =====  ============================================
 
+Each macro clock pin has its own clock gate in the macro's wrapper, enabled by
+that port's request (a read or a write for the single-port macros, the port's
+enable for the regfiles). The macro views charge their clock-pin energy on
+every edge, whatever the chip or port enable, and that energy was 70.6 mW of
+the 176.44 mW of run r29-release. With the gates the macros take the edges of
+their accesses only. The macros hold no scan state, so the gates' scan enable
+is tied low. In shift each gate then follows the request that the shifted bits
+happen to give, as the macros' enables did before, and the macros' contents are
+lost as before.
+
 Write masks of the regfiles are tied to all ones. Each macro has a behavioural
 model written from its LEF pins (``rtl/mem/``), in which a read in the cycle of
 a write to the same address returns the old word. The single-port wrappers
@@ -397,9 +407,10 @@ counted over every register, latch and macro clock pin, write clocks included.
 Each clock enters through a port buffer and its root mux beside the port, and
 the tree builder drives one trunk from a buffer beside the mux to the centre of
 the clock's sinks, where the branches start. The trunk nets have double width
-and spacing. The macro clock pins are sinks of the builder like the registers.
-A macro pin loads its leaf with 25 fF, as much as fifty flops, so the builder
-gives most macros a leaf buffer of their own. The budget below, in ps of late
+and spacing. The macro clock gates are sinks of the builder like the registers,
+and each drives its one macro pin, so a macro pin arrives one gate delay after
+the gate's input. The builder counts that delay when it balances the gates
+against the registers. The budget below, in ps of late
 arrival at SS, holds every stage of the latest sink of each tree. The measured
 column is the routed layout of run r17-route (own checks, ``timing_ss_func``).
 
@@ -422,11 +433,30 @@ builder's own estimate, which the builder's bound of 50 ps allows for.
 
 Flops are LVT and the clock buffers SLVT. With LVT buffers the core tree reached
 395.6 ps at its latest sink at SS (own checks of run r05-signoff's layout),
-and the few hundred clock buffers cost little of the 28% SLVT budget. The only
-clock gate in the datapath stops the
+and the few hundred clock buffers cost little of the 28% SLVT budget. Besides
+the macros' gates, one clock gate in the datapath stops the
 error path (error memory control, error FFT and update) while no block in flight
 adapts; it opens when a block with a nonzero step code is admitted and closes
-after the last such block has written its taps.
+after the last such block has written its taps. It is open during the core
+reset and until the default taps are written, so the error path takes its
+synchronous reset, and ``scan_en`` holds it open in shift. A clock gate's own
+clock pin belongs to the clock path; the skew and insertion above are counted
+at the registers and macro pins behind it.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired at the slow and fast corners in both modes from the tree
+onwards, to 8 ps, because the sign-off reads macro inputs up to 7.3 ps worse
+than the flow (run r12-correlation). The routed extraction took another 9.9 ps
+from the flow's estimate in run r10, which the flow no longer carries as
+margin. Instead the ECO stage times SS, TT and FF in both modes on its
+extraction of the routed layout and pads only the ends under 8 ps there. The
+repairs use the kit's hold cells (HB1xp67 to HB4xp67) and the fractional sizes
+that the platform bars by default, since the router reaches their pins with no
+violation. In the baseline of run r30-baseline, 9,080 of the 10,494 hold
+buffers sat on scan hops in shift within one tree, 708 on macro inputs and 211
+on the tap read-modify-write.
 
 Test
 ----
