@@ -3,11 +3,11 @@ Integration notes
 
 The engine is one flat hard block, ``fde_engine``, placed 36 times per lane.
 These notes give what the lane's integration needs beyond the interface
-specification. Every figure is from the release run r22-release, read from its
-views, its routed layout, the sign-off reports and the own checks, unless a
-section names another run. The release run r29-release of release 1.0.1 built
-the same layout (its DEF is byte for byte that of r22-release) and gave the
-same figures.
+specification. Every figure is from the release run r32-release of release
+1.1, read from its views, its routed layout, the sign-off reports and the own
+checks, unless a section names another run. Release 1.1 kept the pins, the
+outline and the power grid of release 1.0.1 (runs r22-release and r29-release)
+and changed the rest of the layout.
 
 Outline and abutment
 --------------------
@@ -36,40 +36,43 @@ routing over block   M8 and M9, beside the parent's M8 supply straps
 Two engines abut die edge to die edge with no halo, since the margins inside
 each die keep the cells apart. The margins are not empty, though:
 
-* North: nothing of the block lies above about 123.41 um (the ends of the M5
-  straps, with the M7 straps and the top M1/M2 rail ending at 123.399 um), so
-  about 2.1 um below the edge stay free.
-* South: the router took 77 signal nets into the margin on M2 to M7, with wire
-  centrelines down to 0.348 um above the edge (M4 and M5) and drawn shapes down
-  to 0.325 um (M5, run r26-abutment). The M7 straps start at 2.151 um.
+* North: the router took one signal net into the margin on M4 to M7, with
+  drawn shapes reaching to 1.723 um below the edge (M5). Everything else ends
+  by about 123.41 um (the ends of the M5 straps, with the M7 straps and the top
+  M1/M2 rail ending at 123.399 um), so 1.7 um below the edge stay free.
+* South: the router took 76 signal nets into the margin on M2 to M7, with wire
+  centrelines down to 0.208 um above the edge (M6 and M7) and drawn shapes down
+  to 0.181 um (M7). The M7 straps start at 2.151 um.
 * West and east: the pin wires run out to the die edge on M4, and other signal
   wires reach into both margins.
 
 The column alternates the engines in R0 and MX, so two engines meet either
 north edge to north edge or south edge to south edge. Between two north edges
-4.27 um stay free on every layer, and between two south edges 0.650 um, which
-the M5 wire ends of both engines set (M4 and V4 0.672 um). A block other than
-an engine that abuts the south edge must keep its own shapes the layer's
-spacing away from the engine's shapes 0.325 um inside that edge. The sign-off
-covers the block in R0 only.
+3.446 um stay free on every layer, and between two south edges 0.362 um, which
+the M7 wires of both engines set (M6 and V6 0.384 um). A block other than an
+engine that abuts the south edge must keep its own shapes the layer's spacing
+away from the engine's shapes 0.181 um inside that edge. The sign-off covers
+the block in R0 only.
 
-Run r26-abutment checked the abutment with the kit's DRC deck (the flow's
-ASAP7 KLayout deck, on one thread). Three copies of the r22-release GDS were
-stacked as the column places them, R0 from 0 to 125.55 um, MX from 125.55 to
-251.10 um and R0 from 251.10 to 376.65 um. The deck ran on every shape within
-5 um of the two seams, each kept whole, and on the same strips with the copies
-50 um apart, which give the engine's own markers. Both runs reported the same
-24,696 markers in 16 rules, none of them caused by the abutment. The strips
-are used because on the whole engine the deck had run 43 of its 266 outputs
-after 41 minutes. No rule of the deck reaches more than 1 um across a
-seam, except the latch-up rule, which can only lose markers when a
-neighbour's taps come near. ``make abutment`` repeats the check and fails on
-any marker that the copies apart do not show. Its self-test moves the middle
-copy 0.63 um north, so that its M5 wire ends come within 20 nm of those of the
-top copy, and must see new markers. A move of half a placement site leaves the
-nearest shapes of two engines at least 0.515 um apart, out of the reach of
-every rule on the block's layers, and a run with the middle copy moved half a
-site across and half a site up showed no new marker.
+The abutment is checked with the kit's DRC deck (the flow's ASAP7 KLayout
+deck, on one thread) by ``make abutment``, set up in run r26-abutment and run
+again on the GDS of r32-release. Three copies of the GDS are stacked as the
+column places them, R0 from 0 to 125.55 um, MX from 125.55 to 251.10 um and R0
+from 251.10 to 376.65 um. The deck runs on every shape within 5 um of the two
+seams, each kept whole, and on the same strips with the copies 50 um apart,
+which give the engine's own markers. On the 1.1 GDS both runs reported the same
+24,524 markers in 13 rules, none of them caused by the abutment. The strips are
+used because on the whole engine the deck had run 43 of its 266 outputs after
+41 minutes (r26-abutment). No rule of the deck reaches more than 1 um across a
+seam, except the latch-up rule, which can only lose markers when a neighbour's
+taps come near. The check fails on any marker that the copies apart do not
+show. Its self-test moves the middle copy 0.63 um north, so that the signal
+wires in the south margins of the middle and the top copy come within spacing
+of each other, and must see new markers. On the 1.1 GDS it saw 16 new markers
+in 7 rules (M4, M6 and V3 to V6). In r26-abutment, on the 1.0 layout, a run
+with the middle copy moved half a placement site across and half a site up
+showed no new marker. That run was not repeated on the 1.1 layout, where such a
+move leaves the nearest shapes of two engines 0.227 um apart.
 
 No supply strap crosses the north or south edge. The vertical straps of the
 block stop inside the core: M7 from 2.151 to 123.399 um and the core M5 straps
@@ -96,7 +99,9 @@ Every signal pin sits on M4 at the west or east edge, at a pitch of two M4
 tracks (0.096 um), in groups 1.056 um apart. The clock pins come first, nearest
 the height of the core's centre where the trees start. ``scan_in`` and
 ``scan_out`` alternate bit by bit, so each of the two buses has a pitch of
-0.192 um. The parent reaches the pins on M4 from outside the die edge.
+0.192 um. The parent reaches the pins on M4 from outside the die edge. The
+table was written from the LEF view of r22-release. The pins did not move in
+release 1.1, and the view check of r32-release writes the same table.
 
 .. include:: pins.rst
 
@@ -113,17 +118,18 @@ drop changes and must be analysed again. The drops of the block and the parent
 add, so the parent's own budget is what remains of 2% after the block's figure
 in the README.
 
-The figures of the release run r22-release give that share:
+The figures of the release run r32-release give that share:
 
-* The block draws 176 mW at TT in the workload run, macros included, so about
-  0.25 A flows in VDD and out of VSS at 0.70 V.
+* The block draws 153 mW at TT in the workload run, macros included, so about
+  0.22 A flows in VDD and out of VSS at 0.70 V.
 * The 10 um M8 pitch crosses the 45 M7 straps of each net at 585 VDD and 540
-  VSS feed points, about 0.43 mA a feed on average on VDD. The largest current in one
-  segment of the block's grid is 4.7 mA, at the strap beside a tap regfile.
-* The block's own drop with ideal feeds is 8.73 mV on VDD (1.25%) and 8.97 mV
-  on VSS (1.28%), at the update's tap regfile near the south edge.
+  VSS feed points, about 0.37 mA a feed on average on VDD. The largest current
+  in one segment of the block's grid is 4.4 mA, in the M7 strap over a tap
+  regfile of the update.
+* The block's own drop with ideal feeds is 8.20 mV on VDD (1.17%) and 8.42 mV
+  on VSS (1.20%), at the update's tap regfile near the south edge.
 * Of the 14 mV that 2% allows, the parent's grid may therefore drop about
-  5.0 mV per rail (0.72%) between its bumps and the feed points over the
+  5.5 mV per rail (0.79%) between its bumps and the feed points over the
   engine, all 36 engines of a lane drawing at once. A coarser M8 pitch lengthens
   the M7 path to the farthest cell and raises the block's share: at 20 um per
   net, the first layout read 6.2% (Colymbus-FDE engine plan, section Floorplan
@@ -159,24 +165,31 @@ A uniform 10 um grid over the column is not allowed. The engine pitch of
 125.55 um is not a multiple of 10 um, so such a grid meets each engine at
 another offset. With 36 engines, alternately flipped, the offsets that the
 engines in R0 see leave no gap wider than 1.1 um within the pitch, and neither
-do those of the engines in MX, wherever the grid starts. We ran the sign-off's
-IR check with feeds at VDD offsets of 0 to 9 um in 1 um steps and at 2.15, 3.4,
-7.15 and 8.4 um, VSS always 5 um above VDD (run r27-feeds). An engine in MX sees
+do those of the engines in MX, wherever the grid starts (run r27-feeds). We ran
+the sign-off's IR check on the layout of r32-release with feeds at VDD offsets
+of 0, 2, 3.4, 4, 5 and 7.15 um, VSS always 5 um above VDD. An engine in MX sees
 the same kind of grid in its own coordinates at another offset, so the sweep
 covers both orientations.
 
-* The worst offset measured is VDD at 3.4 um. The last VDD feed of each strap
-  is then at 113.4 um, 10 um below the end of the strap, and the sign-off reads
-  2.67% (18.7 mV) on VDD at a discard memory next to the north edge, a fail
-  against the 2% limit.
-* VDD also fails at 2, 2.15, 4 and 5 um (2.08% to 2.46%). VSS passes at every
-  offset measured, at worst 1.86% (13.0 mV) at 7.15 um.
+* Every offset measured passes the 2% limit. The worst is VDD at 3.4 um. The
+  last VDD feed of each strap is then at 113.4 um, 10 um below the end of the
+  strap, and the sign-off reads 1.95% (13.7 mV) on VDD at a phase memory of the
+  per-bin stage next to the north edge.
+* VDD reads 1.13% to 1.82% at the other offsets. VSS reads at worst 1.74%
+  (12.2 mV), at 7.15 um.
 * Every offset measured other than the signed-off one takes more than the
-  block's share of 1.28% on at least one rail.
+  block's share of 1.20% on at least one rail.
 
-VDD fails at 3.4, 4 and 5 um, which span 1.6 um with the same 12 feeds a strap,
-and we take the offsets between them to fail too. Some engine in each
-orientation then lands in that range, whatever the start of a uniform grid.
+VDD reads 1.57% to 1.95% at 3.4, 4 and 5 um, which span 1.6 um with the same
+12 feeds a strap, and we take the offsets between them to exceed the block's
+share too. Some engine in each orientation then lands in that range, whatever
+the start of a uniform grid, and the parent's share above does not hold for it.
+
+Only these six offsets were run again for release 1.1. The sweep of r27-feeds,
+on the layout of release 1.0, also covered 1, 2.15, 3, 6, 7, 8, 8.4 and 9 um
+and found VDD over the 2% limit at 2, 2.15, 3.4, 4 and 5 um (at worst 2.67% at
+3.4 um). Whatever is known of the offsets not run again rests on r27-feeds
+alone.
 
 Clocks
 ------
@@ -189,18 +202,18 @@ trees. The insertion delays of the routed block, in ps:
 Clock      Corner  Mean at the   Latest sink  Earliest sink  Liberty tree path,
                    registers                                 min / max
 =========  ======  ============  ===========  =============  ==================
-core_clk   SS      295.3         323.2        300.9          271.9 / 302.5
-core_clk   TT      224.9         244.4        227.3          209.0 / 230.2
-core_clk   FF      186.3         201.2        187.1          174.5 / 190.5
-fe_clk     SS      136.9         156.1        147.6          128.9 / 137.8
-fe_clk     TT      102.9         117.0        110.2          97.7 / 105.1
-fe_clk     FF      84.5          95.6         89.8           80.6 / 87.3
-fec_clk    SS      229.1         252.3        239.1          215.5 / 235.4
-fec_clk    TT      178.5         197.4        183.6          167.2 / 185.8
-fec_clk    FF      150.6         167.2        153.1          140.6 / 158.3
-scan_clk   SS      296.5         --           --             --
-scan_clk   TT      225.4         --           --             --
-scan_clk   FF      186.6         --           --             --
+core_clk   SS      288.4         318.6        298.9          267.8 / 298.2
+core_clk   TT      222.3         243.5        230.0          208.1 / 229.5
+core_clk   FF      185.9         203.0        191.0          174.6 / 192.3
+fe_clk     SS      161.7         174.1        170.7          151.3 / 160.9
+fe_clk     TT      121.6         130.9        128.3          115.1 / 122.3
+fe_clk     FF      99.6          107.6        103.6          94.8 / 101.4
+fec_clk    SS      241.4         258.7        253.0          228.9 / 241.7
+fec_clk    TT      189.2         201.1        197.3          179.1 / 189.4
+fec_clk    FF      160.5         169.7        164.7          150.6 / 160.7
+scan_clk   SS      290.3         --           --             --
+scan_clk   TT      223.2         --           --             --
+scan_clk   FF      186.4         --           --             --
 =========  ======  ============  ===========  =============  ==================
 
 * Mean at the registers: the sign-off's ``clock_arrival`` figures, midway
@@ -209,14 +222,15 @@ scan_clk   FF      186.6         --           --             --
   functional mode and ``scan_clk`` from shift.
 * Latest and earliest sink: the own timing checks (``timing_ss_func``,
   ``timing_tt_func``, ``timing_ff_func``), late arrival over every register,
-  latch and macro clock pin. The latest fe_clk sink is the write clock of an
-  input regfile, and the registers alone reach 150.1 ps at SS. The own checks
-  measure no tree in shift.
+  latch and macro clock pin. Each of the 26 clock pins of the macros sits
+  behind a clock gate of its own. The latest fe_clk sink is a register of the
+  input buffer (174.1 ps at SS), and the write clocks of the input regfiles
+  follow at 173.2 and 172.5 ps. The own checks measure no tree in shift.
 * Liberty tree path: ``min_clock_tree_path`` and ``max_clock_tree_path`` of
   the clock pin in ``fde_engine.{slow,typical,fast}.lib``, rising edge, at an
-  input transition of 10 ps (the clock ports see 13.5, 8.9 and 6.5 ps at SS, TT
-  and FF from the driving cell of the constraints). They are nominal, without
-  the derates. The ``scan_clk`` tables are in the shift views (below).
+  input transition of 10 ps (the clock ports see up to 13.6, 8.9 and 6.5 ps at
+  SS, TT and FF from the driving cell of the constraints). They are nominal,
+  without the derates. The ``scan_clk`` tables are in the shift views (below).
 
 The engine's port budgets (Colymbus-FDE engine interface, section Ports) count
 from the mean arrival at the registers, not from the edge at the clock pin,
@@ -228,8 +242,8 @@ sees it plus the fe_clk mean of the table, and the registers on ``out_*`` and
 each engine's fe_clk and fec_clk pin is a sink with that insertion delay at the
 corner that the tree is built at. What the parent misses is skew, and it comes
 out of the parent's own share of the port budget. Inside the engine, the port
-registers stand within 1.2 ps (fe_clk) and 1.0 ps (fec_clk) of the mean at SS,
-and within 19.0 ps of the ``scan_clk`` mean in shift (sign-off, clocks).
+registers stand within 1.2 ps (fe_clk) and 1.5 ps (fec_clk) of the mean at SS,
+and within 7.4 ps of the ``scan_clk`` mean in shift (sign-off, clocks).
 
 Nothing inside one engine is timed against another engine, and no port is
 timed on core_clk. The engines' core_clk pins therefore need no balance against
@@ -251,7 +265,7 @@ Test clock insertion
 ~~~~~~~~~~~~~~~~~~~~
 
 In shift, ``scan_clk`` passes its port buffer and reaches the core_clk root mux
-directly, and the fe_clk and fec_clk root muxes through seven and two buffers
+directly, and the fe_clk and fec_clk root muxes through six and two buffers
 of its own tree, so the three trees end at similar delays. The lane's
 test-clock tree balances the engines' ``scan_clk`` pins. For that, each corner
 has a shift view, ``fde_engine.{slow,typical,fast}.shift.lib``, written in
@@ -259,23 +273,24 @@ shift from the handed-off shift constraints without the reset arrivals, each
 corner in a session of its own. Its ``scan_clk`` pin carries
 ``min_clock_tree_path`` and ``max_clock_tree_path`` over the sinks of all three
 trees. A parent reads the shift views in its shift mode and the functional
-views in function. The figures below are from run r28-views, in ps:
+views in function. The figures below are from the view check of r32-release
+(``make check-views``), in ps:
 
 ======  ==============  ============  ======  ========  ========
 Corner  Tree            Root mux      Sinks   Earliest  Latest
 ======  ==============  ============  ======  ========  ========
-SS      core_clk        ``_096192_``  17,256  271.2     304.8
-SS      fe_clk          ``_096212_``  156     277.4     291.1
-SS      fec_clk         ``_096191_``  103     262.3     286.2
-SS      shift view      --            --      262.9     304.7
-TT      core_clk        ``_096192_``  17,256  206.3     231.6
-TT      fe_clk          ``_096212_``  156     211.6     222.6
-TT      fec_clk         ``_096191_``  103     202.5     223.9
-TT      shift view      --            --      203.0     231.5
-FF      core_clk        ``_096192_``  17,256  170.9     191.5
-FF      fe_clk          ``_096212_``  156     175.3     184.8
-FF      fec_clk         ``_096191_``  103     169.6     189.7
-FF      shift view      --            --      170.0     191.4
+SS      core_clk        ``_093501_``  17,256  267.4     300.4
+SS      fe_clk          ``_093503_``  156     281.2     295.5
+SS      fec_clk         ``_093502_``  103     273.4     289.8
+SS      shift view      --            --      268.1     300.3
+TT      core_clk        ``_093501_``  17,256  207.5     230.7
+TT      fe_clk          ``_093503_``  156     214.4     225.0
+TT      fec_clk         ``_093502_``  103     213.0     225.9
+TT      shift view      --            --      207.9     230.7
+FF      core_clk        ``_093501_``  17,256  173.8     193.1
+FF      fe_clk          ``_093503_``  156     177.1     186.5
+FF      fec_clk         ``_093502_``  103     178.6     190.8
+FF      shift view      --            --      174.2     193.1
 ======  ==============  ============  ======  ========  ========
 
 * Tree rows: the block's own timing in shift (views netlist, the corner's SPEF
@@ -288,15 +303,15 @@ FF      shift view      --            --      170.0     191.4
   ``scan_clk`` pin at the same transition. The view check compares them with
   the block's earliest and latest sink at 0, 10 and 30 ps and allows 6 ps. The
   largest difference was +0.7 ps (SS, earliest). The open timer reports the
-  same latency from the shift view as the tables.
+  same latency from the shift view as the tables, within 0.01 ps.
 * The macros' write clocks (``wclk``, 5 behind the core_clk mux and 2 behind
   the fe_clk mux) are register clocks neither to the timer nor to the model,
-  so the tables leave them out. Their latest arrival (300.8 ps at SS, 228.8 ps
-  at TT, 189.4 ps at FF) stays below the view's maximum at each corner.
+  so the tables leave them out. Their latest arrival (297.9 ps at SS, 229.0 ps
+  at TT, 191.2 ps at FF) stays below the view's maximum at each corner.
 
 As for the functional clocks, a parent applies the 5% derates of the handed-off
 shift constraints to the engine's arcs. With them the block's ``scan_clk``
-insertion spans 249.1 to 320.0 ps at SS.
+insertion spans 254.0 to 315.4 ps at SS.
 
 Resets
 ------
@@ -354,24 +369,25 @@ hold uncertainty. In shift, every input on the tester's side (``scan_in``,
 ``in_valid``, ``in_sob``, ``in_pkt``, ``in_data``, ``out_credit``) has an input
 delay of 0 to 2.0 ns, and every output an output delay of 0 to 2.0 ns, against
 the ``scan_clk`` mean of the table above (``constraints/fde_engine.shift.sdc``).
-In shift the sign-off gives +208.4 ps of setup and +146.6 ps of recovery slack
-at SS, both on reset paths, and +12.6 ps of hold at FF.
+In shift the sign-off gives +224.0 ps of setup and +194.5 ps of recovery slack
+at SS, both on reset paths, and +8.2 ps of hold at FF.
 
-The 16 chains hold 17,273 scan flops, stitched by location (own checks, scan):
+The 16 chains hold 17,273 scan flops. They are stitched again after the clock
+trees, so that consecutive flops share a leaf buffer where they can (own
+checks, scan):
 
 =========  =====  =============  =========
 Chains     Flops  Lockup latch   Polarity
 =========  =====  =============  =========
-0          1,080  1              direct
-1 to 8     1,080  none           direct
+0 to 8     1,080  none           direct
 9 to 14    1,079  none           inverting
-15         1,079  1              inverting
+15         1,079  2              inverting
 =========  =====  =============  =========
 
 A chain is loaded in 1,080 ``scan_clk`` cycles. An inverting chain shows the
-complement at ``scan_out`` of the bit that ``scan_in`` shifted. The lockup
-latches (DLLx1) stand where chains 0 and 15 pass from one clock tree to
-another, and add no cycle. The simulation of the own checks shifted a pattern
+complement at ``scan_out`` of the bit that ``scan_in`` shifted. The two lockup
+latches (DLLx1) stand where chain 15 passes from one clock tree to another,
+and add no cycle. The simulation of the own checks shifted a pattern
 through all 16 chains of the signed-off netlist. The reset synchronizers and
 the asynchronously cleared FIFO flops are in no chain (Colymbus-FDE engine
 plan, section Test).
