@@ -406,7 +406,8 @@ def clock_picture(args, die, components, nets, sizes, pins, width):
                 for level in branch_levels]
     entries.append((leaf_layer, f"{len(leaf_nets):,} leaf nets, {len(sinks):,} register pins"))
     entries.append((pin_layer, f"macro clock pins on {args.root} ({len(macro_pins)})"))
-    entries.append((gate_layer, "clock gate of the error path"))
+    gates = sum(1 for inst in set(driver_of_net.values()) if components[inst][0].startswith("ICG"))
+    entries.append((gate_layer, f"clock gates: error path and macro pins ({gates})"))
     bottom = legend(canvas, entries, die[0], die[1] - 2 * UM, 2, 128 * UM, size)
     notes = ["Routed wires of every net from the port to the register pins. Squares mark the buffers,",
              "coloured as the nets they drive, with the leaf buffers small and dark blue."]
