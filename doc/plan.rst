@@ -407,31 +407,39 @@ counted over every register, latch and macro clock pin, write clocks included.
 Each clock enters through a port buffer and its root mux beside the port, and
 the tree builder drives one trunk from a buffer beside the mux to the centre of
 the clock's sinks, where the branches start. The trunk nets have double width
-and spacing. The macro clock gates are sinks of the builder like the registers,
-and each drives its one macro pin, so a macro pin arrives one gate delay after
-the gate's input. The builder counts that delay when it balances the gates
-against the registers. The budget below, in ps of late
-arrival at SS, holds every stage of the latest sink of each tree. The measured
-column is the routed layout of run r17-route (own checks, ``timing_ss_func``).
+and spacing. The macro clock gates are sinks of the builder like the registers.
+The builder gives each gate's output net a buffer of its own, so a macro pin
+arrives one gate and one buffer after the gate's input, and it balances the
+gates against the registers with that delay. The budget below, in ps of late
+arrival at SS, splits the path of the latest sink of each tree. The measured
+column is the routed layout of the release run r32-release (own checks,
+``timing_ss_func``).
 
-===========================  =============  ============  ============
-Stage                        core_clk       fe_clk        fec_clk
-===========================  =============  ============  ============
-port and port buffer         30 (26.9)      30 (27.0)     30 (26.8)
-root mux                     40 (32.8)      50 (47.4)     40 (36.7)
-trunk to the first branch    80 (69.7)      40 (37.0)     60 (50.8)
-branch levels                150 (134.8)    40 (28.4)     80 (66.6)
-leaf                         50 (46.8)      40 (27.1)     40 (39.5)
-total                        350 (311.0)    200 (166.9)   250 (249.2)
-===========================  =============  ============  ============
+==================================  =============  ============  ============
+Stage                               core_clk       fe_clk        fec_clk
+==================================  =============  ============  ============
+port and port buffer                30 (27.0)      30 (27.2)     30 (26.7)
+root mux                            40 (32.8)      50 (48.1)     40 (39.8)
+trunk to the first branch           80 (26.8)      40 (38.7)     60 (30.6)
+branch levels, clock gate included  150 (190.2)    40 (29.1)     80 (127.9)
+leaf                                50 (41.8)      40 (31.0)     40 (33.7)
+total                               350 (318.6)    200 (174.1)   250 (258.7)
+==================================  =============  ============  ============
 
-On core_clk the latest sink sits behind the clock gate of the error path, whose
-gate (32.7 ps) takes the place of a branch level. The earliest core_clk sink is
-a macro clock pin at 275.8 ps, so the skew over every sink is 35.2 ps, of which
-the registers alone span 17.3 ps. Routing added about 21 ps of skew to the
-builder's own estimate, which the builder's bound of 50 ps allows for.
+On core_clk the latest sink is a register of the error FFT behind the
+error-path gate (30.9 ps). The first trunk buffer branches after 26.8 ps, so
+the branch levels hold 190.2 ps with the gate, more than their share, while the
+total stays 31.4 ps under 350 ps. The earliest core_clk sink is a register at
+298.9 ps, so the skew over every sink is 19.7 ps. On fec_clk the latest sink is
+the output regfile's read clock behind its gate (23.7 ps) and the gate's buffer
+(33.7 ps with its wire), 8.7 ps over this budget's 250 ps and within the 350 ps
+limit; the fec_clk registers alone reach 257.2 ps. The fe_clk tree spans
+3.4 ps. The stages of run r17-route, before the macro gates, summed to 311.0,
+166.9 and 249.2 ps, where the fec_clk column left out one stage of 28.8 ps.
 
-Flops are LVT and the clock buffers SLVT. With LVT buffers the core tree reached
+Flops are placed as LVT, and the timing repairs move most of them to RVT
+where slack allows (13,713 of the 17,273 scan flops in run r32-release). The
+clock buffers are SLVT. With LVT buffers the core tree reached
 395.6 ps at its latest sink at SS (own checks of run r05-signoff's layout),
 and the few hundred clock buffers cost little of the 28% SLVT budget. Besides
 the macros' gates, one clock gate in the datapath stops the

@@ -1,6 +1,153 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of the Colymbus-FDE engine is commit a064335, built and checked by
+run r32-release: ``make signoff`` as one command on a fresh clone, build/ empty,
+beside the locked copy of the limits and testbench. The sign-off command gave
+SIGNOFF PASS (28 checks, the lock check among them), and every own script of
+the project passed, so the engine is signed off. The limits now hold two goals,
+power at most 170 mW and standard-cell area at most 14,000 um2, and the
+testbench is locked as of release 1.0.1. Both goals are met. The function, the
+outline, the pins and the targets are those of release 1.0.1.
+
+What changed
+~~~~~~~~~~~~
+
+* Macro clock gates. Each macro clock pin is gated by its port's request in the
+  macro's wrapper. The macro views charge their clock-pin energy on every edge,
+  whatever the enable. The macros' fixed figures of the limits (35.5 mW) stay.
+* Hold repair. The flow repairs hold to 8 ps before routing, in place of 18 ps.
+  The ECO stage times SS, TT and FF in both modes on the routed extraction and
+  pads only the ends under its 8 ps margin.
+* Cells. The repairs may use the kit's hold cells (HB1xp67 to HB4xp67) and the
+  fractional sizes; the router reached every pin with no violation. Synthesis
+  keeps the platform's bar on them.
+* Scan order. The chains are stitched again after the clock trees, by leaf
+  buffer, with the same chains, lengths and lockup latches.
+* Checks. ``make breakdown`` splits the signed-off power and area by class and
+  the hold buffers by path and stage (run r30-baseline). The hold report counts
+  the hold cells as buffers, and its self-test copies the hold buffers until
+  they take twice the limit. The Liberty view check leaves the lockup latches
+  out of the functional clocks, as the timing model does.
+* Documents. The plan gives the macro clock gates, the hold margins and the
+  scan order, and its clock tree budget is measured again. The design review
+  holds the six cases of a third review (TR-1 to TR-6).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Power at TT on the workload, by class (``make breakdown`` on r29-release, run
+r30-baseline, and on the layout of r32-release):
+
+=====================================  ==============  ==============
+Class                                  r29-release mW  r32-release mW
+=====================================  ==============  ==============
+macros, clock pins                     67.932          48.774
+macros, fixed figures of the limits    35.500          35.500
+macros, leakage, internal and outputs  2.709           2.693
+scan flops                             32.945          32.619
+other flops and synchronizers          0.265           0.263
+clock buffers and inverters            9.246           9.230
+clock gates, root muxes, lockups       0.014           0.055
+logic                                  19.880          18.991
+hold buffers                           2.991           0.545
+other repair buffers                   4.961           4.416
+total                                  176.442         153.085
+=====================================  ==============  ==============
+
+Standard-cell area by class:
+
+=====================================  ===============  ===============
+Class                                  r29-release um2  r32-release um2
+=====================================  ===============  ===============
+scan flops                             6,318.51         6,309.96
+other flops and synchronizers          83.78            83.78
+clock buffers and inverters            124.70           129.94
+clock gates, root muxes, lockups       1.25             8.25
+logic                                  6,784.22         6,518.19
+hold buffers                           782.86           147.62
+other repair buffers                   365.65           335.40
+total                                  14,460.97        13,533.14
+=====================================  ===============  ===============
+
+Hold buffers by the stage that added them and by the path they sit on:
+
+=====================================  ===========  ===========
+Hold buffers                           r29-release  r32-release
+=====================================  ===========  ===========
+added by the clock trees' repair       6,921        693
+added by the repair after routing      2,134        1,752
+added by the ECO stage                 1,439        3
+scan hop in shift, within one tree     9,080        1,556
+transform delay line                   127          38
+tap read-modify-write                  211          137
+macro input                            708          376
+crossing or synchronizer               123          81
+other (ports, short register paths)    245          260
+total                                  10,494       2,448
+=====================================  ===========  ===========
+
+Other repair buffers went from 5,257 to 4,940, standard cells from 94,788 to
+86,951 and cells at synthesis from 78,111 to 78,507 (the 26 macro clock gates
+and their ties). The logic gained 1,448 gates of the timing repair's rebuilt
+cones, against 228. The classes by unit and the leakage by threshold voltage
+are in runs r30-baseline and r31-levers.
+
+Figures
+~~~~~~~
+
+==========================================  ==============================================
+Quantity                                    Measured in r32-release
+==========================================  ==============================================
+sign-off                                    SIGNOFF PASS, 28 checks, lock check passed
+power, cell area                            153.09 mW, 13,533.14 um2
+setup at SS                                 +21.7 ps (func), +224.0 ps (shift)
+hold                                        +8.2 ps (FF), +17.0 ps (TT), +31.8 ps (SS)
+TT hold on the routed database              +17.62 ps (func), +21.00 ps (shift)
+hold-buffer area                            1.09% (2,448 buffers, 147.62 um2)
+skew / insertion at SS                      core_clk 19.7 / 318.6 ps, fe_clk 3.4 / 174.1 ps,
+                                            fec_clk 5.7 / 258.7 ps
+IR drop                                     1.17% VDD, 1.20% VSS
+SLVT share, starting utilization            13.00%, 55.80%
+mutants, coverage                           30 of 30, control 20 of 20; 100% lines, 99.68%
+                                            branches
+FIFO proofs                                 56 of 56
+abutment                                    0 new markers (24,524 in 13 rules), self-test
+                                            16 new markers
+==========================================  ==============================================
+
+Open and weak
+~~~~~~~~~~~~~
+
+* The repair after global routing pads 1,395 scan hops. Most of the padded
+  same-leaf hops are launched by LVT flops, whose clock-to-output leaves 11 to
+  17 ps at FF against 10 ps of hold uncertainty and 7 to 9 ps of hold time, and
+  that repair aims above its 8 ps margin for a reason not found (r31-levers).
+* Recovery after closure found nothing to recover: the flow's setup slack after
+  the tree is under the 15 ps guard, the ECO's recovery pass resized no cell,
+  and the standard cells leak 0.11 mW in all. The timing repairs already move
+  most flops to RVT. Setup at SS went from +33.5 ps (r29-release) and +30.9 ps
+  (variant v6 of r31-levers, before the new scan order) to +21.7 ps, and the
+  cause of the last step was not traced.
+* No register has a clock gate. The 1,580 scan flops that the workload leaves
+  idle draw 1.9 mW (r31-levers).
+* The fec_clk tree's latest sink, the output regfile's read clock behind its
+  gate and the gate's buffer, is 8.7 ps over the plan's stage budget of 250 ps,
+  within the 350 ps limit.
+* The scan order script repeats the stitch script's walk to the clock root and
+  its stitch loop, and the two regfile wrappers repeat their clock gates.
+* The uniform M8 grid was analysed again at six offsets only. All six now pass
+  the 2% limit (worst VDD 1.95% at 3.4 um), but each takes more than the
+  block's signed-off share, so the per-engine feed rule stays (integration
+  notes, section Power).
+* From release 1.0.1 and 1.0: the third clock rule of the flow proof, the
+  abutment strips, the parent's own M8 drop, the shift views' port arcs, one
+  bad-packet message, typical-only macro views, no capture timing mode and the
+  reset ports in the Liberty check.
+
 Release 1.0.1
 -------------
 

@@ -261,12 +261,28 @@ against, written by ``signoff run --record``.
      - --
      - --
      - 14,461
+   * - r31-levers
+     - nine variants to the ECO stage, one change each; sign-off of v6: SIGNOFF PASS, 153.85 mW
+     - +30.9 (v6, sign-off)
+     - 0
+     - +6.9 (FF, v6)
+     - --
+     - 0
+     - 13,533 (scan)
+   * - r32-release
+     - make signoff on a clean clone of a064335 (release 1.1): SIGNOFF PASS, 28 checks; every own script passes, exit 0
+     - +21.7
+     - 0
+     - +8.2 (FF)
+     - 5 tracks (global)
+     - 0
+     - 13,533
 
 Pictures
 --------
 
-``units.png`` and ``clock_tree.png`` are generated files. ``make pictures RUN=r29-release``
-draws them (``scripts/pictures.py``) from the signed-off DEF of the release run r29-release,
+``units.png`` and ``clock_tree.png`` are generated files. ``make pictures RUN=r32-release``
+draws them (``scripts/pictures.py``) from the signed-off DEF of the release run r32-release,
 and they are copied here from ``build/fde_engine/pictures``.
 
 ``units.png`` shows the standard cells coloured by unit, with the routing hidden and the
@@ -282,4 +298,5 @@ are cells of the routed layout, without fill, tap and decap cells.
 ``clock_tree.png`` shows the routed wires of every core_clk net from the port through the
 port buffer, the clock mux and the tree buffers to the register pins, coloured by level. The
 buffers are squares coloured as the nets they drive, the 23 macro clock pins on core_clk are
-red diamonds, and the clock gate of the error path is the white square.
+red diamonds, and the clock gates (the error path's and those of the macro pins) are white
+squares.
