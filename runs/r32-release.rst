@@ -89,5 +89,8 @@ On the same layout
   section Release 1.1.
 * ``make pictures RUN=r32-release``: ``units.png`` and ``clock_tree.png``.
 
-Not run: the feed offsets other than the six above, and CI, which ran on the
-commits after this one (README).
+CI (``.ci/run`` on a clean clone of commit 023ea2e, the record of this run,
+HOME empty, 15 cores) passed 10 of 10 suites in 8 min 29 s. The commits after
+a064335 change only documents, run records, the pictures and their script.
+
+Not run: the feed offsets other than the six above.
