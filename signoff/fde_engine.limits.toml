@@ -37,7 +37,7 @@ uncertainty_ns = [0.010, 0.045]
 
 [[timing.clock]]
 name = "scan_clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
 
@@ -63,7 +63,7 @@ output_ns = [0.0, 0.68]
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 

@@ -15,6 +15,10 @@ sdc = ["constraints/fde_engine.func.sdc"]
 name = "shift"
 sdc = ["constraints/fde_engine.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/fde_engine.capture.sdc"]
+
 # MACROS
 [[macro]]
 name = "fakeregfile_64x64"
