@@ -11,6 +11,7 @@ include tools/tools.mk
 RTL ?= rtl/fde_pkg.sv $(filter-out rtl/fde_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC = constraints/fde_engine.func.sdc
 SDC_SHIFT = constraints/fde_engine.shift.sdc
+SDC_CAPTURE = constraints/fde_engine.capture.sdc
 CONFIG = flow/config.mk
 LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS = $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -81,7 +82,7 @@ $(B)/place/fde_engine.def: $(B)/place/inputs.sha
 	$(call WRITE_DEF,$(B)/place/fde_engine.odb,$@)
 
 # CLOCK TREE
-CTS_FILES = $(B)/place/fde_engine.def $(CONFIG) flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl flow/modes.tcl $(SDC_FUNC) $(SDC_SHIFT)
+CTS_FILES = $(B)/place/fde_engine.def $(CONFIG) flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl flow/modes.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE)
 $(eval $(call digest,cts,$(CTS_FILES),,$(B)/place/fde_engine.def))
 cts: $(B)/cts/fde_engine.odb
 $(B)/cts/fde_engine.odb: $(B)/cts/inputs.sha
@@ -91,7 +92,7 @@ $(B)/cts/fde_engine.odb: $(B)/cts/inputs.sha
 	cp $(ORFS_RESULTS)/4_cts.odb $@
 
 # ROUTING
-ROUTE_FILES = $(B)/cts/fde_engine.odb $(CONFIG) flow/modes.tcl $(SDC_FUNC) $(SDC_SHIFT)
+ROUTE_FILES = $(B)/cts/fde_engine.odb $(CONFIG) flow/modes.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE)
 $(eval $(call digest,route,$(ROUTE_FILES),,$(B)/cts/fde_engine.odb))
 route: $(B)/route/fde_engine.odb
 $(B)/route/fde_engine.odb: $(B)/route/inputs.sha
@@ -133,7 +134,7 @@ ECO_RESULTS = $(B)/orfs/results/asap7/fde_engine/eco
 ECO_DONT_USE = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(CONFIG) \
   --eval 'eco-dont-use: ; @echo $$(FDE_DONT_USE)' eco-dont-use FDE_ROOT=$(FDE_ROOT) FDE_BUILD=$(B))
 ECO_FILES = $(B)/final/fde_engine.odb $(B)/final/fde_engine.gds flow/eco.tcl $(ECO_REPAIR_TCL) $(CONFIG) \
-  $(SDC_FUNC) $(SDC_SHIFT)
+  $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE)
 .PHONY: eco
 $(eval $(call digest,eco,$(ECO_FILES),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN),$(B)/final/fde_engine.gds))
 eco: $(ECO_DIR)/fde_engine.gds
@@ -143,7 +144,8 @@ $(ECO_DIR)/fde_engine.gds: $(ECO_DIR)/inputs.sha
 	mkdir -p $(ECO_RESULTS)
 	FDE_ODB=$(B)/final/fde_engine.odb FDE_ECO_ODB=$(ECO_RESULTS)/5_route.odb FDE_ECO_REPORT=$(ECO_DIR)/report.txt \
 	  FDE_ECO_SPEF=$(ECO_DIR)/extraction.spef FDE_ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) \
-	  FDE_SDC_FUNC=$(FDE_ROOT)/$(SDC_FUNC) FDE_SDC_SHIFT=$(FDE_ROOT)/$(SDC_SHIFT) FDE_DONT_USE='$(ECO_DONT_USE)' \
+	  FDE_SDC_FUNC=$(FDE_ROOT)/$(SDC_FUNC) FDE_SDC_SHIFT=$(FDE_ROOT)/$(SDC_SHIFT) \
+	  FDE_SDC_CAPTURE=$(FDE_ROOT)/$(SDC_CAPTURE) FDE_DONT_USE='$(ECO_DONT_USE)' \
 	  FDE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) FDE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(PNR_CMD) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	if grep -q '^status pass-through' $(ECO_DIR)/report.txt; then \
@@ -428,8 +430,8 @@ formal:
 
 # OWN CHECKS
 # Targets that sign-off does not measure, on the routed results: clock trees and crossing buses
-# (SS, TT, FF), hold at TT in both modes, cell shares, starting utilization, the scan shift and
-# unknowns after reset. Three timing sessions run beside the other checks, one thread each. The
+# (SS, TT, FF), hold at TT in all three modes, cell shares, starting utilization, the scan shift and
+# unknowns after reset. The timing sessions run beside the other checks, one thread each. The
 # hold report and its self-test follow, once the TT timing is there.
 OWN_BUILD ?= $(B)/own
 OWN_SPEF ?= $(ECO_DIR)/fde_engine.spef
@@ -447,7 +449,8 @@ HOLD_REPORT = $(PYTHON) scripts/hold_report.py --lef $(CELL_LEFS) $(MACRO_LEFS) 
   --stages place=$(B)/place/fde_engine.def cts=$(B)/cts/fde_engine.def route=$(B)/route/fde_engine.def \
   final=$(B)/final/fde_engine.def eco=$(ECO_DIR)/fde_engine.def \
   --logs cts=$(ORFS_LOGS)/4_1_cts.log route=$(ORFS_LOGS)/5_1_grt.log eco=$(ECO_DIR)/eco.log \
-  --timing func=$(OWN_BUILD)/timing_tt_func.log shift=$(OWN_BUILD)/timing_tt_shift.log
+  --netlist $(ECO_DIR)/fde_engine.v --timing func=$(OWN_BUILD)/timing_tt_func.log \
+  shift=$(OWN_BUILD)/timing_tt_shift.log capture=$(OWN_BUILD)/timing_tt_capture.log
 OWN_HOLD_ARGS ?=
 
 .PHONY: own-checks
@@ -461,13 +464,14 @@ own-checks:
 	$(call OWN_RUN,scan,SIM_CMD='$(SIM_CMD) --threads 1' tests/scan/run.sh $(OWN_NETLIST) $(OWN_BUILD)/scan); \
 	$(call OWN_RUN,xprop_rtl,SIM_CMD='$(SIM_CMD) --threads 1' tests/xprop/run.sh rtl $(OWN_BUILD)/xprop_rtl); \
 	$(call OWN_RUN,xprop_netlist,SIM_CMD='$(SIM_CMD) --threads 1' tests/xprop/run.sh $(OWN_NETLIST) $(OWN_BUILD)/xprop_netlist); \
-	$(call OWN_RUN,timing_tt_shift,OWN_CORNER=tt OWN_MODE=shift OWN_SDC=$(call OWN_SDC,shift) $(OWN_TIMING)); \
+	$(call OWN_RUN,timing_tt_shift,OWN_CORNER=tt OWN_MODE=shift OWN_SDC=$(call OWN_SDC,shift) $(OWN_TIMING)) & \
+	$(call OWN_RUN,timing_tt_capture,OWN_CORNER=tt OWN_MODE=capture OWN_SDC=$(call OWN_SDC,capture) $(OWN_TIMING)); \
 	wait
 	@$(call OWN_RUN,hold_report,$(HOLD_REPORT) $(OWN_HOLD_ARGS)) & \
 	$(call OWN_RUN,hold_report_self_test,$(HOLD_REPORT) --self-test); \
 	wait
 	@failed=0; \
-	for check in timing_ss_func timing_tt_func timing_ff_func timing_tt_shift cells scan xprop_rtl xprop_netlist \
+	for check in timing_ss_func timing_tt_func timing_ff_func timing_tt_shift timing_tt_capture cells scan xprop_rtl xprop_netlist \
 	  hold_report hold_report_self_test; do \
 	  grep -h -E '^(FIGURE|MISS) ' $(OWN_BUILD)/$$check.log; \
 	  rc=$$(cat $(OWN_BUILD)/$$check.rc 2>/dev/null || echo missing); \

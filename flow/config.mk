@@ -12,6 +12,7 @@ export SYNTH_NETLIST_FILES = $(FDE_BUILD)/synth/fde_engine.v
 export SDC_FILE = $(FDE_ROOT)/constraints/fde_engine.func.sdc
 export FDE_SDC_FUNC = $(FDE_ROOT)/constraints/fde_engine.func.sdc
 export FDE_SDC_SHIFT = $(FDE_ROOT)/constraints/fde_engine.shift.sdc
+export FDE_SDC_CAPTURE = $(FDE_ROOT)/constraints/fde_engine.capture.sdc
 export ADDITIONAL_LEFS = $(foreach m,$(FDE_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(FDE_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
 export GDS_ALLOW_EMPTY = fake.*

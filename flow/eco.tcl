@@ -39,22 +39,25 @@ read_db $::env(FDE_ODB)
 set_dont_use $::env(FDE_DONT_USE)
 
 # MODES
-# The shift scenes are made before the shift constraints are read. Read the other way round,
-# the port budgets of shift find no clock arrival and lose the tree's latency, so that every
-# scan input seems to miss hold by about 180 ps at FF (run r12-correlation) and the repair
-# would pad all of them.
+# The test scenes are made before the test constraints are read. Read the other way round,
+# the port budgets of shift and capture find no clock arrival and lose the tree's latency, so
+# that every scan input seems to miss hold by about 180 ps at FF (run r12-correlation) and the
+# repair would pad all of them.
 set ::clock_tree_built 1
 read_sdc -mode func $::env(FDE_SDC_FUNC)
-set_mode shift
-foreach corner $corners {
-  define_scene ${corner}_shift -mode shift -liberty $files($corner)
+set scenes $corners
+foreach mode {shift capture} {
+  set_mode $mode
+  foreach corner $corners {
+    define_scene ${corner}_$mode -mode $mode -liberty $files($corner)
+    lappend scenes ${corner}_$mode
+  }
+  read_sdc -mode $mode $::env(FDE_SDC_[string toupper $mode])
 }
-read_sdc -mode shift $::env(FDE_SDC_SHIFT)
-foreach mode {shift func} {
+foreach mode {capture shift func} {
   set_mode $mode
   set_propagated_clock [all_clocks]
 }
-set scenes [concat $corners [lmap corner $corners {string cat $corner _shift}]]
 
 # PARASITICS
 proc extract {} {

@@ -515,11 +515,27 @@ class HoldPaths:
                 kinds.add("tie cell")
         return ", ".join(sorted(kinds))
 
+    def mode(self, buffer):
+        """The first mode, in the order func, shift, capture, whose hold checks cover the buffer's
+        path: func within one tree, shift for scan hops and for paths between two trees into
+        registers or macros that check their inputs in shift, and capture for the rest."""
+        key, _ = self.classify(buffer)
+        if key.startswith("scan"):
+            return "shift"
+        if len(self.trees) < 2:
+            return "func"
+        # A scan flop checks its data input only while scan_en is low; every other register and
+        # macro input is checked in shift too.
+        scan_only = all(cell != "port" and SCAN_MASTER.match(self.design.master(cell)) for cell, _ in self.stops)
+        return "capture" if scan_only else "shift"
+
     def classify(self, buffer):
         design = self.design
         start, _ = design.back(design.input_of(buffer), design.is_buffer)
         ends, _ = design.forward(next(iter(design.outputs[buffer].values())))
         self.ends = ends
+        self.trees = set()
+        self.stops = []
         if start is None:
             return "other", "undriven input"
         if not ends:
@@ -531,24 +547,26 @@ class HoldPaths:
                 if cell != "port" and design.is_register(cell)
                 and (pin == "SI" or (pin == "D" and LOCKUP.fullmatch(cell)))]
         if hops and len(hops) == len(ends) and start_cell != "port" and design.is_register(start_cell):
-            trees = {self.clocks.tree(start_cell, start_pin)} | {self.clocks.tree(cell, pin) for cell, pin in hops}
-            return ("scan_within" if len(trees) == 1 else "scan_across"), None
+            self.trees = {self.clocks.tree(start_cell, start_pin)} | {self.clocks.tree(cell, pin) for cell, pin in hops}
+            return ("scan_within" if len(self.trees) == 1 else "scan_across"), None
 
         # THROUGH LOGIC
         # A chain driven by a gate, or feeding one, is followed on through the logic to the
         # registers, macros and ports where its paths start and end.
         starts, cut_back = self.cone([start], backward=True)
         stops, cut_forward = self.cone(ends, backward=False)
+        self.stops = stops
         if cut_back or cut_forward:
             return "other", f"logic cone of more than {CONE_CELLS} cells"
         via = "" if starts == [start] and stops == ends else " through logic"
         cells = [cell for cell, _ in starts + stops if cell != "port"]
 
         # CROSSINGS AND SYNCHRONIZERS
-        if any(SYNCHRONIZER.fullmatch(cell) for cell in cells):
-            return "crossing", None
         trees = {self.clocks.tree(cell, pin) for cell, pin in starts + stops
                  if cell != "port" and (design.is_register(cell) or design.is_macro(cell))}
+        self.trees = trees
+        if any(SYNCHRONIZER.fullmatch(cell) for cell in cells):
+            return "crossing", None
         if len(trees) > 1:
             return "crossing", None
 

@@ -8,9 +8,10 @@ import sys
 import tempfile
 from pathlib import Path
 
+from breakdown import Clocks, Design, HoldPaths, read_netlist, read_pin_directions
 from own_cells import PHYSICAL, area, read_def, read_lef
 
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 NEAR_PS = 10
 
 
@@ -49,11 +50,14 @@ def report(args):
     logs = dict(entry.split("=", 1) for entry in args.logs)
     previous = set()
     components = {}
+    first_stage = {}
     for entry in args.stages:
         stage, path = entry.split("=", 1)
         components = read_components(path)
         names = {name for name in components if hold_name.fullmatch(name)}
         added, removed = names - previous, previous - names
+        for name in added:
+            first_stage.setdefault(name, stage)
         line = f"  {stage:<8} added {len(added):6d}  removed {len(removed):5d}  total {len(names):6d}"
         if stage in logs:
             inserted = logged(logs[stage], args.repair_message)
@@ -91,6 +95,28 @@ def report(args):
     if hold_pct >= args.hold_limit_pct:
         misses.append(f"hold buffers {hold_pct:.2f}% of standard-cell area (limit under {args.hold_limit_pct}%)")
 
+    # HOLD BUFFERS BY STAGE AND MODE
+    # Each buffer of the routed layout is put to the first mode whose hold checks cover its path,
+    # at the stage that added it. Paths within one tree are func's. Scan hops, and paths between
+    # two trees into inputs that shift checks too, are shift's. The rest, between two trees into
+    # scan flops' data inputs, only capture checks.
+    ports, netlist_cells = read_netlist(args.netlist)
+    design = Design(ports, netlist_cells, read_pin_directions(args.lef), blocks)
+    paths = HoldPaths(design, Clocks(design))
+    stage_names = [entry.split("=", 1)[0] for entry in args.stages]
+    table = {mode: {stage: 0 for stage in stage_names} for mode in MODES}
+    absent = sorted(name for name in hold if name not in netlist_cells)
+    if absent:
+        misses.append(f"{len(absent)} hold buffers of the routed layout are not in {args.netlist}, such as {absent[0]}")
+    for name in sorted(set(hold) - set(absent)):
+        table[paths.mode(name)][first_stage[name]] += 1
+    print("Hold buffers by stage and by the mode that asked for them")
+    print(f"  {'mode':8} " + " ".join(f"{stage:>7}" for stage in stage_names) + f" {'total':>7}")
+    for mode in MODES:
+        counts = table[mode]
+        print(f"  {mode:8} " + " ".join(f"{counts[stage]:7d}" for stage in stage_names) + f" {sum(counts.values()):7d}")
+        print(f"FIGURE hold_buffers_{mode} {sum(counts.values())}")
+
     # HOLD AT TT
     timings = dict(entry.split("=", 1) for entry in args.timing)
     for mode in MODES:
@@ -121,7 +147,7 @@ def self_test(args):
     final_stage, final_def = stages[-1]
 
     def run(name, expected, timing=None, stage_defs=None, stage_logs=None):
-        command = [sys.executable, __file__, "--lef", *args.lef, "--hold-name", args.hold_name,
+        command = [sys.executable, __file__, "--lef", *args.lef, "--netlist", args.netlist, "--hold-name", args.hold_name,
                    "--repair-message", args.repair_message,
                    "--stages", *[f"{s}={p}" for s, p in (stage_defs or stages)],
                    "--logs", *[f"{s}={p}" for s, p in (stage_logs or logs).items()],
@@ -199,6 +225,7 @@ def main():
     parser.add_argument("--stages", nargs="+", required=True, help="STAGE=DEF in flow order, the routed layout last")
     parser.add_argument("--logs", nargs="*", default=[], help="STAGE=LOG of each stage's hold repair")
     parser.add_argument("--timing", nargs="+", required=True, help="MODE=LOG of the own timing at TT")
+    parser.add_argument("--netlist", required=True, help="netlist of the routed layout")
     parser.add_argument("--hold-name", required=True, help="pattern of the names that the hold repair gives")
     parser.add_argument("--repair-message", required=True,
                         help="pattern of the repair's log line, with the count of inserted buffers as group 1")
