@@ -1,8 +1,8 @@
-// Integrated clock gate; scan_en holds it open so that shift clocks pass.
+// Integrated clock gate, forced open by scan_en.
 module clock_gate (
   input  logic clk,
   input  logic enable,
-  input  logic scan_en,
+  input  logic scan_en,   // tied low at the macros, whose wrappers close the gate in shift
   output logic gclk
 );
 

@@ -4,6 +4,7 @@ module fde_bin
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic [4:0]          slot_cycle,
   input  tok_t [TOK_AGES-1:0] tok,
   input  logic [31:0]         x0,           // X[r5(m)] at R + m, {im, re}
@@ -50,6 +51,7 @@ module fde_bin
   for (genvar h = 0; h < 2; h++) begin : g_phase
     sram_sp64x28 u_phase (
       .clk     (clk),
+      .scan_en (scan_en),
       .rst_n   (rst_n),
       .rd_req  (valid),
       .rd_addr ({page, bin}),
@@ -69,14 +71,15 @@ module fde_bin
 
   for (genvar h = 0; h < 2; h++) begin : g_tap
     sram_rf32x46 #(.SAME_CLOCK(1'b1)) u_tap (
-      .wclk  (clk),
-      .we    (tap_we[h]),
-      .waddr (tap_waddr),
-      .wdata (tap_wdata[h]),
-      .rclk  (clk),
-      .re    (valid),
-      .raddr (bin),
-      .rdata (tap_rdata[h])
+      .scan_en (scan_en),
+      .wclk    (clk),
+      .we      (tap_we[h]),
+      .waddr   (tap_waddr),
+      .wdata   (tap_wdata[h]),
+      .rclk    (clk),
+      .re      (valid),
+      .raddr   (bin),
+      .rdata   (tap_rdata[h])
     );
   end
 
@@ -222,6 +225,7 @@ module fde_bin
     for (genvar b = 0; b < 2; b++) begin : g_spec_bank
       sram_sp128x64 u_spec (
         .clk     (clk),
+        .scan_en (scan_en),
         .rst_n   (rst_n),
         .rd_req  (spec_rd && (spec_rbank == 1'(b))),
         .rd_addr (spec_raddr),

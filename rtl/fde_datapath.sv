@@ -5,6 +5,7 @@ module fde_datapath
   input  logic                clk,          // core clock tree
   input  logic                clk_err,      // core clock through the error-path gate
   input  logic                rst_n,        // core reset, synchronized
+  input  logic                scan_en,      // holds every macro closed
   input  logic [4:0]          slot_cycle,   // 0 in the first cycle of each slot
   input  tok_t [TOK_AGES-1:0] tok,          // tok[a]: token of the slot that started a slots ago
   input  logic                fft_in_valid, // pair n of a block at S + OFS_FFT_IN + n
@@ -80,6 +81,7 @@ module fde_datapath
   fde_bin u_bin (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .slot_cycle  (slot_cycle),
     .tok         (tok),
     .x0          (x0),
@@ -137,6 +139,7 @@ module fde_datapath
   fde_discard u_discard (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .slot_cycle (slot_cycle),
     .tok        (tok),
     .y0         (y0),
@@ -178,6 +181,7 @@ module fde_datapath
   fde_errbuf u_errbuf (
     .clk        (clk_err),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .slot_cycle (slot_cycle),
     .tok        (tok),
     .err_first  (err_first),
@@ -205,6 +209,7 @@ module fde_datapath
     .clk         (clk),
     .clk_err     (clk_err),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .slot_cycle  (slot_cycle),
     .tok         (tok),
     .e0          (e0),

@@ -4,6 +4,7 @@ module fde_discard
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic [4:0]          slot_cycle,
   input  tok_t [TOK_AGES-1:0] tok,
   input  logic [27:0]         y0,          // y[n] at S + 110 + n
@@ -48,6 +49,7 @@ module fde_discard
 
       sram_sp64x28 u_mem (
         .clk     (clk),
+        .scan_en (scan_en),
         .rst_n   (rst_n),
         .rd_req  (rd),
         .rd_addr (addr),

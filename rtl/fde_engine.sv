@@ -27,7 +27,8 @@ module fde_engine
 );
 
   // The scan chains are stitched after placement, which replaces this tie and connects
-  // scan_in. Until then scan_en reaches only the clock gate and scan_in is unused.
+  // scan_in. Until then scan_en reaches only the clock gates: it holds the error-path gate
+  // open and every macro gate closed, so that shift keeps the macro contents for capture.
   assign scan_out = '0;
 
   // CLOCK ROOTS
@@ -155,6 +156,7 @@ module fde_engine
   fde_inbuf u_inbuf (
     .fe_clk       (fe_tree),
     .fe_rst_n     (in_fifo_fe_reset_n),
+    .scan_en      (scan_en),
     .in_valid     (in_valid),
     .in_ready     (in_ready),
     .in_sob       (in_sob),
@@ -227,6 +229,7 @@ module fde_engine
   fde_outbuf u_outbuf (
     .clk           (core_tree),
     .rst_n         (out_fifo_core_reset_n),
+    .scan_en       (scan_en),
     .reserve       (reserve),
     .release_beats (release_beats),
     .room_block    (room_block),
@@ -247,6 +250,7 @@ module fde_engine
     .clk          (core_tree),
     .clk_err      (err_tree),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .slot_cycle   (slot_cycle),
     .tok          (tok),
     .fft_in_valid (fft_in_valid),

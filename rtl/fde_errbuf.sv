@@ -4,6 +4,7 @@ module fde_errbuf
 (
   input  logic                clk,          // error-path clock
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic [4:0]          slot_cycle,
   input  tok_t [TOK_AGES-1:0] tok,
   input  logic [19:0]         err_first,    // q[16+i] at S + 146 + i, {im, re}
@@ -47,6 +48,7 @@ module fde_errbuf
 
     sram_sp64x28 u_mem (
       .clk     (clk),
+      .scan_en (scan_en),
       .rst_n   (rst_n),
       .rd_req  (rd && (rd_block.slot[0] == 1'(b))),
       .rd_addr ({3'b000, rd_n[3:1]}),

@@ -5,6 +5,7 @@ module fde_inbuf
   // FE SIDE
   input  logic        fe_clk,
   input  logic        fe_rst_n,       // input FIFO reset on fe_clk, clears asynchronously
+  input  logic        scan_en,        // holds both regfiles closed
   input  logic        in_valid,
   output logic        in_ready,
   input  logic        in_sob,
@@ -144,25 +145,27 @@ module fde_inbuf
   logic [63:0] read_data1;
 
   sram_rf64x64 u_regfile0 (
-    .wclk  (fe_clk),
-    .we    (write_enable),
-    .waddr (write_address),
-    .wdata (write_data0),
-    .rclk  (clk),
-    .re    (read0),
-    .raddr ({read_unit0, read_beat0}),
-    .rdata (read_data0)
+    .scan_en (scan_en),
+    .wclk    (fe_clk),
+    .we      (write_enable),
+    .waddr   (write_address),
+    .wdata   (write_data0),
+    .rclk    (clk),
+    .re      (read0),
+    .raddr   ({read_unit0, read_beat0}),
+    .rdata   (read_data0)
   );
 
   sram_rf64x64 u_regfile1 (
-    .wclk  (fe_clk),
-    .we    (write_enable),
-    .waddr (write_address),
-    .wdata (write_data1),
-    .rclk  (clk),
-    .re    (read1),
-    .raddr ({read_unit1, read_beat1}),
-    .rdata (read_data1)
+    .scan_en (scan_en),
+    .wclk    (fe_clk),
+    .we      (write_enable),
+    .waddr   (write_address),
+    .wdata   (write_data1),
+    .rclk    (clk),
+    .re      (read1),
+    .raddr   ({read_unit1, read_beat1}),
+    .rdata   (read_data1)
   );
 
   // CORE SIDE: POINTERS

@@ -5,6 +5,7 @@ module fde_lms
   input  logic                clk,          // tap copy B macros
   input  logic                clk_err,      // update logic
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic [4:0]          slot_cycle,
   input  tok_t [TOK_AGES-1:0] tok,
   input  logic [31:0]         e0,           // E[r5(m)] at S + 213 + m, {im, re}
@@ -128,14 +129,15 @@ module fde_lms
 
   for (genvar h = 0; h < 2; h++) begin : g_tap
     sram_rf32x46 #(.SAME_CLOCK(1'b1)) u_tap (
-      .wclk  (clk),
-      .we    (tap_we[h]),
-      .waddr (tap_waddr),
-      .wdata (tap_wdata[h]),
-      .rclk  (clk),
-      .re    (rd),
-      .raddr (rd_bin),
-      .rdata (tap_rdata[h])
+      .scan_en (scan_en),
+      .wclk    (clk),
+      .we      (tap_we[h]),
+      .waddr   (tap_waddr),
+      .wdata   (tap_wdata[h]),
+      .rclk    (clk),
+      .re      (rd),
+      .raddr   (rd_bin),
+      .rdata   (tap_rdata[h])
     );
   end
 

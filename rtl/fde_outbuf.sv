@@ -3,6 +3,7 @@ module fde_outbuf (
   // CORE SIDE
   input  logic        clk,
   input  logic        rst_n,            // output FIFO reset on the core clock, clears asynchronously
+  input  logic        scan_en,          // holds the regfile closed
   input  logic [2:0]  reserve,          // beats reserved by an admission
   input  logic [4:0]  release_beats,    // reserved beats given back by cancelled units
   output logic        room_block,       // room >= 6
@@ -110,14 +111,15 @@ module fde_outbuf (
   logic [45:0] read_data;
 
   sram_rf32x46 #(.SAME_CLOCK(1'b0)) u_regfile (
-    .wclk  (clk),
-    .we    (write_enable),
-    .waddr (write_pointer[4:0]),
-    .wdata ({12'd0, write_word}),
-    .rclk  (fec_clk),
-    .re    (read_enable),
-    .raddr (read_pointer[4:0]),
-    .rdata (read_data)
+    .scan_en (scan_en),
+    .wclk    (clk),
+    .we      (write_enable),
+    .waddr   (write_pointer[4:0]),
+    .wdata   ({12'd0, write_word}),
+    .rclk    (fec_clk),
+    .re      (read_enable),
+    .raddr   (read_pointer[4:0]),
+    .rdata   (read_data)
   );
 
   // FEC SIDE

@@ -1,5 +1,6 @@
 // Input buffer regfile: 64 words of 64 bits, write on wclk, read on rclk.
 module sram_rf64x64 (
+  input  logic        scan_en,   // holds both ports closed
   input  logic        wclk,
   input  logic        we,
   input  logic [5:0]  waddr,
@@ -15,17 +16,18 @@ module sram_rf64x64 (
 
   // CLOCK GATES
   // Each port is clocked only in cycles with an access, since its clock pin draws energy on every
-  // edge whatever the port's enable. The macro holds no scan state, so shift leaves it gated.
+  // edge whatever the port's enable. The enables come from scan flops and are random in shift, so
+  // scan_en holds both gates closed there, which keeps the contents for capture.
   clock_gate u_write_gate (
     .clk     (wclk),
-    .enable  (we),
+    .enable  (we && !scan_en),
     .scan_en (1'b0),
     .gclk    (write_clk)
   );
 
   clock_gate u_read_gate (
     .clk     (rclk),
-    .enable  (re),
+    .enable  (re && !scan_en),
     .scan_en (1'b0),
     .gclk    (read_clk)
   );

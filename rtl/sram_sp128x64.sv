@@ -1,6 +1,7 @@
 // Single-port 128x64 memory with separate read and write requests.
 module sram_sp128x64 (
   input  logic        clk,
+  input  logic        scan_en,   // holds the macro closed
   input  logic        rst_n,     // qualifies the assertions only
   input  logic        rd_req,
   input  logic [6:0]  rd_addr,
@@ -21,10 +22,11 @@ module sram_sp128x64 (
 
   // CLOCK GATE
   // The macro is clocked only in cycles with an access, since its clock pin draws energy on
-  // every edge whatever the chip enable. It holds no scan state, so shift leaves it gated.
+  // every edge whatever the chip enable. The requests come from scan flops and are random in
+  // shift, so scan_en holds the gate closed there, which keeps the contents for capture.
   clock_gate u_clock_gate (
     .clk     (clk),
-    .enable  (ce),
+    .enable  (ce && !scan_en),
     .scan_en (1'b0),
     .gclk    (gated_clk)
   );

@@ -5,6 +5,7 @@ module fde_datapath
   input  logic              clk,
   input  logic              clk_err,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic [4:0]        slot_cycle,
   input  tok_t [TOK_AGES-1:0] tok,
   input  logic              fft_in_valid,

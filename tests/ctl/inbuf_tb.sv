@@ -55,7 +55,7 @@ module inbuf_tb;
   logic        frame_error;
 
   fde_inbuf dut (
-    .fe_clk(fe_clk), .fe_rst_n(fifo_fe_reset_n),
+    .fe_clk(fe_clk), .fe_rst_n(fifo_fe_reset_n), .scan_en(1'b0),
     .in_valid(in_valid), .in_ready(in_ready), .in_sob(in_sob), .in_pkt(in_pkt), .in_data(in_data),
     .clk(core_clk), .rst_n(fifo_core_reset_n), .slot_cycle(slot_cycle),
     .adm_req(adm_req), .adm_pkt(adm_pkt), .adm_header(adm_header), .adm_grant(adm_grant),

@@ -45,7 +45,7 @@ module outbuf_tb;
   logic        out_link_up;
 
   fde_outbuf dut (
-    .clk(core_clk), .rst_n(fifo_core_reset_n),
+    .clk(core_clk), .rst_n(fifo_core_reset_n), .scan_en(1'b0),
     .reserve(reserve), .release_beats(release_beats), .room_block(room_block), .room_packet(room_packet),
     .write_valid(write_valid), .write_word(write_word),
     .fec_clk(fec_clk), .fec_rst_n(fifo_fec_reset_n),

@@ -6,6 +6,7 @@ module fde_datapath
   input  logic              clk,
   input  logic              clk_err,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic [4:0]        slot_cycle,
   input  tok_t [TOK_AGES-1:0] tok,
   input  logic              fft_in_valid,
@@ -34,6 +35,7 @@ endmodule
 
 (* blackbox *)
 module sram_rf32x46 #(parameter bit SAME_CLOCK = 0) (
+  input  logic        scan_en,
   input  logic        wclk,
   input  logic        we,
   input  logic [4:0]  waddr,

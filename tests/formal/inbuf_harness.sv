@@ -128,6 +128,7 @@ module inbuf_harness (
   fde_inbuf u_inbuf (
     .fe_clk       (fe_tick),
     .fe_rst_n     (fe_half_n),
+    .scan_en      (1'b0),
     .in_valid     (in_valid),
     .in_ready     (in_ready),
     .in_sob       (in_sob),

@@ -154,6 +154,7 @@ module outbuf_harness (
   fde_outbuf u_outbuf (
     .clk           (core_tick),
     .rst_n         (core_half_n),
+    .scan_en       (1'b0),
     .reserve       (reserve),
     .release_beats (release_beats),
     .room_block    (room_block),

@@ -5,6 +5,7 @@
 module sram_rf32x46 #(
   parameter bit SAME_CLOCK = 1'b0
 ) (
+  input  wire        scan_en,   // held low by the harnesses
   input  wire        wclk,
   input  wire        we,
   input  wire [4:0]  waddr,
@@ -34,6 +35,7 @@ endmodule
 // Beat 0 of every unit is kept, because the read order depends on the header, and so is one
 // word at a free address.
 module sram_rf64x64 (
+  input  wire        scan_en,   // held low by the harnesses
   input  wire        wclk,
   input  wire        we,
   input  wire [5:0]  waddr,

@@ -28,7 +28,7 @@ checks=(
   "inbuf_data@inbuf.sby@data@pass@@@@"
   "outbuf_bad_ratio@outbuf.sby@bad_ratio@fail@a_no_full@300@@"
   "outbuf_pointer@outbuf.sby@pointer@pass@@@@"
-  "outbuf_beat_order@outbuf.sby@mutant_order@fail@a_order@@fde_outbuf.sv@s/\.raddr (read_pointer\[4:0\]),/.raddr (read_pointer[4:0] ^ 5'd1),/"
+  "outbuf_beat_order@outbuf.sby@mutant_order@fail@a_order@@fde_outbuf.sv@s/\.raddr   (read_pointer\[4:0\]),/.raddr   (read_pointer[4:0] ^ 5'd1),/"
   "outbuf_reach_picked@outbuf.sby@reach_picked@reach@r_picked@@@"
   "outbuf_room_flags@outbuf.sby@room_flags@pass@@@@"
   "outbuf_reach_port@outbuf.sby@reach_port@reach@r_port_close@@@"

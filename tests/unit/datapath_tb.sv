@@ -46,6 +46,7 @@ module datapath_tb;
     .clk          (clk),
     .clk_err      (clk_err),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .slot_cycle   (slot_cycle),
     .tok          (tok),
     .fft_in_valid (fft_in_valid),

@@ -19,6 +19,7 @@ module sram_assert_tb;
 
   sram_sp64x28 u_sp (
     .clk     (clk),
+    .scan_en (1'b0),
     .rst_n   (rst_n),
     .rd_req  (rd_req),
     .rd_addr (rd_addr),
@@ -29,14 +30,15 @@ module sram_assert_tb;
   );
 
   sram_rf32x46 #(.SAME_CLOCK(1'b1)) u_rf (
-    .wclk  (clk),
-    .we    (we),
-    .waddr (waddr),
-    .wdata (46'h1234_5678_9abc),
-    .rclk  (clk),
-    .re    (re),
-    .raddr (raddr),
-    .rdata (rf_rdata)
+    .scan_en (1'b0),
+    .wclk    (clk),
+    .we      (we),
+    .waddr   (waddr),
+    .wdata   (46'h1234_5678_9abc),
+    .rclk    (clk),
+    .re      (re),
+    .raddr   (raddr),
+    .rdata   (rf_rdata)
   );
 
   initial begin
