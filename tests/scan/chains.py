@@ -68,6 +68,7 @@ def main():
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--balance-pct", type=float, default=5.0)
     parser.add_argument("--plusargs", help="file for the bench's plusargs")
+    parser.add_argument("--order", help="file for the flops of each chain, from scan_in to scan_out")
     args = parser.parse_args()
 
     instances, loads = read_netlist(args.netlist)
@@ -75,6 +76,7 @@ def main():
     used = set()
     errors = []
     chains = []
+    order = []
     for chain in range(args.chains):
         net = f"scan_in[{chain}]"
         length = 0
@@ -100,8 +102,9 @@ def main():
                 errors.append(f"chain {chain}: {name} is in a chain already")
                 break
             used.add(name)
-            length += 1
             inversions += 1
+            order.append((chain, length, name, inversions % 2))
+            length += 1
             net = pins.get("QN", "")
         chains.append((length, inversions % 2, lockups))
         print(f"chain {chain}: {length} flops, {lockups} lockup latches, "
@@ -119,6 +122,12 @@ def main():
         with open(args.plusargs, "w") as handle:
             for chain, (length, inverting, _) in enumerate(chains):
                 handle.write(f"+length{chain}={length} +invert{chain}={inverting}\n")
+    if args.order:
+        # QN of a flop shows the bit that entered at scan_in, inverted where the parity is 1
+        with open(args.order, "w") as handle:
+            handle.write("chain position parity flop\n")
+            for chain, position, name, parity in order:
+                handle.write(f"{chain} {position} {parity} {name}\n")
     for error in errors:
         print(f"MISS {error}")
     sys.exit(1 if errors else 0)
