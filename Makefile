@@ -428,12 +428,15 @@ formal:
 
 # OWN CHECKS
 # Targets that sign-off does not measure, on the routed results: clock trees and crossing buses
-# (SS, TT, FF), hold at TT in both modes, cell shares, starting utilization, the scan shift and
-# unknowns after reset. Three timing sessions run beside the other checks, one thread each. The
-# hold report and its self-test follow, once the TT timing is there.
+# (SS, TT, FF), hold at TT in both modes, cell shares, starting utilization, the scan shift, one
+# scan capture against the netlist of synthesis and unknowns after reset. Three timing sessions
+# run beside the other checks, one thread each. The hold report and its self-test follow, once the
+# TT timing is there.
 OWN_BUILD ?= $(B)/own
 OWN_SPEF ?= $(ECO_DIR)/fde_engine.spef
 OWN_NETLIST ?= $(ECO_DIR)/fde_engine.v
+OWN_REFERENCE ?= $(B)/synth/fde_engine.v
+OWN_CAPTURE = SIM_CMD='$(SIM_CMD) --threads 1' tests/scan/capture.sh
 OWN_CELLS_ARGS ?=
 OWN_TIMING = OWN_DEF=$(ECO_DIR)/fde_engine.def OWN_SPEF=$(OWN_SPEF) openroad -no_init -exit -threads 1 scripts/own_timing.tcl
 OWN_SDC = $(FDE_ROOT)/constraints/fde_engine.$(1).sdc
@@ -459,6 +462,7 @@ own-checks:
 	$(call OWN_RUN,cells,$(PYTHON) scripts/own_cells.py --final-def $(ECO_DIR)/fde_engine.def \
 	  --floorplan-def $(B)/floorplan/fde_engine.def --lef $(CELL_LEFS) $(MACRO_LEFS) $(OWN_CELLS_ARGS)); \
 	$(call OWN_RUN,scan,SIM_CMD='$(SIM_CMD) --threads 1' tests/scan/run.sh $(OWN_NETLIST) $(OWN_BUILD)/scan); \
+	$(call OWN_RUN,capture,$(OWN_CAPTURE) $(OWN_NETLIST) $(OWN_REFERENCE) $(OWN_BUILD)/capture); \
 	$(call OWN_RUN,xprop_rtl,SIM_CMD='$(SIM_CMD) --threads 1' tests/xprop/run.sh rtl $(OWN_BUILD)/xprop_rtl); \
 	$(call OWN_RUN,xprop_netlist,SIM_CMD='$(SIM_CMD) --threads 1' tests/xprop/run.sh $(OWN_NETLIST) $(OWN_BUILD)/xprop_netlist); \
 	$(call OWN_RUN,timing_tt_shift,OWN_CORNER=tt OWN_MODE=shift OWN_SDC=$(call OWN_SDC,shift) $(OWN_TIMING)); \
@@ -467,13 +471,18 @@ own-checks:
 	$(call OWN_RUN,hold_report_self_test,$(HOLD_REPORT) --self-test); \
 	wait
 	@failed=0; \
-	for check in timing_ss_func timing_tt_func timing_ff_func timing_tt_shift cells scan xprop_rtl xprop_netlist \
-	  hold_report hold_report_self_test; do \
+	for check in timing_ss_func timing_tt_func timing_ff_func timing_tt_shift cells scan capture xprop_rtl \
+	  xprop_netlist hold_report hold_report_self_test; do \
 	  grep -h -E '^(FIGURE|MISS) ' $(OWN_BUILD)/$$check.log; \
 	  rc=$$(cat $(OWN_BUILD)/$$check.rc 2>/dev/null || echo missing); \
 	  if [ "$$rc" = 0 ]; then echo "PASS $$check"; else echo "FAIL $$check (exit $$rc, $(OWN_BUILD)/$$check.log)"; failed=1; fi; \
 	done; \
 	exit $$failed
+
+# The capture check must fail on a swapped chain list and on a netlist with one inverter made a buffer.
+.PHONY: capture-self-test
+capture-self-test:
+	$(OWN_CAPTURE) --self-test $(OWN_NETLIST) $(OWN_REFERENCE) $(OWN_BUILD)/capture-self-test
 
 # BREAKDOWN
 # Power and standard-cell area of the signed-off layout by class, and the hold buffers by the
