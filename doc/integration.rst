@@ -392,6 +392,21 @@ through all 16 chains of the signed-off netlist. The reset synchronizers and
 the asynchronously cleared FIFO flops are in no chain (Colymbus-FDE engine
 plan, section Test).
 
+A second simulation of the own checks (capture) loads a random state through
+the chains of the signed-off netlist, gives one ``scan_clk`` edge with
+``scan_en`` 0 and shifts the result out. Every captured bit must equal the
+state that the netlist of synthesis computes in one edge from the same state,
+deposited into its registers, which carry the same names. Both simulations hold
+the resets inactive and the data inputs at the same values. The registers
+outside the chains are deposited alike in both, except the reset synchronizers,
+which the inactive resets release. The macros are filled with the same contents
+just before the edge, because they can be clocked and written in shift. These
+registers and the macro contents and outputs are compared after the edge too.
+The latches of the clock gates and the lockup latches are not deposited, since
+neither holds state across the edge. The check also reports how many macros
+were clocked and how many macro words changed in shift. Both simulations use
+the same cell and macro models, so a fault in a model is not seen.
+
 Credit link
 -----------
 

@@ -118,6 +118,7 @@ result; only its verdict SIGNOFF PASS counts as signed off.
 | `make views` | the hand-off views: GDS, LEF, Liberty per corner in function and in shift, netlist, SPEF and the SDC of each mode |
 | `make signoff` | rebuilds everything, runs the sign-off command with its record, then the own checks, the equivalence of the signed-off netlist, the FIFO proofs and the view checks |
 | `make own-checks`, `make check-views`, `make formal` | the project's own scripts one by one (the FIFO proofs take about 10 minutes) |
+| `make capture-self-test` | the scan capture check of the own checks on a chain list with two flops swapped and on a netlist with one inverter made a buffer, each of which must fail for its own reason |
 | `make abutment` | the kit's DRC deck on three engines stacked as the lane places them, with its self-test (about 30 minutes) |
 | `make feeds`, `make feeds-worst` | the sign-off's IR check at each offset of a uniform 10 um M8 grid, or at the worst one (about 20 minutes an offset) |
 | `make pictures` | the pictures of runs/ from the signed-off layout |
