@@ -238,7 +238,7 @@ check-views-self-test:
 # The feed points are written from the signed-off layout and must equal the committed ones.
 # Every script runs even where another failed, and the target fails if any did.
 SIGNOFF_CORES ?= 8
-OWN_SCRIPTS = own-checks equiv-final formal check-views
+OWN_SCRIPTS = own-checks capture-self-test equiv-final formal check-views
 signoff: $(ECO_DIR)/fde_engine.gds $(B)/views/done
 	test -f signoff/fde_engine.toml || { echo "signoff/fde_engine.toml is missing"; exit 1; }
 	$(PYTHON) scripts/power_sources.py --def $(ECO_DIR)/fde_engine.def --out $(B)/sources.toml
