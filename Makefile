@@ -484,6 +484,21 @@ own-checks:
 	exit $$failed
 
 # The capture check must fail on a swapped chain list and on a netlist with one inverter made a buffer.
+# CAPTURE PATHS
+# The worst capture path to every endpoint at FF, TT and SS, on the sign-off's parasitics, counted
+# and judged by class (run r34-capture).
+CAPTURE_PATHS_DIR ?= $(B)/capture_paths
+CAPTURE_SPEF_DIR ?= $(BUILD)/signoff/fde_engine/parasitics
+.PHONY: capture-paths
+capture-paths:
+	@mkdir -p $(CAPTURE_PATHS_DIR) && rm -f $(CAPTURE_PATHS_DIR)/*.tsv
+	@for corner in ff tt ss; do \
+	  OWN_CORNER=$$corner OWN_DEF=$(ECO_DIR)/fde_engine.def OWN_SDC=$(call OWN_SDC,capture) \
+	  OWN_SPEF=$(CAPTURE_SPEF_DIR)/$$(echo $$corner | tr a-z A-Z).spef CAPTURE_PATHS=$(CAPTURE_PATHS_DIR)/$$corner.tsv \
+	  openroad -no_init -exit -threads 1 scripts/capture_paths.tcl > $(CAPTURE_PATHS_DIR)/$$corner.log 2>&1 & \
+	done; wait
+	$(PYTHON) scripts/capture_paths.py --paths $(foreach c,ff tt ss,$(c)=$(CAPTURE_PATHS_DIR)/$(c).tsv)
+
 .PHONY: capture-self-test
 capture-self-test:
 	$(OWN_CAPTURE) --self-test $(OWN_NETLIST) $(OWN_REFERENCE) $(OWN_BUILD)/capture-self-test
