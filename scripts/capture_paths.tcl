@@ -15,20 +15,18 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set tree_of {}
 foreach port {core_clk fe_clk fec_clk} {
-  set buffer [$block findInst "${port}_port_buffer"]
-  if {$buffer eq "NULL"} {
-    error "port buffer of $port not found"
+  set net [$block findNet "${port}_buffered"]
+  if {$net eq "NULL"} {
+    error "buffered clock net of $port not found"
   }
-  set muxes {}
-  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [lsearch -exact $muxes [$iterm getInst]] < 0} {
-      lappend muxes [$iterm getInst]
-    }
-  }
+  set muxes [lsort -unique [lmap iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    [$iterm getInst] getName
+  }]]
   if {[llength $muxes] != 1} {
     error "$port: the port buffer drives [llength $muxes] cells, not the root mux alone"
   }
-  set nets [list [[[lindex $muxes 0] findITerm Y] getNet]]
+  set nets [list [[[$block findInst [lindex $muxes 0]] findITerm Y] getNet]]
   set sinks 0
   while {[llength $nets]} {
     set net [lindex $nets 0]
