@@ -360,9 +360,14 @@ the constraints, so neither is timed as data, and the switch between shift and
 capture is not timed in any mode. The handed-off shift constraints differ in
 one point: there ``scan_en`` has the tester's budget of the other scan inputs,
 so that its path to the enable of every clock gate is timed against the gate's
-clock, while every other load of ``scan_en`` keeps the constant. Capture (``test_mode`` 1, ``scan_en`` 0) has
-no timing mode of its own in the sign-off. The raw resets are held static by the
-tester in shift.
+clock, while every other load of ``scan_en`` keeps the constant. Capture
+(``test_mode`` 1, ``scan_en`` 0) is a mode of its own
+(``constraints/fde_engine.capture.sdc``), with the clock and the tester's
+budgets of shift. There one ``scan_clk`` edge clocks all three trees, so the
+paths between the functional domains (Gray pointers, the framing-error toggle,
+the credit total, the reset hand-over between the FIFO halves) are timed as
+paths of one clock. The raw resets are held static by the tester in shift and
+capture.
 
 The shift clock is ``scan_clk`` at 10.0 ns, with 300 ps of setup and 10 ps of
 hold uncertainty. In shift, every input on the tester's side (``scan_in``,
@@ -400,12 +405,23 @@ deposited into its registers, which carry the same names. Both simulations hold
 the resets inactive and the data inputs at the same values. The registers
 outside the chains are deposited alike in both, except the reset synchronizers,
 which the inactive resets release. The macros are filled with the same contents
-just before the edge, because they can be clocked and written in shift. These
+just before the edge, so that the comparison does not rest on the macros
+holding their contents through shift. These
 registers and the macro contents and outputs are compared after the edge too.
 The latches of the clock gates and the lockup latches are not deposited, since
 neither holds state across the edge. The check also reports how many macros
 were clocked and how many macro words changed in shift. Both simulations use
 the same cell and macro models, so a fault in a model is not seen.
+
+Every macro's clock gate is closed while ``scan_en`` is 1: each wrapper gates
+its read and write enables with ``scan_en`` ahead of the gate. In shift the
+macros are therefore neither read nor written, their outputs hold, and they keep
+their contents into capture. In capture and in function each macro is clocked
+whenever its own enable registers ask for it, as in operation. The capture check
+of the own checks counts this on the signed-off netlist: before the change
+(release 1.1) all 19 macros were clocked in shift and 485 words of 16 macros
+changed during one load, and now none is clocked and no word changes, while 10
+of the 19 are clocked at the capture edge of the check's pattern.
 
 Credit link
 -----------
