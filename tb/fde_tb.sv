@@ -1,5 +1,66 @@
 `timescale 1ns/1ps
 
+// Clock edges and word changes of one memory macro against scan_en.
+module fde_macro_watch #(
+  parameter string NAME = "",
+  parameter int    W    = 28,
+  parameter int    N    = 64
+) (
+  input logic         scan_en,
+  input logic         scan_clk,
+  input logic         clk_a,      // write clock, or the only clock
+  input logic         clk_b,      // read clock, low for a single-port macro
+  input logic         request,    // port enables ahead of the wrapper's gates
+  input logic [W-1:0] mem [N]
+);
+
+  import fde_bench_pkg::*;
+
+  macro_watch_c rec;
+  logic [W-1:0] kept [N];
+
+  initial begin
+    rec = new();
+    rec.name = NAME;
+    macro_watches.push_back(rec);
+  end
+
+  function automatic void clock_edge();
+    if (scan_en === 1'b1) begin
+      if (rec.edges_held == 0) rec.t_edge_held = $realtime;
+      rec.edges_held++;
+    end else begin
+      rec.edges_after++;
+    end
+  endfunction
+
+  always @(posedge clk_a) clock_edge();
+  always @(posedge clk_b) clock_edge();
+
+  always @(posedge scan_en) begin
+    rec.edges_held = 0;
+    rec.requests_held = 0;
+    rec.changes_held = 0;
+    for (int i = 0; i < N; i++) kept[i] = mem[i];
+  end
+
+  always @(negedge scan_en) rec.edges_after = 0;
+
+  // enables and words are stable at the falling edge, between two rising edges of the gates
+  always @(negedge scan_clk) begin
+    if (scan_en === 1'b1) begin
+      if (request === 1'b1) rec.requests_held++;
+      for (int i = 0; i < N; i++)
+        if (mem[i] !== kept[i]) begin
+          if (rec.changes_held == 0) rec.t_change_held = $realtime;
+          rec.changes_held++;
+          kept[i] = mem[i];
+        end
+    end
+  end
+
+endmodule
+
 module fde_tb;
 
   import fde_ref_pkg::*;
@@ -107,6 +168,37 @@ module fde_tb;
     .out_credit (out_credit),
     .out_link_up(out_link_up)
   );
+
+  // MACRO WATCHES
+  // One for each of the 19 macros, read by the test-mode run.
+`define FDE_WATCH_SP(inst, label, wrapper, width, words) \
+  fde_macro_watch #(.NAME(label), .W(width), .N(words)) inst ( \
+      .scan_en (scan_en), .scan_clk (scan_clk), .clk_a (wrapper.u_macro.clk), .clk_b (1'b0), \
+      .request (wrapper.ce), .mem (wrapper.u_macro.mem));
+`define FDE_WATCH_RF(inst, label, wrapper, width, words) \
+  fde_macro_watch #(.NAME(label), .W(width), .N(words)) inst ( \
+      .scan_en (scan_en), .scan_clk (scan_clk), .clk_a (wrapper.u_macro.wclk), .clk_b (wrapper.u_macro.rclk), \
+      .request (wrapper.we || wrapper.re), .mem (wrapper.u_macro.mem));
+
+  `FDE_WATCH_RF(u_watch_input_regfile_0, "input regfile 0", dut.u_inbuf.u_regfile0, 64, 64)
+  `FDE_WATCH_RF(u_watch_input_regfile_1, "input regfile 1", dut.u_inbuf.u_regfile1, 64, 64)
+  `FDE_WATCH_RF(u_watch_output_regfile, "output regfile", dut.u_outbuf.u_regfile, 46, 32)
+  `FDE_WATCH_SP(u_watch_phase_table_0, "phase table 0", dut.u_datapath.u_bin.g_phase[0].u_phase, 28, 64)
+  `FDE_WATCH_SP(u_watch_phase_table_1, "phase table 1", dut.u_datapath.u_bin.g_phase[1].u_phase, 28, 64)
+  `FDE_WATCH_RF(u_watch_tap_copy_a_0, "tap copy A 0", dut.u_datapath.u_bin.g_tap[0].u_tap, 46, 32)
+  `FDE_WATCH_RF(u_watch_tap_copy_a_1, "tap copy A 1", dut.u_datapath.u_bin.g_tap[1].u_tap, 46, 32)
+  `FDE_WATCH_SP(u_watch_spectra_0_0, "spectra 0/0", dut.u_datapath.u_bin.g_spec_half[0].g_spec_bank[0].u_spec, 64, 128)
+  `FDE_WATCH_SP(u_watch_spectra_0_1, "spectra 0/1", dut.u_datapath.u_bin.g_spec_half[0].g_spec_bank[1].u_spec, 64, 128)
+  `FDE_WATCH_SP(u_watch_spectra_1_0, "spectra 1/0", dut.u_datapath.u_bin.g_spec_half[1].g_spec_bank[0].u_spec, 64, 128)
+  `FDE_WATCH_SP(u_watch_spectra_1_1, "spectra 1/1", dut.u_datapath.u_bin.g_spec_half[1].g_spec_bank[1].u_spec, 64, 128)
+  `FDE_WATCH_SP(u_watch_discard_0_0, "discard 0/0", dut.u_datapath.u_discard.g_path[0].g_bank[0].u_mem, 28, 64)
+  `FDE_WATCH_SP(u_watch_discard_0_1, "discard 0/1", dut.u_datapath.u_discard.g_path[0].g_bank[1].u_mem, 28, 64)
+  `FDE_WATCH_SP(u_watch_discard_1_0, "discard 1/0", dut.u_datapath.u_discard.g_path[1].g_bank[0].u_mem, 28, 64)
+  `FDE_WATCH_SP(u_watch_discard_1_1, "discard 1/1", dut.u_datapath.u_discard.g_path[1].g_bank[1].u_mem, 28, 64)
+  `FDE_WATCH_SP(u_watch_error_blocks_0, "error blocks 0", dut.u_datapath.u_errbuf.g_bank[0].u_mem, 28, 64)
+  `FDE_WATCH_SP(u_watch_error_blocks_1, "error blocks 1", dut.u_datapath.u_errbuf.g_bank[1].u_mem, 28, 64)
+  `FDE_WATCH_RF(u_watch_tap_copy_b_0, "tap copy B 0", dut.u_datapath.u_lms.g_tap[0].u_tap, 46, 32)
+  `FDE_WATCH_RF(u_watch_tap_copy_b_1, "tap copy B 1", dut.u_datapath.u_lms.g_tap[1].u_tap, 46, 32)
 
   // FAILURES
 
@@ -415,6 +507,7 @@ module fde_tb;
   item_t feed[$];
   unit_c units[int];
   unit_c stream[$];
+  bit unchecked;            // units taken and beats received are neither framed nor compared
     bit tight = 1;            // output timing follows the slot (generous credits)
 
   item_t cur;
@@ -457,7 +550,7 @@ module fde_tb;
       u.t_last = $realtime;
       u.epoch = core_rst_n ? epoch_now : epoch_now - 1;
       u.tight = tight;
-      stream.push_back(u);
+      if (!unchecked) stream.push_back(u);
       rx_count = 0;
       rx_uid = -1;
     end
@@ -607,6 +700,8 @@ module fde_tb;
           beats_taken++;
           t_last_output = $realtime;
           ret_q.push_back(fec_cyc + ret_delay);
+        end
+        if (v && !unchecked) begin
           if (golden_mode) golden_beat({st, sb, d});
           if (sb) begin
             if (asm_n > 0) fail("out_sob inside a block or status message");
@@ -2466,10 +2561,21 @@ module fde_tb;
     end
   endtask
 
-  // capture in test mode, with scan_clk on all three trees and the functional clocks stopped
+  // scan_en at 1 for n cycles of scan_clk, switched 1 ns after a falling edge
+  task automatic hold_scan_en(int n);
+    @(negedge scan_clk);
+    #1.0 scan_en = 1;
+    repeat (n) @(negedge scan_clk);
+    #1.0 scan_en = 0;
+  endtask
+
+  // capture in test mode, with scan_clk on all three trees and the functional clocks stopped, then
+  // scan_en held at 1 amid traffic, and capture again after all three resets
   task automatic test_testmode();
     localparam real SCAN_PERIOD = 10.0;   // test clock of the interface
-    unit_c st;
+    localparam int HOLD_CYCLES = 96;      // three slots, so that every macro is requested
+    unit_c st, st_after;
+    int blocked = 0, edges_after = 0;
     test_mode = 1;
     scan_en = 0;
     core_period = SCAN_PERIOD;
@@ -2484,9 +2590,56 @@ module fde_tb;
     send(st);
     for (int i = 0; i < 4; i++) send(stim::mk_block());
     wait_done(5000.0);
-    final_checks();
     if (n_blocks_ok != 28) fail($sformatf("testmode: %0d of 28 blocks matched the model", n_blocks_ok));
     if (!st.matched) fail("testmode: no status message");
+
+    // SCAN_EN HELD
+    // Blocks that adapt fill the pipeline, and scan_en rises ten slots after the first. While it is
+    // 1 the macros must take no clock edge and keep every word, whatever their enables ask. The
+    // datapath then reads stale words, so this traffic is not compared and the resets end it.
+    if (macro_watches.size() != 19) fail($sformatf("bench: %0d macro watches, expected 19", macro_watches.size()));
+    unchecked = 1;
+    for (int i = 0; i < 20; i++) send(stim::mk_block());
+    repeat (10 * 32) @(posedge scan_clk);
+    hold_scan_en(HOLD_CYCLES);
+    foreach (macro_watches[i]) begin
+      macro_watch_c w = macro_watches[i];
+      n_checks++;
+      blocked += w.requests_held;
+      if (w.requests_held == 0)
+        fail($sformatf("testmode: %s not requested while scan_en was 1", w.name));
+      if (w.edges_held != 0)
+        fail($sformatf("testmode: %s took %0d clock edges while scan_en was 1, the first at %0.3f ns",
+                       w.name, w.edges_held, w.t_edge_held));
+      if (w.changes_held != 0)
+        fail($sformatf("testmode: %s changed %0d words while scan_en was 1, the first at %0.3f ns",
+                       w.name, w.changes_held, w.t_change_held));
+    end
+
+    // the rest of the blocks run through with scan_en at 0
+    while (feed.size() > 0 || offering) @(posedge scan_clk);
+    repeat (12 * 32) @(posedge scan_clk);
+    foreach (macro_watches[i]) begin
+      macro_watch_c w = macro_watches[i];
+      n_checks++;
+      edges_after += w.edges_after;
+      if (w.edges_after == 0) fail($sformatf("testmode: %s took no clock edge after scan_en fell", w.name));
+    end
+    note($sformatf("testmode: scan_en held for %0d cycles, %0d macro requests held back, %0d macro clock edges after it",
+                   HOLD_CYCLES, blocked, edges_after));
+
+    // capture again from the resets
+    pulse_all();
+    unchecked = 0;
+    repeat (40) @(posedge scan_clk);
+    send_workload_setup();
+    for (int i = 0; i < 8; i++) send(stim::mk_block());
+    st_after = stim::mk_status();
+    send(st_after);
+    wait_done(5000.0);
+    final_checks();
+    if (n_blocks_ok != 36) fail($sformatf("testmode: %0d of 36 blocks matched the model", n_blocks_ok));
+    if (!st_after.matched) fail("testmode: no status message after the resets");
   endtask
 
   // MAIN
