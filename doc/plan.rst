@@ -351,9 +351,10 @@ enable for the regfiles). The macro views charge their clock-pin energy on
 every edge, whatever the chip or port enable, and that energy was 70.6 mW of
 the 176.44 mW of run r29-release. With the gates the macros take the edges of
 their accesses only. The macros hold no scan state, so the gates' scan enable
-is tied low. In shift each gate then follows the request that the shifted bits
-happen to give, as the macros' enables did before, and the macros' contents are
-lost as before.
+is tied low, and ``scan_en`` closes each gate through its enable instead. In
+shift the macros therefore take no clock edge, whatever requests the shifted
+bits give, and keep their contents for the capture that follows. This also
+saves the macros' clock power in shift.
 
 Write masks of the regfiles are tied to all ones. Each macro has a behavioural
 model written from its LEF pins (``rtl/mem/``), in which a read in the cycle of
