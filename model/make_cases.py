@@ -39,6 +39,7 @@ NEW_TAP = (786432, -262144)
 FOCUS_PAIR = 21
 FOCUS_GAIN = 1.9
 BAD_TYPE = 9
+LATE_BAD_TYPE = 13
 
 
 # SIGNALS
@@ -258,11 +259,14 @@ def flags():
     late = focus[-1:] + focus[:-1]
     table = focus_phase(focus, FOCUS_PAIR, FOCUS_GAIN)
     bad = [fm.packet_header(BAD_TYPE)] + [0] * 15
+    late_bad = [fm.packet_header(LATE_BAD_TYPE)] + [0] * 15
     units = [("packet", fm.phase_packet(0, 0, table[:32])), ("block", focus), ("block", focus),
              ("packet", fm.phase_packet(1, 1, table[32:])), ("block", quiet), ("block", quiet),
              ("packet", fm.status_packet()), ("block", quiet), ("block", focus), ("block", quiet), ("block", quiet)]
     units += [("packet", bad), ("packet", fm.status_packet()), ("block", focus), ("packet", fm.status_packet()),
               ("block", late), ("packet", fm.status_packet())]
+    units += [("packet", fm.status_packet()), ("block", quiet), ("block", quiet), ("block", quiet),
+              ("packet", late_bad), ("packet", fm.status_packet())]
     slots = fm.schedule(units, FIRST_SLOT)
     stray = [(0, 0, 0x123456789)]
     files, engine, out_beats = case_files("flags", slots, extra_beats_ahead=stray, fifo_events=[0])
@@ -271,22 +275,30 @@ def flags():
     first = FIRST_SLOT
     bad_slot = first + 11
     early_status = bad_slot - 5
+    late_bad_slot = first + 21
+    late_status = late_bad_slot - 4
     assert [s for s, c in enumerate(slots) if c[0] == "packet" and fm.packet_type(c[1]) == BAD_TYPE] == [bad_slot]
+    assert [s for s, c in enumerate(slots) if c[0] == "packet" and fm.packet_type(c[1]) == LATE_BAD_TYPE] == \
+        [late_bad_slot]
     assert slots[early_status] == ("packet", fm.status_packet())
+    assert slots[late_status] == ("packet", fm.status_packet())
+    assert all(c[0] == "block" for c in slots[late_status + 1:late_bad_slot])
     clipping = [(t["slot"], t["ifft_clips"]) for t in engine.trace if t["ifft_clips"]]
     assert clipping == [(bad_slot - 3, [FOCUS_PAIR]), (bad_slot + 2, [FOCUS_PAIR]), (bad_slot + 4, [FOCUS_PAIR + 1])]
 
-    # flag bits of every message: phase, phase, status, bad, status, status, status
+    # flag bits of every message: phase, phase, status, bad, status, status, status, status, bad, status
     words = []
     for data, sob, status in out_beats:
         if status and sob:
             w = fm.split_status(data)
             words.append((w["bad"], w[fm.FLAG_SAT], w[fm.FLAG_FIFO], w[fm.FLAG_BAD]))
     assert words == [(0, 0, 1, 0), (0, 0, 1, 0), (0, 0, 1, 0), (1, 1, 0, 1), (0, 1, 0, 1), (0, 0, 0, 0),
-                     (0, 1, 0, 0)], words
+                     (0, 1, 0, 0), (0, 0, 0, 1), (1, 0, 0, 0), (0, 0, 0, 0)], words
 
     cut_before_bad = fm.OFS_STATUS - 5 * fm.SLOT_CYCLES
     assert cut_before_bad < fm.OFS_BAD_PACKET
+    cut_before_late_bad = fm.OFS_STATUS - 4 * fm.SLOT_CYCLES
+    assert cut_before_late_bad > fm.OFS_BAD_PACKET
     files["flags_info.txt"] += [
         "the input starts with one stray beat (in_sob low, no unit in progress), a framing error that sets the"
         " FIFO-error flag; the model puts the event at cycle 0",
@@ -300,6 +312,10 @@ def flags():
         f"packet type {BAD_TYPE} in slot {bad_slot} is a bad packet: its own message has bits 27 and 24 set; its"
         f" event falls at S + {fm.OFS_BAD_PACKET} of its slot, after the cut of the status packet of slot"
         f" {early_status} (S + {cut_before_bad}), whose message has bit 24 clear",
+        f"packet type {LATE_BAD_TYPE} in slot {late_bad_slot} is a bad packet four slots after the status packet of"
+        f" slot {late_status}, whose cut (S + {cut_before_late_bad} of the bad packet's slot) follows the event: that"
+        f" message reports bit 24 and clears it, so the bad packet's own message has bit 27 set and bit 24 clear, and"
+        f" the status packet of slot {late_bad_slot + 1} reports no flag",
     ]
     return files
 
