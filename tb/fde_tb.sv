@@ -1,16 +1,15 @@
 `timescale 1ns/1ps
 
-// Clock edges and word changes of one memory macro against scan_en.
+// Clock edges and word changes of one memory macro against scan_en, bound into every macro model.
 module fde_macro_watch #(
-  parameter string NAME = "",
-  parameter int    W    = 28,
-  parameter int    N    = 64
+  parameter int W = 28,
+  parameter int N = 64
 ) (
   input logic         scan_en,
   input logic         scan_clk,
   input logic         clk_a,      // write clock, or the only clock
   input logic         clk_b,      // read clock, low for a single-port macro
-  input logic         request,    // port enables ahead of the wrapper's gates
+  input logic         request,    // port enables at the macro pins, which the gates do not stop
   input logic [W-1:0] mem [N]
 );
 
@@ -21,7 +20,8 @@ module fde_macro_watch #(
 
   initial begin
     rec = new();
-    rec.name = NAME;
+    rec.name = $sformatf("%m");
+    rec.name = rec.name.substr(0, rec.name.len() - 9);   // the macro, without .u_watch
     macro_watches.push_back(rec);
   end
 
@@ -60,6 +60,21 @@ module fde_macro_watch #(
   end
 
 endmodule
+
+// The watches are bound to the macro models, because the sign-off also runs this bench on a
+// flattened netlist, where only the macro instances keep their own scopes.
+bind fakeregfile_64x64 fde_macro_watch #(.W(64), .N(64)) u_watch (
+  .scan_en ($root.fde_tb.scan_en), .scan_clk ($root.fde_tb.scan_clk), .clk_a (wclk), .clk_b (rclk),
+  .request (wen_in || ren_in), .mem (mem));
+bind fakeregfile_32x46 fde_macro_watch #(.W(46), .N(32)) u_watch (
+  .scan_en ($root.fde_tb.scan_en), .scan_clk ($root.fde_tb.scan_clk), .clk_a (wclk), .clk_b (rclk),
+  .request (wen_in || ren_in), .mem (mem));
+bind fakeram7_128x64 fde_macro_watch #(.W(64), .N(128)) u_watch (
+  .scan_en ($root.fde_tb.scan_en), .scan_clk ($root.fde_tb.scan_clk), .clk_a (clk), .clk_b (1'b0),
+  .request (ce_in), .mem (mem));
+bind fakeram7_64x28 fde_macro_watch #(.W(28), .N(64)) u_watch (
+  .scan_en ($root.fde_tb.scan_en), .scan_clk ($root.fde_tb.scan_clk), .clk_a (clk), .clk_b (1'b0),
+  .request (ce_in), .mem (mem));
 
 module fde_tb;
 
@@ -168,37 +183,6 @@ module fde_tb;
     .out_credit (out_credit),
     .out_link_up(out_link_up)
   );
-
-  // MACRO WATCHES
-  // One for each of the 19 macros, read by the test-mode run.
-`define FDE_WATCH_SP(inst, label, wrapper, width, words) \
-  fde_macro_watch #(.NAME(label), .W(width), .N(words)) inst ( \
-      .scan_en (scan_en), .scan_clk (scan_clk), .clk_a (wrapper.u_macro.clk), .clk_b (1'b0), \
-      .request (wrapper.ce), .mem (wrapper.u_macro.mem));
-`define FDE_WATCH_RF(inst, label, wrapper, width, words) \
-  fde_macro_watch #(.NAME(label), .W(width), .N(words)) inst ( \
-      .scan_en (scan_en), .scan_clk (scan_clk), .clk_a (wrapper.u_macro.wclk), .clk_b (wrapper.u_macro.rclk), \
-      .request (wrapper.we || wrapper.re), .mem (wrapper.u_macro.mem));
-
-  `FDE_WATCH_RF(u_watch_input_regfile_0, "input regfile 0", dut.u_inbuf.u_regfile0, 64, 64)
-  `FDE_WATCH_RF(u_watch_input_regfile_1, "input regfile 1", dut.u_inbuf.u_regfile1, 64, 64)
-  `FDE_WATCH_RF(u_watch_output_regfile, "output regfile", dut.u_outbuf.u_regfile, 46, 32)
-  `FDE_WATCH_SP(u_watch_phase_table_0, "phase table 0", dut.u_datapath.u_bin.g_phase[0].u_phase, 28, 64)
-  `FDE_WATCH_SP(u_watch_phase_table_1, "phase table 1", dut.u_datapath.u_bin.g_phase[1].u_phase, 28, 64)
-  `FDE_WATCH_RF(u_watch_tap_copy_a_0, "tap copy A 0", dut.u_datapath.u_bin.g_tap[0].u_tap, 46, 32)
-  `FDE_WATCH_RF(u_watch_tap_copy_a_1, "tap copy A 1", dut.u_datapath.u_bin.g_tap[1].u_tap, 46, 32)
-  `FDE_WATCH_SP(u_watch_spectra_0_0, "spectra 0/0", dut.u_datapath.u_bin.g_spec_half[0].g_spec_bank[0].u_spec, 64, 128)
-  `FDE_WATCH_SP(u_watch_spectra_0_1, "spectra 0/1", dut.u_datapath.u_bin.g_spec_half[0].g_spec_bank[1].u_spec, 64, 128)
-  `FDE_WATCH_SP(u_watch_spectra_1_0, "spectra 1/0", dut.u_datapath.u_bin.g_spec_half[1].g_spec_bank[0].u_spec, 64, 128)
-  `FDE_WATCH_SP(u_watch_spectra_1_1, "spectra 1/1", dut.u_datapath.u_bin.g_spec_half[1].g_spec_bank[1].u_spec, 64, 128)
-  `FDE_WATCH_SP(u_watch_discard_0_0, "discard 0/0", dut.u_datapath.u_discard.g_path[0].g_bank[0].u_mem, 28, 64)
-  `FDE_WATCH_SP(u_watch_discard_0_1, "discard 0/1", dut.u_datapath.u_discard.g_path[0].g_bank[1].u_mem, 28, 64)
-  `FDE_WATCH_SP(u_watch_discard_1_0, "discard 1/0", dut.u_datapath.u_discard.g_path[1].g_bank[0].u_mem, 28, 64)
-  `FDE_WATCH_SP(u_watch_discard_1_1, "discard 1/1", dut.u_datapath.u_discard.g_path[1].g_bank[1].u_mem, 28, 64)
-  `FDE_WATCH_SP(u_watch_error_blocks_0, "error blocks 0", dut.u_datapath.u_errbuf.g_bank[0].u_mem, 28, 64)
-  `FDE_WATCH_SP(u_watch_error_blocks_1, "error blocks 1", dut.u_datapath.u_errbuf.g_bank[1].u_mem, 28, 64)
-  `FDE_WATCH_RF(u_watch_tap_copy_b_0, "tap copy B 0", dut.u_datapath.u_lms.g_tap[0].u_tap, 46, 32)
-  `FDE_WATCH_RF(u_watch_tap_copy_b_1, "tap copy B 1", dut.u_datapath.u_lms.g_tap[1].u_tap, 46, 32)
 
   // FAILURES
 
