@@ -270,11 +270,13 @@ fix asks; the others are covered by the checks named below.
        enable tied low, each gate follows the request that the shifted bits
        give, so the macros are clocked at random in shift.
      - medium
-     - The text now says so. The macros hold no scan state, so their contents
-       are lost in shift as before; the wrappers' assertions are not in the
-       netlist that the shift simulation runs.
-     - Scan shift simulation through every chain of the routed netlist (own
-       checks); bench run ``testmode`` on the RTL.
+     - Each wrapper now gates its enables with ``scan_en`` ahead of the
+       clock gate, so no macro is clocked in shift and the contents survive
+       into capture. The plan and the integration notes say so.
+     - Bench run ``testmode`` on the RTL (``scan_en`` held at 1 amid traffic,
+       every macro watched for clock edges and changed words); the capture
+       check of the own checks counts the macros clocked and the words changed
+       in shift on the routed netlist.
    * - TR-3
      - The ECO stage pads to 8 ps on its own extraction, and sign-off reads
        macro inputs up to 7.3 ps worse, which leaves 0.7 ps if the pads' own

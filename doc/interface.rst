@@ -202,7 +202,8 @@ cycle, given below from the start S of the slot of its unit.
      - S + 221 + m
    * - packet of an unknown type
      - bad-packet
-     - S + 8, always in its own message
+     - S + 8, reported by its own message unless a status packet in one of
+       the four slots before reports and clears it first
    * - framing error
      - FIFO-error
      - the cycle that starts at the third or fourth ``core_clk`` edge after the
