@@ -485,6 +485,14 @@ repair pads far fewer of them than in the order by location alone. Hops that
 an LVT flop launches have the least hold slack at FF, and the repair after
 global routing still pads many of them.
 
+Three timing modes cover test as well as function: func, shift (``scan_en`` 1)
+and capture (``scan_en`` 0), the last two with ``scan_clk`` at 10 ns on all
+three trees and the tester's port budgets of 0 to 2.0 ns. In capture the paths
+between the functional domains are paths of one clock. They hold because the
+tree builder, which sees the test modes, delays ``scan_clk`` to the fe and fec
+root muxes until the three trees meet. The hold repairs at the tree, routing and
+ECO stages see all three modes.
+
 Floorplan and power
 -------------------
 
