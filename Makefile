@@ -163,18 +163,20 @@ $(ECO_DIR)/fde_engine.gds: $(ECO_DIR)/inputs.sha
 
 # VIEWS
 # One session for each corner, from constraints without the slow library's driving cells, which
-# writes the corner's SPEF and its timing views of the functional mode and of shift; the netlist,
-# abstract and per-mode constraints come from the slow session. The abstract is then closed on M1
-# to M7 except at the pins.
+# writes the corner's SPEF and its timing views of the functional mode, shift and capture; the
+# netlist, abstract and per-mode constraints come from the slow session. The abstract is then
+# closed on M1 to M7 except at the pins.
 VIEW_CORNERS = slow typical fast
 VIEW_SDC_DIR = $(B)/view-sdc
-$(eval $(call digest,views,$(ECO_DIR)/fde_engine.odb $(ECO_DIR)/fde_engine.gds $(SDC_FUNC) $(SDC_SHIFT) flow/views.tcl $(VIEWS_TIMER_TCL) scripts/close_abstract.py,$(VIEW_CORNERS),$(ECO_DIR)/fde_engine.gds))
+SDC_CAPTURE = constraints/fde_engine.capture.sdc
+$(eval $(call digest,views,$(ECO_DIR)/fde_engine.odb $(ECO_DIR)/fde_engine.gds $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) flow/views.tcl $(VIEWS_TIMER_TCL) scripts/close_abstract.py,$(VIEW_CORNERS),$(ECO_DIR)/fde_engine.gds))
 views: $(B)/views/done
 $(B)/views/done: $(B)/views/inputs.sha
 	rm -f $@
 	mkdir -p $(VIEW_SDC_DIR)
 	grep -v set_driving_cell $(SDC_FUNC) > $(VIEW_SDC_DIR)/fde_engine.func.sdc
 	grep -v set_driving_cell $(SDC_SHIFT) > $(VIEW_SDC_DIR)/fde_engine.shift.sdc
+	grep -v set_driving_cell $(SDC_CAPTURE) > $(VIEW_SDC_DIR)/fde_engine.capture.sdc
 	for corner in $(VIEW_CORNERS); do \
 	  FDE_CORNER=$$corner FDE_ODB=$(ECO_DIR)/fde_engine.odb FDE_VIEWS=$(B)/views FDE_SDC_DIR=$(VIEW_SDC_DIR) \
 	    FDE_TIMER_TCL=$(VIEWS_TIMER_TCL) $(PNR_CMD) flow/views.tcl > $(B)/views/$$corner.log 2>&1 || { tail -20 $(B)/views/$$corner.log; exit 1; }; \

@@ -143,7 +143,21 @@ write_timing_model -library_name fde_engine_${corner}_shift $views/fde_engine.$c
 if {$corner eq "slow"} {
   reset_arrivals {core_rst_n scan_clk fe_rst_n scan_clk fec_rst_n scan_clk}
   write_sdc -no_timestamp $views/fde_engine.shift.resolved.sdc
-  foreach mode {func shift} {
+}
+
+# CAPTURE
+# scan_en is 0 here, so every clock gate passes edges on its functional enable as in the
+# functional mode, and the shift mode's handling of SE is not needed.
+read_sdc -mode capture $::env(FDE_SDC_DIR)/fde_engine.capture.sdc
+set_mode capture
+set_propagated_clock [all_clocks]
+write_timing_model -library_name fde_engine_${corner}_capture $views/fde_engine.$corner.capture.lib
+
+# SLOW SESSION: CAPTURE CONSTRAINTS
+if {$corner eq "slow"} {
+  reset_arrivals {core_rst_n scan_clk fe_rst_n scan_clk fec_rst_n scan_clk}
+  write_sdc -no_timestamp $views/fde_engine.capture.resolved.sdc
+  foreach mode {func shift capture} {
     file copy -force $views/fde_engine.$mode.resolved.sdc $views/fde_engine.$mode.sdc
   }
 }
