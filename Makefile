@@ -187,10 +187,10 @@ $(B)/views/done: $(B)/views/inputs.sha
 
 # VIEW CHECKS
 # The views as a parent reads them: the LEF abstract against the floorplan's pin sides, each
-# corner's Liberty view timed in a parent against the block's own timing, the scan_clk tables of
-# each corner's shift view against the block's insertion in shift, and the netlist, SPEF and SDC
-# of each mode read together in the timer. They check the views that are there and build none.
-# The self-test damages copies, on which each check must fail.
+# corner's Liberty views of every mode timed in a parent against the block's own timing (port
+# arcs, reset ports against each clock, and the scan_clk tables of the shift and capture views),
+# and the netlist, SPEF and SDC of each mode read together in the timer. They check the views
+# that are there and build none. The self-test damages copies, on which each check must fail.
 VIEW_DIR ?= $(B)/views
 VIEW_WORK ?= $(B)/view-checks
 VIEW_JOBS ?= 2
@@ -199,11 +199,11 @@ VIEW_LEF_CHECK = $(PYTHON) scripts/check_view_lef.py --lef $(VIEW_DIR)/fde_engin
   --tech-lef $(LEF_DIR)/asap7_tech_1x_201209.lef --pins $(B)/floorplan/fde_engine.pins.tcl \
   --netlist $(VIEW_DIR)/fde_engine.v --work $(VIEW_WORK)
 VIEW_LIBERTY_CHECK = $(PYTHON) scripts/check_view_liberty.py --views $(VIEW_DIR) --timer $(STA) \
-  --jobs $(VIEW_JOBS) --work $(VIEW_WORK)/liberty --asynchronous core_rst_n fe_rst_n fec_rst_n
+  --jobs $(VIEW_JOBS) --work $(VIEW_WORK)/liberty --resets core_rst_n fe_rst_n fec_rst_n
 VIEW_NAMES_CHECK = $(PYTHON) scripts/check_view_names.py --netlist $(VIEW_DIR)/fde_engine.v --timer $(STA) \
   --jobs $(VIEW_JOBS)
 VIEW_RESOLVED = --spef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/fde_engine.$(corner).spef) \
-  --sdc $(VIEW_DIR)/fde_engine.func.resolved.sdc $(VIEW_DIR)/fde_engine.shift.resolved.sdc --work $(VIEW_WORK)/names
+  --sdc $(foreach mode,func shift capture,$(VIEW_DIR)/fde_engine.$(mode).resolved.sdc) --work $(VIEW_WORK)/names
 # The pin table of the integration notes is written again from the LEF view and must equal the
 # committed one below its header, which names the run that wrote it.
 VIEW_PIN_TABLE = $(PYTHON) scripts/pin_table.py --lef $(VIEW_DIR)/fde_engine.lef --ports rtl/fde_engine.sv \
@@ -212,7 +212,7 @@ VIEW_PIN_TABLE = $(PYTHON) scripts/pin_table.py --lef $(VIEW_DIR)/fde_engine.lef
   sed -n '/^The macro is/,$$p' $(VIEW_WORK)/pins.rst > $(VIEW_WORK)/pins.written && \
   test -s $(VIEW_WORK)/pins.written && diff $(VIEW_WORK)/pins.committed $(VIEW_WORK)/pins.written
 VIEW_SOURCES = --spef $(VIEW_DIR)/fde_engine.slow.spef \
-  --sdc $(VIEW_DIR)/fde_engine.func.sdc $(VIEW_DIR)/fde_engine.shift.sdc --work $(VIEW_WORK)/names-sources
+  --sdc $(foreach mode,func shift capture,$(VIEW_DIR)/fde_engine.$(mode).sdc) --work $(VIEW_WORK)/names-sources
 
 .PHONY: check-views check-views-self-test
 check-views:

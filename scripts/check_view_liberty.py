@@ -25,9 +25,13 @@ KINDS = [
     ("tree_late", "clock insertion, late"),
     ("tree_early", "clock insertion, early"),
 ]
+PORT_KINDS = KINDS[:4]
 TEST_CLOCK = "scan_clk"
+MODES = ("func", "shift", "capture")
+TEST_MODES = MODES[1:]
+EXCEPTIONS = ("set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path")
 TABLES = {"tree_early": "min_clock_tree_path", "tree_late": "max_clock_tree_path"}
-# The shift session of the block follows each root mux's tree from its output to the register
+# The block's session in a test mode follows each root mux's tree from its output to the register
 # clock pins through buffers, inverters and the clock gate. The timer counts no macro's write
 # clock (wclk) as a register clock, and neither does the model, so those pins are counted apart.
 # Any other load on a register stops the session, since a clock tree must not have one.
@@ -173,6 +177,49 @@ def read_constraints(sdc):
     return periods, port_clock, parent
 
 
+def sdc_commands(sdc):
+    """The commands of a written SDC, continuation lines joined."""
+    commands = []
+    pending = ""
+    for line in Path(sdc).read_text().splitlines():
+        if line.endswith("\\"):
+            pending += line[:-1]
+            continue
+        commands.append(pending + line)
+        pending = ""
+    return commands
+
+
+def lift_reset_bounds(sdc, resets, path):
+    """The block's constraints less the exceptions from the reset ports, and those exceptions.
+
+    The timing model is written without exceptions that name a -to or -through point, so the reset
+    ports' bound to their synchronizers is not in any view. The block is timed without it, as the
+    model was written, for the arcs that the view does carry."""
+    kept = []
+    lifted = []
+    for command in sdc_commands(sdc):
+        words = command.split()
+        if words and words[0] in EXCEPTIONS and "-from" in words:
+            start = command.index("-from")
+            ends = [command.find(f" {option} ", start) for option in ("-to", "-through")]
+            ends = [end for end in ends if end > 0]
+            sources = re.findall(r"\[get_(\w+) \{([^}]+)\}\]", command[start:min(ends) if ends else len(command)])
+            ports = [name for kind, name in sources if kind == "ports"]
+            if ends and set(ports) & set(resets):
+                if set(ports) - set(resets) or len(ports) != len(sources):
+                    raise ViewError(f"{sdc}: an exception starts at reset ports and at other points: {command[:120]}")
+                targets = len(re.findall(r"\[get_\w+ ", command)) - len(sources)
+                delay = re.search(r"\s(-?[\d.]+)\s*$", command)
+                lifted.append(" ".join(w for w in words[:words.index("-from")] if w != "\\")
+                              + (f" {float(delay.group(1)):g}" if words[0].endswith("_delay") and delay else "")
+                              + f" from {' '.join(sorted(ports))} to {targets} points")
+                continue
+        kept.append(command)
+    Path(path).write_text("\n".join(kept) + "\n")
+    return lifted
+
+
 def write_parent(netlist, path):
     """A parent that holds one engine, every port wired to a port of its own name."""
     text = Path(netlist).read_text()
@@ -195,16 +242,16 @@ def write_parent(netlist, path):
 
 def run_session(args, side, corner, lib, log, work, mode="func"):
     views = Path(args.views)
-    shift = mode == "shift"
+    test = mode in TEST_MODES
     env = {**os.environ, "VIEW_SIDE": side, "VIEW_TAG": TAGS[corner],
-           "VIEW_PORTS": str(work / ("shift-ports.txt" if shift else "ports.txt")),
-           "VIEW_SLEWS": " ".join(str(s) for s in (args.shift_slews if shift else args.slews))}
+           "VIEW_PORTS": str(work / f"ports.{mode}.txt"), "VIEW_ARC_PORTS": str(work / "resets.txt"),
+           "VIEW_SLEWS": " ".join(str(s) for s in (args.shift_slews if test else args.slews))}
     script = SCRIPT
     if side == "block":
         env.update(VIEW_NETLIST=str(views / "fde_engine.v"), VIEW_SPEF=str(views / f"fde_engine.{corner}.spef"),
-                   VIEW_SDC=str(views / f"fde_engine.{mode}.resolved.sdc"))
-        if shift:
-            script = work / "shift-trees.tcl"
+                   VIEW_SDC=str(work / f"block.{mode}.sdc"))
+        if test:
+            script = work / "test-trees.tcl"
             env.update(VIEW_SCRIPT=str(SCRIPT), VIEW_TEST_CLOCK=TEST_CLOCK,
                        VIEW_TREE_ROOTS=(work / "tree-roots.txt").read_text().strip())
     else:
@@ -215,8 +262,18 @@ def run_session(args, side, corner, lib, log, work, mode="func"):
     return code
 
 
+def figure(value, offset=None):
+    """A slack as a requirement (offset minus slack) or as it is, None where unconstrained."""
+    value = float(value)
+    if abs(value) >= UNCONSTRAINED:
+        return None
+    return value if offset is None else offset - value
+
+
 def read_figures(log, code, constraints, empty=False):
-    """Figures of one session by slew: {slew: {(kind, object): value}}, where empty allows none."""
+    """Figures of one session by slew: {slew: {(kind, object): value}}, where empty allows none.
+
+    A reset port is named with the clock of its arc, such as 'fe_rst_n (core_clk)'."""
     text = Path(log).read_text()
     nominal = "\nNOMINAL " in text
     if code != 0 or "STEP done" not in text:
@@ -229,14 +286,18 @@ def read_figures(log, code, constraints, empty=False):
         if words[:1] == ["PORT"]:
             _, slew, name, direction, late, early = words
             table = figures.setdefault(float(slew), {})
-            late, early = float(late), float(early)
             period = periods[port_clock[name]]
             if direction == "input":
-                table[("setup", name)] = period - late if abs(late) < UNCONSTRAINED else None
-                table[("hold", name)] = -early if abs(early) < UNCONSTRAINED else None
+                table[("setup", name)] = figure(late, period)
+                table[("hold", name)] = figure(early, 0.0)
             else:
-                table[("late", name)] = period - late if abs(late) < UNCONSTRAINED else None
-                table[("early", name)] = early if abs(early) < UNCONSTRAINED else None
+                table[("late", name)] = figure(late, period)
+                table[("early", name)] = figure(early)
+        elif words[:1] == ["ARC"]:
+            _, slew, port, clock, late, early = words
+            table = figures.setdefault(float(slew), {})
+            table[("setup", f"{port} ({clock})")] = figure(late, periods[clock])
+            table[("hold", f"{port} ({clock})")] = figure(early, 0.0)
         elif words[:1] in (["CLOCK"], ["NOMINAL"]):
             label, slew, name, early, late, _ = words
             table = figures.setdefault(float(slew), {})
@@ -248,36 +309,52 @@ def read_figures(log, code, constraints, empty=False):
     return figures
 
 
-def compare(block, model):
-    """Worst difference (model minus block) of each kind, and the misses."""
+def compare(block, model, resets, kinds=KINDS, mode="func"):
+    """Worst difference (model minus block) of each kind, the misses, and the arcs on neither side.
+
+    The reset ports' arcs have worst figures of their own, and each reset port must have a setup
+    and a hold arc compared against some clock."""
+    wanted = {kind for kind, _ in kinds}
     worst = {}
     misses = []
+    neither = set()
+    compared = set()
     for slew in sorted(block):
         if slew not in model:
-            misses.append(f"slew {slew:g} ps: the parent gave no figures")
+            misses.append(f"{mode}: slew {slew:g} ps: the parent gave no figures")
             continue
         for key, value in sorted(block[slew].items()):
             kind, name = key
-            if kind.startswith("derated"):
+            if kind not in wanted:
                 continue
             other = model[slew].get(key)
+            if value is None and other is None:
+                neither.add(name)
+                continue
             if value is None:
-                misses.append(f"slew {slew:g} ps: {name} has no {kind} figure in the block")
+                misses.append(f"{mode}: slew {slew:g} ps: {name} has no {kind} figure in the block, "
+                              f"{other:.2f} ps in the parent")
                 continue
             if other is None:
-                misses.append(f"slew {slew:g} ps: {name} has no {kind} figure in the parent "
+                misses.append(f"{mode}: slew {slew:g} ps: {name} has no {kind} figure in the parent "
                               "(no arc, or none that the timer reports)")
                 continue
             difference = other - value
-            if kind not in worst or abs(difference) > abs(worst[kind][0]):
-                worst[kind] = (difference, name, slew, value, other)
+            group = f"reset_{kind}" if " (" in name else kind
+            compared.add((name.split(" (")[0], kind))
+            if group not in worst or abs(difference) > abs(worst[group][0]):
+                worst[group] = (difference, name, slew, value, other)
             if abs(difference) > TOLERANCE_PS:
-                misses.append(f"slew {slew:g} ps: {name} {kind} {other:.2f} ps in the parent, {value:.2f} ps in the block "
-                              f"({difference:+.2f})")
-    for kind, _ in KINDS:
+                misses.append(f"{mode}: slew {slew:g} ps: {name} {kind} {other:.2f} ps in the parent, "
+                              f"{value:.2f} ps in the block ({difference:+.2f})")
+    for kind, _ in kinds:
         if kind not in worst:
-            misses.append(f"no {kind} figure compared")
-    return worst, misses
+            misses.append(f"{mode}: no {kind} figure compared")
+    for port in resets:
+        for kind in ("setup", "hold"):
+            if (port, kind) not in compared:
+                misses.append(f"{mode}: reset port {port} has no {kind} figure compared against any clock")
+    return worst, misses, neither
 
 
 def interpolate(index, values, x):
@@ -382,14 +459,14 @@ def read_trees(log):
     return trees, totals
 
 
-def compare_shift(block, trees, totals, timer, lib, roots):
-    """Misses of the view's test-clock tables against the block's insertion in shift."""
+def compare_shift(block, trees, totals, timer, lib, roots, mode="shift"):
+    """Misses of the view's test-clock tables against the block's insertion in a test mode."""
     misses = []
     for slew in sorted(block):
         early = block[slew].get(("tree_early", TEST_CLOCK))
         late = block[slew].get(("tree_late", TEST_CLOCK))
         if early is None or late is None:
-            misses.append(f"slew {slew:g} ps: the block gave no {TEST_CLOCK} insertion in shift")
+            misses.append(f"slew {slew:g} ps: the block gave no {TEST_CLOCK} insertion in {mode}")
             continue
         tables = clock_tables(lib, TEST_CLOCK, slew)
         for kind, value in (("tree_early", early), ("tree_late", late)):
@@ -418,33 +495,39 @@ def compare_shift(block, trees, totals, timer, lib, roots):
             misses.append(f"slew {slew:g} ps: the trees' earliest and latest sinks differ from those of {TEST_CLOCK}")
     if not block:
         misses.append(f"no {TEST_CLOCK} insertion compared")
-    return misses
+    return [f"{mode}: {miss}" for miss in misses]
 
 
 def prepare(args, work):
-    periods, port_clock, parent = read_constraints(Path(args.views) / "fde_engine.func.resolved.sdc")
-
-    # The block bounds each asynchronous reset by a maximum delay to its synchronizers, while the
-    # model gives the port recovery arcs, so the two are not compared.
-    missing = sorted(set(args.asynchronous) - set(port_clock))
-    if missing:
-        raise ViewError(f"asynchronous ports without an arrival in the constraints: {' '.join(missing)}")
-    for port in args.asynchronous:
-        del port_clock[port]
+    """Each mode's ports, the parent's constraints and the block's constraints without the reset bounds."""
+    views = Path(args.views)
     work.mkdir(parents=True, exist_ok=True)
-    (work / "ports.txt").write_text("".join(f"{p} {c}\n" for p, c in sorted(port_clock.items())))
-    (work / "parent.func.sdc").write_text("\n".join(parent) + "\n")
-    write_parent(Path(args.views) / "fde_engine.v", work / "parent.v")
+    constraints = {}
+    lifted = {}
+    for mode in MODES:
+        sdc = views / f"fde_engine.{mode}.resolved.sdc"
+        periods, port_clock, parent = read_constraints(sdc)
 
-    # SHIFT
+        # The reset ports are timed against each clock apart, from an arrival at that clock.
+        missing = sorted(set(args.resets) - set(port_clock))
+        if missing:
+            raise ViewError(f"{sdc}: reset ports without an arrival: {' '.join(missing)}")
+        for port in args.resets:
+            del port_clock[port]
+        (work / f"ports.{mode}.txt").write_text("".join(f"{p} {c}\n" for p, c in sorted(port_clock.items())))
+        (work / f"parent.{mode}.sdc").write_text("\n".join(parent) + "\n" if mode == "func" else shift_parent(sdc))
+        lifted[mode] = lift_reset_bounds(sdc, args.resets, work / f"block.{mode}.sdc")
+        constraints[mode] = (periods, port_clock)
+    (work / "resets.txt").write_text("".join(f"{p}\n" for p in args.resets))
+    write_parent(views / "fde_engine.v", work / "parent.v")
+
+    # TEST MODES
     # The trees are named by the functional clock port at their root mux.
     roots = re.findall(r"^create_clock -name \S+ -period \S+ \[get_ports \{(\S+)\}\]",
-                       (Path(args.views) / "fde_engine.func.resolved.sdc").read_text(), re.M)
+                       (views / "fde_engine.func.resolved.sdc").read_text(), re.M)
     (work / "tree-roots.txt").write_text(" ".join(roots) + "\n")
-    (work / "shift-trees.tcl").write_text(SHIFT_TREES)
-    (work / "shift-ports.txt").write_text("")
-    (work / "parent.shift.sdc").write_text(shift_parent(Path(args.views) / "fde_engine.shift.resolved.sdc"))
-    return periods, port_clock
+    (work / "test-trees.tcl").write_text(SHIFT_TREES)
+    return constraints, lifted
 
 
 def run(args, work, jobs):
@@ -453,22 +536,62 @@ def run(args, work, jobs):
         return list(pool.map(lambda job: run_session(args, *job[:4], work, job[4]), jobs))
 
 
-def shift_lib(views, corner):
-    return Path(views) / f"fde_engine.{corner}.shift.lib"
+def stray_arcs(lib, timed, mode):
+    """Misses for the view's pins that carry timing arcs but are neither timed here nor a clock.
+
+    A port without a budget in a mode is a constant there (scan_en in capture), so its view must
+    have no arc on it."""
+    text = Path(lib).read_text()
+    misses = []
+    for match in re.finditer(r'pin\("([^"]+)"\)\s*\{', text):
+        name = match.group(1)
+        if name in timed:
+            continue
+        _, end = liberty_groups(text, match.start())
+        count = len(re.findall(r"timing\(\) \{", text[match.start():end]))
+        if count:
+            misses.append(f"{mode}: {name} arcs in the view ({count}), but the {mode} constraints give it no budget")
+    return misses
 
 
-def read_shift(results, corner, constraints, lib, roots):
-    """The block's and the view's test-clock insertion at one corner, and the misses."""
-    block = read_figures(*results[("block", corner, "shift")], constraints)
-    trees, totals = read_trees(results[("block", corner, "shift")][0])
-    timer = read_figures(*results[("parent", corner, "shift")], constraints, empty=True)
-    nominal = {slew: {key: value for key, value in table.items() if not key[0].startswith("derated")}
+def view_lib(views, corner, mode):
+    return Path(views) / (f"fde_engine.{corner}.lib" if mode == "func" else f"fde_engine.{corner}.{mode}.lib")
+
+
+def port_figures(figures):
+    kinds = {kind for kind, _ in PORT_KINDS}
+    return {slew: {key: value for key, value in table.items() if key[0] in kinds} for slew, table in figures.items()}
+
+
+def read_test(block_run, parent_run, constraints, resets, lib, roots, mode):
+    """A test mode at one corner: the port arcs, the test-clock insertion, and the misses."""
+    block = read_figures(*block_run, constraints)
+    trees, totals = read_trees(block_run[0])
+    timer = read_figures(*parent_run, constraints, empty=True)
+    nominal = {slew: {key: value for key, value in table.items() if key[0] in TABLES}
                for slew, table in block.items()}
-    misses = compare_shift(nominal, trees, totals, timer, lib, roots)
-    return block, trees, timer, misses
+    worst, misses, neither = compare(port_figures(block), port_figures(timer), resets, PORT_KINDS, mode)
+    misses += compare_shift(nominal, trees, totals, timer, lib, roots, mode)
+    for slew, table in nominal.items():
+        tables = clock_tables(lib, TEST_CLOCK, slew)
+        for kind, value in table.items():
+            view = tables.get(TABLES[kind[0]])
+            if view is not None and (kind[0] not in worst or abs(view - value) > abs(worst[kind[0]][0])):
+                worst[kind[0]] = (view - value, TEST_CLOCK, slew, value, view)
+    misses += stray_arcs(lib, set(constraints[1]) | set(resets) | set(roots) | {TEST_CLOCK}, mode)
+    return block, trees, timer, worst, misses, neither
 
 
-def print_shift(block, trees, timer, lib):
+def print_worst(mode, worst):
+    resets = [(f"reset_{kind}", f"reset {label.replace('input ', '')}") for kind, label in KINDS[:2]]
+    for kind, label in KINDS[:2] + resets + KINDS[2:]:
+        if kind in worst:
+            difference, name, slew, value, other = worst[kind]
+            print(f"  {mode:7} {label:26} worst {difference:+7.2f} ps at {name} (slew {slew:g}): "
+                  f"block {value:8.2f}, views {other:8.2f}")
+
+
+def print_shift(block, trees, timer, lib, mode):
     for slew in sorted(block):
         figures = block[slew]
         if ("tree_late", TEST_CLOCK) not in figures:
@@ -476,7 +599,7 @@ def print_shift(block, trees, timer, lib):
         tables = clock_tables(lib, TEST_CLOCK, slew)
         view = [tables.get(TABLES[kind]) for kind in ("tree_early", "tree_late")]
         heard = [timer.get(slew, {}).get((kind, TEST_CLOCK)) for kind in ("tree_early", "tree_late")]
-        print(f"  shift {TEST_CLOCK} (slew {slew:g}): block {figures[('tree_early', TEST_CLOCK)]:.2f} to "
+        print(f"  {mode} {TEST_CLOCK} (slew {slew:g}): block {figures[('tree_early', TEST_CLOCK)]:.2f} to "
               f"{figures[('tree_late', TEST_CLOCK)]:.2f} ps, with derates {figures[('derated_early', TEST_CLOCK)]:.2f} to "
               f"{figures[('derated_late', TEST_CLOCK)]:.2f}, view tables "
               + " to ".join("none" if v is None else f"{v:.2f}" for v in view) + ", parent's timer "
@@ -489,42 +612,50 @@ def print_shift(block, trees, timer, lib):
 
 def check(args):
     work = Path(args.work)
-    constraints = prepare(args, work)
+    constraints, lifted = prepare(args, work)
     roots = (work / "tree-roots.txt").read_text().split()
-    libs = {c: Path(args.views) / f"fde_engine.{c}.lib" for c in args.corners}
     jobs = []
     for corner in args.corners:
-        jobs.append(("block", corner, None, work / f"block.{corner}.log", "func"))
-        jobs.append(("parent", corner, libs[corner], work / f"parent.{corner}.log", "func"))
-        jobs.append(("block", corner, None, work / f"block.{corner}.shift.log", "shift"))
-        jobs.append(("parent", corner, shift_lib(args.views, corner), work / f"parent.{corner}.shift.log", "shift"))
+        for mode in MODES:
+            jobs.append(("block", corner, None, work / f"block.{corner}.{mode}.log", mode))
+            jobs.append(("parent", corner, view_lib(args.views, corner, mode), work / f"parent.{corner}.{mode}.log", mode))
     codes = run(args, work, jobs)
     results = {(side, corner, mode): (log, code) for (side, corner, _, log, mode), code in zip(jobs, codes)}
     failed = 0
-    print(f"tolerance {TOLERANCE_PS:g} ps, input slews {' '.join(f'{s:g}' for s in args.slews)} ps, "
-          f"{len(constraints[1])} ports compared, not compared: {' '.join(args.asynchronous) or 'none'}; "
-          f"{TEST_CLOCK} in shift at slews {' '.join(f'{s:g}' for s in args.shift_slews)} ps, "
-          f"trees of {' '.join(roots)}")
+    print(f"tolerance {TOLERANCE_PS:g} ps, input slews {' '.join(f'{s:g}' for s in args.slews)} ps in func and "
+          f"{' '.join(f'{s:g}' for s in args.shift_slews)} ps in {' and '.join(TEST_MODES)}; ports compared: "
+          + ", ".join(f"{len(constraints[mode][1])} in {mode}" for mode in MODES)
+          + f"; reset ports {' '.join(args.resets) or 'none'} against each clock apart; "
+          f"{TEST_CLOCK} trees of {' '.join(roots)}")
+    for mode in MODES:
+        for bound in lifted[mode]:
+            print(f"not in the {mode} views, so lifted from the block: {bound} "
+                  "(an exception with a -to point, which the timing model leaves out)")
     for corner in args.corners:
+        misses = []
         try:
-            block = read_figures(*results[("block", corner, "func")], constraints)
-            model = read_figures(*results[("parent", corner, "func")], constraints)
+            lib = view_lib(args.views, corner, "func")
+            block = read_figures(*results[("block", corner, "func")], constraints["func"])
+            model = read_figures(*results[("parent", corner, "func")], constraints["func"])
             from_tables = set()
-            fill_trees(block, model, libs[corner], from_tables)
-            worst, misses = compare(block, model)
+            fill_trees(block, model, lib, from_tables)
+            worst, misses, neither = compare(block, model, args.resets)
+            misses += stray_arcs(lib, set(constraints["func"][1]) | set(args.resets) | set(roots) | {TEST_CLOCK}, "func")
         except ViewError as error:
-            block, model, worst, misses, from_tables = {}, {}, {}, [str(error)], set()
-        try:
-            shift = read_shift(results, corner, constraints, shift_lib(args.views, corner), roots)
-            misses += shift[3]
-        except ViewError as error:
-            shift = None
+            block, model, worst, neither, from_tables = {}, {}, {}, set(), set()
             misses.append(str(error))
+        tests = {}
+        for mode in TEST_MODES:
+            try:
+                tests[mode] = read_test(results[("block", corner, mode)], results[("parent", corner, mode)],
+                                        constraints[mode], args.resets, view_lib(args.views, corner, mode), roots, mode)
+                misses += tests[mode][4]
+            except ViewError as error:
+                misses.append(f"{mode}: {error}")
         print(f"corner {corner} ({TAGS[corner]})")
-        for kind, label in KINDS:
-            if kind in worst:
-                difference, name, slew, value, other = worst[kind]
-                print(f"  {label:26} worst {difference:+7.2f} ps at {name} (slew {slew:g}): block {value:8.2f}, views {other:8.2f}")
+        print_worst("func", worst)
+        for mode, test in tests.items():
+            print_worst(mode, test[3])
         for slew in sorted(block)[:1]:
             for clock in sorted({n for k, n in block[slew] if k == "tree_late"}):
                 derated = (block[slew].get(("derated_early", clock)), block[slew].get(("derated_late", clock)))
@@ -534,8 +665,11 @@ def check(args):
                       + (f"{views[0]:.2f} to {views[1]:.2f}" if None not in views else "none"))
         for clock in sorted(from_tables):
             print(f"  insertion {clock}: the timer reports none from the model, so it is read from the view's clock-tree tables")
-        if shift:
-            print_shift(shift[0], shift[1], shift[2], shift_lib(args.views, corner))
+        for mode, test in tests.items():
+            print_shift(test[0], test[1], test[2], view_lib(args.views, corner, mode), mode)
+        for mode, names in [("func", neither)] + [(mode, test[5]) for mode, test in tests.items()]:
+            if names:
+                print(f"  {mode}: no path in the block and no arc in the view: {' '.join(sorted(names))}")
         for miss in misses[:args.show]:
             print(f"  MISS {miss}")
         if len(misses) > args.show:
@@ -560,8 +694,8 @@ def liberty_groups(text, start):
     raise ViewError("unbalanced braces in the Liberty")
 
 
-def damage(text, pin, timing_type, action):
-    """The Liberty with the timing groups of one type on one pin raised by DAMAGE_PS or removed."""
+def damage(text, pin, timing_type, action, related=None):
+    """The Liberty with the timing groups of one type on one pin (and clock) raised by DAMAGE_PS or removed."""
     at = text.index(f'pin("{pin}")')
     _, end = liberty_groups(text, at)
     body = text[at:end]
@@ -573,7 +707,8 @@ def damage(text, pin, timing_type, action):
             continue
         _, close = liberty_groups(body, match.start())
         group = body[match.start():close]
-        if f"timing_type : {timing_type};" in group:
+        if f"timing_type : {timing_type};" in group and \
+                (related is None or re.search(rf'related_pin : "?{re.escape(related)}"?;', group)):
             hits += 1
             pieces.append(body[cursor:match.start()])
             if action == "raise":
@@ -588,45 +723,54 @@ def damage(text, pin, timing_type, action):
 
 
 def self_test(args):
-    """At the slow corner, damaged copies of the views must fail there.
+    """At the slow corner, damaged copies of the views must fail there, each for its own figure.
 
-    In the functional view, one input's setup or the core clock's tree is raised by DAMAGE_PS or an
-    output's arcs are removed. In the shift view, the test clock's late table is raised by
-    DAMAGE_PS or its early table removed, and the shift view is swapped for the typical corner's
-    shift view or for the functional view, which holds no test-clock table."""
+    In the functional view, one input's setup, one reset port's hold against one clock or the core
+    clock's tree is raised by DAMAGE_PS, or an output's arcs are removed. In the shift view, a scan
+    input's setup is raised, a scan output's arcs are removed, the test clock's late table is
+    raised or its early table removed, and the shift view is swapped for the typical corner's shift
+    view or for the functional view, which holds no test-clock table. In the capture view, an
+    output's clock-to-output and a reset port's setup are raised, and the capture view is swapped
+    for the shift view, whose scan_en arcs have no place in capture."""
     work = Path(args.work) / "self-test"
-    constraints = prepare(args, work)
+    constraints, _ = prepare(args, work)
     roots = (work / "tree-roots.txt").read_text().split()
     corner = "slow"
-    lib = Path(args.views) / f"fde_engine.{corner}.lib"
-    text = lib.read_text()
-    shift_text = shift_lib(args.views, corner).read_text()
-    ports = constraints[1]
+    texts = {mode: view_lib(args.views, corner, mode).read_text() for mode in MODES}
+    ports = constraints["func"][1]
     data_in = "in_data[0]" if "in_data[0]" in ports else next(p for p in sorted(ports) if p.startswith("in_"))
     data_out = "out_data[0]" if "out_data[0]" in ports else next(p for p in sorted(ports) if p.startswith("out_"))
+    reset = args.resets[-1]
     cases = [
-        (f"setup of {data_in} raised by {DAMAGE_PS:g} ps", "func", damage(text, data_in, "setup_rising", "raise"),
+        (f"setup of {data_in} raised by {DAMAGE_PS:g} ps", "func", damage(texts["func"], data_in, "setup_rising", "raise"),
          data_in, "setup"),
-        (f"clock-to-output arcs of {data_out} removed", "func", damage(text, data_out, "rising_edge", "remove"),
+        (f"clock-to-output arcs of {data_out} removed", "func", damage(texts["func"], data_out, "rising_edge", "remove"),
          data_out, "late"),
         (f"core_clk clock-tree table raised by {DAMAGE_PS:g} ps", "func",
-         damage(text, "core_clk", "max_clock_tree_path", "raise"), "core_clk", "tree_late"),
+         damage(texts["func"], "core_clk", "max_clock_tree_path", "raise"), "core_clk", "tree_late"),
+        (f"hold of {reset} against core_clk raised by {DAMAGE_PS:g} ps", "func",
+         damage(texts["func"], reset, "hold_rising", "raise", "core_clk"), f"{reset} (core_clk)", "hold"),
+        (f"setup of scan_in[0] in the shift view raised by {DAMAGE_PS:g} ps", "shift",
+         damage(texts["shift"], "scan_in[0]", "setup_rising", "raise"), "scan_in[0]", "setup"),
+        ("clock-to-output arcs of scan_out[0] removed from the shift view", "shift",
+         damage(texts["shift"], "scan_out[0]", "rising_edge", "remove"), "scan_out[0]", "late"),
         (f"{TEST_CLOCK} late clock-tree table of the shift view raised by {DAMAGE_PS:g} ps", "shift",
-         damage(shift_text, TEST_CLOCK, TABLES["tree_late"], "raise"), TEST_CLOCK, "tree_late"),
+         damage(texts["shift"], TEST_CLOCK, TABLES["tree_late"], "raise"), TEST_CLOCK, "tree_late"),
         (f"{TEST_CLOCK} early clock-tree table of the shift view removed", "shift",
-         damage(shift_text, TEST_CLOCK, TABLES["tree_early"], "remove"), TEST_CLOCK, "tree_early"),
+         damage(texts["shift"], TEST_CLOCK, TABLES["tree_early"], "remove"), TEST_CLOCK, "tree_early"),
         ("the typical corner's shift view in place of the slow one", "shift",
-         shift_lib(args.views, "typical").read_text(), TEST_CLOCK, "tree_late"),
-        ("the functional view in place of the shift view", "shift", text, TEST_CLOCK, "tree_late"),
+         view_lib(args.views, "typical", "shift").read_text(), TEST_CLOCK, "tree_late"),
+        ("the functional view in place of the shift view", "shift", texts["func"], TEST_CLOCK, "tree_late"),
+        (f"clock-to-output of {data_out} in the capture view raised by {DAMAGE_PS:g} ps", "capture",
+         damage(texts["capture"], data_out, "rising_edge", "raise"), data_out, "late"),
+        (f"setup of {reset} in the capture view raised by {DAMAGE_PS:g} ps", "capture",
+         damage(texts["capture"], reset, "setup_rising", "raise"), f"{reset} ({TEST_CLOCK})", "setup"),
+        ("the shift view in place of the capture view", "capture", texts["shift"], "scan_en", "arcs"),
     ]
-    sessions = [("block", corner, None, work / f"block.{corner}.log", "func"),
-                ("block", corner, None, work / f"block.{corner}.shift.log", "shift")]
+    sessions = [("block", corner, None, work / f"block.{corner}.{mode}.log", mode) for mode in MODES]
     codes = run(args, work, sessions)
-    block = read_figures(sessions[0][3], codes[0], constraints)
-    shift_block = read_figures(sessions[1][3], codes[1], constraints)
-    trees, totals = read_trees(sessions[1][3])
-    nominal = {slew: {key: value for key, value in table.items() if not key[0].startswith("derated")}
-               for slew, table in shift_block.items()}
+    blocks = {mode: (log, code) for (_, _, _, log, mode), code in zip(sessions, codes)}
+    func_block = read_figures(*blocks["func"], constraints["func"])
     damaged = []
     for number, (label, mode, bad, name, kind) in enumerate(cases):
         path = work / f"damaged{number}.{corner}.lib"
@@ -635,13 +779,14 @@ def self_test(args):
     codes = run(args, work, damaged)
     missed = 0
     for (label, mode, _, name, kind), (_, _, path, log, _), code in zip(cases, damaged, codes):
-        model = read_figures(log, code, constraints, empty=mode == "shift")
         if mode == "func":
-            fill_trees(block, model, path, set())
-            _, misses = compare(block, model)
+            model = read_figures(log, code, constraints[mode])
+            fill_trees(func_block, model, path, set())
+            _, misses, _ = compare(func_block, model, args.resets)
+            misses += stray_arcs(path, set(constraints[mode][1]) | set(args.resets) | set(roots) | {TEST_CLOCK}, mode)
         else:
-            misses = compare_shift(nominal, trees, totals, model, path, roots)
-        hit = [m for m in misses if f" {name} {kind}" in m or f" {name} has no {kind}" in m]
+            misses = read_test(blocks[mode], (log, code), constraints[mode], args.resets, path, roots, mode)[4]
+        hit = [m for m in misses if m.startswith(f"{mode}: ") and (f" {name} {kind}" in m or f" {name} has no {kind}" in m)]
         if hit:
             print(f"self-test: '{label}' fails as it should: {hit[0]}")
         else:
@@ -658,7 +803,7 @@ def main():
     parser.add_argument("--slews", nargs="+", type=float, default=[0.0, 30.0], help="input and clock slews, ps")
     parser.add_argument("--shift-slews", nargs="+", type=float, default=[0.0, 10.0, 30.0],
                         help=f"{TEST_CLOCK} slews in shift, ps")
-    parser.add_argument("--asynchronous", nargs="*", default=[], help="asynchronous reset ports, not compared")
+    parser.add_argument("--resets", nargs="*", default=[], help="reset ports, timed against each clock apart")
     parser.add_argument("--timer", default="sta")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--work", default=tempfile.mkdtemp())

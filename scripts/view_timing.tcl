@@ -48,7 +48,40 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 
+# Ports whose paths may end at registers of several clocks are timed against each clock apart,
+# because the view gives them an arc for each.
+set arc_ports {}
+if {[info exists ::env(VIEW_ARC_PORTS)]} {
+  set file [open $::env(VIEW_ARC_PORTS)]
+  foreach name [split [string trim [read $file]]] {
+    lappend arc_ports [get_ports $name]
+  }
+  close $file
+}
+
 # FIGURES
+# Recovery and removal checks come in a path group of their own (asynchronous), so the worst
+# path is taken over every group.
+proc worst_slack {port clock delay} {
+  set paths [find_timing_paths -from $port -to $clock -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    return INF
+  }
+  return [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+}
+
+proc arc_figures {ports slew} {
+  foreach clock [all_clocks] {
+    foreach port $ports {
+      unset_input_delay $port
+      set_input_delay 0 -clock $clock $port
+    }
+    foreach port $ports {
+      puts "ARC $slew [get_full_name $port] [get_name $clock] [worst_slack $port $clock max] [worst_slack $port $clock min]"
+    }
+  }
+}
+
 proc clock_figures {side slew label} {
   foreach clock [all_clocks] {
     set name [get_name $clock]
@@ -80,6 +113,7 @@ foreach slew $::env(VIEW_SLEWS) {
   foreach port $ports {
     puts "PORT $slew [get_full_name $port] [get_property $port direction] [get_property $port slack_max] [get_property $port slack_min]"
   }
+  arc_figures $arc_ports $slew
   clock_figures $side $slew CLOCK
 }
 
