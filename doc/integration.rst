@@ -360,9 +360,10 @@ the constraints, so neither is timed as data, and the switch between shift and
 capture is not timed in any mode. The handed-off shift constraints differ in
 one point: there ``scan_en`` has the tester's budget of the other scan inputs,
 so that its path to the enable of every clock gate is timed against the gate's
-clock, while every other load of ``scan_en`` keeps the constant. Capture (``test_mode`` 1, ``scan_en`` 0) has
-no timing mode of its own in the sign-off. The raw resets are held static by the
-tester in shift.
+clock, while every other load of ``scan_en`` keeps the constant. Capture
+(``test_mode`` 1, ``scan_en`` 0) is a timing mode of its own, with the clock,
+the tester's budgets and the reset bounds of shift. The raw resets are held
+static by the tester in shift and capture.
 
 The shift clock is ``scan_clk`` at 10.0 ns, with 300 ps of setup and 10 ps of
 hold uncertainty. In shift, every input on the tester's side (``scan_in``,
@@ -414,12 +415,73 @@ sections Output port, Full rate and Resets):
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/fde_engine/views``: the GDS,
-the LEF abstract, Liberty timing views for the slow, typical and fast corners
-in function (``fde_engine.CORNER.lib``) and in shift
-(``fde_engine.CORNER.shift.lib``), each corner written in a session with that
-corner alone, from constraints without driving cells, the netlist, SPEF and the
-SDC of the functional and shift modes.
+``make views`` writes the hand-off views into ``build/fde_engine/views``: the
+GDS, the LEF abstract, the netlist, each corner's SPEF, and Liberty timing
+views for the slow, typical and fast corners in function
+(``fde_engine.CORNER.lib``), in shift (``fde_engine.CORNER.shift.lib``) and in
+capture (``fde_engine.CORNER.capture.lib``). Each corner is written in a
+session with that corner alone, from constraints without driving cells. The SDC
+of each mode (``fde_engine.func.sdc``, ``fde_engine.shift.sdc`` and
+``fde_engine.capture.sdc``, each with a ``.resolved.sdc`` copy) is handed off
+as the timer writes it, because the sources call a helper of the sign-off
+machine. A parent reads each mode's views in its own mode of that name.
+
+We hand off capture views because a parent that times its own capture cycle,
+the lane's logic around the engines with ``scan_en`` low, needs the engine's
+port arcs on ``scan_clk`` in that state. The functional views time the ports
+on the functional clocks, and the shift views carry setup and hold arcs at
+``scan_en`` (to the enables of the clock gates), which do not exist in capture,
+where ``scan_en`` is a constant. Apart from ``scan_en``, the capture views give
+the same port arcs as the shift views today, because the timer keeps the scan
+flops' checks at both the data and the scan input whatever ``scan_en`` holds.
+
+The Liberty view check (``make check-views``) times every view in a parent that
+holds one engine, and compares it with the block's own timing (the views
+netlist, the corner's SPEF and the same handed-off SDC) at each corner, within
+6 ps. It compares the port arcs of each mode at every port with a budget in
+that mode's constraints, the reset ports against each clock apart, the clock
+tree tables of the functional clocks, and the ``scan_clk`` tables of the shift
+and capture views. The worst differences, view minus block over the input
+slews, from the check of run r33-views, in ps:
+
+=========  =============================================  ======  ======  ======
+Views      Arcs                                           SS      TT      FF
+=========  =============================================  ======  ======  ======
+function   121 ports: setup, hold, clock to output        -0.93   -0.87   -0.59
+function   3 reset ports, against each clock              -0.89   -0.55   -0.44
+function   core_clk, fe_clk and fec_clk tree tables       +0.88   +0.55   +0.43
+shift      154 ports, ``scan_en`` among them              -1.37   -0.90   -0.82
+shift      3 reset ports, against ``scan_clk``            -0.75   -0.47   -0.36
+shift      ``scan_clk`` tree tables                       +0.74   +0.43   +0.35
+capture    153 ports                                      -1.37   -0.88   -0.75
+capture    3 reset ports, against ``scan_clk``            -0.75   -0.47   -0.36
+capture    ``scan_clk`` tree tables                       +0.74   +0.43   +0.35
+=========  =============================================  ======  ======  ======
+
+The timing model leaves out every exception with a ``-to`` or ``-through``
+point, so the 300 ps bound from each reset port to its synchronizers (section
+Resets) is in no Liberty view. The views give the reset ports the setup and
+hold arcs that the timer finds without that bound: the recovery and removal
+of the synchronizers' clears and the setup and hold of the first stage of each
+FIFO's core-half synchronizer. In function ``core_rst_n`` has arcs against
+core_clk, ``fe_rst_n`` against core_clk and fe_clk, and ``fec_rst_n`` against
+core_clk and fec_clk. The check lifts the same bound from the block's
+constraints, names the lifted exceptions in its output, and compares these
+arcs. The bound concerns only the engine's own wiring behind the port, and
+the sign-off times it on the block in each of its modes. A parent that times
+the engine from its Liberty views does not see it, and one that needs it reads
+the netlist, SPEF and SDC, where it holds.
+
+The check also fails when a port has an arc on one side only, when a reset
+port has no setup or hold arc compared, and when a view carries arcs at a pin
+that has no budget in its mode (``scan_en`` in capture, the scan ports in
+function). A pair of port and clock with neither a path in the block nor an
+arc in the view is listed by name. The self-test (``make
+check-views-self-test``) damages copies of the slow views, among them a reset
+port's arc against one clock, a scan input's setup and a scan output's arcs in
+shift, an output's arc and a reset port's setup in capture, and the shift view
+in place of the capture view. Each must fail on its own figure.
+
 The pin table above is written from the LEF view by ``scripts/pin_table.py``,
 which stops with an error when a port of the RTL top has no pin or no shape in
 the LEF. The view checks (``make check-views``) write the table again from the

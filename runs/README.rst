@@ -277,6 +277,14 @@ against, written by ``signoff run --record``.
      - 5 tracks (global)
      - 0
      - 13,533
+   * - r33-views
+     - capture Liberty views and SDC; Liberty check adds the reset ports, the test modes' port arcs and capture; view checks and self-test pass
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Pictures
 --------
