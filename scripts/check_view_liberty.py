@@ -731,7 +731,9 @@ def self_test(args):
     raised or its early table removed, and the shift view is swapped for the typical corner's shift
     view or for the functional view, which holds no test-clock table. In the capture view, an
     output's clock-to-output and a reset port's setup are raised, and the capture view is swapped
-    for the shift view, whose scan_en arcs have no place in capture."""
+    for the shift view, whose scan_en arcs have no place in capture. A reset port loses its setup
+    arcs in the shift view, and an exception that starts at a reset port and a data port must stop
+    the lifting of the reset bounds."""
     work = Path(args.work) / "self-test"
     constraints, _ = prepare(args, work)
     roots = (work / "tree-roots.txt").read_text().split()
@@ -766,6 +768,8 @@ def self_test(args):
         (f"setup of {reset} in the capture view raised by {DAMAGE_PS:g} ps", "capture",
          damage(texts["capture"], reset, "setup_rising", "raise"), f"{reset} ({TEST_CLOCK})", "setup"),
         ("the shift view in place of the capture view", "capture", texts["shift"], "scan_en", "arcs"),
+        (f"setup arcs of {args.resets[0]} removed from the shift view", "shift",
+         damage(texts["shift"], args.resets[0], "setup_rising", "remove"), f"reset port {args.resets[0]}", "setup"),
     ]
     sessions = [("block", corner, None, work / f"block.{corner}.{mode}.log", mode) for mode in MODES]
     codes = run(args, work, sessions)
@@ -778,6 +782,18 @@ def self_test(args):
         damaged.append(("parent", corner, path, work / f"parent.damaged{number}.log", mode))
     codes = run(args, work, damaged)
     missed = 0
+
+    # An exception that starts at a reset port and at another point cannot be lifted alone.
+    label = "an exception from a reset port and a data port"
+    mixed = work / "mixed.sdc"
+    mixed.write_text(f"set_max_delay 300 -from [list [get_ports {{{args.resets[0]}}}] [get_ports {{{data_in}}}]] "
+                     "-to [get_cells {u_core_reset.reset_stage1}]\n")
+    try:
+        lift_reset_bounds(mixed, args.resets, work / "mixed.lifted.sdc")
+        print(f"self-test: '{label}' was not found")
+        missed += 1
+    except ViewError as error:
+        print(f"self-test: '{label}' fails as it should: {error}")
     for (label, mode, _, name, kind), (_, _, path, log, _), code in zip(cases, damaged, codes):
         if mode == "func":
             model = read_figures(log, code, constraints[mode])
@@ -792,7 +808,8 @@ def self_test(args):
         else:
             print(f"self-test: '{label}' was not found")
             missed += 1
-    print(f"{'FAIL' if missed else 'PASS'} Liberty self-test: {len(cases) - missed} of {len(cases)} damaged views fail")
+    print(f"{'FAIL' if missed else 'PASS'} Liberty self-test: {len(cases) + 1 - missed} of {len(cases) + 1} damaged views "
+          "and constraints fail")
     return 1 if missed else 0
 
 
