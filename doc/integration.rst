@@ -479,8 +479,9 @@ function). A pair of port and clock with neither a path in the block nor an
 arc in the view is listed by name. The self-test (``make
 check-views-self-test``) damages copies of the slow views, among them a reset
 port's arc against one clock, a scan input's setup and a scan output's arcs in
-shift, an output's arc and a reset port's setup in capture, and the shift view
-in place of the capture view. Each must fail on its own figure.
+shift, an output's arc and a reset port's setup in capture, the shift view in
+place of the capture view, and a reset port without setup arcs. Each must fail
+on its own figure.
 
 The pin table above is written from the LEF view by ``scripts/pin_table.py``,
 which stops with an error when a port of the RTL top has no pin or no shape in

@@ -59,7 +59,7 @@ Figures
 
 The views were made and checked in a build folder holding the routed layout of
 r32-release (``eco/``) and its floorplan's pin file, on 4 cores. The views
-were made on commit 5a2da92 and the checks ran on commit 06b0acd::
+were made on commit 5a2da92, and the checks ran as told below::
 
     make -o build/fde_engine/eco/fde_engine.gds views                  exit 0, 100.6 s
     make check-views                                                   exit 0, 978.1 s
@@ -67,15 +67,20 @@ were made on commit 5a2da92 and the checks ran on commit 06b0acd::
     python3 scripts/check_view_liberty.py --views build/fde_engine/views --timer sta --jobs 2 \
       --work build/fde_engine/view-checks-final/liberty --resets core_rst_n fe_rst_n fec_rst_n
                                                                        exit 0, 547.9 s
+    python3 scripts/check_view_liberty.py --views build/fde_engine/views --timer sta --jobs 4 \
+      --work build/fde_engine/view-checks-self3/liberty --resets core_rst_n fe_rst_n fec_rst_n \
+      --self-test                                                      exit 0, 119.3 s
 
 ``-o`` keeps make from remaking the layout, whose earlier stages are not in
 this build folder. ``make check-views`` ran on the check one edit before
 06b0acd, which adds only the printed ``scan_clk`` worst lines of the test
-modes, and its Liberty output equals that of the last command line for line
-but for those lines. The names check read all nine pairs of SPEF and resolved
-SDC and the three handed-off SDC files cleanly. The figures below are from the
-last command. View minus block, worst over the slews (0 and 30 ps in function,
-0, 10 and 30 ps in the test modes), in ps:
+modes, and its Liberty output equals that of the standalone check (fourth
+command) line for line but for those lines. ``make check-views-self-test`` ran
+on 06b0acd, and the standalone self-test (last command) on the next commit,
+whose self-test adds two cases. The names check read all nine pairs of SPEF and
+resolved SDC and the three handed-off SDC files cleanly. The figures below are
+from the standalone check. View minus block, worst over the slews (0 and 30 ps
+in function, 0, 10 and 30 ps in the test modes), in ps:
 
 =========  ===============================  ======  ======  ======
 Views      Arcs                             SS      TT      FF
@@ -109,7 +114,9 @@ which has a budget in shift only.
 Self-test
 ---------
 
-The Liberty self-test has 13 damaged views, 6 of them new, at SS::
+The Liberty self-test has 14 damaged views at SS, 7 of them new, and one
+damaged constraint file, in which an exception starts at a reset port and a
+data port together and cannot be lifted alone. The new lines::
 
     self-test: 'hold of fec_rst_n against core_clk raised by 30 ps' fails as it should: func: slew 0 ps: fec_rst_n (core_clk) hold 322.11 ps in the parent, 292.21 ps in the block (+29.90)
     self-test: 'setup of scan_in[0] in the shift view raised by 30 ps' fails as it should: shift: slew 0 ps: scan_in[0] setup -77.47 ps in the parent, -106.76 ps in the block (+29.29)
@@ -117,7 +124,9 @@ The Liberty self-test has 13 damaged views, 6 of them new, at SS::
     self-test: 'clock-to-output of out_data[0] in the capture view raised by 30 ps' fails as it should: capture: slew 0 ps: out_data[0] late 560.76 ps in the parent, 529.13 ps in the block (+31.62)
     self-test: 'setup of fec_rst_n in the capture view raised by 30 ps' fails as it should: capture: slew 0 ps: fec_rst_n (scan_clk) setup -161.75 ps in the parent, -191.04 ps in the block (+29.29)
     self-test: 'the shift view in place of the capture view' fails as it should: capture: scan_en arcs in the view (2), but the capture constraints give it no budget
-    PASS Liberty self-test: 13 of 13 damaged views fail
+    self-test: 'setup arcs of core_rst_n removed from the shift view' fails as it should: shift: reset port core_rst_n has no setup figure compared against any clock
+    self-test: 'an exception from a reset port and a data port' fails as it should: .../mixed.sdc: an exception starts at reset ports and at other points: set_max_delay 300 -from [list [get_ports {core_rst_n}] [get_ports {in_data[0]}]] -to [get_cells {u_core_reset.reset_stag
+    PASS Liberty self-test: 15 of 15 damaged views and constraints fail
 
 Before and after
 ----------------
@@ -132,7 +141,8 @@ Ports compared                      121 in function            121, 154 and 153 
 Reset ports                         not compared               against each clock, bound
                                                                lifted and named
 Liberty check                       3 of 3 corners             3 of 3 corners
-Liberty self-test                   7 of 7 damaged views fail  13 of 13 damaged views fail
+Liberty self-test                   7 of 7 damaged views fail  15 of 15 damaged views and
+                                                               constraints fail
 Names check sessions                6 resolved, 2 sources      9 resolved, 3 sources
 ==================================  =========================  ===========================
 
