@@ -423,7 +423,7 @@ capture (``fde_engine.CORNER.capture.lib``). Each corner is written in a
 session with that corner alone, from constraints without driving cells. The SDC
 of each mode (``fde_engine.func.sdc``, ``fde_engine.shift.sdc`` and
 ``fde_engine.capture.sdc``, each with a ``.resolved.sdc`` copy) is handed off
-as the timer writes it, because the sources call a helper of the sign-off
+as the timer writes it, because the sources call a procedure of the sign-off
 machine. A parent reads each mode's views in its own mode of that name.
 
 We hand off capture views because a parent that times its own capture cycle,
