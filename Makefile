@@ -68,7 +68,7 @@ $(B)/floorplan/fde_engine.odb: $(B)/floorplan/inputs.sha
 # Global placement, scan stitching, timing repair and legal placement; the report times the
 # placed design at the slow corner and estimates congestion from global routes.
 PLACE_FILES = $(B)/floorplan/fde_engine.odb $(B)/floorplan/fde_engine.pins.tcl $(CONFIG) \
-  flow/scan_stitch.tcl flow/place_post.tcl flow/report_place.tcl
+  flow/scan_common.tcl flow/scan_stitch.tcl flow/place_post.tcl flow/report_place.tcl
 $(eval $(call digest,place,$(PLACE_FILES),,$(B)/floorplan/fde_engine.odb))
 place: $(B)/place/fde_engine.def
 $(B)/place/fde_engine.def: $(B)/place/inputs.sha
@@ -81,7 +81,7 @@ $(B)/place/fde_engine.def: $(B)/place/inputs.sha
 	$(call WRITE_DEF,$(B)/place/fde_engine.odb,$@)
 
 # CLOCK TREE
-CTS_FILES = $(B)/place/fde_engine.def $(CONFIG) flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl flow/modes.tcl $(SDC_FUNC) $(SDC_SHIFT)
+CTS_FILES = $(B)/place/fde_engine.def $(CONFIG) flow/cts_pre.tcl flow/cts_post.tcl flow/scan_common.tcl flow/scan_order.tcl flow/modes.tcl $(SDC_FUNC) $(SDC_SHIFT)
 $(eval $(call digest,cts,$(CTS_FILES),,$(B)/place/fde_engine.def))
 cts: $(B)/cts/fde_engine.odb
 $(B)/cts/fde_engine.odb: $(B)/cts/inputs.sha
