@@ -277,6 +277,14 @@ against, written by ``signoff run --record``.
      - 5 tracks (global)
      - 0
      - 13,533
+   * - r33-setup
+     - setup tails of r29 and r32 compared; two dont-use variants of release 1.1 to the ECO stage, sign-off slack check only
+     - +29.5 (r33a), +27.9 (r33b)
+     - 0
+     - +7.8, +6.6 (FF)
+     - --
+     - 0 (router)
+     - 13,929, 13,866
 
 Pictures
 --------
