@@ -4,7 +4,9 @@ set tag [dict get {ss SS tt TT ff FF} $corner]
 set out [open $::env(CAPTURE_PATHS) w]
 
 # LAYOUT
-source [file join [file dirname [info script]] layout_timing.tcl]
+source [file join [file dirname [info script]] read_corner.tcl]
+read_def $::env(OWN_DEF)
+read_spef $::env(OWN_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(OWN_SDC)
 set_propagated_clock [all_clocks]

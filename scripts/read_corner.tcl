@@ -1,5 +1,6 @@
 # LIBRARIES
-# The platform's files for one corner and all three flavours; the macros have a typical view only.
+# The platform's files for one corner ($tag SS, TT or FF) and all three flavours; the macros have
+# a typical view only.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set nldm $platform/lib/NLDM
 foreach vt {LVT RVT SLVT} {
@@ -18,7 +19,3 @@ foreach macro $macros {
   read_liberty $nldm/$macro.lib
   read_lef $platform/lef/$macro.lef
 }
-
-# DESIGN AND PARASITICS
-read_def $::env(OWN_DEF)
-read_spef $::env(OWN_SPEF)
