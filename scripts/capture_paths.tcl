@@ -3,13 +3,7 @@ set corner $::env(OWN_CORNER)
 set tag [dict get {ss SS tt TT ff FF} $corner]
 set out [open $::env(CAPTURE_PATHS) w]
 
-# LAYOUT
-source [file join [file dirname [info script]] read_corner.tcl]
-read_def $::env(OWN_DEF)
-read_spef $::env(OWN_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(OWN_SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] read_layout.tcl]
 
 # TREES
 # Each sink is given the functional tree that reaches it: the walk starts at the output of each

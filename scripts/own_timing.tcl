@@ -20,15 +20,7 @@ proc judge {name value limit sense} {
   }
 }
 
-# LAYOUT
-source [file join [file dirname [info script]] read_corner.tcl]
-
-# DESIGN AND PARASITICS
-read_def $::env(OWN_DEF)
-read_spef $::env(OWN_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(OWN_SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] read_layout.tcl]
 
 # Drivers without parasitics are allowed only where nothing is loaded (spare adder and macro outputs).
 sta::redirect_string_begin
