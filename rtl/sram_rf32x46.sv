@@ -47,6 +47,12 @@ module sram_rf32x46 #(
   );
 
   // ASSERTIONS
+  a_write_closed_in_shift: assert property (@(posedge write_clk) scan_en !== 1'b1)
+    else $error("sram_rf32x46: write port clocked while scan_en is 1");
+
+  a_read_closed_in_shift: assert property (@(posedge read_clk) scan_en !== 1'b1)
+    else $error("sram_rf32x46: read port clocked while scan_en is 1");
+
   if (SAME_CLOCK) begin : g_same_clock
     a_no_meet: assert property (@(posedge wclk) !(we === 1'b1 && re === 1'b1 && waddr === raddr))
       else $error("sram_rf32x46: read and write of word %0d at one edge", waddr);

@@ -44,4 +44,11 @@ module sram_rf64x64 (
     .rdata_out (rdata)
   );
 
+  // ASSERTIONS
+  a_write_closed_in_shift: assert property (@(posedge write_clk) scan_en !== 1'b1)
+    else $error("sram_rf64x64: write port clocked while scan_en is 1");
+
+  a_read_closed_in_shift: assert property (@(posedge read_clk) scan_en !== 1'b1)
+    else $error("sram_rf64x64: read port clocked while scan_en is 1");
+
 endmodule

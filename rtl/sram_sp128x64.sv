@@ -41,6 +41,9 @@ module sram_sp128x64 (
   );
 
   // ASSERTIONS
+  a_closed_in_shift: assert property (@(posedge gated_clk) scan_en !== 1'b1)
+    else $error("sram_sp128x64: macro clocked while scan_en is 1");
+
   a_one_access: assert property (@(posedge clk) disable iff (!rst_n) !(rd_req && wr_req))
     else $error("sram_sp128x64: read and write requested in one cycle");
 

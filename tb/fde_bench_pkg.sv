@@ -35,21 +35,6 @@ package fde_bench_pkg;
     return {rng_next(), rng_next()};
   endfunction
 
-  // MACRO WATCH
-  // What one memory macro did in the last stretch with scan_en at 1, and since scan_en fell.
-
-  class macro_watch_c;
-    string name;
-    int edges_held;           // clock edges while scan_en is 1
-    int requests_held;        // scan_clk cycles with a port enable while scan_en is 1
-    int changes_held;         // words changed while scan_en is 1
-    real t_edge_held;
-    real t_change_held;
-    int edges_after;          // clock edges since scan_en fell
-  endclass
-
-  macro_watch_c macro_watches[$];
-
   // UNIT RECORD
 
   class unit_c;
