@@ -274,7 +274,7 @@ fix asks; the others are covered by the checks named below.
        clock gate, so no macro is clocked in shift and the contents survive
        into capture. The plan and the integration notes say so.
      - Bench run ``testmode`` on the RTL (``scan_en`` held at 1 amid traffic,
-       every macro watched for clock edges and changed words); the capture
+       against the wrappers' assertion that no macro port is clocked); the capture
        check of the own checks counts the macros clocked and the words changed
        in shift on the routed netlist.
    * - TR-3
