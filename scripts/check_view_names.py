@@ -14,7 +14,8 @@ TAGS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 STEPS = ["netlist", "spef", "sdc", "checks", "done"]
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_\w+$")  # cells without a timing view
 FIGURES = ["unannotated_drivers", "partially_annotated_drivers", "loaded_nets_without_parasitics",
-           "disabled_cells", "unconstrained_endpoints", "endpoints_behind_disabled_cells"]
+           "disabled_cells", "unconstrained_endpoints", "endpoints_behind_disabled_cells", "held_macros",
+           "endpoints_behind_held_macros"]
 
 
 def corner_of(spef):
@@ -38,7 +39,7 @@ def judge(log, code):
     step = "libraries"
     warnings = {name: [] for name in ["libraries"] + STEPS}
     figures = {}
-    listed = {"UNANNOTATED": [], "UNCONSTRAINED": [], "DISABLED": []}
+    listed = {"UNANNOTATED": [], "UNCONSTRAINED": [], "DISABLED": [], "HELD": []}
     black_boxes = {}
     for line in lines:
         if line.startswith("STEP "):
@@ -102,6 +103,9 @@ def check(args, label="names"):
               f"{len(misses):>6}")
         for name in listed["DISABLED"]:
             print(f"  behind a disabled cell: {name}")
+        if listed["HELD"]:
+            print(f"  {len(listed['HELD'])} endpoints fed only by the {figures['held_macros']} macros that the mode holds "
+                  f"unclocked, such as {listed['HELD'][0]}")
         for miss in misses[:args.show]:
             print(f"  MISS {miss}")
         if len(misses) > args.show:

@@ -116,7 +116,65 @@ if {$counted < 0} {
 if {$counted != [llength $endpoints]} {
   error "check_setup counted $counted unconstrained endpoints and listed [llength $endpoints]"
 }
+
+# Macros whose clock pins carry no clock in this mode: in shift scan_en closes every macro's
+# clock gate, so their outputs hold and launch nothing. An endpoint whose every startpoint is
+# such an output is counted apart too.
+set held {}
+foreach macro {fakeram7_64x28 fakeram7_128x64 fakeregfile_32x46 fakeregfile_64x64} {
+  foreach inst [get_cells -quiet -hierarchical -filter "ref_name==$macro"] {
+    set clocked 0
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction==input"] {
+      if {[get_property [get_lib_pins $macro/[get_property $pin lib_pin_name]] is_clock] &&
+          [llength [get_property $pin clocks]]} {
+        set clocked 1
+      }
+    }
+    if {!$clocked} {
+      dict set held [get_full_name $inst] 1
+    }
+  }
+}
+proc behind_held {pin held} {
+  # Back through the logic to the sources; any port or register source ends the search.
+  set pending [list $pin]
+  set seen {}
+  set found 0
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set net [get_nets -quiet -of_objects $current]
+    if {$net eq "" || $net eq "NULL" || [llength [get_ports -quiet -of_objects $net]]} {
+      return 0
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $drivers] != 1} {
+      return 0
+    }
+    set cell [get_cells -of_objects $drivers]
+    set name [get_full_name $cell]
+    if {[dict exists $held $name]} {
+      set found 1
+      continue
+    }
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    if {[dict size $seen] > 2000} {
+      return 0
+    }
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction==input"]
+    foreach input $inputs {
+      if {[get_property $input is_register_clock]} {
+        return 0
+      }
+    }
+    lappend pending {*}$inputs
+  }
+  return $found
+}
+
 set intended 0
+set held_ends 0
 set unconstrained 0
 foreach name $endpoints {
   set pin [get_pins -quiet $name]
@@ -126,6 +184,9 @@ foreach name $endpoints {
   if {$pin ne "" && [behind_disabled $pin $disabled]} {
     incr intended
     puts "DISABLED $name"
+  } elseif {$pin ne "" && [dict size $held] && [behind_held $pin $held]} {
+    incr held_ends
+    puts "HELD $name"
   } else {
     incr unconstrained
     puts "UNCONSTRAINED $name"
@@ -134,4 +195,6 @@ foreach name $endpoints {
 puts "FIGURE disabled_cells [dict size $disabled]"
 puts "FIGURE unconstrained_endpoints $unconstrained"
 puts "FIGURE endpoints_behind_disabled_cells $intended"
+puts "FIGURE held_macros [dict size $held]"
+puts "FIGURE endpoints_behind_held_macros $held_ends"
 puts "STEP done"
