@@ -3,11 +3,11 @@ Integration notes
 
 The engine is one flat hard block, ``fde_engine``, placed 36 times per lane.
 These notes give what the lane's integration needs beyond the interface
-specification. Every figure is from the release run r32-release of release
-1.1, read from its views, its routed layout, the sign-off reports and the own
-checks, unless a section names another run. Release 1.1 kept the pins, the
-outline and the power grid of release 1.0.1 (runs r22-release and r29-release)
-and changed the rest of the layout.
+specification. Every figure is from the release run r36-release of release
+1.2, read from its views, its routed layout, the sign-off reports and the own
+checks, unless a section names another run. Releases 1.1 and 1.2 kept the pins,
+the outline and the power grid of release 1.0.1 (runs r22-release and
+r29-release) and changed the rest of the layout.
 
 Outline and abutment
 --------------------
@@ -54,25 +54,26 @@ engine that abuts the south edge must keep its own shapes the layer's spacing
 away from the engine's shapes 0.181 um inside that edge. The sign-off covers
 the block in R0 only.
 
-The abutment is checked with the kit's DRC deck (the flow's ASAP7 KLayout
-deck, on one thread) by ``make abutment``, set up in run r26-abutment and run
-again on the GDS of r32-release. Three copies of the GDS are stacked as the
-column places them, R0 from 0 to 125.55 um, MX from 125.55 to 251.10 um and R0
-from 251.10 to 376.65 um. The deck runs on every shape within 5 um of the two
-seams, each kept whole, and on the same strips with the copies 50 um apart,
-which give the engine's own markers. On the 1.1 GDS both runs reported the same
-24,524 markers in 13 rules, none of them caused by the abutment. The strips are
-used because on the whole engine the deck had run 43 of its 266 outputs after
-41 minutes (r26-abutment). No rule of the deck reaches more than 1 um across a
-seam, except the latch-up rule, which can only lose markers when a neighbour's
-taps come near. The check fails on any marker that the copies apart do not
-show. Its self-test moves the middle copy 0.63 um north, so that the signal
-wires in the south margins of the middle and the top copy come within spacing
-of each other, and must see new markers. On the 1.1 GDS it saw 16 new markers
-in 7 rules (M4, M6 and V3 to V6). In r26-abutment, on the 1.0 layout, a run
-with the middle copy moved half a placement site across and half a site up
-showed no new marker. That run was not repeated on the 1.1 layout, where such a
-move leaves the nearest shapes of two engines 0.227 um apart.
+The abutment is checked with the kit's DRC deck (the flow's ASAP7 KLayout deck,
+on one thread) by ``make abutment``, set up in run r26-abutment and run again on
+the GDS of r36-release. Three copies of the GDS are stacked as the column places
+them, R0 from 0 to 125.55 um, MX from 125.55 to 251.10 um and R0 from 251.10 to
+376.65 um. The deck runs on every shape within 5 um of the two seams, each kept
+whole, and on the same strips with the copies 50 um apart, which give the
+engine's own markers. On the 1.2 GDS both runs reported the same 24,064 markers
+in 15 rules, none of them caused by the abutment. The strips are used because on
+the whole engine the deck had run 43 of its 266 outputs after 41 minutes
+(r26-abutment). No rule of the deck reaches more than 1 um across a seam, except
+the latch-up rule, which can only lose markers when a neighbour's taps come
+near. The check fails on any marker that the copies apart do not show. Its
+self-test moves the middle copy 2.5 um north, so that the wire margins of the
+middle and the top copy overlap, and must see new markers. On the 1.2 GDS it saw
+4 new M4.S.1 markers. The move of 0.63 um used up to release 1.1, which saw 16
+new markers on the 1.1 GDS, saw none on the 1.2 GDS, whose wires near the seams
+lie further apart. In r26-abutment, on the 1.0 layout, a run with the middle
+copy moved half a placement site across and half a site up showed no new marker.
+That run was not repeated on later layouts. On the 1.1 layout such a move leaves
+the nearest shapes of two engines 0.227 um apart.
 
 No supply strap crosses the north or south edge. The vertical straps of the
 block stop inside the core: M7 from 2.151 to 123.399 um and the core M5 straps
@@ -101,7 +102,7 @@ the height of the core's centre where the trees start. ``scan_in`` and
 ``scan_out`` alternate bit by bit, so each of the two buses has a pitch of
 0.192 um. The parent reaches the pins on M4 from outside the die edge. The
 table was written from the LEF view of r22-release. The pins did not move in
-release 1.1, and the view check of r32-release writes the same table.
+releases 1.1 and 1.2, and the view check of r36-release writes the same table.
 
 .. include:: pins.rst
 
@@ -118,9 +119,9 @@ drop changes and must be analysed again. The drops of the block and the parent
 add, so the parent's own budget is what remains of 2% after the block's figure
 in the README.
 
-The figures of the release run r32-release give that share:
+The figures of the release run r36-release give that share:
 
-* The block draws 153 mW at TT in the workload run, macros included, so about
+* The block draws 152.6 mW at TT in the workload run, macros included, so about
   0.22 A flows in VDD and out of VSS at 0.70 V.
 * The 10 um M8 pitch crosses the 45 M7 straps of each net at 585 VDD and 540
   VSS feed points, about 0.37 mA a feed on average on VDD. The largest current
@@ -166,7 +167,7 @@ A uniform 10 um grid over the column is not allowed. The engine pitch of
 another offset. With 36 engines, alternately flipped, the offsets that the
 engines in R0 see leave no gap wider than 1.1 um within the pitch, and neither
 do those of the engines in MX, wherever the grid starts (run r27-feeds). We ran
-the sign-off's IR check on the layout of r32-release with feeds at VDD offsets
+the sign-off's IR check on the layout of r36-release with feeds at VDD offsets
 of 0, 2, 3.4, 4, 5 and 7.15 um, VSS always 5 um above VDD. An engine in MX sees
 the same kind of grid in its own coordinates at another offset, so the sweep
 covers both orientations.
