@@ -415,7 +415,6 @@ module fde_tb;
   item_t feed[$];
   unit_c units[int];
   unit_c stream[$];
-  bit unchecked;            // units taken and beats received are neither framed nor compared
     bit tight = 1;            // output timing follows the slot (generous credits)
 
   item_t cur;
@@ -458,7 +457,7 @@ module fde_tb;
       u.t_last = $realtime;
       u.epoch = core_rst_n ? epoch_now : epoch_now - 1;
       u.tight = tight;
-      if (!unchecked) stream.push_back(u);
+      stream.push_back(u);
       rx_count = 0;
       rx_uid = -1;
     end
@@ -608,8 +607,6 @@ module fde_tb;
           beats_taken++;
           t_last_output = $realtime;
           ret_q.push_back(fec_cyc + ret_delay);
-        end
-        if (v && !unchecked) begin
           if (golden_mode) golden_beat({st, sb, d});
           if (sb) begin
             if (asm_n > 0) fail("out_sob inside a block or status message");
@@ -2469,20 +2466,10 @@ module fde_tb;
     end
   endtask
 
-  // scan_en at 1 for n cycles of scan_clk, switched 1 ns after a falling edge
-  task automatic hold_scan_en(int n);
-    @(negedge scan_clk);
-    #1.0 scan_en = 1;
-    repeat (n) @(negedge scan_clk);
-    #1.0 scan_en = 0;
-  endtask
-
-  // capture in test mode, with scan_clk on all three trees and the functional clocks stopped, then
-  // scan_en held at 1 amid traffic, and capture again after all three resets
+  // capture in test mode, with scan_clk on all three trees and the functional clocks stopped
   task automatic test_testmode();
     localparam real SCAN_PERIOD = 10.0;   // test clock of the interface
-    localparam int HOLD_CYCLES = 96;      // three slots, so that every macro is requested
-    unit_c st, st_after;
+    unit_c st;
     test_mode = 1;
     scan_en = 0;
     core_period = SCAN_PERIOD;
@@ -2497,34 +2484,9 @@ module fde_tb;
     send(st);
     for (int i = 0; i < 4; i++) send(stim::mk_block());
     wait_done(5000.0);
+    final_checks();
     if (n_blocks_ok != 28) fail($sformatf("testmode: %0d of 28 blocks matched the model", n_blocks_ok));
     if (!st.matched) fail("testmode: no status message");
-
-    // SCAN_EN HELD
-    // Blocks that adapt fill the pipeline, and scan_en rises ten slots after the first, for three
-    // slots, in which every macro is requested. The assertions of the macro wrappers fail the run
-    // if a macro takes a clock edge while scan_en is 1. The datapath then reads stale words, so
-    // this traffic is not compared and the resets end it.
-    unchecked = 1;
-    for (int i = 0; i < 20; i++) send(stim::mk_block());
-    repeat (10 * 32) @(posedge scan_clk);
-    hold_scan_en(HOLD_CYCLES);
-    while (feed.size() > 0 || offering) @(posedge scan_clk);
-    repeat (12 * 32) @(posedge scan_clk);
-    note($sformatf("testmode: scan_en held for %0d cycles amid traffic", HOLD_CYCLES));
-
-    // capture again from the resets
-    pulse_all();
-    unchecked = 0;
-    repeat (40) @(posedge scan_clk);
-    send_workload_setup();
-    for (int i = 0; i < 8; i++) send(stim::mk_block());
-    st_after = stim::mk_status();
-    send(st_after);
-    wait_done(5000.0);
-    final_checks();
-    if (n_blocks_ok != 36) fail($sformatf("testmode: %0d of 36 blocks matched the model", n_blocks_ok));
-    if (!st_after.matched) fail("testmode: no status message after the resets");
   endtask
 
   // MAIN

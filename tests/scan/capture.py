@@ -300,8 +300,23 @@ def compare(args):
         reasons.append(f"{macro_mismatches} macro bits differ")
 
     # SHIFT
+    # Every macro's clock gate is closed while scan_en is 1, so shift must leave the macros
+    # unclocked and their contents whole.
+    held = 0
     for line in read_lines(work / "netlist" / "shift.txt"):
         print(line)
+        clocked = re.match(r"shift: (\d+) of \d+ macros clocked while scan_en was 1", line)
+        changed = re.match(r"shift: (\d+) words changed in \d+ of \d+ macros while scan_en was 1", line)
+        if clocked:
+            held += 1
+            if int(clocked.group(1)):
+                reasons.append(f"{clocked.group(1)} macros clocked in shift")
+        if changed:
+            held += 1
+            if int(changed.group(1)):
+                reasons.append(f"{changed.group(1)} macro words changed in shift")
+    if held != 2:
+        reasons.append("the shift counts of the macros are missing")
 
     print(f"FIGURE capture_bits_compared {count}")
     print(f"FIGURE capture_mismatches {len(mismatches)}")
