@@ -273,10 +273,9 @@ fix asks; the others are covered by the checks named below.
      - Each wrapper now gates its enables with ``scan_en`` ahead of the
        clock gate, so no macro is clocked in shift and the contents survive
        into capture. The plan and the integration notes say so.
-     - Bench run ``testmode`` on the RTL (``scan_en`` held at 1 amid traffic,
-       against the wrappers' assertion that no macro port is clocked); the capture
-       check of the own checks counts the macros clocked and the words changed
-       in shift on the routed netlist.
+     - The capture check of the own checks, which fails if any macro is
+       clocked or any macro word changes while the chains of the routed
+       netlist are loaded; the wrappers assert the same in the RTL.
    * - TR-3
      - The ECO stage pads to 8 ps on its own extraction, and sign-off reads
        macro inputs up to 7.3 ps worse, which leaves 0.7 ps if the pads' own

@@ -419,10 +419,11 @@ its read and write enables with ``scan_en`` ahead of the gate. In shift the
 macros are therefore neither read nor written, their outputs hold, and they keep
 their contents into capture. In capture and in function each macro is clocked
 whenever its own enable registers ask for it, as in operation. The capture check
-of the own checks counts this on the signed-off netlist: before the change
-(release 1.1) all 19 macros were clocked in shift and 485 words of 16 macros
-changed during one load, and now none is clocked and no word changes, while 10
-of the 19 are clocked at the capture edge of the check's pattern.
+of the own checks fails if any macro is clocked or any macro word changes while
+the chains of the signed-off netlist are loaded. On the netlist of release 1.1
+it fails with all 19 macros clocked and 485 words of 16 macros changed during
+one load. On this release none is clocked and no word changes, while 10 of the
+19 are clocked at the capture edge of the check's pattern.
 
 Credit link
 -----------
