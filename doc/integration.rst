@@ -203,18 +203,18 @@ trees. The insertion delays of the routed block, in ps:
 Clock      Corner  Mean at the   Latest sink  Earliest sink  Liberty tree path,
                    registers                                 min / max
 =========  ======  ============  ===========  =============  ==================
-core_clk   SS      288.4         318.6        298.9          267.8 / 298.2
-core_clk   TT      222.3         243.5        230.0          208.1 / 229.5
-core_clk   FF      185.9         203.0        191.0          174.6 / 192.3
-fe_clk     SS      161.7         174.1        170.7          151.3 / 160.9
-fe_clk     TT      121.6         130.9        128.3          115.1 / 122.3
-fe_clk     FF      99.6          107.6        103.6          94.8 / 101.4
-fec_clk    SS      241.4         258.7        253.0          228.9 / 241.7
-fec_clk    TT      189.2         201.1        197.3          179.1 / 189.4
-fec_clk    FF      160.5         169.7        164.7          150.6 / 160.7
-scan_clk   SS      290.3         --           --             --
-scan_clk   TT      223.2         --           --             --
-scan_clk   FF      186.4         --           --             --
+core_clk   SS      294.4         336.0        303.2          272.3 / 313.4
+core_clk   TT      225.0         254.9        228.7          207.5 / 239.4
+core_clk   FF      186.8         210.5        188.1          172.2 / 198.6
+fe_clk     SS      161.2         174.6        169.7          150.4 / 161.2
+fe_clk     TT      120.7         130.8        126.9          113.5 / 122.1
+fe_clk     FF      98.4          106.8        103.4          93.2 / 100.6
+fec_clk    SS      255.5         271.6        266.3          242.5 / 253.5
+fec_clk    TT      198.1         210.1        206.3          188.9 / 197.8
+fec_clk    FF      167.0         176.9        172.4          158.9 / 167.5
+scan_clk   SS      295.6         --           --             --
+scan_clk   TT      225.5         --           --             --
+scan_clk   FF      187.1         --           --             --
 =========  ======  ============  ===========  =============  ==================
 
 * Mean at the registers: the sign-off's ``clock_arrival`` figures, midway
@@ -224,9 +224,10 @@ scan_clk   FF      186.4         --           --             --
 * Latest and earliest sink: the own timing checks (``timing_ss_func``,
   ``timing_tt_func``, ``timing_ff_func``), late arrival over every register,
   latch and macro clock pin. Each of the 26 clock pins of the macros sits
-  behind a clock gate of its own. The latest fe_clk sink is a register of the
-  input buffer (174.1 ps at SS), and the write clocks of the input regfiles
-  follow at 173.2 and 172.5 ps. The own checks measure no tree in shift.
+  behind a clock gate of its own. The latest core_clk sink is the write clock
+  of a tap regfile of the update (336.0 ps at SS), and the latest fe_clk and
+  fec_clk sinks are registers of the input and output buffers. The own checks
+  measure no tree in shift.
 * Liberty tree path: ``min_clock_tree_path`` and ``max_clock_tree_path`` of
   the clock pin in ``fde_engine.{slow,typical,fast}.lib``, rising edge, at an
   input transition of 10 ps (the clock ports see up to 13.6, 8.9 and 6.5 ps at
@@ -243,8 +244,9 @@ sees it plus the fe_clk mean of the table, and the registers on ``out_*`` and
 each engine's fe_clk and fec_clk pin is a sink with that insertion delay at the
 corner that the tree is built at. What the parent misses is skew, and it comes
 out of the parent's own share of the port budget. Inside the engine, the port
-registers stand within 1.2 ps (fe_clk) and 1.5 ps (fec_clk) of the mean at SS,
-and within 7.4 ps of the ``scan_clk`` mean in shift (sign-off, clocks).
+registers stand within 1.6 ps (fe_clk) and 0.7 ps (fec_clk) of the mean at SS,
+and within 8.3 ps of the ``scan_clk`` mean in shift and capture (sign-off,
+clocks).
 
 Nothing inside one engine is timed against another engine, and no port is
 timed on core_clk. The engines' core_clk pins therefore need no balance against
@@ -274,24 +276,24 @@ shift from the handed-off shift constraints without the reset arrivals, each
 corner in a session of its own. Its ``scan_clk`` pin carries
 ``min_clock_tree_path`` and ``max_clock_tree_path`` over the sinks of all three
 trees. A parent reads the shift views in its shift mode and the functional
-views in function. The figures below are from the view check of r32-release
+views in function. The figures below are from the view check of r36-release
 (``make check-views``), in ps:
 
 ======  ==============  ============  ======  ========  ========
 Corner  Tree            Root mux      Sinks   Earliest  Latest
 ======  ==============  ============  ======  ========  ========
-SS      core_clk        ``_093501_``  17,256  267.4     300.4
-SS      fe_clk          ``_093503_``  156     281.2     295.5
-SS      fec_clk         ``_093502_``  103     273.4     289.8
-SS      shift view      --            --      268.1     300.3
-TT      core_clk        ``_093501_``  17,256  207.5     230.7
-TT      fe_clk          ``_093503_``  156     214.4     225.0
-TT      fec_clk         ``_093502_``  103     213.0     225.9
-TT      shift view      --            --      207.9     230.7
-FF      core_clk        ``_093501_``  17,256  173.8     193.1
-FF      fe_clk          ``_093503_``  156     177.1     186.5
-FF      fec_clk         ``_093502_``  103     178.6     190.8
-FF      shift view      --            --      174.2     193.1
+SS      core_clk        ``_097384_``  17,256  272.1     305.5
+SS      fe_clk          ``_097386_``  156     279.7     296.1
+SS      fec_clk         ``_097385_``  103     287.2     302.9
+SS      shift view      --            --      272.8     304.2
+TT      core_clk        ``_097384_``  17,256  207.0     235.5
+TT      fe_clk          ``_097386_``  156     212.6     224.9
+TT      fec_clk         ``_097385_``  103     222.8     234.8
+TT      shift view      --            --      207.4     235.0
+FF      core_clk        ``_097384_``  17,256  171.5     198.7
+FF      fe_clk          ``_097386_``  156     175.3     185.7
+FF      fec_clk         ``_097385_``  103     186.8     198.0
+FF      shift view      --            --      171.8     198.4
 ======  ==============  ============  ======  ========  ========
 
 * Tree rows: the block's own timing in shift (views netlist, the corner's SPEF
@@ -303,16 +305,21 @@ FF      shift view      --            --      174.2     193.1
 * Shift view rows: ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
   ``scan_clk`` pin at the same transition. The view check compares them with
   the block's earliest and latest sink at 0, 10 and 30 ps and allows 6 ps. The
-  largest difference was +0.7 ps (SS, earliest). The open timer reports the
+  largest difference was -1.3 ps (SS, latest). The open timer reports the
   same latency from the shift view as the tables, within 0.01 ps.
 * The macros' write clocks (``wclk``, 5 behind the core_clk mux and 2 behind
   the fe_clk mux) are register clocks neither to the timer nor to the model,
-  so the tables leave them out. Their latest arrival (297.9 ps at SS, 229.0 ps
-  at TT, 191.2 ps at FF) stays below the view's maximum at each corner.
+  so the tables leave them out. In shift every macro clock is closed. In
+  capture the macros' read clocks behind their gates take the latest
+  ``scan_clk`` sinks, and the capture views' tables reach 315.6 ps at SS,
+  240.7 ps at TT and 199.5 ps at FF; the write clocks' latest arrival
+  (317.7 ps at SS, 241.8 ps at TT, 200.4 ps at FF) is within 2.1 ps of
+  that.
 
 As for the functional clocks, a parent applies the 5% derates of the handed-off
 shift constraints to the engine's arcs. With them the block's ``scan_clk``
-insertion spans 254.0 to 315.4 ps at SS.
+insertion spans 258.5 to 320.8 ps at SS in shift and 258.5 to 332.7 ps in
+capture.
 
 Resets
 ------

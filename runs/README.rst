@@ -301,12 +301,20 @@ against, written by ``signoff run --record``.
      - --
      - --
      - --
+   * - r36-release
+     - make signoff on a clean clone of 4293e4c (release 1.2): SIGNOFF PASS, 28 checks, capture timed at SS, TT and FF; every own script passes, exit 0
+     - +25.5
+     - 0
+     - +6.3 (FF)
+     - --
+     - 0
+     - 13,502
 
 Pictures
 --------
 
-``units.png`` and ``clock_tree.png`` are generated files. ``make pictures RUN=r32-release``
-draws them (``scripts/pictures.py``) from the signed-off DEF of the release run r32-release,
+``units.png`` and ``clock_tree.png`` are generated files. ``make pictures RUN=r36-release``
+draws them (``scripts/pictures.py``) from the signed-off DEF of the release run r36-release,
 and they are copied here from ``build/fde_engine/pictures``.
 
 ``units.png`` shows the standard cells coloured by unit, with the routing hidden and the
