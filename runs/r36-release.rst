@@ -113,18 +113,24 @@ the trial build.
 On the same layout
 ------------------
 
-* ``make capture-paths``: the table of the release notes, section Release 1.2
-  (262 endpoints in 5 classes, worst hold +10.5 ps at FF, a scan input).
 * ``make abutment``: 24,064 markers in 15 rules both stacked and apart, 0 new.
   Its self-test with the old move of 0.63 um gave no new marker on this layout,
   so the move is now 2.5 um (commit db1eeaf), which gives 4 new M4.S.1 markers.
 * ``make feeds FEED_OFFSETS="0 2 3.4 4 5 7.15"``: every offset passes, worst VDD
   1.95% (13.7 mV) at 3.4 um and VSS 1.74% (12.2 mV) at 7.15 um, as in
   r32-release. The figures are in the integration notes, section Power.
-* ``make check-views-self-test``: SELF_TEST_VIEWS
+* ``make check-views-self-test`` in the release clone: exit 0; every damaged
+  view fails (LEF, Liberty 15 of 15, names).
+* ``make capture-paths`` in the release clone, on its own sign-off parasitics:
+  the table of the release notes, section Release 1.2 (262 endpoints in 5
+  classes, worst hold +10.5 ps at FF, a scan input), the same as on the trial
+  build.
 * ``make pictures RUN=r36-release``: ``units.png`` and ``clock_tree.png``.
 
-CI: CI_LINE
+CI (``.ci/run`` on a clean clone of commit 1f34b1d, the record of this run,
+HOME empty, 15 cores) passed 10 of 10 suites in 8 min 50 s. The commits after
+4293e4c change only documents, run records, the pictures and the record of the
+sign-off figures.
 
 Not run: the feed offsets other than the six above; the capture check with more
 than one pattern.

@@ -129,8 +129,8 @@ result; only its verdict SIGNOFF PASS counts as signed off.
 | `make breakdown` | the signed-off layout's power and area by class and its hold buffers by path and stage, from the sign-off's power results |
 
 `.ci/run` installs what CI needs and calls `make ci`, which runs its suites
-side by side on the cores that `nproc` reports (8 min 29 s for 10 suites on a
-clean clone of 023ea2e with 15 cores and HOME empty, recorded in r32-release;
+side by side on the cores that `nproc` reports (8 min 50 s for 10 suites on a
+clean clone of 1f34b1d with 15 cores and HOME empty, recorded in r36-release;
 13 min 56 s on an earlier machine, run r14-ci). `build/` holds every result and is never committed.
 
 ## Documents
