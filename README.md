@@ -48,6 +48,13 @@ outline and the targets unchanged:
 
 Open, with nothing failing (release notes, section Release 1.2):
 
+- A first start of the release run (commit bd2e90c) failed the sign-off's
+  netlist simulation: the test-mode run then held `scan_en` at 1 amid traffic,
+  which on the netlist shifts every chain. That stretch was taken out; no bench
+  run holds `scan_en` at 1 now (r36-release).
+- The abutment self-test moves the middle copy 2.5 um, since the former 0.63 um
+  gave no new marker on this layout (r36-release).
+
 - The capture check is one zero-delay pattern against the netlist of
   synthesis, with shared cell and macro models.
 - The sign-off's mutation check sets scan-mode mutants aside, so the macros'
