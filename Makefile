@@ -65,10 +65,25 @@ $(B)/floorplan/fde_engine.odb: $(B)/floorplan/inputs.sha
 	$(call WRITE_DEF,$(ORFS_RESULTS)/2_floorplan.odb,$(B)/floorplan/fde_engine.def)
 	cp $(ORFS_RESULTS)/2_floorplan.odb $@
 
+# SPARE CELLS
+# The inventory of spare cells is planned from a placed layout of the engine without spares and
+# committed; the placement stage places it as it stands. The committed inventory comes from the
+# placement of release 1.2 (run r36-release, commit 4293e4c), which make place on that commit
+# rebuilds: make spare-plan SPARE_LAYOUT=<its build>/fde_engine/place/fde_engine.def
+SPARE_RULE_UM = 17
+SPARE_CELLS_PER_GROUP = 4000
+.PHONY: spare-plan
+spare-plan: $(B)/floorplan/fde_engine.odb
+	@test -n "$(SPARE_LAYOUT)" || { echo "spare-plan: SPARE_LAYOUT, a placed DEF without spares, is not given"; exit 1; }
+	$(PYTHON) scripts/spare_plan.py --layout $(SPARE_LAYOUT) --floorplan $(B)/floorplan/fde_engine.def \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --distance-um $(SPARE_RULE_UM) --cells-per-group $(SPARE_CELLS_PER_GROUP) \
+	  --source "the placement of release 1.2 (run r36-release, commit 4293e4c)" --out flow/spares.csv
+
 # PLACEMENT
 # Global placement, scan stitching, timing repair and legal placement; the report times the
 # placed design at the slow corner and estimates congestion from global routes.
 PLACE_FILES = $(B)/floorplan/fde_engine.odb $(B)/floorplan/fde_engine.pins.tcl $(CONFIG) \
+  flow/spares.tcl flow/spares.csv \
   flow/scan_common.tcl flow/scan_stitch.tcl flow/place_post.tcl flow/report_place.tcl
 $(eval $(call digest,place,$(PLACE_FILES),,$(B)/floorplan/fde_engine.odb))
 place: $(B)/place/fde_engine.def

@@ -49,6 +49,10 @@ export FDE_SCAN_CHAINS = 16
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(FDE_BUILD)/floorplan/fde_engine.pins.tcl
 export PLACE_PINS_ARGS = -exclude top:* -exclude bottom:*
+# The spare-cell groups are placed FIXED ahead of global placement (flow/spares.csv, made by
+# scripts/spare_plan.py).
+export FDE_SPARES = $(FDE_FLOW)/spares.csv
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FDE_FLOW)/spares.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FDE_FLOW)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FDE_FLOW)/place_post.tcl
 export PLACE_DENSITY = 0.66

@@ -1,5 +1,12 @@
 set block [ord::get_db_block]
 
+# SPARE FLOPS
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 proc input_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {

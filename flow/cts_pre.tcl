@@ -38,3 +38,12 @@ foreach port {core_clk fe_clk fec_clk} {
   }
 }
 detailed_placement
+
+# SPARE FLOPS
+# The tree builder cannot connect a held flop, so the spare flops are freed for it alone and held
+# again as soon as the tree is built.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    $inst setDoNotTouch 0
+  }
+}

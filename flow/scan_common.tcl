@@ -20,10 +20,11 @@ proc clock_root {net} {
   error "scan chains: no clock root within 64 levels"
 }
 
+# Spare flops stay out of the chains.
 proc scan_flops {block chain_count} {
   set flops {}
   foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       lappend flops $inst
     }
   }

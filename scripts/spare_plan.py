@@ -1,0 +1,371 @@
+#!/usr/bin/env python3
+"""Plan the spare-cell groups from a placed layout and write the inventory that the flow places."""
+
+import argparse
+import collections
+import math
+import re
+import sys
+from pathlib import Path
+
+import numpy
+
+import unit_map
+from check_floorplan import parse_def
+from own_cells import PHYSICAL, read_lef
+
+# GROUP
+# Two rows of cells, the lower row first, left to right: (kind, master). Tie cells feed every
+# input of the group; the flops' asynchronous set and reset are tied high (inactive).
+ROW_LOW = [
+    ("sdff", "SDFHx1_ASAP7_75t_L"),
+    ("dffr", "DFFASRHQNx1_ASAP7_75t_L"),
+    ("tiehi", "TIEHIx1_ASAP7_75t_L"),
+    ("tielo", "TIELOx1_ASAP7_75t_L"),
+    ("buf", "BUFx4_ASAP7_75t_L"),
+]
+ROW_HIGH = [
+    ("inv_0", "INVx2_ASAP7_75t_L"),
+    ("inv_1", "INVx2_ASAP7_75t_L"),
+    ("nand2", "NAND2x1_ASAP7_75t_L"),
+    ("nor2", "NOR2x1_ASAP7_75t_L"),
+    ("aoi22", "AOI22x1_ASAP7_75t_L"),
+    ("oai22", "OAI22x1_ASAP7_75t_L"),
+    ("ao22", "AO22x1_ASAP7_75t_L"),
+    ("xor2", "XOR2x1_ASAP7_75t_L"),
+    ("xnor2", "XNOR2x1_ASAP7_75t_L"),
+]
+PREFIX = "spare_"
+DOMAINS = {"core_clk": "core", "fe_clk": "fe", "fec_clk": "fec"}
+FLOP = re.compile(r"^(SDF|DFF|ASYNC)")
+CLOCK_PASS = {"A": "Y", "CLK": "GCLK"}
+CLOCK_CELL = re.compile(r"^(BUF|INV|CKINV|HB|ICG)")
+KMEANS_ROUNDS = 30
+CANDIDATES = 400
+
+
+def fail(message):
+    sys.exit(f"spare plan: {message}")
+
+
+# LAYOUT
+def load_cells(design, sizes, blocks, units):
+    """Standard cells with their centres in um, and their pins by net."""
+    cells = {}
+    for name, comp in design["components"].items():
+        master = comp["master"]
+        if master in blocks or PHYSICAL.match(master) or comp["at"] is None:
+            continue
+        if master not in sizes:
+            fail(f"master {master} of {name} is in no LEF given")
+        width, height = sizes[master]
+        x, y = comp["at"]
+        cells[name] = {"master": master, "x": x / units + width / 2, "y": y / units + height / 2,
+                       "area": width * height}
+    return cells
+
+
+def clock_domains(design, cells):
+    """Domain of every flop, found by walking its clock net back to a clock port buffer."""
+    driver = {}
+    pins = collections.defaultdict(dict)
+    for net, connections in design["nets"]:
+        for inst, pin in connections:
+            pins[inst][pin] = net
+            if pin in ("Y", "GCLK"):
+                driver[net] = inst
+    masters = {name: comp["master"] for name, comp in design["components"].items()}
+    port_net = {}
+    for port, domain in DOMAINS.items():
+        buffer = f"{port}_port_buffer"
+        if "Y" not in pins.get(buffer, {}):
+            fail(f"no clock port buffer {buffer}")
+        port_net[pins[buffer]["Y"]] = domain
+
+    def root_of(net):
+        for _ in range(64):
+            inst = driver.get(net)
+            if inst is None:
+                return None
+            master = masters[inst]
+            if CLOCK_CELL.match(master):
+                net = pins[inst].get("CLK" if master.startswith("ICG") else "A")
+                continue
+            found = {port_net[n] for n in pins[inst].values() if n in port_net}
+            return found.pop() if len(found) == 1 else None
+        return None
+
+    domains = {}
+    for name, cell in cells.items():
+        if FLOP.match(cell["master"]) and "CLK" in pins.get(name, {}):
+            domain = root_of(pins[name]["CLK"])
+            if domain is None:
+                fail(f"clock of flop {name} reaches no functional clock port")
+            domains[name] = domain
+    return domains, pins
+
+
+def unit_labels(design, cells, pins):
+    names = sorted(cells)
+    index = {name: number for number, name in enumerate(names)}
+    members = collections.defaultdict(list)
+    for name in names:
+        for pin, net in pins.get(name, {}).items():
+            if pin not in unit_map.IGNORED_PINS:
+                members[net].append(index[name])
+    plain = [name.replace("\\", "") for name in names]
+    named = lambda cell: not re.fullmatch(r"_\d+_", plain[cell])
+    labels, _ = unit_map.assign(plain, [sorted(set(m)) for m in members.values()], named)
+    return {names[cell]: labels.get(cell, "top") for cell in range(len(names))}
+
+
+# CENTRES
+def kmeans(points, count):
+    """Area-weighted centres of points (x, y, weight), seeded by farthest points from the mean."""
+    data = numpy.array(points, dtype=float)
+    xy, weight = data[:, :2], data[:, 2]
+    centres = [tuple(numpy.average(xy, axis=0, weights=weight))]
+    reach = numpy.abs(xy - centres[0]).sum(axis=1)
+    while len(centres) < count:
+        far = int(numpy.argmax(reach))
+        centres.append(tuple(xy[far]))
+        reach = numpy.minimum(reach, numpy.abs(xy - xy[far]).sum(axis=1))
+    centres = numpy.array(centres)
+    for _ in range(KMEANS_ROUNDS):
+        nearest = numpy.argmin(numpy.abs(xy[:, None, :] - centres[None, :, :]).sum(axis=2), axis=1)
+        for k in range(len(centres)):
+            members = nearest == k
+            if members.any():
+                centres[k] = numpy.average(xy[members], axis=0, weights=weight[members])
+    return [tuple(c) for c in centres]
+
+
+class Reach:
+    """Distance of each point to its nearest group, kept as groups are added."""
+
+    def __init__(self, points):
+        self.xy = numpy.array([p[:2] for p in points], dtype=float)
+        self.best = numpy.full(len(points), numpy.inf)
+
+    def add(self, centre):
+        self.best = numpy.minimum(self.best, numpy.abs(self.xy - centre).sum(axis=1))
+
+    def worst(self):
+        index = int(numpy.argmax(self.best))
+        return index, float(self.best[index])
+
+    def cover(self, index, rule):
+        """Among the uncovered points within the rule of point index, the one whose diamond of
+        that size holds the most uncovered points; so a new group covers the farthest point and
+        as many more as it can."""
+        open_points = self.xy[self.best > rule]
+        near = open_points[numpy.abs(open_points - self.xy[index]).sum(axis=1) <= rule]
+        step = max(1, len(near) // CANDIDATES)
+        candidates = near[::step]
+        counts = [(numpy.abs(open_points - c).sum(axis=1) <= rule).sum() for c in candidates]
+        return tuple(candidates[int(numpy.argmax(counts))])
+
+
+# SITES
+class Rows:
+    """Free sites of the floorplan: rows less fixed cells, macros with halos and blockages."""
+
+    def __init__(self, design, sizes, units):
+        self.units = units
+        site_width = None
+        self.rows = collections.defaultdict(list)
+        for words in design["rows"]:
+            site, x, y, orient = words[2], int(words[3]), int(words[4]), words[5]
+            count, step = int(words[7]), int(words[11])
+            site_width = step
+            self.rows[y].append([x, x + count * step, orient])
+        self.site = site_width
+        self.height = round(0.27 * units)
+        self.taken = collections.defaultdict(list)
+        for name, comp in design["components"].items():
+            if comp["status"] != "FIXED" or comp["master"] not in sizes:
+                continue
+            width, height = sizes[comp["master"]]
+            x, y = comp["at"]
+            halo = comp["halo"] or (0, 0, 0, 0)
+            self.block(x - halo[0], y - halo[1], x + round(width * units) + halo[2],
+                       y + round(height * units) + halo[3])
+        for words in design["blockages"]:
+            numbers = [int(w) for w in words if re.fullmatch(r"-?\d+", w)]
+            if "PLACEMENT" in words and len(numbers) >= 4:
+                self.block(*numbers[:4])
+
+    def block(self, x0, y0, x1, y1):
+        for y in self.rows:
+            if y < y1 and y + self.height > y0:
+                self.taken[y].append((x0, x1))
+
+    def free(self, y, x0, x1):
+        if not any(r[0] <= x0 and x1 <= r[1] for r in self.rows.get(y, [])):
+            return False
+        return all(x1 <= a or x0 >= b for a, b in self.taken[y])
+
+    def orient(self, y, x):
+        return next(r[2] for r in self.rows[y] if r[0] <= x < r[1])
+
+    def place(self, cx, cy, width, gap):
+        """Lower-left corner of the free two-row slot of this width nearest to (cx, cy), in dbu."""
+        width_dbu = math.ceil(width * self.units / self.site) * self.site
+        ys = sorted(self.rows, key=lambda y: abs(y + self.height - cy * self.units))
+        best = None
+        for y in ys[:200]:
+            if y + self.height not in self.rows:
+                continue
+            for row in self.rows[y]:
+                start = row[0] + round((cx * self.units - width_dbu / 2 - row[0]) / self.site) * self.site
+                for shift in range(0, 4000):
+                    for sign in (1, -1):
+                        x = start + sign * shift * self.site
+                        if x < row[0] or x + width_dbu > row[1]:
+                            continue
+                        if self.free(y, x - gap, x + width_dbu + gap) and \
+                                self.free(y + self.height, x - gap, x + width_dbu + gap):
+                            cost = abs(x + width_dbu / 2 - cx * self.units) + abs(y + self.height - cy * self.units)
+                            if best is None or cost < best[0]:
+                                best = (cost, x, y)
+                            break
+                    else:
+                        continue
+                    break
+            if best and abs(y + self.height - cy * self.units) > best[0]:
+                break
+        if best is None:
+            fail(f"no free slot near ({cx:.1f}, {cy:.1f})")
+        _, x, y = best
+        self.taken[y].append((x, x + width_dbu))
+        self.taken[y + self.height].append((x, x + width_dbu))
+        return x, y
+
+
+def main():
+    parser = argparse.ArgumentParser(description="plan the spare-cell groups")
+    parser.add_argument("--layout", required=True, help="placed DEF of the engine without spares")
+    parser.add_argument("--floorplan", required=True, help="floorplan DEF that the spares go into")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--distance-um", type=float, required=True, help="distance rule, Manhattan")
+    parser.add_argument("--cells-per-group", type=int, required=True,
+                        help="standard cells of a unit for each group seeded in it")
+    parser.add_argument("--gap-um", type=float, default=1.08, help="free sites kept beside a group")
+    parser.add_argument("--source", required=True, help="what the layout is, for the inventory's header")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    sizes, _, blocks = read_lef(args.lef)
+    layout = parse_def(args.layout)
+    units = layout["units"]
+    cells = load_cells(layout, sizes, blocks, units)
+    if not cells:
+        fail(f"no standard cells in {args.layout}")
+    domains, pins = clock_domains(layout, cells)
+    labels = unit_labels(layout, cells, pins)
+
+    floorplan = parse_def(args.floorplan)
+    if floorplan["units"] != units:
+        fail("layout and floorplan differ in units")
+    rows = Rows(floorplan, sizes, units)
+    width = max(sum(sizes[m][0] for _, m in ROW_LOW), sum(sizes[m][0] for _, m in ROW_HIGH))
+    gap = round(args.gap_um * units / rows.site) * rows.site
+
+    def settle(group):
+        x, y = rows.place(*group["centre"], width, gap)
+        group["corner"] = (x, y)
+        group["place"] = ((x + width * units / 2) / units, (y + rows.height) / units)
+        return group
+
+    # SEEDS
+    # Core groups follow each unit's logic, one for every so many cells, at the area-weighted
+    # centres of its cells; the fe and fec groups start at their flops.
+    groups = []
+    by_unit = collections.defaultdict(list)
+    for name, cell in cells.items():
+        by_unit[labels[name]].append((cell["x"], cell["y"], cell["area"]))
+    for unit, points in sorted(by_unit.items()):
+        count = max(1, round(len(points) / args.cells_per_group))
+        for centre in kmeans(points, count):
+            groups.append(settle({"domain": "core", "unit": unit, "centre": centre, "reason": "unit"}))
+    for domain in ("fe", "fec"):
+        points = [(cells[n]["x"], cells[n]["y"], 1.0) for n, d in domains.items() if d == domain]
+        if not points:
+            fail(f"no {domain} flops")
+        groups.append(settle({"domain": domain, "unit": "flops", "centre": kmeans(points, 1)[0],
+                             "reason": "domain"}))
+
+    # COVERAGE
+    # Where a cell lies farther than the rule from every group, a group is added on that cell;
+    # a flop also needs a group of its own domain within the rule.
+    everything = [(c["x"], c["y"], name) for name, c in cells.items()]
+    reach = Reach(everything)
+    for group in groups:
+        reach.add(group["place"])
+    while True:
+        index, far = reach.worst()
+        if far <= args.distance_um:
+            break
+        worst = everything[index]
+        groups.append(settle({"domain": "core", "unit": labels[worst[2]], "centre": reach.cover(index, args.distance_um),
+                              "reason": "cover"}))
+        reach.add(groups[-1]["place"])
+    for domain in ("core", "fe", "fec"):
+        flops = [(cells[n]["x"], cells[n]["y"], n) for n, d in domains.items() if d == domain]
+        reach = Reach(flops)
+        for group in groups:
+            if group["domain"] == domain:
+                reach.add(group["place"])
+        while True:
+            index, far = reach.worst()
+            if far <= args.distance_um:
+                break
+            worst = flops[index]
+            groups.append(settle({"domain": domain, "unit": labels[worst[2]],
+                                  "centre": reach.cover(index, args.distance_um),
+                                  "reason": "cover"}))
+            reach.add(groups[-1]["place"])
+
+    # INVENTORY
+    numbers = collections.Counter()
+    lines = []
+    for group in sorted(groups, key=lambda g: (g["domain"], g["corner"][1], g["corner"][0])):
+        x, y = group["corner"]
+        name = f"{group['domain']}_{numbers[group['domain']]:02d}"
+        numbers[group["domain"]] += 1
+        for row_y, members in ((y, ROW_LOW), (y + rows.height, ROW_HIGH)):
+            orient = rows.orient(row_y, x)
+            at = x
+            for kind, master in members:
+                lines.append(f"{name},{group['domain']},{group['unit']},{PREFIX}{name}_{kind},{master},{at},{row_y},{orient}")
+                at += round(sizes[master][0] * units)
+
+    # RULE AS PLANNED
+    reach = Reach(everything)
+    for group in groups:
+        reach.add(group["place"])
+    farthest = reach.worst()[1]
+    for domain in ("core", "fe", "fec"):
+        flops = [(cells[n]["x"], cells[n]["y"]) for n, d in domains.items() if d == domain]
+        own = Reach(flops)
+        for group in groups:
+            if group["domain"] == domain:
+                own.add(group["place"])
+        print(f"{domain}: {sum(1 for g in groups if g['domain'] == domain)} groups, {len(flops)} flops, "
+              f"farthest flop {own.worst()[1]:.2f} um")
+    group_area = sum(sizes[m][0] * sizes[m][1] for _, m in ROW_LOW + ROW_HIGH)
+    print(f"groups {len(groups)} ({sum(1 for g in groups if g['reason'] == 'cover')} added for coverage), "
+          f"cells {len(lines)}, area {group_area * len(groups):.2f} um2, farthest cell {farthest:.2f} um "
+          f"(rule {args.distance_um} um)")
+
+    header = [
+        f"# Spare-cell inventory, generated by scripts/spare_plan.py (make spare-plan) from {args.source}.",
+        f"# Distance rule {args.distance_um} um (Manhattan), one seed group per {args.cells_per_group} cells of a unit.",
+        "# x and y are the lower-left corner in database units; every instance is placed FIXED.",
+        "group,domain,unit,instance,master,x,y,orient",
+    ]
+    Path(args.out).write_text("\n".join(header + lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()
