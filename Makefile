@@ -66,18 +66,25 @@ $(B)/floorplan/fde_engine.odb: $(B)/floorplan/inputs.sha
 	cp $(ORFS_RESULTS)/2_floorplan.odb $@
 
 # SPARE CELLS
-# The inventory of spare cells is planned from a placed layout of the engine without spares and
-# committed; the placement stage places it as it stands. The committed inventory comes from the
-# placement of release 1.2 (run r36-release, commit 4293e4c), which make place on that commit
-# rebuilds: make spare-plan SPARE_LAYOUT=<its build>/fde_engine/place/fde_engine.def
+# The inventory of spare cells is planned from a layout and committed, and the placement stage
+# places it as it stands. Its first 116 groups come from the placement of release 1.2 (run
+# r36-release, commit 4293e4c): make spare-plan SPARE_LAYOUT=<that build>/fde_engine/place/fde_engine.def
+# SPARE_PLAN_UM=17. The rest were added, with those kept, from the signed-off layout of commit
+# 8bfc574: make spare-plan SPARE_LAYOUT=<that build>/fde_engine/eco/fde_engine.def
+# SPARE_KEEP=flow/spares.csv. Placement moves cells by a micron or two once the spares are in, so
+# the groups are planned 1 um inside the rule that the signed-off layout must keep.
 SPARE_RULE_UM = 17
+SPARE_PLAN_UM ?= 16
 SPARE_CELLS_PER_GROUP = 4000
+SPARE_SOURCE ?= the placement of release 1.2 (run r36-release, commit 4293e4c), groups added from the signed-off layout of commit 8bfc574
 .PHONY: spare-plan
 spare-plan: $(B)/floorplan/fde_engine.odb
-	@test -n "$(SPARE_LAYOUT)" || { echo "spare-plan: SPARE_LAYOUT, a placed DEF without spares, is not given"; exit 1; }
+	@test -n "$(SPARE_LAYOUT)" || { echo "spare-plan: SPARE_LAYOUT, the layout to plan from, is not given"; exit 1; }
 	$(PYTHON) scripts/spare_plan.py --layout $(SPARE_LAYOUT) --floorplan $(B)/floorplan/fde_engine.def \
-	  --lef $(CELL_LEFS) $(MACRO_LEFS) --distance-um $(SPARE_RULE_UM) --cells-per-group $(SPARE_CELLS_PER_GROUP) \
-	  --source "the placement of release 1.2 (run r36-release, commit 4293e4c)" --out flow/spares.csv
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --distance-um $(SPARE_PLAN_UM) --rule-um $(SPARE_RULE_UM) \
+	  --cells-per-group $(SPARE_CELLS_PER_GROUP) $(if $(SPARE_KEEP),--keep $(SPARE_KEEP)) \
+	  --source "$(SPARE_SOURCE)" --out flow/spares.csv.new
+	mv flow/spares.csv.new flow/spares.csv
 
 # PLACEMENT
 # Global placement, scan stitching, timing repair and legal placement; the report times the

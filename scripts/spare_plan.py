@@ -54,7 +54,7 @@ def load_cells(design, sizes, blocks, units):
     cells = {}
     for name, comp in design["components"].items():
         master = comp["master"]
-        if master in blocks or PHYSICAL.match(master) or comp["at"] is None:
+        if master in blocks or PHYSICAL.match(master) or comp["at"] is None or name.startswith(PREFIX):
             continue
         if master not in sizes:
             fail(f"master {master} of {name} is in no LEF given")
@@ -166,6 +166,32 @@ class Reach:
         return tuple(candidates[int(numpy.argmax(counts))])
 
 
+# INVENTORY
+HEADER = "group,domain,unit,instance,master,x,y,orient"
+
+
+def kept_lines(path):
+    lines = [line for line in Path(path).read_text().splitlines() if line and not line.startswith("#")]
+    if not lines or lines[0] != HEADER:
+        fail(f"{path} has no inventory header")
+    return lines[1:]
+
+
+def read_inventory(path):
+    """Groups of an inventory by name: domain, unit and the lower-left corner of the lower row."""
+    groups = {}
+    for line in kept_lines(path):
+        fields = line.split(",")
+        if len(fields) != 8:
+            fail(f"unparsed inventory line {line!r}")
+        group, domain, unit, _, _, x, y, _ = fields
+        corner = (int(x), int(y))
+        entry = groups.setdefault(group, {"name": group, "domain": domain, "unit": unit, "corner": corner,
+                                          "reason": "kept"})
+        entry["corner"] = (min(entry["corner"][0], corner[0]), min(entry["corner"][1], corner[1]))
+    return groups
+
+
 # SITES
 class Rows:
     """Free sites of the floorplan: rows less fixed cells, macros with halos and blockages."""
@@ -204,6 +230,12 @@ class Rows:
         if not any(r[0] <= x0 and x1 <= r[1] for r in self.rows.get(y, [])):
             return False
         return all(x1 <= a or x0 >= b for a, b in self.taken[y])
+
+    def hold(self, x, y, width, gap):
+        """Mark a kept group's two rows as taken."""
+        width_dbu = math.ceil(width * self.units / self.site) * self.site
+        for row_y in (y, y + self.height):
+            self.taken[row_y].append((x - gap, x + width_dbu + gap))
 
     def orient(self, y, x):
         return next(r[2] for r in self.rows[y] if r[0] <= x < r[1])
@@ -247,11 +279,13 @@ def main():
     parser.add_argument("--layout", required=True, help="placed DEF of the engine without spares")
     parser.add_argument("--floorplan", required=True, help="floorplan DEF that the spares go into")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--distance-um", type=float, required=True, help="distance rule, Manhattan")
+    parser.add_argument("--distance-um", type=float, required=True, help="planning distance, Manhattan")
+    parser.add_argument("--rule-um", type=float, required=True, help="distance rule of the signed-off layout")
     parser.add_argument("--cells-per-group", type=int, required=True,
                         help="standard cells of a unit for each group seeded in it")
     parser.add_argument("--gap-um", type=float, default=1.08, help="free sites kept beside a group")
     parser.add_argument("--source", required=True, help="what the layout is, for the inventory's header")
+    parser.add_argument("--keep", help="inventory whose groups stay as they are; groups are only added")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -279,16 +313,24 @@ def main():
 
     # SEEDS
     # Core groups follow each unit's logic, one for every so many cells, at the area-weighted
-    # centres of its cells; the fe and fec groups start at their flops.
+    # centres of its cells; the fe and fec groups start at their flops. Groups of a kept
+    # inventory stay at their sites and replace the seeds.
     groups = []
+    kept = []
+    if args.keep:
+        kept = read_inventory(args.keep)
+        for name, group in kept.items():
+            rows.hold(*group["corner"], width, gap)
+            group["place"] = ((group["corner"][0] + width * units / 2) / units, (group["corner"][1] + rows.height) / units)
+            groups.append(group)
     by_unit = collections.defaultdict(list)
     for name, cell in cells.items():
         by_unit[labels[name]].append((cell["x"], cell["y"], cell["area"]))
-    for unit, points in sorted(by_unit.items()):
+    for unit, points in sorted(by_unit.items()) if not kept else []:
         count = max(1, round(len(points) / args.cells_per_group))
         for centre in kmeans(points, count):
             groups.append(settle({"domain": "core", "unit": unit, "centre": centre, "reason": "unit"}))
-    for domain in ("fe", "fec"):
+    for domain in ("fe", "fec") if not kept else []:
         points = [(cells[n]["x"], cells[n]["y"], 1.0) for n, d in domains.items() if d == domain]
         if not points:
             fail(f"no {domain} flops")
@@ -327,9 +369,9 @@ def main():
             reach.add(groups[-1]["place"])
 
     # INVENTORY
-    numbers = collections.Counter()
-    lines = []
-    for group in sorted(groups, key=lambda g: (g["domain"], g["corner"][1], g["corner"][0])):
+    numbers = collections.Counter(group["domain"] for group in kept.values()) if kept else collections.Counter()
+    lines = list(kept_lines(args.keep)) if kept else []
+    for group in sorted((g for g in groups if "name" not in g), key=lambda g: (g["domain"], g["corner"][1], g["corner"][0])):
         x, y = group["corner"]
         name = f"{group['domain']}_{numbers[group['domain']]:02d}"
         numbers[group["domain"]] += 1
@@ -354,15 +396,16 @@ def main():
         print(f"{domain}: {sum(1 for g in groups if g['domain'] == domain)} groups, {len(flops)} flops, "
               f"farthest flop {own.worst()[1]:.2f} um")
     group_area = sum(sizes[m][0] * sizes[m][1] for _, m in ROW_LOW + ROW_HIGH)
-    print(f"groups {len(groups)} ({sum(1 for g in groups if g['reason'] == 'cover')} added for coverage), "
+    print(f"groups {len(groups)} ({len(kept)} kept, {sum(1 for g in groups if g['reason'] == 'cover')} added for coverage), "
           f"cells {len(lines)}, area {group_area * len(groups):.2f} um2, farthest cell {farthest:.2f} um "
-          f"(rule {args.distance_um} um)")
+          f"(planned within {args.distance_um} um)")
 
     header = [
         f"# Spare-cell inventory, generated by scripts/spare_plan.py (make spare-plan) from {args.source}.",
-        f"# Distance rule {args.distance_um} um (Manhattan), one seed group per {args.cells_per_group} cells of a unit.",
+        f"# Planned within {args.distance_um} um (Manhattan) of the cells for the rule of {args.rule_um} um on the signed-off layout;",
+        f"# one seed group per {args.cells_per_group} cells of a unit where no inventory is kept.",
         "# x and y are the lower-left corner in database units; every instance is placed FIXED.",
-        "group,domain,unit,instance,master,x,y,orient",
+        HEADER,
     ]
     Path(args.out).write_text("\n".join(header + lines) + "\n")
 
