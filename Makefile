@@ -509,6 +509,20 @@ own-checks:
 	exit $$failed
 
 # The capture check must fail on a swapped chain list and on a netlist with one inverter made a buffer.
+# CLOCK TREES BY STAGE
+# Latest sink and skew of the three functional trees at SS over every sink, the path of the
+# latest sink and of every macro clock pin, and each clock gate, on one stage's layout (run
+# r37-trees). Without TREE_SPEF the wires are estimated from placement, as at the tree stage.
+TREE_DEF ?= $(ECO_DIR)/fde_engine.def
+TREE_SPEF ?= $(ECO_DIR)/fde_engine.spef
+TREE_REPORT ?= $(B)/trees/report.txt
+.PHONY: tree-report
+tree-report:
+	@mkdir -p $(dir $(TREE_REPORT))
+	TREE_DEF=$(TREE_DEF) TREE_SPEF=$(TREE_SPEF) TREE_SDC=$(FDE_ROOT)/$(SDC_FUNC) \
+	  openroad -no_init -exit -threads 1 scripts/tree_report.tcl > $(TREE_REPORT) 2>&1 || { tail -20 $(TREE_REPORT); exit 1; }
+	$(PYTHON) scripts/tree_compare.py this=$(TREE_REPORT)
+
 # CAPTURE PATHS
 # The worst capture path to every endpoint at FF, TT and SS, on the sign-off's parasitics, counted
 # and judged by class (run r34-capture).
