@@ -309,6 +309,14 @@ against, written by ``signoff run --record``.
      - --
      - 0
      - 13,502
+   * - r37-trees
+     - clock trees of r32-release and r36-release timed again at every stage; eleven variants of the tree stage (two routed): the RTL change that closes the macro gates in shift moved both trees through placement, and a skew bound of 20 ps gives core_clk 329.4 ps and fec_clk 265.8 ps at route
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Pictures
 --------
