@@ -204,8 +204,9 @@ takes 153 ps of the 271.6 ps in release 1.2.
 Fix, core_clk: the tree builder's skew bound goes from 50 ps to 20 ps (the
 flags in the tools' make include, a commit of its own). The placement moves
 with every netlist change, and the bound of 50 ps let the builder leave the
-macro branches 13 ps behind on this one. At 20 ps it balances them: on the
-placement of release 1.2 the latest core_clk sink comes 6.6 ps earlier at route
+macro branches 13 ps behind on this one. At 20 ps they end 2.5 ps after the
+latest register: on the placement of release 1.2 the latest core_clk sink comes
+6.6 ps earlier at route
 (329.4 ps, 20.6 ps under the limit) and the skew over every sink falls from
 32.9 to 22.3 ps, while the latest register comes 3.6 ps later. Moving the gates
 to their macros (K) gave about as much on core_clk but nothing on fec_clk, and
