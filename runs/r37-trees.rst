@@ -72,7 +72,7 @@ The trees change only at the tree stage. Routing and the ECO added no cell to
 any clock net and there is no hold cell on a clock net in either release.
 
 ===================================  =====================  =====================
-Tree after the tree stage            r32-release            r36-release
+Trees at route                       r32-release            r36-release
 ===================================  =====================  =====================
 core_clk buffers, deepest level      1,078, 7               1,042, 7
 core_clk latest register             318.58                 323.27
@@ -84,8 +84,9 @@ fec_clk read gate, input arrival     204.32 (ICGx2)         216.00 (ICGx3)
 fe_clk latest / skew                 174.10 / 3.42          174.64 / 4.92
 ===================================  =====================  =====================
 
-The routed figures are from the flow's extraction. Synthesis gives 27 ICGx1 in
-both releases, and the gates are sized at the tree stage.
+Arrivals are in ps at SS from the flow's extraction. Buffers and gate masters
+are those of the tree stage, where the gates are sized. Synthesis gives 27 ICGx1
+in both releases.
 
 The core_clk registers moved by 4.7 ps only. The growth is in the macro
 branches. In r32-release the latest sink was an error-FFT register behind the
@@ -153,7 +154,7 @@ both trees. That change gives each macro gate's enable an AND with ``scan_en``
 and routes ``scan_en`` into the 19 wrappers (26 gates). The rest of the RTL
 diff of release 1.2 is port wiring, assertions and comments.
 
-D and F tested how the RTL change could reach the builder other than through
+D, F and G tested how the RTL change could reach the builder other than through
 placement. D set the 26 enables to 1 in the shift scenes, which brings back the
 shift view of release 1.1, where the macros were clocked. F made the gates'
 enable paths false, and G barred skew on purpose. None changed the tree, so the
@@ -190,13 +191,15 @@ Cause and fix
 
 Cause, core_clk: the closed-in-shift macro gates of release 1.2 (the RTL change
 in the macro wrappers) gave a netlist that places the update taps' read and
-write gates apart. The builder grouped six macro gates under spread BUFx4
-leaves, so that those macros' clock pins arrive up to 12.8 ps after the
-latest register at route, where in release 1.1 every macro pin came before it.
+write gates apart. The builder put seven macro gates under three BUFx4 leaves
+whose gates lie 34 to 57 um apart, and those macros' clock pins arrive up to
+12.8 ps after the latest register at route, where in release 1.1 every macro
+pin came before it.
 The skew over every sink grew by 13.2 ps and the latest register moved 4.7 ps.
 
 Cause, fec_clk: the same RTL change, through placement. The fec_clk trunk
-across the block got a fourth buffer, and the tree arrives 12.9 ps later.
+across the block got a fourth buffer, and the latest sink arrives 12.9 ps
+later.
 Release 1.1 was already 8.7 ps over the stage budget of 250 ps. From the root
 mux beside the west-edge port to the end of the trunk at x = 230 um, the tree
 takes 153 ps of the 271.6 ps in release 1.2.
@@ -205,10 +208,10 @@ Fix, core_clk: the tree builder's skew bound goes from 50 ps to 20 ps (the
 flags in the tools' make include, a commit of its own). The placement moves
 with every netlist change, and the bound of 50 ps let the builder leave the
 macro branches 13 ps behind on this one. At 20 ps they end 2.5 ps after the
-latest register: on the placement of release 1.2 the latest core_clk sink comes
-6.6 ps earlier at route
-(329.4 ps, 20.6 ps under the limit) and the skew over every sink falls from
-32.9 to 22.3 ps, while the latest register comes 3.6 ps later. Moving the gates
+latest register. On the placement of release 1.2 the latest core_clk sink
+comes 6.6 ps earlier at route (329.4 ps, 20.6 ps under the limit) and the skew
+over every sink falls from 32.9 to 22.3 ps, while the latest register comes
+3.6 ps later. Moving the gates
 to their macros (K) gave about as much on core_clk but nothing on fec_clk, and
 it would need a change to the tree stage's hook, which is being edited for the
 spare cells. It is not proposed.
