@@ -167,7 +167,8 @@ added AND costs no timing.
 Of the builder's settings, only a tighter skew bound or a smaller cluster span
 moved the tree. K moved each macro gate onto its macro's clock pin before the
 builder ran (the legalizer then put it beside the pin), so that the two gates of
-a tap stand together again. I and K were routed and finished (``make final``):
+a tap stand together again. I and K were routed and finished (``make final``), and I went on through the ECO
+stage (``make eco``):
 
 ===========  ================  ================  ==============  ========
 Layout       core_clk          fec_clk           core registers  Hold buf
@@ -176,6 +177,7 @@ r32-release  318.58 / 19.70    258.69 / 5.74     318.58          2,445
 r36-release  336.02 / 32.85    271.61 / 5.32     323.27          2,485
 I            329.43 / 22.27    265.82 / 2.74     326.90          2,432
 K            328.26 / 27.88    271.87 / 5.48     328.26          2,498
+I, ECO       329.43 / 22.27    265.82 / 2.74     326.90          2,436
 ===========  ================  ================  ==============  ========
 
 Latest sink / skew in ps at SS over every sink, from the flow's extraction of
@@ -184,7 +186,11 @@ after global routing inserted. In I the latest core_clk sink is a macro write
 clock (``u_bin.g_tap[1]``), in K an error-FFT register. After the tree stage's
 repair the flow's own estimate gives a worst setup slack of +22.38 ps for I and
 +21.88 ps for K, against +10.08 ps for release 1.2, and a worst hold slack of
-+8.16, +9.26 and +9.39 ps (margin 8 ps).
++8.16, +9.26 and +9.39 ps (margin 8 ps). The ECO stage of I added 4 hold
+cells, none on a clock net, and left it at +19.74 ps setup at SS and +9.08 ps
+hold at FF in its own report (release 1.2: +18.73 ps and +8.35 ps, 2 cells). The
+fe_clk tree of I ends 8.3 ps later than in release 1.2 (182.91 / 3.43 ps against
+174.64 / 4.92 ps), within its stage budget of 200 ps.
 
 Cause and fix
 -------------
@@ -225,9 +231,9 @@ Not checked
 -----------
 
 * The bound of 20 ps was measured on the placement of release 1.2 only, up to
-  the finished layout. The ECO stage, the own checks, the views and the sign-off
-  were not run with it, so its setup and hold at sign-off, the shift and capture
-  modes and its effect on other placements are unknown. The tree-stage
+  the ECO stage. The own checks, the views and the sign-off were not run with
+  it, so its setup and hold at sign-off and its effect on other placements are
+  unknown. The tree-stage
   estimate runs 28 to 35 ps above the routed figures, and routing moved the
   trees by different amounts (core_clk -34.9 ps in r32, -27.6 ps in r36, -28.6
   ps in I), so the tree-stage figures alone rank variants only roughly.
