@@ -256,7 +256,7 @@ check-views-self-test:
 # The feed points are written from the signed-off layout and must equal the committed ones.
 # Every script runs even where another failed, and the target fails if any did.
 SIGNOFF_CORES ?= 8
-OWN_SCRIPTS = own-checks capture-self-test equiv-final formal check-views
+OWN_SCRIPTS = own-checks capture-self-test equiv-final formal check-views spares
 signoff: $(ECO_DIR)/fde_engine.gds $(B)/views/done
 	test -f signoff/fde_engine.toml || { echo "signoff/fde_engine.toml is missing"; exit 1; }
 	$(PYTHON) scripts/power_sources.py --def $(ECO_DIR)/fde_engine.def --out $(B)/sources.toml
@@ -520,6 +520,21 @@ capture-paths:
 .PHONY: capture-self-test
 capture-self-test:
 	$(OWN_CAPTURE) --self-test $(OWN_NETLIST) $(OWN_REFERENCE) $(OWN_BUILD)/capture-self-test
+
+# SPARE CELLS ON THE SIGNED-OFF LAYOUT
+# Every spare of the inventory in the signed-off DEF and netlist: its place, its ties, its open
+# outputs, the flops' clocks and the distance rule as measured on the layout. The self-test damages
+# copies of both, on which the check must fail for the reason of each damage.
+SPARES_CHECK = $(PYTHON) scripts/check_spares.py --def $(ECO_DIR)/fde_engine.def --netlist $(ECO_DIR)/fde_engine.v \
+  --inventory flow/spares.csv --lef $(CELL_LEFS) $(MACRO_LEFS) --rule-um $(SPARE_RULE_UM)
+.PHONY: spares
+spares:
+	@mkdir -p $(OWN_BUILD); failed=0; \
+	$(SPARES_CHECK) > $(OWN_BUILD)/spares.log 2>&1 || failed=1; \
+	cat $(OWN_BUILD)/spares.log; \
+	$(SPARES_CHECK) --self-test --work $(OWN_BUILD) > $(OWN_BUILD)/spares_self_test.log 2>&1 || failed=1; \
+	cat $(OWN_BUILD)/spares_self_test.log; \
+	exit $$failed
 
 # BREAKDOWN
 # Power and standard-cell area of the signed-off layout by class, and the hold buffers by the
