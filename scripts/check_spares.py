@@ -508,7 +508,7 @@ def self_test(args):
                       lambda m: f"{m.group(1)}{x + shift} {y} )", part, count=1, flags=re.M)
 
     cases = [
-        (f"spare {deleted} deleted",
+        (f"{deleted} deleted",
          delete_component(def_text, deleted),
          edit_instance(netlist_text, deleted, lambda head, body, tail: ""),
          [rf"^{deleted} of the inventory is not in the DEF$", rf"^{deleted} of the inventory is not in the netlist$"]),
