@@ -37,6 +37,7 @@ CLOCK_GATE_MASTER = re.compile(r"ICG")
 REGISTER_MASTER = unit_map.REGISTER
 SCAN_MASTER = re.compile(r"SDF")
 BUFFER_MASTER = re.compile(r"(BUF|INV|HB)")
+SPARE = "spare_"
 SYNCHRONIZER = re.compile(r".*\.(sync_stage|reset_stage)[12](\[\d+\])?\$.*")
 TREE_PORTS = {"core_clk": "core", "fe_clk": "fe", "fec_clk": "fec", "scan_clk": "scan"}
 
@@ -329,6 +330,8 @@ def cell_class(design, clocks, cell, hold_name):
     master = design.master(cell)
     if design.is_macro(cell):
         return "macro"
+    if cell.startswith(SPARE):
+        return "spare_flop" if design.is_register(cell) else "spare_gate"
     if hold_name.fullmatch(cell):
         return "hold"
     for kind, pattern in REPAIR_KINDS:
@@ -355,6 +358,7 @@ CLASS_ROWS = [
                     ("clock_mux", "root muxes"), ("clock_lockup", "lockup latches")]),
     ("logic by unit (estimate)", None),
     ("repair", [("hold", "hold buffers"), ("repair", "other repair buffers")]),
+    ("spares", [("spare_flop", "spare flops"), ("spare_gate", "spare gates and tie cells")]),
 ]
 
 

@@ -5,7 +5,7 @@ import re
 import sys
 from pathlib import Path
 
-from chains import read_netlist
+from chains import SPARE, read_netlist
 
 CHAINS = 16
 RESET_PORTS = ("core_rst_n", "fe_rst_n", "fec_rst_n")
@@ -34,6 +34,8 @@ def kind_of(master):
 def sequential(instances):
     found = {}
     for name, (master, _) in instances.items():
+        if name.startswith(SPARE):
+            continue
         kind = kind_of(master)
         if kind:
             found[name] = (kind, master)
@@ -108,6 +110,7 @@ def prepare(args):
     instances, loads = read_netlist(args.netlist)
     cells = sequential(instances)
     reference = sequential(read_netlist(args.reference)[0])
+    spares = sorted(name for name, (master, _) in instances.items() if name.startswith(SPARE) and kind_of(master))
 
     flops = [name for _, _, _, name in order]
     if len(set(flops)) != len(flops):
@@ -142,6 +145,7 @@ def prepare(args):
     if masters:
         raise Failure(f"{len(masters)} macros differ in master from the reference, {masters[0]} first")
 
+    report.append(f"spare flops: {len(spares)}, in no chain and not in the reference, left out of the comparison")
     report.append(f"registers outside the chains: {len(registers)} ({len(deposited)} deposited alike in both "
                   f"simulations, {len(cleared)} in reset synchronizers cleared from the reset ports and released "
                   f"by the inactive resets in both)")

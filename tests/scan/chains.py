@@ -5,6 +5,8 @@ import sys
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
+# Spare cells for metal-only changes are in no chain.
+SPARE = "spare_"
 
 
 def read_netlist(path):
@@ -72,7 +74,8 @@ def main():
     args = parser.parse_args()
 
     instances, loads = read_netlist(args.netlist)
-    flops = {name for name, (master, _) in instances.items() if master.startswith("SDFH")}
+    flops = {name for name, (master, _) in instances.items() if master.startswith("SDFH") and not name.startswith(SPARE)}
+    spares = sum(1 for name, (master, _) in instances.items() if master.startswith("SDFH") and name.startswith(SPARE))
     used = set()
     errors = []
     chains = []
@@ -116,6 +119,7 @@ def main():
     if min(lengths) == 0 or max(lengths) > (1 + args.balance_pct / 100) * min(lengths):
         errors.append(f"chains of {min(lengths)} to {max(lengths)} flops are not within {args.balance_pct}%")
     print(f"FIGURE scan_flops {len(flops)}")
+    print(f"FIGURE scan_spare_flops_outside {spares}")
     print(f"FIGURE scan_chain_shortest {min(lengths)}")
     print(f"FIGURE scan_chain_longest {max(lengths)}")
     if args.plusargs:
