@@ -390,6 +390,9 @@ def check(args):
         domains, _ = spare_plan.clock_domains(design, cells)
     except SystemExit as error:
         raise CheckError(f"flop domains not found: {error}")
+    # The rule of each kind covers the flops too. A spare flop of another domain is taken into use
+    # by moving its clock pin onto the local leaf in the same metal change, so the distance from a
+    # flop to a group of its own domain is reported and not judged.
     flops_beyond = 0
     for domain in DOMAIN_PORTS:
         flops = sorted(n for n, d in domains.items() if d == domain)
@@ -403,12 +406,12 @@ def check(args):
         reach = nearest(numpy.array([(cells[n]["x"], cells[n]["y"]) for n in flops]), own)
         far = reach > args.rule_um
         flops_beyond += int(far.sum())
-        figures[f"spare_rule_farthest_{domain}_flop_um"] = f"{reach.max():.2f}"
+        figures[f"spare_own_domain_farthest_{domain}_flop_um"] = f"{reach.max():.2f}"
         if far.any():
             worst = int(numpy.argmax(reach))
-            misses.append(f"{int(far.sum())} {domain} flops lie beyond {args.rule_um:g} um of a {domain} group "
-                          f"(farthest {plain(flops[worst])} at {reach[worst]:.2f} um)")
-    figures["spare_rule_flops_beyond"] = flops_beyond
+            print(f"note: {int(far.sum())} {domain} flops lie beyond {args.rule_um:g} um of a {domain} group "
+                  f"(farthest {plain(flops[worst])} at {reach[worst]:.2f} um)")
+    figures["spare_own_domain_flops_beyond"] = flops_beyond
     return misses, figures
 
 
