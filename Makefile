@@ -49,7 +49,7 @@ $(B)/synth/fde_engine.v: $(B)/synth/inputs.sha
 	grep -E '$(SYNTH_SUMMARY)' $(B)/synth/synth.log
 
 # FLOORPLAN
-FLOORPLAN_FILES = $(B)/synth/fde_engine.v flow/floorplan.py $(CONFIG) flow/scan_swap.tcl flow/pdn.tcl \
+FLOORPLAN_FILES = $(B)/synth/fde_engine.v flow/floorplan.py $(CONFIG) tools/tools.mk flow/scan_swap.tcl flow/pdn.tcl \
   flow/pdn_check.tcl flow/write_def.tcl $(SDC_FUNC)
 $(eval $(call digest,floorplan,$(FLOORPLAN_FILES),,$(B)/synth/fde_engine.v))
 floorplan: $(B)/floorplan/fde_engine.odb
@@ -89,7 +89,7 @@ spare-plan: $(B)/floorplan/fde_engine.odb
 # PLACEMENT
 # Global placement, scan stitching, timing repair and legal placement; the report times the
 # placed design at the slow corner and estimates congestion from global routes.
-PLACE_FILES = $(B)/floorplan/fde_engine.odb $(B)/floorplan/fde_engine.pins.tcl $(CONFIG) \
+PLACE_FILES = $(B)/floorplan/fde_engine.odb $(B)/floorplan/fde_engine.pins.tcl $(CONFIG) tools/tools.mk \
   flow/spares.tcl flow/spares.csv \
   flow/scan_common.tcl flow/scan_stitch.tcl flow/place_post.tcl flow/report_place.tcl
 $(eval $(call digest,place,$(PLACE_FILES),,$(B)/floorplan/fde_engine.odb))
@@ -104,7 +104,7 @@ $(B)/place/fde_engine.def: $(B)/place/inputs.sha
 	$(call WRITE_DEF,$(B)/place/fde_engine.odb,$@)
 
 # CLOCK TREE
-CTS_FILES = $(B)/place/fde_engine.def $(CONFIG) flow/cts_pre.tcl flow/cts_post.tcl flow/scan_common.tcl flow/scan_order.tcl flow/modes.tcl \
+CTS_FILES = $(B)/place/fde_engine.def $(CONFIG) tools/tools.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_common.tcl flow/scan_order.tcl flow/modes.tcl \
   $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE)
 $(eval $(call digest,cts,$(CTS_FILES),,$(B)/place/fde_engine.def))
 cts: $(B)/cts/fde_engine.odb
@@ -115,7 +115,7 @@ $(B)/cts/fde_engine.odb: $(B)/cts/inputs.sha
 	cp $(ORFS_RESULTS)/4_cts.odb $@
 
 # ROUTING
-ROUTE_FILES = $(B)/cts/fde_engine.odb $(CONFIG) flow/modes.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE)
+ROUTE_FILES = $(B)/cts/fde_engine.odb $(CONFIG) tools/tools.mk flow/modes.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE)
 $(eval $(call digest,route,$(ROUTE_FILES),,$(B)/cts/fde_engine.odb))
 route: $(B)/route/fde_engine.odb
 $(B)/route/fde_engine.odb: $(B)/route/inputs.sha
@@ -125,7 +125,7 @@ $(B)/route/fde_engine.odb: $(B)/route/inputs.sha
 	cp $(ORFS_RESULTS)/5_route.odb $@
 
 # FINISH
-FINAL_FILES = $(B)/route/fde_engine.odb $(CONFIG)
+FINAL_FILES = $(B)/route/fde_engine.odb $(CONFIG) tools/tools.mk
 $(eval $(call digest,final,$(FINAL_FILES),,$(B)/route/fde_engine.odb))
 final: $(B)/final/fde_engine.odb
 $(B)/final/fde_engine.odb: $(B)/final/inputs.sha
@@ -156,7 +156,7 @@ ECO_DIR = $(B)/eco
 ECO_RESULTS = $(B)/orfs/results/asap7/fde_engine/eco
 ECO_DONT_USE = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(CONFIG) \
   --eval 'eco-dont-use: ; @echo $$(FDE_DONT_USE)' eco-dont-use FDE_ROOT=$(FDE_ROOT) FDE_BUILD=$(B))
-ECO_FILES = $(B)/final/fde_engine.odb $(B)/final/fde_engine.gds flow/eco.tcl $(ECO_REPAIR_TCL) $(CONFIG) \
+ECO_FILES = $(B)/final/fde_engine.odb $(B)/final/fde_engine.gds flow/eco.tcl $(ECO_REPAIR_TCL) $(CONFIG) tools/tools.mk \
   $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE)
 .PHONY: eco
 $(eval $(call digest,eco,$(ECO_FILES),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN),$(B)/final/fde_engine.gds))
