@@ -70,13 +70,14 @@ $(B)/floorplan/fde_engine.odb: $(B)/floorplan/inputs.sha
 # places it as it stands. Its first 116 groups come from the placement of release 1.2 (run
 # r36-release, commit 4293e4c): make spare-plan SPARE_LAYOUT=<that build>/fde_engine/place/fde_engine.def
 # SPARE_PLAN_UM=17. The rest were added, with those kept, from the signed-off layout of commit
-# 8bfc574: make spare-plan SPARE_LAYOUT=<that build>/fde_engine/eco/fde_engine.def
-# SPARE_KEEP=flow/spares.csv. Placement moves cells by a micron or two once the spares are in, so
-# the groups are planned 1 um inside the rule that the signed-off layout must keep.
+# 8bfc574, and the domains were settled on the signed-off layout of commit 9a8201d, each by
+# make spare-plan SPARE_LAYOUT=<that build>/fde_engine/eco/fde_engine.def SPARE_KEEP=flow/spares.csv.
+# Placement moves cells by a micron or two once the spares are in, so the groups are planned 1 um
+# inside the rule that the signed-off layout must keep.
 SPARE_RULE_UM = 17
 SPARE_PLAN_UM ?= 16
 SPARE_CELLS_PER_GROUP = 4000
-SPARE_SOURCE ?= the placement of release 1.2 (run r36-release, commit 4293e4c), groups added from the signed-off layout of commit 8bfc574
+SPARE_SOURCE ?= the placement of release 1.2 (run r36-release, commit 4293e4c), groups added from the signed-off layout of commit 8bfc574 and domains settled on that of commit 9a8201d
 .PHONY: spare-plan
 spare-plan: $(B)/floorplan/fde_engine.odb
 	@test -n "$(SPARE_LAYOUT)" || { echo "spare-plan: SPARE_LAYOUT, the layout to plan from, is not given"; exit 1; }

@@ -41,6 +41,8 @@ FLOP = re.compile(r"^(SDF|DFF|ASYNC)")
 CLOCK_PASS = {"A": "Y", "CLK": "GCLK"}
 CLOCK_CELL = re.compile(r"^(BUF|INV|CKINV|HB|ICG)")
 KMEANS_ROUNDS = 30
+# fe_clk or fec_clk flops that a group of that domain must have within the planning distance
+DOMAIN_FLOPS = 8
 CANDIDATES = 400
 
 
@@ -338,8 +340,8 @@ def main():
                              "reason": "domain"}))
 
     # COVERAGE
-    # Where a cell lies farther than the rule from every group, a group is added on that cell;
-    # a flop also needs a group of its own domain within the rule.
+    # Where a cell lies farther than the distance from every group, a group is added at the point
+    # that covers the most cells, and likewise for a core_clk flop without a core group.
     everything = [(c["x"], c["y"], name) for name, c in cells.items()]
     reach = Reach(everything)
     for group in groups:
@@ -352,7 +354,7 @@ def main():
         groups.append(settle({"domain": "core", "unit": labels[worst[2]], "centre": reach.cover(index, args.distance_um),
                               "reason": "cover"}))
         reach.add(groups[-1]["place"])
-    for domain in ("core", "fe", "fec"):
+    for domain in ("core",):
         flops = [(cells[n]["x"], cells[n]["y"], n) for n, d in domains.items() if d == domain]
         reach = Reach(flops)
         for group in groups:
@@ -368,13 +370,29 @@ def main():
                                   "reason": "cover"}))
             reach.add(groups[-1]["place"])
 
+    # DOMAINS
+    # An fe_clk or fec_clk group keeps its domain only among that domain's flops; elsewhere its
+    # spare flops would stretch that tree to reach them, so it becomes a core_clk group. A change
+    # that needs an fe_clk or fec_clk flop there moves a core spare flop's clock to the local leaf.
+    for group in groups:
+        if group["domain"] in ("fe", "fec"):
+            near = sum(1 for n, d in domains.items() if d == group["domain"] and
+                       abs(cells[n]["x"] - group["place"][0]) + abs(cells[n]["y"] - group["place"][1]) <= args.distance_um)
+            if near < DOMAIN_FLOPS:
+                group["domain"] = "core"
+                group.pop("name", None)
+
     # INVENTORY
-    numbers = collections.Counter(group["domain"] for group in kept.values()) if kept else collections.Counter()
-    lines = list(kept_lines(args.keep)) if kept else []
-    for group in sorted((g for g in groups if "name" not in g), key=lambda g: (g["domain"], g["corner"][1], g["corner"][0])):
+    numbers = collections.Counter()
+    for group in groups:
+        if "name" in group:
+            numbers[group["domain"]] = max(numbers[group["domain"]], int(group["name"].rsplit("_", 1)[1]) + 1)
+    lines = []
+    for group in sorted(groups, key=lambda g: ("name" not in g, g.get("name", ""), g["domain"], g["corner"][1], g["corner"][0])):
         x, y = group["corner"]
-        name = f"{group['domain']}_{numbers[group['domain']]:02d}"
-        numbers[group["domain"]] += 1
+        name = group.get("name") or f"{group['domain']}_{numbers[group['domain']]:02d}"
+        if "name" not in group:
+            numbers[group["domain"]] += 1
         for row_y, members in ((y, ROW_LOW), (y + rows.height, ROW_HIGH)):
             orient = rows.orient(row_y, x)
             at = x
