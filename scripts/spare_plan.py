@@ -342,33 +342,23 @@ def main():
     # COVERAGE
     # Where a cell lies farther than the distance from every group, a group is added at the point
     # that covers the most cells, and likewise for a core_clk flop without a core group.
-    everything = [(c["x"], c["y"], name) for name, c in cells.items()]
-    reach = Reach(everything)
-    for group in groups:
-        reach.add(group["place"])
-    while True:
-        index, far = reach.worst()
-        if far <= args.distance_um:
-            break
-        worst = everything[index]
-        groups.append(settle({"domain": "core", "unit": labels[worst[2]], "centre": reach.cover(index, args.distance_um),
-                              "reason": "cover"}))
-        reach.add(groups[-1]["place"])
-    for domain in ("core",):
-        flops = [(cells[n]["x"], cells[n]["y"], n) for n, d in domains.items() if d == domain]
-        reach = Reach(flops)
-        for group in groups:
-            if group["domain"] == domain:
-                reach.add(group["place"])
+    def cover(points, holders):
+        reach = Reach(points)
+        for group in holders:
+            reach.add(group["place"])
         while True:
             index, far = reach.worst()
             if far <= args.distance_um:
-                break
-            worst = flops[index]
-            groups.append(settle({"domain": domain, "unit": labels[worst[2]],
-                                  "centre": reach.cover(index, args.distance_um),
-                                  "reason": "cover"}))
+                return
+            worst = points[index]
+            groups.append(settle({"domain": "core", "unit": labels[worst[2]],
+                                  "centre": reach.cover(index, args.distance_um), "reason": "cover"}))
             reach.add(groups[-1]["place"])
+
+    everything = [(c["x"], c["y"], name) for name, c in cells.items()]
+    cover(everything, groups)
+    core_flops = [(cells[n]["x"], cells[n]["y"], n) for n, d in domains.items() if d == "core"]
+    cover(core_flops, [g for g in groups if g["domain"] == "core"])
 
     # DOMAINS
     # An fe_clk or fec_clk group keeps its domain only among that domain's flops; elsewhere its
