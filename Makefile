@@ -589,7 +589,7 @@ pictures: $(PICTURE_DIR)/units.png
 $(PICTURE_DIR)/units.png: $(ECO_DIR)/fde_engine.def scripts/pictures.py scripts/unit_map.py
 	mkdir -p $(@D)
 	$(PICTURE_PYTHON) scripts/pictures.py --def $< --lef $(CELL_LEFS) $(MACRO_LEFS) \
-	  --units $@ --clock $(@D)/clock_tree.png $(if $(RUN),--run $(RUN))
+	  --units $@ --clock $(@D)/clock_tree.png --spares $(@D)/spares.png $(if $(RUN),--run $(RUN))
 
 # UNIT SIZES
 # Cells and registers of each unit: the netlist of synthesis in the build folder split by

@@ -1,4 +1,4 @@
-"""Pictures of the routed engine: standard cells by unit, and the core_clk tree."""
+"""Pictures of the routed engine: standard cells by unit, the core_clk tree and the spare cells."""
 
 import argparse
 import collections
@@ -45,6 +45,9 @@ BRANCH_COLOURS = [0xff7f0e, 0xbcbd22, 0x2ca02c, 0x17becf, 0x9467bd, 0xe377c2]
 LEAF_COLOUR = 0x9ec3e6
 LEAF_BUFFER_COLOUR = 0x1f4e9c
 PIN_COLOUR = 0xe00000
+CELL_COLOUR = 0xd9d9d9
+SPARE_COLOURS = {"core": 0xd62728, "fe": 0x1f77b4, "fec": 0x2ca02c}
+SPARE = re.compile(r"^spare_(core|fe|fec)_(\d+)_")
 
 UM = 1000
 
@@ -312,6 +315,50 @@ def units_picture(args, die, components, nets, sizes, width):
           + f", unit cells without a labelled neighbour {unreached}")
 
 
+# SPARE CELLS PICTURE
+def spares_picture(args, die, components, sizes, width):
+    canvas = Canvas()
+    canvas.ink = canvas.layer(INK)
+    cell_layer = canvas.layer(CELL_COLOUR)
+    spare_layers = {domain: canvas.layer(colour) for domain, colour in SPARE_COLOURS.items()}
+    macro_fill = canvas.layer(MACRO_FILL)
+    macro_frame = canvas.layer(INK, fill=False, width=2)
+    die_frame = canvas.layer(INK, fill=False, width=2)
+    text_layer = canvas.layer(INK)
+
+    macros = sorted(name for name, (master, *_) in components.items() if unit_map.MACRO.match(master))
+    groups = collections.defaultdict(db.Region)
+    cells = db.Region()
+    for name, component in components.items():
+        if PHYSICAL.match(component[0]) or PHYSICAL_NAME.match(name) or name in macros:
+            continue
+        match = SPARE.match(name)
+        if match:
+            groups[match.groups()].insert(box_of(component, sizes))
+        else:
+            cells.insert(box_of(component, sizes))
+    if not groups:
+        sys.exit("no spare cells in the layout")
+    canvas.shapes(cell_layer).insert(cells)
+    # Each group is drawn 1 um larger on every side, so that it shows at the picture's scale.
+    counts = collections.Counter()
+    for (domain, _), region in groups.items():
+        canvas.shapes(spare_layers[domain]).insert(db.Region(region.bbox()).sized(UM))
+        counts[domain] += 1
+    canvas.shapes(die_frame).insert(db.Box(*die))
+    draw_macros(canvas, components, sizes, macros, macro_fill, macro_frame, text_layer)
+
+    size = 3.6 * UM
+    entries = [(cell_layer, "standard cells")]
+    entries += [(spare_layers[domain], f"{domain}_clk spare groups ({counts[domain]})") for domain in SPARE_COLOURS]
+    bottom = legend(canvas, entries, die[0], die[1] - 2 * UM, 2, 128 * UM, size)
+    canvas.label(canvas.ink, title(args, f"spare-cell groups ({sum(counts.values())}, drawn 1 um larger)"),
+                 die[0], die[3] + 2 * UM, 4.5 * UM, centre=False)
+    view_box = db.Box(die[0] - 2 * UM, round(bottom - 2 * UM), die[2] + 2 * UM, die[3] + 8 * UM)
+    canvas.render(args.spares, view_box, width)
+    print("spares: " + ", ".join(f"{domain} {count} groups" for domain, count in counts.items()))
+
+
 # CLOCK TREE PICTURE
 def clock_picture(args, die, components, nets, sizes, pins, width):
     clock_nets = {name: (pins_on, routes) for name, use, pins_on, routes in nets if use == "CLOCK"}
@@ -427,6 +474,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--units", required=True)
     parser.add_argument("--clock", required=True)
+    parser.add_argument("--spares", required=True)
     parser.add_argument("--root", default="core_clk")
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--run", help="run name for the titles")
@@ -439,6 +487,7 @@ def main():
         sys.exit(f"masters without a LEF size: {sorted(missing)[:5]}")
     units_picture(args, die, components, nets, sizes, args.width)
     clock_picture(args, die, components, nets, sizes, pins, args.width)
+    spares_picture(args, die, components, sizes, args.width)
 
 
 if __name__ == "__main__":
