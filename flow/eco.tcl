@@ -59,6 +59,19 @@ foreach mode {capture shift func} {
   set_propagated_clock [all_clocks]
 }
 
+# HELD NETS
+# Every mode holds scan_en by case analysis, and the router's timer gives a held net no slew, so
+# no repair saw the scan enable tree, which the sign-off's limit check reads all the same (341 ps
+# against 320 ps at SS on the layout of commit 11ec268, run r38-spares). A mode without clocks or
+# case analysis, with the ports driven as in the others, gives those nets to the limit repair.
+set_mode drive
+foreach corner $corners {
+  define_scene ${corner}_drive -mode drive -liberty $files($corner)
+}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_mode func
+
 # PARASITICS
 proc extract {} {
   global rules
