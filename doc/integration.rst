@@ -526,3 +526,69 @@ The pin table above is written from the LEF view by ``scripts/pin_table.py``,
 which stops with an error when a port of the RTL top has no pin or no shape in
 the LEF. The view checks (``make check-views``) write the table again from the
 LEF view and fail when it differs from the one above.
+
+Metal-only changes
+------------------
+
+The engine carries spare cells for a functional change made in metal and vias
+alone, after the base layers are frozen (Colymbus-FDE engine plan, section
+Spare cells). Such a change keeps every base layer and alters only wiring. In
+this kit that means:
+
+* It may change V1 to V6 and M2 to M7 signal wiring, the layers that the router
+  uses.
+* It must keep the wells, fins, gates and gate cuts, active, the select,
+  SDT and threshold layers (LVT, SLVT), LIG, LISD, V0 and M1, all of which are
+  drawn inside the cells, together with every placement.
+* It must keep the supply grid (the M1 and M2 rails, the M5, M6 and M7 straps
+  and their vias), the M4 signal pins on the west and east edges, the M7
+  supply pins, and the clearances of section Outline and abutment.
+
+The spares are listed in ``flow/spares.csv``, which ``make spare-plan``
+writes, with each spare's instance, master, lower-left corner in database units
+(1,000 per um), orientation, clock domain and group. Every group holds the same
+14 cells:
+
+======================  =======================  =====================================
+Instance suffix         Master                   Pins of the change
+======================  =======================  =====================================
+``_inv_0``, ``_inv_1``  INVx2_ASAP7_75t_L        A, Y
+``_nand2``              NAND2x1_ASAP7_75t_L      A, B, Y
+``_nor2``               NOR2x1_ASAP7_75t_L       A, B, Y
+``_aoi22``              AOI22x1_ASAP7_75t_L      A1, A2, B1, B2, Y
+``_oai22``              OAI22x1_ASAP7_75t_L      A1, A2, B1, B2, Y
+``_ao22``               AO22x1_ASAP7_75t_L       A1, A2, B1, B2, Y
+``_xor2``               XOR2x1_ASAP7_75t_L       A, B, Y
+``_xnor2``              XNOR2x1_ASAP7_75t_L      A, B, Y
+``_buf``                BUFx4_ASAP7_75t_L        A, Y
+``_sdff``               SDFHx1_ASAP7_75t_L       D, SE, SI, QN (CLK on the tree)
+``_dffr``               DFFASRHQNx1_ASAP7_75t_L  D, RESETN, SETN, QN (CLK on the tree)
+``_tielo``              TIELOx1_ASAP7_75t_L      L, the group's low tie
+``_tiehi``              TIEHIx1_ASAP7_75t_L      H, the group's high tie
+======================  =======================  =====================================
+
+Every instance is named ``spare_<group>_<suffix>``, the groups ``core_NN``,
+``fe_NN`` and ``fec_NN`` by the tree that clocks their flops: 139 core_clk
+groups over the whole core, 3 fe_clk groups by the input regfiles and 2 fec_clk
+groups by the output buffer. Each input is on
+the net ``spare_<group>_tie_low`` or, for RESETN and SETN,
+``spare_<group>_tie_high``, and each output is open. A change reaches a spare
+as follows:
+
+* Take the nearest group that holds the kind. Every standard cell of the
+  signed-off layout lies within the distance rule of a group (measured figure
+  in the release notes), and each group holds every kind.
+* Cut the spare's inputs from the tie net, keeping the tie cell on the inputs
+  that the change leaves unused, and wire the new nets on M2 to M7 to the
+  spare's M1 pins through V1. Leave no input of a used spare floating.
+* A spare flop is already a sink of its group's tree. To use it in another
+  clock domain, move its CLK wire to the nearest leaf net of that tree, which
+  the flops of that domain nearby sit on. To put an SDFHx1 spare in a scan
+  chain, cut one hop of a chain of the same tree, wire the hop's source to SI
+  and QN to the hop's old load, and move SE from the tie to ``scan_en``.
+* Time the change at SS, TT and FF in every mode, and rerun the spare-cell
+  check with the used spares taken out of the inventory.
+
+A metal-only release keeps the placement of release 1.3, so its layout is
+compared with that release's database, and the spares it uses leave the
+inventory with the change.

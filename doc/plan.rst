@@ -493,6 +493,132 @@ tree builder, which sees the test modes, delays ``scan_clk`` to the fe and fec
 root muxes until the three trees meet. The hold repairs at the tree, routing and
 ECO stages see all three modes.
 
+Spare cells
+-----------
+
+A functional fix found after first silicon is made in metal and vias alone, on
+spare gates and flops that the base layers already hold. The engine carries 144
+spare groups of 14 cells, 2,016 cells and 287.6 um2 in all ({SPARE_PCT} of the
+standard-cell area), placed FIXED before global placement and kept through
+every later stage. Each group fills two rows over 3.94 um. The committed
+inventory ``flow/spares.csv`` gives every spare's instance, master, place,
+domain and group, and the Integration notes, section Metal-only changes, say
+how a change reaches them.
+
+=============  ==========================  =====  =================================
+Kind           Cell                        Count  Use
+=============  ==========================  =====  =================================
+inverter       INVx2_ASAP7_75t_L           2      polarity, select of the mux
+NAND, NOR      NAND2x1, NOR2x1             1, 1   a changed decode or enable term
+AOI, OAI       AOI22x1, OAI22x1            1, 1   a flag or enable of two terms
+2:1 mux        AO22x1 with an inverter     1      a changed select
+compare        XOR2x1, XNOR2x1             1, 1   a widened or new compare
+buffer         BUFx4_ASAP7_75t_L           1      an ECO net up to the rule's length
+flop           SDFHx1_ASAP7_75t_L          1      a state bit without reset
+flop           DFFASRHQNx1_ASAP7_75t_L     1      a state bit with asynchronous reset
+tie            TIELOx1, TIEHIx1            1, 1   the group's inputs
+=============  ==========================  =====  =================================
+
+Every spare is LVT. A metal-only change cannot change a cell's threshold, which
+is drawn in the base layers, and LVT is the threshold of the engine's flops and
+of most of its logic, so a spare can stand in for the gate that it replaces
+without slowing its path. The gates are x1, the size that synthesis uses most,
+the inverters x2 so that one can drive a select or a short net, and the buffer
+x4 for an ECO net as long as the distance rule allows. The kit has no 2:1 mux
+cell, so AO22x1 with one of the group's inverters makes one. The flops are the
+masters of the engine's own state: SDFHx1 for a register that resets
+synchronously and DFFASRHQNx1 for one cleared by a synchronized reset, like
+the FIFO pointers.
+
+Distance rule
+~~~~~~~~~~~~~
+
+Every standard cell lies within 17 um (Manhattan) of a group, and so of every
+kind. A change that moves a gate of a near-critical core_clk path onto a spare
+adds up to two legs of wire, from the old driver to the spare and from the spare
+back to the old load. At the router's estimate of 0.173 fF/um and 5.1 ps/fF
+for an x1 LVT gate at SS (NAND2x1, rising, 20 ps input transition), 17 um a
+leg costs 15 ps, so the two legs cost 30 ps. That is about one x1 gate's delay
+(28 ps for NAND2x1 at 2.9 fF), so an ECO that adds a gate and its detour takes
+about 60 ps of a path, and a core_clk path with 85 ps of slack keeps the
+release's worst slack after it. Paths with less slack take the group's buffer
+for the longer leg, or the change is timed first. The spare-cell check
+measures the rule on the signed-off layout.
+
+Placement
+~~~~~~~~~
+
+The groups are planned from a layout by ``make spare-plan``
+(``scripts/spare_plan.py``) and then placed at their planned sites in every
+build. The plan follows the data flow and the logic density of each unit. On the
+placement of release 1.2, which holds no spares, each unit got one group for
+every 4,000 of its cells at the area-weighted centres of its cells (k-means),
+and fe_clk and fec_clk groups started at the centre of their flops by the input
+buffer's fe half and by the output buffer. A group was then added wherever a
+cell lay farther than the rule from every group, at the point that brings the
+most uncovered cells within the rule. Each group takes the free two-row site
+nearest to its point, outside the macros' halos, the channel blockages and the
+tap cells, with 1.08 um kept free on either side.
+
+That plan held 116 groups, and its first layout left 14 cells up to 20.5 um
+from a group, mostly repair, hold and clock buffers that the placement it read
+did not hold (run r38-spares). The plan then kept those groups and added 28
+where a cell of that layout lay more than 16 um from a group, 1 um inside the
+rule for the cells that placement moves once the spares are in. 27 of the 144
+groups are seeds and 117 were added for coverage, because the macro columns and
+the strips between them leave many cells far from any unit's centre.
+
+An fe_clk or fec_clk group keeps its domain only where 8 flops of that domain
+lie within 16 um of it, and becomes a core_clk group elsewhere. Placement draws
+some fe and fec flops far from their buffers (the fec reset synchronizer and
+credit counters toward the core logic that reads them), and the first plan had
+followed them with groups whose spare flops stretched the fe_clk and fec_clk
+trees by 13 and 6 ps at the tree stage (run r38-spares). Three fe_clk groups now
+stand at the input regfiles and two fec_clk groups at the output buffer. A
+change that needs an fe or fec flop elsewhere takes a core_clk spare flop and
+moves its clock pin to the local leaf in the same metal change.
+
+Ties, clocks and protection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each group has one TIELOx1 and one TIEHIx1. Every input of a spare is tied low
+through the TIELOx1 except the active-low set and reset of DFFASRHQNx1, which
+are tied high, and every output is left open. The spare flops clock from their
+domain's root mux output before the tree is built, so the tree builder takes
+them as sinks like any register. An ECO that takes a flop into use then needs
+no clock route, and each spare flop costs its domain one more sink of clock
+power.
+
+The spares and their tie nets are held (dont-touch) from placement on, so no
+repair, resizing, buffer removal or the ECO stage touches them. The tree
+builder cannot connect a held instance, so the spare flops are released for it
+alone and held again as soon as the tree is built. The spare-cell check (``make
+spares``, part of ``make signoff``) fails unless every planned spare is at its
+planned place and master, every input is on its group's tie net of the right
+level, no output drives a pin, each spare flop clocks from its domain's tree
+without a clock gate on the way, and every cell lies within the rule of a group.
+It reports how far each domain's flops lie from a spare flop of their own
+domain. Its self-test deletes a spare, floats an input, connects an output,
+moves a spare and puts a spare flop behind a clock gate, and each must fail for
+its own reason.
+
+The spare flops stay out of the scan chains. Stitched in, they would add a
+position to the chains, load the spare's output and tie its scan input to its
+neighbour. Left out, the chains, their lengths and the capture check's compare
+list stay as they were. A flop that an ECO takes into use is then not scanned,
+so its state and the logic in front of it are tested only through the
+functional paths that it feeds. Where that matters, the SDFHx1 spare can be
+stitched in by the same metal change: its scan input takes the output of a flop
+of the same tree, its own output feeds that flop's old successor, and its scan
+enable moves from the tie to ``scan_en``, which lengthens one chain by one flop.
+The DFFASRHQNx1 spare has no scan twin in the kit, like the engine's own
+cleared flops.
+
+Synthesis never sees the spares. Equivalence from the netlist of synthesis to
+the placed and the final netlist leaves the spare registers free, with every
+compare point of the netlist of synthesis matched and none open or skipped;
+the spare registers add compare points of their own on the layout's side only.
+
 Floorplan and power
 -------------------
 
