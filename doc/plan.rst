@@ -413,30 +413,33 @@ The builder gives each gate's output net a buffer of its own, so a macro pin
 arrives one gate and one buffer after the gate's input, and it balances the
 gates against the registers with that delay. The budget below, in ps of late
 arrival at SS, splits the path of the latest sink of each tree. The measured
-column is the routed layout of the release run r32-release (own checks,
-``timing_ss_func``).
+column is the routed layout of the release run r39-release (``make
+tree-report`` on its ECO layout, which gives the own checks' figures).
 
 ==================================  =============  ============  ============
 Stage                               core_clk       fe_clk        fec_clk
 ==================================  =============  ============  ============
-port and port buffer                30 (27.0)      30 (27.2)     30 (26.7)
-root mux                            40 (32.8)      50 (48.1)     40 (39.8)
-trunk to the first branch           80 (26.8)      40 (38.7)     60 (30.6)
-branch levels, clock gate included  150 (190.2)    40 (29.1)     80 (127.9)
-leaf                                50 (41.8)      40 (31.0)     40 (33.7)
-total                               350 (318.6)    200 (174.1)   250 (258.7)
+port and port buffer                30 (27.0)      30 (27.0)     30 (26.6)
+root mux                            40 (33.1)      50 (50.3)     40 (40.7)
+trunk to the first branch           80 (26.8)      40 (40.8)     60 (32.7)
+branch levels, clock gate included  150 (207.6)    40 (27.7)     80 (141.4)
+leaf                                50 (36.9)      40 (37.6)     40 (33.4)
+total                               350 (331.3)    200 (183.4)   250 (274.8)
 ==================================  =============  ============  ============
 
-On core_clk the latest sink is a register of the error FFT behind the
-error-path gate (30.9 ps). The first trunk buffer branches after 26.8 ps, so
-the branch levels hold 190.2 ps with the gate, more than their share, while the
-total stays 31.4 ps under 350 ps. The earliest core_clk sink is a register at
-298.9 ps, so the skew over every sink is 19.7 ps. On fec_clk the latest sink is
-the output regfile's read clock behind its gate (23.7 ps) and the gate's buffer
-(33.7 ps with its wire), 8.7 ps over this budget's 250 ps and within the 350 ps
-limit; the fec_clk registers alone reach 257.2 ps. The fe_clk tree spans
-3.4 ps. The stages of run r17-route, before the macro gates, summed to 311.0,
-166.9 and 249.2 ps, where the fec_clk column left out one stage of 28.8 ps.
+On core_clk the latest sink is the clock pin of a spectrum macro of the per-bin
+stage behind its gate and the gate's own buffer. The branch levels hold
+207.6 ps with the gate, more than their share, while the total stays 18.7 ps
+under 350 ps. The earliest core_clk sink is a spare flop at 303.2 ps, so the
+skew over every sink is 28.2 ps (20.1 ps over the registers alone). On fec_clk
+the latest sink is the output regfile's read clock behind its gate. The fec_clk
+port is on the west edge and its sinks on the east edge, so the trunk and
+branches cross the die, and the total is 24.8 ps over this budget's 250 ps and
+within the 350 ps limit. In release 1.2 the core_clk tree had grown from 318.6
+to 336.0 ps through the placement that followed the RTL change closing the
+macro clock gates in shift (run r37-trees); a tighter skew bound at the tree
+stage gave that margin back on the release 1.2 placement but made every tree
+later on the placements with spares (run r38-spares), so the bound stays 50 ps.
 
 Flops are placed as LVT, and the timing repairs move most of them to RVT
 where slack allows (13,713 of the 17,273 scan flops in run r32-release). The
@@ -498,7 +501,7 @@ Spare cells
 
 A functional fix found after first silicon is made in metal and vias alone, on
 spare gates and flops that the base layers already hold. The engine carries 144
-spare groups of 14 cells, 2,016 cells and 287.6 um2 in all ({SPARE_PCT} of the
+spare groups of 14 cells, 2,016 cells and 287.6 um2 in all (2.08% of the
 standard-cell area), placed FIXED before global placement and kept through
 every later stage. Each group fills two rows over 3.94 um. The committed
 inventory ``flow/spares.csv`` gives every spare's instance, master, place,

@@ -107,7 +107,25 @@ it). The spare-cell check passes on it::
 Whole sign-off of e2
 --------------------
 
-TRIAL_E2
+``make signoff NUM_CORES=4`` in the worktree of e2 (its build as it stood)
+exited 1 on one sign-off check, with every other check and every own script
+passing, the spare-cell check and its self-test among them::
+
+    figures: ... cell_area_um2=13813 ... power_mw=153.59 ... setup_slack_ns=0.02894
+      hold_slack_ns=0.008601 ...
+    FAIL  electrical   16 of 19 items passed
+        fail slew/func/SS: 38 pins over; worst rebuffer1150/A 0.3341 ns (at most 0.32)
+    SIGNOFF FAIL fde_engine (not signed off): 27 passed; failed: electrical
+
+The 38 pins are on the scan enable tree (``rebuffer1149``, an INVx1, drives
+three buffers and 15 SE pins on one net). Every timing mode holds ``scan_en`` by case analysis, and the
+router's timer gives a held net no slew (26 ps at ``rebuffer1150/A`` in the
+router's session, 341 ps in the open timer on the same extraction), so no
+repair of the flow saw it; release 1.2's tree happened to stay under the
+limit. The ECO stage now times a mode without clocks or case analysis for its
+limit repair (commit 4355d64). Run on the same routed layout it saw 38 slew
+violations before and none after, with 18 cells added, and the release run
+r39-release passes the electrical check with it.
 
 What was not checked
 --------------------

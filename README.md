@@ -10,59 +10,63 @@ regfile macros, and scan in 16 chains.
 
 ![Standard cells by unit](runs/units.png)
 
-The routed engine of release 1.2 (run r36-release): 251.10 x 125.55 um, input on the
+The routed engine of release 1.3 (run r39-release): 251.10 x 125.55 um, input on the
 west edge, output on the east edge, tap, spectra and phase macros in two
 columns beside the per-bin and update logic. The gates are coloured by unit by
 connectivity, an estimate (runs/README.rst); the core_clk tree is drawn in
-[runs/clock_tree.png](runs/clock_tree.png).
+[runs/clock_tree.png](runs/clock_tree.png) and the spare-cell groups in
+[runs/spares.png](runs/spares.png).
 
 ## Status
 
-Release 1.2 is commit 4293e4c. Its release run r36-release, `make signoff` as
+Release 1.3 is commit 4355d64. Its release run r39-release, `make signoff` as
 one command on a clean clone of that commit beside the locked limits (build/
-and HOME empty), exited 0 in 47 min 5 s and passed as a whole: the sign-off
-command gave **SIGNOFF PASS** (28 checks, the lock check among them, with the
-capture mode timed at SS, TT and FF), and every own script of the project
-passed. The engine is therefore signed off. The goals hold: 152.64 mW against at most
-170 mW, and 13,501.74 um2 of standard cells against at most 14,000 um2.
+and HOME empty), exited 0 in 45 min 28 s and passed as a whole: the sign-off command
+gave **SIGNOFF PASS** (28 checks, the lock check among them, in func, shift and
+capture), and every own script of the project passed, the spare-cell check
+among them. The engine is therefore signed off. The goals hold: 153.59 mW
+against at most 170 mW, and 13,813.27 um2 of standard cells against at most
+14,000 um2.
 
-Since release 1.1 (commit a064335, run r32-release), with the function, the
-outline and the targets unchanged:
+Since release 1.2 (commit 4293e4c, run r36-release), with the function, the
+pins, the outline and the targets unchanged:
 
-- Capture (`test_mode` 1, `scan_en` 0) is a third timing mode, timed by the
-  sign-off at SS, TT and FF with the tester's budgets. On the release 1.1
-  layout no path of it missed (run r34-capture), because the scan_clk tree
-  keeps the three trees within 32 ps of each other in test mode. The flow's
-  hold repairs and the own checks treat it like the other two modes.
-- A capture check loads a random state through the 16 chains of the signed-off
-  netlist, gives one capture edge, shifts out and compares every bit with the
-  netlist of synthesis.
-- The macros are held closed while `scan_en` is 1, so shift no longer writes
-  them at random addresses and their contents survive into capture.
-- Capture views and SDC are handed off, and the Liberty check compares the
-  reset ports and the port arcs of the shift and capture views (run r35-views).
-- The bench compares the message of a bad packet whose event a status packet
-  four slots earlier reports and clears.
-- The scan stitch and re-order share one piece of code, and the setup drop of
-  release 1.1 is traced to the dont-use change (run r33-setup).
+- The base layers hold 144 groups of spare cells for metal-only changes after
+  first silicon (2,016 cells, 287.63 um2, 2.08% of the standard-cell area):
+  gates, an AO22 mux, XOR/XNOR, a buffer, a flop with and one without
+  asynchronous reset, and tie cells in each group, placed FIXED, tied, held
+  against every repair, with the flops on their domain's tree. Every standard
+  cell lies within 15.98 um of a group, against a rule of 17 um (plan, section
+  Spare cells; inventory in `flow/spares.csv`, written by `make spare-plan`).
+- `make spares`, one of the own scripts of `make signoff`, checks every spare's
+  place, master, ties, open outputs and clock on the signed-off layout and
+  measures the rule, and its self-test fails on five kinds of damage.
+- The growth of the core_clk tree in release 1.2 came from the RTL change
+  that closes the macro clock gates in shift, through placement (run
+  r37-trees). On this layout core_clk reaches 331.3 ps at its latest sink (336.0
+  in release 1.2) and fe_clk 183.4 ps; fec_clk is at 274.8 ps, 24.8 ps over the
+  plan's stage budget (run r38-spares).
+- The ECO stage now also repairs the slew of the scan enable tree, which every
+  timing mode holds constant and which the sign-off's electrical check had
+  found over its limit on 38 pins of the first build with this inventory.
 
-Open, with nothing failing (release notes, section Release 1.2):
+Open, with nothing failing (release notes, section Release 1.3):
 
-- A first start of the release run (commit bd2e90c) failed the sign-off's
-  netlist simulation: the test-mode run then held `scan_en` at 1 amid traffic,
-  which on the netlist shifts every chain. That stretch was taken out; no bench
-  run holds `scan_en` at 1 now (r36-release).
-- The abutment self-test moves the middle copy 2.5 um, since the former 0.63 um
-  gave no new marker on this layout (r36-release).
-
+- fec_clk's latest sink stays over the plan's 250 ps stage budget (274.8 ps,
+  limit 350 ps); its port is on the west edge and its sinks on the east edge.
+- 8 fe_clk and 22 fec_clk flops that placement draws away from their buffers
+  have no spare flop of their own domain within the rule (up to 86.6 and
+  215.4 um); a change there moves a core_clk spare flop's clock to the local
+  leaf, which has not been tried on the layout.
+- The spare flops are out of the scan chains, so a flop that an ECO takes into
+  use is not scanned unless the change also stitches it in.
+- The starting utilization (55.77%) is that of the floorplan of RTL freeze,
+  which holds no spares; with them the core would be 56.75% full.
 - The capture check is one zero-delay pattern against the netlist of
-  synthesis, with shared cell and macro models.
-- The sign-off's mutation check sets scan-mode mutants aside, so the macros'
-  `scan_en` term is shown only by the capture check on the netlist.
-- The core_clk tree's latest sink arrives at 336.0 ps at SS (limit 350 ps), and
-  the fec_clk tree's latest sink is 21.6 ps over the plan's stage budget.
-- The repair after global routing still pads 1,454 scan hops; most scan flops
-  are RVT, a setup lever not tried.
+  synthesis, with shared cell and macro models, and the sign-off's mutation
+  check sets scan-mode mutants aside.
+- The repair after global routing still pads 1,572 scan hops (1,436 in
+  release 1.2, same script); most scan flops are RVT, a setup lever not tried.
 - From earlier releases: the flow proof's third clock rule, the abutment
   strips, the parent's own M8 drop, typical-only macro views and no register
   clock gates.
@@ -74,39 +78,40 @@ arise.
 
 ## Targets
 
-Figures from the release run r36-release, `make signoff` on a clean clone of commit
-4293e4c: the sign-off command and the project's own scripts on the same
+Figures from the release run r39-release, `make signoff` on a clean clone of commit
+4355d64: the sign-off command and the project's own scripts on the same
 layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | throughput | 48 samples per 32 cycles | 48.00 | bench, workload run |
 | tap loop | at most 257 cycles | 252 | bench, status message |
-| power at the workload | at most 170 mW | 152.64 mW at TT (estimate: macros typical only) | sign-off, power and goals |
-| standard-cell area | at most 14,000 um2 | 13,501.74 um2 | sign-off, goals |
-| setup slack, SS, 5% OCV | at least 0 | +25.5 ps (func), +180.1 ps (shift), +180.1 ps (capture) | sign-off, slack |
-| hold slack, SS, TT and FF, every mode | at least 0 | +6.3 ps (FF, func and capture; shift +10.1), +20.3 ps (TT), +33.3 ps (SS) | sign-off, slack |
-| TT hold from the routed database, func / shift / capture | at least 0 | +21.03 / +21.03 / +21.03 ps; 0 endpoints within 10 ps in each | own checks, hold report |
-| hold-buffer area, routed database | under 10% of standard-cell area | 1.10% (2,486 buffers, 148.95 um2 of 13,501.74 um2) | own checks, hold report |
-| hold buffers by stage and mode | -- | clock trees 753, routing 1,732, ECO 2; func 786, shift 1,700, capture 0 | own checks, hold report |
-| capture paths between trees or at ports | at least 0 | 262 endpoints in 5 classes, worst hold +10.5 ps (FF, port) | make capture-paths |
-| core_clk skew / insertion at SS, every sink | 80 ps / 350 ps | 32.9 ps / 336.0 ps | own checks |
-| fe_clk skew / insertion at SS | 80 ps / 350 ps | 4.9 ps / 174.6 ps | own checks |
-| fec_clk skew / insertion at SS | 80 ps / 350 ps | 5.3 ps / 271.6 ps | own checks |
-| Gray and credit bus bit-to-bit skew, SS | at most 500 ps | 152.0 ps worst | own checks |
-| SLVT share | at most 28% of cells | 11.17% | own checks |
-| starting utilization | 56% | 55.77% of the fixed outline | own checks |
+| power at the workload | at most 170 mW | 153.59 mW at TT (estimate: macros typical only), spares 0.37 mW of it | sign-off, power and goals; make breakdown |
+| standard-cell area | at most 14,000 um2 | 13,813.27 um2, spares 287.63 um2 of it | sign-off, goals |
+| setup slack, SS, 5% OCV | at least 0 | +28.9 ps (func), +146.1 ps (shift), +146.1 ps (capture) | sign-off, slack |
+| hold slack, SS, TT and FF, every mode | at least 0 | +8.6 ps (FF, func and capture; shift +9.2), +18.8 ps (TT), +34.4 ps (SS) | sign-off, slack |
+| TT hold from the routed database, func / shift / capture | at least 0 | +21.23 / +16.25 / +17.33 ps; 0 endpoints within 10 ps in each | own checks, hold report |
+| hold-buffer area, routed database | under 10% of standard-cell area | 1.14% (2,602 buffers, 156.82 um2 of 13,813.27 um2) | own checks, hold report |
+| hold buffers by stage and mode | -- | clock trees 821, routing 1,764, ECO 17; func 688, shift 1,914, capture 0 | own checks, hold report |
+| capture paths between trees or at ports | at least 0 | 262 endpoints in 5 classes, worst hold +9.2 ps (FF, port) | make capture-paths |
+| core_clk skew / insertion at SS, every sink | 80 ps / 350 ps | 28.2 ps / 331.3 ps | own checks |
+| fe_clk skew / insertion at SS | 80 ps / 350 ps | 6.5 ps / 183.4 ps | own checks |
+| fec_clk skew / insertion at SS | 80 ps / 350 ps | 10.7 ps / 274.8 ps | own checks |
+| Gray and credit bus bit-to-bit skew, SS | at most 500 ps | 120.6 ps worst | own checks |
+| SLVT share | at most 28% of cells | 11.24% | own checks |
+| starting utilization | 56% | 55.77% of the fixed outline, at the floorplan of RTL freeze (no spares) | own checks |
 | outline | 2:1, fixed at RTL freeze | core 242.46 x 121.23 um, die 251.10 x 125.55 um (31,526 um2) | sign-off, goals |
 | signals on M1 to M7 | M1 to M7 | M2 to M7 | flow settings, sign-off routing |
-| static IR drop per rail | at most 2% | 1.17% VDD, 1.20% VSS (8.42 mV) with the feeds of the integration notes | sign-off, ir |
-| clock-pin slew at TT | at most 60 ps | 28.1 ps | sign-off, clocks |
+| static IR drop per rail | at most 2% | 1.17% VDD, 1.20% VSS (8.42 mV) with the feeds of the integration notes; six other feed offsets within 1.95% | sign-off, ir; make feeds |
+| clock-pin slew at TT | at most 60 ps | 28.2 ps | sign-off, clocks |
 | DRC, LVS | no violation | 0, 0 | sign-off |
 | cells | about 50,000 (planned 100,000) | 78,220 at synthesis | sign-off, size |
 | scan | 16 chains | 16 chains of 1,079 to 1,080, all shifted; one capture, 17,273 of 17,273 bits equal | own checks |
+| spare cells | every cell within 17 um of a group of each kind | 144 groups, 2,016 cells; farthest cell 15.98 um | own checks, make spares |
 | mutants, coverage | 85%, 90% | 100% caught (30 of 30, control 20 of 20); 100% lines, 99.68% branches | sign-off |
 | views | LEF, Liberty, names | all pass; Liberty within 6 ps at SS, TT, FF in function, shift and capture, reset ports and scan_clk tables included | view checks |
 | FIFO proofs | every proof decided | 56 of 56 pass | own scripts, formal |
-| abutment | no new marker at the seams | 0 new (24,064 markers in 15 rules, stacked and apart); self-test 4 new markers | make abutment |
+| abutment | no new marker at the seams | 0 new (24,706 markers in 13 rules, stacked and apart); self-test 4 new markers | make abutment |
 
 Paths into and out of the macros are estimates, since the macros have a typical
 view only.
@@ -132,6 +137,9 @@ result; only its verdict SIGNOFF PASS counts as signed off.
 | `make capture-self-test` | the scan capture check of the own checks on a chain list with two flops swapped and on a netlist with one inverter made a buffer, each of which must fail for its own reason |
 | `make abutment` | the kit's DRC deck on three engines stacked as the lane places them, with its self-test (about 30 minutes) |
 | `make feeds`, `make feeds-worst` | the sign-off's IR check at each offset of a uniform 10 um M8 grid, or at the worst one (about 20 minutes an offset) |
+| `make spares` | the spare-cell check on the signed-off DEF and netlist and its self-test (part of `make signoff`) |
+| `make spare-plan SPARE_LAYOUT=... [SPARE_KEEP=flow/spares.csv]` | plans the spare-cell groups from a layout and writes the inventory `flow/spares.csv` |
+| `make tree-report TREE_DEF=... TREE_SPEF=...` | one stage's clock trees at SS: latest sink, skew, the paths of the latest sink and of every macro clock pin |
 | `make pictures` | the pictures of runs/ from the signed-off layout |
 | `make breakdown` | the signed-off layout's power and area by class and its hold buffers by path and stage, from the sign-off's power results |
 
