@@ -3,11 +3,12 @@ Integration notes
 
 The engine is one flat hard block, ``fde_engine``, placed 36 times per lane.
 These notes give what the lane's integration needs beyond the interface
-specification. Every figure is from the release run r36-release of release
-1.2, read from its views, its routed layout, the sign-off reports and the own
-checks, unless a section names another run. Releases 1.1 and 1.2 kept the pins,
+specification. Every figure is from the release run r39-release of release
+1.3, read from its views, its routed layout, the sign-off reports and the own
+checks, unless a section names another run. Releases 1.1 to 1.3 kept the pins,
 the outline and the power grid of release 1.0.1 (runs r22-release and
-r29-release) and changed the rest of the layout.
+r29-release) and changed the rest of the layout. Release 1.3 added the spare
+cells (section Metal-only changes).
 
 Outline and abutment
 --------------------
@@ -36,44 +37,52 @@ routing over block   M8 and M9, beside the parent's M8 supply straps
 Two engines abut die edge to die edge with no halo, since the margins inside
 each die keep the cells apart. The margins are not empty, though:
 
-* North: the router took one signal net into the margin on M4 to M7, with
-  drawn shapes reaching to 1.723 um below the edge (M5). Everything else ends
+* North: the router took one signal net into the margin on M3 to M5, with
+  drawn shapes reaching to 1.963 um below the edge (M5). Everything else ends
   by about 123.41 um (the ends of the M5 straps, with the M7 straps and the top
-  M1/M2 rail ending at 123.399 um), so 1.7 um below the edge stay free.
-* South: the router took 76 signal nets into the margin on M2 to M7, with wire
-  centrelines down to 0.208 um above the edge (M6 and M7) and drawn shapes down
-  to 0.181 um (M7). The M7 straps start at 2.151 um.
+  M1/M2 rail ending at 123.399 um), so 1.96 um below the edge stay free.
+* South: the router took 32 signal nets into the margin on M2 to M7, with wire
+  centrelines down to 0.848 um above the edge (M5 and M6) and drawn shapes down
+  to 0.820 um (an M5 patch below a V5 via). The M7 straps start at 2.151 um.
 * West and east: the pin wires run out to the die edge on M4, and other signal
   wires reach into both margins.
 
 The column alternates the engines in R0 and MX, so two engines meet either
 north edge to north edge or south edge to south edge. Between two north edges
-3.446 um stay free on every layer, and between two south edges 0.362 um, which
-the M7 wires of both engines set (M6 and V6 0.384 um). A block other than an
+3.926 um stay free on every layer, and between two south edges 1.640 um, which
+the M5 wires of both engines set (M6 and V5 1.664 um). A block other than an
 engine that abuts the south edge must keep its own shapes the layer's spacing
-away from the engine's shapes 0.181 um inside that edge. The sign-off covers
+away from the engine's shapes 0.820 um inside that edge. The sign-off covers
 the block in R0 only.
+
+The margin figures were measured on the routed DEF and the GDS of
+r39-release, which agree. They replace figures of the release 1.1 layout
+(r32-release) that these notes still gave for release 1.2. On the 1.2 layout
+the same measurement finds 4 nets in the north margin and 25 in the south one,
+and at least 1.867 um and 0.901 um between their shapes and the edge.
 
 The abutment is checked with the kit's DRC deck (the flow's ASAP7 KLayout deck,
 on one thread) by ``make abutment``, set up in run r26-abutment and run again on
-the GDS of r36-release. Three copies of the GDS are stacked as the column places
+the GDS of r39-release. Three copies of the GDS are stacked as the column places
 them, R0 from 0 to 125.55 um, MX from 125.55 to 251.10 um and R0 from 251.10 to
 376.65 um. The deck runs on every shape within 5 um of the two seams, each kept
 whole, and on the same strips with the copies 50 um apart, which give the
-engine's own markers. On the 1.2 GDS both runs reported the same 24,064 markers
-in 15 rules, none of them caused by the abutment. The strips are used because on
-the whole engine the deck had run 43 of its 266 outputs after 41 minutes
-(r26-abutment). No rule of the deck reaches more than 1 um across a seam, except
-the latch-up rule, which can only lose markers when a neighbour's taps come
-near. The check fails on any marker that the copies apart do not show. Its
-self-test moves the middle copy 2.5 um north, so that the wire margins of the
-middle and the top copy overlap, and must see new markers. On the 1.2 GDS it saw
-4 new M4.S.1 markers. The move of 0.63 um used up to release 1.1, which saw 16
-new markers on the 1.1 GDS, saw none on the 1.2 GDS, whose wires near the seams
-lie further apart. In r26-abutment, on the 1.0 layout, a run with the middle
-copy moved half a placement site across and half a site up showed no new marker.
-That run was not repeated on later layouts. On the 1.1 layout such a move leaves
-the nearest shapes of two engines 0.227 um apart.
+engine's own markers. On the 1.3 GDS both runs reported the same 24,706 markers
+in 13 rules, none of them caused by the abutment (24,064 in 15 rules on the 1.2
+GDS). The strips are used because on the whole engine the deck had run 43 of its
+266 outputs after 41 minutes (r26-abutment). No rule of the deck reaches more
+than 1 um across a seam, except the latch-up rule, which can only lose markers
+when a neighbour's taps come near. The check fails on any marker that the copies
+apart do not show. Its self-test moves the middle copy 2.5 um north, so that the
+wire margins of the middle and the top copy overlap, and must see new markers.
+On the 1.3 GDS it saw 4 new M6.AUX.3 markers, at the M6 wires 0.832 and 0.836 um
+inside the south edges of the two copies that overlap (4 new M4.S.1 markers on
+the 1.2 GDS). The move of 0.63 um used up to release 1.1, which saw 16 new
+markers on the 1.1 GDS, saw none on the 1.2 GDS, whose wires near the seams lie
+further apart. In r26-abutment, on the 1.0 layout, a run with the middle copy
+moved half a placement site across and half a site up showed no new marker. That
+run was not repeated on later layouts. On the 1.1 layout such a move leaves the
+nearest shapes of two engines 0.227 um apart.
 
 No supply strap crosses the north or south edge. The vertical straps of the
 block stop inside the core: M7 from 2.151 to 123.399 um and the core M5 straps
@@ -102,7 +111,8 @@ the height of the core's centre where the trees start. ``scan_in`` and
 ``scan_out`` alternate bit by bit, so each of the two buses has a pitch of
 0.192 um. The parent reaches the pins on M4 from outside the die edge. The
 table was written from the LEF view of r22-release. The pins did not move in
-releases 1.1 and 1.2, and the view check of r36-release writes the same table.
+releases 1.1 to 1.3, and the pin table written again from the LEF view of
+r39-release is the same.
 
 .. include:: pins.rst
 
@@ -119,16 +129,18 @@ drop changes and must be analysed again. The drops of the block and the parent
 add, so the parent's own budget is what remains of 2% after the block's figure
 in the README.
 
-The figures of the release run r36-release give that share:
+The figures of the release run r39-release give that share:
 
-* The block draws 152.6 mW at TT in the workload run, macros included, so about
+* The block draws 153.6 mW at TT in the workload run, macros included, so about
   0.22 A flows in VDD and out of VSS at 0.70 V.
 * The 10 um M8 pitch crosses the 45 M7 straps of each net at 585 VDD and 540
-  VSS feed points, about 0.37 mA a feed on average on VDD. The largest current
+  VSS feed points, about 0.38 mA a feed on average on VDD. The largest current
   in one segment of the block's grid is 4.4 mA, in the M7 strap over a tap
   regfile of the update.
 * The block's own drop with ideal feeds is 8.20 mV on VDD (1.17%) and 8.42 mV
-  on VSS (1.20%), at the update's tap regfile near the south edge.
+  on VSS (1.20%), at the update's tap regfile near the south edge. The spare
+  cells changed none of these figures from release 1.2 at the precision
+  given.
 * Of the 14 mV that 2% allows, the parent's grid may therefore drop about
   5.5 mV per rail (0.79%) between its bumps and the feed points over the
   engine, all 36 engines of a lane drawing at once. A coarser M8 pitch lengthens
@@ -167,7 +179,7 @@ A uniform 10 um grid over the column is not allowed. The engine pitch of
 another offset. With 36 engines, alternately flipped, the offsets that the
 engines in R0 see leave no gap wider than 1.1 um within the pitch, and neither
 do those of the engines in MX, wherever the grid starts (run r27-feeds). We ran
-the sign-off's IR check on the layout of r36-release with feeds at VDD offsets
+the sign-off's IR check on the layout of r39-release with feeds at VDD offsets
 of 0, 2, 3.4, 4, 5 and 7.15 um, VSS always 5 um above VDD. An engine in MX sees
 the same kind of grid in its own coordinates at another offset, so the sweep
 covers both orientations.
@@ -186,11 +198,12 @@ VDD reads 1.57% to 1.95% at 3.4, 4 and 5 um, which span 1.6 um with the same
 share too. Some engine in each orientation then lands in that range, whatever
 the start of a uniform grid, and the parent's share above does not hold for it.
 
-Only these six offsets were run again for release 1.1. The sweep of r27-feeds,
-on the layout of release 1.0, also covered 1, 2.15, 3, 6, 7, 8, 8.4 and 9 um
-and found VDD over the 2% limit at 2, 2.15, 3.4, 4 and 5 um (at worst 2.67% at
-3.4 um). Whatever is known of the offsets not run again rests on r27-feeds
-alone.
+Only these six offsets were run again for releases 1.1 to 1.3. Every figure of
+the sweep given above is the same on the 1.3 layout as on the 1.2 layout. The
+sweep of r27-feeds, on the layout of release 1.0, also covered 1, 2.15, 3, 6, 7,
+8, 8.4 and 9 um and found VDD over the 2% limit at 2, 2.15, 3.4, 4 and 5 um (at
+worst 2.67% at 3.4 um). Whatever is known of the offsets not run again rests on
+r27-feeds alone.
 
 Clocks
 ------
@@ -203,18 +216,18 @@ trees. The insertion delays of the routed block, in ps:
 Clock      Corner  Mean at the   Latest sink  Earliest sink  Liberty tree path,
                    registers                                 min / max
 =========  ======  ============  ===========  =============  ==================
-core_clk   SS      294.4         336.0        303.2          272.3 / 313.4
-core_clk   TT      225.0         254.9        228.7          207.5 / 239.4
-core_clk   FF      186.8         210.5        188.1          172.2 / 198.6
-fe_clk     SS      161.2         174.6        169.7          150.4 / 161.2
-fe_clk     TT      120.7         130.8        126.9          113.5 / 122.1
-fe_clk     FF      98.4          106.8        103.4          93.2 / 100.6
-fec_clk    SS      255.5         271.6        266.3          242.5 / 253.5
-fec_clk    TT      198.1         210.1        206.3          188.9 / 197.8
-fec_clk    FF      167.0         176.9        172.4          158.9 / 167.5
-scan_clk   SS      295.6         --           --             --
-scan_clk   TT      225.5         --           --             --
-scan_clk   FF      187.1         --           --             --
+core_clk   SS      293.3         331.3        303.2          273.2 / 310.7
+core_clk   TT      226.4         252.5        234.3          212.1 / 238.2
+core_clk   FF      189.5         209.3        194.9          178.0 / 198.1
+fe_clk     SS      168.6         183.4        176.9          158.4 / 169.9
+fe_clk     TT      127.0         137.6        133.4          120.6 / 128.9
+fe_clk     FF      104.1         113.0        109.3          99.7 / 106.6
+fec_clk    SS      255.5         274.8        264.2          241.3 / 257.4
+fec_clk    TT      197.9         211.5        201.4          185.3 / 199.5
+fec_clk    FF      166.1         176.3        166.6          154.2 / 167.2
+scan_clk   SS      295.1         --           --             --
+scan_clk   TT      227.3         --           --             --
+scan_clk   FF      189.9         --           --             --
 =========  ======  ============  ===========  =============  ==================
 
 * Mean at the registers: the sign-off's ``clock_arrival`` figures, midway
@@ -224,13 +237,17 @@ scan_clk   FF      187.1         --           --             --
 * Latest and earliest sink: the own timing checks (``timing_ss_func``,
   ``timing_tt_func``, ``timing_ff_func``), late arrival over every register,
   latch and macro clock pin. Each of the 26 clock pins of the macros sits
-  behind a clock gate of its own. The latest core_clk sink is the write clock
-  of a tap regfile of the update (336.0 ps at SS), and the latest fe_clk and
-  fec_clk sinks are registers of the input and output buffers. The own checks
-  measure no tree in shift.
+  behind a clock gate of its own. The latest core_clk sink is the clock of a
+  spectrum memory of the per-bin stage at SS and TT (331.3 ps at SS) and the
+  write clock of a tap regfile of the update at FF. The latest fec_clk sink is
+  the read clock of the output regfile at every corner. The latest fe_clk sink
+  is the write clock of an input regfile at SS, a register of the input buffer
+  at TT and an fe_clk spare flop at FF. The spare flops are sinks of the trees
+  like any register, and the earliest core_clk sink at SS is one of them. The
+  own checks measure no tree in shift.
 * Liberty tree path: ``min_clock_tree_path`` and ``max_clock_tree_path`` of
   the clock pin in ``fde_engine.{slow,typical,fast}.lib``, rising edge, at an
-  input transition of 10 ps (the clock ports see up to 13.6, 8.9 and 6.5 ps at
+  input transition of 10 ps (the clock ports see up to 13.5, 8.8 and 6.5 ps at
   SS, TT and FF from the driving cell of the constraints). They are nominal,
   without the derates. The ``scan_clk`` tables are in the shift views (below).
 
@@ -244,9 +261,9 @@ sees it plus the fe_clk mean of the table, and the registers on ``out_*`` and
 each engine's fe_clk and fec_clk pin is a sink with that insertion delay at the
 corner that the tree is built at. What the parent misses is skew, and it comes
 out of the parent's own share of the port budget. Inside the engine, the port
-registers stand within 1.6 ps (fe_clk) and 0.7 ps (fec_clk) of the mean at SS,
-and within 8.3 ps of the ``scan_clk`` mean in shift and capture (sign-off,
-clocks).
+registers stand within 2.4 ps (fe_clk) and 0.4 ps (fec_clk) of the mean at SS,
+and within 9.3 ps of the ``scan_clk`` mean in shift and capture at every corner
+(sign-off, clocks).
 
 Nothing inside one engine is timed against another engine, and no port is
 timed on core_clk. The engines' core_clk pins therefore need no balance against
@@ -276,24 +293,24 @@ shift from the handed-off shift constraints without the reset arrivals, each
 corner in a session of its own. Its ``scan_clk`` pin carries
 ``min_clock_tree_path`` and ``max_clock_tree_path`` over the sinks of all three
 trees. A parent reads the shift views in its shift mode and the functional
-views in function. The figures below are from the view check of r36-release
+views in function. The figures below are from the view check of r39-release
 (``make check-views``), in ps:
 
 ======  ==============  ============  ======  ========  ========
 Corner  Tree            Root mux      Sinks   Earliest  Latest
 ======  ==============  ============  ======  ========  ========
-SS      core_clk        ``_097384_``  17,256  272.1     305.5
-SS      fe_clk          ``_097386_``  156     279.7     296.1
-SS      fec_clk         ``_097385_``  103     287.2     302.9
-SS      shift view      --            --      272.8     304.2
-TT      core_clk        ``_097384_``  17,256  207.0     235.5
-TT      fe_clk          ``_097386_``  156     212.6     224.9
-TT      fec_clk         ``_097385_``  103     222.8     234.8
-TT      shift view      --            --      207.4     235.0
-FF      core_clk        ``_097384_``  17,256  171.5     198.7
-FF      fe_clk          ``_097386_``  156     175.3     185.7
-FF      fec_clk         ``_097385_``  103     186.8     198.0
-FF      shift view      --            --      171.8     198.4
+SS      core_clk        ``_097384_``  17,534  272.9     305.4
+SS      fe_clk          ``_097386_``  162     287.3     303.2
+SS      fec_clk         ``_097385_``  107     287.3     302.9
+SS      shift view      --            --      273.6     305.3
+TT      core_clk        ``_097384_``  17,534  211.6     235.5
+TT      fe_clk          ``_097386_``  162     219.2     230.7
+TT      fec_clk         ``_097385_``  107     220.1     234.8
+TT      shift view      --            --      212.0     235.4
+FF      core_clk        ``_097384_``  17,534  177.4     196.5
+FF      fe_clk          ``_097386_``  162     181.3     191.0
+FF      fec_clk         ``_097385_``  107     182.8     197.6
+FF      shift view      --            --      177.7     197.6
 ======  ==============  ============  ======  ========  ========
 
 * Tree rows: the block's own timing in shift (views netlist, the corner's SPEF
@@ -301,24 +318,24 @@ FF      shift view      --            --      171.8     198.4
   input transition of 10 ps at ``scan_clk``, without the derates. Earliest is
   the early arrival at the earliest register, latch or macro clock pin behind
   the mux (of a regfile, the read clock), latest the late arrival at the latest
-  one. The trees hold all 17,515 sinks of ``scan_clk``.
+  one. The trees hold all 17,803 sinks of ``scan_clk``.
 * Shift view rows: ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
   ``scan_clk`` pin at the same transition. The view check compares them with
   the block's earliest and latest sink at 0, 10 and 30 ps and allows 6 ps. The
-  largest difference was -1.3 ps (SS, latest). The open timer reports the
+  largest difference was +0.7 ps (SS, earliest). The open timer reports the
   same latency from the shift view as the tables, within 0.01 ps.
 * The macros' write clocks (``wclk``, 5 behind the core_clk mux and 2 behind
   the fe_clk mux) are register clocks neither to the timer nor to the model,
   so the tables leave them out. In shift every macro clock is closed. In
   capture the macros' read clocks behind their gates take the latest
-  ``scan_clk`` sinks, and the capture views' tables reach 315.6 ps at SS,
-  240.7 ps at TT and 199.5 ps at FF; the write clocks' latest arrival
-  (317.7 ps at SS, 241.8 ps at TT, 200.4 ps at FF) is within 2.1 ps of
+  ``scan_clk`` sinks, and the capture views' tables reach 312.9 ps at SS,
+  239.5 ps at TT and 199.0 ps at FF. The write clocks' latest arrival
+  (312.1 ps at SS, 239.4 ps at TT, 199.3 ps at FF) is within 0.8 ps of
   that.
 
 As for the functional clocks, a parent applies the 5% derates of the handed-off
 shift constraints to the engine's arcs. With them the block's ``scan_clk``
-insertion spans 258.5 to 320.8 ps at SS in shift and 258.5 to 332.7 ps in
+insertion spans 259.2 to 320.7 ps at SS in shift and 259.2 to 328.8 ps in
 capture.
 
 Resets
@@ -382,8 +399,8 @@ hold uncertainty. In shift, every input on the tester's side (``scan_in``,
 ``in_valid``, ``in_sob``, ``in_pkt``, ``in_data``, ``out_credit``) has an input
 delay of 0 to 2.0 ns, and every output an output delay of 0 to 2.0 ns, against
 the ``scan_clk`` mean of the table above (``constraints/fde_engine.shift.sdc``).
-In shift the sign-off gives +224.0 ps of setup and +194.5 ps of recovery slack
-at SS, both on reset paths, and +8.2 ps of hold at FF.
+In shift the sign-off gives +146.1 ps of setup and +128.2 ps of recovery slack
+at SS, both on reset paths, and +9.2 ps of hold at FF.
 
 The 16 chains hold 17,273 scan flops. They are stitched again after the clock
 trees, so that consecutive flops share a leaf buffer where they can (own
@@ -403,7 +420,7 @@ latches (DLLx1) stand where chain 15 passes from one clock tree to another,
 and add no cycle. The simulation of the own checks shifted a pattern
 through all 16 chains of the signed-off netlist. The reset synchronizers and
 the asynchronously cleared FIFO flops are in no chain (Colymbus-FDE engine
-plan, section Test).
+plan, section Test), and neither are the 288 spare flops.
 
 A second simulation of the own checks (capture) loads a random state through
 the chains of the signed-off netlist, gives one ``scan_clk`` edge with
@@ -418,8 +435,10 @@ holding their contents through shift. These
 registers and the macro contents and outputs are compared after the edge too.
 The latches of the clock gates and the lockup latches are not deposited, since
 neither holds state across the edge. The check also reports how many macros
-were clocked and how many macro words changed in shift. Both simulations use
-the same cell and macro models, so a fault in a model is not seen.
+were clocked and how many macro words changed in shift. The spare flops are
+not in the netlist of synthesis, so the check leaves them out. Both
+simulations use the same cell and macro models, so a fault in a model is not
+seen.
 
 Every macro's clock gate is closed while ``scan_en`` is 1: each wrapper gates
 its read and write enables with ``scan_en`` ahead of the gate. In shift the
@@ -481,21 +500,24 @@ netlist, the corner's SPEF and the same handed-off SDC) at each corner, within
 that mode's constraints, the reset ports against each clock apart, the clock
 tree tables of the functional clocks, and the ``scan_clk`` tables of the shift
 and capture views. The worst differences, view minus block over the input
-slews, from the check of run r35-views, in ps:
+slews, from the view check of r39-release, in ps:
 
 =========  =============================================  ======  ======  ======
 Views      Arcs                                           SS      TT      FF
 =========  =============================================  ======  ======  ======
-function   121 ports: setup, hold, clock to output        -0.93   -0.87   -0.59
-function   3 reset ports, against each clock              -0.89   -0.55   -0.44
-function   core_clk, fe_clk and fec_clk tree tables       +0.88   +0.55   +0.43
-shift      154 ports, ``scan_en`` among them              -1.37   -0.90   -0.82
-shift      3 reset ports, against ``scan_clk``            -0.75   -0.47   -0.36
-shift      ``scan_clk`` tree tables                       +0.74   +0.43   +0.35
-capture    153 ports                                      -1.37   -0.88   -0.75
-capture    3 reset ports, against ``scan_clk``            -0.75   -0.47   -0.36
-capture    ``scan_clk`` tree tables                       +0.74   +0.43   +0.35
+function   121 ports: setup, hold, clock to output        -0.92   -0.84   -0.59
+function   3 reset ports, against each clock              -0.89   -0.48   -0.42
+function   core_clk, fe_clk and fec_clk tree tables       +0.86   +0.50   +0.38
+shift      154 ports, ``scan_en`` among them              -2.41   -1.39   -0.80
+shift      3 reset ports, against ``scan_clk``            -0.77   -0.40   -0.34
+shift      ``scan_clk`` tree tables                       +0.73   +0.42   +0.30
+capture    153 ports                                      -2.41   -1.39   -0.80
+capture    3 reset ports, against ``scan_clk``            -0.77   -0.40   -0.34
+capture    ``scan_clk`` tree tables                       +0.73   +0.42   +0.30
 =========  =============================================  ======  ======  ======
+
+The largest, -2.41 ps in shift and capture at SS, is the late clock to output
+of ``scan_out[0]`` at an input slew of 30 ps.
 
 The timing model leaves out every exception with a ``-to`` or ``-through``
 point, so the 300 ps bound from each reset port to its synchronizers (section
