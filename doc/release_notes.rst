@@ -1,6 +1,197 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of the Colymbus-FDE engine is commit 4355d64, built and checked by
+run r39-release: ``make signoff`` as one command on a fresh clone, build/ empty,
+beside the locked copy of the limits. It exited 0 in 45 min 28 s. The sign-off
+command gave SIGNOFF PASS (28 checks, the lock check among them) and every own
+script of the project passed, the new spare-cell check among them, so the
+engine is signed off. The release adds spare cells in the base layers for
+metal-only changes after first silicon. Function, pins, outline and targets are
+those of release 1.2, and both goals still hold. The first metal-only change
+will keep the placement of this release.
+
+What changed
+~~~~~~~~~~~~
+
+* Spare cells. 144 groups of 14 cells (2,016 cells, 287.63 um2, 2.08%
+  of the standard-cell area) stand FIXED in the core from placement on, with
+  their inputs tied through the group's tie cells, their outputs open and the
+  spare flops clocked as sinks of their domain's tree. 139 groups are on
+  core_clk, 3 on fe_clk by the input regfiles and 2 on fec_clk by the output
+  buffer. Every standard cell of the signed-off layout lies within
+  15.98 um of a group (rule 17 um). The plan gives the mix, the distance
+  rule and the placement (Colymbus-FDE engine plan, section Spare cells), and
+  the integration notes give the inventory and how a change reaches it
+  (section Metal-only changes). ``flow/spares.csv`` is the inventory,
+  written by ``make spare-plan``.
+* Spare-cell check. ``make spares``, one of the own scripts of ``make
+  signoff``, reads the signed-off DEF and netlist and fails unless every spare
+  is there at its place and master, every input is on its group's tie net of
+  the right level, no output drives a pin, each spare flop clocks from its
+  domain's tree without a clock gate, and every cell lies within the rule. Its
+  self-test deletes a spare, floats an input, connects an output, moves a
+  spare and puts a spare flop behind a clock gate; each fails for its own
+  reason.
+* Scan enable slews. Every timing mode holds ``scan_en`` by case analysis,
+  and the router's timer gives held nets no slew, so no repair of the flow saw
+  the scan enable tree. On the first build with the release's inventory the
+  sign-off's electrical check found 38 of its pins over the 320 ps limit at SS
+  (334.1 ps). The ECO stage now times a mode without clocks or case analysis
+  for the limit repair, which saw the same 38 pins and mended them with 18
+  cells.
+* Tree stage. The release 1.2 growth of the core_clk tree came from the RTL
+  change that closes the macro clock gates in shift, through placement (run
+  r37-trees). A skew bound of 20 ps at the tree stage, which gave the margin
+  back on the release 1.2 placement, made the trees later on the placements
+  with spares, so the bound stays at 50 ps (run r38-spares). The stage
+  digests now include the tools' make include, so a change of the tree
+  builder's flags rebuilds the trees.
+* Own scripts. The chain trace and the capture check leave the spare flops out
+  and count them, and the breakdown gives spares classes of their own. ``make
+  tree-report`` times one stage's trees at SS. ``make pictures`` also draws
+  the spare groups (``runs/spares.png``).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Spare cells of release 1.3 by domain and by kind (``make spares``):
+
+==================  ======  =====  ==========
+Domain              Groups  Cells  Area (um2)
+==================  ======  =====  ==========
+core_clk            139     1,946  277.65
+fe_clk              3       42     5.99
+fec_clk             2       28     3.99
+total               144     2,016  287.63
+==================  ======  =====  ==========
+
+Each group holds one of each kind below, two inverters: 288 INVx2, 144 each of
+NAND2x1, NOR2x1, AOI22x1, OAI22x1, AO22x1, XOR2x1, XNOR2x1, BUFx4, SDFHx1,
+DFFASRHQNx1, TIELOx1 and TIEHIx1. By kind the area is 107.08 um2 of flops and
+180.56 um2 of gates and tie cells. Release 1.2 had no spare cell.
+
+Power and area by class (``make breakdown`` on both release runs):
+
+================================  ===============  ===============
+Class                             r36-release      r39-release
+================================  ===============  ===============
+power, total                      152.64 mW        153.59 mW
+spare cells                       --               0.369 mW
+of it, spare flops' clock pins    --               0.366 mW
+of it, spare leakage at TT        --               0.003 mW
+clock tree                        9.127 mW         9.361 mW
+flops                             33.050 mW        33.189 mW
+standard-cell area                13,501.74 um2    13,813.27 um2
+spare cells                       --               287.63 um2
+repair buffers, hold included     415.40 um2       434.37 um2
+starting utilization (floorplan)  55.77%           55.77%
+================================  ===============  ===============
+
+The spares enter at placement, so the floorplan of RTL freeze and its starting
+utilization are those of release 1.2. With the spares the floorplan would be
+56.75% full.
+
+Trees at SS, every sink, spare flops included (own checks), in ps:
+
+=========  =====================  =====================
+Clock      r36-release            r39-release
+=========  =====================  =====================
+core_clk   336.0 latest, 32.9     331.3 latest, 28.2
+fe_clk     174.6 latest, 4.9      183.4 latest, 6.5
+fec_clk    271.6 latest, 5.3      274.8 latest, 10.7
+=========  =====================  =====================
+
+Slack by mode and hold buffers (sign-off and hold report):
+
+=====================================  ============  ============
+Figure                                 r36-release   r39-release
+=====================================  ============  ============
+setup at SS, func                      +25.5 ps      +28.9 ps
+setup at SS, shift and capture         +180.1 ps     +146.1 ps
+hold at FF, func                       +6.3 ps       +8.6 ps
+hold at FF, shift                      +10.1 ps      +9.2 ps
+hold at FF, capture                    +6.3 ps       +8.6 ps
+hold at TT, func / shift and capture   +20.3 ps      +21.0 / +18.8 ps
+hold at SS, func / shift and capture   +33.3 ps      +34.9 / +34.4 ps
+TT hold on the routed database,        +21.03 ps     +21.23 / +16.25
+func / shift / capture                               / +17.33 ps
+hold buffers, clock trees              753           821
+hold buffers, routing                  1,732         1,764
+hold buffers, ECO stage                2             17
+hold buffers by mode, func / shift     786 / 1,700   688 / 1,914
+hold buffers, total and area           2,486,        2,602,
+                                       148.95 um2    156.82 um2
+=====================================  ============  ============
+
+Setup in shift and capture is that of the reset paths from the ports under
+their 300 ps bound. No hold buffer was asked for by capture in either release.
+
+Figures
+~~~~~~~
+
+==========================================  ==============================================
+Quantity                                    Measured in r39-release
+==========================================  ==============================================
+sign-off                                    SIGNOFF PASS, 28 checks, lock check passed
+power, cell area                            153.59 mW, 13,813.27 um2
+spare cells                                 144 groups, 2,016 cells, 287.63 um2; every
+                                            cell within 15.98 um of a group (rule 17 um)
+skew / insertion at SS, every sink          core_clk 28.2 / 331.3 ps, fe_clk 6.5 / 183.4 ps,
+                                            fec_clk 10.7 / 274.8 ps
+Gray bus skew at SS                         120.6 ps worst
+IR drop                                     1.17% VDD, 1.20% VSS (8.42 mV)
+clock-pin slew at TT                        28.2 ps
+SLVT share, starting utilization            11.24%, 55.77%
+scan                                        16 chains of 1,079 to 1,080, all shifted;
+                                            capture 17,273 of 17,273 bits and 63,715
+                                            other bits equal to the reference
+mutants, coverage                           30 of 30 caught, control 20 of 20; 100% lines, 99.68% branches
+FIFO proofs                                 56 of 56
+feed offsets 0, 2, 3.4, 4, 5, 7.15 um       all pass, worst VDD 1.95% at 3.4 um, VSS 1.74%
+                                            at 7.15 um
+abutment                                    0 new markers (24,706 in 13 rules), self-test
+                                            4 new markers
+capture paths                               262 endpoints in 5 classes, worst hold +9.2 ps
+                                            at FF (a port under the tester budget)
+==========================================  ==============================================
+
+Open and weak
+~~~~~~~~~~~~~
+
+* The fec_clk tree's latest sink, the output regfile's read clock, is 24.8 ps
+  over the plan's stage budget of 250 ps (274.8 ps, within the 350 ps limit).
+  The fec_clk port stands on the west edge and its sinks at the east edge; a
+  pin move was not tried, since the pins are frozen.
+* The core_clk growth of release 1.2 is traced to placement after an RTL
+  change (run r37-trees). The skew bound that recovered it on that placement
+  did not transfer to the placements with spares, and no other lever was
+  built; core_clk ends 18.7 ps under its limit.
+* 8 fe_clk and 22 fec_clk flops that placement draws away from their buffers
+  have no spare flop of their own domain within the rule (up to 86.6 and
+  215.4 um). A change there would move a core_clk spare flop's clock onto the
+  local leaf, which has not been tried on the layout.
+* The distance rule holds with 1 um in hand; a later placement change can push
+  a cell out of it, and the spare-cell check would then fail.
+* The spare flops are out of the chains, so a flop that an ECO takes into use
+  is not scanned unless the same change stitches it in. DFFASRHQNx1 has no
+  scan twin.
+* No metal-only change has been made on the spares yet, so the steps of the
+  integration notes, section Metal-only changes, are untried.
+* The message of commit 11ec268 says 5 of 10 fe and fec groups became core
+  groups; it was 6 of 11 (run r38-spares).
+* The scan enable tree is now repaired for slew only at the ECO stage; the
+  earlier stages still see it as a constant net.
+* From release 1.2: the capture check is one zero-delay pattern with shared
+  models, the mutation check sets scan-mode mutants aside, the route stage pads
+  1,572 scan hops, RVT scan flops as a setup lever are untried.
+* From earlier releases: the third clock rule of the flow proof, the abutment
+  strips, the parent's own M8 drop, typical-only macro views, no register clock
+  gates, and the two regfile wrappers repeat their clock gates.
+
 Release 1.2
 -----------
 

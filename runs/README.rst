@@ -317,13 +317,31 @@ against, written by ``signoff run --record``.
      - --
      - --
      - --
+   * - r38-spares
+     - spare cells from the first plan (116 groups, 14 cells up to 20.49 um from a group) to 144 groups with domains settled; the skew bound of 20 ps made the trees later and was dropped; the trial sign-off failed electrical on the scan enable tree
+     - +28.9
+     - 0
+     - +8.6 (FF)
+     - --
+     - 0
+     - 13,813
+   * - r39-release
+     - make signoff on a clean clone of 4355d64 (release 1.3): SIGNOFF PASS, 28 checks; every own script passes, the spare-cell check among them, exit 0
+     - +28.9
+     - 0
+     - +8.6 (FF)
+     - --
+     - 0
+     - 13,813
 
 Pictures
 --------
 
-``units.png`` and ``clock_tree.png`` are generated files. ``make pictures RUN=r36-release``
-draws them (``scripts/pictures.py``) from the signed-off DEF of the release run r36-release,
-and they are copied here from ``build/fde_engine/pictures``.
+``units.png``, ``clock_tree.png`` and ``spares.png`` are generated files. ``make pictures
+RUN=r39-release`` draws them (``scripts/pictures.py``) from the signed-off DEF of the release
+run r39-release, and they are copied here from ``build/fde_engine/pictures``. ``spares.png``
+shows the spare-cell groups over the standard cells, coloured by the clock domain of their
+flops and drawn 1 um larger on every side so that they show at the picture's scale.
 
 ``units.png`` shows the standard cells coloured by unit, with the routing hidden and the
 macros outlined and named by role (taps A are read by the per-bin stage, taps B by the update).

@@ -247,3 +247,10 @@ Not checked
   tried.
 * Apart from the flow's own worst slacks above, hold, setup and the shift and
   capture modes were not timed on any variant.
+
+Afterwards
+----------
+
+The skew bound of 20 ps was taken into the flow for release 1.3 and then taken
+out again: on the placements with spare cells it made every tree later at the
+tree stage (run r38-spares), and release 1.3 keeps 50 ps.

@@ -159,7 +159,7 @@ clean clone of 1f34b1d with 15 cores and HOME empty, recorded in r36-release;
   and what covers each.
 - [doc/integration.rst](doc/integration.rst): notes for the integration of the
   engine into the lane, with the pin table.
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.2, 1.1, 1.0.1 and 1.0,
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.3, 1.2, 1.1, 1.0.1 and 1.0,
   their views, figures, known misses and weaknesses.
 - [runs/](runs/): the table of runs and a record of each run that decided
   something.
