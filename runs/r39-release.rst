@@ -125,5 +125,10 @@ worktree of commit 4355d64.
 * ``make pictures RUN=r39-release``: ``units.png``, ``clock_tree.png`` and
   ``spares.png``.
 
+CI (``.ci/run`` on a clean clone of commit ac3a988, HOME empty, 15 cores)
+passed 10 of 10 suites in 7 min 3 s. The commits after 4355d64 change only
+documents, run records, the pictures and the record of the
+sign-off figures.
+
 Not run: the feed offsets other than the six above; the capture check with more
 than one pattern; a metal-only change on the spares.

@@ -45,7 +45,9 @@ pins, the outline and the targets unchanged:
   that closes the macro clock gates in shift, through placement (run
   r37-trees). On this layout core_clk reaches 331.3 ps at its latest sink (336.0
   in release 1.2) and fe_clk 183.4 ps; fec_clk is at 274.8 ps, 24.8 ps over the
-  plan's stage budget (run r38-spares).
+  plan's stage budget (run r39-release). A tighter skew bound that helped on
+  the release 1.2 placement made the trees later with spares and was not kept
+  (run r38-spares).
 - The ECO stage now also repairs the slew of the scan enable tree, which every
   timing mode holds constant and which the sign-off's electrical check had
   found over its limit on 38 pins of the first build with this inventory.
@@ -144,8 +146,8 @@ result; only its verdict SIGNOFF PASS counts as signed off.
 | `make breakdown` | the signed-off layout's power and area by class and its hold buffers by path and stage, from the sign-off's power results |
 
 `.ci/run` installs what CI needs and calls `make ci`, which runs its suites
-side by side on the cores that `nproc` reports (8 min 50 s for 10 suites on a
-clean clone of 1f34b1d with 15 cores and HOME empty, recorded in r36-release;
+side by side on the cores that `nproc` reports (7 min 3 s for 10 suites on a
+clean clone of ac3a988 with 15 cores and HOME empty, recorded in r39-release;
 13 min 56 s on an earlier machine, run r14-ci). `build/` holds every result and is never committed.
 
 ## Documents
