@@ -187,6 +187,69 @@ $(ECO_DIR)/fde_engine.gds: $(ECO_DIR)/inputs.sha
 	grep -E '^(status|nets|cells|router DRC)' $(ECO_DIR)/report.txt
 	mv $@.new $@
 
+# METAL-ONLY CHANGE
+# Release 1.3.1 is release 1.3 changed in metal and vias alone. Its start is the signed-off layout
+# of release 1.3, built again from that release's commit in a folder of its own at the thread
+# count of its sign-off run, which must give the DEF and netlist of run r39-release by digest
+# (flow/base-1.3.sha256, written by sha256sum from that run's files). The patch moves pins onto
+# spare cells; only its nets are routed, with every other net held as fixed metal in the router's
+# copy, and the result is the layout that the views, the sign-off and the own checks read.
+BASE_COMMIT = 4355d64
+BASE_CORES = 4
+BASE_BUILD = $(BUILD)/base-1.3
+BASE_B = $(BASE_BUILD)/build/fde_engine
+BASE_DIGESTS = flow/base-1.3.sha256
+PATCH = flow/patch-1.3.1.csv
+PATCH_REGISTERS = flow/patch-1.3.1.registers.csv
+LAYOUT_DIR = $(B)/metal
+LAYOUT_B = $(BASE_B)
+LAYOUT_RESULTS = $(B)/orfs/results/asap7/fde_engine/metal
+LAYOUT_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)
+LAYOUT_ENV = FDE_MO_DIR=$(LAYOUT_DIR) FDE_PATCH=$(FDE_ROOT)/$(PATCH) FDE_BASE_DEF=$(BASE_B)/eco/fde_engine.def \
+  FDE_SDC_FUNC=$(FDE_ROOT)/$(SDC_FUNC) FDE_SDC_SHIFT=$(FDE_ROOT)/$(SDC_SHIFT) FDE_SDC_CAPTURE=$(FDE_ROOT)/$(SDC_CAPTURE)
+
+.PHONY: base metal
+base:
+	rm -rf $(BASE_BUILD)/src && mkdir -p $(BASE_BUILD)/src
+	git -C $(FDE_ROOT) archive $(BASE_COMMIT) | tar -x -C $(BASE_BUILD)/src
+	$(MAKE) --no-print-directory -C $(BASE_BUILD)/src eco BUILD=$(BASE_BUILD)/build NUM_CORES=$(BASE_CORES) \
+	  > $(BASE_BUILD)/make.log 2>&1 || { tail -20 $(BASE_BUILD)/make.log; exit 1; }
+	cd $(BASE_B)/eco && sha256sum --check $(FDE_ROOT)/$(BASE_DIGESTS)
+
+# The registers that the change adds or whose inputs it changes, between the netlists of synthesis
+# of release 1.3 and of this RTL (run r40-patch).
+.PHONY: patch-cones
+patch-cones: base $(B)/synth/fde_engine.v
+	$(PYTHON) scripts/patch_cones.py --old $(BASE_B)/synth/fde_engine.v --new $(B)/synth/fde_engine.v \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS)
+
+METAL_FILES = $(BASE_B)/eco/fde_engine.def $(PATCH) $(BASE_DIGESTS) flow/metal_patch.tcl flow/metal_route.tcl \
+  flow/metal_finish.tcl flow/scene_libraries.tcl flow/scene_modes.tcl scripts/hold_nets.py scripts/metal_splice.py \
+  $(CONFIG) tools/tools.mk $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE)
+$(eval $(call digest,metal,$(METAL_FILES),,base))
+metal: $(LAYOUT_DIR)/fde_engine.gds
+$(LAYOUT_DIR)/fde_engine.gds: $(LAYOUT_DIR)/inputs.sha
+	rm -f $@ $(addprefix $(LAYOUT_DIR)/,patched.def held.def routed.def final.def fde_engine.def fde_engine.v \
+	  fde_engine.odb fde_engine.spef report.txt)
+	$(LAYOUT_ENV) $(PNR_CMD) flow/metal_patch.tcl > $(LAYOUT_DIR)/patch.log 2>&1 || { tail -20 $(LAYOUT_DIR)/patch.log; exit 1; }
+	openroad -python -exit scripts/hold_nets.py --lef $(LAYOUT_LEFS) --def $(LAYOUT_DIR)/patched.def \
+	  --changed $(LAYOUT_DIR)/changed_nets.txt --out $(LAYOUT_DIR)/held.def > $(LAYOUT_DIR)/hold.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/hold.log; exit 1; }
+	$(LAYOUT_ENV) $(PNR_CMD) flow/metal_route.tcl > $(LAYOUT_DIR)/route.log 2>&1 || { tail -20 $(LAYOUT_DIR)/route.log; exit 1; }
+	$(PYTHON) scripts/metal_splice.py --patched $(LAYOUT_DIR)/patched.def --routed $(LAYOUT_DIR)/routed.def \
+	  --changed $(LAYOUT_DIR)/changed_nets.txt --out $(LAYOUT_DIR)/final.def
+	$(LAYOUT_ENV) $(PNR_CMD) flow/metal_finish.tcl > $(LAYOUT_DIR)/finish.log 2>&1 || { tail -20 $(LAYOUT_DIR)/finish.log; exit 1; }
+	cp $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/fde_engine.def
+	mkdir -p $(LAYOUT_RESULTS) $(B)/orfs/logs/asap7/fde_engine/metal $(B)/orfs/reports/asap7/fde_engine/metal
+	cp $(LAYOUT_DIR)/fde_engine.def $(LAYOUT_RESULTS)/6_final.def
+	$(ORFS) FLOW_VARIANT=metal FDE_BUILD=$(BASE_B) do-gds
+	cp $(LAYOUT_RESULTS)/6_final.gds $@.new
+	FDE_DEF=$(LAYOUT_DIR)/fde_engine.def FDE_PNG=$(LAYOUT_DIR)/fde_engine.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
+	grep -E '^(patch|hold_nets|metal_splice)' $(LAYOUT_DIR)/patch.log $(LAYOUT_DIR)/hold.log
+	cat $(LAYOUT_DIR)/report.txt
+	mv $@.new $@
+
 # VIEWS
 # One session for each corner, from constraints without the slow library's driving cells, which
 # writes the corner's SPEF and its timing views of the functional mode, shift and capture; the
@@ -195,7 +258,7 @@ $(ECO_DIR)/fde_engine.gds: $(ECO_DIR)/inputs.sha
 VIEW_CORNERS = slow typical fast
 VIEW_SDC_DIR = $(B)/view-sdc
 SDC_CAPTURE = constraints/fde_engine.capture.sdc
-$(eval $(call digest,views,$(ECO_DIR)/fde_engine.odb $(ECO_DIR)/fde_engine.gds $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) flow/views.tcl $(VIEWS_TIMER_TCL) scripts/close_abstract.py,$(VIEW_CORNERS),$(ECO_DIR)/fde_engine.gds))
+$(eval $(call digest,views,$(LAYOUT_DIR)/fde_engine.odb $(LAYOUT_DIR)/fde_engine.gds $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) flow/views.tcl $(VIEWS_TIMER_TCL) scripts/close_abstract.py,$(VIEW_CORNERS),$(LAYOUT_DIR)/fde_engine.gds))
 views: $(B)/views/done
 $(B)/views/done: $(B)/views/inputs.sha
 	rm -f $@
@@ -204,11 +267,11 @@ $(B)/views/done: $(B)/views/inputs.sha
 	grep -v set_driving_cell $(SDC_SHIFT) > $(VIEW_SDC_DIR)/fde_engine.shift.sdc
 	grep -v set_driving_cell $(SDC_CAPTURE) > $(VIEW_SDC_DIR)/fde_engine.capture.sdc
 	for corner in $(VIEW_CORNERS); do \
-	  FDE_CORNER=$$corner FDE_ODB=$(ECO_DIR)/fde_engine.odb FDE_VIEWS=$(B)/views FDE_SDC_DIR=$(VIEW_SDC_DIR) \
+	  FDE_CORNER=$$corner FDE_ODB=$(LAYOUT_DIR)/fde_engine.odb FDE_VIEWS=$(B)/views FDE_SDC_DIR=$(VIEW_SDC_DIR) \
 	    FDE_TIMER_TCL=$(VIEWS_TIMER_TCL) $(PNR_CMD) flow/views.tcl > $(B)/views/$$corner.log 2>&1 || { tail -20 $(B)/views/$$corner.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/close_abstract.py --lef $(B)/views/fde_engine.lef --tech-lef $(LEF_DIR)/asap7_tech_1x_201209.lef
-	cp $(ECO_DIR)/fde_engine.gds $(B)/views/fde_engine.gds
+	cp $(LAYOUT_DIR)/fde_engine.gds $(B)/views/fde_engine.gds
 	touch $@
 
 # VIEW CHECKS
@@ -222,7 +285,7 @@ VIEW_WORK ?= $(B)/view-checks
 VIEW_JOBS ?= 2
 STA ?= sta
 VIEW_LEF_CHECK = $(PYTHON) scripts/check_view_lef.py --lef $(VIEW_DIR)/fde_engine.lef \
-  --tech-lef $(LEF_DIR)/asap7_tech_1x_201209.lef --pins $(B)/floorplan/fde_engine.pins.tcl \
+  --tech-lef $(LEF_DIR)/asap7_tech_1x_201209.lef --pins $(LAYOUT_B)/floorplan/fde_engine.pins.tcl \
   --netlist $(VIEW_DIR)/fde_engine.v --work $(VIEW_WORK)
 VIEW_LIBERTY_CHECK = $(PYTHON) scripts/check_view_liberty.py --views $(VIEW_DIR) --timer $(STA) \
   --jobs $(VIEW_JOBS) --work $(VIEW_WORK)/liberty --resets core_rst_n fe_rst_n fec_rst_n
@@ -265,9 +328,9 @@ check-views-self-test:
 # Every script runs even where another failed, and the target fails if any did.
 SIGNOFF_CORES ?= 8
 OWN_SCRIPTS = own-checks capture-self-test equiv-final formal check-views spares
-signoff: $(ECO_DIR)/fde_engine.gds $(B)/views/done
+signoff: $(B)/synth/fde_engine.v $(LAYOUT_DIR)/fde_engine.gds $(B)/views/done
 	test -f signoff/fde_engine.toml || { echo "signoff/fde_engine.toml is missing"; exit 1; }
-	$(PYTHON) scripts/power_sources.py --def $(ECO_DIR)/fde_engine.def --out $(B)/sources.toml
+	$(PYTHON) scripts/power_sources.py --def $(LAYOUT_DIR)/fde_engine.def --out $(B)/sources.toml
 	cmp $(B)/sources.toml signoff/fde_engine.sources.toml
 	failed=0; \
 	signoff run signoff/fde_engine.toml --record -j $(SIGNOFF_CORES) || failed=1; \
@@ -289,11 +352,11 @@ FEED_JOBS ?= 4
 
 define feed_run
 .PHONY: feeds-vdd-$(1)
-feeds-vdd-$(1): $(ECO_DIR)/fde_engine.gds
+feeds-vdd-$(1): $(LAYOUT_DIR)/fde_engine.gds
 	test -f signoff/fde_engine.toml || { echo "signoff/fde_engine.toml is missing"; exit 1; }
 	rm -rf $(FEED_DIR)/vdd-$(1)
 	mkdir -p $(FEED_DIR)/vdd-$(1)
-	$(PYTHON) scripts/power_sources.py --def $(ECO_DIR)/fde_engine.def --vdd-offset $(1) \
+	$(PYTHON) scripts/power_sources.py --def $(LAYOUT_DIR)/fde_engine.def --vdd-offset $(1) \
 	  --out $(FEED_DIR)/vdd-$(1)/sources.toml
 	sed 's|"signoff/fde_engine.sources.toml"|"$(FEED_DIR)/vdd-$(1)/sources.toml"|' signoff/fde_engine.toml \
 	  > $(FEED_DIR)/vdd-$(1)/fde_engine.toml
@@ -353,8 +416,8 @@ equiv-place: $(B)/place/fde_engine.def $(EQUIV_DIR)/synth.passed
 	  $(EQUIV_NETLIST_CMD) > $(EQUIV_DIR)/place_netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/place_netlist.log; exit 1; }
 	$(call EQUIV_CHECK,$(EQUIV_DIR)/place,$(call EQUIV_FROM_NETLIST,$(B)/synth/fde_engine.v),$(EQUIV_DIR)/fde_engine.place.v)
 
-equiv-final: $(ECO_DIR)/fde_engine.gds $(EQUIV_DIR)/synth.passed
-	$(call EQUIV_CHECK,$(EQUIV_DIR)/final,$(call EQUIV_FROM_NETLIST,$(B)/synth/fde_engine.v),$(ECO_DIR)/fde_engine.v)
+equiv-final: $(LAYOUT_DIR)/fde_engine.gds $(EQUIV_DIR)/synth.passed
+	$(call EQUIV_CHECK,$(EQUIV_DIR)/final,$(call EQUIV_FROM_NETLIST,$(B)/synth/fde_engine.v),$(LAYOUT_DIR)/fde_engine.v)
 
 # CONTINUOUS INTEGRATION
 # The suites run side by side, one make job each. Synthesis runs as a suite of its own, since
@@ -461,24 +524,24 @@ formal:
 # run beside the other checks, one thread each. The hold report and its self-test follow, once the
 # TT timing is there.
 OWN_BUILD ?= $(B)/own
-OWN_SPEF ?= $(ECO_DIR)/fde_engine.spef
-OWN_NETLIST ?= $(ECO_DIR)/fde_engine.v
+OWN_SPEF ?= $(LAYOUT_DIR)/fde_engine.spef
+OWN_NETLIST ?= $(LAYOUT_DIR)/fde_engine.v
 OWN_REFERENCE ?= $(B)/synth/fde_engine.v
-OWN_CAPTURE = SIM_CMD='$(SIM_CMD) --threads 1' tests/scan/capture.sh
+OWN_CAPTURE = SIM_CMD='$(SIM_CMD) --threads 1' CAPTURE_RENAMED=$(FDE_ROOT)/$(PATCH_REGISTERS) tests/scan/capture.sh
 OWN_CELLS_ARGS ?=
-OWN_TIMING = OWN_DEF=$(ECO_DIR)/fde_engine.def OWN_SPEF=$(OWN_SPEF) openroad -no_init -exit -threads 1 scripts/own_timing.tcl
+OWN_TIMING = OWN_DEF=$(LAYOUT_DIR)/fde_engine.def OWN_SPEF=$(OWN_SPEF) openroad -no_init -exit -threads 1 scripts/own_timing.tcl
 OWN_SDC = $(FDE_ROOT)/constraints/fde_engine.$(1).sdc
 OWN_RUN = { $(2) > $(OWN_BUILD)/$(1).log 2>&1; echo $$? > $(OWN_BUILD)/$(1).rc; }
 
 # The hold report reads every stage's layout and the hold repair's log of each stage that
 # repairs, and the TT timing of both modes.
-ORFS_LOGS = $(B)/orfs/logs/asap7/fde_engine/base
+ORFS_LOGS = $(LAYOUT_B)/orfs/logs/asap7/fde_engine/base
 HOLD_REPORT = $(PYTHON) scripts/hold_report.py --lef $(CELL_LEFS) $(MACRO_LEFS) \
   --hold-name '$(PNR_HOLD_NAME)' --repair-message '$(PNR_HOLD_MESSAGE)' \
-  --stages place=$(B)/place/fde_engine.def cts=$(B)/cts/fde_engine.def route=$(B)/route/fde_engine.def \
-  final=$(B)/final/fde_engine.def eco=$(ECO_DIR)/fde_engine.def \
-  --logs cts=$(ORFS_LOGS)/4_1_cts.log route=$(ORFS_LOGS)/5_1_grt.log eco=$(ECO_DIR)/eco.log \
-  --netlist $(ECO_DIR)/fde_engine.v --timing func=$(OWN_BUILD)/timing_tt_func.log \
+  --stages place=$(LAYOUT_B)/place/fde_engine.def cts=$(LAYOUT_B)/cts/fde_engine.def route=$(LAYOUT_B)/route/fde_engine.def \
+  final=$(LAYOUT_B)/final/fde_engine.def eco=$(LAYOUT_DIR)/fde_engine.def \
+  --logs cts=$(ORFS_LOGS)/4_1_cts.log route=$(ORFS_LOGS)/5_1_grt.log eco=$(LAYOUT_B)/eco/eco.log \
+  --netlist $(LAYOUT_DIR)/fde_engine.v --timing func=$(OWN_BUILD)/timing_tt_func.log \
   shift=$(OWN_BUILD)/timing_tt_shift.log capture=$(OWN_BUILD)/timing_tt_capture.log
 OWN_HOLD_ARGS ?=
 
@@ -488,8 +551,8 @@ own-checks:
 	@for corner in ss tt ff; do \
 	  $(call OWN_RUN,timing_$${corner}_func,OWN_CORNER=$$corner OWN_MODE=func OWN_SDC=$(call OWN_SDC,func) $(OWN_TIMING)) & \
 	done; \
-	$(call OWN_RUN,cells,$(PYTHON) scripts/own_cells.py --final-def $(ECO_DIR)/fde_engine.def \
-	  --floorplan-def $(B)/floorplan/fde_engine.def --lef $(CELL_LEFS) $(MACRO_LEFS) $(OWN_CELLS_ARGS)); \
+	$(call OWN_RUN,cells,$(PYTHON) scripts/own_cells.py --final-def $(LAYOUT_DIR)/fde_engine.def \
+	  --floorplan-def $(LAYOUT_B)/floorplan/fde_engine.def --lef $(CELL_LEFS) $(MACRO_LEFS) $(OWN_CELLS_ARGS)); \
 	$(call OWN_RUN,scan,SIM_CMD='$(SIM_CMD) --threads 1' tests/scan/run.sh $(OWN_NETLIST) $(OWN_BUILD)/scan); \
 	$(call OWN_RUN,capture,$(OWN_CAPTURE) $(OWN_NETLIST) $(OWN_REFERENCE) $(OWN_BUILD)/capture); \
 	$(call OWN_RUN,xprop_rtl,SIM_CMD='$(SIM_CMD) --threads 1' tests/xprop/run.sh rtl $(OWN_BUILD)/xprop_rtl); \
@@ -514,8 +577,8 @@ own-checks:
 # Latest sink and skew of the three functional trees at SS over every sink, the path of the
 # latest sink and of every macro clock pin, and each clock gate, on one stage's layout (run
 # r37-trees). Without TREE_SPEF the wires are estimated from placement, as at the tree stage.
-TREE_DEF ?= $(ECO_DIR)/fde_engine.def
-TREE_SPEF ?= $(ECO_DIR)/fde_engine.spef
+TREE_DEF ?= $(LAYOUT_DIR)/fde_engine.def
+TREE_SPEF ?= $(LAYOUT_DIR)/fde_engine.spef
 TREE_REPORT ?= $(B)/trees/report.txt
 .PHONY: tree-report
 tree-report:
@@ -533,7 +596,7 @@ CAPTURE_SPEF_DIR ?= $(BUILD)/signoff/fde_engine/parasitics
 capture-paths:
 	@mkdir -p $(CAPTURE_PATHS_DIR) && rm -f $(CAPTURE_PATHS_DIR)/*.tsv
 	@for corner in ff tt ss; do \
-	  OWN_CORNER=$$corner OWN_DEF=$(ECO_DIR)/fde_engine.def OWN_SDC=$(call OWN_SDC,capture) \
+	  OWN_CORNER=$$corner OWN_DEF=$(LAYOUT_DIR)/fde_engine.def OWN_SDC=$(call OWN_SDC,capture) \
 	  OWN_SPEF=$(CAPTURE_SPEF_DIR)/$$(echo $$corner | tr a-z A-Z).spef CAPTURE_PATHS=$(CAPTURE_PATHS_DIR)/$$corner.tsv \
 	  openroad -no_init -exit -threads 1 scripts/capture_paths.tcl > $(CAPTURE_PATHS_DIR)/$$corner.log 2>&1 & \
 	done; wait
@@ -547,7 +610,7 @@ capture-self-test:
 # Every spare of the inventory in the signed-off DEF and netlist: its place, its ties, its open
 # outputs, the flops' clocks and the distance rule as measured on the layout. The self-test damages
 # copies of both, on which the check must fail for the reason of each damage.
-SPARES_CHECK = $(PYTHON) scripts/check_spares.py --def $(ECO_DIR)/fde_engine.def --netlist $(ECO_DIR)/fde_engine.v \
+SPARES_CHECK = $(PYTHON) scripts/check_spares.py --def $(LAYOUT_DIR)/fde_engine.def --netlist $(LAYOUT_DIR)/fde_engine.v \
   --inventory flow/spares.csv --lef $(CELL_LEFS) $(MACRO_LEFS) --rule-um $(SPARE_RULE_UM)
 .PHONY: spares
 spares:
@@ -564,10 +627,10 @@ spares:
 # add up to the sign-off's power_mw and cell_area_um2. The self-test damages copies of the inputs.
 BREAKDOWN_DIR ?= $(B)/breakdown
 SIGNOFF_DIR ?= $(BUILD)/signoff/fde_engine
-BREAKDOWN = $(PYTHON) scripts/breakdown.py --netlist $(ECO_DIR)/fde_engine.v --lef $(CELL_LEFS) $(MACRO_LEFS) \
+BREAKDOWN = $(PYTHON) scripts/breakdown.py --netlist $(LAYOUT_DIR)/fde_engine.v --lef $(CELL_LEFS) $(MACRO_LEFS) \
   --hold-name '$(PNR_HOLD_NAME)' \
-  --stages place=$(B)/place/fde_engine.def cts=$(B)/cts/fde_engine.def route=$(B)/route/fde_engine.def \
-  final=$(B)/final/fde_engine.def eco=$(ECO_DIR)/fde_engine.def \
+  --stages place=$(LAYOUT_B)/place/fde_engine.def cts=$(LAYOUT_B)/cts/fde_engine.def route=$(LAYOUT_B)/route/fde_engine.def \
+  final=$(LAYOUT_B)/final/fde_engine.def eco=$(LAYOUT_DIR)/fde_engine.def \
   --power $(SIGNOFF_DIR)/power/instances.tsv --report $(SIGNOFF_DIR)/report.json \
   --macro-libs $(sort $(wildcard $(SIGNOFF_DIR)/power/macro*.lib)) --activity $(SIGNOFF_DIR)/activity/activity.tcl \
   --limits signoff/fde_engine.limits.toml
@@ -586,7 +649,7 @@ PICTURE_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 PICTURE_DIR = $(B)/pictures
 .PHONY: pictures unit-cells
 pictures: $(PICTURE_DIR)/units.png
-$(PICTURE_DIR)/units.png: $(ECO_DIR)/fde_engine.def scripts/pictures.py scripts/unit_map.py
+$(PICTURE_DIR)/units.png: $(LAYOUT_DIR)/fde_engine.def scripts/pictures.py scripts/unit_map.py
 	mkdir -p $(@D)
 	$(PICTURE_PYTHON) scripts/pictures.py --def $< --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --units $@ --clock $(@D)/clock_tree.png --spares $(@D)/spares.png $(if $(RUN),--run $(RUN))
@@ -619,7 +682,7 @@ unit-cells:
 # The deck was far from done after 41 minutes on one whole engine (run r26-abutment), hence the
 # strips. The three deck runs take one thread each, side by side.
 ABUT_DIR = $(B)/abutment
-ABUT_GDS = $(ECO_DIR)/fde_engine.gds
+ABUT_GDS = $(LAYOUT_DIR)/fde_engine.gds
 ABUT_STRIP = 5
 ABUT_APART = 50
 ABUT_SHIFT = 0 2.5

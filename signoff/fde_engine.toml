@@ -3,8 +3,19 @@ design = "design.json"
 
 [files]
 synth = "build/fde_engine/synth/fde_engine.v"
-def = "build/fde_engine/eco/fde_engine.def"
-gds = "build/fde_engine/eco/fde_engine.gds"
+def = "build/fde_engine/metal/fde_engine.def"
+gds = "build/fde_engine/metal/fde_engine.gds"
+
+# METAL-ONLY CHANGE
+# Release 1.3.1 keeps the base layers of release 1.3. The changed nets reach the M1 pins of their
+# cells through new V1 vias, whose M1 enclosure the DEF draws on M1; every other net keeps its M1.
+[frozen]
+start = "build/base-1.3/build/fde_engine/eco/fde_engine.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["M1"]
+except = ["eco_*", "_000414_", "_082206_", "_082207_", "net4335", "net4560", "spare_core_84_tie_low",
+  "spare_core_90_tie_low", "spare_core_93_tie_low", "spare_core_126_tie_low"]
+reason = "the nets of the patch (flow/patch-1.3.1.csv) gain and lose V1 vias at their pins"
 
 # MODES
 [[mode]]

@@ -31,10 +31,13 @@ def kind_of(master):
     return None
 
 
-def sequential(instances):
+def sequential(instances, used=()):
     found = {}
     for name, (master, _) in instances.items():
         if name.startswith(SPARE):
+            # A spare flop that a metal-only change put to work is in no chain, like a register.
+            if name in used and kind_of(master):
+                found[name] = ("register", master)
             continue
         kind = kind_of(master)
         if kind:
@@ -102,15 +105,46 @@ def hierarchical(name):
     return f"dut.{name} " if name.startswith("\\") else f"dut.{name}"
 
 
+def read_renamed(path):
+    lines = [line.strip() for line in Path(path).read_text().splitlines()]
+    lines = [line for line in lines if line and not line.startswith("#")]
+    if not lines or lines[0] != "spare,register":
+        raise Failure(f"{path} has no header line spare,register")
+    renamed = {}
+    for line in lines[1:]:
+        fields = line.split(",")
+        if len(fields) != 2 or not fields[0].startswith(SPARE) or not fields[1]:
+            raise Failure(f"unparsed line in {path}: {line!r}")
+        renamed[fields[0]] = fields[1]
+    if not renamed:
+        raise Failure(f"{path} names no spare flop")
+    return renamed
+
+
+def rename_reference(source, target, renamed):
+    """The reference's registers that spare flops hold take the spares' names, so both simulations
+    deposit and sample them alike."""
+    text = Path(source).read_text()
+    for spare, register in renamed.items():
+        pattern = re.compile(r"(\s)\\" + re.escape(register) + r"(\s+\()")
+        text, count = pattern.subn(lambda match: match.group(1) + spare + match.group(2), text)
+        if count != 1:
+            raise Failure(f"{register} found {count} times in the reference")
+    Path(target).write_text(text)
+
+
 # PREPARE
 def prepare(args):
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     order = read_order(args.order)
     instances, loads = read_netlist(args.netlist)
-    cells = sequential(instances)
-    reference = sequential(read_netlist(args.reference)[0])
-    spares = sorted(name for name, (master, _) in instances.items() if name.startswith(SPARE) and kind_of(master))
+    renamed = read_renamed(args.renamed) if args.renamed else {}
+    rename_reference(args.reference, work / "reference.v", renamed)
+    cells = sequential(instances, renamed)
+    reference = sequential(read_netlist(work / "reference.v")[0])
+    spares = sorted(name for name, (master, _) in instances.items()
+                    if name.startswith(SPARE) and kind_of(master) and name not in renamed)
 
     flops = [name for _, _, _, name in order]
     if len(set(flops)) != len(flops):
@@ -146,6 +180,9 @@ def prepare(args):
         raise Failure(f"{len(masters)} macros differ in master from the reference, {masters[0]} first")
 
     report.append(f"spare flops: {len(spares)}, in no chain and not in the reference, left out of the comparison")
+    if renamed:
+        report.append(f"spare flops in use: {len(renamed)}, compared as registers outside the chains with "
+                      + ", ".join(f"{register} as {spare}" for spare, register in renamed.items()))
     report.append(f"registers outside the chains: {len(registers)} ({len(deposited)} deposited alike in both "
                   f"simulations, {len(cleared)} in reset synchronizers cleared from the reset ports and released "
                   f"by the inactive resets in both)")
@@ -411,6 +448,7 @@ def main():
     parser.add_argument("step", choices=("prepare", "compare", "swap", "alter"))
     parser.add_argument("--netlist")
     parser.add_argument("--reference")
+    parser.add_argument("--renamed", help="spare flops that hold registers of the reference")
     parser.add_argument("--order", required=True)
     parser.add_argument("--plusargs")
     parser.add_argument("--work")

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Usage: capture.sh [--self-test] NETLIST REFERENCE BUILD_DIR. SIM_CMD is the simulator's command line
-# (tools/tools.mk); CAPTURE_CHAINS names a chain list to use in place of the one traced from NETLIST.
+# (tools/tools.mk); CAPTURE_CHAINS names a chain list to use in place of the one traced from NETLIST, and
+# CAPTURE_RENAMED a list of spare flops that hold registers of REFERENCE.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 self_test=0
@@ -54,12 +55,12 @@ check() {
 
   # STATE
   $capture prepare --netlist "$design" --reference "$reference" --order "$order" --seed "$seed" \
-    --work "$work" || return 1
+    --work "$work" ${CAPTURE_RENAMED:+--renamed "$CAPTURE_RENAMED"} || return 1
 
   # SIMULATIONS
   local start=$SECONDS failed=0
   simulate "$design" "$work/netlist" "+scan_in=$work/scan_in.txt" & local netlist_job=$!
-  simulate "$reference" "$work/reference" +reference & local reference_job=$!
+  simulate "$work/reference.v" "$work/reference" +reference & local reference_job=$!
   for side in netlist reference; do
     local job=${side}_job rc
     wait "${!job}"
