@@ -102,7 +102,7 @@ header in ``in_data[79:56]``. Bits not named below are ignored.
      - [79:76] = 3, [75:74] quarter ``q``
      - beat ``b``: ``in_data[45:0]`` is the tap of bin ``16q+b``
    * - 4 status
-     - [79:76] = 4
+     - [79:76] = 4, [75] keep
      - none
 
 A phase entry holds the real part in bits [13:0] and the imaginary part in bits
@@ -133,7 +133,9 @@ phase      Writes the shadow page of one half. With commit set, the shadow page
 taps       Admitted in slot b + 8 at the earliest, where b is the slot of the
            last block ahead of it, whether that block adapts or not. It then
            writes 16 taps, which every later block uses.
-status     Returns the status message and then clears the sticky flags.
+status     Returns the status message. With keep low it then clears the sticky
+           flags, and with keep high it leaves them set, so that several hosts
+           can poll status without losing each other's events.
 =========  =====================================================================
 
 A packet is admitted only when the output has room for its status message.
@@ -149,7 +151,7 @@ active phase page   page 0            phase packet with commit
 phase pages 0, 1    1 + 0j            phase packet, shadow page only
 taps                1 + 0j            taps packet, tap update of every block
                                       with a nonzero step code
-flags               clear             events, status packet
+flags               clear             events, status packet with keep low
 packet count        0                 every packet that is not cancelled
 loop latency        0                 every block that adapts
 slot count          0                 every slot
@@ -181,11 +183,13 @@ Word     Bits       Content
 The flags are sticky. Word 0 of the message of a packet whose slot starts at
 core cycle S is formed in cycle S + 164, and the two words are written to the
 output buffer in cycles S + 165 and S + 166. The message reports every event of
-cycle S + 163 or earlier. Only a status packet clears the flags: it clears the
-events that its message reported and keeps those from S + 164 on, so an event
-in cycle S + 164 is reported by the next message. A status packet whose message
-is dropped by an output reset clears nothing. Each event falls in one core
-cycle, given below from the start S of the slot of its unit.
+cycle S + 163 or earlier. Only a status packet with keep (header bit [75]) low
+clears the flags: it clears the events that its message reported and keeps
+those from S + 164 on, so an event in cycle S + 164 is reported by the next
+message. A status packet with keep high returns the same message as one with
+keep low and leaves every flag as it is. A status packet whose message is
+dropped by an output reset clears nothing. Each event falls in one core cycle, given below from the start S
+of the slot of its unit.
 
 .. list-table::
    :header-rows: 1
@@ -202,8 +206,9 @@ cycle, given below from the start S of the slot of its unit.
      - S + 221 + m
    * - packet of an unknown type
      - bad-packet
-     - S + 8, reported by its own message unless a status packet in one of
-       the four slots before reports and clears it first
+     - S + 8, reported by its own message unless a status packet with keep
+       low in one of the four slots before reports and clears it first. One
+       with keep high there reports it too and leaves it set.
    * - framing error
      - FIFO-error
      - the cycle that starts at the third or fourth ``core_clk`` edge after the
@@ -442,9 +447,11 @@ holds two units.
        slot), so the message follows the symbols of every block ahead and
        precedes those of every block after.
    * - Status packet against a flag event
-     - An event up to cycle S + 163 is in the message and is cleared by a status
-       packet. An event in cycle S + 164 or later is kept and reported by the
-       next message only. A set and a clear in one cycle leave the flag set.
+     - An event up to cycle S + 163 is in the message. A status packet with
+       keep low clears it, and one with keep high leaves it set for the next
+       message. An event in cycle S + 164 or later is kept by either and
+       reported by the next message only. A set and a clear in one cycle leave
+       the flag set.
    * - Unit cut by a framing error
      - Dropped whole, with no output, no setting and no packet count. The
        beat with ``in_sob`` high starts the next unit, block or packet, which

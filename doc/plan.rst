@@ -290,7 +290,8 @@ fde_inbuf                 fe-side capture and framing, input FIFO over the two
                           pair ordering into the forward FFT
 fde_cfg                   slot counter and slot tokens, packet decode,
                           configuration registers (mask, step code, phase page),
-                          default writes after the core reset, status flags and
+                          default writes after the core reset, status flags
+                          (cleared by a status packet with keep low) and
                           counts, loop latency measurement, error-path clock
                           enable
 fde_fft                   forward transform F (input and error paths)
@@ -314,10 +315,13 @@ Slot tokens
 ``fde_cfg`` keeps a token for each of the last 9 slots, indexed by age (0 for
 the current slot). A unit at offset ``T`` from its slot start reads the token of
 age ``T / 32`` (integer division) in the cycle where the slot counter equals
-``T mod 32``. The token holds: valid block, valid packet, packet type, step code,
-slot number modulo 16, cancelled, and output enabled. ``cancelled`` and
-``output enabled`` can change after admission (a flush of either FIFO), so units
-that act late read them at their own time.
+``T mod 32``. The token holds: valid block, valid packet, packet type, header
+bits [75:74] (phase half and commit, taps quarter, and in bit [75] the keep bit
+of a status packet), step code, slot number modulo 16, cancelled, and output
+enabled. ``cancelled`` and ``output enabled`` can change after admission (a
+flush of either FIFO), so units that act late read them at their own time. A
+status packet reads its keep bit and ``output enabled`` in cycle S + 164, where
+its message decides whether the flags are cleared.
 
 Memories
 --------

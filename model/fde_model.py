@@ -296,8 +296,13 @@ def taps_packet(quarter, taps):
     return beats
 
 
-def status_packet():
-    return [packet_header(PKT_STATUS)] + [0] * 15
+def status_packet(keep=0, reserved=0):
+    """Status packet; keep sets header bit 75, reserved fills the ignored bits 74:72."""
+    return [packet_header(PKT_STATUS, ((keep & 1) << 19) | ((reserved & 7) << 16))] + [0] * 15
+
+
+def status_keeps(beats):
+    return packet_type(beats) == PKT_STATUS and field(beats[0], 75, 1) == 1
 
 
 # INPUT PORT
@@ -492,16 +497,16 @@ class Engine:
             self.taps.append((start + OFS_TAP_READ, slot, taps))
         elif ptype != PKT_STATUS:
             self.add_event(start + OFS_BAD_PACKET, FLAG_BAD)
-        return ("message", slot, ptype, self.packets)
+        return ("message", slot, ptype, self.packets, status_keeps(beats))
 
-    def message(self, slot, ptype, count):
+    def message(self, slot, ptype, count, keep=False):
         written = SLOT_CYCLES * slot + OFS_STATUS
         flags = self.flags_before(written)
         bad = ptype not in PACKET_TYPES
         word0 = (ptype << 28) | (int(bad) << 27) | (int(flags[FLAG_SAT]) << 26)
         word0 |= (int(flags[FLAG_FIFO]) << 25) | (int(flags[FLAG_BAD]) << 24)
         word0 |= ((count & 0xFF) << 16) | (self.latency_before(written) & 0xFFFF)
-        if ptype == PKT_STATUS:
+        if ptype == PKT_STATUS and not keep:
             for flag in FLAGS:
                 self.cleared[flag] = written
         return [(word0, 1, 1), (slot & 0xFFFFFFFF, 0, 1)]

@@ -434,6 +434,67 @@ def test_tap_clip_flag_timing():
     assert [fm.split_status(w0)[fm.FLAG_SAT] for w0, _ in messages(beats)] == [0, 0, 0, 0, 1]
 
 
+def flag_bits(beats):
+    return [(w["bad"], w[fm.FLAG_SAT], w[fm.FLAG_FIFO], w[fm.FLAG_BAD])
+            for w in (fm.split_status(w0) for w0, _ in messages(beats))]
+
+
+def test_status_keep_bit():
+    assert fm.field(fm.status_packet()[0], 72, 8) == 0x40
+    assert fm.field(fm.status_packet(1)[0], 72, 8) == 0x48
+    assert fm.field(fm.status_packet(0, 7)[0], 72, 8) == 0x47
+    assert fm.status_keeps(fm.status_packet(1, 5)) and not fm.status_keeps(fm.status_packet(0, 7))
+    assert not fm.status_keeps(fm.phase_packet(1, 0, [(0, 0)] * 32))
+    assert not fm.status_keeps(fm.settings_packet(8))
+    assert not fm.status_keeps([fm.packet_header(12, 1 << 19)] + [0] * 15)
+
+
+def test_keeping_status_leaves_each_flag():
+    # keep, clear, then a third packet: the flag is reported twice and then clear
+    bad = [fm.packet_header(5)] + [0] * 15
+    reads = [("packet", fm.status_packet(1)), ("packet", fm.status_packet()), ("packet", fm.status_packet())]
+    for flag in (fm.FLAG_SAT, fm.FLAG_FIFO):
+        engine = fm.Engine()
+        engine.add_event(40, flag)
+        words = [fm.split_status(w0) for w0, _ in messages(engine.run([("bubble",)] * 2 + reads))]
+        assert [w[flag] for w in words] == [1, 1, 0], flag
+        assert [w["packets"] for w in words] == [1, 2, 3]
+    beats = fm.Engine().run([("packet", bad)] + reads)
+    assert flag_bits(beats) == [(1, 0, 0, 1), (0, 0, 0, 1), (0, 0, 0, 1), (0, 0, 0, 0)]
+
+
+def test_keeping_status_against_events_at_its_cut():
+    # S + 163 is in the message, S + 164 in the next; keep decides whether S + 163 is reported again
+    slot = 3
+    start = fm.SLOT_CYCLES * slot
+    for keep, second in ((1, (0, 1, 1, 0)), (0, (0, 0, 1, 0))):
+        engine = fm.Engine()
+        engine.add_event(start + fm.OFS_STATUS - 1, fm.FLAG_SAT)
+        engine.add_event(start + fm.OFS_STATUS, fm.FLAG_FIFO)
+        slots = [("bubble",)] * slot + [("packet", fm.status_packet(keep))] + [("packet", fm.status_packet())] * 2
+        assert flag_bits(engine.run(slots)) == [(0, 1, 0, 0), second, (0, 0, 0, 0)], keep
+
+
+def test_bad_packet_after_keeping_status():
+    # in one of the four slots after a keeping packet the event is reported by it and again by its own message
+    bad = [fm.packet_header(11)] + [0] * 15
+    for lead in range(1, 6):
+        slots = [("packet", fm.status_packet(1))] + [("block", [(0, 0)] * fm.N)] * (lead - 1)
+        slots += [("packet", bad), ("packet", fm.status_packet()), ("packet", fm.status_packet())]
+        seen = int(lead <= 4)
+        assert flag_bits(fm.Engine().run(slots)) == [(0, 0, 0, seen), (1, 0, 0, 1), (0, 0, 0, 1), (0, 0, 0, 0)], lead
+
+
+def test_reserved_status_bits_change_nothing():
+    bad = [fm.packet_header(7)] + [0] * 15
+    for keep in (0, 1):
+        plain = fm.Engine().run([("packet", bad), ("packet", fm.status_packet(keep)), ("packet", fm.status_packet())])
+        for reserved in range(1, 8):
+            slots = [("packet", bad), ("packet", fm.status_packet(keep, reserved)), ("packet", fm.status_packet())]
+            assert fm.Engine().run(slots) == plain, (keep, reserved)
+        assert [bits[3] for bits in flag_bits(plain)] == [1, 1, keep]
+
+
 # PORTS
 def test_beat_packing():
     samples = [(n - 32, 100 - 3 * n) for n in range(fm.N)]
