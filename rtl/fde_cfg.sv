@@ -360,8 +360,9 @@ module fde_cfg
                    & ((tok[0].ptype == 4'd0) | (tok[0].ptype > PKT_STATUS));
   assign message_first  = tok[5].pkt & ~tok[5].cancel & (slot_cycle == 5'(phase_at(OFS_STATUS)));
   assign message_second = tok[5].pkt & ~tok[5].cancel & (slot_cycle == 5'(phase_at(OFS_STATUS) + 1));
-  // a message that the output dropped does not clear the flags
-  assign status_clear   = message_first & tok[5].out_en & (tok[5].ptype == PKT_STATUS);
+  // A message that the output dropped does not clear the flags. For a status packet phalf holds
+  // header bit [75], which keeps the flags.
+  assign status_clear   = message_first & tok[5].out_en & (tok[5].ptype == PKT_STATUS) & ~tok[5].phalf;
   assign latency_age    = slot_count[3:0] - upd_slot;
 
   always_ff @(posedge clk) begin

@@ -39,7 +39,7 @@ package fde_pkg;
     logic       blk;      // the slot holds a block
     logic       pkt;      // the slot holds a packet
     logic [3:0] ptype;    // packet type as received
-    logic       phalf;    // phase packet half
+    logic       phalf;    // phase packet half, status packet keep
     logic       commit;   // phase packet commit
     logic [1:0] quarter;  // taps packet quarter
     logic [3:0] step;     // step code the block adapts with
