@@ -190,8 +190,10 @@ module engine_smoke_tb;
     send_beats(1'b0, beats);
   endtask
 
-  task automatic push_status(input logic [3:0] ptype);
+  task automatic push_status(input logic [7:0] header);
     message_t m;
+    logic [3:0] ptype;
+    ptype = header[7:4];
     packet_serial++;
     model_count++;
     m = '{default: '0};
@@ -208,7 +210,8 @@ module engine_smoke_tb;
     m.adapting_ahead = adapting_sent;
     m.serial    = packet_serial;
     expected.push_back(m);
-    if (ptype == PKT_STATUS) begin
+    // header bit [75] high keeps the flags
+    if (ptype == PKT_STATUS && !header[3]) begin
       model_sat  = 1'b0;
       model_fifo = 1'b0;
       model_bad  = 1'b0;
@@ -216,7 +219,7 @@ module engine_smoke_tb;
   endtask
 
   task automatic send_packet(input logic [79:0] beats [16]);
-    push_status(beats[0][79:76]);
+    push_status(beats[0][79:72]);
     send_beats(1'b1, beats);
   endtask
 

@@ -108,6 +108,49 @@ for m in mask status taps gate release cancel; do
 done
 run_mutation engine_smoke_tb upd_ofs +verilator+seed+1 +upd_ofs=250
 
+# CONFIGURATION UNIT FLAGS
+# The flag bench runs in the simulator of tools/tools.mk. It must pass on the unit as it stands and
+# fail on two copies whose status_clear lacks a term: the keep bit (the unit of release 1.3) and
+# the output enable as well.
+run_cfg() {
+  local label=$1
+  local unit=$2
+  local seed=$3
+  local list=$build/cfg_flags_tb.$label.f
+  local log=$build/cfg_flags_tb.$label.log
+  printf '%s\n' "$rtl/fde_pkg.sv" "$unit" "$tests/ctl/cfg_flags_tb.sv" > "$list"
+  make -s --no-print-directory -f "$tests/ctl/cfg.mk" cfg-flags CFG_FILES="$list" CFG_SEED="$seed" > "$log" 2>&1
+  echo $? >> "$log"
+  if [ "$(tail -n 1 "$log")" = 0 ] && grep -q "^1 passed, 0 failed" "$log"; then
+    echo pass
+  elif grep -q "ERROR:" "$log" && grep -q "^0 passed, 1 failed" "$log"; then
+    echo fail
+  else
+    echo broken
+  fi
+}
+
+for seed in $(seq 1 "$seeds"); do
+  if [ "$(run_cfg "seed$seed" "$rtl/fde_cfg.sv" "$seed")" = pass ]; then
+    pass "cfg_flags_tb seed$seed"
+  else
+    miss "cfg_flags_tb seed$seed (see $build/cfg_flags_tb.seed$seed.log)"
+  fi
+done
+
+sed 's/ & ~tok\[5\]\.phalf;$/;/' "$rtl/fde_cfg.sv" > "$build/fde_cfg.no_keep.sv"
+sed 's/ & tok\[5\]\.out_en & (tok\[5\]\.ptype == PKT_STATUS) & ~tok\[5\]\.phalf;$/ \& (tok[5].ptype == PKT_STATUS);/' \
+  "$rtl/fde_cfg.sv" > "$build/fde_cfg.no_out_en.sv"
+for m in no_keep no_out_en; do
+  if cmp -s "$rtl/fde_cfg.sv" "$build/fde_cfg.$m.sv"; then
+    miss "cfg_flags_tb mutation $m: status_clear not found in the unit"
+  elif [ "$(run_cfg "mutate.$m" "$build/fde_cfg.$m.sv" 1)" = fail ]; then
+    pass "cfg_flags_tb mutation $m caught"
+  else
+    miss "cfg_flags_tb mutation $m not caught (see $build/cfg_flags_tb.mutate.$m.log)"
+  fi
+done
+
 # RTL READ
 if (cd "$build" && TMPDIR=/tmp yosys -q -l "$build/yosys.log" -p "read_slang $rtl/fde_pkg.sv \
     $tests/ctl/yosys_stubs.sv $rtl/clock_mux.sv $rtl/clock_gate.sv $rtl/sync_cell.sv \
