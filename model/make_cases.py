@@ -41,6 +41,10 @@ FOCUS_GAIN = 1.9
 BAD_TYPE = 9
 LATE_BAD_TYPE = 13
 
+# KEEP CASE SETTINGS
+KEEP_BAD_TYPES = (0, 5, 12, 15)
+KEEP_RESERVED = 7
+
 
 # SIGNALS
 def signed_bin(k):
@@ -320,6 +324,90 @@ def flags():
     return files
 
 
+# KEEP CASE
+def keep():
+    # Status packets with keep high against each flag, the cut at S + 164 and bad packets behind them.
+    # As in the flags case, only the packets meant to meet an event stand within its reach.
+    rng = random.Random(SEED + 2)
+    focus = [(rng.randint(-400, 400), rng.randint(-400, 400)) for _ in range(fm.N)]
+    quiet = [(rng.randint(-100, 100), rng.randint(-100, 100)) for _ in range(fm.N)]
+    late = focus[-1:] + focus[:-1]
+    table = focus_phase(focus, FOCUS_PAIR, FOCUS_GAIN)
+    keeping = ("packet", fm.status_packet(1))
+    clearing = ("packet", fm.status_packet())
+
+    def bad(ptype):
+        return ("packet", [fm.packet_header(ptype)] + [0] * 15)
+
+    units = [("packet", fm.phase_packet(0, 0, table[:32])), ("block", quiet), ("block", quiet),
+             ("packet", fm.phase_packet(1, 1, table[32:])), ("block", quiet), ("block", quiet)]
+    units += [keeping, clearing, clearing]
+    units += [keeping, ("block", focus), clearing, clearing]
+    units += [keeping, ("block", late), keeping, clearing, clearing]
+    units += [clearing, ("block", focus), clearing, clearing, ("block", late), clearing]
+    for lead, ptype in enumerate(KEEP_BAD_TYPES, start=1):
+        units += [("block", quiet)] * (4 - lead) + [keeping] + [("block", quiet)] * (lead - 1) + [bad(ptype), clearing]
+    units += [("block", quiet)] * 4 + [bad(BAD_TYPE), ("packet", fm.status_packet(1, KEEP_RESERVED)), keeping,
+                                       ("packet", fm.status_packet(0, KEEP_RESERVED)), clearing]
+    slots = fm.schedule(units, FIRST_SLOT)
+    stray = [(0, 0, 0x2468ACE13579BDF0ECA8)]
+    files, engine, out_beats = case_files("keep", slots, extra_beats_ahead=stray, fifo_events=[0])
+
+    # slot layout, checked
+    first = FIRST_SLOT
+    packets = [s for s, c in enumerate(slots) if c[0] == "packet"]
+    keeps = [s for s in packets if fm.status_keeps(slots[s][1])]
+    bads = [s for s in packets if fm.packet_type(slots[s][1]) not in fm.PACKET_TYPES]
+    assert len(slots) == first + 57 and all(c[0] != "bubble" for c in slots[first:])
+    assert keeps == [first + k for k in (6, 9, 13, 15, 27, 32, 37, 42, 53, 54)], keeps
+    assert bads == [first + k for k in (28, 34, 40, 46, 52)], bads
+    clipping = [(t["slot"], t["ifft_clips"]) for t in engine.trace if t["ifft_clips"]]
+    assert clipping == [(first + 10, [FOCUS_PAIR]), (first + 14, [FOCUS_PAIR + 1]), (first + 19, [FOCUS_PAIR]),
+                        (first + 22, [FOCUS_PAIR + 1])], clipping
+
+    # flag bits {bad, saturation, FIFO-error, bad-packet} of every message in stream order
+    words = []
+    for data, sob, status in out_beats:
+        if status and sob:
+            w = fm.split_status(data)
+            words.append((w["bad"], w[fm.FLAG_SAT], w[fm.FLAG_FIFO], w[fm.FLAG_BAD]))
+    fifo = [(0, 0, 1, 0)] * 2 + [(0, 0, 1, 0), (0, 0, 1, 0), (0, 0, 0, 0)]
+    sat_163 = [(0, 1, 0, 0), (0, 1, 0, 0), (0, 0, 0, 0)]
+    sat_164 = [(0, 0, 0, 0), (0, 1, 0, 0), (0, 1, 0, 0), (0, 0, 0, 0)]
+    contrast = [(0, 1, 0, 0), (0, 0, 0, 0), (0, 0, 0, 0), (0, 1, 0, 0)]
+    behind = [(0, 0, 0, 1), (1, 0, 0, 1), (0, 0, 0, 1)] * len(KEEP_BAD_TYPES)
+    reserved = [(1, 0, 0, 1), (0, 0, 0, 1), (0, 0, 0, 1), (0, 0, 0, 1), (0, 0, 0, 0)]
+    assert words == fifo + sat_163 + sat_164 + contrast + behind + reserved, words
+
+    files["keep_info.txt"] += [
+        "the input starts with one stray beat (in_sob low, no unit in progress), a framing error that sets the"
+        " FIFO-error flag; the model puts the event at cycle 0",
+        "keep is header bit 75 of a status packet (header 48xxxx in the slot list, 40xxxx with keep low); a status"
+        " packet with keep low clears the flags that its message reported, one with keep high leaves them set",
+        f"FIFO-error: the phase packets of slots {first} and {first + 3} report it, the keeping packet of slot"
+        f" {first + 6} reports it and keeps it, the clearing packet of slot {first + 7} reports it again and clears"
+        f" it, and slot {first + 8} reports it clear",
+        f"saturation in S + 163: the block of slot {first + 10} clips y[{FOCUS_PAIR}] one cycle before the message"
+        f" of the keeping packet of slot {first + 9}, which reports it and keeps it; slot {first + 11} reports it"
+        f" again and clears it, slot {first + 12} reports it clear",
+        f"saturation in S + 164: the block of slot {first + 14} clips y[{FOCUS_PAIR + 1}] in the cycle of the message"
+        f" of the keeping packet of slot {first + 13}, which does not report it; the keeping packet of slot"
+        f" {first + 15} reports it, slot {first + 16} reports it and clears it, slot {first + 17} reports it clear",
+        f"the same two clips against clearing packets: slot {first + 18} reports and clears the clip of slot"
+        f" {first + 19}, so slot {first + 20} reports no flag; slot {first + 21} misses the clip of slot"
+        f" {first + 22}, which slot {first + 23} reports",
+        f"bad packets of types {', '.join(str(t) for t in KEEP_BAD_TYPES)} one to four slots after the keeping packets"
+        f" of slots {', '.join(str(s) for s in keeps[4:8])}: each keeping message reports the bad-packet flag (its"
+        " event falls at S + 8 of the bad packet's slot), the bad packet's own message has bits 27 and 24 set, and"
+        " the clearing packet after it reports the flag and clears it",
+        f"header bits 74:72 set: after the bad packet of slot {first + 52}, the keeping packets of slots"
+        f" {first + 53} (bits 74:72 = {KEEP_RESERVED}) and {first + 54} report the flag and keep it, the clearing"
+        f" packet of slot {first + 55} (bits 74:72 = {KEEP_RESERVED}) reports it and clears it, and slot"
+        f" {first + 56} reports it clear",
+    ]
+    return files
+
+
 def readme(names):
     lines = [f"Every file here is {STAMP.replace('do not edit', 'and must not be edited by hand')}.",
              "The hex files are $readmemh input with a comment in the first line.",
@@ -333,7 +421,7 @@ def readme(names):
 
 def build():
     files = {}
-    for maker in (golden, step, flags):
+    for maker in (golden, step, flags, keep):
         files.update(maker())
     files["README"] = readme(list(files))
     return {name: "\n".join(lines) + "\n" for name, lines in files.items()}
