@@ -85,7 +85,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=golden +case=golden,step,flags +seed=2",
+      "+test=golden +case=golden,step,flags,keep +seed=2",
       "+test=packets +seed=5",
       "+test=tapstep +seed=6",
       "+test=credits +seed=7",

@@ -90,6 +90,11 @@ package fde_bench_pkg;
     return t >= 1 && t <= 4;
   endfunction
 
+  // a status packet with header bit 75 low clears the flags at its message
+  function automatic bit clears_flags(unit_c u);
+    return u.pkt && u.ptype == 4'd4 && !u.data[0][75];
+  endfunction
+
   function automatic void set_header(unit_c u, logic [3:0] ptype);
     u.pkt = 1;
     u.ptype = ptype;
@@ -230,9 +235,11 @@ package fde_bench_pkg;
       return u;
     endfunction
 
-    static function unit_c mk_status();
+    // keep is header bit 75; bits 74:56 stay random
+    static function unit_c mk_status(bit keep = 0);
       unit_c u = new_unit();
       set_header(u, 4'd4);
+      u.data[0][75] = keep;
       return u;
     endfunction
 

@@ -1074,7 +1074,7 @@ module fde_tb;
         real cut_lo, cut_hi;
         if (!m.pkt) continue;
         if (m.skipped) begin
-          if (m.ptype == 4) status_lost = 1;
+          if (clears_flags(m)) status_lost = 1;
           continue;
         end
         cut_lo = m.s_lo + cyc(164);
@@ -1152,7 +1152,7 @@ module fde_tb;
           prev_msg = m;
         end
 
-        if (m.ptype == 4) begin
+        if (clears_flags(m)) begin
           clr_lo = cut_lo;
           clr_hi = cut_hi;
           status_lost = 0;
@@ -2291,13 +2291,40 @@ module fde_tb;
           fail($sformatf("packet count %0d after a dropped message, expected %0d", word[23:16], count0 + 2));
       end
     end
+
+    // the same with keep high on the packet whose message is dropped
+    begin
+      unit_c dropped, next;
+      logic [31:0] word;
+      int count0 = pkt_cnt + pkt_unc;
+      send_stray(1);
+      dropped = stim::mk_status(1);
+      send(dropped);
+      while (!dropped.accepted) @(posedge fe_clk);
+      #(50.0);
+      pulse_reset(0, 0, 1);
+      wait_link();
+      next = stim::mk_status();
+      send(next);
+      wait_done();
+      word = next.matched ? next.msg[0] : dropped.msg[0];
+      n_checks++;
+      if (dropped.matched + next.matched != 1)
+        fail($sformatf("%0d messages from a keeping and a clearing status packet around an fec reset, expected 1",
+                       dropped.matched + next.matched));
+      else begin
+        if (!word[25]) fail("FIFO-error flag cleared by a keeping status packet whose message was dropped");
+        if (word[23:16] != 8'(count0 + 2))
+          fail($sformatf("packet count %0d after a dropped keeping message, expected %0d", word[23:16], count0 + 2));
+      end
+    end
     final_checks();
   endtask
 
   // framing errors, starvation, saturation, flags
   // each message comes out before anything else is sent, so the events after it fall after its cut
-  task automatic status_wait();
-    unit_c st = stim::mk_status();
+  task automatic status_wait(bit keep = 0);
+    unit_c st = stim::mk_status(keep);
     send(st);
     wait_unit(st, 4000.0);
     #(20.0);
@@ -2328,12 +2355,14 @@ module fde_tb;
     send(stim::mk_block());
     send(stim::mk_settings(0, 64'h0), 0, 0.0, 0, 5);
     for (int i = 0; i < 3; i++) send(stim::mk_block(), urange(0, 60), 0.0, 4);
+    status_wait(1);
     status_wait();
     status_wait();
 
     // bad packet
     send(stim::mk_bad(9));
     for (int i = 0; i < 3; i++) send(stim::mk_block());
+    status_wait(1);
     status_wait();
     status_wait();
 
@@ -2349,6 +2378,7 @@ module fde_tb;
     send(last);
     wait_unit(last, 4000.0);
     #(300.0);
+    status_wait(1);
     status_wait();
     status_wait();
 
@@ -2369,7 +2399,7 @@ module fde_tb;
     final_checks();
     note($sformatf("malformed: messages expected with saturation %0d, FIFO-error %0d, bad-packet %0d",
                    n_flag_one[0], n_flag_one[1], n_flag_one[2]));
-    if (n_flag_one[0] < 2 || n_flag_one[1] < 2 || n_flag_one[2] < 2)
+    if (n_flag_one[0] < 3 || n_flag_one[1] < 3 || n_flag_one[2] < 3)
       fail("malformed: the stimulus did not set every flag where intended");
   endtask
 
