@@ -87,6 +87,15 @@ spare-plan: $(B)/floorplan/fde_engine.odb
 	  --source "$(SPARE_SOURCE)" --out flow/spares.csv.new
 	mv flow/spares.csv.new flow/spares.csv
 
+# A metal-only release plans nothing: the spares that its patch uses leave the kept inventory,
+# e.g. make spare-used SPARE_USED=flow/patch-1.3.1.csv.
+.PHONY: spare-used
+spare-used:
+	@test -n "$(SPARE_USED)" || { echo "spare-used: SPARE_USED, the patch, is not given"; exit 1; }
+	$(PYTHON) scripts/spare_plan.py --keep $(or $(SPARE_KEEP),flow/spares.csv) --used $(SPARE_USED) \
+	  --out flow/spares.csv.new
+	mv flow/spares.csv.new flow/spares.csv
+
 # PLACEMENT
 # Global placement, scan stitching, timing repair and legal placement; the report times the
 # placed design at the slow corner and estimates congestion from global routes.

@@ -179,6 +179,92 @@ def kept_lines(path):
     return lines[1:]
 
 
+# PATCH
+# A metal-only patch moves one pin of one instance per row, from the net it was on ("-" for an
+# open output) to its new net ("-" leaves it open). Names are compared without the DEF's
+# escapes, so a name may be written as the DEF or the netlist writes it.
+PATCH_HEADER = "instance,pin,from_net,to_net,function"
+PATCH_NAME = re.compile(r"^[^\s,();\"]+$")
+PATCH_PIN = re.compile(r"^[A-Za-z_]\w*$")
+PatchRow = collections.namedtuple("PatchRow", "line instance pin from_net to_net function fields")
+
+
+class PatchError(ValueError):
+    pass
+
+
+def read_patch(path):
+    if not Path(path).is_file():
+        raise PatchError(f"no patch {path}")
+    rows = []
+    header = False
+    moved = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        if not header:
+            if text != PATCH_HEADER:
+                raise PatchError(f"{path}:{number} is not the header {PATCH_HEADER}")
+            header = True
+            continue
+        fields = [field.strip() for field in text.split(",", 4)]
+        if (len(fields) != 5 or not all(PATCH_NAME.match(f) for f in fields[:4])
+                or not PATCH_PIN.match(fields[1]) or fields[0] == "-"):
+            raise PatchError(f"{path}:{number} not parsed: {text}")
+        instance, pin, from_net, to_net = (field.replace("\\", "") for field in fields[:4])
+        if from_net == to_net:
+            raise PatchError(f"{path}:{number} moves nothing: {text}")
+        if (instance, pin) in moved:
+            raise PatchError(f"{path}:{number} moves {instance} {pin} again (line {moved[instance, pin]})")
+        moved[instance, pin] = number
+        rows.append(PatchRow(number, instance, pin, from_net, to_net, fields[4], fields))
+    if not header:
+        raise PatchError(f"{path} has no header {PATCH_HEADER}")
+    return rows
+
+
+def family(kind):
+    """Kind of a spare for the distance rule: the two inverters of a group are one kind."""
+    return "inv" if kind.startswith("inv_") else kind
+
+
+def used_spares(rows):
+    return sorted({row.instance for row in rows if row.instance.startswith(PREFIX)})
+
+
+def drop_used(keep, patch, out):
+    """Write the kept inventory less the spares that the patch uses, its header noting the patch."""
+    try:
+        rows = read_patch(patch)
+    except PatchError as error:
+        fail(str(error))
+    if not Path(keep).is_file():
+        fail(f"no inventory {keep}")
+    lines = Path(keep).read_text().splitlines()
+    if HEADER not in lines:
+        fail(f"{keep} has no inventory header")
+    start = lines.index(HEADER)
+    comments, entries = lines[:start], [line for line in lines[start + 1:] if line]
+    groups = {}
+    for line in entries:
+        fields = line.split(",")
+        if len(fields) != 8 or line.startswith("#"):
+            fail(f"unparsed inventory line {line!r}")
+        groups[fields[3]] = fields[0]
+    used = used_spares(rows)
+    missing = [name for name in used if name not in groups]
+    if missing:
+        fail(f"{patch} uses {len(missing)} spares that {keep} does not list: {' '.join(missing)}")
+    kinds = collections.Counter(family(name[len(f"{PREFIX}{groups[name]}_"):]) for name in used)
+    counts = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
+    note = (f"# The metal-only patch {patch} uses {len(used)} spares ({counts or 'none'}), "
+            f"which left the inventory.")
+    kept = [line for line in entries if line.split(",")[3] not in used]
+    Path(out).write_text("\n".join(comments + [note, HEADER] + kept) + "\n")
+    print(f"{len(used)} spares used by {patch} left the inventory, {len(kept)} cells kept")
+
+
 def read_inventory(path):
     """Groups of an inventory by name: domain, unit and the lower-left corner of the lower row."""
     groups = {}
@@ -278,18 +364,29 @@ class Rows:
 
 def main():
     parser = argparse.ArgumentParser(description="plan the spare-cell groups")
-    parser.add_argument("--layout", required=True, help="placed DEF of the engine without spares")
-    parser.add_argument("--floorplan", required=True, help="floorplan DEF that the spares go into")
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--distance-um", type=float, required=True, help="planning distance, Manhattan")
-    parser.add_argument("--rule-um", type=float, required=True, help="distance rule of the signed-off layout")
-    parser.add_argument("--cells-per-group", type=int, required=True,
-                        help="standard cells of a unit for each group seeded in it")
+    parser.add_argument("--layout", help="placed DEF of the engine without spares")
+    parser.add_argument("--floorplan", help="floorplan DEF that the spares go into")
+    parser.add_argument("--lef", nargs="+")
+    parser.add_argument("--distance-um", type=float, help="planning distance, Manhattan")
+    parser.add_argument("--rule-um", type=float, help="distance rule of the signed-off layout")
+    parser.add_argument("--cells-per-group", type=int, help="standard cells of a unit for each group seeded in it")
     parser.add_argument("--gap-um", type=float, default=1.08, help="free sites kept beside a group")
-    parser.add_argument("--source", required=True, help="what the layout is, for the inventory's header")
+    parser.add_argument("--source", help="what the layout is, for the inventory's header")
     parser.add_argument("--keep", help="inventory whose groups stay as they are; groups are only added")
+    parser.add_argument("--used", metavar="PATCH",
+                        help="metal-only patch; the kept inventory is written less the spares it uses, nothing planned")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    if args.used:
+        if not args.keep:
+            parser.error("--used needs --keep, the inventory that the patch was made on")
+        drop_used(args.keep, args.used, args.out)
+        return
+    missing = [option for option in ("layout", "floorplan", "lef", "distance_um", "rule_um", "cells_per_group", "source")
+               if getattr(args, option) is None]
+    if missing:
+        parser.error(f"a plan needs --{' --'.join(m.replace('_', '-') for m in missing)}")
 
     sizes, _, blocks = read_lef(args.lef)
     layout = parse_def(args.layout)
