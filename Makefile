@@ -555,9 +555,13 @@ capture-self-test:
 # SPARE CELLS ON THE SIGNED-OFF LAYOUT
 # Every spare of the inventory in the signed-off DEF and netlist: its place, its ties, its open
 # outputs, the flops' clocks and the distance rule as measured on the layout. The self-test damages
-# copies of both, on which the check must fail for the reason of each damage.
+# copies of both, on which the check must fail for the reason of each damage. Where the metal-only
+# patch SPARE_PATCH exists, its rows are checked too, and a kind that it uses may fall short of
+# the rule, which is reported as depletion.
+SPARE_PATCH ?= flow/patch-1.3.1.csv
 SPARES_CHECK = $(PYTHON) scripts/check_spares.py --def $(ECO_DIR)/fde_engine.def --netlist $(ECO_DIR)/fde_engine.v \
-  --inventory flow/spares.csv --lef $(CELL_LEFS) $(MACRO_LEFS) --rule-um $(SPARE_RULE_UM)
+  --inventory flow/spares.csv --lef $(CELL_LEFS) $(MACRO_LEFS) --rule-um $(SPARE_RULE_UM) \
+  $(if $(wildcard $(SPARE_PATCH)),--patch $(SPARE_PATCH))
 .PHONY: spares
 spares:
 	@mkdir -p $(OWN_BUILD); failed=0; \

@@ -18,6 +18,8 @@ HEADER = "group,domain,unit,instance,master,x,y,orient"
 KINDS = [kind for kind, _ in spare_plan.ROW_LOW + spare_plan.ROW_HIGH]
 DOMAIN_PORTS = {domain: port for port, domain in spare_plan.DOMAINS.items()}
 GROUP_NAME = re.compile(r"^(core|fe|fec)_\d+$")
+SPARE_NAME = re.compile(rf"^{spare_plan.PREFIX}((core|fe|fec)_\d+)_(\w+)$")
+MASTERS = dict(spare_plan.ROW_LOW + spare_plan.ROW_HIGH)
 ORIENTS = {"N", "S", "FN", "FS", "E", "W", "FE", "FW"}
 TIE_PINS = {"TIEHI": ("H", "high"), "TIELO": ("L", "low")}
 HIGH_PINS = {"SETN", "RESETN"}
@@ -193,10 +195,29 @@ def trace_clock(layout, inst, domain, roots):
 
 
 # CHECK
+def tie_net(spare, pin):
+    return f"{spare_plan.PREFIX}{spare['group']}_tie_{'high' if pin in HIGH_PINS else 'low'}"
+
+
 def check(args):
     misses = []
     figures = {}
     inventory = read_inventory(args.inventory)
+    rows = spare_plan.read_patch(args.patch) if args.patch else None
+    moved = {(row.instance, row.pin): row for row in rows or []}
+
+    # SPARES THAT THE PATCH USES
+    used = {}
+    for name in spare_plan.used_spares(rows or []):
+        match = SPARE_NAME.match(name)
+        if not match or match.group(3) not in KINDS:
+            misses.append(f"{name} of the patch is no spare of a group")
+            continue
+        if name in inventory:
+            misses.append(f"{name} is used by the patch but still in the inventory")
+            del inventory[name]
+        used[name] = {"group": match.group(1), "domain": match.group(2), "kind": match.group(3),
+                      "master": MASTERS[match.group(3)]}
     design = read_layout(args.def_file)
     netlist = read_netlist(args.netlist)
     sizes, blocks, directions = read_lefs(args.lef)
@@ -228,13 +249,33 @@ def check(args):
         elif cell[0] != spare["master"]:
             misses.append(f"{name} is {cell[0]} in the netlist, {spare['master']} in the inventory")
     for name in sorted(components):
-        if plain(name).startswith(spare_plan.PREFIX) and name not in inventory:
+        if plain(name).startswith(spare_plan.PREFIX) and name not in inventory and plain(name) not in used:
             misses.append(f"{plain(name)} is in the DEF but not in the inventory")
     for name in sorted(netlist):
-        if name.startswith(spare_plan.PREFIX) and name not in inventory:
+        if name.startswith(spare_plan.PREFIX) and name not in inventory and name not in used:
             misses.append(f"{name} is in the netlist but not in the inventory")
     if not present:
         raise CheckError("no spare cell of the inventory is in the DEF")
+
+    # A used spare keeps its place, which the inventory no longer lists, so only its master and
+    # status are checked here.
+    in_use = {}
+    for name, spare in sorted(used.items()):
+        comp = components.get(name)
+        if comp is None:
+            misses.append(f"{name} used by the patch is not in the DEF")
+        elif comp["master"] != spare["master"]:
+            misses.append(f"{name} used by the patch is {comp['master']} in the DEF, not {spare['master']}")
+        else:
+            if comp["status"] != "FIXED":
+                misses.append(f"{name} is {comp['status'] or 'unplaced'} in the DEF, not FIXED")
+            in_use[name] = spare
+        cell = netlist.get(name)
+        if cell is None:
+            misses.append(f"{name} used by the patch is not in the netlist")
+        elif cell[0] != spare["master"]:
+            misses.append(f"{name} used by the patch is {cell[0]} in the netlist, not {spare['master']}")
+    everyone = {**present, **in_use}
 
     # FIGURES OF THE SPARES
     groups = collections.defaultdict(list)
@@ -248,17 +289,29 @@ def check(args):
         figures[f"spare_area_{domain}_um2"] = f"{sum(a for n, a in area.items() if present[n]['domain'] == domain):.2f}"
     for kind in KINDS:
         figures[f"spare_cells_{kind}"] = sum(1 for spare in present.values() if spare["kind"] == kind)
+    if rows is not None:
+        figures["spare_cells_used"] = len(in_use)
 
     # TIES
+    # The used spares stay members of their groups. A tie net may load a pin that the patch puts
+    # on it.
+    members = collections.defaultdict(list)
+    for name, spare in everyone.items():
+        members[spare["group"]].append(name)
     tie_nets = {}
-    for group, members in sorted(groups.items()):
+    for group, held in sorted(members.items()):
         for prefix, (pin, level) in TIE_PINS.items():
             net_name = f"{spare_plan.PREFIX}{group}_tie_{level}"
-            cells = [n for n in members if present[n]["master"].startswith(prefix)]
+            cells = [n for n in held if everyone[n]["master"].startswith(prefix)]
             if len(cells) != 1:
                 misses.append(f"group {group} has {len(cells)} {prefix} cells in the DEF")
                 continue
             tie_nets[net_name] = (group, level, cells[0], pin)
+            if (cells[0], pin) in moved:
+                if layout.members.get(net_name):
+                    misses.append(f"tie net {net_name} keeps {len(layout.members[net_name])} pins, "
+                                  f"but the patch moves its tie cell {cells[0]} off it")
+                continue
             net = layout.net_of.get(cells[0], {}).get(pin)
             if net != net_name:
                 misses.append(f"{cells[0]} output {pin} is on {plain(net) if net else 'no net'}, not {net_name}")
@@ -272,26 +325,29 @@ def check(args):
                 misses.append(f"tie net {net_name} reaches the port {pin}")
             elif layout.direction(inst, pin) == "OUTPUT":
                 misses.append(f"tie net {net_name} is driven by {plain(inst)} {pin} as well as {tie_cell}")
-            elif present.get(inst, {}).get("group") != group or pin == "CLK":
+            elif (plain(inst), pin) in moved and moved[plain(inst), pin].to_net == net_name:
+                continue
+            elif everyone.get(inst, {}).get("group") != group or pin == "CLK":
                 misses.append(f"tie net {net_name} loads {plain(inst)} {pin}, not a spare input of {group}")
 
     # SPARE INPUTS AND OUTPUTS
-    for name, spare in sorted(present.items()):
+    # A pin that the patch moves is checked against the patch below.
+    for name, spare in sorted(everyone.items()):
         master = spare["master"]
         if master not in directions:
             raise CheckError(f"no pin directions for {master} in the LEFs given")
         nets = layout.net_of.get(name, {})
         if not any(master.startswith(prefix) for prefix in TIE_PINS):
             for pin in layout.pins_of(master, "INPUT"):
-                if pin == "CLK":
+                if pin == "CLK" or (name, pin) in moved:
                     continue
-                expected = f"{spare_plan.PREFIX}{spare['group']}_tie_{'high' if pin in HIGH_PINS else 'low'}"
+                expected = tie_net(spare, pin)
                 if pin not in nets:
                     misses.append(f"{name} input {pin} is floating")
                 elif nets[pin] != expected:
                     misses.append(f"{name} input {pin} is on {plain(nets[pin])}, not {expected}")
             for pin in layout.pins_of(master, "OUTPUT"):
-                if pin not in nets:
+                if pin not in nets or (name, pin) in moved:
                     continue
                 others = [(i, p) for i, p in layout.members[nets[pin]] if (i, p) != (name, pin)]
                 if others:
@@ -301,19 +357,19 @@ def check(args):
 
     # SPARE CLOCKS
     roots = root_muxes(layout, misses)
-    for name, spare in sorted(present.items()):
-        if "CLK" in layout.pins_of(spare["master"], "INPUT"):
+    for name, spare in sorted(everyone.items()):
+        if "CLK" in layout.pins_of(spare["master"], "INPUT") and (name, "CLK") not in moved:
             reason = trace_clock(layout, name, spare["domain"], roots)
             if reason:
                 misses.append(f"{name} CLK {reason}")
 
     # NETLIST AGREEMENT
-    for name in sorted(present):
+    for name in sorted(everyone):
         if name not in netlist:
             continue
         def_nets = {pin: plain(net) for pin, net in layout.net_of.get(name, {}).items()}
         netlist_nets = {pin: net for pin, net in netlist[name][1].items()
-                        if directions[present[name]["master"]].get(pin) in ("INPUT", "OUTPUT")}
+                        if directions[everyone[name]["master"]].get(pin) in ("INPUT", "OUTPUT")}
         for pin in sorted(set(def_nets) | set(netlist_nets)):
             if def_nets.get(pin) != netlist_nets.get(pin):
                 misses.append(f"{name} pin {pin} is on {def_nets.get(pin) or 'no net'} in the DEF and on "
@@ -330,6 +386,54 @@ def check(args):
             inst, pin = sorted(extra)[0]
             misses.append(f"tie net {net_name} has {len(extra)} pins in the netlist that the DEF lacks "
                           f"(first {inst} {pin})")
+
+    # PATCH
+    # Every row's pin is on its new net in the DEF and the netlist and has left the old one. A used
+    # spare's pin starts on its tie net (an input) or open (an output); its CLK starts on a leaf.
+    if rows is not None:
+        instances = {plain(name): name for name in components}
+        nets_by_name = {plain(net): net for net in layout.members}
+        for row in rows:
+            where = f"patch line {row.line}"
+            inst = instances.get(row.instance)
+            if inst is None:
+                misses.append(f"{where}: {row.instance} is not in the DEF")
+                continue
+            master = components[inst]["master"]
+            direction = directions.get(master, {}).get(row.pin)
+            if direction is None:
+                misses.append(f"{where}: {row.instance} ({master}) has no pin {row.pin}")
+                continue
+            target = None if row.to_net == "-" else row.to_net
+            net = layout.net_of.get(inst, {}).get(row.pin)
+            if (plain(net) if net else None) != target:
+                misses.append(f"{where}: {row.instance} {row.pin} is on {plain(net) if net else 'no net'} "
+                              f"in the DEF, not {target or 'open'}")
+            cell = netlist.get(row.instance)
+            if cell is None:
+                misses.append(f"{where}: {row.instance} is not in the netlist")
+            elif cell[1].get(row.pin) != target:
+                misses.append(f"{where}: {row.instance} {row.pin} is on {cell[1].get(row.pin) or 'no net'} "
+                              f"in the netlist, not {target or 'open'}")
+            old = nets_by_name.get(row.from_net)
+            if old and (inst, row.pin) in layout.members[old]:
+                misses.append(f"{where}: {row.instance} {row.pin} is still on {row.from_net} in the DEF")
+            if target is None and direction == "INPUT":
+                misses.append(f"{where}: input {row.pin} of {row.instance} is left floating")
+            spare = in_use.get(row.instance)
+            if spare and row.pin != "CLK":
+                tie = next((level for prefix, (_, level) in TIE_PINS.items() if master.startswith(prefix)), None)
+                if tie:
+                    start = f"{spare_plan.PREFIX}{spare['group']}_tie_{tie}"
+                else:
+                    start = "-" if direction == "OUTPUT" else tie_net(spare, row.pin)
+                if row.from_net != start:
+                    misses.append(f"{where}: {row.instance} {row.pin} starts on {start}, not {row.from_net}")
+        for net in sorted({row.to_net for row in rows} - {"-"}):
+            if net in nets_by_name:
+                drivers = layout.drivers(nets_by_name[net])
+                if len(drivers) != 1:
+                    misses.append(f"net {net} of the patch has {len(drivers)} drivers in the DEF")
 
     # DISTANCE RULE
     # Every cell is measured from its centre to the centre of the bounding box of a group's cells.
@@ -348,11 +452,11 @@ def check(args):
     names = sorted(cells)
     points = numpy.array([(cells[n]["x"], cells[n]["y"]) for n in names])
     centres = {}
-    for group, members in groups.items():
+    for group, held in members.items():
         boxes = []
-        for name in members:
+        for name in held:
             x, y = components[name]["at"]
-            width, height = sizes[present[name]["master"]]
+            width, height = sizes[everyone[name]["master"]]
             boxes.append((x / units, y / units, x / units + width, y / units + height))
         boxes = numpy.array(boxes)
         centres[group] = ((boxes[:, 0].min() + boxes[:, 2].max()) / 2, (boxes[:, 1].min() + boxes[:, 3].max()) / 2)
@@ -364,25 +468,55 @@ def check(args):
             best = numpy.minimum(best, numpy.abs(selection - centre).sum(axis=1))
         return best
 
-    # Kinds held by the same groups are measured once.
-    kinds_by_holders = collections.defaultdict(list)
-    for kind in KINDS:
-        holders = tuple(sorted({present[n]["group"] for n in present if present[n]["kind"] == kind}))
-        if holders:
-            kinds_by_holders[holders].append(kind)
-        else:
-            misses.append(f"no group holds a {kind} spare")
     beyond = numpy.zeros(len(names), dtype=bool)
     farthest = 0.0
-    for holders, kinds in kinds_by_holders.items():
-        reach = nearest(points, holders)
-        far = reach > args.rule_um
-        beyond |= far
-        farthest = max(farthest, float(reach.max()))
-        if far.any():
-            worst = int(numpy.argmax(reach))
-            misses.append(f"{int(far.sum())} cells lie beyond {args.rule_um:g} um of a group with a spare of kind "
-                          f"{' '.join(kinds)} (farthest {plain(names[worst])} at {reach[worst]:.2f} um)")
+    if rows is None:
+        # Kinds held by the same groups are measured once.
+        kinds_by_holders = collections.defaultdict(list)
+        for kind in KINDS:
+            holders = tuple(sorted({present[n]["group"] for n in present if present[n]["kind"] == kind}))
+            if holders:
+                kinds_by_holders[holders].append(kind)
+            else:
+                misses.append(f"no group holds a {kind} spare")
+        for holders, kinds in kinds_by_holders.items():
+            reach = nearest(points, holders)
+            far = reach > args.rule_um
+            beyond |= far
+            farthest = max(farthest, float(reach.max()))
+            if far.any():
+                worst = int(numpy.argmax(reach))
+                misses.append(f"{int(far.sum())} cells lie beyond {args.rule_um:g} um of a group with a spare of kind "
+                              f"{' '.join(kinds)} (farthest {plain(names[worst])} at {reach[worst]:.2f} um)")
+    else:
+        # After a patch the rule is measured for each kind over the unused spares. A kind that the
+        # patch uses may fall short of the rule, which is spare depletion and reported only.
+        used_kinds = {spare_plan.family(spare["kind"]) for spare in in_use.values()}
+        reaches = {}
+        for kind in dict.fromkeys(spare_plan.family(k) for k in KINDS):
+            holders = tuple(sorted({s["group"] for s in present.values() if spare_plan.family(s["kind"]) == kind}))
+            if not holders:
+                if kind in used_kinds:
+                    print(f"depletion: no unused {kind} spare is left")
+                else:
+                    misses.append(f"no group holds a {kind} spare")
+                continue
+            if holders not in reaches:
+                reaches[holders] = nearest(points, holders)
+            reach = reaches[holders]
+            far = reach > args.rule_um
+            beyond |= far
+            farthest = max(farthest, float(reach.max()))
+            figures[f"spare_rule_{kind}_farthest_um"] = f"{reach.max():.2f}"
+            figures[f"spare_rule_{kind}_cells_beyond"] = int(far.sum())
+            if far.any():
+                worst = int(numpy.argmax(reach))
+                finding = (f"{int(far.sum())} cells lie beyond {args.rule_um:g} um of an unused {kind} spare "
+                           f"(farthest {plain(names[worst])} at {reach[worst]:.2f} um)")
+                if kind in used_kinds:
+                    print(f"depletion: {finding}")
+                else:
+                    misses.append(finding)
     figures["spare_rule_farthest_um"] = f"{farthest:.2f}"
     figures["spare_rule_cells_beyond"] = int(beyond.sum())
 
@@ -464,11 +598,21 @@ def edit_instance(text, inst, change):
     return statement.sub(lambda m: change(m.group(1), m.group(2), m.group(3)), text, count=1)
 
 
-def pick_victims(args, inventory):
+VICTIMS = ("nor2", "nand2", "inv_0", "xor2", "sdff")
+
+
+def pick_victims(args, inventory, used):
+    """The damages fall on the middle group, or the nearest one to it whose victims are all unused."""
     design = parse_def(args.def_file)
     layout = Connectivity(design, read_lefs(args.lef)[2])
     groups = sorted({spare["group"] for spare in inventory.values()})
-    group = groups[len(groups) // 2]
+    middle = len(groups) // 2
+    whole = [group for index, group in sorted(enumerate(groups), key=lambda item: (abs(item[0] - middle), item[0]))
+             if all(f"{spare_plan.PREFIX}{group}_{kind}" in inventory and f"{spare_plan.PREFIX}{group}_{kind}" not in used
+                    for kind in VICTIMS)]
+    if not whole:
+        raise CheckError("self-test: no group holds every unused spare that the damages need")
+    group = whole[0]
     target = None
     for net, connections in design["nets"]:
         if not re.fullmatch(r"[A-Za-z_]\w*", net) or net.startswith(spare_plan.PREFIX):
@@ -490,9 +634,64 @@ def pick_victims(args, inventory):
     return group, target, gates[0], (flop, layout.net_of.get(flop, {}).get("CLK")), site, design["components"]
 
 
+def patch_cases(args, def_text, netlist_text):
+    """Damages of a patched layout: a used spare's input back on its tie net, and a patch row whose
+    new net is another one."""
+    rows = spare_plan.read_patch(args.patch)
+    patch_text = Path(args.patch).read_text()
+    directions = read_lefs(args.lef)[2]
+    cases = []
+
+    back = None
+    for row in rows:
+        match = SPARE_NAME.match(row.instance)
+        if not match or match.group(3) not in KINDS or row.to_net == "-" or row.pin == "CLK":
+            continue
+        spare = {"group": match.group(1)}
+        if (directions.get(MASTERS[match.group(3)], {}).get(row.pin) == "INPUT"
+                and row.from_net == tie_net(spare, row.pin)):
+            back = row
+            break
+    if back is None:
+        cases.append(("a used spare's input back on its tie net", def_text, netlist_text, None, []))
+    else:
+        inst, pin, tie = back.instance, back.pin, back.from_net
+
+        def retie(part):
+            part = re.sub(rf"\( {re.escape(inst)} {pin} \) ?", "", part, count=1)
+            return re.sub(rf"^(\s*- {re.escape(tie)} )", lambda m: f"{m.group(1)}( {inst} {pin} ) ", part,
+                          count=1, flags=re.M)
+        cases.append((
+            f"{pin} of {inst} back on {tie}",
+            edit_section(def_text, "NETS", retie),
+            edit_instance(netlist_text, inst,
+                          lambda head, body, tail: head + re.sub(rf"\.{pin}\([^()]*\)", f".{pin}({tie})", body,
+                                                                 count=1) + tail),
+            None,
+            [rf"^patch line {back.line}: {re.escape(inst)} {pin} is on {re.escape(tie)} in the DEF, "
+             rf"not {re.escape(back.to_net)}$"]))
+
+    row = next((r for r in rows if r.to_net != "-"), None)
+    if row is None:
+        cases.append(("a patch row with a wrong new net", def_text, netlist_text, None, []))
+    else:
+        others = [r.fields[3] for r in rows
+                  if r.to_net not in ("-", row.to_net, row.from_net)]
+        wrong = others[0] if others else f"{row.fields[3]}_wrong"
+        lines = patch_text.splitlines(keepends=True)
+        lines[row.line - 1] = ",".join(row.fields[:3] + [wrong, row.fields[4]]) + "\n"
+        cases.append((
+            f"patch line {row.line} with the new net {plain(wrong)} in place of {row.to_net}",
+            def_text, netlist_text, "".join(lines),
+            [rf"^patch line {row.line}: {re.escape(row.instance)} {row.pin} is on \S+ in the DEF, "
+             rf"not {re.escape(plain(wrong))}$"]))
+    return cases
+
+
 def self_test(args):
     inventory = read_inventory(args.inventory)
-    group, target, gated, (clocked, clock), site, components = pick_victims(args, inventory)
+    used = set(spare_plan.used_spares(spare_plan.read_patch(args.patch))) if args.patch else set()
+    group, target, gated, (clocked, clock), site, components = pick_victims(args, inventory, used)
     def_text = Path(args.def_file).read_text()
     netlist_text = Path(args.netlist).read_text()
     work = Path(args.work)
@@ -514,21 +713,25 @@ def self_test(args):
         (f"{deleted} deleted",
          delete_component(def_text, deleted),
          edit_instance(netlist_text, deleted, lambda head, body, tail: ""),
+         None,
          [rf"^{deleted} of the inventory is not in the DEF$", rf"^{deleted} of the inventory is not in the netlist$"]),
         (f"input A of {floating} left floating",
          edit_section(def_text, "NETS", lambda part: re.sub(rf"\( {re.escape(floating)} A \) ?", "", part, count=1)),
          edit_instance(netlist_text, floating,
                        lambda head, body, tail: head + body.replace(f".A({low})", ".A()", 1) + tail),
+         None,
          [rf"^{floating} input A is floating$"]),
         (f"output Y of {driving} on {target}",
          edit_section(def_text, "NETS", lambda part: re.sub(rf"^(\s*- {re.escape(target)} )",
                                                             lambda m: f"{m.group(1)}( {driving} Y ) ", part,
                                                             count=1, flags=re.M)),
          edit_instance(netlist_text, driving, lambda head, body, tail: f"{head}{body},\n    .Y({target}){tail}"),
+         None,
          [rf"^{driving} output Y drives \d+ other pins on {re.escape(target)} "]),
         (f"{moved} moved {shift} database units east",
          edit_section(def_text, "COMPONENTS", move),
          netlist_text,
+         None,
          [rf"^{moved} is at \({x + shift}, {y}\) "]),
         (f"CLK of {clocked} behind the clock gate output {gated}",
          edit_section(def_text, "NETS", lambda part: re.sub(
@@ -536,8 +739,11 @@ def self_test(args):
              re.sub(rf"\( {re.escape(clocked)} CLK \) ?", "", part, count=1), count=1, flags=re.M)),
          edit_instance(netlist_text, clocked,
                        lambda head, body, tail: head + body.replace(f".CLK({clock})", f".CLK({gated})", 1) + tail),
+         None,
          [rf"^{clocked} CLK is behind the clock gate "]),
     ]
+    if args.patch:
+        cases += patch_cases(args, def_text, netlist_text)
 
     failed = 0
     good, _ = run(args)
@@ -546,8 +752,8 @@ def self_test(args):
         failed += 1
     else:
         print("self-test: the undamaged input passes")
-    for number, (label, bad_def, bad_netlist, expected) in enumerate(cases, 1):
-        if bad_def == def_text and bad_netlist == netlist_text:
+    for number, (label, bad_def, bad_netlist, bad_patch, expected) in enumerate(cases, 1):
+        if bad_def == def_text and bad_netlist == netlist_text and bad_patch is None:
             print(f"self-test: could not make the case '{label}'")
             failed += 1
             continue
@@ -558,6 +764,9 @@ def self_test(args):
             if bad_netlist != netlist_text:
                 case_args.netlist = str(Path(folder) / "fde_engine.v")
                 Path(case_args.netlist).write_text(bad_netlist)
+            if bad_patch is not None:
+                case_args.patch = str(Path(folder) / "patch.csv")
+                Path(case_args.patch).write_text(bad_patch)
             found, _ = run(case_args)
         hits = [next((f for f in found if re.search(pattern, f)), None) for pattern in expected]
         if found and all(hits):
@@ -579,13 +788,14 @@ def main():
     parser.add_argument("--inventory", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--rule-um", type=float, default=17.0, help="distance rule, Manhattan")
+    parser.add_argument("--patch", help="metal-only patch whose used spares have left the inventory")
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("--work", default="spares-self-test", help="folder for the damaged copies")
     args = parser.parse_args()
     if args.self_test:
         try:
             return self_test(args)
-        except (CheckError, OSError) as error:
+        except (CheckError, OSError, ValueError) as error:
             print(f"MISS self-test could not run: {error}")
             print("FAIL spares self-test")
             return 1
