@@ -571,6 +571,25 @@ spares:
 	cat $(OWN_BUILD)/spares_self_test.log; \
 	exit $$failed
 
+# MASK REPORT
+# Shapes that MASK_GDS adds and removes against MASK_BASE_GDS on every layer, flattened from the
+# top cell of each, and the masks to be cut. The self-test damages copies of the base GDS.
+MASK_DIR = $(B)/masks
+MASK_JOBS ?= 4
+MASK_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+MASK_LAYER_MAP = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+MASK_REPORT = $(MASK_PYTHON) scripts/mask_report.py --base $(MASK_BASE_GDS) --layer-map $(MASK_LAYER_MAP) \
+  --jobs $(MASK_JOBS)
+.PHONY: mask-report
+mask-report:
+	@test -n "$(MASK_BASE_GDS)" -a -n "$(MASK_GDS)" || { echo "mask-report: MASK_BASE_GDS and MASK_GDS must both be given"; exit 1; }
+	@mkdir -p $(MASK_DIR); failed=0; \
+	$(MASK_REPORT) --new $(MASK_GDS) > $(MASK_DIR)/report.txt 2>&1 || failed=1; \
+	cat $(MASK_DIR)/report.txt; \
+	$(MASK_REPORT) --self-test --work $(MASK_DIR)/self-test > $(MASK_DIR)/self_test.log 2>&1 || failed=1; \
+	cat $(MASK_DIR)/self_test.log; \
+	exit $$failed
+
 # BREAKDOWN
 # Power and standard-cell area of the signed-off layout by class, and the hold buffers by the
 # path that they sit on, from the sign-off's power results of the same build. The classes must
