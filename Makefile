@@ -87,6 +87,15 @@ spare-plan: $(B)/floorplan/fde_engine.odb
 	  --source "$(SPARE_SOURCE)" --out flow/spares.csv.new
 	mv flow/spares.csv.new flow/spares.csv
 
+# A metal-only release plans nothing: the spares that its patch uses leave the kept inventory,
+# e.g. make spare-used SPARE_USED=flow/patch-1.3.1.csv.
+.PHONY: spare-used
+spare-used:
+	@test -n "$(SPARE_USED)" || { echo "spare-used: SPARE_USED, the patch, is not given"; exit 1; }
+	$(PYTHON) scripts/spare_plan.py --keep $(or $(SPARE_KEEP),flow/spares.csv) --used $(SPARE_USED) \
+	  --out flow/spares.csv.new
+	mv flow/spares.csv.new flow/spares.csv
+
 # PLACEMENT
 # Global placement, scan stitching, timing repair and legal placement; the report times the
 # placed design at the slow corner and estimates congestion from global routes.
@@ -609,9 +618,13 @@ capture-self-test:
 # SPARE CELLS ON THE SIGNED-OFF LAYOUT
 # Every spare of the inventory in the signed-off DEF and netlist: its place, its ties, its open
 # outputs, the flops' clocks and the distance rule as measured on the layout. The self-test damages
-# copies of both, on which the check must fail for the reason of each damage.
+# copies of both, on which the check must fail for the reason of each damage. Where the metal-only
+# patch SPARE_PATCH exists, its rows are checked too, and a kind that it uses may fall short of
+# the rule, which is reported as depletion.
+SPARE_PATCH ?= $(PATCH)
 SPARES_CHECK = $(PYTHON) scripts/check_spares.py --def $(LAYOUT_DIR)/fde_engine.def --netlist $(LAYOUT_DIR)/fde_engine.v \
-  --inventory flow/spares.csv --lef $(CELL_LEFS) $(MACRO_LEFS) --rule-um $(SPARE_RULE_UM)
+  --inventory flow/spares.csv --lef $(CELL_LEFS) $(MACRO_LEFS) --rule-um $(SPARE_RULE_UM) \
+  $(if $(wildcard $(SPARE_PATCH)),--patch $(SPARE_PATCH))
 .PHONY: spares
 spares:
 	@mkdir -p $(OWN_BUILD); failed=0; \
@@ -619,6 +632,27 @@ spares:
 	cat $(OWN_BUILD)/spares.log; \
 	$(SPARES_CHECK) --self-test --work $(OWN_BUILD) > $(OWN_BUILD)/spares_self_test.log 2>&1 || failed=1; \
 	cat $(OWN_BUILD)/spares_self_test.log; \
+	exit $$failed
+
+# MASK REPORT
+# Shapes that MASK_GDS adds and removes against MASK_BASE_GDS on every layer, flattened from the
+# top cell of each, and the masks to be cut. The self-test damages copies of the base GDS.
+MASK_DIR = $(B)/masks
+MASK_JOBS ?= 4
+MASK_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+MASK_LAYER_MAP = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+MASK_BASE_GDS ?= $(BASE_B)/eco/fde_engine.gds
+MASK_GDS ?= $(LAYOUT_DIR)/fde_engine.gds
+MASK_REPORT = $(MASK_PYTHON) scripts/mask_report.py --base $(MASK_BASE_GDS) --layer-map $(MASK_LAYER_MAP) \
+  --jobs $(MASK_JOBS)
+.PHONY: mask-report
+mask-report:
+	@test -n "$(MASK_BASE_GDS)" -a -n "$(MASK_GDS)" || { echo "mask-report: MASK_BASE_GDS and MASK_GDS must both be given"; exit 1; }
+	@mkdir -p $(MASK_DIR); failed=0; \
+	$(MASK_REPORT) --new $(MASK_GDS) > $(MASK_DIR)/report.txt 2>&1 || failed=1; \
+	cat $(MASK_DIR)/report.txt; \
+	$(MASK_REPORT) --self-test --work $(MASK_DIR)/self-test > $(MASK_DIR)/self_test.log 2>&1 || failed=1; \
+	cat $(MASK_DIR)/self_test.log; \
 	exit $$failed
 
 # BREAKDOWN
