@@ -106,6 +106,9 @@ def compare_layer(key):
     after, after_texts = flat_shapes(new, new_top, key)
     added, removed = after.not_in(before), before.not_in(after)
     area = base.dbu * base.dbu
+    # The mask is the union of a layer's polygons: a new shape inside old metal, such as a via's
+    # enclosure on a pin, changes the shape list but not the mask.
+    drawn = before.merged() ^ after.merged()
     texts_added = sum((after_texts - before_texts).values())
     texts_removed = sum((before_texts - after_texts).values())
     return {
@@ -116,6 +119,9 @@ def compare_layer(key):
         "removed": removed.count() + texts_removed,
         "added_um2": added.area() * area,
         "removed_um2": removed.area() * area,
+        "drawn_um2": drawn.area() * area,
+        "drawn_polygons": drawn.count(),
+        "texts_moved": texts_added + texts_removed,
         # not_in compares distinct shapes, so a repeated shape shows as a count that does not balance
         "balanced": before.count() - removed.count() == after.count() - added.count(),
     }
@@ -152,24 +158,34 @@ def report(base_path, new_path, names, results, out):
     width = max([len(names.get(r["key"], "-")) for r in results] + [5])
     lines = [f"Base  {base_path}", f"New   {new_path}",
              "Shapes of each layer flattened from the top cell: polygons, boxes and paths compared as polygons,",
-             "and texts; the areas are the sums of the added and removed polygons' own areas.", "",
+             "and texts; the areas are the sums of the added and removed polygons' own areas. The mask column is",
+             "the area where the union of the layer's polygons differs (XOR of the merged layers); a layer is a",
+             "mask to be cut where that area is not zero.", "",
              f"{'Layer':<{width}}  {'GDS':>7}  {'Base':>10}  {'New':>10}  {'Added':>9}  {'Removed':>9}  "
-             f"{'Added um2':>10}  {'Removed um2':>11}  Status"]
+             f"{'Added um2':>10}  {'Removed um2':>11}  {'Mask um2':>9}  Status"]
     changed = []
+    shuffled = []
     for result in results:
         key = result["key"]
         name = names.get(key, "-")
         moved = result["added"] or result["removed"]
-        status = "changed" if moved else "unchanged"
+        if result["drawn_um2"] > 0:
+            status = "changed"
+            changed.append(f"{name} ({key[0]}/{key[1]})")
+        elif moved:
+            status = "shapes changed, mask unchanged"
+            shuffled.append(f"{name} ({key[0]}/{key[1]})")
+        else:
+            status = "unchanged"
         if not result["balanced"]:
             status += " (repeated shapes, counts are of distinct shapes)"
-        if moved:
-            changed.append(f"{name} ({key[0]}/{key[1]})")
         lines.append(f"{name:<{width}}  {f'{key[0]}/{key[1]}':>7}  {result['base']:>10}  {result['new']:>10}  "
                      f"{result['added']:>9}  {result['removed']:>9}  {result['added_um2']:>10.3f}  "
-                     f"{result['removed_um2']:>11.3f}  {status}")
-    lines += ["", f"{len(changed)} of {len(results)} layers changed, {len(results) - len(changed)} unchanged.",
-              f"Masks to be cut: {', '.join(changed) if changed else 'none'}"]
+                     f"{result['removed_um2']:>11.3f}  {result['drawn_um2']:>9.3f}  {status}")
+    lines += ["", f"{len(changed)} of {len(results)} layers changed, {len(shuffled)} with other shapes but the same "
+              f"mask, {len(results) - len(changed) - len(shuffled)} unchanged.",
+              f"Masks to be cut: {', '.join(changed) if changed else 'none'}",
+              f"Same mask, other shapes: {', '.join(shuffled) if shuffled else 'none'}"]
     text = "\n".join(lines) + "\n"
     print(text, end="")
     if out:
@@ -255,18 +271,28 @@ def self_test(args):
     cut = next(iter(top.shapes(cut_index).each(db.Shapes.SBoxes | db.Shapes.SPolygons | db.Shapes.SPaths)))
     top.shapes(cut_index).erase(cut)
     top.shapes(layout.layer(*grown_key)).insert(db.DBox(-20, -20, -19, -19))
+    # A box drawn inside a box of a third layer changes that layer's shapes but not its mask.
+    inner_key, inner_box = next((key, shape.box) for _, key, index in reversed(own)
+                                if key not in (cut_key, grown_key) and key in names
+                                for shape in top.shapes(index).each(db.Shapes.SBoxes)
+                                if shape.box.width() > 4 and shape.box.height() > 4)
+    top.shapes(layout.layer(*inner_key)).insert(inner_box.enlarged(-1, -1))
     edited = work / "edited.gds"
     layout.write(str(edited))
     del layout, top
     _, results = compare(args.base, edited, args.layer_map, jobs=args.jobs)
     moved = {r["key"]: (r["added"], r["removed"]) for r in results if r["added"] or r["removed"]}
+    drawn = {r["key"]: round(r["drawn_um2"], 6) for r in results}
     cases += 1
-    want = {grown_key: (1, 0), cut_key: (0, 1)}
-    label = f"one box added on {names[grown_key]}, one shape removed from {names.get(cut_key, cut_key)}"
-    if moved == want:
-        print(f"self-test: '{label}' gives exactly those two changes")
+    want = {grown_key: (1, 0), cut_key: (0, 1), inner_key: (1, 0)}
+    label = (f"one box added on {names[grown_key]}, one shape removed from {names.get(cut_key, cut_key)}, "
+             f"one box drawn inside another on {names[inner_key]}")
+    if moved == want and drawn[grown_key] == 1.0 and drawn[inner_key] == 0:
+        print(f"self-test: '{label}' gives exactly those three changes, a 1 um2 mask change on "
+              f"{names[grown_key]} and none on {names[inner_key]}")
     else:
-        print(f"self-test: '{label}' gives {moved}, not {want}")
+        print(f"self-test: '{label}' gives {moved} with mask changes {drawn.get(grown_key)} and "
+              f"{drawn.get(inner_key)} um2, not {want} with 1 and 0")
         failed += 1
 
     for path in (truncated, copy, edited):
