@@ -308,3 +308,84 @@ fix asks; the others are covered by the checks named below.
        counted at the registers and macro pins behind it, in the own checks and
        in the Liberty view check alike.
      - Own checks; Liberty view check.
+
+Fourth review
+-------------
+
+The change of release 1.3.1, the keep bit of a status packet in header bit [75],
+was read in the interface against the RTL of the configuration unit and the
+header's path through the input buffer, working fifteen cases through the RTL
+cycle by cycle. Twelve of them matched the interface (each flag under a keeping
+packet, a clearing packet behind a keeping one, events at S + 163 and S + 164, a
+bad packet one to five slots behind a keeping packet, adjacent packets of either
+keep, bit [75] on the other packet types, bits [74:72], the packet count, the
+message words and their timing, a message that an output reset drops before its
+cut, the field's value in block slots and its reset value), and each of them
+that shows at the ports is exercised by the flag bench of the configuration unit
+(``cfg_flags_tb``), the generated case ``keep`` or the bench runs ``malformed``
+and ``linkup``. The other three are below: a rule that holds only in part, and
+two cases that no test sends. None of them asks for a change to the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - KR-1
+     - A status packet with keep low clears the flags at S + 164 while its
+       token's output enable is set, and a flush of the output FIFO's core half
+       clears that bit only from the cycle after the flush first shows. With
+       the first flush cycle at S + 164 or S + 165, the words go to the FIFO
+       while it is in reset and are not taken, yet the flags are cleared. With
+       the first flush at S + 166 or later, what was written is lost with the
+       FIFO's contents unless it left the port before ``fec_rst_n`` fell. The
+       interface says that a status packet whose message is dropped by an
+       output reset clears nothing. Release 1.3 did the same, and a keeping
+       packet is not affected. A simulation of the configuration unit alone
+       (not kept) reported the FIFO-error flag in the next message with the
+       first flush at S + 163, and cleared it with the first flush at S + 164
+       to S + 167.
+     - medium (text only)
+     - The interface gives the cut. A status packet clears nothing when the
+       core half of the output FIFO first flushes in cycle S + 163 or earlier,
+       because its message is then never written. With keep low and a flush
+       from S + 164 on, the flags are cleared and the message can still be
+       lost in whole or in part. The RTL needs no change.
+     - Not covered. The flag bench's dropped scenes flush at S + 74 and the
+       ``linkup`` run 50 ns after the packet's last beat, both before the cut,
+       and the top-level scoreboard takes every flag as open after a lost
+       clearing message. A flag-bench scene with the first flush at S + 163,
+       S + 164, S + 165 and S + 166 of a clearing packet, checked by the next
+       message against the stated cut, would cover it.
+   * - KR-2
+     - A keeping packet cancelled by an input reset (first flush cycle no
+       later than S + 2). The RTL gives it no message, no count and no clear,
+       as it does a clearing packet, because the message and the clear both
+       need the token's cancel bit low. This matches the interface, but no test
+       sends such a packet. The flag bench has no input flush, the smoke bench
+       sends only blocks across its resets, and the runs ``resets_fe``,
+       ``resets_core`` and ``random_start`` build every status packet with
+       keep low, where bit [75] was random before this change.
+     - low
+     - None to the interface or the RTL.
+     - Not covered. A random keep bit in the status packets of the run
+       ``resets_fe`` (the scoreboard already clears only for keep low), or a
+       flag-bench scene that flushes a keeping packet from S + 2 and from
+       S + 3 and checks the count and flags of the next message, would cover
+       it.
+   * - KR-3
+     - A core reset while a keeping packet is between admission and its
+       message. The synchronous core reset clears the whole token array, keep
+       bits included, and the flags, so the packet returns no message and its
+       keep bit does not outlive the reset, as the interface gives for a core
+       reset. No test sends a keeping packet across a core reset. The runs
+       ``resets_core`` and ``random_start`` use keep low only, and the flag
+       bench resets only at its start.
+     - low
+     - None to the interface or the RTL.
+     - Not covered. A random keep bit in the status packets of the runs
+       ``resets_core`` and ``random_start`` would cover it.
