@@ -187,9 +187,16 @@ cycle S + 163 or earlier. Only a status packet with keep (header bit [75]) low
 clears the flags: it clears the events that its message reported and keeps
 those from S + 164 on, so an event in cycle S + 164 is reported by the next
 message. A status packet with keep high returns the same message as one with
-keep low and leaves every flag as it is. A status packet whose message is
-dropped by an output reset clears nothing. Each event falls in one core cycle, given below from the start S
-of the slot of its unit.
+keep low and leaves every flag as it is.
+
+An output reset meets a status packet at the same cut. If the core half of the
+output FIFO first flushes in cycle S + 163 or earlier, the message is never
+written and the packet clears nothing. If it first flushes in cycle S + 164 or
+later, a status packet with keep low has already cleared the flags, even where
+the flush then loses its message.
+
+Each event falls in one core cycle, given below from the start S of the slot of
+its unit.
 
 .. list-table::
    :header-rows: 1
@@ -334,7 +341,9 @@ fec_rst_n      Flushes the output FIFO and the credit count: the fec half at
                after ``fec_rst_n`` falls. Every unit admitted before the core
                half flushes writes nothing more to the output, but its blocks
                still update the taps with their step code and can set the
-               saturation flag, and its packets still apply. Units behind them
+               saturation flag, and its configuration packets still apply.
+               Whether its status packets clear the flags is given under
+               Status message. Units behind them
                wait in the input FIFO until the core half leaves reset. Taps,
                phase, mask, step code and flags are kept.
 =============  ====================================================================
@@ -476,9 +485,11 @@ holds two units.
        nothing until it leaves reset, with room 32.
    * - Unit against ``fec_rst_n``
      - A unit admitted before the core half flushes writes nothing more to the
-       output. A unit that is whole in the input FIFO while the core half is in
-       reset waits, and is admitted and comes out once the core half leaves
-       reset.
+       output. A status packet with keep low caught this way still clears the
+       flags unless the flush comes before its message is formed (section
+       Status message). A unit that is whole in the input FIFO while the core
+       half is in reset waits, and is admitted and comes out once the core half
+       leaves reset.
    * - ``fe_rst_n`` against a unit being read
      - Let F be the first cycle in which the core half of the input FIFO is
        flushed, and S the start of the unit's slot. An admitted unit is
