@@ -72,6 +72,7 @@ module cfg_flags_tb;
   logic [1:0] event_at [int];
   bit         flush_at [int];
   logic [3:0] expected [int];
+  bit         lost [int];             // written by the unit into an output FIFO in reset, not judged
   string      scene_of [int];
   logic [31:0] received [int];
   int         last_slot = 0;
@@ -171,6 +172,21 @@ module cfg_flags_tb;
     expect_flags(base + 6, 1'b0, 1'b0, 1'b0);
   endfunction
 
+  // The output flush first shows in cycle S + offset of the packet at base + 1. From S + 164 on
+  // the unit still writes the message, which the FIFO in reset loses, so only the next message is
+  // judged. The packet at base + 7 is the first one admitted after the flush.
+  function automatic void flush_at_cut(input int base, input bit keep, input int offset);
+    scene = $sformatf("%s packet, output flush from S + %0d", keep ? "keeping" : "clearing", offset);
+    flag_event(base, 50, FIFO);
+    status(base + 1, keep);
+    output_flush(base + 1, offset, 3);
+    if (offset >= OFS_STATUS) lost[base + 1] = 1'b1;
+    status(base + 7, 1'b0);
+    status(base + 8, 1'b0);
+    expect_flags(base + 7, 1'b0, keep || offset < OFS_STATUS, 1'b0);
+    expect_flags(base + 8, 1'b0, 1'b0, 1'b0);
+  endfunction
+
   // bits [74:72] with either value of the keep bit
   function automatic void reserved_bits(input int base);
     scene = "status packets with header bits [74:72] set";
@@ -214,6 +230,12 @@ module cfg_flags_tb;
     dropped(base, 1'b0);
     base += 13;
     reserved_bits(base);
+    base += 10;
+    for (int keep = 0; keep <= 1; keep++)
+      for (int offset = OFS_STATUS - 1; offset <= OFS_STATUS + 2; offset++) begin
+        flush_at_cut(base, keep, offset);
+        base += 14;
+      end
   end
 
   // DRIVER AND MONITOR
@@ -274,6 +296,7 @@ module cfg_flags_tb;
   // CHECKS
   task automatic judge();
     foreach (header[s]) begin
+      if (lost.exists(s)) continue;
       if (!expected.exists(s)) begin
         if (received.exists(s)) fail($sformatf("slot %0d (%s): message %h from a dropped packet", s, scene_of[s],
                                                received[s]));

@@ -110,8 +110,9 @@ run_mutation engine_smoke_tb upd_ofs +verilator+seed+1 +upd_ofs=250
 
 # CONFIGURATION UNIT FLAGS
 # The flag bench runs in the simulator of tools/tools.mk. It must pass on the unit as it stands and
-# fail on two copies whose status_clear lacks a term: the keep bit (the unit of release 1.3) and
-# the output enable as well.
+# fail on three copies of status_clear: without the keep bit (the unit of release 1.3), without the
+# output enable as well, and with the output enable of the next cycle, under which an output flush
+# first seen in S + 164 still keeps the flags.
 run_cfg() {
   local label=$1
   local unit=$2
@@ -141,7 +142,9 @@ done
 sed 's/ & ~tok\[5\]\.phalf;$/;/' "$rtl/fde_cfg.sv" > "$build/fde_cfg.no_keep.sv"
 sed 's/ & tok\[5\]\.out_en & (tok\[5\]\.ptype == PKT_STATUS) & ~tok\[5\]\.phalf;$/ \& (tok[5].ptype == PKT_STATUS);/' \
   "$rtl/fde_cfg.sv" > "$build/fde_cfg.no_out_en.sv"
-for m in no_keep no_out_en; do
+sed 's/ & tok\[5\]\.out_en & (tok\[5\]\.ptype/ \& tok_now[5].out_en \& (tok[5].ptype/' \
+  "$rtl/fde_cfg.sv" > "$build/fde_cfg.late_out_en.sv"
+for m in no_keep no_out_en late_out_en; do
   if cmp -s "$rtl/fde_cfg.sv" "$build/fde_cfg.$m.sv"; then
     miss "cfg_flags_tb mutation $m: status_clear not found in the unit"
   elif [ "$(run_cfg "mutate.$m" "$build/fde_cfg.$m.sv" 1)" = fail ]; then
