@@ -1942,13 +1942,31 @@ module fde_tb;
   // background traffic for the reset runs: blocks, and single status packets between them
   bit traffic_on;
   int traffic_packets = 1;
+  bit random_keep;                     // random bit 75 in the status packets of the traffic
+
+  function automatic unit_c traffic_status();
+    bit keep = 0;
+    if (random_keep) keep = urange(0, 1);
+    return stim::mk_status(keep);
+  endfunction
+
+  // keeping status packets that a reset took before their message
+  function automatic void count_lost_keeping();
+    int sent = 0, lost = 0;
+    foreach (stream[i])
+      if (stream[i].pkt && stream[i].ptype == 4'd4 && stream[i].data[0][75]) begin
+        sent++;
+        lost += !stream[i].matched;
+      end
+    note($sformatf("%s: %0d keeping status packets accepted, %0d of them lost to a reset", test_name, sent, lost));
+  endfunction
 
   initial begin : traffic
     forever begin
       wait (traffic_on);
       while (traffic_on) begin
         if (feed.size() < 48) begin
-          if (traffic_packets && urange(0, 5) == 0) send(stim::mk_status());
+          if (traffic_packets && urange(0, 5) == 0) send(traffic_status());
           send(stim::mk_block());
         end
         #(10.0);
@@ -1968,7 +1986,7 @@ module fde_tb;
     send(stim::mk_taps(urange(0, 3), 90000));
     send(stim::mk_taps(urange(0, 3), 90000));
     send(stim::mk_settings(adapt ? urange(10, 15) : 0, stim::rmask(5)));
-    st = stim::mk_status();
+    st = traffic_status();
     send(st);
     wait_unit(st, 3000.0);
   endtask
@@ -1987,6 +2005,7 @@ module fde_tb;
   task automatic test_resets_fe();
     watchdog_ns = 50000.0;
     tight = 1;
+    random_keep = 1;
     start_run();
     load_config(0);
     traffic_on = 1;
@@ -2029,17 +2048,22 @@ module fde_tb;
 
     // cancel boundary: a block is cancelled when the flush starts at S + 34 or earlier, a packet
     // other than taps or phase at S + 2 or earlier; the unit is seen whole in a chosen cycle, so S
-    // is known. The packets differ in type, so that the scoreboard cannot take one for another.
+    // is known. A packet that comes out is never next to one of its own type that is cancelled,
+    // so that the scoreboard cannot take one for another. Units 5 and 9 are keeping status packets.
     begin
-      int flush_at[9] = '{-2, 33, 34, 35, 36, 1, 2, 3, 8};
-      int seen_lo[9] = '{4, 20, 20, 20, 20, 26, 26, 28, 30};
-      int seen_hi[9] = '{29, 29, 29, 29, 29, 29, 29, 29, 31};
-      int n_cancelled = 0;
+      int flush_at[11] = '{-2, 33, 34, 35, 36, 2, 1, 2, 3, 3, 8};
+      int seen_lo[11] = '{4, 20, 20, 20, 20, 26, 26, 26, 28, 28, 30};
+      int seen_hi[11] = '{29, 29, 29, 29, 29, 29, 29, 29, 29, 29, 31};
+      int n_cancelled = 0, n_expected = 0;
       foreach (flush_at[i]) begin
         bit is_block = i < 5;
-        unit_c u = is_block ? stim::mk_block() : i < 8 ? stim::mk_bad(i) : stim::mk_status();
+        unit_c u;
         longint j, j_lo, j_hi, slot;
         bit must_out;
+        if (is_block) u = stim::mk_block();
+        else if (i == 5 || i == 9) u = stim::mk_status(1);
+        else if (i < 9) u = stim::mk_bad(i - 1);
+        else u = traffic_status();
         j_lo = next_window(seen_lo[i], seen_hi[i], j_hi);
         send_timed(u, j_lo, j_hi, j);
         slot = j / 32 + (j % 32 <= 29 ? 1 : 2);
@@ -2048,6 +2072,7 @@ module fde_tb;
         #(400.0);
         must_out = flush_at[i] > (is_block ? 34 : 2);
         n_cancelled += !u.matched;
+        n_expected += !must_out;
         n_checks++;
         if (u.matched != must_out)
           fail($sformatf("%s seen whole in slot cycle %0d, input flush from S + %0d: %s", is_block ? "block" : "packet",
@@ -2055,17 +2080,36 @@ module fde_tb;
         else if (!is_block && must_out && u.msg[1] != slot)
           fail($sformatf("packet seen whole in slot cycle %0d went to slot %0d, expected %0d", j % 32, u.msg[1], slot));
       end
-      note($sformatf("resets_fe: %0d of 9 units placed against an input flush were cancelled, 5 expected", n_cancelled));
+      note($sformatf("resets_fe: %0d of %0d units placed against an input flush were cancelled, %0d expected",
+                     n_cancelled, $size(flush_at), n_expected));
       for (int i = 0; i < 2; i++) send(stim::mk_block());
       wait_done();
     end
     final_checks();
+    count_lost_keeping();
   endtask
 
   task automatic test_resets_core();
     watchdog_ns = 70000.0;
     tight = 1;
+    random_keep = 1;
     start_run();
+
+    // a keeping status packet between its admission at S and its message at S + 164 when
+    // core_rst_n falls at S + 80; the slot grid is known only before the first core reset
+    #(200.0);
+    begin
+      unit_c u = stim::mk_status(1);
+      longint j, j_lo, j_hi, slot;
+      j_lo = next_window(4, 29, j_hi);
+      send_timed(u, j_lo, j_hi, j);
+      slot = j / 32 + 1;
+      #(slot0_t + cyc(32.0 * slot + 80) - $realtime);
+      pulse_reset(1, 0, 0);
+      #(400.0);
+      n_checks++;
+      if (u.matched) fail("a keeping status packet admitted before core_rst_n fell returned its message");
+    end
     for (int k = 0; k < 22; k++) begin
       if (k % 6 == 0) begin
         pause_traffic();
@@ -2134,6 +2178,7 @@ module fde_tb;
     end
     pause_traffic();
     final_checks();
+    count_lost_keeping();
   endtask
 
   task automatic test_resets_fec();
