@@ -355,12 +355,13 @@ two cases that no test sends. None of them asks for a change to the RTL.
        because its message is then never written. With keep low and a flush
        from S + 164 on, the flags are cleared and the message can still be
        lost in whole or in part. The RTL needs no change.
-     - Not covered. The flag bench's dropped scenes flush at S + 74 and the
-       ``linkup`` run 50 ns after the packet's last beat, both before the cut,
-       and the top-level scoreboard takes every flag as open after a lost
-       clearing message. A flag-bench scene with the first flush at S + 163,
-       S + 164, S + 165 and S + 166 of a clearing packet, checked by the next
-       message against the stated cut, would cover it.
+     - Flag bench of the configuration unit (``cfg_flags_tb``), scene with
+       the first output flush at S + 163, S + 164, S + 165 and S + 166 of a
+       clearing and of a keeping packet, each judged by the next message
+       against the cut in the interface, section Status message. It fails on a
+       copy of the unit that clears without the output enable (flush at
+       S + 163) and on one that reads the output enable a cycle late (flush at
+       S + 164).
    * - KR-2
      - A keeping packet cancelled by an input reset (first flush cycle no
        later than S + 2). The RTL gives it no message, no count and no clear,
@@ -372,11 +373,11 @@ two cases that no test sends. None of them asks for a change to the RTL.
        keep low, where bit [75] was random before this change.
      - low
      - None to the interface or the RTL.
-     - Not covered. A random keep bit in the status packets of the run
-       ``resets_fe`` (the scoreboard already clears only for keep low), or a
-       flag-bench scene that flushes a keeping packet from S + 2 and from
-       S + 3 and checks the count and flags of the next message, would cover
-       it.
+     - Bench run ``resets_fe``, which places a keeping status packet against
+       an input flush from S + 2 (cancelled, no message) and from S + 3 (its
+       message in its slot), and gives every other status packet a random keep
+       bit, with the count, flags and slot count of each message checked by
+       the scoreboard.
    * - KR-3
      - A core reset while a keeping packet is between admission and its
        message. The synchronous core reset clears the whole token array, keep
@@ -387,5 +388,6 @@ two cases that no test sends. None of them asks for a change to the RTL.
        bench resets only at its start.
      - low
      - None to the interface or the RTL.
-     - Not covered. A random keep bit in the status packets of the runs
-       ``resets_core`` and ``random_start`` would cover it.
+     - Bench runs ``resets_core`` and ``random_start``, which send a keeping
+       status packet in a known slot across a core reset at S + 80 (no
+       message) and give every other status packet a random keep bit.
