@@ -1,6 +1,6 @@
 # SPARE CELLS
-# The groups of the spare-cell inventory are placed FIXED before global placement, so that the
-# placer works round them. Every input is tied through its group's tie cells, outputs stay open,
+# The groups of the spare-cell inventory are placed FIRM before global placement, so that the
+# placer works round them; DEF has no FIRM status and writes them FIXED. Every input is tied through its group's tie cells, outputs stay open,
 # and each spare flop clocks from its domain's root net, so that the tree takes it as a sink.
 # The spares are held (dont-touch) against every repair and buffer removal; the flops are freed
 # for the tree builder alone (cts_pre.tcl, cts_post.tcl).
