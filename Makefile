@@ -336,7 +336,7 @@ check-views-self-test:
 # The feed points are written from the signed-off layout and must equal the committed ones.
 # Every script runs even where another failed, and the target fails if any did.
 SIGNOFF_CORES ?= 8
-OWN_SCRIPTS = own-checks capture-self-test equiv-final formal check-views spares
+OWN_SCRIPTS = own-checks capture-self-test equiv-final formal check-views spares mask-report
 signoff: $(B)/synth/fde_engine.v $(LAYOUT_DIR)/fde_engine.gds $(B)/views/done
 	test -f signoff/fde_engine.toml || { echo "signoff/fde_engine.toml is missing"; exit 1; }
 	$(PYTHON) scripts/power_sources.py --def $(LAYOUT_DIR)/fde_engine.def --out $(B)/sources.toml
@@ -475,7 +475,7 @@ ci-signoff:
 CI_MAKE = $(MAKE) -j1 --no-print-directory
 .PHONY: $(addprefix ci-suite-,$(CI_SUITES))
 ci-suite-model:
-	$(call ci_suite,model,$(PYTHON) -m pytest -q model)
+	$(call ci_suite,model,$(PYTHON) -m pytest -q model tests/spares)
 ci-suite-unit:
 	$(call ci_suite,unit,$(CI_MAKE) -C tests/unit all negative WORK=$(BUILD)/unit)
 ci-suite-control:
@@ -638,7 +638,7 @@ spares:
 # Shapes that MASK_GDS adds and removes against MASK_BASE_GDS on every layer, flattened from the
 # top cell of each, and the masks to be cut. The self-test damages copies of the base GDS.
 MASK_DIR = $(B)/masks
-MASK_JOBS ?= 4
+MASK_JOBS ?= 2
 MASK_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 MASK_LAYER_MAP = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 MASK_BASE_GDS ?= $(BASE_B)/eco/fde_engine.gds

@@ -126,7 +126,9 @@ def test_mask_report_counts_shapes_by_layer(tmp_path):
     area = {r["key"]: (round(r["added_um2"], 6), round(r["removed_um2"], 6)) for r in results}
     assert area[(30, 0)] == (0.0016, 0.0) and area[(20, 0)] == (0.0, 0.02)
     changed = mask_report.report(base, new, names, results, tmp_path / "report.txt")
-    assert changed == ["M2 drawing (20/0)", "M2 label (20/2)", "M3 drawing (30/0)"]
+    # A moved text changes the label layer's shapes, not a mask.
+    assert changed == ["M2 drawing (20/0)", "M3 drawing (30/0)"]
+    assert "Same mask, other shapes: M2 label (20/2)" in (tmp_path / "report.txt").read_text()
 
     _, same = mask_report.compare(base, small_gds(tmp_path / "copy.gds"), layer_map, jobs=2)
     assert [r for r in same if r["added"] or r["removed"]] == []
