@@ -142,7 +142,7 @@ def prepare(args):
     renamed = read_renamed(args.renamed) if args.renamed else {}
     rename_reference(args.reference, work / "reference.v", renamed)
     cells = sequential(instances, renamed)
-    reference = sequential(read_netlist(work / "reference.v")[0])
+    reference = sequential(read_netlist(work / "reference.v")[0], renamed)
     spares = sorted(name for name, (master, _) in instances.items()
                     if name.startswith(SPARE) and kind_of(master) and name not in renamed)
 
