@@ -166,7 +166,7 @@ ECO_DIR = $(B)/eco
 ECO_RESULTS = $(B)/orfs/results/asap7/fde_engine/eco
 ECO_DONT_USE = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(CONFIG) \
   --eval 'eco-dont-use: ; @echo $$(FDE_DONT_USE)' eco-dont-use FDE_ROOT=$(FDE_ROOT) FDE_BUILD=$(B))
-ECO_FILES = $(B)/final/fde_engine.odb $(B)/final/fde_engine.gds flow/eco.tcl $(ECO_REPAIR_TCL) $(CONFIG) tools/tools.mk \
+ECO_FILES = $(B)/final/fde_engine.odb $(B)/final/fde_engine.gds flow/eco.tcl flow/scene_libraries.tcl flow/scene_modes.tcl $(ECO_REPAIR_TCL) $(CONFIG) tools/tools.mk \
   $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE)
 .PHONY: eco
 $(eval $(call digest,eco,$(ECO_FILES),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN),$(B)/final/fde_engine.gds))
@@ -233,7 +233,7 @@ patch-cones: base $(B)/synth/fde_engine.v
 	  --lef $(CELL_LEFS) $(MACRO_LEFS)
 
 METAL_FILES = $(BASE_B)/eco/fde_engine.def $(PATCH) $(BASE_DIGESTS) flow/metal_patch.tcl flow/metal_route.tcl \
-  flow/metal_finish.tcl flow/scene_libraries.tcl flow/scene_modes.tcl scripts/hold_nets.py scripts/metal_splice.py \
+  flow/metal_finish.tcl flow/read_lefs.tcl flow/scene_libraries.tcl flow/scene_modes.tcl scripts/hold_nets.py scripts/metal_splice.py scripts/picture.tcl \
   $(CONFIG) tools/tools.mk $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE)
 $(eval $(call digest,metal,$(METAL_FILES),,base))
 metal: $(LAYOUT_DIR)/fde_engine.gds

@@ -119,16 +119,7 @@ note "cells: [expr {[layout_counts] - $cells_before}] added ([layout_counts] wit
 
 # DESIGN RULES
 set drc_report [file rootname $::env(FDE_ECO_REPORT)].drc.rpt
-drt::check_drc -output_file $drc_report -marker_name eco_drc
-set category [$block findMarkerCategory eco_drc]
-if {$category ne "NULL"} {
-  set markers [$category getMarkerCount]
-} elseif {[file exists $drc_report] && [file size $drc_report] == 0} {
-  set markers 0
-} else {
-  error "eco: no result of the router's DRC check"
-}
-note "router DRC: $markers violations ($drc_report)"
+set markers [drc_markers $drc_report eco_drc]
 
 # TIMING AFTER
 extract

@@ -20,13 +20,7 @@ proc note {text} {
 # The spliced DEF is read with the libraries' views. Nothing is repaired here: a metal-only change
 # has no cells to add, so the report only tells what the patch and its wires cost.
 source [file join [file dirname [info script]] scene_libraries.tcl]
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $macros {
-  read_lef $platform/lef/$macro.lef
-}
+source [file join [file dirname [info script]] read_lefs.tcl]
 read_def $out/final.def
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] scene_modes.tcl]
@@ -36,17 +30,7 @@ note "input [file normalize $out/final.def], patch [file normalize $::env(FDE_PA
 set failing [state patched]
 
 # DESIGN RULES
-set drc_report $out/report.drc.rpt
-drt::check_drc -output_file $drc_report -marker_name metal_drc
-set category [$block findMarkerCategory metal_drc]
-if {$category ne "NULL"} {
-  set markers [$category getMarkerCount]
-} elseif {[file exists $drc_report] && [file size $drc_report] == 0} {
-  set markers 0
-} else {
-  error "metal: no result of the router's DRC check"
-}
-note "router DRC: $markers violations ($drc_report)"
+set markers [drc_markers $out/report.drc.rpt metal_drc]
 
 # RESULTS
 set physical {}

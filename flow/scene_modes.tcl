@@ -67,3 +67,19 @@ proc state {label} {
   note [format "%-6s electrical: %d slew, %d capacitance, %d fanout violations" $label $slew $capacitance $fanout]
   return [expr {$failing + $slew + $capacitance + $fanout}]
 }
+
+# DESIGN RULES
+# The router's own check of the whole layout; a missing result is an error, never a zero.
+proc drc_markers {report name} {
+  drt::check_drc -output_file $report -marker_name $name
+  set category [[ord::get_db_block] findMarkerCategory $name]
+  if {$category ne "NULL"} {
+    set markers [$category getMarkerCount]
+  } elseif {[file exists $report] && [file size $report] == 0} {
+    set markers 0
+  } else {
+    error "no result of the router's DRC check"
+  }
+  note "router DRC: $markers violations ($report)"
+  return $markers
+}
