@@ -8,7 +8,12 @@ specification. Every figure is from the release run r39-release of release
 checks, unless a section names another run. Releases 1.1 to 1.3 kept the pins,
 the outline and the power grid of release 1.0.1 (runs r22-release and
 r29-release) and changed the rest of the layout. Release 1.3 added the spare
-cells (section Metal-only changes).
+cells (section Metal-only changes). Release 1.3.1 (run r41-release) changed
+19 nets of that layout in metal and vias alone; its view checks passed on the
+new views, and its trees, slacks and power equal those of r39-release within
+0.25 ps and 0.01 mW (release notes, section Release 1.3.1), so the figures of
+the other sections are still those of r39-release. Sections Status packets and
+Metal-only changes give the change.
 
 Outline and abutment
 --------------------
@@ -470,6 +475,19 @@ sections Output port, Full rate and Resets):
   credit returns within 30 fec_clk cycles of taking its beat. A smaller pool or
   a slower return lowers the rate and loses no beat.
 
+Status packets
+--------------
+
+From release 1.3.1 a status packet with header bit [75] set returns its
+message and leaves the three flags as they are (Colymbus-FDE engine
+interface, section Status message). A host with more than one reader of
+status, such as a monitor beside a control loop, lets only one of them clear,
+and the others set the bit. Engines of release 1.3 and earlier ignore the bit
+and clear on every status packet, so a lane that mixes releases must not rely
+on it. An output reset clears nothing only when it comes by cycle S + 163 of
+the packet's slot; a clearing packet whose message is lost to a later output
+reset has still cleared the flags.
+
 Views
 -----
 
@@ -560,8 +578,11 @@ this kit that means:
 * It may change V1 to V6 and M2 to M7 signal wiring, the layers that the router
   uses.
 * It must keep the wells, fins, gates and gate cuts, active, the select,
-  SDT and threshold layers (LVT, SLVT), LIG, LISD, V0 and M1, all of which are
-  drawn inside the cells, together with every placement.
+  SDT and threshold layers (LVT, SLVT), LIG, LISD, V0 and the M1 mask, all of
+  which are drawn inside the cells, together with every placement. A wire
+  reaches an M1 pin through V1, and the via's M1 enclosure lies inside the
+  pin, so the DEF gains and loses V1 vias on M1 while the merged M1 layer
+  stays as it was.
 * It must keep the supply grid (the M1 and M2 rails, the M5, M6 and M7 straps
   and their vias), the M4 signal pins on the west and east edges, the M7
   supply pins, and the clearances of section Outline and abutment.
@@ -614,3 +635,44 @@ as follows:
 A metal-only release keeps the placement of release 1.3, so its layout is
 compared with that release's database, and the spares it uses leave the
 inventory with the change.
+
+Release 1.3.1, the first change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3.1 adds the keep bit of status packets (section Status packets)
+in metal and vias on the base layers of release 1.3. ``make base`` builds the
+database of release 1.3 again from its commit, which must equal the signed-off
+DEF and netlist of r39-release by digest, and ``make metal`` applies the patch
+``flow/patch-1.3.1.csv`` to it: 35 pins move, 10 spares of four groups come
+into use, and only the 19 nets of the patch are routed, every other wire held
+as it was. Figures are from the release run r41-release.
+
+===============  ===============================  ================================
+Group            Spares used                      Function
+===============  ===============================  ================================
+core_84          INVx2, NAND2x1, OAI22x1, SDFHx1  token load enable, keep bit of
+                                                  age 3
+core_93          OAI22x1, SDFHx1                  keep bit of age 4
+core_90          OAI22x1, SDFHx1                  keep bit of age 5
+core_126         NAND2x1, INVx2                   status clear unless kept
+===============  ===============================  ================================
+
+* The three spare flops stay on core_clk and out of the scan chains. They hold
+  the header bit that synthesis of release 1.3 dropped at token ages 3 to 5.
+  Their logic is not tested by scan; the capture check deposits and compares
+  them as registers outside the chains.
+* Four pins of base cells move: the FIFO-error and bad-packet flags' gates take
+  the new clear's complement, and the saturation flag's gate takes the new
+  clear on two pins.
+* The sign-off's frozen check against the DEF of release 1.3 finds no cell
+  added, removed, resized or moved, 19 nets rerouted, and no change in base
+  layers, placement, clock tree, ports, pins, pin order, outline or the M1 of
+  any net but the 19.
+* Masks to be cut (``make mask-report``, the two GDS files): V1 to V6 and M2 to
+  M7. M1 gains 80 via enclosures and loses 72 inside the pins, with its mask
+  unchanged, and the other 24 layers of the GDS are unchanged.
+* Spares left: 2,006 cells in 144 groups. Kinds that the patch did not use keep
+  every standard cell within 15.98 um. The used kinds are depleted near the
+  configuration unit: 213 cells now lie beyond 17 um of an unused SDFHx1 or
+  OAI22x1 spare (up to 23.73 um) and 18 beyond 17 um of an unused NAND2x1
+  spare (up to 18.01 um). ``make spares`` reports the rule by kind.

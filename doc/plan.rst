@@ -510,7 +510,10 @@ standard-cell area), placed FIXED before global placement and kept through
 every later stage. Each group fills two rows over 3.94 um. The committed
 inventory ``flow/spares.csv`` gives every spare's instance, master, place,
 domain and group, and the Integration notes, section Metal-only changes, say
-how a change reaches them.
+how a change reaches them. Release 1.3.1 made the first such change, the keep
+bit of status packets, on 10 spares of four groups near the configuration unit
+(three SDFHx1 for the keep bit of token ages 3 to 5, three OAI22x1, two NAND2x1
+and two inverters), and the inventory now lists the 2,006 spares left.
 
 =============  ==========================  =====  =================================
 Kind           Cell                        Count  Use

@@ -1,6 +1,215 @@
 Release notes
 =============
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 of the Colymbus-FDE engine is commit 9b0f7b4, built and checked
+by run r41-release: ``make signoff`` as one command on a fresh clone, build/
+empty, beside the locked copy of the limits. It exited 0 in 62 min 0 s. The
+sign-off command gave SIGNOFF PASS (30 checks, the lock and frozen checks among
+them) and every own script of the project passed, so the engine is signed off.
+The release changes one function, status packets that keep the flags, in
+metal and vias alone on the base layers of release 1.3: the placement, the
+cells, the clock trees, the pins and the outline are those of release 1.3, and
+both goals still hold.
+
+What changed
+~~~~~~~~~~~~
+
+* Function. A status packet with header bit [75] set returns its message and
+  leaves the saturation, FIFO-error and bad-packet flags set (Colymbus-FDE
+  engine interface, section Status message). The RTL change is one term of the
+  configuration unit's status clear. The interface now also states the cut of
+  an output reset: a clearing packet clears nothing only when the output reset
+  comes by cycle S + 163 (design review, KR-1; release 1.3 behaves the same).
+* Verification. A control bench of the configuration unit drives flag events,
+  bad packets and output resets at exact cycles against keeping and clearing
+  packets, a generated case replays them at the engine's ports in the golden
+  run, and the reset runs send keeping packets into input and core resets. Each
+  new check was seen to fail on a copy of the RTL without the new term, with it
+  inverted or with the output enable read late. A review of the change (design
+  review, Fourth review) found three cases, each now covered.
+* Metal-only layout. ``make base`` builds the database of release 1.3 from
+  commit 4355d64, which equals the signed-off DEF and netlist of r39-release by
+  digest. ``make metal`` applies the patch ``flow/patch-1.3.1.csv`` (35 pins,
+  10 spares of groups core_84, core_93, core_90 and core_126, 4 pins of base
+  cells) and routes its 19 nets with every other net held as fixed metal in the
+  router's copy. The logic came from comparing the netlists of synthesis of the
+  two RTLs (``make patch-cones``): three registers that synthesis had dropped
+  in release 1.3 (the header bit at token ages 3 to 5) and the three flags.
+  The three spare flops hold that bit, with their enable and reset built from
+  spare gates. No hold or setup fix was needed (run r40-patch).
+* Sign-off configuration. The frozen check compares the layout with the DEF of
+  release 1.3 and keeps base layers, placement, clock tree, ports, pins, pin
+  order, outline and M1. The 19 nets of the patch are excepted from the M1 item
+  because their new V1 vias draw their enclosures on the M1 pins; the merged M1
+  layer of the GDS is unchanged. The equivalence checks compare with the
+  netlist of synthesis of the new RTL.
+* Own scripts. ``make spares`` checks each row of the patch on the layout and
+  reports the distance rule by kind over the spares left; the inventory
+  ``flow/spares.csv`` is written again without the used spares (``make
+  spare-used``). ``make mask-report`` lists the GDS layers that the release
+  changes against release 1.3 and now runs in ``make signoff``. The capture
+  check compares the spare flops in use as registers outside the chains.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Slack, trees and power (sign-off and own checks on both release runs):
+
+=====================================  ================  ================
+Figure                                 r39-release       r41-release
+=====================================  ================  ================
+setup at SS, func                      +28.9 ps          +28.9 ps
+setup at SS, shift and capture         +146.1 ps         +146.1 ps
+hold at FF, func and capture           +8.6 ps           +8.6 ps
+hold at FF, shift                      +9.2 ps           +9.3 ps
+hold at TT, func / shift and capture   +21.0 / +18.8 ps  +21.0 / +19.0 ps
+hold at SS, func / shift and capture   +34.9 / +34.4 ps  +34.9 / +34.5 ps
+TT hold on the routed database,        +21.23 / +16.25   +21.23 / +16.47
+func / shift / capture                 / +17.33 ps       / +17.25 ps
+hold buffers, cts / route / ECO        821 / 1,764 / 17  821 / 1,764 / 17
+core_clk latest sink / skew, SS        331.3 / 28.2 ps   331.4 / 28.2 ps
+fe_clk latest sink / skew, SS          183.4 / 6.5 ps    183.4 / 6.5 ps
+fec_clk latest sink / skew, SS         274.8 / 10.7 ps   274.8 / 10.7 ps
+clock-pin slew at TT                   28.2 ps           28.3 ps
+Gray and credit bus skew, SS           120.6 ps          120.6 ps
+power                                  153.59 mW         153.59 mW
+of it, clock tree                      9.361 mW          9.362 mW
+of it, spare cells                     0.369 mW          0.369 mW
+standard-cell area                     13,813.27 um2     13,813.27 um2
+cells placed / of synthesis            88,399 / 78,220   88,399 / 78,537
+signal wire                            424,286 um        424,503 um
+vias                                   802,452           802,655
+IR drop VDD / VSS                      1.17% / 1.20%     1.17% / 1.20%
+=====================================  ================  ================
+
+The new paths themselves have +185 ps of setup at SS and +23.9 ps of hold at FF
+at the least (run r40-patch), so no buffer was needed. The synthesis count
+rises because the netlist of synthesis is that of the new RTL; the layout keeps
+the cells of release 1.3.
+
+Frozen check against the DEF of release 1.3 (sign-off):
+
+==============================  ==========================================
+Item                            r41-release
+==============================  ==========================================
+base layers, placement          0 changes
+clock tree, ports, pins         0 changes
+pin order, outline              0 changes
+M1                              0 changes beyond the V1 vias of the 19
+                                nets of the patch, which are excepted
+cells added / removed           0 / 0
+cells resized / moved           0 / 0
+nets rerouted                   19
+==============================  ==========================================
+
+Masks (``make mask-report``, the GDS of release 1.3 rebuilt by ``make base``
+against that of r41-release). Shapes are counted as drawn, and the mask
+change is the area where the merged layer differs:
+
+=====  ============  ==============  ================
+Layer  Shapes added  Shapes removed  Mask change
+=====  ============  ==============  ================
+M1     80            72              none
+V1     80            72              0.049 um2
+M2     279           225             0.634 um2
+V2     88            40              0.041 um2
+M3     283           108             0.585 um2
+V3     83            17              0.043 um2
+M4     240           32              4.141 um2
+V4     62            3               0.037 um2
+M5     149           10              1.830 um2
+V5     22            2               0.018 um2
+M6     36            3               2.391 um2
+V6     2             0               0.002 um2
+M7     3             0               0.028 um2
+=====  ============  ==============  ================
+
+The masks to be cut are V1 to V6 and M2 to M7. The other 24 layers of the GDS,
+every base layer among them, and the pin and label layers are unchanged.
+
+Spares by kind (``make spares``). The rule is the distance from a standard cell
+to the nearest unused spare of the kind:
+
+==================  ===========  ===========  ==============================
+Kind                r39-release  r41-release  Rule in r41-release
+==================  ===========  ===========  ==============================
+SDFHx1              144          141          23.73 um, 213 cells beyond
+                                              17 um: depleted
+OAI22x1             144          141          23.73 um, 213 cells beyond
+                                              17 um: depleted
+NAND2x1             144          142          18.01 um, 18 cells beyond
+                                              17 um: depleted
+INVx2               288          286          15.98 um
+every other kind    144 each     144 each     15.98 um
+total               2,016        2,006        --
+==================  ===========  ===========  ==============================
+
+The 10 spares in use were core_clk spares; the groups by domain are unchanged
+(139 core_clk, 3 fe_clk, 2 fec_clk). The depleted cells lie around the
+configuration unit and the per-bin stage, where groups core_84, core_93 and
+core_90 gave their SDFHx1 and OAI22x1.
+
+Figures
+~~~~~~~
+
+==========================================  ==============================================
+Quantity                                    Measured in r41-release
+==========================================  ==============================================
+sign-off                                    SIGNOFF PASS, 29 checks, lock and frozen checks
+                                            passed
+power, cell area                            153.59 mW, 13,813.27 um2
+equivalence                                 RTL to netlist of synthesis and netlist of
+                                            synthesis to the layout's netlist both proved
+                                            (44 s and 109 s); sign-off equiv and rtl pass
+scan                                        16 chains of 1,079 to 1,080, all shifted;
+                                            capture 17,273 of 17,273 chain bits and 63,718
+                                            other bits equal, the 3 spare flops in use
+                                            among them
+mutants, coverage                           30 of 30 caught, control 20 of 20; 100% lines,
+                                            99.68% branches
+bench                                       18 of 18 sign-off items; control benches 47 of
+                                            47
+FIFO proofs                                 56 of 56
+views                                       LEF, Liberty (3 of 3 corners within 6 ps) and
+                                            names pass
+==========================================  ==============================================
+
+Open and weak
+~~~~~~~~~~~~~
+
+* The keep logic is not tested by scan. Its three flops are out of the chains,
+  and the capture check deposits and compares them as registers outside the
+  chains; a probe with the map of age 3 and age 5 swapped passed that check
+  with seeds 1 to 4, because one capture from a random state loads those flops
+  only at the slot's last cycle. Their function rests on the equivalence proofs.
+* The sign-off's mutant draw did not land on the new term of the status clear
+  or the flag registers in this run; the benches that test the term were each
+  seen to fail on copies of the RTL without it.
+* SDFHx1, OAI22x1 and NAND2x1 spares are depleted near the configuration unit
+  (up to 23.73 um to the nearest unused one). A second change there takes them
+  from groups farther away or uses other kinds.
+* The frozen check's M1 item excepts the 19 nets of the patch, whose new V1
+  vias draw their M1 enclosures inside the pins; the mask report shows the M1
+  mask unchanged, but the check itself does not tell an enclosure inside a pin
+  from new M1 metal.
+* ``make signoff`` of release 1.3 was not run again in full. Its flow, run
+  twice from commit 4355d64 in this release's ``make base``, gave the DEF and
+  netlist of r39-release byte for byte, on which the sign-off's figures rest.
+* The integration notes keep the figures of r39-release outside section
+  Metal-only changes where the change does not reach them; the view checks and
+  the own checks of r41-release, listed above, pass on the new views.
+* From release 1.3: fec_clk's latest sink 24.8 ps over the plan's stage budget,
+  8 fe and 22 fec flops without an own-domain spare flop within the rule, the
+  rule with 1 um in hand, the scan enable tree repaired only at the ECO stage.
+* From earlier releases: the capture check is one zero-delay pattern with
+  shared models, the mutation check sets scan-mode mutants aside, the route
+  stage pads 1,572 scan hops, RVT scan flops untried, the third clock rule of
+  the flow proof, the abutment strips, the parent's own M8 drop, typical-only
+  macro views and no register clock gates.
+
 Release 1.3
 -----------
 

@@ -6,11 +6,11 @@ fde_engine,core_area_um2,29393.4
 fde_engine,die_area_um2,31525.6
 fde_engine,excepted_endpoints,134
 fde_engine,exceptions,20
-fde_engine,hold_slack_ns,0.008601
+fde_engine,hold_slack_ns,0.008616
 fde_engine,max_delays_ns,0.3
 fde_engine,period_ns,1
-fde_engine,power_mw,153.592
+fde_engine,power_mw,153.595
 fde_engine,setup_slack_ns,0.02894
-fde_engine,synth_cells,78220
-fde_engine,timed_endpoints,106594
-fde_engine,wire_length_um,424286
+fde_engine,synth_cells,78537
+fde_engine,timed_endpoints,106603
+fde_engine,wire_length_um,424503
