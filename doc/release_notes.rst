@@ -175,6 +175,12 @@ bench                                       18 of 18 sign-off items; control ben
 FIFO proofs                                 56 of 56
 views                                       LEF, Liberty (3 of 3 corners within 6 ps) and
                                             names pass
+capture paths                               262 endpoints in 5 classes, worst hold +9.3 ps
+                                            at FF (a port under the tester budget)
+abutment                                    0 new markers (24,706, stacked and apart),
+                                            self-test 4 new markers
+CI                                          10 of 10 suites on a clean clone of 78ef03c,
+                                            9 min 41 s
 ==========================================  ==============================================
 
 Open and weak

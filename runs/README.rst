@@ -333,13 +333,29 @@ against, written by ``signoff run --record``.
      - --
      - 0
      - 13,813
+   * - r40-patch
+     - the keep bit of status packets in metal on the layout of release 1.3: the base rebuilt equal by digest, 10 spares and 35 pins, 19 nets routed with every other wire held, frozen passes; trial sign-off SIGNOFF PASS, 30 checks
+     - +28.9
+     - 0
+     - +8.6 (FF)
+     - --
+     - 0
+     - 13,813
+   * - r41-release
+     - make signoff on a clean clone of 9b0f7b4 (release 1.3.1): base of 1.3 equal by digest, metal-only patch, SIGNOFF PASS, 29 checks with lock and frozen; every own script passes, the mask report among them, exit 0
+     - +28.9
+     - 0
+     - +8.6 (FF)
+     - --
+     - 0
+     - 13,813
 
 Pictures
 --------
 
 ``units.png``, ``clock_tree.png`` and ``spares.png`` are generated files. ``make pictures
-RUN=r39-release`` draws them (``scripts/pictures.py``) from the signed-off DEF of the release
-run r39-release, and they are copied here from ``build/fde_engine/pictures``. ``spares.png``
+RUN=r41-release`` draws them (``scripts/pictures.py``) from the signed-off DEF of the release
+run r41-release, and they are copied here from ``build/fde_engine/pictures``. ``spares.png``
 shows the spare-cell groups over the standard cells, coloured by the clock domain of their
 flops and drawn 1 um larger on every side so that they show at the picture's scale.
 

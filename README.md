@@ -10,7 +10,7 @@ regfile macros, and scan in 16 chains.
 
 ![Standard cells by unit](runs/units.png)
 
-The routed engine of release 1.3 (run r39-release): 251.10 x 125.55 um, input on the
+The routed engine of release 1.3.1 (run r41-release): 251.10 x 125.55 um, input on the
 west edge, output on the east edge, tap, spectra and phase macros in two
 columns beside the per-bin and update logic. The gates are coloured by unit by
 connectivity, an estimate (runs/README.rst); the core_clk tree is drawn in
@@ -19,59 +19,60 @@ connectivity, an estimate (runs/README.rst); the core_clk tree is drawn in
 
 ## Status
 
-Release 1.3 is commit 4355d64. Its release run r39-release, `make signoff` as
-one command on a clean clone of that commit beside the locked limits (build/
-and HOME empty), exited 0 in 45 min 28 s and passed as a whole: the sign-off command
-gave **SIGNOFF PASS** (28 checks, the lock check among them, in func, shift and
-capture), and every own script of the project passed, the spare-cell check
-among them. The engine is therefore signed off. The goals hold: 153.59 mW
-against at most 170 mW, and 13,813.27 um2 of standard cells against at most
-14,000 um2.
+Release 1.3.1 is commit 9b0f7b4. Its release run r41-release, `make signoff`
+as one command on a clean clone of that commit beside the locked limits (build/
+and HOME empty), exited 0 in 62 min 0 s and passed as a whole: the sign-off
+command gave **SIGNOFF PASS** (29 checks, the lock check and the frozen check
+against release 1.3 among them, in func, shift and capture), and every own
+script of the project passed. The engine is therefore signed off. The goals
+hold: 153.59 mW against at most 170 mW, and 13,813.27 um2 of standard cells
+against at most 14,000 um2.
 
-Since release 1.2 (commit 4293e4c, run r36-release), with the function, the
-pins, the outline and the targets unchanged:
+Release 1.3.1 is release 1.3 (commit 4355d64, run r39-release) with one
+functional change made in metal and vias alone:
 
-- The base layers hold 144 groups of spare cells for metal-only changes after
-  first silicon (2,016 cells, 287.63 um2, 2.08% of the standard-cell area):
-  gates, an AO22 mux, XOR/XNOR, a buffer, a flop with and one without
-  asynchronous reset, and tie cells in each group, placed FIXED, tied, held
-  against every repair, with the flops on their domain's tree. Every standard
-  cell lies within 15.98 um of a group, against a rule of 17 um (plan, section
-  Spare cells; inventory in `flow/spares.csv`, written by `make spare-plan`).
-- `make spares`, one of the own scripts of `make signoff`, checks every spare's
-  place, master, ties, open outputs and clock on the signed-off layout and
-  measures the rule, and its self-test fails on five kinds of damage.
-- The growth of the core_clk tree in release 1.2 came from the RTL change
-  that closes the macro clock gates in shift, through placement (run
-  r37-trees). On this layout core_clk reaches 331.3 ps at its latest sink (336.0
-  in release 1.2) and fe_clk 183.4 ps; fec_clk is at 274.8 ps, 24.8 ps over the
-  plan's stage budget (run r39-release). A tighter skew bound that helped on
-  the release 1.2 placement made the trees later with spares and was not kept
-  (run r38-spares).
-- The ECO stage now also repairs the slew of the scan enable tree, which every
-  timing mode holds constant and which the sign-off's electrical check had
-  found over its limit on 38 pins of the first build with this inventory.
+- Status packets gain a read that keeps the flags: header bit [75] set returns
+  the message and leaves the saturation, FIFO-error and bad-packet flags as
+  they are (interface, section Status message). The RTL change is one term of
+  the configuration unit's status clear. New control and top-level bench cases
+  cover it, and a review of the change found three cases, now covered (design
+  review, Fourth review).
+- `make base` builds the database of release 1.3 from its commit, which equals
+  the signed-off DEF and netlist of r39-release by digest. `make metal` applies
+  the committed patch `flow/patch-1.3.1.csv` to it: 35 pins move, 10 spares
+  of four groups come into use (three SDFHx1 rebuild the header bit that
+  synthesis had dropped at token ages 3 to 5), and only the 19 nets of the
+  patch are routed while every other wire is held.
+- The sign-off's frozen check finds 0 cells added, removed, resized or moved,
+  19 nets rerouted, and no change to base layers, placement, clock tree, ports,
+  pins, pin order, outline or M1 beyond the V1 vias of those nets. The masks to
+  be cut are V1 to V6 and M2 to M7 (`make mask-report`); the M1 mask and every
+  base layer are unchanged.
+- Timing closed without a fix: the new paths have at least +185 ps of setup
+  at SS and +23.9 ps of hold at FF (run r40-patch), and the worst slacks of
+  every mode are those of release 1.3 within 0.25 ps.
 
-Open, with nothing failing (release notes, section Release 1.3):
+Open, with nothing failing (release notes, section Release 1.3.1):
 
-- fec_clk's latest sink stays over the plan's 250 ps stage budget (274.8 ps,
-  limit 350 ps); its port is on the west edge and its sinks on the east edge.
-- 8 fe_clk and 22 fec_clk flops that placement draws away from their buffers
-  have no spare flop of their own domain within the rule (up to 86.6 and
-  215.4 um); a change there moves a core_clk spare flop's clock to the local
-  leaf, which has not been tried on the layout.
-- The spare flops are out of the scan chains, so a flop that an ECO takes into
-  use is not scanned unless the change also stitches it in.
-- The starting utilization (55.77%) is that of the floorplan of RTL freeze,
-  which holds no spares; with them the core would be 56.75% full.
-- The capture check is one zero-delay pattern against the netlist of
-  synthesis, with shared cell and macro models, and the sign-off's mutation
-  check sets scan-mode mutants aside.
-- The repair after global routing still pads 1,572 scan hops (1,436 in
-  release 1.2, same script); most scan flops are RVT, a setup lever not tried.
-- From earlier releases: the flow proof's third clock rule, the abutment
-  strips, the parent's own M8 drop, typical-only macro views and no register
-  clock gates.
+- The keep logic is not tested by scan: its three flops stay out of the
+  chains, and the capture check, which compares them as registers outside the
+  chains, could not tell them apart when their map was swapped.
+- SDFHx1, OAI22x1 and NAND2x1 spares are depleted near the configuration unit:
+  up to 23.73 um (213 cells beyond the 17 um rule) and 18.01 um (18 cells).
+- The frozen check's M1 item excepts the 19 nets of the patch; that their new
+  V1 enclosures leave the M1 mask unchanged rests on the mask report.
+- The sign-off's mutant draw did not land on the new term in this run.
+- `make signoff` of release 1.3 was not run again in full; its flow gave the
+  DEF and netlist of r39-release again by digest.
+- From release 1.3: fec_clk's latest sink is 24.8 ps over the plan's 250 ps
+  stage budget (274.8 ps, limit 350 ps); 8 fe_clk and 22 fec_clk flops have no
+  spare flop of their own domain within the rule; the starting utilization
+  (55.77%) is that of the floorplan of RTL freeze, which holds no spares.
+- From earlier releases: the capture check is one zero-delay pattern, the
+  mutation check sets scan-mode mutants aside, the route stage pads 1,572 scan
+  hops, RVT scan flops are untried, the flow proof's third clock rule, the
+  abutment strips, the parent's own M8 drop, typical-only macro views and no
+  register clock gates.
 
 The release notes ([doc/release_notes.rst](doc/release_notes.rst)) list the
 views, the figures and the known weaknesses. What changed to get here is in
@@ -80,8 +81,8 @@ arise.
 
 ## Targets
 
-Figures from the release run r39-release, `make signoff` on a clean clone of commit
-4355d64: the sign-off command and the project's own scripts on the same
+Figures from the release run r41-release, `make signoff` on a clean clone of commit
+9b0f7b4: the sign-off command and the project's own scripts on the same
 layout.
 
 | Target | Limit | Measured | Source |
@@ -91,12 +92,12 @@ layout.
 | power at the workload | at most 170 mW | 153.59 mW at TT (estimate: macros typical only), spares 0.37 mW of it | sign-off, power and goals; make breakdown |
 | standard-cell area | at most 14,000 um2 | 13,813.27 um2, spares 287.63 um2 of it | sign-off, goals |
 | setup slack, SS, 5% OCV | at least 0 | +28.9 ps (func), +146.1 ps (shift), +146.1 ps (capture) | sign-off, slack |
-| hold slack, SS, TT and FF, every mode | at least 0 | +8.6 ps (FF, func and capture; shift +9.2), +18.8 ps (TT), +34.4 ps (SS) | sign-off, slack |
-| TT hold from the routed database, func / shift / capture | at least 0 | +21.23 / +16.25 / +17.33 ps; 0 endpoints within 10 ps in each | own checks, hold report |
+| hold slack, SS, TT and FF, every mode | at least 0 | +8.6 ps (FF, func and capture; shift +9.3), +19.0 ps (TT), +34.5 ps (SS) | sign-off, slack |
+| TT hold from the routed database, func / shift / capture | at least 0 | +21.23 / +16.47 / +17.25 ps; 0 endpoints within 10 ps in each | own checks, hold report |
 | hold-buffer area, routed database | under 10% of standard-cell area | 1.14% (2,602 buffers, 156.82 um2 of 13,813.27 um2) | own checks, hold report |
-| hold buffers by stage and mode | -- | clock trees 821, routing 1,764, ECO 17; func 688, shift 1,914, capture 0 | own checks, hold report |
-| capture paths between trees or at ports | at least 0 | 262 endpoints in 5 classes, worst hold +9.2 ps (FF, port) | make capture-paths |
-| core_clk skew / insertion at SS, every sink | 80 ps / 350 ps | 28.2 ps / 331.3 ps | own checks |
+| hold buffers by stage and mode | -- | clock trees 821, routing 1,764, ECO 17 (release 1.3), metal-only change 0; func 688, shift 1,914, capture 0 | own checks, hold report |
+| capture paths between trees or at ports | at least 0 | 262 endpoints in 5 classes, worst hold +9.3 ps (FF, port) | make capture-paths |
+| core_clk skew / insertion at SS, every sink | 80 ps / 350 ps | 28.2 ps / 331.4 ps | own checks |
 | fe_clk skew / insertion at SS | 80 ps / 350 ps | 6.5 ps / 183.4 ps | own checks |
 | fec_clk skew / insertion at SS | 80 ps / 350 ps | 10.7 ps / 274.8 ps | own checks |
 | Gray and credit bus bit-to-bit skew, SS | at most 500 ps | 120.6 ps worst | own checks |
@@ -104,16 +105,17 @@ layout.
 | starting utilization | 56% | 55.77% of the fixed outline, at the floorplan of RTL freeze (no spares) | own checks |
 | outline | 2:1, fixed at RTL freeze | core 242.46 x 121.23 um, die 251.10 x 125.55 um (31,526 um2) | sign-off, goals |
 | signals on M1 to M7 | M1 to M7 | M2 to M7 | flow settings, sign-off routing |
-| static IR drop per rail | at most 2% | 1.17% VDD, 1.20% VSS (8.42 mV) with the feeds of the integration notes; six other feed offsets within 1.95% | sign-off, ir; make feeds |
-| clock-pin slew at TT | at most 60 ps | 28.2 ps | sign-off, clocks |
+| static IR drop per rail | at most 2% | 1.17% VDD, 1.20% VSS (8.42 mV) with the feeds of the integration notes; six other feed offsets within 1.95% (release 1.3, r39-release) | sign-off, ir; make feeds |
+| clock-pin slew at TT | at most 60 ps | 28.3 ps | sign-off, clocks |
 | DRC, LVS | no violation | 0, 0 | sign-off |
-| cells | about 50,000 (planned 100,000) | 78,220 at synthesis | sign-off, size |
-| scan | 16 chains | 16 chains of 1,079 to 1,080, all shifted; one capture, 17,273 of 17,273 bits equal | own checks |
-| spare cells | every cell within 17 um of a group of each kind | 144 groups, 2,016 cells; farthest cell 15.98 um | own checks, make spares |
+| cells | about 50,000 (planned 100,000) | 78,537 at synthesis of the new RTL; 88,399 placed, those of release 1.3 | sign-off, size |
+| scan | 16 chains | 16 chains of 1,079 to 1,080, all shifted; one capture, 17,273 of 17,273 bits and 224 registers outside the chains equal, the 3 spare flops in use among them | own checks |
+| metal-only change | base layers of release 1.3 | 0 cells added, removed, resized or moved; 19 nets rerouted; masks V1 to V6 and M2 to M7 | sign-off, frozen; make mask-report |
+| spare cells | every cell within 17 um of a group of each kind | 144 groups, 2,006 cells left; kinds the change did not use within 15.98 um; depleted: SDFHx1 and OAI22x1 23.73 um (213 cells beyond), NAND2x1 18.01 um (18 cells) | own checks, make spares |
 | mutants, coverage | 85%, 90% | 100% caught (30 of 30, control 20 of 20); 100% lines, 99.68% branches | sign-off |
 | views | LEF, Liberty, names | all pass; Liberty within 6 ps at SS, TT, FF in function, shift and capture, reset ports and scan_clk tables included | view checks |
 | FIFO proofs | every proof decided | 56 of 56 pass | own scripts, formal |
-| abutment | no new marker at the seams | 0 new (24,706 markers in 13 rules, stacked and apart); self-test 4 new markers | make abutment |
+| abutment | no new marker at the seams | 0 new (24,706 markers, stacked and apart); self-test 4 new markers | make abutment |
 
 Paths into and out of the macros are estimates, since the macros have a typical
 view only.
@@ -133,7 +135,7 @@ result; only its verdict SIGNOFF PASS counts as signed off.
 | `make final`, `make gds` | clock trees, routing, finishing and the merged GDS |
 | `make eco` | the ECO on the routed database (a pass-through where nothing is under its margins) |
 | `make views` | the hand-off views: GDS, LEF, Liberty per corner in function, shift and capture, netlist, SPEF and the SDC of each mode |
-| `make signoff` | rebuilds everything, runs the sign-off command with its record, then the own checks, the equivalence of the signed-off netlist, the FIFO proofs and the view checks |
+| `make signoff` | rebuilds everything (the base of release 1.3, synthesis of this RTL, the metal-only change and the views), runs the sign-off command with its record, then the own checks, the equivalence of the signed-off netlist, the FIFO proofs, the view checks, the spare-cell check and the mask report |
 | `make own-checks`, `make check-views`, `make formal` | the project's own scripts one by one (the FIFO proofs take about 10 minutes) |
 | `make capture-paths` | the worst capture path to every endpoint at FF, TT and SS on the sign-off's parasitics, counted and judged by class |
 | `make capture-self-test` | the scan capture check of the own checks on a chain list with two flops swapped and on a netlist with one inverter made a buffer, each of which must fail for its own reason |
@@ -141,14 +143,19 @@ result; only its verdict SIGNOFF PASS counts as signed off.
 | `make feeds`, `make feeds-worst` | the sign-off's IR check at each offset of a uniform 10 um M8 grid, or at the worst one (about 20 minutes an offset) |
 | `make spares` | the spare-cell check on the signed-off DEF and netlist and its self-test (part of `make signoff`) |
 | `make spare-plan SPARE_LAYOUT=... [SPARE_KEEP=flow/spares.csv]` | plans the spare-cell groups from a layout and writes the inventory `flow/spares.csv` |
+| `make spare-used SPARE_USED=flow/patch-1.3.1.csv` | writes the inventory again without the spares that a metal-only patch uses |
+| `make base`, `make metal` | the signed-off database of release 1.3 built from its commit and checked by digest, and the metal-only change of release 1.3.1 on it |
+| `make patch-cones` | the registers that the RTL change adds or changes, from the netlists of synthesis of release 1.3 and of this RTL |
+| `make mask-report` | the GDS layers that this release changes against release 1.3, shapes and mask area by layer, with its self-test (part of `make signoff`) |
 | `make tree-report TREE_DEF=... TREE_SPEF=...` | one stage's clock trees at SS: latest sink, skew, the paths of the latest sink and of every macro clock pin |
 | `make pictures` | the pictures of runs/ from the signed-off layout |
 | `make breakdown` | the signed-off layout's power and area by class and its hold buffers by path and stage, from the sign-off's power results |
 
 `.ci/run` installs what CI needs and calls `make ci`, which runs its suites
-side by side on the cores that `nproc` reports (7 min 3 s for 10 suites on a
-clean clone of ac3a988 with 15 cores and HOME empty, recorded in r39-release;
-13 min 56 s on an earlier machine, run r14-ci). `build/` holds every result and is never committed.
+side by side on the cores that `nproc` reports (9 min 41 s for 10 suites on a
+clean clone of 78ef03c with 15 cores and HOME empty, with a DRC run of three
+threads beside it, recorded in r41-release; 7 min 3 s for release 1.3, run
+r39-release). `build/` holds every result and is never committed.
 
 ## Documents
 
@@ -161,7 +168,7 @@ clean clone of ac3a988 with 15 cores and HOME empty, recorded in r39-release;
   and what covers each.
 - [doc/integration.rst](doc/integration.rst): notes for the integration of the
   engine into the lane, with the pin table.
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.3, 1.2, 1.1, 1.0.1 and 1.0,
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.3.1, 1.3, 1.2, 1.1, 1.0.1 and 1.0,
   their views, figures, known misses and weaknesses.
 - [runs/](runs/): the table of runs and a record of each run that decided
   something.
