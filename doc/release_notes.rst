@@ -52,6 +52,9 @@ What changed
   spare-used``). ``make mask-report`` lists the GDS layers that the release
   changes against release 1.3 and now runs in ``make signoff``. The capture
   check compares the spare flops in use as registers outside the chains.
+* Release 1.3 stays as it was: ``make signoff`` on a clean clone of commit
+  4355d64 after this release's run exited 0 with SIGNOFF PASS and the figures
+  of r39-release (run r42-release13).
 
 Before and after
 ~~~~~~~~~~~~~~~~
@@ -201,9 +204,6 @@ Open and weak
   vias draw their M1 enclosures inside the pins; the mask report shows the M1
   mask unchanged, but the check itself does not tell an enclosure inside a pin
   from new M1 metal.
-* ``make signoff`` of release 1.3 was not run again in full. Its flow, run
-  twice from commit 4355d64 in this release's ``make base``, gave the DEF and
-  netlist of r39-release byte for byte, on which the sign-off's figures rest.
 * The integration notes keep the figures of r39-release outside section
   Metal-only changes where the change does not reach them; the view checks and
   the own checks of r41-release, listed above, pass on the new views.

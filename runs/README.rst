@@ -349,6 +349,14 @@ against, written by ``signoff run --record``.
      - --
      - 0
      - 13,813
+   * - r42-release13
+     - make signoff on a clean clone of 4355d64 (release 1.3) after r41-release: SIGNOFF PASS, 28 checks, every figure of r39-release, exit 0
+     - +28.9
+     - 0
+     - +8.6 (FF)
+     - --
+     - 0
+     - 13,813
 
 Pictures
 --------

@@ -99,8 +99,8 @@ tester budget). ``make abutment`` on the release GDS: 24,706 markers stacked and
 apart, 0 new in the stack; its self-test, the middle copy moved 2.5 um north,
 saw 4 new markers. The changed nets lie inside the core, away from the seams.
 
-``make signoff`` of release 1.3 was not run again in full; the base that this
-run built from commit 4355d64 gave that release's DEF and netlist by digest.
+After this run, ``make signoff`` of release 1.3 on a clean clone of commit
+4355d64 gave the figures of r39-release again (run r42-release13).
 
 CI (``.ci/run`` in ``env -i`` with PATH, HOME empty and TERM=dumb, on a clean
 clone of commit 78ef03c, which differs from 9b0f7b4 in documents, records and

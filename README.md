@@ -51,6 +51,9 @@ functional change made in metal and vias alone:
 - Timing closed without a fix: the new paths have at least +185 ps of setup
   at SS and +23.9 ps of hold at FF (run r40-patch), and the worst slacks of
   every mode are those of release 1.3 within 0.25 ps.
+- Release 1.3 still builds from its commit: `make signoff` on a clean clone
+  of 4355d64 exited 0 with SIGNOFF PASS and every figure of r39-release
+  (run r42-release13).
 
 Open, with nothing failing (release notes, section Release 1.3.1):
 
@@ -62,8 +65,6 @@ Open, with nothing failing (release notes, section Release 1.3.1):
 - The frozen check's M1 item excepts the 19 nets of the patch; that their new
   V1 enclosures leave the M1 mask unchanged rests on the mask report.
 - The sign-off's mutant draw did not land on the new term in this run.
-- `make signoff` of release 1.3 was not run again in full; its flow gave the
-  DEF and netlist of r39-release again by digest.
 - From release 1.3: fec_clk's latest sink is 24.8 ps over the plan's 250 ps
   stage budget (274.8 ps, limit 350 ps); 8 fe_clk and 22 fec_clk flops have no
   spare flop of their own domain within the rule; the starting utilization
