@@ -1,5 +1,5 @@
 r42-release13: release 1.3 signed off again from its commit
-==========================================================
+===========================================================
 
 Release 1.3.1 must leave release 1.3 buildable, with the figures of
 r39-release. ``make signoff NUM_CORES=4`` ran as one command on a fresh clone
