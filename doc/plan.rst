@@ -680,3 +680,104 @@ when a block asks for room the six blocks before it (192 cycles) still hold all
 their 36 beats and the seventh up to 3 more. Admission needs 39 + 6 beats within
 32 + P, so P must be at least 13. We state 16, which leaves 3 beats for the
 output's own write-to-read delay.
+
+Speed grade 1.1 GHz
+-------------------
+
+The engine comes in two speed grades on the same outline: core_clk at 1.0 GHz
+(release 1.3.1, configuration ``fde_engine``) and at 1.1 GHz, a period of
+0.909 ns (configuration ``fde_engine_1100``). The faster grade lets a lane run
+on fewer engines.
+
+==============================  ======================  ======================
+Quantity                        1.0 GHz                 1.1 GHz
+==============================  ======================  ======================
+engine capacity                 1.5 GS/s                1.65 GS/s
+engines per lane (53.125 GS/s)  36, 54.0 GS/s           33, 54.45 GS/s
+load                            98.4%                   97.6%
+engines per die, four lanes     144                     132
+power bound per engine          170 mW                  185.4 mW
+energy bound per core cycle     --                      168.5 pJ
+die power at the bound          24.48 W                 24.48 W
+==============================  ======================  ======================
+
+Twelve engines fewer are 8.3% of the die's engine area. The energy bound keeps
+132 engines within the die power that the 1.0 GHz goal allowed 144 engines:
+170 mW x 144 / 132 = 185.4 mW, and 185.4 mW x 0.909 ns = 168.5 pJ. Since the
+energy per cycle of the logic changes little with the clock, the grade's power
+is about 1.1 times that of the 1.0 GHz grade.
+
+Cycle timing
+~~~~~~~~~~~~
+
+The 1.1 GHz grade is the 1.0 GHz engine cycle for cycle: the tap loop of 252
+cycles, the status message at S + 164, the input and output beat windows, the
+ports, the pin order, fe_clk at 830 MHz, fec_clk at 664 MHz and the scan
+chains are those of release 1.3.1, and so is the testbench, which asserts them.
+Timing changes to the RTL would have been limited to restructured arithmetic,
+registers moved within a stage, duplicated registers, and registers added where
+a later delay absorbs them (the discard memories' line-up before the slicer,
+the spectra alignment before the update). The forward transform and the
+per-bin stage up to the tap read set R and so the loop, so neither could take a
+new cycle.
+
+What scales with the core clock in nanoseconds, not in cycles:
+
+- A beat's credit returns in fec cycles, so in core cycles its reservation
+  grows from about 235 to about 240 cycles. Admission still finds the six
+  blocks before it holding their 36 beats and the seventh up to 3 or 4 more,
+  within the credit pool of 16 beats (section Credit pool). The bench's credit
+  run at 0.909 ns exercises it.
+- The two-flop synchronizers on core_clk get 9% less resolution time, still
+  far above the flops' resolution constant.
+- The static drop grows with the current. The block's own drop was 1.20% at
+  1.0 GHz and reads about 1.32% at 1.1 GHz, so the parent's share of the 2%
+  shrinks from 0.80% to about 0.68%, and the feed offsets of the Integration
+  notes are measured again at the grade's power.
+
+Trial and levers
+~~~~~~~~~~~~~~~~
+
+Run r43-trial took the RTL of release 1.3.1 through the release flow with only
+the SDC's core_clk period changed. Synthesis maps for the SDC's clock, and at
+0.909 ns it chose faster multiplier trees for 0.6% more area. The routed and
+extracted trial had no endpoint below 0 ps at SS; 481 lay within +50 ps, all
+register to register and 458 of them inside the complex multipliers of the
+transforms, the per-bin stage and the update. No macro path, port or
+clock-gate enable lay within +50 ps. The forward transform's worst endpoint had
++22.8 ps and the per-bin stage's +21.9 ps, so both meet the period in their
+present stages. On the layout of release 1.3.1 the same script finds 834
+endpoints within 91 ps, which would all have failed had that netlist only been
+clocked faster.
+
+The levers, by class of path:
+
+======================================  ========================================  ==================================
+Class of path                           Lever taken                               Cost (r43-trial against r41-release)
+======================================  ========================================  ==================================
+register to register in a multiplier    synthesis at the grade's period; the      +108 um2 of cells (+0.8%), SLVT
+(458 within +50 ps)                     repairs at the tree, routing and ECO      11.24 to 12.95% of cells
+                                        stages to the same margins as 1.0 GHz
+other register paths (23)               same                                      included above
+macro, port, clock-gate enable (none)   none                                      --
+hold, every mode                        same repairs and margins                  2,581 hold buffers against 2,602
+======================================  ========================================  ==================================
+
+Reserve levers, not used, each tied to the paths that the trial names:
+
+- SLVT on the carry-save trees of the named multipliers, where a third to a
+  half of the stages of the ten worst paths are still LVT or RVT. The SLVT
+  share of 12.95% leaves room within 28%, at a leakage cost.
+- Restructuring the final carry chain of the multipliers' low and high
+  partial-product adders (MAJ and AO/OA chains, 5 to 8 stages of the worst
+  paths) as a prefix adder, inside the existing stage.
+- The output registers of the forward transform (``out_x0``, +23.9 ps) take a
+  duplicated register before the per-bin stage's fan-out.
+
+The RTL stays that of release 1.3.1 because no report names a path that an RTL
+change would fix. The grade therefore shares its RTL with the 1.0 GHz grade
+but not its netlist, layout or views.
+
+The grade's power is about 170 mW and its energy per cycle about 155 pJ, 8%
+under the bound. The spare fabric is that of release 1.3, all 2,016 cells,
+since the keep bit is now in the RTL and the grade uses no spare.
