@@ -391,3 +391,87 @@ two cases that no test sends. None of them asks for a change to the RTL.
      - Bench runs ``resets_core`` and ``random_start``, which send a keeping
        status packet in a known slot across a core reset at S + 80 (no
        message) and give every other status packet a random keep bit.
+
+Speed grade review
+------------------
+
+The plan for the 1.1 GHz grade (configuration ``fde_engine_1100``: core_clk at
+0.909 ns on the same outline and cycle timing, both grades signed off together)
+and its limits and testbench were read against the requirements, the plan and
+release 1.3.1 before the work on the grade started. Rows SG-01 to SG-05 are
+that reading. The plan's section Speed grade 1.1 GHz and the trial record
+r43-trial were then read with the RTL of the worst units, and rows SG-06 on are
+that second reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-01
+     - The bench asserts a loop latency of exactly 252 cycles and fixed status
+       and beat windows. A fourth register in the forward transform's
+       multipliers (loop 253, still within 257) would fail it, so the forward
+       multipliers, scaled from +25.3 ps at 1.0 GHz to about -66 ps at
+       0.909 ns, would rest on Vt, sizing and restructuring alone.
+     - high
+     - The grade is release 1.3.1 cycle for cycle. Only arithmetic
+       restructured inside a stage, registers moved within a stage, duplicated
+       registers, and registers that the discard line-up or the spectra
+       alignment absorbs are allowed. The trial decides per unit whether the
+       forward transform and the per-bin stage close without a new cycle, and
+       the work stops there if either does not.
+     - Run r43-trial: resynthesized for 0.909 ns, the forward transform's
+       worst endpoint has +22.8 ps and the per-bin stage's +21.9 ps at SS on
+       the routed layout, with the RTL unchanged. The bench's runs of the
+       grade at 0.909 ns (``make bench``, CI and the sign-off's bench).
+   * - SG-02
+     - Static drop scales with the current. The block read 1.20% at 153.6 mW,
+       leaving the parent 0.80%; at about 169 mW it reads about 1.32%, and the
+       worst feed offset (1.95% at 1.0 GHz) passes 2%. The macro power for the
+       drop was the 1.0 GHz figure.
+     - medium
+     - The grade's limits scale the macro power for the drop by 1.1 (1.65 and
+       2.75 mW). The feed offsets are measured again at the grade's power and
+       the parent's share is stated for the grade. The claim that the die takes
+       the grade unchanged is narrowed to its rows, pins and abutment.
+     - Sign-off ``ir`` of the grade (1.32% in r43-trial); ``make feeds`` on
+       the grade's layout.
+   * - SG-03
+     - An energy bound of 170 pJ per cycle lets an engine draw 187.0 mW at
+       0.909 ns, and 132 engines then draw 24.69 W, 0.84% over the 24.48 W of
+       144 engines at the 170 mW goal.
+     - medium
+     - The bound is 168.5 pJ per cycle (170 x 144 / 132 x 0.909), at most
+       185.4 mW per engine.
+     - Sign-off goals of the grade (154.84 pJ in r43-trial).
+   * - SG-04
+     - The bench runner read design.json only and appended
+       ``+period_ns=1.0``, so the project's own bench runs, the random-start
+       run among them, would test one RTL at 1.0 ns and never the grade at
+       0.909 ns, nor the 1.0 GHz grade's RTL once the RTL of the main line
+       moves on.
+     - medium
+     - The runner takes a grade's design file and reads its RTL and core_clk
+       period from it; only the bench sources and cases are fixed.
+     - The bench runs of both grades in CI (``make bench`` for the grade at
+       0.909 ns, ``make bench-1.3.1`` for release 1.3.1 on its own RTL at
+       1.0 ns).
+   * - SG-05
+     - The lock check wants an equal copy of every locked file, so a clean
+       clone of 9b0f7b4 or 4355d64 beside today's limits fails it. A 1.0 GHz
+       grade that took only its RTL from its commit would still pick up
+       synthesis and flow settings changed for the new grade.
+     - medium
+     - The 1.0 GHz grade is built wholly from its release commit (RTL, SDCs,
+       synthesis and flow settings, patch), and the main line runs only its
+       sign-off. An older release is shown buildable by a rebuild compared by
+       digest and figures with its release run, its lock check against the
+       limits of its own release.
+     - ``make release-1.3.1`` (digests of the signed-off DEF and netlist of
+       r41-release) and the sign-off of ``fde_engine`` in the release run of
+       1.4 against the figures of r41-release.

@@ -15,7 +15,7 @@ Ports
 =================  ===  =====  ==========  ============================================
 Port               Dir  Width  Clock       Function
 =================  ===  =====  ==========  ============================================
-core_clk           in   1      --          datapath clock, 1.000 ns
+core_clk           in   1      --          datapath clock, 1.000 or 0.909 ns by grade
 fe_clk             in   1      --          input clock, 1.2047 ns
 fec_clk            in   1      --          output clock, 1.5059 ns
 scan_clk           in   1      --          test clock, 10.0 ns
@@ -38,6 +38,16 @@ out_data           out  32     fec_clk     four symbols, or a status word
 out_credit         in   1      fec_clk     one credit returned in each cycle it is high
 out_link_up        out  1      fec_clk     the output is running; credits are counted
 =================  ===  =====  ==========  ============================================
+
+The engine comes in two speed grades that differ only in the period of
+``core_clk``. Every cycle count of this document holds for both.
+
+=====================  ========  =========  ================  =======
+Grade                  core_clk  Capacity   Engines per lane  Release
+=====================  ========  =========  ================  =======
+``fde_engine``         1.000 ns  1.5 GS/s   36                1.3.1
+``fde_engine_1100``    0.909 ns  1.65 GS/s  33                1.4
+=====================  ========  =========  ================  =======
 
 Every input is sampled on the rising edge of its clock, and every output
 changes only after a rising edge of its clock, except for the reset behaviour

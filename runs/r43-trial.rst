@@ -1,5 +1,5 @@
 r43-trial: the RTL of release 1.3.1 at 0.909 ns on the release 1.3 floorplan
-===========================================================================
+============================================================================
 
 The 1.1 GHz grade keeps the engine of release 1.3.1 cycle for cycle, so the
 first question was how far its RTL falls short at a core_clk period of
