@@ -1,6 +1,5 @@
 FDE_ROOT := $(CURDIR)
 BUILD ?= $(FDE_ROOT)/build
-B = $(BUILD)/fde_engine
 NUM_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
@@ -8,19 +7,30 @@ export FLOW_HOME NUM_CORES
 
 include tools/tools.mk
 
+# SPEED GRADE
+# This RTL is built as the 1.1 GHz grade alone. The 1.0 GHz grade stays release 1.3.1, which is
+# built from its own commit (make release-1.3.1).
+GRADE = fde_engine_1100
+B = $(BUILD)/$(GRADE)
+DESIGN = designs/$(GRADE).json
 RTL ?= rtl/fde_pkg.sv $(filter-out rtl/fde_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC_FUNC = constraints/fde_engine.func.sdc
-SDC_SHIFT = constraints/fde_engine.shift.sdc
-SDC_CAPTURE = constraints/fde_engine.capture.sdc
+SDC_FUNC = constraints/$(GRADE).func.sdc
+SDC_SHIFT = constraints/$(GRADE).shift.sdc
+SDC_CAPTURE = constraints/$(GRADE).capture.sdc
 CONFIG = flow/config.mk
+SIGNOFF_CONFIG = signoff/$(GRADE).toml
+SIGNOFF_SOURCES = signoff/$(GRADE).sources.toml
+SIGNOFF_DIR ?= $(BUILD)/signoff/$(GRADE)
 LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS = $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS = $(foreach m,$(SYNTH_MACROS),$(LEF_DIR)/$(m).lef)
 
 ORFS_RESULTS = $(B)/orfs/results/asap7/fde_engine/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FDE_ROOT)/$(CONFIG) \
-  WORK_HOME=$(B)/orfs FDE_ROOT=$(FDE_ROOT) FDE_BUILD=$(B) NUM_CORES=$(NUM_CORES) \
+  WORK_HOME=$(B)/orfs FDE_ROOT=$(FDE_ROOT) FDE_BUILD=$(B) NUM_CORES=$(NUM_CORES) $(SDC_ARGS) \
   'DONT_USE_CELLS=$$(FDE_DONT_USE)' $(FLOW_TOOL_ARGS)
+SDC_ARGS = FDE_SDC_FUNC=$(FDE_ROOT)/$(SDC_FUNC) FDE_SDC_SHIFT=$(FDE_ROOT)/$(SDC_SHIFT) \
+  FDE_SDC_CAPTURE=$(FDE_ROOT)/$(SDC_CAPTURE)
 WRITE_DEF = FDE_ODB=$(1) FDE_DEF=$(2) $(PNR_CMD) flow/write_def.tcl
 
 .PHONY: all synth floorplan place cts route final gds views signoff early check-floorplan ci-flow ci formal versions FORCE \
@@ -85,15 +95,6 @@ spare-plan: $(B)/floorplan/fde_engine.odb
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) --distance-um $(SPARE_PLAN_UM) --rule-um $(SPARE_RULE_UM) \
 	  --cells-per-group $(SPARE_CELLS_PER_GROUP) $(if $(SPARE_KEEP),--keep $(SPARE_KEEP)) \
 	  --source "$(SPARE_SOURCE)" --out flow/spares.csv.new
-	mv flow/spares.csv.new flow/spares.csv
-
-# A metal-only release plans nothing: the spares that its patch uses leave the kept inventory,
-# e.g. make spare-used SPARE_USED=flow/patch-1.3.1.csv.
-.PHONY: spare-used
-spare-used:
-	@test -n "$(SPARE_USED)" || { echo "spare-used: SPARE_USED, the patch, is not given"; exit 1; }
-	$(PYTHON) scripts/spare_plan.py --keep $(or $(SPARE_KEEP),flow/spares.csv) --used $(SPARE_USED) \
-	  --out flow/spares.csv.new
 	mv flow/spares.csv.new flow/spares.csv
 
 # PLACEMENT
@@ -165,7 +166,7 @@ ECO_HOLD_MARGIN ?= 8
 ECO_DIR = $(B)/eco
 ECO_RESULTS = $(B)/orfs/results/asap7/fde_engine/eco
 ECO_DONT_USE = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(CONFIG) \
-  --eval 'eco-dont-use: ; @echo $$(FDE_DONT_USE)' eco-dont-use FDE_ROOT=$(FDE_ROOT) FDE_BUILD=$(B))
+  --eval 'eco-dont-use: ; @echo $$(FDE_DONT_USE)' eco-dont-use FDE_ROOT=$(FDE_ROOT) FDE_BUILD=$(B) $(SDC_ARGS))
 ECO_FILES = $(B)/final/fde_engine.odb $(B)/final/fde_engine.gds flow/eco.tcl flow/scene_libraries.tcl flow/scene_modes.tcl $(ECO_REPAIR_TCL) $(CONFIG) tools/tools.mk \
   $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE)
 .PHONY: eco
@@ -177,8 +178,7 @@ $(ECO_DIR)/fde_engine.gds: $(ECO_DIR)/inputs.sha
 	mkdir -p $(ECO_RESULTS)
 	FDE_ODB=$(B)/final/fde_engine.odb FDE_ECO_ODB=$(ECO_RESULTS)/5_route.odb FDE_ECO_REPORT=$(ECO_DIR)/report.txt \
 	  FDE_ECO_SPEF=$(ECO_DIR)/extraction.spef FDE_ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) \
-	  FDE_SDC_FUNC=$(FDE_ROOT)/$(SDC_FUNC) FDE_SDC_SHIFT=$(FDE_ROOT)/$(SDC_SHIFT) \
-	  FDE_SDC_CAPTURE=$(FDE_ROOT)/$(SDC_CAPTURE) FDE_DONT_USE='$(ECO_DONT_USE)' \
+	  $(SDC_ARGS) FDE_DONT_USE='$(ECO_DONT_USE)' \
 	  FDE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) FDE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(PNR_CMD) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	if grep -q '^status pass-through' $(ECO_DIR)/report.txt; then \
@@ -196,68 +196,10 @@ $(ECO_DIR)/fde_engine.gds: $(ECO_DIR)/inputs.sha
 	grep -E '^(status|nets|cells|router DRC)' $(ECO_DIR)/report.txt
 	mv $@.new $@
 
-# METAL-ONLY CHANGE
-# Release 1.3.1 is release 1.3 changed in metal and vias alone. Its start is the signed-off layout
-# of release 1.3, built again from that release's commit in a folder of its own at the thread
-# count of its sign-off run, which must give the DEF and netlist of run r39-release by digest
-# (flow/base-1.3.sha256, written by sha256sum from that run's files). The patch moves pins onto
-# spare cells; only its nets are routed, with every other net held as fixed metal in the router's
-# copy, and the result is the layout that the views, the sign-off and the own checks read.
-BASE_COMMIT = 4355d64
-BASE_CORES = 4
-BASE_BUILD = $(BUILD)/base-1.3
-BASE_B = $(BASE_BUILD)/build/fde_engine
-BASE_DIGESTS = flow/base-1.3.sha256
-PATCH = flow/patch-1.3.1.csv
-PATCH_REGISTERS = flow/patch-1.3.1.registers.csv
-LAYOUT_DIR = $(B)/metal
-LAYOUT_B = $(BASE_B)
-LAYOUT_RESULTS = $(B)/orfs/results/asap7/fde_engine/metal
-LAYOUT_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)
-LAYOUT_ENV = FDE_MO_DIR=$(LAYOUT_DIR) FDE_PATCH=$(FDE_ROOT)/$(PATCH) FDE_BASE_DEF=$(BASE_B)/eco/fde_engine.def \
-  FDE_SDC_FUNC=$(FDE_ROOT)/$(SDC_FUNC) FDE_SDC_SHIFT=$(FDE_ROOT)/$(SDC_SHIFT) FDE_SDC_CAPTURE=$(FDE_ROOT)/$(SDC_CAPTURE)
-
-.PHONY: base metal
-base:
-	rm -rf $(BASE_BUILD)/src && mkdir -p $(BASE_BUILD)/src
-	git -C $(FDE_ROOT) archive $(BASE_COMMIT) | tar -x -C $(BASE_BUILD)/src
-	$(MAKE) --no-print-directory -C $(BASE_BUILD)/src eco BUILD=$(BASE_BUILD)/build NUM_CORES=$(BASE_CORES) \
-	  > $(BASE_BUILD)/make.log 2>&1 || { tail -20 $(BASE_BUILD)/make.log; exit 1; }
-	cd $(BASE_B)/eco && sha256sum --check $(FDE_ROOT)/$(BASE_DIGESTS)
-
-# The registers that the change adds or whose inputs it changes, between the netlists of synthesis
-# of release 1.3 and of this RTL (run r40-patch).
-.PHONY: patch-cones
-patch-cones: base $(B)/synth/fde_engine.v
-	$(PYTHON) scripts/patch_cones.py --old $(BASE_B)/synth/fde_engine.v --new $(B)/synth/fde_engine.v \
-	  --lef $(CELL_LEFS) $(MACRO_LEFS)
-
-METAL_FILES = $(BASE_B)/eco/fde_engine.def $(PATCH) $(BASE_DIGESTS) flow/metal_patch.tcl flow/metal_route.tcl \
-  flow/metal_finish.tcl flow/read_lefs.tcl flow/scene_libraries.tcl flow/scene_modes.tcl scripts/hold_nets.py scripts/metal_splice.py scripts/picture.tcl \
-  $(CONFIG) tools/tools.mk $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE)
-$(eval $(call digest,metal,$(METAL_FILES),,base))
-metal: $(LAYOUT_DIR)/fde_engine.gds
-$(LAYOUT_DIR)/fde_engine.gds: $(LAYOUT_DIR)/inputs.sha
-	rm -f $@ $(addprefix $(LAYOUT_DIR)/,patched.def held.def routed.def final.def fde_engine.def fde_engine.v \
-	  fde_engine.odb fde_engine.spef report.txt)
-	$(LAYOUT_ENV) $(PNR_CMD) flow/metal_patch.tcl > $(LAYOUT_DIR)/patch.log 2>&1 || { tail -20 $(LAYOUT_DIR)/patch.log; exit 1; }
-	openroad -python -exit scripts/hold_nets.py --lef $(LAYOUT_LEFS) --def $(LAYOUT_DIR)/patched.def \
-	  --changed $(LAYOUT_DIR)/changed_nets.txt --out $(LAYOUT_DIR)/held.def > $(LAYOUT_DIR)/hold.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/hold.log; exit 1; }
-	$(LAYOUT_ENV) $(PNR_CMD) flow/metal_route.tcl > $(LAYOUT_DIR)/route.log 2>&1 || { tail -20 $(LAYOUT_DIR)/route.log; exit 1; }
-	$(PYTHON) scripts/metal_splice.py --patched $(LAYOUT_DIR)/patched.def --routed $(LAYOUT_DIR)/routed.def \
-	  --changed $(LAYOUT_DIR)/changed_nets.txt --out $(LAYOUT_DIR)/final.def
-	$(LAYOUT_ENV) $(PNR_CMD) flow/metal_finish.tcl > $(LAYOUT_DIR)/finish.log 2>&1 || { tail -20 $(LAYOUT_DIR)/finish.log; exit 1; }
-	cp $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/fde_engine.def
-	mkdir -p $(LAYOUT_RESULTS) $(B)/orfs/logs/asap7/fde_engine/metal $(B)/orfs/reports/asap7/fde_engine/metal
-	cp $(LAYOUT_DIR)/fde_engine.def $(LAYOUT_RESULTS)/6_final.def
-	$(ORFS) FLOW_VARIANT=metal FDE_BUILD=$(BASE_B) do-gds
-	cp $(LAYOUT_RESULTS)/6_final.gds $@.new
-	FDE_DEF=$(LAYOUT_DIR)/fde_engine.def FDE_PNG=$(LAYOUT_DIR)/fde_engine.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit scripts/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
-	grep -E '^(patch|hold_nets|metal_splice)' $(LAYOUT_DIR)/patch.log $(LAYOUT_DIR)/hold.log
-	cat $(LAYOUT_DIR)/report.txt
-	mv $@.new $@
+# LAYOUT
+# The views, the sign-off and the own checks read the ECO stage's layout.
+LAYOUT_DIR = $(ECO_DIR)
+LAYOUT_B = $(B)
 
 # VIEWS
 # One session for each corner, from constraints without the slow library's driving cells, which
@@ -266,7 +208,6 @@ $(LAYOUT_DIR)/fde_engine.gds: $(LAYOUT_DIR)/inputs.sha
 # closed on M1 to M7 except at the pins.
 VIEW_CORNERS = slow typical fast
 VIEW_SDC_DIR = $(B)/view-sdc
-SDC_CAPTURE = constraints/fde_engine.capture.sdc
 $(eval $(call digest,views,$(LAYOUT_DIR)/fde_engine.odb $(LAYOUT_DIR)/fde_engine.gds $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) flow/views.tcl $(VIEWS_TIMER_TCL) scripts/close_abstract.py,$(VIEW_CORNERS),$(LAYOUT_DIR)/fde_engine.gds))
 views: $(B)/views/done
 $(B)/views/done: $(B)/views/inputs.sha
@@ -332,17 +273,17 @@ check-views-self-test:
 # SIGN-OFF
 # The whole sign-off: every stage to GDS, the ECO stage and the views, the sign-off command, which
 # records its figures in runs/signoff.csv, and then the project's own scripts side by side: the
-# own checks, the equivalence of the signed-off netlist, the FIFO proofs and the view checks.
-# The feed points are written from the signed-off layout and must equal the committed ones.
-# Every script runs even where another failed, and the target fails if any did.
+# own checks, the equivalence of the signed-off netlist, the FIFO proofs, the view checks and the
+# spare-cell check. The feed points are written from the signed-off layout and must equal the
+# committed ones. Every script runs even where another failed, and the target fails if any did.
 SIGNOFF_CORES ?= 8
-OWN_SCRIPTS = own-checks capture-self-test equiv-final formal check-views spares mask-report
+OWN_SCRIPTS = own-checks capture-self-test equiv-final formal check-views spares
 signoff: $(B)/synth/fde_engine.v $(LAYOUT_DIR)/fde_engine.gds $(B)/views/done
-	test -f signoff/fde_engine.toml || { echo "signoff/fde_engine.toml is missing"; exit 1; }
+	test -f $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) is missing"; exit 1; }
 	$(PYTHON) scripts/power_sources.py --def $(LAYOUT_DIR)/fde_engine.def --out $(B)/sources.toml
-	cmp $(B)/sources.toml signoff/fde_engine.sources.toml
+	cmp $(B)/sources.toml $(SIGNOFF_SOURCES)
 	failed=0; \
-	signoff run signoff/fde_engine.toml --record -j $(SIGNOFF_CORES) || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) || failed=1; \
 	$(MAKE) --no-print-directory -k -j $(words $(OWN_SCRIPTS)) $(OWN_SCRIPTS) || failed=1; \
 	echo "make signoff: sign-off command and own scripts $$([ $$failed = 0 ] && echo passed || echo 'did not all pass')"; \
 	exit $$failed
@@ -362,16 +303,16 @@ FEED_JOBS ?= 4
 define feed_run
 .PHONY: feeds-vdd-$(1)
 feeds-vdd-$(1): $(LAYOUT_DIR)/fde_engine.gds
-	test -f signoff/fde_engine.toml || { echo "signoff/fde_engine.toml is missing"; exit 1; }
+	test -f $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) is missing"; exit 1; }
 	rm -rf $(FEED_DIR)/vdd-$(1)
 	mkdir -p $(FEED_DIR)/vdd-$(1)
 	$(PYTHON) scripts/power_sources.py --def $(LAYOUT_DIR)/fde_engine.def --vdd-offset $(1) \
 	  --out $(FEED_DIR)/vdd-$(1)/sources.toml
-	sed 's|"signoff/fde_engine.sources.toml"|"$(FEED_DIR)/vdd-$(1)/sources.toml"|' signoff/fde_engine.toml \
-	  > $(FEED_DIR)/vdd-$(1)/fde_engine.toml
-	grep -q '"$(FEED_DIR)/vdd-$(1)/sources.toml"' $(FEED_DIR)/vdd-$(1)/fde_engine.toml
-	! grep -q 'signoff/fde_engine.sources.toml' $(FEED_DIR)/vdd-$(1)/fde_engine.toml
-	signoff run $(FEED_DIR)/vdd-$(1)/fde_engine.toml --only ir -j $(FEED_CORES) --out $(FEED_DIR)/vdd-$(1)/signoff \
+	sed 's|"$(SIGNOFF_SOURCES)"|"$(FEED_DIR)/vdd-$(1)/sources.toml"|' $(SIGNOFF_CONFIG) \
+	  > $(FEED_DIR)/vdd-$(1)/$(GRADE).toml
+	grep -q '"$(FEED_DIR)/vdd-$(1)/sources.toml"' $(FEED_DIR)/vdd-$(1)/$(GRADE).toml
+	! grep -q '$(SIGNOFF_SOURCES)' $(FEED_DIR)/vdd-$(1)/$(GRADE).toml
+	signoff run $(FEED_DIR)/vdd-$(1)/$(GRADE).toml --only ir -j $(FEED_CORES) --out $(FEED_DIR)/vdd-$(1)/signoff \
 	  > $(FEED_DIR)/vdd-$(1)/signoff.log 2>&1; status=$$$$?; tail -4 $(FEED_DIR)/vdd-$(1)/signoff.log; exit $$$$status
 endef
 $(foreach offset,$(sort $(FEED_OFFSETS) $(FEED_WORST)),$(eval $(call feed_run,$(offset))))
@@ -389,8 +330,8 @@ feeds-worst: feeds-vdd-$(FEED_WORST)
 # all at once.
 EARLY_CORES ?= 6
 early: $(B)/place/fde_engine.def
-	test -f signoff/fde_engine.toml || { echo "signoff/fde_engine.toml is missing"; exit 1; }
-	signoff run signoff/fde_engine.toml --early $(B)/place/fde_engine.def -j $(EARLY_CORES)
+	test -f $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) is missing"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --early $(B)/place/fde_engine.def -j $(EARLY_CORES)
 
 # CHECKS
 check-floorplan: $(B)/place/fde_engine.def
@@ -400,7 +341,7 @@ check-floorplan: $(B)/place/fde_engine.def
 ci-flow: check-floorplan
 	$(PYTHON) scripts/check_floorplan.py --self-test --def $(B)/place/fde_engine.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --config $(CONFIG) --floorplan $(B)/floorplan/fde_engine.floorplan.mk
-	if [ -f signoff/fde_engine.toml ]; then $(MAKE) early; else echo "early sign-off not run: signoff/fde_engine.toml is missing"; fi
+	if [ -f $(SIGNOFF_CONFIG) ]; then $(MAKE) early; else echo "early sign-off not run: $(SIGNOFF_CONFIG) is missing"; fi
 
 # EQUIVALENCE
 # The RTL is proved equal to the netlist of synthesis once for each netlist, and each netlist of
@@ -439,7 +380,7 @@ CI_SUITES = model unit control bench formal signoff synthesis flow equivalence-s
 CI_CORES ?= $(NUM_CORES)
 CI_SIGNOFF_CORES ?= 6
 CI_FORMAL_JOBS ?= 3
-CI_SIGNOFF = signoff run signoff/fde_engine.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) \
+CI_SIGNOFF = signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) \
   --out $(BUILD)/signoff/ci
 CI_LOG_LINES = 60
 
@@ -536,10 +477,10 @@ OWN_BUILD ?= $(B)/own
 OWN_SPEF ?= $(LAYOUT_DIR)/fde_engine.spef
 OWN_NETLIST ?= $(LAYOUT_DIR)/fde_engine.v
 OWN_REFERENCE ?= $(B)/synth/fde_engine.v
-OWN_CAPTURE = SIM_CMD='$(SIM_CMD) --threads 1' CAPTURE_RENAMED=$(FDE_ROOT)/$(PATCH_REGISTERS) tests/scan/capture.sh
+OWN_CAPTURE = SIM_CMD='$(SIM_CMD) --threads 1' tests/scan/capture.sh
 OWN_CELLS_ARGS ?=
 OWN_TIMING = OWN_DEF=$(LAYOUT_DIR)/fde_engine.def OWN_SPEF=$(OWN_SPEF) openroad -no_init -exit -threads 1 scripts/own_timing.tcl
-OWN_SDC = $(FDE_ROOT)/constraints/fde_engine.$(1).sdc
+OWN_SDC = $(FDE_ROOT)/constraints/$(GRADE).$(1).sdc
 OWN_RUN = { $(2) > $(OWN_BUILD)/$(1).log 2>&1; echo $$? > $(OWN_BUILD)/$(1).rc; }
 
 # The hold report reads every stage's layout and the hold repair's log of each stage that
@@ -600,7 +541,7 @@ tree-report:
 # The worst capture path to every endpoint at FF, TT and SS, on the sign-off's parasitics, counted
 # and judged by class (run r34-capture).
 CAPTURE_PATHS_DIR ?= $(B)/capture_paths
-CAPTURE_SPEF_DIR ?= $(BUILD)/signoff/fde_engine/parasitics
+CAPTURE_SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
 .PHONY: capture-paths
 capture-paths:
 	@mkdir -p $(CAPTURE_PATHS_DIR) && rm -f $(CAPTURE_PATHS_DIR)/*.tsv
@@ -618,13 +559,9 @@ capture-self-test:
 # SPARE CELLS ON THE SIGNED-OFF LAYOUT
 # Every spare of the inventory in the signed-off DEF and netlist: its place, its ties, its open
 # outputs, the flops' clocks and the distance rule as measured on the layout. The self-test damages
-# copies of both, on which the check must fail for the reason of each damage. Where the metal-only
-# patch SPARE_PATCH exists, its rows are checked too, and a kind that it uses may fall short of
-# the rule, which is reported as depletion.
-SPARE_PATCH ?= $(PATCH)
+# copies of both, on which the check must fail for the reason of each damage.
 SPARES_CHECK = $(PYTHON) scripts/check_spares.py --def $(LAYOUT_DIR)/fde_engine.def --netlist $(LAYOUT_DIR)/fde_engine.v \
-  --inventory flow/spares.csv --lef $(CELL_LEFS) $(MACRO_LEFS) --rule-um $(SPARE_RULE_UM) \
-  $(if $(wildcard $(SPARE_PATCH)),--patch $(SPARE_PATCH))
+  --inventory flow/spares.csv --lef $(CELL_LEFS) $(MACRO_LEFS) --rule-um $(SPARE_RULE_UM)
 .PHONY: spares
 spares:
 	@mkdir -p $(OWN_BUILD); failed=0; \
@@ -634,40 +571,18 @@ spares:
 	cat $(OWN_BUILD)/spares_self_test.log; \
 	exit $$failed
 
-# MASK REPORT
-# Shapes that MASK_GDS adds and removes against MASK_BASE_GDS on every layer, flattened from the
-# top cell of each, and the masks to be cut. The self-test damages copies of the base GDS.
-MASK_DIR = $(B)/masks
-MASK_JOBS ?= 2
-MASK_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
-MASK_LAYER_MAP = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
-MASK_BASE_GDS ?= $(BASE_B)/eco/fde_engine.gds
-MASK_GDS ?= $(LAYOUT_DIR)/fde_engine.gds
-MASK_REPORT = $(MASK_PYTHON) scripts/mask_report.py --base $(MASK_BASE_GDS) --layer-map $(MASK_LAYER_MAP) \
-  --jobs $(MASK_JOBS)
-.PHONY: mask-report
-mask-report:
-	@test -n "$(MASK_BASE_GDS)" -a -n "$(MASK_GDS)" || { echo "mask-report: MASK_BASE_GDS and MASK_GDS must both be given"; exit 1; }
-	@mkdir -p $(MASK_DIR); failed=0; \
-	$(MASK_REPORT) --new $(MASK_GDS) > $(MASK_DIR)/report.txt 2>&1 || failed=1; \
-	cat $(MASK_DIR)/report.txt; \
-	$(MASK_REPORT) --self-test --work $(MASK_DIR)/self-test > $(MASK_DIR)/self_test.log 2>&1 || failed=1; \
-	cat $(MASK_DIR)/self_test.log; \
-	exit $$failed
-
 # BREAKDOWN
 # Power and standard-cell area of the signed-off layout by class, and the hold buffers by the
 # path that they sit on, from the sign-off's power results of the same build. The classes must
 # add up to the sign-off's power_mw and cell_area_um2. The self-test damages copies of the inputs.
 BREAKDOWN_DIR ?= $(B)/breakdown
-SIGNOFF_DIR ?= $(BUILD)/signoff/fde_engine
 BREAKDOWN = $(PYTHON) scripts/breakdown.py --netlist $(LAYOUT_DIR)/fde_engine.v --lef $(CELL_LEFS) $(MACRO_LEFS) \
   --hold-name '$(PNR_HOLD_NAME)' \
   --stages place=$(LAYOUT_B)/place/fde_engine.def cts=$(LAYOUT_B)/cts/fde_engine.def route=$(LAYOUT_B)/route/fde_engine.def \
   final=$(LAYOUT_B)/final/fde_engine.def eco=$(LAYOUT_DIR)/fde_engine.def \
   --power $(SIGNOFF_DIR)/power/instances.tsv --report $(SIGNOFF_DIR)/report.json \
   --macro-libs $(sort $(wildcard $(SIGNOFF_DIR)/power/macro*.lib)) --activity $(SIGNOFF_DIR)/activity/activity.tcl \
-  --limits signoff/fde_engine.limits.toml
+  --limits signoff/$(GRADE).limits.toml
 .PHONY: breakdown breakdown-self-test
 breakdown:
 	mkdir -p $(BREAKDOWN_DIR)

@@ -1,6 +1,6 @@
 # PATHS
 export FDE_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-export FDE_BUILD ?= $(FDE_ROOT)/build/fde_engine
+export FDE_BUILD ?= $(FDE_ROOT)/build/fde_engine_1100
 export FDE_FLOW = $(FDE_ROOT)/flow
 FDE_MACROS = fakeram7_64x28 fakeram7_128x64 fakeregfile_32x46 fakeregfile_64x64
 
@@ -9,13 +9,17 @@ export PLATFORM = asap7
 export DESIGN_NAME = fde_engine
 export DESIGN_NICKNAME = fde_engine
 export SYNTH_NETLIST_FILES = $(FDE_BUILD)/synth/fde_engine.v
-export SDC_FILE = $(FDE_ROOT)/constraints/fde_engine.func.sdc
-export FDE_SDC_FUNC = $(FDE_ROOT)/constraints/fde_engine.func.sdc
-export FDE_SDC_SHIFT = $(FDE_ROOT)/constraints/fde_engine.shift.sdc
-export FDE_SDC_CAPTURE = $(FDE_ROOT)/constraints/fde_engine.capture.sdc
 export ADDITIONAL_LEFS = $(foreach m,$(FDE_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(FDE_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
 export GDS_ALLOW_EMPTY = fake.*
+
+# CONSTRAINTS
+# The project Makefile names the speed grade's constraints of each mode.
+ifeq ($(and $(FDE_SDC_FUNC),$(FDE_SDC_SHIFT),$(FDE_SDC_CAPTURE)),)
+$(error FDE_SDC_FUNC, FDE_SDC_SHIFT and FDE_SDC_CAPTURE must be given, as the project Makefile does)
+endif
+export FDE_SDC_FUNC FDE_SDC_SHIFT FDE_SDC_CAPTURE
+export SDC_FILE = $(FDE_SDC_FUNC)
 
 # LIBRARIES
 # The first flavour gives flops, clock buffers, taps and fill; logic may use all three.

@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name core_clk -period 1000.0 [get_ports core_clk]
+create_clock -name core_clk -period 909.0 [get_ports core_clk]
 create_clock -name fe_clk -period 1204.7 [get_ports fe_clk]
 create_clock -name fec_clk -period 1505.9 [get_ports fec_clk]
 
