@@ -270,22 +270,101 @@ check-views-self-test:
 	$(VIEW_NAMES_CHECK) $(VIEW_RESOLVED) --self-test || failed=1; \
 	exit $$failed
 
+# RELEASE 1.3.1
+# The 1.0 GHz grade is release 1.3.1 and is built wholly from its commit in a folder of its own,
+# at the thread count of its release run, so that nothing of this branch reaches its netlists.
+# Its signed-off DEF and netlist must equal those of run r41-release by digest. The extracted
+# tree is no repository, and its make base takes release 1.3 from this one with git archive, so
+# its makes get GIT_DIR. Its stage digests skip whatever is built already, and the tree is
+# extracted again only when it differs from the commit.
+# The targets of that tree that read the layout run there on this build with release-1.3.1-TARGET,
+# for example make release-1.3.1-breakdown or make release-1.3.1-capture-paths after make signoff.
+RELEASE_COMMIT = 9b0f7b4
+RELEASE_CORES = 4
+RELEASE_DIR = $(BUILD)/release-1.3.1
+RELEASE_SRC = $(RELEASE_DIR)/src
+RELEASE_BUILD = $(RELEASE_DIR)/build
+RELEASE_B = $(RELEASE_BUILD)/fde_engine
+RELEASE_SIGNOFF_DIR = $(BUILD)/signoff/fde_engine
+RELEASE_MAKE = GIT_DIR=$$(git -C $(FDE_ROOT) rev-parse --absolute-git-dir) $(MAKE) --no-print-directory \
+  -C $(RELEASE_SRC) BUILD=$(RELEASE_BUILD) NUM_CORES=$(RELEASE_CORES) \
+  SIGNOFF_DIR=$(RELEASE_SIGNOFF_DIR) CAPTURE_SPEF_DIR=$(RELEASE_SIGNOFF_DIR)/parasitics
+# Written by sha256sum from build/fde_engine/metal/ of run r41-release.
+RELEASE_DIGESTS = flow/release-1.3.1.sha256
+RELEASE_OWN_SCRIPTS = own-checks capture-self-test equiv-final formal check-views spares mask-report
+
+.PHONY: release-1.3.1 release-1.3.1-src
+release-1.3.1-src:
+	@git -C $(FDE_ROOT) cat-file -e $(RELEASE_COMMIT)^{commit} 2>/dev/null \
+	  || { echo "release-1.3.1: commit $(RELEASE_COMMIT) is not in this repository"; exit 1; }
+	@if ! git -C $(FDE_ROOT) archive $(RELEASE_COMMIT) | tar -d -C $(RELEASE_SRC) > /dev/null 2>&1; then \
+	  echo "release-1.3.1: extracting commit $(RELEASE_COMMIT) into $(RELEASE_SRC)"; \
+	  rm -rf $(RELEASE_SRC) && mkdir -p $(RELEASE_SRC) $(RELEASE_BUILD) && \
+	  git -C $(FDE_ROOT) archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_SRC) && \
+	  ln -s ../build $(RELEASE_SRC)/build || exit 1; \
+	fi
+
+release-1.3.1: release-1.3.1-src
+	$(RELEASE_MAKE) synth metal views > $(RELEASE_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_DIR)/make.log; exit 1; }
+	cd $(RELEASE_SRC) && $(PYTHON) scripts/power_sources.py --def $(RELEASE_B)/metal/fde_engine.def \
+	  --out $(RELEASE_B)/sources.toml
+	cmp $(RELEASE_B)/sources.toml signoff/fde_engine.sources.toml
+	cd $(RELEASE_B)/metal && sha256sum --check $(FDE_ROOT)/$(RELEASE_DIGESTS)
+
+release-1.3.1-%: release-1.3.1-src
+	$(RELEASE_MAKE) $*
+
 # SIGN-OFF
-# The whole sign-off: every stage to GDS, the ECO stage and the views, the sign-off command, which
-# records its figures in runs/signoff.csv, and then the project's own scripts side by side: the
-# own checks, the equivalence of the signed-off netlist, the FIFO proofs, the view checks and the
-# spare-cell check. The feed points are written from the signed-off layout and must equal the
-# committed ones. Every script runs even where another failed, and the target fails if any did.
+# Both grades as one command. The two builds run side by side. The sign-off command then runs
+# once for each grade, with its record, one after the other, because one run takes most of the
+# memory. Beside each run stand the own scripts of the other grade: the own checks and the
+# capture self-test, the equivalence of the signed-off netlist, the FIFO proofs, the view checks
+# and the spare-cell check, and for release 1.3.1 the mask report, as its commit has them.
+# The feed points are written from each signed-off layout and must equal the committed ones.
+# Every step runs even where another failed, except the steps of a grade whose build failed, and
+# the target fails if any step did not pass. Each step's log is in build/make-signoff/.
 SIGNOFF_CORES ?= 8
+SIGNOFF_LOGS = $(BUILD)/make-signoff
 OWN_SCRIPTS = own-checks capture-self-test equiv-final formal check-views spares
-signoff: $(B)/synth/fde_engine.v $(LAYOUT_DIR)/fde_engine.gds $(B)/views/done
+SIGNOFF_RUN = signoff run signoff/$(1).toml --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(1)
+# $(1) step, $(2) command; the step's exit code goes to its .rc file.
+SIGNOFF_STEP = { echo "make signoff: $(1) started"; ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+  echo $$? > $(SIGNOFF_LOGS)/$(1).rc; echo "make signoff: $(1) ended"; }
+SIGNOFF_BUILT = [ "$$(cat $(SIGNOFF_LOGS)/build-$(1).rc 2>/dev/null)" = 0 ]
+SIGNOFF_SHOW = for step in $(1); do [ -f $(SIGNOFF_LOGS)/$$step.log ] || continue; \
+  echo "==== $$step ($(SIGNOFF_LOGS)/$$step.log)"; cat $(SIGNOFF_LOGS)/$$step.log; done
+
+.PHONY: signoff-inputs
+signoff-inputs: $(B)/synth/fde_engine.v $(LAYOUT_DIR)/fde_engine.gds $(B)/views/done
 	test -f $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) is missing"; exit 1; }
 	$(PYTHON) scripts/power_sources.py --def $(LAYOUT_DIR)/fde_engine.def --out $(B)/sources.toml
 	cmp $(B)/sources.toml $(SIGNOFF_SOURCES)
-	failed=0; \
-	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) || failed=1; \
-	$(MAKE) --no-print-directory -k -j $(words $(OWN_SCRIPTS)) $(OWN_SCRIPTS) || failed=1; \
-	echo "make signoff: sign-off command and own scripts $$([ $$failed = 0 ] && echo passed || echo 'did not all pass')"; \
+
+signoff:
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@$(call SIGNOFF_STEP,build-fde_engine,$(MAKE) --no-print-directory release-1.3.1) & \
+	$(call SIGNOFF_STEP,build-$(GRADE),$(MAKE) --no-print-directory signoff-inputs); \
+	wait; $(call SIGNOFF_SHOW,build-fde_engine build-$(GRADE))
+	@if $(call SIGNOFF_BUILT,fde_engine); then \
+	  $(call SIGNOFF_STEP,signoff-fde_engine,$(call SIGNOFF_RUN,fde_engine)); fi & \
+	if $(call SIGNOFF_BUILT,$(GRADE)); then \
+	  $(call SIGNOFF_STEP,scripts-$(GRADE),$(MAKE) --no-print-directory -k -j $(words $(OWN_SCRIPTS)) $(OWN_SCRIPTS)); fi; \
+	wait; $(call SIGNOFF_SHOW,signoff-fde_engine scripts-$(GRADE))
+	@if $(call SIGNOFF_BUILT,$(GRADE)); then \
+	  $(call SIGNOFF_STEP,signoff-$(GRADE),$(call SIGNOFF_RUN,$(GRADE))); fi & \
+	if $(call SIGNOFF_BUILT,fde_engine); then \
+	  $(call SIGNOFF_STEP,scripts-fde_engine,$(RELEASE_MAKE) -k -j $(words $(RELEASE_OWN_SCRIPTS)) $(RELEASE_OWN_SCRIPTS)); fi; \
+	wait; $(call SIGNOFF_SHOW,signoff-$(GRADE) scripts-fde_engine)
+	@failed=0; \
+	for grade in "fde_engine (1.0 GHz, release 1.3.1)" "$(GRADE) (1.1 GHz)"; do \
+	  line=; \
+	  for step in build signoff scripts; do \
+	    rc=$$(cat $(SIGNOFF_LOGS)/$$step-$${grade%% *}.rc 2>/dev/null); \
+	    case "$$rc" in 0) verdict=passed;; "") verdict="not run"; failed=1;; *) verdict="failed (exit $$rc)"; failed=1;; esac; \
+	    line="$$line$${line:+, }$$step $$verdict"; \
+	  done; \
+	  echo "make signoff: $$grade: $$line"; \
+	done; \
 	exit $$failed
 
 # M8 FEED OFFSETS
