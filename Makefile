@@ -476,12 +476,21 @@ define ci_suite
 	[ $$verdict = PASS ]
 endef
 
-# The whole top-level bench: the runs listed in design.json, which the sign-off runs as well,
-# and the random-start run, which only this target runs.
+# The whole top-level bench of a grade: the runs listed in its design file, which the sign-off
+# runs as well, and the random-start run, which only this target runs, all at the grade's core_clk
+# period. bench-1.3.1 runs it on the RTL of release 1.3.1 at 1.0 ns. Its design file names the
+# extracted tree under build/ of the project, so it needs BUILD at its default.
 BENCH_JOBS ?= $(NUM_CORES)
-.PHONY: bench
+RELEASE_DESIGN = designs/fde_engine.json
+RELEASE_AT_HOME = test build/release-1.3.1/src -ef $(RELEASE_SRC) \
+  || { echo "$(RELEASE_DESIGN) reads build/release-1.3.1/src, and BUILD is elsewhere"; exit 1; }
+.PHONY: bench bench-1.3.1
 bench:
-	FDE_BENCH_BUILD=$(BUILD)/bench FDE_BENCH_JOBS=$(BENCH_JOBS) sh tb/run.sh
+	FDE_DESIGN=$(DESIGN) FDE_BENCH_BUILD=$(BUILD)/bench FDE_BENCH_JOBS=$(BENCH_JOBS) sh tb/run.sh
+
+bench-1.3.1: release-1.3.1-src
+	@$(RELEASE_AT_HOME)
+	FDE_DESIGN=$(RELEASE_DESIGN) FDE_BENCH_BUILD=$(BUILD)/bench-1.3.1 FDE_BENCH_JOBS=$(BENCH_JOBS) sh tb/run.sh
 
 # The partial sign-off passes on exit code 0, the verdict SIGNOFF PARTIAL and no line that
 # starts with FAIL.

@@ -1,26 +1,32 @@
 #!/bin/sh
 # Builds the top-level testbench in Verilator and runs every run of tb/README.rst.
-# FDE_BENCH_BUILD sets the build folder, FDE_DUT_FILES replaces the design sources.
+# FDE_DESIGN names the design file of the grade, FDE_BENCH_BUILD the build folder, and
+# FDE_DUT_FILES replaces the design sources.
 set -u
 cd "$(dirname "$0")/.." || exit 2
+design=${FDE_DESIGN:-designs/fde_engine_1100.json}
 build=${FDE_BENCH_BUILD:-build/bench}
 mkdir -p "$build" || exit 2
 
-# The runs are the bench list of design.json, each named after its test.
-runs=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' |
+# DESIGN FILE
+# The runs are its bench list, each named after its test, and every run gets its core_clk period.
+runs=$(python3 scripts/design_info.py "$design" --runs |
     sed -e 's/^\(.*+test=\([^ ]*\).*\)$/\2:\1/;t' -e 's/^/run:/')
 if [ -z "$runs" ]; then
-    echo "no runs read from design.json"
+    echo "no runs read from $design"
     exit 2
 fi
+period=$(python3 scripts/design_info.py "$design" --period core_clk) || exit 2
 
 if [ -n "${FDE_DUT_FILES:-}" ]; then
     dut=$FDE_DUT_FILES
 else
-    dut="rtl/fde_pkg.sv $(ls rtl/*.sv rtl/mem/*.sv | grep -v '^rtl/fde_pkg.sv$' | tr '\n' ' ')"
+    dut=$(python3 scripts/design_info.py "$design" --sources) || exit 2
+    dut=$(echo "$dut" | tr '\n' ' ')
     [ -f tests/models/asap7_cells.sv ] && dut="$dut tests/models/asap7_cells.sv"
 fi
 
+echo "design $design, core_clk period $period ns"
 echo "building in $build"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j ${FDE_BENCH_JOBS:-3} \
         --top-module fde_tb -Mdir "$build" -o simv \
@@ -53,8 +59,9 @@ judge() {
 echo "$runs" | while IFS=: read -r name args; do
     log="$build/$name.log"
     start=$(date +%s.%N)
+    echo "run $name: $args +period_ns=$period ($design)" > "$log"
     # shellcheck disable=SC2086
-    timeout 300 "$build/simv" $args +period_ns=1.0 > "$log" 2>&1
+    timeout 300 "$build/simv" $args +period_ns="$period" >> "$log" 2>&1
     rc=$?
     judge "$name" "$log" $rc "$(echo "$(date +%s.%N) - $start" | bc)"
 done
@@ -69,8 +76,9 @@ random_runs="random_start:21:+test=resets_core +seed=21 +start_min=1"
 echo "$random_runs" | grep . | while IFS=: read -r name state args; do
     log="$build/$name.log"
     start=$(date +%s.%N)
+    echo "run $name: $args +period_ns=$period ($design)" > "$log"
     timeout 900 make -s --no-print-directory -f tb/bench.mk random-start BENCH_FILES="$build/files.f" \
-        BENCH_SEED="$state" SIM_STATE_SEED="$state" BENCH_ARGS="$args +period_ns=1.0" > "$log" 2>&1
+        BENCH_SEED="$state" SIM_STATE_SEED="$state" BENCH_ARGS="$args +period_ns=$period" >> "$log" 2>&1
     rc=$?
     judge "$name" "$log" $rc "$(echo "$(date +%s.%N) - $start" | bc)"
 done

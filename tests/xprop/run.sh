@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Usage: run.sh rtl|NETLIST BUILD_DIR. SIM_CMD is the simulator's command line (tools/tools.mk).
+# Usage: run.sh rtl|NETLIST BUILD_DIR. SIM_CMD is the simulator's command line (tools/tools.mk), and
+# FDE_DESIGN the design file, from the project root, whose RTL the rtl run reads.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 design=$1
@@ -10,7 +11,8 @@ mkdir -p "$build" || exit 2
 
 # SOURCES
 if [ "$design" = rtl ]; then
-  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json" \
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+    "$root/${FDE_DESIGN:-designs/fde_engine_1100.json}" \
     | sed "s|^|$root/|" > "$build/design.f" || exit 2
   echo "$root/tests/models/asap7_cells.sv" >> "$build/design.f"
 else
