@@ -455,12 +455,16 @@ equiv-final: $(LAYOUT_DIR)/fde_engine.gds $(EQUIV_DIR)/synth.passed
 # time to results.txt. A failed suite prints the end of its log, and the summary names every
 # suite that failed or never ran.
 CI_DIR = $(BUILD)/ci
-CI_SUITES = model unit control bench formal signoff synthesis flow equivalence-synth equivalence-place
+CI_SUITES = model unit control bench bench-1.3.1 formal signoff signoff-1.3.1 synthesis flow equivalence-synth \
+  equivalence-place
 CI_CORES ?= $(NUM_CORES)
 CI_SIGNOFF_CORES ?= 6
+CI_RELEASE_SIGNOFF_CORES ?= 3
 CI_FORMAL_JOBS ?= 3
 CI_SIGNOFF = signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) \
   --out $(BUILD)/signoff/ci
+CI_RELEASE_SIGNOFF = signoff run signoff/fde_engine.toml --only lock,design,bench -j $(CI_RELEASE_SIGNOFF_CORES) \
+  --out $(BUILD)/signoff/ci-1.3.1
 CI_LOG_LINES = 60
 
 # $(1) suite, $(2) command. A make inside a suite gets -j1, so that it takes no share of the
@@ -492,13 +496,17 @@ bench-1.3.1: release-1.3.1-src
 	@$(RELEASE_AT_HOME)
 	FDE_DESIGN=$(RELEASE_DESIGN) FDE_BENCH_BUILD=$(BUILD)/bench-1.3.1 FDE_BENCH_JOBS=$(BENCH_JOBS) sh tb/run.sh
 
-# The partial sign-off passes on exit code 0, the verdict SIGNOFF PARTIAL and no line that
-# starts with FAIL.
+# A partial sign-off passes on exit code 0, the verdict SIGNOFF PARTIAL and no line that starts
+# with FAIL. $(1) command, $(2) log.
+CI_PARTIAL = mkdir -p $(CI_DIR); $(1) > $(2) 2>&1; code=$$?; cat $(2); \
+  [ $$code -eq 0 ] && tail -n 1 $(2) | grep -q '^SIGNOFF PARTIAL ' && ! grep -q '^FAIL' $(2)
+.PHONY: ci-signoff ci-signoff-1.3.1
 ci-signoff:
-	mkdir -p $(CI_DIR)
-	$(CI_SIGNOFF) > $(CI_DIR)/signoff-run.log 2>&1; code=$$?; cat $(CI_DIR)/signoff-run.log; \
-	  [ $$code -eq 0 ] && tail -n 1 $(CI_DIR)/signoff-run.log | grep -q '^SIGNOFF PARTIAL ' \
-	  && ! grep -q '^FAIL' $(CI_DIR)/signoff-run.log
+	$(call CI_PARTIAL,$(CI_SIGNOFF),$(CI_DIR)/signoff-run.log)
+
+ci-signoff-1.3.1: release-1.3.1-src
+	@$(RELEASE_AT_HOME)
+	$(call CI_PARTIAL,$(CI_RELEASE_SIGNOFF),$(CI_DIR)/signoff-1.3.1-run.log)
 
 # SUITES
 CI_MAKE = $(MAKE) -j1 --no-print-directory
@@ -511,10 +519,14 @@ ci-suite-control:
 	$(call ci_suite,control,CTL_BUILD_DIR=$(BUILD)/ctl bash tests/ctl/run.sh)
 ci-suite-bench:
 	$(call ci_suite,bench,$(CI_MAKE) bench)
+ci-suite-bench-1.3.1: release-1.3.1-src
+	$(call ci_suite,bench-1.3.1,$(CI_MAKE) bench-1.3.1)
 ci-suite-formal:
 	$(call ci_suite,formal,FORMAL_BUILD_DIR=$(BUILD)/formal FORMAL_JOBS=$(CI_FORMAL_JOBS) bash tests/formal/run.sh)
 ci-suite-signoff:
 	$(call ci_suite,signoff,$(CI_MAKE) ci-signoff)
+ci-suite-signoff-1.3.1: release-1.3.1-src
+	$(call ci_suite,signoff-1.3.1,$(CI_MAKE) ci-signoff-1.3.1)
 ci-suite-synthesis:
 	$(call ci_suite,synthesis,$(CI_MAKE) synth)
 ci-suite-flow: ci-suite-synthesis
@@ -536,7 +548,7 @@ CI_EQUIV_THREADS ?= $(shell n=$$(( $(CI_CORES) - $(NUM_CORES) - $(CI_SIGNOFF_COR
 # RUN
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && : > $(CI_DIR)/results.txt
-	@echo "CI on $(CI_CORES) cores: flow $(NUM_CORES), early sign-off $(EARLY_CORES), partial sign-off $(CI_SIGNOFF_CORES), equivalence $(CI_EQUIV_THREADS)"
+	@echo "CI on $(CI_CORES) cores: flow $(NUM_CORES), early sign-off $(EARLY_CORES), partial sign-off $(CI_SIGNOFF_CORES), release 1.3.1 partial sign-off $(CI_RELEASE_SIGNOFF_CORES), equivalence $(CI_EQUIV_THREADS)"
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -j $(words $(CI_SUITES)) $(addprefix ci-suite-,$(CI_SUITES)) || true; \
 	failed=; \
