@@ -121,6 +121,19 @@ layout.
 Paths into and out of the macros are estimates, since the macros have a typical
 view only.
 
+## Speed grades
+
+Release 1.4 adds a second speed grade. Each grade is one sign-off configuration:
+
+| Configuration | core_clk | Built from | Layout |
+|---|---|---|---|
+| `fde_engine` | 1.0 ns (1.0 GHz) | commit 9b0f7b4 (release 1.3.1), extracted into `build/release-1.3.1/src` | release 1.3 with its metal-only change, `build/release-1.3.1/build` |
+| `fde_engine_1100` | 0.909 ns (1.1 GHz) | `rtl/` and `constraints/fde_engine_1100.*.sdc` of this branch | its own base layers, `build/fde_engine_1100` |
+
+Changes to `rtl/` reach only the 1.1 GHz grade. The design files are
+`designs/fde_engine.json` and `designs/fde_engine_1100.json`. The 1.1 GHz
+grade has not been signed off yet.
+
 ## Building
 
 The flow runs on a Debian machine of the `chip` kind with the team's synthesis,
@@ -131,12 +144,15 @@ result; only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, unit benches, the whole top-level bench (`make bench`), the FIFO proofs, the sign-off's bench, coverage, mutants, synthesis, the flow through global placement with the floorplan check and the early sign-off, and equivalence of the synthesized and placed netlists with the RTL |
-| `make place` | synthesis, floorplan, scan swap, global placement and scan stitching |
+| `make ci` | the test command: model tests, unit benches, the whole top-level bench of both grades (`make bench`, `make bench-1.3.1`), the FIFO proofs, the sign-off's lock, design and bench checks of both grades with coverage and mutants of the 1.1 GHz grade, synthesis, the flow through global placement with the floorplan check and the early sign-off, and equivalence of the synthesized and placed netlists with the RTL |
+| `make place` | synthesis, floorplan, scan swap, global placement and scan stitching of the 1.1 GHz grade |
 | `make final`, `make gds` | clock trees, routing, finishing and the merged GDS |
 | `make eco` | the ECO on the routed database (a pass-through where nothing is under its margins) |
 | `make views` | the hand-off views: GDS, LEF, Liberty per corner in function, shift and capture, netlist, SPEF and the SDC of each mode |
-| `make signoff` | rebuilds everything (the base of release 1.3, synthesis of this RTL, the metal-only change and the views), runs the sign-off command with its record, then the own checks, the equivalence of the signed-off netlist, the FIFO proofs, the view checks, the spare-cell check and the mask report |
+| `make signoff` | both grades as one command: release 1.3.1 and the 1.1 GHz grade are built side by side, then the sign-off command runs with its record for `fde_engine` and after it for `fde_engine_1100`, each beside the own scripts of the other grade (own checks, capture self-test, equivalence of the signed-off netlist, FIFO proofs, view checks, spare-cell check, and for release 1.3.1 the mask report); one summary line per grade |
+| `make release-1.3.1` | release 1.3.1 built from commit 9b0f7b4 in `build/release-1.3.1` (the base of release 1.3, synthesis, the metal-only change and the views), checked against the DEF and netlist of run r41-release by digest |
+| `make release-1.3.1-TARGET` | a target of the release 1.3.1 tree on that build, for example `make release-1.3.1-breakdown` after `make signoff` |
+| `make bench`, `make bench-1.3.1` | the whole top-level bench of the 1.1 GHz grade at 0.909 ns, or of release 1.3.1 on its own RTL at 1.0 ns |
 | `make own-checks`, `make check-views`, `make formal` | the project's own scripts one by one (the FIFO proofs take about 10 minutes) |
 | `make capture-paths` | the worst capture path to every endpoint at FF, TT and SS on the sign-off's parasitics, counted and judged by class |
 | `make capture-self-test` | the scan capture check of the own checks on a chain list with two flops swapped and on a netlist with one inverter made a buffer, each of which must fail for its own reason |
@@ -144,10 +160,6 @@ result; only its verdict SIGNOFF PASS counts as signed off.
 | `make feeds`, `make feeds-worst` | the sign-off's IR check at each offset of a uniform 10 um M8 grid, or at the worst one (about 20 minutes an offset) |
 | `make spares` | the spare-cell check on the signed-off DEF and netlist and its self-test (part of `make signoff`) |
 | `make spare-plan SPARE_LAYOUT=... [SPARE_KEEP=flow/spares.csv]` | plans the spare-cell groups from a layout and writes the inventory `flow/spares.csv` |
-| `make spare-used SPARE_USED=flow/patch-1.3.1.csv` | writes the inventory again without the spares that a metal-only patch uses |
-| `make base`, `make metal` | the signed-off database of release 1.3 built from its commit and checked by digest, and the metal-only change of release 1.3.1 on it |
-| `make patch-cones` | the registers that the RTL change adds or changes, from the netlists of synthesis of release 1.3 and of this RTL |
-| `make mask-report` | the GDS layers that this release changes against release 1.3, shapes and mask area by layer, with its self-test (part of `make signoff`) |
 | `make tree-report TREE_DEF=... TREE_SPEF=...` | one stage's clock trees at SS: latest sink, skew, the paths of the latest sink and of every macro clock pin |
 | `make pictures` | the pictures of runs/ from the signed-off layout |
 | `make breakdown` | the signed-off layout's power and area by class and its hold buffers by path and stage, from the sign-off's power results |
