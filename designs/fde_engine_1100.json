@@ -34,8 +34,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.909,
+      "target_ns": 0.909
     },
     {
       "port": "fe_clk",
@@ -110,7 +110,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/fde_engine.func.sdc"
+      "constraints/fde_engine_1100.func.sdc"
     ]
   },
   "goal": {
