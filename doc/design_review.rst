@@ -475,3 +475,68 @@ that second reading.
      - ``make release-1.3.1`` (digests of the signed-off DEF and netlist of
        r41-release) and the sign-off of ``fde_engine`` in the release run of
        1.4 against the figures of r41-release.
+   * - SG-06
+     - The section Credit pool left out about 6 fec cycles of the credit's
+       chain (the Gray pointer, the read tag and ``out_valid``, the
+       receiver's take, ``credit_in``, ``credit_total`` and ``credit_gray``).
+       On a copy of the bench whose credit case takes the pool and the return
+       delay as run options, a pool of 14 lost 6 of 48 slots and 15 kept full
+       rate at both periods, so the smallest pool is 15, not 13. With 16
+       credits full rate held for returns of up to 40 fec cycles at 1.0 ns and
+       up to 35 at 0.909 ns. The interface's 30 cycles hold at both grades,
+       with half the slack at 1.1 GHz, and the bench checks 16 credits with a
+       30-cycle return only.
+     - medium
+     - The section Credit pool gives the chain stage by stage, a smallest pool
+       of 15 and the return slack of each grade. The interface and the limits
+       stay.
+     - Credit-margin test (``make credits``, in CI): the bench's credit case
+       at each grade's period with the pool and return delay varied, each case
+       with its expected verdict, the failing ones judged by the full-rate
+       message.
+   * - SG-07
+     - The parent's share of the 2% drop shrinks while each engine's current
+       grows. At 1.0 GHz the parent may drop 5.58 mV on VSS; the trial reads
+       9.23 mV for the block, which leaves 4.77 mV. A parent grid that just
+       met the 1.0 GHz share drops about 6.19 mV over an engine drawing 1.109
+       times the current, 15.4 mV in all, 2.20%. The sign-off's drop check
+       feeds the block at ideal points and cannot see this.
+     - medium
+     - The plan's grade section and the Integration notes, section Power,
+       give the parent's budget for the grade as a requirement, and say that
+       a parent grid sized for the 1.0 GHz grade does not meet it.
+     - Sign-off ``ir`` of the grade and ``make feeds`` on the grade's layout;
+       the Integration notes' power figures taken from the grade's release
+       run.
+   * - SG-08
+     - The spare-cell rule takes a core_clk path with at least 85 ps as safe
+       for a metal-only fix of about 60 ps. On the trial layout
+       ``u_outbuf.reserved_total[8]`` and ``[9]`` have +48.8 and +51.9 ps (20
+       stages from the slot counter through the reserve adder), against +119
+       and +122 ps at 1.0 GHz. A fix on the room or reservation logic that
+       fits the 1.0 GHz grade would leave about -11 ps here.
+     - low
+     - The plan's grade section lists these paths and asks that a metal-only
+       change on them be timed before it is cut. No layout change.
+     - ``scripts/setup_endpoints.py`` on the grade's signed-off layout, with
+       the control units' endpoints under 85 ps listed in the release notes;
+       the grade's spare-cell check.
+   * - SG-09
+     - The crossing benches of the output and input buffers and the
+       x-propagation bench clock core_clk at 1.0 ns only, and the FIFO proofs'
+       notes give their clock rules for 1.000 ns against 1.5059 ns. The rules
+       hold at the grade's ratio of 1.657, but nothing says so.
+     - low
+     - The unit benches take the core period as an option and run at both
+       grades' periods; the proofs' notes give the ratio range their rules
+       need and both grades' ratios.
+     - Control suite in CI at 1.0 and 0.909 ns; the FIFO proofs on the
+       grade's commit.
+   * - SG-10
+     - The trial record said that only the SDC's period changed, while the
+       trial's clone also changed the design file's period, which set the
+       period of the sign-off's bench, gate-level runs and power, and held a
+       configuration written for the grade.
+     - low
+     - The record and the plan name the three changes and what each drives.
+     - The corrected record r43-trial.

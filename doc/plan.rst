@@ -672,14 +672,29 @@ r22-release, and the Integration notes, section Power, give the detail.
 Credit pool
 -----------
 
-A block admitted at S writes its beats between S + 150 and S + 181. Each beat
-reaches the fec side within 3 fec cycles (4.5 ns), its credit returns at most
-30 fec cycles (45.2 ns) later and is counted in the core within about 4 cycles,
-so a beat's reservation lasts at most about 235 cycles. At one block per slot,
-when a block asks for room the six blocks before it (192 cycles) still hold all
-their 36 beats and the seventh up to 3 more. Admission needs 39 + 6 beats within
-32 + P, so P must be at least 13. We state 16, which leaves 3 beats for the
-output's own write-to-read delay.
+A block admitted at S writes its beats between S + 150 and S + 181. A beat's
+credit comes back to the admission logic through this chain:
+
+- the write and its Gray pointer, one core cycle;
+- the fec-side synchronizer, two to three fec cycles;
+- the read tag and ``out_valid``, two fec cycles, and the receiver's take on
+  the next edge;
+- the receiver's return, at most 30 fec cycles by the interface;
+- ``credit_in``, ``credit_total`` and ``credit_gray``, three fec cycles;
+- the core-side synchronizer, two to three core cycles, and the room flag.
+
+At one block per slot, a block that asks for room finds the six blocks before
+it holding all their 36 beats and the seventh up to 5 more, so admission needs
+a pool of at least 15 beats. The interface states 16. Part of the chain counts
+in fec cycles, so its length in core cycles grows with the core clock, and the
+slack of the return shrinks: with 16 credits, full rate holds for returns of up
+to 40 fec cycles at 1.0 GHz and up to 35 at 1.1 GHz, 10 and 5 cycles beyond the
+interface's 30. The credit-margin test (``make credits``) runs the bench's
+credit case at each grade's period with the pool and the return delay varied,
+and checks both bounds: a pool of 15 with a 30-cycle return keeps full rate and
+14 does not, and 16 credits keep it up to the return bound of the grade and
+not one cycle beyond. An earlier version of this section counted about 6 fec
+cycles fewer and gave 13 as the smallest pool (design review, SG-06).
 
 Speed grade 1.1 GHz
 -------------------
@@ -723,23 +738,37 @@ new cycle.
 
 What scales with the core clock in nanoseconds, not in cycles:
 
-- A beat's credit returns in fec cycles, so in core cycles its reservation
-  grows from about 235 to about 240 cycles. Admission still finds the six
-  blocks before it holding their 36 beats and the seventh up to 3 or 4 more,
-  within the credit pool of 16 beats (section Credit pool). The bench's credit
-  run at 0.909 ns exercises it.
+- A beat's credit returns in fec cycles, so the return slack of the credit
+  pool halves: 16 credits keep full rate for returns of up to 35 fec cycles
+  at 1.1 GHz against 40 at 1.0 GHz, and the interface promises 30 (section
+  Credit pool).
 - The two-flop synchronizers on core_clk get 9% less resolution time, still
   far above the flops' resolution constant.
-- The static drop grows with the current. The block's own drop was 1.20% at
-  1.0 GHz and reads about 1.32% at 1.1 GHz, so the parent's share of the 2%
-  shrinks from 0.80% to about 0.68%, and the feed offsets of the Integration
-  notes are measured again at the grade's power.
+- The static drop grows with the current. The block's own drop was 1.20%
+  (8.42 mV on VSS) at 1.0 GHz and reads 1.32% (9.23 mV) on the trial layout
+  at 1.1 GHz, so the parent's share of the 2% (14 mV) shrinks from 5.58 to
+  4.77 mV on VSS, and from 5.83 to 5.02 mV on VDD. At the same time each
+  engine draws about 11% more current. A parent grid that just meets the
+  1.0 GHz share would drop about 6.2 mV over a 1.1 GHz engine, 2.2% in all,
+  so the parent's grid must have about 23% less resistance per engine for
+  this grade (design review, SG-07). The feed offsets of the Integration notes
+  are measured again at the grade's power.
+- The control units have less setup slack for a metal-only fix. A spare-cell
+  change is counted at about 60 ps of gate and detour, and the spare-cell rule
+  took paths with at least 85 ps as safe. On the trial layout the output
+  buffer's reservation count (``u_outbuf.reserved_total[8]`` and ``[9]``, from
+  the slot counter through the reserve adder) has +48.8 and +51.9 ps, against
+  +119 ps at 1.0 GHz. A metal-only change on the room or reservation logic of
+  this grade must be timed before it is cut, or use the group's BUFx4 for the
+  long leg (design review, SG-08).
 
 Trial and levers
 ~~~~~~~~~~~~~~~~
 
-Run r43-trial took the RTL of release 1.3.1 through the release flow with only
-the SDC's core_clk period changed. Synthesis maps for the SDC's clock, and at
+Run r43-trial took the RTL of release 1.3.1 through the release flow with the
+core_clk period changed to 0.909 ns in the functional SDC, which drives the
+synthesis, layout and timing, and in the design file, which drives the
+sign-off's bench, gate-level runs and power. Synthesis maps for the SDC's clock, and at
 0.909 ns it chose faster multiplier trees for 0.6% more area. The routed and
 extracted trial had no endpoint below 0 ps at SS; 481 lay within +50 ps, all
 register to register and 458 of them inside the complex multipliers of the

@@ -4,8 +4,13 @@ r43-trial: the RTL of release 1.3.1 at 0.909 ns on the release 1.3 floorplan
 The 1.1 GHz grade keeps the engine of release 1.3.1 cycle for cycle, so the
 first question was how far its RTL falls short at a core_clk period of
 0.909 ns. This run took the RTL of commit d196af3 (equal to that of release
-1.3.1, commit 9b0f7b4) through the flow of that commit, with one change: the
-functional SDC's core_clk period of 1000.0 ps became 909.0 ps. Scan flops,
+1.3.1, commit 9b0f7b4) through the flow of that commit in a clone with three
+changes. The functional SDC's core_clk period of 1000.0 ps became 909.0 ps,
+which drives synthesis, layout and every timing figure. The design file's
+core_clk period became 0.909 ns, which the sign-off's bench, gate-level runs
+and power take as the period of the workload. A configuration for the grade,
+``signoff/fde_engine_1100.toml``, was written from that of release 1.3.1
+without the metal-only section and with the grade's limits. Scan flops,
 clock gates, the 5% OCV derates, the 30 ps setup uncertainty and the port
 budgets were all in, and the floorplan script, macro places and pins are those
 of release 1.3. Every stage ran at ``NUM_CORES=4`` in one build folder, and
