@@ -6,6 +6,14 @@ synth = "build/fde_engine_1100/synth/fde_engine.v"
 def = "build/fde_engine_1100/eco/fde_engine.def"
 gds = "build/fde_engine_1100/eco/fde_engine.gds"
 
+# SAME PORTS AND OUTLINE AS RELEASE 1.3.1
+# The grade is a new layout of the same block, so only what a parent sees is compared with the
+# signed-off layout of the 1.0 GHz grade.
+[frozen]
+start = "build/release-1.3.1/build/fde_engine/metal/fde_engine.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1.1 GHz grade takes the place of a 1.0 GHz engine in the lane, so its ports, pin shapes, pin order and outline are those of release 1.3.1"
+
 # MODES
 [[mode]]
 name = "func"
