@@ -455,7 +455,7 @@ equiv-final: $(LAYOUT_DIR)/fde_engine.gds $(EQUIV_DIR)/synth.passed
 # time to results.txt. A failed suite prints the end of its log, and the summary names every
 # suite that failed or never ran.
 CI_DIR = $(BUILD)/ci
-CI_SUITES = model unit control bench bench-1.3.1 formal signoff signoff-1.3.1 synthesis flow equivalence-synth \
+CI_SUITES = model unit control bench bench-1.3.1 credits formal signoff signoff-1.3.1 synthesis flow equivalence-synth \
   equivalence-place
 CI_CORES ?= $(NUM_CORES)
 CI_SIGNOFF_CORES ?= 6
@@ -496,6 +496,20 @@ bench-1.3.1: release-1.3.1-src
 	@$(RELEASE_AT_HOME)
 	FDE_DESIGN=$(RELEASE_DESIGN) FDE_BENCH_BUILD=$(BUILD)/bench-1.3.1 FDE_BENCH_JOBS=$(BENCH_JOBS) sh tb/run.sh
 
+# CREDIT MARGIN
+# The full-rate part of the top-level bench at pools and return delays on both sides of each
+# grade's margin (tests/credits/README.rst), the two grades side by side.
+CREDITS_DIR = $(BUILD)/credits
+.PHONY: credits
+credits: release-1.3.1-src
+	@$(RELEASE_AT_HOME)
+	@mkdir -p $(CREDITS_DIR)
+	bash tests/credits/run.sh $(DESIGN) $(CREDITS_DIR)/$(GRADE) > $(CREDITS_DIR)/$(GRADE).log 2>&1 & grade=$$!; \
+	bash tests/credits/run.sh $(RELEASE_DESIGN) $(CREDITS_DIR)/fde_engine > $(CREDITS_DIR)/fde_engine.log 2>&1; \
+	release=$$?; wait $$grade; grade=$$?; \
+	cat $(CREDITS_DIR)/$(GRADE).log $(CREDITS_DIR)/fde_engine.log; \
+	[ $$grade -eq 0 ] && [ $$release -eq 0 ]
+
 # A partial sign-off passes on exit code 0, the verdict SIGNOFF PARTIAL and no line that starts
 # with FAIL. $(1) command, $(2) log.
 CI_PARTIAL = mkdir -p $(CI_DIR); $(1) > $(2) 2>&1; code=$$?; cat $(2); \
@@ -521,6 +535,8 @@ ci-suite-bench:
 	$(call ci_suite,bench,$(CI_MAKE) bench)
 ci-suite-bench-1.3.1: release-1.3.1-src
 	$(call ci_suite,bench-1.3.1,$(CI_MAKE) bench-1.3.1)
+ci-suite-credits: release-1.3.1-src
+	$(call ci_suite,credits,$(CI_MAKE) credits)
 ci-suite-formal:
 	$(call ci_suite,formal,FORMAL_BUILD_DIR=$(BUILD)/formal FORMAL_JOBS=$(CI_FORMAL_JOBS) bash tests/formal/run.sh)
 ci-suite-signoff:

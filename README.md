@@ -144,7 +144,7 @@ result; only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, unit benches, the whole top-level bench of both grades (`make bench`, `make bench-1.3.1`), the FIFO proofs, the sign-off's lock, design and bench checks of both grades with coverage and mutants of the 1.1 GHz grade, synthesis, the flow through global placement with the floorplan check and the early sign-off, and equivalence of the synthesized and placed netlists with the RTL |
+| `make ci` | the test command: model tests, unit benches, the whole top-level bench of both grades (`make bench`, `make bench-1.3.1`), the credit margin test of both grades (`make credits`), the FIFO proofs, the sign-off's lock, design and bench checks of both grades with coverage and mutants of the 1.1 GHz grade, synthesis, the flow through global placement with the floorplan check and the early sign-off, and equivalence of the synthesized and placed netlists with the RTL |
 | `make place` | synthesis, floorplan, scan swap, global placement and scan stitching of the 1.1 GHz grade |
 | `make final`, `make gds` | clock trees, routing, finishing and the merged GDS |
 | `make eco` | the ECO on the routed database (a pass-through where nothing is under its margins) |
@@ -153,6 +153,7 @@ result; only its verdict SIGNOFF PASS counts as signed off.
 | `make release-1.3.1` | release 1.3.1 built from commit 9b0f7b4 in `build/release-1.3.1` (the base of release 1.3, synthesis, the metal-only change and the views), checked against the DEF and netlist of run r41-release by digest |
 | `make release-1.3.1-TARGET` | a target of the release 1.3.1 tree on that build, for example `make release-1.3.1-breakdown` after `make signoff` |
 | `make bench`, `make bench-1.3.1` | the whole top-level bench of the 1.1 GHz grade at 0.909 ns, or of release 1.3.1 on its own RTL at 1.0 ns |
+| `make credits` | the full-rate part of the top-level bench at pools and return delays on both sides of each grade's credit margin, both grades side by side, with the margins as figures ([tests/credits/README.rst](tests/credits/README.rst)) |
 | `make own-checks`, `make check-views`, `make formal` | the project's own scripts one by one (the FIFO proofs take about 10 minutes) |
 | `make capture-paths` | the worst capture path to every endpoint at FF, TT and SS on the sign-off's parasitics, counted and judged by class |
 | `make capture-self-test` | the scan capture check of the own checks on a chain list with two flops swapped and on a netlist with one inverter made a buffer, each of which must fail for its own reason |
