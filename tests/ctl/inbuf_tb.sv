@@ -10,9 +10,18 @@ module inbuf_tb;
   logic core_rst_n = 1'b0;
   logic fe_rst_n   = 1'b0;
 
+  // core_clk period in ps, 1.0 ns unless +period_ns gives another
+  function automatic real core_period_ps();
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    return period_ns * 1000.0;
+  endfunction
+
+  real core_period = core_period_ps();
+
   initial begin
-    #(real'($urandom_range(0, 999)));
-    forever #500.0 core_clk = ~core_clk;
+    #(real'($urandom_range(0, int'(core_period) - 1)));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
   initial begin
@@ -558,14 +567,14 @@ module inbuf_tb;
     end
     repeat (cycles) @(posedge fe_clk);
     repeat (cycles) @(posedge core_clk);
-    #(real'($urandom_range(0, 999)));
+    #(real'($urandom_range(0, int'(core_period) - 1)));
     core_rst_n = 1'b1;
     fe_rst_n   = 1'b1;
   endtask
 
   initial begin
     int resets;
-    $display("inbuf_tb mutation=%s", mutation);
+    $display("inbuf_tb mutation=%s, core_clk period %0.3f ns", mutation, core_period / 1000.0);
     #(real'($urandom_range(20000, 30000)));
     fe_rst_n = 1'b1;
     #(real'($urandom_range(0, 3000)));

@@ -89,24 +89,42 @@ build_bench inbuf_tb "${inbuf_files[@]}"
 build_bench outbuf_tb "${outbuf_files[@]}"
 build_bench engine_smoke_tb "${smoke_files[@]}"
 
-# SEEDS
-for seed in $(seq 1 "$seeds"); do
-  run_bench inbuf_tb "seed$seed" "+verilator+seed+$seed"
-  run_bench outbuf_tb "seed$seed" "+verilator+seed+$seed"
-  run_bench engine_smoke_tb "seed$seed" "+verilator+seed+$seed"
+# CORE PERIODS
+# The three benches cross core_clk to fe_clk or fec_clk, so they run, mutations included, at the
+# core_clk period of every grade, read from its design file. Only the period is taken from there:
+# the RTL is always this tree's rtl/.
+designs=${CTL_DESIGNS:-designs/fde_engine_1100.json designs/fde_engine.json}
+periods=()
+for design in $designs; do
+  if period=$(python3 "$root/scripts/design_info.py" "$root/$design" --period core_clk); then
+    periods+=("$period")
+  else
+    miss "core_clk period of $design"
+  fi
 done
 
-# MUTATIONS
-for m in pair phase order ready async full framing reset_transfer; do
-  run_mutation inbuf_tb "$m" +verilator+seed+1 "+mutate=$m"
+for period in "${periods[@]}"; do
+  at="${period}ns"
+
+  # SEEDS
+  for seed in $(seq 1 "$seeds"); do
+    run_bench inbuf_tb "$at.seed$seed" "+verilator+seed+$seed" "+period_ns=$period"
+    run_bench outbuf_tb "$at.seed$seed" "+verilator+seed+$seed" "+period_ns=$period"
+    run_bench engine_smoke_tb "$at.seed$seed" "+verilator+seed+$seed" "+period_ns=$period"
+  done
+
+  # MUTATIONS
+  for m in pair phase order ready async full framing reset_transfer; do
+    run_mutation inbuf_tb "$at.$m" +verilator+seed+1 "+mutate=$m" "+period_ns=$period"
+  done
+  for m in order credit full link reset_present; do
+    run_mutation outbuf_tb "$at.$m" +verilator+seed+1 "+mutate=$m" "+period_ns=$period"
+  done
+  for m in mask status taps gate release cancel; do
+    run_mutation engine_smoke_tb "$at.$m" +verilator+seed+1 "+mutate=$m" "+period_ns=$period"
+  done
+  run_mutation engine_smoke_tb "$at.upd_ofs" +verilator+seed+1 +upd_ofs=250 "+period_ns=$period"
 done
-for m in order credit full link reset_present; do
-  run_mutation outbuf_tb "$m" +verilator+seed+1 "+mutate=$m"
-done
-for m in mask status taps gate release cancel; do
-  run_mutation engine_smoke_tb "$m" +verilator+seed+1 "+mutate=$m"
-done
-run_mutation engine_smoke_tb upd_ofs +verilator+seed+1 +upd_ofs=250
 
 # CONFIGURATION UNIT FLAGS
 # The flag bench runs in the simulator of tools/tools.mk. It must pass on the unit as it stands and

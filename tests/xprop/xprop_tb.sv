@@ -50,7 +50,16 @@ module xprop_tb;
     .out_link_up (out_link_up)
   );
 
-  always #0.5 core_clk = ~core_clk;
+  // core_clk period in ns, 1.0 unless +period_ns gives another
+  function automatic real core_period_ns();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period)) period = 1.0;
+    return period;
+  endfunction
+
+  real core_period = core_period_ns();
+
+  always #(core_period / 2.0) core_clk = ~core_clk;
   always #0.602 fe_clk = ~fe_clk;
   always #0.753 fec_clk = ~fec_clk;
 
@@ -140,8 +149,8 @@ module xprop_tb;
     repeat (CORE_CYCLES) @(posedge core_clk);
 
     // VERDICT
-    $display("link rises %0d, status beats %0d, block beats %0d, in_ready cycles %0d",
-             link_rises, status_beats, block_beats, ready_cycles);
+    $display("core_clk period %0.3f ns, link rises %0d, status beats %0d, block beats %0d, in_ready cycles %0d",
+             core_period, link_rises, status_beats, block_beats, ready_cycles);
     $display("unknown with out_valid high %0d", unknown_with_valid);
     $display("unknown samples %0d", unknown);
     if (unknown != 0) begin

@@ -144,7 +144,7 @@ result; only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, unit benches, the whole top-level bench of both grades (`make bench`, `make bench-1.3.1`), the credit margin test of both grades (`make credits`), the FIFO proofs, the sign-off's lock, design and bench checks of both grades with coverage and mutants of the 1.1 GHz grade, synthesis, the flow through global placement with the floorplan check and the early sign-off, and equivalence of the synthesized and placed netlists with the RTL |
+| `make ci` | the test command: model tests, unit benches (the FIFO and engine control benches at the core_clk period of both grades), the whole top-level bench of both grades (`make bench`, `make bench-1.3.1`), the credit margin test of both grades (`make credits`), the FIFO proofs, the sign-off's lock, design and bench checks of both grades with coverage and mutants of the 1.1 GHz grade, synthesis, the flow through global placement with the floorplan check and the early sign-off, and equivalence of the synthesized and placed netlists with the RTL |
 | `make place` | synthesis, floorplan, scan swap, global placement and scan stitching of the 1.1 GHz grade |
 | `make final`, `make gds` | clock trees, routing, finishing and the merged GDS |
 | `make eco` | the ECO on the routed database (a pass-through where nothing is under its margins) |
