@@ -31,6 +31,10 @@ module inbuf_harness (
       kind_of = KIND_OTHER;
   endfunction
 
+  // CLOCKS
+  // fe_tick and core_tick are free, with no rule between them, so every ratio of the two periods is
+  // covered (1.2047 / 1.000 and 1.2047 / 0.909 in the two grades).
+
   // RESETS
   // Each half clears at once on the reset of its own domain and takes the other reset through a
   // synchronizer on its own clock, as in the engine. The fe half follows the core half.

@@ -76,7 +76,8 @@ module outbuf_harness (
   end
 
 `ifdef CLOCK_RATIO
-  // At most two core edges fall between two fec edges (1.5059 ns against 1.000 ns).
+  // At most two core edges fall between two fec edges, which holds while the fec period is at most
+  // two core periods (1.5059 / 1.000 and 1.5059 / 0.909 in the two grades).
   reg [1:0] core_since_fec = 2'd0;
   always @($global_clock) begin
     if (fec_tick) core_since_fec <= 2'd0;
@@ -84,7 +85,8 @@ module outbuf_harness (
   end
   always @* assume (!(core_tick && !fec_tick && core_since_fec == 2'd2));
 
-  // At most one fec edge falls between two core edges, the same ratio seen from the other side.
+  // At most one fec edge falls between two core edges, which holds while the fec period is at least
+  // one core period.
   reg fec_since_core = 1'b0;
   always @($global_clock) begin
     if (core_tick) fec_since_core <= 1'b0;
@@ -93,9 +95,9 @@ module outbuf_harness (
   always @* assume (!(fec_tick && fec_since_core));
 
 `ifdef FEC_GAP
-  // The fec period is 1.5059 core periods, so one or two core edges fall after a fec edge up to
-  // and including the next one. A core edge in the same step as a fec edge is counted for the gap
-  // that this fec edge closes.
+  // One or two core edges fall after a fec edge up to and including the next one, which holds for
+  // a fec period of one to two core periods (1.506 at 1.000 ns, 1.657 at 0.909 ns). A core edge in
+  // the same step as a fec edge is counted for the gap that this fec edge closes.
   reg gap_open = 1'b0;                // a fec edge has been seen
   always @($global_clock) begin
     if (fec_tick) gap_open <= 1'b1;
