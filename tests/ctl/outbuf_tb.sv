@@ -9,12 +9,7 @@ module outbuf_tb;
   logic core_rst_n = 1'b0;
   logic fec_rst_n  = 1'b0;
 
-  // core_clk period in ps, 1.0 ns unless +period_ns gives another
-  function automatic real core_period_ps();
-    real period_ns;
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
-    return period_ns * 1000.0;
-  endfunction
+  import ctl_clock_pkg::core_period_ps;
 
   real core_period = core_period_ps();
 

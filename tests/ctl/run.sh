@@ -19,12 +19,12 @@ miss() { failed=$((failed + 1)); echo "FAIL $1"; }
 inbuf_files=(
   "$rtl/fde_pkg.sv" "$tests/models/asap7_cells.sv" "$rtl/clock_gate.sv" "$rtl/sync_cell.sv" "$rtl/reset_sync.sv"
   "$rtl/mem/fakeregfile_64x64.sv" "$rtl/sram_rf64x64.sv" "$rtl/fde_inbuf.sv"
-  "$tests/ctl/inbuf_tb.sv"
+  "$tests/ctl/ctl_clock_pkg.sv" "$tests/ctl/inbuf_tb.sv"
 )
 outbuf_files=(
   "$tests/models/asap7_cells.sv" "$rtl/clock_gate.sv" "$rtl/sync_cell.sv" "$rtl/reset_sync.sv"
   "$rtl/mem/fakeregfile_32x46.sv" "$rtl/sram_rf32x46.sv" "$rtl/fde_outbuf.sv"
-  "$tests/ctl/outbuf_tb.sv"
+  "$tests/ctl/ctl_clock_pkg.sv" "$tests/ctl/outbuf_tb.sv"
 )
 smoke_files=(
   "$rtl/fde_pkg.sv" "$tests/models/asap7_cells.sv"
@@ -33,7 +33,7 @@ smoke_files=(
   "$rtl/mem/fakeregfile_32x46.sv" "$rtl/sram_rf32x46.sv"
   "$tests/ctl/datapath_standin.sv"
   "$rtl/fde_inbuf.sv" "$rtl/fde_cfg.sv" "$rtl/fde_outbuf.sv" "$rtl/fde_engine.sv"
-  "$tests/ctl/engine_smoke_tb.sv"
+  "$tests/ctl/ctl_clock_pkg.sv" "$tests/ctl/engine_smoke_tb.sv"
 )
 
 # BUILD
