@@ -758,9 +758,12 @@ What scales with the core clock in nanoseconds, not in cycles:
   took paths with at least 85 ps as safe. On the trial layout the output
   buffer's reservation count (``u_outbuf.reserved_total[8]`` and ``[9]``, from
   the slot counter through the reserve adder) has +48.8 and +51.9 ps, against
-  +119 ps at 1.0 GHz. A metal-only change on the room or reservation logic of
-  this grade must be timed before it is cut, or use the group's BUFx4 for the
-  long leg (design review, SG-08).
+  +119 ps at 1.0 GHz. On the grade's signed-off layout (r44-release) the same
+  endpoints have more than +150 ps and no endpoint of the configuration unit,
+  the buffers, the slicer or the discard memories is under +85 ps, but the
+  margin follows placement. A metal-only change on the room or reservation
+  logic of this grade must be timed before it is cut, or use the group's BUFx4
+  for the long leg (design review, SG-08).
 
 Trial and levers
 ~~~~~~~~~~~~~~~~

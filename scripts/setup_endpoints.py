@@ -70,8 +70,8 @@ def main():
     parser.add_argument("--worst", type=int, default=20)
     args = parser.parse_args()
     rows = read(args.table)
-    if max(row["slack_ps"] for row in rows) >= args.limit_ps:
-        sys.exit(f"{args.table}: an endpoint at or above the limit {args.limit_ps} ps")
+    if max(row["slack_ps"] for row in rows) > args.limit_ps:
+        sys.exit(f"{args.table}: an endpoint above the limit {args.limit_ps} ps")
     data = [row for row in rows if row["end_master"] != "port"]
 
     print("endpoints under each slack, SS (ps): " + ", ".join(
