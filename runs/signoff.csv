@@ -14,3 +14,20 @@ fde_engine,setup_slack_ns,0.02894
 fde_engine,synth_cells,78537
 fde_engine,timed_endpoints,106603
 fde_engine,wire_length_um,424503
+fde_engine_1100,bench_loop_cycles,252
+fde_engine_1100,bench_samples_per_32_cycles,48
+fde_engine_1100,cell_area_um2,13885
+fde_engine_1100,core_area_um2,29393.4
+fde_engine_1100,die_area_um2,31525.6
+fde_engine_1100,energy_pj_per_cycle,153.61
+fde_engine_1100,excepted_endpoints,134
+fde_engine_1100,exceptions,20
+fde_engine_1100,hold_slack_ns,0.008683
+fde_engine_1100,max_delays_ns,0.3
+fde_engine_1100,period_ns,0.909
+fde_engine_1100,power_mw,168.988
+fde_engine_1100,samples_per_ns,1.65017
+fde_engine_1100,setup_slack_ns,0.024792
+fde_engine_1100,synth_cells,79194
+fde_engine_1100,timed_endpoints,106612
+fde_engine_1100,wire_length_um,408147
