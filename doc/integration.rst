@@ -1,19 +1,48 @@
 Integration notes
 =================
 
-The engine is one flat hard block, ``fde_engine``, placed 36 times per lane.
+The engine is one flat hard block, ``fde_engine``, built in two speed grades on
+the same outline, pins and power grid. Both grades run the same RTL cycle for
+cycle, at different core clocks, so each has its own netlist, layout and views
+(Colymbus-FDE engine plan, section Speed grade 1.1 GHz):
+
+=======  ===================  ========  ================  ================================
+Grade    Configuration        core_clk  Engines per lane  Layout
+=======  ===================  ========  ================  ================================
+1.0 GHz  ``fde_engine``       1.0 ns    36                release 1.3.1 (commit 9b0f7b4)
+1.1 GHz  ``fde_engine_1100``  0.909 ns  33                release 1.4 (commit c906693)
+=======  ===================  ========  ================  ================================
+
 These notes give what the lane's integration needs beyond the interface
-specification. Every figure is from the release run r39-release of release
-1.3, read from its views, its routed layout, the sign-off reports and the own
-checks, unless a section names another run. Releases 1.1 to 1.3 kept the pins,
-the outline and the power grid of release 1.0.1 (runs r22-release and
-r29-release) and changed the rest of the layout. Release 1.3 added the spare
-cells (section Metal-only changes). Release 1.3.1 (run r41-release) changed
-19 nets of that layout in metal and vias alone; its view checks passed on the
-new views, and its trees, slacks and power equal those of r39-release within
-0.25 ps and 0.01 mW (release notes, section Release 1.3.1), so the figures of
-the other sections are still those of r39-release. Sections Status packets and
-Metal-only changes give the change.
+specification. Where the grades differ, a table gives a column or a table of
+its own to each grade and the text names the grade. A figure that holds for
+both grades says so, and so does a section that holds for both as a whole.
+
+The figures of the 1.0 GHz grade are from the release run r39-release of
+release 1.3, read from its views, its routed layout, the sign-off reports and
+the own checks, unless a section names another run. Releases 1.1 to 1.3 kept
+the pins, the outline and the power grid of release 1.0.1 (runs r22-release
+and r29-release) and changed the rest of the layout. Release 1.3 added the
+spare cells (section Metal-only changes). Release 1.3.1 (run r41-release)
+changed 19 nets of that layout in metal and vias alone. Its view checks passed
+on the new views, and its trees, slacks and power equal those of r39-release
+within 0.25 ps and 0.01 mW (release notes, section Release 1.3.1), so the
+figures of the other sections are still those of r39-release. Sections Status
+packets and Metal-only changes give the change. The release run of release
+1.4, r44-release, built this grade again from commit 9b0f7b4. Its DEF and
+netlist equal those of r41-release by digest, and its sign-off and own scripts
+passed again.
+
+The figures of the 1.1 GHz grade are from r44-release, ``make signoff`` on a
+clean clone of commit c906693, in which the grade passed the sign-off (SIGNOFF
+PASS, 29 checks) and its own scripts. They are read from the sign-off reports,
+the own checks and the view checks of the grade. The release run does not make
+four sets of them: the die margins, the abutment check, the feed offsets and
+the setup endpoints of the control units. These were taken on a development
+build of the same commit, whose routed DEF and netlist equal those of
+r44-release by digest (its GDS differs only in the dates of the library and
+cell records), and the sections name it as the development build. The credit
+margins of both grades are from the credit-margin test (section Credit link).
 
 Outline and abutment
 --------------------
@@ -21,7 +50,10 @@ Outline and abutment
 The engines stand in a column and abut on their north and south edges. The
 input port and the test ports leave the west edge and the output port the east
 edge, so the lane's distribution runs beside the column on the west and its
-collection on the east.
+collection on the east. The outline holds for both grades. The sign-off of the
+1.1 GHz grade compares its ports, pins, pin order and outline with the
+signed-off layout of release 1.3.1 and finds all four equal (r44-release,
+frozen check).
 
 ===================  ==========================================================
 Item                 Value
@@ -40,60 +72,116 @@ routing over block   M8 and M9, beside the parent's M8 supply straps
 ===================  ==========================================================
 
 Two engines abut die edge to die edge with no halo, since the margins inside
-each die keep the cells apart. The margins are not empty, though:
+each die keep the cells apart. The margins are not empty, though, and the
+router used them differently in the two layouts:
 
-* North: the router took one signal net into the margin on M3 to M5, with
-  drawn shapes reaching to 1.963 um below the edge (M5). Everything else ends
-  by about 123.41 um (the ends of the M5 straps, with the M7 straps and the top
-  M1/M2 rail ending at 123.399 um), so 1.96 um below the edge stay free.
-* South: the router took 32 signal nets into the margin on M2 to M7, with wire
-  centrelines down to 0.848 um above the edge (M5 and M6) and drawn shapes down
-  to 0.820 um (an M5 patch below a V5 via). The M7 straps start at 2.151 um.
-* West and east: the pin wires run out to the die edge on M4, and other signal
-  wires reach into both margins.
+======================================  =========================  =========================
+Margin                                  1.0 GHz                    1.1 GHz
+======================================  =========================  =========================
+north, signal nets in the margin        1, on M3 to M5             none
+north, nearest shape to the edge        1.963 um (M5, that net)    2.137 um (ends of the
+                                                                   core M5 straps)
+south, signal nets in the margin        32, on M2 to M7            6, on M2 to M6
+south, nearest wire centreline          0.848 um (M5 and M6)       1.836 um (M3 to M5)
+south, nearest drawn shape              0.820 um (M5 patch below   1.813 um (M5 enclosure of
+                                        a V5 via)                  a V4 via)
+free between two north edges            3.926 um                   4.274 um
+free between two south edges            1.640 um (M5, with M6 and  3.626 um (M5, with M3 at
+                                        V5 at 1.664 um)            3.638 um and M4, V3 and V4
+                                                                   at 3.648 um)
+======================================  =========================  =========================
+
+* North: in the 1.0 GHz layout the router took one signal net into the margin
+  on M3 to M5. Everything else ends by about 123.41 um in both layouts (the
+  ends of the core M5 straps and the vias below them at 123.413 um, with the
+  M7 straps and the top M1/M2 rail ending at 123.399 um). In the 1.1 GHz
+  layout no signal shape reaches the margin, so the grid sets the free space.
+* South: 32 signal nets of the 1.0 GHz layout reach into the margin, and 6 of
+  the 1.1 GHz layout, whose shapes stop 1.813 um above the edge and include
+  none on M7. The M7 straps start at 2.151 um in both.
+* West and east: in both layouts only the nets of the signal pins reach into
+  these margins (125 nets on the west, 37 on the east). Their pin wires run
+  out to the die edge on M4, and other wires of the same nets reach into the
+  margins on M2 to M7.
 
 The column alternates the engines in R0 and MX, so two engines meet either
-north edge to north edge or south edge to south edge. Between two north edges
-3.926 um stay free on every layer, and between two south edges 1.640 um, which
-the M5 wires of both engines set (M6 and V5 1.664 um). A block other than an
-engine that abuts the south edge must keep its own shapes the layer's spacing
-away from the engine's shapes 0.820 um inside that edge. The sign-off covers
-the block in R0 only.
+north edge to north edge or south edge to south edge, and the free space at a
+seam is the sum of the two engines' margins (table above). A block other than
+an engine that abuts the south edge must keep its own shapes the layer's
+spacing away from the engine's shapes 0.820 um (1.0 GHz) or 1.813 um (1.1 GHz)
+inside that edge. The sign-off covers the block in R0 only.
 
-The margin figures were measured on the routed DEF and the GDS of
-r39-release, which agree. They replace figures of the release 1.1 layout
-(r32-release) that these notes still gave for release 1.2. On the 1.2 layout
-the same measurement finds 4 nets in the north margin and 25 in the south one,
-and at least 1.867 um and 0.901 um between their shapes and the edge.
+The margin figures of the 1.0 GHz grade were measured on the routed DEF and the
+GDS of r39-release, which agree. They replace figures of the release 1.1 layout
+(r32-release) that these notes still gave for release 1.2. On the layout of
+release 1.2 the same measurement finds 4 nets in the north margin and 25 in the
+south one, and at least 1.867 um and 0.901 um between their shapes and the
+edge. For the 1.1 GHz grade we measured the routed DEF and the GDS of the
+development build with a small script of our own, kept outside the repository.
+It turns every signal net's wires, vias and patches in the DEF into rectangles,
+and clips the flattened GDS at each margin layer by layer. DEF and GDS agree.
+The same script gives the figures of r39-release above on the layout of release
+1.3.1 as ``make release-1.3.1`` rebuilds it (equal to r41-release by digest),
+whose 19 changed nets lie in no margin.
 
 The abutment is checked with the kit's DRC deck (the flow's ASAP7 KLayout deck,
-on one thread) by ``make abutment``, set up in run r26-abutment and run again on
-the GDS of r39-release. Three copies of the GDS are stacked as the column places
-them, R0 from 0 to 125.55 um, MX from 125.55 to 251.10 um and R0 from 251.10 to
-376.65 um. The deck runs on every shape within 5 um of the two seams, each kept
-whole, and on the same strips with the copies 50 um apart, which give the
-engine's own markers. On the 1.3 GDS both runs reported the same 24,706 markers
-in 13 rules, none of them caused by the abutment (24,064 in 15 rules on the 1.2
-GDS). The strips are used because on the whole engine the deck had run 43 of its
-266 outputs after 41 minutes (r26-abutment). No rule of the deck reaches more
-than 1 um across a seam, except the latch-up rule, which can only lose markers
-when a neighbour's taps come near. The check fails on any marker that the copies
-apart do not show. Its self-test moves the middle copy 2.5 um north, so that the
-wire margins of the middle and the top copy overlap, and must see new markers.
-On the 1.3 GDS it saw 4 new M6.AUX.3 markers, at the M6 wires 0.832 and 0.836 um
-inside the south edges of the two copies that overlap (4 new M4.S.1 markers on
-the 1.2 GDS). The move of 0.63 um used up to release 1.1, which saw 16 new
-markers on the 1.1 GDS, saw none on the 1.2 GDS, whose wires near the seams lie
-further apart. In r26-abutment, on the 1.0 layout, a run with the middle copy
-moved half a placement site across and half a site up showed no new marker. That
-run was not repeated on later layouts. On the 1.1 layout such a move leaves the
-nearest shapes of two engines 0.227 um apart.
+on one thread) by ``make abutment``, set up in run r26-abutment. Three copies
+of the GDS are stacked as the column places them, R0 from 0 to 125.55 um, MX
+from 125.55 to 251.10 um and R0 from 251.10 to 376.65 um. The deck runs on
+every shape within 5 um of the two seams, each kept whole, and on the same
+strips with the copies 50 um apart, which give the engine's own markers. The
+strips are used because on the whole engine the deck had run 43 of its 266
+outputs after 41 minutes (r26-abutment). No rule of the deck reaches more than
+1 um across a seam, except the latch-up rule, which can only lose markers when
+a neighbour's taps come near. The check fails on any marker that the copies
+apart do not show. Its self-test moves the middle copy 2.5 um north, so that
+the wire margins of the middle and the top copy overlap, and must see new
+markers.
 
-No supply strap crosses the north or south edge. The vertical straps of the
-block stop inside the core: M7 from 2.151 to 123.399 um and the core M5 straps
-from 2.137 to 123.413 um (routed DEF). Both keep the same x in R0 and MX, so
-they line up from one engine to the next without touching, and nothing joins
-them, because every engine is fed from the parent's M8.
+======================================  ======================  ======================
+``make abutment``                       1.0 GHz (r39-release)   1.1 GHz (development
+                                                                build)
+======================================  ======================  ======================
+markers, stacked and apart              24,706 in 13 rules      24,208 in 15 rules
+new markers at the seams                0                       0
+self-test, middle copy 2.5 um north     4 new                   none, so the self-test
+                                                                fails
+verdict                                 pass                    fail
+======================================  ======================  ======================
+
+On the GDS of release 1.3 (r39-release) the self-test saw 4 new M6.AUX.3
+markers, at the M6 wires 0.832 and 0.836 um inside the south edges of the two
+copies that overlap (4 new M4.S.1 markers on the GDS of release 1.2, with
+24,064 markers in 15 rules). The move of 0.63 um used up to release 1.1, which
+saw 16 new markers on the GDS of release 1.1, saw none on that of release 1.2,
+whose wires near the seams lie further apart. In r26-abutment, on the layout of
+release 1.0, a run with the middle copy moved half a placement site across and
+half a site up showed no new marker. That run was not repeated on later
+layouts. On the layout of release 1.1 such a move leaves the nearest shapes of
+two engines 0.227 um apart.
+
+On the GDS of the 1.1 GHz grade the stack shows no marker that the copies apart
+do not show, but the self-test fails, so ``make abutment`` fails on this layout
+and the clean stack stands without a test that it can see a fault. The shapes
+of this layout lie at least 1.813 um inside each south edge, and a 2.5 um move
+leaves the moved copy's shapes 1.126 um short of the top copy's. The margins of
+two engines meet only when the move exceeds 3.626 um. We therefore ran the same
+deck and comparison once more outside the make target, with the middle copy
+moved 4.0 um. It saw 8 new markers in 4 rules (M4.AUX.3, M4.S.1, V3.S.1 and
+V4.S.1-2-3) at the M4 wires and vias 1.85 to 2.0 um inside the south edges, so
+the deck does see two engines of this grade that come too close. ``make
+abutment`` keeps its 2.5 um move, which suits only the 1.0 GHz layout, and its
+verdict on the 1.1 GHz grade stays a fail until the move of its self-test
+exceeds 3.626 um.
+
+No supply strap crosses the north or south edge, in either grade. The vertical
+straps of the block stop inside the core: M7 from 2.151 to 123.399 um and the
+core M5 straps from 2.137 to 123.413 um (routed DEF). Both keep the same x in
+R0 and MX, so they line up from one engine to the next without touching, and
+nothing joins them, because every engine is fed from the parent's M8. The
+supply wiring in the routed DEF of the 1.1 GHz grade (rails, straps and their
+vias) equals that of release 1.3.1 shape for shape, so the table holds for
+both grades.
 
 ==========  =====  ===========  ==========  =============  ===================
 Shapes      Layer  Direction    Width (um)  Pitch per net  First (um)
@@ -110,14 +198,15 @@ lowest and highest rails lie at 2.160 um (VSS) and 123.390 um (VDD).
 Pins
 ----
 
-Every signal pin sits on M4 at the west or east edge, at a pitch of two M4
-tracks (0.096 um), in groups 1.056 um apart. The clock pins come first, nearest
-the height of the core's centre where the trees start. ``scan_in`` and
-``scan_out`` alternate bit by bit, so each of the two buses has a pitch of
-0.192 um. The parent reaches the pins on M4 from outside the die edge. The
-table was written from the LEF view of r22-release. The pins did not move in
-releases 1.1 to 1.3, and the pin table written again from the LEF view of
-r39-release is the same.
+The pins are the same in both grades. Every signal pin sits on M4 at the west
+or east edge, at a pitch of two M4 tracks (0.096 um), in groups 1.056 um
+apart. The clock pins come first, nearest the height of the core's centre
+where the trees start. ``scan_in`` and ``scan_out`` alternate bit by bit, so
+each of the two buses has a pitch of 0.192 um. The parent reaches the pins on
+M4 from outside the die edge. The table was written from the LEF view of
+r22-release. The pins did not move in releases 1.1 to 1.3, the pin table
+written again from the LEF view of r39-release is the same, and so is the one
+written from the LEF view of the 1.1 GHz grade (r44-release, view checks).
 
 .. include:: pins.rst
 
@@ -128,38 +217,61 @@ The block's supply pins are its M7 straps, VDD and VSS each at a 5.4 um pitch.
 The parent joins them from M8 straps that run east to west at a 10 um pitch per
 net (VDD at 2.5 um above the lower die edge and every 10 um, VSS at 7.5 um and
 every 10 um). The block's IR drop is signed off with sources at exactly those
-crossings (``signoff/fde_engine.sources.toml``, written by
-``scripts/power_sources.py`` from the routed layout). With another M8 pitch the
-drop changes and must be analysed again. The drops of the block and the parent
-add, so the parent's own budget is what remains of 2% after the block's figure
-in the README.
+crossings, the same points in both grades (``signoff/fde_engine.sources.toml``
+and ``signoff/fde_engine_1100.sources.toml``, written by
+``scripts/power_sources.py`` from the routed layout). With another M8 pitch
+the drop changes and must be analysed again. The drops of the block and the
+parent add, so the parent's own budget is what remains of 2% (14 mV at
+0.70 V) after the block's figure.
 
-The figures of the release run r39-release give that share:
+The release runs give that share (r39-release for the 1.0 GHz grade and
+r44-release for the 1.1 GHz grade):
 
-* The block draws 153.6 mW at TT in the workload run, macros included, so about
-  0.22 A flows in VDD and out of VSS at 0.70 V.
-* The 10 um M8 pitch crosses the 45 M7 straps of each net at 585 VDD and 540
-  VSS feed points, about 0.38 mA a feed on average on VDD. The largest current
-  in one segment of the block's grid is 4.4 mA, in the M7 strap over a tap
-  regfile of the update.
-* The block's own drop with ideal feeds is 8.20 mV on VDD (1.17%) and 8.42 mV
-  on VSS (1.20%), at the update's tap regfile near the south edge. The spare
-  cells changed none of these figures from release 1.2 at the precision
-  given.
-* Of the 14 mV that 2% allows, the parent's grid may therefore drop about
-  5.5 mV per rail (0.79%) between its bumps and the feed points over the
-  engine, all 36 engines of a lane drawing at once. A coarser M8 pitch lengthens
-  the M7 path to the farthest cell and raises the block's share: at 20 um per
-  net, the first layout read 6.2% (Colymbus-FDE engine plan, section Floorplan
-  and power).
+===============================================  ===================  ===================
+Figure                                           1.0 GHz              1.1 GHz
+===============================================  ===================  ===================
+power at TT, workload run, macros included       153.6 mW             169.0 mW
+current in VDD and out of VSS at 0.70 V          0.22 A               0.24 A
+feed points, VDD / VSS                           585 / 540            585 / 540
+mean current per VDD feed                        0.38 mA              0.41 mA
+largest current in one segment of the grid       4.4 mA               4.8 mA
+block's drop with ideal feeds, VDD               8.20 mV (1.17%)      8.98 mV (1.28%)
+block's drop with ideal feeds, VSS               8.42 mV (1.20%)      9.23 mV (1.32%)
+parent's share of the 14 mV, VDD                 5.80 mV              5.02 mV
+parent's share of the 14 mV, VSS                 5.58 mV              4.77 mV
+===============================================  ===================  ===================
+
+* The largest segment current flows in both grades in the M7 strap over a
+  tap regfile of the update, next to a VDD feed 12.5 um above the south edge.
+* The block's worst drop lies on both rails and in both grades at the other
+  tap regfile of the update, near the south edge. The spare cells changed none
+  of the 1.0 GHz figures from release 1.2 at the precision given.
+* The parent's grid may drop its share between its bumps and the feed points
+  over an engine, all engines of a lane drawing at once. A coarser M8 pitch
+  lengthens the M7 path to the farthest cell and raises the block's share: at
+  20 um per net, the first layout read 6.2% (Colymbus-FDE engine plan, section
+  Floorplan and power).
+
+The 1.1 GHz grade needs a stiffer parent grid (design review, SG-07). Each of
+its engines draws 1.100 times the current of a 1.0 GHz engine, and the block
+leaves the parent less of the 14 mV, at most 4.77 mV on VSS and 5.02 mV on
+VDD. A parent grid that just meets the 1.0 GHz share on VSS (5.58 mV) would
+drop about 6.14 mV over a 1.1 GHz engine, 15.4 mV or 2.20% in all with the
+block's own 9.23 mV, and VDD ends at the same 2.20%. Such a grid does not meet
+this grade. The parent's grid must have about 22% less resistance per engine
+for it (VSS sets this, VDD needs 21%). The design review gives 23% from the
+power of the trial layout (170.3 mW in r43-trial), and the figures here are
+those of r44-release. The sign-off's drop check feeds the block at ideal
+points and cannot see the parent's share, so the parent must analyse its own
+grid against these figures.
 
 Feeds in a column
 ~~~~~~~~~~~~~~~~~
 
 Every engine must be fed at the signed-off crossings in its own coordinates,
-whatever its orientation: VDD at 2.5 + 10m um above the block's south die edge
-(m = 0 to 12) and VSS at 7.5 + 10m um (m = 0 to 11). Measured from the placed
-lower edge of the engine in the parent, the feeds lie at:
+whatever its orientation and grade: VDD at 2.5 + 10m um above the block's south
+die edge (m = 0 to 12) and VSS at 7.5 + 10m um (m = 0 to 11). Measured from the
+placed lower edge of the engine in the parent, the feeds lie at:
 
 ===========  =========================  =========================
 Orientation  VDD feeds (um)             VSS feeds (um)
@@ -175,19 +287,23 @@ therefore at 122.5 - 10m in the block and its VSS feeds at 8.05 + 10m at
 spaced across an engine boundary. From the last VDD strap of an engine in R0 to
 the first of the engine in MX above it there are 6.1 um, and from MX to R0
 5.0 um (16.1 and 15.0 um on VSS). The parent may run further M8 straps over an
-engine, provided they have no via to its M7 straps. The share above holds only
+engine, provided they have no via to its M7 straps. The shares above hold only
 with these feeds, and the parent's own drop must be analysed with the
 arrangement that it chooses.
 
-A uniform 10 um grid over the column is not allowed. The engine pitch of
-125.55 um is not a multiple of 10 um, so such a grid meets each engine at
-another offset. With 36 engines, alternately flipped, the offsets that the
-engines in R0 see leave no gap wider than 1.1 um within the pitch, and neither
-do those of the engines in MX, wherever the grid starts (run r27-feeds). We ran
-the sign-off's IR check on the layout of r39-release with feeds at VDD offsets
-of 0, 2, 3.4, 4, 5 and 7.15 um, VSS always 5 um above VDD. An engine in MX sees
+A uniform 10 um grid over the column is not allowed. The engine pitch of 125.55
+um is not a multiple of 10 um, so such a grid meets each engine at another
+offset. With 36 engines, alternately flipped, the offsets that the engines in
+R0 see leave no gap wider than 1.1 um within the pitch, and neither do those of
+the engines in MX, wherever the grid starts (run r27-feeds). The same holds for
+33 engines, since two engine pitches (251.1 um) exceed a multiple of 10 um by
+1.1 um and each orientation has at least 16 engines. We ran the sign-off's IR
+check (``make feeds``) on the layout of each grade with feeds at VDD offsets of
+0, 2, 3.4, 4, 5 and 7.15 um, VSS always 5 um above VDD. An engine in MX sees
 the same kind of grid in its own coordinates at another offset, so the sweep
 covers both orientations.
+
+At 1.0 GHz (layout of r39-release):
 
 * Every offset measured passes the 2% limit. The worst is VDD at 3.4 um. The
   last VDD feed of each strap is then at 113.4 um, 10 um below the end of the
@@ -203,19 +319,44 @@ VDD reads 1.57% to 1.95% at 3.4, 4 and 5 um, which span 1.6 um with the same
 share too. Some engine in each orientation then lands in that range, whatever
 the start of a uniform grid, and the parent's share above does not hold for it.
 
-Only these six offsets were run again for releases 1.1 to 1.3. Every figure of
-the sweep given above is the same on the 1.3 layout as on the 1.2 layout. The
-sweep of r27-feeds, on the layout of release 1.0, also covered 1, 2.15, 3, 6, 7,
-8, 8.4 and 9 um and found VDD over the 2% limit at 2, 2.15, 3.4, 4 and 5 um (at
-worst 2.67% at 3.4 um). Whatever is known of the offsets not run again rests on
-r27-feeds alone.
+At 1.1 GHz (development build of commit c906693, at the grade's power), VDD
+exceeds the 2% limit at 3.4 um, where it reads 2.14%. Every other offset
+measured passes, and 4 um passes by 0.01%:
+
+=======  ================  ================  ==========================================
+Offset   VDD               VSS               Worst point
+=======  ================  ================  ==========================================
+0 um     1.32% (9.23 mV)   1.43% (10.0 mV)   VSS, a tap regfile of the per-bin stage
+2 um     1.63% (11.4 mV)   1.28% (8.96 mV)   VDD, a tap regfile of the update
+3.4 um   2.14% (15.0 mV)   1.45% (10.1 mV)   VDD, a phase memory of the per-bin stage,
+                                             over the limit
+4 um     1.99% (13.9 mV)   1.45% (10.1 mV)   VDD, the same phase memory
+5 um     1.72% (12.0 mV)   1.73% (12.1 mV)   VSS, a tap regfile of the update
+7.15 um  1.24% (8.69 mV)   1.91% (13.4 mV)   VSS, the same tap regfile
+=======  ================  ================  ==========================================
+
+The phase memory of the per-bin stage sits next to the north edge, where the
+last VDD feed of a strap is 10 um below the strap's end at 3.4 um, as at
+1.0 GHz. Every offset measured takes more than the block's share on at least
+one rail. The offsets between 2 and 4 um were not run. VDD reads 1.99% or more
+at 3.4 and 4 um, and we take the offsets around 3.4 um to exceed 2% at this
+grade. A parent that feeds a 1.1 GHz engine off the signed-off crossings can
+therefore break the limit inside the engine alone, before any drop of its own.
+
+Only the six offsets were run again for releases 1.1 to 1.3 and for the 1.1 GHz
+grade. Every 1.0 GHz figure of the sweep given above is the same on the layout
+of release 1.3 as on that of release 1.2. The sweep of r27-feeds, on the layout
+of release 1.0, also covered 1, 2.15, 3, 6, 7, 8, 8.4 and 9 um and found VDD
+over the 2% limit at 2, 2.15, 3.4, 4 and 5 um (at worst 2.67% at 3.4 um).
+Whatever is known of the offsets not run again rests on r27-feeds alone.
 
 Clocks
 ------
 
 Each functional clock enters through a port buffer and a clock mux that selects
 ``scan_clk`` while ``test_mode`` is 1, so in shift ``scan_clk`` drives all three
-trees. The insertion delays of the routed block, in ps:
+trees. This holds for both grades. The insertion delays of the routed block of
+the 1.0 GHz grade (r39-release), in ps:
 
 =========  ======  ============  ===========  =============  ==================
 Clock      Corner  Mean at the   Latest sink  Earliest sink  Liberty tree path,
@@ -235,6 +376,26 @@ scan_clk   TT      227.3         --           --             --
 scan_clk   FF      189.9         --           --             --
 =========  ======  ============  ===========  =============  ==================
 
+The same figures of the 1.1 GHz grade (r44-release), in ps:
+
+=========  ======  ============  ===========  =============  ==================
+Clock      Corner  Mean at the   Latest sink  Earliest sink  Liberty tree path,
+                   registers                                 min / max
+=========  ======  ============  ===========  =============  ==================
+core_clk   SS      315.2         339.7        318.4          289.4 / 318.6
+core_clk   TT      241.9         259.2        243.7          222.3 / 244.7
+core_clk   FF      201.5         216.4        199.6          183.4 / 205.1
+fe_clk     SS      163.7         177.4        174.8          154.1 / 163.4
+fe_clk     TT      122.7         132.8        130.6          116.5 / 124.0
+fe_clk     FF      100.6         108.8        105.5          96.2 / 102.5
+fec_clk    SS      254.6         276.1        261.3          238.0 / 258.4
+fec_clk    TT      197.4         212.4        199.4          183.1 / 200.3
+fec_clk    FF      166.0         177.4        165.6          153.0 / 168.1
+scan_clk   SS      315.3         --           --             --
+scan_clk   TT      241.7         --           --             --
+scan_clk   FF      201.1         --           --             --
+=========  ======  ============  ===========  =============  ==================
+
 * Mean at the registers: the sign-off's ``clock_arrival`` figures, midway
   between the early and the late arrival (5% derates) and averaged over the
   clock's registers, macros left out. The functional clocks are from the
@@ -242,14 +403,21 @@ scan_clk   FF      189.9         --           --             --
 * Latest and earliest sink: the own timing checks (``timing_ss_func``,
   ``timing_tt_func``, ``timing_ff_func``), late arrival over every register,
   latch and macro clock pin. Each of the 26 clock pins of the macros sits
-  behind a clock gate of its own. The latest core_clk sink is the clock of a
-  spectrum memory of the per-bin stage at SS and TT (331.3 ps at SS) and the
-  write clock of a tap regfile of the update at FF. The latest fec_clk sink is
-  the read clock of the output regfile at every corner. The latest fe_clk sink
-  is the write clock of an input regfile at SS, a register of the input buffer
-  at TT and an fe_clk spare flop at FF. The spare flops are sinks of the trees
-  like any register, and the earliest core_clk sink at SS is one of them. The
-  own checks measure no tree in shift.
+  behind a clock gate of its own. The spare flops are sinks of the trees like
+  any register. The own checks measure no tree in shift.
+* 1.0 GHz: the latest core_clk sink is the clock of a spectrum memory of the
+  per-bin stage at SS and TT (331.3 ps at SS) and the write clock of a tap
+  regfile of the update at FF. The latest fec_clk sink is the read clock of
+  the output regfile at every corner. The latest fe_clk sink is the write
+  clock of an input regfile at SS, a register of the input buffer at TT and an
+  fe_clk spare flop at FF. The earliest core_clk sink at SS is a spare flop.
+* 1.1 GHz: the latest core_clk sink is a register of a multiplier of the
+  inverse transform at every corner (339.7 ps at SS, 10.3 ps under the tree
+  budget of 350 ps in the Colymbus-FDE engine plan, section Clock tree budget).
+  The latest fec_clk sink is the read clock of the output regfile at every
+  corner, as at 1.0 GHz. The latest fe_clk sink is the write clock of an input
+  regfile at SS and a register of the input buffer at TT and FF. The earliest
+  core_clk sink at SS is the read clock of an input regfile.
 * Liberty tree path: ``min_clock_tree_path`` and ``max_clock_tree_path`` of
   the clock pin in ``fde_engine.{slow,typical,fast}.lib``, rising edge, at an
   input transition of 10 ps (the clock ports see up to 13.5, 8.8 and 6.5 ps at
@@ -261,22 +429,25 @@ from the mean arrival at the registers, not from the edge at the clock pin,
 which is how the constraints and the sign-off time them. The parent's registers
 that drive ``in_valid``, ``in_sob``, ``in_pkt`` and ``in_data`` and take
 ``in_ready`` must therefore see their fe_clk edge when the engine's fe_clk pin
-sees it plus the fe_clk mean of the table, and the registers on ``out_*`` and
-``out_credit`` likewise with the fec_clk mean. For the parent's tree builder,
-each engine's fe_clk and fec_clk pin is a sink with that insertion delay at the
-corner that the tree is built at. What the parent misses is skew, and it comes
-out of the parent's own share of the port budget. Inside the engine, the port
-registers stand within 2.4 ps (fe_clk) and 0.4 ps (fec_clk) of the mean at SS,
-and within 9.3 ps of the ``scan_clk`` mean in shift and capture at every corner
-(sign-off, clocks).
+sees it plus the fe_clk mean of the grade's table, and the registers on
+``out_*`` and ``out_credit`` likewise with the fec_clk mean. For the parent's
+tree builder, each engine's fe_clk and fec_clk pin is a sink with that
+insertion delay at the corner that the tree is built at. What the parent misses
+is skew, and it comes out of the parent's own share of the port budget. Inside
+the engine, the port registers stand within 2.4 ps (fe_clk) and 0.4 ps
+(fec_clk) of the mean at SS at 1.0 GHz, and within 1.9 ps and 1.1 ps at
+1.1 GHz. They stand within 9.3 ps (1.0 GHz) and 23.5 ps (1.1 GHz) of the
+``scan_clk`` mean in shift and capture at every corner (sign-off, clocks).
 
 Nothing inside one engine is timed against another engine, and no port is
 timed on core_clk. The engines' core_clk pins therefore need no balance against
 each other or against the parent's registers. Their fe_clk and fec_clk pins
 need balance only where one parent register serves several engines, such as a
 distributor that drives the input ports of the lane, and then each engine pin
-counts with the mean above. The 36 engines are the same layout, so equal
-arrival at their pins meets that.
+counts with the mean above. Engines of one grade are one layout, so equal
+arrival at their pins meets that. The fe_clk and fec_clk means of the two
+grades differ by up to 4.9 ps (fe_clk at SS), so a parent register that serves
+engines of both grades must take each engine with its own grade's mean.
 
 A parent that times the engine from its Liberty views sees the insertion in the
 engine's arcs. The tables and arcs of the views are nominal, while the
@@ -289,17 +460,17 @@ latency from the model, and the tables are the figure to use there.
 Test clock insertion
 ~~~~~~~~~~~~~~~~~~~~
 
-In shift, ``scan_clk`` passes its port buffer and reaches the core_clk root mux
-directly, and the fe_clk and fec_clk root muxes through six and two buffers
-of its own tree, so the three trees end at similar delays. The lane's
-test-clock tree balances the engines' ``scan_clk`` pins. For that, each corner
-has a shift view, ``fde_engine.{slow,typical,fast}.shift.lib``, written in
-shift from the handed-off shift constraints without the reset arrivals, each
+In shift, in both grades, ``scan_clk`` passes its port buffer and reaches the
+core_clk root mux directly, and the fe_clk and fec_clk root muxes through six
+and two buffers of its own tree, so the three trees end at similar delays. The
+lane's test-clock tree balances the engines' ``scan_clk`` pins. For that, each
+corner has a shift view, ``fde_engine.{slow,typical,fast}.shift.lib``, written
+in shift from the handed-off shift constraints without the reset arrivals, each
 corner in a session of its own. Its ``scan_clk`` pin carries
 ``min_clock_tree_path`` and ``max_clock_tree_path`` over the sinks of all three
 trees. A parent reads the shift views in its shift mode and the functional
-views in function. The figures below are from the view check of r39-release
-(``make check-views``), in ps:
+views in function. The figures below are from the view checks (``make
+check-views``), in ps. At 1.0 GHz (r39-release):
 
 ======  ==============  ============  ======  ========  ========
 Corner  Tree            Root mux      Sinks   Earliest  Latest
@@ -318,38 +489,64 @@ FF      fec_clk         ``_097385_``  107     182.8     197.6
 FF      shift view      --            --      177.7     197.6
 ======  ==============  ============  ======  ========  ========
 
+At 1.1 GHz (r44-release):
+
+======  ==============  ============  ======  ========  ========
+Corner  Tree            Root mux      Sinks   Earliest  Latest
+======  ==============  ============  ======  ========  ========
+SS      core_clk        ``_096841_``  17,539  291.5     320.6
+SS      fe_clk          ``_096843_``  162     281.4     295.4
+SS      fec_clk         ``_096842_``  107     281.1     299.0
+SS      shift view      --            --      281.7     320.1
+TT      core_clk        ``_096841_``  17,539  221.4     245.5
+TT      fe_clk          ``_096843_``  162     214.0     224.8
+TT      fec_clk         ``_096842_``  107     215.8     232.2
+TT      shift view      --            --      214.3     245.4
+FF      core_clk        ``_096841_``  17,539  182.2     205.7
+FF      fe_clk          ``_096843_``  162     177.1     186.1
+FF      fec_clk         ``_096842_``  107     180.1     195.8
+FF      shift view      --            --      177.3     205.7
+======  ==============  ============  ======  ========  ========
+
 * Tree rows: the block's own timing in shift (views netlist, the corner's SPEF
   and the handed-off shift constraints, in the open timer), rising edge at an
   input transition of 10 ps at ``scan_clk``, without the derates. Earliest is
   the early arrival at the earliest register, latch or macro clock pin behind
   the mux (of a regfile, the read clock), latest the late arrival at the latest
-  one. The trees hold all 17,803 sinks of ``scan_clk``.
+  one. The trees hold all 17,803 sinks of ``scan_clk`` at 1.0 GHz and all
+  17,808 at 1.1 GHz. The root muxes are named by synthesis and differ between
+  the grades.
 * Shift view rows: ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
   ``scan_clk`` pin at the same transition. The view check compares them with
   the block's earliest and latest sink at 0, 10 and 30 ps and allows 6 ps. The
-  largest difference was +0.7 ps (SS, earliest). The open timer reports the
-  same latency from the shift view as the tables, within 0.01 ps.
+  largest difference was +0.7 ps in both grades (SS, earliest). The open timer
+  reports the same latency from the shift view as the tables, within 0.01 ps.
 * The macros' write clocks (``wclk``, 5 behind the core_clk mux and 2 behind
-  the fe_clk mux) are register clocks neither to the timer nor to the model,
-  so the tables leave them out. In shift every macro clock is closed. In
-  capture the macros' read clocks behind their gates take the latest
-  ``scan_clk`` sinks, and the capture views' tables reach 312.9 ps at SS,
-  239.5 ps at TT and 199.0 ps at FF. The write clocks' latest arrival
-  (312.1 ps at SS, 239.4 ps at TT, 199.3 ps at FF) is within 0.8 ps of
-  that.
+  the fe_clk mux) are register clocks neither to the timer nor to the model, so
+  the tables leave them out. In shift every macro clock is closed. At 1.0 GHz
+  the macros' read clocks behind their gates take the latest ``scan_clk`` sinks
+  in capture, and the capture views' tables reach 312.9 ps at SS, 239.5 ps at
+  TT and 199.0 ps at FF. The write clocks' latest arrival (312.1 ps at SS,
+  239.4 ps at TT, 199.3 ps at FF) is within 0.8 ps of that. At 1.1 GHz the
+  latest sinks in capture are registers of the core_clk tree, as in shift, so
+  the capture views' tables equal those of shift (320.1 ps at SS, 245.4 ps at
+  TT, 205.7 ps at FF). The write clocks' latest arrival there (313.1 ps at SS,
+  237.9 ps at TT, 196.8 ps at FF) lies 7 to 9 ps under the tables.
 
 As for the functional clocks, a parent applies the 5% derates of the handed-off
 shift constraints to the engine's arcs. With them the block's ``scan_clk``
 insertion spans 259.2 to 320.7 ps at SS in shift and 259.2 to 328.8 ps in
-capture.
+capture at 1.0 GHz, and 267.0 to 336.6 ps at SS in both shift and capture at
+1.1 GHz.
 
 Resets
 ------
 
-The three resets are asynchronous, active low, and may fall and rise in any
-order and overlap in any way. Each must stay low across at least three rising
-edges of every clock that brings it into a FIFO half through a synchronizer
-(Colymbus-FDE engine interface, section Resets):
+The resets are the same in both grades. The three resets are asynchronous,
+active low, and may fall and rise in any order and overlap in any way. Each
+must stay low across at least three rising edges of every clock that brings it
+into a FIFO half through a synchronizer (Colymbus-FDE engine interface, section
+Resets):
 
 =============  ==========  ==========  ==========
 Reset          core_clk    fe_clk      fec_clk
@@ -367,24 +564,25 @@ and the edges are ``scan_clk`` edges.
 Release is synchronous inside the engine, so the parent needs no synchronizer
 of its own. The paths from each reset port to the clears of the reset
 synchronizers and to the first stage of the synchronizer of each FIFO's core
-half are bounded to 300 ps. The handed-off constraints give every
-reset port an input delay of 0 at its own clock (``scan_clk`` in shift), so
-that the parent's timer checks that bound. The core logic resets from ``core_rst_n`` through a synchronizer
-that asserts at once and releases after two core_clk edges. Each FIFO half has
-its own two-flop synchronizer on its own clock, and the port half of each FIFO
-leaves reset two or three edges of its own clock after the core half. After
-that ``in_ready`` can rise, and ``out_link_up`` rises 64 fec_clk cycles after
-the fec half leaves reset. After ``core_rst_n`` the engine admits no unit for
-128 core cycles while it writes the default taps and phase pages. The first
-transfer may come in the first cycle in which ``in_ready`` is high again, and
-the first credit in the first cycle in which ``out_link_up`` is high.
+half are bounded to 300 ps. The handed-off constraints give every reset port an
+input delay of 0 at its own clock (``scan_clk`` in shift), so that the parent's
+timer checks that bound. The core logic resets from ``core_rst_n`` through a
+synchronizer that asserts at once and releases after two core_clk edges. Each
+FIFO half has its own two-flop synchronizer on its own clock, and the port half
+of each FIFO leaves reset two or three edges of its own clock after the core
+half. After that ``in_ready`` can rise, and ``out_link_up`` rises 64 fec_clk
+cycles after the fec half leaves reset. After ``core_rst_n`` the engine admits
+no unit for 128 core cycles while it writes the default taps and phase pages.
+The first transfer may come in the first cycle in which ``in_ready`` is high
+again, and the first credit in the first cycle in which ``out_link_up`` is
+high.
 
 Test mode and scan
 ------------------
 
 ``test_mode`` is static. It is 0 in function, where the functional clocks drive
-the trees and every ``scan_out`` is held low by an AND with ``test_mode``, and 1
-for scan, where ``scan_clk`` drives all three trees through the root muxes.
+the trees and every ``scan_out`` is held low by an AND with ``test_mode``, and
+1 for scan, where ``scan_clk`` drives all three trees through the root muxes.
 ``scan_en`` is 0 in function and 1 in shift. Each is a constant of its mode in
 the constraints, so neither is timed as data, and the switch between shift and
 capture is not timed in any mode. The handed-off shift constraints differ in
@@ -392,40 +590,57 @@ one point: there ``scan_en`` has the tester's budget of the other scan inputs,
 so that its path to the enable of every clock gate is timed against the gate's
 clock, while every other load of ``scan_en`` keeps the constant. Capture
 (``test_mode`` 1, ``scan_en`` 0) is a timing mode of its own
-(``constraints/fde_engine.capture.sdc``), with the clock, the tester's budgets
-and the reset bounds of shift. There one ``scan_clk`` edge clocks all three
-trees, so the paths between the functional domains (Gray pointers, the
+(``constraints/fde_engine_1100.capture.sdc``), with the clock, the tester's
+budgets and the reset bounds of shift. There one ``scan_clk`` edge clocks all
+three trees, so the paths between the functional domains (Gray pointers, the
 framing-error toggle, the credit total, the reset hand-over between the FIFO
 halves) are timed as paths of one clock. The raw resets are held static by the
 tester in shift and capture.
 
-The shift clock is ``scan_clk`` at 10.0 ns, with 300 ps of setup and 10 ps of
-hold uncertainty. In shift, every input on the tester's side (``scan_in``,
-``in_valid``, ``in_sob``, ``in_pkt``, ``in_data``, ``out_credit``) has an input
-delay of 0 to 2.0 ns, and every output an output delay of 0 to 2.0 ns, against
-the ``scan_clk`` mean of the table above (``constraints/fde_engine.shift.sdc``).
-In shift the sign-off gives +146.1 ps of setup and +128.2 ps of recovery slack
-at SS, both on reset paths, and +9.2 ps of hold at FF.
+The shift and capture constraints of the 1.1 GHz grade are those of release
+1.3.1 under a new name, and its functional constraints differ from those of
+release 1.3.1 only in the core_clk period. The shift clock is ``scan_clk`` at
+10.0 ns, with 300 ps of setup and 10 ps of hold uncertainty. In shift, every
+input on the tester's side (``scan_in``, ``in_valid``, ``in_sob``, ``in_pkt``,
+``in_data``, ``out_credit``) has an input delay of 0 to 2.0 ns, and every
+output an output delay of 0 to 2.0 ns, against the ``scan_clk`` mean of the
+grade's table above (``constraints/fde_engine_1100.shift.sdc``). In shift the
+sign-off gives these slacks, the setup and recovery slacks on reset paths:
 
-The 16 chains hold 17,273 scan flops. They are stitched again after the clock
-trees, so that consecutive flops share a leaf buffer where they can (own
-checks, scan):
+=====================  ==================  ==================
+Shift slack            1.0 GHz             1.1 GHz
+                       (r39-release)       (r44-release)
+=====================  ==================  ==================
+setup, SS              +146.1 ps           +160.2 ps
+recovery, SS           +128.2 ps           +136.1 ps
+hold, FF               +9.2 ps             +8.7 ps
+=====================  ==================  ==================
 
-=========  =====  =============  =========
-Chains     Flops  Lockup latch   Polarity
-=========  =====  =============  =========
-0 to 8     1,080  none           direct
-9 to 14    1,079  none           inverting
-15         1,079  2              inverting
-=========  =====  =============  =========
+Both grades have 16 chains, stitched again after the clock trees so that
+consecutive flops share a leaf buffer where they can. The 1.0 GHz chains hold
+17,273 scan flops and the 1.1 GHz chains 17,276 (own checks, scan):
 
-A chain is loaded in 1,080 ``scan_clk`` cycles. An inverting chain shows the
-complement at ``scan_out`` of the bit that ``scan_in`` shifted. The two lockup
-latches (DLLx1) stand where chain 15 passes from one clock tree to another,
-and add no cycle. The simulation of the own checks shifted a pattern
-through all 16 chains of the signed-off netlist. The reset synchronizers and
-the asynchronously cleared FIFO flops are in no chain (Colymbus-FDE engine
-plan, section Test), and neither are the 288 spare flops.
+=======  =========  =====  ============  =========
+Grade    Chains     Flops  Lockup latch  Polarity
+=======  =========  =====  ============  =========
+1.0 GHz  0 to 8     1,080  none          direct
+1.0 GHz  9 to 14    1,079  none          inverting
+1.0 GHz  15         1,079  2             inverting
+1.1 GHz  0 to 11    1,080  none          direct
+1.1 GHz  12 to 14   1,079  none          inverting
+1.1 GHz  15         1,079  2             inverting
+=======  =========  =====  ============  =========
+
+A chain is loaded in 1,080 ``scan_clk`` cycles in both grades. The chains
+differ between the grades, so a pattern set of one grade does not fit the
+other. An inverting chain shows the complement at ``scan_out`` of the bit that
+``scan_in`` shifted. In both grades the two lockup latches (DLLx1) stand where
+chain 15 passes from one clock tree to another, and add no cycle. The
+simulation of the own checks shifted a pattern through all 16 chains of the
+signed-off netlist of each grade. The reset synchronizers and the
+asynchronously cleared FIFO flops are in no chain (Colymbus-FDE engine plan,
+section Test), and neither are the spare flops (288 at 1.0 GHz, 290 at 1.1
+GHz).
 
 A second simulation of the own checks (capture) loads a random state through
 the chains of the signed-off netlist, gives one ``scan_clk`` edge with
@@ -453,16 +668,18 @@ whenever its own enable registers ask for it, as in operation. The capture check
 of the own checks fails if any macro is clocked or any macro word changes while
 the chains of the signed-off netlist are loaded. On the netlist of release 1.1
 it fails with all 19 macros clocked and 485 words of 16 macros changed during
-one load. On this release none is clocked and no word changes, while 10 of the
-19 are clocked at the capture edge of the check's pattern.
+one load. On the netlists of both grades none is clocked and no word changes,
+while 10 (1.0 GHz) and 9 (1.1 GHz) of the 19 are clocked at the capture edge
+of the check's pattern. At 1.1 GHz every one of the 17,276 captured bits and
+of the 221 registers outside the chains equals the reference (r44-release).
 
 Credit link
 -----------
 
 The receiver on the output side takes every beat that the engine presents
 (``out_valid`` high for exactly one cycle), since the engine presents a beat
-only against a credit. Its obligations (Colymbus-FDE engine interface,
-sections Output port, Full rate and Resets):
+only against a credit. Its obligations are the same for both grades
+(Colymbus-FDE engine interface, sections Output port, Full rate and Resets):
 
 * After each rise of ``out_link_up`` it grants its pool by returning that many
   credits, one in each fec_clk cycle in which ``out_credit`` is high.
@@ -475,25 +692,49 @@ sections Output port, Full rate and Resets):
   credit returns within 30 fec_clk cycles of taking its beat. A smaller pool or
   a slower return lowers the rate and loses no beat.
 
+The engine's slack beyond these 30 cycles differs between the grades. Part of
+a credit's way back counts in fec_clk cycles and part in core_clk cycles, so
+at the faster core clock the same pool covers a shorter return (Colymbus-FDE
+engine plan, section Credit pool, and design review, SG-06). The credit-margin
+test (``make credits``, on the RTL and bench of commit c906693) runs the
+full-rate part of the top-level bench at seeds 7, 8 and 9 with the pool and
+the return delay varied:
+
+=======================================================  ==============  ==============
+Full rate                                                1.0 GHz         1.1 GHz
+=======================================================  ==============  ==============
+longest return with 16 credits                           40 fec cycles   35 fec cycles
+slack beyond the interface's 30 cycles                   10 fec cycles   5 fec cycles
+smallest pool with a 30-cycle return                     15 credits      15 credits
+=======================================================  ==============  ==============
+
+One cycle more (41 and 36) or one credit less (14) loses slots at every seed.
+The interface's promise of 16 credits and 30 cycles stands for both grades,
+and a receiver must keep to it. The slack is the engine's margin, not the
+receiver's, and at 1.1 GHz it is half that of the 1.0 GHz grade.
+
 Status packets
 --------------
 
-From release 1.3.1 a status packet with header bit [75] set returns its
-message and leaves the three flags as they are (Colymbus-FDE engine
-interface, section Status message). A host with more than one reader of
-status, such as a monitor beside a control loop, lets only one of them clear,
-and the others set the bit. Engines of release 1.3 and earlier ignore the bit
-and clear on every status packet, so a lane that mixes releases must not rely
-on it. An output reset clears nothing only when it comes by cycle S + 163 of
-the packet's slot; a clearing packet whose message is lost to a later output
-reset has still cleared the flags.
+From release 1.3.1 a status packet with header bit [75] set returns its message
+and leaves the three flags as they are (Colymbus-FDE engine interface, section
+Status message). A host with more than one reader of status, such as a monitor
+beside a control loop, lets only one of them clear, and the others set the bit.
+Both grades have the keep bit, since the 1.1 GHz grade runs the RTL of release
+1.3.1. Engines of release 1.3 and earlier ignore the bit and clear on every
+status packet, so a lane that mixes releases must not rely on it. An output
+reset clears nothing only when it comes by cycle S + 163 of the packet's slot;
+a clearing packet whose message is lost to a later output reset has still
+cleared the flags.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/fde_engine/views``: the
-GDS, the LEF abstract, the netlist, each corner's SPEF, and Liberty timing
-views for the slow, typical and fast corners in function
+Both grades hand off the same set of views. ``make views`` writes those of the
+1.1 GHz grade into ``build/fde_engine_1100/views``, and ``make release-1.3.1``
+those of the 1.0 GHz grade into ``build/release-1.3.1/build/fde_engine/views``.
+The set is the GDS, the LEF abstract, the netlist, each corner's SPEF, and
+Liberty timing views for the slow, typical and fast corners in function
 (``fde_engine.CORNER.lib``), in shift (``fde_engine.CORNER.shift.lib``) and in
 capture (``fde_engine.CORNER.capture.lib``). Each corner is written in a
 session with that corner alone, from constraints without driving cells. The SDC
@@ -501,6 +742,10 @@ of each mode (``fde_engine.func.sdc``, ``fde_engine.shift.sdc`` and
 ``fde_engine.capture.sdc``, each with a ``.resolved.sdc`` copy) is handed off
 as the timer writes it, because the sources call a procedure of the sign-off
 machine. A parent reads each mode's views in its own mode of that name.
+
+The views of both grades name the cell and the LEF macro ``fde_engine`` and
+keep the same file names. A parent that holds engines of both grades must
+therefore rename the cell of one grade in all of its views.
 
 We hand off capture views because a parent that times its own capture cycle,
 the lane's logic around the engines with ``scan_en`` low, needs the engine's
@@ -518,10 +763,11 @@ netlist, the corner's SPEF and the same handed-off SDC) at each corner, within
 that mode's constraints, the reset ports against each clock apart, the clock
 tree tables of the functional clocks, and the ``scan_clk`` tables of the shift
 and capture views. The worst differences, view minus block over the input
-slews, from the view check of r39-release, in ps:
+slews, from the view checks of r39-release (1.0 GHz) and r44-release
+(1.1 GHz), in ps:
 
 =========  =============================================  ======  ======  ======
-Views      Arcs                                           SS      TT      FF
+Views      Arcs, 1.0 GHz                                  SS      TT      FF
 =========  =============================================  ======  ======  ======
 function   121 ports: setup, hold, clock to output        -0.92   -0.84   -0.59
 function   3 reset ports, against each clock              -0.89   -0.48   -0.42
@@ -534,8 +780,23 @@ capture    3 reset ports, against ``scan_clk``            -0.77   -0.40   -0.34
 capture    ``scan_clk`` tree tables                       +0.73   +0.42   +0.30
 =========  =============================================  ======  ======  ======
 
-The largest, -2.41 ps in shift and capture at SS, is the late clock to output
-of ``scan_out[0]`` at an input slew of 30 ps.
+=========  =============================================  ======  ======  ======
+Views      Arcs, 1.1 GHz                                  SS      TT      FF
+=========  =============================================  ======  ======  ======
+function   121 ports: setup, hold, clock to output        -1.00   -0.86   -0.58
+function   3 reset ports, against each clock              -0.76   -0.43   -0.38
+function   core_clk, fe_clk and fec_clk tree tables       +0.77   +0.42   +0.39
+shift      154 ports, ``scan_en`` among them              -1.97   -1.13   -0.72
+shift      3 reset ports, against ``scan_clk``            -0.65   -0.37   -0.32
+shift      ``scan_clk`` tree tables                       +0.66   +0.34   +0.22
+capture    153 ports                                      -1.97   -1.13   -0.72
+capture    3 reset ports, against ``scan_clk``            -0.65   -0.37   -0.32
+capture    ``scan_clk`` tree tables                       +0.66   +0.34   +0.22
+=========  =============================================  ======  ======  ======
+
+The largest in both grades, -2.41 ps (1.0 GHz) and -1.97 ps (1.1 GHz)
+in shift and capture at SS, is the late clock to output of ``scan_out[0]`` at
+an input slew of 30 ps.
 
 The timing model leaves out every exception with a ``-to`` or ``-through``
 point, so the 300 ps bound from each reset port to its synchronizers (section
@@ -564,16 +825,16 @@ on its own figure.
 
 The pin table above is written from the LEF view by ``scripts/pin_table.py``,
 which stops with an error when a port of the RTL top has no pin or no shape in
-the LEF. The view checks (``make check-views``) write the table again from the
-LEF view and fail when it differs from the one above.
+the LEF. The view checks (``make check-views``) of each grade write the table
+again from the grade's LEF view and fail when it differs from the one above.
 
 Metal-only changes
 ------------------
 
 The engine carries spare cells for a functional change made in metal and vias
 alone, after the base layers are frozen (Colymbus-FDE engine plan, section
-Spare cells). Such a change keeps every base layer and alters only wiring. In
-this kit that means:
+Spare cells), in both grades. Such a change keeps every base layer and alters
+only wiring. In this kit that means:
 
 * It may change V1 to V6 and M2 to M7 signal wiring, the layers that the router
   uses.
@@ -587,7 +848,8 @@ this kit that means:
   and their vias), the M4 signal pins on the west and east edges, the M7
   supply pins, and the clearances of section Outline and abutment.
 
-The spares are listed in ``flow/spares.csv``, which ``make spare-plan``
+The spares of each grade are listed in the ``flow/spares.csv`` of its tree
+(that of commit 9b0f7b4 for the 1.0 GHz grade), which ``make spare-plan``
 writes, with each spare's instance, master, lower-left corner in database units
 (1,000 per um), orientation, clock domain and group. Every group holds the same
 14 cells:
@@ -611,16 +873,17 @@ Instance suffix         Master                   Pins of the change
 ======================  =======================  =====================================
 
 Every instance is named ``spare_<group>_<suffix>``, the groups ``core_NN``,
-``fe_NN`` and ``fec_NN`` by the tree that clocks their flops: 139 core_clk
-groups over the whole core, 3 fe_clk groups by the input regfiles and 2 fec_clk
-groups by the output buffer. Each input is on
+``fe_NN`` and ``fec_NN`` by the tree that clocks their flops: core_clk groups
+over the whole core (139 at 1.0 GHz, 140 at 1.1 GHz), 3 fe_clk groups by the
+input regfiles and 2 fec_clk groups by the output buffer. Each input is on
 the net ``spare_<group>_tie_low`` or, for RESETN and SETN,
 ``spare_<group>_tie_high``, and each output is open. A change reaches a spare
 as follows:
 
 * Take the nearest group that holds the kind. Every standard cell of the
-  signed-off layout lies within the distance rule of a group (measured figure
-  in the release notes), and each group holds every kind.
+  signed-off layout lies within the distance rule of a group (measured figures
+  in the release notes, and below for the 1.1 GHz grade), and each group holds
+  every kind.
 * Cut the spare's inputs from the tie net, keeping the tie cell on the inputs
   that the change leaves unused, and wire the new nets on M2 to M7 to the
   spare's M1 pins through V1. Leave no input of a used spare floating.
@@ -632,20 +895,76 @@ as follows:
 * Time the change at SS, TT and FF in every mode, and rerun the spare-cell
   check with the used spares taken out of the inventory.
 
-A metal-only release keeps the placement of release 1.3, so its layout is
-compared with that release's database, and the spares it uses leave the
-inventory with the change.
+A metal-only release keeps the placement of the release that it changes, so
+its layout is compared with that release's database, and the spares it uses
+leave the inventory with the change.
+
+Spares of the 1.1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.1 GHz grade holds the 144 spare groups of release 1.3 and one group
+more, none of them in use (own checks and spare-cell check of r44-release):
+
+=============================================================  ===================================
+Item                                                           1.1 GHz
+=============================================================  ===================================
+groups                                                         145 (140 core_clk, 3 fe_clk,
+                                                               2 fec_clk)
+cells                                                          2,030 (289.63 um2)
+farthest standard cell from a group that holds each kind       15.98 um, none beyond the 17 um
+                                                               rule
+flops without a spare flop of their own domain within 17 um    23 (1 fe_clk flop up to 77.65 um
+                                                               away, 22 fec_clk flops up to
+                                                               221.89 um away)
+=============================================================  ===================================
+
+The added group covers a full adder of the bottom row that lay 17.17 um from
+every group on an earlier layout of the grade. The inventory of the 1.0 GHz
+grade after release 1.3.1 is given at the end of the next subsection.
+
+The spare-cell rule takes a core_clk path with at least 85 ps of setup slack
+at SS as safe for a change, which is counted at about 60 ps of gate and
+detour (Colymbus-FDE engine plan, section Speed grade 1.1 GHz). At the
+grade's period the control units have less slack for it (design review,
+SG-08). On the trial layout (r43-trial) the output buffer's reservation count
+(``u_outbuf.reserved_total[8]`` and ``[9]``, from the slot counter through
+the reserve adder) had +48.8 and +51.9 ps, against +119 ps at 1.0 GHz. On the
+grade's layout (development build) ``scripts/setup_endpoints.tcl``, run in
+the open timer on the routed DEF and SPEF with the functional constraints,
+lists every core_clk endpoint under +150 ps at SS, and
+``scripts/setup_endpoints.py`` sorts them by unit. Of the 3,027 endpoints, 20
+belong to the control units, and none of them is under +85 ps:
+
+=========================  ==================================  =========
+Unit                       Worst endpoint                      Slack
+=========================  ==================================  =========
+configuration unit         ``u_cfg.slot_count[31]``            +102.6 ps
+output buffer              ``u_outbuf.room_packet``            +107.3 ps
+input buffer               read clock gate of an input         +123.4 ps
+                           regfile (enable)
+discard memories           clock gate of a memory (enable)     +133.3 ps
+slicer                     none under +150 ps                  --
+=========================  ==================================  =========
+
+The reservation count is not under +150 ps on this layout. The margin
+follows placement, though, so a metal-only change on the room or reservation
+logic of this grade must be timed before it is cut, or must use the group's
+BUFx4 for the long leg.
 
 Release 1.3.1, the first change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3.1 adds the keep bit of status packets (section Status packets)
-in metal and vias on the base layers of release 1.3. ``make base`` builds the
-database of release 1.3 again from its commit, which must equal the signed-off
-DEF and netlist of r39-release by digest, and ``make metal`` applies the patch
-``flow/patch-1.3.1.csv`` to it: 35 pins move, 10 spares of four groups come
-into use, and only the 19 nets of the patch are routed, every other wire held
-as it was. Figures are from the release run r41-release.
+This subsection concerns the 1.0 GHz grade only. The 1.1 GHz grade has the keep
+bit in its RTL and uses no spare. The targets and files named here are those
+of the tree of commit 9b0f7b4, which ``make release-1.3.1-TARGET`` runs from
+this one. Release 1.3.1 adds the keep bit of status
+packets (section Status packets) in metal and vias on the base layers of
+release 1.3. ``make base`` builds the database of release 1.3 again from its
+commit, which must equal the signed-off DEF and netlist of r39-release by
+digest, and ``make metal`` applies the patch ``flow/patch-1.3.1.csv`` to it: 35
+pins move, 10 spares of four groups come into use, and only the 19 nets of the
+patch are routed, every other wire held as it was. Figures are from the release
+run r41-release.
 
 ===============  ===============================  ================================
 Group            Spares used                      Function
