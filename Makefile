@@ -741,16 +741,19 @@ unit-cells:
 # Three engines stacked as the lane places them (R0, MX, R0, one engine height apart), and the
 # kit's DRC deck run with KLayout on the shapes within 5 um of the two seams. The reference is the
 # same strips with the copies 50 um apart, beyond the reach of every rule, and the stack may show
-# no marker that the reference does not. The self-test moves the middle copy 2.5 um north, so
+# no marker that the reference does not. The self-test moves the middle copy 4.0 um north, so
 # that its top margin overlaps the top copy's bottom margin, and must see new markers. The move
-# of 0.63 um used up to release 1.1 gave none on the layout of release 1.2.
+# of 0.63 um used up to release 1.1 gave none on the layout of release 1.2, and that of 2.5 um
+# used up to release 1.3.1 none on the 1.1 GHz grade, whose nearest shapes lie 1.813 um inside
+# its south edge. The moved stack is named by its move, so that a new move builds it again.
 # The deck was far from done after 41 minutes on one whole engine (run r26-abutment), hence the
 # strips. The three deck runs take one thread each, side by side.
 ABUT_DIR = $(B)/abutment
 ABUT_GDS = $(LAYOUT_DIR)/fde_engine.gds
 ABUT_STRIP = 5
 ABUT_APART = 50
-ABUT_SHIFT = 0 2.5
+ABUT_MOVE = 4.0
+ABUT_SHIFT = 0 $(ABUT_MOVE)
 ABUT_THREADS ?= 1
 ABUT_JOBS ?= 3
 ABUT = $(PYTHON) scripts/stack_drc.py
@@ -762,19 +765,19 @@ $(ABUT_DIR)/seams.gds: $(ABUT_GDS)
 $(ABUT_DIR)/apart.gds: $(ABUT_GDS)
 	mkdir -p $(@D)
 	$(ABUT_STACK) --apart $(ABUT_APART)
-$(ABUT_DIR)/moved.gds: $(ABUT_GDS)
+$(ABUT_DIR)/moved-$(ABUT_MOVE).gds: $(ABUT_GDS)
 	mkdir -p $(@D)
 	$(ABUT_STACK) --shift $(ABUT_SHIFT)
 $(ABUT_DIR)/%.lyrdb: $(ABUT_DIR)/%.gds
 	$(ABUT) deck --gds $< --report $@ --threads $(ABUT_THREADS)
 
 abutment-self-test:
-	$(MAKE) --no-print-directory -j $(ABUT_JOBS) $(ABUT_DIR)/apart.lyrdb $(ABUT_DIR)/moved.lyrdb
+	$(MAKE) --no-print-directory -j $(ABUT_JOBS) $(ABUT_DIR)/apart.lyrdb $(ABUT_DIR)/moved-$(ABUT_MOVE).lyrdb
 	$(ABUT) compare --gds $(ABUT_GDS) --reference $(ABUT_DIR)/apart.lyrdb --apart $(ABUT_APART) \
-	  --stack $(ABUT_DIR)/moved.lyrdb --shift $(ABUT_SHIFT) --self-test
+	  --stack $(ABUT_DIR)/moved-$(ABUT_MOVE).lyrdb --shift $(ABUT_SHIFT) --self-test
 
 abutment:
-	$(MAKE) --no-print-directory -j $(ABUT_JOBS) $(addprefix $(ABUT_DIR)/,seams.lyrdb apart.lyrdb moved.lyrdb)
+	$(MAKE) --no-print-directory -j $(ABUT_JOBS) $(addprefix $(ABUT_DIR)/,seams.lyrdb apart.lyrdb moved-$(ABUT_MOVE).lyrdb)
 	@failed=0; \
 	$(MAKE) --no-print-directory abutment-self-test || failed=1; \
 	$(ABUT) compare --gds $(ABUT_GDS) --reference $(ABUT_DIR)/apart.lyrdb --apart $(ABUT_APART) \
