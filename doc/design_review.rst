@@ -439,8 +439,10 @@ that second reading.
        2.75 mW). The feed offsets are measured again at the grade's power and
        the parent's share is stated for the grade. The claim that the die takes
        the grade unchanged is narrowed to its rows, pins and abutment.
-     - Sign-off ``ir`` of the grade (1.32% in r43-trial); ``make feeds`` on
-       the grade's layout.
+     - Sign-off ``ir`` of the grade (1.28% VDD and 1.32% VSS in
+       r44-release); ``make feeds`` on the grade's layout, where the offset of
+       3.4 um reads 2.14% on VDD, over the limit (release notes, section
+       Release 1.4, Known weaknesses).
    * - SG-03
      - An energy bound of 170 pJ per cycle lets an engine draw 187.0 mW at
        0.909 ns, and 132 engines then draw 24.69 W, 0.84% over the 24.48 W of
@@ -448,7 +450,8 @@ that second reading.
      - medium
      - The bound is 168.5 pJ per cycle (170 x 144 / 132 x 0.909), at most
        185.4 mW per engine.
-     - Sign-off goals of the grade (154.84 pJ in r43-trial).
+     - Sign-off goals of the grade (154.84 pJ in r43-trial, 153.61 pJ in
+       r44-release).
    * - SG-04
      - The bench runner read design.json only and appended
        ``+period_ns=1.0``, so the project's own bench runs, the random-start
@@ -507,7 +510,8 @@ that second reading.
        a parent grid sized for the 1.0 GHz grade does not meet it.
      - Sign-off ``ir`` of the grade and ``make feeds`` on the grade's layout;
        the Integration notes' power figures taken from the grade's release
-       run.
+       run (r44-release: 168.99 mW, 1.10 times the current of release 1.3.1,
+       so about 22% less resistance per engine).
    * - SG-08
      - The spare-cell rule takes a core_clk path with at least 85 ps as safe
        for a metal-only fix of about 60 ps. On the trial layout
@@ -518,9 +522,9 @@ that second reading.
      - low
      - The plan's grade section lists these paths and asks that a metal-only
        change on them be timed before it is cut. No layout change.
-     - ``scripts/setup_endpoints.py`` on the grade's signed-off layout, with
-       the control units' endpoints under 85 ps listed in the release notes;
-       the grade's spare-cell check.
+     - ``scripts/setup_endpoints.py`` on the grade's signed-off layout: no
+       endpoint of a control unit under +85 ps in r44-release (worst
+       ``u_cfg.slot_count[31]`` at +102.6 ps); the grade's spare-cell check.
    * - SG-09
      - The crossing benches of the output and input buffers and the
        x-propagation bench clock core_clk at 1.0 ns only, and the FIFO proofs'

@@ -134,9 +134,9 @@ strips are used because on the whole engine the deck had run 43 of its 266
 outputs after 41 minutes (r26-abutment). No rule of the deck reaches more than
 1 um across a seam, except the latch-up rule, which can only lose markers when
 a neighbour's taps come near. The check fails on any marker that the copies
-apart do not show. Its self-test moves the middle copy 2.5 um north, so that
-the wire margins of the middle and the top copy overlap, and must see new
-markers.
+apart do not show. Its self-test moves the middle copy north, so that the
+wire margins of the middle and the top copy overlap, and must see new markers:
+2.5 um up to release 1.3.1, 4.0 um from commit c518341.
 
 ======================================  ======================  ======================
 ``make abutment``                       1.0 GHz (r39-release)   1.1 GHz (development
@@ -144,9 +144,8 @@ markers.
 ======================================  ======================  ======================
 markers, stacked and apart              24,706 in 13 rules      24,208 in 15 rules
 new markers at the seams                0                       0
-self-test, middle copy 2.5 um north     4 new                   none, so the self-test
-                                                                fails
-verdict                                 pass                    fail
+self-test, middle copy moved north      4 new (2.5 um)          8 new (4.0 um)
+verdict                                 pass                    pass
 ======================================  ======================  ======================
 
 On the GDS of release 1.3 (r39-release) the self-test saw 4 new M6.AUX.3
@@ -161,18 +160,15 @@ layouts. On the layout of release 1.1 such a move leaves the nearest shapes of
 two engines 0.227 um apart.
 
 On the GDS of the 1.1 GHz grade the stack shows no marker that the copies apart
-do not show, but the self-test fails, so ``make abutment`` fails on this layout
-and the clean stack stands without a test that it can see a fault. The shapes
-of this layout lie at least 1.813 um inside each south edge, and a 2.5 um move
-leaves the moved copy's shapes 1.126 um short of the top copy's. The margins of
-two engines meet only when the move exceeds 3.626 um. We therefore ran the same
-deck and comparison once more outside the make target, with the middle copy
-moved 4.0 um. It saw 8 new markers in 4 rules (M4.AUX.3, M4.S.1, V3.S.1 and
-V4.S.1-2-3) at the M4 wires and vias 1.85 to 2.0 um inside the south edges, so
-the deck does see two engines of this grade that come too close. ``make
-abutment`` keeps its 2.5 um move, which suits only the 1.0 GHz layout, and its
-verdict on the 1.1 GHz grade stays a fail until the move of its self-test
-exceeds 3.626 um.
+do not show. The shapes of this layout lie at least 1.813 um inside each south
+edge, so the 2.5 um move of release 1.3.1 left the moved copy's shapes 1.126 um
+short of the top copy's and its self-test saw no new marker (``make abutment``
+of commit c906693 fails on this grade). The margins of two engines meet only
+when the move exceeds 3.626 um, and from commit c518341 the self-test moves the
+middle copy 4.0 um. It sees 8 new markers in 4 rules (M4.AUX.3, M4.S.1, V3.S.1
+and V4.S.1-2-3) at the M4 wires and vias 1.85 to 2.0 um inside the south edges,
+so the deck sees two engines of this grade that come too close, and ``make
+abutment`` passes on the development build of c518341.
 
 No supply strap crosses the north or south edge, in either grade. The vertical
 straps of the block stop inside the core: M7 from 2.151 to 123.399 um and the

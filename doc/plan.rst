@@ -744,15 +744,17 @@ What scales with the core clock in nanoseconds, not in cycles:
   Credit pool).
 - The two-flop synchronizers on core_clk get 9% less resolution time, still
   far above the flops' resolution constant.
-- The static drop grows with the current. The block's own drop was 1.20%
-  (8.42 mV on VSS) at 1.0 GHz and reads 1.32% (9.23 mV) on the trial layout
-  at 1.1 GHz, so the parent's share of the 2% (14 mV) shrinks from 5.58 to
-  4.77 mV on VSS, and from 5.83 to 5.02 mV on VDD. At the same time each
-  engine draws about 11% more current. A parent grid that just meets the
-  1.0 GHz share would drop about 6.2 mV over a 1.1 GHz engine, 2.2% in all,
-  so the parent's grid must have about 23% less resistance per engine for
-  this grade (design review, SG-07). The feed offsets of the Integration notes
-  are measured again at the grade's power.
+- The static drop grows with the current. The block's own drop was 1.17% and
+  1.20% (8.20 and 8.42 mV on VDD and VSS) at 1.0 GHz and reads 1.28% and
+  1.32% (8.98 and 9.23 mV) on the grade's signed-off layout (r44-release), so
+  the parent's share of the 2% (14 mV) shrinks from 5.80 to 5.02 mV on VDD and
+  from 5.58 to 4.77 mV on VSS. At the same time each engine draws 10% more
+  current (168.99 against 153.59 mW). A parent grid that just meets the
+  1.0 GHz share would drop about 6.1 mV over a 1.1 GHz engine, 2.2% in all, so
+  the parent's grid must have about 22% less resistance per engine for this
+  grade (design review, SG-07; 23% from the trial's power). The feed offsets
+  of the Integration notes were measured again at the grade's power, and the
+  offset of 3.4 um reads 2.14% on VDD, over the limit.
 - The control units have less setup slack for a metal-only fix. A spare-cell
   change is counted at about 60 ps of gate and detour, and the spare-cell rule
   took paths with at least 85 ps as safe. On the trial layout the output
@@ -810,6 +812,8 @@ The RTL stays that of release 1.3.1 because no report names a path that an RTL
 change would fix. The grade therefore shares its RTL with the 1.0 GHz grade
 but not its netlist, layout or views.
 
-The grade's power is about 170 mW and its energy per cycle about 155 pJ, 8%
-under the bound. The spare fabric is that of release 1.3, all 2,016 cells,
-since the keep bit is now in the RTL and the grade uses no spare.
+The grade's release run (r44-release) gives 168.99 mW and 153.61 pJ per
+cycle, 9% under the bound, for 13,885.03 um2 of cells, 0.5% more than at
+1.0 GHz. The spare fabric is that of release 1.3, since the keep bit is now in
+the RTL and the grade uses no spare, with one group added for coverage on the
+grade's placement (145 groups, 2,030 cells).

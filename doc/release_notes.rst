@@ -1,6 +1,225 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 of the Colymbus-FDE engine is commit c906693, built and checked by
+run r44-release: ``make signoff`` as one command on a fresh clone, build/
+empty, beside the locked copies of the limits and the testbench. It exited 0
+in 64 min 4 s. The release adds a speed grade with core_clk at 1.1 GHz,
+configuration ``fde_engine_1100``, beside the 1.0 GHz grade of release 1.3.1,
+and signs off both:
+
+* ``fde_engine_1100``: SIGNOFF PASS (29 checks, the lock check and a frozen
+  check of ports, pins, pin order and outline against release 1.3.1 among
+  them), and every own script of the project passed. Both goals hold: 1.650
+  samples per ns (at least 1.65) and 153.61 pJ per core cycle (at most 168.5).
+* ``fde_engine``: release 1.3.1 built wholly from its commit 9b0f7b4, with
+  the DEF and netlist of r41-release by digest. SIGNOFF PASS (29 checks, the
+  frozen check against release 1.3 among them) with the recorded figures of
+  r41-release, and every own script of that commit passed.
+
+The 1.1 GHz grade has the function, the cycle timing, the ports, the pins,
+the outline, the power grid, the scan chains and the spare fabric of release
+1.3.1. A lane takes 33 engines of it in place of 36.
+
+What changed
+~~~~~~~~~~~~
+
+* Speed grade. The RTL of release 1.3.1 is synthesized and laid out anew for a
+  core period of 0.909 ns. A trial (run r43-trial) on the floorplan of release
+  1.3 found no endpoint below 0 ps at SS on the routed layout: synthesis maps
+  the multipliers' trees for the tighter clock for 0.6% more area, and the
+  forward transform (+22.8 ps) and the per-bin stage (+21.9 ps), which may not
+  take a new cycle, close in their present stages. The RTL is unchanged, and
+  no lever beyond synthesis at the grade's period and the usual repairs was
+  needed (Colymbus-FDE engine plan, section Speed grade 1.1 GHz).
+* Review. The grade's plan was reviewed before the work (design review,
+  section Speed grade review). SG-01 to SG-05 shaped the plan and the locked
+  limits; SG-06 to SG-10 came from the trial. The section Credit pool of the
+  plan gave the credit's chain 6 fec cycles short: the smallest pool is 15
+  credits, not 13, and with 16 credits full rate holds for returns of up to
+  40 fec cycles at 1.0 GHz and up to 35 at 1.1 GHz. The interface's 30 cycles
+  hold at both.
+* Tests. ``make credits`` (in CI) runs the bench's credit case with the pool
+  and return delay varied on both sides of each grade's bound. The FIFO and
+  engine control benches run at both core periods (82 of 82), and the FIFO
+  proofs' notes state the range of clock ratios their rules cover. The
+  top-level bench runs each grade's RTL at its own period, the random-start run
+  among them.
+* Build. ``make release-1.3.1`` builds the 1.0 GHz grade from its commit and
+  checks the DEF and netlist of r41-release by digest; ``make signoff`` builds
+  both grades side by side and signs off each; CI runs the tests of both.
+  Root ``design.json`` gave way to ``designs/fde_engine.json`` and
+  ``designs/fde_engine_1100.json``, and the grade's constraints are
+  ``constraints/fde_engine_1100.*.sdc`` (core_clk 909 ps, nothing else
+  changed). The metal-only targets of release 1.3.1 stay in its commit.
+* Spare cells. The grade takes the full inventory of release 1.3 back, since
+  the keep bit is in its RTL, and one group was added for coverage where one
+  full adder of the bottom row lay 17.17 um from every group on the grade's
+  first layout: 145 groups, 2,030 cells.
+* Sign-off configuration of release 1.3.1. The frozen check's except list
+  names the 19 nets of the patch, in place of the pattern ``eco_*``.
+* Abutment check. The self-test moves the middle copy 4.0 um, since the
+  grade's nearest shapes lie 1.813 um inside its south edge and the move of
+  2.5 um made no overlap (section Known weaknesses below).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.3.1 (r41-release, 1.0 GHz) against the 1.1 GHz grade (r44-release).
+Sign-off figures, own checks, and for the setup endpoints
+``scripts/setup_endpoints.tcl`` on each routed layout with its extraction:
+
+=========================================  ==================  ==================
+Figure                                     1.0 GHz, r41        1.1 GHz, r44
+=========================================  ==================  ==================
+core_clk period                            1.000 ns            0.909 ns
+setup endpoints within +50 ps at SS        226                 530
+setup at SS, func                          +28.9 ps            +24.8 ps
+setup at SS, shift and capture             +146.1 ps           +136.1 ps
+hold at FF, func and capture / shift       +8.6 / +9.3 ps      +8.7 / +8.7 ps
+hold at TT, func / shift and capture       +21.0 / +19.0 ps    +20.7 / +20.7 ps
+hold at SS, func / shift and capture       +34.9 / +34.5 ps    +33.5 / +33.5 ps
+TT hold on the routed database,            +21.23 / +16.47     +21.34 / +21.34
+func / shift / capture                     / +17.25 ps         / +21.34 ps
+core_clk latest sink / skew, SS            331.4 / 28.2 ps     339.7 / 21.3 ps
+fe_clk latest sink / skew, SS              183.4 / 6.5 ps      177.4 / 2.6 ps
+fec_clk latest sink / skew, SS             274.8 / 10.7 ps     276.1 / 14.8 ps
+clock-pin slew at TT                       28.3 ps             27.95 ps
+Gray and credit bus skew, SS               120.6 ps            157.2 ps
+SLVT share                                 11.24%              13.39%
+hold buffers, cts / route / ECO            821 / 1,764 / 17    575 / 1,762 / 3
+hold buffers, area                         156.82 um2, 1.14%   139.76 um2, 1.01%
+power at TT, workload                      153.59 mW           168.99 mW
+energy per core cycle                      153.59 pJ           153.61 pJ
+of it, macros (fixed figures of limits)    86.96 (35.50) mW    95.26 (39.05) mW
+of it, clock tree                          9.36 mW             10.46 mW
+leakage                                    2.56 mW             2.58 mW
+IR drop VDD / VSS                          1.17% / 1.20%       1.28% / 1.32%
+worst feed offset of the sweep, VDD        1.95% (3.4 um)      2.14% (3.4 um)
+cells of synthesis / placed                78,537 / 88,399     79,194 / 88,755
+signal wire                                424,503 um          408,147 um
+=========================================  ==================  ==================
+
+The macros' power for the drop and the workload are the limits' figures, which
+the grade scales by 1.1. Energy per cycle holds because the logic's energy per
+cycle changes little with the clock, and the grade's cells add 0.5% of area.
+
+Standard-cell area by class (``make breakdown`` on each release run):
+
+===============================  ==================  ==================
+Class                            1.0 GHz, r41        1.1 GHz, r44
+===============================  ==================  ==================
+flops                            6,399.53 um2        6,416.86 um2
+clock tree                       133.47 um2          143.32 um2
+logic (units, estimate)          6,558.27 um2        6,648.12 um2
+repair buffers, hold             156.82 um2          139.76 um2
+repair buffers, other            277.54 um2          247.34 um2
+spares                           287.63 um2          289.63 um2
+total                            13,813.27 um2       13,885.03 um2
+===============================  ==================  ==================
+
+The grade costs 71.76 um2 of cells (0.5%), most of it in the transforms' and
+per-bin stage's logic, which synthesis maps faster.
+
+Spares by kind (``make spares``). The rule is the distance from a standard cell
+to the nearest unused spare of the kind:
+
+==================  =============================  ==========================
+Kind                1.0 GHz, r41                   1.1 GHz, r44
+==================  =============================  ==========================
+SDFHx1, OAI22x1     141 each; 23.73 um, 213 cells  145 each; 15.98 um
+                    beyond 17 um (depleted)
+NAND2x1             142; 18.01 um, 18 cells        145; 15.98 um
+                    beyond (depleted)
+INVx2               286; 15.98 um                  290; 15.98 um
+every other kind    144 each; 15.98 um             145 each; 15.98 um
+total               2,006 in 144 groups            2,030 in 145 groups
+==================  =============================  ==========================
+
+The die of four lanes (engine outline 31,526 um2, power at TT on the workload):
+
+============================  ======================  ======================
+Die                           144 engines, 1.0 GHz    132 engines, 1.1 GHz
+============================  ======================  ======================
+engines per lane              36                      33
+lane capacity                 54.0 GS/s               54.45 GS/s
+engine area                   4.540 mm2               4.161 mm2 (-8.3%)
+engine power                  22.12 W                 22.31 W (+0.9%)
+bound (170 mW x 144)          24.48 W                 24.48 W
+============================  ======================  ======================
+
+Figures
+~~~~~~~
+
+==========================================  ==============================================
+Quantity                                    1.1 GHz grade, r44-release
+==========================================  ==============================================
+sign-off                                    SIGNOFF PASS, 29 checks, lock and frozen
+                                            (ports, pins, pin order, outline) passed
+goals                                       1.650 samples per ns, 153.61 pJ per cycle,
+                                            48 samples per 32 cycles, loop 252 cycles
+equivalence                                 RTL to netlist of synthesis (48 s) and
+                                            netlist of synthesis to the layout's netlist
+                                            (38 s) proved; sign-off equiv 17,524 of
+                                            17,524 registers, rtl passes
+scan                                        16 chains of 1,079 to 1,080, all shifted;
+                                            capture 17,276 of 17,276 chain bits and
+                                            63,715 other bits equal
+mutants, coverage                           30 of 30 caught, control 20 of 20; 100%
+                                            lines, 99.68% branches
+bench                                       18 of 18 sign-off items at 0.909 ns
+FIFO proofs                                 56 of 56
+views                                       LEF, Liberty (3 of 3 corners within 6 ps)
+                                            and names pass
+capture paths                               262 endpoints in 5 classes, worst hold
+                                            +17.2 ps at FF (a port under the tester
+                                            budget)
+spares                                      145 groups, 2,030 cells, 15.98 um, 0 beyond
+abutment                                    0 new markers (24,208, stacked and apart);
+                                            self-test 8 new markers with the middle copy
+                                            moved 4.0 um (development build of c518341)
+credit margin                               full rate up to a 35-cycle return with 16
+                                            credits, smallest pool 15 (``make credits``)
+CI                                          13 of 13 suites on a clean clone of
+                                            a022533, 8 min 59 s
+==========================================  ==============================================
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* At the grade's power, the feed sweep of the integration notes (a uniform
+  10 um M8 grid at six offsets) reads 2.14% on VDD at 3.4 um, over the 2%
+  limit, and 1.99% at 4 um. The worst point is a phase memory of the per-bin
+  stage at the north edge, where the last VDD feed of that offset lies 10 um
+  below the end of the M7 straps. With the signed-off feeds the drop is 1.28%
+  and 1.32%, and the integration notes require those feeds and forbid a
+  uniform grid, but the margin of the sweep that release 1.3.1 had (1.95%) is
+  gone. No fix was tried in this release; a wider or denser M7 over the
+  north-edge memories would change the supply pins that the parent meets.
+* The parent's share of the 2% falls to 4.77 mV on VSS and 5.02 mV on VDD,
+  and each engine draws 1.10 times the current, so a parent grid sized for the
+  1.0 GHz grade drops about 2.2% over a 1.1 GHz engine (design review,
+  SG-07). The parent's grid must be about 22% less resistive per engine.
+* The credit return slack at 1.1 GHz is 5 fec cycles beyond the interface's 30
+  (10 at 1.0 GHz).
+* core_clk's latest sink is 339.7 ps at SS, 10.3 ps under its limit; the Gray
+  and credit buses' skew rose to 157.2 ps (limit 500 ps).
+* The abutment self-test's move of 2.5 um saw no new marker on the grade's
+  GDS, whose margins are wider than those of release 1.3.1, so the check could
+  not show that it sees a fault there until the move became 4.0 um.
+* 1 fe_clk and 22 fec_clk flops of the grade have no spare flop of their own
+  domain within the rule (up to 77.65 and 221.89 um).
+* The 1.0 GHz grade keeps the weaknesses of release 1.3.1 (below).
+* From earlier releases, for both grades: the capture check is one zero-delay
+  pattern with shared models, the mutation check sets scan-mode mutants aside,
+  the route stage pads most scan hops, RVT scan flops are untried, the third
+  clock rule of the flow proof, the abutment strips, the parent's own M8 drop,
+  typical-only macro views and no register clock gates. Releases before 1.3
+  were not rebuilt for this release.
+
 Release 1.3.1
 -------------
 

@@ -357,13 +357,31 @@ against, written by ``signoff run --record``.
      - --
      - 0
      - 13,813
+   * - r43-trial
+     - the RTL of release 1.3.1 at a core period of 0.909 ns through the release flow and a whole sign-off against the 1.1 GHz limits: 27 checks pass (record and lock not compared), no endpoint below 0 ps
+     - +28.3
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 13,921
+   * - r44-release
+     - make signoff on a clean clone of c906693 (release 1.4), both grades: fde_engine_1100 SIGNOFF PASS, 29 checks; fde_engine (release 1.3.1 from 9b0f7b4, digests equal) SIGNOFF PASS, 29 checks, figures of r41-release; every own script of both passes, exit 0 in 64 min 4 s
+     - +24.8 (1.1 GHz)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 13,885
 
 Pictures
 --------
 
 ``units.png``, ``clock_tree.png`` and ``spares.png`` are generated files. ``make pictures
-RUN=r41-release`` draws them (``scripts/pictures.py``) from the signed-off DEF of the release
-run r41-release, and they are copied here from ``build/fde_engine/pictures``. ``spares.png``
+RUN=r44-release`` draws them (``scripts/pictures.py``) from the signed-off DEF of the 1.1 GHz
+grade in the release run r44-release, and they are copied here from
+``build/fde_engine_1100/pictures``. The pictures of the 1.0 GHz grade are those of
+r41-release in the history of this folder. ``spares.png``
 shows the spare-cell groups over the standard cells, coloured by the clock domain of their
 flops and drawn 1 um larger on every side so that they show at the picture's scale.
 
