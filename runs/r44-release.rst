@@ -16,6 +16,19 @@ ended with it. Old build folders were removed, and the run was started again
 from an empty build folder at 15:24. The figures below are all from that
 second run.
 
+Before the release run
+----------------------
+
+A development build of commit 3e11103 took the grade to its views first. Its
+own checks all passed but the spare-cell check, which found one full adder of
+the bottom row (``_117062_``) 17.17 um from every spare group, 0.17 um beyond
+the rule, so the check and its self-test failed. ``make spare-plan`` on that
+layout, keeping the inventory, added one group for coverage (commit 824884b,
+145 groups, 2,030 cells, planned within 15.93 um). The grade's flow then ran
+again from placement in about 10 minutes, and on that layout the spare check
+read 15.98 um with 0 cells beyond, and every other own script passed. That
+layout is byte for byte the release run's (DEF and netlist digests).
+
 Steps
 -----
 
