@@ -7,16 +7,24 @@ export FLOW_HOME NUM_CORES
 
 include tools/tools.mk
 
-# SPEED GRADE
-# This RTL is built as the 1.1 GHz grade alone. The 1.0 GHz grade stays release 1.3.1, which is
-# built from its own commit (make release-1.3.1).
-GRADE = fde_engine_1100
+# CONFIGURATION
+# This branch builds the compact derivative of the 1.1 GHz grade: the RTL and constraints of the
+# grade on a smaller outline. The 1.0 GHz grade stays release 1.3.1 and the 1.1 GHz grade release
+# 1.4, each built from its own commit (make release-1.3.1, make release-1.4).
+GRADE = fde_engine_1100_c65
+SDC_GRADE = fde_engine_1100
 B = $(BUILD)/$(GRADE)
 DESIGN = designs/$(GRADE).json
 RTL ?= rtl/fde_pkg.sv $(filter-out rtl/fde_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC_FUNC = constraints/$(GRADE).func.sdc
-SDC_SHIFT = constraints/$(GRADE).shift.sdc
-SDC_CAPTURE = constraints/$(GRADE).capture.sdc
+SDC_FUNC = constraints/$(SDC_GRADE).func.sdc
+SDC_SHIFT = constraints/$(SDC_GRADE).shift.sdc
+SDC_CAPTURE = constraints/$(SDC_GRADE).capture.sdc
+# Outline: 418 rows, core 225.72 x 112.86 um. The logic strip between the macro columns takes its
+# share of the core width from the placed area of each region (plan, section Compact derivative).
+FLOORPLAN_ROWS = 418
+FLOORPLAN_STRIP = 0.188
+FLOORPLAN_UTILIZATION = 0.65
+SPARES ?= flow/spares.csv
 CONFIG = flow/config.mk
 SIGNOFF_CONFIG = signoff/$(GRADE).toml
 SIGNOFF_SOURCES = signoff/$(GRADE).sources.toml
@@ -28,7 +36,7 @@ MACRO_LEFS = $(foreach m,$(SYNTH_MACROS),$(LEF_DIR)/$(m).lef)
 ORFS_RESULTS = $(B)/orfs/results/asap7/fde_engine/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FDE_ROOT)/$(CONFIG) \
   WORK_HOME=$(B)/orfs FDE_ROOT=$(FDE_ROOT) FDE_BUILD=$(B) NUM_CORES=$(NUM_CORES) $(SDC_ARGS) \
-  'DONT_USE_CELLS=$$(FDE_DONT_USE)' $(FLOW_TOOL_ARGS)
+  FDE_SPARES=$(abspath $(SPARES)) 'DONT_USE_CELLS=$$(FDE_DONT_USE)' $(FLOW_TOOL_ARGS)
 SDC_ARGS = FDE_SDC_FUNC=$(FDE_ROOT)/$(SDC_FUNC) FDE_SDC_SHIFT=$(FDE_ROOT)/$(SDC_SHIFT) \
   FDE_SDC_CAPTURE=$(FDE_ROOT)/$(SDC_CAPTURE)
 WRITE_DEF = FDE_ODB=$(1) FDE_DEF=$(2) $(PNR_CMD) flow/write_def.tcl
@@ -60,12 +68,13 @@ $(B)/synth/fde_engine.v: $(B)/synth/inputs.sha
 
 # FLOORPLAN
 FLOORPLAN_FILES = $(B)/synth/fde_engine.v flow/floorplan.py $(CONFIG) tools/tools.mk flow/scan_swap.tcl flow/pdn.tcl \
-  flow/pdn_check.tcl flow/write_def.tcl $(SDC_FUNC)
-$(eval $(call digest,floorplan,$(FLOORPLAN_FILES),,$(B)/synth/fde_engine.v))
+  flow/pdn_check.tcl flow/write_def.tcl $(SDC_FUNC) $(SPARES)
+$(eval $(call digest,floorplan,$(FLOORPLAN_FILES),$(FLOORPLAN_ROWS) $(FLOORPLAN_STRIP) $(FLOORPLAN_UTILIZATION),$(B)/synth/fde_engine.v))
 floorplan: $(B)/floorplan/fde_engine.odb
 $(B)/floorplan/fde_engine.odb: $(B)/floorplan/inputs.sha
 	rm -f $@
 	$(PYTHON) flow/floorplan.py --netlist $(B)/synth/fde_engine.v --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --rows $(FLOORPLAN_ROWS) --strip $(FLOORPLAN_STRIP) --utilization $(FLOORPLAN_UTILIZATION) --spares $(SPARES) \
 	  --tcl $(B)/floorplan/fde_engine.floorplan.tcl --pins $(B)/floorplan/fde_engine.pins.tcl \
 	  --mk $(B)/floorplan/fde_engine.floorplan.mk
 	mkdir -p $(ORFS_RESULTS)
@@ -101,7 +110,7 @@ spare-plan: $(B)/floorplan/fde_engine.odb
 # Global placement, scan stitching, timing repair and legal placement; the report times the
 # placed design at the slow corner and estimates congestion from global routes.
 PLACE_FILES = $(B)/floorplan/fde_engine.odb $(B)/floorplan/fde_engine.pins.tcl $(CONFIG) tools/tools.mk \
-  flow/spares.tcl flow/spares.csv \
+  flow/spares.tcl $(SPARES) \
   flow/scan_common.tcl flow/scan_stitch.tcl flow/place_post.tcl flow/report_place.tcl
 $(eval $(call digest,place,$(PLACE_FILES),,$(B)/floorplan/fde_engine.odb))
 place: $(B)/place/fde_engine.def
@@ -166,7 +175,7 @@ ECO_HOLD_MARGIN ?= 8
 ECO_DIR = $(B)/eco
 ECO_RESULTS = $(B)/orfs/results/asap7/fde_engine/eco
 ECO_DONT_USE = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(CONFIG) \
-  --eval 'eco-dont-use: ; @echo $$(FDE_DONT_USE)' eco-dont-use FDE_ROOT=$(FDE_ROOT) FDE_BUILD=$(B) $(SDC_ARGS))
+  --eval 'eco-dont-use: ; @echo $$(FDE_DONT_USE)' eco-dont-use FDE_ROOT=$(FDE_ROOT) FDE_BUILD=$(B) $(SDC_ARGS) FDE_SPARES=$(abspath $(SPARES)))
 ECO_FILES = $(B)/final/fde_engine.odb $(B)/final/fde_engine.gds flow/eco.tcl flow/scene_libraries.tcl flow/scene_modes.tcl $(ECO_REPAIR_TCL) $(CONFIG) tools/tools.mk \
   $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE)
 .PHONY: eco
@@ -200,217 +209,6 @@ $(ECO_DIR)/fde_engine.gds: $(ECO_DIR)/inputs.sha
 # The views, the sign-off and the own checks read the ECO stage's layout.
 LAYOUT_DIR = $(ECO_DIR)
 LAYOUT_B = $(B)
-
-# VIEWS
-# One session for each corner, from constraints without the slow library's driving cells, which
-# writes the corner's SPEF and its timing views of the functional mode, shift and capture; the
-# netlist, abstract and per-mode constraints come from the slow session. The abstract is then
-# closed on M1 to M7 except at the pins.
-VIEW_CORNERS = slow typical fast
-VIEW_SDC_DIR = $(B)/view-sdc
-$(eval $(call digest,views,$(LAYOUT_DIR)/fde_engine.odb $(LAYOUT_DIR)/fde_engine.gds $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) flow/views.tcl $(VIEWS_TIMER_TCL) scripts/close_abstract.py,$(VIEW_CORNERS),$(LAYOUT_DIR)/fde_engine.gds))
-views: $(B)/views/done
-$(B)/views/done: $(B)/views/inputs.sha
-	rm -f $@
-	mkdir -p $(VIEW_SDC_DIR)
-	grep -v set_driving_cell $(SDC_FUNC) > $(VIEW_SDC_DIR)/fde_engine.func.sdc
-	grep -v set_driving_cell $(SDC_SHIFT) > $(VIEW_SDC_DIR)/fde_engine.shift.sdc
-	grep -v set_driving_cell $(SDC_CAPTURE) > $(VIEW_SDC_DIR)/fde_engine.capture.sdc
-	for corner in $(VIEW_CORNERS); do \
-	  FDE_CORNER=$$corner FDE_ODB=$(LAYOUT_DIR)/fde_engine.odb FDE_VIEWS=$(B)/views FDE_SDC_DIR=$(VIEW_SDC_DIR) \
-	    FDE_TIMER_TCL=$(VIEWS_TIMER_TCL) $(PNR_CMD) flow/views.tcl > $(B)/views/$$corner.log 2>&1 || { tail -20 $(B)/views/$$corner.log; exit 1; }; \
-	done
-	$(PYTHON) scripts/close_abstract.py --lef $(B)/views/fde_engine.lef --tech-lef $(LEF_DIR)/asap7_tech_1x_201209.lef
-	cp $(LAYOUT_DIR)/fde_engine.gds $(B)/views/fde_engine.gds
-	touch $@
-
-# VIEW CHECKS
-# The views as a parent reads them: the LEF abstract against the floorplan's pin sides, each
-# corner's Liberty views of every mode timed in a parent against the block's own timing (port
-# arcs, reset ports against each clock, and the scan_clk tables of the shift and capture views),
-# and the netlist, SPEF and SDC of each mode read together in the timer. They check the views
-# that are there and build none. The self-test damages copies, on which each check must fail.
-VIEW_DIR ?= $(B)/views
-VIEW_WORK ?= $(B)/view-checks
-VIEW_JOBS ?= 2
-STA ?= sta
-VIEW_LEF_CHECK = $(PYTHON) scripts/check_view_lef.py --lef $(VIEW_DIR)/fde_engine.lef \
-  --tech-lef $(LEF_DIR)/asap7_tech_1x_201209.lef --pins $(LAYOUT_B)/floorplan/fde_engine.pins.tcl \
-  --netlist $(VIEW_DIR)/fde_engine.v --work $(VIEW_WORK)
-VIEW_LIBERTY_CHECK = $(PYTHON) scripts/check_view_liberty.py --views $(VIEW_DIR) --timer $(STA) \
-  --jobs $(VIEW_JOBS) --work $(VIEW_WORK)/liberty --resets core_rst_n fe_rst_n fec_rst_n
-VIEW_NAMES_CHECK = $(PYTHON) scripts/check_view_names.py --netlist $(VIEW_DIR)/fde_engine.v --timer $(STA) \
-  --jobs $(VIEW_JOBS)
-VIEW_RESOLVED = --spef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/fde_engine.$(corner).spef) \
-  --sdc $(foreach mode,func shift capture,$(VIEW_DIR)/fde_engine.$(mode).resolved.sdc) --work $(VIEW_WORK)/names
-# The pin table of the integration notes is written again from the LEF view and must equal the
-# committed one below its header, which names the run that wrote it.
-VIEW_PIN_TABLE = $(PYTHON) scripts/pin_table.py --lef $(VIEW_DIR)/fde_engine.lef --ports rtl/fde_engine.sv \
-  --top fde_engine --run check-views --out $(VIEW_WORK)/pins.rst && \
-  sed -n '/^The macro is/,$$p' doc/pins.rst > $(VIEW_WORK)/pins.committed && \
-  sed -n '/^The macro is/,$$p' $(VIEW_WORK)/pins.rst > $(VIEW_WORK)/pins.written && \
-  test -s $(VIEW_WORK)/pins.written && diff $(VIEW_WORK)/pins.committed $(VIEW_WORK)/pins.written
-VIEW_SOURCES = --spef $(VIEW_DIR)/fde_engine.slow.spef \
-  --sdc $(foreach mode,func shift capture,$(VIEW_DIR)/fde_engine.$(mode).sdc) --work $(VIEW_WORK)/names-sources
-
-.PHONY: check-views check-views-self-test
-check-views:
-	@mkdir -p $(VIEW_WORK); failed=0; \
-	$(VIEW_LEF_CHECK) || failed=1; \
-	$(VIEW_LIBERTY_CHECK) || failed=1; \
-	$(VIEW_NAMES_CHECK) $(VIEW_RESOLVED) || failed=1; \
-	$(VIEW_NAMES_CHECK) $(VIEW_SOURCES) || failed=1; \
-	{ $(VIEW_PIN_TABLE); } || { echo "pin table: doc/pins.rst differs from the LEF view"; failed=1; }; \
-	exit $$failed
-
-check-views-self-test:
-	@mkdir -p $(VIEW_WORK); failed=0; \
-	$(VIEW_LEF_CHECK) --self-test || failed=1; \
-	$(VIEW_LIBERTY_CHECK) --self-test || failed=1; \
-	$(VIEW_NAMES_CHECK) $(VIEW_RESOLVED) --self-test || failed=1; \
-	exit $$failed
-
-# RELEASE 1.3.1
-# The 1.0 GHz grade is release 1.3.1 and is built wholly from its commit in a folder of its own,
-# at the thread count of its release run, so that nothing of this branch reaches its netlists.
-# Its signed-off DEF and netlist must equal those of run r41-release by digest. The extracted
-# tree is no repository, and its make base takes release 1.3 from this one with git archive, so
-# its makes get GIT_DIR. Its stage digests skip whatever is built already, and the tree is
-# extracted again only when it differs from the commit.
-# The targets of that tree that read the layout run there on this build with release-1.3.1-TARGET,
-# for example make release-1.3.1-breakdown or make release-1.3.1-capture-paths after make signoff.
-RELEASE_COMMIT = 9b0f7b4
-RELEASE_CORES = 4
-RELEASE_DIR = $(BUILD)/release-1.3.1
-RELEASE_SRC = $(RELEASE_DIR)/src
-RELEASE_BUILD = $(RELEASE_DIR)/build
-RELEASE_B = $(RELEASE_BUILD)/fde_engine
-RELEASE_SIGNOFF_DIR = $(BUILD)/signoff/fde_engine
-RELEASE_MAKE = GIT_DIR=$$(git -C $(FDE_ROOT) rev-parse --absolute-git-dir) $(MAKE) --no-print-directory \
-  -C $(RELEASE_SRC) BUILD=$(RELEASE_BUILD) NUM_CORES=$(RELEASE_CORES) \
-  SIGNOFF_DIR=$(RELEASE_SIGNOFF_DIR) CAPTURE_SPEF_DIR=$(RELEASE_SIGNOFF_DIR)/parasitics
-# Written by sha256sum from build/fde_engine/metal/ of run r41-release.
-RELEASE_DIGESTS = flow/release-1.3.1.sha256
-RELEASE_OWN_SCRIPTS = own-checks capture-self-test equiv-final formal check-views spares mask-report
-
-.PHONY: release-1.3.1 release-1.3.1-src
-release-1.3.1-src:
-	@git -C $(FDE_ROOT) cat-file -e $(RELEASE_COMMIT)^{commit} 2>/dev/null \
-	  || { echo "release-1.3.1: commit $(RELEASE_COMMIT) is not in this repository"; exit 1; }
-	@if ! git -C $(FDE_ROOT) archive $(RELEASE_COMMIT) | tar -d -C $(RELEASE_SRC) > /dev/null 2>&1; then \
-	  echo "release-1.3.1: extracting commit $(RELEASE_COMMIT) into $(RELEASE_SRC)"; \
-	  rm -rf $(RELEASE_SRC) && mkdir -p $(RELEASE_SRC) $(RELEASE_BUILD) && \
-	  git -C $(FDE_ROOT) archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_SRC) && \
-	  ln -s ../build $(RELEASE_SRC)/build || exit 1; \
-	fi
-
-release-1.3.1: release-1.3.1-src
-	$(RELEASE_MAKE) synth metal views > $(RELEASE_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_DIR)/make.log; exit 1; }
-	cd $(RELEASE_SRC) && $(PYTHON) scripts/power_sources.py --def $(RELEASE_B)/metal/fde_engine.def \
-	  --out $(RELEASE_B)/sources.toml
-	cmp $(RELEASE_B)/sources.toml signoff/fde_engine.sources.toml
-	cd $(RELEASE_B)/metal && sha256sum --check $(FDE_ROOT)/$(RELEASE_DIGESTS)
-
-release-1.3.1-%: release-1.3.1-src
-	$(RELEASE_MAKE) $*
-
-# SIGN-OFF
-# Both grades as one command. The two builds run side by side. The sign-off command then runs
-# once for each grade, with its record, one after the other, because one run takes most of the
-# memory. Beside each run stand the own scripts of the other grade: the own checks and the
-# capture self-test, the equivalence of the signed-off netlist, the FIFO proofs, the view checks
-# and the spare-cell check, and for release 1.3.1 the mask report, as its commit has them.
-# The feed points are written from each signed-off layout and must equal the committed ones.
-# Every step runs even where another failed, except the steps of a grade whose build failed, and
-# the target fails if any step did not pass. Each step's log is in build/make-signoff/.
-SIGNOFF_CORES ?= 8
-SIGNOFF_LOGS = $(BUILD)/make-signoff
-OWN_SCRIPTS = own-checks capture-self-test equiv-final formal check-views spares
-SIGNOFF_RUN = signoff run signoff/$(1).toml --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(1)
-# $(1) step, $(2) command; the step's exit code goes to its .rc file.
-SIGNOFF_STEP = { echo "make signoff: $(1) started"; ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
-  echo $$? > $(SIGNOFF_LOGS)/$(1).rc; echo "make signoff: $(1) ended"; }
-SIGNOFF_BUILT = [ "$$(cat $(SIGNOFF_LOGS)/build-$(1).rc 2>/dev/null)" = 0 ]
-SIGNOFF_SHOW = for step in $(1); do [ -f $(SIGNOFF_LOGS)/$$step.log ] || continue; \
-  echo "==== $$step ($(SIGNOFF_LOGS)/$$step.log)"; cat $(SIGNOFF_LOGS)/$$step.log; done
-
-.PHONY: signoff-inputs
-signoff-inputs: $(B)/synth/fde_engine.v $(LAYOUT_DIR)/fde_engine.gds $(B)/views/done
-	test -f $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) is missing"; exit 1; }
-	$(PYTHON) scripts/power_sources.py --def $(LAYOUT_DIR)/fde_engine.def --out $(B)/sources.toml
-	cmp $(B)/sources.toml $(SIGNOFF_SOURCES)
-
-signoff:
-	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@$(call SIGNOFF_STEP,build-fde_engine,$(MAKE) --no-print-directory release-1.3.1) & \
-	$(call SIGNOFF_STEP,build-$(GRADE),$(MAKE) --no-print-directory signoff-inputs); \
-	wait; $(call SIGNOFF_SHOW,build-fde_engine build-$(GRADE))
-	@if $(call SIGNOFF_BUILT,fde_engine); then \
-	  $(call SIGNOFF_STEP,signoff-fde_engine,$(call SIGNOFF_RUN,fde_engine)); fi & \
-	if $(call SIGNOFF_BUILT,$(GRADE)); then \
-	  $(call SIGNOFF_STEP,scripts-$(GRADE),$(MAKE) --no-print-directory -k -j $(words $(OWN_SCRIPTS)) $(OWN_SCRIPTS)); fi; \
-	wait; $(call SIGNOFF_SHOW,signoff-fde_engine scripts-$(GRADE))
-	@if $(call SIGNOFF_BUILT,$(GRADE)); then \
-	  $(call SIGNOFF_STEP,signoff-$(GRADE),$(call SIGNOFF_RUN,$(GRADE))); fi & \
-	if $(call SIGNOFF_BUILT,fde_engine); then \
-	  $(call SIGNOFF_STEP,scripts-fde_engine,$(RELEASE_MAKE) -k -j $(words $(RELEASE_OWN_SCRIPTS)) $(RELEASE_OWN_SCRIPTS)); fi; \
-	wait; $(call SIGNOFF_SHOW,signoff-$(GRADE) scripts-fde_engine)
-	@failed=0; \
-	for grade in "fde_engine (1.0 GHz, release 1.3.1)" "$(GRADE) (1.1 GHz)"; do \
-	  line=; \
-	  for step in build signoff scripts; do \
-	    rc=$$(cat $(SIGNOFF_LOGS)/$$step-$${grade%% *}.rc 2>/dev/null); \
-	    case "$$rc" in 0) verdict=passed;; "") verdict="not run"; failed=1;; *) verdict="failed (exit $$rc)"; failed=1;; esac; \
-	    line="$$line$${line:+, }$$step $$verdict"; \
-	  done; \
-	  echo "make signoff: $$grade: $$line"; \
-	done; \
-	exit $$failed
-
-# M8 FEED OFFSETS
-# Under one uniform M8 grid the engines of a column meet its straps at every offset within one
-# pitch. For each offset the feed points are written from the signed-off layout, and the sign-off's
-# IR check runs alone on a copy of the configuration that includes them in place of the committed
-# ones. FEED_WORST is the worst offset of run r27-feeds. The committed feed points stay untouched.
-FEED_DIR = $(B)/feeds
-FEED_OFFSETS ?= 0 1 2 3 4 5 6 7 8 9
-FEED_WORST ?= 3.4
-FEED_CORES ?= 1
-FEED_JOBS ?= 4
-.PHONY: feeds feeds-worst
-
-define feed_run
-.PHONY: feeds-vdd-$(1)
-feeds-vdd-$(1): $(LAYOUT_DIR)/fde_engine.gds
-	test -f $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) is missing"; exit 1; }
-	rm -rf $(FEED_DIR)/vdd-$(1)
-	mkdir -p $(FEED_DIR)/vdd-$(1)
-	$(PYTHON) scripts/power_sources.py --def $(LAYOUT_DIR)/fde_engine.def --vdd-offset $(1) \
-	  --out $(FEED_DIR)/vdd-$(1)/sources.toml
-	sed 's|"$(SIGNOFF_SOURCES)"|"$(FEED_DIR)/vdd-$(1)/sources.toml"|' $(SIGNOFF_CONFIG) \
-	  > $(FEED_DIR)/vdd-$(1)/$(GRADE).toml
-	grep -q '"$(FEED_DIR)/vdd-$(1)/sources.toml"' $(FEED_DIR)/vdd-$(1)/$(GRADE).toml
-	! grep -q '$(SIGNOFF_SOURCES)' $(FEED_DIR)/vdd-$(1)/$(GRADE).toml
-	signoff run $(FEED_DIR)/vdd-$(1)/$(GRADE).toml --only ir -j $(FEED_CORES) --out $(FEED_DIR)/vdd-$(1)/signoff \
-	  > $(FEED_DIR)/vdd-$(1)/signoff.log 2>&1; status=$$$$?; tail -4 $(FEED_DIR)/vdd-$(1)/signoff.log; exit $$$$status
-endef
-$(foreach offset,$(sort $(FEED_OFFSETS) $(FEED_WORST)),$(eval $(call feed_run,$(offset))))
-
-feeds:
-	failed=0; \
-	$(MAKE) --no-print-directory -k -j $(FEED_JOBS) $(addprefix feeds-vdd-,$(FEED_OFFSETS)) || failed=1; \
-	$(PYTHON) scripts/feed_table.py $(addprefix $(FEED_DIR)/vdd-,$(FEED_OFFSETS)) || failed=1; \
-	exit $$failed
-
-feeds-worst: feeds-vdd-$(FEED_WORST)
-	$(PYTHON) scripts/feed_table.py $(FEED_DIR)/vdd-$(FEED_WORST)
-
-# The early run times each mode at each corner in a session of one thread; six cores run them
-# all at once.
-EARLY_CORES ?= 6
-early: $(B)/place/fde_engine.def
-	test -f $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) is missing"; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) --early $(B)/place/fde_engine.def -j $(EARLY_CORES)
 
 # CHECKS
 check-floorplan: $(B)/place/fde_engine.def
@@ -448,135 +246,6 @@ equiv-place: $(B)/place/fde_engine.def $(EQUIV_DIR)/synth.passed
 equiv-final: $(LAYOUT_DIR)/fde_engine.gds $(EQUIV_DIR)/synth.passed
 	$(call EQUIV_CHECK,$(EQUIV_DIR)/final,$(call EQUIV_FROM_NETLIST,$(B)/synth/fde_engine.v),$(LAYOUT_DIR)/fde_engine.v)
 
-# CONTINUOUS INTEGRATION
-# The suites run side by side, one make job each. Synthesis runs as a suite of its own, since
-# the flow and both equivalence proofs start from its netlist, and the proof of the placed
-# netlist waits for the flow. Each suite writes build/ci/<suite>.log and adds its verdict and
-# time to results.txt. A failed suite prints the end of its log, and the summary names every
-# suite that failed or never ran.
-CI_DIR = $(BUILD)/ci
-CI_SUITES = model unit control bench bench-1.3.1 credits formal signoff signoff-1.3.1 synthesis flow equivalence-synth \
-  equivalence-place
-CI_CORES ?= $(NUM_CORES)
-CI_SIGNOFF_CORES ?= 6
-CI_RELEASE_SIGNOFF_CORES ?= 3
-CI_FORMAL_JOBS ?= 3
-CI_SIGNOFF = signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) \
-  --out $(BUILD)/signoff/ci
-CI_RELEASE_SIGNOFF = signoff run signoff/fde_engine.toml --only lock,design,bench -j $(CI_RELEASE_SIGNOFF_CORES) \
-  --out $(BUILD)/signoff/ci-1.3.1
-CI_LOG_LINES = 60
-
-# $(1) suite, $(2) command. A make inside a suite gets -j1, so that it takes no share of the
-# jobs of the suites.
-define ci_suite
-	@echo "CI $(1) started: $(2)"; start=$$(date +%s); \
-	if ( $(2) ) > $(CI_DIR)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
-	if [ $$verdict = FAIL ]; then \
-	  echo "CI $(1) failed; the last $(CI_LOG_LINES) lines of $(CI_DIR)/$(1).log:"; \
-	  tail -n $(CI_LOG_LINES) $(CI_DIR)/$(1).log | sed 's/^/  $(1) | /'; \
-	fi; \
-	echo "$$verdict $(1) $$(( $$(date +%s) - start )) s" | tee -a $(CI_DIR)/results.txt; \
-	[ $$verdict = PASS ]
-endef
-
-# The whole top-level bench of a grade: the runs listed in its design file, which the sign-off
-# runs as well, and the random-start run, which only this target runs, all at the grade's core_clk
-# period. bench-1.3.1 runs it on the RTL of release 1.3.1 at 1.0 ns. Its design file names the
-# extracted tree under build/ of the project, so it needs BUILD at its default.
-BENCH_JOBS ?= $(NUM_CORES)
-RELEASE_DESIGN = designs/fde_engine.json
-RELEASE_AT_HOME = test build/release-1.3.1/src -ef $(RELEASE_SRC) \
-  || { echo "$(RELEASE_DESIGN) reads build/release-1.3.1/src, and BUILD is elsewhere"; exit 1; }
-.PHONY: bench bench-1.3.1
-bench:
-	FDE_DESIGN=$(DESIGN) FDE_BENCH_BUILD=$(BUILD)/bench FDE_BENCH_JOBS=$(BENCH_JOBS) sh tb/run.sh
-
-bench-1.3.1: release-1.3.1-src
-	@$(RELEASE_AT_HOME)
-	FDE_DESIGN=$(RELEASE_DESIGN) FDE_BENCH_BUILD=$(BUILD)/bench-1.3.1 FDE_BENCH_JOBS=$(BENCH_JOBS) sh tb/run.sh
-
-# CREDIT MARGIN
-# The full-rate part of the top-level bench at pools and return delays on both sides of each
-# grade's margin (tests/credits/README.rst), the two grades side by side.
-CREDITS_DIR = $(BUILD)/credits
-.PHONY: credits
-credits: release-1.3.1-src
-	@$(RELEASE_AT_HOME)
-	@mkdir -p $(CREDITS_DIR)
-	bash tests/credits/run.sh $(DESIGN) $(CREDITS_DIR)/$(GRADE) > $(CREDITS_DIR)/$(GRADE).log 2>&1 & grade=$$!; \
-	bash tests/credits/run.sh $(RELEASE_DESIGN) $(CREDITS_DIR)/fde_engine > $(CREDITS_DIR)/fde_engine.log 2>&1; \
-	release=$$?; wait $$grade; grade=$$?; \
-	cat $(CREDITS_DIR)/$(GRADE).log $(CREDITS_DIR)/fde_engine.log; \
-	[ $$grade -eq 0 ] && [ $$release -eq 0 ]
-
-# A partial sign-off passes on exit code 0, the verdict SIGNOFF PARTIAL and no line that starts
-# with FAIL. $(1) command, $(2) log.
-CI_PARTIAL = mkdir -p $(CI_DIR); $(1) > $(2) 2>&1; code=$$?; cat $(2); \
-  [ $$code -eq 0 ] && tail -n 1 $(2) | grep -q '^SIGNOFF PARTIAL ' && ! grep -q '^FAIL' $(2)
-.PHONY: ci-signoff ci-signoff-1.3.1
-ci-signoff:
-	$(call CI_PARTIAL,$(CI_SIGNOFF),$(CI_DIR)/signoff-run.log)
-
-ci-signoff-1.3.1: release-1.3.1-src
-	@$(RELEASE_AT_HOME)
-	$(call CI_PARTIAL,$(CI_RELEASE_SIGNOFF),$(CI_DIR)/signoff-1.3.1-run.log)
-
-# SUITES
-CI_MAKE = $(MAKE) -j1 --no-print-directory
-.PHONY: $(addprefix ci-suite-,$(CI_SUITES))
-ci-suite-model:
-	$(call ci_suite,model,$(PYTHON) -m pytest -q model tests/spares)
-ci-suite-unit:
-	$(call ci_suite,unit,$(CI_MAKE) -C tests/unit all negative WORK=$(BUILD)/unit)
-ci-suite-control:
-	$(call ci_suite,control,CTL_BUILD_DIR=$(BUILD)/ctl bash tests/ctl/run.sh)
-ci-suite-bench:
-	$(call ci_suite,bench,$(CI_MAKE) bench)
-ci-suite-bench-1.3.1: release-1.3.1-src
-	$(call ci_suite,bench-1.3.1,$(CI_MAKE) bench-1.3.1)
-ci-suite-credits: release-1.3.1-src
-	$(call ci_suite,credits,$(CI_MAKE) credits)
-ci-suite-formal:
-	$(call ci_suite,formal,FORMAL_BUILD_DIR=$(BUILD)/formal FORMAL_JOBS=$(CI_FORMAL_JOBS) bash tests/formal/run.sh)
-ci-suite-signoff:
-	$(call ci_suite,signoff,$(CI_MAKE) ci-signoff)
-ci-suite-signoff-1.3.1: release-1.3.1-src
-	$(call ci_suite,signoff-1.3.1,$(CI_MAKE) ci-signoff-1.3.1)
-ci-suite-synthesis:
-	$(call ci_suite,synthesis,$(CI_MAKE) synth)
-ci-suite-flow: ci-suite-synthesis
-	$(call ci_suite,flow,$(CI_MAKE) ci-flow)
-ci-suite-equivalence-synth: ci-suite-synthesis
-	$(call ci_suite,equivalence-synth,$(CI_MAKE) equiv-synth EQUIV_THREADS=$(CI_EQUIV_THREADS))
-ci-suite-equivalence-place: ci-suite-flow ci-suite-equivalence-synth
-	$(call ci_suite,equivalence-place,$(CI_MAKE) equiv-place EQUIV_THREADS=$(CI_EQUIV_THREADS))
-
-# THREADS
-# The flow keeps NUM_CORES, so that its layout does not hang on the machine, and its early
-# sign-off EARLY_CORES. The mutants of the partial sign-off are the longest suite, so it gets
-# six cores. The proof of the synthesis netlist has taken from about a minute to over 20 minutes
-# as the RTL changed, so it takes the cores left beside the layout and the partial sign-off, but
-# never fewer than NUM_CORES.
-CI_EQUIV_THREADS ?= $(shell n=$$(( $(CI_CORES) - $(NUM_CORES) - $(CI_SIGNOFF_CORES) )); \
-  [ $$n -gt $(NUM_CORES) ] && echo $$n || echo $(NUM_CORES))
-
-# RUN
-ci:
-	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && : > $(CI_DIR)/results.txt
-	@echo "CI on $(CI_CORES) cores: flow $(NUM_CORES), early sign-off $(EARLY_CORES), partial sign-off $(CI_SIGNOFF_CORES), release 1.3.1 partial sign-off $(CI_RELEASE_SIGNOFF_CORES), equivalence $(CI_EQUIV_THREADS)"
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j $(words $(CI_SUITES)) $(addprefix ci-suite-,$(CI_SUITES)) || true; \
-	failed=; \
-	for suite in $(CI_SUITES); do \
-	  grep -q "^PASS $$suite " $(CI_DIR)/results.txt && continue; \
-	  grep -q "^FAIL $$suite " $(CI_DIR)/results.txt || echo "FAIL $$suite not run" | tee -a $(CI_DIR)/results.txt; \
-	  failed="$$failed $$suite"; \
-	done; \
-	echo "wall $$(( $$(date +%s) - start )) s" >> $(CI_DIR)/results.txt; \
-	echo "$$(grep -c '^PASS' $(CI_DIR)/results.txt) passed, $$(grep -c '^FAIL' $(CI_DIR)/results.txt) failed$${failed:+:$$failed}"; \
-	[ -z "$$failed" ]
-
 # FORMAL
 # The FIFO proofs, their reach runs and the faults that must fail take about 10 minutes at three
 # jobs (tests/formal/README.rst).
@@ -596,7 +265,7 @@ OWN_REFERENCE ?= $(B)/synth/fde_engine.v
 OWN_CAPTURE = SIM_CMD='$(SIM_CMD) --threads 1' tests/scan/capture.sh
 OWN_CELLS_ARGS ?=
 OWN_TIMING = OWN_DEF=$(LAYOUT_DIR)/fde_engine.def OWN_SPEF=$(OWN_SPEF) openroad -no_init -exit -threads 1 scripts/own_timing.tcl
-OWN_SDC = $(FDE_ROOT)/constraints/$(GRADE).$(1).sdc
+OWN_SDC = $(FDE_ROOT)/constraints/$(SDC_GRADE).$(1).sdc
 OWN_RUN = { $(2) > $(OWN_BUILD)/$(1).log 2>&1; echo $$? > $(OWN_BUILD)/$(1).rc; }
 
 # The hold report reads every stage's layout and the hold repair's log of each stage that
@@ -783,6 +452,9 @@ abutment:
 	$(ABUT) compare --gds $(ABUT_GDS) --reference $(ABUT_DIR)/apart.lyrdb --apart $(ABUT_APART) \
 	  --stack $(ABUT_DIR)/seams.lyrdb || failed=1; \
 	exit $$failed
+
+# VIEWS, RELEASES, SIGN-OFF, CONTINUOUS INTEGRATION AND FEED OFFSETS
+include views.mk release.mk feeds.mk
 
 versions:
 	@$(TOOL_VERSIONS)

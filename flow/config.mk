@@ -55,11 +55,17 @@ export PRE_IO_PLACEMENT_TCL = $(FDE_BUILD)/floorplan/fde_engine.pins.tcl
 export PLACE_PINS_ARGS = -exclude top:* -exclude bottom:*
 # The spare-cell groups are placed FIXED ahead of global placement (flow/spares.csv, made by
 # scripts/spare_plan.py).
-export FDE_SPARES = $(FDE_FLOW)/spares.csv
+# The project Makefile names the inventory.
+ifeq ($(FDE_SPARES),)
+$(error FDE_SPARES, the spare-cell inventory, must be given, as the project Makefile does)
+endif
+export FDE_SPARES
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FDE_FLOW)/spares.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FDE_FLOW)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FDE_FLOW)/place_post.tcl
-export PLACE_DENSITY = 0.66
+# PLACE_DENSITY comes from the floorplan's make include: the starting row density (cells with their
+# scan twins and spares over the rows outside the macros' halos and channel blockages) plus 0.08,
+# the margin that the 1.1 GHz grade placed with (row density 57.93%, density 0.66).
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100

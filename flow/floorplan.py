@@ -16,7 +16,7 @@ MARGIN_X = 2 * MARGIN_Y  # keeps the core 2:1 like the die
 PIN_LAYER = "M4"
 PIN_PITCH = 0.096  # two M4 tracks
 PIN_GROUP_GAP = 0.96  # twenty M4 tracks
-CORE_ROWS = 449  # outline of RTL freeze: core 242.46 x 121.23 um
+CORE_ROWS = 449  # outline of RTL freeze and of the 1.1 GHz grade: core 242.46 x 121.23 um
 
 # Scan twins of the functional flops; the asynchronously cleared DFFASRHQNx1 has none.
 SCAN_TWIN = {
@@ -141,6 +141,24 @@ def bits(ports, bus):
     return sorted(found, key=lambda p: int(p[len(bus) + 1:-1]))
 
 
+def union_area(rects):
+    """Area covered by a set of rectangles (x0, y0, x1, y1)."""
+    xs = sorted({x for r in rects for x in (r[0], r[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((r[1], r[3]) for r in rects if r[0] <= left and r[2] >= right and r[3] > r[1])
+        covered, top = 0.0, None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
+
+
 def edge_gap(rect, side, rects, core):
     """Free distance from one side of rect (0 west, 1 east, 2 south, 3 north) to the core edge."""
     x0, y0, x1, y1 = rect
@@ -173,6 +191,10 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--utilization", type=float, default=0.56, help="starting utilization target")
     parser.add_argument("--strip", type=float, default=0.2, help="share of the core width for the logic strip")
+    parser.add_argument("--rows", type=int, default=CORE_ROWS, help="rows of the core, which is twice as wide as tall")
+    parser.add_argument("--spares", help="spare-cell inventory, counted into the row density")
+    parser.add_argument("--density-margin", type=float, default=0.08,
+                        help="placement density above the starting row density, for the placer's inflation")
     parser.add_argument("--tcl", required=True, help="floorplan script to write")
     parser.add_argument("--pins", required=True, help="pin constraints to write")
     parser.add_argument("--mk", required=True, help="make include with the die and core areas")
@@ -184,8 +206,9 @@ def main():
     counts, names = read_netlist(args.netlist)
 
     # AREA
-    # The outline is the fixed one of RTL freeze. Starting utilization counts the cells after the
-    # scan swap and the macros against it.
+    # The outline follows the rows given. Starting utilization counts the cells after the scan swap
+    # and the macros against the core; the row density counts the same cells and the spares against
+    # the rows outside the macros' halos and the channel blockages.
     cell_area = 0.0
     swap_area = 0.0
     macro_area = 0.0
@@ -203,7 +226,7 @@ def main():
         if base in SCAN_TWIN:
             twin = masters[f"{SCAN_TWIN[base]}_ASAP7_75t_{flavour}"]["size"]
             swap_area += count * (twin[0] * twin[1] - width * height)
-    core_h = round(CORE_ROWS * ROW, 4)
+    core_h = round(args.rows * ROW, 4)
     core_w = round(2 * core_h, 4)
     die_w = round(core_w + 2 * MARGIN_X, 4)
     die_h = round(core_h + 2 * MARGIN_Y, 4)
@@ -311,6 +334,23 @@ def main():
             if high[1] - low[3] > 1e-3:
                 blockages.append((min(low[0], high[0]), low[3], max(low[2], high[2]), high[1]))
 
+    # ROW DENSITY
+    # Macros with their halos and the channel blockages keep their area from the rows.
+    kept = [(max(bx0 - HALO, x0), max(by0 - HALO, y0), min(bx1 + HALO, x1), min(by1 + HALO, y1))
+            for bx0, by0, bx1, by1 in box.values()] + blockages
+    rows_area = core_w * core_h - union_area(kept)
+    spare_area = 0.0
+    if args.spares:
+        for line in Path(args.spares).read_text().splitlines():
+            fields = line.split(",")
+            if line.startswith("#") or fields[0] == "group" or len(fields) < 5:
+                continue
+            if fields[4] not in masters:
+                fail(f"no LEF for spare master {fields[4]}")
+            spare_area += masters[fields[4]]["size"][0] * masters[fields[4]]["size"][1]
+    row_density = (cell_area + swap_area + spare_area) / rows_area
+    place_density = math.ceil(100 * (row_density + args.density_margin)) / 100
+
     # edge rule: a macro that a neighbour covers, halo to halo, counts from that neighbour
     boxes = list(box.values())
     for name in box:
@@ -397,13 +437,18 @@ def main():
         f"export CORE_AREA = {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}",
         f"export FDE_UTILIZATION = {args.utilization}",
         f"export FDE_STRIP = {strip_x0:.3f} {strip_x1:.3f}",
+        f"# row density {row_density:.4f} (cells {cell_area + swap_area:.1f} and spares {spare_area:.1f} um2 over"
+        f" {rows_area:.1f} um2 of rows) plus {args.density_margin:.2f}",
+        f"export FDE_ROW_DENSITY = {row_density:.4f}",
+        f"export PLACE_DENSITY = {place_density:.2f}",
     ]
     Path(args.mk).write_text("\n".join(mk) + "\n")
     utilization = (cell_area + swap_area + macro_area) / (core_w * core_h)
     print(f"floorplan: die {die_w:.3f} x {die_h:.3f} um, core {core_w:.3f} x {core_h:.3f} um, "
           f"starting utilization {100 * utilization:.2f}% (target {100 * args.utilization:.0f}%), "
           f"cells {cell_area:.0f} + scan {swap_area:.0f} + macros {macro_area:.0f} um2, "
-          f"{len(spots)} macros, {len(blockages)} channel blockages")
+          f"{len(spots)} macros, {len(blockages)} channel blockages, row density {100 * row_density:.2f}% "
+          f"({rows_area:.0f} um2 of rows, spares {spare_area:.0f} um2), placement density {place_density:.2f}")
 
 
 if __name__ == "__main__":

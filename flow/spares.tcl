@@ -42,6 +42,7 @@ if {[lindex $body 0] ne $header} {
 }
 
 set count 0
+set members [dict create]
 foreach line [lrange $body 1 end] {
   lassign [split $line ,] group domain unit name master_name x y orient
   set master [$db findMaster $master_name]
