@@ -85,24 +85,24 @@ $(B)/floorplan/fde_engine.odb: $(B)/floorplan/inputs.sha
 	cp $(ORFS_RESULTS)/2_floorplan.odb $@
 
 # SPARE CELLS
-# The inventory of spare cells is planned from a layout and committed, and the placement stage
-# places it as it stands. Its first 116 groups come from the placement of release 1.2 (run
-# r36-release, commit 4293e4c): make spare-plan SPARE_LAYOUT=<that build>/fde_engine/place/fde_engine.def
-# SPARE_PLAN_UM=17. The rest were added, with those kept, from the signed-off layout of commit
-# 8bfc574, and the domains were settled on the signed-off layout of commit 9a8201d, each by
-# make spare-plan SPARE_LAYOUT=<that build>/fde_engine/eco/fde_engine.def SPARE_KEEP=flow/spares.csv.
-# Placement moves cells by a micron or two once the spares are in, so the groups are planned 1 um
-# inside the rule that the signed-off layout must keep.
+# The inventory of spare cells is planned from a placement without spares and committed, and the
+# placement stage places it as it stands. The derivative's groups come from its trial placement
+# (run r45-trial): make spare-plan SPARE_LAYOUT=<that build>/fde_engine_1100_c65/place/fde_engine.def
+# SPARES=<an inventory with the header alone>. Four groups are seeded among the flops of fe_clk and
+# of fec_clk each, where one seed lands between their clusters. Placement moves cells by a micron
+# or two once the spares are in, so the groups are planned 1 um inside the rule that the
+# signed-off layout must keep.
 SPARE_RULE_UM = 17
 SPARE_PLAN_UM ?= 16
 SPARE_CELLS_PER_GROUP = 4000
-SPARE_SOURCE ?= the placement of release 1.2 (run r36-release, commit 4293e4c), groups added from the signed-off layout of commit 8bfc574 and domains settled on that of commit 9a8201d
+SPARE_DOMAIN_GROUPS = 4
+SPARE_SOURCE ?= the trial placement of the compact derivative without spares (run r45-trial)
 .PHONY: spare-plan
 spare-plan: $(B)/floorplan/fde_engine.odb
 	@test -n "$(SPARE_LAYOUT)" || { echo "spare-plan: SPARE_LAYOUT, the layout to plan from, is not given"; exit 1; }
 	$(PYTHON) scripts/spare_plan.py --layout $(SPARE_LAYOUT) --floorplan $(B)/floorplan/fde_engine.def \
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) --distance-um $(SPARE_PLAN_UM) --rule-um $(SPARE_RULE_UM) \
-	  --cells-per-group $(SPARE_CELLS_PER_GROUP) $(if $(SPARE_KEEP),--keep $(SPARE_KEEP)) \
+	  --cells-per-group $(SPARE_CELLS_PER_GROUP) --domain-groups $(SPARE_DOMAIN_GROUPS) $(if $(SPARE_KEEP),--keep $(SPARE_KEEP)) \
 	  --source "$(SPARE_SOURCE)" --out flow/spares.csv.new
 	mv flow/spares.csv.new flow/spares.csv
 
@@ -133,6 +133,13 @@ $(B)/cts/fde_engine.odb: $(B)/cts/inputs.sha
 	$(ORFS) do-cts
 	$(call WRITE_DEF,$(ORFS_RESULTS)/4_cts.odb,$(B)/cts/fde_engine.def)
 	cp $(ORFS_RESULTS)/4_cts.odb $@
+
+# GLOBAL ROUTE
+# A layout is judged here before detailed routing: the overflow and the repaired timing are in the
+# global-route log of the flow.
+.PHONY: grt
+grt: $(B)/cts/fde_engine.odb
+	$(ORFS) do-grt
 
 # ROUTING
 ROUTE_FILES = $(B)/cts/fde_engine.odb $(CONFIG) tools/tools.mk flow/modes.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE)

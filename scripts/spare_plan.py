@@ -372,6 +372,8 @@ def main():
     parser.add_argument("--cells-per-group", type=int, help="standard cells of a unit for each group seeded in it")
     parser.add_argument("--gap-um", type=float, default=1.08, help="free sites kept beside a group")
     parser.add_argument("--source", help="what the layout is, for the inventory's header")
+    parser.add_argument("--domain-groups", type=int, default=1,
+                        help="groups seeded among the flops of fe_clk and of fec_clk, each")
     parser.add_argument("--keep", help="inventory whose groups stay as they are; groups are only added")
     parser.add_argument("--used", metavar="PATCH",
                         help="metal-only patch; the kept inventory is written less the spares it uses, nothing planned")
@@ -433,8 +435,8 @@ def main():
         points = [(cells[n]["x"], cells[n]["y"], 1.0) for n, d in domains.items() if d == domain]
         if not points:
             fail(f"no {domain} flops")
-        groups.append(settle({"domain": domain, "unit": "flops", "centre": kmeans(points, 1)[0],
-                             "reason": "domain"}))
+        for centre in kmeans(points, min(args.domain_groups, len(points))):
+            groups.append(settle({"domain": domain, "unit": "flops", "centre": centre, "reason": "domain"}))
 
     # COVERAGE
     # Where a cell lies farther than the distance from every group, a group is added at the point
