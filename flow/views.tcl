@@ -2,6 +2,10 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set nldm $platform/lib/NLDM
 set corner $::env(FDE_CORNER)
 set views $::env(FDE_VIEWS)
+# Every view is named after the cell that it hands off, while the database keeps the layout's top
+# name. The timing models are written under the cell's name; the abstract, netlist, parasitics and
+# constraints are written under the top's name, which make renames once the sessions are done.
+set view_cell $::env(FDE_VIEW_CELL)
 set tag [dict get {slow SS typical TT fast FF} $corner]
 
 # LIBRARIES
@@ -29,15 +33,16 @@ source $::env(FDE_TIMER_TCL)
 source $platform/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/fde_engine.$corner.spef
-read_spef $views/fde_engine.$corner.spef
+write_spef $views/$view_cell.$corner.spef
+read_spef $views/$view_cell.$corner.spef
 
 # FUNCTION: TIMING MODEL
 # The constraints here lack the driving cells of the slow library, which a parent supplies.
 set ::clock_tree_built 1
 read_sdc $::env(FDE_SDC_DIR)/fde_engine.func.sdc
 set_propagated_clock [all_clocks]
-write_timing_model -library_name fde_engine_$corner $views/fde_engine.$corner.lib
+write_timing_model -cell_name $view_cell -library_name ${view_cell}_$corner \
+  $views/$view_cell.$corner.lib
 
 # RESET ARRIVALS
 # The raw resets carry no input delay, so an open timer leaves the 300 ps bound from them to the
@@ -53,7 +58,7 @@ proc reset_arrivals {pairs} {
 # SLOW SESSION: ABSTRACT, NETLIST, FUNCTIONAL CONSTRAINTS
 if {$corner eq "slow"} {
   # The router's abstract is closed on M1 to M7 afterwards, outside this session.
-  write_abstract_lef $views/fde_engine.lef
+  write_abstract_lef $views/$view_cell.lef
 
   # Fill, decap and tap cells have neither a timing view nor a signal pin, so the netlist leaves
   # them out like the netlist of the final stage.
@@ -66,12 +71,12 @@ if {$corner eq "slow"} {
       }
     }
   }
-  write_verilog -remove_cells $physical $views/fde_engine.v
+  write_verilog -remove_cells $physical $views/$view_cell.v
 
   # Every handed-off SDC is the written one, since the sources call a helper of the sign-off
   # machine.
   reset_arrivals {core_rst_n core_clk fe_rst_n fe_clk fec_rst_n fec_clk}
-  write_sdc -no_timestamp $views/fde_engine.func.resolved.sdc
+  write_sdc -no_timestamp $views/$view_cell.func.resolved.sdc
 }
 
 # SHIFT
@@ -137,12 +142,13 @@ if {[llength $gates]} {
 # SHIFT: TIMING MODEL
 # scan_clk reaches all three trees through the root muxes in this mode only, so its clock tree
 # tables come from a model of its own.
-write_timing_model -library_name fde_engine_${corner}_shift $views/fde_engine.$corner.shift.lib
+write_timing_model -cell_name $view_cell -library_name ${view_cell}_${corner}_shift \
+  $views/$view_cell.$corner.shift.lib
 
 # SLOW SESSION: SHIFT CONSTRAINTS
 if {$corner eq "slow"} {
   reset_arrivals {core_rst_n scan_clk fe_rst_n scan_clk fec_rst_n scan_clk}
-  write_sdc -no_timestamp $views/fde_engine.shift.resolved.sdc
+  write_sdc -no_timestamp $views/$view_cell.shift.resolved.sdc
 }
 
 # CAPTURE
@@ -151,13 +157,14 @@ if {$corner eq "slow"} {
 read_sdc -mode capture $::env(FDE_SDC_DIR)/fde_engine.capture.sdc
 set_mode capture
 set_propagated_clock [all_clocks]
-write_timing_model -library_name fde_engine_${corner}_capture $views/fde_engine.$corner.capture.lib
+write_timing_model -cell_name $view_cell -library_name ${view_cell}_${corner}_capture \
+  $views/$view_cell.$corner.capture.lib
 
 # SLOW SESSION: CAPTURE CONSTRAINTS
 if {$corner eq "slow"} {
   reset_arrivals {core_rst_n scan_clk fe_rst_n scan_clk fec_rst_n scan_clk}
-  write_sdc -no_timestamp $views/fde_engine.capture.resolved.sdc
+  write_sdc -no_timestamp $views/$view_cell.capture.resolved.sdc
   foreach mode {func shift capture} {
-    file copy -force $views/fde_engine.$mode.resolved.sdc $views/fde_engine.$mode.sdc
+    file copy -force $views/$view_cell.$mode.resolved.sdc $views/$view_cell.$mode.sdc
   }
 }

@@ -214,7 +214,7 @@ def grow(rect, distance):
 
 def check(args):
     pitches = read_tech_pitches(args.tech_lef)
-    block = read_block(args.lef, args.top)
+    block = read_block(args.lef, args.cell)
     width, height = block["size"]
     sides = expected_sides(args.pins, width, height)
     outline = (0.0, 0.0, width, height)
@@ -243,7 +243,7 @@ def check(args):
         placed[want[0]] += 1
     figures.append(("signal pins", f"{len(signal)} ({placed['west']} west, {placed['east']} east, layers {' '.join(sorted(layers))})"))
     if args.netlist:
-        ports = netlist_ports(args.netlist, args.top)
+        ports = netlist_ports(args.netlist, args.cell)
         if ports != set(signal):
             failures.append(f"LEF and netlist ports differ: only in the LEF {sorted(set(signal) - ports)[:5]}, "
                             f"only in the netlist {sorted(ports - set(signal))[:5]}")
@@ -293,7 +293,7 @@ def report(failures, figures, label="LEF"):
 def self_test(args):
     """A copy with one west pin moved to the north edge and a copy with the VDD pin on M6 must fail on just that."""
     text = Path(args.lef).read_text()
-    block = read_block(args.lef, args.top)
+    block = read_block(args.lef, args.cell)
     width, height = block["size"]
     west_pin = next(n for n, p in block["pins"].items()
                     if p["use"] == "SIGNAL" and edges_touched(p["shapes"], width, height) == {"west"})
@@ -340,7 +340,7 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--pins", required=True, help="pin constraints that flow/floorplan.py wrote for the layout")
     parser.add_argument("--netlist", help="netlist of the views, whose ports the LEF must carry")
-    parser.add_argument("--top", default="fde_engine")
+    parser.add_argument("--cell", required=True, help="macro of the LEF and module of the netlist")
     parser.add_argument("--work", default=tempfile.gettempdir())
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()

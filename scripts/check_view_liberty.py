@@ -220,12 +220,12 @@ def lift_reset_bounds(sdc, resets, path):
     return lifted
 
 
-def write_parent(netlist, path):
+def write_parent(netlist, cell, path):
     """A parent that holds one engine, every port wired to a port of its own name."""
     text = Path(netlist).read_text()
-    match = re.search(r"\bmodule\s+fde_engine\s*\((.*?)\);(.*?)\bendmodule", text, re.S)
+    match = re.search(r"\bmodule\s+" + re.escape(cell) + r"\s*\((.*?)\);(.*?)\bendmodule", text, re.S)
     if not match:
-        raise ViewError(f"{netlist}: no module fde_engine")
+        raise ViewError(f"{netlist}: no module {cell}")
     ports = [p.strip() for p in match.group(1).split(",")]
     lines = [f"module fde_parent ({', '.join(ports)});"]
     declared = []
@@ -235,20 +235,19 @@ def write_parent(netlist, path):
             declared.append(name)
     if sorted(declared) != sorted(ports):
         raise ViewError(f"{netlist}: port list and declarations differ")
-    lines.append("  fde_engine u_engine (" + ", ".join(f".{p}({p})" for p in ports) + ");")
+    lines.append(f"  {cell} u_engine (" + ", ".join(f".{p}({p})" for p in ports) + ");")
     lines.append("endmodule")
     Path(path).write_text("\n".join(lines) + "\n")
 
 
 def run_session(args, side, corner, lib, log, work, mode="func"):
-    views = Path(args.views)
     test = mode in TEST_MODES
-    env = {**os.environ, "VIEW_SIDE": side, "VIEW_TAG": TAGS[corner],
+    env = {**os.environ, "VIEW_CELL": args.cell, "VIEW_SIDE": side, "VIEW_TAG": TAGS[corner],
            "VIEW_PORTS": str(work / f"ports.{mode}.txt"), "VIEW_ARC_PORTS": str(work / "resets.txt"),
            "VIEW_SLEWS": " ".join(str(s) for s in (args.shift_slews if test else args.slews))}
     script = SCRIPT
     if side == "block":
-        env.update(VIEW_NETLIST=str(views / "fde_engine.v"), VIEW_SPEF=str(views / f"fde_engine.{corner}.spef"),
+        env.update(VIEW_NETLIST=str(view(args, "v")), VIEW_SPEF=str(view(args, f"{corner}.spef")),
                    VIEW_SDC=str(work / f"block.{mode}.sdc"))
         if test:
             script = work / "test-trees.tcl"
@@ -500,12 +499,11 @@ def compare_shift(block, trees, totals, timer, lib, roots, mode="shift"):
 
 def prepare(args, work):
     """Each mode's ports, the parent's constraints and the block's constraints without the reset bounds."""
-    views = Path(args.views)
     work.mkdir(parents=True, exist_ok=True)
     constraints = {}
     lifted = {}
     for mode in MODES:
-        sdc = views / f"fde_engine.{mode}.resolved.sdc"
+        sdc = view(args, f"{mode}.resolved.sdc")
         periods, port_clock, parent = read_constraints(sdc)
 
         # The reset ports are timed against each clock apart, from an arrival at that clock.
@@ -519,12 +517,12 @@ def prepare(args, work):
         lifted[mode] = lift_reset_bounds(sdc, args.resets, work / f"block.{mode}.sdc")
         constraints[mode] = (periods, port_clock)
     (work / "resets.txt").write_text("".join(f"{p}\n" for p in args.resets))
-    write_parent(views / "fde_engine.v", work / "parent.v")
+    write_parent(view(args, "v"), args.cell, work / "parent.v")
 
     # TEST MODES
     # The trees are named by the functional clock port at their root mux.
     roots = re.findall(r"^create_clock -name \S+ -period \S+ \[get_ports \{(\S+)\}\]",
-                       (views / "fde_engine.func.resolved.sdc").read_text(), re.M)
+                       view(args, "func.resolved.sdc").read_text(), re.M)
     (work / "tree-roots.txt").write_text(" ".join(roots) + "\n")
     (work / "test-trees.tcl").write_text(SHIFT_TREES)
     return constraints, lifted
@@ -554,8 +552,12 @@ def stray_arcs(lib, timed, mode):
     return misses
 
 
-def view_lib(views, corner, mode):
-    return Path(views) / (f"fde_engine.{corner}.lib" if mode == "func" else f"fde_engine.{corner}.{mode}.lib")
+def view(args, suffix):
+    return Path(args.views) / f"{args.cell}.{suffix}"
+
+
+def view_lib(args, corner, mode):
+    return view(args, f"{corner}.lib" if mode == "func" else f"{corner}.{mode}.lib")
 
 
 def port_figures(figures):
@@ -618,7 +620,7 @@ def check(args):
     for corner in args.corners:
         for mode in MODES:
             jobs.append(("block", corner, None, work / f"block.{corner}.{mode}.log", mode))
-            jobs.append(("parent", corner, view_lib(args.views, corner, mode), work / f"parent.{corner}.{mode}.log", mode))
+            jobs.append(("parent", corner, view_lib(args, corner, mode), work / f"parent.{corner}.{mode}.log", mode))
     codes = run(args, work, jobs)
     results = {(side, corner, mode): (log, code) for (side, corner, _, log, mode), code in zip(jobs, codes)}
     failed = 0
@@ -634,7 +636,7 @@ def check(args):
     for corner in args.corners:
         misses = []
         try:
-            lib = view_lib(args.views, corner, "func")
+            lib = view_lib(args, corner, "func")
             block = read_figures(*results[("block", corner, "func")], constraints["func"])
             model = read_figures(*results[("parent", corner, "func")], constraints["func"])
             from_tables = set()
@@ -648,7 +650,7 @@ def check(args):
         for mode in TEST_MODES:
             try:
                 tests[mode] = read_test(results[("block", corner, mode)], results[("parent", corner, mode)],
-                                        constraints[mode], args.resets, view_lib(args.views, corner, mode), roots, mode)
+                                        constraints[mode], args.resets, view_lib(args, corner, mode), roots, mode)
                 misses += tests[mode][4]
             except ViewError as error:
                 misses.append(f"{mode}: {error}")
@@ -666,7 +668,7 @@ def check(args):
         for clock in sorted(from_tables):
             print(f"  insertion {clock}: the timer reports none from the model, so it is read from the view's clock-tree tables")
         for mode, test in tests.items():
-            print_shift(test[0], test[1], test[2], view_lib(args.views, corner, mode), mode)
+            print_shift(test[0], test[1], test[2], view_lib(args, corner, mode), mode)
         for mode, names in [("func", neither)] + [(mode, test[5]) for mode, test in tests.items()]:
             if names:
                 print(f"  {mode}: no path in the block and no arc in the view: {' '.join(sorted(names))}")
@@ -738,7 +740,7 @@ def self_test(args):
     constraints, _ = prepare(args, work)
     roots = (work / "tree-roots.txt").read_text().split()
     corner = "slow"
-    texts = {mode: view_lib(args.views, corner, mode).read_text() for mode in MODES}
+    texts = {mode: view_lib(args, corner, mode).read_text() for mode in MODES}
     ports = constraints["func"][1]
     data_in = "in_data[0]" if "in_data[0]" in ports else next(p for p in sorted(ports) if p.startswith("in_"))
     data_out = "out_data[0]" if "out_data[0]" in ports else next(p for p in sorted(ports) if p.startswith("out_"))
@@ -761,7 +763,7 @@ def self_test(args):
         (f"{TEST_CLOCK} early clock-tree table of the shift view removed", "shift",
          damage(texts["shift"], TEST_CLOCK, TABLES["tree_early"], "remove"), TEST_CLOCK, "tree_early"),
         ("the typical corner's shift view in place of the slow one", "shift",
-         view_lib(args.views, "typical", "shift").read_text(), TEST_CLOCK, "tree_late"),
+         view_lib(args, "typical", "shift").read_text(), TEST_CLOCK, "tree_late"),
         ("the functional view in place of the shift view", "shift", texts["func"], TEST_CLOCK, "tree_late"),
         (f"clock-to-output of {data_out} in the capture view raised by {DAMAGE_PS:g} ps", "capture",
          damage(texts["capture"], data_out, "rising_edge", "raise"), data_out, "late"),
@@ -816,6 +818,7 @@ def self_test(args):
 def main():
     parser = argparse.ArgumentParser(description="Time the Liberty views in a parent against the block's own timing.")
     parser.add_argument("--views", required=True, help="folder of the views")
+    parser.add_argument("--cell", required=True, help="cell that the views are named after")
     parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"], choices=list(TAGS))
     parser.add_argument("--slews", nargs="+", type=float, default=[0.0, 30.0], help="input and clock slews, ps")
     parser.add_argument("--shift-slews", nargs="+", type=float, default=[0.0, 10.0, 30.0],

@@ -25,8 +25,9 @@ def corner_of(spef):
     return match.group(1)
 
 
-def run_session(timer, netlist, spef, sdc, log):
-    env = {**os.environ, "VIEW_TAG": TAGS[corner_of(spef)], "VIEW_NETLIST": netlist, "VIEW_SPEF": spef, "VIEW_SDC": sdc}
+def run_session(timer, cell, netlist, spef, sdc, log):
+    env = {**os.environ, "VIEW_CELL": cell, "VIEW_TAG": TAGS[corner_of(spef)], "VIEW_NETLIST": netlist,
+           "VIEW_SPEF": spef, "VIEW_SDC": sdc}
     with open(log, "w") as out:
         code = subprocess.run([timer, "-no_init", "-exit", str(SCRIPT)], stdout=out, stderr=subprocess.STDOUT,
                               env=env, timeout=1800).returncode
@@ -91,13 +92,16 @@ def check(args, label="names"):
     pairs = list(itertools.product(args.spef, args.sdc))
     logs = [work / f"{Path(spef).stem}.{Path(sdc).stem}.log" for spef, sdc in pairs]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        codes = list(pool.map(lambda job: run_session(args.timer, args.netlist, job[0][0], job[0][1], job[1]),
+        codes = list(pool.map(lambda job: run_session(args.timer, args.cell, args.netlist, *job[0], job[1]),
                               zip(pairs, logs)))
     failed = 0
-    print(f"{'SPEF':28} {'SDC':34} {'unannot.':>8} {'loaded':>6} {'unconstr.':>9} {'lockup':>6} {'phys.':>6} {'misses':>6}")
+    spef_width = max(len(Path(spef).name) for spef in args.spef)
+    sdc_width = max(len(Path(sdc).name) for sdc in args.sdc)
+    print(f"{'SPEF':{spef_width}} {'SDC':{sdc_width}} {'unannot.':>8} {'loaded':>6} {'unconstr.':>9} {'lockup':>6} "
+          f"{'phys.':>6} {'misses':>6}")
     for (spef, sdc), log, code in zip(pairs, logs, codes):
         figures, misses, listed = judge(log, code)
-        print(f"{Path(spef).name:28} {Path(sdc).name:34} {figures.get('unannotated_drivers', '-'):>8} "
+        print(f"{Path(spef).name:{spef_width}} {Path(sdc).name:{sdc_width}} {figures.get('unannotated_drivers', '-'):>8} "
               f"{figures.get('loaded_nets_without_parasitics', '-'):>6} {figures.get('unconstrained_endpoints', '-'):>9} "
               f"{figures.get('endpoints_behind_disabled_cells', '-'):>6} {figures['physical_masters_without_timing_view']:>6} "
               f"{len(misses):>6}")
@@ -146,7 +150,7 @@ def self_test(args):
                                     "work": str(work / re.sub(r"\W+", "_", label))})
         Path(sub.work).mkdir(parents=True, exist_ok=True)
         log = Path(sub.work) / f"{Path(spef_file).stem}.{Path(sdc_file).stem}.log"
-        code = run_session(args.timer, args.netlist, str(spef_file), str(sdc_file), log)
+        code = run_session(args.timer, args.cell, args.netlist, str(spef_file), str(sdc_file), log)
         _, misses, _ = judge(log, code)
         hit = [m for m in misses if expect in m]
         if hit:
@@ -161,6 +165,7 @@ def self_test(args):
 def main():
     parser = argparse.ArgumentParser(description="Read the netlist, SPEF and SDC views together in the open timer.")
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--cell", required=True, help="module of the netlist")
     parser.add_argument("--spef", nargs="+", required=True)
     parser.add_argument("--sdc", nargs="+", required=True)
     parser.add_argument("--timer", default="sta")

@@ -152,7 +152,7 @@ def close(args):
     dbu_line = next((l for l in lines if l.split()[:2] == ["DATABASE", "MICRONS"]), None)
     dbu = int(dbu_line.split()[2]) if dbu_line else 1000
     pitches = read_pitches(args.tech_lef, args.layers)
-    start, end = macro_span(lines, args.top)
+    start, end = macro_span(lines, args.cell)
     (width, height), shapes, obs = read_macro(lines, start, end, dbu)
 
     # OBSTRUCTIONS
@@ -184,7 +184,7 @@ def main():
     parser = argparse.ArgumentParser(description="Close the routing layers of a LEF abstract except at its pins.")
     parser.add_argument("--lef", required=True, help="abstract written by the place-and-route tool, edited in place")
     parser.add_argument("--tech-lef", required=True)
-    parser.add_argument("--top", default="fde_engine")
+    parser.add_argument("--cell", required=True, help="macro of the abstract")
     parser.add_argument("--layers", nargs="+", default=ROUTING)
     parser.add_argument("--out", help="write here instead of in place")
     args = parser.parse_args()

@@ -15,7 +15,7 @@ foreach macro {fakeram7_64x28 fakeram7_128x64 fakeregfile_32x46 fakeregfile_64x6
 # VIEWS
 puts "STEP netlist"
 read_verilog $::env(VIEW_NETLIST)
-link_design fde_engine
+link_design $::env(VIEW_CELL)
 puts "STEP spef"
 read_spef $::env(VIEW_SPEF)
 puts "STEP sdc"

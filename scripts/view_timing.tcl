@@ -14,7 +14,7 @@ if {$side eq "block"} {
     read_liberty $nldm/$macro.lib
   }
   read_verilog $::env(VIEW_NETLIST)
-  link_design fde_engine
+  link_design $::env(VIEW_CELL)
   read_spef $::env(VIEW_SPEF)
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
