@@ -88,7 +88,10 @@ $(B)/floorplan/fde_engine.odb: $(B)/floorplan/inputs.sha
 # The inventory of spare cells is planned from a placement without spares and committed, and the
 # placement stage places it as it stands. The derivative's groups come from its trial placement
 # (run r45-trial): make spare-plan SPARE_LAYOUT=<that build>/fde_engine_1100_c65/place/fde_engine.def
-# SPARES=<an inventory with the header alone>. Four groups are seeded among the flops of fe_clk and
+# SPARES=<an inventory with the header alone>. Eight groups were added, with those kept, from the
+# first full layout (run r46-layout), which left 16 cells up to 18.17 um from a group:
+# make spare-plan SPARE_LAYOUT=<that build>/fde_engine_1100_c65/eco/fde_engine.def SPARE_KEEP=flow/spares.csv.
+# Four groups are seeded among the flops of fe_clk and
 # of fec_clk each, where one seed lands between their clusters. Placement moves cells by a micron
 # or two once the spares are in, so the groups are planned 1 um inside the rule that the
 # signed-off layout must keep.
@@ -96,7 +99,7 @@ SPARE_RULE_UM = 17
 SPARE_PLAN_UM ?= 16
 SPARE_CELLS_PER_GROUP = 4000
 SPARE_DOMAIN_GROUPS = 4
-SPARE_SOURCE ?= the trial placement of the compact derivative without spares (run r45-trial)
+SPARE_SOURCE ?= the trial placement of the compact derivative without spares (run r45-trial), and groups added for coverage from its first full layout (run r46-layout)
 .PHONY: spare-plan
 spare-plan: $(B)/floorplan/fde_engine.odb
 	@test -n "$(SPARE_LAYOUT)" || { echo "spare-plan: SPARE_LAYOUT, the layout to plan from, is not given"; exit 1; }
@@ -270,7 +273,7 @@ OWN_SPEF ?= $(LAYOUT_DIR)/fde_engine.spef
 OWN_NETLIST ?= $(LAYOUT_DIR)/fde_engine.v
 OWN_REFERENCE ?= $(B)/synth/fde_engine.v
 OWN_CAPTURE = SIM_CMD='$(SIM_CMD) --threads 1' tests/scan/capture.sh
-OWN_CELLS_ARGS ?=
+OWN_CELLS_ARGS ?= --utilization-pct 65
 OWN_TIMING = OWN_DEF=$(LAYOUT_DIR)/fde_engine.def OWN_SPEF=$(OWN_SPEF) openroad -no_init -exit -threads 1 scripts/own_timing.tcl
 OWN_SDC = $(FDE_ROOT)/constraints/$(SDC_GRADE).$(1).sdc
 OWN_RUN = { $(2) > $(OWN_BUILD)/$(1).log 2>&1; echo $$? > $(OWN_BUILD)/$(1).rc; }

@@ -93,7 +93,7 @@ build_bench engine_smoke_tb "${smoke_files[@]}"
 # The three benches cross core_clk to fe_clk or fec_clk, so they run, mutations included, at the
 # core_clk period of every grade, read from its design file. Only the period is taken from there:
 # the RTL is always this tree's rtl/.
-designs=${CTL_DESIGNS:-designs/fde_engine_1100.json designs/fde_engine.json}
+designs=${CTL_DESIGNS:-designs/fde_engine_1100_c65.json designs/fde_engine.json}
 periods=()
 for design in $designs; do
   if period=$(python3 "$root/scripts/design_info.py" "$root/$design" --period core_clk); then
