@@ -464,7 +464,7 @@ abutment:
 	exit $$failed
 
 # VIEWS, RELEASES, SIGN-OFF, CONTINUOUS INTEGRATION AND FEED OFFSETS
-include views.mk release.mk feeds.mk
+include views.mk release.mk feeds.mk congestion.mk
 
 versions:
 	@$(TOOL_VERSIONS)
