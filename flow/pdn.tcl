@@ -11,7 +11,11 @@ add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -followpins
 # M5 at 2.7 um keeps the rail current's run on the thin M1 and M2 rails short.
 add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.7} -offset {0.3}
 add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
-add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -pitch {5.4} -offset {2.0}
+# M7 carries most of the drop to a memory at the north edge when the last parent strap lies up to
+# 10 um below it, hence 4.05 um rather than 5.4 um. The straps run through the north and south
+# margins to the die edge, where they meet the straps of the same net of the next engine in the
+# column, so that a parent strap over a margin still feeds them.
+add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -pitch {4.05} -offset {2.0} -extend_to_boundary
 add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}
 add_pdn_connect -grid {core} -layers {M5 M6}
@@ -20,10 +24,11 @@ add_pdn_connect -grid {core} -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # MACRO GRIDS
 # M5 at 0.96 um over every macro gives each rail at least six straps across the 5.9 um supply
-# pins of the smallest regfile. M6 at 2.16 um over the macro carries their current up to M7,
-# where the core pitch alone left the worst drop of the block at a regfile.
+# pins of the smallest regfile. At 0.312 um rather than 0.12 um they take a fifth off the drop at
+# a regfile. M6 at 2.16 um over the macro carries their current up to M7, where the core pitch
+# alone left the worst drop of the block at a regfile.
 define_pdn_grid -name {macros} -voltage_domains {CORE} -macro -default -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid {macros} -layer {M5} -width {0.12} -pitch {0.96} -offset {0.36}
+add_pdn_stripe -grid {macros} -layer {M5} -width {0.312} -pitch {0.96} -offset {0.36}
 add_pdn_stripe -grid {macros} -layer {M6} -width {0.288} -pitch {2.16} -offset {0.5}
 add_pdn_connect -grid {macros} -layers {M4 M5}
 add_pdn_connect -grid {macros} -layers {M5 M6}

@@ -26,3 +26,28 @@ foreach inst [$block getInsts] {
 if {[llength $short]} {
   error "pdn check: fewer than $least M5 straps: $short"
 }
+
+# M7 STRAPS FROM EDGE TO EDGE
+# A parent strap over the north or south margin feeds only a strap that reaches into it.
+set die [$block getDieArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set partial {}
+foreach name {VDD VSS} {
+  set straps 0
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} continue
+      incr straps
+      if {[$wire yMin] > [$die yMin] || [$wire yMax] < [$die yMax]} {
+        lappend partial "$name [expr {[$wire xMin] / double($dbu)}]"
+      }
+    }
+  }
+  puts "pdn check: $name has $straps M7 straps"
+  if {$straps == 0} {
+    lappend partial "$name none"
+  }
+}
+if {[llength $partial]} {
+  error "pdn check: M7 straps short of the die edges: $partial"
+}
