@@ -170,6 +170,24 @@ def covered_gap(rect, side, rects, core):
     return gap
 
 
+def union_area(rects):
+    """Area covered by a set of rectangles (x0, y0, x1, y1)."""
+    xs = sorted({x for r in rects for x in (r[0], r[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((r[1], r[3]) for r in rects if r[0] <= left and r[2] >= right and r[3] > r[1])
+        covered, top = 0.0, None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
+
+
 def trace_chains(design, masters):
     """Lengths of the scan chains from scan_in[i], through SI pins, buffers, inverters and lockup latches."""
     loads = {}
@@ -348,6 +366,32 @@ def check(args):
     soft = sum(1 for b in design["blockages"] if "SOFT" in b)
     notes.append(f"{len(rects)} macros, {soft} soft channel blockages")
 
+    # ROW DENSITY
+    # Cells over the rows outside the macros' halos and the channel blockages. Placement density at
+    # or below it leaves the placer no room, and global placement does not converge.
+    kept = []
+    for name, rect in rects.items():
+        halo = [h / units for h in (design["components"][name]["halo"] or (0, 0, 0, 0))]
+        kept.append((max(rect[0] - halo[0], core[0]), max(rect[1] - halo[1], core[1]),
+                     min(rect[2] + halo[2], core[2]), min(rect[3] + halo[3], core[3])))
+    for words in design["blockages"]:
+        if "PLACEMENT" in words and "RECT" in words:
+            numbers = [int(w) for w in words[words.index("RECT"):] if re.fullmatch(r"-?\d+", w)][:4]
+            kept.append(tuple(n / units for n in numbers))
+    rows_area = core_area - union_area(kept)
+    row_density = cell_area / rows_area
+    try:
+        planned = float(plan["FDE_ROW_DENSITY"])
+        place_density = float(plan["PLACE_DENSITY"])
+    except (KeyError, ValueError) as error:
+        failures.append(f"the floorplan include gives no row or placement density: {error!r}")
+    else:
+        notes.append(f"row density {100 * row_density:.2f}% (cells {cell_area:.1f} um2 over {rows_area:.1f} um2 of rows), "
+                     f"{100 * planned:.2f}% at the floorplan, placement density {place_density:.2f}")
+        if place_density <= max(row_density, planned):
+            failures.append(f"placement density {place_density:.2f} is not above the row density "
+                            f"{100 * max(row_density, planned):.2f}%")
+
     # ROUTING LAYERS
     low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
     if (low, high) != ("M2", "M7"):
@@ -365,7 +409,8 @@ def check(args):
 
 
 def self_test(args):
-    """The check must pass on the DEF and fail on copies with a macro turned and a pin moved north."""
+    """The check must pass on the DEF and fail on copies with a macro turned and a pin moved north, and on a
+    floorplan include with the flow's former fixed placement density of 0.66."""
     failures, notes = check(args)
     if failures:
         print("self-test: the DEF itself fails:", *failures, sep="\n  ")
@@ -397,6 +442,21 @@ def self_test(args):
             path.write_text(bad)
             bad_args = argparse.Namespace(**{**vars(args), "def_file": str(path)})
             found, _ = check(bad_args)
+            if found:
+                print(f"self-test: '{label}' fails as it must: {found[0]}")
+            else:
+                print(f"self-test: '{label}' passed, the check missed it")
+                missed += 1
+        label = "placement density 0.66"
+        plan = Path(args.floorplan).read_text()
+        bad = re.sub(r"^(export PLACE_DENSITY = ).*$", r"\g<1>0.66", plan, count=1, flags=re.M)
+        if bad == plan:
+            print(f"self-test: could not make the case '{label}'")
+            missed += 1
+        else:
+            path = Path(folder) / "bad.floorplan.mk"
+            path.write_text(bad)
+            found, _ = check(argparse.Namespace(**{**vars(args), "floorplan": str(path)}))
             if found:
                 print(f"self-test: '{label}' fails as it must: {found[0]}")
             else:

@@ -206,7 +206,7 @@ def main():
             continue
         layers = sorted({shape[0] for shape in pin["shapes"]})
         for layer in layers:
-            shapes = sorted(s for s in pin["shapes"] if s[0] == layer)
+            shapes = merge_rectangles(sorted(s for s in pin["shapes"] if s[0] == layer))
             widths = {round(s[3] - s[1], 4) for s in shapes}
             heights = {round(s[4] - s[2], 4) for s in shapes}
             vertical = all(s[4] - s[2] > s[3] - s[1] for s in shapes)
@@ -250,6 +250,30 @@ def main():
     lines += rst_table(supply_header, supply)
     Path(args.out).write_text("\n".join(lines) + "\n")
     print(f"pin table: {len(signals)} signal pins in {len(table)} rows, {len(supply)} supply rows, written to {args.out}")
+
+
+def merge_rectangles(shapes):
+    """Rectangles of one layer joined where they abut or overlap along a common side, so that a
+    strap drawn in pieces (a strap and its end caps) counts once."""
+    shapes = list(shapes)
+    merged = True
+    while merged:
+        merged = False
+        for i, a in enumerate(shapes):
+            for j in range(i + 1, len(shapes)):
+                b = shapes[j]
+                same_x = abs(a[1] - b[1]) < 1e-4 and abs(a[3] - b[3]) < 1e-4
+                same_y = abs(a[2] - b[2]) < 1e-4 and abs(a[4] - b[4]) < 1e-4
+                touch_y = a[2] <= b[4] + 1e-4 and b[2] <= a[4] + 1e-4
+                touch_x = a[1] <= b[3] + 1e-4 and b[1] <= a[3] + 1e-4
+                if (same_x and touch_y) or (same_y and touch_x):
+                    shapes[i] = (a[0], min(a[1], b[1]), min(a[2], b[2]), max(a[3], b[3]), max(a[4], b[4]))
+                    del shapes[j]
+                    merged = True
+                    break
+            if merged:
+                break
+    return sorted(shapes)
 
 
 def rst_table(header, rows):
