@@ -544,3 +544,153 @@ that second reading.
      - low
      - The record and the plan name the three changes and what each drives.
      - The corrected record r43-trial.
+
+Compact derivative review
+-------------------------
+
+The plan for the compact derivative (configuration ``fde_engine_1100_c65``:
+the 1.1 GHz grade's RTL at 65% starting utilization on a die of 234.36 x
+117.18 um) was read against the parent's column of 33 engines before the work
+started. Rows CD-01 and CD-02 are that reading. The plan's section Compact
+derivative and the trial record r45-trial were then read against the
+floorplan, power-grid, feed-point and floorplan-check scripts, the Makefile's
+floorplan and spare sections, the feed sweep and the abutment check, and the
+derivative's sign-off configuration and limits. Rows CD-03 on are that second
+reading. The run record r46-layout, which the plan cites, was not in the
+repository at the time and was not read. The view scripts and the LEF
+abstract, the spare planner and the hold-buffer areas were not read either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CD-01
+     - The parent feeds a column of 33 engines at a pitch of 117.18 um from
+       a uniform M8 grid with 10 um per net. The engines meet the grid at
+       offsets that step by 7.18 um modulo 10, so the engines of each
+       orientation see offsets no more than 0.76 um apart, and some engine sits
+       at the worst offset. A block that takes 2% at every offset leaves the
+       parent nothing. The grade's grid scaled to the derivative (16% less row
+       area, about 19% more current per feed) gives about 1.5% at the nominal
+       feeds and about 2.5% at the worst offset, at the north phase memory
+       above the last nominal VSS feed. The sign-off's IR check at the nominal
+       feeds cannot see it.
+     - high
+     - The block holds at most 1.3% per rail at every offset of such a grid
+       (0.5 um steps, R0 and MX), and the parent keeps 0.7%. The grid is
+       designed to that, and the sweep is one of the derivative's own checks
+       in the release run.
+     - ``make feed-sweep`` in the release run, and the sign-off's IR check at
+       the nominal feeds.
+   * - CD-02
+     - The 65% counts the macros. The cells see only the rows outside the
+       macros' halos and the channel blockages, 19,851 um2 of the 25,475 um2
+       core, and fill them to 68.25% at the start (67.09% without spares in
+       r45-trial), above the flow's former fixed placement density of 0.66,
+       so global placement would stop. The rows reach about 70% at routing.
+       The RTL is fixed, so the grade's reserve levers in the multipliers are
+       not available. The plan said that the floorplan check reports the row
+       density, but ``scripts/check_floorplan.py`` reported utilization only.
+     - medium
+     - Row density is stated beside utilization, and the placement density is
+       derived from it (row density plus the grade's 0.08, rounded up: 0.77).
+       The trial is judged at global route, and the outline is the lever. The
+       floorplan check now reports the row density of the DEF it reads beside
+       the floorplan's row and placement density, and fails if the placement
+       density is not above either. Its self-test fails a floorplan with the
+       former 0.66.
+     - Run r45-trial (no overflow after the router's iterations, congestion
+       by unit, setup at SS). The floorplan check: on the placed DEF of the
+       development build it reads 68.10% (13,517.5 um2 of cells over 19,850.6
+       um2 of rows) against 68.25% at the floorplan and 0.77, and its
+       self-test sees 0.66 fail. On the floorplan DEF it reads 67.68%, the
+       figure of r45-trial.
+   * - CD-03
+     - The sweep's 0.5 um steps miss the worst offsets. The die is 117.18 um
+       tall, 7.18 um more than 11 pitches. Just past a VDD offset of 7.18 um
+       (VSS 2.18 um) the last M8 strap of that net leaves the die, and the M7
+       straps hang up to 10 um from their last feed at the north edge in R0
+       and the south edge in MX. The nearest samples are 7.5 and 2.5 um,
+       0.32 um further on. The plan's worst figures lie on exactly those
+       samples (1.168% VDD at R0 7.5 um, 1.142% VSS at MX 2.5 um), so the
+       real worst is higher by an unmeasured amount. Run r27-feeds found the
+       same mechanism on the layout of r22-release, with the worst offsets
+       just past a strap end.
+     - medium
+     - Add the offsets just past the strap-count step (7.2 and 2.2 um, or
+       the die height modulo the pitch plus 0.02 um, taken from the DEF) in
+       both orientations, and judge them against 1.3% like the others. An
+       offset of exactly 7.18 um sits on the die edge, where rounding decides
+       whether the strap counts, so it is a poor sample.
+     - Open. The sweep as committed runs 0 to 9.5 um in 0.5 um steps.
+   * - CD-04
+     - The M7 straps now reach the north and south die edges and join the
+       next engine's straps. The abutment check is a DRC run, and a VDD strap
+       that meets a VSS strap end to end merges into one polygon without a
+       marker. In R0 and MX the strap positions do not change (VSS from 6.32
+       um and VDD from 8.345 um, every 4.05 um), so the nets match by
+       construction, but no check of the project compares them, and the
+       floorplan's power check only tests that each strap reaches both
+       edges. The self-test's 4.0 um move slides the straps along themselves,
+       net on net, so they add no marker, and its new markers must come from
+       signal shapes. Those overlap only while the free space between two
+       south edges stays under 4.0 um (3.542 um on r46-layout, in
+       the Integration notes, section Outline of the compact derivative). A
+       layout whose south wires sit 0.23 um further in would leave the
+       self-test without a marker, as the 2.5 um move did on the grade. The
+       self-test's verdict on the derivative was not available during this
+       reading.
+     - low
+     - A check on the DEF that every M7 strap has a strap of the same net at
+       the same x under MX, with a self-test that moves one net. The
+       self-test's move is derived from the measured margins of the layout
+       it tests (the free space between two south edges plus a margin) rather
+       than fixed. The Integration notes keep the column's rules (R0 and MX
+       only, west edges aligned, no gap) and leave the net-for-net join to the
+       parent's LVS.
+     - Open. ``make abutment`` on the derivative's layout (result not read).
+   * - CD-05
+     - The plan says that with the joined straps the north phase memories are
+       never more than about 5 um along M7 from a feed. That holds only inside
+       an abutted column. The sweep judges each engine alone, and the feed
+       points give a strap on the placed upper edge to the next engine and
+       drop those beyond it, so at R0 7.5 um the last VDD feed is at 107.5
+       um and the straps run 9.68 um past it. The 1.17% and 1.14% figures
+       are for that case. The first and last engine of a column have no
+       neighbour on one side.
+     - low
+     - The plan states that the sweep bounds the drop by feeding each engine
+       alone, and that the joined straps only add feeds in the column.
+     - The sweep (engine alone). The joined case is not analysed.
+   * - CD-06
+     - Several figures of the section name no recorded run. The grid
+       exploration (2.15% and 1.87% with the grade's grid, 1.17% and 1.14%
+       with the new one, 1.13% at 3.6 um, M7 tracks 23.4% to 31.4%, 9% more
+       first-pass overflow) and the scratch layout's 1.168% and 1.142% have
+       no run record. The figures from r46-layout (69.5% of the rows at
+       routing, 16 cells up to 18.17 um from a group, 1,781 of 2,508 hold
+       buffers for shift, trees of 316.9 / 25.7 ps, 28 checks passed) cite a
+       record that is not in the repository.
+     - low
+     - A run record for r46-layout and one for the grid exploration, each
+       with its commit and report lines, or the plan marks the figures as
+       unrecorded.
+     - Open.
+   * - CD-07
+     - Small errors in the plan's figures. The west pins span 14.78 um
+       (37.152 to 51.936 um in the floorplan's pin script: 124 steps of 0.096
+       um and three gaps of 0.96 um), not 14.9 um. The starting row density
+       counts the netlist's 13,318.0 um2 of cells, while the floorplan
+       database holds 117.7 um2 more (r45-trial, not traced), which gives
+       68.84% and a margin of 8.2 points to 0.77 rather than 8.75. The
+       derived density stays 0.77.
+     - low
+     - Correct the pin span, and trace the 117.7 um2 or count the cells of
+       the floorplan database.
+     - Open. The floorplan check's row density on the floorplan DEF (67.68%
+       without spares) shows the difference.

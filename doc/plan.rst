@@ -817,3 +817,194 @@ cycle, 9% under the bound, for 13,885.03 um2 of cells, 0.5% more than at
 1.0 GHz. The spare fabric is that of release 1.3, since the keep bit is now in
 the RTL and the grade uses no spare, with one group added for coverage on the
 grade's placement (145 groups, 2,030 cells).
+
+Compact derivative
+------------------
+
+The compact derivative (configuration ``fde_engine_1100_c65``) is the 1.1 GHz
+grade laid out again on a smaller outline. It keeps the grade's RTL, cycle
+timing, ports, pin order, modes, clocks, scan chains and limits, and has its
+own floorplan, power grid, trees, chains and spare fabric. The two grades stay
+as released. Its hand-off views name the cell ``fde_engine_1100_c65``, so that
+a library can hold it beside ``fde_engine``.
+
+Outline
+~~~~~~~
+
+The grade starts with 16,560 um2 of cells (with their scan twins) and macros,
+56.34% of its 242.46 x 121.23 um core. At 65% the same area needs 25,477 um2
+of core. A core twice as wide as tall of that area is 112.87 um tall, which
+rounds to 418 rows of 0.27 um. The margins stay 4.32 um at the west and east
+edges and 2.16 um at the north and south edges.
+
+==========================  ====================  ====================
+Quantity                    1.1 GHz grade         compact derivative
+==========================  ====================  ====================
+rows                        449                   418
+core                        242.46 x 121.23 um    225.72 x 112.86 um
+die                         251.10 x 125.55 um    234.36 x 117.18 um
+die area                    31,526 um2            27,462.3 um2
+starting utilization        56.34%                65.01%
+rows outside macros         23,489 um2            19,851 um2
+starting row density        57.93%                68.25%
+placement density           0.66                  0.77
+engine area, 132 engines    4.161 mm2             3.625 mm2
+==========================  ====================  ====================
+
+The die area is within the goal of 27,463 um2. Release 1.3.1 needs 4.540 mm2
+for the 144 engines of its die.
+
+Row density
+~~~~~~~~~~~
+
+Core utilization counts the macros, but the cells only see the rows outside
+the macros' 2 um halos and the channel blockages. Those keep 5,624 um2 of the
+derivative's core, so the rows shrink by 15.5% (23,489 to 19,851 um2) where the
+core shrinks by 13.3%. The starting row density is the area of the cells with
+their scan twins and the spares over those rows: (13,318 + 230) / 19,851 =
+68.25%, against 57.93% in the grade. ``flow/floorplan.py`` writes it beside the
+utilization, and the floorplan check reports both.
+
+The grade placed at a density of 0.66, 8 points above its row density, and
+routed without overflow. The derivative keeps that margin for the placer's
+routability inflation, so the placement density is the row density plus 0.08,
+rounded up to the hundredth: 0.77. The flow's former fixed 0.66 would lie below
+the row density, and global placement would not converge. Timing-driven and
+routability-driven placement stay on. The rows reach about 70% at routing
+(13,801 um2 of cells in run r46-layout, 69.5%).
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+The grade's data flow is kept: input regfiles flush at the west edge, the
+output regfile at the east edge, discard memories stacked down from the north
+edge and error memories up from the south edge east of the strip's east
+column, and the tap, spectra and phase macros in two columns either side of
+the per-bin (north) and update (south) strip. A column holds 82.8 um of macros,
+98.8 um with halos, in the 112.86 um core.
+
+The strip and the regions either side are sized from the area that each
+region's cells took in the grade's placement, at one density for all, not by
+scaling the grade. West of the west column the grade placed 5,089 um2 of cells,
+in the strip 3,398 um2 and east of the east column 4,742 um2 (with 791 and
+1,328 um2 of macros and halos in the west and east regions). Solving for one
+density over the 184.3 um left between the columns' macro bands gives a west
+region of 70.7 um, a strip of 42.5 um and an east region of 71.1 um. The strip
+takes 0.188 of the core width (42.39 um, 95.96 to 138.35 um), against 0.2 and
+48.5 um in the grade, and the two regions come out equal at 70.9 um. Scaling
+the grade uniformly would have given a 45.1 um strip.
+
+Pins
+~~~~
+
+The pins keep release 1.3.1's order: 125 on the west edge (the clocks and
+resets, the input port and the scan ports) and 37 on the east edge (the output
+port and the credit), on M4 at two tracks with a gap of 20 tracks between
+groups. The west pins start 1 um below the lower input regfile's halo and take
+14.8 um of the 48.8 um free below it. The frozen check compares the ports and
+their order on each edge with release 1.3.1; the pin shapes and the outline are
+the derivative's own.
+
+Power grid
+~~~~~~~~~~
+
+The parent feeds a column of 33 engines from a uniform M8 grid with 10 um per
+net, VSS 5 um from VDD. At a pitch of 117.18 um the engines meet that grid at
+offsets that step by 7.18 um modulo 10, so each orientation sees offsets no
+more than 0.76 um apart, and some engine sits at the worst one. The 2% per
+rail is therefore split: the block holds at most 1.3% (9.1 mV at 0.70 V) at
+every offset of such a grid in R0 and MX, and the parent keeps at least 0.7%
+(4.9 mV) with a uniform grid. The sign-off's IR check at the nominal feeds
+keeps its own 2%.
+
+The grade's grid drawn on the derivative (r46-layout) read 1.29% VDD and
+1.31% VSS at the nominal feeds, and, in an exploration with the router's own
+drop analysis that reads the sign-off's instance power and matched the
+sign-off's IR check on the grade within 0.015 points at six offsets, up to
+2.15% VDD (MX at 2.0 um, at the north phase memory) and 1.87% VSS (R0 at
+7.0 um, at the update's south tap regfile). Setting one layer's resistance to
+zero at the worst point showed where the drop lies: without M7 it fell from
+2.15% to 0.75%, without the macros' M4 pins and vias to 1.57%, without M6 to
+1.75%, and the rails took almost none. The grade's straps also stopped at the
+core's edge, so a parent strap over the 2.16 um margin fed nothing, and the
+north phase memories lay up to 10 um along M7 from the last feed.
+
+The derivative's grid is designed to that breakdown:
+
+==========  ============================  ================================  ===================
+Layer       1.1 GHz grade                 compact derivative                signal tracks taken
+==========  ============================  ================================  ===================
+M1, M2      rails on every row            the same                          --
+M5          0.12 um at 2.7 um             the same                          15.0%
+M5, macros  0.12 um at 0.96 um            0.312 um at 0.96 um               19.7% with the rows
+M6          0.288 um at 5.4 um            the same (macros 0.288 at 2.16)   15.3%
+M7          0.544 um at 5.4 um, core      0.544 um at 4.05 um, to the die   31.4% (23.4% before)
+            edges only                    edges (the supply pins)
+==========  ============================  ================================  ===================
+
+The M7 straps run through the north and south margins to the die edge, where
+they meet the straps of the same net of the next engine in the column, so a
+parent strap over a margin still feeds them. Within an abutted column the
+straps of neighbouring engines also share their feeds across the seam; the
+sweep feeds each engine alone, so it judges an end of the column, where a
+north phase memory can lie up to 10 um along M7 from the last feed. The design check of the
+floorplan stage fails an M7 strap that stops short of either die edge. The
+wider M5 over the macros takes a fifth off the drop at a regfile. In the same
+exploration the design reads at most 1.17% VDD and 1.14% VSS over the 40
+offsets, and the sign-off's IR check on a scratch layout of the same grid read
+1.168% VDD at R0 7.5 um and 1.142% VSS at MX 2.5 um. Denser M7 (3.6 um, 35% of
+its tracks) would reach about 1.13%. The tracks cost 9% more first-pass
+overflow at global route, which the router's iterations cleared.
+
+The sweep is one of the derivative's own checks (``make feed-sweep``): the
+sign-off's IR check at each of the 40 offsets (0 to 9.5 um in 0.5 um steps, R0
+and MX), each rail judged against 1.3% from the run's report. It fails above
+1.3% or on a missing or unread figure, and its self-test thins the north M7
+straps and must see both runs over the limit.
+
+Spares
+~~~~~~
+
+The spare groups keep the 17 um rule of the grade on the smaller outline. They
+were planned within 16 um from the trial's placement without spares (run
+r45-trial), one seed per 4,000 cells of a unit and four among the flops of
+each of fe_clk and fec_clk, which settle as three groups of each domain; eight
+groups were added for coverage from the first full layout (run r46-layout),
+which had left 16 cells up to 18.17 um from a group. The inventory holds 115
+groups and 1,610 cells (229.71 um2, 1.66% of the cells), against 145 groups in
+the grade.
+
+Scan and hold
+~~~~~~~~~~~~~
+
+The 17,276 flops are swapped for scan flops after the floorplan and stitched
+by location into 16 chains of 1,079 to 1,080 after the first global placement,
+as in the grade. Shift paths are short, flop to neighbouring flop, so most
+hold buffers are for shift: 1,781 of the 2,508 on the layout with the added
+spares (r46-layout), against 1,794 of 2,340 in the grade. They sit in the
+multipliers' rows, and the placement margin of 8 points above the row density
+leaves room for them (about 150 um2, 0.8% of the rows). Capture needs none.
+
+Trees
+~~~~~
+
+Each functional tree is held to 80 ps of skew and 350 ps of latest insertion
+at SS. The derivative's smaller core shortens the trunks. On the layout with
+the added spares (r46-layout, extracted) the trees read 316.9 / 25.7 ps
+(core_clk, latest / skew), 179.1 / 7.0 ps (fe_clk) and 280.6 / 7.4 ps
+(fec_clk), so core_clk keeps 33 ps of margin against 10.3 ps in the grade. The
+trial's estimate from global routes, 362.8 ps, was 46 ps pessimistic.
+
+Trial
+~~~~~
+
+Run r45-trial took the grade's netlist through placement, trees and global
+route on the derivative's floorplan, without spares. The router ended without
+overflow, every core_clk endpoint met at SS with at least +17.6 ps, and the
+forward FFT (+20.4 ps) and the per-bin stage (+19.4 ps) keep their slack in
+their present stages. The 564 endpoints within +50 ps are all register to
+register, 555 of them inside multipliers. The floorplan, density and grid
+were then the only levers, and the RTL stayed that of release 1.4. The first
+full layout (r46-layout) passed every check of the sign-off that could run
+(28), with +28.4 ps of setup at SS, +8.4 ps of hold at FF, 168.26 mW and
+152.94 pJ a cycle.
