@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import importlib.util
 import re
 import sys
 import tempfile
@@ -170,22 +171,13 @@ def covered_gap(rect, side, rects, core):
     return gap
 
 
-def union_area(rects):
-    """Area covered by a set of rectangles (x0, y0, x1, y1)."""
-    xs = sorted({x for r in rects for x in (r[0], r[2])})
-    area = 0.0
-    for left, right in zip(xs, xs[1:]):
-        spans = sorted((r[1], r[3]) for r in rects if r[0] <= left and r[2] >= right and r[3] > r[1])
-        covered, top = 0.0, None
-        for low, high in spans:
-            if top is None or low > top:
-                covered += high - low
-                top = high
-            elif high > top:
-                covered += high - top
-                top = high
-        area += covered * (right - left)
-    return area
+def load_floorplan():
+    """The floorplan script, whose row area the check measures the same way."""
+    path = Path(__file__).resolve().parent.parent / "flow" / "floorplan.py"
+    spec = importlib.util.spec_from_file_location("floorplan", path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
 
 
 def trace_chains(design, masters):
@@ -378,7 +370,7 @@ def check(args):
         if "PLACEMENT" in words and "RECT" in words:
             numbers = [int(w) for w in words[words.index("RECT"):] if re.fullmatch(r"-?\d+", w)][:4]
             kept.append(tuple(n / units for n in numbers))
-    rows_area = core_area - union_area(kept)
+    rows_area = core_area - load_floorplan().union_area(kept)
     row_density = cell_area / rows_area
     try:
         planned = float(plan["FDE_ROW_DENSITY"])
