@@ -585,8 +585,10 @@ abstract, the spare planner and the hold-buffer areas were not read either.
        (0.5 um steps, R0 and MX), and the parent keeps 0.7%. The grid is
        designed to that, and the sweep is one of the derivative's own checks
        in the release run.
-     - ``make feed-sweep`` in the release run, and the sign-off's IR check at
-       the nominal feeds.
+     - ``make feed-sweep`` in r47-release: 40 of 40 offsets within 1.3%,
+       worst 1.168% VDD (R0 7.5 um) and 1.142% VSS (MX 2.5 um), self-test
+       over the limit on both runs; the sign-off's IR check at the nominal
+       feeds (0.71% VDD, 1.08% VSS).
    * - CD-02
      - The 65% counts the macros. The cells see only the rows outside the
        macros' halos and the channel blockages, 19,851 um2 of the 25,475 um2
@@ -627,7 +629,11 @@ abstract, the spare planner and the hold-buffer areas were not read either.
        both orientations, and judge them against 1.3% like the others. An
        offset of exactly 7.18 um sits on the die edge, where rounding decides
        whether the strap counts, so it is a poor sample.
-     - Open. The sweep as committed runs 0 to 9.5 um in 0.5 um steps.
+     - Partly. The release run's sweep keeps its 0.5 um steps. Four runs at
+       2.2 and 7.2 um in R0 and MX on the development build, whose layout
+       equals r47-release's by digest, read up to 1.168% VDD and 1.207% VSS
+       (r47-release, section Feed sweep); they are not part of the release
+       run, and offsets between samples were not run.
    * - CD-04
      - The M7 straps now reach the north and south die edges and join the
        next engine's straps. The abutment check is a DRC run, and a VDD strap
@@ -653,7 +659,10 @@ abstract, the spare planner and the hold-buffer areas were not read either.
        than fixed. The Integration notes keep the column's rules (R0 and MX
        only, west edges aligned, no gap) and leave the net-for-net join to the
        parent's LVS.
-     - Open. ``make abutment`` on the derivative's layout (result not read).
+     - ``make abutment`` in r47-release: 0 new markers (29,572 stacked and
+       apart), self-test 43 new markers in 4 rules at the 4.0 um move. The
+       net-for-net check of the straps and a self-test move derived from the
+       margins stay open.
    * - CD-05
      - The plan says that with the joined straps the north phase memories are
        never more than about 5 um along M7 from a feed. That holds only inside
@@ -666,7 +675,8 @@ abstract, the spare planner and the hold-buffer areas were not read either.
      - low
      - The plan states that the sweep bounds the drop by feeding each engine
        alone, and that the joined straps only add feeds in the column.
-     - The sweep (engine alone). The joined case is not analysed.
+     - The plan's section Power grid now says so. The sweep (engine alone)
+       covers the end of a column; the joined case is not analysed.
    * - CD-06
      - Several figures of the section name no recorded run. The grid
        exploration (2.15% and 1.87% with the grade's grid, 1.17% and 1.14%
@@ -680,7 +690,10 @@ abstract, the spare planner and the hold-buffer areas were not read either.
      - A run record for r46-layout and one for the grid exploration, each
        with its commit and report lines, or the plan marks the figures as
        unrecorded.
-     - Open.
+     - Run record r46-layout now holds the first layouts' figures. The grid
+       exploration stays without a run record: the plan gives its figures as
+       the router's drop analysis, and the sweep of r47-release is the figure
+       of record for the grid.
    * - CD-07
      - Small errors in the plan's figures. The west pins span 14.78 um
        (37.152 to 51.936 um in the floorplan's pin script: 124 steps of 0.096
@@ -692,5 +705,6 @@ abstract, the spare planner and the hold-buffer areas were not read either.
      - low
      - Correct the pin span, and trace the 117.7 um2 or count the cells of
        the floorplan database.
-     - Open. The floorplan check's row density on the floorplan DEF (67.68%
-       without spares) shows the difference.
+     - The plan gives 14.8 um. The 117.7 um2 stays untraced: the floorplan
+       check's row density on the floorplan DEF (67.68% without spares) shows
+       the difference.

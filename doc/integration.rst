@@ -1,22 +1,35 @@
 Integration notes
 =================
 
-The engine is one flat hard block, ``fde_engine``, built in two speed grades on
-the same outline, pins and power grid. Both grades run the same RTL cycle for
-cycle, at different core clocks, so each has its own netlist, layout and views
-(Colymbus-FDE engine plan, section Speed grade 1.1 GHz):
+The engine is one flat hard block, built in three configurations. The two
+speed grades, both named ``fde_engine``, share one outline, pins and power grid
+and run the same RTL cycle for cycle at different core clocks, so each has its
+own netlist, layout and views (Colymbus-FDE engine plan, section Speed grade
+1.1 GHz). The compact derivative is the 1.1 GHz grade's RTL and constraints laid
+out again at 65% starting utilization on a smaller outline, with its own pin
+positions, power grid, trees, scan chains, spares and views, and its cell is
+named ``fde_engine_1100_c65`` (Colymbus-FDE engine plan, section Compact
+derivative):
 
-=======  ===================  ========  ================  ================================
-Grade    Configuration        core_clk  Engines per lane  Layout
-=======  ===================  ========  ================  ================================
-1.0 GHz  ``fde_engine``       1.0 ns    36                release 1.3.1 (commit 9b0f7b4)
-1.1 GHz  ``fde_engine_1100``  0.909 ns  33                release 1.4 (commit c906693)
-=======  ===================  ========  ================  ================================
+==================  =========================  ========  ================  ================================
+Grade               Configuration              core_clk  Engines per lane  Layout
+==================  =========================  ========  ================  ================================
+1.0 GHz             ``fde_engine``             1.0 ns    36                release 1.3.1 (commit 9b0f7b4)
+1.1 GHz             ``fde_engine_1100``        0.909 ns  33                release 1.4 (commit c906693)
+1.1 GHz, compact    ``fde_engine_1100_c65``    0.909 ns  33                release 1.5 (run r47-release)
+==================  =========================  ========  ================  ================================
+
+A die of four lanes holds 144 engines of the 1.0 GHz grade or 132 of either
+1.1 GHz configuration. The engines then take 4.540 mm2 (release 1.3.1), 4.161
+mm2 (release 1.4) or 3.625 mm2 (the derivative, 27,462.3 um2 each).
 
 These notes give what the lane's integration needs beyond the interface
 specification. Where the grades differ, a table gives a column or a table of
 its own to each grade and the text names the grade. A figure that holds for
 both grades says so, and so does a section that holds for both as a whole.
+"Both grades" means the two speed grades only. The derivative has a
+subsection of its own wherever its layout differs from the grades', and a
+statement that holds for it as well names it.
 
 The figures of the 1.0 GHz grade are from the release run r39-release of
 release 1.3, read from its views, its routed layout, the sign-off reports and
@@ -43,6 +56,14 @@ build of the same commit, whose routed DEF and netlist equal those of
 r44-release by digest (its GDS differs only in the dates of the library and
 cell records), and the sections name it as the development build. The credit
 margins of both grades are from the credit-margin test (section Credit link).
+
+The figures of the compact derivative come from two runs. Its sign-off, own
+checks, view checks, abutment check and feed sweep are from the release run
+r47-release. Its margins and supply wiring were measured on the routed DEF and
+the GDS of its layout with its own grid (r46-layout, built with the flow of
+commit 01dcf12), whose LEF view also gave the derivative's pin table. The
+first full layout of r46-layout had the grade's grid, and the plan gives its
+figures.
 
 Outline and abutment
 --------------------
@@ -191,6 +212,131 @@ rail        M1/M2  east-west    0.018       0.54 um        VSS 2.160, VDD 2.430
 The M5 straps are cut over the macros, where the macro grid takes over, and the
 lowest and highest rails lie at 2.160 um (VSS) and 123.390 um (VDD).
 
+Outline of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative stands in a column in the same way, with the input and test
+ports on the west edge and the output port on the east edge, in the order of
+release 1.3.1. Its sign-off's frozen check compares its ports and their order
+on each edge with release 1.3.1, and its pin shapes and outline are its own.
+The margins between die and core are those of the grades.
+
+===================  ==========================================================
+Item                 Value
+===================  ==========================================================
+die                  234.36 x 117.18 um (27,462.3 um2), LEF ``SIZE``
+core                 225.72 x 112.86 um from (4.32, 2.16) um, 418 rows of
+                     0.27 um
+east and west        4.32 um between die and core
+north and south      2.16 um between die and core
+signal pins          125 on the west edge and 37 on the east edge, M4
+                     (section Pins)
+supply pins          M7 straps, north to south from die edge to die edge
+                     (table below)
+obstruction          M1 to M7 over the whole die, open only at the M4 pin
+                     slots (0.132 um deep) and along the M7 straps
+routing over block   M8 and M9, beside the parent's M8 supply straps
+===================  ==========================================================
+
+The router used the derivative's north and south margins more than those of
+the 1.1 GHz grade. We measured the routed DEF and the GDS of r46-layout with
+the same script as the grades' margins, and the two agree:
+
+======================================  ===========================================
+Margin                                  Compact derivative
+======================================  ===========================================
+north, signal nets in the margin        2, on M3 to M7
+north, nearest wire centreline          2.028 um (M5 to M7)
+north, nearest drawn shape              2.000 um (M5 patch at a V5 via)
+south, signal nets in the margin        10, on M2 to M7
+south, nearest wire centreline          1.788 um (M3 and M4)
+south, nearest drawn shape              1.771 um (M3 at a V3 via)
+free between two north edges            4.000 um (M5, with M7 at 4.002 um)
+free between two south edges            3.542 um (M3, with M4 at 3.552 um, M5 at
+                                        3.560 um and M7 at 3.562 um)
+======================================  ===========================================
+
+* North: the two nets come down to 2.000 um from the edge, and one of them
+  reaches 2.001 um on M7, between two supply straps. Of the supply shapes
+  other than the M7 straps, the M5 and M6 straps over the macros end nearest
+  the edge, at 2.128 um, and the core M5 straps at 2.137 um.
+* South: the ten nets come down to 1.771 um from the edge, one of them to
+  1.781 um on M7. The core M5 straps start at 2.137 um and the lowest rail at
+  2.151 um.
+* West and east: only the nets of the signal pins reach into these margins
+  (125 nets on the west, 37 on the east), as in the grades. Their pin wires run
+  out to the die edge on M4, and other wires of the same nets reach into the
+  margins on M2 to M7 (west) and M2 to M6 (east).
+
+A block other than an engine that abuts the derivative's north or south edge
+must keep its own shapes the layer's spacing away from these signal shapes,
+2.000 um (north) or 1.771 um (south) inside the edge, and must meet the M7
+straps as given below.
+
+The derivative's M7 straps run from die edge to die edge, so that a parent
+strap over the margins still feeds them. No other supply shape reaches the die
+edge, and none ends more than 0.032 um outside the core. The floorplan's
+design check fails an M7 strap that stops short of either edge.
+
+============  =====  ===========  ==========  =============  ====================  ========================
+Shapes        Layer  Direction    Width (um)  Pitch per net  First (um)            Extent (um)
+============  =====  ===========  ==========  =============  ====================  ========================
+supply pin    M7     north-south  0.544       4.05 um        VSS 6.320, VDD 8.345  0 to 117.180
+core strap    M5     north-south  0.120       2.7 um         VSS 4.620, VDD 4.812  VSS 2.137 to 115.043,
+                                                                                   VDD 2.407 to 114.773
+macro strap   M5     north-south  0.312       0.96 um        over the macros       up to 115.052
+core strap    M6     east-west    0.288       5.4 um         VSS 2.673, VDD 3.057  --
+macro strap   M6     east-west    0.288       2.16 um        over the macros       up to 115.052
+rail          M1/M2  east-west    0.018       0.54 um        VSS 2.160, VDD 2.430  up to VSS 115.020
+============  =====  ===========  ==========  =============  ====================  ========================
+
+There are 56 VSS and 55 VDD straps on M7. Both orientations of a column keep
+every strap's x, so in R0 and MX each strap meets the strap of the same net of
+the next engine, and the straps of a column form 56 VSS and 55 VDD lines from
+one end of the column to the other. For the parent this means:
+
+* The supply pins of all the engines of a column are joined on M7, net for
+  net, through the seams. The parent's LVS sees them as one VDD and one VSS
+  net, as intended.
+* The west edges of the engines must line up exactly. A VDD strap lies 2.025
+  um beside a VSS strap, centre to centre, and an offset in x moves every strap
+  end toward a strap end of the other net.
+* The column uses R0 and MX only. MY and R180 move the straps in x (VDD to
+  0.995 um beside a VSS strap of an engine in R0, centre to centre), and no
+  strap would meet its own net.
+* A parent M8 strap over a seam now meets the M7 straps in the margins and
+  feeds both engines. Over the grades such a strap feeds nothing.
+* At the two ends of a column the straps end at the free die edge. A block
+  that abuts there must keep its M7 the layer's spacing from the strap ends,
+  or meet them with straps of the same nets at the same x.
+
+The abutment check (``make abutment``) stacks the derivative's GDS as for the
+grades, R0 from 0 to 117.18 um, MX from 117.18 to 234.36 um and R0 from 234.36
+to 351.54 um. In the stack the straps of the three copies join at both seams,
+and the deck checks each joined strap as one shape. The copies apart show
+every strap ending at the die edge, and a marker there that the stack does
+not repeat is no failure, since the check counts only new markers. The deck
+checks shapes and not nets, so it would pass a VDD strap that met a VSS strap.
+That the straps meet net for net rests on their x, which R0 and MX keep (table
+above), and is for the parent's LVS of the column to confirm. The self-test
+moves the middle copy 4.0 um north. Its straps slide along those of the top
+copy, which makes no marker, so its new markers come from signal shapes, which
+overlap once the move exceeds the 3.542 um between two south edges. On the
+derivative in r47-release:
+
+==========================================  =============================================
+Check                                       r47-release
+==========================================  =============================================
+markers, copies 50 um apart (reference)     29,572
+markers, stacked R0, MX, R0 at the seams    29,572, 0 new
+self-test, middle copy moved 4.0 um north   43 new markers in 4 rules (M4.AUX.3 36,
+                                            M4.S.1 4, M5.S.2 2, V4.S.1-2-3 1)
+verdict                                     pass
+==========================================  =============================================
+
+The copies apart hold 5,364 more markers than the grade's (24,208), in the
+rules that stock blocks break too; none is new at the seams.
+
 Pins
 ----
 
@@ -199,20 +345,32 @@ or east edge, at a pitch of two M4 tracks (0.096 um), in groups 1.056 um
 apart. The clock pins come first, nearest the height of the core's centre
 where the trees start. ``scan_in`` and ``scan_out`` alternate bit by bit, so
 each of the two buses has a pitch of 0.192 um. The parent reaches the pins on
-M4 from outside the die edge. The table was written from the LEF view of
-r22-release. The pins did not move in releases 1.1 to 1.3, the pin table
+M4 from outside the die edge. The grades' table was written from the LEF view
+of r22-release. The pins did not move in releases 1.1 to 1.3, the pin table
 written again from the LEF view of r39-release is the same, and so is the one
 written from the LEF view of the 1.1 GHz grade (r44-release, view checks).
+That table is the one of release 1.4 (Integration notes of release 1.4,
+section Pins).
+
+The compact derivative keeps the pins' order on each edge, their layer and
+shape, the two-track pitch and the groups 1.056 um apart, on its smaller
+die. Its pins therefore lie elsewhere along the edges: the west pins start
+1 um below the halo of the lower input regfile (Colymbus-FDE engine plan,
+section Compact derivative). The table below is the derivative's, written
+from its LEF view of r46-layout. The view checks of the derivative write it
+again from its LEF view and fail when it differs. The supply pins are the
+derivative's 56 VSS and 55 VDD M7 straps of section Outline of the compact
+derivative.
 
 .. include:: pins.rst
 
 Power
 -----
 
-The block's supply pins are its M7 straps, VDD and VSS each at a 5.4 um pitch.
-The parent joins them from M8 straps that run east to west at a 10 um pitch per
-net (VDD at 2.5 um above the lower die edge and every 10 um, VSS at 7.5 um and
-every 10 um). The block's IR drop is signed off with sources at exactly those
+In both grades the block's supply pins are its M7 straps, VDD and VSS each at
+a 5.4 um pitch. The parent joins them from M8 straps that run east to west at a
+10 um pitch per net (VDD at 2.5 um above the lower die edge and every 10 um,
+VSS at 7.5 um and every 10 um). The block's IR drop is signed off with sources at exactly those
 crossings, the same points in both grades (``signoff/fde_engine.sources.toml``
 and ``signoff/fde_engine_1100.sources.toml``, written by
 ``scripts/power_sources.py`` from the routed layout). With another M8 pitch
@@ -263,6 +421,9 @@ grid against these figures.
 
 Feeds in a column
 ~~~~~~~~~~~~~~~~~
+
+This subsection concerns the two grades. The feeds of the compact derivative
+are given in the next subsection.
 
 Every engine must be fed at the signed-off crossings in its own coordinates,
 whatever its orientation and grade: VDD at 2.5 + 10m um above the block's south
@@ -345,6 +506,92 @@ of release 1.3 as on that of release 1.2. The sweep of r27-feeds, on the layout
 of release 1.0, also covered 1, 2.15, 3, 6, 7, 8, 8.4 and 9 um and found VDD
 over the 2% limit at 2, 2.15, 3.4, 4 and 5 um (at worst 2.67% at 3.4 um).
 Whatever is known of the offsets not run again rests on r27-feeds alone.
+
+Power of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's supply pins are its 56 VSS and 55 VDD M7 straps at 4.05 um
+per net (section Outline of the compact derivative). Its sign-off feeds them
+where M8 straps at the grades' pitch cross them, VDD at 2.5 + 10m um above the
+south die edge (m = 0 to 11) and VSS at 7.5 + 10m um (m = 0 to 10), which makes
+660 VDD and 616 VSS feed points (``signoff/fde_engine_1100_c65.sources.toml``,
+written by ``scripts/power_sources.py`` from the routed layout). There the
+sign-off's IR check holds the block to the 2% limit. The sign-off of
+r47-release gives:
+
+=======================================  ==============================
+Figure                                   r47-release
+=======================================  ==============================
+power at TT, workload                    168.21 mW (0.240 A a rail at
+                                         0.70 V)
+IR drop at the nominal feeds, VDD        0.71% (4.94 mV), at the update's
+                                         tap regfile of half 1
+IR drop at the nominal feeds, VSS        1.08% (7.57 mV), at the per-bin
+                                         stage's phase memory of half 1
+=======================================  ==============================
+
+The grade's grid on the same outline read 1.29% and 1.31% there (r46-layout,
+first build); the denser M7 that reaches the die edges takes the difference.
+
+Unlike the grades, the derivative is made for a uniform M8 grid over the
+column, 10 um per net with VSS 5 um above VDD, started anywhere. At a pitch of
+117.18 um the engines of a column meet such a grid at offsets that step by
+7.18 um modulo 10 um, so in each orientation some engine sits at or near the
+worst offset. The 2% per rail is therefore split between block and parent
+(Colymbus-FDE engine plan, section Compact derivative):
+
+============================================================  ==============  =======
+Share of the drop, per rail                                   Of 0.70 V       mV
+============================================================  ==============  =======
+block, at every offset of a uniform 10 um grid, in R0 and MX  at most 1.3%    9.1
+parent, from its bumps to the M8 straps over an engine        at least 0.7%   4.9
+============================================================  ==============  =======
+
+For the derivative this replaces the grades' rule against a uniform grid
+(section Feeds in a column), and the parent may use one. The signed-off
+crossings are one offset of such a grid (R0 at 2.5 um), so a parent that feeds
+each engine there, as for a grade, keeps the same 4.9 mV. The parent's grid
+may drop its share with all engines of the lane drawing at once, and the
+sign-off cannot see it, so the parent must analyse its own grid against 4.9 mV
+with the engine's current above.
+
+``make feed-sweep`` checks the block's share. It runs the sign-off's IR check
+on the derivative at every offset from 0 to 9.5 um in steps of 0.5 um, in R0
+and MX, 40 runs. The offset is measured from the engine's placed lower edge to
+the first VDD strap above it. Each rail is judged against 1.3% from the run's
+report, and the sweep fails above it or on a missing or unread figure. In the
+block's own frame an engine in MX at offset o is fed as one in R0 at
+(7.18 - o) modulo 10 um, so the 40 runs are 40 different sets of feeds, at
+most 0.32 um apart (0, 0.18, 0.5, 0.68 um and so on). The self-test
+(``make feed-sweep-self-test``) thins the north M7 straps to 32 nm and must see
+both of its runs over 1.3%. In r47-release:
+
+=====================================  ==========================================
+Figure                                 r47-release
+=====================================  ==========================================
+runs read                              40 of 40, 0 over 1.3% on a rail
+worst VDD                              1.168% (8.17 mV), R0 at 7.5 um, at the
+                                       per-bin stage's phase memory of half 0
+worst VSS                              1.142% (7.99 mV), MX at 2.5 um, at the
+                                       update's tap regfile of half 1
+self-test, north M7 thinned            R0 2.5 um: 1.247% VDD, 8.244% VSS;
+                                       MX 2.5 um: 1.533% VDD, 1.912% VSS; both
+                                       over the limit, as they must be
+=====================================  ==========================================
+
+The parent therefore keeps at least 0.7% (4.9 mV) per rail over any
+derivative of a column fed by a uniform 10 um M8 grid. Four more runs at the
+offsets where the last strap of a net leaves the die (2.2 and 7.2 um, R0 and
+MX) on a development build with the same layout by digest read up to 1.168%
+VDD and 1.207% VSS (run r47-release, section Feed sweep).
+
+Offsets between the sweep's feed sets were not run. Each run feeds one engine
+alone at ideal points. In a column the straps continue into the next engine,
+and the part of a strap between the last feed of one engine and the first of
+the next is 10 um long and fed at both ends, like every part between two feeds
+inside the engine, while its 4.32 um across the two margins carries no cell.
+We therefore expect the joined straps to raise no drop above the sweep's
+figures, but no column of engines was analysed.
 
 Clocks
 ------
@@ -535,14 +782,44 @@ insertion spans 259.2 to 320.7 ps at SS in shift and 259.2 to 328.8 ps in
 capture at 1.0 GHz, and 267.0 to 336.6 ps at SS in both shift and capture at
 1.1 GHz.
 
+Clocks of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's clocks enter as the grades' do, each functional clock through
+a port buffer and a root mux, with ``scan_clk`` on all three trees in shift.
+Its trees are built on its own placement, so its insertion delays are its own.
+Each functional tree is held to 350 ps of latest insertion and 80 ps of skew
+at SS (Colymbus-FDE engine plan, section Compact derivative). The sign-off and
+the own checks of r47-release give:
+
+==========  ======================  ==========  =====================
+Tree        Latest sink at SS (ps)  Skew (ps)   Margin to 350 ps
+==========  ======================  ==========  =====================
+core_clk    325.25 (registers       31.34       24.75 ps
+            309.74)                 (15.84)
+fe_clk      185.79                  4.97        164.21 ps
+fec_clk     273.03 (registers       14.15       76.97 ps
+            269.80)                 (10.92)
+==========  ======================  ==========  =====================
+
+Every sink counts, the macros' clock pins among them; over the registers alone
+the core_clk tree reads 309.74 ps. The grade's core_clk kept 10.3 ps (339.7 ps in
+r44-release), so the smaller core gave the tree 14.4 ps back.
+
+Its port budgets count from its own mean arrival at the registers, as for the
+grades, and its functional and shift views carry its own tree tables. A parent
+register that serves engines of the derivative and of a grade must take each
+engine with its own configuration's mean, and the lane's test-clock tree takes
+the derivative's ``scan_clk`` pins with the insertion of its shift views.
+
 Resets
 ------
 
-The resets are the same in both grades. The three resets are asynchronous,
-active low, and may fall and rise in any order and overlap in any way. Each
-must stay low across at least three rising edges of every clock that brings it
-into a FIFO half through a synchronizer (Colymbus-FDE engine interface, section
-Resets):
+The resets are the same in both grades and in the derivative. The three
+resets are asynchronous, active low, and may fall and rise in any order and
+overlap in any way. Each must stay low across at least three rising edges of
+every clock that brings it into a FIFO half through a synchronizer
+(Colymbus-FDE engine interface, section Resets):
 
 =============  ==========  ==========  ==========
 Reset          core_clk    fe_clk      fec_clk
@@ -638,6 +915,12 @@ asynchronously cleared FIFO flops are in no chain (Colymbus-FDE engine plan,
 section Test), and neither are the spare flops (288 at 1.0 GHz, 290 at 1.1
 GHz).
 
+The derivative takes the 1.1 GHz grade's constraints in all three modes and
+has 16 chains of its own, 1,079 to 1,080 flops long, stitched on its own
+placement (Colymbus-FDE engine plan, section Compact derivative). Neither
+grade's pattern set fits it. Its own checks run the same shift and capture
+simulations on its signed-off netlist.
+
 A second simulation of the own checks (capture) loads a random state through
 the chains of the signed-off netlist, gives one ``scan_clk`` edge with
 ``scan_en`` 0 and shifts the result out. Every captured bit must equal the
@@ -707,7 +990,9 @@ smallest pool with a 30-cycle return                     15 credits      15 cred
 One cycle more (41 and 36) or one credit less (14) loses slots at every seed.
 The interface's promise of 16 credits and 30 cycles stands for both grades,
 and a receiver must keep to it. The slack is the engine's margin, not the
-receiver's, and at 1.1 GHz it is half that of the 1.0 GHz grade.
+receiver's, and at 1.1 GHz it is half that of the 1.0 GHz grade. The test
+runs the RTL at the core period, so the 1.1 GHz column holds for the
+derivative too, which runs the same RTL at the same clocks.
 
 Status packets
 --------------
@@ -717,18 +1002,21 @@ and leaves the three flags as they are (Colymbus-FDE engine interface, section
 Status message). A host with more than one reader of status, such as a monitor
 beside a control loop, lets only one of them clear, and the others set the bit.
 Both grades have the keep bit, since the 1.1 GHz grade runs the RTL of release
-1.3.1. Engines of release 1.3 and earlier ignore the bit and clear on every
-status packet, so a lane that mixes releases must not rely on it. An output
-reset clears nothing only when it comes by cycle S + 163 of the packet's slot;
-a clearing packet whose message is lost to a later output reset has still
-cleared the flags.
+1.3.1, and so has the derivative, which runs the grade's RTL. Engines of
+release 1.3 and earlier ignore the bit and clear on every status packet, so a
+lane that mixes releases must not rely on it. An output reset clears nothing
+only when it comes by cycle S + 163 of the packet's slot; a clearing packet
+whose message is lost to a later output reset has still cleared the flags.
 
 Views
 -----
 
-Both grades hand off the same set of views. ``make views`` writes those of the
-1.1 GHz grade into ``build/fde_engine_1100/views``, and ``make release-1.3.1``
-those of the 1.0 GHz grade into ``build/release-1.3.1/build/fde_engine/views``.
+All three configurations hand off the same set of views.
+``make release-1.4`` writes those of the 1.1 GHz grade into
+``build/release-1.4/build/fde_engine_1100/views``, ``make release-1.3.1``
+those of the 1.0 GHz grade into ``build/release-1.3.1/build/fde_engine/views``,
+and ``make views`` those of the derivative into
+``build/fde_engine_1100_c65/views``, named as below.
 The set is the GDS, the LEF abstract, the netlist, each corner's SPEF, and
 Liberty timing views for the slow, typical and fast corners in function
 (``fde_engine.CORNER.lib``), in shift (``fde_engine.CORNER.shift.lib``) and in
@@ -741,7 +1029,40 @@ machine. A parent reads each mode's views in its own mode of that name.
 
 The views of both grades name the cell and the LEF macro ``fde_engine`` and
 keep the same file names. A parent that holds engines of both grades must
-therefore rename the cell of one grade in all of its views.
+therefore rename the cell of one grade in all of its views (section Open
+items).
+
+The derivative's views name its cell ``fde_engine_1100_c65`` throughout, so
+that a library can hold it beside either grade:
+
+========  ==========================================  ========================================
+View      Carries the name as                         Files
+========  ==========================================  ========================================
+GDS       top cell                                    ``fde_engine_1100_c65.gds``
+LEF       macro and its ``FOREIGN``                   ``fde_engine_1100_c65.lef``
+Liberty   cell, in the libraries                      ``fde_engine_1100_c65.CORNER.lib``,
+          ``fde_engine_1100_c65_CORNER``,             ``fde_engine_1100_c65.CORNER.shift.lib``,
+          ``fde_engine_1100_c65_CORNER_shift`` and    ``fde_engine_1100_c65.CORNER.capture.lib``
+          ``fde_engine_1100_c65_CORNER_capture``
+netlist   module                                      ``fde_engine_1100_c65.v``
+SPEF      ``*DESIGN``                                 ``fde_engine_1100_c65.CORNER.spef``
+SDC       ``current_design``                          ``fde_engine_1100_c65.MODE.sdc`` and
+                                                      ``fde_engine_1100_c65.MODE.resolved.sdc``
+========  ==========================================  ========================================
+
+The timing-model writer writes the Liberty views under that name, the LEF,
+netlist, SPEF and SDC are renamed as text, and the GDS top cell is renamed in
+KLayout. The layout's own top cell stays ``fde_engine``. Two view checks hold
+the name. One fails when a view lacks it or still carries ``fde_engine`` as the
+cell's name. The other requires the view GDS to equal the signed-off GDS but
+for the top cell's name, cell by cell and in a flat XOR of every layer. The
+self-test of each damages copies of the views and must see the check fail.
+Below the top cell, the derivative's GDS shares the names of its standard
+cells, macros and via cells with the grades' GDS, and every cell of the same
+name is the same, shape for shape. We compared the views of the layout of
+r46-layout with those of release 1.3.1 as ``make release-1.3.1`` rebuilds
+them and with those of the 1.1 GHz grade's development build of commit
+c906693.
 
 We hand off capture views because a parent that times its own capture cycle,
 the lane's logic around the engines with ``scan_en`` low, needs the engine's
@@ -829,8 +1150,8 @@ Metal-only changes
 
 The engine carries spare cells for a functional change made in metal and vias
 alone, after the base layers are frozen (Colymbus-FDE engine plan, section
-Spare cells), in both grades. Such a change keeps every base layer and alters
-only wiring. In this kit that means:
+Spare cells), in both grades and in the derivative. Such a change keeps every
+base layer and alters only wiring. In this kit that means:
 
 * It may change V1 to V6 and M2 to M7 signal wiring, the layers that the router
   uses.
@@ -844,8 +1165,9 @@ only wiring. In this kit that means:
   and their vias), the M4 signal pins on the west and east edges, the M7
   supply pins, and the clearances of section Outline and abutment.
 
-The spares of each grade are listed in the ``flow/spares.csv`` of its tree
-(that of commit 9b0f7b4 for the 1.0 GHz grade), which ``make spare-plan``
+The spares of each configuration are listed in the ``flow/spares.csv`` of its
+tree (that of commit 9b0f7b4 for the 1.0 GHz grade, of commit c906693 for the
+1.1 GHz grade, and of this tree for the derivative), which ``make spare-plan``
 writes, with each spare's instance, master, lower-left corner in database units
 (1,000 per um), orientation, clock domain and group. Every group holds the same
 14 cells:
@@ -947,20 +1269,64 @@ follows placement, though, so a metal-only change on the room or reservation
 logic of this grade must be timed before it is cut, or must use the group's
 BUFx4 for the long leg.
 
+Spares of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has a spare fabric of its own, planned on its own placement,
+with every group holding the 14 cells of the table above and none in use:
+
+=============================================================  ===================================
+Item                                                           Compact derivative
+=============================================================  ===================================
+groups                                                         115 (109 core_clk, 3 fe_clk,
+                                                               3 fec_clk)
+cells                                                          1,610 (229.71 um2)
+=============================================================  ===================================
+
+The groups were planned within 16 um of the cells, 1 um inside the 17 um rule,
+from the trial placement without spares (r45-trial), with four seeds among the
+flops of fe_clk and of fec_clk each, which settled as three groups of each
+domain. Eight groups were added for coverage from the first full layout of
+r46-layout, which had left 16 cells up to 18.17 um from a group (Colymbus-FDE
+engine plan, section Compact derivative). The spare-cell check of r47-release
+gives:
+
+==============================================  ===============================
+Figure                                          r47-release
+==============================================  ===============================
+farthest cell from a group with each kind       16.25 um, 0 cells beyond 17 um
+core_clk flops without a core_clk spare flop    0 (farthest 16.04 um)
+within 17 um
+fe_clk flops without an fe_clk spare flop       3 (farthest 117.13 um,
+within 17 um                                    ``u_inbuf.write_data1[19]``)
+fec_clk flops without an fec_clk spare flop     2 (farthest 77.22 um, the first
+within 17 um                                    stage of ``u_out_fec_reset``)
+self-test                                       6 of 6 damages fail as they must
+==============================================  ===============================
+
+The 5 fe_clk and fec_clk flops without a spare flop of their own domain lie
+with the crossings' far halves; a change there takes a core_clk spare flop and
+moves its clock to the local leaf, as for the grades (1 fe_clk and 22 fec_clk
+flops in the 1.1 GHz grade).
+
+The setup slack of the control units under the spare rule's 85 ps was not
+measured on the derivative's layout. A metal-only change on the control units
+of the derivative must therefore be timed before it is cut.
+
 Release 1.3.1, the first change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This subsection concerns the 1.0 GHz grade only. The 1.1 GHz grade has the keep
-bit in its RTL and uses no spare. The targets and files named here are those
-of the tree of commit 9b0f7b4, which ``make release-1.3.1-TARGET`` runs from
-this one. Release 1.3.1 adds the keep bit of status
-packets (section Status packets) in metal and vias on the base layers of
-release 1.3. ``make base`` builds the database of release 1.3 again from its
-commit, which must equal the signed-off DEF and netlist of r39-release by
-digest, and ``make metal`` applies the patch ``flow/patch-1.3.1.csv`` to it: 35
-pins move, 10 spares of four groups come into use, and only the 19 nets of the
-patch are routed, every other wire held as it was. Figures are from the release
-run r41-release.
+This subsection concerns the 1.0 GHz grade only. The 1.1 GHz grade and the
+derivative have the keep bit in their RTL and use no spare. The targets and
+files named here are those of the tree of commit 9b0f7b4, which
+``make release-1.3.1-TARGET`` runs from this one. Release 1.3.1 adds the keep
+bit of status packets (section Status packets) in metal and vias on the base
+layers of release 1.3. ``make base`` builds the database of release 1.3 again
+from its commit, which must equal the signed-off DEF and netlist of r39-release
+by digest, and ``make metal`` applies the patch ``flow/patch-1.3.1.csv`` to it:
+35 pins move, 10 spares of four groups come into use, and only the 19 nets of
+the patch are routed, every other wire held as it was. Figures are from the
+release run r41-release.
 
 ===============  ===============================  ================================
 Group            Spares used                      Function
@@ -991,3 +1357,44 @@ core_126         NAND2x1, INVx2                   status clear unless kept
   configuration unit: 213 cells now lie beyond 17 um of an unused SDFHx1 or
   OAI22x1 spare (up to 23.73 um) and 18 beyond 17 um of an unused NAND2x1
   spare (up to 18.01 um). ``make spares`` reports the rule by kind.
+
+Open items
+----------
+
+* Both grades name their cell ``fde_engine`` in every view, with the same file
+  names (section Views). A parent that holds engines of both grades must
+  rename one grade's cell on import, consistently in every view: the GDS top
+  cell, the LEF macro and its ``FOREIGN``, the Liberty cell and the library
+  names (``fde_engine_CORNER``, ``_shift`` and ``_capture`` in both grades),
+  the netlist module, the SPEF ``*DESIGN`` and the ``current_design`` of the
+  SDC. The renamed views must then pass the parent's own view checks, since
+  no view check of this project covers them. The GDS files need no other
+  change, as their other cells of the same name are the same. The derivative's
+  views are named ``fde_engine_1100_c65`` already.
+* The 1.1 GHz grade's layout exceeds the 2% limit on VDD when fed at the 3.4 um
+  offset (2.14%, section Feeds in a column), so a parent must feed it at its
+  signed-off crossings. This stays open for the grade's layout, since a fix
+  needs a new power grid and so new base layers. The derivative's grid design
+  would serve the grade in a later base-layer release, as far as the
+  derivative's figures show. In the plan's exploration with the router's own
+  drop analysis (Colymbus-FDE engine plan, section Compact derivative) the
+  grade's grid drawn on the derivative read up to 2.15% on VDD and 1.87% on VSS
+  over the 40 offsets, about the grade's own 2.14%, and the derivative's grid
+  1.17% and 1.14% at worst. M7 carried about two thirds of the worst drop of
+  the old grid (2.15% fell to 0.75% without it), and the new grid adds M7
+  straps, runs them to the die edges and widens M5 over the macros. The grade
+  draws about the same power over a larger area: 169.0 mW (r44-release) against
+  168.26 mW in r46-layout, over 23,489 against 19,851 um2 of rows outside the
+  macros. That is about 15% less current per um2 of rows, and 13% less per um2
+  of core. With the same straps and feed spacing, the drop along the straps
+  follows that density, so we expect the same design to hold the grade under
+  1.3% at every offset too. This was not run on the grade's layout. The grade's
+  own macro placement and its height of 125.55 um, at which a column meets a
+  uniform grid at other offsets, would need the sweep of its own.
+* The derivative's sweep feeds one engine alone, and no column of engines
+  with joined M7 straps was analysed (section Power of the compact
+  derivative). Offsets between the sweep's 40 feed sets were not run.
+* The abutment check cannot tell which nets meet at a seam. That the M7
+  straps of the derivative meet net for net rests on their x in R0 and MX
+  (section Outline of the compact derivative), and the parent's LVS of the
+  column must confirm it.

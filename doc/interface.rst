@@ -40,14 +40,41 @@ out_link_up        out  1      fec_clk     the output is running; credits are co
 =================  ===  =====  ==========  ============================================
 
 The engine comes in two speed grades that differ only in the period of
-``core_clk``. Every cycle count of this document holds for both.
+``core_clk``. Every cycle count of this document holds for both. A compact
+derivative of the 1.1 GHz grade runs the grade's RTL at the grade's clocks on
+a smaller outline, so the ports, their budgets and every cycle count hold for
+it too.
 
-=====================  ========  =========  ================  =======
-Grade                  core_clk  Capacity   Engines per lane  Release
-=====================  ========  =========  ================  =======
-``fde_engine``         1.000 ns  1.5 GS/s   36                1.3.1
-``fde_engine_1100``    0.909 ns  1.65 GS/s  33                1.4
-=====================  ========  =========  ================  =======
+==========================  ========  =========  ================  =======  ==================
+Configuration               core_clk  Capacity   Engines per lane  Release  Die
+==========================  ========  =========  ================  =======  ==================
+``fde_engine``              1.000 ns  1.5 GS/s   36                1.3.1    251.10 x 125.55 um
+``fde_engine_1100``         0.909 ns  1.65 GS/s  33                1.4      251.10 x 125.55 um
+``fde_engine_1100_c65``     0.909 ns  1.65 GS/s  33                1.5      234.36 x 117.18 um
+==========================  ========  =========  ================  =======  ==================
+
+The grades share one outline, pin table and power grid. The derivative keeps
+the order of the pins on each edge and has its own pin positions, and its M7
+supply straps run from die edge to die edge, so that a uniform M8 grid can
+feed a column of them. The Integration notes give the outline, the pins and
+the feeds of each configuration (sections Outline and abutment, Pins and
+Power). For the derivative:
+
+=================  ===========================================================
+Item               ``fde_engine_1100_c65``
+=================  ===========================================================
+outline            234.36 x 117.18 um, core 225.72 x 112.86 um (margins 4.32
+                   um west and east, 2.16 um north and south)
+signal pins        M4 on the die edge: 125 on the west edge, 37 on the east
+                   edge, in the order of release 1.3.1 (pin table of the
+                   Integration notes)
+supply pins        M7 straps from die edge to die edge, 0.544 um wide, 4.05 um
+                   apart per net: 55 VDD from x = 8.345 um, 56 VSS from
+                   x = 6.320 um
+feeds              the crossings of a uniform 10 um M8 grid (VSS 5 um from
+                   VDD) at any offset, in R0 or MX; the block drops at most
+                   1.3% per rail there, the parent at most 0.7%
+=================  ===========================================================
 
 Every input is sampled on the rising edge of its clock, and every output
 changes only after a rising edge of its clock, except for the reset behaviour

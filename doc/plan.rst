@@ -952,7 +952,8 @@ floorplan stage fails an M7 strap that stops short of either die edge. The
 wider M5 over the macros takes a fifth off the drop at a regfile. In the same
 exploration the design reads at most 1.17% VDD and 1.14% VSS over the 40
 offsets, and the sign-off's IR check on a scratch layout of the same grid read
-1.168% VDD at R0 7.5 um and 1.142% VSS at MX 2.5 um. Denser M7 (3.6 um, 35% of
+1.168% VDD at R0 7.5 um and 1.142% VSS at MX 2.5 um; the release run's
+sweep read the same worst figures over all 40 offsets (r47-release). Denser M7 (3.6 um, 35% of
 its tracks) would reach about 1.13%. The tracks cost 9% more first-pass
 overflow at global route, which the router's iterations cleared.
 

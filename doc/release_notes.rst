@@ -1,6 +1,243 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 of the Colymbus-FDE engine is commit 01dcf12, built and checked by
+run r47-release: ``make signoff`` as one command on a fresh clone, build/
+empty, beside the locked copies of the limits and the testbench. It exited 0 in 9,251 s (2 h 34 min 11 s). It
+adds the compact derivative of the 1.1 GHz grade, configuration
+``fde_engine_1100_c65``, beside the two speed grades, and signs off all three:
+
+* ``fde_engine_1100_c65``: SIGNOFF PASS (29 checks, the lock check and a
+  frozen check of ports and pin order against release 1.3.1 among them), and
+  every own script passed, the feed sweep and its self-test, the capture
+  paths and the abutment check among them. All goals hold: die 27,462 um2 (at
+  most 27,463), 1.650 samples per ns, 152.90 pJ per core cycle.
+* ``fde_engine_1100``: release 1.4 built wholly from its commit c906693, with
+  the DEF and netlist of r44-release by digest. SIGNOFF PASS (29 checks) with
+  the recorded figures of r44-release, and every own script of that commit
+  passed.
+* ``fde_engine``: release 1.3.1 built wholly from its commit 9b0f7b4, with the
+  DEF and netlist of r41-release by digest. SIGNOFF PASS (29 checks) with the
+  recorded figures of r41-release, and every own script of that commit
+  passed.
+
+The derivative is the 1.1 GHz grade laid out again at 65% starting
+utilization: the RTL, constraints, cycle timing, ports, pin order, modes,
+clocks and scan chains of release 1.4 on a die of 234.36 x 117.18 um, with its
+own floorplan, power grid, trees, chains and spares. Its hand-off views name
+the cell ``fde_engine_1100_c65``. A die of 132 engines takes 3.625 mm2 of
+engine area in place of 4.161 mm2.
+
+What changed
+~~~~~~~~~~~~
+
+* Outline. 418 rows in place of 449: core 225.72 x 112.86 um, die 234.36 x
+  117.18 um (27,462.3 um2, goal at most 27,463). The rows outside the macros'
+  halos shrink by 15.5%, so the starting row density is 68.25% against 57.93%,
+  and the placement density is now derived from it (row density plus the
+  grade's 8 points, 0.77). The logic strip takes 0.188 of the core width, sized
+  from each region's placed area in the grade (Colymbus-FDE engine plan,
+  section Compact derivative). A trial without spares (run r45-trial) routed
+  globally without overflow and met timing at SS with +17.6 ps, the forward
+  FFT and the per-bin stage in their present stages, so the RTL is unchanged.
+* Power grid. The block holds at most 1.3% per rail at every offset of a
+  uniform 10 um M8 grid in R0 and MX, so that the parent keeps 0.7% and may use
+  a uniform grid. M7 straps at 4.05 um in place of 5.4 um, run through the
+  north and south margins to the die edge, and 0.312 um M5 over the macros in
+  place of 0.12 um. ``make feed-sweep`` checks the 40 offsets with the
+  sign-off's IR check, and its self-test must fail on thinned straps.
+* Spares. 115 groups, 1,610 cells, planned from the trial's placement and
+  completed for coverage on the first layout (run r46-layout).
+* Views. Every hand-off view names the cell ``fde_engine_1100_c65``; the view
+  checks hold the name and that the view GDS equals the signed-off GDS but for
+  it.
+* Build. Release 1.4 is built from its commit c906693 (``make release-1.4``,
+  checked against r44-release by digest), as release 1.3.1 is from 9b0f7b4, and
+  this branch builds the derivative. ``make signoff`` signs off the three and
+  runs every own script of each, with the capture paths, the abutment check
+  and the derivative's feed sweep. CI runs the tests of all three.
+* Review. The derivative's plan was reviewed (design review, section Compact
+  derivative review, CD-01 to CD-07).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+The 1.1 GHz grade (r44-release) against the compact derivative
+(r47-release). Sign-off figures, own checks, ``make breakdown``, the global
+route's log, and for the setup endpoints ``scripts/setup_endpoints.tcl`` on
+each routed layout with the sign-off's SS extraction:
+
+=========================================  ==================  ==================
+Figure                                     1.1 GHz, r44        derivative, r47
+=========================================  ==================  ==================
+die                                        251.10 x 125.55 um  234.36 x 117.18 um
+                                           (31,526 um2)        (27,462 um2)
+core                                       242.46 x 121.23 um  225.72 x 112.86 um
+starting utilization                       56.34%              65.01%
+starting row density                       57.93%              68.25%
+placement density                          0.66                0.77
+signal wire                                408,147 um          395,047 um
+global-route overflow, first pass / left   -- / 0              12,011 tracks / 0
+setup endpoints within +50 ps at SS        530                 530 (4 within +25)
+setup at SS, func                          +24.8 ps            +19.2 ps
+setup at SS, shift and capture             +136.1 ps           +144.3 ps
+hold at FF, every mode                     +8.7 ps             +9.3 ps
+hold at TT, every mode                     +20.7 ps            +18.6 ps
+hold at SS, every mode                     +33.5 ps            +30.9 ps
+TT hold on the routed database, each mode  +21.34 ps           +18.66 ps
+core_clk latest sink / skew, SS            339.7 / 21.3 ps     325.3 / 31.3 ps
+fe_clk latest sink / skew, SS              177.4 / 2.6 ps      185.8 / 5.0 ps
+fec_clk latest sink / skew, SS             276.1 / 14.8 ps     273.0 / 14.2 ps
+SLVT share                                 13.39%              11.14%
+standard-cell area                         13,885.03 um2       13,838.61 um2
+hold buffers, cts / route / ECO            575 / 1,762 / 3     773 / 1,772 / 1
+hold buffers, func / shift / capture       546 / 1,794 / 0     788 / 1,758 / 0
+hold buffers, area                         139.76 um2, 1.01%   152.19 um2, 1.10%
+power at TT, workload                      168.99 mW           168.21 mW
+energy per core cycle                      153.61 pJ           152.90 pJ
+of it, clock tree                          10.46 mW            10.00 mW
+leakage                                    2.58 mW             2.56 mW
+IR drop at the nominal feeds, VDD / VSS    1.28% / 1.32%       0.71% / 1.08%
+worst offset of a uniform M8 grid          2.14% VDD at 3.4    1.168% VDD, R0 7.5
+                                           um (six offsets)    um (40 offsets);
+                                                               1.142% VSS, MX 2.5
+spares                                     145 groups, 2,030   115 groups, 1,610
+                                           cells, 15.98 um     cells, 16.25 um
+cells of synthesis / placed                79,194 / 88,755     79,194 / 88,650
+=========================================  ==================  ==================
+
+The derivative's setup margin at SS is 5.6 ps smaller, for the same netlist of
+synthesis: its worst endpoint is in the per-bin stage's phase multiplier
+(+19.2 ps) and the forward FFT's is +25.7 ps, all 530 endpoints within +50 ps
+register to register, 524 of them inside multipliers; the rows are 10 points fuller and the M7 grid takes 8 more points
+of its tracks. Its IR drop at the nominal feeds is lower than the grade's
+despite 16% less row area, because the M7 straps are a third denser and reach
+the die edges. The first-pass overflow of the grade's global route was not
+kept in r44-release.
+
+Standard-cell area by class (``make breakdown`` on each release run):
+
+===============================  ==================  ==================
+Class                            1.1 GHz, r44        derivative, r47
+===============================  ==================  ==================
+flops                            6,416.86 um2        6,416.32 um2
+clock tree                       143.32 um2          132.42 um2
+logic (units, estimate)          6,648.12 um2        6,673.85 um2
+repair buffers, hold             139.76 um2          152.19 um2
+repair buffers, other            247.34 um2          234.13 um2
+spares                           289.63 um2          229.71 um2
+total                            13,885.03 um2       13,838.61 um2
+===============================  ==================  ==================
+
+The smaller core takes 10.9 um2 off the clock tree and 13.2 um2 off the other
+repair buffers. Hold buffers grow by 12.4 um2, and the 30 fewer spare groups
+save 59.9 um2.
+
+The die of four lanes (power at TT on the workload):
+
+============================  ======================  ======================
+Die, 132 engines              1.1 GHz, r44            derivative, r47
+============================  ======================  ======================
+engine outline                31,526 um2              27,462 um2
+engine area                   4.161 mm2               3.625 mm2 (-12.9%)
+engine power                  22.31 W                 22.20 W
+bound (170 mW x 144)          24.48 W                 24.48 W
+============================  ======================  ======================
+
+Figures
+~~~~~~~
+
+==========================================  ==============================================
+Quantity                                    compact derivative, r47-release
+==========================================  ==============================================
+sign-off                                    SIGNOFF PASS, 29 checks, lock and frozen
+                                            (ports, pin order against release 1.3.1)
+                                            passed
+goals                                       27,462 um2 die, 1.650 samples per ns,
+                                            152.90 pJ per cycle, 48 samples per 32
+                                            cycles, loop 252 cycles
+equivalence                                 RTL to netlist of synthesis (42 s) and
+                                            netlist of synthesis to the layout's netlist
+                                            (43 s) proved; sign-off equiv 17,524 of
+                                            17,524 registers, rtl passes
+scan                                        16 chains of 1,079 to 1,080, all shifted;
+                                            capture 17,276 of 17,276 chain bits and
+                                            63,715 other bits equal
+mutants, coverage                           30 of 30 caught, control 20 of 20; 100%
+                                            lines, 99.68% branches
+bench                                       18 of 18 sign-off items at 0.909 ns
+FIFO proofs                                 56 of 56
+views                                       cell names (21 files), GDS equal but for
+                                            the top cell, LEF, Liberty (3 of 3 corners
+                                            within 6 ps) and names pass
+capture paths                               262 endpoints in 5 classes, worst hold
+                                            +13.0 ps at FF (a Gray pointer into its
+                                            synchronizer)
+spares                                      115 groups, 1,610 cells, 16.25 um, 0 beyond
+feed sweep                                  40 of 40 offsets within 1.3% per rail: worst
+                                            1.168% VDD (R0 7.5 um), 1.142% VSS (MX 2.5
+                                            um); self-test over the limit on both runs
+abutment                                    0 new markers (29,572, stacked and apart);
+                                            self-test 43 new markers in 4 rules with the
+                                            middle copy moved 4.0 um
+==========================================  ==============================================
+
+Release 1.4 and release 1.3.1 were built again from their commits with their
+DEF and netlist equal to r44-release and r41-release by digest, and signed off
+with the same recorded figures; every own script of both passed, and their
+capture paths and abutment checks ran in the same release run (section Release
+1.4 and Release 1.3.1 below for their figures).
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The block's share of the drop is judged at the sweep's 40 offsets. The worst
+  drop of each rail lies just past the offset where the last strap of that net
+  leaves the die (7.18 um for VDD, 2.18 um for VSS, design review CD-03). Four
+  runs at 2.2 and 7.2 um in R0 and MX on the development build, whose DEF and
+  netlist equal the release run's by digest, read up to 1.168% VDD (R0 7.2
+  um) and 1.207% VSS (MX 2.2 um), within 1.3%, but they are not part of the
+  release run, and offsets between the samples were not run.
+* The abutment check runs the DRC deck, which sees shapes and not nets. That
+  the M7 straps of neighbouring engines meet net for net at the seams rests on
+  their x positions, which R0 and MX keep, and is for the parent's LVS of the
+  column to confirm (CD-04). The self-test's new markers come only from signal
+  shapes, which overlap once the move exceeds the 3.542 um between two south
+  edges.
+* The derivative routes in its margins more than the grade: 2 signal nets reach
+  into the north margin down to 2.000 um from the edge and 10 into the south
+  margin down to 1.771 um (the grade: none north, 6 south down to 1.813 um).
+* Setup at SS is +19.2 ps, 5.6 ps under the grade's, on the same netlist of
+  synthesis.
+* 3 fe_clk and 2 fec_clk flops have no spare flop of their own domain within
+  17 um; a change there takes a core_clk spare flop and moves its clock.
+* The sign-off and the build name the derivative's cell ``fde_engine``, the
+  RTL's top; the hand-off views are renamed to ``fde_engine_1100_c65``, and
+  the view checks hold that they equal the signed-off layout but for the name.
+  Both grades' cells are named ``fde_engine``, so a parent holding both must
+  rename one (integration notes, section Open items).
+* Release 1.4's layout keeps its drop of 2.14% on VDD at the 3.4 um offset
+  (r44-release's development build). The six feed offsets of the two releases
+  (their commits' ``make feeds``) were not part of this release run. The
+  derivative's grid design is expected to serve the grade in a later
+  base-layer release, but it was not run on the grade's layout.
+* The grid's design figures (the router's own drop analysis, calibrated on the
+  grade against the sign-off within 0.015 points) are estimates in the plan;
+  the sign-off's IR check in the sweep is the figure of record (CD-06).
+* The setup slack of the control units under the spare rule's 85 ps was not
+  measured on the derivative, and no column of engines with joined straps was
+  analysed.
+* Carried from releases 1.4 and 1.3.1: credit return slack of 5 fec cycles at
+  1.1 GHz, capture one zero-delay pattern, scan-mode mutants set aside, most
+  scan hops padded by the route stage, RVT scan flops untried, the flow
+  proof's third clock rule, the parent's own M8 drop, typical-only macro
+  views, no register clock gates; for release 1.3.1 the keep logic not tested
+  by scan, depleted spares near the configuration unit and the frozen check's
+  M1 except.
+
 Release 1.4
 -----------
 

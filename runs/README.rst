@@ -373,15 +373,40 @@ against, written by ``signoff run --record``.
      - 0
      - 0
      - 13,885
+   * - r45-trial
+     - the derivative at 65% (418 rows, placement density from the row density) without spares, through placement, trees and global route: no overflow left, forward FFT +20.4 and per-bin stage +19.4 ps in their stages, core_clk insertion 362.8 ps estimated
+     - +17.6 (global route)
+     - 0
+     - +9.9 (tree stage)
+     - 0
+     - --
+     - 13,593 (global route)
+   * - r46-layout
+     - the derivative's first three layouts: spares planned from r45-trial (sign-off 28 checks pass, 16 cells beyond the spare rule), 8 groups added (every own check passes), the grid for every offset of the parent's M8 grid (DEF and netlist equal r47-release's)
+     - +28.4 (first)
+     - 0
+     - +8.4 (FF, first)
+     - 0
+     - 0
+     - 13,801 (first)
+   * - r47-release
+     - make signoff on a clean clone of 01dcf12 (release 1.5), three configurations: fde_engine_1100_c65 SIGNOFF PASS, 29 checks, feed sweep 40 of 40 within 1.3%; fde_engine_1100 (release 1.4 from c906693) and fde_engine (release 1.3.1 from 9b0f7b4), digests equal, SIGNOFF PASS, 29 checks each; every own script, capture paths and abutment of each passes, exit 0 in 9,251 s
+     - +19.2 (derivative)
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 13,839
 
 Pictures
 --------
 
 ``units.png``, ``clock_tree.png`` and ``spares.png`` are generated files. ``make pictures
-RUN=r44-release`` draws them (``scripts/pictures.py``) from the signed-off DEF of the 1.1 GHz
-grade in the release run r44-release, and they are copied here from
-``build/fde_engine_1100/pictures``. The pictures of the 1.0 GHz grade are those of
-r41-release in the history of this folder. ``spares.png``
+RUN=r47-release`` draws them (``scripts/pictures.py``) from the signed-off DEF of the compact
+derivative in the release run r47-release, and they are copied here from
+``build/fde_engine_1100_c65/pictures``. The pictures of the 1.1 GHz grade are those of
+r44-release, and those of the 1.0 GHz grade those of r41-release, in the history of this
+folder. ``r45-trial-units.png`` and ``r45-trial-congestion.png`` belong to run r45-trial. ``spares.png``
 shows the spare-cell groups over the standard cells, coloured by the clock domain of their
 flops and drawn 1 um larger on every side so that they show at the picture's scale.
 

@@ -31,3 +31,20 @@ fde_engine_1100,setup_slack_ns,0.024792
 fde_engine_1100,synth_cells,79194
 fde_engine_1100,timed_endpoints,106612
 fde_engine_1100,wire_length_um,408147
+fde_engine_1100_c65,bench_loop_cycles,252
+fde_engine_1100_c65,bench_samples_per_32_cycles,48
+fde_engine_1100_c65,cell_area_um2,13838.6
+fde_engine_1100_c65,core_area_um2,25474.8
+fde_engine_1100_c65,die_area_um2,27462.3
+fde_engine_1100_c65,energy_pj_per_cycle,152.902
+fde_engine_1100_c65,excepted_endpoints,134
+fde_engine_1100_c65,exceptions,20
+fde_engine_1100_c65,hold_slack_ns,0.009266
+fde_engine_1100_c65,max_delays_ns,0.3
+fde_engine_1100_c65,period_ns,0.909
+fde_engine_1100_c65,power_mw,168.209
+fde_engine_1100_c65,samples_per_ns,1.65017
+fde_engine_1100_c65,setup_slack_ns,0.019216
+fde_engine_1100_c65,synth_cells,79194
+fde_engine_1100_c65,timed_endpoints,106612
+fde_engine_1100_c65,wire_length_um,395047
