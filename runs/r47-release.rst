@@ -105,3 +105,23 @@ Memory fell to 1 GB available at one point of the last phase, when the nine IR
 runs and the three capture-path sessions peaked together; nothing was killed
 (no out-of-memory message). The six feed offsets of the two releases (their
 commits' ``make feeds``) were not part of this run.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 01dcf12's successor 32b880d (``env -i``, HOME
+empty, 15 cores) failed one suite of 14: ``make credits`` found no case for the
+derivative's design file, since ``tests/credits/cases.txt`` still named the
+grade's (``CREDITS FAIL: no cases for designs/fde_engine_1100_c65.json``). With
+the cases renamed (commit 6be9e50; the same RTL and period) CI passed 14 of 14
+on a clean clone of 6be9e50 in 7 min 30 s of suites (453 s with the
+installation)::
+
+    PASS signoff-1.4 11 s
+    PASS bench 146 s
+    PASS credits 153 s
+    PASS signoff 245 s
+    PASS flow 362 s
+    PASS formal 450 s
+    14 passed, 0 failed
+

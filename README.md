@@ -66,8 +66,10 @@ configurations:
 
 Commits after 01dcf12 change documents, run records, pictures and
 runs/signoff.csv, the pin table's reading of a strap drawn in pieces (the
-derivative's supply table in doc/pins.rst) and the floorplan check's report of
-the row density (CI); none of them changes a layout.
+derivative's supply table in doc/pins.rst), the floorplan check's report of
+the row density and the credit test's case list, which named the grade's design
+file in place of the derivative's (both CI only); none of them changes a
+layout.
 
 Release 1.5 adds the compact derivative:
 
@@ -288,10 +290,10 @@ result; only its verdict SIGNOFF PASS counts as signed off.
 | `make breakdown` | the signed-off layout's power and area by class and its hold buffers by path and stage, from the sign-off's power results |
 
 `.ci/run` installs what CI needs and calls `make ci`, which runs its suites
-side by side on the cores that `nproc` reports (8 min 59 s for the 13 suites
-of both grades on a clean clone of a022533 with 15 cores and HOME empty, with
-a DRC run of one thread beside it, recorded in r44-release; 9 min 41 s for
-10 suites of release 1.3.1, r41-release). `build/` holds every result and is
+side by side on the cores that `nproc` reports (7 min 30 s for the 14 suites
+of the three configurations on a clean clone of 6be9e50 with 15 cores, HOME
+empty and `env -i`, recorded in r47-release; 8 min 59 s for the 13 suites of
+release 1.4, r44-release). `build/` holds every result and is
 never committed.
 
 ## Documents
