@@ -109,7 +109,7 @@ commits' ``make feeds``) were not part of this run.
 CI
 --
 
-``.ci/run`` on a clean clone of 01dcf12's successor 32b880d (``env -i``, HOME
+``.ci/run`` on a clean clone of 32b880d, after the release commit, (``env -i``, HOME
 empty, 15 cores) failed one suite of 14: ``make credits`` found no case for the
 derivative's design file, since ``tests/credits/cases.txt`` still named the
 grade's (``CREDITS FAIL: no cases for designs/fde_engine_1100_c65.json``). With
