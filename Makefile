@@ -8,22 +8,23 @@ export FLOW_HOME NUM_CORES
 include tools/tools.mk
 
 # CONFIGURATION
-# This branch builds the compact derivative of the 1.1 GHz grade: the RTL and constraints of the
-# grade on a smaller outline. The 1.0 GHz grade stays release 1.3.1 and the 1.1 GHz grade release
-# 1.4, each built from its own commit (make release-1.3.1, make release-1.4).
-GRADE = fde_engine_1100_c65
-SDC_GRADE = fde_engine_1100
+# This branch builds release 1.6, new base layers of the 1.0 GHz engine: the RTL at 1.0 ns with
+# the constraints of release 1.3.1, on its outline, with a power grid that holds the block's share
+# of the drop at any offset of a uniform parent grid (plan, section Base layers 1.6). Releases
+# 1.3.1, 1.4 and 1.5 are built from their own commits (release.mk).
+GRADE = fde_engine
+SDC_GRADE = fde_engine
 B = $(BUILD)/$(GRADE)
 DESIGN = designs/$(GRADE).json
 RTL ?= rtl/fde_pkg.sv $(filter-out rtl/fde_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC = constraints/$(SDC_GRADE).func.sdc
 SDC_SHIFT = constraints/$(SDC_GRADE).shift.sdc
 SDC_CAPTURE = constraints/$(SDC_GRADE).capture.sdc
-# Outline: 418 rows, core 225.72 x 112.86 um. The logic strip between the macro columns takes its
-# share of the core width from the placed area of each region (plan, section Compact derivative).
-FLOORPLAN_ROWS = 418
-FLOORPLAN_STRIP = 0.188
-FLOORPLAN_UTILIZATION = 0.65
+# Outline of release 1.3.1: 449 rows, core 242.46 x 121.23 um, the logic strip at a fifth of the
+# core width, 56% starting utilization, as in releases 1.3 and 1.4.
+FLOORPLAN_ROWS = 449
+FLOORPLAN_STRIP = 0.2
+FLOORPLAN_UTILIZATION = 0.56
 SPARES ?= flow/spares.csv
 CONFIG = flow/config.mk
 SIGNOFF_CONFIG = signoff/$(GRADE).toml
@@ -86,20 +87,18 @@ $(B)/floorplan/fde_engine.odb: $(B)/floorplan/inputs.sha
 
 # SPARE CELLS
 # The inventory of spare cells is planned from a placement without spares and committed, and the
-# placement stage places it as it stands. The derivative's groups come from its trial placement
-# (run r45-trial): make spare-plan SPARE_LAYOUT=<that build>/fde_engine_1100_c65/place/fde_engine.def
-# SPARES=<an inventory with the header alone>. Eight groups were added, with those kept, from the
-# first full layout (run r46-layout), which left 16 cells up to 18.17 um from a group:
-# make spare-plan SPARE_LAYOUT=<that build>/fde_engine_1100_c65/eco/fde_engine.def SPARE_KEEP=flow/spares.csv.
-# Four groups are seeded among the flops of fe_clk and
-# of fec_clk each, where one seed lands between their clusters. Placement moves cells by a micron
+# placement stage places it as it stands. Release 1.6's groups come from its trial placement
+# (run r48-trial): make spare-plan SPARE_LAYOUT=<that build>/fde_engine/place/fde_engine.def
+# SPARES=<an inventory with the header alone>. Four groups are seeded among the flops of fe_clk
+# and of fec_clk each, and groups of those domains are added until every fe_clk and fec_clk flop
+# has a group of its own domain within the planning distance. Placement moves cells by a micron
 # or two once the spares are in, so the groups are planned 1 um inside the rule that the
 # signed-off layout must keep.
 SPARE_RULE_UM = 17
 SPARE_PLAN_UM ?= 16
 SPARE_CELLS_PER_GROUP = 4000
 SPARE_DOMAIN_GROUPS = 4
-SPARE_SOURCE ?= the trial placement of the compact derivative without spares (run r45-trial), and groups added for coverage from its first full layout (run r46-layout)
+SPARE_SOURCE ?= the trial placement of release 1.6 without spares (run r48-trial)
 .PHONY: spare-plan
 spare-plan: $(B)/floorplan/fde_engine.odb
 	@test -n "$(SPARE_LAYOUT)" || { echo "spare-plan: SPARE_LAYOUT, the layout to plan from, is not given"; exit 1; }
@@ -273,7 +272,7 @@ OWN_SPEF ?= $(LAYOUT_DIR)/fde_engine.spef
 OWN_NETLIST ?= $(LAYOUT_DIR)/fde_engine.v
 OWN_REFERENCE ?= $(B)/synth/fde_engine.v
 OWN_CAPTURE = SIM_CMD='$(SIM_CMD) --threads 1' tests/scan/capture.sh
-OWN_CELLS_ARGS ?= --utilization-pct 65
+OWN_CELLS_ARGS ?= --utilization-pct 56
 OWN_TIMING = OWN_DEF=$(LAYOUT_DIR)/fde_engine.def OWN_SPEF=$(OWN_SPEF) openroad -no_init -exit -threads 1 scripts/own_timing.tcl
 OWN_SDC = $(FDE_ROOT)/constraints/$(SDC_GRADE).$(1).sdc
 OWN_RUN = { $(2) > $(OWN_BUILD)/$(1).log 2>&1; echo $$? > $(OWN_BUILD)/$(1).rc; }

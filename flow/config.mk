@@ -1,6 +1,6 @@
 # PATHS
 export FDE_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-export FDE_BUILD ?= $(FDE_ROOT)/build/fde_engine_1100_c65
+export FDE_BUILD ?= $(FDE_ROOT)/build/fde_engine
 export FDE_FLOW = $(FDE_ROOT)/flow
 FDE_MACROS = fakeram7_64x28 fakeram7_128x64 fakeregfile_32x46 fakeregfile_64x64
 

@@ -51,3 +51,32 @@ foreach name {VDD VSS} {
 if {[llength $partial]} {
   error "pdn check: M7 straps short of the die edges: $partial"
 }
+
+# M7 STRAP CENTRES OF RELEASE 1.3.1
+# A parent of release 1.3.1 keeps its V7 vias at the crossings of that release's straps: VSS
+# centred at 6.32 + 5.4k um and VDD at 9.02 + 5.4k um from the west die edge, 45 of each across
+# the core. Each net must have a strap at every one of those centres and none elsewhere.
+set pitch [expr {round(5.4 * $dbu)}]
+set core [$block getCoreArea]
+set wrong {}
+foreach {name first} {VSS 6.32 VDD 9.02} {
+  set want {}
+  for {set x [expr {round($first * $dbu)}]} {$x < [$core xMax]} {incr x $pitch} {
+    lappend want $x
+  }
+  set have {}
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} continue
+      lappend have [expr {([$wire xMin] + [$wire xMax]) / 2}]
+    }
+  }
+  set have [lsort -integer -unique $have]
+  puts "pdn check: $name M7 centres [llength $have], release 1.3.1 [llength $want]"
+  if {$have ne $want} {
+    lappend wrong "$name: [llength $have] centres ([lindex $have 0] to [lindex $have end] nm) against [llength $want] of release 1.3.1 ([lindex $want 0] to [lindex $want end] nm)"
+  }
+}
+if {[llength $wrong]} {
+  error "pdn check: M7 strap centres differ from release 1.3.1: $wrong"
+}
