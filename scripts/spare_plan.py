@@ -372,6 +372,8 @@ def main():
     parser.add_argument("--cells-per-group", type=int, help="standard cells of a unit for each group seeded in it")
     parser.add_argument("--gap-um", type=float, default=1.08, help="free sites kept beside a group")
     parser.add_argument("--source", help="what the layout is, for the inventory's header")
+    parser.add_argument("--domain-cover", action="store_true",
+                        help="with --keep, add fe_clk and fec_clk groups where a flop of that domain has none within the distance")
     parser.add_argument("--domain-groups", type=int, default=1,
                         help="groups seeded among the flops of fe_clk and of fec_clk, each")
     parser.add_argument("--keep", help="inventory whose groups stay as they are; groups are only added")
@@ -441,7 +443,7 @@ def main():
     # COVERAGE
     # Where a cell lies farther than the distance from every group, a group is added at the point
     # that covers the most cells, and likewise for a core_clk flop without a core group.
-    def cover(points, holders):
+    def cover(points, holders, domain="core"):
         reach = Reach(points)
         for group in holders:
             reach.add(group["place"])
@@ -450,8 +452,9 @@ def main():
             if far <= args.distance_um:
                 return
             worst = points[index]
-            groups.append(settle({"domain": "core", "unit": labels[worst[2]],
-                                  "centre": reach.cover(index, args.distance_um), "reason": "cover"}))
+            groups.append(settle({"domain": domain, "unit": labels[worst[2]] if domain == "core" else "flops",
+                                  "centre": reach.cover(index, args.distance_um),
+                                  "reason": "cover" if domain == "core" else "domain cover"}))
             reach.add(groups[-1]["place"])
 
     everything = [(c["x"], c["y"], name) for name, c in cells.items()]
@@ -460,16 +463,23 @@ def main():
     cover(core_flops, [g for g in groups if g["domain"] == "core"])
 
     # DOMAINS
-    # An fe_clk or fec_clk group keeps its domain only among that domain's flops; elsewhere its
-    # spare flops would stretch that tree to reach them, so it becomes a core_clk group. A change
-    # that needs an fe_clk or fec_clk flop there moves a core spare flop's clock to the local leaf.
+    # An fe_clk or fec_clk seed keeps its domain only among that domain's flops; elsewhere its
+    # spare flops would stretch that tree to reach them, so it becomes a core_clk group. Then every
+    # fe_clk and fec_clk flop must have a group of its own domain within the distance: where one
+    # has none, a group of that domain is added at the point that covers the most such flops, and
+    # it keeps its domain however few flops it serves.
     for group in groups:
-        if group["domain"] in ("fe", "fec"):
+        if group["domain"] in ("fe", "fec") and group.get("reason") != "domain cover":
             near = sum(1 for n, d in domains.items() if d == group["domain"] and
                        abs(cells[n]["x"] - group["place"][0]) + abs(cells[n]["y"] - group["place"][1]) <= args.distance_um)
             if near < DOMAIN_FLOPS:
                 group["domain"] = "core"
                 group.pop("name", None)
+
+    if not kept or args.domain_cover:
+        for domain in ("fe", "fec"):
+            flops = [(cells[n]["x"], cells[n]["y"], n) for n, d in domains.items() if d == domain]
+            cover(flops, [g for g in groups if g["domain"] == domain], domain)
 
     # INVENTORY
     numbers = collections.Counter()
@@ -503,7 +513,8 @@ def main():
         print(f"{domain}: {sum(1 for g in groups if g['domain'] == domain)} groups, {len(flops)} flops, "
               f"farthest flop {own.worst()[1]:.2f} um")
     group_area = sum(sizes[m][0] * sizes[m][1] for _, m in ROW_LOW + ROW_HIGH)
-    print(f"groups {len(groups)} ({len(kept)} kept, {sum(1 for g in groups if g['reason'] == 'cover')} added for coverage), "
+    print(f"groups {len(groups)} ({len(kept)} kept, {sum(1 for g in groups if g['reason'] == 'cover')} added for coverage, "
+          f"{sum(1 for g in groups if g['reason'] == 'domain cover')} for fe_clk and fec_clk flops), "
           f"cells {len(lines)}, area {group_area * len(groups):.2f} um2, farthest cell {farthest:.2f} um "
           f"(planned within {args.distance_um} um)")
 
