@@ -104,7 +104,7 @@ spare-plan: $(B)/floorplan/fde_engine.odb
 	@test -n "$(SPARE_LAYOUT)" || { echo "spare-plan: SPARE_LAYOUT, the layout to plan from, is not given"; exit 1; }
 	$(PYTHON) scripts/spare_plan.py --layout $(SPARE_LAYOUT) --floorplan $(B)/floorplan/fde_engine.def \
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) --distance-um $(SPARE_PLAN_UM) --rule-um $(SPARE_RULE_UM) \
-	  --cells-per-group $(SPARE_CELLS_PER_GROUP) --domain-groups $(SPARE_DOMAIN_GROUPS) $(if $(SPARE_KEEP),--keep $(SPARE_KEEP)) \
+	  --cells-per-group $(SPARE_CELLS_PER_GROUP) --domain-groups $(SPARE_DOMAIN_GROUPS) $(if $(SPARE_KEEP),--keep $(SPARE_KEEP) --domain-cover) \
 	  --source "$(SPARE_SOURCE)" --out flow/spares.csv.new
 	mv flow/spares.csv.new flow/spares.csv
 
@@ -277,6 +277,11 @@ OWN_TIMING = OWN_DEF=$(LAYOUT_DIR)/fde_engine.def OWN_SPEF=$(OWN_SPEF) openroad 
 OWN_SDC = $(FDE_ROOT)/constraints/$(SDC_GRADE).$(1).sdc
 OWN_RUN = { $(2) > $(OWN_BUILD)/$(1).log 2>&1; echo $$? > $(OWN_BUILD)/$(1).rc; }
 
+# Release 1.3.1 added three registers by metal, the header's keep bit at token ages 3 to 5 (its
+# flow/patch-1.3.1.csv, on spare flops outside the chains). In release 1.6 they are synthesized
+# with the rest, and the scan check fails unless each is a scan flop of a traced chain.
+SCAN_REQUIRE = u_cfg.tok[73] u_cfg.tok[93] u_cfg.tok[113]
+
 # The hold report reads every stage's layout and the hold repair's log of each stage that
 # repairs, and the TT timing of both modes.
 ORFS_LOGS = $(LAYOUT_B)/orfs/logs/asap7/fde_engine/base
@@ -297,7 +302,7 @@ own-checks:
 	done; \
 	$(call OWN_RUN,cells,$(PYTHON) scripts/own_cells.py --final-def $(LAYOUT_DIR)/fde_engine.def \
 	  --floorplan-def $(LAYOUT_B)/floorplan/fde_engine.def --lef $(CELL_LEFS) $(MACRO_LEFS) $(OWN_CELLS_ARGS)); \
-	$(call OWN_RUN,scan,SIM_CMD='$(SIM_CMD) --threads 1' tests/scan/run.sh $(OWN_NETLIST) $(OWN_BUILD)/scan); \
+	$(call OWN_RUN,scan,SIM_CMD='$(SIM_CMD) --threads 1' SCAN_REQUIRE='$(SCAN_REQUIRE)' tests/scan/run.sh $(OWN_NETLIST) $(OWN_BUILD)/scan); \
 	$(call OWN_RUN,capture,$(OWN_CAPTURE) $(OWN_NETLIST) $(OWN_REFERENCE) $(OWN_BUILD)/capture); \
 	$(call OWN_RUN,xprop_rtl,SIM_CMD='$(SIM_CMD) --threads 1' tests/xprop/run.sh rtl $(OWN_BUILD)/xprop_rtl); \
 	$(call OWN_RUN,xprop_netlist,SIM_CMD='$(SIM_CMD) --threads 1' tests/xprop/run.sh $(OWN_NETLIST) $(OWN_BUILD)/xprop_netlist); \
@@ -355,7 +360,8 @@ capture-self-test:
 # outputs, the flops' clocks and the distance rule as measured on the layout. The self-test damages
 # copies of both, on which the check must fail for the reason of each damage.
 SPARES_CHECK = $(PYTHON) scripts/check_spares.py --def $(LAYOUT_DIR)/fde_engine.def --netlist $(LAYOUT_DIR)/fde_engine.v \
-  --inventory flow/spares.csv --lef $(CELL_LEFS) $(MACRO_LEFS) --rule-um $(SPARE_RULE_UM)
+  --inventory flow/spares.csv --lef $(CELL_LEFS) $(MACRO_LEFS) --rule-um $(SPARE_RULE_UM) \
+  --own-domain fe fec
 .PHONY: spares
 spares:
 	@mkdir -p $(OWN_BUILD); failed=0; \
@@ -458,12 +464,13 @@ abutment:
 	$(MAKE) --no-print-directory -j $(ABUT_JOBS) $(addprefix $(ABUT_DIR)/,seams.lyrdb apart.lyrdb moved-$(ABUT_MOVE).lyrdb)
 	@failed=0; \
 	$(MAKE) --no-print-directory abutment-self-test || failed=1; \
+	$(MAKE) --no-print-directory abutment-straps || failed=1; \
 	$(ABUT) compare --gds $(ABUT_GDS) --reference $(ABUT_DIR)/apart.lyrdb --apart $(ABUT_APART) \
 	  --stack $(ABUT_DIR)/seams.lyrdb || failed=1; \
 	exit $$failed
 
 # VIEWS, RELEASES, SIGN-OFF, CONTINUOUS INTEGRATION AND FEED OFFSETS
-include views.mk release.mk feeds.mk congestion.mk
+include views.mk release.mk feeds.mk congestion.mk straps.mk
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -64,9 +64,12 @@ VIEW_CELL_CHECK = $(VIEW_PYTHON) scripts/check_view_cell.py --views $(VIEW_DIR) 
 VIEW_GDS_CHECK = $(VIEW_PYTHON) scripts/check_view_gds.py --gds $(VIEW_DIR)/$(VIEW_CELL).gds --cell $(VIEW_CELL) \
   --reference $(LAYOUT_DIR)/fde_engine.gds --threads $(VIEW_GDS_THREADS) --work $(VIEW_WORK)
 # The pin table of the integration notes is written again from the LEF view and must equal the
-# committed one below its header, which names the run that wrote it.
+# committed one below its header, which names the run that wrote it. It fails where the supply
+# straps do not cover those of release 1.3.1 (straps.mk).
 VIEW_PIN_TABLE = $(PYTHON) scripts/pin_table.py --lef $(VIEW_DIR)/$(VIEW_CELL).lef --ports rtl/fde_engine.sv \
-  --top $(VIEW_TOP) --cell $(VIEW_CELL) --run check-views --out $(VIEW_WORK)/pins.rst && \
+  --top $(VIEW_TOP) --cell $(VIEW_CELL) --run check-views --out $(VIEW_WORK)/pins.rst \
+  --reference-lef $(STRAP_REFERENCE) --reference-cell $(STRAP_REFERENCE_CELL) \
+  --reference-name $(STRAP_REFERENCE_NAME) && \
   sed -n '/^The macro /,$$p' doc/pins.rst > $(VIEW_WORK)/pins.committed && \
   sed -n '/^The macro /,$$p' $(VIEW_WORK)/pins.rst > $(VIEW_WORK)/pins.written && \
   test -s $(VIEW_WORK)/pins.written && diff $(VIEW_WORK)/pins.committed $(VIEW_WORK)/pins.written
@@ -80,7 +83,8 @@ check-views:
 	$(VIEW_LIBERTY_CHECK) || failed=1; \
 	$(VIEW_NAMES_CHECK) $(VIEW_RESOLVED) || failed=1; \
 	$(VIEW_NAMES_CHECK) $(VIEW_SOURCES) || failed=1; \
-	{ $(VIEW_PIN_TABLE); } || { echo "pin table: doc/pins.rst differs from the LEF view"; failed=1; }; \
+	{ $(VIEW_PIN_TABLE); } || { echo "pin table: failed, or doc/pins.rst differs from the LEF view"; failed=1; }; \
+	$(STRAP_SUPPLY) --self-test || failed=1; \
 	exit $$failed
 
 check-views-self-test:

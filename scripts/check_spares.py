@@ -524,9 +524,11 @@ def check(args):
         domains, _ = spare_plan.clock_domains(design, cells)
     except SystemExit as error:
         raise CheckError(f"flop domains not found: {error}")
-    # The rule of each kind covers the flops too. A spare flop of another domain is taken into use
-    # by moving its clock pin onto the local leaf in the same metal change, so the distance from a
-    # flop to a group of its own domain is reported and not judged.
+    # The rule of each kind covers the flops too. A spare flop of another domain can be taken into
+    # use by moving its clock pin onto the local leaf in the same metal change, so the distance from
+    # a flop to a group of its own domain is judged only for the domains given by --own-domain
+    # (fe and fec in release 1.6, whose every fe_clk and fec_clk flop must have a spare flop of its
+    # own domain within the rule) and reported for the others.
     flops_beyond = 0
     for domain in DOMAIN_PORTS:
         flops = sorted(n for n, d in domains.items() if d == domain)
@@ -543,8 +545,12 @@ def check(args):
         figures[f"spare_own_domain_farthest_{domain}_flop_um"] = f"{reach.max():.2f}"
         if far.any():
             worst = int(numpy.argmax(reach))
-            print(f"note: {int(far.sum())} {domain} flops lie beyond {args.rule_um:g} um of a {domain} group "
-                  f"(farthest {plain(flops[worst])} at {reach[worst]:.2f} um)")
+            finding = (f"{int(far.sum())} {domain} flops lie beyond {args.rule_um:g} um of a {domain} group "
+                       f"(farthest {plain(flops[worst])} at {reach[worst]:.2f} um)")
+            if domain in args.own_domain:
+                misses.append(finding)
+            else:
+                print(f"note: {finding}")
     figures["spare_own_domain_flops_beyond"] = flops_beyond
     return misses, figures
 
@@ -566,6 +572,14 @@ def report(misses, figures):
 
 
 # SELF-TEST
+def design_units(text):
+    """Database units per micron of a DEF text."""
+    match = re.search(r"^UNITS DISTANCE MICRONS (\d+)\s*;", text, re.M)
+    if not match:
+        raise CheckError("self-test: no UNITS in the DEF")
+    return match.group(1)
+
+
 def sections(text):
     """Spans of the COMPONENTS and NETS sections of a DEF text."""
     spans = {}
@@ -742,6 +756,16 @@ def self_test(args):
          None,
          [rf"^{clocked} CLK is behind the clock gate "]),
     ]
+    if args.own_domain:
+        domain = args.own_domain[0]
+        away = 100 * int(design_units(def_text))
+
+        def move_domain(part):
+            return re.sub(rf"^(\s*- {re.escape(spare_plan.PREFIX)}{domain}_\d+_\S+ \S+ \+ FIXED \( )(\d+) (\d+) \)",
+                          lambda m: f"{m.group(1)}{int(m.group(2)) + away} {m.group(3)} )", part, flags=re.M)
+        cases.append((f"every {domain} group moved 100 um east",
+                      edit_section(def_text, "COMPONENTS", move_domain), netlist_text, None,
+                      [rf"^\d+ {domain} flops lie beyond {args.rule_um:g} um of a {domain} group "]))
     if args.patch:
         cases += patch_cases(args, def_text, netlist_text)
 
@@ -789,6 +813,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--rule-um", type=float, default=17.0, help="distance rule, Manhattan")
     parser.add_argument("--patch", help="metal-only patch whose used spares have left the inventory")
+    parser.add_argument("--own-domain", nargs="*", default=[], choices=sorted(DOMAIN_PORTS),
+                        help="domains whose every flop must lie within the rule of a group of its own domain")
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("--work", default="spares-self-test", help="folder for the damaged copies")
     args = parser.parse_args()

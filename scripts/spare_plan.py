@@ -463,13 +463,13 @@ def main():
     cover(core_flops, [g for g in groups if g["domain"] == "core"])
 
     # DOMAINS
-    # An fe_clk or fec_clk seed keeps its domain only among that domain's flops; elsewhere its
+    # An fe_clk or fec_clk seed (not a kept group) keeps its domain only among that domain's flops; elsewhere its
     # spare flops would stretch that tree to reach them, so it becomes a core_clk group. Then every
     # fe_clk and fec_clk flop must have a group of its own domain within the distance: where one
     # has none, a group of that domain is added at the point that covers the most such flops, and
     # it keeps its domain however few flops it serves.
     for group in groups:
-        if group["domain"] in ("fe", "fec") and group.get("reason") != "domain cover":
+        if group["domain"] in ("fe", "fec") and group.get("reason") == "domain":
             near = sum(1 for n, d in domains.items() if d == group["domain"] and
                        abs(cells[n]["x"] - group["place"][0]) + abs(cells[n]["y"] - group["place"][1]) <= args.distance_um)
             if near < DOMAIN_FLOPS:

@@ -71,6 +71,8 @@ def main():
     parser.add_argument("--balance-pct", type=float, default=5.0)
     parser.add_argument("--plusargs", help="file for the bench's plusargs")
     parser.add_argument("--order", help="file for the flops of each chain, from scan_in to scan_out")
+    parser.add_argument("--require", nargs="*", default=[],
+                        help="registers (netlist names up to the cell suffix) that must be scan flops in a chain")
     args = parser.parse_args()
 
     instances, loads = read_netlist(args.netlist)
@@ -132,6 +134,20 @@ def main():
             handle.write("chain position parity flop\n")
             for chain, position, name, parity in order:
                 handle.write(f"{chain} {position} {parity} {name}\n")
+    # REQUIRED REGISTERS
+    # Registers named by the caller must each be one scan flop of a traced chain, found by their
+    # name up to the suffix that synthesis gives the cell.
+    position = {name: (chain, place) for chain, place, name, _ in order}
+    for register in args.require:
+        cells = [name for name in instances if name.lstrip("\\").split("$")[0] == register]
+        chained = [name for name in cells if name in position]
+        if len(cells) != 1:
+            errors.append(f"required register {register}: {len(cells)} cells of that name")
+        elif not chained:
+            errors.append(f"required register {register}: {cells[0]} ({instances[cells[0]][0]}) is in no chain")
+        else:
+            chain, place = position[chained[0]]
+            print(f"FIGURE scan_required {register} chain {chain} position {place}")
     for error in errors:
         print(f"MISS {error}")
     sys.exit(1 if errors else 0)

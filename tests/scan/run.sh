@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Usage: run.sh NETLIST BUILD_DIR. SIM_CMD is the simulator's command line (tools/tools.mk);
 # SCAN_CHAINS names a plusarg file to use in place of the chains traced from NETLIST.
+# SCAN_REQUIRE lists registers that must each be a scan flop of a traced chain.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 netlist=$(realpath "$1")
@@ -16,7 +17,7 @@ mkdir -p "$build" || exit 2
 # CHAINS
 chains=${SCAN_CHAINS:-$build/chains.args}
 if [ -z "${SCAN_CHAINS:-}" ]; then
-  python3 "$root/tests/scan/chains.py" "$netlist" --plusargs "$chains" || { echo "SCAN FAIL: chain trace"; exit 1; }
+  python3 "$root/tests/scan/chains.py" "$netlist" --plusargs "$chains" ${SCAN_REQUIRE:+--require $SCAN_REQUIRE} || { echo "SCAN FAIL: chain trace"; exit 1; }
 fi
 
 # SIMULATION
