@@ -11,13 +11,17 @@ add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -followpins
 # M5 at 2.7 um keeps the rail current's run on the thin M1 and M2 rails short.
 add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.7} -offset {0.3}
 add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
-# M7 keeps the strap centres of release 1.3.1 (VSS at 6.32 um and VDD at 9.02 um from the west
-# die edge, 5.4 um apart per net), so that a parent's V7 vias at the crossings of release 1.3.1
-# still land on a strap of their own net. The straps are 0.724 um wide rather than 0.544 um, which
-# carries the metal per unit width of the compact derivative's 0.544 um at 4.05 um, and they run
-# through the north and south margins to the die edge, so that a parent strap over a margin still
-# feeds them and the straps of engines in one column meet net for net at every seam.
-add_pdn_stripe -grid {core} -layer {M7} -width {0.724} -pitch {5.4} -offset {2.0} -extend_to_boundary
+# M7 keeps the straps of release 1.3.1 (0.544 um, VSS centred at 6.32 um and VDD at 9.02 um from
+# the west die edge, 5.4 um apart per net), so that a parent's V7 vias at the crossings of release
+# 1.3.1 still land on a strap of their own net. The kit allows M7 no wider than 0.544 um in the
+# router's width table and 0.640 um in the rule deck (M7.W.2), so each strap is widened by a
+# companion strap of its net, 0.288 um wide, 0.184 um to its east (nearer, the grid
+# generator drops it): 0.832 um of metal per net
+# every 5.4 um, against 0.544 um at 4.05 um in the compact derivative. Both run through the north
+# and south margins to the die edge, so that a parent strap over a margin still feeds them and the
+# straps of engines in one column meet net for net at every seam.
+add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -pitch {5.4} -offset {2.0} -extend_to_boundary
+add_pdn_stripe -grid {core} -layer {M7} -width {0.288} -pitch {5.4} -offset {2.6} -extend_to_boundary
 add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}
 add_pdn_connect -grid {core} -layers {M5 M6}

@@ -402,7 +402,7 @@ def check(args):
 
 def self_test(args):
     """The check must pass on the DEF and fail on copies with a macro turned and a pin moved north, and on a
-    floorplan include with the flow's former fixed placement density of 0.66."""
+    floorplan include whose placement density is the row density itself, with no margin for the placer."""
     failures, notes = check(args)
     if failures:
         print("self-test: the DEF itself fails:", *failures, sep="\n  ")
@@ -439,9 +439,11 @@ def self_test(args):
             else:
                 print(f"self-test: '{label}' passed, the check missed it")
                 missed += 1
-        label = "placement density 0.66"
         plan = Path(args.floorplan).read_text()
-        bad = re.sub(r"^(export PLACE_DENSITY = ).*$", r"\g<1>0.66", plan, count=1, flags=re.M)
+        row = re.search(r"^export FDE_ROW_DENSITY = (\S+)$", plan, flags=re.M)
+        density = f"{math.floor(100 * float(row.group(1))) / 100:.2f}" if row else None
+        label = f"placement density {density}, the row density rounded down"
+        bad = re.sub(r"^(export PLACE_DENSITY = ).*$", rf"\g<1>{density}", plan, count=1, flags=re.M) if row else plan
         if bad == plan:
             print(f"self-test: could not make the case '{label}'")
             missed += 1
