@@ -1,53 +1,48 @@
 include = ["signoff/fde_engine.limits.toml", "signoff/fde_engine.sources.toml"]
 design = "designs/fde_engine.json"
 
-# RELEASE 1.3.1 AS BUILT FROM ITS COMMIT (make release-1.3.1)
 [files]
-synth = "build/release-1.3.1/build/fde_engine/synth/fde_engine.v"
-def = "build/release-1.3.1/build/fde_engine/metal/fde_engine.def"
-gds = "build/release-1.3.1/build/fde_engine/metal/fde_engine.gds"
+synth = "build/fde_engine/synth/fde_engine.v"
+def = "build/fde_engine/eco/fde_engine.def"
+gds = "build/fde_engine/eco/fde_engine.gds"
 
-# METAL-ONLY CHANGE
-# Release 1.3.1 keeps the base layers of release 1.3. The changed nets reach the M1 pins of their
-# cells through new V1 vias, whose M1 enclosure the DEF draws on M1; every other net keeps its M1.
+# SAME PORTS AND OUTLINE AS RELEASE 1.3.1
+# Release 1.6 lays out the 1.0 GHz engine again with new base layers, so only what a parent sees
+# is compared with the signed-off layout of release 1.3.1.
 [frozen]
-start = "build/release-1.3.1/build/base-1.3/build/fde_engine/eco/fde_engine.def"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M1"]
-except = ["eco_clear", "eco_clear_n", "eco_keep3_d", "eco_keep3_n", "eco_keep4_d", "eco_keep4_n", "eco_keep5_d",
-  "eco_keep5_n", "eco_load", "eco_load_n", "_000414_", "_082206_", "_082207_", "net4335", "net4560",
-  "spare_core_84_tie_low", "spare_core_90_tie_low", "spare_core_93_tie_low", "spare_core_126_tie_low"]
-reason = "the 19 nets of the patch (build/release-1.3.1/src/flow/patch-1.3.1.csv) gain and lose V1 vias at their pins"
+start = "build/release-1.3.1/build/fde_engine/metal/fde_engine.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.6 takes the place of a release 1.3.1 engine in the lane, so its ports, pin shapes, pin order and outline are those of release 1.3.1"
 
 # MODES
 [[mode]]
 name = "func"
-sdc = ["build/release-1.3.1/src/constraints/fde_engine.func.sdc"]
+sdc = ["constraints/fde_engine.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["build/release-1.3.1/src/constraints/fde_engine.shift.sdc"]
+sdc = ["constraints/fde_engine.shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["build/release-1.3.1/src/constraints/fde_engine.capture.sdc"]
+sdc = ["constraints/fde_engine.capture.sdc"]
 
 # MACROS
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["build/release-1.3.1/src/rtl/mem/fakeregfile_64x64.sv"]
+model = ["rtl/mem/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeregfile_32x46"
-model = ["build/release-1.3.1/src/rtl/mem/fakeregfile_32x46.sv"]
+model = ["rtl/mem/fakeregfile_32x46.sv"]
 
 [[macro]]
 name = "fakeram7_64x28"
-model = ["build/release-1.3.1/src/rtl/mem/fakeram7_64x28.sv"]
+model = ["rtl/mem/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["build/release-1.3.1/src/rtl/mem/fakeram7_128x64.sv"]
+model = ["rtl/mem/fakeram7_128x64.sv"]
 
 # SCAN
 [[inserted]]

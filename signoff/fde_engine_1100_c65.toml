@@ -1,10 +1,11 @@
 include = ["signoff/fde_engine_1100_c65.limits.toml", "signoff/fde_engine_1100_c65.sources.toml"]
 design = "designs/fde_engine_1100_c65.json"
 
+# RELEASE 1.5 AS BUILT FROM ITS COMMIT (make release-1.5)
 [files]
-synth = "build/fde_engine_1100_c65/synth/fde_engine.v"
-def = "build/fde_engine_1100_c65/eco/fde_engine.def"
-gds = "build/fde_engine_1100_c65/eco/fde_engine.gds"
+synth = "build/release-1.5/build/fde_engine_1100_c65/synth/fde_engine.v"
+def = "build/release-1.5/build/fde_engine_1100_c65/eco/fde_engine.def"
+gds = "build/release-1.5/build/fde_engine_1100_c65/eco/fde_engine.gds"
 
 # SAME PORTS AND PIN ORDER AS RELEASE 1.3.1
 # The derivative is a smaller outline of the 1.1 GHz grade, so its pins move with its edges and
@@ -18,32 +19,32 @@ reason = "a parent connects the derivative as it connects release 1.3.1: the sam
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/fde_engine_1100.func.sdc"]
+sdc = ["build/release-1.5/src/constraints/fde_engine_1100.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/fde_engine_1100.shift.sdc"]
+sdc = ["build/release-1.5/src/constraints/fde_engine_1100.shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/fde_engine_1100.capture.sdc"]
+sdc = ["build/release-1.5/src/constraints/fde_engine_1100.capture.sdc"]
 
 # MACROS
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["rtl/mem/fakeregfile_64x64.sv"]
+model = ["build/release-1.5/src/rtl/mem/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeregfile_32x46"
-model = ["rtl/mem/fakeregfile_32x46.sv"]
+model = ["build/release-1.5/src/rtl/mem/fakeregfile_32x46.sv"]
 
 [[macro]]
 name = "fakeram7_64x28"
-model = ["rtl/mem/fakeram7_64x28.sv"]
+model = ["build/release-1.5/src/rtl/mem/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["rtl/mem/fakeram7_128x64.sv"]
+model = ["build/release-1.5/src/rtl/mem/fakeram7_128x64.sv"]
 
 # SCAN
 [[inserted]]

@@ -4,7 +4,7 @@
 # FDE_DUT_FILES replaces the design sources.
 set -u
 cd "$(dirname "$0")/.." || exit 2
-design=${FDE_DESIGN:-designs/fde_engine_1100_c65.json}
+design=${FDE_DESIGN:-designs/fde_engine.json}
 build=${FDE_BENCH_BUILD:-build/bench}
 mkdir -p "$build" || exit 2
 

@@ -90,10 +90,10 @@ build_bench outbuf_tb "${outbuf_files[@]}"
 build_bench engine_smoke_tb "${smoke_files[@]}"
 
 # CORE PERIODS
-# The three benches cross core_clk to fe_clk or fec_clk, so they run, mutations included, at the
-# core_clk period of every grade, read from its design file. Only the period is taken from there:
-# the RTL is always this tree's rtl/.
-designs=${CTL_DESIGNS:-designs/fde_engine_1100_c65.json designs/fde_engine.json}
+# The three benches cross core_clk to fe_clk or fec_clk, so they run, mutations included, at both
+# core_clk periods, 1.0 ns and 0.909 ns, each read from a design file. Only the period is taken from
+# there: the RTL is always this tree's rtl/.
+designs=${CTL_DESIGNS:-designs/fde_engine.json designs/fde_engine_1100_c65.json}
 periods=()
 for design in $designs; do
   if period=$(python3 "$root/scripts/design_info.py" "$root/$design" --period core_clk); then

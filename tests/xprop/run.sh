@@ -11,7 +11,7 @@ sim=${SIM_CMD:?SIM_CMD is not set}
 mkdir -p "$build" || exit 2
 
 # SOURCES
-design_file=$root/${FDE_DESIGN:-designs/fde_engine_1100_c65.json}
+design_file=$root/${FDE_DESIGN:-designs/fde_engine.json}
 period=$(python3 "$root/scripts/design_info.py" "$design_file" --period core_clk) || exit 2
 if [ "$design" = rtl ]; then
   python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_file" \
