@@ -469,8 +469,9 @@ abutment:
 	  --stack $(ABUT_DIR)/seams.lyrdb || failed=1; \
 	exit $$failed
 
-# VIEWS, RELEASES, SIGN-OFF, CONTINUOUS INTEGRATION AND FEED OFFSETS
-include views.mk release.mk feeds.mk congestion.mk straps.mk
+# VIEWS, RELEASES, SIGN-OFF, CONTINUOUS INTEGRATION, FEED OFFSETS, CONGESTION, SUPPLY STRAPS AND
+# DROP ESTIMATE
+include views.mk release.mk feeds.mk congestion.mk straps.mk drop.mk
 
 versions:
 	@$(TOOL_VERSIONS)
