@@ -708,3 +708,89 @@ abstract, the spare planner and the hold-buffer areas were not read either.
      - The plan gives 14.8 um. The 117.7 um2 stays untraced: the floorplan
        check's row density on the floorplan DEF (67.68% without spares) shows
        the difference.
+
+Base layers 1.6 review
+----------------------
+
+The plan for new base layers of the 1.0 GHz engine (release 1.6: configuration
+``fde_engine`` at 1.0 ns on release 1.3.1's outline, ports, pin order and
+signal pins, with a grid for any offset of a uniform parent grid) was read
+against the parent's column of 36 engines, release 1.3.1's layout and the
+project as released in 1.5 before the work started. Rows BL-01 to BL-05 are
+that reading, with the fix taken and what now covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - BL-01
+     - The derivative's straps (VSS at 6.32 + 4.05j um) put a VSS strap on
+       every third VDD strap of release 1.3.1 (VDD at 9.02 + 5.4k um, 15 of
+       45). A parent that swaps the cell and keeps its V7 vias at the old
+       crossings would short VDD to VSS at 195 of 585 vias, and the
+       sign-off's pin comparison skips supply terminals. The straps also
+       reach the die edge, where release 1.3.1 kept them 2.151 um inside.
+     - high
+     - Release 1.6 keeps release 1.3.1's straps at their centres and widens
+       each by a 0.288 um companion of its net (a single wider strap breaks
+       the kit's M7 widths), both to the die edges; the integration notes
+       give the column-end rule.
+     - The floorplan's grid check (fails a strap off the old centres and
+       widths); the pin table's comparison of the view's supply straps with
+       release 1.3.1's (45 of 45 per net, self-test on four damaged copies);
+       the abutment's strap check at the seams (self-test on a swapped and a
+       moved strap); the feed sweep.
+   * - BL-02
+     - Once ``fde_engine`` means release 1.6, release 1.3.1 has no sign-off
+       name of its own: both builds would compare against one sources file
+       and log to one folder, both sign-offs would write one folder, its
+       design file and CI suites would check 1.6, and a record would
+       overwrite its rows.
+     - high
+     - Release 1.3.1 takes the configuration ``fde_engine_1_3_1`` with its
+       metal-only [frozen] table, sources file, design file, sign-off folder,
+       CI suite and summary line, and a locked limits file of its name, an
+       equal copy of ``fde_engine``'s. Its rows in ``runs/signoff.csv`` carry
+       its new name. Release 1.6 freezes ports, pins, pin order and outline
+       against release 1.3.1's metal DEF.
+     - The lock check of every configuration; CI suite signoff-1.3.1; the
+       release run's rebuild of release 1.3.1 by digest.
+   * - BL-03
+     - Main's flow builds one configuration. Moving it to ``fde_engine``
+       would change the derivative's rows, strip, utilization, spares and
+       grid, and leave no 1.1 GHz RTL benched at 0.909 ns. Only digest
+       prefixes of the derivative were committed.
+     - high
+     - Release 1.5 is built from 01dcf12 (``make release-1.5``), as releases
+       1.3.1 and 1.4 are, with full digests written from run r47-release's
+       build and matched by a rebuild at 4 threads. The 0.909 ns bench, its
+       credit cases and the equality check of release 1.4's RTL read the
+       release 1.5 tree.
+     - CI suites bench-1.5, credits and signoff-1.5; the release run's
+       rebuild of release 1.5 by digest.
+   * - BL-04
+     - A share of 1.2% on both rails gives 8.4 mV on VDD, but release 1.3.1
+       left its parent 5.80 mV on VDD (block 8.20 mV): such a parent would
+       see 14.2 mV, 2.03%. The plan also started from the derivative's
+       1.168% where its worst run read 1.207% (VSS, MX at 2.2 um).
+     - medium
+     - The block holds at most 8.2 mV on VDD and 8.4 mV on VSS at every
+       offset; the grid is scaled from 1.207%.
+     - The feed sweep of release 1.6, judged per rail in mV.
+   * - BL-05
+     - At 125.55 um an engine in MX at offset o is fed as one in R0 at
+       (5.55 - o) mod 10, so MX runs at the R0 offsets repeat them within
+       0.05 um. A fourth serial sign-off, sweeps of the derivative run again
+       and a 44-run sweep would make a release run longer than a session.
+     - medium
+     - MX runs a quarter step off R0 (R0 0 to 9.5 um, MX 0.25 to 9.75 um),
+       plus the strap-end offsets. The release run signs off release 1.6
+       only and rebuilds releases 1.3.1, 1.4 and 1.5 by digest; their
+       sign-off in run r47-release stands for them, and the derivative's
+       sweep is not run again.
+     - The release run of release 1.6 and its wall time.

@@ -1009,3 +1009,201 @@ were then the only levers, and the RTL stayed that of release 1.4. The first
 full layout (r46-layout) passed every check of the sign-off that could run
 (28), with +28.4 ps of setup at SS, +8.4 ps of hold at FF, 168.26 mW and
 152.94 pJ a cycle.
+
+Base layers 1.6
+---------------
+
+Release 1.6 lays out the 1.0 GHz engine again (configuration ``fde_engine``).
+Release 1.3.1 must be fed at its signed-off crossings in its own coordinates:
+a parent cannot run a uniform M8 grid over a column of 36 engines, since at a
+pitch of 125.55 um such a grid meets the engines of each orientation at
+offsets no more than 1.1 um apart, and offsets of 2 to 5 um read up to 1.95% on
+VDD in the block alone. Its spares near the configuration unit were used by
+its metal-only change, and the three keep registers that change added are not
+in a scan chain. Release 1.6 keeps what a parent of release 1.3.1 connects to
+and renews the rest:
+
+==========================  ===============================  ====================================
+Item                        release 1.3.1                    release 1.6
+==========================  ===============================  ====================================
+configuration               ``fde_engine_1_3_1`` (built      ``fde_engine`` (what main builds)
+                            from its commit)
+locked limits               its own copy of the 1.0 GHz      ``signoff/fde_engine.limits.toml``
+                            limits                           (1.0 ns, 170 mW, 14,000 um2)
+RTL and constraints         release 1.3 plus a metal         main's RTL at 1.0 ns, release
+                            change                           1.3.1's constraints
+outline                     251.10 x 125.55 um, 449 rows     the same, fixed
+signal pins                 125 west, 37 east, M4            the same shapes and places (frozen)
+M7 supply straps            0.544 um, 5.4 um per net,        the same straps with a 0.288 um
+                            2.151 um inside the die edges    companion each, to the die edges
+macro M5                    0.12 um at 0.96 um               0.312 um at 0.96 um
+block's drop, crossings     8.20 mV VDD, 8.42 mV VSS         at most 8.2 mV VDD and 8.4 mV VSS at
+of release 1.3.1                                             every offset of a uniform grid
+spare fabric                release 1.3's, cfg spares used   planned afresh, every fe_clk and
+                                                             fec_clk flop near a spare of its own
+                                                             domain
+keep registers              on spare flops, not scanned      synthesized, in the chains
+==========================  ===============================  ====================================
+
+The RTL of main holds the function of release 1.3.1: the keep bit came into
+the RTL with release 1.4, and the 1.1 GHz configurations differ from this one
+only in their constraints and limits. The floorplan is that of releases 1.3
+and 1.4: the floorplan script writes the same macro places and strip (0.2 of
+the core) for the 449 rows, and the starting utilization of this netlist is
+55.64% (11,969 um2 of cells, 1,259 um2 of scan twins, 3,126 um2 of macros).
+With the spare inventory the row density is 57.45% of the 23,489 um2 of rows
+outside the macro halos and channel blockages, and the placement density,
+that figure plus the 0.08 margin of the floorplan script, is 0.66 as before.
+
+Power grid
+~~~~~~~~~~
+
+A parent of release 1.3.1 has V7 vias where its M8 straps cross that
+release's M7 straps: VSS centred at 6.32 + 5.4k um and VDD at 9.02 + 5.4k um
+from the west die edge, 45 straps each, 0.544 um wide. Release 1.6 keeps those
+straps, so that such a parent can swap the cell and keep its vias, and adds
+metal beside them instead of more straps between them. A single wider strap
+is not allowed: the kit's M7 width table ends at 0.544 um and its rule deck
+allows at most 0.640 um (M7.W.2; a first layout with 0.724 um straps failed the
+sign-off's DRC on it, run r49-layout). Each strap therefore gets a companion of
+its own net, 0.288 um wide, 0.184 um to its east (nearer, the grid generator
+drops it): 0.832 um of metal per net every 5.4 um, 0.154 um per um of die
+width against the compact derivative's 0.134 (0.544 um at 4.05 um). The last
+VDD strap (246.62 um) has no companion, since it would leave the core. Both
+straps run through the 2.16 um north and south margins to the die edge, so a
+parent strap over a margin feeds them, and the straps of engines stacked in a
+column meet net for net at each seam. The design check of the floorplan stage
+fails a strap off those centres and widths or short of either die edge.
+
+==========  ============================  ================================  ===================
+Layer       release 1.3.1                 release 1.6                       signal tracks taken
+==========  ============================  ================================  ===================
+M1, M2      rails on every row            the same                          --
+M5          0.12 um at 2.7 um             the same                          16.2% -> 20.2% with
+M5, macros  0.12 um at 0.96 um            0.312 um at 0.96 um               the macro straps
+M6          0.288 um at 5.4 um            the same (macros 0.288 at 2.16)   15.3% -> 15.4%
+M7          0.544 um at 5.4 um per net,   the same, each with a 0.288 um    23.8% -> 38.1%
+            2.151 um inside the die       companion, to the die edges
+==========  ============================  ================================  ===================
+
+Tracks taken count the share of each layer's preferred tracks on which a
+minimum signal wire would break the spacing to a supply shape
+(``scripts/grid_tracks.py`` on the floorplan DEFs, run r48-trial). Signals use
+little M7 (12 to 13% at global route in release 1.3 and in the trial), so the
+M7 tracks are the cheapest to give.
+
+Drop arithmetic. The block's share per rail is what release 1.3.1 left its
+parent at its signed-off crossings: the block read 8.20 mV (1.17%) on VDD and
+8.42 mV (1.20%) on VSS there (r41-release), so a parent built for it keeps
+5.80 and 5.58 mV of the 2% (14 mV). Release 1.6 must hold at most 8.2 mV on
+VDD and 8.4 mV on VSS at every offset of a uniform 10 um M8 grid (VSS 5 um
+above VDD), so that no such parent loses any of its share. The derivative
+read at worst 1.207% (VSS, MX at 2.2 um, on the development build of release
+1.5) at 168.2 mW on 19,851 um2 of rows. This engine draws about 154 mW on
+23,489 um2, about 23% less current per area of rows, with 1.5 and 2.5 mW per
+macro against 1.65 and 2.75. The drop below M7 scales with that current
+density (0.77), and the drop along M7 also with the metal per width (0.77 /
+1.15 = 0.67), so about 0.85 to 0.93% (6.0 to 6.5 mV) is expected at the worst
+offset, with about 2 mV in hand on each rail. The router's drop estimate,
+calibrated on release 1.3.1's sign-off, read at most 0.96% on VDD (R0 at
+5.55 um, at the north discard memory) and 0.73% on VSS at the offsets it ran
+(run r48-trial, section After the trial). Where a parent of release 1.3.1
+keeps only its old V7 vias, the companions are fed through M6; the estimate
+read 0.92% and 0.88% for that case, and the sweep runs it too.
+
+Sweep
+~~~~~
+
+At 125.55 um an engine in MX at offset o is fed as one in R0 at (5.55 - o)
+mod 10, so MX runs at the R0 offsets would repeat them within 0.05 um. The
+sweep therefore places the MX runs a quarter step off: R0 at 0 to 9.5 um and
+MX at 0.25 to 9.75 um, 0.5 um apart, 40 runs whose feed sets lie about
+0.25 um apart. It adds the offsets at which the last feed of a strap passes
+the strap's end, computed from the layout's straps, where the drop at a
+memory by the north or south edge steps (design review CD-03). Each run is
+the sign-off's IR check alone, fed at the offset's points; each rail is judged
+against 8.2 mV (VDD) and 8.4 mV (VSS) from the run's report, and a missing or
+unread figure fails the sweep. Its self-test thins the north M7 straps of a
+copy of the layout and must see every run of it over its limit.
+
+On the 125.55 um outline the last VDD strap of the parent leaves the die at an
+R0 offset of 5.55 um and the last VSS strap at 0.55 um, which leaves a memory
+at the north or south edge about 10 um along M7 from its last feed; the
+0.5 um steps pass these points by 0.05 and 0.45 um, so they are run as well.
+
+Column ends
+~~~~~~~~~~~
+
+The straps reach the north and south die edges. In a column of release 1.6
+engines in R0 and MX they meet net for net at every seam, which the
+abutment check shows on the stacked layout. A block beyond either end of the
+column, or an engine of release 1.3.1 (whose straps stop 2.151 um inside its
+edges), must keep its own M7 clear of the strap ends by the M7 spacing rule.
+
+Spares
+~~~~~~
+
+The spare fabric is planned afresh for the 17 um rule, with every fe_clk and
+fec_clk flop within reach of a spare flop of its own domain, since the metal
+change of release 1.3.1 took spares near the configuration unit. The groups
+were planned within 16 um from the trial's placement without spares (run
+r48-trial): one seed per 4,000 cells of a unit and four seeds among the flops
+of each of fe_clk and fec_clk, and groups were added until every cell, every
+core_clk flop and every fe_clk and fec_clk flop had a group of its kind within
+16 um (123 groups). The first full layout (run r49-layout) left 3 cells up
+to 18.01 um from a group, one fe_clk flop placed away from the input buffer
+(85.05 um from an fe_clk group) and two fec_clk flops of the output's reset
+synchronizer in the strip (25.22 um), so ten groups were added with those
+kept, three of them for fe_clk and fec_clk flops. The next layout, with the
+companion straps, covered every fe_clk and fec_clk flop (11.96 and 11.18 um
+at the farthest) but left 13 cells up to 18.28 um from a group, as placement
+moved around the new groups, so 26 groups were added within 15 um: 159 groups
+and 2,226 cells (317.60 um2), against 145 groups in release 1.3. The spare check fails any fe_clk or fec_clk flop beyond 17 um of
+a group of its own domain.
+
+Scan and hold
+~~~~~~~~~~~~~
+
+The 17,276 flops are swapped for scan flops after the floorplan and stitched
+by location into 16 chains of 1,079 to 1,080 after the first global
+placement. The three keep registers that release 1.3.1 added by metal (the
+status header's keep bit at token ages 3 to 5, ``u_cfg.tok[73]``, ``[93]`` and
+``[113]``) are now synthesized as scan flops, and the scan check fails unless
+each lies in a traced chain; the capture check compares every chained flop
+with the netlist of synthesis. Shift paths run flop to neighbouring flop, so
+most hold buffers are for shift, as in release 1.3.1 (2,602 hold buffers on
+its layout, 1.5% of the cells' area). Each signal port stays on a net with one
+buffer: the repairs after the tree once hung the reset synchronizers on the
+``core_rst_n`` port net in a development build, which the sign-off's port
+check failed, so the tree stage holds every buffered port's net (clock and
+scan ports aside).
+
+Trees
+~~~~~
+
+Each functional tree is held to 80 ps of skew and 350 ps of latest insertion
+at SS, with the tree builder's settings of release 1.3.1 (SLVT buffers, 24
+sinks a cluster within 40 um, 50 ps skew bound). The latest sink is a macro
+clock pin behind its clock gate and the gate's own buffer, or an error-path
+register behind the error clock gate. The builder's H-tree changes with the
+placement: on three placements that differ only by spare groups and the M7
+companions, core_clk read 316.2 ps (r49-layout, extracted), 360.7 ps
+(extracted; 388.3 ps at the tree stage) and 363.8 ps at the tree stage, where
+the tree stage reads 28 to 35 ps above the extracted layout (run r37-trees).
+The release's figure is its own checks' on the signed-off layout, and the
+spread is listed as a weakness: a placement change can move the tree by
+40 ps.
+
+Trial
+~~~~~
+
+Run r48-trial took the 1.0 ns netlist through placement, trees and global
+route on this floorplan with 0.724 um M7 straps and no spares. The router
+ended with one M6 edge over its adjusted capacity by one track (four in
+release 1.3), every core_clk endpoint met at SS with at least +19.7 ps (262
+within +50 ps, all but none inside multipliers), and the router's drop
+estimate read at most 1.13% per rail at the offsets where a strap's last feed
+leaves the die. The first full layout then failed the sign-off's DRC on the
+strap width (M7.W.2), and the companion straps took the wide straps' place;
+the drop estimate of that grid reads at most 0.96% (run r48-trial, section
+After the trial).
