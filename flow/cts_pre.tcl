@@ -39,6 +39,31 @@ foreach port {core_clk fe_clk fec_clk} {
 }
 detailed_placement
 
+# PORT NETS
+# Placement leaves each signal port on a net with a single buffer. The timing repairs after the
+# tree may otherwise rebuffer such a net and hang logic on the port itself (seen on core_rst_n,
+# whose reset synchronizers moved onto the port net in a development build), so the net from each
+# buffered port to its buffer is held from here on; the buffer itself may still be sized. The
+# clock ports have their own port buffers and trees, and the scan ports are left to the scan
+# stitch, which orders the chains again after the tree.
+set held 0
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact {core_clk fe_clk fec_clk scan_clk} [$bterm getName]] >= 0
+      || [string match scan_* [$bterm getName]]} {
+    continue
+  }
+  set cells [$net getITerms]
+  if {[llength $cells] == 1 && [regexp {^(BUF|HB)} [[[[lindex $cells 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+    incr held
+  } else {
+    lappend unbuffered [$bterm getName]
+  }
+}
+puts "cts: $held port nets held between the port and its buffer; not on a single buffer: [llength $unbuffered] ([lrange $unbuffered 0 9])"
+
 # SPARE FLOPS
 # The tree builder cannot connect a held flop, so the spare flops are freed for it alone and held
 # again as soon as the tree is built.
