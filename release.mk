@@ -148,13 +148,15 @@ SIGNOFF_STEPS_fde_engine_1100_c65 = build
 SIGNOFF_OPEN =
 
 # LAST PHASE
-# One IR run (release 1.4's feed offset at 3.4 um, at one thread) took 15.6 minutes and up to 4.2 GB
-# over its processes, and runs that start together reach their peaks together. The sweep runs eight
-# at a time and its self-test one at a time beside it (38 GB of the machine's 47 GB), so they follow
-# the sign-off, which takes up to 33 GB. In run r47-release memory fell to 1 GB available when nine
-# IR runs and three capture-path sessions peaked together, so the sweep starts once the capture
-# paths have ended. The abutment check, three deck runs of one thread each, runs beside both.
-SIGNOFF_SWEEP_JOBS = 8
+# One IR run at two threads (FEED_SWEEP_CORES) took 10.5 to 12.5 minutes and up to 4.3 GB over its
+# processes, and runs that start together reach their peaks together. The sweep's 49 runs (40
+# offsets, 8 at the strap ends and release 1.3.1's crossings) go seven at a time, 14 threads, and
+# the self-test's two runs one at a time beside them (8 runs, about 35 GB of the machine's 47 GB),
+# so they follow the sign-off, which takes up to 33 GB. In run r47-release memory fell to 1 GB
+# available when nine IR runs and three capture-path sessions peaked together, so the sweep starts
+# once the capture paths have ended. The abutment check, three deck runs of one thread each, runs
+# beside both. Seven at a time take as many rounds as eight for 49 runs.
+SIGNOFF_SWEEP_JOBS = 7
 
 # $(1) step, $(2) command; the step's exit code goes to its .rc file.
 SIGNOFF_STEP = { echo "make signoff: $(1) started"; ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \

@@ -1051,7 +1051,7 @@ only in their constraints and limits. The floorplan is that of releases 1.3
 and 1.4: the floorplan script writes the same macro places and strip (0.2 of
 the core) for the 449 rows, and the starting utilization of this netlist is
 55.64% (11,969 um2 of cells, 1,259 um2 of scan twins, 3,126 um2 of macros).
-With the spare inventory the row density is 57.45% of the 23,489 um2 of rows
+With the spare inventory (159 groups) the row density is 57.67% of the 23,489 um2 of rows
 outside the macro halos and channel blockages, and the placement density,
 that figure plus the 0.08 margin of the floorplan script, is 0.66 as before.
 
@@ -1101,13 +1101,15 @@ above VDD), so that no such parent loses any of its share. The derivative
 read at worst 1.207% (VSS, MX at 2.2 um, on the development build of release
 1.5) at 168.2 mW on 19,851 um2 of rows. This engine draws about 154 mW on
 23,489 um2, about 23% less current per area of rows, with 1.5 and 2.5 mW per
-macro against 1.65 and 2.75. The drop below M7 scales with that current
-density (0.77), and the drop along M7 also with the metal per width (0.77 /
-1.15 = 0.67), so about 0.85 to 0.93% (6.0 to 6.5 mV) is expected at the worst
-offset, with about 2 mV in hand on each rail. The router's drop estimate,
-calibrated on release 1.3.1's sign-off, read at most 0.96% on VDD (R0 at
-5.55 um, at the north discard memory) and 0.73% on VSS at the offsets it ran
-(run r48-trial, section After the trial). Where a parent of release 1.3.1
+macro against 1.65 and 2.75. The drop below M7 at the cells scales with that
+current density (0.77) and the drop along M7 also with the metal per width
+(0.77 / 1.15 = 0.67), but the worst points are macro pins, whose power falls
+only to 0.91 of the derivative's, so this arithmetic gives a wide range, about
+0.9 to 1.1% (6.3 to 7.7 mV), and the sweep decides. The router's drop
+estimate, calibrated on release 1.3.1's sign-off, read at most 0.96% (6.73 mV)
+on VDD (R0 at 5.55 um, at the north discard memory) and 0.73% on VSS at the
+offsets it ran; on the derivative it lay up to 0.21 points below the
+sign-off, which would bring VDD to the 8.2 mV limit (run r48-trial, section After the trial). Where a parent of release 1.3.1
 keeps only its old V7 vias, the companions are fed through M6; the estimate
 read 0.92% and 0.88% for that case, and the sweep runs it too.
 
@@ -1126,10 +1128,14 @@ against 8.2 mV (VDD) and 8.4 mV (VSS) from the run's report, and a missing or
 unread figure fails the sweep. Its self-test thins the north M7 straps of a
 copy of the layout and must see every run of it over its limit.
 
-On the 125.55 um outline the last VDD strap of the parent leaves the die at an
-R0 offset of 5.55 um and the last VSS strap at 0.55 um, which leaves a memory
-at the north or south edge about 10 um along M7 from its last feed; the
-0.5 um steps pass these points by 0.05 and 0.45 um, so they are run as well.
+On the 125.55 um outline the parent's last VDD strap leaves the die at an R0
+offset of 5.55 um and its last VSS strap at 0.55 um. Just past those offsets
+an M7 strap's north end hangs 10 um beyond its last feed, with the north
+memories about 5 um beyond that feed; the south ends step the same way. The
+strap ends are read from the layout by ``scripts/strap_end_offsets.py``, and
+the sweep runs each such offset 0.01 um on the bare side of the step: in
+both orientations 0.56, 4.99, 5.56 and 9.99 um on the development layout.
+The 0.5 um steps pass these points by up to 0.45 um.
 
 Column ends
 ~~~~~~~~~~~
@@ -1171,8 +1177,8 @@ status header's keep bit at token ages 3 to 5, ``u_cfg.tok[73]``, ``[93]`` and
 ``[113]``) are now synthesized as scan flops, and the scan check fails unless
 each lies in a traced chain; the capture check compares every chained flop
 with the netlist of synthesis. Shift paths run flop to neighbouring flop, so
-most hold buffers are for shift, as in release 1.3.1 (2,602 hold buffers on
-its layout, 1.5% of the cells' area). Each signal port stays on a net with one
+most hold buffers are for shift (release 1.3.1's layout has 2,602 hold
+buffers, 1.14% of the cells' area). Each signal port stays on a net with one
 buffer: the repairs after the tree once hung the reset synchronizers on the
 ``core_rst_n`` port net in a development build, which the sign-off's port
 check failed, so the tree stage holds every buffered port's net (clock and
@@ -1201,7 +1207,7 @@ Run r48-trial took the 1.0 ns netlist through placement, trees and global
 route on this floorplan with 0.724 um M7 straps and no spares. The router
 ended with one M6 edge over its adjusted capacity by one track (four in
 release 1.3), every core_clk endpoint met at SS with at least +19.7 ps (262
-within +50 ps, all but none inside multipliers), and the router's drop
+within +50 ps, all inside multipliers), and the router's drop
 estimate read at most 1.13% per rail at the offsets where a strap's last feed
 leaves the die. The first full layout then failed the sign-off's DRC on the
 strap width (M7.W.2), and the companion straps took the wide straps' place;

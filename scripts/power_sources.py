@@ -28,6 +28,16 @@ def m7_straps(def_text, net):
     return sorted(spans.items()), die[1] / units, die[3] / units
 
 
+def feed_rows(first, orientation, y_low, y_high):
+    """Rows of one net's M8 straps over the die in the block's frame, the first at `first` above the placed lower edge."""
+    rises = []
+    while first + len(rises) * PARENT_PITCH_UM < y_high - y_low:
+        rises.append(first + len(rises) * PARENT_PITCH_UM)
+    if orientation == "MX":
+        return sorted(y_high - rise for rise in rises)
+    return [y_low + rise for rise in rises]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -61,13 +71,7 @@ def main():
     # the placed lower edge belongs to this engine and one on the placed upper edge to the next.
     for net in ("VDD", "VSS"):
         straps, y_low, y_high = m7_straps(text, net)
-        rises = []
-        while offsets[net] + len(rises) * PARENT_PITCH_UM < y_high - y_low:
-            rises.append(offsets[net] + len(rises) * PARENT_PITCH_UM)
-        if args.orientation == "MX":
-            grid = sorted(y_high - rise for rise in rises)
-        else:
-            grid = [y_low + rise for rise in rises]
+        grid = feed_rows(offsets[net], args.orientation, y_low, y_high)
         points = [f'["M7", {x:.3f}, {y:.3f}]' for x, pieces in straps for y in grid
                   if any(low <= y <= high for low, high in pieces)]
         lines.append(f"{net} = [" + ", ".join(points) + "]")
