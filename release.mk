@@ -59,56 +59,43 @@ release-1.3.1: release-1.3.1-src
 release-1.3.1-%: release-1.3.1-src
 	$(RELEASE_MAKE) $*
 
-# RELEASE 1.4
-# The 1.1 GHz grade, configuration fde_engine_1100, through synthesis, the ECO stage and the views.
-# Its makefile calls git only for release 1.3.1, which is never asked of that tree here, so its
-# makes get no GIT_DIR; the same holds for release 1.5.
+# RELEASES 1.4 AND 1.5
+# The 1.1 GHz grade (configuration fde_engine_1100) and its compact derivative (configuration
+# fde_engine_1100_c65, whose hand-off views name the cell fde_engine_1100_c65), each through
+# synthesis, the ECO stage and the views. Their makefiles call git only for release 1.3.1, which is
+# never asked of those trees here, so their makes get no GIT_DIR.
+# $(1) variable prefix, $(2) release, $(3) configuration
+define release_tree
+$(1)_DIR = $$(BUILD)/release-$(2)
+$(1)_SRC = $$($(1)_DIR)/src
+$(1)_BUILD = $$($(1)_DIR)/build
+$(1)_B = $$($(1)_BUILD)/$(3)
+$(1)_SIGNOFF_DIR = $$(BUILD)/signoff/$(3)
+$(1)_MAKE = $$(MAKE) --no-print-directory -C $$($(1)_SRC) BUILD=$$($(1)_BUILD) \
+  NUM_CORES=$$($(1)_CORES) SIGNOFF_DIR=$$($(1)_SIGNOFF_DIR) CAPTURE_SPEF_DIR=$$($(1)_SIGNOFF_DIR)/parasitics
+
+.PHONY: release-$(2) release-$(2)-src
+release-$(2)-src:
+	$$(call release_extract,$(2),$$($(1)_COMMIT),$$($(1)_SRC),$$($(1)_BUILD))
+
+release-$(2): release-$(2)-src
+	$$(call release_build,$(2),$$($(1)_MAKE),synth eco views,$$($(1)_B),eco,signoff/$(3).sources.toml,$$($(1)_DIGESTS))
+
+release-$(2)-%: release-$(2)-src
+	$$($(1)_MAKE) $$*
+endef
+
 RELEASE_1_4_COMMIT = c906693
 RELEASE_1_4_CORES = 4
-RELEASE_1_4_DIR = $(BUILD)/release-1.4
-RELEASE_1_4_SRC = $(RELEASE_1_4_DIR)/src
-RELEASE_1_4_BUILD = $(RELEASE_1_4_DIR)/build
-RELEASE_1_4_B = $(RELEASE_1_4_BUILD)/fde_engine_1100
-RELEASE_1_4_SIGNOFF_DIR = $(BUILD)/signoff/fde_engine_1100
-RELEASE_1_4_MAKE = $(MAKE) --no-print-directory -C $(RELEASE_1_4_SRC) BUILD=$(RELEASE_1_4_BUILD) \
-  NUM_CORES=$(RELEASE_1_4_CORES) SIGNOFF_DIR=$(RELEASE_1_4_SIGNOFF_DIR) CAPTURE_SPEF_DIR=$(RELEASE_1_4_SIGNOFF_DIR)/parasitics
 # Written by sha256sum from build/fde_engine_1100/eco/ of run r44-release.
 RELEASE_1_4_DIGESTS = flow/release-1.4.sha256
+$(eval $(call release_tree,RELEASE_1_4,1.4,fde_engine_1100))
 
-.PHONY: release-1.4 release-1.4-src
-release-1.4-src:
-	$(call release_extract,1.4,$(RELEASE_1_4_COMMIT),$(RELEASE_1_4_SRC),$(RELEASE_1_4_BUILD))
-
-release-1.4: release-1.4-src
-	$(call release_build,1.4,$(RELEASE_1_4_MAKE),synth eco views,$(RELEASE_1_4_B),eco,signoff/fde_engine_1100.sources.toml,$(RELEASE_1_4_DIGESTS))
-
-release-1.4-%: release-1.4-src
-	$(RELEASE_1_4_MAKE) $*
-
-# RELEASE 1.5
-# The compact derivative of the 1.1 GHz grade, configuration fde_engine_1100_c65, through synthesis,
-# the ECO stage and the views. Its hand-off views name the cell fde_engine_1100_c65.
 RELEASE_1_5_COMMIT = 01dcf12
 RELEASE_1_5_CORES = 4
-RELEASE_1_5_DIR = $(BUILD)/release-1.5
-RELEASE_1_5_SRC = $(RELEASE_1_5_DIR)/src
-RELEASE_1_5_BUILD = $(RELEASE_1_5_DIR)/build
-RELEASE_1_5_B = $(RELEASE_1_5_BUILD)/fde_engine_1100_c65
-RELEASE_1_5_SIGNOFF_DIR = $(BUILD)/signoff/fde_engine_1100_c65
-RELEASE_1_5_MAKE = $(MAKE) --no-print-directory -C $(RELEASE_1_5_SRC) BUILD=$(RELEASE_1_5_BUILD) \
-  NUM_CORES=$(RELEASE_1_5_CORES) SIGNOFF_DIR=$(RELEASE_1_5_SIGNOFF_DIR) CAPTURE_SPEF_DIR=$(RELEASE_1_5_SIGNOFF_DIR)/parasitics
 # Written by sha256sum from build/fde_engine_1100_c65/eco/ of run r47-release.
 RELEASE_1_5_DIGESTS = flow/release-1.5.sha256
-
-.PHONY: release-1.5 release-1.5-src
-release-1.5-src:
-	$(call release_extract,1.5,$(RELEASE_1_5_COMMIT),$(RELEASE_1_5_SRC),$(RELEASE_1_5_BUILD))
-
-release-1.5: release-1.5-src
-	$(call release_build,1.5,$(RELEASE_1_5_MAKE),synth eco views,$(RELEASE_1_5_B),eco,signoff/fde_engine_1100_c65.sources.toml,$(RELEASE_1_5_DIGESTS))
-
-release-1.5-%: release-1.5-src
-	$(RELEASE_1_5_MAKE) $*
+$(eval $(call release_tree,RELEASE_1_5,1.5,fde_engine_1100_c65))
 
 # SIGN-OFF
 # Release 1.6 and the three releases as one command. The builds run in three lanes side by side,

@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 import argparse
+import functools
+import importlib.util
 import re
 import sys
+from pathlib import Path
 
 DIRECTION = {"M5": "X", "M6": "Y", "M7": "X"}  # coordinate that a layer's preferred tracks are laid along
 SUPPLIES = ("VDD", "VSS")
@@ -71,16 +74,19 @@ def read_site_height(text, rows):
     return gaps.pop()
 
 
+@functools.lru_cache(maxsize=None)
+def load_floorplan():
+    """The floorplan script, whose union of rectangles measures the tracks' covered length."""
+    path = Path(__file__).resolve().parent.parent / "flow" / "floorplan.py"
+    spec = importlib.util.spec_from_file_location("floorplan", path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
 def union_length(intervals):
-    total, end = 0, None
-    for low, high in sorted(intervals):
-        if end is None or low > end:
-            total += high - low
-            end = high
-        elif high > end:
-            total += high - end
-            end = high
-    return total
+    """Length covered by a set of intervals (low, high)."""
+    return load_floorplan().union_area([(low, 0, high, 1) for low, high in intervals])
 
 
 def taken(core, tracks, shapes, layer, clearance):

@@ -183,28 +183,24 @@ def read_view(path, cell, layer):
     raise CannotRun(f"{path} is neither a LEF nor a DEF file")
 
 
-def straps(rects):
-    """Rectangles of one net joined where they continue one another, so that a strap drawn in
-    pieces (a strap and its end caps) counts once."""
-    found = sorted(rects, key=lambda r: (r.net, r.x1, r.x2, r.y1))
+def joined(rects, along):
+    """Rectangles of one net joined where they continue one another along y ("y") or x ("x")."""
+    low, high, side = ("y1", "y2", ("x1", "x2")) if along == "y" else ("x1", "x2", ("y1", "y2"))
     merged = []
-    for rect in found:
+    for rect in sorted(rects, key=lambda r: (r.net, getattr(r, side[0]), getattr(r, side[1]), getattr(r, low))):
         last = merged[-1] if merged else None
-        if last and last.net == rect.net and abs(last.x1 - rect.x1) <= TOLERANCE and \
-                abs(last.x2 - rect.x2) <= TOLERANCE and rect.y1 <= last.y2 + TOLERANCE:
-            merged[-1] = last._replace(y2=max(last.y2, rect.y2))
-        else:
-            merged.append(rect)
-    found = sorted(merged, key=lambda r: (r.net, r.y1, r.y2, r.x1))
-    merged = []
-    for rect in found:
-        last = merged[-1] if merged else None
-        if last and last.net == rect.net and abs(last.y1 - rect.y1) <= TOLERANCE and \
-                abs(last.y2 - rect.y2) <= TOLERANCE and rect.x1 <= last.x2 + TOLERANCE:
-            merged[-1] = last._replace(x2=max(last.x2, rect.x2))
+        if last and last.net == rect.net and all(abs(getattr(last, k) - getattr(rect, k)) <= TOLERANCE for k in side) \
+                and getattr(rect, low) <= getattr(last, high) + TOLERANCE:
+            merged[-1] = last._replace(**{high: max(getattr(last, high), getattr(rect, high))})
         else:
             merged.append(rect)
     return merged
+
+
+def straps(rects):
+    """Rectangles of one net joined where they continue one another, so that a strap drawn in
+    pieces (a strap and its end caps) counts once."""
+    return joined(joined(rects, "y"), "x")
 
 
 # SUPPLY AGAINST A REFERENCE
