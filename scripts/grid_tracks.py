@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
 import argparse
-import functools
-import importlib.util
+import os
 import re
 import sys
-from pathlib import Path
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import load_floorplan  # noqa: E402
+
+FLOORPLAN = load_floorplan()
 
 DIRECTION = {"M5": "X", "M6": "Y", "M7": "X"}  # coordinate that a layer's preferred tracks are laid along
 SUPPLIES = ("VDD", "VSS")
@@ -74,19 +77,9 @@ def read_site_height(text, rows):
     return gaps.pop()
 
 
-@functools.lru_cache(maxsize=None)
-def load_floorplan():
-    """The floorplan script, whose union of rectangles measures the tracks' covered length."""
-    path = Path(__file__).resolve().parent.parent / "flow" / "floorplan.py"
-    spec = importlib.util.spec_from_file_location("floorplan", path)
-    module = importlib.util.module_from_spec(spec)
-    spec.loader.exec_module(module)
-    return module
-
-
 def union_length(intervals):
     """Length covered by a set of intervals (low, high)."""
-    return load_floorplan().union_area([(low, 0, high, 1) for low, high in intervals])
+    return FLOORPLAN.union_area([(low, 0, high, 1) for low, high in intervals])
 
 
 def taken(core, tracks, shapes, layer, clearance):
