@@ -93,12 +93,15 @@ $(B)/floorplan/fde_engine.odb: $(B)/floorplan/inputs.sha
 # and of fec_clk each, and groups of those domains are added until every fe_clk and fec_clk flop
 # has a group of its own domain within the planning distance. Placement moves cells by a micron
 # or two once the spares are in, so the groups are planned 1 um inside the rule that the
-# signed-off layout must keep.
+# signed-off layout must keep. Groups were then added, with those kept, from the first two full
+# layouts (run r49-layout): make spare-plan SPARE_LAYOUT=<that build>/fde_engine/eco/fde_engine.def
+# SPARE_KEEP=flow/spares.csv, ten groups from the first and 26 from the second, planned within
+# 15 um (SPARE_PLAN_UM=15), since placement had moved around the first additions.
 SPARE_RULE_UM = 17
 SPARE_PLAN_UM ?= 16
 SPARE_CELLS_PER_GROUP = 4000
 SPARE_DOMAIN_GROUPS = 4
-SPARE_SOURCE ?= the trial placement of release 1.6 without spares (run r48-trial)
+SPARE_SOURCE ?= the trial placement of release 1.6 without spares (run r48-trial), and groups added for coverage from its first two full layouts (run r49-layout), the second within 15 um
 .PHONY: spare-plan
 spare-plan: $(B)/floorplan/fde_engine.odb
 	@test -n "$(SPARE_LAYOUT)" || { echo "spare-plan: SPARE_LAYOUT, the layout to plan from, is not given"; exit 1; }

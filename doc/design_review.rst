@@ -794,3 +794,159 @@ that reading, with the fix taken and what now covers each.
        sign-off in run r47-release stands for them, and the derivative's
        sweep is not run again.
      - The release run of release 1.6 and its wall time.
+
+A second reading took the section as it stood once the companion straps had
+replaced the 0.724 um straps. It read the section against run r48-trial, the
+floorplan, grid, spare, strap, drop and feed scripts of the working tree (the
+feed sweep and its strap-end script were still being written), the
+Integration notes, runs r36-release, r41-release and r47-release, release
+1.3.1's signed-off DEF, and the development layout of release 1.6 with the
+companions and 133 spare groups (its floorplan, placed, tree-stage and ECO
+DEFs, its extracted tree report, the router's drop estimate on its tree-stage
+DEF and its development sign-off's report). Of the build with 159 groups only
+the floorplan include and the tree-stage report were read. From the DEFs it
+measured the M7 straps of both releases, the track shares
+(``scripts/grid_tracks.py``), the macro places, the strap-end offsets (the
+sweep's strap-end script) and the feed rows of ``scripts/power_sources.py`` in
+R0 and MX at every 0.01 um of the pitch. It traced the scan chains of the ECO
+netlist with the keep registers required, counted the spare inventory, ran the
+floorplan check on the placed DEF, and ran the grid check of the floorplan
+stage in the router on the development floorplan database as built and on
+three copies damaged in memory. The strap centres and widths, the companions'
+0.184 um gap and their V6 vias, the straps' reach to both die edges, the
+tracks (M7 38.1% against 23.8%), the shares of 5.80 and 5.58 mV, the MX
+mapping and the strap-end offsets hold as the section gives them. The mapping
+differs by one feed exactly on a strap-end step, where a feed on the die edge
+counts in one orientation and not the other, and the sweep samples none of
+those points. Since the feed generator gives a feed on the placed upper edge
+to the next engine, R0 5.55 um is already the bare side of its step, and the
+strap-end script adds R0 and MX at 0.56, 4.99, 5.56 and 9.99 um. No sign-off,
+IR check, feed sweep or drop estimate was run, run r49-layout was read only
+in its sign-off log, and neither a joined column nor a column that mixes
+releases 1.3.1 and 1.6 was analysed. Rows BL-06 to BL-12 are the findings of
+this reading. Their fixes are proposals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - BL-06
+     - The section says that the sweep also runs a parent of release 1.3.1
+       that keeps only its old V7 vias (estimate 0.92% VDD, 0.88% VSS). No
+       run does. Every sweep run is fed by ``scripts/power_sources.py``,
+       which feeds every M7 strap of a net, companions included. The
+       sign-off's nominal feeds now do the same (1,157 VDD and 1,080 VSS
+       points, 0.650% and 0.610% in the development sign-off), because the
+       release run fails unless that file equals the generator's output on
+       the layout. The case that release 1.6 is made for rests on an
+       estimate, and ``make drop-estimate`` no longer gives its row.
+     - high
+     - The feed generator gains a mode that feeds only the straps at release
+       1.3.1's centres and width, at its signed-off crossings. The sweep
+       runs it as one more run judged against 8.2 and 8.4 mV, and the
+       estimate's first row reads the same points.
+     - Taken: ``feeds.mk`` runs OLD-2.5, fed at the points of release
+       1.3.1's sources file alone, judged with the sweep. On the development
+       layout (build 3 of r49-layout) it read 6.143 mV VDD and 6.622 mV VSS;
+       the release run's figure is in r50-release.
+   * - BL-07
+     - The expected 0.85 to 0.93% (about 2 mV in hand) scales the
+       derivative's 1.207% by the cells' current per area of rows (0.77).
+       Its worst point, like release 1.3.1's, is a macro pin whose drop
+       follows the macro's own power (run r48-trial, section Drop estimate),
+       and that falls only to 0.91 (1.5 and 2.5 mW against 1.65 and 2.75).
+       With 0.91 the range is about 0.95 to 1.10% (6.7 to 7.7 mV). The
+       estimate's 0.962% (6.73 mV) already lies above the section's range,
+       and the 0.21 points by which it read under the sign-off on the
+       derivative take it to 8.20 mV, the VDD limit. On release 1.3.1's grid
+       it reads 2.355% at R0 2 um, where the feed runs of release 1.3 read at
+       most 1.82% (Integration notes, section Feeds in a column), so its
+       error has no single band.
+     - medium
+     - Scale the macro part by 0.91 and give the expected margin as 0.5 to
+       1.5 mV on VDD. The estimate ranks offsets, with its error given as at
+       least 0.21 points under and 0.53 points over the sign-off, and only
+       the sweep gives the margin.
+     - Taken in the plan: the arithmetic now scales the macro part by 0.91
+       and gives about 0.9 to 1.1%, the estimate's error is stated, and the
+       sweep decides (r50-release).
+   * - BL-08
+     - The section lists the tree's spread as a weakness, but not that the
+       development layout with the companions misses its own 350 ps.
+       Extracted at SS, its core_clk tree reads 360.69 ps (latest sink the
+       read clock of the update's first tap regfile) and 353.15 ps over the
+       registers alone, and the own timing check fails above 350 ps. The
+       build with 159 groups reads 363.84 ps at the tree stage. The
+       development layout's 27.6 ps between tree stage and extraction puts
+       that near 336 ps, against the 44 ps seen between placements.
+     - medium
+     - Record 360.69 ps as a miss of the development layout, and name the
+       lever for a release layout that misses too before the release build.
+     - Recorded in r49-layout (build 2: 360.69 ps, a miss). The lever was
+       not needed: the release layout's placement gives its own figure, and
+       the own checks fail above 350 ps (build 3: 331.21 ps; r50-release).
+       The spread stays listed as a weakness.
+   * - BL-09
+     - The grid check of the floorplan stage (M7 centres, widths,
+       companions and both die edges) has no self-test, and its companion
+       form was not recorded failing. Run in the router on the development
+       floorplan database, it passed, and it failed each of three copies
+       damaged in memory (a VDD companion moved 10 nm, a VDD companion
+       removed, a VDD strap cut 0.1 um short of the south edge). Nothing in
+       the project repeats this.
+     - low
+     - A self-test that makes those three copies and requires the check to
+       fail on each, run beside the floorplan check's self-test.
+     - Open. The check was seen to fail in development on a count that ran
+       past the core and on companions that the grid generator had dropped,
+       but the project has no self-test that damages a database for it.
+   * - BL-10
+     - The column-end rule asks release 1.3.1 to keep its M7 clear of
+       release 1.6's strap ends, but that layout cannot change. It does keep
+       clear (its nearest M7 shape is a signal wire 1.552 um inside its
+       south edge, and release 1.6's is 1.680 um inside), yet no stack of
+       the two releases is checked. The Integration notes, section Outline
+       and abutment, still say that no supply strap of the 1.0 GHz engine
+       crosses its north or south edge and that its M7 straps run from 2.151
+       to 123.399 um. They give neither the companions nor a column-end rule
+       for release 1.6, which row BL-01 counts on.
+     - low
+     - The plan states that release 1.3.1 meets the rule, with the measured
+       clearance. The abutment check stacks one engine of each release. The
+       Integration notes give release 1.6's straps and column ends.
+     - Open: no mixed stack is checked; the integration notes give the
+       rule and release 1.3.1's clearance.
+   * - BL-11
+     - Run r49-layout is cited for the M7.W.2 failure, the spare distances
+       (18.01, 85.05 and 25.22 um) and the 316.2 ps tree, but has no run
+       record. Run r48-trial, section After the trial, gives it in prose.
+       Only its 81 M7.W.2 markers could be checked, in its sign-off log.
+     - low
+     - A run record for r49-layout with its commit and report lines, or the
+       plan marks those figures as unrecorded.
+     - Taken: run record r49-layout.
+   * - BL-12
+     - Small errors. Release 1.3.1's 2,602 hold buffers are 1.14% of the
+       cells' area (156.82 um2, r41-release), not 1.5%, and no split by mode
+       was recorded for them (the shift share is the derivative's,
+       r46-layout). The row density of 57.45% is that of 133 groups, and
+       with 159 the floorplan writes 57.67% (placement density still 0.66).
+       The inventory's header gives 15.0 um, which holds for the last 26
+       groups only. In section Trial, "all but none inside multipliers"
+       should read "all inside multipliers". At R0 5.55 um the north memory
+       lies about 5 um from the last feed (120.48 against 115.55 um), and it
+       is the strap end that lies 10 um away. Section Sweep names only R0's
+       north-end offsets, while the south ends step at R0 9.99 and 4.99 um,
+       which the strap-end script adds.
+     - low
+     - Correct the figures and wording, and let the inventory's header give
+       both planning distances.
+     - Taken in the plan: 1.14%, no split by mode quoted, 57.67% with 159
+       groups, all inside multipliers, about 5 um, and the south-end offsets
+       named. The inventory's header gives the planning distance of its last
+       additions (15 um) and the Makefile's comment the history.
