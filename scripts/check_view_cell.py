@@ -84,10 +84,10 @@ READERS = {"lef": names_lef, "netlist": names_netlist, "liberty": names_liberty,
 
 
 def check(views, cell, top, corners):
-    """Misses: a view missing, or one that names any cell other than the derivative's."""
+    """Misses: a view missing, or one that names any cell other than the one handed off. That cell
+    is the configuration's name, which is the layout's top for release 1.6 and a new name for the
+    compact derivative."""
     misses = []
-    if cell == top:
-        misses.append(f"the views are to be named {cell}, the name of the signed-off layout's top")
     files, libraries = view_files(cell, corners)
     counted = 0
     for kind, names in files.items():
@@ -136,10 +136,12 @@ def damage(kind, source, target, cell, top):
 
 
 def self_test(args):
-    """A copy of the views in which one file of each kind still names the signed-off top must fail on
-    that file, and so must one without the typical SPEF."""
+    """A copy of the views in which one file of each kind names another cell must fail on that file,
+    and so must one without the typical SPEF."""
     files, _ = view_files(args.cell, args.corners)
     good = check(args.views, args.cell, args.top, args.corners)
+    # A damaged file names the signed-off top, or, where the views keep that name, another one.
+    other = args.top if args.cell != args.top else f"{args.cell}_other"
     missed = 0
     work = Path(tempfile.mkdtemp(prefix="cell-self-test.", dir=args.work))
     try:
@@ -153,8 +155,8 @@ def self_test(args):
                     if name != victim:
                         (folder / name).symlink_to(Path(args.views).resolve() / name)
             if kind != "missing":
-                damage(kind, Path(args.views) / victim, folder / victim, args.cell, args.top)
-            label = f"{victim} removed" if kind == "missing" else f"{victim} naming {args.top}"
+                damage(kind, Path(args.views) / victim, folder / victim, args.cell, other)
+            label = f"{victim} removed" if kind == "missing" else f"{victim} naming {other}"
             new = [miss for miss in check(folder, args.cell, args.top, args.corners) if miss not in good]
             hit = [miss for miss in new if miss.startswith(f"{victim}: ")]
             if hit:
@@ -174,7 +176,7 @@ def main():
     parser = argparse.ArgumentParser(description="Check that every view names the derivative's cell.")
     parser.add_argument("--views", required=True, help="folder of the views")
     parser.add_argument("--cell", required=True, help="cell that the views hand off")
-    parser.add_argument("--top", required=True, help="top cell of the signed-off layout, which no view may name")
+    parser.add_argument("--top", required=True, help="top cell of the signed-off layout, which a damaged copy names in the self-test where the views do not")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
     parser.add_argument("--work", default=tempfile.gettempdir())
     parser.add_argument("--self-test", action="store_true")
