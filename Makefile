@@ -227,7 +227,25 @@ check-floorplan: $(B)/place/fde_engine.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --lef $(CELL_LEFS) $(MACRO_LEFS) --config $(CONFIG) \
 	  --floorplan $(B)/floorplan/fde_engine.floorplan.mk
 
-ci-flow: check-floorplan
+# The grid check of the floorplan stage (flow/pdn_check.tcl) on the floorplan database as built,
+# where it must pass, and on copies damaged in memory, where it must fail: a companion strap
+# removed, one moved 10 nm, a strap 0.1 um short of the north die edge, and a strap added between
+# two of release 1.3.1's.
+GRID_CHECK_CASES = companion-removed companion-moved strap-short strap-added
+.PHONY: grid-check-self-test
+grid-check-self-test:
+	@test -f $(B)/floorplan/fde_engine.odb || { echo "grid-check-self-test: $(B)/floorplan/fde_engine.odb is missing"; exit 1; }
+	@mkdir -p $(B)/grid-check; failed=0; \
+	for case in none $(GRID_CHECK_CASES); do \
+	  GRID_ODB=$(B)/floorplan/fde_engine.odb GRID_CASE=$$case GRID_CHECK=flow/pdn_check.tcl \
+	    $(PNR_CMD) scripts/grid_check_self_test.tcl > $(B)/grid-check/$$case.log 2>&1; rc=$$?; \
+	  grep -h '^GRID' $(B)/grid-check/$$case.log; \
+	  if [ $$case = none ] && [ $$rc != 0 ]; then echo "grid check self-test: the database as built fails (exit $$rc)"; failed=1; fi; \
+	  if [ $$case != none ] && [ $$rc != 3 ]; then echo "grid check self-test: '$$case' not failed by the check (exit $$rc)"; failed=1; fi; \
+	done; \
+	[ $$failed = 0 ] && echo "PASS grid check self-test: the database passes and $(words $(GRID_CHECK_CASES)) damaged copies fail" || exit 1
+
+ci-flow: check-floorplan grid-check-self-test
 	$(PYTHON) scripts/check_floorplan.py --self-test --def $(B)/place/fde_engine.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --config $(CONFIG) --floorplan $(B)/floorplan/fde_engine.floorplan.mk
 	if [ -f $(SIGNOFF_CONFIG) ]; then $(MAKE) early; else echo "early sign-off not run: $(SIGNOFF_CONFIG) is missing"; fi
