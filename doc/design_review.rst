@@ -902,9 +902,11 @@ this reading. Their fixes are proposals.
      - low
      - A self-test that makes those three copies and requires the check to
        fail on each, run beside the floorplan check's self-test.
-     - Open. The check was seen to fail in development on a count that ran
-       past the core and on companions that the grid generator had dropped,
-       but the project has no self-test that damages a database for it.
+     - Taken: ``make grid-check-self-test`` (in CI's flow suite) runs the
+       check on the floorplan database and on copies damaged in memory (a
+       companion removed, one moved 10 nm, a strap 0.1 um short of the north
+       edge, a strap added). On the release build of r50-release, after the
+       run, the database passed and the four copies failed.
    * - BL-10
      - The column-end rule asks release 1.3.1 to keep its M7 clear of
        release 1.6's strap ends, but that layout cannot change. It does keep

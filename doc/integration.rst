@@ -1,55 +1,72 @@
 Integration notes
 =================
 
-The engine is one flat hard block, built in three configurations. The two
-speed grades, both named ``fde_engine``, share one outline, pins and power grid
-and run the same RTL cycle for cycle at different core clocks, so each has its
-own netlist, layout and views (Colymbus-FDE engine plan, section Speed grade
-1.1 GHz). The compact derivative is the 1.1 GHz grade's RTL and constraints laid
-out again at 65% starting utilization on a smaller outline, with its own pin
-positions, power grid, trees, scan chains, spares and views, and its cell is
-named ``fde_engine_1100_c65`` (Colymbus-FDE engine plan, section Compact
+The engine is one flat hard block, built in four configurations. Release 1.6
+(``fde_engine``) lays out the 1.0 GHz engine again on the outline, signal pins
+and pin order of release 1.3.1, with new placement, trees, scan chains and
+spares, and with a power grid that keeps release 1.3.1's M7 straps, adds a
+companion strap beside each and runs both to the die edges (Colymbus-FDE
+engine plan, section Base layers 1.6). Release 1.3.1 stays buildable from its
+commit as ``fde_engine_1_3_1``. The 1.1 GHz grade of release 1.4 and its
+compact derivative of release 1.5 run the same RTL as release 1.6 at a core
+period of 0.909 ns. The derivative is laid out at 65% starting utilization on
+a smaller outline, with its own pin positions, power grid, trees, scan chains,
+spares and views, and its cell is named ``fde_engine_1100_c65``
+(Colymbus-FDE engine plan, sections Speed grade 1.1 GHz and Compact
 derivative):
 
 ==================  =========================  ========  ================  ================================
 Grade               Configuration              core_clk  Engines per lane  Layout
 ==================  =========================  ========  ================  ================================
-1.0 GHz             ``fde_engine``             1.0 ns    36                release 1.3.1 (commit 9b0f7b4)
-1.1 GHz             ``fde_engine_1100``        0.909 ns  33                release 1.4 (commit c906693)
-1.1 GHz, compact    ``fde_engine_1100_c65``    0.909 ns  33                release 1.5 (run r47-release)
+1.0 GHz             ``fde_engine``             1.0 ns    36                release 1.6 (run r50-release),
+                                                                           current
+1.0 GHz             ``fde_engine_1_3_1``       1.0 ns    36                release 1.3.1 (commit 9b0f7b4)
+1.1 GHz, compact    ``fde_engine_1100_c65``    0.909 ns  33                release 1.5 (commit 01dcf12),
+                                                                           current
+1.1 GHz             ``fde_engine_1100``        0.909 ns  33                release 1.4 (commit c906693),
+                                                                           superseded for new parents
 ==================  =========================  ========  ================  ================================
 
 A die of four lanes holds 144 engines of the 1.0 GHz grade or 132 of either
-1.1 GHz configuration. The engines then take 4.540 mm2 (release 1.3.1), 4.161
-mm2 (release 1.4) or 3.625 mm2 (the derivative, 27,462.3 um2 each).
+1.1 GHz configuration. The engines then take 4.540 mm2 (releases 1.3.1 and
+1.6), 4.161 mm2 (release 1.4) or 3.625 mm2 (the derivative, 27,462.3 um2 each).
+A new parent at 1.1 GHz takes the derivative, which has release 1.4's RTL,
+timing, ports and pin order. Release 1.4 keeps an open item on its feed
+offsets (section Feeds in a column).
 
 These notes give what the lane's integration needs beyond the interface
-specification. Where the grades differ, a table gives a column or a table of
-its own to each grade and the text names the grade. A figure that holds for
-both grades says so, and so does a section that holds for both as a whole.
-"Both grades" means the two speed grades only. The derivative has a
-subsection of its own wherever its layout differs from the grades', and a
-statement that holds for it as well names it.
+specification. Releases 1.3.1, 1.4 and 1.6 share the outline and the pins.
+Releases 1.3.1 and 1.4 also share one power grid, shape for shape. Where these
+notes say "both grades" they mean those two layouts, and so do the columns and
+figures marked 1.0 GHz and 1.1 GHz. Release 1.6 and the derivative have a
+subsection of their own wherever their layouts differ, and a statement that
+holds for them as well names them.
 
-The figures of the 1.0 GHz grade are from the release run r39-release of
-release 1.3, read from its views, its routed layout, the sign-off reports and
-the own checks, unless a section names another run. Releases 1.1 to 1.3 kept
-the pins, the outline and the power grid of release 1.0.1 (runs r22-release
-and r29-release) and changed the rest of the layout. Release 1.3 added the
-spare cells (section Metal-only changes). Release 1.3.1 (run r41-release)
-changed 19 nets of that layout in metal and vias alone. Its view checks passed
-on the new views, and its trees, slacks and power equal those of r39-release
-within 0.25 ps and 0.01 mW (release notes, section Release 1.3.1), so the
-figures of the other sections are still those of r39-release. Sections Status
-packets and Metal-only changes give the change. The release run of release
-1.4, r44-release, built this grade again from commit 9b0f7b4. Its DEF and
-netlist equal those of r41-release by digest, and its sign-off and own scripts
-passed again.
+The figures of release 1.6 are from its release run r50-release, ``make
+signoff`` on a clean clone of commit 6dd5359: the sign-off reports,
+the own checks, the view checks, the abutment check and the feed sweep. Its
+supply straps are read from its LEF view (section Pins).
 
-The figures of the 1.1 GHz grade are from r44-release, ``make signoff`` on a
-clean clone of commit c906693, in which the grade passed the sign-off (SIGNOFF
-PASS, 29 checks) and its own scripts. They are read from the sign-off reports,
-the own checks and the view checks of the grade. The release run does not make
+The figures of release 1.3.1 are from the release run r39-release of release
+1.3, read from its views, its routed layout, the sign-off reports and the own
+checks, unless a section names another run. Releases 1.1 to 1.3 kept the
+pins, the outline and the power grid of release 1.0.1 (runs r22-release and
+r29-release) and changed the rest of the layout. Release 1.3 added the spare
+cells (section Metal-only changes). Release 1.3.1 (run r41-release) changed 19
+nets of that layout in metal and vias alone. Its view checks passed on the new
+views, and its trees, slacks and power equal those of r39-release within 0.25
+ps and 0.01 mW (release notes, section Release 1.3.1), so the figures of the
+other sections are still those of r39-release. Sections Status packets and
+Metal-only changes give the change. The release runs r44-release and
+r47-release built release 1.3.1 again from commit 9b0f7b4, with the DEF and
+netlist of r41-release by digest, and its sign-off and own scripts passed
+again. The release run r50-release built it again and checked it by digest
+only (OK and OK for each).
+
+The figures of release 1.4 are from r44-release, ``make signoff`` on a clean
+clone of commit c906693, in which the grade passed the sign-off (SIGNOFF PASS,
+29 checks) and its own scripts. They are read from the sign-off reports, the
+own checks and the view checks of the grade. The release run does not make
 four sets of them: the die margins, the abutment check, the feed offsets and
 the setup endpoints of the control units. These were taken on a development
 build of the same commit, whose routed DEF and netlist equal those of
@@ -63,7 +80,8 @@ r47-release. Its margins and supply wiring were measured on the routed DEF and
 the GDS of its layout with its own grid (r46-layout, built with the flow of
 commit 01dcf12), whose LEF view also gave the derivative's pin table. The
 first full layout of r46-layout had the grade's grid, and the plan gives its
-figures.
+figures. Releases 1.4 and 1.5 were built again from their commits in
+r50-release and checked by digest only.
 
 Outline and abutment
 --------------------
@@ -71,10 +89,10 @@ Outline and abutment
 The engines stand in a column and abut on their north and south edges. The
 input port and the test ports leave the west edge and the output port the east
 edge, so the lane's distribution runs beside the column on the west and its
-collection on the east. The outline holds for both grades. The sign-off of the
-1.1 GHz grade compares its ports, pins, pin order and outline with the
-signed-off layout of release 1.3.1 and finds all four equal (r44-release,
-frozen check).
+collection on the east. The outline holds for releases 1.3.1, 1.4 and 1.6.
+The sign-offs of releases 1.4 and 1.6 compare their ports, pins, pin order and
+outline with the signed-off layout of release 1.3.1 and find all four equal
+(frozen check of r44-release; r50-release: frozen check PASS, 4 of 4 items).
 
 ===================  ==========================================================
 Item                 Value
@@ -94,10 +112,10 @@ routing over block   M8 and M9, beside the parent's M8 supply straps
 
 Two engines abut die edge to die edge with no halo, since the margins inside
 each die keep the cells apart. The margins are not empty, though, and the
-router used them differently in the two layouts:
+router used them differently in the layouts of releases 1.3.1 and 1.4:
 
 ======================================  =========================  =========================
-Margin                                  1.0 GHz                    1.1 GHz
+Margin                                  release 1.3.1              release 1.4
 ======================================  =========================  =========================
 north, signal nets in the margin        1, on M3 to M5             none
 north, nearest shape to the edge        1.963 um (M5, that net)    2.137 um (ends of the
@@ -112,13 +130,13 @@ free between two south edges            1.640 um (M5, with M6 and  3.626 um (M5,
                                                                    at 3.648 um)
 ======================================  =========================  =========================
 
-* North: in the 1.0 GHz layout the router took one signal net into the margin
+* North: in release 1.3.1 the router took one signal net into the margin
   on M3 to M5. Everything else ends by about 123.41 um in both layouts (the
   ends of the core M5 straps and the vias below them at 123.413 um, with the
-  M7 straps and the top M1/M2 rail ending at 123.399 um). In the 1.1 GHz
-  layout no signal shape reaches the margin, so the grid sets the free space.
-* South: 32 signal nets of the 1.0 GHz layout reach into the margin, and 6 of
-  the 1.1 GHz layout, whose shapes stop 1.813 um above the edge and include
+  M7 straps and the top M1/M2 rail ending at 123.399 um). In release 1.4
+  no signal shape reaches the margin, so the grid sets the free space.
+* South: 32 signal nets of release 1.3.1 reach into the margin, and 6 of
+  release 1.4, whose shapes stop 1.813 um above the edge and include
   none on M7. The M7 straps start at 2.151 um in both.
 * West and east: in both layouts only the nets of the signal pins reach into
   these margins (125 nets on the west, 37 on the east). Their pin wires run
@@ -129,10 +147,12 @@ The column alternates the engines in R0 and MX, so two engines meet either
 north edge to north edge or south edge to south edge, and the free space at a
 seam is the sum of the two engines' margins (table above). A block other than
 an engine that abuts the south edge must keep its own shapes the layer's
-spacing away from the engine's shapes 0.820 um (1.0 GHz) or 1.813 um (1.1 GHz)
-inside that edge. The sign-off covers the block in R0 only.
+spacing away from the engine's shapes 0.820 um (release 1.3.1) or 1.813 um
+(release 1.4) inside that edge. The sign-off covers the block in R0 only. The
+margins of release 1.6 were not measured shape by shape, and its M7 straps
+reach both die edges (section Supply straps of release 1.6).
 
-The margin figures of the 1.0 GHz grade were measured on the routed DEF and the
+The margin figures of release 1.3.1 were measured on the routed DEF and the
 GDS of r39-release, which agree. They replace figures of the release 1.1 layout
 (r32-release) that these notes still gave for release 1.2. On the layout of
 release 1.2 the same measurement finds 4 nets in the north margin and 25 in the
@@ -160,8 +180,8 @@ wire margins of the middle and the top copy overlap, and must see new markers:
 2.5 um up to release 1.3.1, 4.0 um from commit c518341.
 
 ======================================  ======================  ======================
-``make abutment``                       1.0 GHz (r39-release)   1.1 GHz (development
-                                                                build)
+``make abutment``                       release 1.3.1           release 1.4 (development
+                                        (r39-release)           build)
 ======================================  ======================  ======================
 markers, stacked and apart              24,706 in 13 rules      24,208 in 15 rules
 new markers at the seams                0                       0
@@ -191,14 +211,14 @@ and V4.S.1-2-3) at the M4 wires and vias 1.85 to 2.0 um inside the south edges,
 so the deck sees two engines of this grade that come too close, and ``make
 abutment`` passes on the development build of c518341.
 
-No supply strap crosses the north or south edge, in either grade. The vertical
-straps of the block stop inside the core: M7 from 2.151 to 123.399 um and the
-core M5 straps from 2.137 to 123.413 um (routed DEF). Both keep the same x in
-R0 and MX, so they line up from one engine to the next without touching, and
-nothing joins them, because every engine is fed from the parent's M8. The
-supply wiring in the routed DEF of the 1.1 GHz grade (rails, straps and their
-vias) equals that of release 1.3.1 shape for shape, so the table holds for
-both grades.
+No supply strap of release 1.3.1 or 1.4 crosses the north or south edge. The
+vertical straps of the block stop inside the core: M7 from 2.151 to 123.399 um
+and the core M5 straps from 2.137 to 123.413 um (routed DEF). Both keep the
+same x in R0 and MX, so they line up from one engine to the next without
+touching, and nothing joins them, because every engine is fed from the parent's
+M8. The supply wiring in the routed DEF of the 1.1 GHz grade (rails, straps and
+their vias) equals that of release 1.3.1 shape for shape, so the table holds
+for both grades.
 
 ==========  =====  ===========  ==========  =============  ===================
 Shapes      Layer  Direction    Width (um)  Pitch per net  First (um)
@@ -211,6 +231,77 @@ rail        M1/M2  east-west    0.018       0.54 um        VSS 2.160, VDD 2.430
 
 The M5 straps are cut over the macros, where the macro grid takes over, and the
 lowest and highest rails lie at 2.160 um (VSS) and 123.390 um (VDD).
+
+Supply straps of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 keeps the M7 straps of the table above at their centres and width,
+gives each a companion strap of its own net 0.184 um to its east and runs both
+from die edge to die edge, so that a parent M8 strap over a margin still feeds
+them. The last VDD strap (246.620 um) has no companion, since it would leave
+the core. The LEF view therefore shows 89 VDD and 90 VSS M7 pins (section
+Pins). The M5 straps over the macros are 0.312 um wide in place of 0.12 um, at
+the same 0.96 um pitch, and the core M5 and M6 straps and the rails keep the
+widths and pitches of the table above. The design check of the floorplan stage
+fails an M7 strap or companion off these centres and widths, or short of
+either die edge.
+
+==========  =====  ===========  ==========  =============  ====================  =============
+Shapes      Layer  Direction    Width (um)  Pitch per net  First (um)            Extent (um)
+==========  =====  ===========  ==========  =============  ====================  =============
+strap       M7     north-south  0.544       5.4 um         VSS 6.320, VDD 9.020  0 to 125.550
+companion   M7     north-south  0.288       5.4 um         VSS 6.920, VDD 9.620  0 to 125.550
+==========  =====  ===========  ==========  =============  ====================  =============
+
+Both orientations of a column keep every strap's x, so in R0 and MX each strap
+and each companion meets the shape of the same net and width in the next
+engine, and a column of release 1.6 engines forms 89 VDD and 90 VSS lines from
+one end to the other. For the parent this means:
+
+* The supply pins of all the engines of such a column are joined on M7, net
+  for net, through the seams. The parent's LVS sees them as one VDD and one
+  VSS net, as intended.
+* The west edges of the engines must line up exactly. The nearest shapes of
+  the two nets, a companion and the next strap of the other net, lie 1.684 um
+  apart, edge to edge.
+* The column uses R0 and MX only. MY and R180 mirror the straps in x, so the
+  companions come to the west of their straps and no longer line up with
+  those of the engines in R0 and MX.
+* A parent M8 strap over a seam meets the M7 straps in the margins and feeds
+  both engines. Over releases 1.3.1 and 1.4 such a strap feeds nothing.
+
+At the two ends of a column the straps end at the free die edge. A block that
+abuts there, and an engine of release 1.3.1 or 1.4 in the same column, must
+keep its own M7 the layer's spacing from the strap ends, or meet them with
+straps of the same nets at the same x (Colymbus-FDE engine plan, section Column
+ends). Releases 1.3.1 and 1.4 keep this rule: their straps stop 2.151 um inside
+each edge, and the nearest M7 shape of release 1.3.1 to an edge is a signal
+wire 1.552 um inside its south edge, well beyond the M7 spacing and the 1 um
+that the deck's rules reach across a seam. At such a seam the straps of the two
+engines do not join, and each engine is fed only at its own crossings. No
+stack of releases 1.3.1 and 1.6 has been run through the abutment check.
+
+``make abutment`` stacks the GDS of release 1.6 as for the grades. The straps
+of the three copies join at both seams, and the deck checks each joined strap
+as one shape, so it cannot see a strap that meets one of the other net. A
+second check, ``make abutment-straps``, part of ``make abutment``, reads the
+nets from the DEF's special nets. It requires every M7 shape of the GDS at the
+north and south die edges to be a strap of the DEF, and every strap that
+reaches a seam to meet a strap of its own net over the full width of the
+narrower of the two and to touch none of the other net. Its self-test damages
+the middle copy three ways (a VDD strap given to VSS, a VDD strap moved 2.7 um
+east onto a VSS strap, a stray M7 shape at the north edge in the GDS alone),
+each of which must fail. On release 1.6 in r50-release:
+
+==========================================  =============================================
+Check                                       r50-release
+==========================================  =============================================
+markers, copies 50 um apart (reference)     31,778 markers
+markers, stacked R0, MX, R0 at the seams    0 new markers (31,778 stacked)
+self-test, middle copy moved 4.0 um north   177 new markers in 8 rules
+straps at the seams, net for net            178 VDD and 180 VSS straps meet their net at each of 2 seams, none another
+strap check's self-test                     3 of 3 damaged middle copies fail
+==========================================  =============================================
 
 Outline of the compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -230,7 +321,7 @@ core                 225.72 x 112.86 um from (4.32, 2.16) um, 418 rows of
 east and west        4.32 um between die and core
 north and south      2.16 um between die and core
 signal pins          125 on the west edge and 37 on the east edge, M4
-                     (section Pins)
+                     (Integration notes of release 1.5, section Pins)
 supply pins          M7 straps, north to south from die edge to die edge
                      (table below)
 obstruction          M1 to M7 over the whole die, open only at the M4 pin
@@ -340,49 +431,60 @@ rules that stock blocks break too; none is new at the seams.
 Pins
 ----
 
-The pins are the same in both grades. Every signal pin sits on M4 at the west
-or east edge, at a pitch of two M4 tracks (0.096 um), in groups 1.056 um
-apart. The clock pins come first, nearest the height of the core's centre
-where the trees start. ``scan_in`` and ``scan_out`` alternate bit by bit, so
-each of the two buses has a pitch of 0.192 um. The parent reaches the pins on
-M4 from outside the die edge. The grades' table was written from the LEF view
-of r22-release. The pins did not move in releases 1.1 to 1.3, the pin table
-written again from the LEF view of r39-release is the same, and so is the one
-written from the LEF view of the 1.1 GHz grade (r44-release, view checks).
-That table is the one of release 1.4 (Integration notes of release 1.4,
-section Pins).
+The signal pins are the same in releases 1.3.1, 1.4 and 1.6. Every signal pin
+sits on M4 at the west or east edge, at a pitch of two M4 tracks (0.096 um),
+in groups 1.056 um apart. The clock pins come first, nearest the height of the
+core's centre where the trees start. ``scan_in`` and ``scan_out`` alternate
+bit by bit, so each of the two buses has a pitch of 0.192 um. The parent
+reaches the pins on M4 from outside the die edge. The grades' table was
+written from the LEF view of r22-release. The pins did not move in releases
+1.1 to 1.3, the pin table written again from the LEF view of r39-release is
+the same, and so is the one written from the LEF view of the 1.1 GHz grade
+(r44-release, view checks). That table is the one of release 1.4 (Integration
+notes of release 1.4, section Pins).
+
+The table below is release 1.6's, written by ``scripts/pin_table.py`` from
+its LEF view (run check-views on the development build). Its signal pins
+equal those of release 1.3.1, which the sign-off's frozen check compares with
+release 1.3.1's signed-off DEF. Its supply table reads each net's straps and
+companions as two widths and two pitches (0.600 um from a strap to its
+companion, 4.800 um from a companion to the next strap), and its last table
+compares them with the straps of release 1.3.1's LEF view: the centre line of
+every strap of release 1.3.1, from end to end, must lie on a strap of its own
+net and on none of the other net. The view checks of release 1.6 write the
+table again from its LEF view and fail when it differs from the one below, or
+when a strap of release 1.3.1 is missed.
 
 The compact derivative keeps the pins' order on each edge, their layer and
-shape, the two-track pitch and the groups 1.056 um apart, on its smaller
-die. Its pins therefore lie elsewhere along the edges: the west pins start
-1 um below the halo of the lower input regfile (Colymbus-FDE engine plan,
-section Compact derivative). The table below is the derivative's, written
-from its LEF view of r46-layout. The view checks of the derivative write it
-again from its LEF view and fail when it differs. The supply pins are the
-derivative's 56 VSS and 55 VDD M7 straps of section Outline of the compact
-derivative.
+shape, the two-track pitch and the groups 1.056 um apart, on its smaller die.
+Its pins therefore lie elsewhere along the edges: the west pins start 1 um
+below the halo of the lower input regfile (Colymbus-FDE engine plan, section
+Compact derivative). Its table, written from its LEF view of r46-layout, is
+in the Integration notes of release 1.5, section Pins, and the view checks of
+commit 01dcf12 write it again and fail when it differs.
 
 .. include:: pins.rst
 
 Power
 -----
 
-In both grades the block's supply pins are its M7 straps, VDD and VSS each at
-a 5.4 um pitch. The parent joins them from M8 straps that run east to west at a
-10 um pitch per net (VDD at 2.5 um above the lower die edge and every 10 um,
-VSS at 7.5 um and every 10 um). The block's IR drop is signed off with sources at exactly those
-crossings, the same points in both grades (``signoff/fde_engine.sources.toml``
-and ``signoff/fde_engine_1100.sources.toml``, written by
+In every configuration the block's supply pins are its M7 straps. In both
+grades they are VDD and VSS each at a 5.4 um pitch. The parent joins them from
+M8 straps that run east to west at a 10 um pitch per net (VDD at 2.5 um above
+the lower die edge and every 10 um, VSS at 7.5 um and every 10 um). The
+block's IR drop is signed off with sources at exactly those crossings, the
+same points in both grades (``signoff/fde_engine_1_3_1.sources.toml`` and
+``signoff/fde_engine_1100.sources.toml``, written by
 ``scripts/power_sources.py`` from the routed layout). With another M8 pitch
 the drop changes and must be analysed again. The drops of the block and the
 parent add, so the parent's own budget is what remains of 2% (14 mV at
 0.70 V) after the block's figure.
 
-The release runs give that share (r39-release for the 1.0 GHz grade and
-r44-release for the 1.1 GHz grade):
+The release runs give that share (r39-release for release 1.3.1 and
+r44-release for release 1.4):
 
 ===============================================  ===================  ===================
-Figure                                           1.0 GHz              1.1 GHz
+Figure                                           release 1.3.1        release 1.4
 ===============================================  ===================  ===================
 power at TT, workload run, macros included       153.6 mW             169.0 mW
 current in VDD and out of VSS at 0.70 V          0.22 A               0.24 A
@@ -422,8 +524,9 @@ grid against these figures.
 Feeds in a column
 ~~~~~~~~~~~~~~~~~
 
-This subsection concerns the two grades. The feeds of the compact derivative
-are given in the next subsection.
+This subsection concerns releases 1.3.1 and 1.4. Release 1.6 and the compact
+derivative are made for a uniform M8 grid, and their feeds are given in the
+next two subsections.
 
 Every engine must be fed at the signed-off crossings in its own coordinates,
 whatever its orientation and grade: VDD at 2.5 + 10m um above the block's south
@@ -448,19 +551,19 @@ engine, provided they have no via to its M7 straps. The shares above hold only
 with these feeds, and the parent's own drop must be analysed with the
 arrangement that it chooses.
 
-A uniform 10 um grid over the column is not allowed. The engine pitch of 125.55
-um is not a multiple of 10 um, so such a grid meets each engine at another
+A uniform 10 um grid over a column of these releases is not allowed. The
+engine pitch of 125.55 um is not a multiple of 10 um, so such a grid meets each engine at another
 offset. With 36 engines, alternately flipped, the offsets that the engines in
 R0 see leave no gap wider than 1.1 um within the pitch, and neither do those of
 the engines in MX, wherever the grid starts (run r27-feeds). The same holds for
 33 engines, since two engine pitches (251.1 um) exceed a multiple of 10 um by
 1.1 um and each orientation has at least 16 engines. We ran the sign-off's IR
-check (``make feeds``) on the layout of each grade with feeds at VDD offsets of
-0, 2, 3.4, 4, 5 and 7.15 um, VSS always 5 um above VDD. An engine in MX sees
-the same kind of grid in its own coordinates at another offset, so the sweep
-covers both orientations.
+check (``make feeds`` of the releases' commits) on the layout of each grade
+with feeds at VDD offsets of 0, 2, 3.4, 4, 5 and 7.15 um, VSS always 5 um above
+VDD. An engine in MX sees the same kind of grid in its own coordinates at
+another offset, so the sweep covers both orientations.
 
-At 1.0 GHz (layout of r39-release):
+At 1.0 GHz (layout of r39-release, which release 1.3.1 keeps):
 
 * Every offset measured passes the 2% limit. The worst is VDD at 3.4 um. The
   last VDD feed of each strap is then at 113.4 um, 10 um below the end of the
@@ -506,6 +609,129 @@ of release 1.3 as on that of release 1.2. The sweep of r27-feeds, on the layout
 of release 1.0, also covered 1, 2.15, 3, 6, 7, 8, 8.4 and 9 um and found VDD
 over the 2% limit at 2, 2.15, 3.4, 4 and 5 um (at worst 2.67% at 3.4 um).
 Whatever is known of the offsets not run again rests on r27-feeds alone.
+
+Power of release 1.6
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 is fed at the crossings of the parent's M8 straps with its M7
+straps and companions (section Supply straps of release 1.6). Its sign-off
+feeds every strap and companion at the rows of release 1.3.1, VDD at 2.5 +
+10m um above the south die edge (m = 0 to 12) and VSS at 7.5 + 10m um (m = 0
+to 11), which makes 1,157 VDD and 1,080 VSS feed points
+(``signoff/fde_engine.sources.toml``, written by ``scripts/power_sources.py``
+from the routed layout). The sign-off of r50-release gives:
+
+=======================================  ==============================
+Figure                                   r50-release
+=======================================  ==============================
+power at TT, workload                    153.96 mW (0.22 A a
+                                         rail at 0.70 V)
+IR drop at the nominal feeds, VDD        0.65% (4.55 mV)
+IR drop at the nominal feeds, VSS        0.61% (4.27 mV)
+=======================================  ==============================
+
+Release 1.6 is made for a uniform M8 grid over the column, 10 um per net with
+VSS 5 um above VDD, started anywhere, in R0 and MX. At a pitch of 125.55 um
+such a grid meets the engines of each orientation at offsets no more than
+1.1 um apart (section Feeds in a column), so some engine of a column sits at
+or near the worst offset. The block's share is set so that a parent built for
+release 1.3.1 keeps what that release left it (Colymbus-FDE engine plan,
+section Base layers 1.6):
+
+============================================================  ==============  ==============
+Share of the drop                                             VDD             VSS
+============================================================  ==============  ==============
+block, at every offset of a uniform 10 um grid, in R0 and MX  at most 8.2 mV  at most 8.4 mV
+parent, from its bumps to the M8 straps over an engine        5.80 mV         5.58 mV
+============================================================  ==============  ==============
+
+The parent's figures are those of release 1.3.1 (section Power), and each
+adds to the block's limit to at most 14 mV, 2% of 0.70 V. For release 1.6
+this replaces the rule against a uniform grid of section Feeds in a column,
+and the parent may use one. The signed-off crossings are one offset of such a
+grid (R0 at 2.5 um). The parent's grid may drop its share with all engines of
+the lane drawing at once, and the sign-off cannot see it, so the parent must
+analyse its own grid against these figures with the engine's current above.
+
+``make feed-sweep`` checks the block's share. The offset is measured from the
+engine's placed lower edge to the first VDD M8 strap above it. In the block's
+own frame an engine in MX at offset o is fed as one in R0 at (5.55 - o)
+modulo 10 um, so MX runs at the R0 offsets would repeat them within 0.05 um,
+and the sweep runs MX a quarter step off. Each run is the sign-off's IR check
+alone on a copy of the layout fed at the offset's points, and each rail is
+judged against its limit in mV from the run's report. A missing or unread
+figure fails the sweep. The sweep makes 49 runs:
+
+===========================  ===============================================
+Runs                         Offsets
+===========================  ===============================================
+R0, 20 runs                  0 to 9.5 um in 0.5 um steps
+MX, 20 runs                  0.25 to 9.75 um in 0.5 um steps
+strap ends, 8 runs           0.56, 4.99, 5.56 and 9.99 um, in R0 and in MX
+OLD-2.5, 1 run               release 1.3.1's crossings alone (585 VDD and
+                             540 VSS points on the 0.544 um straps, from
+                             ``signoff/fde_engine_1_3_1.sources.toml``)
+===========================  ===============================================
+
+The strap-end runs matter because on the 125.55 um outline the parent's last
+VDD strap leaves the die at an R0 offset of 5.55 um and its last VSS strap at
+0.55 um. Just past such an offset the north end of a strap hangs 10 um beyond
+its last feed, with the north memories near it, and the south ends step the
+same way. ``scripts/strap_end_offsets.py`` reads the strap ends from the
+layout and gives each such offset 0.01 um on the bare side of the step. The
+0.5 um steps pass these points by up to 0.45 um. The run OLD-2.5 stands for a
+parent of release 1.3.1 that keeps only its old V7 vias, with the companions fed
+through M6 (section From release 1.3.1 to release 1.6). The self-test (``make
+feed-sweep-self-test``) thins the M7 straps over the north 40 um of a copy of
+the layout to 32 nm and runs R0 at 5.56 um and MX at 4.99 um, where one rail
+feeds that third from a whole pitch away. Every run must be over a limit, and
+each rail over its limit in at least one. In r50-release:
+
+=====================================  ==========================================
+Figure                                 r50-release
+=====================================  ==========================================
+runs read                              @@sweep_runs@@
+worst VDD                              @@sweep_worst_vdd@@
+worst VSS                              @@sweep_worst_vss@@
+OLD-2.5, VDD / VSS                     @@sweep_old@@
+self-test, north M7 thinned            R0 5.56 um 46.50 / 12.94 mV, MX 4.99 um 8.57 / 31.21 mV, both runs over, as they must be
+=====================================  ==========================================
+
+Offsets between the sweep's feed sets were not run. Each run feeds one engine
+alone at ideal points. In a column the straps and companions continue into
+the next engine, and the part of a strap between the last feed of one engine
+and the first of the next is 10 um long and fed at both ends, like every part
+between two feeds inside the engine, while its 4.32 um across the two margins
+carries no cell. We therefore expect the joined straps to raise no drop above
+the sweep's figures, but no column of engines was analysed.
+
+From release 1.3.1 to release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A parent built for release 1.3.1 can take release 1.6 in its place. The cell
+keeps the name ``fde_engine``, the outline, the signal pins and their order,
+the port budgets and the cycle timing, and its M7 straps keep release 1.3.1's
+centres:
+
+* Swap the cell and keep the parent's V7 vias. Every strap of release 1.3.1
+  lies on a strap of its own net in release 1.6, from end to end, and on none
+  of the other net (section Pins, 45 of 45 per net, smallest margin 0.272 um
+  from a centre line to the edge of the strap under it). The old crossings
+  therefore all land on a strap of their own net.
+* Add V7 vias where the parent's M8 straps cross the companions, from the
+  companions' pins in the LEF view of release 1.6. With every strap and
+  companion fed, the block's drop is that of the sweep (section Power of
+  release 1.6), and the parent may move to a uniform grid.
+* A parent that keeps only its old vias feeds the companions through M6. Its
+  block drop is that of the sweep's run OLD-2.5 (section Power of release
+  1.6), judged against the same limits.
+* Read the views of release 1.6 again. Its placement, trees, chains and
+  spares are new, so its timing arcs, tree insertion (section Clocks of
+  release 1.6), scan chains and spare inventory differ from release 1.3.1's,
+  and pattern sets of release 1.3.1 do not fit it.
+* In a column that keeps engines of release 1.3.1 beside engines of release
+  1.6, the column-end rule applies at every seam between the two (section
+  Supply straps of release 1.6).
 
 Power of the compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -555,8 +781,8 @@ may drop its share with all engines of the lane drawing at once, and the
 sign-off cannot see it, so the parent must analyse its own grid against 4.9 mV
 with the engine's current above.
 
-``make feed-sweep`` checks the block's share. It runs the sign-off's IR check
-on the derivative at every offset from 0 to 9.5 um in steps of 0.5 um, in R0
+``make feed-sweep`` of commit 01dcf12 checks the block's share. It runs the
+sign-off's IR check on the derivative at every offset from 0 to 9.5 um in steps of 0.5 um, in R0
 and MX, 40 runs. The offset is measured from the engine's placed lower edge to
 the first VDD strap above it. Each rail is judged against 1.3% from the run's
 report, and the sweep fails above it or on a missing or unread figure. In the
@@ -598,8 +824,8 @@ Clocks
 
 Each functional clock enters through a port buffer and a clock mux that selects
 ``scan_clk`` while ``test_mode`` is 1, so in shift ``scan_clk`` drives all three
-trees. This holds for both grades. The insertion delays of the routed block of
-the 1.0 GHz grade (r39-release), in ps:
+trees. This holds for every configuration. The insertion delays of the routed
+block of release 1.3.1 (r39-release), in ps:
 
 =========  ======  ============  ===========  =============  ==================
 Clock      Corner  Mean at the   Latest sink  Earliest sink  Liberty tree path,
@@ -782,6 +1008,33 @@ insertion spans 259.2 to 320.7 ps at SS in shift and 259.2 to 328.8 ps in
 capture at 1.0 GHz, and 267.0 to 336.6 ps at SS in both shift and capture at
 1.1 GHz.
 
+Clocks of release 1.6
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6's clocks enter as the grades' do. Its trees are built on its own
+placement with the tree builder's settings of release 1.3.1, and each
+functional tree is held to 350 ps of latest insertion and 80 ps of skew at SS
+(Colymbus-FDE engine plan, section Base layers 1.6). The sign-off and the own
+checks of r50-release give, in ps:
+
+==========  ======================  ======================  ======================
+Tree        Latest sink at SS       Skew at SS              Mean at the registers,
+                                                            SS
+==========  ======================  ======================  ======================
+core_clk    331.21                  25.80                   291.1
+fe_clk      174.32                  2.91                    161.2
+fec_clk     263.47                  5.71                    244.5
+scan_clk    --                      --                      292.1 (shift)
+==========  ======================  ======================  ======================
+
+The tree builder's result moves with the placement, by up to 40 ps between
+development placements that differed only by spare groups and the companion
+straps, so these figures belong to this layout alone. Its port budgets count
+from its own mean arrival at the registers, as for the grades, and its
+functional and shift views carry its own tree tables. A parent register that
+serves engines of release 1.6 and of release 1.3.1 must take each engine with
+its own release's mean.
+
 Clocks of the compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -815,7 +1068,7 @@ the derivative's ``scan_clk`` pins with the insertion of its shift views.
 Resets
 ------
 
-The resets are the same in both grades and in the derivative. The three
+The resets are the same in every configuration. The three
 resets are asynchronous, active low, and may fall and rise in any order and
 overlap in any way. Each must stay low across at least three rising edges of
 every clock that brings it into a FIFO half through a synchronizer
@@ -921,6 +1174,15 @@ placement (Colymbus-FDE engine plan, section Compact derivative). Neither
 grade's pattern set fits it. Its own checks run the same shift and capture
 simulations on its signed-off netlist.
 
+Release 1.6 takes the constraints of release 1.3.1 in all three modes, the
+same files, and has 16 chains of its own, stitched on its own placement
+(16 chains of 1,079 to 1,080 flops in r50-release). The three keep registers that release 1.3.1
+holds on spare flops outside the chains (``u_cfg.tok[73]``, ``[93]`` and
+``[113]``, the header's keep bit at token ages 3 to 5) are synthesized scan
+flops in release 1.6, and the scan check fails unless each lies in a traced
+chain. Its 318 spare flops are in no chain. The pattern sets of the grades do
+not fit it.
+
 A second simulation of the own checks (capture) loads a random state through
 the chains of the signed-off netlist, gives one ``scan_clk`` edge with
 ``scan_en`` 0 and shifts the result out. Every captured bit must equal the
@@ -957,7 +1219,7 @@ Credit link
 
 The receiver on the output side takes every beat that the engine presents
 (``out_valid`` high for exactly one cycle), since the engine presents a beat
-only against a credit. Its obligations are the same for both grades
+only against a credit. Its obligations are the same for every configuration
 (Colymbus-FDE engine interface, sections Output port, Full rate and Resets):
 
 * After each rise of ``out_link_up`` it grants its pool by returning that many
@@ -992,7 +1254,10 @@ The interface's promise of 16 credits and 30 cycles stands for both grades,
 and a receiver must keep to it. The slack is the engine's margin, not the
 receiver's, and at 1.1 GHz it is half that of the 1.0 GHz grade. The test
 runs the RTL at the core period, so the 1.1 GHz column holds for the
-derivative too, which runs the same RTL at the same clocks.
+derivative too, which runs the same RTL at the same clocks, and the 1.0 GHz
+column for release 1.6, whose RTL is that of commit c906693 at 1.0 ns. ``make
+credits`` of this tree runs the same cases on ``rtl/`` at 1.0 ns and on the
+tree of release 1.5 at 0.909 ns.
 
 Status packets
 --------------
@@ -1002,7 +1267,7 @@ and leaves the three flags as they are (Colymbus-FDE engine interface, section
 Status message). A host with more than one reader of status, such as a monitor
 beside a control loop, lets only one of them clear, and the others set the bit.
 Both grades have the keep bit, since the 1.1 GHz grade runs the RTL of release
-1.3.1, and so has the derivative, which runs the grade's RTL. Engines of
+1.3.1, and so have the derivative and release 1.6, which run the grade's RTL. Engines of
 release 1.3 and earlier ignore the bit and clear on every status packet, so a
 lane that mixes releases must not rely on it. An output reset clears nothing
 only when it comes by cycle S + 163 of the packet's slot; a clearing packet
@@ -1011,12 +1276,13 @@ whose message is lost to a later output reset has still cleared the flags.
 Views
 -----
 
-All three configurations hand off the same set of views.
-``make release-1.4`` writes those of the 1.1 GHz grade into
-``build/release-1.4/build/fde_engine_1100/views``, ``make release-1.3.1``
-those of the 1.0 GHz grade into ``build/release-1.3.1/build/fde_engine/views``,
-and ``make views`` those of the derivative into
-``build/fde_engine_1100_c65/views``, named as below.
+All four configurations hand off the same set of views. ``make views`` writes
+those of release 1.6 into ``build/fde_engine/views``, ``make release-1.5``
+those of the derivative into
+``build/release-1.5/build/fde_engine_1100_c65/views``, ``make release-1.4``
+those of the 1.1 GHz grade into ``build/release-1.4/build/fde_engine_1100/views``
+and ``make release-1.3.1`` those of release 1.3.1 into
+``build/release-1.3.1/build/fde_engine/views``, named as below.
 The set is the GDS, the LEF abstract, the netlist, each corner's SPEF, and
 Liberty timing views for the slow, typical and fast corners in function
 (``fde_engine.CORNER.lib``), in shift (``fde_engine.CORNER.shift.lib``) and in
@@ -1027,10 +1293,12 @@ of each mode (``fde_engine.func.sdc``, ``fde_engine.shift.sdc`` and
 as the timer writes it, because the sources call a procedure of the sign-off
 machine. A parent reads each mode's views in its own mode of that name.
 
-The views of both grades name the cell and the LEF macro ``fde_engine`` and
-keep the same file names. A parent that holds engines of both grades must
-therefore rename the cell of one grade in all of its views (section Open
-items).
+The views of both grades and of release 1.6 name the cell and the LEF macro
+``fde_engine`` and keep the same file names. A parent that holds engines of
+two of these releases must therefore rename the cell of one in all of its
+views (section Open items). A parent that moves from release 1.3.1 to release
+1.6 replaces the views whole. The view checks of release 1.6 in r50-release:
+cell names (21 files), GDS (37 layers, 0 differences), LEF, Liberty (3 corners within 6 ps), names (12 sessions), pin table: all passed.
 
 The derivative's views name its cell ``fde_engine_1100_c65`` throughout, so
 that a library can hold it beside either grade:
@@ -1140,17 +1408,19 @@ shift, an output's arc and a reset port's setup in capture, the shift view in
 place of the capture view, and a reset port without setup arcs. Each must fail
 on its own figure.
 
-The pin table above is written from the LEF view by ``scripts/pin_table.py``,
-which stops with an error when a port of the RTL top has no pin or no shape in
-the LEF. The view checks (``make check-views``) of each grade write the table
-again from the grade's LEF view and fail when it differs from the one above.
+The pin table of section Pins is written from the LEF view by
+``scripts/pin_table.py``, which stops with an error when a port of the RTL top
+has no pin or no shape in the LEF. The view checks (``make check-views``) of
+release 1.6 write the table again from its LEF view and fail when it differs
+from that one. The view checks of releases 1.3.1, 1.4 and 1.5 compare their
+views with the pin tables of their own commits.
 
 Metal-only changes
 ------------------
 
 The engine carries spare cells for a functional change made in metal and vias
 alone, after the base layers are frozen (Colymbus-FDE engine plan, section
-Spare cells), in both grades and in the derivative. Such a change keeps every
+Spare cells), in every configuration. Such a change keeps every
 base layer and alters only wiring. In this kit that means:
 
 * It may change V1 to V6 and M2 to M7 signal wiring, the layers that the router
@@ -1166,8 +1436,9 @@ base layer and alters only wiring. In this kit that means:
   supply pins, and the clearances of section Outline and abutment.
 
 The spares of each configuration are listed in the ``flow/spares.csv`` of its
-tree (that of commit 9b0f7b4 for the 1.0 GHz grade, of commit c906693 for the
-1.1 GHz grade, and of this tree for the derivative), which ``make spare-plan``
+tree (that of commit 9b0f7b4 for release 1.3.1, of commit c906693 for release
+1.4, of commit 01dcf12 for the derivative and of this tree for release 1.6),
+which ``make spare-plan``
 writes, with each spare's instance, master, lower-left corner in database units
 (1,000 per um), orientation, clock domain and group. Every group holds the same
 14 cells:
@@ -1193,7 +1464,9 @@ Instance suffix         Master                   Pins of the change
 Every instance is named ``spare_<group>_<suffix>``, the groups ``core_NN``,
 ``fe_NN`` and ``fec_NN`` by the tree that clocks their flops: core_clk groups
 over the whole core (139 at 1.0 GHz, 140 at 1.1 GHz), 3 fe_clk groups by the
-input regfiles and 2 fec_clk groups by the output buffer. Each input is on
+input regfiles and 2 fec_clk groups by the output buffer in both grades, and
+groups of their own in release 1.6 and the derivative (subsections below).
+Each input is on
 the net ``spare_<group>_tie_low`` or, for RESETN and SETN,
 ``spare_<group>_tie_high``, and each output is open. A change reaches a spare
 as follows:
@@ -1237,8 +1510,9 @@ flops without a spare flop of their own domain within 17 um    23 (1 fe_clk flop
 =============================================================  ===================================
 
 The added group covers a full adder of the bottom row that lay 17.17 um from
-every group on an earlier layout of the grade. The inventory of the 1.0 GHz
-grade after release 1.3.1 is given at the end of the next subsection.
+every group on an earlier layout of the grade. The inventory of release 1.3.1
+after its change is given at the end of subsection Release 1.3.1, the first
+change.
 
 The spare-cell rule takes a core_clk path with at least 85 ps of setup slack
 at SS as safe for a change, which is counted at about 60 ps of gate and
@@ -1313,11 +1587,46 @@ The setup slack of the control units under the spare rule's 85 ps was not
 measured on the derivative's layout. A metal-only change on the control units
 of the derivative must therefore be timed before it is cut.
 
+Spares of release 1.6
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 has a spare fabric of its own, planned on its own placement,
+with every group holding the 14 cells of the table above and none in use:
+
+=============================================================  ===================================
+Item                                                           Release 1.6
+=============================================================  ===================================
+groups                                                         159 (148 core_clk, 6 fe_clk,
+                                                               5 fec_clk)
+cells                                                          2,226: 318 INVx2 and 159 of each
+                                                               other kind
+=============================================================  ===================================
+
+The groups were planned within 16 um of the cells from the trial placement
+without spares (run r48-trial), one seed per 4,000 cells of a unit and four
+seeds among the flops of fe_clk and of fec_clk each, 123 groups. Ten groups
+were added from the first full layout of run r49-layout, three of them for
+fe_clk and fec_clk flops, and 26 more within 15 um from the layout with the
+companion straps, where placement had moved around the new groups
+(Colymbus-FDE engine plan, section Base layers 1.6). The spare-cell check
+fails any fe_clk or fec_clk flop beyond 17 um of a group of its own domain,
+so a change in those domains takes a spare flop already on its tree. The
+spare-cell check of r50-release gives:
+
+==============================================  ===============================
+Figure                                          r50-release
+==============================================  ===============================
+farthest cell from a group with each kind       15.69 um
+farthest fe_clk flop from an fe_clk group       11.96 um
+farthest fec_clk flop from an fec_clk group     11.56 um
+self-test                                       7 of 7 damaged copies fail
+==============================================  ===============================
+
 Release 1.3.1, the first change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This subsection concerns the 1.0 GHz grade only. The 1.1 GHz grade and the
-derivative have the keep bit in their RTL and use no spare. The targets and
+This subsection concerns release 1.3.1 only. Releases 1.4, 1.5 and 1.6 have the
+keep bit in their RTL and use no spare. The targets and
 files named here are those of the tree of commit 9b0f7b4, which
 ``make release-1.3.1-TARGET`` runs from this one. Release 1.3.1 adds the keep
 bit of status packets (section Status packets) in metal and vias on the base
@@ -1361,40 +1670,33 @@ core_126         NAND2x1, INVx2                   status clear unless kept
 Open items
 ----------
 
-* Both grades name their cell ``fde_engine`` in every view, with the same file
-  names (section Views). A parent that holds engines of both grades must
-  rename one grade's cell on import, consistently in every view: the GDS top
-  cell, the LEF macro and its ``FOREIGN``, the Liberty cell and the library
-  names (``fde_engine_CORNER``, ``_shift`` and ``_capture`` in both grades),
+* Releases 1.3.1, 1.4 and 1.6 name their cell ``fde_engine`` in every view,
+  with the same file names (section Views). A parent that holds engines of
+  two of them must rename one release's cell on import, consistently in every
+  view: the GDS top cell, the LEF macro and its ``FOREIGN``, the Liberty cell
+  and the library names (``fde_engine_CORNER``, ``_shift`` and ``_capture``),
   the netlist module, the SPEF ``*DESIGN`` and the ``current_design`` of the
-  SDC. The renamed views must then pass the parent's own view checks, since
-  no view check of this project covers them. The GDS files need no other
-  change, as their other cells of the same name are the same. The derivative's
-  views are named ``fde_engine_1100_c65`` already.
-* The 1.1 GHz grade's layout exceeds the 2% limit on VDD when fed at the 3.4 um
-  offset (2.14%, section Feeds in a column), so a parent must feed it at its
-  signed-off crossings. This stays open for the grade's layout, since a fix
-  needs a new power grid and so new base layers. The derivative's grid design
-  would serve the grade in a later base-layer release, as far as the
-  derivative's figures show. In the plan's exploration with the router's own
-  drop analysis (Colymbus-FDE engine plan, section Compact derivative) the
-  grade's grid drawn on the derivative read up to 2.15% on VDD and 1.87% on VSS
-  over the 40 offsets, about the grade's own 2.14%, and the derivative's grid
-  1.17% and 1.14% at worst. M7 carried about two thirds of the worst drop of
-  the old grid (2.15% fell to 0.75% without it), and the new grid adds M7
-  straps, runs them to the die edges and widens M5 over the macros. The grade
-  draws about the same power over a larger area: 169.0 mW (r44-release) against
-  168.26 mW in r46-layout, over 23,489 against 19,851 um2 of rows outside the
-  macros. That is about 15% less current per um2 of rows, and 13% less per um2
-  of core. With the same straps and feed spacing, the drop along the straps
-  follows that density, so we expect the same design to hold the grade under
-  1.3% at every offset too. This was not run on the grade's layout. The grade's
-  own macro placement and its height of 125.55 um, at which a column meets a
-  uniform grid at other offsets, would need the sweep of its own.
-* The derivative's sweep feeds one engine alone, and no column of engines
-  with joined M7 straps was analysed (section Power of the compact
-  derivative). Offsets between the sweep's 40 feed sets were not run.
-* The abutment check cannot tell which nets meet at a seam. That the M7
-  straps of the derivative meet net for net rests on their x in R0 and MX
-  (section Outline of the compact derivative), and the parent's LVS of the
-  column must confirm it.
+  SDC. The renamed views must then pass the parent's own view checks, since no
+  view check of this project covers them. The derivative's views are named
+  ``fde_engine_1100_c65`` already.
+* Release 1.6's sweep feeds one engine alone at 49 sets of feeds, and no
+  column of engines with joined M7 straps was analysed (section Power of
+  release 1.6). Offsets between the sweep's feed sets were not run. The same
+  holds for the derivative's 40 feed sets (section Power of the compact
+  derivative).
+* No column that mixes releases 1.3.1 and 1.6 has been stacked in the
+  abutment check. That such a column keeps the column-end rule rests on
+  release 1.3.1's measured clearances (section Supply straps of release 1.6).
+  The north and south margins of release 1.6 were not measured shape by shape
+  for these notes, so a block other than an engine that abuts it must take its
+  clearances from the release's GDS.
+* The abutment deck cannot tell which nets meet at a seam. For release 1.6 the
+  strap check of ``make abutment`` reads the nets from the DEF. For the
+  derivative that the M7 straps meet net for net rests on their x in R0 and MX
+  (section Outline of the compact derivative). In both cases the parent's LVS
+  of the column must confirm it.
+* Release 1.4 exceeds the 2% limit on VDD when fed at the 3.4 um offset
+  (2.14%, section Feeds in a column), so a parent of release 1.4 must feed it
+  at its signed-off crossings. Its layout stays as it is, and a new parent at
+  1.1 GHz takes the derivative, whose grid held 1.3% at each of the 40 offsets
+  of its sweep.

@@ -40,25 +40,53 @@ out_link_up        out  1      fec_clk     the output is running; credits are co
 =================  ===  =====  ==========  ============================================
 
 The engine comes in two speed grades that differ only in the period of
-``core_clk``. Every cycle count of this document holds for both. A compact
-derivative of the 1.1 GHz grade runs the grade's RTL at the grade's clocks on
-a smaller outline, so the ports, their budgets and every cycle count hold for
-it too.
+``core_clk``. Every cycle count of this document holds for both. Each grade
+has more than one configuration with its own layout, and the ports, their
+budgets and every cycle count hold for all of them.
 
 ==========================  ========  =========  ================  =======  ==================
 Configuration               core_clk  Capacity   Engines per lane  Release  Die
 ==========================  ========  =========  ================  =======  ==================
-``fde_engine``              1.000 ns  1.5 GS/s   36                1.3.1    251.10 x 125.55 um
+``fde_engine``              1.000 ns  1.5 GS/s   36                1.6      251.10 x 125.55 um
+``fde_engine_1_3_1``        1.000 ns  1.5 GS/s   36                1.3.1    251.10 x 125.55 um
 ``fde_engine_1100``         0.909 ns  1.65 GS/s  33                1.4      251.10 x 125.55 um
 ``fde_engine_1100_c65``     0.909 ns  1.65 GS/s  33                1.5      234.36 x 117.18 um
 ==========================  ========  =========  ================  =======  ==================
 
-The grades share one outline, pin table and power grid. The derivative keeps
-the order of the pins on each edge and has its own pin positions, and its M7
-supply straps run from die edge to die edge, so that a uniform M8 grid can
-feed a column of them. The Integration notes give the outline, the pins and
-the feeds of each configuration (sections Outline and abutment, Pins and
-Power). For the derivative:
+Releases 1.3.1, 1.4 and 1.6 share one outline and one pin table. Release 1.6
+keeps the M7 supply straps of releases 1.3.1 and 1.4 at their centres and
+width, gives each a companion strap of its own net and runs both to the north
+and south die edges, so that a uniform M8 grid can feed a column of them. The
+derivative keeps the order of the pins on each edge and has its own pin
+positions and grid. The Integration notes give the outline, the pins and the
+feeds of each configuration (sections Outline and abutment, Pins and Power).
+Release 1.6 presents:
+
+=================  ===========================================================
+Item               ``fde_engine``, release 1.6
+=================  ===========================================================
+outline            251.10 x 125.55 um, core 242.46 x 121.23 um (margins 4.32
+                   um west and east, 2.16 um north and south), that of
+                   release 1.3.1
+signal pins        M4 on the die edge, 125 on the west edge and 37 on the
+                   east edge, the shapes, places and order of release 1.3.1
+supply straps      M7, north to south from die edge to die edge (0 to 125.55
+                   um): 45 VSS straps at x = 6.320 + 5.4k um and 45 VDD
+                   straps at x = 9.020 + 5.4k um (k = 0 to 44), 0.544 um wide,
+                   on the centres of release 1.3.1's straps
+companion straps   M7, of the same net and extent, 0.288 um wide, 0.184 um
+                   east of each strap (centre 0.600 um east of the strap's
+                   centre), except at the last VDD strap (x = 246.620 um);
+                   89 VDD and 90 VSS shapes in all
+feeds              the crossings of a uniform 10 um M8 grid (VSS 5 um above
+                   VDD) at any offset, in R0 or MX, or the crossings of
+                   release 1.3.1; the block drops at most 8.2 mV on VDD and
+                   8.4 mV on VSS there
+column ends        engines of release 1.6 in R0 and MX meet strap for strap,
+                   net for net, at every seam (rule below)
+=================  ===========================================================
+
+For the derivative:
 
 =================  ===========================================================
 Item               ``fde_engine_1100_c65``
@@ -67,7 +95,7 @@ outline            234.36 x 117.18 um, core 225.72 x 112.86 um (margins 4.32
                    um west and east, 2.16 um north and south)
 signal pins        M4 on the die edge: 125 on the west edge, 37 on the east
                    edge, in the order of release 1.3.1 (pin table of the
-                   Integration notes)
+                   Integration notes of release 1.5)
 supply pins        M7 straps from die edge to die edge, 0.544 um wide, 4.05 um
                    apart per net: 55 VDD from x = 8.345 um, 56 VSS from
                    x = 6.320 um
@@ -75,6 +103,16 @@ feeds              the crossings of a uniform 10 um M8 grid (VSS 5 um from
                    VDD) at any offset, in R0 or MX; the block drops at most
                    1.3% per rail there, the parent at most 0.7%
 =================  ===========================================================
+
+Column ends of release 1.6. The straps and companions reach the north and
+south die edges, so at the two ends of a column they end at a free edge. A
+block that abuts either end of a column, and an engine of release 1.3.1 or 1.4
+in the same column, must keep its own M7 clear of the strap ends by the M7
+spacing rule, or meet them with straps of the same nets at the same x
+(Colymbus-FDE engine plan, section Column ends). The straps of releases 1.3.1
+and 1.4 stop 2.151 um inside their north and south edges, and no M7 shape of
+either lies nearer an edge than 1.552 um (a signal wire by the south edge of
+release 1.3.1), well beyond the M7 spacing rule.
 
 Every input is sampled on the rising edge of its clock, and every output
 changes only after a rising edge of its clock, except for the reset behaviour

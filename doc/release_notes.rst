@@ -1,6 +1,306 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 of the Colymbus-FDE engine is commit 6dd5359, built and
+checked by run r50-release: ``make signoff`` as one command on a fresh clone,
+build/ empty, beside the locked copies of the limits and the testbench. It
+exited @@signoff_exit@@ in @@signoff_wall_time@@. It gives the 1.0 GHz engine,
+configuration ``fde_engine``, new base layers on the outline, pins and pin
+order of release 1.3.1, with a power grid that a parent may feed from a
+uniform M8 grid:
+
+* ``fde_engine``: SIGNOFF PASS (29 checks, the lock
+  check and a frozen check of ports, pins, pin order and outline against
+  release 1.3.1 among them). Own scripts, capture paths, abutment, feed sweep
+  and its self-test: @@own_steps_verdict@@. Goals: power 153.96 mW (at
+  most 170), standard-cell area 13,837.89 um2 (at most 14,000).
+* ``fde_engine_1_3_1``, ``fde_engine_1100`` and ``fde_engine_1100_c65``:
+  releases 1.3.1, 1.4 and 1.5 built from their commits 9b0f7b4, c906693 and
+  01dcf12 and checked against the DEF and netlist of r41-release, r44-release
+  and r47-release by digest (OK and OK for each). Their sign-off and own
+  scripts were not run again in this release run. Those of run r47-release
+  stand for them.
+
+Release 1.3.1 is now configuration ``fde_engine_1_3_1``, kept buildable for
+its parents. Release 1.6 keeps its outline, signal pins, pin order and M7
+strap centres, so such a parent can take release 1.6 in its place and keep
+its V7 vias (integration notes, section From release 1.3.1 to release 1.6).
+Release 1.4 is superseded for new parents by the derivative of release 1.5,
+which is current at 1.1 GHz.
+
+.. image:: ../runs/r50-release-units.png
+
+``r50-release-units.png`` is ``make pictures RUN=r50-release`` on the signed-off
+layout of release 1.6: the standard cells coloured by unit, with the macros
+outlined.
+
+What changed
+~~~~~~~~~~~~
+
+* Base layers. The RTL of ``rtl/``, that of releases 1.4 and 1.5, at 1.0 ns
+  with the constraints of release 1.3.1, on its outline (449 rows, the logic
+  strip at 0.2 of the core, 56% starting utilization, the macros where
+  releases 1.3 and 1.4 have them). Placement, trees, scan chains and spares are
+  new. The sign-off's frozen check compares ports, pin shapes, pin order and
+  outline with the signed-off DEF of release 1.3.1 (Colymbus-FDE engine plan,
+  section Base layers 1.6).
+* Power grid. Release 1.3.1's M7 straps (0.544 um, VSS at 6.32 + 5.4k um, VDD
+  at 9.02 + 5.4k um) keep their centres, and each gains a 0.288 um companion of
+  its own net 0.184 um to its east. Both run to the north and south die edges.
+  The M5 straps over the macros are 0.312 um in place of 0.12 um. The first
+  development layout had 0.724 um straps in their place, and the sign-off's DRC
+  flagged them on the kit's maximum M7 width (M7.W.2, 81 markers, run
+  r49-layout). The floorplan stage's design check fails a strap or companion
+  off those centres and widths or short of either die edge.
+* Feed sweep. The block holds at most 8.2 mV on VDD and 8.4 mV on VSS at every
+  offset of a uniform 10 um M8 grid in R0 and MX, what release 1.3.1 left its
+  parent at its own crossings (design review, BL-04). ``make feed-sweep`` runs
+  the sign-off's IR check at 49 sets of feeds: R0 at 0 to 9.5 um and MX at
+  0.25 to 9.75 um in 0.5 um steps, the strap-end offsets read from the layout
+  (0.56, 4.99, 5.56 and 9.99 um in both orientations) and release 1.3.1's
+  crossings alone (OLD-2.5). Each rail is judged in mV from the run's report,
+  and a missing or unread figure fails. Its self-test thins the north M7
+  straps and must see every run over a limit. The six feed offsets of release
+  1.4 (``make feeds``, ``make feeds-worst``) left this tree.
+* Spares. 159 groups, 2,226 cells, planned afresh from the trial placement
+  (run r48-trial) and completed for coverage on two development layouts (run
+  r49-layout): 148 core_clk, 6 fe_clk and 5 fec_clk groups. The spare-cell
+  check now fails any fe_clk or fec_clk flop beyond 17 um of a group of its own
+  domain.
+* Scan. The three keep registers that release 1.3.1 added in metal on spare
+  flops (``u_cfg.tok[73]``, ``[93]`` and ``[113]``) are synthesized scan flops
+  in the chains, and the scan check fails unless each lies in a traced chain.
+* Tree stage. It holds every buffered signal port's net, since the repairs
+  after the tree once hung the reset synchronizers on the ``core_rst_n`` port
+  net in a development build, which the sign-off's port check failed.
+* Own checks. The view checks compare the supply straps of the LEF view with
+  release 1.3.1's (every old strap centre on a strap of its net, none on the
+  other) and write the comparison into the pin table. ``make abutment`` adds a
+  check that the M7 straps meet net for net at the seams, with the nets read
+  from the DEF. Each new check has a self-test on damaged copies.
+  ``make drop-estimate`` gives the router's own drop analysis, calibrated on
+  release 1.3.1's sign-off, for design work only.
+* Configurations and build. Release 1.3.1 takes the configuration
+  ``fde_engine_1_3_1`` with its own design file, sources file, locked limits,
+  sign-off folder and CI suite. Release 1.5 is built from 01dcf12 (``make
+  release-1.5``) and checked by full digests, as releases 1.3.1 and 1.4 are
+  from their commits. ``make signoff`` builds release 1.6 beside the three
+  releases, signs off release 1.6 alone and runs its own scripts, capture
+  paths, abutment, feed sweep and self-test. CI runs 16 suites.
+* Review. The plan was reviewed before the work (design review, section Base
+  layers 1.6 review, BL-01 to BL-05), and again once the companion straps had
+  replaced the wide ones (BL-06 to BL-12).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.3.1 (r41-release) against release 1.6 (r50-release), on the same
+outline. Release 1.3.1's figures are those of run r41-release and of the
+sections Release 1.3.1 and Release 1.3 below, whose layout release 1.3.1
+keeps. The tracks taken and release 1.3's global route are those of run
+r48-trial, which counted release 1.6's tracks on the floorplan of its
+development build. Release 1.6's figures are the sign-off's, the own checks',
+``make breakdown``'s, the global route's log and, for the setup endpoints,
+``scripts/setup_endpoints.tcl`` on the routed layout with the sign-off's SS
+extraction.
+
+=========================================  ======================  ============================
+Figure                                     release 1.3.1, r41      release 1.6, r50
+=========================================  ======================  ============================
+die                                        251.10 x 125.55 um      251.10 x 125.55 um
+                                           (31,526 um2)            (31,525.6 um2)
+core                                       242.46 x 121.23 um      242.46 x 121.23 um
+starting utilization                       55.77% (release 1.3)    55.64%
+row density with the spares / placement    not recorded / 0.66     57.67% /
+density                                                            0.66
+M5 tracks taken by the grid                16.2%                   20.2% (r48-trial)
+M6 tracks taken by the grid                15.3%                   15.4% (r48-trial)
+M7 tracks taken by the grid                23.8%                   38.1% (r48-trial)
+signal wire                                424,503 um              420,301 um
+global-route overflow, first pass / left   13,223 tracks / 2       8,059 tracks on 3,358 edges / 0
+                                           tracks on 2 edges
+                                           (release 1.3)
+setup endpoints within +50 ps at SS        226                     121 (0 within +25 ps)
+setup at SS, func                          +28.9 ps                +30.4 ps
+setup at SS, shift / capture               +146.1 / +146.1 ps      +84.0 /
+                                                                   +84.0 ps
+hold at FF, func / shift / capture         +8.6 / +9.3 / +8.6 ps   +7.7 /
+                                                                   +9.1 /
+                                                                   +7.7 ps
+hold at TT, func / shift / capture         +21.0 / +19.0 / +19.0   +19.8 /
+                                           ps                      +19.8 /
+                                                                   +19.8 ps
+hold at SS, func / shift / capture         +34.9 / +34.5 / +34.5   +35.0 /
+                                           ps                      +35.0 /
+                                                                   +35.0 ps
+TT hold on the routed database,            +21.23 / +16.47 /       +20.00 /
+func / shift / capture                     +17.25 ps               +20.00 /
+                                                                   +20.00 ps
+core_clk latest sink / skew, SS            331.4 / 28.2 ps         331.21 /
+                                                                   25.80 ps
+fe_clk latest sink / skew, SS              183.4 / 6.5 ps          174.32 /
+                                                                   2.91 ps
+fec_clk latest sink / skew, SS             274.8 / 10.7 ps         263.47 /
+                                                                   5.71 ps
+SLVT share                                 11.24%                  12.78%
+hold buffers, cts / route / ECO            821 / 1,764 / 17        741 /
+                                                                   1,781 /
+                                                                   2
+hold buffers, func / shift / capture       688 / 1,914 / 0         839 /
+                                           (release 1.3)           1,685 /
+                                                                   0
+hold buffers, area                         156.82 um2, 1.14%       152.29 um2,
+                                                                   1.10%
+power at TT, workload                      153.59 mW               153.96 mW
+of it, clock tree                          9.362 mW                9.45 mW
+of it, spare cells                         0.369 mW                0.40 mW
+leakage                                    2.56 mW                 2.57 mW
+IR drop at the nominal feeds, VDD / VSS    1.17% / 1.20%           0.65% /
+                                           (8.20 / 8.42 mV)        0.61%
+worst offset of a uniform M8 grid, VDD     1.95% (13.7 mV) at      @@sweep_worst_vdd@@
+                                           3.4 um (six offsets,
+                                           release 1.3)
+worst offset of a uniform M8 grid, VSS     1.74% (12.2 mV) at      @@sweep_worst_vss@@
+                                           7.15 um (six offsets,
+                                           release 1.3)
+release 1.3.1's crossings alone, VDD /     8.20 / 8.42 mV (its     @@sweep_old@@
+VSS                                        nominal feeds)
+cells of synthesis / placed                78,537 / 88,399         78,537 /
+                                                                   88,564
+=========================================  ======================  ============================
+
+Release 1.3.1's cells and hold buffers are those of release 1.3, whose
+placement its metal-only change kept, and that change added no hold buffer. Its
+split of the hold buffers by mode is that of r39-release (section Release
+1.3). The six feed offsets of release 1.3 (0, 2, 3.4, 4, 5 and 7.15 um) were
+run in R0 only, and an engine in MX meets the same kind of grid at another
+offset. Release 1.6's sweep runs both orientations and the strap-end offsets.
+
+Standard-cell area by class (``make breakdown``):
+
+===============================  ==================  ==========================
+Class                            release 1.3.1, r41  release 1.6, r50
+===============================  ==================  ==========================
+flops                            6,399.53 um2        6,398.21 um2
+clock tree                       133.47 um2          139.21 um2
+logic (units, estimate)          6,558.27 um2        6,548.10 um2
+repair buffers, hold             156.82 um2          152.29 um2
+repair buffers, other            277.54 um2          282.49 um2
+spares                           287.63 um2          317.60 um2
+total                            13,813.27 um2       13,837.89 um2
+===============================  ==================  ==========================
+
+Spares by domain and by kind (``make spares``; release 1.3.1 from section
+Release 1.3.1). The rule is the distance from a standard cell to the nearest
+unused spare of the kind:
+
+================================  ===============================  ==========================
+Spares                            release 1.3.1, r41               release 1.6, r50
+================================  ===============================  ==========================
+groups, core_clk / fe_clk /       139 / 3 / 2                      148 / 6 / 5
+fec_clk
+cells                             2,006 left of 2,016, 10 in use   2,226, none in use
+SDFHx1, OAI22x1                   141 each; 23.73 um, 213 cells    159 each
+                                  beyond 17 um (depleted)
+NAND2x1                           142; 18.01 um, 18 cells beyond   159
+                                  (depleted)
+INVx2                             286; 15.98 um                    318
+every other kind                  144 each; 15.98 um               159 each
+farthest cell from a group        15.98 um over the unused kinds   15.69 um
+with each kind
+fe_clk and fec_clk flops without  8 and 22                         0
+a spare flop of their domain
+within 17 um
+================================  ===============================  ==========================
+
+Figures
+~~~~~~~
+
+==========================================  ==============================================
+Quantity                                    release 1.6, r50-release
+==========================================  ==============================================
+sign-off                                    SIGNOFF PASS, 29 checks,
+                                            lock and frozen (ports, pins, pin order and
+                                            outline against release 1.3.1) frozen check PASS, 4 of 4 items
+goals                                       153.96 mW, 13,837.89 um2,
+                                            48 samples per 32 cycles, loop
+                                            252 cycles
+equivalence                                 synthesis and routed netlists EQUIVALENT (49 s, 36 s); the sign-off's equiv and rtl checks passed
+scan                                        16 chains of 1,079 to 1,080 flops shifted; the keep registers in chains 11 and 14; capture 17,276 of 17,276 bits and 63,715 other bits equal
+mutants, coverage                           mutants 100% and control mutants 100%; coverage 100% of lines, 99.68% of branches
+bench                                       18 of 18 items
+FIFO proofs                                 56 of 56
+views                                       cell names (21 files), GDS (37 layers, 0 differences), LEF, Liberty (3 corners within 6 ps), names (12 sessions), pin table: all passed
+supply straps against release 1.3.1         45 of 45 straps per net on a strap of their net, 0 on the other, smallest margin 0.272 um
+capture paths                               262 ends in 5 classes, worst hold +13.4 ps at FF (a scan input to its first flop)
+spares                                      159 groups, 2,226 cells; farthest cell
+                                            15.69 um; farthest fe_clk and
+                                            fec_clk flops from a group of their domain
+                                            11.96 um and
+                                            11.56 um; self-test
+                                            7 of 7 damaged copies fail
+feed sweep                                  @@sweep_runs@@; worst VDD @@sweep_worst_vdd@@,
+                                            worst VSS @@sweep_worst_vss@@; OLD-2.5
+                                            @@sweep_old@@; self-test R0 5.56 um 46.50 / 12.94 mV, MX 4.99 um 8.57 / 31.21 mV, both runs over, as they must be
+abutment                                    0 new markers (31,778 stacked) (apart
+                                            31,778 markers); self-test
+                                            177 new markers in 8 rules; straps at the seams
+                                            178 VDD and 180 VSS straps meet their net at each of 2 seams, none another
+credit margin                               margin 40 fec cycles, smallest pool 15 (CI, commit 0989bbd)
+CI                                          @@ci_record@@
+==========================================  ==============================================
+
+Releases 1.3.1, 1.4 and 1.5 were built again from their commits and checked
+by digest. Their figures are those of their own release runs and of r47-release
+(sections Release 1.5, Release 1.4 and Release 1.3.1).
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The block's share is judged at the sweep's 49 sets of feeds, each feeding
+  one engine alone. Offsets between the samples were not run, and no column
+  of engines with joined straps was analysed.
+* No column that mixes releases 1.3.1 and 1.6 was stacked in the abutment
+  check. That release 1.3.1 keeps its M7 clear of release 1.6's strap ends
+  rests on its measured clearances, its nearest M7 shape 1.552 um inside its
+  south edge and its straps 2.151 um inside both edges (design review, BL-10).
+  The north and south margins of release 1.6 were not measured shape by shape.
+* The tree builder's result moves with the placement: on development
+  placements that differed only by spare groups and the companion straps,
+  core_clk read from 316.2 ps (extracted) to 363.8 ps (tree stage), and one
+  extracted development layout read 360.69 ps, over its 350 ps (design
+  review, BL-08). The release reads 331.21 ps. A placement
+  change, spares included, needs the tree checked again.
+* The floorplan stage's grid check got its self-test (``make
+  grid-check-self-test``, in CI's flow suite) after the release run, so
+  r50-release did not run it; it passed on the release build afterwards, with
+  all four damaged copies failing (design review, BL-09).
+* The grid's design figures, the router's drop estimate calibrated on release
+  1.3.1, lay between 0.21 points under and 0.53 points over the sign-off
+  (design review, BL-07). The sweep's sign-off figures are those of record.
+* The control units keep the spare rule's 85 ps of setup slack on release
+  1.6's layout: ``scripts/setup_endpoints.tcl`` with the sign-off's SS
+  extraction of r50-release lists every core_clk endpoint under +150 ps, and
+  the control units have two among them, the output buffer's reservation
+  count (``u_outbuf.reserved_total[9]`` at +123.35 ps and ``[8]`` at
+  +126.10 ps). The margin follows placement, so a metal-only change there is
+  timed before it is cut.
+* The cells of releases 1.3.1, 1.4 and 1.6 are all named ``fde_engine``, so a
+  parent that holds two of them must rename one (integration notes, section
+  Open items).
+* Release 1.4 keeps its 2.14% on VDD at the 3.4 um feed offset. It is
+  superseded for new parents, and its layout is not changed.
+* Carried from releases 1.5, 1.4 and 1.3.1: credit return slack of 5 fec
+  cycles at 1.1 GHz (10 at 1.0 GHz), capture one zero-delay pattern with
+  shared models, scan-mode mutants set aside, most scan hops padded by the
+  route stage, RVT scan flops untried, the flow proof's third clock rule, the
+  parent's own M8 drop, typical-only macro views and no register clock gates;
+  for release 1.3.1 the keep logic not tested by scan, depleted spares near
+  the configuration unit and the frozen check's M1 except.
+
 Release 1.5
 -----------
 

@@ -4,130 +4,167 @@ Colymbus-FDE is the frequency-domain equalizer engine of a direct-detection
 single-sideband optical receiver. Each engine takes overlap-save blocks of 64
 complex samples, removes chromatic dispersion with a programmed quadratic-phase
 all-pass, applies one adaptive complex tap per bin (block LMS), and returns 24
-PAM4 symbols with soft values per block. It is built in ASAP7 in three configurations, two speed grades with the core
-clock at 1.0 GHz or 1.1 GHz and a compact derivative of the 1.1 GHz grade, with
-an 830 MHz input clock and a 664 MHz output clock, 19 SRAM and regfile macros,
-and scan in 16 chains.
+PAM4 symbols with soft values per block. It is built in ASAP7 with the core
+clock at 1.0 GHz or 1.1 GHz, an 830 MHz input clock and a 664 MHz output clock,
+19 SRAM and regfile macros, and scan in 16 chains. Release 1.6 lays out the
+1.0 GHz engine again on the outline and pins of release 1.3.1, with a power
+grid that a parent may feed from a uniform M8 grid.
 
-![Standard cells by unit](runs/units.png)
+![Standard cells by unit, release 1.6](runs/r50-release-units.png)
 
-The routed compact derivative (run r47-release): 234.36 x 117.18 um, input on the
-west edge, output on the east edge, tap, spectra and phase macros in two
-columns beside the per-bin and update logic. The gates are coloured by unit by
-connectivity, an estimate (runs/README.rst); the core_clk tree is drawn in
-[runs/clock_tree.png](runs/clock_tree.png) and the spare-cell groups in
-[runs/spares.png](runs/spares.png).
+The routed layout of release 1.6 in run r50-release: 251.10 x 125.55 um,
+input on the west edge, output on the east edge, the macros where releases 1.3
+and 1.4 have them. The gates are coloured by unit by connectivity, an estimate
+(Runs, section Pictures). The pictures of the compact derivative from run
+r47-release, with its clock tree and spare groups, are kept in runs/.
 
 ## Configurations
 
-Each configuration is one sign-off configuration with its own layout:
+Each configuration is one sign-off configuration with its own layout. Release
+1.6 is the current engine at 1.0 GHz and the compact derivative (release 1.5)
+the current engine at 1.1 GHz:
 
-| Configuration | core_clk | Engines per lane | Die | Built from | Layout |
-|---|---|---|---|---|---|
-| `fde_engine` | 1.0 ns (1.0 GHz) | 36 | 251.10 x 125.55 um | commit 9b0f7b4 (release 1.3.1), extracted into `build/release-1.3.1/src` | release 1.3 with its metal-only change, `build/release-1.3.1/build` |
-| `fde_engine_1100` | 0.909 ns (1.1 GHz) | 33 | 251.10 x 125.55 um | commit c906693 (release 1.4), extracted into `build/release-1.4/src` | `build/release-1.4/build` |
-| `fde_engine_1100_c65` | 0.909 ns (1.1 GHz) | 33 | 234.36 x 117.18 um | `rtl/`, `constraints/fde_engine_1100.*.sdc` and the flow of this branch | its own floorplan, grid, trees, chains and spares, `build/fde_engine_1100_c65` |
+| Configuration | Release | core_clk | Engines per lane | Die | Built from | Use |
+|---|---|---|---|---|---|---|
+| `fde_engine` | 1.6 | 1.0 ns (1.0 GHz) | 36 | 251.10 x 125.55 um | `rtl/`, `constraints/fde_engine.*.sdc` and the flow of this branch, in `build/fde_engine` | current at 1.0 GHz |
+| `fde_engine_1100_c65` | 1.5 | 0.909 ns (1.1 GHz) | 33 | 234.36 x 117.18 um | commit 01dcf12, in `build/release-1.5` | current at 1.1 GHz |
+| `fde_engine_1100` | 1.4 | 0.909 ns (1.1 GHz) | 33 | 251.10 x 125.55 um | commit c906693, in `build/release-1.4` | superseded for new parents by the derivative; open: 2.14% on VDD when fed at the 3.4 um offset |
+| `fde_engine_1_3_1` | 1.3.1 | 1.0 ns (1.0 GHz) | 36 | 251.10 x 125.55 um | commit 9b0f7b4 (release 1.3 with its metal-only change), in `build/release-1.3.1` | kept buildable for the parents of release 1.3.1 |
 
-The two 1.1 GHz configurations run the same RTL and constraints, which equal
-those of release 1.3.1 but for the clock period, so all three are the same
-engine cycle for cycle. The compact derivative is the 1.1 GHz grade laid out at
-65% starting utilization in place of 56%: a die of 132 engines then takes
-3.625 mm2 of engine area in place of 4.161 mm2 (release 1.4) and 4.540 mm2
-(release 1.3.1, 144 engines). Its hand-off views name the cell
-`fde_engine_1100_c65`; both grades' cells are named `fde_engine`. The design
-files are `designs/<configuration>.json` and the locked limits
-`signoff/<configuration>.limits.toml`. A later change to `rtl/` reaches only
-the derivative (Colymbus-FDE engine plan, sections Speed grade 1.1 GHz and
-Compact derivative).
+All four are the same engine cycle for cycle. Release 1.6 and the two 1.1 GHz
+configurations run one RTL, that of `rtl/`, and release 1.3.1 has the same
+function with its keep bit added in metal. Release 1.6 takes the constraints of
+release 1.3.1 unchanged. The derivative has the RTL, timing, ports and pin order
+of release 1.4 on a smaller outline, so a new parent at 1.1 GHz takes the
+derivative. Release 1.6 keeps the outline, the pins, the pin order and the M7
+strap centres of release 1.3.1, so a parent of release 1.3.1 can take it in
+place of that cell (Integration notes, section From release 1.3.1 to release
+1.6). The cells of releases 1.3.1, 1.4 and 1.6 are all named `fde_engine`, and
+the derivative's `fde_engine_1100_c65`. A die of four lanes takes 4.540 mm2 of
+engine area with 144 engines at 1.0 GHz and 3.625 mm2 with 132 derivatives.
+The design files are `designs/<configuration>.json` and the locked limits
+`signoff/<configuration>.limits.toml`. A later change to `rtl/` reaches release
+1.6 alone (Colymbus-FDE engine plan, section Base layers 1.6).
 
 ## Status
 
-Release 1.5 is commit 01dcf12. Its release run r47-release, `make signoff` as
-one command on a clean clone of that commit beside the locked limits and
-testbench (build/ and HOME empty), exited 0 in 9,251 s (2 h 34 min 11 s) and signed off all three
-configurations:
+Release 1.6 is commit 6dd5359. Its release run r50-release, `make
+signoff` as one command on a clean clone of that commit beside the locked
+limits and testbench (build/ and HOME empty), exited @@signoff_exit@@ in
+@@signoff_wall_time@@:
 
-- `fde_engine_1100_c65`, the compact derivative: **SIGNOFF PASS** (29 checks,
-  the lock check and a frozen check of ports and pin order against release
-  1.3.1 among them, in func, shift and capture), and every own script passed,
-  the feed sweep (40 of 40 offsets within 1.3% per rail, worst 1.168% VDD and
-  1.142% VSS) and its self-test, the capture paths and the abutment check
-  among them. All goals hold: die 27,462 um2 (at most 27,463), 1.650 samples
-  per ns, 152.90 pJ per core cycle, at 168.21 mW.
-- `fde_engine_1100`, the 1.1 GHz grade, built wholly from the commit of
-  release 1.4 (its DEF and netlist equal those of r44-release by digest):
-  **SIGNOFF PASS** (29 checks) with the figures of r44-release, and every own
-  script of that commit passed, with its capture paths and the abutment check
-  of this branch.
-- `fde_engine`, the 1.0 GHz grade, built wholly from the commit of release
-  1.3.1 (DEF and netlist equal those of r41-release by digest): **SIGNOFF
-  PASS** (29 checks) with the figures of r41-release, and every own script of
-  that commit passed, with its capture paths and abutment check.
+- `fde_engine`, release 1.6: **SIGNOFF PASS** (29
+  checks, the lock check and a frozen check of ports, pin shapes, pin order
+  and outline against release 1.3.1 among them, in func, shift and capture).
+  Own scripts, capture paths, abutment with the strap check at the seams, feed
+  sweep and its self-test: @@own_steps_verdict@@. Power 153.96 mW (at
+  most 170) and standard-cell area 13,837.89 um2 (at most 14,000).
+- `fde_engine_1_3_1`, `fde_engine_1100` and `fde_engine_1100_c65`, built from
+  9b0f7b4, c906693 and 01dcf12: DEF and netlist equal to those of
+  r41-release, r44-release and r47-release by digest (OK and OK for each).
+  Their sign-off and own scripts of run r47-release stand for them and were
+  not run again in r50-release.
 
-Commits after 01dcf12 change documents, run records, pictures and
-runs/signoff.csv, the pin table's reading of a strap drawn in pieces (the
-derivative's supply table in doc/pins.rst), the floorplan check's report of
-the row density and the credit test's case list, which named the grade's design
-file in place of the derivative's (both CI only); none of them changes a
-layout.
+Release 1.6 brings:
 
-Release 1.5 adds the compact derivative:
+- New base layers of the 1.0 GHz engine. The RTL of `rtl/` at 1.0 ns with the
+  constraints of release 1.3.1 on its outline (449 rows, the logic strip at
+  0.2 of the core, 56% starting utilization), its pin shapes and its pin
+  order, with its own placement, trees, chains and spares.
+- A power grid for a uniform parent grid. Release 1.3.1's M7 straps stay at
+  their centres and width (VSS at 6.32 + 5.4k um, VDD at 9.02 + 5.4k um, 0.544
+  um), each gains a 0.288 um companion of its own net 0.184 um to its east, and
+  both run to the north and south die edges. The M5 straps over the macros are
+  0.312 um wide. A single 0.724 um strap had failed the sign-off's DRC on the
+  kit's maximum M7 width (M7.W.2, 81 markers on the first development layout,
+  run r49-layout). The block holds at most 8.2 mV on VDD and 8.4 mV on VSS at
+  every offset of a uniform 10 um M8 grid in R0 and MX, so a parent built for
+  release 1.3.1 keeps its 5.80 and 5.58 mV and may now use a uniform grid
+  (`make feed-sweep`).
+- Spares planned afresh: 159 groups, 2,226 cells, with every fe_clk and
+  fec_clk flop within 17 um of a spare flop of its own domain.
+- Scan in 16 chains, with the three keep registers that release 1.3.1 added in
+  metal now synthesized and in the chains.
+- `make signoff` signs off release 1.6 and rebuilds the three releases by
+  digest. CI runs 16 suites over the four configurations.
 
-- The 1.1 GHz grade's netlist on 418 rows in place of 449: die 234.36 x
-  117.18 um (27,462.3 um2, goal at most 27,463), 65.01% starting utilization.
-  The rows outside the macros start 68.25% full against 57.93% in the grade,
-  and the placement density is derived from that figure (0.77). A trial at
-  global route (run r45-trial) met timing without overflow and with the forward
-  FFT and the per-bin stage in their present stages, so the RTL is that of
-  release 1.4 (plan, section Compact derivative).
-- A power grid for any offset of a uniform 10 um M8 grid in the parent: the
-  block holds at most 1.3% per rail at every offset, swept at 0.5 um in R0 and
-  MX by `make feed-sweep` in the release run, so the parent keeps 0.7% and may
-  use a uniform grid. M7 straps at 4.05 um run to the die edges; M5 over the
-  macros is 0.312 um wide.
-- Its own spares (115 groups), scan chains and trees, and hand-off views named
-  `fde_engine_1100_c65`.
-- `make signoff` signs off all three configurations, release 1.4 now built
-  from its commit c906693, and runs every own script of each with the capture
-  paths, the abutment check and the derivative's feed sweep; CI runs the tests
-  of all three.
+Open (release notes, section Release 1.6):
 
-Open (release notes, section Release 1.5):
-
-- The sweep judges 40 offsets. Runs at the offsets where the last strap of a
-  net leaves the die (2.2 and 7.2 um, R0 and MX, design review CD-03) read up
-  to 1.207% on VSS, within 1.3%, on the development build with the release
-  layout by digest, outside the release run; offsets between samples were not
-  run.
-- The abutment check sees shapes, not nets: that the M7 straps meet net for net
-  at the seams rests on their x in R0 and MX, for the parent's LVS to confirm.
-  The derivative routes deeper into its margins than the grade (2 nets north,
-  10 south down to 1.771 um).
-- Setup at SS is +19.2 ps, 5.6 ps under the grade's; 3 fe_clk and 2 fec_clk
-  flops have no spare flop of their own domain within 17 um.
-- The build and sign-off name the derivative's cell `fde_engine`; its hand-off
-  views are renamed and checked equal but for the name. Both grades' cells are
-  named `fde_engine`, so a parent holding both must rename one.
-- Release 1.4 keeps its 2.14% VDD at the 3.4 um feed offset; the releases' six
-  feed offsets were not rerun in r47-release. The derivative's grid would be
-  expected to serve the grade in a later base-layer release; not run on the
-  grade's layout.
+- The sweep judges 49 runs of one engine fed alone. Offsets between its
+  samples were not run, and no column of engines with joined straps was
+  analysed.
+- No column that mixes releases 1.3.1 and 1.6 was checked. The column-end rule
+  rests on release 1.3.1's clearances (its nearest M7 shape 1.552 um inside its
+  south edge, its straps 2.151 um inside both edges). The margins of release
+  1.6 were not measured shape by shape.
+- The core_clk tree moves with the placement by up to 40 ps (plan, section
+  Base layers 1.6). The release reads 331.21 ps against 350 ps.
+- The cells of releases 1.3.1, 1.4 and 1.6 are all named `fde_engine`, so a
+  parent holding two of them must rename one.
+- Release 1.4 keeps its 2.14% on VDD at the 3.4 um feed offset.
 - Carried: credit return slack of 5 fec cycles at 1.1 GHz, capture one
   zero-delay pattern, scan-mode mutants set aside, padded scan hops, RVT scan
   flops untried, the third clock rule, the parent's own M8 drop, typical-only
-  macro views, no register clock gates, and release 1.3.1's keep logic not
-  scan-tested, depleted spares near cfg and its M1 except.
+  macro views and no register clock gates. Release 1.3.1 keeps its keep logic
+  outside scan, its depleted spares near the configuration unit and its M1
+  except.
 
 The release notes ([doc/release_notes.rst](doc/release_notes.rst)) list the
 views, the figures and the known weaknesses. What changed to get here is in
 runs/. The engine is one flat level, so flat timing across a hierarchy does not
 arise.
 
-## Targets of the compact derivative
+## Targets of release 1.6
+
+Figures from the release run r50-release, `make signoff` on a clean clone of
+commit 6dd5359: the sign-off command and the project's own scripts
+on the layout of `fde_engine`.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| throughput | 48 samples per 32 cycles | 48 | bench, workload run |
+| tap loop | at most 257 cycles | 252 | bench, status message |
+| power at the workload | at most 170 mW | 153.96 mW at TT (estimate: macros typical only), spares 0.40 mW of it | sign-off, power and goals; make breakdown |
+| standard-cell area | at most 14,000 um2 | 13,837.89 um2, spares 317.60 um2 of it | sign-off, goals; make breakdown |
+| setup slack, SS, 5% OCV | at least 0 | +30.4 ps (func), +84.0 ps (shift), +84.0 ps (capture) | sign-off, slack |
+| hold slack, SS, TT and FF, every mode | at least 0 | +7.7 ps (FF), +19.8 ps (TT), +35.0 ps (SS), worst over the modes | sign-off, slack |
+| TT hold from the routed database, func / shift / capture | at least 0 | +20.00 / +20.00 / +20.00 ps; 0 endpoints within 10 ps | own checks, hold report |
+| hold-buffer area, routed database | under 10% of standard-cell area | 1.10% (2,524 buffers, 152.29 um2) | own checks, hold report |
+| hold buffers by stage and mode | -- | clock trees 741, routing 1,781, ECO 2; func 839, shift 1,685, capture 0 | own checks, hold report |
+| capture paths between trees or at ports | at least 0 | 262 ends in 5 classes, worst hold +13.4 ps at FF (a scan input to its first flop) | make capture-paths |
+| core_clk skew / insertion at SS, every sink | 80 ps / 350 ps | 25.80 ps / 331.21 ps | own checks |
+| fe_clk skew / insertion at SS | 80 ps / 350 ps | 2.91 ps / 174.32 ps | own checks |
+| fec_clk skew / insertion at SS | 80 ps / 350 ps | 5.71 ps / 263.47 ps | own checks |
+| Gray and credit bus bit-to-bit skew, SS | at most 500 ps | 146.67 ps worst | own checks |
+| SLVT share | at most 28% of cells | 12.78% | own checks |
+| starting utilization | 56% | 55.64% of the fixed outline (no spares); row density with the spares 57.67%, placement density 0.66 | own checks; floorplan |
+| outline, ports and pins | those of release 1.3.1 | die 251.10 x 125.55 um, 31,525.6 um2; frozen check PASS, 4 of 4 items | sign-off, goals and frozen |
+| M7 supply straps | every strap of release 1.3.1 on a strap of its own net, none on the other | 45 of 45 straps per net on a strap of their net, 0 on the other, smallest margin 0.272 um | view checks, pin table |
+| signals on M1 to M7 | M1 to M7 | M2 to M7 | flow settings, sign-off routing |
+| static IR drop per rail, nominal feeds | at most 2% | 0.65% VDD, 0.61% VSS (4.55 mV) with the feeds of the integration notes (1,157 VDD and 1,080 VSS points) | sign-off, ir |
+| static IR drop per rail, every offset of a uniform 10 um M8 grid | at most 8.2 mV on VDD and 8.4 mV on VSS (the block's share) | @@sweep_runs@@; worst VDD @@sweep_worst_vdd@@, worst VSS @@sweep_worst_vss@@; release 1.3.1's crossings alone (OLD-2.5) @@sweep_old@@; self-test on thinned north straps R0 5.56 um 46.50 / 12.94 mV, MX 4.99 um 8.57 / 31.21 mV, both runs over, as they must be | make feed-sweep |
+| clock-pin slew at TT | at most 60 ps | 28.11 ps | sign-off, clocks |
+| DRC, LVS | no violation | 0 / 0 | sign-off |
+| cells | about 50,000; the locked ceiling of 100,000 is twice the plan's estimate | 78,537 at synthesis; 88,564 placed | sign-off, size |
+| scan | 16 chains, the keep registers in them | 16 chains of 1,079 to 1,080 flops shifted; the keep registers in chains 11 and 14; capture 17,276 of 17,276 bits and 63,715 other bits equal | own checks |
+| spare cells | every cell within 17 um of a group of each kind; every fe_clk and fec_clk flop within 17 um of a spare flop of its domain | 159 groups, 2,226 cells; farthest cell 15.69 um; farthest fe_clk and fec_clk flops from a group of their domain 11.96 um and 11.56 um | own checks, make spares |
+| mutants, coverage | 85%, 90% | mutants 100% and control mutants 100%; coverage 100% of lines, 99.68% of branches | sign-off |
+| credit margin | full rate with 16 credits returned within 30 fec cycles | margin 40 fec cycles, smallest pool 15 (CI, commit 0989bbd) | make credits, `rtl/` at 1.0 ns |
+| views | LEF, Liberty, names, pin table | cell names (21 files), GDS (37 layers, 0 differences), LEF, Liberty (3 corners within 6 ps), names (12 sessions), pin table: all passed | view checks |
+| FIFO proofs | every proof decided | 56 of 56 | own scripts, formal |
+| equivalence | proved | synthesis and routed netlists EQUIVALENT (49 s, 36 s); the sign-off's equiv and rtl checks passed | own scripts; sign-off |
+| abutment | no new marker at the seams; straps meet net for net | 0 new markers (31,778 stacked) (apart 31,778 markers); self-test 177 new markers in 8 rules; strap check at the seams 178 VDD and 180 VSS straps meet their net at each of 2 seams, none another | make abutment |
+
+Paths into and out of the macros are estimates, since the macros have a typical
+view only.
+## Targets of release 1.5, the compact derivative
 
 Figures from the release run r47-release, `make signoff` on a clean clone of
 commit 01dcf12: the sign-off command and the project's own scripts on the
-layout of `fde_engine_1100_c65`.
+layout of `fde_engine_1100_c65`. The targets named are those of that commit,
+which `make release-1.5-TARGET` runs on its build. The release run r50-release
+built it again from its commit, checked its DEF and netlist by digest and ran
+neither its sign-off nor its own scripts.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -167,14 +204,16 @@ layout of `fde_engine_1100_c65`.
 Paths into and out of the macros are estimates, since the macros have a typical
 view only.
 
-## Targets of the 1.1 GHz grade
+## Targets of release 1.4
 
-The 1.1 GHz grade is release 1.4 as built from its commit. Its figures are
+Release 1.4 is the 1.1 GHz grade `fde_engine_1100` as built from its commit,
+superseded for new parents by the derivative. Its figures are
 those of its release run r44-release, `make signoff` on a clean clone of commit
 c906693; feeds and abutment ran on a build of the same commit whose DEF and
 netlist equal the release run's by digest. The release run r47-release built
 it again from its commit, with the same DEF and netlist by digest, and its sign-off gave the same recorded figures (power 168.99 mW, setup +24.8 ps, hold
-+8.7 ps, 13,885.03 um2).
++8.7 ps, 13,885.03 um2). The release run r50-release built it again and checked
+it by digest only. The targets named are those of commit c906693.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -197,7 +236,7 @@ it again from its commit, with the same DEF and netlist by digest, and its sign-
 | starting utilization | 56% | 56.34% of the fixed outline at the grade's floorplan (no spares) | own checks |
 | outline, ports and pins | those of release 1.3.1 | die 251.10 x 125.55 um; ports, pin shapes, pin order and outline unchanged against release 1.3.1 | sign-off, goals and frozen |
 | signals on M1 to M7 | M1 to M7 | M2 to M7 | flow settings, sign-off routing |
-| static IR drop per rail | at most 2% | 1.28% VDD, 1.32% VSS (9.23 mV) with the feeds of the integration notes; at the six other feed offsets VDD reads up to 2.14% (3.4 um), over the limit, and VSS up to 1.91% | sign-off, ir; make feeds |
+| static IR drop per rail | at most 2% | 1.28% VDD, 1.32% VSS (9.23 mV) with the feeds of the integration notes; at the six other feed offsets VDD reads up to 2.14% (3.4 um), over the limit, and VSS up to 1.91% | sign-off, ir; make feeds of its commit |
 | clock-pin slew at TT | at most 60 ps | 27.95 ps | sign-off, clocks |
 | DRC, LVS | no violation | 0, 0 | sign-off |
 | cells | about 50,000; the locked ceiling of 100,000 is twice the plan's estimate | 79,194 at synthesis; 88,755 placed | sign-off, size |
@@ -212,12 +251,15 @@ it again from its commit, with the same DEF and netlist by digest, and its sign-
 Paths into and out of the macros are estimates, since the macros have a typical
 view only.
 
-## Targets of the 1.0 GHz grade
+## Targets of release 1.3.1
 
-The 1.0 GHz grade is release 1.3.1 as built from its commit. Its figures are
-those of its release run r41-release; the release runs r44-release and
-r47-release built it again, with the same DEF and netlist by digest, and their
-sign-offs gave the same recorded figures (power 153.59 mW, setup +28.9 ps, hold +8.6 ps, 13,813 um2).
+Release 1.3.1 is the 1.0 GHz engine `fde_engine_1_3_1` as built from its
+commit. Its figures are those of its release run r41-release. The release runs
+r44-release and r47-release built it again, with the same DEF and netlist by
+digest, and their sign-offs gave the same recorded figures (power 153.59 mW,
+setup +28.9 ps, hold +8.6 ps, 13,813 um2). The release run r50-release built it
+again and checked it by digest only. The targets named are those of commit
+9b0f7b4.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -239,7 +281,7 @@ sign-offs gave the same recorded figures (power 153.59 mW, setup +28.9 ps, hold 
 | starting utilization | 56% | 55.77% of the fixed outline, at the floorplan of RTL freeze (no spares) | own checks |
 | outline | 2:1, fixed at RTL freeze | core 242.46 x 121.23 um, die 251.10 x 125.55 um (31,526 um2) | sign-off, goals |
 | signals on M1 to M7 | M1 to M7 | M2 to M7 | flow settings, sign-off routing |
-| static IR drop per rail | at most 2% | 1.17% VDD, 1.20% VSS (8.42 mV) with the feeds of the integration notes; six other feed offsets within 1.95% (release 1.3, r39-release) | sign-off, ir; make feeds |
+| static IR drop per rail | at most 2% | 1.17% VDD, 1.20% VSS (8.42 mV) with the feeds of the integration notes; six other feed offsets within 1.95% (release 1.3, r39-release) | sign-off, ir; make feeds of its commit |
 | clock-pin slew at TT | at most 60 ps | 28.3 ps | sign-off, clocks |
 | DRC, LVS | no violation | 0, 0 | sign-off |
 | cells | about 50,000; the locked ceiling of 100,000 is twice the plan's estimate | 78,537 at synthesis of the new RTL; 88,399 placed, those of release 1.3 | sign-off, size |
@@ -264,50 +306,50 @@ result; only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, unit benches (the FIFO and engine control benches at the core_clk period of both speeds), the whole top-level bench at 0.909 ns (the RTL of both 1.1 GHz configurations) and of release 1.3.1 at 1.0 ns (`make bench`, `make bench-1.3.1`), the credit margin test at both periods (`make credits`), the FIFO proofs, the sign-off's lock, design and bench checks of the derivative with coverage and mutants, of release 1.3.1 on its tree, and the lock and design checks of release 1.4 on its tree with a check that its RTL equals the derivative's, synthesis, the derivative's flow through global placement with the floorplan check and the early sign-off, and equivalence of the synthesized and placed netlists with the RTL |
-| `make place` | synthesis, floorplan, scan swap, global placement and scan stitching of the compact derivative |
+| `make ci` | the test command, 16 suites side by side: model tests (`model`), unit benches of the FIFOs and engine control at the core_clk period of both speeds (`unit`, `control`), the whole top-level bench of `rtl/` at 1.0 ns, of release 1.3.1 at 1.0 ns and of release 1.5 at 0.909 ns (`bench`, `bench-1.3.1`, `bench-1.5`), the credit margin test at both periods (`credits`), the FIFO proofs (`formal`), the sign-off's lock, design and bench checks of release 1.6 with coverage and mutants (`signoff`), the lock and design checks of each release on its tree, with a check that release 1.4's RTL and design file equal release 1.5's (`signoff-1.3.1`, `signoff-1.4`, `signoff-1.5`), synthesis, the flow through global placement with the floorplan check and the early sign-off (`synthesis`, `flow`), and equivalence of the synthesized and placed netlists with the RTL (`equivalence-synth`, `equivalence-place`) |
+| `make place` | synthesis, floorplan with the power grid and its design check, scan swap, global placement and scan stitching of release 1.6 |
 | `make grt` | clock trees and global routing with its repairs, where a layout is judged before detailed routing |
 | `make final`, `make gds` | clock trees, routing, finishing and the merged GDS |
 | `make eco` | the ECO on the routed database (a pass-through where nothing is under its margins) |
-| `make views` | the hand-off views, named `fde_engine_1100_c65`: GDS, LEF, Liberty per corner in function, shift and capture, netlist, SPEF and the SDC of each mode |
-| `make signoff` | all three configurations as one command: the three builds side by side, then the sign-off command with its record for each configuration in turn, each beside the own scripts of another (own checks, capture self-test, equivalence of the signed-off netlist, FIFO proofs, view checks, spare-cell check, and for release 1.3.1 the mask report), then the capture paths and abutment of each and the derivative's feed sweep and its self-test; one summary line per configuration |
-| `make release-1.3.1` | release 1.3.1 built from commit 9b0f7b4 in `build/release-1.3.1` (the base of release 1.3, synthesis, the metal-only change and the views), checked against the DEF and netlist of run r41-release by digest |
-| `make release-1.4`, `make release-1.4-TARGET` | release 1.4 built from commit c906693 in `build/release-1.4`, checked against the DEF and netlist of run r44-release by digest, and a target of its tree on that build |
-| `make release-1.3.1-TARGET` | a target of the release 1.3.1 tree on that build, for example `make release-1.3.1-breakdown` after `make signoff` |
-| `make bench`, `make bench-1.3.1` | the whole top-level bench of the derivative's RTL (that of both 1.1 GHz configurations) at 0.909 ns, or of release 1.3.1 on its own RTL at 1.0 ns |
-| `make credits` | the full-rate part of the top-level bench at pools and return delays on both sides of each grade's credit margin, both grades side by side, with the margins as figures ([tests/credits/README.rst](tests/credits/README.rst)) |
-| `make own-checks`, `make check-views`, `make formal` | the project's own scripts one by one (the FIFO proofs take about 10 minutes) |
+| `make views` | the hand-off views of release 1.6, named `fde_engine`: GDS, LEF, Liberty per corner in function, shift and capture, netlist, SPEF and the SDC of each mode |
+| `make signoff` | release 1.6 and the three releases as one command: the four builds (release 1.6, 1.3.1 and 1.5 side by side, then 1.4), each release checked against its release run by digest; the sign-off command with its record on release 1.6 beside its own scripts (own checks, capture self-test, equivalence of the signed-off netlist, FIFO proofs, view checks, spare-cell check); then its capture paths, abutment, feed sweep and the sweep's self-test; one summary line per configuration |
+| `make release-1.3.1`, `make release-1.4`, `make release-1.5` | a release built from its commit (9b0f7b4, c906693, 01dcf12) in `build/release-X`, checked against the DEF and netlist of r41-release, r44-release or r47-release by digest and against its committed feed points |
+| `make release-X-TARGET` | a target of a release's tree on that build, for example `make release-1.5-spares` |
+| `make bench`, `make bench-1.3.1`, `make bench-1.5` | the whole top-level bench of `rtl/` at 1.0 ns, of release 1.3.1 on its RTL at 1.0 ns, or of release 1.5 (the RTL of both 1.1 GHz configurations) at 0.909 ns |
+| `make credits` | the full-rate part of the top-level bench at pools and return delays on both sides of each period's credit margin, `rtl/` at 1.0 ns and release 1.5 at 0.909 ns side by side ([tests/credits/README.rst](tests/credits/README.rst)) |
+| `make own-checks`, `make check-views`, `make formal` | the project's own scripts one by one (the FIFO proofs take about 10 minutes); the view checks write the pin table again and compare the supply straps with release 1.3.1's |
 | `make capture-paths` | the worst capture path to every endpoint at FF, TT and SS on the sign-off's parasitics, counted and judged by class |
 | `make capture-self-test` | the scan capture check of the own checks on a chain list with two flops swapped and on a netlist with one inverter made a buffer, each of which must fail for its own reason |
-| `make abutment` | the kit's DRC deck on three engines stacked as the lane places them, with its self-test (about 30 minutes) |
-| `make feed-sweep`, `make feed-sweep-self-test` | the sign-off's IR check at each of 40 offsets of a uniform 10 um M8 grid (0 to 9.5 um in 0.5 um steps, R0 and MX), each rail judged against the block's 1.3% share; the self-test thins the north M7 straps and must fail (about 16 minutes a run at one thread) |
-| `make feeds`, `make feeds-worst` | the sign-off's IR check at the six feed offsets of the releases, or at the worst one |
+| `make abutment` | the kit's DRC deck on three engines stacked as the lane places them, with its self-test, and the check that the M7 straps meet net for net at the seams with its own self-test (`make abutment-straps`); about 30 minutes |
+| `make feed-sweep` | the sign-off's IR check on release 1.6 fed alone at each offset of a uniform 10 um M8 grid: R0 at 0 to 9.5 um and MX at 0.25 to 9.75 um in 0.5 um steps, the strap-end offsets read from the layout (0.56, 4.99, 5.56 and 9.99 um in both orientations), and release 1.3.1's crossings alone (OLD-2.5), 49 runs; each rail judged against 8.2 mV (VDD) and 8.4 mV (VSS) from the run's report, a missing or unread figure failing; each run at two threads, seven at a time in `make signoff` |
+| `make feed-sweep-self-test` | the sweep on a copy with the north 40 um of the M7 straps thinned to 32 nm, at R0 5.56 and MX 4.99 um; every run must be over a limit and each rail over in at least one |
+| `make drop-estimate`, `make drop-sweep` | the router's own static drop analysis of a layout at any stage at listed offsets or at 0 to 9.5 um in 0.5 um steps in R0 and MX, scaled by the calibration on release 1.3.1's sign-off; estimates for design, never a sign-off figure |
 | `make congestion-map CONGESTION_DEF=...` | the routing-congestion map of a global-routed DEF and its table by unit |
-| `make spares` | the spare-cell check on the signed-off DEF and netlist and its self-test (part of `make signoff`) |
+| `make spares` | the spare-cell check on the signed-off DEF and netlist, every fe_clk and fec_clk flop against a group of its own domain, and its self-test (part of `make signoff`) |
 | `make spare-plan SPARE_LAYOUT=... [SPARE_KEEP=flow/spares.csv]` | plans the spare-cell groups from a layout and writes the inventory `flow/spares.csv` |
 | `make tree-report TREE_DEF=... TREE_SPEF=...` | one stage's clock trees at SS: latest sink, skew, the paths of the latest sink and of every macro clock pin |
 | `make pictures` | the pictures of runs/ from the signed-off layout |
 | `make breakdown` | the signed-off layout's power and area by class and its hold buffers by path and stage, from the sign-off's power results |
 
 `.ci/run` installs what CI needs and calls `make ci`, which runs its suites
-side by side on the cores that `nproc` reports (7 min 30 s for the 14 suites
-of the three configurations on a clean clone of 6be9e50 with 15 cores, HOME
-empty and `env -i`, recorded in r47-release; 8 min 59 s for the 13 suites of
-release 1.4, r44-release). `build/` holds every result and is
-never committed.
+side by side on the cores that `nproc` reports. @@ci_record@@ The 14 suites
+of release 1.5 took 7 min 30 s on a clean clone of 6be9e50 with 15 cores, HOME
+empty and `env -i` (r47-release). `build/` holds every result and is never
+committed.
 
 ## Documents
 
 - [doc/plan.rst](doc/plan.rst): the specification, with the arithmetic, the
   slot pipeline and tap loop, memories, clocks and the tree budget, floorplan
-  and power grid, and the size by unit.
-- [doc/interface.rst](doc/interface.rst): ports, packets, status, credits and
-  resets.
+  and power grid, the size by unit, and the plan of each release's layout.
+- [doc/interface.rst](doc/interface.rst): ports, packets, status, credits,
+  resets, and the outline and supply pins of each configuration.
 - [doc/design_review.rst](doc/design_review.rst): the faults found in the plan
   and what covers each.
 - [doc/integration.rst](doc/integration.rst): notes for the integration of the
   engine into the lane, with the pin table.
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.5, 1.4, 1.3.1, 1.3, 1.2, 1.1, 1.0.1 and 1.0,
-  their views, figures, known misses and weaknesses.
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.6, 1.5, 1.4,
+  1.3.1, 1.3, 1.2, 1.1, 1.0.1 and 1.0, their views, figures, known misses and
+  weaknesses.
 - [runs/](runs/): the table of runs and a record of each run that decided
   something.
