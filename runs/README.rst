@@ -397,11 +397,37 @@ against, written by ``signoff run --record``.
      - 0
      - 0
      - 13,839
+   * - r48-trial
+     - release 1.6 (1.0 ns on release 1.3.1's outline) with 0.724 um M7 straps, no spares, to global route: final overflow one edge by one track, M7 tracks taken 30.3% (23.8% in release 1.3.1), drop estimate at most 1.13% per rail
+     - +19.7 (global route)
+     - 0
+     - --
+     - 1 track
+     - --
+     - --
+   * - r49-layout
+     - release 1.6's first layouts: 0.724 um straps failed the sign-off's DRC on M7.W.2 (81), the companion grid passed it but for the port check on core_rst_n; 36 spare groups added over two layouts; the third layout is the release's by digest
+     - +22.4 / +26.65
+     - 0
+     - +9.2 / +6.7 (FF)
+     - 0
+     - 81 / 0
+     - 13,733 / 13,825
+   * - r50-release
+     - make signoff on a clean clone of 6dd5359 (release 1.6): fde_engine SIGNOFF PASS, 29 checks, every own script, capture paths, abutment, feed sweep and its self-test; releases 1.3.1, 1.4 and 1.5 rebuilt from their commits, digests equal
+     - +30.4
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 13,838
 
 Pictures
 --------
 
-``units.png``, ``clock_tree.png`` and ``spares.png`` are generated files. ``make pictures
+``r50-release-units.png``, ``r50-release-clock.png`` and ``r50-release-spares.png`` are the
+pictures of release 1.6, drawn by ``make pictures RUN=r50-release`` on the release run's build
+and copied here. ``units.png``, ``clock_tree.png`` and ``spares.png`` are generated files. ``make pictures
 RUN=r47-release`` draws them (``scripts/pictures.py``) from the signed-off DEF of the compact
 derivative in the release run r47-release, and they are copied here from
 ``build/fde_engine_1100_c65/pictures``. The pictures of the 1.1 GHz grade are those of

@@ -1,19 +1,19 @@
 name,figure,value
-fde_engine_1_3_1,bench_loop_cycles,252
-fde_engine_1_3_1,bench_samples_per_32_cycles,48
-fde_engine_1_3_1,cell_area_um2,13813.3
-fde_engine_1_3_1,core_area_um2,29393.4
-fde_engine_1_3_1,die_area_um2,31525.6
-fde_engine_1_3_1,excepted_endpoints,134
-fde_engine_1_3_1,exceptions,20
-fde_engine_1_3_1,hold_slack_ns,0.008616
-fde_engine_1_3_1,max_delays_ns,0.3
-fde_engine_1_3_1,period_ns,1
-fde_engine_1_3_1,power_mw,153.595
-fde_engine_1_3_1,setup_slack_ns,0.02894
-fde_engine_1_3_1,synth_cells,78537
-fde_engine_1_3_1,timed_endpoints,106603
-fde_engine_1_3_1,wire_length_um,424503
+fde_engine,bench_loop_cycles,252
+fde_engine,bench_samples_per_32_cycles,48
+fde_engine,cell_area_um2,13837.9
+fde_engine,core_area_um2,29393.4
+fde_engine,die_area_um2,31525.6
+fde_engine,excepted_endpoints,134
+fde_engine,exceptions,20
+fde_engine,hold_slack_ns,0.007666
+fde_engine,max_delays_ns,0.3
+fde_engine,period_ns,1
+fde_engine,power_mw,153.964
+fde_engine,setup_slack_ns,0.030358
+fde_engine,synth_cells,78537
+fde_engine,timed_endpoints,106612
+fde_engine,wire_length_um,420301
 fde_engine_1100,bench_loop_cycles,252
 fde_engine_1100,bench_samples_per_32_cycles,48
 fde_engine_1100,cell_area_um2,13885
@@ -48,3 +48,18 @@ fde_engine_1100_c65,setup_slack_ns,0.019216
 fde_engine_1100_c65,synth_cells,79194
 fde_engine_1100_c65,timed_endpoints,106612
 fde_engine_1100_c65,wire_length_um,395047
+fde_engine_1_3_1,bench_loop_cycles,252
+fde_engine_1_3_1,bench_samples_per_32_cycles,48
+fde_engine_1_3_1,cell_area_um2,13813.3
+fde_engine_1_3_1,core_area_um2,29393.4
+fde_engine_1_3_1,die_area_um2,31525.6
+fde_engine_1_3_1,excepted_endpoints,134
+fde_engine_1_3_1,exceptions,20
+fde_engine_1_3_1,hold_slack_ns,0.008616
+fde_engine_1_3_1,max_delays_ns,0.3
+fde_engine_1_3_1,period_ns,1
+fde_engine_1_3_1,power_mw,153.595
+fde_engine_1_3_1,setup_slack_ns,0.02894
+fde_engine_1_3_1,synth_cells,78537
+fde_engine_1_3_1,timed_endpoints,106603
+fde_engine_1_3_1,wire_length_um,424503
