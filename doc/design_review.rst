@@ -852,8 +852,8 @@ this reading. Their fixes are proposals.
        estimate's first row reads the same points.
      - Taken: ``feeds.mk`` runs OLD-2.5, fed at the points of release
        1.3.1's sources file alone, judged with the sweep. On the development
-       layout (build 3 of r49-layout) it read 6.143 mV VDD and 6.622 mV VSS;
-       the release run's figure is in r50-release.
+       layout (build 3 of r49-layout) and in r50-release, whose layout is
+       the same by digest, it read 6.143 mV VDD and 6.622 mV VSS.
    * - BL-07
      - The expected 0.85 to 0.93% (about 2 mV in hand) scales the
        derivative's 1.207% by the cells' current per area of rows (0.77).
@@ -874,7 +874,8 @@ this reading. Their fixes are proposals.
        the sweep gives the margin.
      - Taken in the plan: the arithmetic now scales the macro part by 0.91
        and gives about 0.9 to 1.1%, the estimate's error is stated, and the
-       sweep decides (r50-release).
+       sweep decides: at most 6.950 mV (0.993%) on VDD and 5.761 mV on VSS in
+       r50-release.
    * - BL-08
      - The section lists the tree's spread as a weakness, but not that the
        development layout with the companions misses its own 350 ps.
@@ -889,8 +890,8 @@ this reading. Their fixes are proposals.
        lever for a release layout that misses too before the release build.
      - Recorded in r49-layout (build 2: 360.69 ps, a miss). The lever was
        not needed: the release layout's placement gives its own figure, and
-       the own checks fail above 350 ps (build 3: 331.21 ps; r50-release).
-       The spread stays listed as a weakness.
+       the own checks fail above 350 ps (build 3 and r50-release, the same
+       layout: 331.21 ps). The spread stays listed as a weakness.
    * - BL-09
      - The grid check of the floorplan stage (M7 centres, widths,
        companions and both die edges) has no self-test, and its companion

@@ -690,10 +690,10 @@ each rail over its limit in at least one. In r50-release:
 =====================================  ==========================================
 Figure                                 r50-release
 =====================================  ==========================================
-runs read                              @@sweep_runs@@
-worst VDD                              @@sweep_worst_vdd@@
-worst VSS                              @@sweep_worst_vss@@
-OLD-2.5, VDD / VSS                     @@sweep_old@@
+runs read                              49 of 49 runs read, 0 over a limit
+worst VDD                              6.950 mV (0.993%) at R0 5.56 um
+worst VSS                              5.761 mV (0.823%) at R0 0.56 um
+OLD-2.5, VDD / VSS                     6.143 / 6.622 mV
 self-test, north M7 thinned            R0 5.56 um 46.50 / 12.94 mV, MX 4.99 um 8.57 / 31.21 mV, both runs over, as they must be
 =====================================  ==========================================
 

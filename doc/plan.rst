@@ -1135,7 +1135,10 @@ memories about 5 um beyond that feed; the south ends step the same way. The
 strap ends are read from the layout by ``scripts/strap_end_offsets.py``, and
 the sweep runs each such offset 0.01 um on the bare side of the step: in
 both orientations 0.56, 4.99, 5.56 and 9.99 um on the development layout.
-The 0.5 um steps pass these points by up to 0.45 um.
+The 0.5 um steps pass these points by up to 0.45 um. In the release run
+(r50-release) the 49 runs read at most 6.950 mV (0.993%) on VDD, at R0
+5.56 um at the north phase memory, and 5.761 mV on VSS, and release 1.3.1's
+crossings alone 6.143 mV and 6.622 mV.
 
 Column ends
 ~~~~~~~~~~~
@@ -1196,8 +1199,8 @@ placement: on three placements that differ only by spare groups and the M7
 companions, core_clk read 316.2 ps (r49-layout, extracted), 360.7 ps
 (extracted; 388.3 ps at the tree stage) and 363.8 ps at the tree stage, where
 the tree stage reads 28 to 35 ps above the extracted layout (run r37-trees).
-The release's figure is its own checks' on the signed-off layout, and the
-spread is listed as a weakness: a placement change can move the tree by
+The release's figure is its own checks' on the signed-off layout, 331.21 ps
+with 25.80 ps of skew (r50-release), and the spread is listed as a weakness: a placement change can move the tree by
 40 ps.
 
 Trial

@@ -7,7 +7,7 @@ Release 1.6
 Release 1.6 of the Colymbus-FDE engine is commit 6dd5359, built and
 checked by run r50-release: ``make signoff`` as one command on a fresh clone,
 build/ empty, beside the locked copies of the limits and the testbench. It
-exited @@signoff_exit@@ in @@signoff_wall_time@@. It gives the 1.0 GHz engine,
+exited 0 in 7,864 s (2 h 11 min 4 s). It gives the 1.0 GHz engine,
 configuration ``fde_engine``, new base layers on the outline, pins and pin
 order of release 1.3.1, with a power grid that a parent may feed from a
 uniform M8 grid:
@@ -15,7 +15,7 @@ uniform M8 grid:
 * ``fde_engine``: SIGNOFF PASS (29 checks, the lock
   check and a frozen check of ports, pins, pin order and outline against
   release 1.3.1 among them). Own scripts, capture paths, abutment, feed sweep
-  and its self-test: @@own_steps_verdict@@. Goals: power 153.96 mW (at
+  and its self-test: all passed. Goals: power 153.96 mW (at
   most 170), standard-cell area 13,837.89 um2 (at most 14,000).
 * ``fde_engine_1_3_1``, ``fde_engine_1100`` and ``fde_engine_1100_c65``:
   releases 1.3.1, 1.4 and 1.5 built from their commits 9b0f7b4, c906693 and
@@ -160,13 +160,13 @@ of it, spare cells                         0.369 mW                0.40 mW
 leakage                                    2.56 mW                 2.57 mW
 IR drop at the nominal feeds, VDD / VSS    1.17% / 1.20%           0.65% /
                                            (8.20 / 8.42 mV)        0.61%
-worst offset of a uniform M8 grid, VDD     1.95% (13.7 mV) at      @@sweep_worst_vdd@@
+worst offset of a uniform M8 grid, VDD     1.95% (13.7 mV) at      6.950 mV (0.993%) at R0 5.56 um
                                            3.4 um (six offsets,
                                            release 1.3)
-worst offset of a uniform M8 grid, VSS     1.74% (12.2 mV) at      @@sweep_worst_vss@@
+worst offset of a uniform M8 grid, VSS     1.74% (12.2 mV) at      5.761 mV (0.823%) at R0 0.56 um
                                            7.15 um (six offsets,
                                            release 1.3)
-release 1.3.1's crossings alone, VDD /     8.20 / 8.42 mV (its     @@sweep_old@@
+release 1.3.1's crossings alone, VDD /     8.20 / 8.42 mV (its     6.143 / 6.622 mV
 VSS                                        nominal feeds)
 cells of synthesis / placed                78,537 / 88,399         78,537 /
                                                                    88,564
@@ -242,15 +242,15 @@ spares                                      159 groups, 2,226 cells; farthest ce
                                             11.96 um and
                                             11.56 um; self-test
                                             7 of 7 damaged copies fail
-feed sweep                                  @@sweep_runs@@; worst VDD @@sweep_worst_vdd@@,
-                                            worst VSS @@sweep_worst_vss@@; OLD-2.5
-                                            @@sweep_old@@; self-test R0 5.56 um 46.50 / 12.94 mV, MX 4.99 um 8.57 / 31.21 mV, both runs over, as they must be
+feed sweep                                  49 of 49 runs read, 0 over a limit; worst VDD 6.950 mV (0.993%) at R0 5.56 um,
+                                            worst VSS 5.761 mV (0.823%) at R0 0.56 um; OLD-2.5
+                                            6.143 / 6.622 mV; self-test R0 5.56 um 46.50 / 12.94 mV, MX 4.99 um 8.57 / 31.21 mV, both runs over, as they must be
 abutment                                    0 new markers (31,778 stacked) (apart
                                             31,778 markers); self-test
                                             177 new markers in 8 rules; straps at the seams
                                             178 VDD and 180 VSS straps meet their net at each of 2 seams, none another
 credit margin                               margin 40 fec cycles, smallest pool 15 (CI, commit 0989bbd)
-CI                                          @@ci_record@@
+CI                                          CI (.ci/run on a clean clone, env -i, HOME empty, 15 cores) passed 16 of 16 suites at commit 0989bbd in 687 s.
 ==========================================  ==============================================
 
 Releases 1.3.1, 1.4 and 1.5 were built again from their commits and checked

@@ -4,9 +4,13 @@ r50-release: release 1.6 signed off, releases 1.3.1, 1.4 and 1.5 rebuilt by dige
 Release 1.6 is commit 6dd5359. ``make signoff NUM_CORES=4`` ran as one
 command on a clean clone of that commit beside the locked limits and
 testbench, with build/ empty and HOME empty (``env -i``), on 15 cores and
-47 GB. It exited @@signoff_exit@@ after @@signoff_wall_time@@::
+47 GB. It exited 0 after 7,864 s (2 h 11 min 4 s)::
 
-@@summary_lines@@
+    make signoff: fde_engine (1.0 GHz, release 1.6): build passed, signoff passed, scripts passed, capture-paths passed, abutment passed, feed-sweep-self-test passed, feed-sweep passed
+    make signoff: fde_engine_1_3_1 (1.0 GHz, release 1.3.1 from 9b0f7b4, checked by digest against r41-release): build passed
+    make signoff: fde_engine_1100 (1.1 GHz, release 1.4 from c906693, checked by digest against r44-release): build passed
+    make signoff: fde_engine_1100_c65 (1.1 GHz compact derivative, release 1.5 from 01dcf12, checked by digest against r47-release): build passed
+    SIGNOFF PASS fde_engine: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 A first try on a clean clone of eaef062 was stopped after its own scripts:
 the view cell-name check failed release 1.6's views for keeping the name
@@ -89,7 +93,41 @@ other port (tester budget)              199   13.4     26.4     42.4
 Feed sweep
 ----------
 
-@@sweep_section@@
+``make feed-sweep`` ran the sign-off's IR check at 49 sets of feeds, seven at a
+time at two threads each: R0 at 0 to 9.5 um and MX at 0.25 to 9.75 um in
+0.5 um steps, the strap-end offsets read from the layout (0.56, 4.99, 5.56 and
+9.99 um in both orientations, each 0.01 um past a strap end) and release
+1.3.1's crossings alone (OLD-2.5). Each rail was judged in mV, with the supply
+read from the report (excerpt of the table)::
+
+    orient  offset   VDD %  VDD mV   VSS %  VSS mV  verdict       worst point
+    R0       0.560   0.762   5.333   0.823   5.761  PASS          VSS at u_datapath.u_bin.g_phase[1].u_phase.u_macro
+    R0       5.560   0.993   6.950   0.672   4.704  PASS          VDD at u_datapath.u_bin.g_phase[0].u_phase.u_macro
+    R0       6.000   0.924   6.467   0.605   4.236  PASS          VDD at u_datapath.u_bin.g_phase[0].u_phase.u_macro
+    OLD      2.500   0.878   6.143   0.946   6.622  PASS          VSS at u_datapath.u_lms.g_tap[0].u_tap.u_macro (96
+    MX       4.990   0.762   5.333   0.823   5.761  PASS          VSS at u_datapath.u_bin.g_phase[1].u_phase.u_macro
+    MX       9.990   0.993   6.950   0.672   4.704  PASS          VDD at u_datapath.u_bin.g_phase[0].u_phase.u_macro
+    worst VDD: 6.950 mV (0.993 %) at R0 5.56 um, u_datapath.u_bin.g_phase[0].u_phase.u_macro (91.987, 120.48)
+    worst VSS: 6.622 mV (0.946 %) at OLD 2.5 um, u_datapath.u_lms.g_tap[0].u_tap.u_macro (96.244, 9.936)
+    supply from the reports: 0.7 V
+    49 of 49 runs read, 0 over a limit (VDD 8.2 mV in 0, VSS 8.4 mV in 0)
+    FEED SWEEP PASS
+
+The worst VDD drop, 6.950 mV at the per-bin stage's north phase memory, comes
+where the parent's last VDD strap has just left the die's north edge (R0 5.56
+um, the same feeds as MX 9.99 um); the 0.5 um sample MX 9.75 um reads the same
+to the microvolt. It leaves 1.25 mV of the block's 8.2 mV share on VDD. On VSS
+the uniform grid reads at most 5.761 mV (R0 0.56 um), and release 1.3.1's
+crossings alone, with the companions fed through M6, 6.622 mV at the update's
+first tap regfile, 1.8 mV under its 8.4 mV. The self-test thinned the north
+40 um of the M7 straps to 32 nm::
+
+    R0       5.560   6.642  46.496   1.848  12.939  OVER VDD+VSS
+    MX       4.990   1.224   8.567   4.458  31.207  OVER VDD+VSS
+    SELF-TEST PASS: every weakened run is over a limit, and each rail in some run
+
+Offsets between the sweep's feed sets were not run, and each run feeds one
+engine alone.
 
 Abutment
 --------

@@ -50,14 +50,14 @@ The design files are `designs/<configuration>.json` and the locked limits
 
 Release 1.6 is commit 6dd5359. Its release run r50-release, `make
 signoff` as one command on a clean clone of that commit beside the locked
-limits and testbench (build/ and HOME empty), exited @@signoff_exit@@ in
-@@signoff_wall_time@@:
+limits and testbench (build/ and HOME empty), exited 0 in
+7,864 s (2 h 11 min 4 s):
 
 - `fde_engine`, release 1.6: **SIGNOFF PASS** (29
   checks, the lock check and a frozen check of ports, pin shapes, pin order
   and outline against release 1.3.1 among them, in func, shift and capture).
   Own scripts, capture paths, abutment with the strap check at the seams, feed
-  sweep and its self-test: @@own_steps_verdict@@. Power 153.96 mW (at
+  sweep and its self-test: all passed. Power 153.96 mW (at
   most 170) and standard-cell area 13,837.89 um2 (at most 14,000).
 - `fde_engine_1_3_1`, `fde_engine_1100` and `fde_engine_1100_c65`, built from
   9b0f7b4, c906693 and 01dcf12: DEF and netlist equal to those of
@@ -142,7 +142,7 @@ on the layout of `fde_engine`.
 | M7 supply straps | every strap of release 1.3.1 on a strap of its own net, none on the other | 45 of 45 straps per net on a strap of their net, 0 on the other, smallest margin 0.272 um | view checks, pin table |
 | signals on M1 to M7 | M1 to M7 | M2 to M7 | flow settings, sign-off routing |
 | static IR drop per rail, nominal feeds | at most 2% | 0.65% VDD, 0.61% VSS (4.55 mV) with the feeds of the integration notes (1,157 VDD and 1,080 VSS points) | sign-off, ir |
-| static IR drop per rail, every offset of a uniform 10 um M8 grid | at most 8.2 mV on VDD and 8.4 mV on VSS (the block's share) | @@sweep_runs@@; worst VDD @@sweep_worst_vdd@@, worst VSS @@sweep_worst_vss@@; release 1.3.1's crossings alone (OLD-2.5) @@sweep_old@@; self-test on thinned north straps R0 5.56 um 46.50 / 12.94 mV, MX 4.99 um 8.57 / 31.21 mV, both runs over, as they must be | make feed-sweep |
+| static IR drop per rail, every offset of a uniform 10 um M8 grid | at most 8.2 mV on VDD and 8.4 mV on VSS (the block's share) | 49 of 49 runs read, 0 over a limit; worst VDD 6.950 mV (0.993%) at R0 5.56 um, worst VSS 5.761 mV (0.823%) at R0 0.56 um; release 1.3.1's crossings alone (OLD-2.5) 6.143 / 6.622 mV; self-test on thinned north straps R0 5.56 um 46.50 / 12.94 mV, MX 4.99 um 8.57 / 31.21 mV, both runs over, as they must be | make feed-sweep |
 | clock-pin slew at TT | at most 60 ps | 28.11 ps | sign-off, clocks |
 | DRC, LVS | no violation | 0 / 0 | sign-off |
 | cells | about 50,000; the locked ceiling of 100,000 is twice the plan's estimate | 78,537 at synthesis; 88,564 placed | sign-off, size |
@@ -332,7 +332,7 @@ result; only its verdict SIGNOFF PASS counts as signed off.
 | `make breakdown` | the signed-off layout's power and area by class and its hold buffers by path and stage, from the sign-off's power results |
 
 `.ci/run` installs what CI needs and calls `make ci`, which runs its suites
-side by side on the cores that `nproc` reports. @@ci_record@@ The 14 suites
+side by side on the cores that `nproc` reports. CI (.ci/run on a clean clone, env -i, HOME empty, 15 cores) passed 16 of 16 suites at commit 0989bbd in 687 s. The 14 suites
 of release 1.5 took 7 min 30 s on a clean clone of 6be9e50 with 15 cores, HOME
 empty and `env -i` (r47-release). `build/` holds every result and is never
 committed.
