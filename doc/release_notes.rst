@@ -250,7 +250,7 @@ abutment                                    0 new markers (31,778 stacked) (apar
                                             177 new markers in 8 rules; straps at the seams
                                             178 VDD and 180 VSS straps meet their net at each of 2 seams, none another
 credit margin                               margin 40 fec cycles, smallest pool 15 (CI, commit 0989bbd)
-CI                                          CI (.ci/run on a clean clone, env -i, HOME empty, 15 cores) passed 16 of 16 suites at commit 0989bbd in 687 s.
+CI                                          CI (.ci/run on a clean clone, env -i, HOME empty, 15 cores) passed 16 of 16 suites at commit 0989bbd in 687 s and at ab31134, after the release commit, in 496 s.
 ==========================================  ==============================================
 
 Releases 1.3.1, 1.4 and 1.5 were built again from their commits and checked

@@ -166,4 +166,21 @@ area at 94%.
 CI
 --
 
-@@ci_section@@
+``.ci/run`` on a clean clone (``env -i``, HOME empty, the system's python3,
+15 cores) passed 16 of 16 suites at commit 0989bbd, before the release commit,
+in 687 s, and at ab31134, after it, in 496 s (493 s of suites)::
+
+    PASS signoff-1.3.1 10 s
+    PASS signoff-1.4 11 s
+    PASS signoff-1.5 11 s
+    PASS credits 161 s
+    PASS bench 164 s
+    PASS bench-1.3.1 169 s
+    PASS signoff 266 s
+    PASS flow 393 s
+    PASS formal 493 s
+    16 passed, 0 failed
+
+The flow suite of ab31134 runs the grid check's self-test (the database passes,
+four damaged copies fail). The commits after ab31134 change documents and run
+records only.

@@ -323,6 +323,7 @@ result; only its verdict SIGNOFF PASS counts as signed off.
 | `make abutment` | the kit's DRC deck on three engines stacked as the lane places them, with its self-test, and the check that the M7 straps meet net for net at the seams with its own self-test (`make abutment-straps`); about 30 minutes |
 | `make feed-sweep` | the sign-off's IR check on release 1.6 fed alone at each offset of a uniform 10 um M8 grid: R0 at 0 to 9.5 um and MX at 0.25 to 9.75 um in 0.5 um steps, the strap-end offsets read from the layout (0.56, 4.99, 5.56 and 9.99 um in both orientations), and release 1.3.1's crossings alone (OLD-2.5), 49 runs; each rail judged against 8.2 mV (VDD) and 8.4 mV (VSS) from the run's report, a missing or unread figure failing; each run at two threads, seven at a time in `make signoff` |
 | `make feed-sweep-self-test` | the sweep on a copy with the north 40 um of the M7 straps thinned to 32 nm, at R0 5.56 and MX 4.99 um; every run must be over a limit and each rail over in at least one |
+| `make grid-check-self-test` | the floorplan stage's grid check on the floorplan database (must pass) and on copies damaged in memory (must fail): a companion strap removed or moved 10 nm, a strap short of the north edge, a strap added |
 | `make drop-estimate`, `make drop-sweep` | the router's own static drop analysis of a layout at any stage at listed offsets or at 0 to 9.5 um in 0.5 um steps in R0 and MX, scaled by the calibration on release 1.3.1's sign-off; estimates for design, never a sign-off figure |
 | `make congestion-map CONGESTION_DEF=...` | the routing-congestion map of a global-routed DEF and its table by unit |
 | `make spares` | the spare-cell check on the signed-off DEF and netlist, every fe_clk and fec_clk flop against a group of its own domain, and its self-test (part of `make signoff`) |
@@ -332,7 +333,7 @@ result; only its verdict SIGNOFF PASS counts as signed off.
 | `make breakdown` | the signed-off layout's power and area by class and its hold buffers by path and stage, from the sign-off's power results |
 
 `.ci/run` installs what CI needs and calls `make ci`, which runs its suites
-side by side on the cores that `nproc` reports. CI (.ci/run on a clean clone, env -i, HOME empty, 15 cores) passed 16 of 16 suites at commit 0989bbd in 687 s. The 14 suites
+side by side on the cores that `nproc` reports. CI (.ci/run on a clean clone, env -i, HOME empty, 15 cores) passed 16 of 16 suites at commit 0989bbd in 687 s and at ab31134, after the release commit, in 496 s. The 14 suites
 of release 1.5 took 7 min 30 s on a clean clone of 6be9e50 with 15 cores, HOME
 empty and `env -i` (r47-release). `build/` holds every result and is never
 committed.
