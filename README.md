@@ -65,6 +65,11 @@ limits and testbench (build/ and HOME empty), exited 0 in
   Their sign-off and own scripts of run r47-release stand for them and were
   not run again in r50-release.
 
+Commits after 6dd5359 add the self-test of the floorplan stage's grid check
+(`make grid-check-self-test`, in CI's flow suite, run on the release build
+after the run: the database passes and four damaged copies fail) and change
+documents, run records, pictures and `runs/signoff.csv`; no layout changes.
+
 Release 1.6 brings:
 
 - New base layers of the 1.0 GHz engine. The RTL of `rtl/` at 1.0 ns with the
