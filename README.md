@@ -70,7 +70,7 @@ Commits after 6dd5359 add the self-test of the floorplan stage's grid check
 after the run: the database passes and four damaged copies fail) and change
 documents, run records, pictures and `runs/signoff.csv`; no layout changes.
 
-Release 1.6 brings:
+Closed in release 1.6 (figures of run r50-release on commit 6dd5359 unless another run is named):
 
 - New base layers of the 1.0 GHz engine. The RTL of `rtl/` at 1.0 ns with the
   constraints of release 1.3.1 on its outline (449 rows, the logic strip at
@@ -93,7 +93,7 @@ Release 1.6 brings:
 - `make signoff` signs off release 1.6 and rebuilds the three releases by
   digest. CI runs 16 suites over the four configurations.
 
-Open (release notes, section Release 1.6):
+Open in release 1.6 (release notes, section Release 1.6):
 
 - The sweep judges 49 runs of one engine fed alone. Offsets between its
   samples were not run, and no column of engines with joined straps was
