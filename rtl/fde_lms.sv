@@ -32,24 +32,17 @@ module fde_lms
   localparam int PHASE = phase_at(OFS_EFFT_OUT);
 
   // BLOCK AND PAIR OF THIS CYCLE
-  // The adapt terms never change after admission and come straight from the tokens;
-  // only cancel is sampled, at the start of the update.
+  // Every term that starts a read, a write or a status event comes straight from the tokens,
+  // which run on the core clock: the error-path clock stops while no adapting block that is not
+  // cancelled is in flight, so no state of this clock is read when it starts again. A token's
+  // cancel bit is final from S + 81, before the update starts.
   tok_t       block;
   logic [4:0] m;
-  logic       adapt;
-  logic       keep_q;
-  logic       keep;
   logic       go;
 
   assign block = (slot_cycle >= 5'(PHASE)) ? tok[AGE] : tok[AGE+1];
   assign m     = slot_cycle - 5'(PHASE);
-  assign adapt = block.blk && (block.step != 4'd0);
-  assign keep  = (m == 5'd0) ? !block.cancel : keep_q;
-  assign go    = adapt && keep;
-
-  always_ff @(posedge clk_err) begin
-    keep_q <= keep;
-  end
+  assign go    = block.blk && (block.step != 4'd0) && !block.cancel;
 
   // SPECTRA READ: pair parity selects the bank
   assign spec_rd    = go;
@@ -122,7 +115,7 @@ module fde_lms
 
   // qualified like the tap write below
   assign rd_block     = (slot_cycle >= 5'(RD_PHASE)) ? tok[RD_AGE] : tok[RD_AGE+1];
-  assign rd           = ctrl4[13] && rd_block.blk && (rd_block.step != 4'd0);
+  assign rd           = ctrl4[13] && rd_block.blk && (rd_block.step != 4'd0) && !rd_block.cancel;
   assign rd_bin       = {ctrl4[8], ctrl4[9], ctrl4[10], ctrl4[11], ctrl4[12]};
   assign tap_wdata[0] = tap_wdata0;
   assign tap_wdata[1] = tap_wdata1;
@@ -202,7 +195,8 @@ module fde_lms
 
   // TAP WRITE AND STATUS
   // The outputs are qualified by the tokens of the write window, because the update
-  // flops miss the core reset whenever the error-path clock is stopped during it.
+  // flops miss the core reset whenever the error-path clock is stopped during it, and hold
+  // whatever they had when it stopped.
   localparam int WR_AGE = age_at(OFS_TAP_WR);
   localparam int WR_PHASE = phase_at(OFS_TAP_WR);
 
@@ -210,7 +204,7 @@ module fde_lms
   logic due;
 
   assign wr_block = (slot_cycle >= 5'(WR_PHASE)) ? tok[WR_AGE] : tok[WR_AGE+1];
-  assign due      = wr_block.blk && (wr_block.step != 4'd0);
+  assign due      = wr_block.blk && (wr_block.step != 4'd0) && !wr_block.cancel;
 
   logic upd_clip_q;
 

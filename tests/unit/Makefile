@@ -4,6 +4,7 @@ PYTHON    ?= python3
 JOBS      ?= 4
 RTL       := ../../rtl
 HERE      := $(CURDIR)
+LMS_RTL   ?= $(RTL)/fde_lms.sv
 
 XFORM_COMMON := $(RTL)/fde_pkg.sv $(RTL)/fde_delay.sv $(RTL)/fde_rndsat.sv $(RTL)/fde_cmul.sv \
                 $(RTL)/fde_twiddle.sv $(RTL)/fde_commutator.sv
@@ -11,7 +12,7 @@ FFT_RTL  := $(XFORM_COMMON) $(RTL)/fde_dif_stage.sv $(RTL)/fde_fft.sv
 IFFT_RTL := $(XFORM_COMMON) $(RTL)/fde_dit_stage.sv $(RTL)/fde_ifft.sv
 DP_RTL   := $(XFORM_COMMON) $(RTL)/fde_dif_stage.sv $(RTL)/fde_dit_stage.sv $(RTL)/fde_fft.sv \
             $(RTL)/fde_ifft.sv $(RTL)/fde_bin.sv $(RTL)/fde_discard.sv $(RTL)/fde_slicer.sv \
-            $(RTL)/fde_errbuf.sv $(RTL)/fde_lms.sv $(RTL)/fde_datapath.sv \
+            $(RTL)/fde_errbuf.sv $(LMS_RTL) $(RTL)/fde_datapath.sv \
             $(RTL)/sram_sp64x28.sv $(RTL)/sram_sp128x64.sv $(RTL)/sram_rf32x46.sv \
             $(RTL)/clock_gate.sv ../models/asap7_cells.sv \
             $(RTL)/mem/fakeram7_64x28.sv $(RTL)/mem/fakeram7_128x64.sv $(RTL)/mem/fakeregfile_32x46.sv
@@ -69,6 +70,8 @@ datapath: $(WORK)/bin/dp/Vdatapath_tb
 	  $(PYTHON) gen_datapath.py mixed $(WORK)/dp_mixed_$$seed --seed $$seed && \
 	  (cd $(WORK)/dp_mixed_$$seed && $(WORK)/bin/dp/Vdatapath_tb +verilator+rand+reset+2 +verilator+seed+$$seed) || exit 1; \
 	done
+	$(PYTHON) gen_datapath.py cancel-restart $(WORK)/dp_cancel_restart
+	cd $(WORK)/dp_cancel_restart && $(WORK)/bin/dp/Vdatapath_tb +verilator+rand+reset+2 +verilator+seed+1
 
 # every case below corrupts the expectation and must make its bench fail
 define must_fail
@@ -92,10 +95,12 @@ negative: $(WORK)/bin/sram/Vsram_assert_tb $(WORK)/bin/fft/Vfft_tb $(WORK)/bin/i
 	$(call must_fail,cd $(WORK)/neg_dp_d5 && $(WORK)/bin/dp/Vdatapath_tb,reference with D = 5)
 	$(PYTHON) gen_datapath.py unit $(WORK)/neg_dp_d7 --delay 7 > /dev/null
 	$(call must_fail,cd $(WORK)/neg_dp_d7 && $(WORK)/bin/dp/Vdatapath_tb,reference with D = 7)
-	for mutation in cancel-ignored late-cancel-seen step0-adapts upd-late; do \
+	for mutation in cancel-ignored last-flush-missed step0-adapts upd-late; do \
 	  $(PYTHON) gen_datapath.py unit $(WORK)/neg_dp_$$mutation --mutate $$mutation > /dev/null && \
 	  if (cd $(WORK)/neg_dp_$$mutation && $(WORK)/bin/dp/Vdatapath_tb) > $(WORK)/negative.log 2>&1; then \
 	    echo "NOT DETECTED: $$mutation"; exit 1; else echo "detected: $$mutation"; fi; \
 	done
 	$(PYTHON) gen_datapath.py mixed $(WORK)/neg_dp_sat --seed 3 --mutate sat-dropped > /dev/null
 	$(call must_fail,cd $(WORK)/neg_dp_sat && $(WORK)/bin/dp/Vdatapath_tb,one saturation event dropped)
+	$(PYTHON) gen_datapath.py cancel-restart $(WORK)/neg_dp_restart --mutate cancel-ignored > /dev/null
+	$(call must_fail,cd $(WORK)/neg_dp_restart && $(WORK)/bin/dp/Vdatapath_tb,cancelled block updating before a restart)

@@ -158,10 +158,16 @@ module datapath_tb;
     return t;
   endfunction
 
+  // The enable is set for whole slots, from the cancel bits at the slot start, while an adapting
+  // block that is not cancelled has age 0 to 7. A block cancelled in its own slot stops the clock
+  // before its update, and the next adapting block can start it again in the middle of that update.
   function automatic bit gate_open(input int cycle);
-    for (int s = 0; s < slots; s++) begin
-      // open from the latest time allowed, one slot before the error block, until the last tap write
-      if (tokens[s][4] && tokens[s][3:0] != 4'd0 && cycle >= 32 * s + OFS_ERR - SLOT && cycle <= 32 * s + OFS_LAST_WR) begin
+    int slot;
+    tok_t t;
+    slot = cycle / SLOT;
+    for (int s = slot - 7; s <= slot; s++) begin
+      t = token_of(s, SLOT * slot);
+      if (t.blk && t.step != 4'd0 && !t.cancel) begin
         return 1'b1;
       end
     end
@@ -315,6 +321,26 @@ module datapath_tb;
       $finish;
     end
     cycle++;
+  end
+
+  // TAP WRITES
+  // The write enable is checked just before the edge that takes it, once the inputs of the cycle
+  // have settled, because it combines the tokens of this cycle with the update pipeline. Every
+  // update writes one pair a cycle up to its upd_done.
+  always @(negedge clk) begin
+    int driven;
+    bit want_we;
+
+    #4;
+    driven = cycle - 1;
+    if (driven >= 0) begin
+      want_we = update_index < n_updates && driven >= int'(updates[update_index][39:8]) - (SLOT - 1)
+                && driven <= int'(updates[update_index][39:8]);
+      checks++;
+      if (dut.upd_we !== want_we) begin
+        fail($sformatf("cycle %0d: tap write %b, expected %b", driven, dut.upd_we, want_we));
+      end
+    end
   end
 
 endmodule

@@ -31,10 +31,10 @@ def scenario_unit(rng):
     slots = []
     for index in range(14):
         slots.append(dict(blk=1, x=tone_samples(3, 500, 0.3 * index), step=15, cancel_at=NEVER))
-    # step code 0, cancelled early, cancelled after the update has started, a bubble
+    # step code 0, cancelled early, cancelled by the last flush that reaches a block, a bubble
     slots[4]["step"] = 0
     slots[6]["cancel_at"] = "early"
-    slots[9]["cancel_at"] = "late"
+    slots[9]["flush"] = 34
     slots[11] = dict(blk=0, x=None, step=0, cancel_at=NEVER)
     return dict(phase=phase, taps=taps, mask=(1 << 64) - 1, page=0, gate=0, slots=slots)
 
@@ -76,34 +76,57 @@ def scenario_mixed(rng):
     return dict(phase=phase, taps=taps, mask=mask, page=1, gate=1, slots=slots)
 
 
+def scenario_cancel_restart(rng):
+    # An adapting block cancelled by a flush, and the next adapting block exactly seven slots
+    # later, so that the error-path clock stops before the cancelled update and starts again
+    # in its middle. The first case runs on the default taps.
+    bubble = dict(blk=0, x=None, step=0, cancel_at=NEVER)
+
+    def block(step, flush=None):
+        slot = dict(blk=1, x=block_samples(rng, 256), step=step, cancel_at=NEVER)
+        if flush is not None:
+            slot["flush"] = flush
+        return slot
+
+    slots = [dict(bubble)] + [block(0) for _ in range(4)] + [dict(bubble)]
+    for step, flush in ((11, 24), (14, 2), (14, 30), (14, 34)):
+        slots += [block(step, flush)] + [dict(bubble) for _ in range(6)] + [block(step)]
+        slots += [block(0) for _ in range(7)] + [dict(bubble)]
+    return dict(phase=[[UNIT_PHASE] * 64, [UNIT_PHASE] * 64], taps=[UNIT_TAP] * 64, mask=(1 << 64) - 1,
+                page=0, gate=1, slots=slots)
+
+
+SCENARIOS = {"unit": scenario_unit, "mixed": scenario_mixed, "cancel-restart": scenario_cancel_restart}
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("scenario", choices=("unit", "mixed"))
+    parser.add_argument("scenario", choices=SCENARIOS)
     parser.add_argument("out")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--delay", type=int, default=6, help="tap loop delay of the reference, in slots")
     parser.add_argument("--flip", type=int, default=-1, help="corrupt this expected beat")
-    parser.add_argument("--mutate", choices=("cancel-ignored", "late-cancel-seen", "step0-adapts", "upd-late", "sat-dropped"),
+    parser.add_argument("--mutate", choices=("cancel-ignored", "last-flush-missed", "step0-adapts", "upd-late", "sat-dropped"),
                         help="make the expectation wrong in one way, for negative checks")
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
-    config = scenario_unit(rng) if args.scenario == "unit" else scenario_mixed(rng)
+    config = SCENARIOS[args.scenario](rng)
     slots = [dict(blk=0, x=None, step=0, cancel_at=NEVER) for _ in range(FIRST_BLOCK_SLOT)] + config["slots"]
     slots += [dict(blk=0, x=None, step=0, cancel_at=NEVER) for _ in range(10)]
 
-    # cancel as the update samples it at S + 213
+    # The token's cancel bit is set in the cycle after the flush, and the update reads it from S + 213.
     for index, slot in enumerate(slots):
         start = 32 * index
-        if slot["cancel_at"] == "early":
+        if "flush" in slot:
+            slot["cancel_at"] = start + slot["flush"] + 1
+        elif slot["cancel_at"] == "early":
             slot["cancel_at"] = start + 100
-        elif slot["cancel_at"] == "late":
-            slot["cancel_at"] = start + 230
         slot["cancel"] = slot["cancel_at"] != NEVER and slot["cancel_at"] <= start + 213
         if args.mutate == "cancel-ignored":
             slot["cancel"] = False
-        elif args.mutate == "late-cancel-seen":
-            slot["cancel"] = slot["cancel_at"] != NEVER
+        elif args.mutate == "last-flush-missed" and slot.get("flush") == 34:
+            slot["cancel"] = False
         slot["page"] = config["page"]
         slot["mask"] = config["mask"]
 
