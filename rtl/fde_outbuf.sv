@@ -22,7 +22,11 @@ module fde_outbuf (
   output logic        out_link_up
 );
 
+  // The engine counts at most CREDIT_MAX credits: one that arrives while it holds that many is
+  // ignored, so that no pool can wrap a count. The room of 32 + credits held - beats in flight
+  // is then at most 32 + CREDIT_MAX = 2^CREDIT_BITS - 1.
   localparam int CREDIT_BITS = 10;
+  localparam logic [CREDIT_BITS-1:0] CREDIT_MAX = CREDIT_BITS'((1 << CREDIT_BITS) - 33);
 
   function automatic logic [5:0] to_gray6(input logic [5:0] value);
     return value ^ (value >> 1);
@@ -126,6 +130,7 @@ module fde_outbuf (
   logic [5:0]             write_gray_fec;
   logic [5:0]             write_pointer_fec;
   logic                   credit_in;
+  logic                   credit_take;
   logic [CREDIT_BITS-1:0] credit_total;
   logic [CREDIT_BITS-1:0] credits;
   logic [6:0]             link_count;
@@ -140,6 +145,7 @@ module fde_outbuf (
 
   assign write_pointer_fec = from_gray6(write_gray_fec);
   assign read_enable       = (write_pointer_fec != read_pointer) & (credits != '0);
+  assign credit_take       = credit_in & (credits != CREDIT_MAX);
 
   always_ff @(posedge fec_clk or negedge fec_rst_n) begin
     if (!fec_rst_n) begin
@@ -161,10 +167,10 @@ module fde_outbuf (
       read_gray   <= to_gray6(read_pointer);
       read_tag    <= read_enable;
       out_valid   <= read_tag;
-      if (credit_in) begin
+      if (credit_take) begin
         credit_total <= credit_total + 1'b1;
       end
-      credits <= credits + CREDIT_BITS'(credit_in) - CREDIT_BITS'(read_enable);
+      credits <= credits + CREDIT_BITS'(credit_take) - CREDIT_BITS'(read_enable);
       if (read_enable) begin
         read_pointer <= read_pointer + 6'd1;
       end

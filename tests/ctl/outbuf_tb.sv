@@ -64,6 +64,7 @@ module outbuf_tb;
   int    max_delay = 30;
   bit    fixed_delay = 1'b0;
   bit    full_rate = 1'b0;
+  int    packet_share = 0;          // percent of full-rate slots that ask for a status packet
   bit    admit_enable = 1'b1;
   int    refusals = 0;
   int    requests = 0;
@@ -169,7 +170,7 @@ module outbuf_tb;
 
       if (slot_cycle == 31 && admit_enable) begin
         int choice;
-        choice = full_rate ? 0 : $urandom_range(0, 99);
+        choice = full_rate ? ($urandom_range(0, 99) < packet_share ? 75 : 0) : $urandom_range(0, 99);
         if (choice < 75) begin
           requests++;
           if (room_block) begin
@@ -178,8 +179,11 @@ module outbuf_tb;
             refusals++;
           end
         end else if (choice < 92) begin
+          requests++;
           if (room_packet) begin
             pending.push_back('{pkt: 1'b1, offset: -1, out_en: 1'b1, cancel: 1'b0});
+          end else begin
+            refusals++;
           end
         end
       end
@@ -309,6 +313,21 @@ module outbuf_tb;
   // PORT MONITORS
   int link_edges = 0;
   int resets_started = 0;
+  int idle_cycles = 0;
+
+  // output stalled with beats waiting
+  // The longest gap that a credit can explain is about 35 cycles, with a pool of 2 and every
+  // credit back after 30, so 64 idle cycles with the link up mean a lost count.
+  always @(posedge fec_clk) begin
+    if (out_valid || !out_link_up || expected.size() == 0) begin
+      idle_cycles = 0;
+    end else begin
+      idle_cycles++;
+      if (idle_cycles == 64) begin
+        fail($sformatf("output idle for 64 cycles with %0d beats waiting", expected.size()));
+      end
+    end
+  end
 
   always @(posedge fec_clk) begin
     if (!fec_rst_n || !core_rst_n) begin
@@ -382,7 +401,46 @@ module outbuf_tb;
     fec_rst_n  = 1'b1;
   endtask
 
+  // full rate twice with the whole pool held in between, for pools at the width of the counts
+  task automatic run_large_pool();
+    fixed_delay = 1'b0;
+    packet_share = 20;
+    full_rate = 1'b1;
+    wait (out_link_up);
+    repeat (pool + 40) @(posedge fec_clk);
+
+    for (int spell = 1; spell <= 2; spell++) begin
+      requests = 0;
+      refusals = 0;
+      run_core(32 * 600);
+      $display("pool %0d, spell %0d: %0d of %0d requests refused at full rate", pool, spell,
+               refusals, requests);
+      if (refusals != 0) begin
+        fail($sformatf("pool %0d refused %0d units at full rate in spell %0d", pool, refusals, spell));
+      end
+
+      // idle with every credit back
+      admit_enable = 1'b0;
+      run_core(32 * 60);
+      if (pending.size() > 0 || expected.size() > 0) begin
+        fail($sformatf("%0d units and %0d beats left after spell %0d", pending.size(),
+                       expected.size(), spell));
+      end
+      if (!room_block || !room_packet) begin
+        fail($sformatf("no room while idle with pool %0d granted", pool));
+      end
+      admit_enable = 1'b1;
+    end
+
+    full_rate = 1'b0;
+    admit_enable = 1'b0;
+    if (beats_taken != beats_written) begin
+      fail($sformatf("%0d beats written and %0d presented", beats_written, beats_taken));
+    end
+  endtask
+
   int probe_pool = 0;
+  int large_pool = 0;
 
   initial begin
     int pools [3];
@@ -391,13 +449,19 @@ module outbuf_tb;
     if ($value$plusargs("probe_pool=%d", probe_pool)) begin
       pools[0] = probe_pool;
     end
+    // +large_pool=N runs that pool alone, granted from the first rise of the link
+    if ($value$plusargs("large_pool=%d", large_pool)) begin
+      pool = large_pool;
+    end
     $display("outbuf_tb mutation=%s, core_clk period %0.3f ns", mutation, core_period / 1000.0);
     #(real'($urandom_range(20000, 30000)));
     fec_rst_n = 1'b1;
     #(real'($urandom_range(0, 3000)));
     core_rst_n = 1'b1;
 
-    foreach (pools[p]) begin
+    if (large_pool != 0) begin
+      run_large_pool();
+    end else foreach (pools[p]) begin
       int full_refusals;
       pool = pools[p];
       // new pool from the next rise of the link

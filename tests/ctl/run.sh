@@ -9,6 +9,7 @@ mkdir -p "$build"
 
 rtl=$root/rtl
 tests=$root/tests
+outbuf=${CTL_OUTBUF:-$rtl/fde_outbuf.sv}
 passed=0
 failed=0
 
@@ -23,7 +24,7 @@ inbuf_files=(
 )
 outbuf_files=(
   "$tests/models/asap7_cells.sv" "$rtl/clock_gate.sv" "$rtl/sync_cell.sv" "$rtl/reset_sync.sv"
-  "$rtl/mem/fakeregfile_32x46.sv" "$rtl/sram_rf32x46.sv" "$rtl/fde_outbuf.sv"
+  "$rtl/mem/fakeregfile_32x46.sv" "$rtl/sram_rf32x46.sv" "$outbuf"
   "$tests/ctl/ctl_clock_pkg.sv" "$tests/ctl/outbuf_tb.sv"
 )
 smoke_files=(
@@ -32,7 +33,7 @@ smoke_files=(
   "$rtl/mem/fakeregfile_64x64.sv" "$rtl/sram_rf64x64.sv"
   "$rtl/mem/fakeregfile_32x46.sv" "$rtl/sram_rf32x46.sv"
   "$tests/ctl/datapath_standin.sv"
-  "$rtl/fde_inbuf.sv" "$rtl/fde_cfg.sv" "$rtl/fde_outbuf.sv" "$rtl/fde_engine.sv"
+  "$rtl/fde_inbuf.sv" "$rtl/fde_cfg.sv" "$outbuf" "$rtl/fde_engine.sv"
   "$tests/ctl/ctl_clock_pkg.sv" "$tests/ctl/engine_smoke_tb.sv"
 )
 
@@ -92,7 +93,7 @@ build_bench engine_smoke_tb "${smoke_files[@]}"
 # CORE PERIODS
 # The three benches cross core_clk to fe_clk or fec_clk, so they run, mutations included, at both
 # core_clk periods, 1.0 ns and 0.909 ns, each read from a design file. Only the period is taken from
-# there: the RTL is always this tree's rtl/.
+# there: the RTL is this tree's rtl/, except that CTL_OUTBUF can name another output FIFO.
 designs=${CTL_DESIGNS:-designs/fde_engine.json designs/fde_engine_1100_c65.json}
 periods=()
 for design in $designs; do
@@ -111,6 +112,12 @@ for period in "${periods[@]}"; do
     run_bench inbuf_tb "$at.seed$seed" "+verilator+seed+$seed" "+period_ns=$period"
     run_bench outbuf_tb "$at.seed$seed" "+verilator+seed+$seed" "+period_ns=$period"
     run_bench engine_smoke_tb "$at.seed$seed" "+verilator+seed+$seed" "+period_ns=$period"
+  done
+
+  # LARGE POOLS
+  # Pools that reach the range of the 10-bit credit counts, past the 991 credits the engine keeps.
+  for p in 992 1000 1024 2048; do
+    run_bench outbuf_tb "$at.pool$p" +verilator+seed+1 "+large_pool=$p" "+period_ns=$period"
   done
 
   # MUTATIONS
@@ -176,7 +183,7 @@ done
 if (cd "$build" && TMPDIR=/tmp yosys -q -l "$build/yosys.log" -p "read_slang $rtl/fde_pkg.sv \
     $tests/ctl/yosys_stubs.sv $rtl/clock_mux.sv $rtl/clock_gate.sv $rtl/sync_cell.sv \
     $rtl/reset_sync.sv $rtl/mem/fakeregfile_64x64.sv $rtl/sram_rf64x64.sv $rtl/fde_inbuf.sv \
-    $rtl/fde_cfg.sv $rtl/fde_outbuf.sv $rtl/fde_engine.sv --top fde_engine; \
+    $rtl/fde_cfg.sv $outbuf $rtl/fde_engine.sv --top fde_engine; \
     hierarchy -check -top fde_engine; proc; stat" > /dev/null 2>&1); then
   pass "yosys read of the control RTL"
 else
