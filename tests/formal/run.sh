@@ -32,7 +32,7 @@ checks=(
   "outbuf_reach_picked@outbuf.sby@reach_picked@reach@r_picked@@@"
   "outbuf_room_flags@outbuf.sby@room_flags@pass@@@@"
   "outbuf_reach_port@outbuf.sby@reach_port@reach@r_port_close@@@"
-  "outbuf_credit_leak@outbuf.sby@mutant_credit@fail@h_credit_(reads|left)@@fde_outbuf.sv@s/credits <= credits + CREDIT_BITS'(credit_in) - CREDIT_BITS'(read_enable);/credits <= credits + CREDIT_BITS'(credit_in);/"
+  "outbuf_credit_leak@outbuf.sby@mutant_credit@fail@h_credit_(reads|left)@@fde_outbuf.sv@s/credits <= credits + CREDIT_BITS'(credit_take) - CREDIT_BITS'(read_enable);/credits <= credits + CREDIT_BITS'(credit_take);/"
   "inbuf_binary_pointer@inbuf.sby@mutant_control@fail@a_(visible|read0_whole|read1_whole|queue)@@fde_inbuf.sv@s/write_gray   <= to_gray(write_unit);/write_gray   <= write_unit;/"
   "inbuf_beat_order@inbuf.sby@mutant_data@fail@a_pair_[a-z]+@@fde_inbuf.sv@s/read_beat0 = {slot_cycle\[0\], slot_cycle\[4:2\]};/read_beat0 = {slot_cycle[4:2], slot_cycle[0]};/"
   "outbuf_order@outbuf.sby@order@pass@@@@"
