@@ -8,10 +8,10 @@ export FLOW_HOME NUM_CORES
 include tools/tools.mk
 
 # CONFIGURATION
-# This branch builds release 1.6, new base layers of the 1.0 GHz engine: the RTL at 1.0 ns with
-# the constraints of release 1.3.1, on its outline, with a power grid that holds the block's share
-# of the drop at any offset of a uniform parent grid (plan, section Base layers 1.6). Releases
-# 1.3.1, 1.4 and 1.5 are built from their own commits (release.mk).
+# This branch builds release 1.7 of the 1.0 GHz engine: the RTL at 1.0 ns with the constraints of
+# release 1.3.1, on its outline, with the power grid of release 1.6 that holds the block's share of
+# the drop at any offset of a uniform parent grid (plan, section Base layers 1.6). The compact
+# derivative of release 1.7 and the kept releases 1.3.1 and 1.4 are built by release.mk.
 GRADE = fde_engine
 SDC_GRADE = fde_engine
 B = $(BUILD)/$(GRADE)
@@ -101,7 +101,7 @@ SPARE_RULE_UM = 17
 SPARE_PLAN_UM ?= 16
 SPARE_CELLS_PER_GROUP = 4000
 SPARE_DOMAIN_GROUPS = 4
-SPARE_SOURCE ?= the trial placement of release 1.6 without spares (run r48-trial), and groups added for coverage from its first two full layouts (run r49-layout), the second within 15 um
+SPARE_SOURCE ?= the trial placement of release 1.6 without spares (run r48-trial), and groups added for coverage from its first two full layouts (run r49-layout), the second within 15 um, and from the first two layouts of release 1.7 (run r51-layout)
 .PHONY: spare-plan
 spare-plan: $(B)/floorplan/fde_engine.odb
 	@test -n "$(SPARE_LAYOUT)" || { echo "spare-plan: SPARE_LAYOUT, the layout to plan from, is not given"; exit 1; }

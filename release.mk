@@ -2,14 +2,15 @@
 # Included by the Makefile, whose variables it uses.
 
 # RELEASES
-# Releases 1.3.1, 1.4 and 1.5 are each built wholly from their commit in a folder of their own, at
-# the 4 threads of their release runs, so that nothing of this branch reaches their netlists. The
-# signed-off DEF and netlist of each must equal those of its release run by digest, and its feed
-# points those committed for its configuration. A tree is extracted again only when it differs from
-# its commit, and its stage digests skip whatever is built already.
+# Releases 1.3.1 and 1.4 are kept for the parents that hold them, and release 1.5 is superseded by
+# the derivative below. Each is built wholly from its commit in a folder of its own, at the 4
+# threads of its release run, so that nothing of this branch reaches its netlist. The signed-off
+# DEF and netlist of each must equal those of its release run by digest, and its feed points those
+# committed for its configuration. A tree is extracted again only when it differs from its commit,
+# and its stage digests skip whatever is built already.
 # The targets of a release tree run there on this build with release-X-TARGET, for example
-# make release-1.5-spares. Those that read a sign-off, such as the capture paths, look for it in
-# build/signoff/<configuration>, which make signoff writes only for release 1.6.
+# make release-1.4-spares. Those that read a sign-off, such as the capture paths, look for it in
+# build/signoff/<configuration>, which make signoff writes only for the current configurations.
 
 # $(1) release, $(2) commit, $(3) tree, $(4) build folder
 define release_extract
@@ -60,9 +61,9 @@ release-1.3.1-%: release-1.3.1-src
 	$(RELEASE_MAKE) $*
 
 # RELEASES 1.4 AND 1.5
-# The 1.1 GHz grade (configuration fde_engine_1100) and its compact derivative (configuration
-# fde_engine_1100_c65, whose hand-off views name the cell fde_engine_1100_c65), each through
-# synthesis, the ECO stage and the views. Their makefiles call git only for release 1.3.1, which is
+# The 1.1 GHz grade (configuration fde_engine_1100) and release 1.5 of its compact derivative
+# (configuration fde_engine_1100_c65, whose hand-off views name the cell fde_engine_1100_c65), each
+# through synthesis, the ECO stage and the views. Their makefiles call git only for release 1.3.1, which is
 # never asked of those trees here, so their makes get no GIT_DIR.
 # $(1) variable prefix, $(2) release, $(3) configuration
 define release_tree
@@ -97,16 +98,57 @@ RELEASE_1_5_CORES = 4
 RELEASE_1_5_DIGESTS = flow/release-1.5.sha256
 $(eval $(call release_tree,RELEASE_1_5,1.5,fde_engine_1100_c65))
 
+# COMPACT DERIVATIVE
+# Configuration fde_engine_1100_c65 is laid out by the flow of release 1.5 (its floorplan, grid,
+# spares, scan and views) on the RTL of this tree: the derivative's tree is the commit of release
+# 1.5 with its rtl/ replaced by this tree's. It is extracted again whenever either differs, and its
+# stage digests then redo only the stages whose inputs changed. Its own scripts run there with
+# derivative-TARGET, for example make derivative-spares.
+DERIVATIVE_COMMIT = $(RELEASE_1_5_COMMIT)
+DERIVATIVE_CORES = 4
+DERIVATIVE_DIR = $(BUILD)/derivative
+DERIVATIVE_SRC = $(DERIVATIVE_DIR)/src
+DERIVATIVE_BUILD = $(DERIVATIVE_DIR)/build
+DERIVATIVE_B = $(DERIVATIVE_BUILD)/fde_engine_1100_c65
+DERIVATIVE_SIGNOFF_DIR = $(BUILD)/signoff/fde_engine_1100_c65
+DERIVATIVE_MAKE = $(MAKE) --no-print-directory -C $(DERIVATIVE_SRC) BUILD=$(DERIVATIVE_BUILD) \
+  NUM_CORES=$(DERIVATIVE_CORES) SIGNOFF_DIR=$(DERIVATIVE_SIGNOFF_DIR) CAPTURE_SPEF_DIR=$(DERIVATIVE_SIGNOFF_DIR)/parasitics
+DERIVATIVE_SAME = git -C $(FDE_ROOT) archive $(DERIVATIVE_COMMIT) | tar -d -C $(DERIVATIVE_SRC) --anchored --exclude=rtl \
+  > /dev/null 2>&1 && diff -r -q $(FDE_ROOT)/rtl $(DERIVATIVE_SRC)/rtl > /dev/null 2>&1
+
+.PHONY: derivative derivative-src
+derivative-src:
+	@git -C $(FDE_ROOT) cat-file -e $(DERIVATIVE_COMMIT)^{commit} 2>/dev/null \
+	  || { echo "derivative: commit $(DERIVATIVE_COMMIT) is not in this repository"; exit 1; }
+	@if ! { $(DERIVATIVE_SAME); }; then \
+	  echo "derivative: extracting commit $(DERIVATIVE_COMMIT) with the RTL of this tree into $(DERIVATIVE_SRC)"; \
+	  rm -rf $(DERIVATIVE_SRC) && mkdir -p $(DERIVATIVE_SRC) $(DERIVATIVE_BUILD) && \
+	  git -C $(FDE_ROOT) archive $(DERIVATIVE_COMMIT) | tar -x -C $(DERIVATIVE_SRC) && \
+	  rm -rf $(DERIVATIVE_SRC)/rtl && cp -r $(FDE_ROOT)/rtl $(DERIVATIVE_SRC)/rtl && \
+	  ln -s ../build $(DERIVATIVE_SRC)/build && $(DERIVATIVE_SAME) || exit 1; \
+	fi
+
+derivative: derivative-src
+	@mkdir -p $(DERIVATIVE_DIR)
+	$(DERIVATIVE_MAKE) synth eco views > $(DERIVATIVE_DIR)/make.log 2>&1 || { tail -20 $(DERIVATIVE_DIR)/make.log; exit 1; }
+	cd $(DERIVATIVE_SRC) && $(PYTHON) scripts/power_sources.py --def $(DERIVATIVE_B)/eco/fde_engine.def \
+	  --out $(DERIVATIVE_B)/sources.toml
+	cmp $(DERIVATIVE_B)/sources.toml signoff/fde_engine_1100_c65.sources.toml
+
+derivative-%: derivative-src
+	$(DERIVATIVE_MAKE) $*
+
 # SIGN-OFF
-# Release 1.6 and the three releases as one command. The builds run in three lanes side by side,
-# release 1.6 at NUM_CORES and the releases at the 4 threads of their release runs, with release
-# 1.4 after release 1.5: one flow took up to 12.7 GB (release 1.5 rebuilt at 4 threads, 11.4 GB in
-# its clock-tree stage), and four flows that reach that stage together would not fit in 47 GB. A
-# release build must equal its release run by digest, so the sign-off of run r47-release stands
-# for it and neither the sign-off command nor its own scripts run on it again. Release 1.6 is then signed off alone, with
-# its record, and its own scripts run beside it: the own checks and the capture self-test, the
-# equivalence of the signed-off netlist, the FIFO proofs, the view checks and the spare-cell check.
-# Its frozen check reads the metal DEF of release 1.3.1, so its sign-off needs that build as well.
+# Release 1.7, both of its configurations, and the kept releases as one command. The builds run in
+# three lanes side by side, each at 4 threads: release 1.7's fde_engine; release 1.3.1; the
+# derivative, then release 1.4. One flow took up to 12.7 GB (release 1.5 rebuilt at 4 threads,
+# 11.4 GB in its clock-tree stage), and four flows that reach that stage together would not fit in
+# 47 GB. A kept release must equal its release run by digest, so the sign-off of that run stands
+# for it and neither the sign-off command nor its own scripts run on it again. Each configuration
+# of release 1.7 is then signed off alone, with its record, since one sign-off takes up to 33 GB,
+# and its own scripts run beside it: the own checks and the capture self-test, the equivalence of
+# the signed-off netlist, the FIFO proofs, the view checks and the spare-cell check. The frozen
+# checks read the metal DEF of release 1.3.1, so both sign-offs need that build as well.
 # Every step runs even where another failed, except the steps of a build that failed, and the
 # target fails if any step did not pass, unless its failure is a listed open item. Each step's log
 # and exit code are in build/make-signoff/.
@@ -118,15 +160,15 @@ SIGNOFF_AT_HOME = test build -ef $(BUILD) \
   || { echo "the sign-off configurations read build/ of this tree, and BUILD is elsewhere"; exit 1; }
 
 # CONFIGURATIONS
-SIGNOFF_CONFIGS = $(GRADE) fde_engine_1_3_1 fde_engine_1100 fde_engine_1100_c65
-SIGNOFF_NAME_$(GRADE) = 1.0 GHz, release 1.6
+SIGNOFF_CONFIGS = $(GRADE) fde_engine_1100_c65 fde_engine_1_3_1 fde_engine_1100
+SIGNOFF_NAME_$(GRADE) = 1.0 GHz, release 1.7
+SIGNOFF_NAME_fde_engine_1100_c65 = 1.1 GHz compact derivative, release 1.7
 SIGNOFF_NAME_fde_engine_1_3_1 = 1.0 GHz, release 1.3.1 from $(RELEASE_COMMIT), checked by digest against r41-release
 SIGNOFF_NAME_fde_engine_1100 = 1.1 GHz, release 1.4 from $(RELEASE_1_4_COMMIT), checked by digest against r44-release
-SIGNOFF_NAME_fde_engine_1100_c65 = 1.1 GHz compact derivative, release 1.5 from $(RELEASE_1_5_COMMIT), checked by digest against r47-release
 SIGNOFF_STEPS_$(GRADE) = build signoff scripts capture-paths abutment feed-sweep-self-test feed-sweep
+SIGNOFF_STEPS_fde_engine_1100_c65 = build signoff scripts capture-paths abutment feed-sweep-self-test feed-sweep
 SIGNOFF_STEPS_fde_engine_1_3_1 = build
 SIGNOFF_STEPS_fde_engine_1100 = build
-SIGNOFF_STEPS_fde_engine_1100_c65 = build
 
 # LISTED OPEN ITEMS
 # Steps whose failure is known and listed, each as "step-configuration: reason", separated by
@@ -136,14 +178,20 @@ SIGNOFF_OPEN =
 
 # LAST PHASE
 # One IR run at two threads (FEED_SWEEP_CORES) took 10.5 to 12.5 minutes and up to 4.3 GB over its
-# processes, and runs that start together reach their peaks together. The sweep's 49 runs (40
-# offsets, 8 at the strap ends and release 1.3.1's crossings) go seven at a time, 14 threads, and
-# the self-test's two runs one at a time beside them (8 runs, about 35 GB of the machine's 47 GB),
-# so they follow the sign-off, which takes up to 33 GB. In run r47-release memory fell to 1 GB
-# available when nine IR runs and three capture-path sessions peaked together, so the sweep starts
-# once the capture paths have ended. The abutment check, three deck runs of one thread each, runs
-# beside both. Seven at a time take as many rounds as eight for 49 runs.
-SIGNOFF_SWEEP_JOBS = 7
+# processes, and runs that start together reach their peaks together, so eight runs go at a time,
+# 16 threads and about 35 GB, after the sign-offs: the sweep of fde_engine four at a time, the
+# derivative's two, and the self-tests of both two. Release 1.7 changes the RTL alone, on the
+# grids of releases 1.6 and 1.5, whose whole sweeps (49 and 40 offsets) stand in their release
+# runs, r50-release and r47-release. The sweep of each configuration here runs at the offsets where
+# those sweeps read their worst drops: for fde_engine the strap ends and the crossings of release
+# 1.3.1, for the derivative the worst offset of each rail and orientation at 0.5 um steps and the
+# two offsets between steps that read higher. In run r47-release memory fell to 1 GB available when
+# nine IR runs and three capture-path sessions peaked together, so the sweeps start once the
+# capture paths have ended. The abutment checks, three deck runs of one thread each, run beside.
+SIGNOFF_SWEEP_JOBS = 4
+SIGNOFF_SWEEP_ARGS = FEED_SWEEP_R0_OFFSETS= FEED_SWEEP_MX_OFFSETS=
+DERIVATIVE_SWEEP_JOBS = 2
+DERIVATIVE_SWEEP_ARGS = 'FEED_SWEEP_R0_OFFSETS=2.2 7.2 7.5' 'FEED_SWEEP_MX_OFFSETS=2.2 2.5 7.5'
 
 # $(1) step, $(2) command; the step's exit code goes to its .rc file.
 SIGNOFF_STEP = { echo "make signoff: $(1) started"; ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
@@ -156,6 +204,7 @@ SIGNOFF_AFTER_BUILD = if $(foreach config,$(1) $(4),$(call SIGNOFF_BUILT,$(confi
 SIGNOFF_SHOW = for step in $(1); do [ -f $(SIGNOFF_LOGS)/$$step.log ] || continue; \
   echo "==== $$step ($(SIGNOFF_LOGS)/$$step.log)"; cat $(SIGNOFF_LOGS)/$$step.log; done
 SIGNOFF_MAKE = $(MAKE) --no-print-directory
+C65 = fde_engine_1100_c65
 
 .PHONY: signoff-inputs signoff-summary
 signoff-inputs: $(B)/synth/fde_engine.v $(LAYOUT_DIR)/fde_engine.gds $(B)/views/done
@@ -168,17 +217,28 @@ signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@$(call SIGNOFF_STEP,build-$(GRADE),$(SIGNOFF_MAKE) signoff-inputs) & \
 	$(call SIGNOFF_STEP,build-fde_engine_1_3_1,$(SIGNOFF_MAKE) release-1.3.1) & \
-	$(call SIGNOFF_STEP,build-fde_engine_1100_c65,$(SIGNOFF_MAKE) release-1.5); \
+	$(call SIGNOFF_STEP,build-$(C65),$(SIGNOFF_MAKE) derivative); \
 	$(call SIGNOFF_STEP,build-fde_engine_1100,$(SIGNOFF_MAKE) release-1.4); \
 	wait; $(call SIGNOFF_SHOW,$(addprefix build-,$(SIGNOFF_CONFIGS)))
 	@$(call SIGNOFF_AFTER_BUILD,$(GRADE),signoff,$(call SIGNOFF_RUN,$(GRADE)),fde_engine_1_3_1) & \
 	$(call SIGNOFF_AFTER_BUILD,$(GRADE),scripts,$(SIGNOFF_MAKE) -k -j $(words $(OWN_SCRIPTS)) $(OWN_SCRIPTS)); \
 	wait; $(call SIGNOFF_SHOW,signoff-$(GRADE) scripts-$(GRADE))
+	@$(call SIGNOFF_AFTER_BUILD,$(C65),signoff,$(call SIGNOFF_RUN,$(C65)),fde_engine_1_3_1) & \
+	$(call SIGNOFF_AFTER_BUILD,$(C65),scripts,$(SIGNOFF_MAKE) derivative-src && \
+	  $(DERIVATIVE_MAKE) -k -j $(words $(OWN_SCRIPTS)) $(OWN_SCRIPTS)); \
+	wait; $(call SIGNOFF_SHOW,signoff-$(C65) scripts-$(C65))
 	@{ $(call SIGNOFF_AFTER_BUILD,$(GRADE),capture-paths,$(SIGNOFF_MAKE) capture-paths); \
-	  $(call SIGNOFF_AFTER_BUILD,$(GRADE),feed-sweep,$(SIGNOFF_MAKE) feed-sweep FEED_SWEEP_JOBS=$(SIGNOFF_SWEEP_JOBS)); } & \
-	$(call SIGNOFF_AFTER_BUILD,$(GRADE),feed-sweep-self-test,$(SIGNOFF_MAKE) feed-sweep-self-test FEED_SWEEP_JOBS=1) & \
-	$(call SIGNOFF_AFTER_BUILD,$(GRADE),abutment,$(SIGNOFF_MAKE) abutment); \
-	wait; $(call SIGNOFF_SHOW,capture-paths-$(GRADE) abutment-$(GRADE) feed-sweep-self-test-$(GRADE) feed-sweep-$(GRADE))
+	  $(call SIGNOFF_AFTER_BUILD,$(C65),capture-paths,$(DERIVATIVE_MAKE) capture-paths); \
+	  $(call SIGNOFF_AFTER_BUILD,$(GRADE),feed-sweep,$(SIGNOFF_MAKE) feed-sweep FEED_SWEEP_JOBS=$(SIGNOFF_SWEEP_JOBS) \
+	    $(SIGNOFF_SWEEP_ARGS)) & \
+	  $(call SIGNOFF_AFTER_BUILD,$(C65),feed-sweep,$(DERIVATIVE_MAKE) feed-sweep FEED_SWEEP_JOBS=$(DERIVATIVE_SWEEP_JOBS) \
+	    $(DERIVATIVE_SWEEP_ARGS)); wait; } & \
+	{ $(call SIGNOFF_AFTER_BUILD,$(GRADE),feed-sweep-self-test,$(SIGNOFF_MAKE) feed-sweep-self-test FEED_SWEEP_JOBS=2); \
+	  $(call SIGNOFF_AFTER_BUILD,$(C65),feed-sweep-self-test,$(DERIVATIVE_MAKE) feed-sweep-self-test FEED_SWEEP_JOBS=2); } & \
+	{ $(call SIGNOFF_AFTER_BUILD,$(GRADE),abutment,$(SIGNOFF_MAKE) abutment); \
+	  $(call SIGNOFF_AFTER_BUILD,$(C65),abutment,$(DERIVATIVE_MAKE) abutment); } & \
+	wait; $(call SIGNOFF_SHOW,$(foreach config,$(GRADE) $(C65),capture-paths-$(config) abutment-$(config) \
+	  feed-sweep-self-test-$(config) feed-sweep-$(config)))
 	@$(SIGNOFF_MAKE) signoff-summary
 
 # One line for each configuration with the verdict of each step, from the .rc files.
@@ -207,23 +267,19 @@ signoff-summary:
 # time to results.txt. A failed suite prints the end of its log, and the summary names every
 # suite that failed or never ran.
 CI_DIR = $(BUILD)/ci
-CI_SUITES = model unit control bench bench-1.3.1 bench-1.5 credits formal signoff signoff-1.3.1 signoff-1.4 \
-  signoff-1.5 synthesis flow equivalence-synth equivalence-place
+CI_SUITES = model unit control bench bench-1100 bench-1.3.1 bench-1.4 credits formal signoff signoff-1100 \
+  signoff-1.3.1 signoff-1.4 synthesis flow equivalence-synth equivalence-place
 CI_CORES ?= $(NUM_CORES)
 CI_SIGNOFF_CORES ?= 6
 CI_RELEASE_SIGNOFF_CORES ?= 1
 CI_FORMAL_JOBS ?= 3
 CI_SIGNOFF = signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) \
   --out $(BUILD)/signoff/ci
-# The releases' own suites run only the lock and design checks of their configurations on their
-# trees. Their benches run in bench-1.3.1 and bench-1.5, and release 1.4 has the RTL of release 1.5
-# and, apart from the path of its tree, its design file, both checked first. $(1) configuration,
-# $(2) release.
+# The suites of the derivative and the kept releases run only the lock and design checks of their
+# configurations. Their benches run in bench-1100, bench-1.3.1 and bench-1.4. $(1) configuration,
+# $(2) suite.
 CI_RELEASE_SIGNOFF = signoff run signoff/$(1).toml --only lock,design -j $(CI_RELEASE_SIGNOFF_CORES) \
   --out $(BUILD)/signoff/ci-$(2)
-CI_RELEASE_1_4_SAME = sed 's|"build/release-1.4/src/|"build/release-1.5/src/|' designs/fde_engine_1100.json \
-  | diff - designs/fde_engine_1100_c65.json && diff -r $(RELEASE_1_5_SRC)/rtl $(RELEASE_1_4_SRC)/rtl \
-  && echo "release 1.4: RTL and design file equal those of release 1.5"
 CI_LOG_LINES = 60
 
 # $(1) suite, $(2) command. A make inside a suite gets -j1, so that it takes no share of the
@@ -244,61 +300,62 @@ endef
 RELEASE_AT_HOME = test build/release-$(1)/src -ef $(BUILD)/release-$(1)/src \
   || { echo "$(2) reads build/release-$(1)/src, and BUILD is elsewhere"; exit 1; }
 RELEASE_DESIGN = designs/fde_engine_1_3_1.json
-RELEASE_1_5_DESIGN = designs/fde_engine_1100_c65.json
+RELEASE_1_4_DESIGN = designs/fde_engine_1100.json
+DERIVATIVE_DESIGN = designs/fde_engine_1100_c65.json
 
 # BENCHES
 # The whole top-level bench: the runs listed in a design file, which the sign-off runs as well, and
 # the random-start run, which only this target runs, all at the design file's core_clk period.
-# bench runs it on rtl/ at 1.0 ns, bench-1.3.1 on the RTL of release 1.3.1 at 1.0 ns and bench-1.5
-# on that of release 1.5 at 0.909 ns, which is release 1.4's as well.
+# bench runs it on rtl/ at 1.0 ns, bench-1100 on rtl/ at the derivative's 0.909 ns, bench-1.3.1 on
+# the RTL of release 1.3.1 at 1.0 ns and bench-1.4 on that of release 1.4 at 0.909 ns.
 BENCH_JOBS ?= $(NUM_CORES)
-.PHONY: bench bench-1.3.1 bench-1.5
+.PHONY: bench bench-1100 bench-1.3.1 bench-1.4
 bench:
 	FDE_DESIGN=$(DESIGN) FDE_BENCH_BUILD=$(BUILD)/bench FDE_BENCH_JOBS=$(BENCH_JOBS) sh tb/run.sh
+
+bench-1100:
+	FDE_DESIGN=$(DERIVATIVE_DESIGN) FDE_BENCH_BUILD=$(BUILD)/bench-1100 FDE_BENCH_JOBS=$(BENCH_JOBS) sh tb/run.sh
 
 bench-1.3.1: release-1.3.1-src
 	@$(call RELEASE_AT_HOME,1.3.1,$(RELEASE_DESIGN))
 	FDE_DESIGN=$(RELEASE_DESIGN) FDE_BENCH_BUILD=$(BUILD)/bench-1.3.1 FDE_BENCH_JOBS=$(BENCH_JOBS) sh tb/run.sh
 
-bench-1.5: release-1.5-src
-	@$(call RELEASE_AT_HOME,1.5,$(RELEASE_1_5_DESIGN))
-	FDE_DESIGN=$(RELEASE_1_5_DESIGN) FDE_BENCH_BUILD=$(BUILD)/bench-1.5 FDE_BENCH_JOBS=$(BENCH_JOBS) sh tb/run.sh
+bench-1.4: release-1.4-src
+	@$(call RELEASE_AT_HOME,1.4,$(RELEASE_1_4_DESIGN))
+	FDE_DESIGN=$(RELEASE_1_4_DESIGN) FDE_BENCH_BUILD=$(BUILD)/bench-1.4 FDE_BENCH_JOBS=$(BENCH_JOBS) sh tb/run.sh
 
 # CREDIT MARGIN
 # The full-rate part of the top-level bench at pools and return delays on both sides of the margin
-# at each core_clk period (tests/credits/README.rst): rtl/ at 1.0 ns and release 1.5 at 0.909 ns,
-# side by side.
+# at each core_clk period (tests/credits/README.rst): rtl/ at 1.0 ns and at the derivative's
+# 0.909 ns, side by side.
 CREDITS_DIR = $(BUILD)/credits
 .PHONY: credits
-credits: release-1.5-src
-	@$(call RELEASE_AT_HOME,1.5,$(RELEASE_1_5_DESIGN))
+credits:
 	@mkdir -p $(CREDITS_DIR)
 	bash tests/credits/run.sh $(DESIGN) $(CREDITS_DIR)/$(GRADE) > $(CREDITS_DIR)/$(GRADE).log 2>&1 & grade=$$!; \
-	bash tests/credits/run.sh $(RELEASE_1_5_DESIGN) $(CREDITS_DIR)/fde_engine_1100_c65 > $(CREDITS_DIR)/fde_engine_1100_c65.log 2>&1; \
-	release=$$?; wait $$grade; grade=$$?; \
+	bash tests/credits/run.sh $(DERIVATIVE_DESIGN) $(CREDITS_DIR)/fde_engine_1100_c65 > $(CREDITS_DIR)/fde_engine_1100_c65.log 2>&1; \
+	derivative=$$?; wait $$grade; grade=$$?; \
 	cat $(CREDITS_DIR)/$(GRADE).log $(CREDITS_DIR)/fde_engine_1100_c65.log; \
-	[ $$grade -eq 0 ] && [ $$release -eq 0 ]
+	[ $$grade -eq 0 ] && [ $$derivative -eq 0 ]
 
 # A partial sign-off passes on exit code 0, the verdict SIGNOFF PARTIAL and no line that starts
 # with FAIL. $(1) command, $(2) log.
 CI_PARTIAL = mkdir -p $(CI_DIR); $(1) > $(2) 2>&1; code=$$?; cat $(2); \
   [ $$code -eq 0 ] && tail -n 1 $(2) | grep -q '^SIGNOFF PARTIAL ' && ! grep -q '^FAIL' $(2)
-.PHONY: ci-signoff ci-signoff-1.3.1 ci-signoff-1.4 ci-signoff-1.5
+.PHONY: ci-signoff ci-signoff-1100 ci-signoff-1.3.1 ci-signoff-1.4
 ci-signoff:
 	$(call CI_PARTIAL,$(CI_SIGNOFF),$(CI_DIR)/signoff-run.log)
+
+ci-signoff-1100: derivative-src
+	$(call CI_PARTIAL,$(call CI_RELEASE_SIGNOFF,fde_engine_1100_c65,1100),$(CI_DIR)/signoff-1100-run.log)
 
 ci-signoff-1.3.1: release-1.3.1-src
 	@$(call RELEASE_AT_HOME,1.3.1,$(RELEASE_DESIGN))
 	$(call CI_PARTIAL,$(call CI_RELEASE_SIGNOFF,fde_engine_1_3_1,1.3.1),$(CI_DIR)/signoff-1.3.1-run.log)
 
-ci-signoff-1.4: release-1.4-src release-1.5-src
-	@$(call RELEASE_AT_HOME,1.4,designs/fde_engine_1100.json)
-	$(CI_RELEASE_1_4_SAME)
+ci-signoff-1.4: release-1.4-src
+	@$(call RELEASE_AT_HOME,1.4,$(RELEASE_1_4_DESIGN))
 	$(call CI_PARTIAL,$(call CI_RELEASE_SIGNOFF,fde_engine_1100,1.4),$(CI_DIR)/signoff-1.4-run.log)
-
-ci-signoff-1.5: release-1.5-src
-	@$(call RELEASE_AT_HOME,1.5,$(RELEASE_1_5_DESIGN))
-	$(call CI_PARTIAL,$(call CI_RELEASE_SIGNOFF,fde_engine_1100_c65,1.5),$(CI_DIR)/signoff-1.5-run.log)
 
 # SUITES
 CI_MAKE = $(MAKE) -j1 --no-print-directory
@@ -311,22 +368,24 @@ ci-suite-control:
 	$(call ci_suite,control,CTL_BUILD_DIR=$(BUILD)/ctl bash tests/ctl/run.sh)
 ci-suite-bench:
 	$(call ci_suite,bench,$(CI_MAKE) bench)
+ci-suite-bench-1100:
+	$(call ci_suite,bench-1100,$(CI_MAKE) bench-1100)
 ci-suite-bench-1.3.1: release-1.3.1-src
 	$(call ci_suite,bench-1.3.1,$(CI_MAKE) bench-1.3.1)
-ci-suite-bench-1.5: release-1.5-src
-	$(call ci_suite,bench-1.5,$(CI_MAKE) bench-1.5)
-ci-suite-credits: release-1.5-src
+ci-suite-bench-1.4: release-1.4-src
+	$(call ci_suite,bench-1.4,$(CI_MAKE) bench-1.4)
+ci-suite-credits:
 	$(call ci_suite,credits,$(CI_MAKE) credits)
 ci-suite-formal:
 	$(call ci_suite,formal,FORMAL_BUILD_DIR=$(BUILD)/formal FORMAL_JOBS=$(CI_FORMAL_JOBS) bash tests/formal/run.sh)
 ci-suite-signoff:
 	$(call ci_suite,signoff,$(CI_MAKE) ci-signoff)
+ci-suite-signoff-1100: derivative-src
+	$(call ci_suite,signoff-1100,$(CI_MAKE) ci-signoff-1100)
 ci-suite-signoff-1.3.1: release-1.3.1-src
 	$(call ci_suite,signoff-1.3.1,$(CI_MAKE) ci-signoff-1.3.1)
-ci-suite-signoff-1.4: release-1.4-src release-1.5-src
+ci-suite-signoff-1.4: release-1.4-src
 	$(call ci_suite,signoff-1.4,$(CI_MAKE) ci-signoff-1.4)
-ci-suite-signoff-1.5: release-1.5-src
-	$(call ci_suite,signoff-1.5,$(CI_MAKE) ci-signoff-1.5)
 ci-suite-synthesis:
 	$(call ci_suite,synthesis,$(CI_MAKE) synth)
 ci-suite-flow: ci-suite-synthesis

@@ -1,34 +1,34 @@
 {
   "top": "fde_engine",
   "files": [
-    "build/release-1.5/src/rtl/fde_pkg.sv",
-    "build/release-1.5/src/rtl/clock_gate.sv",
-    "build/release-1.5/src/rtl/clock_mux.sv",
-    "build/release-1.5/src/rtl/fde_bin.sv",
-    "build/release-1.5/src/rtl/fde_cfg.sv",
-    "build/release-1.5/src/rtl/fde_cmul.sv",
-    "build/release-1.5/src/rtl/fde_commutator.sv",
-    "build/release-1.5/src/rtl/fde_datapath.sv",
-    "build/release-1.5/src/rtl/fde_delay.sv",
-    "build/release-1.5/src/rtl/fde_dif_stage.sv",
-    "build/release-1.5/src/rtl/fde_discard.sv",
-    "build/release-1.5/src/rtl/fde_dit_stage.sv",
-    "build/release-1.5/src/rtl/fde_engine.sv",
-    "build/release-1.5/src/rtl/fde_errbuf.sv",
-    "build/release-1.5/src/rtl/fde_fft.sv",
-    "build/release-1.5/src/rtl/fde_ifft.sv",
-    "build/release-1.5/src/rtl/fde_inbuf.sv",
-    "build/release-1.5/src/rtl/fde_lms.sv",
-    "build/release-1.5/src/rtl/fde_outbuf.sv",
-    "build/release-1.5/src/rtl/fde_rndsat.sv",
-    "build/release-1.5/src/rtl/fde_slicer.sv",
-    "build/release-1.5/src/rtl/fde_twiddle.sv",
-    "build/release-1.5/src/rtl/reset_sync.sv",
-    "build/release-1.5/src/rtl/sram_rf32x46.sv",
-    "build/release-1.5/src/rtl/sram_rf64x64.sv",
-    "build/release-1.5/src/rtl/sram_sp128x64.sv",
-    "build/release-1.5/src/rtl/sram_sp64x28.sv",
-    "build/release-1.5/src/rtl/sync_cell.sv"
+    "rtl/fde_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/fde_bin.sv",
+    "rtl/fde_cfg.sv",
+    "rtl/fde_cmul.sv",
+    "rtl/fde_commutator.sv",
+    "rtl/fde_datapath.sv",
+    "rtl/fde_delay.sv",
+    "rtl/fde_dif_stage.sv",
+    "rtl/fde_discard.sv",
+    "rtl/fde_dit_stage.sv",
+    "rtl/fde_engine.sv",
+    "rtl/fde_errbuf.sv",
+    "rtl/fde_fft.sv",
+    "rtl/fde_ifft.sv",
+    "rtl/fde_inbuf.sv",
+    "rtl/fde_lms.sv",
+    "rtl/fde_outbuf.sv",
+    "rtl/fde_rndsat.sv",
+    "rtl/fde_slicer.sv",
+    "rtl/fde_twiddle.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_rf32x46.sv",
+    "rtl/sram_rf64x64.sv",
+    "rtl/sram_sp128x64.sv",
+    "rtl/sram_sp64x28.sv",
+    "rtl/sync_cell.sv"
   ],
   "inc": [],
   "clocks": [
@@ -108,9 +108,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "build/release-1.5/src/flow/config.mk",
+    "config": "build/derivative/src/flow/config.mk",
     "sdc": [
-      "build/release-1.5/src/constraints/fde_engine_1100.func.sdc"
+      "build/derivative/src/constraints/fde_engine_1100.func.sdc"
     ]
   },
   "goal": {

@@ -1,11 +1,11 @@
 include = ["signoff/fde_engine_1100_c65.limits.toml", "signoff/fde_engine_1100_c65.sources.toml"]
 design = "designs/fde_engine_1100_c65.json"
 
-# RELEASE 1.5 AS BUILT FROM ITS COMMIT (make release-1.5)
+# BUILT BY THE FLOW OF RELEASE 1.5 ON THE RTL OF THIS TREE (make derivative)
 [files]
-synth = "build/release-1.5/build/fde_engine_1100_c65/synth/fde_engine.v"
-def = "build/release-1.5/build/fde_engine_1100_c65/eco/fde_engine.def"
-gds = "build/release-1.5/build/fde_engine_1100_c65/eco/fde_engine.gds"
+synth = "build/derivative/build/fde_engine_1100_c65/synth/fde_engine.v"
+def = "build/derivative/build/fde_engine_1100_c65/eco/fde_engine.def"
+gds = "build/derivative/build/fde_engine_1100_c65/eco/fde_engine.gds"
 
 # SAME PORTS AND PIN ORDER AS RELEASE 1.3.1
 # The derivative is a smaller outline of the 1.1 GHz grade, so its pins move with its edges and
@@ -19,32 +19,32 @@ reason = "a parent connects the derivative as it connects release 1.3.1: the sam
 # MODES
 [[mode]]
 name = "func"
-sdc = ["build/release-1.5/src/constraints/fde_engine_1100.func.sdc"]
+sdc = ["build/derivative/src/constraints/fde_engine_1100.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["build/release-1.5/src/constraints/fde_engine_1100.shift.sdc"]
+sdc = ["build/derivative/src/constraints/fde_engine_1100.shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["build/release-1.5/src/constraints/fde_engine_1100.capture.sdc"]
+sdc = ["build/derivative/src/constraints/fde_engine_1100.capture.sdc"]
 
 # MACROS
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["build/release-1.5/src/rtl/mem/fakeregfile_64x64.sv"]
+model = ["rtl/mem/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeregfile_32x46"
-model = ["build/release-1.5/src/rtl/mem/fakeregfile_32x46.sv"]
+model = ["rtl/mem/fakeregfile_32x46.sv"]
 
 [[macro]]
 name = "fakeram7_64x28"
-model = ["build/release-1.5/src/rtl/mem/fakeram7_64x28.sv"]
+model = ["rtl/mem/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["build/release-1.5/src/rtl/mem/fakeram7_128x64.sv"]
+model = ["rtl/mem/fakeram7_128x64.sv"]
 
 # SCAN
 [[inserted]]
