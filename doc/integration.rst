@@ -1230,8 +1230,10 @@ only against a credit. Its obligations are the same for every configuration
 * It returns no credit while ``out_link_up`` is low, and drops its own credit
   state, with any partial unit, when ``out_link_up`` falls.
 * For the engine to keep full rate, the pool is at least 16 credits and each
-  credit returns within 30 fec_clk cycles of taking its beat. A smaller pool or
-  a slower return lowers the rate and loses no beat.
+  credit returns within 30 fec_clk cycles of taking its beat. Any pool of at
+  least 16 credits is allowed, and credits beyond the 991 that the engine holds
+  are ignored. A smaller pool or a slower return lowers the rate and loses no
+  beat.
 
 The engine's slack beyond these 30 cycles differs between the grades. Part of
 a credit's way back counts in fec_clk cycles and part in core_clk cycles, so
@@ -1255,9 +1257,11 @@ and a receiver must keep to it. The slack is the engine's margin, not the
 receiver's, and at 1.1 GHz it is half that of the 1.0 GHz grade. The test
 runs the RTL at the core period, so the 1.1 GHz column holds for the
 derivative too, which runs the same RTL at the same clocks, and the 1.0 GHz
-column for release 1.6, whose RTL is that of commit c906693 at 1.0 ns. ``make
-credits`` of this tree runs the same cases on ``rtl/`` at 1.0 ns and on the
-tree of release 1.5 at 0.909 ns.
+column for release 1.7, whose RTL differs from that of commit c906693 only in
+the tap update's cancel and the credit bound, which acts only at 991 credits
+held. ``make
+credits`` of this tree runs the same cases on ``rtl/`` at 1.0 ns and at
+0.909 ns.
 
 Status packets
 --------------

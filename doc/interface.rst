@@ -321,7 +321,8 @@ first cycle with ``out_link_up`` high counts. The receiver grants its whole pool
 by returning that many credits after each rise of ``out_link_up``, and returns
 one credit for each beat that it has taken. It returns no credit while
 ``out_link_up`` is low, and drops its own credit state when ``out_link_up``
-falls.
+falls. The engine holds at most 991 credits, and a credit that arrives while it
+holds 991 is ignored.
 
 ``out_link_up`` is low while the output logic or the core is in reset, and for
 64 ``fec_clk`` cycles after the output reset ends. A credit that was in flight
@@ -333,9 +334,10 @@ Full rate
 
 The engine keeps full rate (one block in every slot) when the receiver grants a
 pool of at least 16 credits and returns each credit at most 30 ``fec_clk``
-cycles after it takes the beat. The pool is derived in the plan (section Credit
-pool). With a smaller pool or a slower return, blocks are admitted less often
-and no beat is lost.
+cycles after it takes the beat. Any pool of at least 16 credits is allowed, and
+credits beyond the 991 that the engine holds are ignored. The pool is derived in
+the plan (section Credit pool). With a smaller pool or a slower return, blocks
+are admitted less often and no beat is lost.
 
 Flow control inside the engine
 ------------------------------
