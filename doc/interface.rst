@@ -207,7 +207,9 @@ phase      Writes the shadow page of one half. With commit set, the shadow page
            P + 3 at the earliest. Blocks follow it without a wait.
 taps       Admitted in slot b + 8 at the earliest, where b is the slot of the
            last block ahead of it, whether that block adapts or not. It then
-           writes 16 taps, which every later block uses.
+           writes 16 taps, which every later block uses. The waits of P + 2 and
+           P + 3 hold when an input reset cancels the packet, and the wait of
+           b + 8 when it cancels the block.
 status     Returns the status message. With keep low it then clears the sticky
            flags, and with keep high it leaves them set, so that several hosts
            can poll status without losing each other's events.
@@ -248,8 +250,8 @@ Word     Bits       Content
 0        [26]       saturation flag
 0        [25]       FIFO-error flag
 0        [24]       bad-packet flag
-0        [23:16]    packet count since the core reset, modulo 256, this one
-                    included
+0        [23:16]    packets from the core reset up to and including this
+                    one, in stream order, modulo 256
 0        [15:0]     loop latency of the last block that adapted, in core
                     cycles; 0 before the first
 1        [31:0]     slot number of the packet's own slot, modulo 2^32
@@ -290,7 +292,8 @@ its unit.
      - bad-packet
      - S + 8, reported by its own message unless a status packet with keep
        low in one of the four slots before reports and clears it first. One
-       with keep high there reports it too and leaves it set.
+       with keep high there reports it too and leaves it set. A packet that an
+       input reset cancels sets no flag.
    * - framing error
      - FIFO-error
      - the cycle that starts at the third or fourth ``core_clk`` edge after the
@@ -434,7 +437,8 @@ Reset          ``in_ready``                          ``out_valid``, ``out_link_u
 fe_rst_n       low at once, without a clock edge     unchanged
 fec_rst_n      unchanged                             low at once, without a clock edge
 core_rst_n     low from the second or third          low from the second or third
-               ``fe_clk`` edge after it falls        ``fec_clk`` edge after it falls
+               ``fe_clk`` edge after it falls.       ``fec_clk`` edge after it falls
+               Until then it can still rise.
 =============  ====================================  ====================================
 
 Both stay low while the half behind them is in reset. After the last of the
@@ -564,16 +568,19 @@ holds two units.
      - A unit admitted before the core half flushes writes nothing more to the
        output. A status packet with keep low caught this way still clears the
        flags unless the flush comes before its message is formed (section
-       Status message). A unit that is whole in the input FIFO while the core
-       half is in reset waits, and is admitted and comes out once the core half
-       leaves reset.
+       Status message). A unit whose slot starts in the first cycle of the
+       flush is admitted before it, and its output is lost. A unit that is
+       whole in the input FIFO while the core half is in reset waits, and is
+       admitted in the first slot that starts on or after the third
+       ``core_clk`` edge after the core half leaves reset.
    * - ``fe_rst_n`` against a unit being read
      - Let F be the first cycle in which the core half of the input FIFO is
        flushed, and S the start of the unit's slot. An admitted unit is
        cancelled when F is no later than S + 34 for a block, S + 17 for a taps
        packet, S + 81 for a phase packet and S + 2 for any other packet, and
-       runs to the end otherwise. Units not yet admitted are dropped with the
-       FIFO.
+       runs to the end otherwise. A unit whose slot starts in cycle F is
+       admitted, and then cancelled. Units not yet admitted are dropped with
+       the FIFO.
    * - Core reset against a beat at the input port
      - The beat is dropped with its unit, even when it is taken before
        ``in_ready`` falls.
@@ -601,7 +608,9 @@ below. P is the slot of the unit that uses the resource first.
        and a block read in the same cycles, regfile 0 has no free cycle: with a
        block in slot P + 1, the unit for slot P + 2 must be seen whole by cycle
        15 of slot P + 1, and with a block in slot P + 2, the unit for slot
-       P + 3 by cycle 27 of slot P + 2.
+       P + 3 by cycle 27 of slot P + 2. A settings packet reads regfile 0 in
+       cycle 0 of its slot, and a taps packet in cycles 0 to 15. Other packets
+       and bubbles leave it free.
    * - tap memories, write port
      - Shared by the tap update, the taps packet and the default writes, which
        never fall in one cycle.
