@@ -299,7 +299,7 @@ OWN_SDC = $(FDE_ROOT)/constraints/$(SDC_GRADE).$(1).sdc
 OWN_RUN = { $(2) > $(OWN_BUILD)/$(1).log 2>&1; echo $$? > $(OWN_BUILD)/$(1).rc; }
 
 # Release 1.3.1 added three registers by metal, the header's keep bit at token ages 3 to 5 (its
-# flow/patch-1.3.1.csv, on spare flops outside the chains). In release 1.6 they are synthesized
+# flow/patch-1.3.1.csv, on spare flops outside the chains). In fde_engine since release 1.6 they are synthesized
 # with the rest, and the scan check fails unless each is a scan flop of a traced chain.
 SCAN_REQUIRE = u_cfg.tok[73] u_cfg.tok[93] u_cfg.tok[113]
 

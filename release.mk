@@ -155,6 +155,10 @@ derivative-%: derivative-src
 SIGNOFF_CORES ?= 8
 SIGNOFF_LOGS = $(BUILD)/make-signoff
 OWN_SCRIPTS = own-checks capture-self-test equiv-final formal check-views spares
+# The FIFO proofs are of rtl/, which both configurations run, so they run once, with the scripts
+# of fde_engine. The derivative's tree holds release 1.5's proof script, whose credit-leak mutant
+# edits a line that the credit bound changed and no longer applies.
+DERIVATIVE_SCRIPTS = $(filter-out formal,$(OWN_SCRIPTS))
 SIGNOFF_RUN = signoff run signoff/$(1).toml --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(1)
 SIGNOFF_AT_HOME = test build -ef $(BUILD) \
   || { echo "the sign-off configurations read build/ of this tree, and BUILD is elsewhere"; exit 1; }
@@ -225,7 +229,7 @@ signoff:
 	wait; $(call SIGNOFF_SHOW,signoff-$(GRADE) scripts-$(GRADE))
 	@$(call SIGNOFF_AFTER_BUILD,$(C65),signoff,$(call SIGNOFF_RUN,$(C65)),fde_engine_1_3_1) & \
 	$(call SIGNOFF_AFTER_BUILD,$(C65),scripts,$(SIGNOFF_MAKE) derivative-src && \
-	  $(DERIVATIVE_MAKE) -k -j $(words $(OWN_SCRIPTS)) $(OWN_SCRIPTS)); \
+	  $(DERIVATIVE_MAKE) -k -j $(words $(DERIVATIVE_SCRIPTS)) $(DERIVATIVE_SCRIPTS)); \
 	wait; $(call SIGNOFF_SHOW,signoff-$(C65) scripts-$(C65))
 	@{ $(call SIGNOFF_AFTER_BUILD,$(GRADE),capture-paths,$(SIGNOFF_MAKE) capture-paths); \
 	  $(call SIGNOFF_AFTER_BUILD,$(C65),capture-paths,$(DERIVATIVE_MAKE) capture-paths); \

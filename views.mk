@@ -40,7 +40,7 @@ $(B)/views/done: $(B)/views/inputs.sha
 # corner's Liberty views of every mode timed in a parent against the block's own timing (port
 # arcs, reset ports against each clock, and the scan_clk tables of the shift and capture views),
 # and the netlist, SPEF and SDC of each mode read together in the timer. Every view must name
-# VIEW_CELL and no other cell (the layout's top for release 1.6), and the GDS view must equal the
+# VIEW_CELL and no other cell (the layout's top for fde_engine), and the GDS view must equal the
 # signed-off GDS but for the top cell's name, cell by cell and in a flat XOR of every layer. They check the views that
 # are there and build none. The self-test damages copies, on which each check must fail.
 VIEW_DIR ?= $(B)/views

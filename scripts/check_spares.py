@@ -527,7 +527,7 @@ def check(args):
     # The rule of each kind covers the flops too. A spare flop of another domain can be taken into
     # use by moving its clock pin onto the local leaf in the same metal change, so the distance from
     # a flop to a group of its own domain is judged only for the domains given by --own-domain
-    # (fe and fec in release 1.6, whose every fe_clk and fec_clk flop must have a spare flop of its
+    # (fe and fec for fde_engine, whose every fe_clk and fec_clk flop must have a spare flop of its
     # own domain within the rule) and reported for the others.
     flops_beyond = 0
     for domain in DOMAIN_PORTS:

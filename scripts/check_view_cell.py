@@ -85,7 +85,7 @@ READERS = {"lef": names_lef, "netlist": names_netlist, "liberty": names_liberty,
 
 def check(views, cell, top, corners):
     """Misses: a view missing, or one that names any cell other than the one handed off. That cell
-    is the configuration's name, which is the layout's top for release 1.6 and a new name for the
+    is the configuration's name, which is the layout's top for fde_engine and a new name for the
     compact derivative."""
     misses = []
     files, libraries = view_files(cell, corners)
