@@ -446,18 +446,20 @@ unit-cells:
 # Three engines stacked as the lane places them (R0, MX, R0, one engine height apart), and the
 # kit's DRC deck run with KLayout on the shapes within 5 um of the two seams. The reference is the
 # same strips with the copies 50 um apart, beyond the reach of every rule, and the stack may show
-# no marker that the reference does not. The self-test moves the middle copy 4.0 um north, so
-# that its top margin overlaps the top copy's bottom margin, and must see new markers. The move
-# of 0.63 um used up to release 1.1 gave none on the layout of release 1.2, and that of 2.5 um
-# used up to release 1.3.1 none on the 1.1 GHz grade, whose nearest shapes lie 1.813 um inside
-# its south edge. The moved stack is named by its move, so that a new move builds it again.
+# no marker that the reference does not. The self-test moves the middle copy 6.0 um north, so
+# that its rows overlap the top copy's by 1.68 um (the margins are 2.16 um), and must see new
+# markers. A move that overlaps only the margins depends on the routing there: 0.63 um gave none
+# on the layout of release 1.2, 2.5 um none on the 1.1 GHz grade (nearest shapes 1.813 um inside
+# its south edge), and 4.0 um none on release 1.7 (no signal wire in the margins, the nearest
+# 2.205 um inside each edge). The moved stack is named by its move, so that a new move builds
+# it again.
 # The deck was far from done after 41 minutes on one whole engine (run r26-abutment), hence the
 # strips. The three deck runs take one thread each, side by side.
 ABUT_DIR = $(B)/abutment
 ABUT_GDS = $(LAYOUT_DIR)/fde_engine.gds
 ABUT_STRIP = 5
 ABUT_APART = 50
-ABUT_MOVE = 4.0
+ABUT_MOVE = 6.0
 ABUT_SHIFT = 0 $(ABUT_MOVE)
 ABUT_THREADS ?= 1
 ABUT_JOBS ?= 3

@@ -188,14 +188,15 @@ SIGNOFF_OPEN =
 # grids of releases 1.6 and 1.5, whose whole sweeps (49 and 40 offsets) stand in their release
 # runs, r50-release and r47-release. The sweep of each configuration here runs at the offsets where
 # those sweeps read their worst drops: for fde_engine the strap ends and the crossings of release
-# 1.3.1, for the derivative the worst offset of each rail and orientation at 0.5 um steps and the
-# two offsets between steps that read higher. In run r47-release memory fell to 1 GB available when
+# 1.3.1, for the derivative 2.2 and 7.5 um in both orientations (its tree sweeps both at each
+# offset), where VDD read 1.168% (R0 7.5 um) and VSS 1.207% (MX 2.2 um, between the 0.5 um
+# steps). Its runs take one thread each. In run r47-release memory fell to 1 GB available when
 # nine IR runs and three capture-path sessions peaked together, so the sweeps start once the
 # capture paths have ended. The abutment checks, three deck runs of one thread each, run beside.
 SIGNOFF_SWEEP_JOBS = 4
 SIGNOFF_SWEEP_ARGS = FEED_SWEEP_R0_OFFSETS= FEED_SWEEP_MX_OFFSETS=
 DERIVATIVE_SWEEP_JOBS = 2
-DERIVATIVE_SWEEP_ARGS = 'FEED_SWEEP_R0_OFFSETS=2.2 7.2 7.5' 'FEED_SWEEP_MX_OFFSETS=2.2 2.5 7.5'
+DERIVATIVE_SWEEP_ARGS = 'FEED_SWEEP_OFFSETS=2.2 7.5'
 
 # $(1) step, $(2) command; the step's exit code goes to its .rc file.
 SIGNOFF_STEP = { echo "make signoff: $(1) started"; ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
