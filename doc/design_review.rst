@@ -766,13 +766,13 @@ that reading, with the fix taken and what now covers each.
        grid, and leave no 1.1 GHz RTL benched at 0.909 ns. Only digest
        prefixes of the derivative were committed.
      - high
-     - Release 1.5 is built from 01dcf12 (``make release-1.5``), as releases
-       1.3.1 and 1.4 are, with full digests written from run r47-release's
-       build and matched by a rebuild at 4 threads. The 0.909 ns bench, its
-       credit cases and the equality check of release 1.4's RTL read the
-       release 1.5 tree.
-     - CI suites bench-1.5, credits and signoff-1.5; the release run's
-       rebuild of release 1.5 by digest.
+     - The derivative is built by the flow of 01dcf12 on the RTL of
+       ``rtl/`` (``make derivative``), and release 1.5 stays buildable from
+       its commit with full digests (``make release-1.5``). The 0.909 ns bench
+       and its credit cases run on ``rtl/``, and release 1.4's bench on its
+       own tree.
+     - CI suites bench-1100, bench-1.4, credits and signoff-1100; the release
+       run's sign-off of the derivative.
    * - BL-04
      - A share of 1.2% on both rails gives 8.4 mV on VDD, but release 1.3.1
        left its parent 5.80 mV on VDD (block 8.20 mV): such a parent would

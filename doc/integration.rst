@@ -1,51 +1,64 @@
 Integration notes
 =================
 
-The engine is one flat hard block, built in four configurations. Release 1.6
-(``fde_engine``) lays out the 1.0 GHz engine again on the outline, signal pins
-and pin order of release 1.3.1, with new placement, trees, scan chains and
-spares, and with a power grid that keeps release 1.3.1's M7 straps, adds a
-companion strap beside each and runs both to the die edges (Colymbus-FDE
-engine plan, section Base layers 1.6). Release 1.3.1 stays buildable from its
-commit as ``fde_engine_1_3_1``. The 1.1 GHz grade of release 1.4 and its
-compact derivative of release 1.5 run the same RTL as release 1.6 at a core
-period of 0.909 ns. The derivative is laid out at 65% starting utilization on
+The engine is one flat hard block, built in four configurations. Release 1.7
+(``fde_engine``) is the 1.0 GHz engine, laid out by the flow of release 1.6 on
+the outline, signal pins and pin order of release 1.3.1, with a power grid that
+keeps release 1.3.1's M7 straps, adds a companion strap beside each and runs
+both to the die edges (Colymbus-FDE engine plan, sections Base layers 1.6 and
+Release 1.7). Its placement, trees, scan chains and spares are its own. The
+compact derivative of release 1.7 runs the same RTL at a core period of
+0.909 ns. ``make derivative`` builds it with the flow of release 1.5 (commit 01dcf12)
+on the RTL of this tree, at 65% starting utilization (64.73% in r52-release) on
 a smaller outline, with its own pin positions, power grid, trees, scan chains,
-spares and views, and its cell is named ``fde_engine_1100_c65``
-(Colymbus-FDE engine plan, sections Speed grade 1.1 GHz and Compact
-derivative):
+spares and views, and its cell is named ``fde_engine_1100_c65`` (Colymbus-FDE
+engine plan, sections Speed grade 1.1 GHz and Compact derivative). Releases
+1.3.1 and 1.4 stay buildable from their commits for the parents that hold them:
 
 ==================  =========================  ========  ================  ================================
 Grade               Configuration              core_clk  Engines per lane  Layout
 ==================  =========================  ========  ================  ================================
-1.0 GHz             ``fde_engine``             1.0 ns    36                release 1.6 (run r50-release),
+1.0 GHz             ``fde_engine``             1.0 ns    36                release 1.7 (run r52-release),
                                                                            current
 1.0 GHz             ``fde_engine_1_3_1``       1.0 ns    36                release 1.3.1 (commit 9b0f7b4)
-1.1 GHz, compact    ``fde_engine_1100_c65``    0.909 ns  33                release 1.5 (commit 01dcf12),
+1.1 GHz, compact    ``fde_engine_1100_c65``    0.909 ns  33                release 1.7 (run r52-release),
                                                                            current
 1.1 GHz             ``fde_engine_1100``        0.909 ns  33                release 1.4 (commit c906693),
                                                                            superseded for new parents
 ==================  =========================  ========  ================  ================================
 
+Release 1.7 mends two faults of the RTL that every earlier release has. A
+block cancelled by an input reset (``fe_rst_n``) no longer updates the taps,
+and the engine holds at most 991 credits and ignores the rest, so any receiver
+pool of at least 16 credits is allowed (section Credit link). Releases 1.3.1
+and 1.4 keep both faults, and their parents must work around them (section
+Open items). Releases 1.5 (commit 01dcf12) and 1.6 have the same faults and
+are superseded by release 1.7, which keeps their layouts' flows, outlines,
+pins and grids.
+
 A die of four lanes holds 144 engines of the 1.0 GHz grade or 132 of either
 1.1 GHz configuration. The engines then take 4.540 mm2 (releases 1.3.1 and
-1.6), 4.161 mm2 (release 1.4) or 3.625 mm2 (the derivative, 27,462.3 um2 each).
-A new parent at 1.1 GHz takes the derivative, which has release 1.4's RTL,
-timing, ports and pin order. Release 1.4 keeps an open item on its feed
-offsets (section Feeds in a column).
+1.7), 4.161 mm2 (release 1.4) or 3.625 mm2 (the derivative, 27,462.3 um2 each).
+A new parent at 1.1 GHz takes the derivative, which has release 1.4's timing,
+ports and pin order and the mended RTL. Release 1.4 keeps an open item on its
+feed offsets (section Feeds in a column).
 
 These notes give what the lane's integration needs beyond the interface
-specification. Releases 1.3.1, 1.4 and 1.6 share the outline and the pins.
+specification. Releases 1.3.1, 1.4 and 1.7 share the outline and the pins.
 Releases 1.3.1 and 1.4 also share one power grid, shape for shape. Where these
 notes say "both grades" they mean those two layouts, and so do the columns and
-figures marked 1.0 GHz and 1.1 GHz. Release 1.6 and the derivative have a
-subsection of their own wherever their layouts differ, and a statement that
-holds for them as well names them.
+figures marked 1.0 GHz and 1.1 GHz. "Release 1.7" alone means ``fde_engine``,
+and the compact derivative is called the derivative. Each has a subsection of
+its own wherever its layout differs, and a statement that holds for them as
+well names them.
 
-The figures of release 1.6 are from its release run r50-release, ``make
-signoff`` on a clean clone of commit 6dd5359: the sign-off reports,
-the own checks, the view checks, the abutment check and the feed sweep. Its
-supply straps are read from its LEF view (section Pins).
+The figures of release 1.7 and of the derivative are from the release run
+r52-release, ``make signoff`` on a clean clone of commit e61e197, in which
+both passed the sign-off (SIGNOFF PASS, 29 checks): the sign-off reports, the
+own checks, the view checks, the abutment check and the feed sweep. Figures
+that do not depend on placement, such as the outline, the pins, the supply
+straps and the grid, keep the run that measured them, and the sections name
+it. The straps of release 1.7 are read from its LEF view (section Pins).
 
 The figures of release 1.3.1 are from the release run r39-release of release
 1.3, read from its views, its routed layout, the sign-off reports and the own
@@ -60,8 +73,8 @@ other sections are still those of r39-release. Sections Status packets and
 Metal-only changes give the change. The release runs r44-release and
 r47-release built release 1.3.1 again from commit 9b0f7b4, with the DEF and
 netlist of r41-release by digest, and its sign-off and own scripts passed
-again. The release run r50-release built it again and checked it by digest
-only (OK and OK for each).
+again. The release runs r50-release and r52-release built it again and checked
+it by digest only (OK and OK for each).
 
 The figures of release 1.4 are from r44-release, ``make signoff`` on a clean
 clone of commit c906693, in which the grade passed the sign-off (SIGNOFF PASS,
@@ -73,15 +86,19 @@ build of the same commit, whose routed DEF and netlist equal those of
 r44-release by digest (its GDS differs only in the dates of the library and
 cell records), and the sections name it as the development build. The credit
 margins of both grades are from the credit-margin test (section Credit link).
+The release runs r50-release and r52-release built release 1.4 again from its
+commit and checked it by digest only (OK and OK).
 
-The figures of the compact derivative come from two runs. Its sign-off, own
-checks, view checks, abutment check and feed sweep are from the release run
-r47-release. Its margins and supply wiring were measured on the routed DEF and
-the GDS of its layout with its own grid (r46-layout, built with the flow of
-commit 01dcf12), whose LEF view also gave the derivative's pin table. The
-first full layout of r46-layout had the grade's grid, and the plan gives its
-figures. Releases 1.4 and 1.5 were built again from their commits in
-r50-release and checked by digest only.
+The derivative of release 1.7 keeps the outline, pins and grid of release 1.5's
+layout, which were measured on the routed DEF and the GDS of that layout
+(r46-layout, built with the flow of commit 01dcf12). Its LEF view gave the
+derivative's pin table, which the view checks of r52-release find unchanged.
+The die margins of section Outline of the compact derivative were measured
+shape by shape on that layout, and on release 1.7's by wire centre lines only.
+The whole feed sweep of the derivative is that of release 1.5 in r47-release
+(section Power of the compact derivative). ``make release-1.5`` still rebuilds
+release 1.5 from its commit and checks it by digest, and ``make signoff`` no
+longer does.
 
 Outline and abutment
 --------------------
@@ -89,10 +106,10 @@ Outline and abutment
 The engines stand in a column and abut on their north and south edges. The
 input port and the test ports leave the west edge and the output port the east
 edge, so the lane's distribution runs beside the column on the west and its
-collection on the east. The outline holds for releases 1.3.1, 1.4 and 1.6.
-The sign-offs of releases 1.4 and 1.6 compare their ports, pins, pin order and
+collection on the east. The outline holds for releases 1.3.1, 1.4 and 1.7.
+The sign-offs of releases 1.4 and 1.7 compare their ports, pins, pin order and
 outline with the signed-off layout of release 1.3.1 and find all four equal
-(frozen check of r44-release; r50-release: frozen check PASS, 4 of 4 items).
+(frozen check of r44-release; r52-release: frozen check PASS, 4 of 4 items).
 
 ===================  ==========================================================
 Item                 Value
@@ -149,8 +166,10 @@ seam is the sum of the two engines' margins (table above). A block other than
 an engine that abuts the south edge must keep its own shapes the layer's
 spacing away from the engine's shapes 0.820 um (release 1.3.1) or 1.813 um
 (release 1.4) inside that edge. The sign-off covers the block in R0 only. The
-margins of release 1.6 were not measured shape by shape, and its M7 straps
-reach both die edges (section Supply straps of release 1.6).
+margins of release 1.7 were not measured shape by shape. On its routed DEF
+(r52-release) no signal wire has its centre line in the north or south margin,
+the nearest lying 2.205 um inside either edge, and its M7 straps reach both
+die edges (section Supply straps of release 1.7).
 
 The margin figures of release 1.3.1 were measured on the routed DEF and the
 GDS of r39-release, which agree. They replace figures of the release 1.1 layout
@@ -232,19 +251,19 @@ rail        M1/M2  east-west    0.018       0.54 um        VSS 2.160, VDD 2.430
 The M5 straps are cut over the macros, where the macro grid takes over, and the
 lowest and highest rails lie at 2.160 um (VSS) and 123.390 um (VDD).
 
-Supply straps of release 1.6
+Supply straps of release 1.7
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.6 keeps the M7 straps of the table above at their centres and width,
-gives each a companion strap of its own net 0.184 um to its east and runs both
-from die edge to die edge, so that a parent M8 strap over a margin still feeds
-them. The last VDD strap (246.620 um) has no companion, since it would leave
-the core. The LEF view therefore shows 89 VDD and 90 VSS M7 pins (section
-Pins). The M5 straps over the macros are 0.312 um wide in place of 0.12 um, at
-the same 0.96 um pitch, and the core M5 and M6 straps and the rails keep the
-widths and pitches of the table above. The design check of the floorplan stage
-fails an M7 strap or companion off these centres and widths, or short of
-either die edge.
+Release 1.7 has the grid of release 1.6. It keeps the M7 straps of the table
+above at their centres and width, gives each a companion strap of its own net
+0.184 um to its east and runs both from die edge to die edge, so that a parent
+M8 strap over a margin still feeds them. The last VDD strap (246.620 um) has no
+companion, since it would leave the core. The LEF view therefore shows 89 VDD
+and 90 VSS M7 pins (section Pins). The M5 straps over the macros are 0.312 um
+wide in place of 0.12 um, at the same 0.96 um pitch, and the core M5 and M6
+straps and the rails keep the widths and pitches of the table above. The design
+check of the floorplan stage fails an M7 strap or companion off these centres
+and widths, or short of either die edge.
 
 ==========  =====  ===========  ==========  =============  ====================  =============
 Shapes      Layer  Direction    Width (um)  Pitch per net  First (um)            Extent (um)
@@ -255,7 +274,7 @@ companion   M7     north-south  0.288       5.4 um         VSS 6.920, VDD 9.620 
 
 Both orientations of a column keep every strap's x, so in R0 and MX each strap
 and each companion meets the shape of the same net and width in the next
-engine, and a column of release 1.6 engines forms 89 VDD and 90 VSS lines from
+engine, and a column of release 1.7 engines forms 89 VDD and 90 VSS lines from
 one end to the other. For the parent this means:
 
 * The supply pins of all the engines of such a column are joined on M7, net
@@ -279,9 +298,10 @@ each edge, and the nearest M7 shape of release 1.3.1 to an edge is a signal
 wire 1.552 um inside its south edge, well beyond the M7 spacing and the 1 um
 that the deck's rules reach across a seam. At such a seam the straps of the two
 engines do not join, and each engine is fed only at its own crossings. No
-stack of releases 1.3.1 and 1.6 has been run through the abutment check.
+stack of release 1.3.1 with release 1.6 or 1.7 has been run through the
+abutment check.
 
-``make abutment`` stacks the GDS of release 1.6 as for the grades. The straps
+``make abutment`` stacks the GDS of release 1.7 as for the grades. The straps
 of the three copies join at both seams, and the deck checks each joined strap
 as one shape, so it cannot see a strap that meets one of the other net. A
 second check, ``make abutment-straps``, part of ``make abutment``, reads the
@@ -291,17 +311,30 @@ reaches a seam to meet a strap of its own net over the full width of the
 narrower of the two and to touch none of the other net. Its self-test damages
 the middle copy three ways (a VDD strap given to VSS, a VDD strap moved 2.7 um
 east onto a VSS strap, a stray M7 shape at the north edge in the GDS alone),
-each of which must fail. On release 1.6 in r50-release:
+each of which must fail. On release 1.7 in r52-release, beside release 1.6 in
+r50-release:
 
-==========================================  =============================================
-Check                                       r50-release
-==========================================  =============================================
-markers, copies 50 um apart (reference)     31,778 markers
-markers, stacked R0, MX, R0 at the seams    0 new markers (31,778 stacked)
-self-test, middle copy moved 4.0 um north   177 new markers in 8 rules
-straps at the seams, net for net            178 VDD and 180 VSS straps meet their net at each of 2 seams, none another
-strap check's self-test                     3 of 3 damaged middle copies fail
-==========================================  =============================================
+==========================================  ========================  ===============================
+Check                                       r50-release, release 1.6  r52-release, release 1.7
+==========================================  ========================  ===============================
+markers, copies 50 um apart (reference)     31,778                    31,130
+markers, stacked R0, MX, R0 at the seams    31,778, 0 new             31,130, 0 new
+self-test, middle copy moved north          177 new markers in 8      119,373 new markers in 67
+                                            rules (4.0 um)            rules (6.0 um)
+straps at the seams, net for net            178 VDD and 180 VSS       178 VDD and 180 VSS straps
+                                            straps meet their net at  meet their net at each of 2
+                                            each of 2 seams, none     seams, none another
+                                            another
+strap check's self-test                     3 of 3 damaged middle     3 of 3 damaged middle copies
+                                            copies fail               fail
+==========================================  ========================  ===============================
+
+On release 1.7 the stack shows no new marker and the straps meet net for net.
+No signal wire of release 1.7 has its centre line in the north or south margin
+(routed DEF of r52-release, the nearest 2.205 um inside either edge, on M1 to
+M3), so the self-test moves the middle copy 6.0 um, far enough for the rows of
+two copies to overlap by 1.68 um. A move of 4.0 um, as for release 1.6,
+overlaps the margins alone and gives no new marker on this layout.
 
 Outline of the compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,12 +362,13 @@ obstruction          M1 to M7 over the whole die, open only at the M4 pin
 routing over block   M8 and M9, beside the parent's M8 supply straps
 ===================  ==========================================================
 
-The router used the derivative's north and south margins more than those of
-the 1.1 GHz grade. We measured the routed DEF and the GDS of r46-layout with
-the same script as the grades' margins, and the two agree:
+On release 1.5's layout the router used the derivative's north and south
+margins more than those of the 1.1 GHz grade. We measured the routed DEF and
+the GDS of that layout (r46-layout) with the same script as the grades'
+margins, and the two agree:
 
 ======================================  ===========================================
-Margin                                  Compact derivative
+Margin                                  Release 1.5 (r46-layout)
 ======================================  ===========================================
 north, signal nets in the margin        2, on M3 to M7
 north, nearest wire centreline          2.028 um (M5 to M7)
@@ -359,15 +393,33 @@ free between two south edges            3.542 um (M3, with M4 at 3.552 um, M5 at
   out to the die edge on M4, and other wires of the same nets reach into the
   margins on M2 to M7 (west) and M2 to M6 (east).
 
-A block other than an engine that abuts the derivative's north or south edge
-must keep its own shapes the layer's spacing away from these signal shapes,
-2.000 um (north) or 1.771 um (south) inside the edge, and must meet the M7
-straps as given below.
+The derivative of release 1.7 is placed and routed again on the same
+floorplan, and its router reaches further into the south margin. Its margins
+were not measured shape by shape, but the wire centre lines of its routed DEF
+(r52-release) give:
+
+======================================  ===========================================
+Margin, wire centre lines only          Derivative of release 1.7 (r52-release)
+======================================  ===========================================
+north, signal nets in the margin        3, on M2 to M4
+north, nearest wire centreline          2.079 um (M2 and M3)
+south, signal nets in the margin        19, on M2 to M7
+south, nearest wire centreline          1.040 um (M5 and M6, a read-data net
+                                        of the update's first tap regfile)
+======================================  ===========================================
+
+The figures of release 1.5's layout therefore do not hold for release 1.7, and
+two south edges of the derivative now leave about 2 um free. A block other
+than an engine that abuts the derivative's north or south edge must take its
+clearances from the derivative's GDS, and must meet the M7 straps as given
+below.
 
 The derivative's M7 straps run from die edge to die edge, so that a parent
 strap over the margins still feeds them. No other supply shape reaches the die
 edge, and none ends more than 0.032 um outside the core. The floorplan's
-design check fails an M7 strap that stops short of either edge.
+design check fails an M7 strap that stops short of either edge. The supply
+wiring was first measured on release 1.5's layout (r46-layout), and the
+special nets of the routed DEF of r52-release give the same figures:
 
 ============  =====  ===========  ==========  =============  ====================  ========================
 Shapes        Layer  Direction    Width (um)  Pitch per net  First (um)            Extent (um)
@@ -412,26 +464,31 @@ That the straps meet net for net rests on their x, which R0 and MX keep (table
 above), and is for the parent's LVS of the column to confirm. The self-test
 moves the middle copy 4.0 um north. Its straps slide along those of the top
 copy, which makes no marker, so its new markers come from signal shapes, which
-overlap once the move exceeds the 3.542 um between two south edges. On the
-derivative in r47-release:
+overlap once the move exceeds the free space between two south edges (3.542 um
+on release 1.5's layout). On the derivative of release 1.7 in r52-release,
+beside release 1.5 in r47-release:
 
-==========================================  =============================================
-Check                                       r47-release
-==========================================  =============================================
-markers, copies 50 um apart (reference)     29,572
-markers, stacked R0, MX, R0 at the seams    29,572, 0 new
-self-test, middle copy moved 4.0 um north   43 new markers in 4 rules (M4.AUX.3 36,
-                                            M4.S.1 4, M5.S.2 2, V4.S.1-2-3 1)
-verdict                                     pass
-==========================================  =============================================
+==========================================  ==========================  ==========================
+Check                                       r47-release, release 1.5    r52-release, release 1.7
+==========================================  ==========================  ==========================
+markers, copies 50 um apart (reference)     29,572                      29,492
+markers, stacked R0, MX, R0 at the seams    29,572, 0 new               29,492, 0 new
+self-test, middle copy moved 4.0 um north   43 new markers in 4 rules   64 new markers in 7 rules
+                                            (M4.AUX.3 36, M4.S.1 4,     (M4.AUX.3 36, M6.AUX.3 12,
+                                            M5.S.2 2, V4.S.1-2-3 1)     M4.S.1 10, V5.S.1-2-3 2,
+                                                                        V6.S.1-2-3 2, V3.S.1 1,
+                                                                        V4.S.1-2-3 1)
+verdict                                     pass                        pass
+==========================================  ==========================  ==========================
 
-The copies apart hold 5,364 more markers than the grade's (24,208), in the
-rules that stock blocks break too; none is new at the seams.
+In r52-release the copies apart hold 5,284 more markers than the 1.1 GHz
+grade's (24,208), in the rules that stock blocks break too; none is new at the
+seams.
 
 Pins
 ----
 
-The signal pins are the same in releases 1.3.1, 1.4 and 1.6. Every signal pin
+The signal pins are the same in releases 1.3.1, 1.4 and 1.7. Every signal pin
 sits on M4 at the west or east edge, at a pitch of two M4 tracks (0.096 um),
 in groups 1.056 um apart. The clock pins come first, nearest the height of the
 core's centre where the trees start. ``scan_in`` and ``scan_out`` alternate
@@ -443,25 +500,29 @@ the same, and so is the one written from the LEF view of the 1.1 GHz grade
 (r44-release, view checks). That table is the one of release 1.4 (Integration
 notes of release 1.4, section Pins).
 
-The table below is release 1.6's, written by ``scripts/pin_table.py`` from
-its LEF view (run check-views on the development build). Its signal pins
-equal those of release 1.3.1, which the sign-off's frozen check compares with
-release 1.3.1's signed-off DEF. Its supply table reads each net's straps and
-companions as two widths and two pitches (0.600 um from a strap to its
+The table below was written by ``scripts/pin_table.py`` from the LEF view of
+release 1.6 (run check-views on a development build), and the view checks of
+r52-release write the same table from the LEF view of release 1.7. Its signal
+pins equal those of release 1.3.1, which the sign-off's frozen check compares
+with release 1.3.1's signed-off DEF. Its supply table reads each net's straps
+and companions as two widths and two pitches (0.600 um from a strap to its
 companion, 4.800 um from a companion to the next strap), and its last table
 compares them with the straps of release 1.3.1's LEF view: the centre line of
 every strap of release 1.3.1, from end to end, must lie on a strap of its own
-net and on none of the other net. The view checks of release 1.6 write the
+net and on none of the other net. The view checks of release 1.7 write the
 table again from its LEF view and fail when it differs from the one below, or
-when a strap of release 1.3.1 is missed.
+when a strap of release 1.3.1 is missed. In r52-release all 45 straps of each
+net lie on a strap of their own net and none on the other, with at least
+0.272 um from a centre line to the edge of the strap under it.
 
 The compact derivative keeps the pins' order on each edge, their layer and
 shape, the two-track pitch and the groups 1.056 um apart, on its smaller die.
 Its pins therefore lie elsewhere along the edges: the west pins start 1 um
 below the halo of the lower input regfile (Colymbus-FDE engine plan, section
-Compact derivative). Its table, written from its LEF view of r46-layout, is
-in the Integration notes of release 1.5, section Pins, and the view checks of
-commit 01dcf12 write it again and fail when it differs.
+Compact derivative). Its table, written from the LEF view of release 1.5's
+layout (r46-layout), is in the Integration notes of release 1.5, section Pins.
+The view checks of the derivative, those of commit 01dcf12, write it again and
+fail when it differs, and in r52-release they find it unchanged.
 
 .. include:: pins.rst
 
@@ -524,9 +585,9 @@ grid against these figures.
 Feeds in a column
 ~~~~~~~~~~~~~~~~~
 
-This subsection concerns releases 1.3.1 and 1.4. Release 1.6 and the compact
+This subsection concerns releases 1.3.1 and 1.4. Release 1.7 and the
 derivative are made for a uniform M8 grid, and their feeds are given in the
-next two subsections.
+next three subsections.
 
 Every engine must be fed at the signed-off crossings in its own coordinates,
 whatever its orientation and grade: VDD at 2.5 + 10m um above the block's south
@@ -610,27 +671,29 @@ of release 1.0, also covered 1, 2.15, 3, 6, 7, 8, 8.4 and 9 um and found VDD
 over the 2% limit at 2, 2.15, 3.4, 4 and 5 um (at worst 2.67% at 3.4 um).
 Whatever is known of the offsets not run again rests on r27-feeds alone.
 
-Power of release 1.6
+Power of release 1.7
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.6 is fed at the crossings of the parent's M8 straps with its M7
-straps and companions (section Supply straps of release 1.6). Its sign-off
+Release 1.7 is fed at the crossings of the parent's M8 straps with its M7
+straps and companions (section Supply straps of release 1.7). Its sign-off
 feeds every strap and companion at the rows of release 1.3.1, VDD at 2.5 +
 10m um above the south die edge (m = 0 to 12) and VSS at 7.5 + 10m um (m = 0
 to 11), which makes 1,157 VDD and 1,080 VSS feed points
 (``signoff/fde_engine.sources.toml``, written by ``scripts/power_sources.py``
-from the routed layout). The sign-off of r50-release gives:
+from the routed layout). The sign-off of r52-release gives:
 
 =======================================  ==============================
-Figure                                   r50-release
+Figure                                   r52-release
 =======================================  ==============================
-power at TT, workload                    153.96 mW (0.22 A a
+power at TT, workload                    154.66 mW (0.22 A a
                                          rail at 0.70 V)
-IR drop at the nominal feeds, VDD        0.65% (4.55 mV)
-IR drop at the nominal feeds, VSS        0.61% (4.27 mV)
+IR drop at the nominal feeds, VDD        0.65% (4.55 mV), at the update's
+                                         first tap regfile
+IR drop at the nominal feeds, VSS        0.61% (4.27 mV), at the same
+                                         tap regfile
 =======================================  ==============================
 
-Release 1.6 is made for a uniform M8 grid over the column, 10 um per net with
+Release 1.7 is made for a uniform M8 grid over the column, 10 um per net with
 VSS 5 um above VDD, started anywhere, in R0 and MX. At a pitch of 125.55 um
 such a grid meets the engines of each orientation at offsets no more than
 1.1 um apart (section Feeds in a column), so some engine of a column sits at
@@ -646,7 +709,7 @@ parent, from its bumps to the M8 straps over an engine        5.80 mV         5.
 ============================================================  ==============  ==============
 
 The parent's figures are those of release 1.3.1 (section Power), and each
-adds to the block's limit to at most 14 mV, 2% of 0.70 V. For release 1.6
+adds to the block's limit to at most 14 mV, 2% of 0.70 V. For release 1.7
 this replaces the rule against a uniform grid of section Feeds in a column,
 and the parent may use one. The signed-off crossings are one offset of such a
 grid (R0 at 2.5 um). The parent's grid may drop its share with all engines of
@@ -657,10 +720,10 @@ analyse its own grid against these figures with the engine's current above.
 engine's placed lower edge to the first VDD M8 strap above it. In the block's
 own frame an engine in MX at offset o is fed as one in R0 at (5.55 - o)
 modulo 10 um, so MX runs at the R0 offsets would repeat them within 0.05 um,
-and the sweep runs MX a quarter step off. Each run is the sign-off's IR check
-alone on a copy of the layout fed at the offset's points, and each rail is
-judged against its limit in mV from the run's report. A missing or unread
-figure fails the sweep. The sweep makes 49 runs:
+and the whole sweep runs MX a quarter step off. Each run is the sign-off's IR
+check alone on a copy of the layout fed at the offset's points, and each rail
+is judged against its limit in mV from the run's report. A missing or unread
+figure fails the sweep. The whole sweep makes 49 runs:
 
 ===========================  ===============================================
 Runs                         Offsets
@@ -681,21 +744,33 @@ same way. ``scripts/strap_end_offsets.py`` reads the strap ends from the
 layout and gives each such offset 0.01 um on the bare side of the step. The
 0.5 um steps pass these points by up to 0.45 um. The run OLD-2.5 stands for a
 parent of release 1.3.1 that keeps only its old V7 vias, with the companions fed
-through M6 (section From release 1.3.1 to release 1.6). The self-test (``make
+through M6 (section From release 1.3.1 to release 1.7). The self-test (``make
 feed-sweep-self-test``) thins the M7 straps over the north 40 um of a copy of
 the layout to 32 nm and runs R0 at 5.56 um and MX at 4.99 um, where one rail
 feeds that third from a whole pitch away. Every run must be over a limit, and
-each rail over its limit in at least one. In r50-release:
+each rail over its limit in at least one.
 
-=====================================  ==========================================
-Figure                                 r50-release
-=====================================  ==========================================
-runs read                              49 of 49 runs read, 0 over a limit
-worst VDD                              6.950 mV (0.993%) at R0 5.56 um
-worst VSS                              5.761 mV (0.823%) at R0 0.56 um
-OLD-2.5, VDD / VSS                     6.143 / 6.622 mV
-self-test, north M7 thinned            R0 5.56 um 46.50 / 12.94 mV, MX 4.99 um 8.57 / 31.21 mV, both runs over, as they must be
-=====================================  ==========================================
+The whole sweep ran on release 1.6 in r50-release. Its worst drops on the
+uniform grid lay at strap ends, VDD at R0 5.56 um and VSS at R0 0.56 um, and
+the worst on VSS overall at OLD-2.5. In r52-release the sweep of release 1.7
+ran only at the eight strap ends and OLD-2.5, 9 runs on the same grids. The
+other 40 offsets were not run on release 1.7, and their figures stand from
+r50-release on the layout of release 1.6, which has the same grid:
+
+=====================================  ==============================  ==============================
+Figure                                 r50-release, release 1.6,       r52-release, release 1.7,
+                                       whole sweep                     strap ends and OLD-2.5
+=====================================  ==============================  ==============================
+runs read                              49 of 49, 0 over a limit        9 of 9, 0 over a limit
+worst VDD                              6.950 mV (0.993%) at R0         6.953 mV (0.993%) at R0
+                                       5.56 um                         5.56 um
+worst VSS on the uniform grid          5.761 mV (0.823%) at R0         5.760 mV (0.823%) at R0
+                                       0.56 um                         0.56 um
+OLD-2.5, VDD / VSS                     6.143 / 6.622 mV                6.145 / 6.623 mV
+self-test, north M7 thinned,           R0 5.56 um: 46.50 / 12.94 mV;   R0 5.56 um: 46.52 / 12.94 mV;
+VDD / VSS                              MX 4.99 um: 8.57 / 31.21 mV;    MX 4.99 um: 8.57 / 31.22 mV;
+                                       both over, as they must be      both over, as they must be
+=====================================  ==============================  ==============================
 
 Offsets between the sweep's feed sets were not run. Each run feeds one engine
 alone at ideal points. In a column the straps and companions continue into
@@ -705,33 +780,38 @@ between two feeds inside the engine, while its 4.32 um across the two margins
 carries no cell. We therefore expect the joined straps to raise no drop above
 the sweep's figures, but no column of engines was analysed.
 
-From release 1.3.1 to release 1.6
+From release 1.3.1 to release 1.7
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A parent built for release 1.3.1 can take release 1.6 in its place. The cell
+A parent built for release 1.3.1 can take release 1.7 in its place. The cell
 keeps the name ``fde_engine``, the outline, the signal pins and their order,
 the port budgets and the cycle timing, and its M7 straps keep release 1.3.1's
 centres:
 
 * Swap the cell and keep the parent's V7 vias. Every strap of release 1.3.1
-  lies on a strap of its own net in release 1.6, from end to end, and on none
+  lies on a strap of its own net in release 1.7, from end to end, and on none
   of the other net (section Pins, 45 of 45 per net, smallest margin 0.272 um
   from a centre line to the edge of the strap under it). The old crossings
   therefore all land on a strap of their own net.
 * Add V7 vias where the parent's M8 straps cross the companions, from the
-  companions' pins in the LEF view of release 1.6. With every strap and
+  companions' pins in the LEF view of release 1.7. With every strap and
   companion fed, the block's drop is that of the sweep (section Power of
-  release 1.6), and the parent may move to a uniform grid.
+  release 1.7), and the parent may move to a uniform grid.
 * A parent that keeps only its old vias feeds the companions through M6. Its
   block drop is that of the sweep's run OLD-2.5 (section Power of release
-  1.6), judged against the same limits.
-* Read the views of release 1.6 again. Its placement, trees, chains and
+  1.7), judged against the same limits.
+* Read the views of release 1.7 again. Its placement, trees, chains and
   spares are new, so its timing arcs, tree insertion (section Clocks of
-  release 1.6), scan chains and spare inventory differ from release 1.3.1's,
+  release 1.7), scan chains and spare inventory differ from release 1.3.1's,
   and pattern sets of release 1.3.1 do not fit it.
 * In a column that keeps engines of release 1.3.1 beside engines of release
-  1.6, the column-end rule applies at every seam between the two (section
-  Supply straps of release 1.6).
+  1.7, the column-end rule applies at every seam between the two (section
+  Supply straps of release 1.7).
+
+A parent built for release 1.6 takes release 1.7 with the same feeds and V7
+vias, since the outline, pins, straps and companions are the same. Only the
+views change, and they are replaced whole, since the placement, trees, scan
+chains and spares of release 1.7 are its own.
 
 Power of the compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -743,21 +823,22 @@ south die edge (m = 0 to 11) and VSS at 7.5 + 10m um (m = 0 to 10), which makes
 660 VDD and 616 VSS feed points (``signoff/fde_engine_1100_c65.sources.toml``,
 written by ``scripts/power_sources.py`` from the routed layout). There the
 sign-off's IR check holds the block to the 2% limit. The sign-off of
-r47-release gives:
+r52-release gives:
 
 =======================================  ==============================
-Figure                                   r47-release
+Figure                                   r52-release
 =======================================  ==============================
-power at TT, workload                    168.21 mW (0.240 A a rail at
+power at TT, workload                    168.28 mW (0.240 A a rail at
                                          0.70 V)
-IR drop at the nominal feeds, VDD        0.71% (4.94 mV), at the update's
+IR drop at the nominal feeds, VDD        0.70% (4.93 mV), at the update's
                                          tap regfile of half 1
 IR drop at the nominal feeds, VSS        1.08% (7.57 mV), at the per-bin
                                          stage's phase memory of half 1
 =======================================  ==============================
 
-The grade's grid on the same outline read 1.29% and 1.31% there (r46-layout,
-first build); the denser M7 that reaches the die edges takes the difference.
+On release 1.5's layout the grade's grid on the same outline read 1.29% and
+1.31% there (r46-layout, first build); the denser M7 that reaches the die
+edges takes the difference.
 
 Unlike the grades, the derivative is made for a uniform M8 grid over the
 column, 10 um per net with VSS 5 um above VDD, started anywhere. At a pitch of
@@ -781,35 +862,47 @@ may drop its share with all engines of the lane drawing at once, and the
 sign-off cannot see it, so the parent must analyse its own grid against 4.9 mV
 with the engine's current above.
 
-``make feed-sweep`` of commit 01dcf12 checks the block's share. It runs the
-sign-off's IR check on the derivative at every offset from 0 to 9.5 um in steps of 0.5 um, in R0
-and MX, 40 runs. The offset is measured from the engine's placed lower edge to
-the first VDD strap above it. Each rail is judged against 1.3% from the run's
-report, and the sweep fails above it or on a missing or unread figure. In the
-block's own frame an engine in MX at offset o is fed as one in R0 at
-(7.18 - o) modulo 10 um, so the 40 runs are 40 different sets of feeds, at
-most 0.32 um apart (0, 0.18, 0.5, 0.68 um and so on). The self-test
-(``make feed-sweep-self-test``) thins the north M7 straps to 32 nm and must see
-both of its runs over 1.3%. In r47-release:
+The derivative's ``make feed-sweep`` (``make derivative-feed-sweep`` from
+this tree) checks the block's share. Its whole sweep runs the sign-off's IR
+check at every offset from 0 to 9.5 um in steps of 0.5 um, in R0 and MX, 40
+runs. The offset is measured from the engine's placed lower edge to the first
+VDD strap above it. Each rail is judged against 1.3% from the run's report,
+and the sweep fails above it or on a missing or unread figure. In the block's
+own frame an engine in MX at offset o is fed as one in R0 at (7.18 - o)
+modulo 10 um, so the 40 runs are 40 different sets of feeds, at most 0.32 um
+apart (0, 0.18, 0.5, 0.68 um and so on). The self-test (``make
+feed-sweep-self-test``) thins the north M7 straps to 32 nm and must see both
+of its runs over 1.3%.
 
-=====================================  ==========================================
-Figure                                 r47-release
-=====================================  ==========================================
-runs read                              40 of 40, 0 over 1.3% on a rail
-worst VDD                              1.168% (8.17 mV), R0 at 7.5 um, at the
-                                       per-bin stage's phase memory of half 0
-worst VSS                              1.142% (7.99 mV), MX at 2.5 um, at the
-                                       update's tap regfile of half 1
-self-test, north M7 thinned            R0 2.5 um: 1.247% VDD, 8.244% VSS;
-                                       MX 2.5 um: 1.533% VDD, 1.912% VSS; both
-                                       over the limit, as they must be
-=====================================  ==========================================
+The whole sweep ran on release 1.5 in r47-release, with four more runs at the
+offsets where the last strap of a net leaves the die (2.2 and 7.2 um, R0 and
+MX) on a development build with the same layout by digest (run r47-release,
+section Feed sweep). In r52-release the sweep of the derivative of release 1.7
+ran only where those runs read their worst drops, at 2.2 and 7.5 um in R0 and
+MX, 4 runs on the same grid. The other offsets were
+not run on release 1.7, and their figures stand from r47-release on the layout
+of release 1.5, which has the same grid:
+
+=====================================  =================================  =================================
+Figure                                 r47-release, release 1.5, whole    r52-release, release 1.7, 4 runs
+                                       sweep and strap ends
+=====================================  =================================  =================================
+runs read                              40 of 40, 0 over 1.3% on a rail,   4 of 4, 0 over 1.3% on a rail
+                                       and 4 strap-end runs
+worst VDD                              1.168% (8.17 mV), R0 at 7.5 um     1.168% (8.18 mV), R0 at 7.5 um
+                                       and at 7.2 um, at the per-bin
+                                       stage's phase memory of half 0
+worst VSS                              1.207% (8.45 mV), MX at 2.2 um     1.206% (8.44 mV), MX at 2.2 um
+                                       (1.142% at MX 2.5 um, at the
+                                       update's tap regfile of half 1)
+self-test, north M7 thinned            R0 2.5 um: 1.247% VDD, 8.244%      R0 2.5 um: 1.247% VDD, 8.245%
+                                       VSS; MX 2.5 um: 1.533% VDD,        VSS; MX 2.5 um: 1.532% VDD,
+                                       1.912% VSS; both over the limit,   1.912% VSS; both over the limit,
+                                       as they must be                    as they must be
+=====================================  =================================  =================================
 
 The parent therefore keeps at least 0.7% (4.9 mV) per rail over any
-derivative of a column fed by a uniform 10 um M8 grid. Four more runs at the
-offsets where the last strap of a net leaves the die (2.2 and 7.2 um, R0 and
-MX) on a development build with the same layout by digest read up to 1.168%
-VDD and 1.207% VSS (run r47-release, section Feed sweep).
+derivative of a column fed by a uniform 10 um M8 grid.
 
 Offsets between the sweep's feed sets were not run. Each run feeds one engine
 alone at ideal points. In a column the straps continue into the next engine,
@@ -1008,32 +1101,34 @@ insertion spans 259.2 to 320.7 ps at SS in shift and 259.2 to 328.8 ps in
 capture at 1.0 GHz, and 267.0 to 336.6 ps at SS in both shift and capture at
 1.1 GHz.
 
-Clocks of release 1.6
+Clocks of release 1.7
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.6's clocks enter as the grades' do. Its trees are built on its own
+Release 1.7's clocks enter as the grades' do. Its trees are built on its own
 placement with the tree builder's settings of release 1.3.1, and each
 functional tree is held to 350 ps of latest insertion and 80 ps of skew at SS
 (Colymbus-FDE engine plan, section Base layers 1.6). The sign-off and the own
-checks of r50-release give, in ps:
+checks of r52-release give, in ps:
 
 ==========  ======================  ======================  ======================
 Tree        Latest sink at SS       Skew at SS              Mean at the registers,
                                                             SS
 ==========  ======================  ======================  ======================
-core_clk    331.21                  25.80                   291.1
-fe_clk      174.32                  2.91                    161.2
-fec_clk     263.47                  5.71                    244.5
-scan_clk    --                      --                      292.1 (shift)
+core_clk    337.93 (registers       25.65 (14.23)           300.6
+            326.51)
+fe_clk      199.21                  7.59                    184.6
+fec_clk     261.79                  5.67                    245.3
+scan_clk    --                      --                      301.9 (shift)
 ==========  ======================  ======================  ======================
 
-The tree builder's result moves with the placement, by up to 40 ps between
-development placements that differed only by spare groups and the companion
-straps, so these figures belong to this layout alone. Its port budgets count
-from its own mean arrival at the registers, as for the grades, and its
-functional and shift views carry its own tree tables. A parent register that
-serves engines of release 1.6 and of release 1.3.1 must take each engine with
-its own release's mean.
+The tree builder's result moves with the placement. The core_clk tree read
+316 to 361 ps on the development layouts of release 1.6 (run r49-layout),
+331.21 ps in release 1.6 (r50-release) and 337.93 ps in release 1.7, 12.07 ps
+inside its limit, so these figures belong to this layout alone. Its port
+budgets count from its own mean arrival at the registers, as for the grades,
+and its functional and shift views carry its own tree tables. A parent
+register that serves engines of release 1.7 and of another release must take
+each engine with its own release's mean.
 
 Clocks of the compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1043,21 +1138,21 @@ a port buffer and a root mux, with ``scan_clk`` on all three trees in shift.
 Its trees are built on its own placement, so its insertion delays are its own.
 Each functional tree is held to 350 ps of latest insertion and 80 ps of skew
 at SS (Colymbus-FDE engine plan, section Compact derivative). The sign-off and
-the own checks of r47-release give:
+the own checks of r52-release give:
 
 ==========  ======================  ==========  =====================
 Tree        Latest sink at SS (ps)  Skew (ps)   Margin to 350 ps
 ==========  ======================  ==========  =====================
-core_clk    325.25 (registers       31.34       24.75 ps
-            309.74)                 (15.84)
-fe_clk      185.79                  4.97        164.21 ps
-fec_clk     273.03 (registers       14.15       76.97 ps
-            269.80)                 (10.92)
+core_clk    319.97 (registers       17.49       30.03 ps
+            318.34)                 (15.86)
+fe_clk      188.11                  4.10        161.89 ps
+fec_clk     273.48                  7.63        76.52 ps
 ==========  ======================  ==========  =====================
 
-Every sink counts, the macros' clock pins among them; over the registers alone
-the core_clk tree reads 309.74 ps. The grade's core_clk kept 10.3 ps (339.7 ps in
-r44-release), so the smaller core gave the tree 14.4 ps back.
+Every sink counts, the macros' clock pins among them, and the figures in
+parentheses are over the registers alone. The grade's core_clk tree kept
+10.3 ps (339.7 ps in r44-release), and release 1.5's layout of the derivative
+24.75 ps (325.25 ps in r47-release).
 
 Its port budgets count from its own mean arrival at the registers, as for the
 grades, and its functional and shift views carry its own tree tables. A parent
@@ -1102,6 +1197,11 @@ no unit for 128 core cycles while it writes the default taps and phase pages.
 The first transfer may come in the first cycle in which ``in_ready`` is high
 again, and the first credit in the first cycle in which ``out_link_up`` is
 high.
+
+A block that an input reset (``fe_rst_n``) cancels updates no taps
+(Colymbus-FDE engine interface, section Resets). Release 1.7 and the
+derivative keep to this, while releases 1.3.1 and 1.4 can write wrong taps
+after an input reset that cancels an adapting block (section Open items).
 
 Test mode and scan
 ------------------
@@ -1169,19 +1269,19 @@ section Test), and neither are the spare flops (288 at 1.0 GHz, 290 at 1.1
 GHz).
 
 The derivative takes the 1.1 GHz grade's constraints in all three modes and
-has 16 chains of its own, 1,079 to 1,080 flops long, stitched on its own
-placement (Colymbus-FDE engine plan, section Compact derivative). Neither
-grade's pattern set fits it. Its own checks run the same shift and capture
-simulations on its signed-off netlist.
+has 16 chains of its own, stitched on its own placement (Colymbus-FDE engine
+plan, section Compact derivative), 1,079 to 1,080 flops long in r52-release.
+Neither grade's pattern set fits it, nor does one of release 1.5. Its own
+checks run the same shift and capture simulations on its signed-off netlist.
 
-Release 1.6 takes the constraints of release 1.3.1 in all three modes, the
+Release 1.7 takes the constraints of release 1.3.1 in all three modes, the
 same files, and has 16 chains of its own, stitched on its own placement
-(16 chains of 1,079 to 1,080 flops in r50-release). The three keep registers that release 1.3.1
-holds on spare flops outside the chains (``u_cfg.tok[73]``, ``[93]`` and
+(1,079 to 1,080 flops in r52-release). The three keep registers that release
+1.3.1 holds on spare flops outside the chains (``u_cfg.tok[73]``, ``[93]`` and
 ``[113]``, the header's keep bit at token ages 3 to 5) are synthesized scan
-flops in release 1.6, and the scan check fails unless each lies in a traced
-chain. Its 318 spare flops are in no chain. The pattern sets of the grades do
-not fit it.
+flops in release 1.7, and the scan check fails unless each lies in a traced
+chain (chain 11 in r52-release). Its 338 spare flops are in no chain. The
+pattern sets of the grades and of release 1.6 do not fit it.
 
 A second simulation of the own checks (capture) loads a random state through
 the chains of the signed-off netlist, gives one ``scan_clk`` edge with
@@ -1192,27 +1292,30 @@ the resets inactive and the data inputs at the same values. The registers
 outside the chains are deposited alike in both, except the reset synchronizers,
 which the inactive resets release. The macros are filled with the same contents
 just before the edge, so that the comparison does not rest on the macros
-holding their contents through shift. These
-registers and the macro contents and outputs are compared after the edge too.
-The latches of the clock gates and the lockup latches are not deposited, since
-neither holds state across the edge. The check also reports how many macros
-were clocked and how many macro words changed in shift. The spare flops are
-not in the netlist of synthesis, so the check leaves them out. Both
-simulations use the same cell and macro models, so a fault in a model is not
-seen.
+holding their contents through shift. These registers and the macro contents
+and outputs are compared after the edge too. The latches of the clock gates and
+the lockup latches are not deposited, since neither holds state across the
+edge. The check also reports how many macros were clocked and how many macro
+words changed in shift. The spare flops are not in the netlist of synthesis, so
+the check leaves them out. Both simulations use the same cell and macro models,
+so a fault in a model is not seen.
 
 Every macro's clock gate is closed while ``scan_en`` is 1: each wrapper gates
 its read and write enables with ``scan_en`` ahead of the gate. In shift the
-macros are therefore neither read nor written, their outputs hold, and they keep
-their contents into capture. In capture and in function each macro is clocked
-whenever its own enable registers ask for it, as in operation. The capture check
-of the own checks fails if any macro is clocked or any macro word changes while
-the chains of the signed-off netlist are loaded. On the netlist of release 1.1
-it fails with all 19 macros clocked and 485 words of 16 macros changed during
-one load. On the netlists of both grades none is clocked and no word changes,
-while 10 (1.0 GHz) and 9 (1.1 GHz) of the 19 are clocked at the capture edge
-of the check's pattern. At 1.1 GHz every one of the 17,276 captured bits and
-of the 221 registers outside the chains equals the reference (r44-release).
+macros are therefore neither read nor written, their outputs hold, and they
+keep their contents into capture. In capture and in function each macro is
+clocked whenever its own enable registers ask for it, as in operation. The
+capture check of the own checks fails if any macro is clocked or any macro word
+changes while the chains of the signed-off netlist are loaded. On the netlist
+of release 1.1 it fails with all 19 macros clocked and 485 words of 16 macros
+changed during one load. On the netlists of both grades none is clocked and no
+word changes, while 10 (1.0 GHz) and 9 (1.1 GHz) of the 19 are clocked at the
+capture edge of the check's pattern. At 1.1 GHz every one of the 17,276
+captured bits and of the 221 registers outside the chains equals the reference
+(r44-release). In r52-release the own checks shifted a pattern through all 16
+chains of release 1.7 and of the derivative, and in each the capture check
+found all 17,276 captured bits and the 63,715 other compared bits equal to the
+reference.
 
 Credit link
 -----------
@@ -1233,7 +1336,8 @@ only against a credit. Its obligations are the same for every configuration
   credit returns within 30 fec_clk cycles of taking its beat. Any pool of at
   least 16 credits is allowed, and credits beyond the 991 that the engine holds
   are ignored. A smaller pool or a slower return lowers the rate and loses no
-  beat.
+  beat. Releases 1.3.1 and 1.4 lack the bound and need a pool of at most 991
+  credits (section Open items).
 
 The engine's slack beyond these 30 cycles differs between the grades. Part of
 a credit's way back counts in fec_clk cycles and part in core_clk cycles, so
@@ -1256,12 +1360,11 @@ The interface's promise of 16 credits and 30 cycles stands for both grades,
 and a receiver must keep to it. The slack is the engine's margin, not the
 receiver's, and at 1.1 GHz it is half that of the 1.0 GHz grade. The test
 runs the RTL at the core period, so the 1.1 GHz column holds for the
-derivative too, which runs the same RTL at the same clocks, and the 1.0 GHz
-column for release 1.7, whose RTL differs from that of commit c906693 only in
-the tap update's cancel and the credit bound, which acts only at 991 credits
-held. ``make
-credits`` of this tree runs the same cases on ``rtl/`` at 1.0 ns and at
-0.909 ns.
+derivative too and the 1.0 GHz column for release 1.7. Both run the grades'
+clocks on an RTL that differs from that of commit c906693 only in the tap
+update's cancel and the credit bound, which acts only at 991 credits held.
+``make credits`` of this tree runs the same cases on ``rtl/`` at 1.0 ns and
+at 0.909 ns.
 
 Status packets
 --------------
@@ -1271,19 +1374,20 @@ and leaves the three flags as they are (Colymbus-FDE engine interface, section
 Status message). A host with more than one reader of status, such as a monitor
 beside a control loop, lets only one of them clear, and the others set the bit.
 Both grades have the keep bit, since the 1.1 GHz grade runs the RTL of release
-1.3.1, and so have the derivative and release 1.6, which run the grade's RTL. Engines of
-release 1.3 and earlier ignore the bit and clear on every status packet, so a
-lane that mixes releases must not rely on it. An output reset clears nothing
-only when it comes by cycle S + 163 of the packet's slot; a clearing packet
-whose message is lost to a later output reset has still cleared the flags.
+1.3.1, and so have release 1.7 and the derivative, whose RTL is the grade's
+with the two mends of release 1.7. Engines of release 1.3 and earlier ignore
+the bit and clear on every status packet, so a lane that mixes releases must
+not rely on it. An output reset clears nothing only when it comes by cycle S +
+163 of the packet's slot; a clearing packet whose message is lost to a later
+output reset has still cleared the flags.
 
 Views
 -----
 
 All four configurations hand off the same set of views. ``make views`` writes
-those of release 1.6 into ``build/fde_engine/views``, ``make release-1.5``
+those of release 1.7 into ``build/fde_engine/views``, ``make derivative``
 those of the derivative into
-``build/release-1.5/build/fde_engine_1100_c65/views``, ``make release-1.4``
+``build/derivative/build/fde_engine_1100_c65/views``, ``make release-1.4``
 those of the 1.1 GHz grade into ``build/release-1.4/build/fde_engine_1100/views``
 and ``make release-1.3.1`` those of release 1.3.1 into
 ``build/release-1.3.1/build/fde_engine/views``, named as below.
@@ -1297,12 +1401,13 @@ of each mode (``fde_engine.func.sdc``, ``fde_engine.shift.sdc`` and
 as the timer writes it, because the sources call a procedure of the sign-off
 machine. A parent reads each mode's views in its own mode of that name.
 
-The views of both grades and of release 1.6 name the cell and the LEF macro
+The views of both grades and of release 1.7 name the cell and the LEF macro
 ``fde_engine`` and keep the same file names. A parent that holds engines of
 two of these releases must therefore rename the cell of one in all of its
-views (section Open items). A parent that moves from release 1.3.1 to release
-1.6 replaces the views whole. The view checks of release 1.6 in r50-release:
-cell names (21 files), GDS (37 layers, 0 differences), LEF, Liberty (3 corners within 6 ps), names (12 sessions), pin table: all passed.
+views (section Open items). A parent that moves from release 1.3.1 or 1.6 to
+release 1.7 replaces the views whole. The view checks of release 1.7 in
+r52-release passed on cell names (21 files), GDS (37 layers, 0 differences),
+LEF, Liberty (3 corners within 6 ps), names (12 sessions) and the pin table.
 
 The derivative's views name its cell ``fde_engine_1100_c65`` throughout, so
 that a library can hold it beside either grade:
@@ -1329,12 +1434,15 @@ the name. One fails when a view lacks it or still carries ``fde_engine`` as the
 cell's name. The other requires the view GDS to equal the signed-off GDS but
 for the top cell's name, cell by cell and in a flat XOR of every layer. The
 self-test of each damages copies of the views and must see the check fail.
-Below the top cell, the derivative's GDS shares the names of its standard
-cells, macros and via cells with the grades' GDS, and every cell of the same
-name is the same, shape for shape. We compared the views of the layout of
-r46-layout with those of release 1.3.1 as ``make release-1.3.1`` rebuilds
-them and with those of the 1.1 GHz grade's development build of commit
-c906693.
+In r52-release all 21 files carry the name, and the view GDS equals the
+signed-off GDS but for the top cell's name (338 cells, 37 layers, 0
+differences). Below the top cell, the derivative's GDS shares the names of its
+standard cells, macros and via cells with the grades' GDS, and every cell of
+the same name is the same, shape for shape. We compared the views of release
+1.5's layout (r46-layout) with those of release 1.3.1 as ``make release-1.3.1``
+rebuilds them and with those of the 1.1 GHz grade's development build of
+commit c906693. That comparison was not repeated on the derivative of release
+1.7.
 
 We hand off capture views because a parent that times its own capture cycle,
 the lane's logic around the engines with ``scan_en`` low, needs the engine's
@@ -1415,9 +1523,10 @@ on its own figure.
 The pin table of section Pins is written from the LEF view by
 ``scripts/pin_table.py``, which stops with an error when a port of the RTL top
 has no pin or no shape in the LEF. The view checks (``make check-views``) of
-release 1.6 write the table again from its LEF view and fail when it differs
-from that one. The view checks of releases 1.3.1, 1.4 and 1.5 compare their
-views with the pin tables of their own commits.
+release 1.7 write the table again from its LEF view and fail when it differs
+from that one. The view checks of releases 1.3.1 and 1.4 and of the derivative
+compare their views with the pin tables of their own commits (commit 01dcf12
+for the derivative).
 
 Metal-only changes
 ------------------
@@ -1441,11 +1550,10 @@ base layer and alters only wiring. In this kit that means:
 
 The spares of each configuration are listed in the ``flow/spares.csv`` of its
 tree (that of commit 9b0f7b4 for release 1.3.1, of commit c906693 for release
-1.4, of commit 01dcf12 for the derivative and of this tree for release 1.6),
-which ``make spare-plan``
-writes, with each spare's instance, master, lower-left corner in database units
-(1,000 per um), orientation, clock domain and group. Every group holds the same
-14 cells:
+1.4, of commit 01dcf12 for the derivative and of this tree for release 1.7),
+which ``make spare-plan`` writes, with each spare's instance, master,
+lower-left corner in database units (1,000 per um), orientation, clock domain
+and group. Every group holds the same 14 cells:
 
 ======================  =======================  =====================================
 Instance suffix         Master                   Pins of the change
@@ -1469,9 +1577,8 @@ Every instance is named ``spare_<group>_<suffix>``, the groups ``core_NN``,
 ``fe_NN`` and ``fec_NN`` by the tree that clocks their flops: core_clk groups
 over the whole core (139 at 1.0 GHz, 140 at 1.1 GHz), 3 fe_clk groups by the
 input regfiles and 2 fec_clk groups by the output buffer in both grades, and
-groups of their own in release 1.6 and the derivative (subsections below).
-Each input is on
-the net ``spare_<group>_tie_low`` or, for RESETN and SETN,
+groups of their own in release 1.7 and the derivative (subsections below).
+Each input is on the net ``spare_<group>_tie_low`` or, for RESETN and SETN,
 ``spare_<group>_tie_high``, and each output is open. A change reaches a spare
 as follows:
 
@@ -1550,8 +1657,8 @@ BUFx4 for the long leg.
 Spares of the compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative has a spare fabric of its own, planned on its own placement,
-with every group holding the 14 cells of the table above and none in use:
+The derivative has a spare fabric of its own, with every group holding the 14
+cells of the table above and none in use:
 
 =============================================================  ===================================
 Item                                                           Compact derivative
@@ -1561,76 +1668,87 @@ groups                                                         115 (109 core_clk
 cells                                                          1,610 (229.71 um2)
 =============================================================  ===================================
 
-The groups were planned within 16 um of the cells, 1 um inside the 17 um rule,
-from the trial placement without spares (r45-trial), with four seeds among the
-flops of fe_clk and of fec_clk each, which settled as three groups of each
-domain. Eight groups were added for coverage from the first full layout of
-r46-layout, which had left 16 cells up to 18.17 um from a group (Colymbus-FDE
-engine plan, section Compact derivative). The spare-cell check of r47-release
-gives:
+The inventory is that of release 1.5, whose flow places every spare at a fixed
+position, and the derivative of release 1.7 is placed around it. The groups
+were planned within 16 um of the cells, 1 um inside the 17 um rule, from
+release 1.5's trial placement without spares (r45-trial), with four seeds
+among the flops of fe_clk and of fec_clk each, which settled as three groups
+of each domain. Eight groups were added for coverage from the first full
+layout of r46-layout, which had left 16 cells up to 18.17 um from a group
+(Colymbus-FDE engine plan, section Compact derivative). The spare-cell check
+of release 1.5's flow judges every cell against a group of each kind and
+reports the flops of each domain against the spare flops of that domain
+without judging them. On the derivative of release 1.7 it gives:
 
 ==============================================  ===============================
-Figure                                          r47-release
+Figure                                          r52-release
 ==============================================  ===============================
-farthest cell from a group with each kind       16.25 um, 0 cells beyond 17 um
-core_clk flops without a core_clk spare flop    0 (farthest 16.04 um)
+farthest cell from a group with each kind       16.87 um, 0 cells beyond 17 um
+core_clk flops without a core_clk spare flop    0 (farthest 16.87 um)
 within 17 um
-fe_clk flops without an fe_clk spare flop       3 (farthest 117.13 um,
-within 17 um                                    ``u_inbuf.write_data1[19]``)
-fec_clk flops without an fec_clk spare flop     2 (farthest 77.22 um, the first
-within 17 um                                    stage of ``u_out_fec_reset``)
+fe_clk flops without an fe_clk spare flop       6 (farthest 143.26 um,
+within 17 um                                    ``u_inbuf.write_data1[6]``)
+fec_clk flops without an fec_clk spare flop     22 (farthest 81.05 um, the
+within 17 um                                    first stage of
+                                                ``u_out_fec_reset``)
 self-test                                       6 of 6 damages fail as they must
 ==============================================  ===============================
 
-The 5 fe_clk and fec_clk flops without a spare flop of their own domain lie
-with the crossings' far halves; a change there takes a core_clk spare flop and
-moves its clock to the local leaf, as for the grades (1 fe_clk and 22 fec_clk
-flops in the 1.1 GHz grade).
+On release 1.5's layout the same check had found 3 fe_clk and 2 fec_clk flops
+beyond 17 um (r47-release). A change on one of the 28 fe_clk and fec_clk flops
+without a spare flop of their own domain takes a core_clk spare flop and moves
+its clock to the local leaf, as for the grades (1 fe_clk and 22 fec_clk flops
+in the 1.1 GHz grade).
 
 The setup slack of the control units under the spare rule's 85 ps was not
 measured on the derivative's layout. A metal-only change on the control units
 of the derivative must therefore be timed before it is cut.
 
-Spares of release 1.6
+Spares of release 1.7
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.6 has a spare fabric of its own, planned on its own placement,
+Release 1.7 has a spare fabric of its own, planned on its own placement,
 with every group holding the 14 cells of the table above and none in use:
 
 =============================================================  ===================================
-Item                                                           Release 1.6
+Item                                                           Release 1.7
 =============================================================  ===================================
-groups                                                         159 (148 core_clk, 6 fe_clk,
-                                                               5 fec_clk)
-cells                                                          2,226: 318 INVx2 and 159 of each
-                                                               other kind
+groups                                                         169 (149 core_clk, 9 fe_clk,
+                                                               11 fec_clk)
+cells                                                          2,366 (337.57 um2): 338 INVx2 and
+                                                               169 of each other kind
 =============================================================  ===================================
 
-The groups were planned within 16 um of the cells from the trial placement
-without spares (run r48-trial), one seed per 4,000 cells of a unit and four
-seeds among the flops of fe_clk and of fec_clk each, 123 groups. Ten groups
-were added from the first full layout of run r49-layout, three of them for
-fe_clk and fec_clk flops, and 26 more within 15 um from the layout with the
-companion straps, where placement had moved around the new groups
-(Colymbus-FDE engine plan, section Base layers 1.6). The spare-cell check
-fails any fe_clk or fec_clk flop beyond 17 um of a group of its own domain,
-so a change in those domains takes a spare flop already on its tree. The
-spare-cell check of r50-release gives:
+The inventory starts from the 159 groups of release 1.6. Those were planned
+within 16 um of the cells from the trial placement of release 1.6 without
+spares (run r48-trial) and completed from its first full layouts (run
+r49-layout), as the Colymbus-FDE engine plan gives in section Base layers 1.6.
+Ten groups were added at the flops and cells that the development layouts of
+release 1.7 left beyond the rule (run r51-layout), 169 in all. Between those
+layouts the fec_clk credit total with its Gray copy and the reset synchronizers
+moved by tens of micrometres. The spare-cell check fails any fe_clk or fec_clk
+flop beyond 17 um of a group of its own domain, so a change in those domains
+takes a spare flop already on its tree. The spare-cell check of r52-release
+gives:
 
 ==============================================  ===============================
-Figure                                          r50-release
+Figure                                          r52-release
 ==============================================  ===============================
-farthest cell from a group with each kind       15.69 um
-farthest fe_clk flop from an fe_clk group       11.96 um
-farthest fec_clk flop from an fec_clk group     11.56 um
+farthest cell from a group with each kind       15.74 um, 0 cells beyond 17 um
+farthest core_clk flop from a core_clk group    15.36 um
+farthest fe_clk flop from an fe_clk group       11.93 um
+farthest fec_clk flop from an fec_clk group     10.15 um
 self-test                                       7 of 7 damaged copies fail
 ==============================================  ===============================
+
+A later change of placement needs the spare-cell check again, since the
+groups were added until this placement met the rule.
 
 Release 1.3.1, the first change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This subsection concerns release 1.3.1 only. Releases 1.4, 1.5 and 1.6 have the
-keep bit in their RTL and use no spare. The targets and
+This subsection concerns release 1.3.1 only. Release 1.4, release 1.7 and the
+derivative have the keep bit in their RTL and use no spare. The targets and
 files named here are those of the tree of commit 9b0f7b4, which
 ``make release-1.3.1-TARGET`` runs from this one. Release 1.3.1 adds the keep
 bit of status packets (section Status packets) in metal and vias on the base
@@ -1674,33 +1792,59 @@ core_126         NAND2x1, INVx2                   status clear unless kept
 Open items
 ----------
 
-* Releases 1.3.1, 1.4 and 1.6 name their cell ``fde_engine`` in every view,
-  with the same file names (section Views). A parent that holds engines of
-  two of them must rename one release's cell on import, consistently in every
-  view: the GDS top cell, the LEF macro and its ``FOREIGN``, the Liberty cell
-  and the library names (``fde_engine_CORNER``, ``_shift`` and ``_capture``),
-  the netlist module, the SPEF ``*DESIGN`` and the ``current_design`` of the
-  SDC. The renamed views must then pass the parent's own view checks, since no
-  view check of this project covers them. The derivative's views are named
-  ``fde_engine_1100_c65`` already.
-* Release 1.6's sweep feeds one engine alone at 49 sets of feeds, and no
-  column of engines with joined M7 straps was analysed (section Power of
-  release 1.6). Offsets between the sweep's feed sets were not run. The same
-  holds for the derivative's 40 feed sets (section Power of the compact
-  derivative).
-* No column that mixes releases 1.3.1 and 1.6 has been stacked in the
-  abutment check. That such a column keeps the column-end rule rests on
-  release 1.3.1's measured clearances (section Supply straps of release 1.6).
-  The north and south margins of release 1.6 were not measured shape by shape
-  for these notes, so a block other than an engine that abuts it must take its
-  clearances from the release's GDS.
-* The abutment deck cannot tell which nets meet at a seam. For release 1.6 the
+* Releases 1.3.1 and 1.4, kept for their parents, keep both faults that
+  release 1.7 mends. When the gated error-path clock stops at pair 0 of an
+  adapting block that an input reset cancels, and an adapting block is
+  admitted seven slots later, pairs 11 to 31 of the cancelled block write taps
+  with a stale error and set the loop latency. A receiver pool of 992 credits
+  or more stops admission, lowers the rate or stops the output. A parent of
+  either release must keep its pool at 991 credits or fewer and load the taps
+  again after an input reset that cancels an adapting block, or take release
+  1.7. Releases 1.5 and 1.6 have the same faults and are superseded.
+* Releases 1.3.1, 1.4, 1.6 and 1.7 name their cell ``fde_engine`` in every
+  view, with the same file names (section Views). A parent that holds engines
+  of two of them must rename one release's cell on import, consistently in
+  every view: the GDS top cell, the LEF macro and its ``FOREIGN``, the Liberty
+  cell and the library names (``fde_engine_CORNER``, ``_shift`` and
+  ``_capture``), the netlist module, the SPEF ``*DESIGN`` and the
+  ``current_design`` of the SDC. The renamed views must then pass the parent's
+  own view checks, since no view check of this project covers them. The
+  derivative's views are named ``fde_engine_1100_c65`` already.
+* The feed sweeps of release 1.7 ran only at the offsets of the worst drops of
+  the earlier whole sweeps: 9 feed sets on release 1.7 and 4 on the
+  derivative. The other offsets stand from the whole sweeps of release 1.6
+  (49 feed sets, r50-release) and release 1.5 (40 feed sets, r47-release) on
+  the same grids, and were not run on the layouts of release 1.7 (sections
+  Power of release 1.7 and Power of the compact derivative). Offsets between
+  the sweeps' feed sets were never run. Each run feeds one engine alone, and
+  no column of engines with joined M7 straps was analysed.
+* No column that mixes release 1.3.1 with release 1.6 or 1.7 has been stacked
+  in the abutment check. That such a column keeps the column-end rule rests
+  on release 1.3.1's measured clearances (section Supply straps of release
+  1.7). The north and south margins of release 1.7 and of the derivative
+  were measured by wire centre lines alone, not shape by shape, so a block
+  other than an engine that abuts either must take its clearances from that
+  layout's GDS. The derivative's wires now come to 1.040 um of its south edge
+  (section Outline of the compact derivative).
+* The abutment self-test of release 1.7 overlaps the rows of two copies
+  (6.0 um move), since a move within the margins gives no marker on a layout
+  with no signal wire there. The deck was therefore seen to catch overlapping
+  rows, not a seam that is merely too close (section Supply straps of release
+  1.7).
+* The abutment deck cannot tell which nets meet at a seam. For release 1.7 the
   strap check of ``make abutment`` reads the nets from the DEF. For the
   derivative that the M7 straps meet net for net rests on their x in R0 and MX
   (section Outline of the compact derivative). In both cases the parent's LVS
   of the column must confirm it.
+* The derivative's spare-cell check, that of release 1.5's flow, judges every
+  cell against a group of each kind, and passed (farthest 16.87 um in
+  r52-release). Its fe_clk and fec_clk flops are only reported against the
+  spare flops of their own domain: 6 fe_clk flops lie beyond 17 um (farthest
+  143.26 um) and 22 fec_clk flops (farthest 81.05 um), against 3 and 2 on
+  release 1.5's layout (section Spares of the compact derivative).
 * Release 1.4 exceeds the 2% limit on VDD when fed at the 3.4 um offset
   (2.14%, section Feeds in a column), so a parent of release 1.4 must feed it
   at its signed-off crossings. Its layout stays as it is, and a new parent at
   1.1 GHz takes the derivative, whose grid held 1.3% at each of the 40 offsets
-  of its sweep.
+  of its whole sweep on release 1.5's layout (r47-release) and 1.3% at the
+  4 feed sets run on release 1.7 (r52-release).

@@ -47,23 +47,24 @@ budgets and every cycle count hold for all of them.
 ==========================  ========  =========  ================  =======  ==================
 Configuration               core_clk  Capacity   Engines per lane  Release  Die
 ==========================  ========  =========  ================  =======  ==================
-``fde_engine``              1.000 ns  1.5 GS/s   36                1.6      251.10 x 125.55 um
+``fde_engine``              1.000 ns  1.5 GS/s   36                1.7      251.10 x 125.55 um
 ``fde_engine_1_3_1``        1.000 ns  1.5 GS/s   36                1.3.1    251.10 x 125.55 um
 ``fde_engine_1100``         0.909 ns  1.65 GS/s  33                1.4      251.10 x 125.55 um
-``fde_engine_1100_c65``     0.909 ns  1.65 GS/s  33                1.5      234.36 x 117.18 um
+``fde_engine_1100_c65``     0.909 ns  1.65 GS/s  33                1.7      234.36 x 117.18 um
 ==========================  ========  =========  ================  =======  ==================
 
-Releases 1.3.1, 1.4 and 1.6 share one outline and one pin table. Release 1.6
-keeps the M7 supply straps of releases 1.3.1 and 1.4 at their centres and
+Releases 1.3.1 and 1.4 and ``fde_engine`` of release 1.7 share one outline and
+one pin table. ``fde_engine`` keeps the M7 supply straps of releases 1.3.1 and 1.4 at their centres and
 width, gives each a companion strap of its own net and runs both to the north
 and south die edges, so that a uniform M8 grid can feed a column of them. The
 derivative keeps the order of the pins on each edge and has its own pin
 positions and grid. The Integration notes give the outline, the pins and the
 feeds of each configuration (sections Outline and abutment, Pins and Power).
-Release 1.6 presents:
+Releases 1.3.1 and 1.4 lack the tap update's cancel and the credit bound of
+release 1.7 (sections Resets and Full rate). ``fde_engine`` presents:
 
 =================  ===========================================================
-Item               ``fde_engine``, release 1.6
+Item               ``fde_engine``, release 1.7
 =================  ===========================================================
 outline            251.10 x 125.55 um, core 242.46 x 121.23 um (margins 4.32
                    um west and east, 2.16 um north and south), that of
@@ -82,7 +83,7 @@ feeds              the crossings of a uniform 10 um M8 grid (VSS 5 um above
                    VDD) at any offset, in R0 or MX, or the crossings of
                    release 1.3.1; the block drops at most 8.2 mV on VDD and
                    8.4 mV on VSS there
-column ends        engines of release 1.6 in R0 and MX meet strap for strap,
+column ends        engines of release 1.7 in R0 and MX meet strap for strap,
                    net for net, at every seam (rule below)
 =================  ===========================================================
 
@@ -95,7 +96,7 @@ outline            234.36 x 117.18 um, core 225.72 x 112.86 um (margins 4.32
                    um west and east, 2.16 um north and south)
 signal pins        M4 on the die edge: 125 on the west edge, 37 on the east
                    edge, in the order of release 1.3.1 (pin table of the
-                   Integration notes of release 1.5)
+                   Integration notes)
 supply pins        M7 straps from die edge to die edge, 0.544 um wide, 4.05 um
                    apart per net: 55 VDD from x = 8.345 um, 56 VSS from
                    x = 6.320 um
@@ -104,7 +105,7 @@ feeds              the crossings of a uniform 10 um M8 grid (VSS 5 um from
                    1.3% per rail there, the parent at most 0.7%
 =================  ===========================================================
 
-Column ends of release 1.6. The straps and companions reach the north and
+Column ends of ``fde_engine``. The straps and companions reach the north and
 south die edges, so at the two ends of a column they end at a free edge. A
 block that abuts either end of a column, and an engine of release 1.3.1 or 1.4
 in the same column, must keep its own M7 clear of the strap ends by the M7

@@ -696,6 +696,13 @@ and checks both bounds: a pool of 15 with a 30-cycle return keeps full rate and
 not one cycle beyond. An earlier version of this section counted about 6 fec
 cycles fewer and gave 13 as the smallest pool (design review, SG-06).
 
+The credit counts are 10 bits wide. Room is 32 plus the credits held less the
+beats reserved and not yet read, so it fits in 10 bits while the engine holds
+at most 1,023 - 32 = 991 credits. The fec half takes a credit only while it
+holds fewer than 991 and counts only the credits it takes, so a larger pool
+leaves the engine at 991 credits, which is far above the 16 that full rate
+needs, and neither count can wrap.
+
 Speed grade 1.1 GHz
 -------------------
 
@@ -1216,3 +1223,22 @@ leaves the die. The first full layout then failed the sign-off's DRC on the
 strap width (M7.W.2), and the companion straps took the wide straps' place;
 the drop estimate of that grid reads at most 0.96% (run r48-trial, section
 After the trial).
+
+Release 1.7
+-----------
+
+Release 1.7 changes the RTL in two places and keeps both current layouts'
+flows. The tap update qualifies its read of tap copy B, its write, its
+completion and its clip with the cancel bit of its own slot token, which is
+final from S + 81 and runs on the core clock, so no state of the gated
+error-path clock decides what a cancelled block does when that clock starts
+again. The output FIFO holds at most 991 credits (section Credit pool).
+
+``fde_engine`` is laid out by the flow of release 1.6 on the same outline,
+pins and grid, and the derivative by the flow of release 1.5: ``make
+derivative`` extracts commit 01dcf12 with this tree's ``rtl/`` in place of its
+own and builds it there, so its floorplan, grid, spares, scan and views are
+those of release 1.5. Placement moves with any netlist change, so the spare
+inventory of ``fde_engine`` was planned again from the development layouts of
+release 1.7 (169 groups), and the trees, hold and spare checks are read again
+on the release's layout.

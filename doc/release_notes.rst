@@ -1,6 +1,192 @@
 Release notes
 =============
 
+Release 1.7
+-----------
+
+Release 1.7 of the Colymbus-FDE engine is commit e61e197, built and checked by
+run r52-release: ``make signoff`` as one command on a fresh clone, build/
+empty, beside the locked copies of the limits and the testbench. It exited
+0 in 7,289 s (2 h 1 min 29 s). It
+mends two faults of the RTL that every earlier release has, and lays out both
+current configurations again with the mends:
+
+* ``fde_engine``, the 1.0 GHz engine on the outline, pins, pin order and grid
+  of release 1.6: SIGNOFF PASS (29 checks, the lock
+  check and a frozen check of ports, pins, pin order and outline against
+  release 1.3.1 among them). Own scripts, capture paths, abutment, feed sweep
+  and its self-test: all passed. Goals: power 154.66 mW (at most 170),
+  standard-cell area 13,865.78 um2 (at most 14,000).
+* ``fde_engine_1100_c65``, the compact derivative at 1.1 GHz on the outline,
+  pins and grid of release 1.5: SIGNOFF PASS (29 checks, the lock check and a frozen check of ports and pin
+  order against release 1.3.1 among them). Own scripts, capture paths,
+  abutment, feed sweep and its self-test: all passed. Goals: die 27,462.3 um2
+  (at most 27,463), 1.650 samples per ns, 152.97 pJ per core cycle (at most
+  168.5).
+* ``fde_engine_1_3_1`` and ``fde_engine_1100``: releases 1.3.1 and 1.4 built
+  from their commits 9b0f7b4 and c906693 and checked against the DEF and
+  netlist of r41-release and r44-release by digest (OK and OK for each). Their
+  sign-off and own scripts were not run again. They keep both faults.
+
+Releases 1.5 and 1.6 are superseded by release 1.7, which has their layouts'
+flows, outlines, pins and grids.
+
+.. image:: ../runs/r52-release-units.png
+
+``r52-release-units.png`` is ``make pictures RUN=r52-release`` on the
+signed-off layout of ``fde_engine``: the standard cells coloured by unit, with
+the macros outlined. ``r52-release-c65-units.png`` is the same for the
+derivative (``make derivative-pictures``).
+
+What changed
+~~~~~~~~~~~~
+
+* Tap update. A block that an input reset cancels no longer writes taps, sets
+  the loop latency or the saturation flag when the error-path clock starts
+  again in the middle of its update. The update's read of tap copy B, its
+  write, its completion and its clip are qualified by the cancel bit of their
+  own slot token, which runs on the core clock, and the flop that sampled
+  the cancel bit on the gated error-path clock is gone. Before, with the clock
+  stopped at the cancelled block's pair 0 and an adapting block admitted seven
+  slots later, pairs 11 to 31 wrote ``W - rnd(conj(U) E, 20 - c)`` with a stale
+  ``E`` to both tap copies at S + 232 to S + 252 and set the loop latency at
+  S + 252. Every other state of that clock is read only under a term taken
+  from the tokens, or restarts with the first pair of a block (the error FFT's
+  count).
+* Credits. The engine holds at most 991 credits and ignores a credit that
+  arrives while it holds 991, so the room (32 plus the credits held, less the
+  beats reserved and not yet read) is at most 1,023 and never wraps its 10
+  bits, and the held count never wraps to 0. Before, a pool of 992 stopped
+  admission once the output idled with the whole pool granted, pools of 998
+  to 1,023 lowered the rate, and pools of 1,024 or more stopped the output.
+  The interface allows any pool of at least 16 credits.
+* Tests. The datapath's unit bench models the error-path clock gate as the
+  engine drives it and runs a cancelled adapting block followed seven slots
+  later by an adapting block, with flushes at S + 2, S + 24, S + 30 and S + 34,
+  and checks every tap write. The output FIFO's control bench runs pools of
+  992, 1,000, 1,024 and 2,048 at both core periods, at full rate, idle and at
+  full rate again, and fails an output that idles 64 fec cycles with beats
+  waiting. Each failed on the RTL before its mend (unit bench: 867 failed
+  checks; control bench: 8 of 8 runs) and passes now.
+* Layouts. ``fde_engine`` is built by the flow of release 1.6. Its spare
+  groups were planned again over three development layouts (run r51-layout),
+  since the output FIFO's room cluster and the reset synchronizers moved
+  between placements: 169 groups, 2,366 cells. The derivative is built by the
+  flow of release 1.5 from commit 01dcf12 with the RTL of this release
+  (``make derivative``).
+* Build and CI. ``make signoff`` signs off both configurations, each alone
+  with its own scripts beside it, and rebuilds releases 1.3.1 and 1.4 by
+  digest. The feed sweeps run at the offsets of the worst drops of the whole
+  sweeps of r50-release and r47-release. CI runs 16 suites: bench-1100 runs
+  the whole bench on ``rtl/`` at 0.909 ns and bench-1.4 on release 1.4's
+  tree, and signoff-1100 checks the derivative's lock and design.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Each configuration of release 1.7 against the release whose flow it keeps:
+``fde_engine`` against release 1.6 (r50-release) and the derivative against
+release 1.5 (r47-release). The figures are the sign-off's, the own checks' and
+``make breakdown``'s.
+
+=========================================  ==============  ==============  ==============  ==============
+Figure                                     1.6, r50        1.7, r52        1.5, r47        1.7 derivative,
+                                                                                           r52
+=========================================  ==============  ==============  ==============  ==============
+cells of synthesis / placed                78,537 /        78,511 /        79,194 /        79,041 /
+                                           88,564          88,639          88,650          88,257
+standard-cell area                         13,837.89 um2   13,865.78 um2   13,838.61 um2   13,806.94 um2
+spare groups / cells                       159 / 2,226     169 / 2,366     115 / 1,610     115 / 1,610
+setup at SS, func                          +30.4 ps        +30.7 ps        +19.2 ps        +23.2 ps
+setup at SS, shift and capture             +84.0 ps        +178.2 ps       +144.3 ps       +157.5 ps
+hold at FF, worst mode                     +7.7 ps         +8.3 ps         +9.3 ps         +9.4 ps
+hold at TT / SS, worst mode                +19.8 /         +19.9 /         +18.6 /         +19.7 /
+                                           +35.0 ps        +33.4 ps        +30.9 ps        +35.1 ps
+TT hold on the routed database, worst      +20.00 ps       +20.28 ps       +18.66 ps       +18.59 ps
+hold buffers / area share                  2,524 / 1.10%   2,573 / 1.12%   2,546 / 1.10%   2,532 / 1.10%
+core_clk latest sink / skew, SS            331.21 /        337.93 /        325.3 /         319.97 /
+                                           25.80 ps        25.65 ps        31.3 ps         17.49 ps
+fe_clk latest sink / skew, SS              174.32 /        199.21 /        185.8 /         188.11 /
+                                           2.91 ps         7.59 ps         5.0 ps          4.10 ps
+fec_clk latest sink / skew, SS             263.47 /        261.79 /        273.0 /         273.48 /
+                                           5.71 ps         5.67 ps         14.2 ps         7.63 ps
+SLVT share                                 12.78%          11.48%          11.14%          11.48%
+power at TT, workload                      153.96 mW       154.66 mW       168.21 mW       168.28 mW
+IR drop at the nominal feeds, VDD / VSS    0.65% / 0.61%   0.65% / 0.61%   0.71% / 1.08%   0.70% / 1.08%
+signal wire                                420,301 um      407,747 um      395,047 um      388,575 um
+=========================================  ==============  ==============  ==============  ==============
+
+Synthesis gives 26 cells fewer for ``fde_engine`` and 153 fewer for the
+derivative than their releases before; the mends themselves are a compare and
+an enable in the output FIFO and three terms in the update, less one flop. The
+core_clk tree of ``fde_engine`` reads 337.93 ps, 12.07 ps inside its 350 ps
+limit, where release 1.6 read 331.21 ps on another placement (Known
+weaknesses).
+
+The feed sweeps and abutment checks of r52-release:
+
+=========================================  =================================  =================================
+Check                                      ``fde_engine``                     derivative
+=========================================  =================================  =================================
+feed sets run                              9: the strap ends 0.56, 4.99,      4: 2.2 and 7.5 um in R0 and MX
+                                           5.56 and 9.99 um in R0 and MX,
+                                           and OLD-2.5
+worst VDD                                  6.953 mV (0.993%), R0 5.56 um      1.168% (8.18 mV), R0 7.5 um
+worst VSS                                  6.623 mV (0.946%), OLD-2.5;        1.206% (8.44 mV), MX 2.2 um
+                                           5.760 mV on the uniform grid
+limit per rail                             8.2 mV VDD, 8.4 mV VSS             1.3%
+self-test, north M7 thinned                R0 5.56 um 46.52 / 12.94 mV,       R0 2.5 um 8.245% VSS, MX 2.5 um
+                                           MX 4.99 um 8.57 / 31.22 mV,        1.532% VDD and 1.912% VSS, both
+                                           both over                          over
+abutment, stacked against apart            0 new in 31,130                    0 new in 29,492
+abutment self-test                         119,373 new markers in 67 rules    64 new markers in 7 rules (4.0
+                                           (6.0 um move)                      um move)
+M7 straps at the seams                     178 VDD and 180 VSS meet their     by their x in R0 and MX
+                                           net at each of 2 seams
+=========================================  =================================  =================================
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* Releases 1.3.1 and 1.4, kept for their parents, keep both faults. A block
+  that an input reset cancels, followed seven slots later by an adapting block
+  with no adapting block between, writes taps with a stale error and sets the
+  loop latency; a receiver pool of 992 credits or more stops admission, lowers
+  the rate or stops the output. Their parents must keep the pool at 991
+  credits or fewer and load the taps again after an input reset that cancels
+  an adapting block, or take release 1.7. Releases 1.5 and 1.6 have the same
+  faults and are superseded.
+* The feed sweeps ran at the offsets where the whole sweeps of r50-release and
+  r47-release read their worst drops, on the same grids. The other offsets
+  were not run again, and offsets between samples never were; no column of
+  engines with joined straps or mixed releases was analysed.
+* The spare groups of ``fde_engine`` were added over three development
+  layouts until the own-domain rule held (run r51-layout): the output FIFO's
+  room cluster, with the fec_clk credit total and its Gray copy, and the reset
+  synchronizers moved by up to 45 um between placements. A later placement
+  change needs the spare check again.
+* The derivative's spare check is release 1.5's, which judges every cell
+  against a group of each kind (16.87 um, 0 beyond) but reports the own-domain
+  distances only: 6 fe_clk flops (farthest 143.26 um) and 22 fec_clk flops
+  (farthest 81.05 um) lie beyond 17 um of a spare flop of their domain,
+  against 3 and 2 in release 1.5.
+* The core_clk tree moves with placement: 316 to 361 ps on the development
+  placements of release 1.6, 332.55 ps on the first development layout of
+  release 1.7 and 337.93 ps in the release, against 350 ps.
+* The datapath's unit bench checks that a cancelled block raises no clip from
+  its update, but no case clips a tap there, so that term was not seen to
+  fire. The formal receiver's pool is at most 255 credits, so the FIFO proofs
+  never reach the credit bound; the control bench covers it at four pools.
+* Carried from release 1.6: the cells of releases 1.3.1, 1.4 and 1.7 share the
+  name ``fde_engine``; release 1.4's 2.14% on VDD at the 3.4 um feed offset;
+  credit return slack of 5 fec cycles at 1.1 GHz (10 at 1.0 GHz); capture one
+  zero-delay pattern; scan-mode mutants set aside; padded scan hops; RVT scan
+  flops untried; the third clock rule; the parent's own M8 drop; typical-only
+  macro views; no register clock gates; for release 1.3.1 the keep logic not
+  tested by scan, depleted spares near the configuration unit and the frozen
+  check's M1 except.
+
+
 Release 1.6
 -----------
 

@@ -421,13 +421,31 @@ against, written by ``signoff run --record``.
      - 0
      - 0
      - 13,838
+   * - r51-layout
+     - development layouts of release 1.7 on the mended RTL: fde_engine sign-off 29 passed, record unwritten; the derivative's sign-off stopped after its corners check; spare groups planned again over three layouts (169)
+     - +27.9
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 13,812
+   * - r52-release
+     - make signoff on a clean clone of e61e197 (release 1.7): fde_engine and fde_engine_1100_c65 SIGNOFF PASS, 29 checks each, with their own scripts, capture paths, abutment, feed sweeps and self-tests; releases 1.3.1 and 1.4 rebuilt, digests equal; a first try on 562ee26 failed two own steps
+     - +30.7; derivative +23.2
+     - 0
+     - +8.3 (FF); derivative +9.4
+     - 0
+     - 0
+     - 13,866; derivative 13,807
 
 Pictures
 --------
 
-``r50-release-units.png``, ``r50-release-clock.png`` and ``r50-release-spares.png`` are the
-pictures of release 1.6, drawn by ``make pictures RUN=r50-release`` on the release run's build
-and copied here. ``units.png``, ``clock_tree.png`` and ``spares.png`` are generated files. ``make pictures
+``r52-release-units.png``, ``r52-release-clock.png`` and ``r52-release-spares.png`` are the
+pictures of ``fde_engine`` in release 1.7, drawn by ``make pictures RUN=r52-release`` on the
+release run's build and copied here, and ``r52-release-c65-units.png`` that of the derivative
+of release 1.7 (``make derivative-pictures RUN=r52-release``). ``r50-release-units.png``,
+``r50-release-clock.png`` and ``r50-release-spares.png`` are those of release 1.6. ``units.png``, ``clock_tree.png`` and ``spares.png`` are generated files. ``make pictures
 RUN=r47-release`` draws them (``scripts/pictures.py``) from the signed-off DEF of the compact
 derivative in the release run r47-release, and they are copied here from
 ``build/fde_engine_1100_c65/pictures``. The pictures of the 1.1 GHz grade are those of
