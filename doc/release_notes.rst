@@ -77,7 +77,7 @@ What changed
 * Build and CI. ``make signoff`` signs off both configurations, each alone
   with its own scripts beside it, and rebuilds releases 1.3.1 and 1.4 by
   digest. The feed sweeps run at the offsets of the worst drops of the whole
-  sweeps of r50-release and r47-release. CI runs 16 suites: bench-1100 runs
+  sweeps of r50-release and r47-release. CI runs 17 suites: bench-1100 runs
   the whole bench on ``rtl/`` at 0.909 ns and bench-1.4 on release 1.4's
   tree, and signoff-1100 checks the derivative's lock and design.
 

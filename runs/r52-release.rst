@@ -156,6 +156,13 @@ the strap check's self-test failed 3 of 3 damaged copies. The derivative: 0
 new markers (29,492 stacked and apart); its self-test, middle copy moved 4.0
 um, 64 new markers in 7 rules.
 
+CI
+--
+
+``.ci/run`` on a clean clone of dd796ae (the release commit with the documents
+of this run), ``env -i``, HOME empty, 15 cores: 17 of 17 suites passed in
+561 s (wall 558 s in ``make ci``).
+
 Not run
 -------
 

@@ -329,7 +329,7 @@ result; only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, 16 suites side by side: model tests (`model`), unit benches of the datapath, the transforms and the memories, and control benches of the FIFOs and engine control at the core_clk period of both speeds (`unit`, `control`), the whole top-level bench of `rtl/` at 1.0 ns and at 0.909 ns, of release 1.3.1 at 1.0 ns and of release 1.4 at 0.909 ns (`bench`, `bench-1100`, `bench-1.3.1`, `bench-1.4`), the credit margin test at both periods (`credits`), the FIFO proofs (`formal`), the sign-off's lock, design and bench checks of `fde_engine` with coverage and mutants (`signoff`), the lock and design checks of the derivative and of each kept release (`signoff-1100`, `signoff-1.3.1`, `signoff-1.4`), synthesis, the flow through global placement with the floorplan check and the early sign-off (`synthesis`, `flow`), and equivalence of the synthesized and placed netlists with the RTL (`equivalence-synth`, `equivalence-place`) |
+| `make ci` | the test command, 17 suites side by side: model tests (`model`), unit benches of the datapath, the transforms and the memories, and control benches of the FIFOs and engine control at the core_clk period of both speeds (`unit`, `control`), the whole top-level bench of `rtl/` at 1.0 ns and at 0.909 ns, of release 1.3.1 at 1.0 ns and of release 1.4 at 0.909 ns (`bench`, `bench-1100`, `bench-1.3.1`, `bench-1.4`), the credit margin test at both periods (`credits`), the FIFO proofs (`formal`), the sign-off's lock, design and bench checks of `fde_engine` with coverage and mutants (`signoff`), the lock and design checks of the derivative and of each kept release (`signoff-1100`, `signoff-1.3.1`, `signoff-1.4`), synthesis, the flow through global placement with the floorplan check and the early sign-off (`synthesis`, `flow`), and equivalence of the synthesized and placed netlists with the RTL (`equivalence-synth`, `equivalence-place`) |
 | `make place` | synthesis, floorplan with the power grid and its design check, scan swap, global placement and scan stitching of `fde_engine` |
 | `make grt` | clock trees and global routing with its repairs, where a layout is judged before detailed routing |
 | `make final`, `make gds` | clock trees, routing, finishing and the merged GDS |
@@ -358,7 +358,8 @@ result; only its verdict SIGNOFF PASS counts as signed off.
 | `make breakdown` | the signed-off layout's power and area by class and its hold buffers by path and stage, from the sign-off's power results |
 
 `.ci/run` installs what CI needs and calls `make ci`, which runs its suites
-side by side on the cores that `nproc` reports. [[ci]] `build/` holds every
+side by side on the cores that `nproc` reports. CI (.ci/run on a clean clone, env -i, HOME
+empty, 15 cores) passed 17 of 17 suites at commit dd796ae in 561 s. `build/` holds every
 result and is never committed.
 
 ## Documents
