@@ -74,8 +74,9 @@ credit-leak mutant no longer applied to the mended RTL, and the abutment
 self-test of `fde_engine`, whose 4.0 um move overlapped margins that hold no
 signal wire; commits 4b7d7ff and e61e197 mend both (runs, r52-release).
 
-Commits after e61e197 change documents, run records, pictures and
-`runs/signoff.csv` (the run's record); no layout changes.
+Commits after e61e197 change documents, run records, pictures,
+`runs/signoff.csv` (the run's record) and a comment of the CI script; no
+layout changes.
 
 Closed in release 1.7 (figures of run r52-release on commit e61e197 unless another run is named):
 
